@@ -1,0 +1,393 @@
+=========================
+Parlance-TSD specification
+=========================
+
+Parlance-TSD finds the codeword boundaries of 16 tape tracks, moves the
+codewords into the formatter's clock domain and releases them deskewed, one
+codeword per core cycle. It is built in IHP SG13G2 as a top level,
+``tsd_top``, that holds four copies of one hardened group partition,
+``tsd_group``. Each partition serves four tracks. The top holds the 16 skew
+banks, the aligner, the output buffer, the configuration unit and the clock
+and reset control of the core domain. Ports, registers and word layouts are
+given in the interface manual (Parlance-TSD interface).
+
+Track format
+============
+
+A track carries resync intervals of 561 bits. An interval is a grid of 17
+slots of 33 bits. Slot 0 is the resync field and slots 1 to 16 carry
+codewords 0 to 15.
+
+The resync field is the 24-bit sync mark ``0x15836F``, sent most significant
+bit first, then the 8-bit interval index (interval count modulo 256), most
+significant bit first, then one even-parity bit over the index. The mark was
+chosen for a peak aperiodic autocorrelation sidelobe of 3 with twelve ones.
+
+A codeword is sent as 33 bits in this order: data bits 31 to 16, an
+odd-parity bit, data bits 15 to 0. The exclusive OR of all 33 bits is 1, so
+no codeword is all zeros. This is the rate-32/33 code of the design.
+Decoding removes the parity bit and reports a parity error when the
+exclusive OR of the 33 received bits is 0.
+
+A soft bit is a 6-bit two's complement value. Its sign is the hard decision
+(negative means 1). Its magnitude, saturated to 31, is the reliability. The
+mismatch cost of a soft bit against an expected bit is its magnitude when
+the hard decision differs, else zero.
+
+At 180 MHz a track delivers 180e6 x 16 / 561 = 5.13 million codewords per
+second and 16 tracks give 82.1 million. The core accepts 133 million per
+second, so the output stream runs at 62% load in steady state and drains a
+backlog at one word per cycle.
+
+Group partition
+===============
+
+Each of the four tracks has a lane of the units below, in data-flow order.
+A lane advances only on cycles with ``grp_valid`` high. Its registers sit
+behind a clock gate enabled by ``grp_valid``. Bit positions below count
+valid bits, not clock cycles.
+
+Input stage
+-----------
+
+The soft bits and valid are registered at the partition's west edge. The
+stage derives the hard decision and the saturated magnitude of each bit.
+
+Correlator
+----------
+
+A 24-bit window holds the newest 24 soft bits. Two sums are formed over it
+in a pipelined adder tree:
+
+- the agreement score, the sum of the soft values signed by the mark bits
+  (a mark bit of 1 negates the soft value), from -768 to +744;
+- the mark cost, the sum of the mismatch costs of the window against the
+  mark.
+
+Both sums leave the tree a fixed number of bits after the window is
+complete. The latency is an implementation choice and is compensated inside
+the lane.
+
+Acquisition
+-----------
+
+Acquisition runs while the lane has no confirmed slot. Once 24 valid bits
+have entered the window since the last reset or flush, an agreement score at
+or above ``cfg_threshold`` is a hit. The 9 bits that follow the hit are read
+as index and parity. A hit whose index parity fails is ignored. A hit within
+``(NUM_PHASES - 1) / 2`` bits after the hit that opened a slot is ignored,
+because that slot's trellis already covers the offset. Otherwise the hit
+opens a free slot as a candidate, with its nominal boundary at the hit and
+its interval equal to the index read. A lane has two slots, so at most two
+candidates are open. A hit with both slots busy is ignored.
+
+Each slot has its own bit counter, trellis, decision and framer state, so
+two candidates never share a framer. Both write their words to the FIFO as
+they are cut.
+
+Phase trellis
+-------------
+
+A slot keeps ``NUM_PHASES`` path metrics, one per candidate offset ``o`` from
+``-(N-1)/2`` to ``+(N-1)/2`` bits around its nominal boundary (N is
+``NUM_PHASES``, planned at 7 and accepted from 5 to 9). Offset ``o`` places
+every slot of the interval ``o`` bits later than the nominal grid.
+
+Every bit, each state adds its branch metric with saturation at 1023. The
+branch metric of state ``p`` is zero, except at the last bit of a slot as
+offset ``o(p)`` cuts it:
+
+- at the last mark bit of slot 0 (bit 23), the mark cost of the window at
+  that offset;
+- at the last bit of slot 0 (bit 32), the index parity cost: the smallest
+  magnitude among the 9 index and parity bits when their parity fails;
+- at the last bit of slots 1 to 16, the codeword parity cost: the smallest
+  magnitude among the 33 bits when their odd parity fails.
+
+Once per slot, at the bit after the latest offset's slot has ended (bit
+``(N-1)/2 + 33`` of the slot grid), every state takes the neighbour exchange
+
+    M'(p) = min(M(p), M(p-1) + P, M(p+1) + P)
+
+where P is ``cfg_slip_penalty`` and a missing neighbour does not compete.
+Each state records its decision (stay, from p-1, from p+1), with ties
+resolved in that order. No branch metric is nonzero on an exchange bit.
+Metrics are 10 bits wide. When every metric has its top bit set, every top
+bit is cleared in the same update.
+
+The metric update is a one-cycle recurrence at 180 MHz. It is built
+compare-select-add, with the neighbour sums prepared one stage ahead.
+
+Decision and traceback
+----------------------
+
+At each exchange the decision unit takes the metrics from before the
+exchange. The best state is the lowest metric, the lowest index winning a
+tie. The margin is the second-lowest metric minus the lowest. A pipelined
+tree forms both within the slot.
+
+The survivor path of the best state is traced back through the recorded
+decisions, D = 3 slots. The state reached gives the offset at which the slot
+D slots back is cut. Tracing back is pipelined one step a cycle.
+
+The confidence code of a slot is the margin at its own exchange, quantized
+against fractions of the slip penalty: 3 at ``P`` or more, 2 at ``P/2`` or
+more, 1 at ``P/4`` or more, else 0. It travels with the slot through the D
+slots of the traceback. On a clean track the margin is at least P, so code
+3 is normal, and a word with a weak parity failure lowers it.
+
+Framer
+------
+
+The lane keeps one history of hard bits, long enough for every slot's
+traceback, shared by both slots. When a slot's traced-back offset is known,
+the framer takes the slot's 33 bits from the history at that offset.
+
+- Slot 0 is the resync field. Its index and parity are decoded, and the mark
+  check below is made.
+- Slots 1 to 16 are codewords. The framer removes the parity bit and
+  writes a word with the data, interval index, codeword index, slip flag,
+  confidence and parity error. The slip flag marks the first word cut at an
+  offset that differs from the word before it.
+
+Mark check, confirmation and recentring
+---------------------------------------
+
+When slot 0 of interval k+1 leaves the traceback, the slot checks its mark:
+the mark cost at the traced-back offset must be such that the agreement
+score at that offset reached ``cfg_threshold``, the index parity must hold,
+and the index must equal k+1.
+
+- A candidate (not yet confirmed) whose check holds is confirmed. The lane
+  closes the other slot, drops its pending word and stops acquisition. A
+  candidate whose check fails is dropped and its slot freed.
+- A confirmed slot whose check fails continues with interval k+1 at the same
+  offset, and counts a missed mark. After ``cfg_miss_limit`` consecutive
+  missed marks the slot is dropped and acquisition restarts.
+
+After every check that the slot survives, the traced-back offset of slot 0
+becomes the slot's new nominal boundary. The bit counter, metrics and
+recorded decisions are shifted by that offset, and states shifted in from
+outside the range start at the largest metric of the states that remain. A
+track that slips by one bit in each of several dropouts therefore stays
+inside the trellis range.
+
+The first codeword of interval k+1 carries the close status of interval k
+in two bits of the FIFO word:
+
+=========  ==========================================================
+status     meaning
+=========  ==========================================================
+00         no close: the slot opened at this interval
+10         interval k closed clean: mark found, same offset at both marks
+11         interval k closed suspect: the offsets at its two marks differ,
+           or a confirmed slot missed the mark
+01         interval k closed bad: the other slot wrote a word to the same
+           skew-bank row during interval k
+=========  ==========================================================
+
+Parity alone cannot place a slip inside an interval: with repeated codewords
+every window at the old offset can pass parity until the next mark. The
+close status therefore decides the release of a whole interval (see the
+aligner rules), and a suspect interval leaves with every word flagged.
+
+Track FIFO
+----------
+
+Each lane has an asynchronous FIFO of four 50-bit words, written on
+``grp_clk`` and read on ``core_clk`` at the partition's east edge. Its
+pointers are Gray coded and cross through two-flop synchronizers. The read
+port's ``cw_valid`` and ``cw_data`` come from registers. Words arrive at most
+two per 33 bits and the top pops at up to one per core cycle, so the FIFO
+fills only while the top stops popping. A word that meets a full FIFO is
+dropped. The group reset (``grp_rst_n``) clears both sides.
+
+Group control
+-------------
+
+Group control contains the ``grp_clk`` and ``core_clk`` scan clock
+multiplexers, a ``grp_clk`` synchronizer for ``grp_lock`` whose low level
+flushes every lane, a ``core_clk`` synchronizer that reports lock as
+``lock_sync`` (reset by ``rst_n``), and reset synchronizers for the group
+domain and for the FIFO read side, both driven by ``grp_rst_n``. A flush
+clears the correlator window, the bit count since flush, both slots and the
+traceback state.
+
+Top
+===
+
+Bank writers
+------------
+
+Each track has a bank writer. It pops its track FIFO and writes the 48
+stored bits of the word at address ``{interval[3:0], codeword[3:0]}`` of the
+track's skew bank. An aligner read of the same bank has priority, and a
+colliding write waits one cycle.
+
+For each of its 16 bank rows the writer keeps a closed bit and a suspect bit.
+The first word of interval k+1 sets the closed bit of row k[3:0] and writes
+its suspect bit from the close status (11 sets it, 10 clears it). Status 01
+marks row k as bad, and its words are never released. The first word of an
+interval clears its own row's closed bit.
+
+The writer keeps the track's first confirmed interval: the k of the first
+close status 10 or 11 since the group reset (for 01, k+1). It reports to the
+aligner, from its own frontier and the read position, a ready bit (row
+``ri[3:0]`` is closed and belongs to interval ``ri``) and a far bit (its
+newest closed interval is 15 or more intervals ahead of ``ri``).
+
+A word whose interval is 16 or more intervals ahead of the read position,
+for an active track, would overwrite a word that the aligner has not yet
+read. It is dropped and counted.
+
+A first word with close status 00 on an active track means that the lane has
+withdrawn and reacquired. The track then leaves the release order and
+rejoins like a restarted one.
+
+Skew banks
+----------
+
+Each track has one RM_IHPSG13_1P_256x48_c2_bm_bist behind a wrapper,
+holding 16 intervals of 16 words. A_DLY is tied high, the BIST port is tied
+off and the bit masks are tied high, because writes are whole words.
+
+Stored word:
+
+=======  ======================
+bits     field
+=======  ======================
+47:40    interval index
+39:36    codeword index
+35       slip flag
+34:33    confidence
+32       parity error
+31:0     data
+=======  ======================
+
+Aligner
+-------
+
+The aligner holds one read position, interval ``ri`` and codeword ``rc``.
+For each codeword it reads every active track in track order, then moves to
+the next codeword, and after codeword 15 to codeword 0 of the next interval.
+It issues a read only when the track at the cursor is ready and the output
+buffer has a credit. A read returns after the bank, a capture register
+beside the bank and one north-south stage. A word whose stored interval or
+codeword differs from the read position is dropped and counted as lost, so a
+stale or foreign word never leaves. Words of a suspect row leave with the
+slip flag set and confidence 0.
+
+Rules, in order of precedence:
+
+- No active track: when some track is confirmed and no track is active, the
+  read position is loaded with the lowest-numbered such track's first
+  confirmed interval, codeword 0, and that track is activated.
+- Join: at codeword 0 of an interval, every confirmed track that is not
+  active joins if ``ri`` is at or after its first confirmed interval
+  (modulo-256 distance from 0 to 127).
+- Skew: when some active track's far bit is set and the track at the cursor
+  is not ready, the cursor's track is dropped from the release order and a
+  skew overflow is counted.
+- Backpressure: when some active track's far bit is set and the track at
+  the cursor is ready but no credit is free, the read position advances to
+  codeword 0 of the next interval for every active track. The skipped
+  interval is discarded, an output overflow is counted, and an event word
+  with the new interval index is queued ahead of the next codeword.
+- A track whose group leaves the release order (lock fall, reset or
+  withdrawal) is removed at once. A dropped track rejoins like a restarted
+  one.
+
+Output buffer
+-------------
+
+The output stream comes from a buffer of eight 48-bit entries. ``out_valid``
+and ``out_data`` come from registers, and ``out_ready`` drives the pop and
+the credit return through a few gates. The read loop, counted in core
+cycles from issue to the credit's return, is: issue register (1), bank
+access and capture (2), north-south stage (3), buffer write (4), buffer head
+to the output register (5), transfer and credit return (6). Eight credits
+exceed the loop plus one, so the stream sustains one word per cycle.
+
+Responses from the configuration unit wait in a response register and take
+the output register ahead of codewords. The order between responses and
+codewords is free.
+
+Configuration unit
+------------------
+
+The configuration unit takes command packets on ``cmd_data``, reads and
+writes the registers, and answers every command with one response word.
+The configuration fields that go to a partition (``cfg_`` ports) are copied
+from their registers only while that group is in reset, so they are static
+while the group runs.
+
+Group sequencer
+---------------
+
+One sequencer per group runs in the core domain.
+
+1. While ``lock_sync`` is low or the group is disabled, it holds
+   ``grp_rst_n`` low.
+2. When ``lock_sync`` has been high for ``LOCK_DELAY`` core cycles and the
+   group is enabled, it releases ``grp_rst_n`` and starts the restart timer.
+3. When ``lock_sync`` falls, it removes the group's tracks from the release
+   order and stops popping their FIFOs in that cycle, and asserts
+   ``grp_rst_n`` in the next.
+
+The restart latency of a group is the number of core cycles from the
+release of ``grp_rst_n`` to the first bank write of a word whose interval is
+later confirmed, taken for the last of its four tracks. Each bank writer
+keeps the interval and time of the first writes of its last two distinct
+intervals, and reads the time back when confirmation arrives. The figure is
+in a readable register.
+
+In shift mode the sequencer's requests are forced inactive, so every group
+reset follows ``rst_n``.
+
+Clocks, resets and modes
+========================
+
+=============  ==============  ===========  ====================  ==========================
+clock          source          period (ns)  setup / hold unc.     reaches
+=============  ==============  ===========  ====================  ==========================
+grp_clk0-3     read channel    5.555        170 / 50 ps           one partition each
+core_clk       formatter       7.518        225 / 50 ps           top, FIFO read sides
+scan_clk       test controller 20.0         600 / 50 ps           every domain in shift
+=============  ==============  ===========  ====================  ==========================
+
+At the slowest tape speed a group clock runs at 45 MHz. The functional
+clocks are asynchronous to each other. The crossings are the FIFO Gray
+pointers and the words they guard, ``grp_lock``, ``grp_rst_n`` and the
+``cfg_`` fields, which change only while their group is in reset. Crossing
+paths are bounded with ``set_max_delay -ignore_clock_latency`` at one
+``grp_clk`` period, with ``set_false_path -hold``. No clock groups and no
+full false paths are used.
+
+Every reset asserts asynchronously and releases through a synchronizer in
+its own domain.
+
+==================  ===========================================================
+reset alone         effect
+==================  ===========================================================
+rst_n               every domain resets. Core state, counters, registers and
+                    skew-bank bookkeeping clear, every group reset asserts and
+                    the output is idle. Bank contents are not cleared and are
+                    never released before being rewritten.
+grp_rst_n (group)   the group's lanes and both sides of its FIFOs clear. The
+                    group's tracks leave the release order and rejoin after
+                    confirmation. Other groups and the output stream go on.
+                    ``cw_valid`` is low while the read side is in reset.
+lock fall           the sequencer asserts the group reset (above); the lanes
+                    flush while the synchronized lock is low.
+==================  ===========================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``cmd_ready`` and ``out_valid`` are low while the core domain is in reset,
+and ``cw_ready`` is not asserted by a bank writer whose group is in reset.
+
+The modes are ``func`` and ``shift``. In shift, ``scan_mode`` and
+``scan_en`` are high, a multiplexer in front of each domain selects
+``scan_clk``, and a multiplexer at each reset leaf, after any pipeline
+stage, passes ``rst_n`` directly. Every clock gate's test enable is
+``scan_en``. Chains never mix clock domains and never end on a
+synchronizer's first stage.
