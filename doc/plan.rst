@@ -391,3 +391,92 @@ The modes are ``func`` and ``shift``. In shift, ``scan_mode`` and
 stage, passes ``rst_n`` directly. Every clock gate's test enable is
 ``scan_en``. Chains never mix clock domains and never end on a
 synchronizer's first stage.
+
+Floorplan
+=========
+
+The block fills a slot of about 1,120 by 6,350 um (5.7:1). The read channel
+sits on the west long edge and the formatter on the east. The four
+partitions stack from north to south along the west edge, group 0 at the
+north, with 20-um channels between them. Each partition holds its four
+tracks as four east-west lanes, so soft bits enter on its west edge and
+codewords leave on its east edge beside their lanes. Only ``grp_clk``,
+``grp_soft``, ``grp_valid`` and ``grp_lock`` are on a partition's west side.
+Every other pin is on its east side.
+
+The east strip holds each track's skew bank beside its lane, unrotated,
+with its pins facing the bank writer, and flush against the east core edge
+with no halo on that side. Each lane therefore flows west to east without
+crossing another. A bank is 596.48 by 118.78 um and blocks Metal1 to Metal4,
+so a corridor of about 100 um between the partitions and the banks carries
+every north-south signal. Its track budget, counted at the middle banks, is
+about 190 signals: the aligner's read multiplexer (48 bits and control in
+each direction of the pipeline), the per-track ready and far bits, the
+``cfg_`` fields and the group control. The corridor offers about 200
+vertical Metal2 and Metal4 tracks each (0.48 um pitch, half taken by the
+grid and the cells' own wiring), so it holds the budget with margin.
+
+The aligner's read path is a pipelined multiplexer that runs north and
+south along the strip to the output buffer. The configuration unit, the
+output buffer and the stream pins sit at the middle of the east edge.
+
+Power
+=====
+
+Partitions route on Metal1 to Metal4. Their grid is Metal1 rails, Metal4 and
+Metal5 straps, with power pins on Metal5. The top routes on Metal1 to Metal5
+and carries power on TopMetal1 (vertical) and TopMetal2 (horizontal).
+TopMetal1 joins the partitions' Metal5 pins, and Metal5 straps cross each
+bank's Metal4 supply pins in a macro grid. The static IR-drop budget of 3%
+per rail is split 1% to the partition and 2% to the top, because the drops
+of the two levels add.
+
+Timing budgets
+==============
+
+Trellis recurrence
+  5.555 ns less 0.17 ns of uncertainty and a 5% derate leaves about 5.1 ns.
+  Clock to output, setup and the scan multiplexer of the flop take about
+  0.7 ns at the slow corner, so about 4.4 ns remain for the add, compare and
+  select of one metric, about 22 gate levels.
+
+Skew-bank read
+  The macro's clock to data out is 5.26 to 5.43 ns at the slow corner, so
+  data out enters a capture register beside the bank with no logic between.
+  About 1.5 ns remain before any clock offset.
+
+Skew-bank write hold
+  The macro needs about 1 ns of data hold at the slow corner. The banks'
+  clock pins are fed ahead of their write registers by a planned offset
+  within the 0.8-ns core skew target, and delay cells make up the rest.
+
+Port budgets
+  Soft bits and valid arrive 2.2 ns (max) and 0.4 ns (min) after the mean
+  clock arrival at their registers. The output and command streams have
+  3.4 ns each way. Both are referred to the ideal clock with the neighbours
+  balanced to the same insertion, so every port register is clocked near
+  the mean arrival of its domain.
+
+Clock trees
+  Group clocks need insertion under 4.6 ns and skew under 0.6 ns per
+  partition. core_clk needs insertion under 5.1 ns and skew under 0.8 ns
+  over the slot, including the partitions' internal core_clk branches.
+
+Reset
+  The core reset release is carried along the strip by pipeline stages, so
+  recovery is met over 6 mm, and each leaf has its shift bypass after the
+  last stage.
+
+Sizes
+=====
+
+=========  ======================  =======================
+level      planned cells           memories
+=========  ======================  =======================
+tsd_group  18,000 each             none
+tsd_top    13,000                  16 x 256x48 single-port
+total      about 85,000 placed     16
+=========  ======================  =======================
+
+NUM_PHASES is the sizing parameter, planned at 7 and accepted from 5 to 9.
+It changes the trellis width only, so throughput does not depend on it.

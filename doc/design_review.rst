@@ -1,0 +1,153 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second reading of the plan added cases
+S1 to S5. Each finding below has the failing case, its severity, the fix
+that the specification now carries, and the test or run that covers it.
+Bench runs are named by their plusargs (for example ``test=workload``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The output read loop is longer than the credits. Issue, bank access,
+       capture, one north-south stage, buffer and transfer take at least 5
+       core cycles, so 4 credits give at most 800 words per 1,000 cycles, and
+       a registered out_ready alone caps the stream at 500.
+     - serious
+     - Eight buffer entries and credits against a loop of six cycles.
+       out_valid and out_data come from registers, and out_ready drives the
+       pop and credit return through a few gates.
+     - ``test=workload`` figure drain_words_per_kcycle (must read 1,000),
+       the bench assertion that out_valid never falls while out_ready is
+       high and words wait, and ``test=backpressure``.
+   * - 2
+     - Confirmation never reaches the aligner, so after a restart the top
+       cannot tell a tentative interval's words from confirmed ones. Holding
+       words until confirmation puts the first write at 1,164 bit times
+       against a budget of 1,122.
+     - serious
+     - The FIFO word carries the close status of the previous interval. The
+       bank writer keeps the first confirmed interval per track, and the
+       release and join rules read it.
+     - ``test=workload`` restarts at random phases, ``test=false_mark``.
+   * - 3
+     - A mismatch-cost score takes a cleared window after reset or flush as
+       a mark, so confirmation fails and the first good write lands near bit
+       1,163 in about 11% of release phases.
+     - serious
+     - Acquisition uses an agreement score against a positive threshold and
+       starts only after 24 valid bits since reset or flush. Restart latency
+       is timed to the first write of a word from a later-confirmed
+       interval.
+     - ``test=false_mark`` (release-phase sweep, cleared window, 30-bit
+       dropout during acquisition) with the restart figure.
+   * - 4
+     - One false hit in random data makes the track tentative on the wrong
+       mark, and the first good write lands at 106% to 156% of the budget.
+     - serious
+     - Acquisition keeps searching while a candidate is open, with two
+       candidate slots, and confirms whichever repeats with index plus one.
+     - ``test=false_mark`` at 180 MHz and 45 MHz group clocks.
+   * - 5
+     - The trellis sees evidence only at the mark, so a bit deleted in
+       codeword 5 leaves words 5 to 15 cut one bit off, about half with good
+       parity.
+     - serious
+     - Branch metrics add each offset's soft parity cost at its slot end,
+       states exchange once per slot, and the framer cuts D slots late along
+       the traced-back path, flagging the first word cut at a new offset.
+     - ``test=slips`` against the model's slip cases.
+   * - 6
+     - Confidence codes 2 and 3 never occur when neighbours exchange every
+       bit, because the margin is then at most P.
+     - moderate
+     - Exchange once per slot, margin taken before the exchange, thresholds
+       at P, P/2 and P/4, checked on the model.
+     - ``test=slips`` coverage of all four codes and the model's code
+       distribution.
+   * - 7
+     - Scan shift resets come from a scan flop: a 0011 flush clears every
+       partition chain, and the core-side lock synchronizer holds every
+       group in reset after rst_n.
+     - serious
+     - The top forces the sequencer's requests inactive in shift. The
+       partition has rst_n (also for lock_sync) and grp_rst_n. The bypass
+       multiplexer sits at each reset leaf, and every clock gate's test
+       enable is scan_en.
+     - The scan shift simulation with a 0011 flush and rst_n high, and the
+       four-state simulation after rst_n with lock high.
+   * - 8
+     - Long backpressure drops every track one by one, and after release no
+       slot past plus 16 holds the expected interval.
+     - serious
+     - A track is dropped only when the spread of active frontiers reaches
+       15 intervals. Backpressure advances the read position one whole
+       interval for every active track, discarding and counting it.
+     - ``test=backpressure``: 2 intervals of skew, out_ready low for 20
+       intervals, then order, counts and all 16 tracks released.
+   * - 9
+     - No room for north-south routing beside the banks in a 640-um strip.
+     - serious
+     - A slot of about 1,120 um, banks flush to the east core edge, a
+       corridor of about 100 um, a ready bit per bank writer and a corridor
+       track budget.
+     - The top's global route at the middle bank rows and the floorplan
+       check's keep-out items.
+   * - 10
+     - Partition clock and reset pins on the west side add about 760 um to
+       u_group0's core clock and cross all four lanes.
+     - moderate
+     - Only the group pins are on the west side.
+     - The floorplan check's pin sides and core_clk latency at u_group0's
+       FIFO read flops in the top's clock report.
+   * - S1
+     - No rule sets the read position when no track is active. After a tape
+       stop and a restart at an unrelated index the output hangs, or waits
+       about 96 intervals for the modulo compare to wrap.
+     - serious
+     - With no active track, the read position is loaded with the first
+       confirmed interval of the lowest-numbered confirmed track, codeword
+       0, and that track is activated.
+     - ``test=all_stop`` and the aligner model's case.
+   * - S2
+     - Parity cannot place a slip inside an interval. With all-zero data a
+       bit lost between codewords 7 and 8 leaves later words cut at the old
+       offset with clean parity and no flag.
+     - serious
+     - An interval is released only after its closing mark. If the offsets
+       at its two marks differ, every word of it leaves with the slip flag
+       and confidence 0 (close status 11).
+     - ``test=slips`` all-zero case and the model's case.
+   * - S3
+     - Two open candidates sharing one trellis and framer: a false mark at
+       bit 450 holds the framer until about bit 1,035, and the true
+       candidate's first whole word leaves after bit 1,150.
+     - serious
+     - Each candidate slot has its own trellis, decision and framer state.
+       A word of one slot written to the row of the other's interval marks
+       that interval bad (close status 01).
+     - ``test=false_mark`` and the model's restart sweep.
+   * - S4
+     - A confirmed track that drifts beyond the trellis range is never
+       recentred or reacquired.
+     - serious
+     - After every surviving mark check the traced-back offset becomes the
+       nominal boundary. After a set number of missed marks the slot is
+       withdrawn and acquisition restarts.
+     - ``test=drift`` and the model's drift case.
+   * - S5
+     - With three interval bits in the output word, eight discarded intervals
+       are invisible to the formatter.
+     - moderate
+     - Each discard queues an event word with the full 8-bit interval index
+       ahead of the next codeword.
+     - ``test=backpressure``.
