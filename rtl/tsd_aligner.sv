@@ -1,0 +1,373 @@
+module tsd_aligner (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [15:0] ready_now,
+  input  logic [15:0] ready_next,
+  input  logic [15:0] bad_now,
+  input  logic [15:0] bad_next,
+  input  logic [15:0] join_now,
+  input  logic [15:0] join_next,
+  input  logic [15:0] far,
+  input  logic [15:0] confirmed,
+  input  logic [3:0]  group_running,
+
+  output logic        first_select_valid,
+  output logic [3:0]  first_select_track,
+  input  logic [7:0]  first_interval,
+
+  output logic [7:0]  read_interval,
+  output logic [15:0] active,
+  output logic        read_valid,
+  output logic [3:0]  read_track,
+  output logic [7:0]  read_address,
+
+  input  logic [47:0] north_data,
+  input  logic [47:0] south_data,
+
+  output logic        buffer_write,
+  output logic [47:0] buffer_data,
+  input  logic        credit_return,
+
+  input  logic [15:0] overflow_count,
+  output logic        skew_event,
+  output logic        overflow_event,
+  output logic        lost_event
+);
+
+  localparam logic [3:0] CREDITS = 4'd8;
+
+  // status registers at the middle of the strip
+  logic [15:0] ready_now_q;
+  logic [15:0] ready_next_q;
+  logic [15:0] bad_now_q;
+  logic [15:0] bad_next_q;
+  logic [15:0] join_now_q;
+  logic [15:0] join_next_q;
+  logic [15:0] far_q;
+  logic [15:0] confirmed_q;
+  logic [7:0]  first_interval_q;
+
+  // read position and release order
+  logic [7:0]  ri;
+  logic [3:0]  rc;
+  logic [15:0] done;
+  logic        join_pending;
+  logic [7:0]  status_interval_1;
+  logic [7:0]  status_interval_2;
+  logic [3:0]  credits;
+  logic [15:0] last_issue;
+  logic [1:0]  load_step;
+  logic [7:0]  events_pending;
+  logic [7:0]  events_pending_q;
+  logic [7:0]  event_interval;
+
+  // issue and return pipeline
+  logic        tag_valid_1;
+  logic        tag_event_1;
+  logic [3:0]  tag_track_1;
+  logic [7:0]  tag_interval_1;
+  logic [3:0]  tag_codeword_1;
+  logic        tag_valid_2;
+  logic        tag_event_2;
+  logic [3:0]  tag_track_2;
+  logic [7:0]  tag_interval_2;
+  logic [3:0]  tag_codeword_2;
+  logic        tag_valid_3;
+  logic        tag_event_3;
+  logic [3:0]  tag_track_3;
+  logic [7:0]  tag_interval_3;
+  logic [3:0]  tag_codeword_3;
+  logic        tag_valid_4;
+  logic        tag_event_4;
+  logic [3:0]  tag_track_4;
+  logic [7:0]  tag_interval_4;
+  logic [3:0]  tag_codeword_4;
+  logic        event_issued;
+  logic [7:0]  event_issued_interval;
+  logic [47:0] event_word;
+  logic [47:0] returned;
+
+  // decision
+  logic        status_exact;
+  logic        status_step;
+  logic        status_valid;
+  logic [15:0] ready_sel;
+  logic [15:0] bad_sel;
+  logic [15:0] join_sel;
+  logic [15:0] live;
+  logic [15:0] active_live;
+  logic [15:0] joiners;
+  logic [15:0] members;
+  logic [15:0] candidates;
+  logic [15:0] cursor;
+  logic [3:0]  cursor_track;
+  logic        cursor_ready;
+  logic        any_far;
+  logic        credit_free;
+  logic        idle_load;
+  logic        event_go;
+  logic        read_go;
+  logic        skew_drop;
+  logic        discard;
+  logic        codeword_end;
+  logic        interval_end;
+  logic [15:0] lowest_confirmed;
+  logic [3:0]  lowest_confirmed_track;
+  logic        load_start;
+  logic        load_now;
+  logic        returned_match;
+  logic        lost;
+  logic [15:0] event_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_now_q <= '0;
+      ready_next_q <= '0;
+      bad_now_q <= '0;
+      bad_next_q <= '0;
+      join_now_q <= '0;
+      join_next_q <= '0;
+      far_q <= '0;
+      confirmed_q <= '0;
+      first_interval_q <= '0;
+    end else begin
+      ready_now_q <= ready_now;
+      ready_next_q <= ready_next;
+      bad_now_q <= bad_now;
+      bad_next_q <= bad_next;
+      join_now_q <= join_now;
+      join_next_q <= join_next;
+      far_q <= far;
+      confirmed_q <= confirmed;
+      first_interval_q <= first_interval;
+    end
+  end
+
+  // the status seen now was formed from the read interval two cycles ago
+  assign status_exact = (ri == status_interval_2);
+  assign status_step = (ri == status_interval_2 + 8'd1);
+  assign status_valid = status_exact | status_step;
+  assign ready_sel = status_exact ? ready_now_q : ready_next_q;
+  assign bad_sel = status_exact ? bad_now_q : bad_next_q;
+  assign join_sel = status_exact ? join_now_q : join_next_q;
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      live[4*group +: 4] = confirmed_q[4*group +: 4] & {4{group_running[group]}};
+    end
+  end
+
+  assign active_live = active & live;
+  assign joiners = (join_pending && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live) : 16'd0;
+  assign members = active_live | joiners;
+  assign candidates = members & ~bad_sel & ~done;
+  assign cursor = candidates & (~candidates + 16'd1);
+  assign cursor_ready = |(cursor & ready_sel);
+  assign any_far = status_exact & |(far_q & active_live);
+  assign credit_free = (credits != 4'd0);
+
+  always_comb begin
+    cursor_track = 4'd0;
+    for (int track = 15; track >= 0; track--) begin
+      if (cursor[track]) begin
+        cursor_track = track[3:0];
+      end
+    end
+  end
+
+  // no active track: fetch the lowest confirmed track's first interval
+  assign lowest_confirmed = live & (~live + 16'd1);
+
+  always_comb begin
+    lowest_confirmed_track = 4'd0;
+    for (int track = 15; track >= 0; track--) begin
+      if (lowest_confirmed[track]) begin
+        lowest_confirmed_track = track[3:0];
+      end
+    end
+  end
+
+  assign idle_load = (active_live == 16'd0);
+  assign load_start = idle_load & (live != 16'd0) & (load_step == 2'd0) & (events_pending == 8'd0);
+  assign load_now = (load_step == 2'd2);
+
+  // release decisions
+  assign event_go = (events_pending != 8'd0) & credit_free;
+  assign read_go = status_valid & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & cursor_ready
+                 & credit_free & ~event_go & ((cursor & last_issue) == 16'd0);
+  assign skew_drop = any_far & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & ~cursor_ready;
+  assign discard = any_far & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & cursor_ready & ~credit_free;
+  assign codeword_end = status_valid & ~idle_load & (load_step == 2'd0) & ~discard
+                      & ((read_go & ((candidates & ~cursor) == 16'd0)) | (candidates == 16'd0));
+  assign interval_end = codeword_end & (rc == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ri <= '0;
+      rc <= '0;
+      done <= '0;
+      active <= '0;
+      join_pending <= 1'b0;
+      status_interval_1 <= '0;
+      status_interval_2 <= '0;
+      credits <= CREDITS;
+      last_issue <= '0;
+      load_step <= '0;
+      first_select_valid <= 1'b0;
+      first_select_track <= '0;
+      events_pending <= '0;
+      events_pending_q <= '0;
+      event_interval <= '0;
+      skew_event <= 1'b0;
+      overflow_event <= 1'b0;
+    end else begin
+      status_interval_1 <= ri;
+      status_interval_2 <= status_interval_1;
+      credits <= credits - {3'd0, read_go | event_go} + {3'd0, credit_return} + {3'd0, lost};
+      last_issue <= read_go ? cursor : 16'd0;
+      skew_event <= skew_drop;
+      overflow_event <= discard;
+      events_pending_q <= events_pending;
+
+      // release order
+      active <= members & ~(skew_drop ? cursor : 16'd0);
+
+      if (load_start) begin
+        load_step <= 2'd1;
+        first_select_valid <= 1'b1;
+        first_select_track <= lowest_confirmed_track;
+      end else if (load_step == 2'd1) begin
+        load_step <= 2'd2;
+        first_select_valid <= 1'b0;
+      end else if (load_now) begin
+        load_step <= 2'd0;
+        if (live[first_select_track]) begin
+          ri <= first_interval_q;
+          rc <= 4'd0;
+          done <= '0;
+          join_pending <= 1'b1;
+          active[first_select_track] <= 1'b1;
+        end
+      end
+
+      if (joiners != 16'd0 || (join_pending && status_valid && load_step == 2'd0)) begin
+        join_pending <= 1'b0;
+      end
+
+      if (discard) begin
+        ri <= ri + 8'd1;
+        rc <= 4'd0;
+        done <= '0;
+        join_pending <= 1'b1;
+      end else if (codeword_end) begin
+        rc <= rc + 4'd1;
+        done <= '0;
+        if (interval_end) begin
+          ri <= ri + 8'd1;
+          join_pending <= 1'b1;
+        end
+      end else if (read_go) begin
+        done <= done | cursor;
+      end
+
+      // one event word per discard, in order
+      if (discard) begin
+        if (events_pending != 8'hff) begin
+          events_pending <= events_pending + 8'd1;
+        end
+        if (events_pending == 8'd0) begin
+          event_interval <= ri + 8'd1;
+        end
+      end else if (event_go) begin
+        events_pending <= events_pending - 8'd1;
+        event_interval <= event_interval + 8'd1;
+      end
+    end
+  end
+
+  assign read_interval = ri;
+
+  // issue register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_track <= '0;
+      read_address <= '0;
+      tag_valid_1 <= 1'b0;
+      tag_event_1 <= 1'b0;
+      tag_track_1 <= '0;
+      tag_interval_1 <= '0;
+      tag_codeword_1 <= '0;
+    end else begin
+      read_valid <= read_go;
+      read_track <= cursor_track;
+      read_address <= {ri[3:0], rc};
+      tag_valid_1 <= read_go | event_go;
+      tag_event_1 <= event_go;
+      tag_track_1 <= cursor_track;
+      tag_interval_1 <= event_go ? event_interval : ri;
+      tag_codeword_1 <= rc;
+    end
+  end
+
+  // tags follow the bank clock, the capture and the north-south stage
+  assign event_issued = tag_valid_2 & tag_event_2;
+  assign event_issued_interval = tag_interval_2;
+  assign event_count = overflow_count - {8'd0, events_pending_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid_2 <= 1'b0;
+      tag_event_2 <= 1'b0;
+      tag_track_2 <= '0;
+      tag_interval_2 <= '0;
+      tag_codeword_2 <= '0;
+      tag_valid_3 <= 1'b0;
+      tag_event_3 <= 1'b0;
+      tag_track_3 <= '0;
+      tag_interval_3 <= '0;
+      tag_codeword_3 <= '0;
+      tag_valid_4 <= 1'b0;
+      tag_event_4 <= 1'b0;
+      tag_track_4 <= '0;
+      tag_interval_4 <= '0;
+      tag_codeword_4 <= '0;
+      event_word <= '0;
+      returned <= '0;
+    end else begin
+      tag_valid_2 <= tag_valid_1;
+      tag_event_2 <= tag_event_1;
+      tag_track_2 <= tag_track_1;
+      tag_interval_2 <= tag_interval_1;
+      tag_codeword_2 <= tag_codeword_1;
+      tag_valid_3 <= tag_valid_2;
+      tag_event_3 <= tag_event_2;
+      tag_track_3 <= tag_track_2;
+      tag_interval_3 <= tag_interval_2;
+      tag_codeword_3 <= tag_codeword_2;
+      tag_valid_4 <= tag_valid_3;
+      tag_event_4 <= tag_event_3;
+      tag_track_4 <= tag_track_3;
+      tag_interval_4 <= tag_interval_3;
+      tag_codeword_4 <= tag_codeword_3;
+      event_word <= event_issued ? {1'b1, 1'b1, 4'd1, 2'b00, event_issued_interval, 16'd0, event_count} : 48'd0;
+      returned <= north_data | south_data | event_word;
+    end
+  end
+
+  // interval check, then the buffer entry
+  assign returned_match = (returned[47:40] == tag_interval_4) & (returned[39:36] == tag_codeword_4);
+  assign buffer_write = tag_valid_4 & (tag_event_4 | returned_match);
+  assign lost = tag_valid_4 & ~tag_event_4 & ~returned_match;
+  assign buffer_data = tag_event_4 ? returned : {1'b0, tag_track_4, returned[39:36], returned[42:40], returned[35:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_event <= 1'b0;
+    end else begin
+      lost_event <= lost;
+    end
+  end
+
+endmodule

@@ -1,0 +1,269 @@
+module tsd_bank_writer #(
+  parameter logic [3:0] TRACK = 4'd0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        group_running,
+  input  logic        lock_sync,
+  input  logic [15:0] restart_time,
+
+  input  logic        cw_valid,
+  input  logic [49:0] cw_data,
+  output logic        cw_ready,
+
+  input  logic [7:0]  read_interval,
+  input  logic        active,
+  input  logic        read_valid,
+  input  logic [3:0]  read_track,
+  input  logic [7:0]  read_address,
+  input  logic        first_select_valid,
+  input  logic [3:0]  first_select_track,
+  output logic [7:0]  first_interval,
+
+  output logic        bank_read,
+  output logic        bank_write,
+  output logic [7:0]  bank_address,
+  output logic [47:0] bank_write_data,
+  output logic        read_suspect,
+
+  output logic        ready_now,
+  output logic        ready_next,
+  output logic        bad_now,
+  output logic        bad_next,
+  output logic        join_now,
+  output logic        join_next,
+  output logic        far,
+  output logic        confirmed,
+  output logic        drop,
+  output logic        restart_done,
+  output logic [15:0] restart_latency
+);
+
+  logic        accept_q;
+  logic        take;
+  logic        pending_valid;
+  logic        pending_drop;
+  logic        pending_at_limit;
+  logic [49:0] pending_word;
+  logic        pending_clk;
+  logic        read_here;
+  logic        commit;
+  logic [7:0]  ahead;
+  logic        take_drop;
+
+  logic [15:0] closed;
+  logic [15:0] suspect;
+  logic [15:0] bad;
+  logic        has_closed;
+  logic [7:0]  newest_closed;
+  logic [7:0]  first_confirmed;
+  logic        record_valid_a;
+  logic        record_valid_b;
+  logic [7:0]  record_interval_a;
+  logic [7:0]  record_interval_b;
+  logic [15:0] record_time_a;
+  logic [15:0] record_time_b;
+  logic        record_replace_b;
+
+  logic [7:0]  word_interval;
+  logic [3:0]  word_codeword;
+  logic [1:0]  word_status;
+  logic [7:0]  closing_interval;
+  logic        opens_row;
+  logic        closes_row;
+  logic        withdraws;
+  logic        confirms;
+  logic        in_record_a;
+  logic        in_record_b;
+  logic [15:0] confirm_time;
+  logic [7:0]  next_interval;
+  logic [7:0]  distance_now;
+  logic [7:0]  distance_next;
+  logic [7:0]  join_distance_now;
+  logic [7:0]  join_distance_next;
+  logic [7:0]  held_span;
+  logic [7:0]  start_interval;
+
+  // fifo pop
+  assign cw_ready = accept_q & lock_sync & group_running;
+  assign take = cw_valid & cw_ready;
+  assign ahead = cw_data[47:40] - read_interval;
+  assign take_drop = active & (ahead[7:4] != 4'd0) & ~ahead[7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_q <= 1'b0;
+      pending_valid <= 1'b0;
+      pending_drop <= 1'b0;
+      pending_at_limit <= 1'b0;
+      drop <= 1'b0;
+    end else begin
+      accept_q <= group_running & ~take & ~(pending_valid & ~commit);
+      pending_valid <= group_running & (take | (pending_valid & ~commit));
+      if (take) begin
+        pending_drop <= take_drop;
+        pending_at_limit <= (ahead == 8'd16);
+      end
+      drop <= take & take_drop;
+    end
+  end
+
+  // the word register loads only on a pop
+  tsd_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_word <= cw_data;
+  end
+
+  // bank port, a read wins and the write waits
+  assign read_here = read_valid & (read_track == TRACK);
+  assign commit = pending_valid & (pending_drop | ~read_here);
+  assign bank_read = read_here;
+  assign bank_write = pending_valid & ~pending_drop & ~read_here;
+  assign bank_address = read_here ? read_address : pending_word[43:36];
+  assign bank_write_data = pending_word[47:0];
+  assign read_suspect = suspect[read_address[7:4]];
+
+  // row bookkeeping
+  assign word_interval = pending_word[47:40];
+  assign word_codeword = pending_word[39:36];
+  assign word_status = pending_word[49:48];
+  assign closing_interval = word_interval - 8'd1;
+  assign opens_row = commit & ~pending_drop & (word_codeword == 4'd0);
+  assign closes_row = commit & (word_codeword == 4'd0) & (word_status != 2'b00) & (~pending_drop | pending_at_limit);
+  assign withdraws = commit & (word_codeword == 4'd0) & (word_status == 2'b00) & confirmed;
+  assign confirms = closes_row & ~confirmed;
+
+  assign in_record_a = record_valid_a & (record_interval_a == word_interval);
+  assign in_record_b = record_valid_b & (record_interval_b == word_interval);
+
+  always_comb begin
+    confirm_time = restart_time;
+    if (word_status != 2'b01) begin
+      if (record_valid_a && record_interval_a == closing_interval) begin
+        confirm_time = record_time_a;
+      end else if (record_valid_b && record_interval_b == closing_interval) begin
+        confirm_time = record_time_b;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed <= '0;
+      suspect <= '0;
+      bad <= '0;
+      has_closed <= 1'b0;
+      newest_closed <= '0;
+      confirmed <= 1'b0;
+      first_confirmed <= '0;
+      record_valid_a <= 1'b0;
+      record_valid_b <= 1'b0;
+      record_interval_a <= '0;
+      record_interval_b <= '0;
+      record_time_a <= '0;
+      record_time_b <= '0;
+      record_replace_b <= 1'b0;
+      restart_done <= 1'b0;
+      restart_latency <= '0;
+    end else if (!group_running) begin
+      closed <= '0;
+      suspect <= '0;
+      bad <= '0;
+      has_closed <= 1'b0;
+      confirmed <= 1'b0;
+      record_valid_a <= 1'b0;
+      record_valid_b <= 1'b0;
+      record_replace_b <= 1'b0;
+      restart_done <= 1'b0;
+      restart_latency <= '0;
+    end else begin
+      // a withdrawn track starts over like a restarted one
+      if (withdraws) begin
+        closed <= '0;
+        suspect <= '0;
+        bad <= '0;
+        has_closed <= 1'b0;
+        confirmed <= 1'b0;
+      end
+
+      if (opens_row) begin
+        closed[word_interval[3:0]] <= 1'b0;
+        suspect[word_interval[3:0]] <= 1'b0;
+        bad[word_interval[3:0]] <= 1'b0;
+      end
+
+      if (closes_row) begin
+        closed[closing_interval[3:0]] <= 1'b1;
+        suspect[closing_interval[3:0]] <= (word_status == 2'b11);
+        bad[closing_interval[3:0]] <= (word_status == 2'b01);
+        has_closed <= 1'b1;
+        newest_closed <= closing_interval;
+      end
+
+      if (confirms) begin
+        confirmed <= 1'b1;
+        first_confirmed <= (word_status == 2'b01) ? word_interval : closing_interval;
+      end
+
+      if (confirms && !restart_done) begin
+        restart_done <= 1'b1;
+        restart_latency <= confirm_time;
+      end
+
+      // time of the first write of the last two intervals
+      if (commit && !pending_drop && !in_record_a && !in_record_b) begin
+        if (record_replace_b) begin
+          record_valid_b <= 1'b1;
+          record_interval_b <= word_interval;
+          record_time_b <= restart_time;
+        end else begin
+          record_valid_a <= 1'b1;
+          record_interval_a <= word_interval;
+          record_time_a <= restart_time;
+        end
+        record_replace_b <= ~record_replace_b;
+      end
+    end
+  end
+
+  // status for the aligner, for the read interval and the one after it
+  assign next_interval = read_interval + 8'd1;
+  assign distance_now = newest_closed - read_interval;
+  assign distance_next = newest_closed - next_interval;
+  assign join_distance_now = read_interval - first_confirmed;
+  assign join_distance_next = next_interval - first_confirmed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_now <= 1'b0;
+      ready_next <= 1'b0;
+      bad_now <= 1'b0;
+      bad_next <= 1'b0;
+      join_now <= 1'b0;
+      join_next <= 1'b0;
+      far <= 1'b0;
+    end else begin
+      ready_now <= has_closed & (distance_now <= 8'd15) & closed[read_interval[3:0]] & ~bad[read_interval[3:0]];
+      ready_next <= has_closed & (distance_next <= 8'd15) & closed[next_interval[3:0]] & ~bad[next_interval[3:0]];
+      bad_now <= has_closed & (distance_now <= 8'd15) & closed[read_interval[3:0]] & bad[read_interval[3:0]];
+      bad_next <= has_closed & (distance_next <= 8'd15) & closed[next_interval[3:0]] & bad[next_interval[3:0]];
+      join_now <= confirmed & (join_distance_now < 8'd128);
+      join_next <= confirmed & (join_distance_next < 8'd128);
+      far <= has_closed & ~distance_now[7] & (distance_now >= 8'd15);
+    end
+  end
+
+  // start at the first confirmed interval, or at the oldest whole interval the bank still holds
+  assign held_span = newest_closed - first_confirmed;
+  assign start_interval = (!held_span[7] && held_span > 8'd14) ? newest_closed - 8'd14 : first_confirmed;
+  assign first_interval = (first_select_valid && first_select_track == TRACK) ? start_interval : 8'd0;
+
+endmodule

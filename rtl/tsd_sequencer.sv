@@ -1,0 +1,73 @@
+module tsd_sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rst_n_async,
+  input  logic        scan_mode,
+
+  input  logic        lock_sync,
+  input  logic        enable,
+  input  logic [15:0] lock_delay,
+  input  logic [3:0]  restart_done,
+  input  logic [63:0] restart_time,
+
+  output logic        grp_rst_n,
+  output logic        running,
+  output logic [15:0] timer,
+  output logic [15:0] restart_latency
+);
+
+  logic [15:0] lock_count;
+  logic        measured;
+  logic [15:0] latest_01;
+  logic [15:0] latest_23;
+  logic [15:0] latest;
+
+  // reset request, forced inactive in shift so the group follows rst_n
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      lock_count <= '0;
+    end else if (running) begin
+      lock_count <= '0;
+      if (!lock_sync || !enable) begin
+        running <= 1'b0;
+      end
+    end else if (lock_sync && enable) begin
+      if (lock_count == lock_delay) begin
+        running <= 1'b1;
+      end else begin
+        lock_count <= lock_count + 16'd1;
+      end
+    end else begin
+      lock_count <= '0;
+    end
+  end
+
+  assign grp_rst_n = scan_mode ? rst_n_async : running;
+
+  // restart latency, the last of the four tracks
+  assign latest_01 = (restart_time[15:0] > restart_time[31:16]) ? restart_time[15:0] : restart_time[31:16];
+  assign latest_23 = (restart_time[47:32] > restart_time[63:48]) ? restart_time[47:32] : restart_time[63:48];
+  assign latest = (latest_01 > latest_23) ? latest_01 : latest_23;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer <= '0;
+      measured <= 1'b0;
+      restart_latency <= '0;
+    end else if (!running) begin
+      timer <= '0;
+      measured <= 1'b0;
+      restart_latency <= '0;
+    end else begin
+      if (timer != 16'hffff) begin
+        timer <= timer + 16'd1;
+      end
+      if (!measured && restart_done == 4'hf) begin
+        measured <= 1'b1;
+        restart_latency <= latest;
+      end
+    end
+  end
+
+endmodule
