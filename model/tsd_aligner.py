@@ -1,0 +1,237 @@
+from collections import deque
+
+from tsd_lane import STATUS_NONE, STATUS_BAD, STATUS_CLEAN, STATUS_SUSPECT
+
+TRACKS = 16
+BUFFER_ENTRIES = 8
+FAR_SPREAD = 15
+OVERWRITE_SPREAD = 16
+
+
+def ahead(interval, base):
+    """Modulo-256 distance of interval ahead of base, negative when behind."""
+    distance = (interval - base) & 0xFF
+    return distance if distance < 128 else distance - 256
+
+
+def codeword_word(track, word, suspect):
+    slip = 1 if suspect else int(word.slip)
+    confidence = 0 if suspect else word.confidence
+    return (0 << 47 | (track & 15) << 43 | (word.codeword & 15) << 39 | (word.interval & 7) << 36
+            | slip << 35 | confidence << 33 | int(word.parity_error) << 32 | (word.data & 0xFFFFFFFF))
+
+
+def event_word(interval, overflow_count):
+    return 1 << 47 | 1 << 46 | 1 << 42 | (interval & 0xFF) << 32 | (overflow_count & 0xFFFF)
+
+
+class Row:
+    __slots__ = ("closed", "suspect", "bad", "interval")
+
+    def __init__(self):
+        self.closed = False
+        self.suspect = False
+        self.bad = False
+        self.interval = None
+
+
+class BankWriter:
+    def __init__(self, track):
+        self.track = track
+        self.bank = [None] * 256
+        self.in_reset = False
+        self.clear()
+
+    def clear(self):
+        self.rows = [Row() for _ in range(16)]
+        self.first_confirmed = None
+        self.newest_closed = None
+
+    def close(self, interval, suspect):
+        row = self.rows[interval & 15]
+        row.closed = True
+        row.suspect = suspect
+        row.bad = False
+        row.interval = interval
+        self.newest_closed = interval
+        if self.first_confirmed is None:
+            self.first_confirmed = interval
+
+    def ready(self, interval):
+        row = self.rows[interval & 15]
+        return row.closed and not row.bad and row.interval == interval
+
+    def far(self, interval):
+        return self.newest_closed is not None and ahead(self.newest_closed, interval) >= FAR_SPREAD
+
+
+class Aligner:
+    def __init__(self, tracks=TRACKS, clear_rows_on_reset=True):
+        self.writers = [BankWriter(track) for track in range(tracks)]
+        self.clear_rows_on_reset = clear_rows_on_reset
+        self.active = set()
+        self.read_interval = 0
+        self.read_codeword = 0
+        self.cursor = 0
+        self.started = False
+        self.buffer = deque()
+        self.pending_events = deque()
+        self.output = []
+        self.released = []
+        self.counts = {"drop": 0, "skew": 0, "overflow": 0, "lost": 0}
+        self.log = []
+
+    # bank writer
+    def write(self, track, word, cycle):
+        writer = self.writers[track]
+        if track in self.active and ahead(word.interval, self.read_interval) >= OVERWRITE_SPREAD:
+            self.counts["drop"] += 1
+            return
+        if word.codeword == 0:
+            closing = (word.interval - 1) & 0xFF
+            if word.status in (STATUS_CLEAN, STATUS_SUSPECT):
+                writer.close(closing, word.status == STATUS_SUSPECT)
+            elif word.status == STATUS_BAD:
+                writer.rows[closing & 15].bad = True
+                writer.rows[closing & 15].closed = False
+                if writer.first_confirmed is None:
+                    writer.first_confirmed = word.interval
+            elif writer.first_confirmed is not None:
+                # a fresh candidate after confirmation means the lane withdrew
+                writer.first_confirmed = None
+                writer.newest_closed = None
+                self.remove(track, cycle, "withdrawn")
+            row = writer.rows[word.interval & 15]
+            row.closed = False
+            row.suspect = False
+            row.bad = False
+        writer.bank[(word.interval & 15) << 4 | word.codeword] = word
+
+    def remove(self, track, cycle, reason):
+        if track in self.active:
+            self.active.discard(track)
+            self.log.append((cycle, "remove", track, reason))
+
+    def reset_group(self, group, cycle, asserted):
+        for track in range(4 * group, 4 * group + 4):
+            writer = self.writers[track]
+            writer.in_reset = asserted
+            if asserted:
+                self.remove(track, cycle, "group reset")
+                if self.clear_rows_on_reset:
+                    writer.clear()
+                else:
+                    writer.first_confirmed = None
+                    writer.newest_closed = None
+
+    # aligner
+    def confirmed(self, track):
+        writer = self.writers[track]
+        return writer.first_confirmed is not None and not writer.in_reset
+
+    def next_codeword(self):
+        self.cursor = 0
+        self.started = False
+        if self.read_codeword == 15:
+            self.read_codeword = 0
+            self.read_interval = (self.read_interval + 1) & 0xFF
+        else:
+            self.read_codeword += 1
+
+    def step(self, cycle):
+        if not self.active:
+            candidates = [track for track in range(len(self.writers)) if self.confirmed(track)]
+            if not candidates:
+                return
+            first = candidates[0]
+            self.read_interval = self.writers[first].first_confirmed
+            self.read_codeword = 0
+            self.cursor = 0
+            self.started = False
+            self.active.add(first)
+            self.log.append((cycle, "load", first, self.read_interval))
+
+        if self.read_codeword == 0 and not self.started:
+            for track in range(len(self.writers)):
+                if track not in self.active and self.confirmed(track):
+                    if 0 <= ahead(self.read_interval, self.writers[track].first_confirmed) < 128:
+                        self.active.add(track)
+                        self.log.append((cycle, "join", track, self.read_interval))
+
+        following = [track for track in sorted(self.active) if track >= self.cursor]
+        if not following:
+            self.next_codeword()
+            following = [track for track in sorted(self.active) if track >= self.cursor]
+            if not following:
+                return
+        track = following[0]
+        writer = self.writers[track]
+        ready = writer.ready(self.read_interval)
+        far = any(self.writers[other].far(self.read_interval) for other in self.active)
+        credit = len(self.buffer) < BUFFER_ENTRIES
+
+        if far and not ready:
+            self.active.discard(track)
+            self.counts["skew"] += 1
+            self.log.append((cycle, "skew", track, self.read_interval))
+            return
+        if far and ready and not credit:
+            self.read_interval = (self.read_interval + 1) & 0xFF
+            self.read_codeword = 0
+            self.cursor = 0
+            self.started = False
+            self.counts["overflow"] += 1
+            self.pending_events.append(event_word(self.read_interval, self.counts["overflow"]))
+            self.log.append((cycle, "discard", self.read_interval))
+            return
+        if not credit:
+            return
+        if self.pending_events:
+            self.buffer.append(self.pending_events.popleft())
+            return
+        if not ready:
+            return
+
+        word = writer.bank[(self.read_interval & 15) << 4 | self.read_codeword]
+        interval = self.read_interval
+        codeword = self.read_codeword
+        self.cursor = track + 1
+        self.started = True
+        if not any(other > track for other in self.active):
+            self.next_codeword()
+        if word is None or word.interval != interval or word.codeword != codeword:
+            self.counts["lost"] += 1
+            return
+        suspect = writer.rows[interval & 15].suspect
+        self.buffer.append(codeword_word(track, word, suspect))
+        self.released.append((track, word.interval, word.codeword, word.data,
+                              1 if suspect else int(word.slip), 0 if suspect else word.confidence,
+                              int(word.parity_error), cycle))
+
+    def run(self, arrivals, resets=(), ready=None, cycles=None):
+        """arrivals: (cycle, track, FifoWord); resets: (start, end, group) in core cycles."""
+        queues = [deque() for _ in self.writers]
+        arrivals = sorted(arrivals, key=lambda item: item[0])
+        if cycles is None:
+            cycles = (arrivals[-1][0] if arrivals else 0) + 40 * 16 * 16
+        position = 0
+        for cycle in range(cycles):
+            for start, end, group in resets:
+                if cycle == start:
+                    self.reset_group(group, cycle, True)
+                    for track in range(4 * group, 4 * group + 4):
+                        queues[track].clear()
+                if cycle == end:
+                    self.reset_group(group, cycle, False)
+            while position < len(arrivals) and arrivals[position][0] <= cycle:
+                _, track, word = arrivals[position]
+                if not self.writers[track].in_reset:
+                    queues[track].append(word)
+                position += 1
+            for track, queue in enumerate(queues):
+                if queue:
+                    self.write(track, queue.popleft(), cycle)
+            self.step(cycle)
+            if self.buffer and (ready is None or ready(cycle)):
+                self.output.append(self.buffer.popleft())
+        return self.output

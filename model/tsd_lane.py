@@ -1,0 +1,324 @@
+from track import MARK_BITS, SLOT_BITS, SLOTS, INTERVAL_BITS
+
+METRIC_MAX = 1023
+METRIC_TOP = 512
+
+STATUS_NONE = 0b00
+STATUS_BAD = 0b01
+STATUS_CLEAN = 0b10
+STATUS_SUSPECT = 0b11
+
+MARK_SIGNS = tuple(-1 if bit else 1 for bit in MARK_BITS)
+
+
+def confidence_code(margin, penalty):
+    if margin >= penalty:
+        return 3
+    if margin >= penalty >> 1:
+        return 2
+    if margin >= penalty >> 2:
+        return 1
+    return 0
+
+
+class FifoWord:
+    __slots__ = ("data", "interval", "codeword", "slip", "confidence", "parity_error",
+                 "status", "time", "slot", "start")
+
+    def __init__(self, **fields):
+        for name in self.__slots__:
+            setattr(self, name, fields.get(name))
+
+    def stored(self):
+        return ((self.interval & 0xFF) << 40 | (self.codeword & 0xF) << 36 | int(self.slip) << 35
+                | (self.confidence & 3) << 33 | int(self.parity_error) << 32 | (self.data & 0xFFFFFFFF))
+
+    def pack(self):
+        return (self.status & 3) << 48 | self.stored()
+
+    def __repr__(self):
+        return (f"FifoWord(t={self.time}, slot={self.slot}, interval={self.interval}, "
+                f"codeword={self.codeword}, data={self.data:#010x}, slip={int(self.slip)}, "
+                f"confidence={self.confidence}, parity_error={int(self.parity_error)}, "
+                f"status={self.status:02b}, start={self.start})")
+
+
+class Slot:
+    def __init__(self, number, hit, interval, num_phases):
+        self.number = number
+        self.hit = hit
+        self.base = hit - 23
+        self.centre = 0
+        self.metrics = [0] * num_phases
+        self.exchange = 0
+        self.records = {}
+        self.first_interval = interval
+        self.writing_interval = interval
+        self.written = set()
+        self.row_hit = False
+        self.confirmed = False
+        self.misses = 0
+        self.last_mark = None
+        self.last_offset = None
+        self.status = STATUS_NONE
+
+    def interval_of(self, slot_count):
+        return (self.first_interval + slot_count // SLOTS) & 0xFF
+
+
+class Lane:
+    def __init__(self, threshold=320, slip_penalty=32, miss_limit=2, num_phases=7, depth=3,
+                 recentre=True, bad_rule="row"):
+        assert num_phases % 2 == 1
+        self.threshold = threshold
+        self.penalty = slip_penalty
+        self.miss_limit = max(miss_limit, 1)
+        self.num_phases = num_phases
+        self.half = (num_phases - 1) // 2
+        self.depth = depth
+        self.recentre = recentre
+        self.bad_rule = bad_rule
+        self.soft = []
+        self.hard = []
+        self.magnitude = []
+        self.score = []
+        self.cost = []
+        self.flush_point = 0
+        self.slots = [None, None]
+        self.pending = []
+        self.words = []
+        self.events = []
+
+    # input
+    def run(self, values):
+        for value in values:
+            self.push(int(value))
+        return self.words
+
+    def flush(self):
+        self.flush_point = len(self.soft)
+        self.slots = [None, None]
+        self.pending = []
+        self.events.append(("flush", self.flush_point))
+
+    def hard_at(self, position):
+        return self.hard[position] if position >= self.flush_point else 0
+
+    def magnitude_at(self, position):
+        return self.magnitude[position] if position >= self.flush_point else 0
+
+    def push(self, value):
+        assert -32 <= value <= 31
+        t = len(self.soft)
+        self.soft.append(value)
+        self.hard.append(1 if value < 0 else 0)
+        self.magnitude.append(min(abs(value), 31))
+
+        # correlator
+        score = 0
+        cost = 0
+        for i in range(24):
+            position = t - 23 + i
+            if position < self.flush_point or position < 0:
+                continue
+            score += MARK_SIGNS[i] * self.soft[position]
+            if self.hard[position] != MARK_BITS[i]:
+                cost += self.magnitude[position]
+        self.score.append(score)
+        self.cost.append(cost)
+
+        for number in (0, 1):
+            if self.slots[number] is not None:
+                self.step(self.slots[number], t)
+
+        if not any(slot is not None and slot.confirmed for slot in self.slots):
+            self.acquire(t)
+
+    # acquisition
+    def acquire(self, t):
+        if t - self.flush_point >= 23 and self.score[t] >= self.threshold:
+            self.pending.append(t)
+            self.events.append(("hit", t, self.score[t]))
+        while self.pending and self.pending[0] + 9 <= t:
+            hit = self.pending.pop(0)
+            field = [self.hard_at(position) for position in range(hit + 1, hit + 10)]
+            if sum(field) & 1:
+                continue
+            if any(slot is not None and 0 < hit - slot.hit <= self.half for slot in self.slots):
+                continue
+            if None not in self.slots:
+                self.events.append(("busy", t, hit))
+                continue
+            number = self.slots.index(None)
+            index = 0
+            for bit in field[:8]:
+                index = (index << 1) | bit
+            slot = Slot(number, hit, index, self.num_phases)
+            self.slots[number] = slot
+            self.events.append(("open", t, number, hit, index))
+            for position in range(max(hit - self.half, 0), t + 1):
+                self.step(slot, position)
+
+    # branch metrics
+    def parity_cost(self, end, length):
+        ones = 0
+        weakest = 31
+        for position in range(end - length + 1, end + 1):
+            ones += self.hard_at(position)
+            weakest = min(weakest, self.magnitude_at(position))
+        failed = (ones & 1) == 1 if length == 9 else (ones & 1) == 0
+        return weakest if failed else 0
+
+    def branch(self, slot, state, t):
+        offset = slot.centre + state - self.half
+        grid = t - slot.base - offset
+        if grid < 0:
+            return 0
+        within = grid % INTERVAL_BITS
+        bit = within % SLOT_BITS
+        if within == 23:
+            return self.cost[t]
+        if bit == SLOT_BITS - 1:
+            return self.parity_cost(t, 9 if within == SLOT_BITS - 1 else SLOT_BITS)
+        return 0
+
+    # trellis
+    def exchange_time(self, slot):
+        return slot.base + slot.centre + SLOT_BITS * slot.exchange + SLOT_BITS + self.half
+
+    def step(self, slot, t):
+        metrics = slot.metrics
+        normalize = min(metrics) >= METRIC_TOP
+        if t == self.exchange_time(slot):
+            assert all(self.branch(slot, state, t) == 0 for state in range(self.num_phases))
+            self.exchange(slot, t, normalize)
+            return
+        for state in range(self.num_phases):
+            metric = self.branch(slot, state, t)
+            if metric:
+                metrics[state] = min(METRIC_MAX, metrics[state] + metric)
+        if normalize:
+            slot.metrics = [metric - METRIC_TOP for metric in metrics]
+
+    def exchange(self, slot, t, normalize):
+        before = slot.metrics
+        count = self.num_phases
+        ranked = sorted(range(count), key=lambda state: (before[state], state))
+        best = ranked[0]
+        margin = before[ranked[1]] - before[best]
+        after = []
+        sources = []
+        for state in range(count):
+            metric = before[state]
+            source = state
+            if state > 0 and min(METRIC_MAX, before[state - 1] + self.penalty) < metric:
+                metric = min(METRIC_MAX, before[state - 1] + self.penalty)
+                source = state - 1
+            if state < count - 1 and min(METRIC_MAX, before[state + 1] + self.penalty) < metric:
+                metric = min(METRIC_MAX, before[state + 1] + self.penalty)
+                source = state + 1
+            after.append(metric - METRIC_TOP if normalize else metric)
+            sources.append(slot.centre + source - self.half)
+        slot.metrics = after
+        current = slot.exchange
+        slot.records[current] = (slot.centre, sources, slot.centre + best - self.half, margin)
+        slot.exchange += 1
+        slot.records.pop(current - self.depth - 1, None)
+        if current < self.depth:
+            return
+
+        # traceback
+        offset = slot.records[current][2]
+        for earlier in range(current - 1, current - self.depth - 1, -1):
+            centre, sources, _, _ = slot.records[earlier]
+            index = offset - centre + self.half
+            if 0 <= index < count:
+                offset = sources[index]
+        cut = current - self.depth
+        start = slot.base + offset + SLOT_BITS * cut
+        confidence = confidence_code(slot.records[cut][3], self.penalty)
+        if cut % SLOTS == 0:
+            self.resync(slot, cut, offset, start, t)
+        else:
+            self.codeword(slot, cut, offset, start, confidence, t)
+
+    # framer
+    def codeword(self, slot, cut, offset, start, confidence, t):
+        bits = [self.hard_at(position) for position in range(start, start + SLOT_BITS)]
+        data = 0
+        for bit in bits[0:16] + bits[17:33]:
+            data = (data << 1) | bit
+        interval = slot.interval_of(cut)
+        codeword = cut % SLOTS - 1
+        word = FifoWord(data=data, interval=interval, codeword=codeword,
+                        slip=slot.last_offset is not None and offset != slot.last_offset,
+                        confidence=confidence, parity_error=(sum(bits) & 1) == 0,
+                        status=slot.status if codeword == 0 else STATUS_NONE,
+                        time=t, slot=slot.number, start=start)
+        slot.last_offset = offset
+        self.words.append(word)
+        slot.written.add(codeword)
+        other = self.slots[1 - slot.number]
+        if other is not None and (interval & 15) == (other.writing_interval & 15):
+            if self.bad_rule == "row" or codeword in other.written:
+                other.row_hit = True
+
+    def resync(self, slot, cut, offset, start, t):
+        field = [self.hard_at(position) for position in range(start + 24, start + 33)]
+        index = 0
+        for bit in field[:8]:
+            index = (index << 1) | bit
+        if cut == 0:
+            slot.last_mark = offset
+            slot.status = STATUS_NONE
+            return
+        expected = slot.interval_of(cut)
+        passed = (self.score[start + 23] >= self.threshold and sum(field) & 1 == 0
+                  and index == expected)
+        moved = offset != slot.last_mark
+        if passed:
+            status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT if moved else STATUS_CLEAN
+            slot.misses = 0
+            if not slot.confirmed:
+                slot.confirmed = True
+                self.events.append(("confirm", t, slot.number, (expected - 1) & 0xFF))
+                self.close_other(slot, t)
+        elif not slot.confirmed:
+            self.events.append(("drop", t, slot.number, "check"))
+            self.slots[slot.number] = None
+            return
+        else:
+            status = STATUS_SUSPECT
+            slot.misses += 1
+            self.events.append(("miss", t, slot.number, expected))
+            if slot.misses >= self.miss_limit:
+                self.events.append(("drop", t, slot.number, "missed marks"))
+                self.slots[slot.number] = None
+                return
+        slot.status = status
+        slot.last_mark = offset
+        slot.row_hit = False
+        slot.written = set()
+        slot.writing_interval = expected
+        if passed and self.recentre and offset != slot.centre:
+            self.shift(slot, offset, t)
+
+    def close_other(self, slot, t):
+        other = self.slots[1 - slot.number]
+        self.pending = []
+        if other is None:
+            return
+        self.slots[other.number] = None
+        self.events.append(("drop", t, other.number, "other confirmed"))
+        self.words = [word for word in self.words if not (word.time == t and word.slot == other.number)]
+
+    # recentring
+    def shift(self, slot, offset, t):
+        move = offset - slot.centre
+        count = self.num_phases
+        kept = [slot.metrics[state + move] for state in range(count) if 0 <= state + move < count]
+        fill = max(kept) if kept else 0
+        slot.metrics = [slot.metrics[state + move] if 0 <= state + move < count else fill
+                        for state in range(count)]
+        slot.centre = offset
+        self.events.append(("recentre", t, slot.number, move))
