@@ -1,0 +1,72 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 6
+
+STAGE := flow/stage.sh
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+GROUP_RTL := $(call rtl_files,designs/tsd_group.json)
+TOP_RTL := $(call rtl_files,design.json)
+
+GROUP := build/tsd_group
+TOP := build/tsd_top
+SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+.PHONY: all synth floorplan place abstract group-synth group-floorplan group-place group-abstract \
+  top-synth top-floorplan top-place ci_place check_floorplan early FORCE
+
+all: place abstract
+
+synth: group-synth top-synth
+floorplan: group-floorplan top-floorplan
+place: group-place top-place
+abstract: group-abstract
+
+# one own stage: $(1) build folder, $(2) script, $(3) log name
+openroad_stage = env TSD_BUILD=$(1) $(OPENROAD) -log $(1)/logs/$(3).log $(2)
+
+# partition stages, in $(1), through placement
+GROUP_COMMON := flow/common.tcl constraints/tsd_group_func.sdc
+define group_flow
+$(1)/1_synth.v: FORCE
+	$(STAGE) $$@ $(GROUP_RTL) flow/tsd_group/config.mk flow/synth.sh -- flow/synth.sh tsd_group $(1) $(GROUP_RTL)
+
+$(1)/2_1_floorplan.odb: $(1)/1_synth.v FORCE
+	$(STAGE) $$@ $$< $(GROUP_COMMON) flow/tsd_group/floorplan.tcl -- \
+	  $$(call openroad_stage,$(1),flow/tsd_group/floorplan.tcl,2_1_floorplan)
+
+$(1)/2_2_scan.odb: $(1)/2_1_floorplan.odb FORCE
+	$(STAGE) $$@ $$< $(GROUP_COMMON) flow/tsd_group/scan.tcl -- \
+	  $$(call openroad_stage,$(1),flow/tsd_group/scan.tcl,2_2_scan)
+
+$(1)/2_3_pdn.odb: $(1)/2_2_scan.odb FORCE
+	$(STAGE) $$@ $$< $(GROUP_COMMON) flow/tsd_group/pdn.tcl -- \
+	  $$(call openroad_stage,$(1),flow/tsd_group/pdn.tcl,2_3_pdn)
+
+$(1)/3_place.odb: $(1)/2_3_pdn.odb FORCE
+	$(STAGE) $$@ $$< $(GROUP_COMMON) flow/tsd_group/place.tcl flow/scan_chains.tcl =$(2) -- \
+	  env $(2) $$(call openroad_stage,$(1),flow/tsd_group/place.tcl,3_place)
+endef
+
+$(eval $(call group_flow,$(GROUP),TSD_PLACE=full))
+$(eval $(call group_flow,$(GROUP)/ci,TSD_PLACE=global))
+
+group-synth: $(GROUP)/1_synth.v
+group-floorplan: $(GROUP)/2_3_pdn.odb
+group-place: $(GROUP)/3_place.odb
+
+# partition abstract for the top, each corner in its own session
+GROUP_VIEWS := $(GROUP)/tsd_group.lef $(GROUP)/tsd_group_slow.lib $(GROUP)/tsd_group_typ.lib $(GROUP)/tsd_group_fast.lib
+$(GROUP)/tsd_group_%.lib: $(GROUP)/3_place.odb FORCE
+	$(STAGE) $@ $< flow/tsd_group/abstract.tcl constraints/tsd_group_func.sdc -- \
+	  env TSD_CORNER=$* $(call openroad_stage,$(GROUP),flow/tsd_group/abstract.tcl,4_abstract_$*)
+$(GROUP)/tsd_group.lef: $(GROUP)/tsd_group_typ.lib
+group-abstract: $(GROUP_VIEWS)
+
+# continuous integration: partition through global placement, top synthesis
+ci_place: $(GROUP)/ci/3_place.odb $(TOP)/ci/1_synth.v
+	TSD_BUILD=$(GROUP)/ci $(OPENROAD) -log $(GROUP)/ci/logs/ci_checks.log flow/ci_checks.tcl
+
+check_floorplan: $(GROUP)/ci/3_place.odb
+	TSD_BUILD=$(GROUP)/ci $(OPENROAD) -log $(GROUP)/ci/logs/check_floorplan.log scripts/check_floorplan.tcl
