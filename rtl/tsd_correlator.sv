@@ -1,0 +1,184 @@
+module tsd_correlator #(
+  parameter int HISTORY = 150
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               hard,
+  input  logic [4:0]         magnitude,
+  input  logic               minus_full,
+  input  logic [9:0]         threshold,
+  output logic [HISTORY-1:0] history,
+  output logic [9:0]         mark_cost,
+  output logic               mark_hit,
+  output logic [4:0]         index_cost,
+  output logic [4:0]         word_cost
+);
+
+  // the newest bit is at index 0, and mark bit i is the one sent i bits before the last
+  localparam logic [23:0] MARK = 24'h15836F;
+
+  logic [32:0][4:0] reliability;
+  logic [23:0]      minus_history;
+  logic [9:0]       total;
+  logic             index_parity;
+  logic             word_parity;
+
+  // sliding window: hard bits, magnitudes, -32 flags, sum of absolute values, parities
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history       <= '0;
+      reliability   <= '0;
+      minus_history <= '0;
+      total         <= '0;
+      index_parity  <= 1'b0;
+      word_parity   <= 1'b0;
+    end else begin
+      history       <= {history[HISTORY-2:0], hard};
+      reliability   <= {reliability[31:0], magnitude};
+      minus_history <= {minus_history[22:0], minus_full};
+      total         <= total + {4'd0, minus_full, magnitude} - {4'd0, minus_history[23], reliability[23]};
+      index_parity  <= index_parity ^ hard ^ history[8];
+      word_parity   <= word_parity ^ hard ^ history[32];
+    end
+  end
+
+  // stage 1: mismatch costs in groups of four, -32 count, minimum magnitudes in groups of eight
+  logic [5:0][6:0] partial;
+  logic [3:0]      minus_count;
+  logic [3:0][4:0] group_minimum;
+
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      partial[g] = '0;
+      for (int i = 4 * g; i < 4 * g + 4; i++) begin
+        if (history[i] != MARK[i]) begin
+          partial[g] = partial[g] + 7'(reliability[i]);
+        end
+      end
+    end
+  end
+
+  // a mismatched -32 counts 32 in the score but 31 in the cost
+  always_comb begin
+    minus_count = '0;
+    for (int i = 0; i < 24; i++) begin
+      if (!MARK[i] && minus_history[i]) begin
+        minus_count = minus_count + 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_minimum[g] = reliability[8 * g];
+      for (int i = 8 * g + 1; i < 8 * g + 8; i++) begin
+        if (reliability[i] < group_minimum[g]) begin
+          group_minimum[g] = reliability[i];
+        end
+      end
+    end
+  end
+
+  logic [5:0][6:0] partial_q;
+  logic [3:0]      minus_count_q;
+  logic [9:0]      total_q;
+  logic [3:0][4:0] group_minimum_q;
+  logic [4:0]      ninth_q;
+  logic [4:0]      last_q;
+  logic            index_parity_q;
+  logic            word_parity_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_q       <= '0;
+      minus_count_q   <= '0;
+      total_q         <= '0;
+      group_minimum_q <= '0;
+      ninth_q         <= '0;
+      last_q          <= '0;
+      index_parity_q  <= 1'b0;
+      word_parity_q   <= 1'b0;
+    end else begin
+      partial_q       <= partial;
+      minus_count_q   <= minus_count;
+      total_q         <= total;
+      group_minimum_q <= group_minimum;
+      ninth_q         <= reliability[8];
+      last_q          <= reliability[32];
+      index_parity_q  <= index_parity;
+      word_parity_q   <= word_parity;
+    end
+  end
+
+  // stage 2: mark cost, score offset, window minima
+  logic [9:0]         cost;
+  logic signed [12:0] offset;
+  logic [4:0]         index_minimum;
+  logic [4:0]         low_minimum;
+  logic [4:0]         high_minimum;
+  logic [4:0]         word_minimum;
+
+  always_comb begin
+    cost = '0;
+    for (int g = 0; g < 6; g++) begin
+      cost = cost + 10'(partial_q[g]);
+    end
+  end
+
+  assign offset        = $signed({3'd0, total_q}) - $signed({3'd0, threshold}) - $signed({8'd0, minus_count_q, 1'b0});
+  assign index_minimum = ninth_q < group_minimum_q[0] ? ninth_q : group_minimum_q[0];
+  assign low_minimum   = group_minimum_q[1] < group_minimum_q[0] ? group_minimum_q[1] : group_minimum_q[0];
+  assign high_minimum  = group_minimum_q[3] < group_minimum_q[2] ? group_minimum_q[3] : group_minimum_q[2];
+
+  always_comb begin
+    word_minimum = high_minimum < low_minimum ? high_minimum : low_minimum;
+    if (last_q < word_minimum) begin
+      word_minimum = last_q;
+    end
+  end
+
+  logic [9:0]         cost_q;
+  logic signed [12:0] offset_q;
+  logic [4:0]         index_minimum_q;
+  logic [4:0]         word_minimum_q;
+  logic               index_parity_qq;
+  logic               word_parity_qq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cost_q          <= '0;
+      offset_q        <= '0;
+      index_minimum_q <= '0;
+      word_minimum_q  <= '0;
+      index_parity_qq <= 1'b0;
+      word_parity_qq  <= 1'b0;
+    end else begin
+      cost_q          <= cost;
+      offset_q        <= offset;
+      index_minimum_q <= index_minimum;
+      word_minimum_q  <= word_minimum;
+      index_parity_qq <= index_parity_q;
+      word_parity_qq  <= word_parity_q;
+    end
+  end
+
+  // stage 3: score against threshold, parity costs; the index field has even parity, a codeword odd
+  logic signed [12:0] margin;
+
+  assign margin = offset_q - $signed({2'd0, cost_q, 1'b0});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_cost  <= '0;
+      mark_hit   <= 1'b0;
+      index_cost <= '0;
+      word_cost  <= '0;
+    end else begin
+      mark_cost  <= cost_q;
+      mark_hit   <= margin >= 0;
+      index_cost <= index_parity_qq ? index_minimum_q : 5'd0;
+      word_cost  <= word_parity_qq ? 5'd0 : word_minimum_q;
+    end
+  end
+
+endmodule

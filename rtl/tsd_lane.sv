@@ -1,0 +1,148 @@
+module tsd_lane #(
+  parameter int NUM_PHASES = 7
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        flush,
+  input  logic [5:0]  soft_value,
+  input  logic        valid,
+  input  logic [9:0]  threshold,
+  input  logic [5:0]  penalty,
+  input  logic [1:0]  miss_limit,
+  input  logic        full,
+  output logic        write,
+  output logic [49:0] write_data
+);
+
+  // the framer cuts each slot a fixed time after its exchange, which sets the history length
+  localparam int HALF    = (NUM_PHASES - 1) / 2;
+  localparam int HISTORY = $clog2(NUM_PHASES) + 141 + 2 * HALF;
+
+  // input stage, on the free-running clock
+  logic       valid_q;
+  logic       hard;
+  logic [4:0] magnitude;
+  logic       minus_full;
+
+  tsd_input_stage u_input (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .soft_value (soft_value),
+    .valid      (valid),
+    .flush      (flush),
+    .valid_q    (valid_q),
+    .hard       (hard),
+    .magnitude  (magnitude),
+    .minus_full (minus_full)
+  );
+
+  // the lane advances one bit on each valid cycle, and on every cycle of a flush
+  logic advance;
+  logic lane_clk;
+
+  assign advance = valid_q | flush;
+
+  tsd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // correlator
+  logic [HISTORY-1:0] history;
+  logic [9:0]         mark_cost;
+  logic               mark_hit;
+  logic [4:0]         index_cost;
+  logic [4:0]         word_cost;
+
+  tsd_correlator #(
+    .HISTORY (HISTORY)
+  ) u_correlator (
+    .clk        (lane_clk),
+    .rst_n      (rst_n),
+    .hard       (hard),
+    .magnitude  (magnitude),
+    .minus_full (minus_full),
+    .threshold  (threshold),
+    .history    (history),
+    .mark_cost  (mark_cost),
+    .mark_hit   (mark_hit),
+    .index_cost (index_cost),
+    .word_cost  (word_cost)
+  );
+
+  // acquisition
+  logic [1:0]                 active;
+  logic [1:0]                 confirmed;
+  logic [1:0]                 confirm;
+  logic [1:0]                 open;
+  logic [7:0]                 open_interval;
+  logic [NUM_PHASES-1:0][9:0] open_metric;
+
+  tsd_acquire #(
+    .NUM_PHASES (NUM_PHASES)
+  ) u_acquire (
+    .clk           (lane_clk),
+    .rst_n         (rst_n),
+    .flush         (flush),
+    .field         (history[11:3]),
+    .mark_hit      (mark_hit),
+    .mark_cost     (mark_cost),
+    .index_cost    (index_cost),
+    .active        (active),
+    .confirmed     (|confirmed),
+    .open          (open),
+    .open_interval (open_interval),
+    .open_metric   (open_metric)
+  );
+
+  // two candidate slots; slot 0 wins a confirmation in the same cycle
+  logic [1:0]        close;
+  logic [1:0]        accept;
+  logic [1:0]        word_valid;
+  logic [1:0][49:0]  word;
+  logic              written;
+
+  assign close[1] = confirm[0];
+  assign close[0] = confirm[1] & ~confirm[0];
+
+  for (genvar s = 0; s < 2; s++) begin : gen_slot
+    tsd_slot #(
+      .NUM_PHASES (NUM_PHASES),
+      .HISTORY    (HISTORY)
+    ) u_slot (
+      .clk           (lane_clk),
+      .rst_n         (rst_n),
+      .flush         (flush),
+      .penalty       (penalty),
+      .miss_limit    (miss_limit),
+      .history       (history),
+      .mark_cost     (mark_cost),
+      .mark_hit      (mark_hit),
+      .index_cost    (index_cost),
+      .word_cost     (word_cost),
+      .open          (open[s]),
+      .open_interval (open_interval),
+      .open_metric   (open_metric),
+      .close         (close[s]),
+      .other_written (written && accept[1-s]),
+      .other_row     (word[1-s][43:40]),
+      .accept        (accept[s]),
+      .active        (active[s]),
+      .confirmed     (confirmed[s]),
+      .confirm       (confirm[s]),
+      .word_valid    (word_valid[s]),
+      .word          (word[s])
+    );
+  end
+
+  // one FIFO write port, slot 0 first; a word that meets a full FIFO is lost
+  assign accept[0]  = word_valid[0];
+  assign accept[1]  = word_valid[1] & ~word_valid[0];
+  assign write      = advance & (|word_valid);
+  assign write_data = word_valid[0] ? word[0] : word[1];
+  assign written    = ~full;
+
+endmodule

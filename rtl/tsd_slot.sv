@@ -1,0 +1,443 @@
+module tsd_slot #(
+  parameter int NUM_PHASES = 7,
+  parameter int HISTORY    = 150
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       flush,
+  input  logic [5:0]                 penalty,
+  input  logic [1:0]                 miss_limit,
+  input  logic [HISTORY-1:0]         history,
+  input  logic [9:0]                 mark_cost,
+  input  logic                       mark_hit,
+  input  logic [4:0]                 index_cost,
+  input  logic [4:0]                 word_cost,
+  input  logic                       open,
+  input  logic [7:0]                 open_interval,
+  input  logic [NUM_PHASES-1:0][9:0] open_metric,
+  input  logic                       close,
+  input  logic                       other_written,
+  input  logic [3:0]                 other_row,
+  input  logic                       accept,
+  output logic                       active,
+  output logic                       confirmed,
+  output logic                       confirm,
+  output logic                       word_valid,
+  output logic [49:0]                word
+);
+
+  localparam int HALF = (NUM_PHASES - 1) / 2;
+  localparam int LAST = NUM_PHASES - 1;
+
+  localparam logic [1:0] KIND_MARK  = 2'd0;
+  localparam logic [1:0] KIND_INDEX = 2'd1;
+  localparam logic [1:0] KIND_WORD  = 2'd2;
+
+  localparam logic [1:0] STATUS_NONE    = 2'b00;
+  localparam logic [1:0] STATUS_BAD     = 2'b01;
+  localparam logic [1:0] STATUS_CLEAN   = 2'b10;
+  localparam logic [1:0] STATUS_SUSPECT = 2'b11;
+
+  // position of the current bit on the nominal grid
+  logic [4:0] slot_index;
+  logic [5:0] bit_index;
+  logic [7:0] interval;
+  logic       opening;
+
+  // check of a resync field, taken one cycle after its cut
+  logic              check;
+  logic              check_opening;
+  logic              check_good;
+  logic              survive;
+  logic              recentre;
+  logic signed [3:0] shift;
+  logic              drop;
+  logic              stop;
+
+  assign stop = flush | close | drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_index <= '0;
+      bit_index  <= '0;
+      interval   <= '0;
+      opening    <= 1'b0;
+    end else if (open) begin
+      slot_index <= 5'd1;
+      bit_index  <= 6'd0;
+      interval   <= open_interval;
+      opening    <= 1'b1;
+    end else if (recentre) begin
+      bit_index  <= bit_index + 6'd1 - 6'(shift);
+    end else if (bit_index == 6'd32) begin
+      bit_index <= 6'd0;
+      if (slot_index == 5'd16) begin
+        slot_index <= 5'd0;
+        interval   <= interval + 8'd1;
+        opening    <= 1'b0;
+      end else begin
+        slot_index <= slot_index + 5'd1;
+      end
+    end else begin
+      bit_index <= bit_index + 6'd1;
+    end
+  end
+
+  // Branch metric events walk across the states, one state a bit, starting
+  // at the lowest offset. A slot opens nine bits after its hit, on the index
+  // event of the state one bit later than the hit.
+  logic [NUM_PHASES-1:0] walker;
+  logic [1:0]            kind;
+  logic                  start_mark;
+  logic                  start_end;
+
+  assign start_mark = slot_index == 5'd0 && bit_index == 6'(22 - HALF);
+  assign start_end  = bit_index == 6'(31 - HALF);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walker <= '0;
+      kind   <= KIND_MARK;
+    end else if (open) begin
+      walker <= NUM_PHASES'(1) << (HALF + 1);
+      kind   <= KIND_INDEX;
+    end else if (start_mark) begin
+      walker <= NUM_PHASES'(1);
+      kind   <= KIND_MARK;
+    end else if (start_end) begin
+      walker <= NUM_PHASES'(1);
+      kind   <= slot_index == 5'd0 ? KIND_INDEX : KIND_WORD;
+    end else begin
+      walker <= walker << 1;
+    end
+  end
+
+  logic [9:0] event_cost;
+
+  always_comb begin
+    case (kind)
+      KIND_MARK:  event_cost = mark_cost;
+      KIND_INDEX: event_cost = {5'd0, index_cost};
+      default:    event_cost = {5'd0, word_cost};
+    endcase
+  end
+
+  // mark score at or above threshold, per state, for the check
+  logic [NUM_PHASES-1:0] passed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed <= '0;
+    end else if (kind == KIND_MARK) begin
+      for (int p = 0; p < NUM_PHASES; p++) begin
+        if (walker[p]) begin
+          passed[p] <= mark_hit;
+        end
+      end
+    end
+  end
+
+  // trellis, with recentring applied one state a cycle
+  logic                       exchange_in;
+  logic                       stepping;
+  logic                       step_up;
+  logic [2:0]                 steps;
+  logic [9:0]                 fill;
+  logic                       load;
+  logic [NUM_PHASES-1:0][9:0] load_metric;
+  logic [NUM_PHASES-1:0][9:0] metric;
+  logic                       exchange;
+  logic [NUM_PHASES-1:0][1:0] decision;
+
+  assign exchange_in = active && bit_index == 6'(HALF);
+  assign stepping    = steps != '0;
+  assign load        = open | stepping;
+
+  for (genvar p = 0; p < NUM_PHASES; p++) begin : gen_load
+    logic [9:0] above;
+    logic [9:0] below;
+
+    if (p == LAST) begin : gen_top
+      assign above = fill;
+    end else begin : gen_inner_above
+      assign above = metric[p+1];
+    end
+    if (p == 0) begin : gen_bottom
+      assign below = fill;
+    end else begin : gen_inner_below
+      assign below = metric[p-1];
+    end
+
+    always_comb begin
+      if (open) begin
+        load_metric[p] = open_metric[p];
+      end else if (step_up) begin
+        load_metric[p] = above;
+      end else begin
+        load_metric[p] = below;
+      end
+    end
+  end
+
+  tsd_trellis #(
+    .NUM_PHASES (NUM_PHASES)
+  ) u_trellis (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_state (walker & {NUM_PHASES{active}}),
+    .event_cost  (event_cost),
+    .exchange_in (exchange_in),
+    .penalty     (penalty),
+    .load        (load),
+    .load_metric (load_metric),
+    .metric      (metric),
+    .exchange    (exchange),
+    .decision    (decision)
+  );
+
+  // best state and confidence
+  logic       decided;
+  logic [3:0] best;
+  logic [1:0] confidence;
+
+  tsd_decision #(
+    .NUM_PHASES (NUM_PHASES)
+  ) u_decision (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sample     (exchange),
+    .metric     (metric),
+    .penalty    (penalty),
+    .valid      (decided),
+    .best       (best),
+    .confidence (confidence)
+  );
+
+  // survivor path, three slots back
+  logic       traced;
+  logic [3:0] state;
+  logic [1:0] cut_confidence;
+
+  tsd_traceback #(
+    .NUM_PHASES (NUM_PHASES)
+  ) u_traceback (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .exchange       (exchange),
+    .decision       (decision),
+    .start          (decided),
+    .best           (best),
+    .confidence     (confidence),
+    .recentre       (recentre),
+    .shift          (shift),
+    .done           (traced),
+    .state          (state),
+    .cut_confidence (cut_confidence)
+  );
+
+  // slot cut by the traceback that starts at this exchange
+  logic [4:0] cut_slot;
+  logic [7:0] cut_interval;
+  logic       cut_enable;
+  logic       cut_opening;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_slot     <= '0;
+      cut_interval <= '0;
+      cut_enable   <= 1'b0;
+      cut_opening  <= 1'b0;
+    end else if (exchange_in) begin
+      cut_slot     <= slot_index >= 5'd4 ? slot_index - 5'd4 : slot_index + 5'd13;
+      cut_interval <= slot_index >= 5'd4 ? interval : interval - 8'd1;
+      cut_enable   <= !(opening && slot_index < 5'd4);
+      cut_opening  <= opening && slot_index == 5'd4;
+    end
+  end
+
+  logic cut_field;
+  logic cut_word;
+
+  assign cut_field = traced && cut_enable && cut_slot == 5'd0 && active && !stop;
+  assign cut_word  = traced && cut_enable && cut_slot != 5'd0 && active && !stop;
+
+  // close status of the previous interval, carried by codeword 0
+  logic [1:0] status;
+  logic [3:0] row;
+  logic       row_hit;
+  logic [3:0] last_mark;
+  logic [1:0] misses;
+
+  logic [7:0] index;
+  logic       index_even;
+  logic       pending;
+
+  tsd_framer #(
+    .NUM_PHASES (NUM_PHASES),
+    .HISTORY    (HISTORY)
+  ) u_framer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .history      (history),
+    .state        (state),
+    .cut          (cut_word),
+    .cut_slot     (cut_slot),
+    .cut_interval (cut_interval),
+    .confidence   (cut_confidence),
+    .status       (cut_slot == 5'd1 ? status : STATUS_NONE),
+    .open         (open),
+    .recentre     (recentre),
+    .shift        (shift),
+    .drop         (stop),
+    .accept       (accept),
+    .index        (index),
+    .index_even   (index_even),
+    .pending      (pending),
+    .word         (word)
+  );
+
+  assign word_valid = pending & ~close;
+
+  // resync check: score at the traced offset, index parity, index one past the last
+  logic passed_here;
+
+  always_comb begin
+    passed_here = passed[0];
+    for (int p = 1; p < NUM_PHASES; p++) begin
+      if (state == 4'(p)) begin
+        passed_here = passed[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check         <= 1'b0;
+      check_opening <= 1'b0;
+      check_good    <= 1'b0;
+    end else begin
+      check         <= cut_field;
+      check_opening <= cut_opening;
+      check_good    <= passed_here && index_even && index == interval;
+    end
+  end
+
+  logic [1:0] limit;
+
+  assign limit    = miss_limit == 2'd0 ? 2'd1 : miss_limit;
+  assign survive  = check && !check_opening && !close && (check_good || (confirmed && misses + 2'd1 < limit));
+  assign drop     = check && !check_opening && !check_good && !(confirmed && misses + 2'd1 < limit);
+  assign confirm  = check && !check_opening && check_good && !confirmed;
+  assign shift    = 4'(state) - 4'(HALF);
+  assign recentre = survive && shift != 4'sd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active    <= 1'b0;
+      confirmed <= 1'b0;
+    end else if (stop) begin
+      active    <= 1'b0;
+      confirmed <= 1'b0;
+    end else if (open) begin
+      active    <= 1'b1;
+      confirmed <= 1'b0;
+    end else if (confirm) begin
+      confirmed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status    <= STATUS_NONE;
+      row       <= '0;
+      last_mark <= '0;
+      misses    <= '0;
+    end else if (open) begin
+      status    <= STATUS_NONE;
+      row       <= open_interval[3:0];
+      misses    <= '0;
+    end else if (check && check_opening) begin
+      last_mark <= state;
+    end else if (survive) begin
+      if (row_hit) begin
+        status <= STATUS_BAD;
+      end else if (!check_good || state != last_mark) begin
+        status <= STATUS_SUSPECT;
+      end else begin
+        status <= STATUS_CLEAN;
+      end
+      row       <= interval[3:0];
+      last_mark <= 4'(HALF);
+      misses    <= check_good ? 2'd0 : misses + 2'd1;
+    end
+  end
+
+  // a word of the other slot in the row this slot is writing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_hit <= 1'b0;
+    end else if (open || survive) begin
+      row_hit <= 1'b0;
+    end else if (other_written && other_row == row) begin
+      row_hit <= 1'b1;
+    end
+  end
+
+  // Fill for states shifted in from outside the range: the largest metric of
+  // the states that stay, taken in two stages while the metrics are still.
+  localparam int GROUPS = (NUM_PHASES + 3) / 4;
+
+  logic [GROUPS-1:0][9:0] group_largest;
+  logic [GROUPS-1:0][9:0] group_largest_q;
+  logic signed [4:0]      move;
+
+  assign move = 5'(state) - 5'(HALF);
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_largest[g] = '0;
+      for (int p = 4 * g; p < 4 * g + 4 && p < NUM_PHASES; p++) begin
+        if ($signed(5'(p)) >= move && $signed(5'(p)) <= move + 5'(LAST) && metric[p] > group_largest[g]) begin
+          group_largest[g] = metric[p];
+        end
+      end
+    end
+  end
+
+  logic [9:0] largest;
+
+  always_comb begin
+    largest = group_largest_q[0];
+    for (int g = 1; g < GROUPS; g++) begin
+      if (group_largest_q[g] > largest) begin
+        largest = group_largest_q[g];
+      end
+    end
+  end
+
+  // held while the metrics move
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_largest_q <= '0;
+      fill            <= '0;
+    end else if (!stepping) begin
+      group_largest_q <= group_largest;
+      fill            <= largest;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steps   <= '0;
+      step_up <= 1'b0;
+    end else if (stop || open) begin
+      steps   <= '0;
+    end else if (recentre) begin
+      steps   <= shift < 0 ? 3'(-shift) : 3'(shift);
+      step_up <= shift > 0;
+    end else if (stepping) begin
+      steps   <= steps - 3'd1;
+    end
+  end
+
+endmodule

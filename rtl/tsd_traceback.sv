@@ -1,0 +1,124 @@
+module tsd_traceback #(
+  parameter int NUM_PHASES = 7
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       exchange,
+  input  logic [NUM_PHASES-1:0][1:0] decision,
+  input  logic                       start,
+  input  logic [3:0]                 best,
+  input  logic [1:0]                 confidence,
+  input  logic                       recentre,
+  input  logic signed [3:0]          shift,
+  output logic                       done,
+  output logic [3:0]                 state,
+  output logic [1:0]                 cut_confidence
+);
+
+  localparam int DEPTH = 3;
+
+  // decisions of the last exchanges, newest first
+  logic [DEPTH:0][NUM_PHASES-1:0][1:0] record;
+  logic [DEPTH:0]                      earlier;
+  logic signed [3:0]                   moved;
+  logic [DEPTH:0][1:0]                 margin_code;
+
+  // Records taken before a recentring stay as they are. They are read through
+  // the shift, and a step that would leave the range stops at its edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record  <= '0;
+      earlier <= '0;
+      moved   <= '0;
+    end else if (exchange) begin
+      record  <= {record[DEPTH-1:0], decision};
+      earlier <= {earlier[DEPTH-1:0], 1'b0};
+    end else if (recentre) begin
+      earlier <= '1;
+      moved   <= shift;
+    end
+  end
+
+  // the confidence travels with its slot until the slot is cut
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      margin_code <= '0;
+    end else if (start) begin
+      margin_code <= {margin_code[DEPTH-1:0], confidence};
+    end
+  end
+
+  assign cut_confidence = margin_code[DEPTH];
+
+  // one step a cycle through records 1 to 3
+  logic [DEPTH-1:0] step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= {step[DEPTH-2:0], start};
+    end
+  end
+
+  assign done = step[DEPTH-1];
+
+  logic [3:0]                 current;
+  logic [1:0]                 entry;
+  logic [NUM_PHASES-1:0][1:0] chosen;
+  logic signed [5:0]          frame;
+  logic signed [5:0]          position;
+  logic signed [5:0]          source;
+  logic signed [5:0]          traced;
+  logic [1:0]                 direction;
+
+  assign current = start ? best : state;
+
+  always_comb begin
+    if (start) begin
+      entry = 2'd1;
+    end else if (step[0]) begin
+      entry = 2'd2;
+    end else begin
+      entry = 2'd3;
+    end
+  end
+
+  assign chosen   = record[entry];
+  assign frame    = earlier[entry] ? 6'(moved) : 6'sd0;
+  assign position = $signed({2'd0, current}) + frame;
+
+  always_comb begin
+    direction = 2'd0;
+    for (int p = 0; p < NUM_PHASES; p++) begin
+      if (position == 6'(p)) begin
+        direction = chosen[p];
+      end
+    end
+  end
+
+  always_comb begin
+    case (direction)
+      2'b01:   source = position - 6'sd1;
+      2'b10:   source = position + 6'sd1;
+      default: source = position;
+    endcase
+  end
+
+  assign traced = source - frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= '0;
+    end else if (start || step[DEPTH-2:0] != '0) begin
+      if (traced < 0) begin
+        state <= '0;
+      end else if (traced > 6'(NUM_PHASES - 1)) begin
+        state <= 4'(NUM_PHASES - 1);
+      end else begin
+        state <= traced[3:0];
+      end
+    end
+  end
+
+endmodule
