@@ -36,7 +36,7 @@ module tsd_correlator #(
       history       <= {history[HISTORY-2:0], hard};
       reliability   <= {reliability[31:0], magnitude};
       minus_history <= {minus_history[22:0], minus_full};
-      total         <= total + {4'd0, minus_full, magnitude} - {4'd0, minus_history[23], reliability[23]};
+      total         <= total + 10'(magnitude) + 10'(minus_full) - 10'(reliability[23]) - 10'(minus_history[23]);
       index_parity  <= index_parity ^ hard ^ history[8];
       word_parity   <= word_parity ^ hard ^ history[32];
     end
