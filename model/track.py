@@ -156,10 +156,12 @@ class Track:
         return words
 
 
-def soft_values(bits, amplitude=16.0, sigma=0.0, seed=0, dropouts=()):
+def soft_values(bits, amplitude=16.0, sigma=0.0, seed=0, dropouts=(), keep_sign=False, errors=()):
     """6-bit soft values: negative means 1, amplitude and Gaussian noise in LSBs.
 
-    dropouts holds (start, length, amplitude) over stream positions.
+    dropouts holds (start, length, amplitude) over stream positions. With
+    keep_sign, noise changes magnitudes only, and errors lists the positions
+    that get a weak value of the wrong sign.
     """
     rng = np.random.default_rng(seed)
     bits = np.asarray(bits)
@@ -167,4 +169,11 @@ def soft_values(bits, amplitude=16.0, sigma=0.0, seed=0, dropouts=()):
     for start, length, low in dropouts:
         level[max(start, 0):max(start + length, 0)] = low
     values = level * (1 - 2 * bits.astype(float)) + sigma * rng.standard_normal(len(bits))
-    return np.clip(np.rint(values), -32, 31).astype(int)
+    values = np.clip(np.rint(values), -32, 31).astype(int)
+    if keep_sign:
+        ones = bits == 1
+        values[ones] = np.minimum(values[ones], -1)
+        values[~ones] = np.maximum(values[~ones], 0)
+        for position in errors:
+            values[position] = 2 if bits[position] else -2
+    return values

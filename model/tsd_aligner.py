@@ -206,7 +206,7 @@ class Aligner:
         self.buffer.append(codeword_word(track, word, suspect))
         self.released.append((track, word.interval, word.codeword, word.data,
                               1 if suspect else int(word.slip), 0 if suspect else word.confidence,
-                              int(word.parity_error), cycle))
+                              int(word.parity_error), cycle, word))
 
     def run(self, arrivals, resets=(), ready=None, cycles=None):
         """arrivals: (cycle, track, FifoWord); resets: (start, end, group) in core cycles."""

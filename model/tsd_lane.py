@@ -23,7 +23,7 @@ def confidence_code(margin, penalty):
 
 class FifoWord:
     __slots__ = ("data", "interval", "codeword", "slip", "confidence", "parity_error",
-                 "status", "time", "slot", "start")
+                 "status", "time", "slot", "start", "margin")
 
     def __init__(self, **fields):
         for name in self.__slots__:
@@ -56,6 +56,7 @@ class Slot:
         self.writing_interval = interval
         self.written = set()
         self.row_hit = False
+        self.parity_errors = 0
         self.confirmed = False
         self.misses = 0
         self.last_mark = None
@@ -68,7 +69,7 @@ class Slot:
 
 class Lane:
     def __init__(self, threshold=320, slip_penalty=32, miss_limit=2, num_phases=7, depth=3,
-                 recentre=True, bad_rule="row"):
+                 recentre=True, bad_rule="row", parity_limit=None):
         assert num_phases % 2 == 1
         self.threshold = threshold
         self.penalty = slip_penalty
@@ -78,6 +79,7 @@ class Lane:
         self.depth = depth
         self.recentre = recentre
         self.bad_rule = bad_rule
+        self.parity_limit = parity_limit
         self.soft = []
         self.hard = []
         self.magnitude = []
@@ -236,14 +238,14 @@ class Lane:
                 offset = sources[index]
         cut = current - self.depth
         start = slot.base + offset + SLOT_BITS * cut
-        confidence = confidence_code(slot.records[cut][3], self.penalty)
+        margin = slot.records[cut][3]
         if cut % SLOTS == 0:
             self.resync(slot, cut, offset, start, t)
         else:
-            self.codeword(slot, cut, offset, start, confidence, t)
+            self.codeword(slot, cut, offset, start, margin, t)
 
     # framer
-    def codeword(self, slot, cut, offset, start, confidence, t):
+    def codeword(self, slot, cut, offset, start, margin, t):
         bits = [self.hard_at(position) for position in range(start, start + SLOT_BITS)]
         data = 0
         for bit in bits[0:16] + bits[17:33]:
@@ -252,10 +254,12 @@ class Lane:
         codeword = cut % SLOTS - 1
         word = FifoWord(data=data, interval=interval, codeword=codeword,
                         slip=slot.last_offset is not None and offset != slot.last_offset,
-                        confidence=confidence, parity_error=(sum(bits) & 1) == 0,
+                        confidence=confidence_code(margin, self.penalty), margin=margin,
+                        parity_error=(sum(bits) & 1) == 0,
                         status=slot.status if codeword == 0 else STATUS_NONE,
                         time=t, slot=slot.number, start=start)
         slot.last_offset = offset
+        slot.parity_errors += word.parity_error
         self.words.append(word)
         slot.written.add(codeword)
         other = self.slots[1 - slot.number]
@@ -276,6 +280,8 @@ class Lane:
         passed = (self.score[start + 23] >= self.threshold and sum(field) & 1 == 0
                   and index == expected)
         moved = offset != slot.last_mark
+        if self.parity_limit is not None and slot.parity_errors >= self.parity_limit:
+            moved = True
         if passed:
             status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT if moved else STATUS_CLEAN
             slot.misses = 0
@@ -298,6 +304,7 @@ class Lane:
         slot.status = status
         slot.last_mark = offset
         slot.row_hit = False
+        slot.parity_errors = 0
         slot.written = set()
         slot.writing_interval = expected
         if passed and self.recentre and offset != slot.centre:

@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+import sys
+import traceback
+
+from track import MARK, Track, codeword_bits, decode_codeword, resync_field, soft_values
+from tsd_lane import Lane, STATUS_CLEAN, STATUS_NONE, STATUS_SUSPECT
+from tsd_aligner import Aligner
+
+
+def lane_words(track, sigma=2.0, phase=0, seed=5, **options):
+    lane = Lane(**options)
+    lane.run(soft_values(track.bits(), 16, sigma, seed=seed)[phase:])
+    truth = {word.start - phase: word for word in track.truth() if word.start is not None}
+    return lane, truth
+
+
+def framed(word, truth):
+    sent = truth.get(word.start)
+    return (sent is not None and sent.intact and sent.interval == word.interval
+            and sent.codeword == word.codeword and sent.data == word.data)
+
+
+def check_round_trip(track, sigma=2.0, phase=0):
+    lane, truth = lane_words(track, sigma, phase)
+    words = [word for word in lane.words if word.slot == lane.words[0].slot]
+    assert len(words) >= 16 * (track.intervals - 2), len(words)
+    for word in words:
+        assert framed(word, truth), word
+        assert not word.slip and word.confidence == 3 and not word.parity_error, word
+        expected = STATUS_NONE if word is words[0] else STATUS_CLEAN if word.codeword == 0 else STATUS_NONE
+        assert word.status == expected, word
+
+
+def test_codeword_format():
+    field = resync_field(0xA5)
+    assert int("".join(map(str, field[:24])), 2) == MARK
+    assert sum(field[24:]) % 2 == 0
+    for data in (0, 0xFFFFFFFF, 0x12345678):
+        bits = codeword_bits(data)
+        assert sum(bits) % 2 == 1
+        assert decode_codeword(bits) == (data, False)
+    assert codeword_bits(0)[16] == 1
+
+
+def test_clean_round_trip():
+    check_round_trip(Track(6, first_index=252, seed=1), phase=37)
+
+
+def test_single_slip_followed():
+    track = Track(6, first_index=10, seed=2)
+    track.delete(2, 7, 11)
+    lane, truth = lane_words(track)
+    by_interval = {}
+    for word in lane.words:
+        by_interval.setdefault(word.interval, []).append(word)
+    assert [w.status for w in by_interval[13] if w.codeword == 0] == [STATUS_SUSPECT]
+    assert all(framed(word, truth) for word in by_interval[13])
+    assert all(framed(word, truth) for word in by_interval[11])
+    assert sum(word.slip for word in by_interval[12]) == 1
+    assert ("recentre", 1257 + 561, 0, -1) in [e[:4] for e in lane.events if e[0] == "recentre"]
+
+
+def test_all_zero_slip_is_suspect():
+    track = Track(4, first_index=40, data="zero", seed=3)
+    track.insert(1, 9, 0, 0)
+    lane, truth = lane_words(track)
+    arrivals = [(word.time, 0, word) for word in lane.words]
+    aligner = Aligner()
+    aligner.run(arrivals)
+    suspect = [item for item in aligner.released if item[1] == 41]
+    assert len(suspect) == 16
+    assert all(slip == 1 and confidence == 0 for _, _, _, _, slip, confidence, _, _, _ in suspect)
+
+
+def test_drift_stays_framed():
+    track = Track(7, first_index=200, seed=21)
+    for count, slot in ((1, 6), (2, 11), (3, 4), (4, 9)):
+        track.delete(count, slot, 12)
+    lane, truth = lane_words(track, sigma=4.0)
+    assert not [e for e in lane.events if e[0] in ("miss", "drop") and e[3] != "other confirmed"]
+    assert all(framed(word, truth) for word in lane.words if word.interval == 205)
+
+
+def test_false_mark_before_true_mark():
+    track = Track(5, first_index=60, seed=11)
+    track.plant(0, 13, 22, 66)
+    lane, truth = lane_words(track, phase=1)
+    confirmed = [e for e in lane.events if e[0] == "confirm"]
+    assert confirmed and confirmed[0][3] == 61
+    first = [word for word in lane.words if word.interval == 61 and word.slot == confirmed[0][2]]
+    assert first[0].time + 1 == 560 + 5 * 33 + 3 + 1
+
+
+def test_aligner_track_order():
+    arrivals = []
+    for number in range(4):
+        track = Track(6, first_index=100, seed=40 + number)
+        lane, _ = lane_words(track, phase=50 * number + 5, seed=number)
+        arrivals += [(word.time, number, word) for word in lane.words]
+    aligner = Aligner()
+    aligner.run(arrivals)
+    assert aligner.counts == {"drop": 0, "skew": 0, "overflow": 0, "lost": 0}
+    keys = [(item[1], item[2], item[0]) for item in aligner.released]
+    assert keys == sorted(keys, key=lambda key: ((key[0] - 101) & 0xFF, key[1], key[2]))
+    assert {item[0] for item in aligner.released} == {0, 1, 2, 3}
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"pass {name}")
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
