@@ -80,6 +80,8 @@ def build(name, comment, lanes, seed, gap_rate):
         handle.writelines(f"{line:08x}\n" for line in soft_lines)
     with open(os.path.join(CASES, f"{name}_expect.mem"), "w") as handle:
         handle.write(header)
+        handle.write("// release order of the model; a track whose confirmation arrives after codeword 0 "
+                     "of its first confirmed interval was read joins at the next interval\n")
         handle.writelines(f"{line:016x}\n" for line in expect_lines)
     print(f"{name}: {len(soft_lines)} cycles, {len(expect_lines)} words, {flagged} framed wrongly, "
           f"counts {aligner.counts}")
