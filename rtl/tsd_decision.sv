@@ -47,8 +47,10 @@ module tsd_decision #(
     end
   end
 
-  // one tree level a cycle, the first taken in the sampling cycle
-  logic [LEVELS-1:0] level_valid;
+  // two tree levels a cycle, the first two taken in the sampling cycle
+  localparam int STAGES = (LEVELS + 1) / 2;
+
+  logic [STAGES-1:0] stage_valid;
 
   for (genvar l = 0; l < LEVELS; l++) begin : gen_level
     for (genvar i = 0; i < (LEAVES >> (l + 1)); i++) begin : gen_node
@@ -61,21 +63,25 @@ module tsd_decision #(
         assign merged = merge(gen_level[l-1].gen_node[2*i].node, gen_level[l-1].gen_node[2*i+1].node);
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          node <= '0;
-        end else begin
-          node <= merged;
+      if (l % 2 == 1 || l == LEVELS - 1) begin : gen_register
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            node <= '0;
+          end else begin
+            node <= merged;
+          end
         end
+      end else begin : gen_pass
+        assign node = merged;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level_valid <= '0;
+      stage_valid <= '0;
     end else begin
-      level_valid <= {level_valid[LEVELS-2:0], sample};
+      stage_valid <= {stage_valid[STAGES-2:0], sample};
     end
   end
 
@@ -92,7 +98,7 @@ module tsd_decision #(
       best       <= '0;
       confidence <= '0;
     end else begin
-      valid <= level_valid[LEVELS-1];
+      valid <= stage_valid[STAGES-1];
       best  <= root.state;
       if (margin >= {4'd0, penalty}) begin
         confidence <= 2'd3;

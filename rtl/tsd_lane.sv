@@ -17,7 +17,7 @@ module tsd_lane #(
 
   // the framer cuts each slot a fixed time after its exchange, which sets the history length
   localparam int HALF    = (NUM_PHASES - 1) / 2;
-  localparam int HISTORY = $clog2(NUM_PHASES) + 141 + 2 * HALF;
+  localparam int HISTORY = ($clog2(NUM_PHASES) + 1) / 2 + 141 + 2 * HALF;
 
   // input stage, on the free-running clock
   logic       valid_q;
