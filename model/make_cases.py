@@ -36,6 +36,15 @@ def weak_errors(track, rng, per_interval):
     return errors
 
 
+def strong_error(track, soft, count, codeword, bit):
+    """A word of strong bits with one strong wrong bit, so its parity cost is high."""
+    for position in range(SLOT_BITS):
+        index = track.locate(count, codeword + 1, position)
+        wrong = position == bit
+        one = track.cells[index][0] ^ wrong
+        soft[index] = (-20 if one else 20) if wrong else (-26 if one else 26)
+
+
 def build(name, comment, lanes, seed, gap_rate):
     rng = np.random.default_rng(seed)
     length = min(len(lane.soft) for lane in lanes)
@@ -124,6 +133,9 @@ def slips_and_noise():
         errors = weak_errors(track, rng, 1 if number in (1, 3) else 0)
         soft = soft_values(track.bits(), AMPLITUDE, 5.0, seed=20 + number, dropouts=dropouts,
                            keep_sign=True, errors=errors)
+        if number == 0:
+            strong_error(track, soft, 14, 6, 9)
+            strong_error(track, soft, 22, 11, 25)
         lanes.append(Lane4(track, soft, phase))
     build("slips_noise", "group 0, slips, dropouts, all-zero data and weak bit errors", lanes, 8, 0.08)
 
