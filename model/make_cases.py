@@ -13,7 +13,7 @@ WRITE_LATENCY = 12
 AMPLITUDE = 16
 
 
-class Lane4:
+class CaseTrack:
     """One track of the group: its bits, soft values from reset release, and its truth."""
 
     def __init__(self, track, soft, phase):
@@ -136,7 +136,7 @@ def slips_and_noise():
         if number == 0:
             strong_error(track, soft, 14, 6, 9)
             strong_error(track, soft, 22, 11, 25)
-        lanes.append(Lane4(track, soft, phase))
+        lanes.append(CaseTrack(track, soft, phase))
     build("slips_noise", "group 0, slips, dropouts, all-zero data and weak bit errors", lanes, 8, 0.08)
 
 
@@ -146,22 +146,22 @@ def false_mark():
     # false mark at bit 450, true mark at bit 560, other row
     track = Track(8, first_index=60, seed=11)
     track.plant(0, 13, 22, 61 + 5)
-    lanes.append(Lane4(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=31, keep_sign=True), 1))
+    lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=31, keep_sign=True), 1))
 
     # false mark in data after the true mark, other row
     track = Track(8, first_index=60, seed=12)
     track.plant(1, 9, 5, 61 + 7)
-    lanes.append(Lane4(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=32, keep_sign=True), 400))
+    lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=32, keep_sign=True), 400))
 
     # false mark at bit 450 on the true mark's row, which closes that interval bad
     track = Track(8, first_index=60, seed=13)
     track.plant(0, 13, 22, 61 + 48)
-    lanes.append(Lane4(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=33, keep_sign=True), 1))
+    lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=33, keep_sign=True), 1))
 
     # mark on the first valid bit, then a 30-bit dropout while the candidate is open
     track = Track(8, first_index=60, seed=14)
     soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=34, keep_sign=True, dropouts=[(200, 30, 0)])
-    lanes.append(Lane4(track, soft, 0))
+    lanes.append(CaseTrack(track, soft, 0))
     build("false_mark", "group 0, false marks before and after the true mark after reset release",
           lanes, 9, 0.05)
 
