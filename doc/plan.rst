@@ -60,7 +60,7 @@ A 24-bit window holds the newest 24 soft bits. Two sums are formed over it
 in a pipelined adder tree:
 
 - the agreement score, the sum of the soft values signed by the mark bits
-  (a mark bit of 1 negates the soft value), from -768 to +744;
+  (a mark bit of 1 negates the soft value), from -756 to +744;
 - the mark cost, the sum of the mismatch costs of the window against the
   mark.
 
@@ -73,7 +73,10 @@ Acquisition
 
 Acquisition runs while the lane has no confirmed slot. Once 24 valid bits
 have entered the window since the last reset or flush, an agreement score at
-or above ``cfg_threshold`` is a hit. The 9 bits that follow the hit are read
+or above ``cfg_threshold`` is a hit. The reset value of 320 suits a nominal soft
+magnitude of 16. The threshold should be about 20 times the nominal
+magnitude (416 at 20, 480 at 24), because at 320 a magnitude of 20 already
+gives false hits in 13% of intervals of random data. The 9 bits that follow the hit are read
 as index and parity. A hit whose index parity fails is ignored. A hit within
 ``(NUM_PHASES - 1) / 2`` bits after the hit that opened a slot is ignored,
 because that slot's trellis already covers the offset. Otherwise the hit
@@ -131,10 +134,13 @@ decisions, D = 3 slots. The state reached gives the offset at which the slot
 D slots back is cut. Tracing back is pipelined one step a cycle.
 
 The confidence code of a slot is the margin at its own exchange, quantized
-against fractions of the slip penalty: 3 at ``P`` or more, 2 at ``P/2`` or
-more, 1 at ``P/4`` or more, else 0. It travels with the slot through the D
+against fractions of the slip penalty: 3 at ``P`` or more, 2 at ``3P/4`` or
+more, 1 at ``P/2`` or more, else 0. It travels with the slot through the D
 slots of the traceback. On a clean track the margin is at least P, so code
-3 is normal, and a word with a weak parity failure lowers it.
+3 is normal. A parity failure lowers the margin by the weakest bit's
+magnitude, so codes 2 and 1 follow noise and codes 1 and 0 mostly mark
+framing doubt around a slip. The reference model gives every code on
+tracks with slips at every noise level tried (Reference model).
 
 Framer
 ------
@@ -162,7 +168,7 @@ and the index must equal k+1.
   closes the other slot, drops its pending word and stops acquisition. A
   candidate whose check fails is dropped and its slot freed.
 - A confirmed slot whose check fails continues with interval k+1 at the same
-  offset, and counts a missed mark. After ``cfg_miss_limit`` consecutive
+  offset, without recentring, and counts a missed mark. After ``cfg_miss_limit`` consecutive
   missed marks the slot is dropped and acquisition restarts.
 
 After every check that the slot survives, the traced-back offset of slot 0
@@ -182,14 +188,27 @@ status     meaning
 10         interval k closed clean: mark found, same offset at both marks
 11         interval k closed suspect: the offsets at its two marks differ,
            or a confirmed slot missed the mark
-01         interval k closed bad: the other slot wrote a word to the same
-           skew-bank row during interval k
+01         interval k closed bad: the other slot wrote a word to a bank
+           address that this slot had already written in interval k
 =========  ==========================================================
 
-Parity alone cannot place a slip inside an interval: with repeated codewords
-every window at the old offset can pass parity until the next mark. The
-close status therefore decides the release of a whole interval (see the
-aligner rules), and a suspect interval leaves with every word flagged.
+Parity alone cannot place a slip inside an interval. With repeated
+codewords every window at the old offset can pass parity until the next
+mark. The close status therefore decides the release of a whole interval
+(see the aligner rules), and a suspect interval leaves with every word
+flagged.
+
+Two slips that cancel inside one interval leave both marks at the same
+offset, so the interval closes clean although some of its words were cut
+wrongly. The reference model shows this for most such pairs. Parity gives
+no complete remedy, because a rule that takes two parity errors as suspect
+flags 5.7% of intervals under moderate noise alone. This is a known limit
+of the design.
+
+The bad rule compares codeword indices only. A word of the other slot
+counts when its interval shares the row and its codeword index is at or
+below the last one this slot wrote in the interval, so a false candidate
+that writes a row before the true one overwrites it costs nothing.
 
 Track FIFO
 ----------
@@ -231,7 +250,10 @@ marks row k as bad, and its words are never released. The first word of an
 interval clears its own row's closed bit.
 
 The writer keeps the track's first confirmed interval: the k of the first
-close status 10 or 11 since the group reset (for 01, k+1). It reports to the
+close status 10 or 11 since the group reset (for 01, k+1). The group reset
+clears the first confirmed interval, the newest closed interval and every
+row's closed, suspect and bad bits, so no word written before the reset is
+released after it. It reports to the
 aligner, from its own frontier and the read position, a ready bit (row
 ``ri[3:0]`` is closed and belongs to interval ``ri``) and a far bit (its
 newest closed interval is 15 or more intervals ahead of ``ri``).
@@ -240,9 +262,10 @@ A word whose interval is 16 or more intervals ahead of the read position,
 for an active track, would overwrite a word that the aligner has not yet
 read. It is dropped and counted.
 
-A first word with close status 00 on an active track means that the lane has
-withdrawn and reacquired. The track then leaves the release order and
-rejoins like a restarted one.
+A first word with close status 00 on a confirmed track, active or not,
+means that the lane has withdrawn and reacquired. The track then loses its
+first confirmed interval, leaves the release order and rejoins like a
+restarted one.
 
 Skew banks
 ----------
@@ -282,9 +305,11 @@ Rules, in order of precedence:
 - No active track: when some track is confirmed and no track is active, the
   read position is loaded with the lowest-numbered such track's first
   confirmed interval, codeword 0, and that track is activated.
-- Join: at codeword 0 of an interval, every confirmed track that is not
-  active joins if ``ri`` is at or after its first confirmed interval
-  (modulo-256 distance from 0 to 127).
+- Join: at codeword 0 of an interval, before its first read, every
+  confirmed track that is not active joins if ``ri`` is at or after its
+  first confirmed interval (modulo-256 distance from 0 to 127) and its
+  ready bit is set. A track dropped for skew therefore rejoins only once
+  it has caught up, instead of being dropped again every interval.
 - Skew: when some active track's far bit is set and the track at the cursor
   is not ready, the cursor's track is dropped from the release order and a
   skew overflow is counted.
