@@ -52,7 +52,7 @@ module tsd_aligner (
   logic [7:0]  ri;
   logic [3:0]  rc;
   logic [15:0] done;
-  logic        join_pending;
+  logic        join_window;
   logic [7:0]  status_interval_1;
   logic [7:0]  status_interval_2;
   logic [3:0]  credits;
@@ -159,7 +159,8 @@ module tsd_aligner (
   end
 
   assign active_live = active & live;
-  assign joiners = (join_pending && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live) : 16'd0;
+  // joins stay open at codeword 0 until the interval's first read or skew drop
+  assign joiners = (join_window && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live) : 16'd0;
   assign members = active_live | joiners;
   assign candidates = members & ~bad_sel & ~done;
   assign cursor = candidates & (~candidates + 16'd1);
@@ -208,7 +209,7 @@ module tsd_aligner (
       rc <= '0;
       done <= '0;
       active <= '0;
-      join_pending <= 1'b0;
+      join_window <= 1'b0;
       status_interval_1 <= '0;
       status_interval_2 <= '0;
       credits <= CREDITS;
@@ -246,26 +247,26 @@ module tsd_aligner (
           ri <= first_interval_q;
           rc <= 4'd0;
           done <= '0;
-          join_pending <= 1'b1;
+          join_window <= 1'b1;
           active[first_select_track] <= 1'b1;
         end
       end
 
-      if (joiners != 16'd0 || (join_pending && status_valid && load_step == 2'd0)) begin
-        join_pending <= 1'b0;
+      if (read_go || skew_drop || codeword_end) begin
+        join_window <= 1'b0;
       end
 
       if (discard) begin
         ri <= ri + 8'd1;
         rc <= 4'd0;
         done <= '0;
-        join_pending <= 1'b1;
+        join_window <= 1'b1;
       end else if (codeword_end) begin
         rc <= rc + 4'd1;
         done <= '0;
         if (interval_end) begin
           ri <= ri + 8'd1;
-          join_pending <= 1'b1;
+          join_window <= 1'b1;
         end
       end else if (read_go) begin
         done <= done | cursor;

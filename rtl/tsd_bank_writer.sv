@@ -1,5 +1,6 @@
 module tsd_bank_writer #(
-  parameter logic [3:0] TRACK = 4'd0
+  parameter logic [3:0] TRACK = 4'd0,
+  parameter logic [7:0] FAR_AHEAD = 8'd15
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -257,7 +258,7 @@ module tsd_bank_writer #(
       bad_next <= has_closed & (distance_next <= 8'd15) & closed[next_interval[3:0]] & bad[next_interval[3:0]];
       join_now <= confirmed & (join_distance_now < 8'd128);
       join_next <= confirmed & (join_distance_next < 8'd128);
-      far <= has_closed & ~distance_now[7] & (distance_now >= 8'd15);
+      far <= has_closed & ~distance_now[7] & (distance_now >= FAR_AHEAD);
     end
   end
 
