@@ -255,8 +255,9 @@ clears the first confirmed interval, the newest closed interval and every
 row's closed, suspect and bad bits, so no word written before the reset is
 released after it. It reports to the
 aligner, from its own frontier and the read position, a ready bit (row
-``ri[3:0]`` is closed and belongs to interval ``ri``) and a far bit (its
-newest closed interval is 15 or more intervals ahead of ``ri``).
+``ri[3:0]`` is closed and belongs to interval ``ri``), a far bit (its
+newest closed interval is 15 or more intervals ahead of ``ri``) and a
+caught-up bit (its newest closed interval is at least ``ri - 1``).
 
 A word whose interval is 16 or more intervals ahead of the read position,
 for an active track, would overwrite a word that the aligner has not yet
@@ -308,8 +309,9 @@ Rules, in order of precedence:
 - Join: at codeword 0 of an interval, before its first read, every
   confirmed track that is not active joins if ``ri`` is at or after its
   first confirmed interval (modulo-256 distance from 0 to 127) and its
-  ready bit is set. A track dropped for skew therefore rejoins only once
-  it has caught up, instead of being dropped again every interval.
+  newest closed interval is at least ``ri - 1``. A track dropped for skew
+  therefore rejoins only once it has caught up, instead of being dropped
+  again every interval.
 - Skew: when some active track's far bit is set and the track at the cursor
   is not ready, the cursor's track is dropped from the release order and a
   skew overflow is counted.

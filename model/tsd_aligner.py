@@ -154,7 +154,9 @@ class Aligner:
         if self.read_codeword == 0 and not self.started:
             for track in range(len(self.writers)):
                 if track not in self.active and self.confirmed(track):
-                    if 0 <= ahead(self.read_interval, self.writers[track].first_confirmed) < 128:
+                    newest = self.writers[track].newest_closed
+                    caught_up = newest is not None and ahead(newest, self.read_interval) <= 1
+                    if caught_up and 0 <= ahead(self.read_interval, self.writers[track].first_confirmed) < 128:
                         self.active.add(track)
                         self.log.append((cycle, "join", track, self.read_interval))
 

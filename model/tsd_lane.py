@@ -14,9 +14,9 @@ MARK_SIGNS = tuple(-1 if bit else 1 for bit in MARK_BITS)
 def confidence_code(margin, penalty):
     if margin >= penalty:
         return 3
-    if margin >= penalty >> 1:
+    if margin >= penalty - (penalty >> 2):
         return 2
-    if margin >= penalty >> 2:
+    if margin >= penalty >> 1:
         return 1
     return 0
 
@@ -69,7 +69,7 @@ class Slot:
 
 class Lane:
     def __init__(self, threshold=320, slip_penalty=32, miss_limit=2, num_phases=7, depth=3,
-                 recentre=True, bad_rule="row", parity_limit=None):
+                 recentre=True, bad_rule="overwrite", parity_limit=None):
         assert num_phases % 2 == 1
         self.threshold = threshold
         self.penalty = slip_penalty
