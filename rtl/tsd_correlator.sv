@@ -43,40 +43,51 @@ module tsd_correlator #(
   end
 
   // stage 1: mismatch costs in groups of four, -32 count, minimum magnitudes in groups of eight
-  logic [5:0][6:0] partial;
-  logic [3:0]      minus_count;
-  logic [3:0][4:0] group_minimum;
+  logic [23:0][4:0] mismatch;
+  logic [5:0][6:0]  partial;
+  logic [3:0]       minus_count;
+  logic [3:0][4:0]  group_minimum;
 
-  always_comb begin
-    for (int g = 0; g < 6; g++) begin
-      partial[g] = '0;
-      for (int i = 4 * g; i < 4 * g + 4; i++) begin
-        if (history[i] != MARK[i]) begin
-          partial[g] = partial[g] + 7'(reliability[i]);
-        end
-      end
-    end
+  for (genvar i = 0; i < 24; i++) begin : gen_mismatch
+    assign mismatch[i] = history[i] != MARK[i] ? reliability[i] : 5'd0;
+  end
+
+  for (genvar g = 0; g < 6; g++) begin : gen_partial
+    assign partial[g] = (7'(mismatch[4*g]) + 7'(mismatch[4*g+1])) + (7'(mismatch[4*g+2]) + 7'(mismatch[4*g+3]));
   end
 
   // a mismatched -32 counts 32 in the score but 31 in the cost
-  always_comb begin
-    minus_count = '0;
-    for (int i = 0; i < 24; i++) begin
-      if (!MARK[i] && minus_history[i]) begin
-        minus_count = minus_count + 4'd1;
-      end
-    end
+  logic [23:0]      minus_mismatch;
+  logic [11:0][1:0] minus_pair;
+  logic [5:0][2:0]  minus_quad;
+
+  assign minus_mismatch = minus_history & ~MARK;
+
+  for (genvar k = 0; k < 12; k++) begin : gen_minus_pair
+    assign minus_pair[k] = 2'(minus_mismatch[2*k]) + 2'(minus_mismatch[2*k+1]);
   end
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_minimum[g] = reliability[8 * g];
-      for (int i = 8 * g + 1; i < 8 * g + 8; i++) begin
-        if (reliability[i] < group_minimum[g]) begin
-          group_minimum[g] = reliability[i];
-        end
-      end
-    end
+  for (genvar k = 0; k < 6; k++) begin : gen_minus_quad
+    assign minus_quad[k] = 3'(minus_pair[2*k]) + 3'(minus_pair[2*k+1]);
+  end
+
+  assign minus_count = (4'(minus_quad[0]) + 4'(minus_quad[1])) + (4'(minus_quad[2]) + 4'(minus_quad[3])) + (4'(minus_quad[4]) + 4'(minus_quad[5]));
+
+  function automatic logic [4:0] smaller(logic [4:0] a, logic [4:0] b);
+    return b < a ? b : a;
+  endfunction
+
+  for (genvar g = 0; g < 4; g++) begin : gen_group
+    logic [4:0] quarter0;
+    logic [4:0] quarter1;
+    logic [4:0] quarter2;
+    logic [4:0] quarter3;
+
+    assign quarter0         = smaller(reliability[8*g], reliability[8*g+1]);
+    assign quarter1         = smaller(reliability[8*g+2], reliability[8*g+3]);
+    assign quarter2         = smaller(reliability[8*g+4], reliability[8*g+5]);
+    assign quarter3         = smaller(reliability[8*g+6], reliability[8*g+7]);
+    assign group_minimum[g] = smaller(smaller(quarter0, quarter1), smaller(quarter2, quarter3));
   end
 
   logic [5:0][6:0] partial_q;
@@ -118,24 +129,13 @@ module tsd_correlator #(
   logic [4:0]         high_minimum;
   logic [4:0]         word_minimum;
 
-  always_comb begin
-    cost = '0;
-    for (int g = 0; g < 6; g++) begin
-      cost = cost + 10'(partial_q[g]);
-    end
-  end
+  assign cost = (10'(partial_q[0]) + 10'(partial_q[1])) + (10'(partial_q[2]) + 10'(partial_q[3])) + (10'(partial_q[4]) + 10'(partial_q[5]));
 
   assign offset        = $signed({3'd0, total_q}) - $signed({3'd0, threshold}) - $signed({8'd0, minus_count_q, 1'b0});
-  assign index_minimum = ninth_q < group_minimum_q[0] ? ninth_q : group_minimum_q[0];
-  assign low_minimum   = group_minimum_q[1] < group_minimum_q[0] ? group_minimum_q[1] : group_minimum_q[0];
-  assign high_minimum  = group_minimum_q[3] < group_minimum_q[2] ? group_minimum_q[3] : group_minimum_q[2];
-
-  always_comb begin
-    word_minimum = high_minimum < low_minimum ? high_minimum : low_minimum;
-    if (last_q < word_minimum) begin
-      word_minimum = last_q;
-    end
-  end
+  assign index_minimum = smaller(group_minimum_q[0], ninth_q);
+  assign low_minimum   = smaller(group_minimum_q[0], group_minimum_q[1]);
+  assign high_minimum  = smaller(group_minimum_q[2], group_minimum_q[3]);
+  assign word_minimum  = smaller(smaller(low_minimum, high_minimum), last_q);
 
   logic [9:0]         cost_q;
   logic signed [12:0] offset_q;

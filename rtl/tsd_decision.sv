@@ -41,9 +41,9 @@ module tsd_decision #(
 
   for (genvar i = 0; i < LEAVES; i++) begin : gen_leaf
     if (i < NUM_PHASES) begin : gen_state
-      assign leaf[i] = '{lowest: {1'b0, metric[i]}, second: 11'h400, state: 4'(i)};
+      assign leaf[i] = {1'b0, metric[i], 11'h400, 4'(i)};
     end else begin : gen_empty
-      assign leaf[i] = '{lowest: 11'h400, second: 11'h400, state: 4'(i)};
+      assign leaf[i] = {11'h400, 11'h400, 4'(i)};
     end
   end
 
@@ -85,7 +85,7 @@ module tsd_decision #(
     end
   end
 
-  // margin against P, P/2 and P/4
+  // margin against P, 3P/4 and P/2
   node_t      root;
   logic [9:0] margin;
 
@@ -102,9 +102,9 @@ module tsd_decision #(
       best  <= root.state;
       if (margin >= {4'd0, penalty}) begin
         confidence <= 2'd3;
-      end else if (margin >= {5'd0, penalty[5:1]}) begin
+      end else if (margin >= {4'd0, penalty - {2'd0, penalty[5:2]}}) begin
         confidence <= 2'd2;
-      end else if (margin >= {6'd0, penalty[5:2]}) begin
+      end else if (margin >= {5'd0, penalty[5:1]}) begin
         confidence <= 2'd1;
       end else begin
         confidence <= 2'd0;

@@ -18,6 +18,7 @@ module tsd_slot #(
   input  logic                       close,
   input  logic                       other_written,
   input  logic [3:0]                 other_row,
+  input  logic [3:0]                 other_codeword,
   input  logic                       accept,
   output logic                       active,
   output logic                       confirmed,
@@ -329,7 +330,7 @@ module tsd_slot #(
   assign drop     = check && !check_opening && !check_good && !(confirmed && misses + 2'd1 < limit);
   assign confirm  = check && !check_opening && check_good && !confirmed;
   assign shift    = 4'(state) - 4'(HALF);
-  assign recentre = survive && shift != 4'sd0;
+  assign recentre = survive && check_good && shift != 4'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -367,18 +368,33 @@ module tsd_slot #(
         status <= STATUS_CLEAN;
       end
       row       <= interval[3:0];
-      last_mark <= 4'(HALF);
+      last_mark <= check_good ? 4'(HALF) : state;
       misses    <= check_good ? 2'd0 : misses + 2'd1;
     end
   end
 
-  // a word of the other slot in the row this slot is writing
+  // a word of the other slot at an address this slot has written in the interval
+  logic       written_any;
+  logic [3:0] written_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_any  <= 1'b0;
+      written_last <= '0;
+    end else if (open || survive) begin
+      written_any  <= 1'b0;
+    end else if (cut_word) begin
+      written_any  <= 1'b1;
+      written_last <= 4'(cut_slot - 5'd1);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_hit <= 1'b0;
     end else if (open || survive) begin
       row_hit <= 1'b0;
-    end else if (other_written && other_row == row) begin
+    end else if (other_written && other_row == row && written_any && other_codeword <= written_last) begin
       row_hit <= 1'b1;
     end
   end
@@ -387,32 +403,34 @@ module tsd_slot #(
   // the states that stay, taken in two stages while the metrics are still.
   localparam int GROUPS = (NUM_PHASES + 3) / 4;
 
-  logic [GROUPS-1:0][9:0] group_largest;
-  logic [GROUPS-1:0][9:0] group_largest_q;
-  logic signed [4:0]      move;
+  logic [4*GROUPS-1:0][9:0] remaining;
+  logic [GROUPS-1:0][9:0]   group_largest;
+  logic [GROUPS-1:0][9:0]   group_largest_q;
+  logic signed [4:0]        move;
+  logic [9:0]               largest;
+
+  function automatic logic [9:0] larger(logic [9:0] a, logic [9:0] b);
+    return b > a ? b : a;
+  endfunction
 
   assign move = 5'(state) - 5'(HALF);
 
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_largest[g] = '0;
-      for (int p = 4 * g; p < 4 * g + 4 && p < NUM_PHASES; p++) begin
-        if ($signed(5'(p)) >= move && $signed(5'(p)) <= move + 5'(LAST) && metric[p] > group_largest[g]) begin
-          group_largest[g] = metric[p];
-        end
-      end
+  for (genvar p = 0; p < 4 * GROUPS; p++) begin : gen_remaining
+    if (p < NUM_PHASES) begin : gen_state
+      assign remaining[p] = $signed(5'(p)) >= move && $signed(5'(p)) <= move + 5'(LAST) ? metric[p] : 10'd0;
+    end else begin : gen_empty
+      assign remaining[p] = 10'd0;
     end
   end
 
-  logic [9:0] largest;
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    assign group_largest[g] = larger(larger(remaining[4*g], remaining[4*g+1]), larger(remaining[4*g+2], remaining[4*g+3]));
+  end
 
-  always_comb begin
-    largest = group_largest_q[0];
-    for (int g = 1; g < GROUPS; g++) begin
-      if (group_largest_q[g] > largest) begin
-        largest = group_largest_q[g];
-      end
-    end
+  if (GROUPS == 3) begin : gen_three
+    assign largest = larger(larger(group_largest_q[0], group_largest_q[1]), group_largest_q[2]);
+  end else begin : gen_two
+    assign largest = larger(group_largest_q[0], group_largest_q[1]);
   end
 
   // held while the metrics move

@@ -66,10 +66,8 @@ module tsd_traceback #(
   logic [3:0]                 current;
   logic [1:0]                 entry;
   logic [NUM_PHASES-1:0][1:0] chosen;
-  logic signed [5:0]          frame;
-  logic signed [5:0]          position;
-  logic signed [5:0]          source;
-  logic signed [5:0]          traced;
+  logic [NUM_PHASES-1:0][1:0] shifted;
+  logic [NUM_PHASES-1:0][1:0] lookup;
   logic [1:0]                 direction;
 
   assign current = start ? best : state;
@@ -84,39 +82,41 @@ module tsd_traceback #(
     end
   end
 
-  assign chosen   = record[entry];
-  assign frame    = earlier[entry] ? 6'(moved) : 6'sd0;
-  assign position = $signed({2'd0, current}) + frame;
+  assign chosen = record[entry];
 
+  // an earlier record read in the current frame; states outside its range stay
   always_comb begin
-    direction = 2'd0;
-    for (int p = 0; p < NUM_PHASES; p++) begin
-      if (position == 6'(p)) begin
-        direction = chosen[p];
+    for (int s = 0; s < NUM_PHASES; s++) begin
+      shifted[s] = 2'b00;
+      for (int p = 0; p < NUM_PHASES; p++) begin
+        if ($signed(6'(p)) == $signed(6'(s)) + 6'(moved)) begin
+          shifted[s] = chosen[p];
+        end
       end
     end
   end
 
-  always_comb begin
-    case (direction)
-      2'b01:   source = position - 6'sd1;
-      2'b10:   source = position + 6'sd1;
-      default: source = position;
-    endcase
-  end
+  assign lookup = earlier[entry] ? shifted : chosen;
 
-  assign traced = source - frame;
+  always_comb begin
+    direction = lookup[0];
+    for (int s = 1; s < NUM_PHASES; s++) begin
+      if (current == 4'(s)) begin
+        direction = lookup[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= '0;
     end else if (start || step[DEPTH-2:0] != '0) begin
-      if (traced < 0) begin
-        state <= '0;
-      end else if (traced > 6'(NUM_PHASES - 1)) begin
-        state <= 4'(NUM_PHASES - 1);
+      if (direction == 2'b01 && current != 4'd0) begin
+        state <= current - 4'd1;
+      end else if (direction == 2'b10 && current != 4'(NUM_PHASES - 1)) begin
+        state <= current + 4'd1;
       end else begin
-        state <= traced[3:0];
+        state <= current;
       end
     end
   end

@@ -36,14 +36,14 @@ module tsd_trellis #(
   end
 
   // every top bit set, so every metric drops by 512 in this update
-  logic normalize;
+  logic                  normalize;
+  logic [NUM_PHASES-1:0] top;
 
-  always_comb begin
-    normalize = 1'b1;
-    for (int p = 0; p < NUM_PHASES; p++) begin
-      normalize = normalize & metric[p][9];
-    end
+  for (genvar p = 0; p < NUM_PHASES; p++) begin : gen_top
+    assign top[p] = metric[p][9];
   end
+
+  assign normalize = &top;
 
   // Each state keeps its own metric plus the next bit's branch metric and P,
   // so the exchange finds its neighbour sums in registers. The sums are not
