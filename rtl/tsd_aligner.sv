@@ -159,7 +159,7 @@ module tsd_aligner (
   end
 
   assign active_live = active & live;
-  // joins stay open at codeword 0 until the interval's first read or skew drop
+  // joins stay open at codeword 0 until the interval's first read
   assign joiners = (join_window && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live) : 16'd0;
   assign members = active_live | joiners;
   assign candidates = members & ~bad_sel & ~done;
@@ -252,7 +252,7 @@ module tsd_aligner (
         end
       end
 
-      if (read_go || skew_drop || codeword_end) begin
+      if (read_go || codeword_end) begin
         join_window <= 1'b0;
       end
 

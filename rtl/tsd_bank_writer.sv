@@ -84,6 +84,7 @@ module tsd_bank_writer #(
   logic [7:0]  distance_next;
   logic [7:0]  join_distance_now;
   logic [7:0]  join_distance_next;
+  logic [7:0]  caught_distance_now;
   logic [7:0]  held_span;
   logic [7:0]  start_interval;
 
@@ -241,6 +242,7 @@ module tsd_bank_writer #(
   assign distance_next = newest_closed - next_interval;
   assign join_distance_now = read_interval - first_confirmed;
   assign join_distance_next = next_interval - first_confirmed;
+  assign caught_distance_now = distance_now + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,8 +258,8 @@ module tsd_bank_writer #(
       ready_next <= has_closed & (distance_next <= 8'd15) & closed[next_interval[3:0]] & ~bad[next_interval[3:0]];
       bad_now <= has_closed & (distance_now <= 8'd15) & closed[read_interval[3:0]] & bad[read_interval[3:0]];
       bad_next <= has_closed & (distance_next <= 8'd15) & closed[next_interval[3:0]] & bad[next_interval[3:0]];
-      join_now <= confirmed & (join_distance_now < 8'd128);
-      join_next <= confirmed & (join_distance_next < 8'd128);
+      join_now <= confirmed & has_closed & (join_distance_now < 8'd128) & (caught_distance_now < 8'd128);
+      join_next <= confirmed & has_closed & (join_distance_next < 8'd128) & (distance_now < 8'd128);
       far <= has_closed & ~distance_now[7] & (distance_now >= FAR_AHEAD);
     end
   end
