@@ -64,9 +64,50 @@ $(GROUP)/tsd_group_%.lib: $(GROUP)/3_place.odb FORCE
 $(GROUP)/tsd_group.lef: $(GROUP)/tsd_group_typ.lib
 group-abstract: $(GROUP_VIEWS)
 
+# top stages, in $(1), through placement, on the partition's abstract
+TOP_COMMON := flow/common.tcl constraints/tsd_top_func.sdc
+TOP_VIEWS := $(SRAM_DIR)/lef/$(SRAM).lef $(GROUP)/tsd_group.lef
+TOP_ENV := TSD_LEFS="$(TOP_VIEWS)" \
+  TSD_SLOW_LIBS="$(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(GROUP)/tsd_group_slow.lib" \
+  TSD_FAST_LIBS="$(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(GROUP)/tsd_group_fast.lib"
+define top_flow
+$(1)/1_synth.v: FORCE
+	$(STAGE) $$@ $(TOP_RTL) flow/tsd_top/config.mk flow/tsd_top/canonicalize.tcl flow/synth.sh -- \
+	  flow/synth.sh tsd_top $(1) $(TOP_RTL)
+
+$(1)/2_1_floorplan.odb: $(1)/1_synth.v $(GROUP_VIEWS) FORCE
+	$(STAGE) $$@ $$< $(GROUP_VIEWS) $(TOP_COMMON) flow/tsd_top/floorplan.tcl -- \
+	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/floorplan.tcl,2_1_floorplan)
+
+$(1)/2_2_scan.odb: $(1)/2_1_floorplan.odb FORCE
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/scan.tcl -- \
+	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/scan.tcl,2_2_scan)
+
+$(1)/2_3_pdn.odb: $(1)/2_2_scan.odb FORCE
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/pdn.tcl -- \
+	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/pdn.tcl,2_3_pdn)
+
+$(1)/3_place.odb: $(1)/2_3_pdn.odb FORCE
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/place.tcl flow/scan_chains.tcl -- \
+	  env $(TOP_ENV) TSD_PLACE=full $$(call openroad_stage,$(1),flow/tsd_top/place.tcl,3_place)
+endef
+
+$(eval $(call top_flow,$(TOP)))
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_3_pdn.odb
+top-place: $(TOP)/3_place.odb
+
+$(TOP)/ci/1_synth.v: FORCE
+	$(STAGE) $@ $(TOP_RTL) flow/tsd_top/config.mk flow/tsd_top/canonicalize.tcl flow/synth.sh -- \
+	  flow/synth.sh tsd_top $(TOP)/ci $(TOP_RTL)
+
 # continuous integration: partition through global placement, top synthesis
 ci_place: $(GROUP)/ci/3_place.odb $(TOP)/ci/1_synth.v
-	TSD_BUILD=$(GROUP)/ci $(OPENROAD) -log $(GROUP)/ci/logs/ci_checks.log flow/ci_checks.tcl
+	for mode in func shift; do \
+	  TSD_BUILD=$(GROUP)/ci TSD_SDC=constraints/tsd_group_$$mode.sdc \
+	    $(OPENROAD) -log $(GROUP)/ci/logs/ci_checks_$$mode.log flow/ci_checks.tcl || exit 1; \
+	done
 
 check_floorplan: $(GROUP)/ci/3_place.odb
 	TSD_BUILD=$(GROUP)/ci $(OPENROAD) -log $(GROUP)/ci/logs/check_floorplan.log scripts/check_floorplan.tcl

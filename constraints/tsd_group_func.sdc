@@ -18,7 +18,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # electrical
 set_max_fanout 8 [current_design]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the partition's timing views are written without a driver, because the top times its own
+if {![info exists ::tsd_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 # budgets against the mean clock arrival
@@ -36,7 +39,8 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports {cw_ready[*]}]
 set_output_delay {*}$core_edge -max 5.0 [get_ports {cw_valid[*] cw_data[*] lock_sync}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {cw_valid[*] cw_data[*] lock_sync}]
 
-# east side: resets and configuration, launched by core registers at the middle of the slot
+# east side: core reset from the top's last release stage, group reset and configuration
+# from core registers at the middle of the slot
 set_input_delay {*}$core_edge -max 3.5 [get_ports {rst_n grp_rst_n cfg_*}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {rst_n grp_rst_n cfg_*}]
 
@@ -63,29 +67,29 @@ proc matching_cells {pattern} {
 }
 
 # write pointer, Gray coded, into the read side's synchronizer
-set_max_delay 5.555 -ignore_clock_latency -to [matching_pins */u_wr_sync/stage1*/D]
+set_max_delay 5.555 -ignore_clock_latency -to [matching_pins *u_fifo/u_wr_sync/stage1*/D]
 # the synchronizer's second stage absorbs any hold-time miss of a Gray pointer
-set_false_path -hold -to [matching_pins */u_wr_sync/stage1*/D]
+set_false_path -hold -to [matching_pins *u_fifo/u_wr_sync/stage1*/D]
 
 # read pointer, Gray coded, into the write side's synchronizer
-set_max_delay 5.555 -ignore_clock_latency -to [matching_pins */u_rd_sync/stage1*/D]
+set_max_delay 5.555 -ignore_clock_latency -to [matching_pins *u_fifo/u_rd_sync/stage1*/D]
 # the synchronizer's second stage absorbs any hold-time miss of a Gray pointer
-set_false_path -hold -to [matching_pins */u_rd_sync/stage1*/D]
+set_false_path -hold -to [matching_pins *u_fifo/u_rd_sync/stage1*/D]
 
 # FIFO words, read on core_clk only after their write pointer has passed the synchronizer
-set_max_delay 5.555 -ignore_clock_latency -from [matching_cells */mem*]
+set_max_delay 5.555 -ignore_clock_latency -from [matching_cells *u_fifo/gen_entry*mem*]
 # a word is stable for at least two core_clk cycles before it is read, so hold cannot fail
-set_false_path -hold -from [matching_cells */mem*]
+set_false_path -hold -from [matching_cells *u_fifo/gen_entry*mem*]
 
 # grp_lock is asynchronous and reaches only its two synchronizers
 set_max_delay 5.555 -ignore_clock_latency -from [get_ports grp_lock]
 # an asynchronous input has no hold relation to either clock
 set_false_path -hold -from [get_ports grp_lock]
 
-# resets assert asynchronously and are released through a synchronizer in each domain
-set_max_delay 5.555 -ignore_clock_latency -from [get_ports {rst_n grp_rst_n}]
-# reset release is resynchronized, so removal is held by the synchronizer
-set_false_path -hold -from [get_ports {rst_n grp_rst_n}]
+# the group reset request asserts asynchronously and is released through a synchronizer in each domain
+set_max_delay 5.555 -ignore_clock_latency -from [get_ports grp_rst_n]
+# the release is resynchronized in each domain, so removal at the first stages cannot fail
+set_false_path -hold -from [get_ports grp_rst_n]
 
 # configuration fields are copied only while the group is in reset, so they are static while grp_clk runs
 set_max_delay 5.555 -ignore_clock_latency -from [get_ports cfg_*]

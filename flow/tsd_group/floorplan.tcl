@@ -44,6 +44,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
+# partitions route on Metal2 to Metal4, Metal5 carries the grid
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+
 # pins: four lanes as bands from north to south, west pins feed the lanes,
 # east pins leave each lane beside it, shared pins sit between lanes 1 and 2
 set pitch 0.42

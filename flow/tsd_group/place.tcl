@@ -2,10 +2,6 @@ source flow/common.tcl
 source flow/scan_chains.tcl
 load_design $build/2_3_pdn.odb constraints/tsd_group_func.sdc
 
-set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.15
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # global placement

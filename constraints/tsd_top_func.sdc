@@ -1,0 +1,85 @@
+# clocks
+foreach group {0 1 2 3} {
+  create_clock -name grp_clk$group -period 5.555 [get_ports grp_clk$group]
+}
+create_clock -name core_clk -period 7.518 [get_ports core_clk]
+set_clock_uncertainty -setup 0.17 [get_clocks {grp_clk0 grp_clk1 grp_clk2 grp_clk3}]
+set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# functional mode: the clock muxes pass the functional clocks, every flop takes D
+set_case_analysis 0 [get_ports scan_mode]
+# functional mode: scan enable low, so only the functional D inputs are captured
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# electrical
+set_max_fanout 8 [current_design]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+
+# read channel: soft bits and valid of each group
+foreach group {0 1 2 3} {
+  set group_edge [at_mean_arrival grp_clk$group]
+  set_input_delay {*}$group_edge -max 2.2 [get_ports "grp${group}_soft[*] grp${group}_valid"]
+  set_input_delay {*}$group_edge -min 0.4 [get_ports "grp${group}_soft[*] grp${group}_valid"]
+}
+
+# formatter: output and command streams
+set_input_delay {*}$core_edge -max 3.4 [get_ports {out_ready cmd_valid cmd_data[*]}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {out_ready cmd_valid cmd_data[*]}]
+set_output_delay {*}$core_edge -max 3.4 [get_ports {out_valid out_data[*] cmd_ready}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {out_valid out_data[*] cmd_ready}]
+
+# scan ports: five chains a partition (four group, one core), then four core chains
+foreach group {0 1 2 3} {
+  set group_edge [at_mean_arrival grp_clk$group]
+  for {set chain [expr {5 * $group}]} {$chain < 5 * $group + 5} {incr chain} {
+    set edge [expr {$chain % 5 == 4 ? $core_edge : $group_edge}]
+    set budget [expr {$chain % 5 == 4 ? 3.4 : 2.2}]
+    set_input_delay {*}$edge -max $budget [get_ports "scan_in[$chain]"]
+    set_input_delay {*}$edge -min 0.0 [get_ports "scan_in[$chain]"]
+    set_output_delay {*}$edge -max $budget [get_ports "scan_out[$chain]"]
+    set_output_delay {*}$edge -min 0.0 [get_ports "scan_out[$chain]"]
+  }
+}
+set_input_delay {*}$core_edge -max 3.4 [get_ports {scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]
+set_output_delay {*}$core_edge -max 3.4 [get_ports {scan_out[20] scan_out[21] scan_out[22] scan_out[23]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[20] scan_out[21] scan_out[22] scan_out[23]}]
+
+# crossings
+proc matching_pins {pattern} {
+  set pins [get_pins $pattern]
+  if {![llength $pins]} { error "no pin matches $pattern" }
+  return $pins
+}
+
+# rst_n is asynchronous and is released through the core reset synchronizer and stages
+set_max_delay 5.555 -ignore_clock_latency -from [get_ports rst_n]
+# reset release is resynchronized, so removal cannot fail
+set_false_path -hold -from [get_ports rst_n]
+
+# each group's lock is asynchronous and goes straight to its partition's synchronizers
+set_max_delay 5.555 -ignore_clock_latency -from [get_ports {grp0_lock grp1_lock grp2_lock grp3_lock}]
+# an asynchronous input has no hold relation to any clock
+set_false_path -hold -from [get_ports {grp0_lock grp1_lock grp2_lock grp3_lock}]
+
+# the sequencer's group resets enter each partition's reset synchronizers
+set_max_delay 5.555 -ignore_clock_latency -to [matching_pins u_group*/grp_rst_n]
+# the release is resynchronized in each domain, so removal cannot fail
+set_false_path -hold -to [matching_pins u_group*/grp_rst_n]
+
+# configuration fields are copied only while their group is in reset, so they are static while it runs
+set_max_delay 5.555 -ignore_clock_latency -to [matching_pins u_group*/cfg_*]
+# static fields have no hold relation to the group clock
+set_false_path -hold -to [matching_pins u_group*/cfg_*]

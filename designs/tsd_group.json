@@ -1,0 +1,64 @@
+{
+  "top": "tsd_group",
+  "files": [
+    "rtl/tsd_clock_gate.sv",
+    "rtl/tsd_clock_mux.sv",
+    "rtl/tsd_sync.sv",
+    "rtl/tsd_reset_sync.sv",
+    "rtl/tsd_group_control.sv",
+    "rtl/tsd_input_stage.sv",
+    "rtl/tsd_correlator.sv",
+    "rtl/tsd_acquire.sv",
+    "rtl/tsd_trellis.sv",
+    "rtl/tsd_decision.sv",
+    "rtl/tsd_traceback.sv",
+    "rtl/tsd_framer.sv",
+    "rtl/tsd_slot.sv",
+    "rtl/tsd_lane.sv",
+    "rtl/tsd_track_fifo.sv",
+    "rtl/tsd_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "grp_clk",
+      "period_ns": 5.555,
+      "target_ns": 5.555
+    },
+    {
+      "port": "core_clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "grp_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/tsd_lane.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tsd_group/config.mk",
+    "sdc": [
+      "constraints/tsd_group_func.sdc",
+      "constraints/tsd_group_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

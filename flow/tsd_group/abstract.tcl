@@ -1,0 +1,25 @@
+# one corner a session: with several loaded, every view would take the slow clock-to-output
+set corner $::env(TSD_CORNER)
+set build $::env(TSD_BUILD)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set libraries {
+  slow sg13g2_stdcell_slow_1p08V_125C.lib
+  typ sg13g2_stdcell_typ_1p20V_25C.lib
+  fast sg13g2_stdcell_fast_1p32V_m40C.lib
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/[dict get $libraries $corner]
+read_db $build/3_place.odb
+source $platform/setRC.tcl
+
+# the top times its own drivers, so the views are written without one
+set ::tsd_views 1
+read_sdc constraints/tsd_group_func.sdc
+estimate_parasitics -placement
+
+write_timing_model -library_name tsd_group_$corner -cell_name tsd_group $build/tsd_group_$corner.lib
+if {$corner eq "typ"} {
+  write_abstract_lef -bloat_occupied_layers $build/tsd_group.lef
+}

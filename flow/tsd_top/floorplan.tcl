@@ -1,0 +1,136 @@
+source flow/common.tcl
+
+read_verilog $build/1_synth.v
+link_design tsd_top
+read_constraints constraints/tsd_top_func.sdc
+
+# buffers from synthesis; repair rebuilds what placement needs
+remove_buffers
+
+# slot: the plan's 1,120 x 6,350 um, widened when the partitions and banks
+# with a 100 um corridor between them need more
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set group_master [$db findMaster tsd_group]
+set bank_master [$db findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
+set margin_x 10.08
+set margin_y 11.34
+set corridor 100.0
+set needed [expr {2 * $margin_x + ([$group_master getWidth] + [$bank_master getWidth]) / double($dbu) + $corridor}]
+set die_width [expr {max(1120.0, ceil($needed / 0.48) * 0.48)}]
+set die_height 6350.0
+puts [format "slot: %.2f x %.2f um, partitions and banks need %.2f um across" $die_width $die_height $needed]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# the top routes on Metal2 to Metal5, power on the two thick metals
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+proc by_index {insts} {
+  set ranked {}
+  foreach inst $insts {
+    regexp {(\d+)$} [lindex [split [$inst getName] /] 0] -> index
+    lappend ranked [list $index $inst]
+  }
+  return [lsort -integer -index 0 $ranked]
+}
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# partitions: stacked north to south on the west core edge, 20 um channels
+set groups {}
+set banks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "tsd_group"} { lappend groups $inst }
+  if {[string match RM_IHPSG13_* [$master getName]]} { lappend banks $inst }
+}
+set group_height [expr {[[[lindex $groups 0] getMaster] getHeight] / double($dbu)}]
+set group_width [expr {[[[lindex $groups 0] getMaster] getWidth] / double($dbu)}]
+set channel 20.0
+set stack [expr {4 * $group_height + 3 * $channel}]
+set stack_top [snap [expr {$core_top - ($core_top - $core_bottom - $stack) / 2}] 0.42]
+foreach item [by_index $groups] {
+  lassign $item index inst
+  set y [expr {$stack_top - ($index + 1) * $group_height - $index * $channel}]
+  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# each track's lane centre, from its FIFO read pins on the partition's east edge
+foreach item [by_index $groups] {
+  lassign $item index inst
+  set sums {}
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^cw_data\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+    set box [$iterm getBBox]
+    dict lappend sums [expr {4 * $index + $bit / 50}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  dict for {track values} $sums {
+    set lane_centre($track) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+}
+puts [format "partitions: %.2f x %.2f um, stack %.2f um, corridor %.2f um" $group_width $group_height $stack \
+  [expr {$core_right - [$bank_master getWidth] / double($dbu) - $core_left - $group_width}]]
+
+# banks: flush with the east core edge, unrotated, pins facing south to the
+# bank writer, each just north of its lane's centre line
+set bank_offset 12.0
+foreach item [by_index $banks] {
+  lassign $item track inst
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set x [expr {$core_right - $width}]
+  set y [snap [expr {$lane_centre($track) + $bank_offset}] 0.01]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# no rows under the blocks, nor in the channels and halos around them
+cut_rows -halo_width_x 10 -halo_width_y 10
+
+# pins: group pins face their partition on the west edge, the rest sits at
+# the middle of the east edge between the banks of tracks 7 and 8
+set pitch 0.42
+set placed {}
+foreach item [by_index $groups] {
+  lassign $item index inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      set name [$bterm getName]
+      if {![regexp {^grp(_clk)?\d} $name]} continue
+      set box [$iterm getBBox]
+      set y [snap [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $pitch]
+      place_pin -pin_name $name -layer Metal3 -location [list 0.4 $y] -pin_size {0.8 0.2}
+      lappend placed $name
+    }
+  }
+}
+set east {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed} { lappend east [$bterm getName] }
+}
+set middle [expr {($lane_centre(7) + $lane_centre(8)) / 2}]
+set first [expr {$middle + ([llength $east] - 1) * 0.84 / 2}]
+set index 0
+foreach name [lsort -dictionary $east] {
+  set y [snap [expr {$first - $index * 0.84}] $pitch]
+  place_pin -pin_name $name -layer Metal3 -location [list [expr {$die_width - 0.4}] $y] -pin_size {0.8 0.2}
+  incr index
+}
+
+write_db $build/2_1_floorplan.odb

@@ -1,0 +1,35 @@
+source flow/common.tcl
+source flow/scan_chains.tcl
+load_design $build/2_3_pdn.odb constraints/tsd_top_func.sdc
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
+
+# chains by location, four on core_clk
+stitch_chains core_clk {20 21 22 23} {}
+write_db $build/3_1_global.odb
+
+# continuous integration stops at a legal global placement
+if {$::env(TSD_PLACE) eq "global"} {
+  detailed_placement
+  write_db $build/3_place.odb
+  exit
+}
+
+# electrical and setup repair on placement parasitics
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
+
+write_db $build/3_place.odb

@@ -1,0 +1,19 @@
+source flow/common.tcl
+load_design $build/2_1_floorplan.odb constraints/tsd_top_func.sdc
+
+# scan twins; on this kit scan_replace fails once the power grid exists
+scan_replace
+
+# every scan enable from the port, the chains are stitched after placement
+set block [ord::get_db_block]
+set enable [$block findNet scan_en]
+set count 0
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SCE]
+  if {$pin eq "NULL" || ![[$inst getMaster] isSequential]} continue
+  $pin connect $enable
+  incr count
+}
+puts "scan flops: $count"
+
+write_db $build/2_2_scan.odb

@@ -1,0 +1,233 @@
+# usage: TSD_BUILD=build/tsd_group/ci openroad -exit -no_init scripts/check_floorplan.tcl
+# Holds a placed level and the settings it was built with to the floorplan
+# and scan rules of the specification. Prints every miss and exits 1 on any.
+set build $::env(TSD_BUILD)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef [expr {[info exists ::env(TSD_LEFS)] ? $::env(TSD_LEFS) : ""}] { read_lef $lef }
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach lib [expr {[info exists ::env(TSD_SLOW_LIBS)] ? $::env(TSD_SLOW_LIBS) : ""}] { read_liberty $lib }
+
+set misses 0
+proc check {condition message} {
+  global misses
+  if {$condition} {
+    puts "ok    $message"
+  } else {
+    puts "MISS  $message"
+    incr misses
+  }
+}
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc cell_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+proc core_area {block} {
+  set area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + [um [$box dx]] * [um [$box dy]]}]
+  }
+  return $area
+}
+
+# starting utilization, after scan replacement and before placement
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $build/2_2_scan.odb
+set start_block [[$start_db getChip] getBlock]
+if {[$start_block getName] eq "tsd_group"} {
+  set start [expr {[cell_area $start_block] / [core_area $start_block]}]
+  check {abs($start - 0.58) <= 0.01} [format "starting utilization %.3f, planned 0.58" $start]
+}
+
+read_db $build/3_place.odb
+set block [ord::get_db_block]
+set design [$block getName]
+set placed [expr {[cell_area $block] / [core_area $block]}]
+check {$placed <= 0.75} [format "placed utilization %.3f, at most 0.75" $placed]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# routing layers and supply pins
+set tech [ord::get_db_tech]
+set top_layer [expr {$design eq "tsd_group" ? "Metal4" : "Metal5"}]
+set supply_layer [expr {$design eq "tsd_group" ? "Metal5" : "TopMetal2"}]
+check {[$block getMinRoutingLayer] == [[$tech findLayer Metal2] getRoutingLevel]} "lowest signal routing layer Metal2"
+check {[$block getMaxRoutingLayer] == [[$tech findLayer $top_layer] getRoutingLevel]} "highest signal routing layer $top_layer"
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        if {$design eq "tsd_group"} {
+          check {[[$box getTechLayer] getName] eq $supply_layer} "supply pin [$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      } elseif {$level > [[$tech findLayer $top_layer] getRoutingLevel]} {
+        check 0 "signal pin [$bterm getName] above $top_layer"
+      }
+    }
+  }
+}
+
+# pin sides
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc side {bterm} {
+  global die
+  lassign [pin_centre $bterm] x y
+  if {$x <= [um [$die xMin]] + 1.0} { return west }
+  if {$x >= [um [$die xMax]] - 1.0} { return east }
+  return inside
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {$design eq "tsd_group"} {
+    set wanted [expr {[regexp {^grp_(clk|soft|valid|lock)} $name] ? "west" : "east"}]
+  } else {
+    set wanted [expr {[regexp {^grp(_clk)?\d} $name] ? "west" : "east"}]
+  }
+  if {[side $bterm] ne $wanted} { lappend misplaced "$name ([side $bterm], not $wanted)" }
+}
+check {![llength $misplaced]} "pin sides, misplaced: [lrange $misplaced 0 9]"
+
+if {$design eq "tsd_group"} {
+  # each track's read port and chain ends beside its lane, lanes north to south
+  set band [expr {[um [$core dy]] / 4}]
+  set outside {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^cw_data\[(\d+)\]$} $name -> bit]} {
+      set track [expr {$bit / 50}]
+    } elseif {![regexp {^(?:cw_valid|cw_ready|grp_soft)\[(\d+)\]$} $name -> track]} {
+      continue
+    }
+    if {[string match grp_soft* $name]} { set track [expr {$track / 6}] }
+    set y [lindex [pin_centre $bterm] 1]
+    set low [expr {[um [$core yMax]] - ($track + 1) * $band}]
+    if {$y < $low || $y > $low + $band} { lappend outside $name }
+  }
+  check {![llength $outside]} "lane pins inside their lane's band, outside: [lrange $outside 0 9]"
+}
+
+# macros and keep-outs
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend blocks $inst }
+}
+if {$design eq "tsd_group"} {
+  check {![llength $blocks]} "no macro in the partition"
+} else {
+  set groups {}
+  set banks {}
+  foreach inst $blocks {
+    check {[$inst getOrient] eq "R0"} "[$inst getName] unrotated ([$inst getOrient])"
+    if {[[$inst getMaster] getName] eq "tsd_group"} { lappend groups $inst } else { lappend banks $inst }
+  }
+  check {[llength $groups] == 4 && [llength $banks] == 16} "four partitions and sixteen banks"
+  set ranked {}
+  foreach inst $groups {
+    check {[[$inst getBBox] xMin] == [$core xMin]} "[$inst getName] on the west core edge"
+    lappend ranked [list [[$inst getBBox] yMax] $inst]
+  }
+  set ranked [lsort -integer -decreasing -index 0 $ranked]
+  for {set index 0} {$index < [llength $ranked]} {incr index} {
+    set inst [lindex $ranked $index 1]
+    check {[string match "u_group$index" [$inst getName]]} "[$inst getName] is number $index from the north"
+    if {$index > 0} {
+      set channel [um [expr {[[lindex $ranked [expr {$index - 1}] 1] getBBox] yMin] - [[$inst getBBox] yMax]}]]
+      check {$channel <= 25.0} [format "channel above [$inst getName] %.2f um, at most 25" $channel]
+    }
+  }
+  set corridor 1e9
+  foreach inst $banks {
+    check {[[$inst getBBox] xMax] == [$core xMax]} "[$inst getName] flush with the east core edge"
+    set gap [um [expr {[[$inst getBBox] xMin] - [[lindex $groups 0] getBBox] xMax]}]]
+    set corridor [expr {min($corridor, $gap)}]
+  }
+  check {$corridor >= 80.0} [format "corridor between partitions and banks %.1f um, at least 80" $corridor]
+
+  # no cell in a channel or in the halo of a bank
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $blocks {
+      set keep [[$macro getBBox] getBox]
+      set halo [um 1]
+      if {[$box xMax] > [$keep xMin] - 10 * [$block getDbUnitsPerMicron] && [$box xMin] < [$keep xMax] + 10 * [$block getDbUnitsPerMicron] &&
+          [$box yMax] > [$keep yMin] - 10 * [$block getDbUnitsPerMicron] && [$box yMin] < [$keep yMax] + 10 * [$block getDbUnitsPerMicron]} {
+        incr intruders
+        break
+      }
+    }
+  }
+  check {$intruders == 0} "no cell within 10 um of a macro ($intruders found)"
+}
+
+# scan chains: one clock domain each, none ends on a synchronizer's first stage
+read_sdc [expr {$design eq "tsd_group" ? "constraints/tsd_group_func.sdc" : "constraints/tsd_top_func.sdc"}]
+set domain {}
+foreach clock [all_clocks] {
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    dict set domain [[sta::sta_to_db_inst $cell] getName] [get_name $clock]
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+}
+set chained 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set clocks {}
+  set length 0
+  set last NULL
+  while {1} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+    }
+    if {$next eq "NULL"} break
+    set last $next
+    incr length
+    if {[dict exists $domain [$next getName]]} { dict set clocks [dict get $domain [$next getName]] 1 }
+    set net [[$next findITerm Q] getNet]
+  }
+  if {!$length} continue
+  incr chained $length
+  set out [lsearch -inline -regexp [lmap port [$net getBTerms] {$port getName}] {^scan_out\[}]
+  check {$out eq "scan_out\[$chain\]"} "chain $chain ends on $out"
+  check {[dict size $clocks] == 1} "chain $chain of $length flops on one clock ([dict keys $clocks])"
+  set driver [[[$last findITerm D] getNet] getITerms]
+  set first 0
+  foreach iterm $driver {
+    if {![$iterm isOutputSignal]} continue
+    set source [[$iterm getInst] getName]
+    if {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain [$last getName]]} { set first 1 }
+  }
+  foreach port [[[$last findITerm D] getNet] getBTerms] {
+    if {[$port getName] eq "grp_lock" || [string match grp*_lock [$port getName]]} { set first 1 }
+  }
+  check {!$first} "chain $chain does not end on a synchronizer's first stage ([$last getName])"
+}
+check {$chained == $scan_flops} "every scan flop on a chain ($chained of $scan_flops)"
+
+if {$misses} {
+  puts "FLOORPLAN CHECK FAILED: $misses misses in $build"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED: $build"
