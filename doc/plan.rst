@@ -507,3 +507,20 @@ total      about 85,000 placed     16
 
 NUM_PHASES is the sizing parameter, planned at 7 and accepted from 5 to 9.
 It changes the trellis width only, so throughput does not depend on it.
+The first flat synthesis of the partition (Yosys and ABC to the slow
+library) gave these counts:
+
+==========  ======  =====
+NUM_PHASES  cells   flops
+==========  ======  =====
+5           38,657  6,913
+7           47,750  7,589
+9           57,253  8,345
+==========  ======  =====
+
+Every setting is over the estimate of 18,000, mainly because each lane has
+two candidate slots, each with its own trellis, decision tree, traceback
+and framer (about 3,500 cells a slot), and a correlator of about 2,200
+cells. NUM_PHASES is therefore set to 5, the nearest to the estimate. The
+trellis then covers offsets of -2 to +2 bits, and recentring at every mark
+keeps a drifting track inside that range.

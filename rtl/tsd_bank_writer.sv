@@ -4,7 +4,6 @@ module tsd_bank_writer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        group_running,
   input  logic        lock_sync,
@@ -42,15 +41,9 @@ module tsd_bank_writer #(
   output logic [15:0] restart_latency
 );
 
-  logic        accept_q;
-  logic        take;
-  logic        pending_valid;
-  logic        pending_drop;
-  logic        pending_at_limit;
-  logic [49:0] pending_word;
-  logic        pending_clk;
   logic        read_here;
-  logic        commit;
+  logic        take;
+  logic        write_word;
   logic [7:0]  ahead;
   logic        take_drop;
 
@@ -88,59 +81,37 @@ module tsd_bank_writer #(
   logic [7:0]  held_span;
   logic [7:0]  start_interval;
 
-  // fifo pop
-  assign cw_ready = accept_q & lock_sync & group_running;
+  // the fifo's output register is the write register, a read of this bank holds the word for a cycle
+  assign read_here = read_valid & (read_track == TRACK);
+  assign cw_ready = lock_sync & group_running & ~read_here;
   assign take = cw_valid & cw_ready;
   assign ahead = cw_data[47:40] - read_interval;
-  assign take_drop = active & (ahead[7:4] != 4'd0) & ~ahead[7];
+  assign take_drop = active & (ahead >= 8'd16) & (ahead < 8'd128);
+  assign write_word = take & ~take_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accept_q <= 1'b0;
-      pending_valid <= 1'b0;
-      pending_drop <= 1'b0;
-      pending_at_limit <= 1'b0;
       drop <= 1'b0;
     end else begin
-      accept_q <= group_running & ~take & ~(pending_valid & ~commit);
-      pending_valid <= group_running & (take | (pending_valid & ~commit));
-      if (take) begin
-        pending_drop <= take_drop;
-        pending_at_limit <= (ahead == 8'd16);
-      end
       drop <= take & take_drop;
     end
   end
 
-  // the word register loads only on a pop
-  tsd_clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clk   (pending_clk)
-  );
-
-  always_ff @(posedge pending_clk) begin
-    pending_word <= cw_data;
-  end
-
-  // bank port, a read wins and the write waits
-  assign read_here = read_valid & (read_track == TRACK);
-  assign commit = pending_valid & (pending_drop | ~read_here);
+  // bank port
   assign bank_read = read_here;
-  assign bank_write = pending_valid & ~pending_drop & ~read_here;
-  assign bank_address = read_here ? read_address : pending_word[43:36];
-  assign bank_write_data = pending_word[47:0];
+  assign bank_write = write_word;
+  assign bank_address = read_here ? read_address : cw_data[43:36];
+  assign bank_write_data = cw_data[47:0];
   assign read_suspect = suspect[read_address[7:4]];
 
   // row bookkeeping
-  assign word_interval = pending_word[47:40];
-  assign word_codeword = pending_word[39:36];
-  assign word_status = pending_word[49:48];
+  assign word_interval = cw_data[47:40];
+  assign word_codeword = cw_data[39:36];
+  assign word_status = cw_data[49:48];
   assign closing_interval = word_interval - 8'd1;
-  assign opens_row = commit & ~pending_drop & (word_codeword == 4'd0);
-  assign closes_row = commit & (word_codeword == 4'd0) & (word_status != 2'b00) & (~pending_drop | pending_at_limit);
-  assign withdraws = commit & (word_codeword == 4'd0) & (word_status == 2'b00) & confirmed;
+  assign opens_row = write_word & (word_codeword == 4'd0);
+  assign closes_row = take & (word_codeword == 4'd0) & (word_status != 2'b00) & (~take_drop | (ahead == 8'd16));
+  assign withdraws = take & (word_codeword == 4'd0) & (word_status == 2'b00) & confirmed;
   assign confirms = closes_row & ~confirmed;
 
   assign in_record_a = record_valid_a & (record_interval_a == word_interval);
@@ -221,7 +192,7 @@ module tsd_bank_writer #(
       end
 
       // time of the first write of the last two intervals
-      if (commit && !pending_drop && !in_record_a && !in_record_b) begin
+      if (write_word && !in_record_a && !in_record_b) begin
         if (record_replace_b) begin
           record_valid_b <= 1'b1;
           record_interval_b <= word_interval;

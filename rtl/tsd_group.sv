@@ -1,5 +1,5 @@
 module tsd_group #(
-  parameter int NUM_PHASES = 7
+  parameter int NUM_PHASES = 5
 ) (
   input  logic         grp_clk,
   input  logic [23:0]  grp_soft,

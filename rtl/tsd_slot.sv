@@ -1,5 +1,5 @@
 module tsd_slot #(
-  parameter int NUM_PHASES = 7,
+  parameter int NUM_PHASES = 5,
   parameter int HISTORY    = 150
 ) (
   input  logic                       clk,

@@ -255,7 +255,6 @@ module tsd_top (
     tsd_bank_writer #(.TRACK(track)) u_writer (
       .clk                (clk),
       .rst_n              (group_rst_n[track/4]),
-      .scan_en            (scan_en),
       .group_running      (group_running[track/4]),
       .lock_sync          (lock_sync[track/4]),
       .restart_time       (group_timer[track/4]),

@@ -1,5 +1,5 @@
 module tsd_trellis #(
-  parameter int NUM_PHASES = 7
+  parameter int NUM_PHASES = 5
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
