@@ -93,7 +93,7 @@ Phase trellis
 
 A slot keeps ``NUM_PHASES`` path metrics, one per candidate offset ``o`` from
 ``-(N-1)/2`` to ``+(N-1)/2`` bits around its nominal boundary (N is
-``NUM_PHASES``, planned at 7 and accepted from 5 to 9). Offset ``o`` places
+``NUM_PHASES``, set to 5 as explained under Sizes). Offset ``o`` places
 every slot of the interval ``o`` bits later than the nominal grid.
 
 Every bit, each state adds its branch metric with saturation at 1023. The
@@ -231,6 +231,45 @@ flushes every lane, a ``core_clk`` synchronizer that reports lock as
 domain and for the FIFO read side, both driven by ``grp_rst_n``. A flush
 clears the correlator window, the bit count since flush, both slots and the
 traceback state.
+
+Lane timing and details
+-----------------------
+
+These choices of the RTL are part of the specification, because the
+reference model reproduces them word for word.
+
+- The lane's clock gate opens on valid or flush, so a flush acts while
+  valid is low. During a flush the input stage feeds zero soft bits, which
+  clear the window by overwriting it.
+- The correlator's sums are three bits late. The agreement score is the
+  running sum of magnitudes minus twice the mismatch sum, and ranges from
+  -756 to +756.
+- A hit is taken once 27 bits have arrived since the flush (the 24-bit
+  window and the correlator's delay).
+- A slot opens nine bits after its hit. Its metrics start from the slot-0
+  costs it has already passed: the mark cost at each offset and, for offsets
+  at or below zero, the index parity cost.
+- Normalization subtracts 512 after the saturating add. Neighbour sums are
+  not saturated, which makes the same choices.
+- The decision tree merges two levels a cycle and the confidence code takes
+  one more cycle. A slot is cut three cycles plus three traceback steps after
+  its exchange, so the bit history holds 150, 152 or 155 bits for
+  NUM_PHASES 5, 7 or 9.
+- Recentring moves the bit counter at once and the metrics one state a
+  cycle. Earlier decision records are read through the shift, a traceback
+  step that would leave the range stops at its edge, and a state shifted in
+  from outside counts as stay.
+- Slot 0 of a slot's opening interval is cut but not checked. Its traced
+  offset is the first mark position for the suspect comparison. The first
+  word after an opening carries no slip flag.
+- A check takes effect one cycle after the slot-0 cut. If both slots confirm
+  in one cycle, slot 0 wins. Slot 0 also has priority at the FIFO.
+- A word counts towards the bad rule only once it has entered the FIFO.
+  Hits are ignored while a slot is confirmed.
+- The FIFO holds four entries and its output register, so five words fit
+  before one is dropped. Each entry sits behind a clock gate.
+- The flush is the inverted output of the lock synchronizer, so it lasts
+  two group-clock cycles after a group reset is released.
 
 Top
 ===
