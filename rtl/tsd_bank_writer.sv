@@ -4,6 +4,7 @@ module tsd_bank_writer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        group_running,
   input  logic        lock_sync,
@@ -60,6 +61,13 @@ module tsd_bank_writer #(
   logic [15:0] record_time_a;
   logic [15:0] record_time_b;
   logic        record_replace_b;
+  logic        record_write;
+  logic        record_write_a;
+  logic        record_write_b;
+  logic        latency_write;
+  logic        record_a_clk;
+  logic        record_b_clk;
+  logic        latency_clk;
 
   logic [7:0]  word_interval;
   logic [3:0]  word_codeword;
@@ -72,12 +80,15 @@ module tsd_bank_writer #(
   logic        in_record_a;
   logic        in_record_b;
   logic [15:0] confirm_time;
-  logic [7:0]  next_interval;
+  logic [3:0]  next_row;
   logic [7:0]  distance_now;
-  logic [7:0]  distance_next;
   logic [7:0]  join_distance_now;
-  logic [7:0]  join_distance_next;
-  logic [7:0]  caught_distance_now;
+  logic        held_now;
+  logic        held_next;
+  logic        after_first_now;
+  logic        after_first_next;
+  logic        caught_up_now;
+  logic        caught_up_next;
   logic [7:0]  held_span;
   logic [7:0]  start_interval;
 
@@ -137,26 +148,8 @@ module tsd_bank_writer #(
       newest_closed <= '0;
       confirmed <= 1'b0;
       first_confirmed <= '0;
-      record_valid_a <= 1'b0;
-      record_valid_b <= 1'b0;
-      record_interval_a <= '0;
-      record_interval_b <= '0;
-      record_time_a <= '0;
-      record_time_b <= '0;
       record_replace_b <= 1'b0;
       restart_done <= 1'b0;
-      restart_latency <= '0;
-    end else if (!group_running) begin
-      closed <= '0;
-      suspect <= '0;
-      bad <= '0;
-      has_closed <= 1'b0;
-      confirmed <= 1'b0;
-      record_valid_a <= 1'b0;
-      record_valid_b <= 1'b0;
-      record_replace_b <= 1'b0;
-      restart_done <= 1'b0;
-      restart_latency <= '0;
     end else begin
       // a withdrawn track starts over like a restarted one
       if (withdraws) begin
@@ -186,34 +179,87 @@ module tsd_bank_writer #(
         first_confirmed <= (word_status == 2'b01) ? word_interval : closing_interval;
       end
 
-      if (confirms && !restart_done) begin
+      if (confirms) begin
         restart_done <= 1'b1;
-        restart_latency <= confirm_time;
       end
 
-      // time of the first write of the last two intervals
-      if (write_word && !in_record_a && !in_record_b) begin
-        if (record_replace_b) begin
-          record_valid_b <= 1'b1;
-          record_interval_b <= word_interval;
-          record_time_b <= restart_time;
-        end else begin
-          record_valid_a <= 1'b1;
-          record_interval_a <= word_interval;
-          record_time_a <= restart_time;
-        end
+      if (record_write) begin
         record_replace_b <= ~record_replace_b;
       end
     end
   end
 
+  // time of the first write of the last two intervals, and the restart figure
+  assign record_write = write_word & ~in_record_a & ~in_record_b;
+  assign record_write_a = record_write & ~record_replace_b;
+  assign record_write_b = record_write & record_replace_b;
+  assign latency_write = confirms & ~restart_done;
+
+  tsd_clock_gate u_record_a_gate (
+    .clk         (clk),
+    .enable      (record_write_a),
+    .test_enable (scan_en),
+    .gated_clk   (record_a_clk)
+  );
+
+  tsd_clock_gate u_record_b_gate (
+    .clk         (clk),
+    .enable      (record_write_b),
+    .test_enable (scan_en),
+    .gated_clk   (record_b_clk)
+  );
+
+  tsd_clock_gate u_latency_gate (
+    .clk         (clk),
+    .enable      (latency_write),
+    .test_enable (scan_en),
+    .gated_clk   (latency_clk)
+  );
+
+  always_ff @(posedge record_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid_a <= 1'b0;
+      record_interval_a <= '0;
+      record_time_a <= '0;
+    end else begin
+      record_valid_a <= 1'b1;
+      record_interval_a <= word_interval;
+      record_time_a <= restart_time;
+    end
+  end
+
+  always_ff @(posedge record_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid_b <= 1'b0;
+      record_interval_b <= '0;
+      record_time_b <= '0;
+    end else begin
+      record_valid_b <= 1'b1;
+      record_interval_b <= word_interval;
+      record_time_b <= restart_time;
+    end
+  end
+
+  always_ff @(posedge latency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_latency <= '0;
+    end else begin
+      restart_latency <= confirm_time;
+    end
+  end
+
   // status for the aligner, for the read interval and the one after it
-  assign next_interval = read_interval + 8'd1;
+  assign next_row = read_interval[3:0] + 4'd1;
   assign distance_now = newest_closed - read_interval;
-  assign distance_next = newest_closed - next_interval;
   assign join_distance_now = read_interval - first_confirmed;
-  assign join_distance_next = next_interval - first_confirmed;
-  assign caught_distance_now = distance_now + 8'd1;
+
+  // window tests for ri and ri+1 from one distance each
+  assign held_now = (distance_now <= 8'd15);
+  assign held_next = (distance_now != 8'd0) & (distance_now <= 8'd16);
+  assign after_first_now = ~join_distance_now[7];
+  assign after_first_next = (~join_distance_now[7] & (join_distance_now != 8'h7f)) | (join_distance_now == 8'hff);
+  assign caught_up_now = (~distance_now[7] & (distance_now != 8'h7f)) | (distance_now == 8'hff);
+  assign caught_up_next = ~distance_now[7];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,12 +271,12 @@ module tsd_bank_writer #(
       join_next <= 1'b0;
       far <= 1'b0;
     end else begin
-      ready_now <= has_closed & (distance_now <= 8'd15) & closed[read_interval[3:0]] & ~bad[read_interval[3:0]];
-      ready_next <= has_closed & (distance_next <= 8'd15) & closed[next_interval[3:0]] & ~bad[next_interval[3:0]];
-      bad_now <= has_closed & (distance_now <= 8'd15) & closed[read_interval[3:0]] & bad[read_interval[3:0]];
-      bad_next <= has_closed & (distance_next <= 8'd15) & closed[next_interval[3:0]] & bad[next_interval[3:0]];
-      join_now <= confirmed & has_closed & (join_distance_now < 8'd128) & (caught_distance_now < 8'd128);
-      join_next <= confirmed & has_closed & (join_distance_next < 8'd128) & (distance_now < 8'd128);
+      ready_now <= has_closed & held_now & closed[read_interval[3:0]] & ~bad[read_interval[3:0]];
+      ready_next <= has_closed & held_next & closed[next_row] & ~bad[next_row];
+      bad_now <= has_closed & held_now & closed[read_interval[3:0]] & bad[read_interval[3:0]];
+      bad_next <= has_closed & held_next & closed[next_row] & bad[next_row];
+      join_now <= confirmed & has_closed & after_first_now & caught_up_now;
+      join_next <= confirmed & has_closed & after_first_next & caught_up_next;
       far <= has_closed & ~distance_now[7] & (distance_now >= FAR_AHEAD);
     end
   end

@@ -39,6 +39,7 @@ module tsd_top (
   logic [3:0]  group_rst_n;
 
   logic [3:0]  grp_rst_n;
+  logic [3:0]  writer_rst_n;
   logic [3:0]  lock_sync;
   logic [3:0]  group_running;
   logic [15:0] group_timer [4];
@@ -250,11 +251,15 @@ module tsd_top (
     );
   end
 
+  // a group reset clears its writers' row and confirmation state
+  assign writer_rst_n = group_rst_n & grp_rst_n;
+
   // bank writers and capture registers beside the banks
   for (genvar track = 0; track < 16; track++) begin : g_track
     tsd_bank_writer #(.TRACK(track)) u_writer (
       .clk                (clk),
-      .rst_n              (group_rst_n[track/4]),
+      .rst_n              (writer_rst_n[track/4]),
+      .scan_en            (scan_en),
       .group_running      (group_running[track/4]),
       .lock_sync          (lock_sync[track/4]),
       .restart_time       (group_timer[track/4]),
