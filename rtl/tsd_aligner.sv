@@ -53,8 +53,14 @@ module tsd_aligner (
   logic [3:0]  rc;
   logic [15:0] done;
   logic        join_window;
-  logic [7:0]  status_interval_1;
-  logic [7:0]  status_interval_2;
+  logic        moved_1;
+  logic        moved_2;
+  logic        moved_3;
+  logic        stepped_1;
+  logic        stepped_2;
+  logic        stepped_3;
+  logic        ri_step;
+  logic        ri_load;
   logic [3:0]  credits;
   logic [15:0] last_issue;
   logic [1:0]  load_step;
@@ -101,6 +107,9 @@ module tsd_aligner (
   logic [15:0] members;
   logic [15:0] candidates;
   logic [15:0] cursor;
+  logic [15:0] below;
+  logic        seen;
+  logic        last_candidate;
   logic [3:0]  cursor_track;
   logic        cursor_ready;
   logic        any_far;
@@ -144,9 +153,10 @@ module tsd_aligner (
     end
   end
 
-  // the status seen now was formed from the read interval two cycles ago
-  assign status_exact = (ri == status_interval_2);
-  assign status_step = (ri == status_interval_2 + 8'd1);
+  // the status seen now was formed from the read interval three cycles ago, so
+  // it is exact after three quiet cycles and one interval early after one step
+  assign status_exact = ~moved_1 & ~moved_2 & ~moved_3;
+  assign status_step = (stepped_1 & ~moved_2 & ~moved_3) | (~moved_1 & stepped_2 & ~moved_3) | (~moved_1 & ~moved_2 & stepped_3);
   assign status_valid = status_exact | status_step;
   assign ready_sel = status_exact ? ready_now_q : ready_next_q;
   assign bad_sel = status_exact ? bad_now_q : bad_next_q;
@@ -163,7 +173,17 @@ module tsd_aligner (
   assign joiners = (join_window && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live) : 16'd0;
   assign members = active_live | joiners;
   assign candidates = members & ~bad_sel & ~done;
-  assign cursor = candidates & (~candidates + 16'd1);
+  // lowest candidate by a prefix or, not a carry chain
+  always_comb begin
+    seen = 1'b0;
+    for (int track = 0; track < 16; track++) begin
+      below[track] = seen;
+      seen = seen | candidates[track];
+    end
+  end
+
+  assign cursor = candidates & ~below;
+  assign last_candidate = ((candidates & below) == 16'd0);
   assign cursor_ready = |(cursor & ready_sel);
   assign any_far = status_exact & |(far_q & active_live);
   assign credit_free = (credits != 4'd0);
@@ -191,17 +211,19 @@ module tsd_aligner (
 
   assign idle_load = (active_live == 16'd0);
   assign load_start = idle_load & (live != 16'd0) & (load_step == 2'd0) & (events_pending == 8'd0);
-  assign load_now = (load_step == 2'd2);
+  assign load_now = (load_step == 2'd3);
 
   // release decisions
   assign event_go = (events_pending != 8'd0) & credit_free;
   assign read_go = status_valid & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & cursor_ready
-                 & credit_free & ~event_go & ((cursor & last_issue) == 16'd0);
+                 & credit_free & ~event_go & ~overflow_event & ((cursor & last_issue) == 16'd0);
   assign skew_drop = any_far & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & ~cursor_ready;
   assign discard = any_far & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & cursor_ready & ~credit_free;
   assign codeword_end = status_valid & ~idle_load & (load_step == 2'd0) & ~discard
-                      & ((read_go & ((candidates & ~cursor) == 16'd0)) | (candidates == 16'd0));
+                      & ((read_go & last_candidate) | (candidates == 16'd0));
   assign interval_end = codeword_end & (rc == 4'd15);
+  assign ri_step = discard | interval_end;
+  assign ri_load = load_now & live[first_select_track];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,8 +232,12 @@ module tsd_aligner (
       done <= '0;
       active <= '0;
       join_window <= 1'b0;
-      status_interval_1 <= '0;
-      status_interval_2 <= '0;
+      moved_1 <= 1'b1;
+      moved_2 <= 1'b1;
+      moved_3 <= 1'b1;
+      stepped_1 <= 1'b0;
+      stepped_2 <= 1'b0;
+      stepped_3 <= 1'b0;
       credits <= CREDITS;
       last_issue <= '0;
       load_step <= '0;
@@ -223,8 +249,12 @@ module tsd_aligner (
       skew_event <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
-      status_interval_1 <= ri;
-      status_interval_2 <= status_interval_1;
+      moved_1 <= ri_step | ri_load;
+      moved_2 <= moved_1;
+      moved_3 <= moved_2;
+      stepped_1 <= ri_step & ~ri_load;
+      stepped_2 <= stepped_1;
+      stepped_3 <= stepped_2;
       credits <= credits - {3'd0, read_go | event_go} + {3'd0, credit_return} + {3'd0, lost};
       last_issue <= read_go ? cursor : 16'd0;
       skew_event <= skew_drop;
@@ -238,8 +268,8 @@ module tsd_aligner (
         load_step <= 2'd1;
         first_select_valid <= 1'b1;
         first_select_track <= lowest_confirmed_track;
-      end else if (load_step == 2'd1) begin
-        load_step <= 2'd2;
+      end else if (load_step == 2'd1 || load_step == 2'd2) begin
+        load_step <= load_step + 2'd1;
         first_select_valid <= 1'b0;
       end else if (load_now) begin
         load_step <= 2'd0;
@@ -272,13 +302,13 @@ module tsd_aligner (
         done <= done | cursor;
       end
 
-      // one event word per discard, in order
-      if (discard) begin
+      // one event word per discard, in order, counted from the registered discard
+      if (overflow_event) begin
         if (events_pending != 8'hff) begin
           events_pending <= events_pending + 8'd1;
         end
         if (events_pending == 8'd0) begin
-          event_interval <= ri + 8'd1;
+          event_interval <= ri;
         end
       end else if (event_go) begin
         events_pending <= events_pending - 8'd1;

@@ -42,6 +42,9 @@ module tsd_bank_writer #(
   output logic [15:0] restart_latency
 );
 
+  logic [7:0]  local_interval;
+  logic        local_active;
+  logic        local_select;
   logic        read_here;
   logic        take;
   logic        write_word;
@@ -92,12 +95,25 @@ module tsd_bank_writer #(
   logic [7:0]  held_span;
   logic [7:0]  start_interval;
 
+  // local copies of the read position, so the long wires run flop to flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_interval <= '0;
+      local_active <= 1'b0;
+      local_select <= 1'b0;
+    end else begin
+      local_interval <= read_interval;
+      local_active <= active;
+      local_select <= first_select_valid & (first_select_track == TRACK);
+    end
+  end
+
   // the fifo's output register is the write register, a read of this bank holds the word for a cycle
   assign read_here = read_valid & (read_track == TRACK);
   assign cw_ready = lock_sync & group_running & ~read_here;
   assign take = cw_valid & cw_ready;
-  assign ahead = cw_data[47:40] - read_interval;
-  assign take_drop = active & (ahead >= 8'd16) & (ahead < 8'd128);
+  assign ahead = cw_data[47:40] - local_interval;
+  assign take_drop = local_active & (ahead >= 8'd16) & (ahead < 8'd128);
   assign write_word = take & ~take_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,9 +265,9 @@ module tsd_bank_writer #(
   end
 
   // status for the aligner, for the read interval and the one after it
-  assign next_row = read_interval[3:0] + 4'd1;
-  assign distance_now = newest_closed - read_interval;
-  assign join_distance_now = read_interval - first_confirmed;
+  assign next_row = local_interval[3:0] + 4'd1;
+  assign distance_now = newest_closed - local_interval;
+  assign join_distance_now = local_interval - first_confirmed;
 
   // window tests for ri and ri+1 from one distance each
   assign held_now = (distance_now <= 8'd15);
@@ -271,9 +287,9 @@ module tsd_bank_writer #(
       join_next <= 1'b0;
       far <= 1'b0;
     end else begin
-      ready_now <= has_closed & held_now & closed[read_interval[3:0]] & ~bad[read_interval[3:0]];
+      ready_now <= has_closed & held_now & closed[local_interval[3:0]] & ~bad[local_interval[3:0]];
       ready_next <= has_closed & held_next & closed[next_row] & ~bad[next_row];
-      bad_now <= has_closed & held_now & closed[read_interval[3:0]] & bad[read_interval[3:0]];
+      bad_now <= has_closed & held_now & closed[local_interval[3:0]] & bad[local_interval[3:0]];
       bad_next <= has_closed & held_next & closed[next_row] & bad[next_row];
       join_now <= confirmed & has_closed & after_first_now & caught_up_now;
       join_next <= confirmed & has_closed & after_first_next & caught_up_next;
@@ -284,6 +300,6 @@ module tsd_bank_writer #(
   // start at the first confirmed interval, or at the oldest whole interval the bank still holds
   assign held_span = newest_closed - first_confirmed;
   assign start_interval = (!held_span[7] && held_span > 8'd14) ? newest_closed - 8'd14 : first_confirmed;
-  assign first_interval = (first_select_valid && first_select_track == TRACK) ? start_interval : 8'd0;
+  assign first_interval = local_select ? start_interval : 8'd0;
 
 endmodule

@@ -70,6 +70,7 @@ module tsd_config (
   logic        clear_skew;
   logic        clear_overflow;
   logic        clear_lost;
+  logic [4:0]  drop_sum;
   logic [4:0]  drop_total;
 
   // packet parsing, the input words go straight into registers
@@ -217,10 +218,19 @@ module tsd_config (
   end
 
   // counters, a clearing write and an event in one cycle leave a count of one
+  // the sixteen drop pulses are summed a cycle ahead of the counter
   always_comb begin
-    drop_total = '0;
+    drop_sum = '0;
     for (int track = 0; track < 16; track++) begin
-      drop_total = drop_total + {4'd0, drop_events[track]};
+      drop_sum = drop_sum + {4'd0, drop_events[track]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_total <= '0;
+    end else begin
+      drop_total <= drop_sum;
     end
   end
 
