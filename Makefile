@@ -45,7 +45,7 @@ $(1)/2_3_pdn.odb: $(1)/2_2_scan.odb FORCE
 	  $$(call openroad_stage,$(1),flow/tsd_group/pdn.tcl,2_3_pdn)
 
 $(1)/3_place.odb: $(1)/2_3_pdn.odb FORCE
-	$(STAGE) $$@ $$< $(GROUP_COMMON) flow/tsd_group/place.tcl flow/scan_chains.tcl =$(2) -- \
+	$(STAGE) $$@ $$< $(GROUP_COMMON) flow/tsd_group/place.tcl flow/scan_chains.tcl flow/timing.tcl =$(2) -- \
 	  env $(2) $$(call openroad_stage,$(1),flow/tsd_group/place.tcl,3_place)
 endef
 
@@ -88,7 +88,7 @@ $(1)/2_3_pdn.odb: $(1)/2_2_scan.odb FORCE
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/pdn.tcl,2_3_pdn)
 
 $(1)/3_place.odb: $(1)/2_3_pdn.odb FORCE
-	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/place.tcl flow/scan_chains.tcl -- \
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/place.tcl flow/scan_chains.tcl flow/timing.tcl -- \
 	  env $(TOP_ENV) TSD_PLACE=full $$(call openroad_stage,$(1),flow/tsd_top/place.tcl,3_place)
 endef
 

@@ -39,19 +39,23 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports {cw_ready[*]}]
 set_output_delay {*}$core_edge -max 5.0 [get_ports {cw_valid[*] cw_data[*] lock_sync}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {cw_valid[*] cw_data[*] lock_sync}]
 
-# east side: core reset from the top's last release stage, group reset and configuration
-# from core registers at the middle of the slot
-set_input_delay {*}$core_edge -max 3.5 [get_ports {rst_n grp_rst_n cfg_*}]
-set_input_delay {*}$core_edge -min 0.0 [get_ports {rst_n grp_rst_n cfg_*}]
+# east side: core reset from the top's release stage for this group, group reset from its sequencer
+set_input_delay {*}$core_edge -max 3.5 [get_ports {rst_n grp_rst_n}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {rst_n grp_rst_n}]
+
+# east side: configuration from the top's copy for this group, which drives nothing else and
+# sits beside the partition, so the top keeps 1.5 ns and the partition the rest of the bound
+set_input_delay {*}$core_edge -max 1.5 [get_ports cfg_*]
+set_input_delay {*}$core_edge -min 0.0 [get_ports cfg_*]
 
 # scan ports, four group chains and one core chain
 set_input_delay {*}$grp_edge -max 2.2 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$grp_edge -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$grp_edge -max 2.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$grp_edge -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$core_edge -max 3.4 [get_ports {scan_in[4]}]
+set_input_delay {*}$core_edge -max 2.2 [get_ports {scan_in[4]}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[4]}]
-set_output_delay {*}$core_edge -max 3.4 [get_ports {scan_out[4]}]
+set_output_delay {*}$core_edge -max 2.2 [get_ports {scan_out[4]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[4]}]
 
 # crossings
@@ -77,9 +81,9 @@ set_max_delay 5.555 -ignore_clock_latency -to [matching_pins *u_fifo/u_rd_sync/s
 set_false_path -hold -to [matching_pins *u_fifo/u_rd_sync/stage1*/D]
 
 # FIFO words, read on core_clk only after their write pointer has passed the synchronizer
-set_max_delay 5.555 -ignore_clock_latency -from [matching_cells *u_fifo/gen_entry*mem*]
+set_max_delay 5.555 -ignore_clock_latency -from [matching_cells *u_fifo/gen_entry*mem*] -to [matching_cells *u_fifo/read_data*]
 # a word is stable for at least two core_clk cycles before it is read, so hold cannot fail
-set_false_path -hold -from [matching_cells *u_fifo/gen_entry*mem*]
+set_false_path -hold -from [matching_cells *u_fifo/gen_entry*mem*] -to [matching_cells *u_fifo/read_data*]
 
 # grp_lock is asynchronous and reaches only its two synchronizers
 set_max_delay 5.555 -ignore_clock_latency -from [get_ports grp_lock]

@@ -45,4 +45,4 @@ set_false_path -hold -to [matching_pins *u_fifo/u_wr_sync/stage1*/D]
 # in shift the Gray pointer synchronizers take their scan input, so the functional D path carries no data
 set_false_path -hold -to [matching_pins *u_fifo/u_rd_sync/stage1*/D]
 # in shift the read data register takes its scan input, so the FIFO words carry no data
-set_false_path -hold -from [matching_cells *u_fifo/gen_entry*mem*]
+set_false_path -hold -from [matching_cells *u_fifo/gen_entry*mem*] -to [matching_cells *u_fifo/read_data*]

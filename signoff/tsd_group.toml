@@ -34,9 +34,22 @@ output_ns = [0.0, 5.0]
 against = "mean"
 
 [[timing.port]]
-name = ["rst_n", "grp_rst_n", "cfg_threshold", "cfg_slip_penalty", "cfg_miss_limit"]
+name = ["rst_n", "grp_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 3.5]
+against = "mean"
+
+[[timing.port]]
+name = ["cfg_threshold", "cfg_slip_penalty", "cfg_miss_limit"]
+modes = ["func"]
+input_ns = [0.0, 1.5]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
 against = "mean"
 
 [[timing.port]]

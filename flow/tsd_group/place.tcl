@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan_chains.tcl
+source flow/timing.tcl
 load_design $build/2_3_pdn.odb constraints/tsd_group_func.sdc
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -26,11 +27,14 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+remove_buffer_chains
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -sequence unbuffer,sizeup,swap,clone,split
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
+report_setup_by_clock 20
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
 
 write_db $build/3_place.odb

@@ -1,0 +1,36 @@
+include = "signoff/tsd_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tsd_top/1_synth.v"
+odb = "build/tsd_top/6_final.odb"
+gds = "build/tsd_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsd_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "tsd_group"
+lef = "build/tsd_group/tsd_group.lef"
+gds = "build/tsd_group/6_final.gds"
+lib = { slow = "build/tsd_group/tsd_group_slow.lib", typical = "build/tsd_group/tsd_group_typ.lib", fast = "build/tsd_group/tsd_group_fast.lib" }
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset, released through the core reset synchronizer and carried along the strip by pipeline stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["grp0_lock", "grp1_lock", "grp2_lock", "grp3_lock"]
+reason = "the read channel's lock is asynchronous; each partition synchronizes it in both of its domains"
