@@ -20,9 +20,9 @@ module tsd_output_buffer (
 
   logic [47:0] entry [ENTRIES];
   logic [ENTRIES-1:0] entry_clk;
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [3:0]  count;
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic        waiting;
   logic        load;
   logic        pop;
 
@@ -32,7 +32,7 @@ module tsd_output_buffer (
 
     tsd_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write && write_pointer == index[2:0]),
+      .enable      (write && write_pointer[2:0] == index[2:0]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[index])
     );
@@ -44,30 +44,30 @@ module tsd_output_buffer (
     assign entry[index] = stored;
   end
 
-  // out_ready reaches the pop and the credit through a few gates
+  // out_ready reaches the pop and the credit through a few gates, and the
+  // pointers carry a wrap bit so that no count sits behind the pop
+  assign waiting = (write_pointer != read_pointer);
   assign load = ~out_valid | out_ready;
   assign response_taken = load & response_valid;
-  assign pop = load & ~response_valid & (count != 4'd0);
+  assign pop = load & ~response_valid & waiting;
   assign credit_return = pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
       out_valid <= 1'b0;
       out_data <= '0;
     end else begin
       if (write) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 4'd1;
       end
-      count <= count + {3'd0, write} - {3'd0, pop};
       if (load) begin
-        out_valid <= response_valid | (count != 4'd0);
-        out_data <= response_valid ? response_data : entry[read_pointer];
+        out_valid <= response_valid | waiting;
+        out_data <= response_valid ? response_data : entry[read_pointer[2:0]];
       end
     end
   end
