@@ -285,7 +285,8 @@ colliding write waits one cycle.
 For each of its 16 bank rows the writer keeps a closed bit and a suspect bit.
 The first word of interval k+1 sets the closed bit of row k[3:0] and writes
 its suspect bit from the close status (11 sets it, 10 clears it). Status 01
-marks row k as bad, and its words are never released. The first word of an
+closes row k as bad. Its words are never released, and the aligner passes
+over the track for that interval. The first word of an
 interval clears its own row's closed bit.
 
 The writer keeps the track's first confirmed interval: the k of the first
@@ -295,7 +296,8 @@ row's closed, suspect and bad bits, so no word written before the reset is
 released after it. It reports to the
 aligner, from its own frontier and the read position, a ready bit (row
 ``ri[3:0]`` is closed and belongs to interval ``ri``), a far bit (its
-newest closed interval is 15 or more intervals ahead of ``ri``) and a
+newest closed interval is 14 or more intervals ahead of ``ri``, so it is
+writing the last free row) and a
 caught-up bit (its newest closed interval is at least ``ri - 1``).
 
 A word whose interval is 16 or more intervals ahead of the read position,

@@ -4,7 +4,7 @@ from tsd_lane import STATUS_NONE, STATUS_BAD, STATUS_CLEAN, STATUS_SUSPECT
 
 TRACKS = 16
 BUFFER_ENTRIES = 8
-FAR_SPREAD = 15
+FAR_SPREAD = 14
 OVERWRITE_SPREAD = 16
 
 
@@ -61,6 +61,10 @@ class BankWriter:
         row = self.rows[interval & 15]
         return row.closed and not row.bad and row.interval == interval
 
+    def skipped(self, interval):
+        row = self.rows[interval & 15]
+        return row.closed and row.bad and row.interval == interval
+
     def far(self, interval):
         return self.newest_closed is not None and ahead(self.newest_closed, interval) >= FAR_SPREAD
 
@@ -92,10 +96,10 @@ class Aligner:
             if word.status in (STATUS_CLEAN, STATUS_SUSPECT):
                 writer.close(closing, word.status == STATUS_SUSPECT)
             elif word.status == STATUS_BAD:
+                first = writer.first_confirmed
+                writer.close(closing, False)
                 writer.rows[closing & 15].bad = True
-                writer.rows[closing & 15].closed = False
-                if writer.first_confirmed is None:
-                    writer.first_confirmed = word.interval
+                writer.first_confirmed = word.interval if first is None else first
             elif writer.first_confirmed is not None:
                 # a fresh candidate after confirmation means the lane withdrew
                 writer.first_confirmed = None
@@ -155,7 +159,7 @@ class Aligner:
             for track in range(len(self.writers)):
                 if track not in self.active and self.confirmed(track):
                     newest = self.writers[track].newest_closed
-                    caught_up = newest is not None and ahead(newest, self.read_interval) <= 1
+                    caught_up = newest is not None and ahead(self.read_interval, newest) <= 1
                     if caught_up and 0 <= ahead(self.read_interval, self.writers[track].first_confirmed) < 128:
                         self.active.add(track)
                         self.log.append((cycle, "join", track, self.read_interval))
@@ -190,6 +194,12 @@ class Aligner:
             return
         if self.pending_events:
             self.buffer.append(self.pending_events.popleft())
+            return
+        if writer.skipped(self.read_interval):
+            self.cursor = track + 1
+            self.started = True
+            if not any(other > track for other in self.active):
+                self.next_codeword()
             return
         if not ready:
             return
