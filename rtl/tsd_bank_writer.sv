@@ -1,6 +1,6 @@
 module tsd_bank_writer #(
   parameter logic [3:0] TRACK = 4'd0,
-  parameter logic [7:0] FAR_AHEAD = 8'd15
+  parameter logic [7:0] FAR_AHEAD = 8'd14
 ) (
   input  logic        clk,
   input  logic        rst_n,
