@@ -14,7 +14,7 @@ SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 .PHONY: all synth floorplan place abstract group-synth group-floorplan group-place group-abstract \
-  top-synth top-floorplan top-place ci_place check_floorplan early FORCE
+  top-synth top-floorplan top-place ci_place check_floorplan check-group check-top early FORCE
 
 all: place abstract
 
@@ -111,3 +111,14 @@ ci_place: $(GROUP)/ci/3_place.odb $(TOP)/ci/1_synth.v
 
 check_floorplan: $(GROUP)/ci/3_place.odb
 	TSD_BUILD=$(GROUP)/ci $(OPENROAD) -log $(GROUP)/ci/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# the same checks on the main builds of both levels
+check-group: $(GROUP)/3_place.odb
+	TSD_BUILD=$(GROUP) $(OPENROAD) -log $(GROUP)/logs/check_floorplan.log scripts/check_floorplan.tcl
+check-top: $(TOP)/3_place.odb
+	env $(TOP_ENV) TSD_BUILD=$(TOP) $(OPENROAD) -log $(TOP)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# constraints and taps before routing, each level into its own folder
+early: $(GROUP)/3_place.odb $(TOP)/3_place.odb
+	signoff run signoff/tsd_group.toml --early $(GROUP)/3_place.odb --out build/signoff_early_group
+	signoff run signoff/tsd_top.toml --early $(TOP)/3_place.odb --out build/signoff_early_top

@@ -11,6 +11,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 # functional mode: scan enable low, so only the functional D inputs are captured
 set_case_analysis 0 [get_ports scan_en]
+# functional mode: scan_clk is stopped, so the partitions' scan clock pins time nothing
+set_case_analysis 0 [get_ports scan_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -7,6 +7,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 # shift mode: every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
+# shift mode: the muxes deselect the functional clocks, held low so that the partitions' clock pins time nothing
+set_case_analysis 0 [get_ports {grp_clk0 grp_clk1 grp_clk2 grp_clk3 core_clk}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

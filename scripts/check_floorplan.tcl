@@ -12,7 +12,7 @@ foreach lib [expr {[info exists ::env(TSD_SLOW_LIBS)] ? $::env(TSD_SLOW_LIBS) : 
 set misses 0
 proc check {condition message} {
   global misses
-  if {$condition} {
+  if {[uplevel 1 [list expr $condition]]} {
     puts "ok    $message"
   } else {
     puts "MISS  $message"
@@ -20,7 +20,7 @@ proc check {condition message} {
   }
 }
 proc um {value} {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 proc cell_area {block} {
   set area 0.0
@@ -63,20 +63,23 @@ set top_layer [expr {$design eq "tsd_group" ? "Metal4" : "Metal5"}]
 set supply_layer [expr {$design eq "tsd_group" ? "Metal5" : "TopMetal2"}]
 check {[$block getMinRoutingLayer] == [[$tech findLayer Metal2] getRoutingLevel]} "lowest signal routing layer Metal2"
 check {[$block getMaxRoutingLayer] == [[$tech findLayer $top_layer] getRoutingLevel]} "highest signal routing layer $top_layer"
+set supply_layers {}
+set high {}
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       set level [[$box getTechLayer] getRoutingLevel]
       if {[$bterm getSigType] in {POWER GROUND}} {
-        if {$design eq "tsd_group"} {
-          check {[[$box getTechLayer] getName] eq $supply_layer} "supply pin [$bterm getName] on [[$box getTechLayer] getName]"
-        }
+        dict set supply_layers [[$box getTechLayer] getName] 1
       } elseif {$level > [[$tech findLayer $top_layer] getRoutingLevel]} {
-        check 0 "signal pin [$bterm getName] above $top_layer"
+        lappend high [$bterm getName]
       }
     }
   }
 }
+
+check {![llength $high]} "no signal pin above $top_layer ([lrange $high 0 9])"
+check {[dict keys $supply_layers] eq $supply_layer} "supply pins on $supply_layer ([dict keys $supply_layers])"
 
 # pin sides
 proc pin_centre {bterm} {
@@ -189,6 +192,44 @@ set scan_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
 }
+# the next scan flop on a net, through any buffers that repair put in
+proc next_flop {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} { return $inst }
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return NULL
+}
+proc reaches_port {net pattern} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[regexp $pattern [$bterm getName]]} { return [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return ""
+}
 set chained 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
@@ -196,31 +237,27 @@ foreach bterm [$block getBTerms] {
   set clocks {}
   set length 0
   set last NULL
-  while {1} {
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
-    }
-    if {$next eq "NULL"} break
+  while {[set next [next_flop $net]] ne "NULL"} {
     set last $next
     incr length
     if {[dict exists $domain [$next getName]]} { dict set clocks [dict get $domain [$next getName]] 1 }
     set net [[$next findITerm Q] getNet]
+    if {$length > $scan_flops} break
   }
   if {!$length} continue
   incr chained $length
-  set out [lsearch -inline -regexp [lmap port [$net getBTerms] {$port getName}] {^scan_out\[}]
+  set out [reaches_port $net {^scan_out\[}]
   check {$out eq "scan_out\[$chain\]"} "chain $chain ends on $out"
   check {[dict size $clocks] == 1} "chain $chain of $length flops on one clock ([dict keys $clocks])"
-  set driver [[[$last findITerm D] getNet] getITerms]
   set first 0
-  foreach iterm $driver {
+  set data [[$last findITerm D] getNet]
+  foreach iterm [$data getITerms] {
     if {![$iterm isOutputSignal]} continue
     set source [[$iterm getInst] getName]
     if {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain [$last getName]]} { set first 1 }
   }
-  foreach port [[[$last findITerm D] getNet] getBTerms] {
-    if {[$port getName] eq "grp_lock" || [string match grp*_lock [$port getName]]} { set first 1 }
+  foreach port [$data getBTerms] {
+    if {[regexp {^grp\d?_lock$} [$port getName]]} { set first 1 }
   }
   check {!$first} "chain $chain does not end on a synchronizer's first stage ([$last getName])"
 }

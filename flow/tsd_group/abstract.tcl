@@ -17,6 +17,11 @@ source $platform/setRC.tcl
 # the top times its own drivers, so the views are written without one
 set ::tsd_views 1
 read_sdc constraints/tsd_group_func.sdc
+
+# One view serves both of the top's modes: the scan controls are left free
+# and scan_clk is a clock too, so the view has arcs to all three clock pins.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
 estimate_parasitics -placement
 
 write_timing_model -library_name tsd_group_$corner -cell_name tsd_group $build/tsd_group_$corner.lib

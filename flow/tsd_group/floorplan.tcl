@@ -18,10 +18,10 @@ set cell_area 0.0
 set scan_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight]  / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[regexp {^sg13g2_dfrbp} [$master getName]]} {
     set twin [$db findMaster [string map {sg13g2_d sg13g2_sd} [$master getName]]]
-    set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight]  / $dbu / $dbu - $area}]
+    set scan_area [expr {$scan_area + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
   }
   set cell_area [expr {$cell_area + $area}]
 }
