@@ -55,10 +55,10 @@ module tsd_aligner (
   logic        join_window;
   logic        moved_1;
   logic        moved_2;
-  logic        moved_3;
   logic        stepped_1;
   logic        stepped_2;
-  logic        stepped_3;
+  logic        status_exact;
+  logic        status_valid;
   logic        ri_step;
   logic        ri_load;
   logic [3:0]  credits;
@@ -95,9 +95,10 @@ module tsd_aligner (
   logic [47:0] returned;
 
   // decision
-  logic        status_exact;
-  logic        status_step;
-  logic        status_valid;
+  logic        moved_now;
+  logic        stepped_now;
+  logic        exact_next;
+  logic        step_next;
   logic [15:0] ready_sel;
   logic [15:0] bad_sel;
   logic [15:0] join_sel;
@@ -154,10 +155,9 @@ module tsd_aligner (
   end
 
   // the status seen now was formed from the read interval three cycles ago, so
-  // it is exact after three quiet cycles and one interval early after one step
-  assign status_exact = ~moved_1 & ~moved_2 & ~moved_3;
-  assign status_step = (stepped_1 & ~moved_2 & ~moved_3) | (~moved_1 & stepped_2 & ~moved_3) | (~moved_1 & ~moved_2 & stepped_3);
-  assign status_valid = status_exact | status_step;
+  // it is exact after three quiet cycles and one interval early after one step.
+  // The select is registered from the moves of this cycle, so the status
+  // multiplexers hang off a flop instead of the decision.
   assign ready_sel = status_exact ? ready_now_q : ready_next_q;
   assign bad_sel = status_exact ? bad_now_q : bad_next_q;
   assign join_sel = status_exact ? join_now_q : join_next_q;
@@ -225,6 +225,11 @@ module tsd_aligner (
   assign ri_step = discard | interval_end;
   assign ri_load = load_now & live[first_select_track];
 
+  assign moved_now = ri_step | ri_load;
+  assign stepped_now = ri_step & ~ri_load;
+  assign exact_next = ~moved_now & ~moved_1 & ~moved_2;
+  assign step_next = (stepped_now & ~moved_1 & ~moved_2) | (~moved_now & stepped_1 & ~moved_2) | (~moved_now & ~moved_1 & stepped_2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ri <= '0;
@@ -234,10 +239,10 @@ module tsd_aligner (
       join_window <= 1'b0;
       moved_1 <= 1'b1;
       moved_2 <= 1'b1;
-      moved_3 <= 1'b1;
       stepped_1 <= 1'b0;
       stepped_2 <= 1'b0;
-      stepped_3 <= 1'b0;
+      status_exact <= 1'b0;
+      status_valid <= 1'b0;
       credits <= CREDITS;
       last_issue <= '0;
       load_step <= '0;
@@ -249,12 +254,12 @@ module tsd_aligner (
       skew_event <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
-      moved_1 <= ri_step | ri_load;
+      moved_1 <= moved_now;
       moved_2 <= moved_1;
-      moved_3 <= moved_2;
-      stepped_1 <= ri_step & ~ri_load;
+      stepped_1 <= stepped_now;
       stepped_2 <= stepped_1;
-      stepped_3 <= stepped_2;
+      status_exact <= exact_next;
+      status_valid <= exact_next | step_next;
       credits <= credits - {3'd0, read_go | event_go} + {3'd0, credit_return} + {3'd0, lost};
       last_issue <= read_go ? cursor : 16'd0;
       skew_event <= skew_drop;
