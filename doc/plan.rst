@@ -1,6 +1,6 @@
-=========================
+==========================
 Parlance-TSD specification
-=========================
+==========================
 
 Parlance-TSD finds the codeword boundaries of 16 tape tracks, moves the
 codewords into the formatter's clock domain and releases them deskewed, one
@@ -412,16 +412,70 @@ in a readable register.
 In shift mode the sequencer's requests are forced inactive, so every group
 reset follows ``rst_n``.
 
+Top timing and details
+----------------------
+
+These choices of the top's RTL fix the cycle timing seen at the ports and
+registers.
+
+- The read loop runs in seven steps, counted in core cycles: E0 the issue
+  register, E1 the bank is clocked, E2 the capture register beside the bank
+  with no logic between, E3 the north-south OR chain into the middle
+  register, E4 the interval check writes a buffer entry, E5 the buffer head
+  moves to the output register and the credit returns gated by
+  ``out_ready``, E6 the transfer.
+- A credit is out for 6 cycles, so 6 credits sustain one word per cycle.
+  The 8 entries and credits leave 2 spare.
+- A read that fails the interval check returns its credit at the check.
+- Each bank writer keeps a local copy of the read position and registers its
+  status, and the middle of the strip registers it again, so the status the
+  aligner sees is 3 cycles old.
+- The "now" bits are used after 3 cycles without a move of the read
+  position, and the "next" bits after one step. The choice between them is
+  a register, formed from the moves of the cycle before. Reads stall only
+  for 3 cycles after a load, or when the read position moves twice within
+  3 cycles.
+- One bank is never read in two consecutive cycles, so a write that collides
+  with a read waits exactly one cycle.
+- A writer writes straight from the FIFO output register. Its ``cw_ready`` is
+  lock, running and no read of its bank in this cycle, which comes from the
+  issue register through a few gates.
+- On a lock fall, popping stops in the same cycle, and the aligner removes
+  the group's tracks one cycle later together with ``grp_rst_n``.
+- With no active track, the read position is loaded with the first confirmed
+  interval, or with the oldest whole interval the bank still holds (newest
+  closed minus 14) when the first confirmed interval is older. The load
+  takes 4 cycles.
+- The count field of an event word is OVERFLOW_COUNT minus the events still
+  waiting. Up to 255 events can wait. Reads are held for one cycle after
+  each discard.
+- A withdrawal also clears the writer's row bits. Writer state is cleared by
+  ``grp_rst_n`` ANDed with the core reset leaf of its group.
+- The restart timer reads 0 in the first cycle after the release, and the
+  time recorded is that of the actual bank write. RESTART_LATENCY reads 0
+  while the group is in reset and is set once all four tracks have
+  confirmed. If the confirmed interval is no longer in the two-entry record,
+  the time of the confirmation is used.
+- A sequencer releases its group when the lock count equals LOCK_DELAY,
+  which takes LOCK_DELAY + 1 cycles with lock high. Disabling a group acts
+  like a lock fall.
+- The core reset synchronizer sits at the middle of the strip, with stages
+  toward both ends. Groups 1 and 2 are released one cycle after the middle,
+  and groups 0 and 3 after two.
+- ``cmd_ready`` comes from a register, and the header is registered before
+  it is decoded. The response register is loaded two cycles after the last
+  command word.
+
 Clocks, resets and modes
 ========================
 
-=============  ==============  ===========  ====================  ==========================
-clock          source          period (ns)  setup / hold unc.     reaches
-=============  ==============  ===========  ====================  ==========================
-grp_clk0-3     read channel    5.555        170 / 50 ps           one partition each
-core_clk       formatter       7.518        225 / 50 ps           top, FIFO read sides
-scan_clk       test controller 20.0         600 / 50 ps           every domain in shift
-=============  ==============  ===========  ====================  ==========================
+=============  ===============  ===========  ====================  ==========================
+clock          source           period (ns)  setup / hold unc.     reaches
+=============  ===============  ===========  ====================  ==========================
+grp_clk0-3     read channel     5.555        170 / 50 ps           one partition each
+core_clk       formatter        7.518        225 / 50 ps           top, FIFO read sides
+scan_clk       test controller  20.0         600 / 50 ps           every domain in shift
+=============  ===============  ===========  ====================  ==========================
 
 At the slowest tape speed a group clock runs at 45 MHz. The functional
 clocks are asynchronous to each other. The crossings are the FIFO Gray
@@ -545,6 +599,10 @@ tsd_group  18,000 each             none
 tsd_top    13,000                  16 x 256x48 single-port
 total      about 85,000 placed     16
 =========  ======================  =======================
+
+The top's own logic synthesizes to 27,217 cells in the flow's synthesis
+(slow library, area script, partitions as black boxes, banks excluded),
+about twice the estimate of 13,000. The 16 bank writers take 18,149 of them.
 
 NUM_PHASES is the sizing parameter, planned at 7 and accepted from 5 to 9.
 It changes the trellis width only, so throughput does not depend on it.
