@@ -14,7 +14,7 @@ SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 .PHONY: all synth floorplan place abstract group-synth group-floorplan group-place group-abstract \
-  top-synth top-floorplan top-place ci_place check_floorplan check-group check-top early FORCE
+  group-cts top-synth top-floorplan top-place ci_place check_floorplan check-group check-top early FORCE
 
 all: place abstract
 
@@ -33,15 +33,15 @@ $(1)/1_synth.v: FORCE
 	$(STAGE) $$@ $(GROUP_RTL) flow/tsd_group/config.mk flow/synth.sh -- flow/synth.sh tsd_group $(1) $(GROUP_RTL)
 
 $(1)/2_1_floorplan.odb: $(1)/1_synth.v FORCE
-	$(STAGE) $$@ $$< $(GROUP_COMMON) flow/tsd_group/floorplan.tcl -- \
+	$(STAGE) $$@ $$< flow/common.tcl flow/tsd_group/floorplan.tcl -- \
 	  $$(call openroad_stage,$(1),flow/tsd_group/floorplan.tcl,2_1_floorplan)
 
 $(1)/2_2_scan.odb: $(1)/2_1_floorplan.odb FORCE
-	$(STAGE) $$@ $$< $(GROUP_COMMON) flow/tsd_group/scan.tcl -- \
+	$(STAGE) $$@ $$< flow/common.tcl flow/tsd_group/scan.tcl -- \
 	  $$(call openroad_stage,$(1),flow/tsd_group/scan.tcl,2_2_scan)
 
 $(1)/2_3_pdn.odb: $(1)/2_2_scan.odb FORCE
-	$(STAGE) $$@ $$< $(GROUP_COMMON) flow/tsd_group/pdn.tcl -- \
+	$(STAGE) $$@ $$< flow/common.tcl flow/tsd_group/pdn.tcl -- \
 	  $$(call openroad_stage,$(1),flow/tsd_group/pdn.tcl,2_3_pdn)
 
 $(1)/3_place.odb: $(1)/2_3_pdn.odb FORCE
@@ -56,11 +56,16 @@ group-synth: $(GROUP)/1_synth.v
 group-floorplan: $(GROUP)/2_3_pdn.odb
 group-place: $(GROUP)/3_place.odb
 
+$(GROUP)/4_cts.odb: $(GROUP)/3_place.odb FORCE
+	$(STAGE) $@ $< $(GROUP_COMMON) flow/tsd_group/cts.tcl flow/timing.tcl -- \
+	  $(call openroad_stage,$(GROUP),flow/tsd_group/cts.tcl,4_cts)
+group-cts: $(GROUP)/4_cts.odb
+
 # partition abstract for the top, each corner in its own session
 GROUP_VIEWS := $(GROUP)/tsd_group.lef $(GROUP)/tsd_group_slow.lib $(GROUP)/tsd_group_typ.lib $(GROUP)/tsd_group_fast.lib
-$(GROUP)/tsd_group_%.lib: $(GROUP)/3_place.odb FORCE
+$(GROUP)/tsd_group_%.lib: $(GROUP)/4_cts.odb FORCE
 	$(STAGE) $@ $< flow/tsd_group/abstract.tcl constraints/tsd_group_func.sdc -- \
-	  env TSD_CORNER=$* $(call openroad_stage,$(GROUP),flow/tsd_group/abstract.tcl,4_abstract_$*)
+	  env TSD_CORNER=$* $(call openroad_stage,$(GROUP),flow/tsd_group/abstract.tcl,5_abstract_$*)
 $(GROUP)/tsd_group.lef: $(GROUP)/tsd_group_typ.lib
 group-abstract: $(GROUP_VIEWS)
 
@@ -76,15 +81,15 @@ $(1)/1_synth.v: FORCE
 	  flow/synth.sh tsd_top $(1) $(TOP_RTL)
 
 $(1)/2_1_floorplan.odb: $(1)/1_synth.v $(GROUP_VIEWS) FORCE
-	$(STAGE) $$@ $$< $(GROUP_VIEWS) $(TOP_COMMON) flow/tsd_top/floorplan.tcl -- \
+	$(STAGE) $$@ $$< $(GROUP_VIEWS) flow/common.tcl flow/tsd_top/floorplan.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/floorplan.tcl,2_1_floorplan)
 
 $(1)/2_2_scan.odb: $(1)/2_1_floorplan.odb FORCE
-	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/scan.tcl -- \
+	$(STAGE) $$@ $$< flow/common.tcl flow/tsd_top/scan.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/scan.tcl,2_2_scan)
 
 $(1)/2_3_pdn.odb: $(1)/2_2_scan.odb FORCE
-	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/pdn.tcl -- \
+	$(STAGE) $$@ $$< flow/common.tcl flow/tsd_top/pdn.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/pdn.tcl,2_3_pdn)
 
 $(1)/3_place.odb: $(1)/2_3_pdn.odb FORCE

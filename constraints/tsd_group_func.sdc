@@ -39,14 +39,19 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports {cw_ready[*]}]
 set_output_delay {*}$core_edge -max 5.0 [get_ports {cw_valid[*] cw_data[*] lock_sync}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {cw_valid[*] cw_data[*] lock_sync}]
 
-# east side: core reset from the top's release stage for this group, group reset from its sequencer
-set_input_delay {*}$core_edge -max 3.5 [get_ports {rst_n grp_rst_n}]
-set_input_delay {*}$core_edge -min 0.0 [get_ports {rst_n grp_rst_n}]
+# east side: core reset from the top's release stage for this group
+set_input_delay {*}$core_edge -max 3.5 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0.0 [get_ports rst_n]
 
-# east side: configuration from the top's copy for this group, which drives nothing else and
-# sits beside the partition, so the top keeps 1.5 ns and the partition the rest of the bound
-set_input_delay {*}$core_edge -max 1.5 [get_ports cfg_*]
-set_input_delay {*}$core_edge -min 0.0 [get_ports cfg_*]
+# east side: the group reset from its sequencer and the configuration from the top's copy for
+# this group, both crossings whose bound below ignores clock latency, so their delays count
+# from the ideal clock. The top keeps 3.5 ns of the reset's bound for the run from the middle of
+# the slot, and 1.5 ns of the configuration's, whose copy drives nothing else and sits beside
+# the partition.
+set_input_delay -clock core_clk -max 3.5 [get_ports grp_rst_n]
+set_input_delay -clock core_clk -min 0.0 [get_ports grp_rst_n]
+set_input_delay -clock core_clk -max 1.5 [get_ports cfg_*]
+set_input_delay -clock core_clk -min 0.0 [get_ports cfg_*]
 
 # scan ports, four group chains and one core chain
 set_input_delay {*}$grp_edge -max 2.2 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]

@@ -41,7 +41,30 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "tsd_tb",
+    "files": [
+      "rtl/tsd_aligner.sv",
+      "rtl/tsd_bank.sv",
+      "rtl/tsd_bank_writer.sv",
+      "rtl/tsd_config.sv",
+      "rtl/tsd_event_counter.sv",
+      "rtl/tsd_output_buffer.sv",
+      "rtl/tsd_read_capture.sv",
+      "rtl/tsd_reset_stage.sv",
+      "rtl/tsd_sequencer.sv",
+      "rtl/tsd_top.sv",
+      "tb/tsd_tb_pkg.sv",
+      "tb/tsd_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/tsd_lane.py",
   "macros": [],

@@ -142,7 +142,8 @@ if {$design eq "tsd_group"} {
   check {[llength $groups] == 4 && [llength $banks] == 16} "four partitions and sixteen banks"
   set ranked {}
   foreach inst $groups {
-    check {[[$inst getBBox] xMin] == [$core xMin]} "[$inst getName] on the west core edge"
+    set strip [um [expr {[[$inst getBBox] xMin] - [$core xMin]}]]
+    check {$strip >= 0 && $strip <= 20.0} [format "[$inst getName] beside the west strip, %.1f um from the core edge" $strip]
     lappend ranked [list [[$inst getBBox] yMax] $inst]
   }
   set ranked [lsort -integer -decreasing -index 0 $ranked]
@@ -150,34 +151,35 @@ if {$design eq "tsd_group"} {
     set inst [lindex $ranked $index 1]
     check {[string match "u_group$index" [$inst getName]]} "[$inst getName] is number $index from the north"
     if {$index > 0} {
-      set channel [um [expr {[[lindex $ranked [expr {$index - 1}] 1] getBBox] yMin] - [[$inst getBBox] yMax]}]]
+      set channel [um [expr {[[[lindex $ranked [expr {$index - 1}] 1] getBBox] yMin] - [[$inst getBBox] yMax]}]]
       check {$channel <= 25.0} [format "channel above [$inst getName] %.2f um, at most 25" $channel]
     }
   }
   set corridor 1e9
   foreach inst $banks {
     check {[[$inst getBBox] xMax] == [$core xMax]} "[$inst getName] flush with the east core edge"
-    set gap [um [expr {[[$inst getBBox] xMin] - [[lindex $groups 0] getBBox] xMax]}]]
+    set gap [um [expr {[[$inst getBBox] xMin] - [[[lindex $groups 0] getBBox] xMax]}]]
     set corridor [expr {min($corridor, $gap)}]
   }
   check {$corridor >= 80.0} [format "corridor between partitions and banks %.1f um, at least 80" $corridor]
 
-  # no cell in a channel or in the halo of a bank
+  # no cell in a channel or in a block's halo, 10 um along and 2.4 um across
   set intruders 0
+  set along [expr {10 * [$block getDbUnitsPerMicron]}]
+  set across [expr {2.4 * [$block getDbUnitsPerMicron]}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     foreach macro $blocks {
-      set keep [[$macro getBBox] getBox]
-      set halo [um 1]
-      if {[$box xMax] > [$keep xMin] - 10 * [$block getDbUnitsPerMicron] && [$box xMin] < [$keep xMax] + 10 * [$block getDbUnitsPerMicron] &&
-          [$box yMax] > [$keep yMin] - 10 * [$block getDbUnitsPerMicron] && [$box yMin] < [$keep yMax] + 10 * [$block getDbUnitsPerMicron]} {
+      set keep [$macro getBBox]
+      if {[$box xMax] > [$keep xMin] - $across && [$box xMin] < [$keep xMax] + $across &&
+          [$box yMax] > [$keep yMin] - $along && [$box yMin] < [$keep yMax] + $along} {
         incr intruders
         break
       }
     }
   }
-  check {$intruders == 0} "no cell within 10 um of a macro ($intruders found)"
+  check {$intruders == 0} "no cell in a channel or halo ($intruders found)"
 }
 
 # scan chains: one clock domain each, none ends on a synchronizer's first stage

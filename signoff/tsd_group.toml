@@ -34,15 +34,9 @@ output_ns = [0.0, 5.0]
 against = "mean"
 
 [[timing.port]]
-name = ["rst_n", "grp_rst_n"]
+name = ["rst_n"]
 modes = ["func"]
 input_ns = [0.0, 3.5]
-against = "mean"
-
-[[timing.port]]
-name = ["cfg_threshold", "cfg_slip_penalty", "cfg_miss_limit"]
-modes = ["func"]
-input_ns = [0.0, 1.5]
 against = "mean"
 
 [[timing.port]]

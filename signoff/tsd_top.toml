@@ -20,7 +20,6 @@ name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 2.2]
 output_ns = [0.0, 2.2]
-against = "mean"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

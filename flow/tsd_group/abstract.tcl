@@ -11,7 +11,7 @@ set libraries {
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_liberty $platform/lib/[dict get $libraries $corner]
-read_db $build/3_place.odb
+read_db $build/4_cts.odb
 source $platform/setRC.tcl
 
 # the top times its own drivers, so the views are written without one
@@ -22,6 +22,7 @@ read_sdc constraints/tsd_group_func.sdc
 # and scan_clk is a clock too, so the view has arcs to all three clock pins.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 write_timing_model -library_name tsd_group_$corner -cell_name tsd_group $build/tsd_group_$corner.lib

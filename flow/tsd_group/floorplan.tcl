@@ -2,7 +2,6 @@ source flow/common.tcl
 
 read_verilog $build/1_synth.v
 link_design tsd_group
-read_constraints constraints/tsd_group_func.sdc
 
 # buffers from synthesis; repair rebuilds what placement needs
 remove_buffers

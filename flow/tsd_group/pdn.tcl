@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_design $build/2_2_scan.odb constraints/tsd_group_func.sdc
+read_db $build/2_2_scan.odb
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -2,13 +2,13 @@ source flow/common.tcl
 
 read_verilog $build/1_synth.v
 link_design tsd_top
-read_constraints constraints/tsd_top_func.sdc
 
 # buffers from synthesis; repair rebuilds what placement needs
 remove_buffers
 
 # slot: the plan's 1,120 x 6,350 um, widened when the partitions and banks
-# with a 100 um corridor between them need more
+# with a 100 um corridor between them need more. A strip of rows west of the
+# partitions holds the buffers of the read channel's ports.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -17,7 +17,8 @@ set bank_master [$db findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
 set margin_x 10.08
 set margin_y 11.34
 set corridor 100.0
-set needed [expr {2 * $margin_x + ([$group_master getWidth] + [$bank_master getWidth]) / double($dbu) + $corridor}]
+set strip 14.4
+set needed [expr {2 * $margin_x + $strip + ([$group_master getWidth] + [$bank_master getWidth]) / double($dbu) + $corridor}]
 set die_width [expr {max(1120.0, ceil($needed / 0.48) * 0.48)}]
 set die_height 6350.0
 puts [format "slot: %.2f x %.2f um, partitions and banks need %.2f um across" $die_width $die_height $needed]
@@ -50,7 +51,7 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-# partitions: stacked north to south on the west core edge, 20 um channels
+# partitions: stacked north to south beside the west strip, 20 um channels
 set groups {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -66,7 +67,7 @@ set stack_top [snap [expr {$core_top - ($core_top - $core_bottom - $stack) / 2}]
 foreach item [by_index $groups] {
   lassign $item index inst
   set y [expr {$stack_top - ($index + 1) * $group_height - $index * $channel}]
-  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list [expr {$core_left + $strip}] $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -84,7 +85,7 @@ foreach item [by_index $groups] {
   }
 }
 puts [format "partitions: %.2f x %.2f um, stack %.2f um, corridor %.2f um" $group_width $group_height $stack \
-  [expr {$core_right - [$bank_master getWidth] / double($dbu) - $core_left - $group_width}]]
+  [expr {$core_right - [$bank_master getWidth] / double($dbu) - $core_left - $strip - $group_width}]]
 
 # banks: flush with the east core edge, unrotated, pins facing south to the
 # bank writer, each just north of its lane's centre line
@@ -98,8 +99,9 @@ foreach item [by_index $banks] {
   $inst setPlacementStatus FIRM
 }
 
-# no rows under the blocks, nor in the channels and halos around them
-cut_rows -halo_width_x 10 -halo_width_y 10
+# no rows under the blocks, nor in the channels; narrow halos across, so the
+# strip and the corridor keep their rows
+cut_rows -halo_width_x 2.4 -halo_width_y 10
 
 # pins: group pins face their partition on the west edge, the rest sits at
 # the middle of the east edge between the banks of tracks 7 and 8

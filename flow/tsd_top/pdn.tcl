@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_design $build/2_2_scan.odb constraints/tsd_top_func.sdc
+read_db $build/2_2_scan.odb
 
 # supplies, the banks' array supply on VDD
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -10,10 +10,11 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Metal1 rails under TopMetal1 and TopMetal2 straps, supply pins on TopMetal2
+# Metal1 rails under TopMetal1 and TopMetal2 straps, supply pins on TopMetal2;
+# the first TopMetal1 strap falls in the west strip of port buffers
 define_pdn_grid -name core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 4.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

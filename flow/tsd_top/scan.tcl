@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_design $build/2_1_floorplan.odb constraints/tsd_top_func.sdc
+read_db $build/2_1_floorplan.odb
 
 # scan twins; on this kit scan_replace fails once the power grid exists
 scan_replace
