@@ -5,10 +5,12 @@ set_clock_uncertainty -setup 0.17 [get_clocks grp_clk]
 set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {grp_clk core_clk}]
 
-# functional mode: the clock muxes pass grp_clk and core_clk, every flop takes D
+# the clock muxes pass grp_clk and core_clk in functional mode
 set_case_analysis 0 [get_ports scan_mode]
-# functional mode: scan enable low, so only the functional D inputs are captured
+# scan enable is low in functional mode, so every flop takes its D input
 set_case_analysis 0 [get_ports scan_en]
+# scan_clk is stopped in functional mode
+set_case_analysis 0 [get_ports scan_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -29,25 +31,26 @@ source /opt/signoff/sdc.tcl
 set grp_edge [at_mean_arrival grp_clk]
 set core_edge [at_mean_arrival core_clk]
 
-# west side: soft bits and valid from the read channel
+# soft bits and valid from the read channel
 set_input_delay {*}$grp_edge -max 2.2 [get_ports {grp_soft[*] grp_valid}]
 set_input_delay {*}$grp_edge -min 0.4 [get_ports {grp_soft[*] grp_valid}]
 
-# east side: track FIFO read ports and lock status, shared with the bank writers and the sequencer
+# FIFO read ports and lock status. Each port is one register and a wire on this side, so the
+# bank writers and the sequencer take 4.5 ns of the core period for the pop and 5.0 ns after
+# each output register.
 set_input_delay {*}$core_edge -max 4.5 [get_ports {cw_ready[*]}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {cw_ready[*]}]
 set_output_delay {*}$core_edge -max 5.0 [get_ports {cw_valid[*] cw_data[*] lock_sync}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {cw_valid[*] cw_data[*] lock_sync}]
 
-# east side: core reset from the top's release stage for this group
+# core reset from the top's release stage for this group
 set_input_delay {*}$core_edge -max 3.5 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0.0 [get_ports rst_n]
 
-# east side: the group reset from its sequencer and the configuration from the top's copy for
-# this group, both crossings whose bound below ignores clock latency, so their delays count
-# from the ideal clock. The top keeps 3.5 ns of the reset's bound for the run from the middle of
-# the slot, and 1.5 ns of the configuration's, whose copy drives nothing else and sits beside
-# the partition.
+# The group reset and the configuration are crossings whose bound below ignores clock latency,
+# so their delays count from the ideal clock. The top keeps 3.5 ns of the reset's bound for the
+# run from the middle of the slot, and 1.5 ns of the configuration's, because its copy for this
+# group drives nothing else and sits beside the partition.
 set_input_delay -clock core_clk -max 3.5 [get_ports grp_rst_n]
 set_input_delay -clock core_clk -min 0.0 [get_ports grp_rst_n]
 set_input_delay -clock core_clk -max 1.5 [get_ports cfg_*]
@@ -89,6 +92,9 @@ set_false_path -hold -to [matching_pins *u_fifo/u_rd_sync/stage1*/D]
 set_max_delay 5.555 -ignore_clock_latency -from [matching_cells *u_fifo/gen_entry*mem*] -to [matching_cells *u_fifo/read_data*]
 # a word is stable for at least two core_clk cycles before it is read, so hold cannot fail
 set_false_path -hold -from [matching_cells *u_fifo/gen_entry*mem*] -to [matching_cells *u_fifo/read_data*]
+
+# grp_lock is asynchronous, and this delay only gives the timer an arrival for the bound below
+set_input_delay -clock grp_clk 0.0 [get_ports grp_lock]
 
 # grp_lock is asynchronous and reaches only its two synchronizers
 set_max_delay 5.555 -ignore_clock_latency -from [get_ports grp_lock]

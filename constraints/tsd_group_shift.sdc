@@ -3,10 +3,12 @@ create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
-# shift mode: the clock muxes pass scan_clk to both domains
+# the clock muxes pass scan_clk to both domains in shift
 set_case_analysis 1 [get_ports scan_mode]
-# shift mode: every flop takes its scan input
+# every flop takes its scan input in shift
 set_case_analysis 1 [get_ports scan_en]
+# the muxes deselect the functional clocks in shift, so they are held low and time nothing
+set_case_analysis 0 [get_ports {grp_clk core_clk}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

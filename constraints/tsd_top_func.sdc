@@ -7,11 +7,11 @@ set_clock_uncertainty -setup 0.17 [get_clocks {grp_clk0 grp_clk1 grp_clk2 grp_cl
 set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# functional mode: the clock muxes pass the functional clocks, every flop takes D
+# the clock muxes pass the functional clocks in functional mode
 set_case_analysis 0 [get_ports scan_mode]
-# functional mode: scan enable low, so only the functional D inputs are captured
+# scan enable is low in functional mode, so every flop takes its D input
 set_case_analysis 0 [get_ports scan_en]
-# functional mode: scan_clk is stopped, so the partitions' scan clock pins time nothing
+# scan_clk is stopped in functional mode, so the partitions' scan clock pins time nothing
 set_case_analysis 0 [get_ports scan_clk]
 
 # on-chip variation
@@ -29,20 +29,20 @@ set_load 0.015 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
-# read channel: soft bits and valid of each group
+# soft bits and valid of each group from the read channel
 foreach group {0 1 2 3} {
   set group_edge [at_mean_arrival grp_clk$group]
   set_input_delay {*}$group_edge -max 2.2 [get_ports "grp${group}_soft[*] grp${group}_valid"]
   set_input_delay {*}$group_edge -min 0.4 [get_ports "grp${group}_soft[*] grp${group}_valid"]
 }
 
-# formatter: output and command streams
+# output and command streams to the formatter
 set_input_delay {*}$core_edge -max 3.4 [get_ports {out_ready cmd_valid cmd_data[*]}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {out_ready cmd_valid cmd_data[*]}]
 set_output_delay {*}$core_edge -max 3.4 [get_ports {out_valid out_data[*] cmd_ready}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {out_valid out_data[*] cmd_ready}]
 
-# scan ports: five chains a partition (four group, one core), then four core chains
+# scan ports, five chains a partition (four on its group clock, one on core_clk), then four top chains
 foreach group {0 1 2 3} {
   set group_edge [at_mean_arrival grp_clk$group]
   for {set chain [expr {5 * $group}]} {$chain < 5 * $group + 5} {incr chain} {
@@ -64,6 +64,12 @@ proc matching_pins {pattern} {
   set pins [get_pins $pattern]
   if {![llength $pins]} { error "no pin matches $pattern" }
   return $pins
+}
+
+# the asynchronous inputs' delays only give the timer arrivals for the bounds below
+set_input_delay -clock core_clk 0.0 [get_ports rst_n]
+foreach group {0 1 2 3} {
+  set_input_delay -clock grp_clk$group 0.0 [get_ports grp${group}_lock]
 }
 
 # rst_n is asynchronous and is released through the core reset synchronizer and stages

@@ -3,11 +3,11 @@ create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
-# shift mode: the clock muxes pass scan_clk to every domain
+# the clock muxes pass scan_clk to every domain in shift
 set_case_analysis 1 [get_ports scan_mode]
-# shift mode: every flop takes its scan input
+# every flop takes its scan input in shift
 set_case_analysis 1 [get_ports scan_en]
-# shift mode: the muxes deselect the functional clocks, held low so that the partitions' clock pins time nothing
+# the muxes deselect the functional clocks in shift, so they are held low and the partitions' clock pins time nothing
 set_case_analysis 0 [get_ports {grp_clk0 grp_clk1 grp_clk2 grp_clk3 core_clk}]
 
 # on-chip variation

@@ -1,6 +1,6 @@
-# Holds a placed database to the integration rules: every endpoint
-# constrained, every constraint matching something, every macro legal and
-# every supply pin connected. Each mode's SDC is read in a session of its own.
+# Holds a placed database to the integration rules. Every endpoint is
+# constrained, every query of the SDC matches something, every macro is legal
+# and every supply pin is connected. Each mode's SDC is read in its own session.
 set build $::env(TSD_BUILD)
 set sdc $::env(TSD_SDC)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

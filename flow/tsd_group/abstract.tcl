@@ -1,4 +1,5 @@
-# one corner a session: with several loaded, every view would take the slow clock-to-output
+# One corner a session, because with several loaded every view would take the
+# slow clock-to-output.
 set corner $::env(TSD_CORNER)
 set build $::env(TSD_BUILD)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -18,7 +19,7 @@ source $platform/setRC.tcl
 set ::tsd_views 1
 read_sdc constraints/tsd_group_func.sdc
 
-# One view serves both of the top's modes: the scan controls are left free
+# One view serves both of the top's modes. The scan controls are left free
 # and scan_clk is a clock too, so the view has arcs to all three clock pins.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 create_clock -name scan_clk -period 20.0 [get_ports scan_clk]

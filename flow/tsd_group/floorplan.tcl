@@ -3,10 +3,10 @@ source flow/common.tcl
 read_verilog $build/1_synth.v
 link_design tsd_group
 
-# buffers from synthesis; repair rebuilds what placement needs
+# synthesis buffers go, and repair rebuilds what placement needs
 remove_buffers
 
-# outline: the slot fixes the height, the cell area at 58% the width
+# outline, its height from the slot and its width from the cell area at 58%
 set utilization 0.58
 set die_height 1560.0
 set margin_x 4.8
@@ -46,8 +46,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # partitions route on Metal2 to Metal4, Metal5 carries the grid
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
 
-# pins: four lanes as bands from north to south, west pins feed the lanes,
-# east pins leave each lane beside it, shared pins sit between lanes 1 and 2
+# Pins follow the four lanes, which run as bands from north to south. West
+# pins feed the lanes, east pins leave each lane beside it, and shared pins
+# sit between lanes 1 and 2.
 set pitch 0.42
 set band [expr {$core_height / 4}]
 set top [expr {$margin_y + $core_height}]

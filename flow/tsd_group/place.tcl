@@ -8,7 +8,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # global placement
 global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
 
-# chains by location: one per lane on grp_clk, one on core_clk
+# chains by location, one per lane on grp_clk and one on core_clk
 stitch_chains grp_clk {0 1 2 3} {grp_lock}
 stitch_chains core_clk {4} {grp_lock}
 write_db $build/3_1_global.odb
@@ -16,6 +16,7 @@ write_db $build/3_1_global.odb
 # continuous integration stops at a legal global placement
 if {$::env(TSD_PLACE) eq "global"} {
   detailed_placement
+  global_connect
   write_db $build/3_place.odb
   exit
 }
@@ -33,6 +34,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -sequence unbuffer,sizeup,swap,clone,split
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_setup_by_clock 20
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}

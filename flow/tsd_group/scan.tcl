@@ -1,7 +1,7 @@
 source flow/common.tcl
 read_db $build/2_1_floorplan.odb
 
-# scan twins; on this kit scan_replace fails once the power grid exists
+# scan twins, before the grid because scan_replace fails on this kit once it exists
 scan_replace
 
 # every scan enable from the port, the chains are stitched after placement

@@ -3,12 +3,12 @@ source flow/common.tcl
 read_verilog $build/1_synth.v
 link_design tsd_top
 
-# buffers from synthesis; repair rebuilds what placement needs
+# synthesis buffers go, and repair rebuilds what placement needs
 remove_buffers
 
-# slot: the plan's 1,120 x 6,350 um, widened when the partitions and banks
-# with a 100 um corridor between them need more. A strip of rows west of the
-# partitions holds the buffers of the read channel's ports.
+# The slot is the plan's 1,120 x 6,350 um, widened when the partitions and
+# banks with a 100 um corridor between them need more. A strip of rows west
+# of the partitions holds the buffers of the read channel's ports.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -51,7 +51,7 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-# partitions: stacked north to south beside the west strip, 20 um channels
+# partitions stacked north to south beside the west strip, with 20 um channels
 set groups {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -87,7 +87,7 @@ foreach item [by_index $groups] {
 puts [format "partitions: %.2f x %.2f um, stack %.2f um, corridor %.2f um" $group_width $group_height $stack \
   [expr {$core_right - [$bank_master getWidth] / double($dbu) - $core_left - $strip - $group_width}]]
 
-# banks: flush with the east core edge, unrotated, pins facing south to the
+# banks flush with the east core edge and unrotated, their pins facing south to the
 # bank writer, each just north of its lane's centre line
 set bank_offset 12.0
 foreach item [by_index $banks] {
@@ -99,11 +99,11 @@ foreach item [by_index $banks] {
   $inst setPlacementStatus FIRM
 }
 
-# no rows under the blocks, nor in the channels; narrow halos across, so the
-# strip and the corridor keep their rows
+# No rows go under the blocks or in the channels. The halos across are narrow,
+# so the strip and the corridor keep their rows.
 cut_rows -halo_width_x 2.4 -halo_width_y 10
 
-# pins: group pins face their partition on the west edge, the rest sits at
+# group pins face their partition on the west edge, and the rest sits at
 # the middle of the east edge between the banks of tracks 7 and 8
 set pitch 0.42
 set placed {}

@@ -10,8 +10,8 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Metal1 rails under TopMetal1 and TopMetal2 straps, supply pins on TopMetal2;
-# the first TopMetal1 strap falls in the west strip of port buffers
+# Metal1 rails under TopMetal1 and TopMetal2 straps with the supply pins on
+# TopMetal2, the first TopMetal1 strap in the west strip of port buffers
 define_pdn_grid -name core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 4.0
@@ -19,7 +19,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# partitions: TopMetal1 lands on their Metal5 supply pins
+# TopMetal1 lands on the partitions' Metal5 supply pins
 set groups {}
 set banks {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -29,7 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -macro -name groups -instances $groups -grid_over_boundary
 add_pdn_connect -grid groups -layers {Metal5 TopMetal1}
 
-# banks: Metal5 straps across their Metal4 supply pins, joined to TopMetal1
+# Metal5 straps across the banks' Metal4 supply pins, joined to TopMetal1
 define_pdn_grid -macro -name banks -instances $banks -grid_over_boundary
 add_pdn_stripe -grid banks -layer Metal5 -width 2.4 -pitch 15.12 -offset 5.0
 add_pdn_connect -grid banks -layers {Metal4 Metal5}

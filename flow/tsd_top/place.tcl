@@ -15,6 +15,7 @@ write_db $build/3_1_global.odb
 # continuous integration stops at a legal global placement
 if {$::env(TSD_PLACE) eq "global"} {
   detailed_placement
+  global_connect
   write_db $build/3_place.odb
   exit
 }
@@ -32,6 +33,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -sequence unbuffer,sizeup,swap,clone,split
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_setup_by_clock 20
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
