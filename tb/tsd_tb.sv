@@ -1,0 +1,1535 @@
+`timescale 1ns/1ps
+
+module tsd_tb;
+  import tsd_tb_pkg::*;
+
+  logic        core_clk;
+  logic        scan_clk;
+  logic [3:0]  grp_clk;
+  logic        rst_n;
+  logic [23:0] grp_soft [4];
+  logic [3:0]  grp_valid;
+  logic [3:0]  grp_lock;
+  logic        out_valid;
+  logic [47:0] out_data;
+  logic        out_ready;
+  logic        cmd_valid;
+  logic [15:0] cmd_data;
+  logic        cmd_ready;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
+
+  tsd_top dut (
+    .grp_clk0   (grp_clk[0]),
+    .grp_clk1   (grp_clk[1]),
+    .grp_clk2   (grp_clk[2]),
+    .grp_clk3   (grp_clk[3]),
+    .core_clk   (core_clk),
+    .scan_clk   (scan_clk),
+    .rst_n      (rst_n),
+    .grp0_soft  (grp_soft[0]),
+    .grp0_valid (grp_valid[0]),
+    .grp0_lock  (grp_lock[0]),
+    .grp1_soft  (grp_soft[1]),
+    .grp1_valid (grp_valid[1]),
+    .grp1_lock  (grp_lock[1]),
+    .grp2_soft  (grp_soft[2]),
+    .grp2_valid (grp_valid[2]),
+    .grp2_lock  (grp_lock[2]),
+    .grp3_soft  (grp_soft[3]),
+    .grp3_valid (grp_valid[3]),
+    .grp3_lock  (grp_lock[3]),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_ready  (out_ready),
+    .cmd_valid  (cmd_valid),
+    .cmd_data   (cmd_data),
+    .cmd_ready  (cmd_ready),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run settings
+  string       test_name;
+  int unsigned seed;
+  real         core_period;
+  real         group_period [4];
+  real         limit_ns;
+  int          valid_gap_pct;
+  bit          scan_clock_on;
+  int          error_count;
+
+  // clock and input control
+  logic [3:0]  clock_enable;
+  logic [3:0]  clock_stopped;
+  logic [3:0]  valid_hold;
+  bit          silent [16];
+
+  // output ready control
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_RESPONSES} ready_mode_t;
+  ready_mode_t ready_mode;
+  int          ready_pct;
+  logic        ready_reg;
+  bit          response_due;
+
+  assign out_ready = (ready_mode == READY_RESPONSES) ? (out_valid & (out_data[47] | response_due)) : ready_reg;
+
+  // track generators
+  longint       tr_abs [16];
+  int           tr_pos [16];
+  logic [3:0]   valid_plan;
+  longint       start_position [16];
+  bit           start_request [16];
+  longint       skip_request [16];
+  int           jump_request [16];
+  real          accept_from [4];
+
+  // planned impairments
+  longint       impair_base;
+  longint       plant_abs [16];
+  int           plant_slot [16];
+  longint       acq_drop_abs [16];
+  int           acq_drop_from [16];
+
+  // what was sent, per track and interval
+  longint       hist_abs [16][HISTORY];
+  logic [31:0]  hist_data [16][HISTORY][16];
+  bit           hist_ok [16][HISTORY];
+  bit           hist_closed [16][HISTORY];
+  int           hist_epoch [16][HISTORY];
+  bit           hist_slip [16][HISTORY];
+  logic [15:0]  hist_flip [16][HISTORY];
+  bit           hist_noisy [16][HISTORY];
+  longint       ready_abs [16];
+
+  // group state as the bench drives it
+  int           group_epoch [4];
+  real          last_rise [4];
+  real          last_enable [4];
+  real          last_reset_release;
+  bit           group_enabled [4];
+  int           epoch_end_cycles [4];
+  int           lock_delay;
+  int           lock_delay_floor;
+  int           groups_out;
+
+  // stream position as seen at the output
+  bit           cursor_valid;
+  longint       cursor_abs;
+  int           cursor_cw;
+  int           cursor_track;
+  bit           jump_ok;
+  bit           event_pending;
+  longint       event_abs;
+  logic [31:0]  last_event_count;
+  int           event_count;
+  bit           track_seen [16];
+  longint       track_abs [16];
+  int           track_cw [16];
+  bit           track_excuse [16];
+  bit           track_event_excuse [16];
+  bit           track_out [16];
+  int           track_epoch_seen [16];
+  longint       gap_words;
+  bit           drops_allowed;
+  bit           skip_ok;
+  longint       words_released;
+  longint       flagged_words;
+  longint       strict_words;
+  int           confidence_seen [4];
+
+  // output protocol
+  bit           held_valid;
+  logic [47:0]  held_data;
+  int           reset_cycles;
+  bit           flow_check;
+  bit           drain_counting;
+  int           drain_cycles;
+  int           drain_words;
+
+  // commands
+  typedef struct {
+    logic [3:0]  tag;
+    logic [7:0]  address;
+    logic [1:0]  status;
+    bit          write;
+    bit          check;
+    logic [31:0] expect_data;
+    logic [31:0] mask;
+    int          seq;
+  } response_t;
+
+  typedef struct {
+    logic [1:0]  opcode;
+    logic [7:0]  address;
+    logic [31:0] data;
+    response_t   response;
+  } request_t;
+
+  response_t    expected [$];
+  request_t     requests [$];
+  logic [31:0]  response_data [64];
+  int           responses_done;
+  int           commands_issued;
+  bit           command_busy;
+  int           commands_taken;
+  logic [3:0]   next_tag;
+
+  // restart figure
+  real          restart_worst_pct;
+  int           restart_count;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("%0.1f ns ERROR %s", $realtime, message);
+    if (error_count >= 20) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic real max_real(real a, real b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic int hindex(longint a);
+    return int'(a % HISTORY);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // track generators
+
+  // valid is planned one cycle ahead, so the generators and the port agree
+  for (genvar g = 0; g < 4; g++) begin : gen_valid
+    always @(negedge grp_clk[g]) begin
+      grp_valid[g] <= valid_plan[g];
+      valid_plan[g] <= !valid_hold[g] && !(valid_gap_pct > 0 && $urandom_range(0, 99) < valid_gap_pct);
+    end
+  end
+
+  for (genvar t = 0; t < 16; t++) begin : gen_track
+    tsd_tb_track u_track (
+      .clk       (grp_clk[t / 4]),
+      .track     (t),
+      .soft_bits (grp_soft[t / 4][6 * (t % 4) +: 6])
+    );
+  end
+
+  function automatic void update_accept(int g);
+    accept_from[g] = max_real(max_real(last_rise[g], last_reset_release) + lock_delay_floor * core_period,
+                              last_enable[g]);
+  endfunction
+
+  function automatic void init_tracks(int group_skew, int track_skew);
+    longint base;
+    base = 1000 + $urandom_range(0, 255);
+    for (int t = 0; t < 16; t++) begin
+      for (int h = 0; h < HISTORY; h++) begin
+        hist_abs[t][h] = -1;
+        hist_ok[t][h] = 0;
+        hist_closed[t][h] = 0;
+        hist_noisy[t][h] = 0;
+      end
+      plant_abs[t] = -1;
+      acq_drop_abs[t] = -1;
+      silent[t] = 0;
+      ready_abs[t] = -1;
+      skip_request[t] = 0;
+      jump_request[t] = 0;
+    end
+    for (int g = 0; g < 4; g++) begin
+      longint group_offset;
+      group_offset = $urandom_range(0, group_skew);
+      for (int k = 0; k < 4; k++) begin
+        start_position[4 * g + k] = base * INTERVAL_BITS - group_offset - $urandom_range(0, track_skew);
+        start_request[4 * g + k] = 1;
+        tr_abs[4 * g + k] = start_position[4 * g + k] / INTERVAL_BITS;
+        tr_pos[4 * g + k] = int'(start_position[4 * g + k] % INTERVAL_BITS);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // clocks
+
+  task automatic run_group_clock(int g);
+    forever begin
+      #(group_period[g] / 2.0);
+      grp_clk[g] = ~grp_clk[g];
+      if (!clock_enable[g]) begin
+        clock_stopped[g] = 1'b1;
+        while (!clock_enable[g])
+          @(clock_enable);
+        clock_stopped[g] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic start_clocks();
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      run_group_clock(0);
+      run_group_clock(1);
+      run_group_clock(2);
+      run_group_clock(3);
+    join_none
+    if (scan_clock_on)
+      fork
+        forever #10.0 scan_clk = ~scan_clk;
+      join_none
+  endtask
+
+  always @(negedge core_clk)
+    case (ready_mode)
+      READY_LOW: ready_reg <= 1'b0;
+      READY_RANDOM: ready_reg <= ($urandom_range(0, 99) < ready_pct);
+      default: ready_reg <= 1'b1;
+    endcase
+
+  // ------------------------------------------------------------------
+  // resets and lock
+
+  function automatic void on_reset_assert();
+    for (int g = 0; g < 4; g++) begin
+      group_epoch[g]++;
+      epoch_end_cycles[g] = 0;
+    end
+    for (int t = 0; t < 16; t++) begin
+      track_seen[t] = 0;
+      track_excuse[t] = 0;
+      track_event_excuse[t] = 0;
+      track_out[t] = 1;
+    end
+    cursor_valid = 0;
+    jump_ok = 1;
+    event_pending = 0;
+    last_event_count = 0;
+    expected.delete();
+    response_due = 0;
+    lock_delay = LOCK_DELAY_RESET;
+    lock_delay_floor = LOCK_DELAY_RESET;
+    for (int g = 0; g < 4; g++)
+      group_enabled[g] = 1;
+  endfunction
+
+  task automatic reset_pulse(real low_ns);
+    rst_n = 1'b0;
+    on_reset_assert();
+    #(low_ns);
+    rst_n = 1'b1;
+    last_reset_release = $realtime;
+    for (int g = 0; g < 4; g++)
+      update_accept(g);
+  endtask
+
+  function automatic void group_leaves(int g);
+    group_epoch[g]++;
+    epoch_end_cycles[g] = 0;
+    for (int k = 0; k < 4; k++) begin
+      track_excuse[4 * g + k] = 1;
+      track_out[4 * g + k] = 1;
+    end
+    jump_ok = 1;
+    for (int t = 0; t < 16; t++)
+      if (!track_out[t])
+        jump_ok = 0;
+  endfunction
+
+  task automatic lock_fall(int g);
+    grp_lock[g] = 1'b0;
+    group_leaves(g);
+  endtask
+
+  task automatic lock_rise(int g);
+    grp_lock[g] = 1'b1;
+    last_rise[g] = $realtime;
+    update_accept(g);
+  endtask
+
+  // ------------------------------------------------------------------
+  // output stream checks
+
+  function automatic int releasable();
+    int active;
+    longint lowest;
+    active = 0;
+    lowest = 64'h7fff_ffff_ffff_ffff;
+    if (!cursor_valid)
+      return 0;
+    for (int t = 0; t < 16; t++)
+      if (track_seen[t] && !track_out[t] && track_abs[t] >= cursor_abs - 1) begin
+        active++;
+        if (ready_abs[t] < lowest)
+          lowest = ready_abs[t];
+      end
+    if (active == 0 || lowest <= cursor_abs)
+      return 0;
+    return int'((lowest - cursor_abs) * 16 * active);
+  endfunction
+
+  function automatic longint search_interval(int t, int low_bits, int c, logic [31:0] data);
+    longint best;
+    best = -1;
+    for (int h = 0; h < HISTORY; h++) begin
+      longint a;
+      a = hist_abs[t][h];
+      if (a >= 0 && int'(a % 8) == low_bits && hist_data[t][h][c] == data &&
+          (!cursor_valid || a > cursor_abs || (a == cursor_abs && {c, t} > {cursor_cw, cursor_track})))
+        if (best < 0 || a < best)
+          best = a;
+    end
+    return best;
+  endfunction
+
+  function automatic bit impaired_between(int t, longint first, longint last);
+    for (longint a = first; a <= last; a++)
+      if (hist_abs[t][hindex(a)] == a && hist_noisy[t][hindex(a)])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit interval_noisy(int t, longint a);
+    int h;
+    h = hindex(a);
+    return hist_abs[t][h] == a && hist_noisy[t][h];
+  endfunction
+
+  function automatic void take_codeword(logic [47:0] w);
+    int t;
+    int c;
+    int low_bits;
+    bit slip;
+    int confidence;
+    bit parity_error;
+    logic [31:0] data;
+    longint a;
+    int h;
+    int g;
+    bit flagged;
+    t = w[46:43];
+    c = w[42:39];
+    low_bits = w[38:36];
+    slip = w[35];
+    confidence = w[34:33];
+    parity_error = w[32];
+    data = w[31:0];
+    g = t / 4;
+    words_released++;
+    confidence_seen[confidence]++;
+
+    // place the word in the interval sequence
+    if (event_pending) begin
+      a = event_abs;
+      if (int'(a % 8) != low_bits || c != 0)
+        fail($sformatf("first codeword after an event word is track %0d interval low bits %0d codeword %0d, expected interval %0d codeword 0",
+                       t, low_bits, c, a));
+    end else if (!cursor_valid || jump_ok) begin
+      a = search_interval(t, low_bits, c, data);
+      if (a < 0 && cursor_valid)
+        a = cursor_abs + ((low_bits - int'(cursor_abs % 8) + 8) % 8);
+      if (a < 0) begin
+        fail($sformatf("codeword of track %0d codeword %0d data %08h matches nothing sent", t, c, data));
+        return;
+      end
+    end else begin
+      a = cursor_abs + ((low_bits - int'(cursor_abs % 8) + 8) % 8);
+      if (a == cursor_abs && {c, t} <= {cursor_cw, cursor_track})
+        a += 8;
+      if (a > cursor_abs + 1 && !skip_ok)
+        fail($sformatf("read position skipped from interval %0d to %0d without an event word (track %0d codeword %0d)",
+                       cursor_abs, a, t, c));
+    end
+    if (cursor_valid && !(a > cursor_abs || (a == cursor_abs && {c, t} > {cursor_cw, cursor_track})))
+      fail($sformatf("order: track %0d interval %0d codeword %0d after track %0d interval %0d codeword %0d",
+                     t, a, c, cursor_track, cursor_abs, cursor_cw));
+    cursor_valid = 1;
+    cursor_abs = a;
+    cursor_cw = c;
+    cursor_track = t;
+    jump_ok = 0;
+    event_pending = 0;
+
+    // the interval must have been sent, accepted and closed
+    h = hindex(a);
+    if (hist_abs[t][h] != a) begin
+      fail($sformatf("track %0d interval %0d codeword %0d was never sent", t, a, c));
+      return;
+    end
+    if (!hist_ok[t][h])
+      fail($sformatf("track %0d interval %0d released, but its mark arrived while the group was in reset or unlocked", t, a));
+    else if (!hist_closed[t][h])
+      fail($sformatf("track %0d interval %0d codeword %0d released before the interval closed", t, a, c));
+    if (hist_epoch[t][h] != group_epoch[g] && epoch_end_cycles[g] > 64)
+      fail($sformatf("track %0d interval %0d codeword %0d released %0d cycles after the track left the release order",
+                     t, a, c, epoch_end_cycles[g]));
+
+    // flags and data
+    flagged = slip || confidence == 0 || parity_error;
+    if (flagged)
+      flagged_words++;
+    if (hist_slip[t][h] && !(slip && confidence == 0))
+      fail($sformatf("track %0d interval %0d codeword %0d: interval with a slip left without slip flag and confidence 0 (slip %0d confidence %0d)",
+                     t, a, c, slip, confidence));
+    if (hist_flip[t][h][c] && !parity_error && !(slip && confidence == 0))
+      fail($sformatf("track %0d interval %0d codeword %0d: word with one inverted bit left without parity error", t, a, c));
+    if (!interval_noisy(t, a - 1) && !hist_noisy[t][h] && !interval_noisy(t, a + 1)) begin
+      strict_words++;
+      if (slip || parity_error || confidence != 3 || data != hist_data[t][h][c])
+        fail($sformatf("track %0d interval %0d codeword %0d: clean word left as data %08h slip %0d confidence %0d parity error %0d, sent %08h",
+                       t, a, c, data, slip, confidence, parity_error, hist_data[t][h][c]));
+    end else if (!flagged && data != hist_data[t][h][c]) begin
+      fail($sformatf("track %0d interval %0d codeword %0d: unflagged word has data %08h, sent %08h",
+                     t, a, c, data, hist_data[t][h][c]));
+    end
+
+    // no lost codeword on a track that stays in the release order
+    if (track_seen[t]) begin
+      longint next_abs;
+      int next_cw;
+      next_abs = (track_cw[t] == 15) ? track_abs[t] + 1 : track_abs[t];
+      next_cw = (track_cw[t] + 1) % 16;
+      if (a != next_abs || c != next_cw) begin
+        if (track_excuse[t]) begin
+          if (c != 0 && !impaired_between(t, a, a))
+            fail($sformatf("track %0d rejoined at interval %0d codeword %0d, not at codeword 0", t, a, c));
+          track_excuse[t] = 0;
+        end else if (track_event_excuse[t] && a == cursor_abs && c == 0) begin
+        end else if (a < next_abs || (a == next_abs && c < next_cw)) begin
+          fail($sformatf("track %0d repeated: interval %0d codeword %0d after interval %0d codeword %0d",
+                         t, a, c, track_abs[t], track_cw[t]));
+        end else if (impaired_between(t, track_abs[t], a)) begin
+        end else if (drops_allowed) begin
+          gap_words += (a - next_abs) * 16 + c - next_cw;
+        end else begin
+          fail($sformatf("track %0d lost codewords: expected interval %0d codeword %0d, got interval %0d codeword %0d",
+                         t, next_abs, next_cw, a, c));
+        end
+      end
+    end else if (c != 0 && !impaired_between(t, a, a)) begin
+      fail($sformatf("track %0d joined at interval %0d codeword %0d, not at codeword 0", t, a, c));
+    end
+    track_seen[t] = 1;
+    track_abs[t] = a;
+    track_cw[t] = c;
+    track_event_excuse[t] = 0;
+    track_epoch_seen[t] = hist_epoch[t][h];
+    if (hist_epoch[t][h] == group_epoch[g])
+      track_out[t] = 0;
+  endfunction
+
+  function automatic void take_response(logic [47:0] w);
+    response_t e;
+    if (expected.size() == 0) begin
+      fail($sformatf("response word %012h without a command", w));
+      return;
+    end
+    e = expected.pop_front();
+    if (w[45:42] != e.tag || w[41:40] != e.status || w[39:32] != e.address)
+      fail($sformatf("response %012h: expected tag %0d status %0d address %02h", w, e.tag, e.status, e.address));
+    else if (e.write && w[31:0] != 0)
+      fail($sformatf("write response to address %02h carries data %08h", e.address, w[31:0]));
+    else if (e.check && ((w[31:0] ^ e.expect_data) & e.mask) != 0)
+      fail($sformatf("register %02h read %08h, expected %08h under mask %08h", e.address, w[31:0], e.expect_data, e.mask));
+    response_data[e.seq % 64] = w[31:0];
+    responses_done = e.seq + 1;
+    response_due = 0;
+  endfunction
+
+  function automatic void take_event(logic [47:0] w);
+    longint base;
+    longint step;
+    if (w[45:42] != 4'd1 || w[41:40] != 2'd0) begin
+      fail($sformatf("event word %012h has code %0d", w, w[45:42]));
+      return;
+    end
+    event_count++;
+    if (cursor_valid) begin
+      base = event_pending ? event_abs : cursor_abs;
+      step = (longint'(w[39:32]) - (base % 256) + 256) % 256;
+      if (event_pending ? (step != 1) : (step != 1 && step != 2))
+        fail($sformatf("event word names interval index %0d after interval %0d", w[39:32], base));
+      event_abs = base + step;
+      event_pending = 1;
+      for (int t = 0; t < 16; t++)
+        track_event_excuse[t] = 1;
+    end
+    if (w[31:0] != last_event_count + 1 && w[31:0] != 1)
+      fail($sformatf("event word count %0d after %0d", w[31:0], last_event_count));
+    last_event_count = w[31:0];
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      if (reset_cycles > 0 && (out_valid !== 1'b0 || cmd_ready !== 1'b0))
+        fail("out_valid or cmd_ready high while rst_n is low");
+      reset_cycles++;
+      held_valid = 0;
+    end else begin
+      reset_cycles = 0;
+      if (held_valid && (out_valid !== 1'b1 || out_data !== held_data))
+        fail($sformatf("out_valid or out_data changed before the word %012h moved", held_data));
+      held_valid = out_valid === 1'b1 && out_ready !== 1'b1;
+      held_data = out_data;
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        if (out_data[47] == 1'b0)
+          take_codeword(out_data);
+        else if (out_data[46] == 1'b0)
+          take_response(out_data);
+        else
+          take_event(out_data);
+      end
+      if (flow_check && out_ready === 1'b1 && out_valid !== 1'b1 && releasable() >= 256)
+        fail($sformatf("out_valid low with out_ready high and about %0d releasable words waiting", releasable()));
+    end
+    if (drain_counting) begin
+      drain_cycles++;
+      if (out_valid === 1'b1 && out_ready === 1'b1)
+        drain_words++;
+      if (drain_cycles == 1000)
+        drain_counting <= 1'b0;
+    end
+    if (out_ready === 1'b1)
+      for (int g = 0; g < 4; g++)
+        epoch_end_cycles[g]++;
+  end
+
+  // ------------------------------------------------------------------
+  // command stream
+
+  bit trace_commands;
+  always @(posedge core_clk)
+    if (trace_commands && (cmd_valid || out_valid))
+      $display("%0.1f ns cmd_valid %0d cmd_data %04h cmd_ready %0d out_valid %0d out_data %012h out_ready %0d",
+               $realtime, cmd_valid, cmd_data, cmd_ready, out_valid, out_data, out_ready);
+
+  // Inputs change on the falling edge, clear of the DUT's multiplexed clocks,
+  // and handshakes are counted on the rising edge.
+  always @(posedge core_clk)
+    if (rst_n && cmd_valid === 1'b1 && cmd_ready === 1'b1)
+      commands_taken++;
+
+  task automatic put_words(int count, logic [15:0] w0, logic [15:0] w1, logic [15:0] w2);
+    logic [15:0] words [3];
+    int taken;
+    words = '{w0, w1, w2};
+    @(negedge core_clk);
+    for (int i = 0; i < count; i++) begin
+      cmd_valid = 1'b1;
+      cmd_data = words[i];
+      taken = commands_taken;
+      do
+        @(negedge core_clk);
+      while (commands_taken == taken);
+    end
+    cmd_valid = 1'b0;
+    cmd_data = 16'($urandom);
+  endtask
+
+  // Tests queue their commands, and one process sends them, so the command
+  // sequence exists once in the compiled bench.
+  task automatic command(input logic [1:0] opcode, input logic [7:0] address, input logic [31:0] data,
+                         input logic [1:0] status, input bit check, input logic [31:0] expect_data,
+                         input logic [31:0] mask, output logic [31:0] read_data);
+    request_t q;
+    q.opcode = opcode;
+    q.address = address;
+    q.data = data;
+    q.response.tag = next_tag;
+    q.response.address = address;
+    q.response.status = status;
+    q.response.write = opcode == OPCODE_WRITE;
+    q.response.check = check;
+    q.response.expect_data = expect_data;
+    q.response.mask = mask;
+    q.response.seq = commands_issued;
+    commands_issued++;
+    next_tag++;
+    requests.push_back(q);
+    while (responses_done <= q.response.seq)
+      @(posedge core_clk);
+    read_data = response_data[q.response.seq % 64];
+  endtask
+
+  initial begin
+    request_t q;
+    int waited;
+    forever begin
+      @(posedge core_clk);
+      if (requests.size() > 0 && !command_busy) begin
+        q = requests.pop_front();
+        command_busy = 1;
+        expected.push_back(q.response);
+        put_words(q.opcode == OPCODE_WRITE ? 3 : 1, {q.opcode, q.response.tag, 2'b00, q.address},
+                  q.data[31:16], q.data[15:0]);
+        response_due = 1;
+        waited = 0;
+        while (responses_done <= q.response.seq && waited < 40000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (responses_done <= q.response.seq) begin
+          fail($sformatf("no response to the command on address %02h", q.address));
+          responses_done = q.response.seq + 1;
+        end
+        command_busy = 0;
+      end
+    end
+  end
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] value);
+    command(OPCODE_READ, address, 0, STATUS_DONE, 0, 0, 0, value);
+  endtask
+
+  task automatic reg_check(logic [7:0] address, logic [31:0] value, logic [31:0] mask);
+    logic [31:0] unused;
+    command(OPCODE_READ, address, 0, STATUS_DONE, 1, value, mask, unused);
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] value);
+    logic [31:0] unused;
+    command(OPCODE_WRITE, address, value, STATUS_DONE, 0, 0, 0, unused);
+    if (address == REG_LOCK_DELAY) begin
+      lock_delay = value[15:0];
+      if (lock_delay < lock_delay_floor)
+        lock_delay_floor = lock_delay;
+      for (int g = 0; g < 4; g++)
+        update_accept(g);
+    end
+    if (address == REG_CONTROL)
+      for (int g = 0; g < 4; g++)
+        if (group_enabled[g] && !value[g]) begin
+          group_enabled[g] = 0;
+          group_leaves(g);
+        end else if (!group_enabled[g] && value[g]) begin
+          group_enabled[g] = 1;
+          last_enable[g] = $realtime;
+          update_accept(g);
+        end
+  endtask
+
+  task automatic check_counters_zero();
+    reg_check(REG_DROP_COUNT, 0, 32'hffff);
+    reg_check(REG_SKEW_COUNT, 0, 32'hffff);
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+    reg_check(REG_LOST_COUNT, 0, 32'hffff);
+  endtask
+
+  // ------------------------------------------------------------------
+  // test steps
+
+  function automatic real interval_time(int g);
+    return INTERVAL_BITS * group_period[g];
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  function automatic bit tracks_running(logic [15:0] mask);
+    for (int t = 0; t < 16; t++)
+      if (mask[t] && (!track_seen[t] || track_out[t]))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_tracks(logic [15:0] mask, real timeout_ns, string what);
+    real start;
+    start = $realtime;
+    while (!tracks_running(mask) && $realtime - start < timeout_ns)
+      wait_cycles(32);
+    if (!tracks_running(mask)) begin
+      logic [15:0] missing;
+      for (int t = 0; t < 16; t++)
+        missing[t] = mask[t] && (!track_seen[t] || track_out[t]);
+      fail($sformatf("%s: tracks %04h not released within %0.0f ns", what, missing, timeout_ns));
+    end
+  endtask
+
+  task automatic check_status(logic [3:0] in_reset, logic [3:0] locked, logic [15:0] active);
+    reg_check(REG_STATUS, {8'h00, active, locked, in_reset}, 32'h00ff_ffff);
+  endtask
+
+  task automatic start_run();
+    rst_n = 1'b1;
+    start_clocks();
+    #1.3;
+    rst_n = 1'b0;
+    on_reset_assert();
+    wait_cycles(12);
+    #($urandom_range(0, 7000) / 1000.0);
+    rst_n = 1'b1;
+    last_reset_release = $realtime;
+    for (int g = 0; g < 4; g++)
+      update_accept(g);
+  endtask
+
+  // Reads the group's restart latency and keeps the worst as a share of two
+  // resync intervals at the group's clock.
+  task automatic restart_figure(int g);
+    logic [31:0] value;
+    real budget;
+    real pct;
+    reg_read(REG_RESTART_LATENCY + 8'(g), value);
+    budget = 2.0 * INTERVAL_BITS * group_period[g] / core_period;
+    pct = value[15:0] * 100.0 / budget;
+    restart_count++;
+    $display("%0.1f ns restart of group %0d: latency %0d core cycles, %0.1f%% of two resync intervals",
+             $realtime, g, value[15:0], pct);
+    if (value[15:0] == 0)
+      fail($sformatf("restart latency of group %0d reads 0 after the group came back", g));
+    if (pct > 100.0)
+      fail($sformatf("restart of group %0d took %0d core cycles, over two resync intervals (%0.0f)", g, value[15:0], budget));
+    if (pct > restart_worst_pct)
+      restart_worst_pct = pct;
+  endtask
+
+  // Chooses the lock rise so that the group reset is released about phase bits
+  // after the start of a mark on the group's first track, and plants a false
+  // mark or a dropout in that interval after the release.
+  task automatic rise_at_phase(int g, int phase, bit plant, bit dropout);
+    real release_delay;
+    real mark_time;
+    real rise_time;
+    int t0;
+    t0 = 4 * g;
+    release_delay = (lock_delay + 3) * core_period + 2 * group_period[g];
+    mark_time = $realtime + (INTERVAL_BITS - tr_pos[t0]) * group_period[g];
+    rise_time = mark_time + phase * group_period[g] - release_delay;
+    while (rise_time < $realtime + 50.0)
+      rise_time += interval_time(g);
+    for (int k = 0; k < 4; k++) begin
+      int t;
+      longint target;
+      real this_mark;
+      t = 4 * g + k;
+      target = tr_abs[t] + 1;
+      this_mark = $realtime + (INTERVAL_BITS - tr_pos[t]) * group_period[g];
+      while (this_mark + phase * group_period[g] < rise_time + release_delay - 280 * group_period[g]) begin
+        this_mark += interval_time(g);
+        target++;
+      end
+      if (plant) begin
+        plant_abs[t] = target;
+        plant_slot[t] = (phase + 40) / SLOT_BITS + 1;
+      end
+      if (dropout) begin
+        acq_drop_abs[t] = target;
+        acq_drop_from[t] = phase + 10;
+      end
+    end
+    #(rise_time - $realtime);
+    lock_rise(g);
+  endtask
+
+  // Drops lock, optionally stops the clock at least 16 cycles later, restarts
+  // it glitch-free and raises lock again.
+  task automatic restart_group(int g, bit stop_clock, int phase, bit plant, bit dropout);
+    #($urandom_range(0, 5000) / 1000.0);
+    lock_fall(g);
+    if (stop_clock) begin
+      real stopped_at;
+      repeat ($urandom_range(16, 60)) @(posedge grp_clk[g]);
+      #($urandom_range(0, 999) * group_period[g] / 1000.0);
+      clock_enable[g] = 1'b0;
+      while (!clock_stopped[g])
+        @(clock_stopped);
+      stopped_at = $realtime;
+      #($urandom_range(200, 1500) * 1.0);
+      for (int k = 0; k < 4; k++)
+        skip_request[4 * g + k] = longint'(($realtime - stopped_at) / group_period[g]);
+      clock_enable[g] = 1'b1;
+      repeat ($urandom_range(8, 40)) @(posedge grp_clk[g]);
+    end else begin
+      repeat ($urandom_range(20, 200)) @(posedge grp_clk[g]);
+    end
+    #($urandom_range(0, 999) * group_period[g] / 1000.0);
+    if (phase >= 0)
+      rise_at_phase(g, phase, plant, dropout);
+    else
+      lock_rise(g);
+    wait_tracks(16'hf << (4 * g), 6 * interval_time(g), $sformatf("restart of group %0d", g));
+    restart_figure(g);
+  endtask
+
+  task automatic finish_run(bit clean);
+    ready_mode = READY_HIGH;
+    wait_cycles(3 * 415);
+    for (int t = 0; t < 16; t++)
+      if (!track_seen[t] || track_abs[t] < tr_abs[t] - 4)
+        fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
+    if (clean)
+      check_counters_zero();
+  endtask
+
+  task automatic print_summary();
+    $display("words %0d, strictly checked %0d, flagged %0d, events %0d, commands %0d, confidence codes %0d/%0d/%0d/%0d",
+             words_released, strict_words, flagged_words, event_count, commands_issued,
+             confidence_seen[0], confidence_seen[1], confidence_seen[2], confidence_seen[3]);
+    if (restart_count > 0)
+      $display("FIGURE restart_worst_pct %0d", int'(restart_worst_pct + 0.999));
+  endtask
+
+  // ------------------------------------------------------------------
+  // tests
+
+  task automatic test_workload();
+    init_tracks(300, 60);
+    start_run();
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+
+    fork
+      for (int g = 0; g < 4; g++)
+        fork
+          automatic int gg = g;
+          begin
+            #($urandom_range(0, 1000) * interval_time(gg) / 1000.0);
+            repeat (3) begin
+              while (groups_out >= 2)
+                wait_cycles(8);
+              groups_out++;
+              restart_group(gg, 1, -1, 0, 0);
+              groups_out--;
+              #($urandom_range(300, 1000) * interval_time(gg) / 1000.0);
+            end
+          end
+        join_none
+      wait fork;
+    join
+
+    // backlog under out_ready low, then one word per cycle
+    ready_mode = READY_LOW;
+    begin
+      real start;
+      start = $realtime;
+      while (releasable() < 1100 && $realtime - start < 10 * interval_time(0))
+        wait_cycles(16);
+      $display("%0.1f ns backlog of about %0d releasable words", $realtime, releasable());
+      if (releasable() < 1000)
+        fail("no backlog of 1000 words built up");
+    end
+    ready_mode = READY_HIGH;
+    @(posedge core_clk);
+    drain_cycles = 0;
+    drain_words = 0;
+    drain_counting <= 1'b1;
+    flow_check <= 1'b1;
+    wait_cycles(1002);
+    flow_check <= 1'b0;
+    $display("FIGURE drain_words_per_kcycle %0d", drain_words);
+
+    finish_run(1);
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] unused;
+    int cycles;
+    int taken;
+    valid_gap_pct = 3;
+    init_tracks(300, 60);
+    start_run();
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+
+    reg_write(REG_THRESHOLD, 300);
+    reg_write(REG_SLIP_PENALTY, 30);
+    reg_write(REG_MISS_LIMIT, 3);
+    reg_write(REG_LOCK_DELAY, 40);
+    reg_write(REG_DROP_COUNT, 0);
+    ready_mode = READY_RANDOM;
+    ready_pct = 75;
+    wait_cycles(800);
+    ready_mode = READY_HIGH;
+    wait_cycles(20);
+
+    // rst_n in mid-traffic, with a read of ID waiting across the release
+    #($urandom_range(0, 7000) / 1000.0);
+    while (requests.size() > 0 || command_busy)
+      @(posedge core_clk);
+    command_busy = 1;
+    rst_n = 1'b0;
+    on_reset_assert();
+    #($urandom_range(20, 150) * 1.0);
+    begin
+      response_t e;
+      e.tag = 4'd9;
+      e.address = REG_ID;
+      e.status = STATUS_DONE;
+      e.write = 0;
+      e.check = 1;
+      e.expect_data = ID_VALUE;
+      e.mask = '1;
+      e.seq = commands_issued;
+      commands_issued++;
+      expected.push_back(e);
+      cmd_valid = 1'b1;
+      cmd_data = {OPCODE_READ, 4'd9, 2'b00, REG_ID};
+      #($urandom_range(0, 7000) / 1000.0);
+      rst_n = 1'b1;
+      last_reset_release = $realtime;
+    for (int g = 0; g < 4; g++)
+      update_accept(g);
+      cycles = 0;
+      taken = commands_taken;
+      @(negedge core_clk);
+      while (commands_taken == taken && cycles < 20) begin
+        @(negedge core_clk);
+        cycles++;
+      end
+      cmd_valid = 1'b0;
+      $display("%0.1f ns first command after rst_n taken %0d cycles after the release", $realtime, cycles);
+      if (cycles >= 20)
+        fail("cmd_ready did not rise after rst_n was released");
+      response_due = 1;
+      while (responses_done < commands_issued)
+        @(posedge core_clk);
+      command_busy = 0;
+    end
+    for (int g = 0; g < 4; g++)
+      reg_check(REG_RESTART_LATENCY + 8'(g), 0, 32'hffff);
+    reg_check(REG_THRESHOLD, THRESHOLD_RESET, 32'h3ff);
+    reg_check(REG_SLIP_PENALTY, SLIP_PENALTY_RESET, 32'h3f);
+    reg_check(REG_MISS_LIMIT, MISS_LIMIT_RESET, 32'h3);
+    reg_check(REG_LOCK_DELAY, LOCK_DELAY_RESET, 32'hffff);
+    reg_check(REG_CONTROL, 32'hf, 32'hf);
+    check_counters_zero();
+    wait_tracks(16'hffff, 6 * interval_time(0), "after rst_n");
+
+    // each group reset alone by its lock, clock running
+    for (int g = 0; g < 4; g++) begin
+      wait_cycles($urandom_range(50, 400));
+      restart_group(g, 0, -1, 0, 0);
+    end
+
+    // a glitch on rst_n shorter than a core cycle
+    wait_cycles($urandom_range(50, 400));
+    #($urandom_range(0, 7000) / 1000.0);
+    reset_pulse(2.0);
+    wait_cycles(4);
+    reg_check(REG_ID, ID_VALUE, '1);
+    wait_tracks(16'hffff, 6 * interval_time(0), "after a short rst_n pulse");
+    finish_run(1);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    int cycles;
+    int taken;
+    valid_gap_pct = 2;
+    init_tracks(300, 60);
+    start_run();
+
+    // reset values, read before any group has been measured
+    reg_check(REG_ID, ID_VALUE, '1);
+    for (int g = 0; g < 4; g++)
+      reg_check(REG_RESTART_LATENCY + 8'(g), 0, 32'hffff);
+    reg_check(REG_CONTROL, 32'hf, 32'hf);
+    reg_check(REG_THRESHOLD, THRESHOLD_RESET, 32'h3ff);
+    reg_check(REG_SLIP_PENALTY, SLIP_PENALTY_RESET, 32'h3f);
+    reg_check(REG_MISS_LIMIT, MISS_LIMIT_RESET, 32'h3);
+    reg_check(REG_LOCK_DELAY, LOCK_DELAY_RESET, 32'hffff);
+    check_counters_zero();
+
+    // unknown addresses and reserved opcodes
+    begin
+      logic [7:0] unknown [7] = '{8'h07, 8'h0c, 8'h0f, 8'h14, 8'h1f, 8'h40, 8'hff};
+      for (int i = 0; i < 7; i++) begin
+        command(OPCODE_READ, unknown[i], 0, STATUS_UNKNOWN_ADDRESS, 0, 0, 0, value);
+        command(OPCODE_WRITE, unknown[i], 32'hffff_ffff, STATUS_UNKNOWN_ADDRESS, 0, 0, 0, value);
+      end
+    end
+    command(2'b10, REG_ID, 0, STATUS_BAD_OPCODE, 0, 0, 0, value);
+    reg_check(REG_ID, ID_VALUE, '1);
+    command(2'b11, REG_THRESHOLD, 0, STATUS_BAD_OPCODE, 0, 0, 0, value);
+    reg_check(REG_THRESHOLD, THRESHOLD_RESET, 32'h3ff);
+    command(2'b10, REG_CONTROL, 0, STATUS_BAD_OPCODE, 0, 0, 0, value);
+    command(2'b11, 8'h55, 0, STATUS_BAD_OPCODE, 0, 0, 0, value);
+    reg_check(REG_CONTROL, 32'hf, 32'hf);
+
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+    check_status(4'h0, 4'hf, 16'hffff);
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_check(REG_ID, ID_VALUE, '1);
+    reg_read(REG_RESTART_LATENCY + 8'd2, value);
+    reg_write(REG_RESTART_LATENCY + 8'd2, ~value);
+    reg_check(REG_RESTART_LATENCY + 8'd2, value, 32'hffff);
+    reg_write(REG_STATUS, 32'h0);
+    check_status(4'h0, 4'hf, 16'hffff);
+
+    // read-write registers, while every group runs
+    reg_write(REG_THRESHOLD, 32'hffff_ffff);
+    reg_check(REG_THRESHOLD, 32'h3ff, 32'h3ff);
+    reg_write(REG_THRESHOLD, 32'h0000_0155);
+    reg_check(REG_THRESHOLD, 32'h155, 32'h3ff);
+    reg_write(REG_SLIP_PENALTY, 32'hffff_ffff);
+    reg_check(REG_SLIP_PENALTY, 32'h3f, 32'h3f);
+    reg_write(REG_SLIP_PENALTY, 32'h15);
+    reg_check(REG_SLIP_PENALTY, 32'h15, 32'h3f);
+    reg_write(REG_MISS_LIMIT, 32'hffff_ffff);
+    reg_check(REG_MISS_LIMIT, 32'h3, 32'h3);
+    reg_write(REG_MISS_LIMIT, 32'h1);
+    reg_check(REG_MISS_LIMIT, 32'h1, 32'h3);
+    reg_write(REG_LOCK_DELAY, 32'hffff_a5a5);
+    reg_check(REG_LOCK_DELAY, 32'ha5a5, 32'hffff);
+    reg_write(REG_THRESHOLD, THRESHOLD_RESET);
+    reg_write(REG_SLIP_PENALTY, SLIP_PENALTY_RESET);
+    reg_write(REG_MISS_LIMIT, MISS_LIMIT_RESET);
+    reg_write(REG_LOCK_DELAY, LOCK_DELAY_RESET);
+    reg_write(REG_CONTROL, 32'hffff_ffff);
+    reg_check(REG_CONTROL, 32'hf, 32'hf);
+    for (int a = REG_DROP_COUNT; a <= REG_LOST_COUNT; a++) begin
+      reg_write(8'(a), 32'hffff_ffff);
+      reg_check(8'(a), 0, 32'hffff);
+    end
+    check_status(4'h0, 4'hf, 16'hffff);
+
+    // LOCK_DELAY sets how long lock must be high before the group leaves reset
+    reg_write(REG_LOCK_DELAY, 300);
+    lock_fall(1);
+    repeat (60) @(posedge grp_clk[1]);
+    #($urandom_range(0, 999) * group_period[1] / 1000.0);
+    lock_rise(1);
+    cycles = 0;
+    begin
+      real rise;
+      rise = $realtime;
+      do begin
+        reg_read(REG_STATUS, value);
+        if (value[1] && $realtime - rise > 340 * core_period)
+          break;
+      end while (value[1] || $realtime - rise < 100 * core_period);
+      cycles = int'(($realtime - rise) / core_period);
+      $display("%0.1f ns group 1 left reset about %0d core cycles after lock rose (LOCK_DELAY 300)", $realtime, cycles);
+      if (value[1])
+        fail("group 1 still in reset 340 core cycles after lock rose with LOCK_DELAY 300");
+      else if (cycles < 300)
+        fail($sformatf("group 1 left reset %0d core cycles after lock rose, LOCK_DELAY is 300", cycles));
+    end
+    reg_write(REG_LOCK_DELAY, LOCK_DELAY_RESET);
+    wait_tracks(16'h00f0, 6 * interval_time(1), "group 1 after LOCK_DELAY");
+    restart_figure(1);
+
+    // a threshold written while a group runs waits for its next reset
+    reg_write(REG_THRESHOLD, 1023);
+    wait_cycles(2 * 415);
+    for (int t = 0; t < 16; t++)
+      if (track_abs[t] < tr_abs[t] - 3)
+        fail($sformatf("track %0d stopped after THRESHOLD was written while its group ran", t));
+    lock_fall(2);
+    repeat (100) @(posedge grp_clk[2]);
+    lock_rise(2);
+    wait_cycles(3 * 415);
+    if (!tracks_running(16'h0f00) && track_out[8] && track_out[9] && track_out[10] && track_out[11])
+      $display("%0.1f ns group 2 does not acquire with THRESHOLD 1023, as intended", $realtime);
+    else
+      fail("group 2 acquired after a reset with THRESHOLD 1023");
+    check_status(4'h0, 4'hf, 16'hf0ff);
+    reg_write(REG_THRESHOLD, THRESHOLD_RESET);
+    wait_cycles(3 * 415);
+    if (!(track_out[8] && track_out[9] && track_out[10] && track_out[11]))
+      fail("group 2 acquired with THRESHOLD 1023 still in force, after THRESHOLD was restored while it ran");
+    lock_fall(2);
+    repeat (100) @(posedge grp_clk[2]);
+    lock_rise(2);
+    wait_tracks(16'h0f00, 6 * interval_time(2), "group 2 after THRESHOLD restored");
+    restart_figure(2);
+
+    // a disabled group stays in reset
+    reg_write(REG_CONTROL, 32'h7);
+    wait_cycles(8);
+    check_status(4'h8, 4'hf, 16'h0fff);
+    wait_cycles(2 * 415);
+    check_status(4'h8, 4'hf, 16'h0fff);
+    reg_write(REG_CONTROL, 32'hf);
+    reg_check(REG_CONTROL, 32'hf, 32'hf);
+    wait_tracks(16'hf000, 6 * interval_time(3), "group 3 enabled again");
+
+    // a command waits while its predecessor's response is held by out_ready
+    ready_mode = READY_LOW;
+    wait_cycles(30);
+    begin
+      response_t e;
+      while (requests.size() > 0 || command_busy)
+        @(posedge core_clk);
+      command_busy = 1;
+      e.tag = 4'd3;
+      e.address = REG_ID;
+      e.status = STATUS_DONE;
+      e.write = 0;
+      e.check = 1;
+      e.expect_data = ID_VALUE;
+      e.mask = '1;
+      e.seq = commands_issued;
+      commands_issued++;
+      expected.push_back(e);
+      put_words(1, {OPCODE_READ, 4'd3, 2'b00, REG_ID}, 0, 0);
+      e.tag = 4'd4;
+      e.address = REG_CONTROL;
+      e.expect_data = 32'hf;
+      e.mask = 32'hf;
+      e.seq = commands_issued;
+      commands_issued++;
+      expected.push_back(e);
+      cmd_valid = 1'b1;
+      cmd_data = {OPCODE_READ, 4'd4, 2'b00, REG_CONTROL};
+      taken = commands_taken;
+      wait_cycles(100);
+      if (commands_taken != taken)
+        fail("a command was taken while the previous response waited for out_ready");
+      ready_mode = READY_HIGH;
+      while (commands_taken == taken)
+        @(negedge core_clk);
+      cmd_valid = 1'b0;
+      response_due = 1;
+      cycles = 0;
+      while (responses_done < commands_issued && cycles < 2000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      if (responses_done < commands_issued)
+        fail("responses lost after out_ready returned");
+      command_busy = 0;
+    end
+
+    // back-to-back reads with idle cycles between the words
+    for (int i = 0; i < 8; i++) begin
+      reg_check(REG_ID, ID_VALUE, '1);
+      wait_cycles($urandom_range(0, 3));
+    end
+    finish_run(1);
+  endtask
+
+  task automatic test_backpressure();
+    logic [31:0] value;
+    logic [31:0] drops;
+    logic [31:0] lost;
+    init_tracks(2 * INTERVAL_BITS, 2 * INTERVAL_BITS);
+    start_run();
+    wait_tracks(16'hffff, 8 * interval_time(0), "start");
+    drops_allowed = 1;
+
+    // twenty intervals of out_ready low
+    ready_mode = READY_LOW;
+    wait_cycles(18 * 415);
+    $display("%0.1f ns out_ready low for 18 intervals", $realtime);
+
+    // counter clears meeting discards: only responses and events leave
+    ready_mode = READY_RESPONSES;
+    begin
+      int start_events;
+      real start;
+      start_events = event_count;
+      start = $realtime;
+      while (event_count < start_events + 5 && $realtime - start < 10 * interval_time(0))
+        reg_write(REG_OVERFLOW_COUNT, 0);
+      if (event_count < start_events + 5)
+        fail("fewer than five discards while out_ready passed only responses");
+      start_events = event_count;
+      start = $realtime;
+      while (event_count < start_events + 1 && $realtime - start < 4 * interval_time(0))
+        wait_cycles(16);
+    end
+    ready_mode = READY_LOW;
+    wait_cycles(415);
+
+    // release, then random out_ready
+    ready_mode = READY_HIGH;
+    @(posedge core_clk);
+    flow_check <= 1'b1;
+    wait_cycles(3 * 415);
+    flow_check <= 1'b0;
+    for (int t = 0; t < 16; t++)
+      if (!track_seen[t] || track_abs[t] < cursor_abs - 1)
+        fail($sformatf("track %0d not released after the backpressure", t));
+    ready_mode = READY_RANDOM;
+    ready_pct = 85;
+    wait_cycles(4 * 415);
+    ready_mode = READY_HIGH;
+    wait_cycles(2 * 415);
+    reg_read(REG_OVERFLOW_COUNT, value);
+    $display("%0.1f ns OVERFLOW_COUNT %0d, events %0d, last event count %0d", $realtime, value[15:0], event_count, last_event_count);
+    if (event_count == 0)
+      fail("no event word after 18 intervals of out_ready low");
+    if (value[15:0] != last_event_count[15:0])
+      fail($sformatf("OVERFLOW_COUNT reads %0d, the last event word said %0d", value[15:0], last_event_count));
+    reg_read(REG_DROP_COUNT, drops);
+    reg_read(REG_LOST_COUNT, lost);
+    $display("DROP_COUNT %0d, LOST_COUNT %0d, codewords missing on the stream %0d", drops[15:0], lost[15:0], gap_words);
+    if (gap_words > drops[15:0] + lost[15:0])
+      fail("more codewords missing than dropped and lost");
+    reg_check(REG_SKEW_COUNT, 0, 32'hffff);
+    finish_run(0);
+  endtask
+
+  task automatic test_slips();
+    init_tracks(300, 60);
+    start_run();
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+    impair_base = tr_abs[0];
+    for (int t = 1; t < 16; t++)
+      if (tr_abs[t] > impair_base)
+        impair_base = tr_abs[t];
+    impair_base += 2;
+    $display("%0.1f ns impairments from interval %0d", $realtime, impair_base);
+    while (tr_abs[0] < impair_base + 11)
+      wait_cycles(64);
+    finish_run(0);
+    for (int k = 0; k < 4; k++)
+      if (confidence_seen[k] == 0)
+        fail($sformatf("confidence code %0d never seen", k));
+    check_counters_zero();
+  endtask
+
+  task automatic test_skew();
+    logic [31:0] value;
+    logic [31:0] drops;
+    logic [31:0] lost;
+    real start;
+    init_tracks(200, 40);
+    start_run();
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+    drops_allowed = 1;
+
+    // track 6 goes silent, so the others run ahead of it
+    silent[6] = 1;
+    track_excuse[6] = 1;
+    start = $realtime;
+    do begin
+      wait_cycles(415);
+      reg_read(REG_SKEW_COUNT, value);
+    end while (value[15:0] == 0 && $realtime - start < 20 * interval_time(0));
+    $display("%0.1f ns SKEW_COUNT %0d after %0.1f intervals", $realtime, value[15:0], ($realtime - start) / interval_time(0));
+    if (value[15:0] == 0)
+      fail("track 6 was never dropped for skew");
+    reg_read(REG_STATUS, value);
+    if (value[8 + 6])
+      fail("track 6 still active after the skew overflow");
+    track_out[6] = 1;
+    silent[6] = 0;
+
+    // hold the input until the stream has caught up, then let track 6 rejoin
+    valid_hold = 4'hf;
+    start = $realtime;
+    while (releasable() > 0 && $realtime - start < 15 * interval_time(0))
+      wait_cycles(64);
+    wait_cycles(200);
+    valid_hold = 4'h0;
+    wait_tracks(16'h0040, 6 * interval_time(1), "track 6 rejoining");
+    reg_read(REG_DROP_COUNT, drops);
+    reg_read(REG_LOST_COUNT, lost);
+    $display("DROP_COUNT %0d, LOST_COUNT %0d, codewords missing on the stream %0d", drops[15:0], lost[15:0], gap_words);
+    if (gap_words > drops[15:0] + lost[15:0])
+      fail("more codewords missing than dropped and lost");
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+    finish_run(0);
+  endtask
+
+  task automatic test_slow();
+    group_period = '{22.2, 22.23, 22.17, 22.21};
+    init_tracks(300, 60);
+    start_run();
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+    for (int round = 0; round < 2; round++)
+      fork
+        restart_group(round, $urandom_range(0, 1), $urandom_range(0, 150), 1, 0);
+        restart_group(round + 2, $urandom_range(0, 1), $urandom_range(0, 150), 1, 0);
+      join
+    finish_run(1);
+  endtask
+
+  task automatic test_restart();
+    init_tracks(INTERVAL_BITS, 2);
+    start_run();
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+    fork
+      for (int lane = 0; lane < 2; lane++)
+        fork
+          automatic int ll = lane;
+          for (int k = ll; k < 16; k += 2) begin
+            int g;
+            g = (k % 2) + 2 * ((k / 2) % 2);
+            restart_group(g, k % 3 == 0, 7 * k, k == 3 || k == 9 || k == 14, k == 6 || k == 12);
+          end
+        join_none
+      wait fork;
+    join
+    finish_run(1);
+  endtask
+
+  task automatic test_allstop();
+    init_tracks(300, 60);
+    start_run();
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+    for (int round = 0; round < 2; round++) begin
+      int jump;
+      real stopped_at [4];
+      jump = $urandom_range(30, 220);
+      for (int g = 0; g < 4; g++) begin
+        #($urandom_range(0, 60) * 1.0);
+        lock_fall(g);
+      end
+      if (round == 0) begin
+        repeat (20) @(posedge core_clk);
+        for (int g = 0; g < 4; g++) begin
+          #($urandom_range(0, 999) * group_period[g] / 1000.0);
+          clock_enable[g] = 1'b0;
+          stopped_at[g] = $realtime;
+        end
+      end
+      #($urandom_range(1000, 2000) * 1.0);
+      for (int g = 0; g < 4; g++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (round == 0)
+            skip_request[4 * g + k] = longint'(($realtime - stopped_at[g]) / group_period[g]);
+          jump_request[4 * g + k] = jump;
+        end
+        clock_enable[g] = 1'b1;
+      end
+      $display("%0.1f ns every group stopped, interval index moved on by %0d", $realtime, jump);
+      for (int g = 0; g < 4; g++) begin
+        #($urandom_range(50, 300) * 1.0);
+        lock_rise(g);
+      end
+      wait_tracks(16'hffff, 6 * interval_time(0), "after every group stopped");
+      for (int g = 0; g < 4; g++)
+        restart_figure(g);
+    end
+    finish_run(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // main
+
+  initial begin
+    real period_ns;
+    core_clk = 1'b0;
+    scan_clk = 1'b0;
+    grp_clk = 4'h0;
+    rst_n = 1'b1;
+    grp_lock = 4'hf;
+    grp_valid = 4'h0;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    clock_enable = 4'hf;
+    clock_stopped = 4'h0;
+    valid_hold = 4'h0;
+    valid_plan = 4'h0;
+    ready_mode = READY_HIGH;
+    ready_pct = 100;
+    ready_reg = 1'b1;
+    response_due = 0;
+    valid_gap_pct = 0;
+    scan_clock_on = 0;
+    error_count = 0;
+    impair_base = -1;
+    for (int g = 0; g < 4; g++) begin
+      group_epoch[g] = 0;
+      last_rise[g] = 0.0;
+      last_enable[g] = 0.0;
+      accept_from[g] = 0.0;
+      group_enabled[g] = 1;
+      epoch_end_cycles[g] = 0;
+    end
+    last_reset_release = 0.0;
+    lock_delay = LOCK_DELAY_RESET;
+    lock_delay_floor = LOCK_DELAY_RESET;
+    groups_out = 0;
+    cursor_valid = 0;
+    cursor_abs = 0;
+    cursor_cw = 0;
+    cursor_track = 0;
+    jump_ok = 1;
+    event_pending = 0;
+    event_abs = 0;
+    last_event_count = 0;
+    event_count = 0;
+    for (int t = 0; t < 16; t++) begin
+      track_seen[t] = 0;
+      track_abs[t] = 0;
+      track_cw[t] = 0;
+      track_excuse[t] = 0;
+      track_event_excuse[t] = 0;
+      track_out[t] = 1;
+      track_epoch_seen[t] = 0;
+    end
+    gap_words = 0;
+    drops_allowed = 0;
+    skip_ok = 0;
+    words_released = 0;
+    flagged_words = 0;
+    strict_words = 0;
+    for (int k = 0; k < 4; k++)
+      confidence_seen[k] = 0;
+    held_valid = 0;
+    held_data = '0;
+    reset_cycles = 0;
+    flow_check = 0;
+    drain_counting = 0;
+    drain_cycles = 0;
+    drain_words = 0;
+    responses_done = 0;
+    commands_issued = 0;
+    command_busy = 0;
+    commands_taken = 0;
+    next_tag = 4'd0;
+    restart_worst_pct = 0.0;
+    restart_count = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    period_ns = 7.518;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    core_period = period_ns;
+    group_period = '{5.555, 5.561, 5.549, 5.558};
+    seed = 1;
+    foreach (test_name[i])
+      seed = seed * 31 + test_name[i];
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    void'($urandom(seed));
+    limit_ns = 400000.0;
+    if (test_name == "reset")
+      scan_clock_on = 1;
+    trace_commands = $test$plusargs("trace");
+    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period);
+
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, limit_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "reset": test_reset();
+      "registers": test_registers();
+      "backpressure": test_backpressure();
+      "slips": test_slips();
+      "skew": test_skew();
+      "slow": test_slow();
+      "restart": test_restart();
+      "allstop": test_allstop();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    print_summary();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,279 @@
+`timescale 1ns/1ps
+
+// The generator writes what it sends into the bench's history, so every
+// instance shares one copy of this code.
+module tsd_tb_track (
+  input  logic       clk,
+  input  int         track,
+  output logic [5:0] soft_bits
+);
+  /*verilator no_inline_module*/
+  import tsd_tb_pkg::*;
+
+  longint       abs_index;
+  int           pos;
+  logic [560:0] bits;
+  int           group;
+  int           flip_offset [17];
+  int           flip_magnitude [17];
+  int           slip_position;
+  bit           slip_insert;
+  bit           slip_done;
+  int           drop_from;
+  int           drop_length;
+  logic [23:0]  mark_flips;
+  bit           zero_data;
+
+  function automatic void mark_noisy(longint a);
+    int h;
+    h = int'(a % HISTORY);
+    if (tsd_tb.hist_abs[track][h] == a)
+      tsd_tb.hist_noisy[track][h] = 1;
+  endfunction
+
+  function automatic bit accepted();
+    return tsd_tb.grp_lock[group] && tsd_tb.rst_n && tsd_tb.group_enabled[group] &&
+           $realtime >= tsd_tb.accept_from[group];
+  endfunction
+
+  function automatic void plan_interval(longint a);
+    int r;
+    int magnitudes [6];
+    magnitudes = '{4, 12, 18, 22, 26, 30};
+    for (int s = 0; s < 17; s++) begin
+      flip_offset[s] = -1;
+      flip_magnitude[s] = 0;
+    end
+    slip_position = -1;
+    slip_insert = 0;
+    drop_from = -1;
+    drop_length = 0;
+    mark_flips = '0;
+    zero_data = 0;
+
+    if (tsd_tb.acq_drop_abs[track] == a) begin
+      drop_from = tsd_tb.acq_drop_from[track];
+      drop_length = 30;
+    end
+
+    if (tsd_tb.impair_base < 0 || a < tsd_tb.impair_base || a >= tsd_tb.impair_base + 8)
+      return;
+    r = int'(a - tsd_tb.impair_base);
+
+    // noise that lowers confidence
+    if (track < 4)
+      for (int k = 0; k < 3; k++) begin
+        int s;
+        s = 1 + ((r * 5 + k * 6 + track) % 16);
+        flip_offset[s] = $urandom_range(0, 32);
+        flip_magnitude[s] = magnitudes[(r * 3 + k + track) % 6];
+      end
+
+    // deleted and inserted bits mid-interval
+    if (track == 4 && r == 1)
+      slip_position = 274;
+    if (track == 4 && r == 4) begin
+      slip_position = 400;
+      slip_insert = 1;
+    end
+    if (track == 5 && r == 2) begin
+      slip_position = 150;
+      slip_insert = 1;
+    end
+    if (track == 5 && r == 5)
+      slip_position = 480;
+
+    // all-zero data, with a bit lost between codewords 7 and 8
+    if (track == 6 && (r == 1 || r == 2))
+      zero_data = 1;
+    if (track == 6 && r == 1)
+      slip_position = 9 * SLOT_BITS;
+
+    // one missed mark
+    if (track == 7 && r == 2)
+      mark_flips = 24'h820410;
+
+    // drift, one bit in each of four dropouts
+    if (track == 8 && r >= 1 && r <= 4) begin
+      drop_from = 203;
+      drop_length = 30;
+      slip_position = 218;
+    end
+    if (track == 9 && (r % 2) == 1) begin
+      drop_from = 335;
+      drop_length = 30;
+      slip_position = 350;
+      slip_insert = 1;
+    end
+  endfunction
+
+  function automatic void build_interval(bit sent);
+    int h;
+    logic [31:0] data [16];
+    logic [15:0] flips;
+    h = int'(abs_index % HISTORY);
+    plan_interval(abs_index);
+    for (int c = 0; c < 16; c++)
+      data[c] = zero_data ? 32'd0 : $urandom;
+    if (tsd_tb.plant_abs[track] == abs_index)
+      plant_pattern(data[tsd_tb.plant_slot[track] - 1], data[tsd_tb.plant_slot[track]], 20, resync_bits(8'($urandom)));
+    flips = '0;
+    for (int s = 1; s < 17; s++)
+      if (flip_offset[s] >= 0)
+        flips[s - 1] = 1'b1;
+
+    tsd_tb.hist_abs[track][h] = abs_index;
+    for (int c = 0; c < 16; c++)
+      tsd_tb.hist_data[track][h][c] = data[c];
+    tsd_tb.hist_ok[track][h] = sent && accepted();
+    tsd_tb.hist_epoch[track][h] = tsd_tb.group_epoch[group];
+    tsd_tb.hist_closed[track][h] = 0;
+    tsd_tb.hist_slip[track][h] = slip_position >= 0;
+    tsd_tb.hist_flip[track][h] = flips;
+    tsd_tb.hist_noisy[track][h] = (slip_position >= 0) || (flips != 0) || (drop_from >= 0) ||
+                                  (mark_flips != 0) || tsd_tb.silent[track];
+    if (mark_flips != 0)
+      mark_noisy(abs_index - 1);
+
+    bits = interval_bits(abs_index[7:0], data);
+    slip_done = 0;
+    tsd_tb.tr_abs[track] = abs_index;
+  endfunction
+
+  // Interval a closes when slot 1 of a+1 has been sent in the same lock epoch.
+  // It counts as ready for the backlog estimate once slot 9 has been sent.
+  function automatic void advance();
+    longint a;
+    int h;
+    int hc;
+    pos++;
+    if (pos == 2 * SLOT_BITS || pos == 10 * SLOT_BITS) begin
+      a = abs_index - 1;
+      h = int'(a % HISTORY);
+      hc = int'(abs_index % HISTORY);
+      if (pos == 2 * SLOT_BITS) begin
+        if (tsd_tb.hist_abs[track][h] == a && tsd_tb.hist_ok[track][h] &&
+            tsd_tb.hist_epoch[track][h] == tsd_tb.group_epoch[group] &&
+            tsd_tb.hist_abs[track][hc] == abs_index && tsd_tb.hist_ok[track][hc] &&
+            tsd_tb.hist_epoch[track][hc] == tsd_tb.group_epoch[group])
+          tsd_tb.hist_closed[track][h] = 1;
+      end else if (tsd_tb.hist_abs[track][h] == a && tsd_tb.hist_closed[track][h]) begin
+        tsd_tb.ready_abs[track] = a;
+      end
+    end
+    if (pos == INTERVAL_BITS) begin
+      abs_index++;
+      pos = 0;
+      build_interval(1);
+    end
+    tsd_tb.tr_pos[track] = pos;
+  endfunction
+
+  function automatic logic [5:0] next_soft();
+    int slot;
+    int offset;
+    int magnitude;
+    logic hard;
+    if (slip_position == pos && !slip_done) begin
+      slip_done = 1;
+      if (slip_insert)
+        return soft_value(1'($urandom), $urandom_range(12, 31));
+      advance();
+    end
+    hard = bits[560 - pos];
+    slot = pos / SLOT_BITS;
+    offset = pos % SLOT_BITS;
+    magnitude = $urandom_range(12, 31);
+    if (flip_offset[slot] >= 0) begin
+      if (offset == flip_offset[slot]) begin
+        hard = ~hard;
+        magnitude = flip_magnitude[slot];
+      end else begin
+        magnitude = 31;
+      end
+    end
+    if (mark_flips != 0 && pos < 24) begin
+      magnitude = 12;
+      if (mark_flips[23 - pos]) begin
+        hard = ~hard;
+        magnitude = 16;
+      end
+    end
+    if (drop_from >= 0 && pos >= drop_from && pos < drop_from + drop_length)
+      magnitude = 0;
+    if (tsd_tb.silent[track]) begin
+      magnitude = 0;
+      mark_noisy(abs_index);
+      if (pos < SLOT_BITS)
+        mark_noisy(abs_index - 1);
+    end
+    advance();
+    return soft_value(hard, magnitude);
+  endfunction
+
+  // the tape moves on while the group clock is stopped
+  function automatic void skip_bits(longint count);
+    longint remaining;
+    remaining = count;
+    while (remaining > 0) begin
+      if (remaining >= INTERVAL_BITS - pos) begin
+        remaining -= INTERVAL_BITS - pos;
+        abs_index++;
+        pos = 0;
+        build_interval(remaining == 0);
+      end else begin
+        pos += int'(remaining);
+        remaining = 0;
+      end
+    end
+    tsd_tb.tr_pos[track] = pos;
+  endfunction
+
+  function automatic void take_requests();
+    if (tsd_tb.start_request[track]) begin
+      tsd_tb.start_request[track] = 0;
+      group = track / 4;
+      abs_index = tsd_tb.start_position[track] / INTERVAL_BITS;
+      pos = int'(tsd_tb.start_position[track] % INTERVAL_BITS);
+      build_interval(0);
+      tsd_tb.tr_pos[track] = pos;
+    end
+    if (tsd_tb.skip_request[track] > 0) begin
+      skip_bits(tsd_tb.skip_request[track]);
+      tsd_tb.skip_request[track] = 0;
+    end
+    if (tsd_tb.jump_request[track] > 0) begin
+      abs_index += tsd_tb.jump_request[track];
+      tsd_tb.jump_request[track] = 0;
+      build_interval(pos == 0);
+    end
+  endfunction
+
+  initial begin
+    abs_index = 0;
+    pos = 0;
+    bits = '0;
+    group = 0;
+    slip_position = -1;
+    slip_insert = 0;
+    slip_done = 0;
+    drop_from = -1;
+    drop_length = 0;
+    mark_flips = '0;
+    zero_data = 0;
+    for (int s = 0; s < 17; s++) begin
+      flip_offset[s] = -1;
+      flip_magnitude[s] = 0;
+    end
+    soft_bits = '0;
+  end
+
+  always @(negedge clk) begin
+    take_requests();
+    if (tsd_tb.valid_plan[group])
+      soft_bits <= next_soft();
+    else
+      soft_bits <= 6'($urandom);
+  end
+
+endmodule
