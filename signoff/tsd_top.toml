@@ -1,6 +1,9 @@
 include = "signoff/tsd_top.limits.toml"
 design = "design.json"
 
+[vars]
+group_views = "build/tsd_group"
+
 [files]
 synth = "build/tsd_top/1_synth.v"
 odb = "build/tsd_top/6_final.odb"
@@ -26,9 +29,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "tsd_group"
-lef = "build/tsd_group/tsd_group.lef"
+lef = "$group_views/tsd_group.lef"
 gds = "build/tsd_group/6_final.gds"
-lib = { slow = "build/tsd_group/tsd_group_slow.lib", typical = "build/tsd_group/tsd_group_typ.lib", fast = "build/tsd_group/tsd_group_fast.lib" }
+lib = { slow = "$group_views/tsd_group_slow.lib", typical = "$group_views/tsd_group_typ.lib", fast = "$group_views/tsd_group_fast.lib" }
 
 # crossings
 [[crossing]]
