@@ -23,6 +23,7 @@ module tsd_tb_track (
   int           drop_length;
   logic [23:0]  mark_flips;
   bit           zero_data;
+  bit           mark_pending;
 
   function automatic void mark_noisy(longint a);
     int h;
@@ -31,9 +32,10 @@ module tsd_tb_track (
       tsd_tb.hist_noisy[track][h] = 1;
   endfunction
 
+  // judged when the first mark bit is sampled, half a period after it is driven
   function automatic bit accepted();
     return tsd_tb.grp_lock[group] && tsd_tb.rst_n && tsd_tb.group_enabled[group] &&
-           $realtime >= tsd_tb.accept_from[group];
+           $realtime + tsd_tb.group_period[group] / 2.0 >= tsd_tb.accept_from[group];
   endfunction
 
   function automatic void plan_interval(longint a);
@@ -60,14 +62,14 @@ module tsd_tb_track (
       return;
     r = int'(a - tsd_tb.impair_base);
 
-    // noise that lowers confidence
-    if (track < 4)
-      for (int k = 0; k < 3; k++) begin
-        int s;
-        s = 1 + ((r * 5 + k * 6 + track) % 16);
-        flip_offset[s] = $urandom_range(0, 32);
-        flip_magnitude[s] = magnitudes[(r * 3 + k + track) % 6];
-      end
+    // noise that lowers confidence, one inverted bit an interval so the
+    // evidence against the true offset stays below the slip penalty
+    if (track < 4) begin
+      int s;
+      s = 1 + ((r * 5 + track * 4) % 16);
+      flip_offset[s] = $urandom_range(0, 32);
+      flip_magnitude[s] = magnitudes[(r + track * 2) % 6];
+    end
 
     // deleted and inserted bits mid-interval
     if (track == 4 && r == 1)
@@ -125,7 +127,8 @@ module tsd_tb_track (
     tsd_tb.hist_abs[track][h] = abs_index;
     for (int c = 0; c < 16; c++)
       tsd_tb.hist_data[track][h][c] = data[c];
-    tsd_tb.hist_ok[track][h] = sent && accepted();
+    tsd_tb.hist_ok[track][h] = 0;
+    mark_pending = sent;
     tsd_tb.hist_epoch[track][h] = tsd_tb.group_epoch[group];
     tsd_tb.hist_closed[track][h] = 0;
     tsd_tb.hist_slip[track][h] = slip_position >= 0;
@@ -179,6 +182,11 @@ module tsd_tb_track (
       if (slip_insert)
         return soft_value(1'($urandom), $urandom_range(12, 31));
       advance();
+    end
+    if (pos == 0 && mark_pending) begin
+      mark_pending = 0;
+      tsd_tb.hist_ok[track][int'(abs_index % HISTORY)] = accepted();
+      tsd_tb.hist_mark_time[track][int'(abs_index % HISTORY)] = $realtime + tsd_tb.group_period[group] / 2.0;
     end
     hard = bits[560 - pos];
     slot = pos / SLOT_BITS;
@@ -261,6 +269,7 @@ module tsd_tb_track (
     drop_length = 0;
     mark_flips = '0;
     zero_data = 0;
+    mark_pending = 0;
     for (int s = 0; s < 17; s++) begin
       flip_offset[s] = -1;
       flip_magnitude[s] = 0;
