@@ -204,7 +204,6 @@ module tsd_tb;
     return int'(a % HISTORY);
   endfunction
 
-  // ------------------------------------------------------------------
   // track generators
 
   // valid is planned one cycle ahead, so the generators and the port agree
@@ -257,7 +256,6 @@ module tsd_tb;
     end
   endfunction
 
-  // ------------------------------------------------------------------
   // clocks
 
   task automatic run_group_clock(int g);
@@ -294,7 +292,6 @@ module tsd_tb;
       default: ready_reg <= 1'b1;
     endcase
 
-  // ------------------------------------------------------------------
   // resets and lock
 
   function automatic void on_reset_assert();
@@ -354,7 +351,6 @@ module tsd_tb;
     update_accept(g);
   endtask
 
-  // ------------------------------------------------------------------
   // output stream checks
 
   function automatic int releasable();
@@ -614,7 +610,6 @@ module tsd_tb;
         epoch_end_cycles[g]++;
   end
 
-  // ------------------------------------------------------------------
   // command stream
 
   bit trace_commands;
@@ -736,7 +731,6 @@ module tsd_tb;
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
   endtask
 
-  // ------------------------------------------------------------------
   // test steps
 
   function automatic real interval_time(int g);
@@ -903,7 +897,6 @@ module tsd_tb;
       $display("FIGURE restart_worst_pct %0d", int'(restart_worst_pct + 0.999));
   endtask
 
-  // ------------------------------------------------------------------
   // tests
 
   // three stops at random phases, with at most two groups out at once
@@ -1427,7 +1420,6 @@ module tsd_tb;
     finish_run(1);
   endtask
 
-  // ------------------------------------------------------------------
   // main
 
   initial begin

@@ -1,12 +1,12 @@
 `timescale 1ns/1ps
 
-// The generator writes what it sends into the bench's history, so every
-// instance shares one copy of this code.
 module tsd_tb_track (
   input  logic       clk,
   input  int         track,
   output logic [5:0] soft_bits
 );
+  // Kept out of line so the sixteen instances share one compiled copy. What
+  // is sent goes straight into the bench's history by upward reference.
   /*verilator no_inline_module*/
   import tsd_tb_pkg::*;
 
