@@ -69,32 +69,6 @@
   "bench": {
     "top": "tsd_tb",
     "files": [
-      "rtl/tsd_acquire.sv",
-      "rtl/tsd_aligner.sv",
-      "rtl/tsd_bank.sv",
-      "rtl/tsd_bank_writer.sv",
-      "rtl/tsd_clock_gate.sv",
-      "rtl/tsd_clock_mux.sv",
-      "rtl/tsd_config.sv",
-      "rtl/tsd_correlator.sv",
-      "rtl/tsd_decision.sv",
-      "rtl/tsd_event_counter.sv",
-      "rtl/tsd_framer.sv",
-      "rtl/tsd_group.sv",
-      "rtl/tsd_group_control.sv",
-      "rtl/tsd_input_stage.sv",
-      "rtl/tsd_lane.sv",
-      "rtl/tsd_output_buffer.sv",
-      "rtl/tsd_read_capture.sv",
-      "rtl/tsd_reset_stage.sv",
-      "rtl/tsd_reset_sync.sv",
-      "rtl/tsd_sequencer.sv",
-      "rtl/tsd_slot.sv",
-      "rtl/tsd_sync.sv",
-      "rtl/tsd_top.sv",
-      "rtl/tsd_traceback.sv",
-      "rtl/tsd_track_fifo.sv",
-      "rtl/tsd_trellis.sv",
       "tb/tsd_tb_pkg.sv",
       "tb/tsd_tb_track.sv",
       "tb/tsd_tb.sv"
@@ -117,7 +91,8 @@
   "spec": "doc/plan.rst",
   "model": "model/tsd_lane.py",
   "macros": [
-    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "tsd_group"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
