@@ -14,7 +14,7 @@ SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 .PHONY: all synth floorplan place abstract group-synth group-floorplan group-place group-abstract \
-  group-cts top-synth top-floorplan top-place ci_place check_floorplan check-group check-top early FORCE
+  group-cts top-synth top-floorplan top-place top-cts top-route top-final top-views ci_place check_floorplan check-group check-top early FORCE
 
 all: place abstract
 
@@ -95,6 +95,27 @@ $(1)/2_3_pdn.odb: $(1)/2_2_scan.odb FORCE
 $(1)/3_place.odb: $(1)/2_3_pdn.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/place.tcl flow/scan_chains.tcl flow/timing.tcl -- \
 	  env $(TOP_ENV) TSD_PLACE=full $$(call openroad_stage,$(1),flow/tsd_top/place.tcl,3_place)
+
+$(1)/4_cts.odb: $(1)/3_place.odb FORCE
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/cts.tcl flow/timing.tcl -- \
+	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/cts.tcl,4_cts)
+
+$(1)/5_1_grt.odb: $(1)/4_cts.odb FORCE
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/grt.tcl flow/timing.tcl -- \
+	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/grt.tcl,5_1_grt)
+
+$(1)/5_2_route.odb: $(1)/5_1_grt.odb FORCE
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/route.tcl -- \
+	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/route.tcl,5_2_route)
+
+$(1)/6_final.odb: $(1)/5_2_route.odb FORCE
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/final.tcl -- \
+	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/final.tcl,6_final)
+$(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb
+
+$(1)/6_final.gds: $(1)/6_final.odb $(GROUP)/6_final.gds FORCE
+	$(STAGE) $$@ $$< $(GROUP)/tsd_group.lef $(GROUP)/6_final.gds flow/tsd_top/gds.sh -- \
+	  flow/tsd_top/gds.sh $(1) $(GROUP)/tsd_group.lef $(GROUP)/6_final.gds
 endef
 
 $(eval $(call top_flow,$(TOP)))
@@ -102,6 +123,21 @@ $(eval $(call top_flow,$(TOP)))
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_3_pdn.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+
+# top hand-off: layout, abstract, timing views, netlist, parasitics and both modes' constraints
+TOP_HANDOFF := $(TOP)/tsd_top.lef $(TOP)/tsd_top_slow.lib $(TOP)/tsd_top_typ.lib $(TOP)/tsd_top_fast.lib
+$(TOP)/tsd_top_%.lib: $(TOP)/6_final.odb FORCE
+	$(STAGE) $@ $< flow/tsd_top/views.tcl constraints/tsd_top_func.sdc $(GROUP_VIEWS) -- \
+	  env $(TOP_ENV) TSD_GROUP_VIEWS=$(GROUP) TSD_CORNER=$* \
+	  $(call openroad_stage,$(TOP),flow/tsd_top/views.tcl,7_views_$*)
+$(TOP)/tsd_top.lef: $(TOP)/tsd_top_typ.lib
+$(TOP)/tsd_top_func.sdc $(TOP)/tsd_top_shift.sdc: $(TOP)/%: constraints/%
+	cp $< $@
+top-views: $(TOP_HANDOFF) $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef \
+  $(TOP)/tsd_top_func.sdc $(TOP)/tsd_top_shift.sdc
 
 $(TOP)/ci/1_synth.v: FORCE
 	$(STAGE) $@ $(TOP_RTL) flow/tsd_top/config.mk flow/tsd_top/canonicalize.tcl flow/synth.sh -- \

@@ -22,7 +22,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # electrical
 set_max_fanout 8 [current_design]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the top's timing views are written without a driver, because the integrator times its own
+if {![info exists ::tsd_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 # budgets against the mean clock arrival
@@ -42,7 +45,11 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports {out_ready cmd_valid cmd_data[
 set_output_delay {*}$core_edge -max 3.4 [get_ports {out_valid out_data[*] cmd_ready}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {out_valid out_data[*] cmd_ready}]
 
-# scan ports, five chains a partition (four on its group clock, one on core_clk), then four top chains
+# Scan ports, five chains a partition (four on its group clock, one on
+# core_clk), then four top chains. A partition's scan outputs leave a register
+# behind its own clock tree of about 2.3 ns, and the group clocks reach no
+# register of the top, so their budget counts from the ideal edge. They are
+# read only in shift, so in this mode they are held to one cycle.
 foreach group {0 1 2 3} {
   set group_edge [at_mean_arrival grp_clk$group]
   for {set chain [expr {5 * $group}]} {$chain < 5 * $group + 5} {incr chain} {
@@ -50,7 +57,7 @@ foreach group {0 1 2 3} {
     set budget [expr {$chain % 5 == 4 ? 3.4 : 2.2}]
     set_input_delay {*}$edge -max $budget [get_ports "scan_in[$chain]"]
     set_input_delay {*}$edge -min 0.0 [get_ports "scan_in[$chain]"]
-    set_output_delay {*}$edge -max $budget [get_ports "scan_out[$chain]"]
+    set_output_delay {*}$edge -max 0.0 [get_ports "scan_out[$chain]"]
     set_output_delay {*}$edge -min 0.0 [get_ports "scan_out[$chain]"]
   }
 }

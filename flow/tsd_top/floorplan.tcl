@@ -6,9 +6,10 @@ link_design tsd_top
 # synthesis buffers go, and repair rebuilds what placement needs
 remove_buffers
 
-# The slot is the plan's 1,120 x 6,350 um, widened when the partitions and
-# banks with a 100 um corridor between them need more. A strip of rows west
-# of the partitions holds the buffers of the read channel's ports.
+# The slot is derived from the partition's abstract: four partitions stacked
+# with 20 um channels, and across them the partition, the 100 um corridor, a
+# bank and a strip of rows west of the partitions for the read channel's
+# port buffers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -18,10 +19,15 @@ set margin_x 10.08
 set margin_y 11.34
 set corridor 100.0
 set strip 14.4
-set needed [expr {2 * $margin_x + $strip + ([$group_master getWidth] + [$bank_master getWidth]) / double($dbu) + $corridor}]
-set die_width [expr {max(1120.0, ceil($needed / 0.48) * 0.48)}]
-set die_height 6350.0
-puts [format "slot: %.2f x %.2f um, partitions and banks need %.2f um across" $die_width $die_height $needed]
+set channel 20.0
+set group_width [expr {[$group_master getWidth] / double($dbu)}]
+set group_height [expr {[$group_master getHeight] / double($dbu)}]
+set across [expr {2 * $margin_x + $strip + $group_width + $corridor + [$bank_master getWidth] / double($dbu)}]
+set along [expr {2 * $margin_y + 4 * $group_height + 3 * $channel}]
+set die_width [expr {ceil($across / 0.48) * 0.48}]
+set die_height [expr {ceil(($along + 0.84) / 0.42) * 0.42}]
+puts [format "slot: %.2f x %.2f um (%.1f:1) from a %.2f x %.2f um partition" \
+  $die_width $die_height [expr {$die_height / $die_width}] $group_width $group_height]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 set core [$block getCoreArea]
@@ -59,11 +65,8 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq "tsd_group"} { lappend groups $inst }
   if {[string match RM_IHPSG13_* [$master getName]]} { lappend banks $inst }
 }
-set group_height [expr {[[[lindex $groups 0] getMaster] getHeight] / double($dbu)}]
-set group_width [expr {[[[lindex $groups 0] getMaster] getWidth] / double($dbu)}]
-set channel 20.0
 set stack [expr {4 * $group_height + 3 * $channel}]
-set stack_top [snap [expr {$core_top - ($core_top - $core_bottom - $stack) / 2}] 0.42]
+set stack_top [expr {floor(($core_top - ($core_top - $core_bottom - $stack) / 2) / 0.42) * 0.42}]
 foreach item [by_index $groups] {
   lassign $item index inst
   set y [expr {$stack_top - ($index + 1) * $group_height - $index * $channel}]
@@ -103,8 +106,11 @@ foreach item [by_index $banks] {
 # so the strip and the corridor keep their rows.
 cut_rows -halo_width_x 2.4 -halo_width_y 10
 
-# group pins face their partition on the west edge, and the rest sits at
-# the middle of the east edge between the banks of tracks 7 and 8
+# Group pins face their partition on the west edge. A partition's scan pins
+# leave on the east edge level with it, because its chains' outputs come from
+# behind the partition's own clock tree and have no time for the run to the
+# middle. The rest sits at the middle of the east edge between the banks of
+# tracks 7 and 8.
 set pitch 0.42
 set placed {}
 foreach item [by_index $groups] {
@@ -114,11 +120,15 @@ foreach item [by_index $groups] {
     if {$net eq "NULL"} continue
     foreach bterm [$net getBTerms] {
       set name [$bterm getName]
-      if {![regexp {^grp(_clk)?\d} $name]} continue
       set box [$iterm getBBox]
       set y [snap [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $pitch]
-      place_pin -pin_name $name -layer Metal3 -location [list 0.4 $y] -pin_size {0.8 0.2}
-      lappend placed $name
+      if {[regexp {^grp(_clk)?\d} $name]} {
+        place_pin -pin_name $name -layer Metal3 -location [list 0.4 $y] -pin_size {0.8 0.2}
+        lappend placed $name
+      } elseif {[regexp {^scan_(in|out)\[} $name]} {
+        place_pin -pin_name $name -layer Metal3 -location [list [expr {$die_width - 0.4}] $y] -pin_size {0.8 0.2}
+        lappend placed $name
+      }
     }
   }
 }

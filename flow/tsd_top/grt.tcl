@@ -1,0 +1,106 @@
+source flow/common.tcl
+source flow/timing.tcl
+set ::clock_tree_built 1
+load_design $build/4_cts.odb constraints/tsd_top_func.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+file mkdir $build/reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The partition's abstract carries no antenna figures, so a net that crosses
+# its edge can break the rule in the GDS while check_antennas passes. A diode
+# goes beside each partition input and beside each gate that a partition
+# output drives.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+proc add_diode {net x y} {
+  global block diode count
+  set inst [odb::dbInst_create $block $diode partition_diode_$count]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr count
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tsd_group"} continue
+  set centre [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] -> x y
+      set x [expr {$x > $centre ? $x + 2 * $dbu : $x - 4 * $dbu}]
+      add_diode $net $x $y
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT" || [[$load getInst] getMaster] eq $diode} continue
+      if {[[[$load getInst] getMaster] isBlock]} continue
+      lassign [[$load getInst] getLocation] x y
+      add_diode $net [expr {$x - 2 * $dbu}] $y
+    }
+  }
+}
+puts "partition diodes: $count"
+global_connect
+detailed_placement
+
+# Signals on Metal2 to Metal5, Metal1 for pin access only. Metal2 loses most
+# of its global capacity to pin access and Metal3 half, which keeps detailed
+# routing quick. Power is on the two thick metals above.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+pin_access
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+# repairs on global-route parasitics
+estimate_parasitics -global_routing
+report_setup_by_clock 5
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 80
+remove_buffer_chains
+repair_timing -hold -hold_margin 0.05 -max_utilization 80
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+
+# antennas, whose diodes go in before detailed routing
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $build/reports/5_1_antennas.rpt
+global_connect
+
+# Overflow in the corridor at the middle bank rows, where the read path and
+# the ready and configuration wires all pass (the track budget in the plan).
+set corridor_west 0
+set corridor_east 1e12
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "tsd_group"} { set corridor_west [expr {max($corridor_west, [[$inst getBBox] xMax])}] }
+  if {[string match RM_IHPSG13_* $master]} { set corridor_east [expr {min($corridor_east, [[$inst getBBox] xMin])}] }
+}
+set report [open $build/reports/5_1_congestion_timing.rpt]
+set lines [split [read $report] \n]
+close $report
+set corridor_items 0
+foreach line $lines {
+  if {![regexp {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\),\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} continue
+  if {$x1 * $dbu >= $corridor_west && $x0 * $dbu <= $corridor_east} { incr corridor_items }
+}
+puts "corridor congestion markers: $corridor_items of [llength $lines] lines in the report"
+
+estimate_parasitics -global_routing
+report_setup_by_clock 10
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/5_1_grt.odb
