@@ -118,8 +118,15 @@ resolved in that order. No branch metric is nonzero on an exchange bit.
 Metrics are 10 bits wide. When every metric has its top bit set, every top
 bit is cleared in the same update.
 
-The metric update is a one-cycle recurrence at 180 MHz. It is built
-compare-select-add, with the neighbour sums prepared one stage ahead.
+The metric update is a one-cycle recurrence at 180 MHz. Because an exchange
+bit carries no branch metric, the compare-select of the exchange and the
+saturating add of the branch metric are built side by side, and a
+multiplexer picks one of them. The neighbour sums are prepared one stage
+ahead. Everything that steers the recurrence from outside comes from a
+register: the branch metric and its state, the exchange, P, and the load
+of opening or recentred metrics. Acquisition therefore decides an opening
+one bit ahead, from the next state of the slots, which leaves the bit
+timing unchanged.
 
 Decision and traceback
 ----------------------
@@ -480,7 +487,11 @@ scan_clk       test controller  20.0         600 / 50 ps           every domain 
 At the slowest tape speed a group clock runs at 45 MHz. The functional
 clocks are asynchronous to each other. The crossings are the FIFO Gray
 pointers and the words they guard, ``grp_lock``, ``grp_rst_n`` and the
-``cfg_`` fields, which change only while their group is in reset. Crossing
+``cfg_`` fields, which change only while their group is in reset. Each
+lane copies the ``cfg_`` fields on every ``grp_clk`` edge and reads only
+its copies. A field written in the core cycle that releases the group reset
+is settled in the copies by the second ``grp_clk`` edge, the one at which
+the reset synchronizer releases the lanes. Crossing
 paths are bounded with ``set_max_delay -ignore_clock_latency`` at one
 ``grp_clk`` period, with ``set_false_path -hold``. No clock groups and no
 full false paths are used.

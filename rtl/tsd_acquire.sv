@@ -4,19 +4,21 @@ module tsd_acquire #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       flush,
-  input  logic [8:0]                 field,
+  input  logic [9:0]                 field,
   input  logic                       mark_hit,
   input  logic [9:0]                 mark_cost,
   input  logic [4:0]                 index_cost,
-  input  logic [1:0]                 active,
+  input  logic [4:0]                 next_index_cost,
+  input  logic [1:0]                 next_active,
   input  logic                       confirmed,
+  input  logic                       next_confirmed,
   output logic [1:0]                 open,
   output logic [7:0]                 open_interval,
   output logic [NUM_PHASES-1:0][9:0] open_metric
 );
 
   localparam int HALF = (NUM_PHASES - 1) / 2;
-  localparam int MARK_AGE = 9 + HALF;
+  localparam int MARK_AGE = 8 + HALF;
 
   // the correlator output is three bits behind the newest bit
   localparam int FULL = 27;
@@ -38,7 +40,7 @@ module tsd_acquire #(
   end
 
   // hits wait nine bits for their index and parity
-  logic [8:0] hit_line;
+  logic [7:0] hit_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,60 +48,90 @@ module tsd_acquire #(
     end else if (flush) begin
       hit_line <= '0;
     end else begin
-      hit_line <= {hit_line[7:0], mark_hit & complete & ~confirmed};
+      hit_line <= {hit_line[6:0], mark_hit & complete & ~confirmed};
     end
   end
 
   // bits since the last hit that opened a slot
   logic [2:0] since;
-  logic       near;
+  logic [2:0] next_since;
 
-  assign near = since <= 3'(HALF);
-
-  // evaluate the hit of nine bits ago
-  logic candidate;
-
-  assign candidate     = hit_line[8] & ~(^field) & ~near & ~confirmed;
-  assign open[0]       = candidate & ~active[0];
-  assign open[1]       = candidate & active[0] & ~active[1];
-  assign open_interval = field[8:1];
+  always_comb begin
+    if (flush) begin
+      next_since = 3'(HALF + 1);
+    end else if (|open) begin
+      next_since = 3'd1;
+    end else if (since <= 3'(HALF)) begin
+      next_since = since + 3'd1;
+    end else begin
+      next_since = since;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since <= 3'(HALF + 1);
-    end else if (flush) begin
-      since <= 3'(HALF + 1);
-    end else if (|open) begin
-      since <= 3'd1;
-    end else if (near) begin
-      since <= since + 3'd1;
+    end else begin
+      since <= next_since;
+    end
+  end
+
+  // The hit of nine bits ago is judged one bit ahead, from the next state of
+  // the slots and the field (field[8:0] holds the index and parity of the
+  // next bit), so open leaves a register and every trellis load starts from flops.
+  logic candidate;
+
+  assign candidate     = hit_line[7] & ~flush & ~(^field[8:0]) & next_since > 3'(HALF) & ~next_confirmed;
+  assign open_interval = field[9:2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open <= '0;
+    end else begin
+      open[0] <= candidate & ~next_active[0];
+      open[1] <= candidate & next_active[0] & ~next_active[1];
     end
   end
 
   // Mark and index costs of the last bits, so that a slot opened nine bits
   // after its hit starts with the slot-0 branch metrics it has missed.
   logic [MARK_AGE:1][9:0] mark_line;
-  logic [HALF:1][4:0]     index_line;
+  logic [HALF-1:1][4:0]   index_line;
+  logic [HALF:0][4:0]     next_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_line  <= '0;
       index_line <= '0;
     end else begin
-      mark_line  <= {mark_line[MARK_AGE-1:1], mark_cost};
-      index_line <= {index_line[HALF-1:1], index_cost};
+      mark_line     <= {mark_line[MARK_AGE-1:1], mark_cost};
+      index_line[1] <= index_cost;
+      for (int k = 2; k < HALF; k++) begin
+        index_line[k] <= index_line[k-1];
+      end
     end
   end
+
+  // index costs as they will stand at the next bit, newest first
+  assign next_index = {index_line, index_cost, next_index_cost};
 
   for (genvar p = 0; p < NUM_PHASES; p++) begin : gen_state
     localparam int OFFSET = p - HALF;
 
-    if (OFFSET < 0) begin : gen_early
-      assign open_metric[p] = mark_line[9-OFFSET] + 10'(index_line[-OFFSET]);
-    end else if (OFFSET == 0) begin : gen_centre
-      assign open_metric[p] = mark_line[9] + 10'(index_cost);
+    logic [9:0] start;
+
+    if (OFFSET <= 0) begin : gen_early
+      assign start = mark_line[8-OFFSET] + 10'(next_index[-OFFSET]);
     end else begin : gen_late
-      assign open_metric[p] = mark_line[9-OFFSET];
+      assign start = mark_line[8-OFFSET];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        open_metric[p] <= '0;
+      end else begin
+        open_metric[p] <= start;
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module tsd_correlator #(
   output logic [9:0]         mark_cost,
   output logic               mark_hit,
   output logic [4:0]         index_cost,
+  output logic [4:0]         next_index_cost,
   output logic [4:0]         word_cost
 );
 
@@ -165,7 +166,8 @@ module tsd_correlator #(
   // stage 3: score against threshold, parity costs; the index field has even parity, a codeword odd
   logic signed [12:0] margin;
 
-  assign margin = offset_q - $signed({2'd0, cost_q, 1'b0});
+  assign margin          = offset_q - $signed({2'd0, cost_q, 1'b0});
+  assign next_index_cost = index_parity_qq ? index_minimum_q : 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,7 +178,7 @@ module tsd_correlator #(
     end else begin
       mark_cost  <= cost_q;
       mark_hit   <= margin >= 0;
-      index_cost <= index_parity_qq ? index_minimum_q : 5'd0;
+      index_cost <= next_index_cost;
       word_cost  <= word_parity_qq ? 5'd0 : word_minimum_q;
     end
   end

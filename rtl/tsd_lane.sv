@@ -50,32 +50,48 @@ module tsd_lane #(
     .gated_clk   (lane_clk)
   );
 
+  // Settings are copied on every group clock edge. The cfg_ fields change
+  // only while the group is in reset, so the copies have settled before the
+  // lanes leave reset, and the lanes never read a port that crosses clocks.
+  logic [9:0] threshold_q;
+  logic [5:0] penalty_q;
+  logic [1:0] miss_limit_q;
+
+  always_ff @(posedge clk) begin
+    threshold_q  <= threshold;
+    penalty_q    <= penalty;
+    miss_limit_q <= miss_limit;
+  end
+
   // correlator
   logic [HISTORY-1:0] history;
   logic [9:0]         mark_cost;
   logic               mark_hit;
   logic [4:0]         index_cost;
+  logic [4:0]         next_index_cost;
   logic [4:0]         word_cost;
 
   tsd_correlator #(
     .HISTORY (HISTORY)
   ) u_correlator (
-    .clk        (lane_clk),
-    .rst_n      (rst_n),
-    .hard       (hard),
-    .magnitude  (magnitude),
-    .minus_full (minus_full),
-    .threshold  (threshold),
-    .history    (history),
-    .mark_cost  (mark_cost),
-    .mark_hit   (mark_hit),
-    .index_cost (index_cost),
-    .word_cost  (word_cost)
+    .clk             (lane_clk),
+    .rst_n           (rst_n),
+    .hard            (hard),
+    .magnitude       (magnitude),
+    .minus_full      (minus_full),
+    .threshold       (threshold_q),
+    .history         (history),
+    .mark_cost       (mark_cost),
+    .mark_hit        (mark_hit),
+    .index_cost      (index_cost),
+    .next_index_cost (next_index_cost),
+    .word_cost       (word_cost)
   );
 
   // acquisition
-  logic [1:0]                 active;
   logic [1:0]                 confirmed;
+  logic [1:0]                 next_active;
+  logic [1:0]                 next_confirmed;
   logic [1:0]                 confirm;
   logic [1:0]                 open;
   logic [7:0]                 open_interval;
@@ -84,18 +100,20 @@ module tsd_lane #(
   tsd_acquire #(
     .NUM_PHASES (NUM_PHASES)
   ) u_acquire (
-    .clk           (lane_clk),
-    .rst_n         (rst_n),
-    .flush         (flush),
-    .field         (history[11:3]),
-    .mark_hit      (mark_hit),
-    .mark_cost     (mark_cost),
-    .index_cost    (index_cost),
-    .active        (active),
-    .confirmed     (|confirmed),
-    .open          (open),
-    .open_interval (open_interval),
-    .open_metric   (open_metric)
+    .clk             (lane_clk),
+    .rst_n           (rst_n),
+    .flush           (flush),
+    .field           (history[11:2]),
+    .mark_hit        (mark_hit),
+    .mark_cost       (mark_cost),
+    .index_cost      (index_cost),
+    .next_index_cost (next_index_cost),
+    .next_active     (next_active),
+    .confirmed       (|confirmed),
+    .next_confirmed  (|next_confirmed),
+    .open            (open),
+    .open_interval   (open_interval),
+    .open_metric     (open_metric)
   );
 
   // two candidate slots; slot 0 wins a confirmation in the same cycle
@@ -116,8 +134,8 @@ module tsd_lane #(
       .clk            (lane_clk),
       .rst_n          (rst_n),
       .flush          (flush),
-      .penalty        (penalty),
-      .miss_limit     (miss_limit),
+      .penalty        (penalty_q),
+      .miss_limit     (miss_limit_q),
       .history        (history),
       .mark_cost      (mark_cost),
       .mark_hit       (mark_hit),
@@ -131,8 +149,9 @@ module tsd_lane #(
       .other_row      (word[1-s][43:40]),
       .other_codeword (word[1-s][39:36]),
       .accept         (accept[s]),
-      .active         (active[s]),
       .confirmed      (confirmed[s]),
+      .next_active    (next_active[s]),
+      .next_confirmed (next_confirmed[s]),
       .confirm        (confirm[s]),
       .word_valid     (word_valid[s]),
       .word           (word[s])

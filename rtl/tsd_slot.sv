@@ -20,8 +20,9 @@ module tsd_slot #(
   input  logic [3:0]                 other_row,
   input  logic [3:0]                 other_codeword,
   input  logic                       accept,
-  output logic                       active,
   output logic                       confirmed,
+  output logic                       next_active,
+  output logic                       next_confirmed,
   output logic                       confirm,
   output logic                       word_valid,
   output logic [49:0]                word
@@ -38,6 +39,8 @@ module tsd_slot #(
   localparam logic [1:0] STATUS_BAD     = 2'b01;
   localparam logic [1:0] STATUS_CLEAN   = 2'b10;
   localparam logic [1:0] STATUS_SUSPECT = 2'b11;
+
+  logic active;
 
   // position of the current bit on the nominal grid
   logic [4:0] slot_index;
@@ -332,18 +335,27 @@ module tsd_slot #(
   assign shift    = 4'(state) - 4'(HALF);
   assign recentre = survive && check_good && shift != 4'sd0;
 
+  // acquisition reads the next state to decide a bit ahead
+  always_comb begin
+    if (stop) begin
+      next_active    = 1'b0;
+      next_confirmed = 1'b0;
+    end else if (open) begin
+      next_active    = 1'b1;
+      next_confirmed = 1'b0;
+    end else begin
+      next_active    = active;
+      next_confirmed = confirmed | confirm;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active    <= 1'b0;
       confirmed <= 1'b0;
-    end else if (stop) begin
-      active    <= 1'b0;
-      confirmed <= 1'b0;
-    end else if (open) begin
-      active    <= 1'b1;
-      confirmed <= 1'b0;
-    end else if (confirm) begin
-      confirmed <= 1'b1;
+    end else begin
+      active    <= next_active;
+      confirmed <= next_confirmed;
     end
   end
 

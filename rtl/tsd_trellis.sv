@@ -59,37 +59,35 @@ module tsd_trellis #(
     logic        right_wins;
     logic [9:0]  selected;
     logic [9:0]  branch;
-    logic [10:0] branch_penalty;
     logic [10:0] total;
     logic [9:0]  saturated;
+    logic [9:0]  chosen;
     logic [9:0]  updated;
+    logic [10:0] branch_penalty;
     logic [9:0]  kept;
 
     assign own = {1'b0, metric[p]};
 
-    // compare, ties go to stay and then to p-1
+    // compare, ties go to stay and then to p-1; the traceback reads the result only at an exchange
     if (p == 0) begin : gen_first
       assign left_wins  = 1'b0;
-      assign right_wins = exchange & (neighbour_sum[p+1] < own);
+      assign right_wins = neighbour_sum[p+1] < own;
       assign left       = '0;
       assign right      = neighbour_sum[p+1][9:0];
     end else if (p == LAST) begin : gen_last
-      assign left_wins  = exchange & (neighbour_sum[p-1] < own);
+      assign left_wins  = neighbour_sum[p-1] < own;
       assign right_wins = 1'b0;
       assign left       = neighbour_sum[p-1][9:0];
       assign right      = '0;
     end else begin : gen_inner
-      assign left_wins  = exchange & (neighbour_sum[p-1] < own) & (neighbour_sum[p-1] <= neighbour_sum[p+1]);
-      assign right_wins = exchange & (neighbour_sum[p+1] < own) & (neighbour_sum[p+1] < neighbour_sum[p-1]);
+      assign left_wins  = (neighbour_sum[p-1] < own) & (neighbour_sum[p-1] <= neighbour_sum[p+1]);
+      assign right_wins = (neighbour_sum[p+1] < own) & (neighbour_sum[p+1] < neighbour_sum[p-1]);
       assign left       = neighbour_sum[p-1][9:0];
       assign right      = neighbour_sum[p+1][9:0];
     end
 
-    // select, with a load of new metrics ahead of the recurrence
     always_comb begin
-      if (load) begin
-        selected = load_metric[p];
-      end else if (left_wins) begin
+      if (left_wins) begin
         selected = left;
       end else if (right_wins) begin
         selected = right;
@@ -99,11 +97,23 @@ module tsd_trellis #(
     end
 
     // add
-    assign branch         = event_q[p] & ~load ? cost_q : 10'd0;
-    assign total          = {1'b0, selected} + {1'b0, branch};
-    assign saturated      = total[10] ? 10'h3ff : total[9:0];
-    assign updated        = {saturated[9] & ~(normalize & ~load), saturated[8:0]};
+    assign branch    = event_q[p] ? cost_q : 10'd0;
+    assign total     = {1'b0, metric[p]} + {1'b0, branch};
+    assign saturated = total[10] ? 10'h3ff : total[9:0];
 
+    // An exchange bit never carries a branch metric, so the select and the
+    // add run side by side instead of in series. A load comes first.
+    always_comb begin
+      if (load) begin
+        chosen = load_metric[p];
+      end else if (exchange) begin
+        chosen = selected;
+      end else begin
+        chosen = saturated;
+      end
+    end
+
+    assign updated        = {chosen[9] & ~(normalize & ~load), chosen[8:0]};
     assign branch_penalty = event_q[p] ? cost_penalty_q : {5'd0, penalty};
     assign kept           = {metric[p][9] & ~normalize, metric[p][8:0]};
 
