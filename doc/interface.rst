@@ -9,25 +9,25 @@ algorithms behind it are in the Parlance-TSD specification.
 Top ports
 =========
 
-=====================  =====  =====  ======================================
-port                   width  dir    timing
-=====================  =====  =====  ======================================
-grp_clk0 .. grp_clk3   1      in     group clocks, 5.555 ns (45 MHz slowest)
-core_clk               1      in     7.518 ns
-scan_clk               1      in     20 ns, shift only
-rst_n                  1      in     asynchronous assert, active low
-grpN_soft (N = 0..3)   24     in     grp_clkN, 2.2 ns max, 0.4 ns min
-grpN_valid             1      in     grp_clkN, as soft
-grpN_lock              1      in     asynchronous
-out_valid              1      out    core_clk, 3.4 ns
-out_data               48     out    core_clk, 3.4 ns
-out_ready              1      in     core_clk, 3.4 ns
-cmd_valid              1      in     core_clk, 3.4 ns
-cmd_data               16     in     core_clk, 3.4 ns
-cmd_ready              1      out    core_clk, 3.4 ns
-scan_mode, scan_en     1      in     static in each mode
-scan_in, scan_out      24     in/out scan_clk, one bit per chain
-=====================  =====  =====  ======================================
+=====================  =====  ======  ======================================
+port                   width  dir     timing
+=====================  =====  ======  ======================================
+grp_clk0 .. grp_clk3   1      in      group clocks, 5.555 ns (45 MHz slowest)
+core_clk               1      in      7.518 ns
+scan_clk               1      in      20 ns, shift only
+rst_n                  1      in      asynchronous assert, active low
+grpN_soft (N = 0..3)   24     in      grp_clkN, 2.2 ns max, 0.4 ns min
+grpN_valid             1      in      grp_clkN, as soft
+grpN_lock              1      in      asynchronous
+out_valid              1      out     core_clk, 3.4 ns
+out_data               48     out     core_clk, 3.4 ns
+out_ready              1      in      core_clk, 3.4 ns
+cmd_valid              1      in      core_clk, 3.4 ns
+cmd_data               16     in      core_clk, 3.4 ns
+cmd_ready              1      out     core_clk, 3.4 ns
+scan_mode, scan_en     1      in      static in each mode
+scan_in, scan_out      24     in/out  scan_clk, one bit per chain
+=====================  =====  ======  ======================================
 
 ``grpN_soft[6t+5:6t]`` carries track ``t`` of group N (track number
 ``4N + t``). A bit is taken on each rising ``grp_clkN`` edge with
@@ -46,22 +46,22 @@ West edge: ``grp_clk``, ``grp_soft[23:0]``, ``grp_valid``, ``grp_lock``.
 
 East edge:
 
-===================  =====  =====  =========================================
-port                 width  dir    meaning
-===================  =====  =====  =========================================
-core_clk, scan_clk   1      in     clocks
-rst_n                1      in     core reset, also for lock_sync
-grp_rst_n            1      in     group reset request from the sequencer
-cw_valid             4      out    one per track, from a register
-cw_ready             4      in     pop
-cw_data              200    out    track t at [50t+49:50t], from registers
-lock_sync            1      out    grp_lock synchronized to core_clk
-cfg_threshold        10     in     acquisition threshold, static while running
-cfg_slip_penalty     6      in     trellis slip penalty P
-cfg_miss_limit       2      in     missed marks before withdrawal (0 means 1)
-scan_mode, scan_en   1      in     test control
-scan_in, scan_out    5      in/out four grp_clk chains, one core_clk chain
-===================  =====  =====  =========================================
+===================  =====  ======  =========================================
+port                 width  dir     meaning
+===================  =====  ======  =========================================
+core_clk, scan_clk   1      in      clocks
+rst_n                1      in      core reset, also for lock_sync
+grp_rst_n            1      in      group reset request from the sequencer
+cw_valid             4      out     one per track, from a register
+cw_ready             4      in      pop
+cw_data              200    out     track t at [50t+49:50t], from registers
+lock_sync            1      out     grp_lock synchronized to core_clk
+cfg_threshold        10     in      acquisition threshold, static while running
+cfg_slip_penalty     6      in      trellis slip penalty P
+cfg_miss_limit       2      in      missed marks before withdrawal (0 means 1)
+scan_mode, scan_en   1      in      test control
+scan_in, scan_out    5      in/out  four grp_clk chains, one core_clk chain
+===================  =====  ======  =========================================
 
 FIFO word (50 bits): bits 47:0 are the stored word of the specification,
 bits 49:48 the close status of the previous interval (00 none, 10 clean,
@@ -98,12 +98,17 @@ bits     response                          event
 41:40    status: 0 done, 1 bad opcode,     0
          2 unknown address
 39:32    register address                  new interval index (8 bits)
-31:0     read data (0 for a write)         output overflow count after it
+31:0     read data (0 for a write)         discard number in 15:0, 0 in
+                                           31:16
 =======  ================================  ================================
 
 An event word is released ahead of the first codeword that follows a
 discard, so the formatter sees the full interval index wherever the stream
-is not continuous.
+is not continuous. The discard number counts the discards since the core
+reset, modulo 65536. The first event word after ``rst_n`` carries 1 and
+every later one the number of the event before it plus one, so a gap in the
+numbers shows a lost event word. Register writes never change it, unlike
+OVERFLOW_COUNT.
 
 Command packets
 ===============
@@ -169,8 +174,8 @@ aligner read and bank-writer write on      the read goes first, the write
 one bank in one cycle                      waits one cycle
 register write and hardware update of a    the write clears the counter and
 counter in one cycle                       the event counts after it (1)
-write to a cfg_ register while its group   the running group keeps its
-runs                                       values until its next reset
+write to a ``cfg_`` register while its     the running group keeps its
+group runs                                 values until its next reset
 command while a response is blocked by     cmd_ready stays low until the
 out_ready                                  response leaves
 lock fall and a word arriving from the     the word is not popped; the

@@ -29,7 +29,6 @@ module tsd_aligner (
   output logic [47:0] buffer_data,
   input  logic        credit_return,
 
-  input  logic [15:0] overflow_count,
   output logic        skew_event,
   output logic        overflow_event,
   output logic        lost_event
@@ -65,7 +64,6 @@ module tsd_aligner (
   logic [15:0] last_issue;
   logic [1:0]  load_step;
   logic [7:0]  events_pending;
-  logic [7:0]  events_pending_q;
   logic [7:0]  event_interval;
 
   // issue and return pipeline
@@ -92,6 +90,7 @@ module tsd_aligner (
   logic        event_issued;
   logic [7:0]  event_issued_interval;
   logic [47:0] event_word;
+  logic [15:0] event_number;
   logic [47:0] returned;
 
   // decision
@@ -128,7 +127,6 @@ module tsd_aligner (
   logic        load_now;
   logic        returned_match;
   logic        lost;
-  logic [15:0] event_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,7 +247,6 @@ module tsd_aligner (
       first_select_valid <= 1'b0;
       first_select_track <= '0;
       events_pending <= '0;
-      events_pending_q <= '0;
       event_interval <= '0;
       skew_event <= 1'b0;
       overflow_event <= 1'b0;
@@ -264,7 +261,6 @@ module tsd_aligner (
       last_issue <= read_go ? cursor : 16'd0;
       skew_event <= skew_drop;
       overflow_event <= discard;
-      events_pending_q <= events_pending;
 
       // release order
       active <= members & ~(skew_drop ? cursor : 16'd0);
@@ -350,7 +346,6 @@ module tsd_aligner (
   // tags follow the bank clock, the capture and the north-south stage
   assign event_issued = tag_valid_2 & tag_event_2;
   assign event_issued_interval = tag_interval_2;
-  assign event_count = overflow_count - {8'd0, events_pending_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -370,6 +365,7 @@ module tsd_aligner (
       tag_interval_4 <= '0;
       tag_codeword_4 <= '0;
       event_word <= '0;
+      event_number <= 16'd1;
       returned <= '0;
     end else begin
       tag_valid_2 <= tag_valid_1;
@@ -387,7 +383,11 @@ module tsd_aligner (
       tag_track_4 <= tag_track_3;
       tag_interval_4 <= tag_interval_3;
       tag_codeword_4 <= tag_codeword_3;
-      event_word <= event_issued ? {1'b1, 1'b1, 4'd1, 2'b00, event_issued_interval, 16'd0, event_count} : 48'd0;
+      // events leave in discard order, so counting them numbers the discards
+      event_word <= event_issued ? {1'b1, 1'b1, 4'd1, 2'b00, event_issued_interval, 16'd0, event_number} : 48'd0;
+      if (event_issued) begin
+        event_number <= event_number + 16'd1;
+      end
       returned <= north_data | south_data | event_word;
     end
   end

@@ -21,7 +21,6 @@ module tsd_config (
 
   output logic [3:0]  group_enable,
   output logic [15:0] lock_delay,
-  output logic [15:0] overflow_count,
   output logic [39:0] cfg_threshold,
   output logic [23:0] cfg_slip_penalty,
   output logic [7:0]  cfg_miss_limit
@@ -61,6 +60,7 @@ module tsd_config (
   logic [1:0]  miss_limit;
   logic [15:0] drop_count;
   logic [15:0] skew_count;
+  logic [15:0] overflow_count;
   logic [15:0] lost_count;
 
   logic        known;

@@ -91,7 +91,6 @@ module tsd_top (
   logic        response_valid;
   logic [47:0] response_data;
   logic        response_taken;
-  logic [15:0] overflow_count;
   logic        skew_event;
   logic        overflow_event;
   logic        lost_event;
@@ -475,7 +474,6 @@ module tsd_top (
     .buffer_write       (buffer_write),
     .buffer_data        (buffer_data),
     .credit_return      (credit_return),
-    .overflow_count     (overflow_count),
     .skew_event         (skew_event),
     .overflow_event     (overflow_event),
     .lost_event         (lost_event)
@@ -515,7 +513,6 @@ module tsd_top (
     .lost_event       (lost_event),
     .group_enable     (group_enable),
     .lock_delay       (lock_delay),
-    .overflow_count   (overflow_count),
     .cfg_threshold    (cfg_threshold),
     .cfg_slip_penalty (cfg_slip_penalty),
     .cfg_miss_limit   (cfg_miss_limit)
