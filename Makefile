@@ -163,3 +163,10 @@ check-top: $(TOP)/3_place.odb
 early: $(GROUP)/3_place.odb $(TOP)/3_place.odb
 	signoff run signoff/tsd_group.toml --early $(GROUP)/3_place.odb --out build/signoff_early_group
 	signoff run signoff/tsd_top.toml --early $(TOP)/3_place.odb --out build/signoff_early_top
+
+# scan shift through every chain of the placed netlists, and the reset in four states
+.PHONY: scan_sim four_state
+scan_sim:
+	scripts/scan_shift_sim.sh
+four_state:
+	scripts/four_state_sim.sh
