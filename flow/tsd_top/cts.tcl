@@ -211,11 +211,13 @@ foreach rider $riders {
 set_propagated_clock [all_clocks]
 detailed_placement
 
-# Balance at the slow corner: the middle of each lane's register arrivals,
-# each partition's pin plus the internal latency of its view, and each bank
-# at the planned lead ahead of the registers. Delay cells go in front of the
-# lane tap, the partition pin buffer or the bank buffer, one a round, the
-# largest that does not overshoot the latest lane of the first round.
+# Balance at the slow corner. Every branch that leaves a lane tap (the local
+# tree's root, each buffer of clock gates, each bank buffer) and every
+# partition pin gets its own delay cells in front of it, one a round, the
+# largest that does not overshoot. Registers aim at the middle of the latest
+# branch of the first round, partitions at it less the internal latency of
+# their view, and banks at it less the planned lead, which gives the bank's
+# write hold and read path that much margin.
 set bank_lead 0.6
 set tolerance 0.06
 set delays {
@@ -232,32 +234,51 @@ regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(
 set internal [expr {($internal_min + $internal_max) / 2}]
 puts [format "partition core_clk internal latency %.3f to %.3f ns" $internal_min $internal_max]
 
-proc tap_lane {net} {
-  global tap_lane_of tap_track
-  if {[info exists tap_lane_of($net)]} { return $tap_lane_of($net) }
-  set lane -1
+# registers wired straight to a tap get a branch buffer of their own
+foreach tap_net $taps {
+  set direct {}
+  foreach iterm [[$block findNet $tap_net] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend direct [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $direct]} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $tap_net -load_pins $direct -buffer_name clk_direct -net_name clk_direct
+  }
+}
+
+# each register's branch: the cell that its clock path leaves the tap net by
+set tap_nets {}
+foreach tap_net $taps { dict set tap_nets $tap_net 1 }
+proc branch_of {net} {
+  global branch_cache tap_nets
+  set name [$net getName]
+  if {[info exists branch_cache($name)]} { return $branch_cache($name) }
+  set branch ""
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[info exists tap_track([$inst getName])]} {
-      set lane $tap_track([$inst getName])
-      break
+    set input [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    if {[dict exists $tap_nets [[$input getNet] getName]]} {
+      set branch [$inst getName]
+    } else {
+      set branch [branch_of [$input getNet]]
     }
-    set input [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
-    set next [$inst findITerm $input]
-    if {$next ne "NULL" && [$next getNet] ne "NULL"} { set lane [tap_lane [$next getNet]] }
   }
-  set tap_lane_of($net) $lane
-  return $lane
+  set branch_cache($name) $branch
+  return $branch
 }
-set lane_pins {}
+set branch_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  set track [tap_lane [$clock_pin getNet]]
-  if {$track >= 0} { dict lappend lane_pins $track [get_pins [$inst getName]/CLK] }
+  set branch [branch_of [$clock_pin getNet]]
+  if {$branch ne ""} { dict lappend branch_pins $branch [get_pins [$inst getName]/CLK] }
 }
+puts "branches: [dict size $branch_pins] off the taps"
 
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
@@ -265,10 +286,10 @@ proc arrival {pin} {
 for {set round 1} {$round <= 16} {incr round} {
   estimate_parasitics -placement
   set places {}
-  dict for {track pins} $lane_pins {
+  dict for {branch pins} $branch_pins {
     set times [lmap pin $pins { arrival $pin }]
     set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-    dict set places lane$track [list $middle [get_pins $tap_cell($track)/A]]
+    dict set places $branch [list $middle [get_pins $branch/A]]
   }
   foreach index {0 1 2 3} {
     dict set places group$index [list [expr {[arrival [get_pins u_group$index/core_clk]] + $internal}] \
@@ -276,8 +297,8 @@ for {set round 1} {$round <= 16} {incr round} {
   }
   if {$round == 1} { set target [tcl::mathfunc::max {*}[lmap {name place} $places { lindex $place 0 }]] }
   for {set track 0} {$track < 16} {incr track} {
-    set lead [expr {[arrival [get_pins u_bank$track/u_sram/A_CLK]] - $target + $bank_lead}]
-    dict set places bank$track [list [expr {$target + $lead}] [get_pins $bank_buffer($track)/A]]
+    dict set places bank$track [list [expr {[arrival [get_pins u_bank$track/u_sram/A_CLK]] + $bank_lead}] \
+      [get_pins $bank_buffer($track)/A]]
   }
   set inserted 0
   dict for {name place} $places {
@@ -286,17 +307,16 @@ for {set round 1} {$round <= 16} {incr round} {
     if {$short < $tolerance} continue
     foreach {delay cell} $delays {
       if {$delay > $short + 0.02} continue
-      set db_pin [sta::sta_to_db_pin $pin]
-      lassign [$db_pin getAvgXY] -> x y
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
       insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location [list [expr {[microns $x] - 6.0}] [microns $y]] -buffer_name clk_delay_$name -net_name clk_delay_$name
+        -location [list [expr {[microns $x] - 6.0}] [microns $y]] -buffer_name clk_delay -net_name clk_delay
       incr inserted
       break
     }
   }
-  set spread [lmap {name place} $places { if {[string match bank* $name]} continue; lindex $place 0 }]
-  puts [format "balance round %d: target %.3f ns, earliest %.3f ns, %d delay cells" \
-    $round $target [tcl::mathfunc::min {*}$spread] $inserted]
+  set times [lmap {name place} $places { if {[string match bank* $name]} continue; lindex $place 0 }]
+  puts [format "balance round %d: target %.3f ns, branches from %.3f to %.3f ns, %d delay cells" \
+    $round $target [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $inserted]
   if {!$inserted} break
 }
 detailed_placement
