@@ -14,7 +14,7 @@ SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 .PHONY: all synth floorplan place abstract group-synth group-floorplan group-place group-abstract \
-  group-cts top-synth top-floorplan top-place top-cts top-route top-final top-views ci_place check_floorplan check-group check-top early FORCE
+  group-cts group-route group-final group-views top-synth top-floorplan top-place top-cts top-route top-final top-views ci_place check_floorplan check-group check-top early FORCE
 
 all: place abstract
 
@@ -56,18 +56,45 @@ group-synth: $(GROUP)/1_synth.v
 group-floorplan: $(GROUP)/2_3_pdn.odb
 group-place: $(GROUP)/3_place.odb
 
+# partition clock tree, routing and final database
+GROUP_LATE := $(GROUP_COMMON) flow/timing.tcl flow/clock_tree.tcl
 $(GROUP)/4_cts.odb: $(GROUP)/3_place.odb FORCE
-	$(STAGE) $@ $< $(GROUP_COMMON) flow/tsd_group/cts.tcl flow/timing.tcl -- \
+	$(STAGE) $@ $< $(GROUP_LATE) flow/tsd_group/cts.tcl -- \
 	  $(call openroad_stage,$(GROUP),flow/tsd_group/cts.tcl,4_cts)
-group-cts: $(GROUP)/4_cts.odb
 
-# partition abstract for the top, each corner in its own session
+$(GROUP)/5_1_grt.odb: $(GROUP)/4_cts.odb FORCE
+	$(STAGE) $@ $< $(GROUP_LATE) flow/tsd_group/grt.tcl -- \
+	  $(call openroad_stage,$(GROUP),flow/tsd_group/grt.tcl,5_1_grt)
+
+$(GROUP)/5_2_route.odb: $(GROUP)/5_1_grt.odb FORCE
+	$(STAGE) $@ $< $(GROUP_LATE) flow/tsd_group/route.tcl -- \
+	  $(call openroad_stage,$(GROUP),flow/tsd_group/route.tcl,5_2_route)
+
+$(GROUP)/6_final.odb: $(GROUP)/5_2_route.odb FORCE
+	$(STAGE) $@ $< $(GROUP_LATE) flow/tsd_group/final.tcl -- \
+	  $(call openroad_stage,$(GROUP),flow/tsd_group/final.tcl,6_final)
+$(GROUP)/6_final.def $(GROUP)/6_final.v $(GROUP)/6_final.spef: $(GROUP)/6_final.odb
+
+$(GROUP)/6_final.gds: $(GROUP)/6_final.odb FORCE
+	$(STAGE) $@ $< flow/gds.sh -- flow/gds.sh $(GROUP) tsd_group
+
+group-cts: $(GROUP)/4_cts.odb
+group-route: $(GROUP)/5_2_route.odb
+group-final: $(GROUP)/6_final.odb $(GROUP)/6_final.gds
+
+# partition views for the top, from the routed database, each corner in its own session
 GROUP_VIEWS := $(GROUP)/tsd_group.lef $(GROUP)/tsd_group_slow.lib $(GROUP)/tsd_group_typ.lib $(GROUP)/tsd_group_fast.lib
-$(GROUP)/tsd_group_%.lib: $(GROUP)/4_cts.odb FORCE
+$(GROUP)/tsd_group_%.lib: $(GROUP)/6_final.odb FORCE
 	$(STAGE) $@ $< flow/tsd_group/abstract.tcl constraints/tsd_group_func.sdc -- \
-	  env TSD_CORNER=$* $(call openroad_stage,$(GROUP),flow/tsd_group/abstract.tcl,5_abstract_$*)
+	  env TSD_CORNER=$* $(call openroad_stage,$(GROUP),flow/tsd_group/abstract.tcl,7_abstract_$*)
 $(GROUP)/tsd_group.lef: $(GROUP)/tsd_group_typ.lib
 group-abstract: $(GROUP_VIEWS)
+
+# hand-off: layout, abstract, timing views, netlist, parasitics and both modes' constraints
+$(GROUP)/tsd_group_func.sdc $(GROUP)/tsd_group_shift.sdc: $(GROUP)/%: constraints/%
+	cp $< $@
+group-views: $(GROUP_VIEWS) $(GROUP)/6_final.gds $(GROUP)/6_final.v $(GROUP)/6_final.spef \
+  $(GROUP)/tsd_group_func.sdc $(GROUP)/tsd_group_shift.sdc
 
 # top stages, in $(1), through placement, on the partition's abstract
 TOP_COMMON := flow/common.tcl constraints/tsd_top_func.sdc

@@ -528,10 +528,11 @@ synchronizer's first stage.
 Floorplan
 =========
 
-The block fills a slot of about 1,120 by 6,350 um (5.7:1). The read channel
-sits on the west long edge and the formatter on the east. The four
-partitions stack from north to south along the west edge, group 0 at the
-north, with 20-um channels between them. Each partition holds its four
+The block fills a slot of about 1,430 by 8,570 um (6:1), derived below from
+the partition's synthesized area. The read channel sits on the west long
+edge and the formatter on the east. The four partitions stack from north to
+south along the west edge, group 0 at the north, with 20-um channels
+between them. Each partition holds its four
 tracks as four east-west lanes, so soft bits enter on its west edge and
 codewords leave on its east edge beside their lanes. Only ``grp_clk``,
 ``grp_soft``, ``grp_valid`` and ``grp_lock`` are on a partition's west side.
@@ -552,6 +553,39 @@ grid and the cells' own wiring), so it holds the budget with margin.
 The aligner's read path is a pipelined multiplexer that runs north and
 south along the strip to the output buffer. The configuration unit, the
 output buffer and the stream pins sit at the middle of the east edge.
+
+Outline derivation
+------------------
+
+The partition's outline follows from its cell area and the slot's aspect
+ratio of 6:1. Its core holds the synthesized cells, with each flop counted
+at the size of its scan twin, at the starting utilization of 58%. Across the
+slot, each partition stands beside the corridor, its lane's bank, the top's
+two core margins and the strip of port buffers on the west edge. Along the
+slot, four partitions stack with three channels and the top's two core
+margins.
+
+=====================================  ==========================
+term                                   value
+=====================================  ==========================
+synthesized cells                      736,723 um2
+scan twins over plain flops            103,348 um2
+partition core at 58%                  1,448,400 um2
+partition core margins                 4.80 um (x), 3.78 um (y)
+beside a partition                     731.04 um
+along the stack                        82.68 um
+=====================================  ==========================
+
+With a partition of width w and height h, the slot is W = w + 731.04 um wide
+(100 um corridor, 596.48 um bank, two 10.08 um margins and a 14.4 um strip)
+and L = 4h + 82.68 um long (three 20 um channels and two 11.34 um margins).
+Setting L = 6W and (w - 9.6)(h - 7.56) to the core area gives a partition of
+696.00 by 2,120.58 um (core 686.40 by 2,113.02 um, rounded to sites and
+rows) and a slot of 1,427 by 8,565 um. The first estimate of 18,000 cells
+gave a partition of about 380 by 1,560 um, and the synthesized partition
+needs about 2.5 times that area. Each of the four lanes is a band about
+528 um high across the full width, and the floorplan script repeats this
+derivation from each synthesis.
 
 Power
 =====

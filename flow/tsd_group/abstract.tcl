@@ -12,11 +12,12 @@ set libraries {
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_liberty $platform/lib/[dict get $libraries $corner]
-read_db $build/4_cts.odb
+read_db $build/6_final.odb
 source $platform/setRC.tcl
 
 # the top times its own drivers, so the views are written without one
 set ::tsd_views 1
+set ::clock_tree_built 1
 read_sdc constraints/tsd_group_func.sdc
 
 # One view serves both of the top's modes. The scan controls are left free
@@ -24,7 +25,7 @@ read_sdc constraints/tsd_group_func.sdc
 unset_case_analysis [get_ports {scan_mode scan_en}]
 create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_spef $build/6_final.spef
 
 write_timing_model -library_name tsd_group_$corner -cell_name tsd_group $build/tsd_group_$corner.lib
 if {$corner eq "typ"} {

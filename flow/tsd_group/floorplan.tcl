@@ -6,9 +6,13 @@ link_design tsd_group
 # synthesis buffers go, and repair rebuilds what placement needs
 remove_buffers
 
-# outline, its height from the slot and its width from the cell area at 58%
+# Outline from the cell area at 58% and the slot's 6:1. Beside the
+# partition the slot holds the corridor, the bank and the top's margins and
+# port strip, and along it four partitions, three channels and two margins.
 set utilization 0.58
-set die_height 1560.0
+set aspect 6.0
+set beside [expr {100.0 + 596.48 + 2 * 10.08 + 14.4}]
+set along [expr {3 * 20.0 + 2 * 11.34}]
 set margin_x 4.8
 set margin_y 3.78
 set db [ord::get_db]
@@ -24,13 +28,29 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
+set core_needed [expr {($cell_area + $scan_area) / $utilization}]
+
+# the width at which the stacked slot is exactly 6:1, by bisection
+set low 100.0
+set high 3000.0
+for {set step 0} {$step < 50} {incr step} {
+  set width [expr {($low + $high) / 2}]
+  set height [expr {($aspect * ($width + $beside) - $along) / 4}]
+  if {($width - 2 * $margin_x) * ($height - 2 * $margin_y) > $core_needed} {
+    set high $width
+  } else {
+    set low $width
+  }
+}
 set site_width 0.48
 set row_height 3.78
-set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {ceil(($cell_area + $scan_area) / $utilization / $core_height / $site_width) * $site_width}]
+set core_width [expr {ceil(($width - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {ceil(($core_needed / $core_width) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-puts [format "outline: cells %.0f um2, scan twins +%.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $scan_area $core_width $core_height $die_width $die_height]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "outline: cells %.0f um2, scan twins +%.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, slot %.0f x %.0f um" \
+  $cell_area $scan_area $core_width $core_height $die_width $die_height \
+  [expr {$die_width + $beside}] [expr {4 * $die_height + $along}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

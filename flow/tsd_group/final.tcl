@@ -1,0 +1,26 @@
+source flow/common.tcl
+source flow/timing.tcl
+source flow/clock_tree.tcl
+set ::clock_tree_built 1
+load_design $build/5_2_route.odb constraints/tsd_group_func.sdc
+file mkdir $build/reports
+
+global_connect
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
+
+# extracted parasitics for the final figures and the hand-off
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+
+report_design_area
+report_clock_tree {grp_clk core_clk}
+report_setup_by_clock 10
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded

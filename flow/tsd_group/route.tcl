@@ -1,0 +1,27 @@
+source flow/common.tcl
+source flow/timing.tcl
+set ::clock_tree_built 1
+load_design $build/5_1_grt.odb constraints/tsd_group_func.sdc
+file mkdir $build/reports
+
+# Plain fill goes in before routing, where it stays clean. Decap cells would
+# break the first-metal spacing rule.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+set route_options [list -bottom_routing_layer Metal1 -top_routing_layer Metal4 \
+  -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+
+# New diodes need their own route, at most three rounds.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas -iterations 3 -ratio_margin 20
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build/reports/5_2_antennas.rpt
+
+write_db $build/5_2_route.odb
