@@ -144,6 +144,7 @@ module tsd_tb;
   longint       flagged_words;
   longint       strict_words;
   int           confidence_seen [4];
+  int           weak_marks;
 
   // output protocol
   bit           held_valid;
@@ -570,8 +571,8 @@ module tsd_tb;
       for (int t = 0; t < 16; t++)
         track_event_excuse[t] = 1;
     end
-    if (w[31:0] != last_event_count + 1 && w[31:0] != 1)
-      fail($sformatf("event word count %0d after %0d", w[31:0], last_event_count));
+    if (w[31:0] != {16'd0, last_event_count[15:0] + 16'd1})
+      fail($sformatf("event word carries discard number %0d after %0d", w[31:0], last_event_count));
     last_event_count = w[31:0];
   endfunction
 
@@ -765,8 +766,11 @@ module tsd_tb;
     reg_check(REG_STATUS, {8'h00, active, locked, in_reset}, 32'h00ff_ffff);
   endtask
 
+  // every lock stays low until bring_up, so no group leaves reset before
+  // THRESHOLD is programmed
   task automatic start_run();
     rst_n = 1'b1;
+    grp_lock = 4'h0;
     start_clocks();
     #1.3;
     rst_n = 1'b0;
@@ -777,6 +781,15 @@ module tsd_tb;
     last_reset_release = $realtime;
     for (int g = 0; g < 4; g++)
       update_accept(g);
+  endtask
+
+  // cfg_ fields are copied only while a group is in reset
+  task automatic bring_up();
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    for (int g = 0; g < 4; g++) begin
+      #($urandom_range(0, 3000) / 1000.0);
+      lock_rise(g);
+    end
   endtask
 
   // Reads the group's restart latency and keeps the worst as a share of two
@@ -890,9 +903,9 @@ module tsd_tb;
   endtask
 
   task automatic print_summary();
-    $display("words %0d, strictly checked %0d, flagged %0d, events %0d, commands %0d, confidence codes %0d/%0d/%0d/%0d",
+    $display("words %0d, strictly checked %0d, flagged %0d, events %0d, commands %0d, confidence codes %0d/%0d/%0d/%0d, marks under the threshold %0d",
              words_released, strict_words, flagged_words, event_count, commands_issued,
-             confidence_seen[0], confidence_seen[1], confidence_seen[2], confidence_seen[3]);
+             confidence_seen[0], confidence_seen[1], confidence_seen[2], confidence_seen[3], weak_marks);
     if (restart_count > 0)
       $display("FIGURE restart_worst_pct %0d", int'(restart_worst_pct + 0.999));
   endtask
@@ -915,6 +928,7 @@ module tsd_tb;
   task automatic test_workload();
     init_tracks(300, 60);
     start_run();
+    bring_up();
     wait_tracks(16'hffff, 6 * interval_time(0), "start");
 
     fork
@@ -955,6 +969,7 @@ module tsd_tb;
     valid_gap_pct = 3;
     init_tracks(300, 60);
     start_run();
+    bring_up();
     wait_tracks(16'hffff, 6 * interval_time(0), "start");
 
     reg_write(REG_THRESHOLD, 300);
@@ -1019,6 +1034,10 @@ module tsd_tb;
     reg_check(REG_LOCK_DELAY, LOCK_DELAY_RESET, 32'hffff);
     reg_check(REG_CONTROL, 32'hf, 32'hf);
     check_counters_zero();
+
+    // Lock stays high through rst_n, so the groups come back at the reset
+    // threshold. The group restarts below take the programmed one.
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
     wait_tracks(16'hffff, 6 * interval_time(0), "after rst_n");
 
     // each group reset alone by its lock, clock running
@@ -1072,6 +1091,8 @@ module tsd_tb;
     command(2'b11, 8'h55, 0, STATUS_BAD_OPCODE, 0, 0, 0, value);
     reg_check(REG_CONTROL, 32'hf, 32'hf);
 
+    bring_up();
+    reg_check(REG_THRESHOLD, THRESHOLD_PROGRAMMED, 32'h3ff);
     wait_tracks(16'hffff, 6 * interval_time(0), "start");
     check_status(4'h0, 4'hf, 16'hffff);
 
@@ -1099,7 +1120,7 @@ module tsd_tb;
     reg_check(REG_MISS_LIMIT, 32'h1, 32'h3);
     reg_write(REG_LOCK_DELAY, 32'hffff_a5a5);
     reg_check(REG_LOCK_DELAY, 32'ha5a5, 32'hffff);
-    reg_write(REG_THRESHOLD, THRESHOLD_RESET);
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
     reg_write(REG_SLIP_PENALTY, SLIP_PENALTY_RESET);
     reg_write(REG_MISS_LIMIT, MISS_LIMIT_RESET);
     reg_write(REG_LOCK_DELAY, LOCK_DELAY_RESET);
@@ -1152,7 +1173,7 @@ module tsd_tb;
     else
       fail("group 2 acquired after a reset with THRESHOLD 1023");
     check_status(4'h0, 4'hf, 16'hf0ff);
-    reg_write(REG_THRESHOLD, THRESHOLD_RESET);
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
     wait_cycles(3 * 415);
     if (!(track_out[8] && track_out[9] && track_out[10] && track_out[11]))
       fail("group 2 acquired with THRESHOLD 1023 still in force, after THRESHOLD was restored while it ran");
@@ -1233,6 +1254,7 @@ module tsd_tb;
     logic [31:0] lost;
     init_tracks(2 * INTERVAL_BITS, 2 * INTERVAL_BITS);
     start_run();
+    bring_up();
     wait_tracks(16'hffff, 8 * interval_time(0), "start");
     drops_allowed = 1;
 
@@ -1268,12 +1290,29 @@ module tsd_tb;
     wait_cycles(3 * 415);
     ready_mode = READY_HIGH;
     wait_cycles(415);
-    reg_read(REG_OVERFLOW_COUNT, value);
-    $display("%0.1f ns OVERFLOW_COUNT %0d, events %0d, last event count %0d", $realtime, value[15:0], event_count, last_event_count);
     if (event_count == 0)
       fail("no event word after 20 intervals of out_ready low");
-    if (value[15:0] != last_event_count[15:0])
-      fail($sformatf("OVERFLOW_COUNT reads %0d, the last event word said %0d", value[15:0], last_event_count));
+
+    // OVERFLOW_COUNT against the discard numbers, cleared while no event waits
+    begin
+      logic [15:0] number_at_clear;
+      logic [15:0] numbered;
+      number_at_clear = last_event_count[15:0];
+      reg_write(REG_OVERFLOW_COUNT, 0);
+      ready_mode = READY_LOW;
+      wait_cycles(17 * 415);
+      ready_mode = READY_HIGH;
+      wait_cycles(3 * 415);
+      reg_read(REG_OVERFLOW_COUNT, value);
+      numbered = last_event_count[15:0] - number_at_clear;
+      $display("%0.1f ns OVERFLOW_COUNT %0d, events %0d, discard numbers %0d to %0d since the clear", $realtime,
+               value[15:0], event_count, number_at_clear, last_event_count[15:0]);
+      if (numbered == 0)
+        fail("no discard after OVERFLOW_COUNT was cleared and out_ready held low for 17 intervals");
+      if (value[15:0] != numbered)
+        fail($sformatf("OVERFLOW_COUNT reads %0d, the event words numbered %0d discards since it was cleared",
+                       value[15:0], numbered));
+    end
     reg_read(REG_DROP_COUNT, drops);
     reg_read(REG_LOST_COUNT, lost);
     $display("DROP_COUNT %0d, LOST_COUNT %0d, codewords missing on the stream %0d", drops[15:0], lost[15:0], gap_words);
@@ -1286,6 +1325,7 @@ module tsd_tb;
   task automatic test_slips();
     init_tracks(300, 60);
     start_run();
+    bring_up();
     wait_tracks(16'hffff, 6 * interval_time(0), "start");
     impair_base = tr_abs[0];
     for (int t = 1; t < 16; t++)
@@ -1309,6 +1349,7 @@ module tsd_tb;
     real start;
     init_tracks(200, 40);
     start_run();
+    bring_up();
     wait_tracks(16'hffff, 6 * interval_time(0), "start");
     drops_allowed = 1;
 
@@ -1350,6 +1391,7 @@ module tsd_tb;
     group_period = '{22.2, 22.23, 22.17, 22.21};
     init_tracks(300, 60);
     start_run();
+    bring_up();
     wait_tracks(16'hffff, 6 * interval_time(0), "start");
     for (int round = 0; round < 2; round++)
       fork
@@ -1371,6 +1413,7 @@ module tsd_tb;
   task automatic test_restart();
     init_tracks(INTERVAL_BITS, 2);
     start_run();
+    bring_up();
     wait_tracks(16'hffff, 6 * interval_time(0), "start");
     fork
       restart_sweep(0);
@@ -1382,6 +1425,7 @@ module tsd_tb;
   task automatic test_allstop();
     init_tracks(300, 60);
     start_run();
+    bring_up();
     wait_tracks(16'hffff, 6 * interval_time(0), "start");
     for (int round = 0; round < 2; round++) begin
       int jump;
@@ -1487,6 +1531,7 @@ module tsd_tb;
     strict_words = 0;
     for (int k = 0; k < 4; k++)
       confidence_seen[k] = 0;
+    weak_marks = 0;
     held_valid = 0;
     held_data = '0;
     reset_cycles = 0;

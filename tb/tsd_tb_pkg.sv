@@ -25,6 +25,15 @@ package tsd_tb_pkg;
   localparam int MISS_LIMIT_RESET = 2;
   localparam int LOCK_DELAY_RESET = 32;
 
+  // soft magnitudes of the generated tracks
+  localparam int MAGNITUDE_LOW = 12;
+  localparam int MAGNITUDE_HIGH = 31;
+
+  // The threshold is set to 20 times the mean magnitude, as acquisition asks.
+  // The reset value of 320 suits a magnitude of 16 and lets random data at
+  // these levels fill both candidate slots with false hits.
+  localparam int THRESHOLD_PROGRAMMED = 20 * (MAGNITUDE_LOW + MAGNITUDE_HIGH) / 2;
+
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_BAD_OPCODE = 2'd1;
   localparam logic [1:0] STATUS_UNKNOWN_ADDRESS = 2'd2;

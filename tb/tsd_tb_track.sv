@@ -24,6 +24,8 @@ module tsd_tb_track (
   logic [23:0]  mark_flips;
   bit           zero_data;
   bit           mark_pending;
+  int           mark_score;
+  int           mark_bits;
 
   function automatic void mark_noisy(longint a);
     int h;
@@ -140,6 +142,8 @@ module tsd_tb_track (
 
     bits = interval_bits(abs_index[7:0], data);
     slip_done = 0;
+    mark_score = 0;
+    mark_bits = 0;
     tsd_tb.tr_abs[track] = abs_index;
   endfunction
 
@@ -180,7 +184,7 @@ module tsd_tb_track (
     if (slip_position == pos && !slip_done) begin
       slip_done = 1;
       if (slip_insert)
-        return soft_value(1'($urandom), $urandom_range(12, 31));
+        return soft_value(1'($urandom), $urandom_range(MAGNITUDE_LOW, MAGNITUDE_HIGH));
       advance();
     end
     if (pos == 0 && mark_pending) begin
@@ -191,7 +195,7 @@ module tsd_tb_track (
     hard = bits[560 - pos];
     slot = pos / SLOT_BITS;
     offset = pos % SLOT_BITS;
-    magnitude = $urandom_range(12, 31);
+    magnitude = $urandom_range(MAGNITUDE_LOW, MAGNITUDE_HIGH);
     if (flip_offset[slot] >= 0) begin
       if (offset == flip_offset[slot]) begin
         hard = ~hard;
@@ -214,6 +218,18 @@ module tsd_tb_track (
       mark_noisy(abs_index);
       if (pos < SLOT_BITS)
         mark_noisy(abs_index - 1);
+    end
+
+    // A mark whose agreement score stays under the threshold counts as
+    // missed, so the interval before it may close suspect.
+    if (pos < 24) begin
+      mark_score += (hard == SYNC_MARK[23 - pos]) ? magnitude : -magnitude;
+      mark_bits++;
+      if (pos == 23 && mark_bits == 24 && mark_score < THRESHOLD_PROGRAMMED) begin
+        tsd_tb.weak_marks++;
+        mark_noisy(abs_index);
+        mark_noisy(abs_index - 1);
+      end
     end
     advance();
     return soft_value(hard, magnitude);
@@ -270,6 +286,8 @@ module tsd_tb_track (
     mark_flips = '0;
     zero_data = 0;
     mark_pending = 0;
+    mark_score = 0;
+    mark_bits = 0;
     for (int s = 0; s < 17; s++) begin
       flip_offset[s] = -1;
       flip_magnitude[s] = 0;
