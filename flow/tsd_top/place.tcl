@@ -5,8 +5,54 @@ load_design $build/2_3_pdn.odb constraints/tsd_top_func.sdc
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Each track's writer and capture are placed in a band of rows beside their
+# bank, east of the corridor, so the lane runs west to east and only the
+# aligner's wires run along the slot. The placer keeps every other cell out
+# of a band, so 30 um of rows on each side of a lane boundary and the corridor
+# stay free for the aligner, the output buffer and the configuration unit.
+# The bands bind global placement only.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set corridor_east [$core xMax]
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set corridor_east [expr {min($corridor_east, [[$inst getBBox] xMin])}]
+  }
+  if {[[$inst getMaster] getName] ne "tsd_group"} continue
+  regexp {(\d+)$} [$inst getName] -> index
+  set sums {}
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^cw_data\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+    dict lappend sums [expr {4 * $index + $bit / 50}] [lindex [$iterm getAvgXY] 2]
+  }
+  dict for {track values} $sums {
+    set lane($track) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+}
+set gap [expr {30 * $dbu}]
+for {set track 0} {$track < 16} {incr track} {
+  set north [expr {$track == 0 ? [$core yMax] : ($lane([expr {$track - 1}]) + $lane($track)) / 2 - $gap}]
+  set south [expr {$track == 15 ? [$core yMin] : ($lane($track) + $lane([expr {$track + 1}])) / 2 + $gap}]
+  set region [odb::dbRegion_create $block track_$track]
+  odb::dbBox_create $region $corridor_east [expr {int($south)}] [$core xMax] [expr {int($north)}]
+  set band($track) [odb::dbGroup_create $region track_$track]
+}
+set fenced 0
+foreach inst [$block getInsts] {
+  if {![regexp {^g_track\\\[(\d+)\\\]\.} [$inst getName] -> track]} continue
+  $band($track) addInst $inst
+  incr fenced
+}
+puts "track bands: $fenced cells"
+
 # global placement
 global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
+for {set track 0} {$track < 16} {incr track} {
+  set region [$band($track) getRegion]
+  odb::dbGroup_destroy $band($track)
+  odb::dbRegion_destroy $region
+}
 
 # chains by location, four on core_clk
 stitch_chains core_clk {20 21 22 23} {}
