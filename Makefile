@@ -57,7 +57,7 @@ group-floorplan: $(GROUP)/2_3_pdn.odb
 group-place: $(GROUP)/3_place.odb
 
 # partition clock tree, routing and final database
-GROUP_LATE := $(GROUP_COMMON) flow/timing.tcl flow/clock_tree.tcl
+GROUP_LATE := $(GROUP_COMMON) flow/timing.tcl flow/clock_tree.tcl flow/tsd_group/shift_hold.tcl
 $(GROUP)/4_cts.odb: $(GROUP)/3_place.odb FORCE
 	$(STAGE) $@ $< $(GROUP_LATE) flow/tsd_group/cts.tcl -- \
 	  $(call openroad_stage,$(GROUP),flow/tsd_group/cts.tcl,4_cts)

@@ -3,3 +3,7 @@ synth_1,tsd_group,46029e8,synthesis,,,,,,,first flat synthesis at NUM_PHASES 7: 
 synth_2,tsd_group,be568fd,synthesis,,,,,,725354,NUM_PHASES 5 in the flow's synthesis: 52160 cells (49888 logic) 6984 flops
 group_place_1,tsd_group,e2d6384,placement,-0.306,-14.066,,,,1181443,grp_clk worst from correlator history through acquisition into the trellis; core_clk +1.075; crossings +0.052
 top_place_1,tsd_top,e2d6384,placement,0.076,0.000,,,,766142,core_clk worst; grp_clk0-3 +0.158 to +0.773; crossings +0.895; partition views from a first clock tree
+group_place_2,tsd_group,958b64c,placement,0.056,0.000,,,,883640,tall outline 696 x 2121 um on the RTL with the trellis from registers (108edac); core_clk +0.913; crossings +1.493
+group_cts_1,tsd_group,958b64c,clock tree,0.046,0.000,0.060,,,970437,grp_clk 2.169 to 2.470 ns (skew 0.301); core_clk 1.262 to 1.463 ns (skew 0.201); an attempt with repair_clock_nets gave skew 1.405 ns
+group_grt_1,tsd_group,958b64c,global route,-0.198,-0.459,0.050,0,,973309,-0.710 ns before repair on global-route parasitics; Metal2 75% used; one antenna left on grp_lock to the core-side synchronizer
+group_route_1,tsd_group,958b64c,detailed route,0.264,0.000,0.040,0,0,973315,extracted; sign-off shift hold -0.076 ns at grp_soft inputs and removal -0.023 ns at the reset synchronizers; functional mode met at every corner

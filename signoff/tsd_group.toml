@@ -1,5 +1,7 @@
 include = "signoff/tsd_group.limits.toml"
 design = "designs/tsd_group.json"
+# the partition holds about 60,000 cells, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/tsd_group/1_synth.v"
@@ -69,6 +71,13 @@ scheme = "synchroniser"
 from = ["*u_fifo/write_gray*", "*u_fifo/read_gray*"]
 reason = "track FIFO pointers, Gray coded"
 
+# Synthesis merges a write pointer's top Gray bit with the top bit of the
+# binary count, which equals it, so that crossing starts at the count.
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_track[*].u_fifo.write_count"]
+reason = "top bit of a track FIFO's Gray write pointer, merged with the binary count's equal top bit"
+
 [[crossing]]
 scheme = "qualified"
 from = ["*u_fifo/gen_entry*mem*"]
@@ -84,3 +93,20 @@ reason = "the sequencer's group reset, released through a synchronizer in each d
 scheme = "static"
 from = ["cfg_threshold", "cfg_slip_penalty", "cfg_miss_limit"]
 reason = "configuration fields change only while the group is held in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["grp_rst_n", "rst_n"]
+modes = ["shift"]
+reason = "in shift every reset leaf takes the reset pin through its bypass multiplexer, and the top holds both resets high while it shifts"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "flops are swapped for their scan twins after synthesis and stitched into chains after placement"
+
+# the skew banks of the top's bench, in which the partition is tested
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

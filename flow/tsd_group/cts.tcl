@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/timing.tcl
 source flow/clock_tree.tcl
+source flow/tsd_group/shift_hold.tcl
 load_design $build/3_place.odb constraints/tsd_group_func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -115,12 +116,19 @@ estimate_parasitics -placement
 report_clock_tree {grp_clk core_clk}
 report_setup_by_clock 5
 
+# In shift the group reset releases both reset synchronizers straight from
+# the pin with no minimum delay, which misses removal at the fast corner by
+# about 25 ps, so the pin first passes a delay cell.
+set reset_loads [get_pins -of_objects [get_nets grp_rst_n] -filter "direction == input"]
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $reset_loads -buffer_name grp_rst_n_delay -net_name grp_rst_n_delayed
+
 # setup, then hold at both corners with some margin for extraction
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 remove_buffer_chains
 detailed_placement
 estimate_parasitics -placement
+shift_hold_budgets
 repair_timing -hold -hold_margin 0.06 -max_utilization 80
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/timing.tcl
 source flow/clock_tree.tcl
+source flow/tsd_group/shift_hold.tcl
 set ::clock_tree_built 1
 load_design $build/4_cts.odb constraints/tsd_group_func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -26,6 +27,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 80
+shift_hold_budgets
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 global_route -start_incremental
 detailed_placement

@@ -10,8 +10,8 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-set route_options [list -bottom_routing_layer Metal1 -top_routing_layer Metal4 \
-  -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+set route_options [list -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 
 # New diodes need their own route, at most three rounds.
