@@ -21,18 +21,18 @@
   "inc": [],
   "clocks": [
     {
-      "port": "grp_clk",
-      "period_ns": 5.555,
-      "target_ns": 5.555
-    },
-    {
       "port": "core_clk",
       "period_ns": 7.518,
       "target_ns": 7.518
     },
     {
+      "port": "grp_clk",
+      "period_ns": 5.555,
+      "target_ns": 5.555
+    },
+    {
       "port": "scan_clk",
-      "period_ns": 20.0,
+      "period_ns": null,
       "target_ns": 20.0
     }
   ],
