@@ -45,14 +45,16 @@ puts "partition diodes: $count"
 global_connect
 detailed_placement
 
-# Signals on Metal2 to Metal5, Metal1 for pin access only. Metal2 loses most
-# of its global capacity to pin access and Metal3 half, which keeps detailed
-# routing quick. Power is on the two thick metals above.
+# Signals on Metal2 to Metal5, Metal1 for pin access only, power on the two
+# thick metals above. Metal2 and Metal3 give up half their global capacity to
+# pin access, which keeps detailed routing quick. The corridor is the only
+# way along the slot past the banks, on Metal2 and Metal4, so those keep more
+# than the usual share.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 pin_access
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 

@@ -5,19 +5,20 @@ load_design $build/2_3_pdn.odb constraints/tsd_top_func.sdc
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# Each track's writer and capture are placed in a band of rows beside their
-# bank, east of the corridor, so the lane runs west to east and only the
-# aligner's wires run along the slot. The placer keeps every other cell out
-# of a band, so 30 um of rows on each side of a lane boundary and the corridor
-# stay free for the aligner, the output buffer and the configuration unit.
-# The bands bind global placement only.
+# Each track's writer and capture are placed in a band of rows below their
+# bank, where its pins are, down to 30 um past the lane boundary, so the lane
+# runs west to east and no track's own wires cross a bank row. The rows above
+# each bank and the corridor stay free for the aligner, the output buffer and
+# the configuration unit, because the placer keeps every other cell out of a
+# band. The bands bind global placement only.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set corridor_east [$core xMax]
 foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+  if {[regexp {^u_bank(\d+)/} [$inst getName] -> track]} {
     set corridor_east [expr {min($corridor_east, [[$inst getBBox] xMin])}]
+    set bank_bottom($track) [[$inst getBBox] yMin]
   }
   if {[[$inst getMaster] getName] ne "tsd_group"} continue
   regexp {(\d+)$} [$inst getName] -> index
@@ -32,10 +33,9 @@ foreach inst [$block getInsts] {
 }
 set gap [expr {30 * $dbu}]
 for {set track 0} {$track < 16} {incr track} {
-  set north [expr {$track == 0 ? [$core yMax] : ($lane([expr {$track - 1}]) + $lane($track)) / 2 - $gap}]
-  set south [expr {$track == 15 ? [$core yMin] : ($lane($track) + $lane([expr {$track + 1}])) / 2 + $gap}]
+  set south [expr {$track == 15 ? [$core yMin] : int(($lane($track) + $lane([expr {$track + 1}])) / 2 + $gap)}]
   set region [odb::dbRegion_create $block track_$track]
-  odb::dbBox_create $region $corridor_east [expr {int($south)}] [$core xMax] [expr {int($north)}]
+  odb::dbBox_create $region $corridor_east $south [$core xMax] $bank_bottom($track)
   set band($track) [odb::dbGroup_create $region track_$track]
 }
 set fenced 0
