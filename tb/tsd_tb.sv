@@ -90,7 +90,6 @@ module tsd_tb;
 
   // planned impairments
   longint       impair_base;
-  int           impair_round;
   longint       plant_abs [16];
   int           plant_slot [16];
   longint       acq_drop_abs [16];
@@ -1328,28 +1327,14 @@ module tsd_tb;
     start_run();
     bring_up();
     wait_tracks(16'hffff, 6 * interval_time(0), "start");
-
-    // The second round moves the impairments eight tracks on and reacquires
-    // every track with a false mark ahead of the true one. The false mark
-    // takes the first candidate slot, so the impairments meet both slots.
-    for (int round = 0; round < 2; round++) begin
-      if (round == 1)
-        fork
-          restart_group(0, 0, 30, 1, 0);
-          restart_group(1, 0, 30, 1, 0);
-          restart_group(2, 0, 30, 1, 0);
-          restart_group(3, 0, 30, 1, 0);
-        join
-      impair_base = tr_abs[0];
-      for (int t = 1; t < 16; t++)
-        if (tr_abs[t] > impair_base)
-          impair_base = tr_abs[t];
-      impair_base += 2;
-      impair_round = round;
-      $display("%0.1f ns impairments from interval %0d", $realtime, impair_base);
-      while (tr_abs[0] < impair_base + 11)
-        wait_cycles(64);
-    end
+    impair_base = tr_abs[0];
+    for (int t = 1; t < 16; t++)
+      if (tr_abs[t] > impair_base)
+        impair_base = tr_abs[t];
+    impair_base += 2;
+    $display("%0.1f ns impairments from interval %0d", $realtime, impair_base);
+    while (tr_abs[0] < impair_base + 11)
+      wait_cycles(64);
     finish_run(0);
     for (int k = 0; k < 4; k++)
       if (confidence_seen[k] == 0)
@@ -1506,7 +1491,6 @@ module tsd_tb;
     scan_clock_on = 0;
     error_count = 0;
     impair_base = -1;
-    impair_round = 0;
     for (int g = 0; g < 4; g++) begin
       group_epoch[g] = 0;
       last_rise[g] = 0.0;

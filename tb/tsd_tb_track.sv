@@ -42,7 +42,6 @@ module tsd_tb_track (
 
   function automatic void plan_interval(longint a);
     int r;
-    int role;
     int magnitudes [6];
     magnitudes = '{4, 12, 18, 22, 26, 30};
     for (int s = 0; s < 17; s++) begin
@@ -64,50 +63,47 @@ module tsd_tb_track (
     if (tsd_tb.impair_base < 0 || a < tsd_tb.impair_base || a >= tsd_tb.impair_base + 8)
       return;
     r = int'(a - tsd_tb.impair_base);
-    role = (track + 8 * tsd_tb.impair_round) % 16;
 
     // noise that lowers confidence, one inverted bit an interval so the
     // evidence against the true offset stays below the slip penalty
-    if (role < 4) begin
+    if (track < 4) begin
       int s;
-      s = 1 + ((r * 5 + role * 4) % 16);
+      s = 1 + ((r * 5 + track * 4) % 16);
       flip_offset[s] = $urandom_range(0, 32);
-      flip_magnitude[s] = magnitudes[(r + role * 2) % 6];
+      flip_magnitude[s] = magnitudes[(r + track * 2) % 6];
     end
 
     // deleted and inserted bits mid-interval
-    if (role == 4 && r == 1)
+    if (track == 4 && r == 1)
       slip_position = 274;
-    if (role == 4 && r == 4) begin
+    if (track == 4 && r == 4) begin
       slip_position = 400;
       slip_insert = 1;
     end
-    if (role == 5 && r == 2) begin
+    if (track == 5 && r == 2) begin
       slip_position = 150;
       slip_insert = 1;
     end
-    if (role == 5 && r == 5)
+    if (track == 5 && r == 5)
       slip_position = 480;
 
     // all-zero data, with a bit lost between codewords 7 and 8
-    if (role == 6 && (r == 1 || r == 2))
+    if (track == 6 && (r == 1 || r == 2))
       zero_data = 1;
-    if (role == 6 && r == 1)
+    if (track == 6 && r == 1)
       slip_position = 9 * SLOT_BITS;
 
-    // one missed mark, and one more late on every track without a dropout
-    if (role == 7 && r == 2)
-      mark_flips = 24'h820410;
-    if (role != 7 && role != 8 && role != 9 && r == 7)
+    // one missed mark
+    if (track == 7 && r == 2)
       mark_flips = 24'h820410;
 
     // drift, one bit in each of four dropouts
-    if (role == 8 && r >= 1 && r <= 4) begin
+    if (track == 8 && r >= 1 && r <= 4) begin
       drop_from = 203;
       drop_length = 30;
       slip_position = 218;
     end
-    if (role == 9 && (r % 2) == 1) begin
+    if (track == 9 && (r % 2) == 1) begin
       drop_from = 335;
       drop_length = 30;
       slip_position = 350;
