@@ -453,9 +453,11 @@ registers.
   interval, or with the oldest whole interval the bank still holds (newest
   closed minus 14) when the first confirmed interval is older. The load
   takes 4 cycles.
-- The count field of an event word is OVERFLOW_COUNT minus the events still
-  waiting. Up to 255 events can wait. Reads are held for one cycle after
-  each discard.
+- An event word carries the discard number, counted from 1 after the core
+  reset and wrapping at 65536, from a counter that register writes never
+  clear. Up to 255 events can wait. If more would wait, later discards are
+  still counted in OVERFLOW_COUNT but send no event word, and the discard
+  numbers fall behind the count. Reads are held for one cycle after each discard.
 - A withdrawal also clears the writer's row bits. Writer state is cleared by
   ``grp_rst_n`` ANDed with the core reset leaf of its group.
 - The restart timer reads 0 in the first cycle after the release, and the
