@@ -7,3 +7,4 @@ group_place_2,tsd_group,958b64c,placement,0.056,0.000,,,,883640,tall outline 696
 group_cts_1,tsd_group,958b64c,clock tree,0.046,0.000,0.060,,,970437,grp_clk 2.169 to 2.470 ns (skew 0.301); core_clk 1.262 to 1.463 ns (skew 0.201); an attempt with repair_clock_nets gave skew 1.405 ns
 group_grt_1,tsd_group,958b64c,global route,-0.198,-0.459,0.050,0,,973309,-0.710 ns before repair on global-route parasitics; Metal2 75% used; one antenna left on grp_lock to the core-side synchronizer
 group_route_1,tsd_group,958b64c,detailed route,0.264,0.000,0.040,0,0,973315,extracted; sign-off shift hold -0.076 ns at grp_soft inputs and removal -0.023 ns at the reset synchronizers; functional mode met at every corner
+group_signoff_1,tsd_group,71bce9a,sign-off,0.011,,-0.076,,0,973310,FAIL: shift hold and removal; bench and power ran core_clk at the group period; merged Gray bit unlisted; coverage 89.95% branches; mutants 8 of 30; gatesim restart over budget; DRC and LVS pass
