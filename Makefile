@@ -14,7 +14,7 @@ SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 .PHONY: all synth floorplan place abstract group-synth group-floorplan group-place group-abstract \
-  group-cts group-route group-final group-views top-synth top-floorplan top-place top-cts top-route top-final top-views ci_place check_floorplan check-group check-top early FORCE
+  group-cts group-route group-final group-views group-picture top-synth top-floorplan top-place top-cts top-route top-final top-views ci_place check_floorplan check-group check-top early FORCE
 
 all: place abstract
 
@@ -95,6 +95,11 @@ $(GROUP)/tsd_group_func.sdc $(GROUP)/tsd_group_shift.sdc: $(GROUP)/%: constraint
 	cp $< $@
 group-views: $(GROUP_VIEWS) $(GROUP)/6_final.gds $(GROUP)/6_final.v $(GROUP)/6_final.spef \
   $(GROUP)/tsd_group_func.sdc $(GROUP)/tsd_group_shift.sdc
+
+# the picture in the documents, from the routed partition
+group-picture: $(GROUP)/6_final.gds
+	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd out=doc/images/tsd_group.png -rd width=300 -r scripts/layout_picture.py
 
 # top stages, in $(1), through placement, on the partition's abstract
 TOP_COMMON := flow/common.tcl constraints/tsd_top_func.sdc
