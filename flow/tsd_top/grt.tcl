@@ -56,7 +56,11 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 pin_access
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+# The corridor past the middle banks stays short of tracks (the route's record
+# gives the figures), so the global route leaves its last overflow to the
+# detailed router, which may detour beyond the guides.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 # repairs on global-route parasitics
 estimate_parasitics -global_routing
@@ -64,7 +68,7 @@ report_setup_by_clock 5
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 80
@@ -72,7 +76,7 @@ remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 
 # antennas, whose diodes go in before detailed routing
 repair_antennas -iterations 5 -ratio_margin 20

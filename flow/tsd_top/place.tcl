@@ -54,6 +54,28 @@ for {set track 0} {$track < 16} {incr track} {
   odb::dbRegion_destroy $region
 }
 
+# The read path's OR chain runs the length of the slot, and only the corridor
+# passes the bank rows, so the gates on each link (driver and loads) move into
+# the corridor at their height before legalization.
+set corridor_west 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tsd_group"} {
+    set corridor_west [expr {max($corridor_west, [[$inst getBBox] xMax])}]
+  }
+}
+set moved 0
+foreach net [$block getNets] {
+  if {![regexp {^chain_(in|out)\\\[(\d+)\\\]$} [$net getName] -> side bit]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set x [expr {int($corridor_west + (10 + ($bit % 48) * 1.7) * $dbu)}]
+    $inst setLocation $x [lindex [$inst getLocation] 1]
+    incr moved
+  }
+}
+puts "read chain gates in the corridor: $moved"
+
 # chains by location, four on core_clk
 stitch_chains core_clk {20 21 22 23} {}
 write_db $build/3_1_global.odb
