@@ -8,3 +8,5 @@ group_cts_1,tsd_group,958b64c,clock tree,0.046,0.000,0.060,,,970437,grp_clk 2.16
 group_grt_1,tsd_group,958b64c,global route,-0.198,-0.459,0.050,0,,973309,-0.710 ns before repair on global-route parasitics; Metal2 75% used; one antenna left on grp_lock to the core-side synchronizer
 group_route_1,tsd_group,958b64c,detailed route,0.264,0.000,0.040,0,0,973315,extracted; sign-off shift hold -0.076 ns at grp_soft inputs and removal -0.023 ns at the reset synchronizers; functional mode met at every corner
 group_signoff_1,tsd_group,71bce9a,sign-off,0.011,,-0.076,,0,973310,FAIL: shift hold and removal; bench and power ran core_clk at the group period; merged Gray bit unlisted; coverage 89.95% branches; mutants 8 of 30; gatesim restart over budget; DRC and LVS pass
+group_route_2,tsd_group,71bce9a,detailed route,0.279,0.000,0.040,0,0,973654,hold repair also against shift's input minimum and a delay cell on grp_rst_n; crossings +0.927; grp_clk 2.109 to 2.412 ns (skew 0.302); core_clk 1.253 to 1.451 ns (skew 0.198)
+group_signoff_2,tsd_group,7cc78c4,sign-off,0.028,,0.033,,0,973654,FAIL with every miss pending: coverage 89.95% branches, mutants 8 of 30 and 9 of 20, gatesim restart 115% on the synthesized netlist; slack 42 of 42, DRC, LVS, IR 0.26% pass
