@@ -85,7 +85,8 @@
       "+test=skew",
       "+test=slow",
       "+test=restart",
-      "+test=allstop"
+      "+test=allstop",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

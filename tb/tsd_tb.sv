@@ -90,6 +90,7 @@ module tsd_tb;
 
   // planned impairments
   longint       impair_base;
+  int           impair_round;
   longint       plant_abs [16];
   int           plant_slot [16];
   longint       acq_drop_abs [16];
@@ -104,6 +105,8 @@ module tsd_tb;
   bit           hist_slip [16][HISTORY];
   logic [15:0]  hist_flip [16][HISTORY];
   bit           hist_noisy [16][HISTORY];
+  bit           hist_lossy [16][HISTORY];
+  bit           hist_weak [16][HISTORY];
   longint       ready_abs [16];
   real          hist_mark_time [16][HISTORY];
   longint       first_after [16];
@@ -116,6 +119,9 @@ module tsd_tb;
   bit           group_enabled [4];
   int           epoch_end_cycles [4];
   int           lock_delay;
+  int           threshold_written;
+  int           group_threshold [4];
+  int           group_lock_delay [4];
   int           lock_delay_floor;
   int           groups_out;
 
@@ -237,6 +243,8 @@ module tsd_tb;
         hist_ok[t][h] = 0;
         hist_closed[t][h] = 0;
         hist_noisy[t][h] = 0;
+        hist_lossy[t][h] = 0;
+        hist_weak[t][h] = 0;
       end
       plant_abs[t] = -1;
       acq_drop_abs[t] = -1;
@@ -314,8 +322,12 @@ module tsd_tb;
     response_due = 0;
     lock_delay = LOCK_DELAY_RESET;
     lock_delay_floor = LOCK_DELAY_RESET;
-    for (int g = 0; g < 4; g++)
+    threshold_written = THRESHOLD_RESET;
+    for (int g = 0; g < 4; g++) begin
       group_enabled[g] = 1;
+      group_threshold[g] = THRESHOLD_RESET;
+      group_lock_delay[g] = LOCK_DELAY_RESET;
+    end
   endfunction
 
   task automatic reset_pulse(real low_ns);
@@ -349,6 +361,8 @@ module tsd_tb;
   task automatic lock_rise(int g);
     grp_lock[g] = 1'b1;
     last_rise[g] = $realtime;
+    group_threshold[g] = threshold_written;
+    group_lock_delay[g] = lock_delay;
     update_accept(g);
   endtask
 
@@ -393,6 +407,28 @@ module tsd_tb;
     return 0;
   endfunction
 
+  // A withdrawal needs a slip, a dropout, silence or two missed marks in a
+  // row, so only these excuse lost codewords.
+  function automatic bit loss_excused(int t, longint first, longint last);
+    for (longint a = first; a <= last + 1; a++)
+      if (hist_abs[t][hindex(a)] == a && (hist_lossy[t][hindex(a)] ||
+          (hist_weak[t][hindex(a)] && hist_abs[t][hindex(a - 1)] == a - 1 && hist_weak[t][hindex(a - 1)])))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit interval_lossy(int t, longint a);
+    int h;
+    h = hindex(a);
+    return hist_abs[t][h] == a && hist_lossy[t][h];
+  endfunction
+
+  function automatic bit interval_weak(int t, longint a);
+    int h;
+    h = hindex(a);
+    return hist_abs[t][h] == a && hist_weak[t][h];
+  endfunction
+
   function automatic bit interval_noisy(int t, longint a);
     int h;
     h = hindex(a);
@@ -425,7 +461,7 @@ module tsd_tb;
       $display("%0.1f ns codeword 0 of track 0, interval low bits %0d", $realtime, low_bits);
 
     // place the word in the interval sequence
-    if (event_pending) begin
+    if (event_pending && !jump_ok) begin
       a = event_abs;
       if (int'(a % 8) != low_bits || c != 0)
         fail($sformatf("first codeword after an event word is track %0d interval low bits %0d codeword %0d, expected interval %0d codeword 0",
@@ -480,7 +516,13 @@ module tsd_tb;
     if (hist_flip[t][h][c] && !parity_error && !(slip && confidence == 0))
       fail($sformatf("track %0d interval %0d codeword %0d: word with one inverted bit left without parity error (data %08h sent %08h slip %0d confidence %0d)",
                      t, a, c, data, hist_data[t][h][c], slip, confidence));
-    if (!interval_noisy(t, a - 1) && !hist_noisy[t][h] && !interval_noisy(t, a + 1)) begin
+    if (interval_weak(t, a + 1) && !interval_lossy(t, a) && !interval_lossy(t, a + 1) && !(slip && confidence == 0))
+      fail($sformatf("track %0d interval %0d codeword %0d: the next mark scored under the threshold, but the word left unflagged (slip %0d confidence %0d)",
+                     t, a, c, slip, confidence));
+
+    // A slip in the interval before is recentred at this interval's mark, so
+    // this interval must leave clean.
+    if (!hist_noisy[t][h] && !interval_noisy(t, a + 1)) begin
       strict_words++;
       if (slip || parity_error || confidence != 3 || data != hist_data[t][h][c])
         fail($sformatf("track %0d interval %0d codeword %0d: clean word left as data %08h slip %0d confidence %0d parity error %0d, sent %08h",
@@ -505,7 +547,7 @@ module tsd_tb;
         end else if (a < next_abs || (a == next_abs && c < next_cw)) begin
           fail($sformatf("track %0d repeated: interval %0d codeword %0d after interval %0d codeword %0d",
                          t, a, c, track_abs[t], track_cw[t]));
-        end else if (impaired_between(t, track_abs[t], a)) begin
+        end else if (loss_excused(t, track_abs[t], a)) begin
         end else if (drops_allowed) begin
           gap_words += (a - next_abs) * 16 + c - next_cw;
         end else begin
@@ -706,6 +748,8 @@ module tsd_tb;
   task automatic reg_write(logic [7:0] address, logic [31:0] value);
     logic [31:0] unused;
     command(OPCODE_WRITE, address, value, STATUS_DONE, 0, 0, 0, unused);
+    if (address == REG_THRESHOLD)
+      threshold_written = value[9:0];
     if (address == REG_LOCK_DELAY) begin
       lock_delay = value[15:0];
       if (lock_delay < lock_delay_floor)
@@ -721,6 +765,8 @@ module tsd_tb;
         end else if (!group_enabled[g] && value[g]) begin
           group_enabled[g] = 1;
           last_enable[g] = $realtime;
+          group_threshold[g] = threshold_written;
+          group_lock_delay[g] = lock_delay;
           update_accept(g);
         end
   endtask
@@ -792,6 +838,48 @@ module tsd_tb;
     end
   endtask
 
+  // The restart latency measured from the stream side: the first mark that
+  // starts after the release is the first interval acquisition can confirm,
+  // and its first word reaches the bank about 175 bits after the mark starts.
+  // Restarts where that mark is weak, impaired, planted or too close to the
+  // release to call are only reported.
+  task automatic restart_estimate(int g, int latency);
+    real release_time;
+    real bit_time;
+    real estimate;
+    bit sure;
+    release_time = max_real(max_real(last_rise[g], last_reset_release), last_enable[g]) + (group_lock_delay[g] + 3) * core_period;
+    bit_time = group_period[g] / (1.0 - valid_gap_pct / 100.0);
+    estimate = 0.0;
+    sure = 1;
+    for (int k = 0; k < 4; k++) begin
+      int t;
+      longint first;
+      real mark_time;
+      t = 4 * g + k;
+      first = -1;
+      mark_time = 0.0;
+      for (int h = 0; h < HISTORY; h++) begin
+        real m;
+        m = hist_mark_time[t][h];
+        if (hist_abs[t][h] >= 0 && m > release_time - 10 * bit_time && m < release_time + 5 * bit_time)
+          sure = 0;
+        if (hist_abs[t][h] >= 0 && m >= release_time + 5 * bit_time && (first < 0 || hist_abs[t][h] < first)) begin
+          first = hist_abs[t][h];
+          mark_time = m;
+        end
+      end
+      if (first < 0 || hist_weak[t][hindex(first)] || hist_lossy[t][hindex(first)] || !hist_ok[t][hindex(first)] ||
+          plant_abs[t] == first || acq_drop_abs[t] == first)
+        sure = 0;
+      else
+        estimate = max_real(estimate, (mark_time + RESTART_WRITE_BITS * bit_time - release_time) / core_period);
+    end
+    $display("  restart of group %0d estimated at %0.0f core cycles from the stream%s", g, estimate, sure ? "" : " (not checked)");
+    if (sure && (latency > estimate + RESTART_TOLERANCE || latency < estimate - RESTART_TOLERANCE))
+      fail($sformatf("RESTART_LATENCY of group %0d reads %0d core cycles, the stream gives %0.0f", g, latency, estimate));
+  endtask
+
   // Reads the group's restart latency and keeps the worst as a share of two
   // resync intervals at the group's clock.
   task automatic restart_figure(int g);
@@ -812,6 +900,7 @@ module tsd_tb;
       $display("  track %0d: first interval released %0d, its mark %0.0f bits after the release estimate",
                t, first_after[t], (hist_mark_time[t][hindex(first_after[t])] - release_time) / group_period[g]);
     end
+    restart_estimate(g, value[15:0]);
     if (value[15:0] == 0)
       fail($sformatf("restart latency of group %0d reads 0 after the group came back", g));
     if (pct > 100.0)
@@ -1313,12 +1402,31 @@ module tsd_tb;
         fail($sformatf("OVERFLOW_COUNT reads %0d, the event words numbered %0d discards since it was cleared",
                        value[15:0], numbered));
     end
+    reg_check(REG_SKEW_COUNT, 0, 32'hffff);
+
+    // Every group leaves while event words wait, and group 3 alone comes
+    // back. The read position cannot load until the events have left, so
+    // group 3 writes more than 14 intervals past its first confirmed one and
+    // the load must start at the oldest whole interval its banks still hold.
+    // Its other tracks may then be dropped for skew and rejoin.
+    ready_mode = READY_LOW;
+    wait_cycles(16 * 415);
+    for (int g = 0; g < 4; g++)
+      lock_fall(g);
+    repeat (40) @(posedge grp_clk[3]);
+    lock_rise(3);
+    wait_cycles(19 * 415);
+    ready_mode = READY_HIGH;
+    wait_tracks(16'hf000, 4 * interval_time(3), "group 3 after a stall with every other group out");
+    for (int g = 0; g < 3; g++)
+      lock_rise(g);
+    wait_tracks(16'h0fff, 6 * interval_time(0), "groups 0 to 2 after the stall");
+
     reg_read(REG_DROP_COUNT, drops);
     reg_read(REG_LOST_COUNT, lost);
     $display("DROP_COUNT %0d, LOST_COUNT %0d, codewords missing on the stream %0d", drops[15:0], lost[15:0], gap_words);
     if (gap_words > drops[15:0] + lost[15:0])
       fail("more codewords missing than dropped and lost");
-    reg_check(REG_SKEW_COUNT, 0, 32'hffff);
     finish_run(0, 1);
   endtask
 
@@ -1327,14 +1435,28 @@ module tsd_tb;
     start_run();
     bring_up();
     wait_tracks(16'hffff, 6 * interval_time(0), "start");
-    impair_base = tr_abs[0];
-    for (int t = 1; t < 16; t++)
-      if (tr_abs[t] > impair_base)
-        impair_base = tr_abs[t];
-    impair_base += 2;
-    $display("%0.1f ns impairments from interval %0d", $realtime, impair_base);
-    while (tr_abs[0] < impair_base + 11)
-      wait_cycles(64);
+
+    // The second round moves the impairments eight tracks on and reacquires
+    // every track with a false mark ahead of the true one. The false mark
+    // takes the first candidate slot, so the impairments meet both slots.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        fork
+          restart_group(0, 0, 30, 1, 0);
+          restart_group(1, 0, 30, 1, 0);
+          restart_group(2, 0, 30, 1, 0);
+          restart_group(3, 0, 30, 1, 0);
+        join
+      impair_base = tr_abs[0];
+      for (int t = 1; t < 16; t++)
+        if (tr_abs[t] > impair_base)
+          impair_base = tr_abs[t];
+      impair_base += 2;
+      impair_round = round;
+      $display("%0.1f ns impairments from interval %0d", $realtime, impair_base);
+      while (tr_abs[0] < impair_base + 11)
+        wait_cycles(64);
+    end
     finish_run(0);
     for (int k = 0; k < 4; k++)
       if (confidence_seen[k] == 0)
@@ -1464,6 +1586,23 @@ module tsd_tb;
     finish_run(1);
   endtask
 
+  // Capture mode: scan_mode high and scan_en low put every domain on
+  // scan_clk, so the bench's own clocks run at its period and phase. Group
+  // resets follow rst_n, so the groups keep the reset threshold.
+  task automatic test_scan();
+    core_period = 20.0;
+    group_period = '{20.0, 20.0, 20.0, 20.0};
+    scan_mode = 1'b1;
+    scan_clock_on = 1;
+    init_tracks(300, 60);
+    start_run();
+    lock_delay_floor = 0;
+    for (int g = 0; g < 4; g++)
+      lock_rise(g);
+    wait_tracks(16'hffff, 10 * interval_time(0), "start in capture mode");
+    finish_run(1);
+  endtask
+
   // main
 
   initial begin
@@ -1491,17 +1630,21 @@ module tsd_tb;
     scan_clock_on = 0;
     error_count = 0;
     impair_base = -1;
+    impair_round = 0;
     for (int g = 0; g < 4; g++) begin
       group_epoch[g] = 0;
       last_rise[g] = 0.0;
       last_enable[g] = 0.0;
       accept_from[g] = 0.0;
       group_enabled[g] = 1;
+      group_threshold[g] = THRESHOLD_RESET;
+      group_lock_delay[g] = LOCK_DELAY_RESET;
       epoch_end_cycles[g] = 0;
     end
     last_reset_release = 0.0;
     lock_delay = LOCK_DELAY_RESET;
     lock_delay_floor = LOCK_DELAY_RESET;
+    threshold_written = THRESHOLD_RESET;
     groups_out = 0;
     cursor_valid = 0;
     cursor_abs = 0;
@@ -1586,6 +1729,7 @@ module tsd_tb;
       "slow": test_slow();
       "restart": test_restart();
       "allstop": test_allstop();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -34,6 +34,11 @@ package tsd_tb_pkg;
   // these levels fill both candidate slots with false hits.
   localparam int THRESHOLD_PROGRAMMED = 20 * (MAGNITUDE_LOW + MAGNITUDE_HIGH) / 2;
 
+  // restart latency check, bits from a mark to its first bank write and the
+  // core cycles allowed either side of the estimate
+  localparam real RESTART_WRITE_BITS = 175.0;
+  localparam real RESTART_TOLERANCE = 40.0;
+
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_BAD_OPCODE = 2'd1;
   localparam logic [1:0] STATUS_UNKNOWN_ADDRESS = 2'd2;

@@ -22,6 +22,7 @@ module tsd_tb_track (
   int           drop_from;
   int           drop_length;
   logic [23:0]  mark_flips;
+  bit           mark_close;
   bit           zero_data;
   bit           mark_pending;
   int           mark_score;
@@ -34,6 +35,13 @@ module tsd_tb_track (
       tsd_tb.hist_noisy[track][h] = 1;
   endfunction
 
+  function automatic void mark_lossy(longint a);
+    int h;
+    h = int'(a % HISTORY);
+    if (tsd_tb.hist_abs[track][h] == a)
+      tsd_tb.hist_lossy[track][h] = 1;
+  endfunction
+
   // judged when the first mark bit is sampled, half a period after it is driven
   function automatic bit accepted();
     return tsd_tb.grp_lock[group] && tsd_tb.rst_n && tsd_tb.group_enabled[group] &&
@@ -42,6 +50,7 @@ module tsd_tb_track (
 
   function automatic void plan_interval(longint a);
     int r;
+    int role;
     int magnitudes [6];
     magnitudes = '{4, 12, 18, 22, 26, 30};
     for (int s = 0; s < 17; s++) begin
@@ -53,6 +62,7 @@ module tsd_tb_track (
     drop_from = -1;
     drop_length = 0;
     mark_flips = '0;
+    mark_close = 0;
     zero_data = 0;
 
     if (tsd_tb.acq_drop_abs[track] == a) begin
@@ -63,47 +73,57 @@ module tsd_tb_track (
     if (tsd_tb.impair_base < 0 || a < tsd_tb.impair_base || a >= tsd_tb.impair_base + 8)
       return;
     r = int'(a - tsd_tb.impair_base);
+    role = (track + 8 * tsd_tb.impair_round) % 16;
 
     // noise that lowers confidence, one inverted bit an interval so the
     // evidence against the true offset stays below the slip penalty
-    if (track < 4) begin
+    if (role < 4) begin
       int s;
-      s = 1 + ((r * 5 + track * 4) % 16);
+      s = 1 + ((r * 5 + role * 4) % 16);
       flip_offset[s] = $urandom_range(0, 32);
-      flip_magnitude[s] = magnitudes[(r + track * 2) % 6];
+      flip_magnitude[s] = magnitudes[(r + role * 2) % 6];
     end
 
     // deleted and inserted bits mid-interval
-    if (track == 4 && r == 1)
+    if (role == 4 && r == 1)
       slip_position = 274;
-    if (track == 4 && r == 4) begin
+    if (role == 4 && r == 4) begin
       slip_position = 400;
       slip_insert = 1;
     end
-    if (track == 5 && r == 2) begin
+    if (role == 5 && r == 2) begin
       slip_position = 150;
       slip_insert = 1;
     end
-    if (track == 5 && r == 5)
+    if (role == 5 && r == 5)
       slip_position = 480;
+    if ((role < 4 || role >= 10) && r == 1)
+      slip_position = 100 + 23 * role;
+    if ((role < 4 || role >= 10) && r == 4) begin
+      slip_position = 120 + 19 * role;
+      slip_insert = 1;
+    end
 
     // all-zero data, with a bit lost between codewords 7 and 8
-    if (track == 6 && (r == 1 || r == 2))
+    if (role == 6 && (r == 1 || r == 2))
       zero_data = 1;
-    if (track == 6 && r == 1)
+    if (role == 6 && r == 1)
       slip_position = 9 * SLOT_BITS;
 
-    // one missed mark
-    if (track == 7 && r == 2)
+    // A mark scoring two under the threshold, from magnitudes whose sum is
+    // four over it, so a score off by two in either sum shows.
+    if (role == 7 && r == 2)
+      mark_close = 1;
+    if (role != 7 && role != 8 && role != 9 && r == 7)
       mark_flips = 24'h820410;
 
     // drift, one bit in each of four dropouts
-    if (track == 8 && r >= 1 && r <= 4) begin
+    if (role == 8 && r >= 1 && r <= 4) begin
       drop_from = 203;
       drop_length = 30;
       slip_position = 218;
     end
-    if (track == 9 && (r % 2) == 1) begin
+    if (role == 9 && (r % 2) == 1) begin
       drop_from = 335;
       drop_length = 30;
       slip_position = 350;
@@ -136,8 +156,10 @@ module tsd_tb_track (
     tsd_tb.hist_slip[track][h] = slip_position >= 0;
     tsd_tb.hist_flip[track][h] = flips;
     tsd_tb.hist_noisy[track][h] = (slip_position >= 0) || (flips != 0) || (drop_from >= 0) ||
-                                  (mark_flips != 0) || tsd_tb.silent[track];
-    if (mark_flips != 0)
+                                  (mark_flips != 0) || mark_close || tsd_tb.silent[track];
+    tsd_tb.hist_lossy[track][h] = (slip_position >= 0) || (drop_from >= 0) || tsd_tb.silent[track];
+    tsd_tb.hist_weak[track][h] = 0;
+    if (mark_flips != 0 || mark_close)
       mark_noisy(abs_index - 1);
 
     bits = interval_bits(abs_index[7:0], data);
@@ -213,11 +235,18 @@ module tsd_tb_track (
     end
     if (drop_from >= 0 && pos >= drop_from && pos < drop_from + drop_length)
       magnitude = 0;
+    if (mark_close && pos < 24) begin
+      magnitude = (pos == 11) ? 3 : (pos < 17) ? 19 : 18;
+      hard = SYNC_MARK[23 - pos] ^ (pos == 11);
+    end
     if (tsd_tb.silent[track]) begin
       magnitude = 0;
       mark_noisy(abs_index);
-      if (pos < SLOT_BITS)
+      mark_lossy(abs_index);
+      if (pos < SLOT_BITS) begin
         mark_noisy(abs_index - 1);
+        mark_lossy(abs_index - 1);
+      end
     end
 
     // A mark whose agreement score stays under the threshold counts as
@@ -225,8 +254,9 @@ module tsd_tb_track (
     if (pos < 24) begin
       mark_score += (hard == SYNC_MARK[23 - pos]) ? magnitude : -magnitude;
       mark_bits++;
-      if (pos == 23 && mark_bits == 24 && mark_score < THRESHOLD_PROGRAMMED) begin
+      if (pos == 23 && mark_bits == 24 && mark_score < tsd_tb.group_threshold[group]) begin
         tsd_tb.weak_marks++;
+        tsd_tb.hist_weak[track][int'(abs_index % HISTORY)] = 1;
         mark_noisy(abs_index);
         mark_noisy(abs_index - 1);
       end
@@ -284,6 +314,7 @@ module tsd_tb_track (
     drop_from = -1;
     drop_length = 0;
     mark_flips = '0;
+    mark_close = 0;
     zero_data = 0;
     mark_pending = 0;
     mark_score = 0;
