@@ -10,3 +10,4 @@ group_route_1,tsd_group,958b64c,detailed route,0.264,0.000,0.040,0,0,973315,extr
 group_signoff_1,tsd_group,71bce9a,sign-off,0.011,,-0.076,,0,973310,FAIL: shift hold and removal; bench and power ran core_clk at the group period; merged Gray bit unlisted; coverage 89.95% branches; mutants 8 of 30; gatesim restart over budget; DRC and LVS pass
 group_route_2,tsd_group,71bce9a,detailed route,0.279,0.000,0.040,0,0,973654,hold repair also against shift's input minimum and a delay cell on grp_rst_n; crossings +0.927; grp_clk 2.109 to 2.412 ns (skew 0.302); core_clk 1.253 to 1.451 ns (skew 0.198)
 group_signoff_2,tsd_group,7cc78c4,sign-off,0.028,,0.033,,0,973654,FAIL with every miss pending: coverage 89.95% branches, mutants 8 of 30 and 9 of 20, gatesim restart 115% on the synthesized netlist; slack 42 of 42, DRC, LVS, IR 0.26% pass
+group_eco_1,tsd_group,4e79f80,ECO,0.279,0.000,0.040,,221457,,nothing to repair; the router took up the whole design and stopped with DRT-1010 on the east-edge pin wires; stage taken out of the flow
