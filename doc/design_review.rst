@@ -38,7 +38,8 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - The FIFO word carries the close status of the previous interval. The
        bank writer keeps the first confirmed interval per track, and the
        release and join rules read it.
-     - ``test=workload`` restarts at random phases, ``test=false_mark``.
+     - ``test=workload`` restarts at random phases, and ``test=restart``
+       with false marks planted ahead of the true one.
    * - 3
      - A mismatch-cost score takes a cleared window after reset or flush as
        a mark, so confirmation fails and the first good write lands near bit
@@ -48,15 +49,16 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        starts only after 24 valid bits since reset or flush. Restart latency
        is timed to the first write of a word from a later-confirmed
        interval.
-     - ``test=false_mark`` (release-phase sweep, cleared window, 30-bit
-       dropout during acquisition) with the restart figure.
+     - ``test=restart`` (release phases swept from 0 to 105 bits after a
+       mark, 30-bit dropouts during acquisition) with the restart figure.
    * - 4
      - One false hit in random data makes the track tentative on the wrong
        mark, and the first good write lands at 106% to 156% of the budget.
      - serious
      - Acquisition keeps searching while a candidate is open, with two
        candidate slots, and confirms whichever repeats with index plus one.
-     - ``test=false_mark`` at 180 MHz and 45 MHz group clocks.
+     - ``test=restart`` at 180 MHz and ``test=slow`` at 45 MHz, both with
+       false marks planted in codeword data ahead of the true mark.
    * - 5
      - The trellis sees evidence only at the mark, so a bit deleted in
        codeword 5 leaves words 5 to 15 cut one bit off, about half with good
@@ -65,15 +67,17 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - Branch metrics add each offset's soft parity cost at its slot end,
        states exchange once per slot, and the framer cuts D slots late along
        the traced-back path, flagging the first word cut at a new offset.
-     - ``test=slips`` against the model's slip cases.
+     - ``test=slips`` (deleted and inserted bits mid-interval) and the
+       lane-against-model comparisons of the RTL.
    * - 6
      - Confidence codes 2 and 3 never occur when neighbours exchange every
        bit, because the margin is then at most P.
      - moderate
      - Exchange once per slot, margin taken before the exchange, thresholds
        at P, P/2 and P/4, checked on the model.
-     - ``test=slips`` coverage of all four codes and the model's code
-       distribution.
+     - The model's code distribution. The bench checks confidence 3 on
+       clean words and confidence 0 on suspect intervals, but has no
+       coverage point on codes 1 and 2.
    * - 7
      - Scan shift resets come from a scan flop: a 0011 flush clears every
        partition chain, and the core-side lock synchronizer holds every
@@ -117,7 +121,7 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - With no active track, the read position is loaded with the first
        confirmed interval of the lowest-numbered confirmed track, codeword
        0, and that track is activated.
-     - ``test=all_stop`` and the aligner model's case.
+     - ``test=allstop`` and the aligner model's case.
    * - S2
      - Parity cannot place a slip inside an interval. With all-zero data a
        bit lost between codewords 7 and 8 leaves later words cut at the old
@@ -135,7 +139,8 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - Each candidate slot has its own trellis, decision and framer state.
        A word of one slot written to the row of the other's interval marks
        that interval bad (close status 01).
-     - ``test=false_mark`` and the model's restart sweep.
+     - ``test=restart`` and the second round of ``test=slips``, with a false
+       mark ahead of the true one, and the model's restart sweep.
    * - S4
      - A confirmed track that drifts beyond the trellis range is never
        recentred or reacquired.
@@ -143,7 +148,9 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - After every surviving mark check the traced-back offset becomes the
        nominal boundary. After a set number of missed marks the slot is
        withdrawn and acquisition restarts.
-     - ``test=drift`` and the model's drift case.
+     - The model's drift case (four one-bit dropouts, 12 of 12 words
+       framed) and the lane-against-model comparisons. The bench has no
+       drift run yet, which is listed as open.
    * - S5
      - With three interval bits in the output word, eight discarded intervals
        are invisible to the formatter.
