@@ -11,3 +11,12 @@ group_signoff_1,tsd_group,71bce9a,sign-off,0.011,,-0.076,,0,973310,FAIL: shift h
 group_route_2,tsd_group,71bce9a,detailed route,0.279,0.000,0.040,0,0,973654,hold repair also against shift's input minimum and a delay cell on grp_rst_n; crossings +0.927; grp_clk 2.109 to 2.412 ns (skew 0.302); core_clk 1.253 to 1.451 ns (skew 0.198)
 group_signoff_2,tsd_group,7cc78c4,sign-off,0.028,,0.033,,0,973654,FAIL with every miss pending: coverage 89.95% branches, mutants 8 of 30 and 9 of 20, gatesim restart 115% on the synthesized netlist; slack 42 of 42, DRC, LVS, IR 0.26% pass
 group_eco_1,tsd_group,4e79f80,ECO,0.279,0.000,0.040,,221457,,nothing to repair; the router took up the whole design and stopped with DRT-1010 on the east-edge pin wires; stage taken out of the flow
+top_cts_1,tsd_top,6900614,clock tree,0.056,0.000,0.050,,,,first slot and views; tree builder skipped every lane tap (CTS-0105); top registers 1.53 to 5.23 ns
+top_cts_2,tsd_top,3710b28,clock tree,0.055,0.000,0.040,,,,per-branch balance; top registers 3.64 to 4.05 ns; partitions' registers 3.83 to 3.90 ns; banks 0.6 ns ahead
+top_grt_1,tsd_top,6900614,global route,,,,not finished,,,no bands; logic drawn to the middle of the slot; stopped at the 35th extra iteration
+top_grt_2,tsd_top,e27a49f,global route,,,,25884,,,bands straddling the banks; 14482 overflows across banks; diagnostic route with three iterations
+top_place_2,tsd_top,a75cda1,placement,0.069,0.000,,,,,derived slot 1427.04 x 8565.90 um from the routed partition's abstract
+top_cts_3,tsd_top,a75cda1,clock tree,0.036,0.000,0.050,,,,top registers 3.94 to 4.65 ns; partitions' registers 4.17 to 4.45 ns (pin plus view)
+top_grt_3,tsd_top,a75cda1,global route,-4.586,-882.672,,6264,,,read OR chain detouring around seven bank rows; stopped in setup repair
+top_place_3,tsd_top,8b93273,placement,-1.939,-1.971,,,,,OR chain gates in the corridor; worst is flag bit 35 of the chain from track 0
+top_cts_4,tsd_top,8b93273,clock tree,-2.265,-2.491,0.050,,,,same flag-bit chain; 930 hold buffers
