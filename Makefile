@@ -202,3 +202,21 @@ scan_sim:
 	scripts/scan_shift_sim.sh
 four_state:
 	scripts/four_state_sim.sh
+
+# every level to GDS, then the sign-off command on each level and the own checks;
+# every step runs, and the target fails at the end if any failed
+.PHONY: signoff
+signoff: group-views top-views
+	status=0; \
+	signoff run signoff/tsd_group.toml --out build/signoff_group || status=1; \
+	signoff run signoff/tsd_top.toml --out build/signoff_top || status=1; \
+	scripts/scan_shift_sim.sh || status=1; \
+	scripts/four_state_sim.sh || status=1; \
+	for corner in slow fast; do for mode in func shift; do \
+	  TSD_MODE=$$mode TSD_CORNER=$$corner sta -exit scripts/flat_timing.tcl \
+	    > build/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
+	done; done; \
+	for corner in slow fast; do \
+	  TSD_CORNER=$$corner sta -exit scripts/clock_report.tcl > build/clock_$${corner}.log 2>&1 || status=1; \
+	done; \
+	exit $$status
