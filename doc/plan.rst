@@ -527,6 +527,30 @@ stage, passes ``rst_n`` directly. Every clock gate's test enable is
 ``scan_en``. Chains never mix clock domains and never end on a
 synchronizer's first stage.
 
+Top clock tree
+--------------
+
+``core_clk`` enters at the middle of the east edge and is buffered into the
+corridor, where the top's clock multiplexer sits at the middle of the slot.
+Behind the multiplexer a trunk runs north and south along the corridor as a
+balanced binary tree of repeaters (at most 560 um apart) to one tap per
+lane, so every tap is reached by the same number of stages over the same
+length of wire. ``core_clk`` and ``scan_clk`` reach the partitions by
+branches of the same shape, one node between each pair of partitions and
+legs of equal length to their pins. Each ``grp_clk`` goes from its west pin
+through one buffer to its partition.
+
+Below each tap the local tree serves the lane's registers. The lane's clock
+gates hang on the tap through their own buffer, so gated and free registers
+leave the tap level, and each bank's clock pin has a buffer of its own on the
+tap. Delay cells in front of every branch then bring the middle of its
+registers' arrivals to the latest branch, a partition's pin to that time
+less the internal latency of its view, and a bank's clock pin to that time
+less 0.6 ns. The banks therefore take their clock 0.6 ns ahead of the
+registers that write them, which covers most of their write hold and gives
+the read path the same margin. The clock nets keep the Liberty fanout limit
+of 8.
+
 Floorplan
 =========
 
