@@ -654,6 +654,16 @@ Clock trees
   Group clocks need insertion under 4.6 ns and skew under 0.6 ns per
   partition. core_clk needs insertion under 5.1 ns and skew under 0.8 ns
   over the slot, including the partitions' internal core_clk branches.
+  In the partition, each clock multiplexer drives a tree from the centre of
+  its registers, and each clock gate sits at the centre of the registers it
+  drives, with leaves of at most eight sinks. The grp_clk tree spans the
+  whole partition and reaches its registers at about 2.2 ns at the slow
+  corner. The core_clk branch only serves the FIFO read sides and the lock
+  synchronizer along the east edge, so it is about 0.9 ns shorter (about
+  1.3 ns), which the top's tree takes from the partition's timing views. In
+  shift, the scan_clk branch to the core_clk multiplexer carries delay cells
+  that make up that difference, so both domains are clocked together from
+  scan_clk.
 
 Reset
   The core reset release is carried along the strip by pipeline stages, so

@@ -46,3 +46,7 @@ checks passed           19               24
 
 The figures of this run are kept in the record of sign-off figures
 (runs/signoff.csv), written by the run itself with ``--record``.
+
+A third whole run on the same layout, with the pending list committed,
+read ``SIGNOFF OPEN tsd_group (not signed off): 25 passed; open: coverage,
+mutants, gatesim`` in 20 minutes, and its figures matched the record.

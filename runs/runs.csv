@@ -20,3 +20,4 @@ top_cts_3,tsd_top,a75cda1,clock tree,0.036,0.000,0.050,,,,top registers 3.94 to 
 top_grt_3,tsd_top,a75cda1,global route,-4.586,-882.672,,6264,,,read OR chain detouring around seven bank rows; stopped in setup repair
 top_place_3,tsd_top,8b93273,placement,-1.939,-1.971,,,,,OR chain gates in the corridor; worst is flag bit 35 of the chain from track 0
 top_cts_4,tsd_top,8b93273,clock tree,-2.265,-2.491,0.050,,,,same flag-bit chain; 930 hold buffers
+group_signoff_3,tsd_group,838ee66,sign-off,0.028,,0.033,,0,973654,OPEN: 25 passed; coverage, mutants and gatesim open on the pending list; record 17 of 17 within 2%
