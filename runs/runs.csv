@@ -21,3 +21,4 @@ top_grt_3,tsd_top,a75cda1,global route,-4.586,-882.672,,6264,,,read OR chain det
 top_place_3,tsd_top,8b93273,placement,-1.939,-1.971,,,,,OR chain gates in the corridor; worst is flag bit 35 of the chain from track 0
 top_cts_4,tsd_top,8b93273,clock tree,-2.265,-2.491,0.050,,,,same flag-bit chain; 930 hold buffers
 group_signoff_3,tsd_group,838ee66,sign-off,0.028,,0.033,,0,973654,OPEN: 25 passed; coverage, mutants and gatesim open on the pending list; record 17 of 17 within 2%
+top_read_stage_trial,tsd_top,uncommitted,bench,,,,,,,four registered quarter chains: bench 16 of 18 (a spurious output overflow in the skew run and a restart register mismatch in the workload); not landed
