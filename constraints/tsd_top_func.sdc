@@ -49,7 +49,8 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {out_valid out_data[*] cmd_re
 # core_clk), then four top chains. A partition's scan outputs leave a register
 # behind its own clock tree of about 2.3 ns, and the group clocks reach no
 # register of the top, so their budget counts from the ideal edge. They are
-# read only in shift, so in this mode they are held to one cycle.
+# read only in shift, but they keep the budget of the functional chain
+# ports, so the path from the partition's last flop to the pin stays timed.
 foreach group {0 1 2 3} {
   set group_edge [at_mean_arrival grp_clk$group]
   for {set chain [expr {5 * $group}]} {$chain < 5 * $group + 5} {incr chain} {
@@ -57,7 +58,7 @@ foreach group {0 1 2 3} {
     set budget [expr {$chain % 5 == 4 ? 3.4 : 2.2}]
     set_input_delay {*}$edge -max $budget [get_ports "scan_in[$chain]"]
     set_input_delay {*}$edge -min 0.0 [get_ports "scan_in[$chain]"]
-    set_output_delay {*}$edge -max 0.0 [get_ports "scan_out[$chain]"]
+    set_output_delay {*}$edge -max $budget [get_ports "scan_out[$chain]"]
     set_output_delay {*}$edge -min 0.0 [get_ports "scan_out[$chain]"]
   }
 }

@@ -17,12 +17,12 @@ sdc = ["constraints/tsd_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsd_top_shift.sdc"]
 
-# scan ports in functional mode, against their chain's clock; the outputs are read only in shift
+# scan ports in functional mode, against their chain's clock, as at the partition
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 2.2]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 2.2]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
