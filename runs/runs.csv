@@ -22,3 +22,4 @@ top_place_3,tsd_top,8b93273,placement,-1.939,-1.971,,,,,OR chain gates in the co
 top_cts_4,tsd_top,8b93273,clock tree,-2.265,-2.491,0.050,,,,same flag-bit chain; 930 hold buffers
 group_signoff_3,tsd_group,838ee66,sign-off,0.028,,0.033,,0,973654,OPEN: 25 passed; coverage, mutants and gatesim open on the pending list; record 17 of 17 within 2%
 top_read_stage_trial,tsd_top,uncommitted,bench,,,,,,,four registered quarter chains: bench 16 of 18 (a spurious output overflow in the skew run and a restart register mismatch in the workload); not landed
+top_grt_4,tsd_top,fd648a7,global route,-1.071,-1.7,0.050,8248,,,after repair; two flag bits of the read OR chain left; before repair -2.850 (writer to sequencer restart records); clock NDRs taken off after the router dropped them one round at a time

@@ -57,6 +57,13 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 pin_access
 
+# The tree's root nets carry a double-spacing rule. Over the corridor the
+# router then drops it one net at a time, each after a full round of
+# congestion iterations, so the rules come off before routing.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 # The corridor past the middle banks stays short of tracks (the route's record
 # gives the figures), so the global route leaves its last overflow to the
 # detailed router, which may detour beyond the guides.
