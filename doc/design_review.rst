@@ -130,7 +130,8 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - An interval is released only after its closing mark. If the offsets
        at its two marks differ, every word of it leaves with the slip flag
        and confidence 0 (close status 11).
-     - ``test=slips`` all-zero case and the model's case.
+     - ``test=slips`` (all-zero data with a bit lost between codewords 7
+       and 8) and the model's case.
    * - S3
      - Two open candidates sharing one trellis and framer: a false mark at
        bit 450 holds the framer until about bit 1,035, and the true
@@ -148,9 +149,9 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - After every surviving mark check the traced-back offset becomes the
        nominal boundary. After a set number of missed marks the slot is
        withdrawn and acquisition restarts.
-     - The model's drift case (four one-bit dropouts, 12 of 12 words
-       framed) and the lane-against-model comparisons. The bench has no
-       drift run yet, which is listed as open.
+     - ``test=slips`` (one track slips one bit in each of four dropouts),
+       the model's drift case (12 of 12 words framed) and the
+       lane-against-model comparisons.
    * - S5
      - With three interval bits in the output word, eight discarded intervals
        are invisible to the formatter.

@@ -62,8 +62,9 @@ Closed:
   depth, the confidence thresholds and the threshold rule. The RTL lanes
   match it word for word in unit comparisons.
 - Full RTL of both levels, and a self-checking testbench of ten runs from
-  the specification, passing in 21.8 s with line coverage 100% and branch
-  coverage 98.5% at the top.
+  the specification, passing in 21.8 s (commit 15a1cbe). Coverage at the top
+  was 100% of lines and 98.5% of branches on the nine-run bench of commit
+  4b8cb18.
 - Partition: synthesis, floorplan, scan, grid, placement, clock tree,
   routing, GDS and hand-off views. Its sign-off reads OPEN, with timing in
   both modes at every corner, DRC, LVS, antennas, IR drop, equivalence and
@@ -94,9 +95,8 @@ Open (each with its figure in `signoff/pending`):
   and the RTL follows it.
 - Two slips that cancel inside one interval leave it closed clean with
   wrongly cut words (a known limit, Parlance-TSD specification, Mark check).
-- The bench has no drift run (second review case S4 is covered by the model
-  and the lane comparisons only), and no coverage point on confidence codes
-  1 and 2.
+- The bench has no coverage point on confidence codes 1 and 2, which only
+  the model's distribution shows.
 - RTL freeze is not declared.
 
 ## Using the repository
