@@ -31,9 +31,9 @@ sign-off.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, func | >= 0 ns | +0.028 ns | -2.265 ns after the clock tree (`top_cts_4`), read-path or-chain |
+| setup, slow corner, 5% OCV, func | >= 0 ns | +0.028 ns | -1.071 ns at global route after repair (`top_grt_4`), read-path or-chain |
 | setup, slow corner, shift | >= 0 ns | +4.355 ns | not run |
-| hold, slow and fast, both modes | >= 0 ns | +0.033 ns (fast) | +0.050 ns in the flow after the tree (`top_cts_4`), not signed off |
+| hold, slow and fast, both modes | >= 0 ns | +0.033 ns (fast) | +0.050 ns in the flow at global route (`top_grt_4`), not signed off |
 | recovery and removal | >= 0 ns | met (sign-off slack check) | not run |
 | uncertainty 170 / 225 / 600 ps setup, 50 ps hold | in the SDC | sdc check passes | early sdc check passes |
 | group-clock skew | <= 0.6 ns | 0.30 ns (flow, `group_cts_1`) | not measured flat |
@@ -73,17 +73,21 @@ Closed:
   high, and the four-state reset run (`make scan_sim`, `make four_state`).
 - CI (`scripts/ci.sh`): sign-off of sources, bench and mutants, the
   partition through global placement, the floorplan check and the early
-  constraint checks of both levels.
+  constraint checks of both levels. Its last run on a clean clone passed in
+  14 minutes (mutants reported open against the pending list).
 
 Open (each with its figure in `signoff/pending`):
 
-- Top setup: -2.265 ns after the clock tree on the read path's or-chain,
-  which spans 4.3 mm in one cycle. A quarter-point stage was tried and not
-  landed (`runs/top_read_stage_trial.rst`).
-- Top routing: the last global route left 6,264 overflows near the middle
-  bank rows. So the top has no GDS, and none of its layout, timing or deck
-  checks has run. Flat timing and the clock report have not run on a routed
-  top.
+- Top setup: -1.071 ns at global route after repair on flag bits of the
+  read path's or-chain, which spans 4.3 mm in one cycle. A quarter-point
+  stage was tried and not landed (`runs/top_read_stage_trial.rst`). The
+  partition scan outputs now carry the 2.2 ns functional budget, which the
+  top's runs did not yet see, so grp_clk may miss on them at the top.
+- Top routing: the last global route (`top_grt_4`) left 8,248 overflows,
+  mostly vertical across the banks and around bank 7 (review finding 9).
+  So the top has no GDS, and none of its layout, timing or deck checks has
+  run. Flat timing and the clock report have not run on a routed top, and
+  `make signoff` has not been run whole.
 - Mutants: the top's bench catches 22 of 30 (bar 26) and 12 of 20 in control
   logic (bar 14). The partition, tested where it stands, shows 8 of 30 and
   9 of 20. Its branch coverage is 89.95% against 90%.
