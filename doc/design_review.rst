@@ -23,7 +23,7 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        core cycles, so 4 credits give at most 800 words per 1,000 cycles, and
        a registered out_ready alone caps the stream at 500.
      - serious
-     - Eight buffer entries and credits against a loop of six cycles.
+     - Sixteen buffer entries and credits against a loop of seven cycles.
        out_valid and out_data come from registers, and out_ready drives the
        pop and credit return through a few gates.
      - ``test=workload`` figure drain_words_per_kcycle (must read 1,000),

@@ -34,7 +34,7 @@ module tsd_aligner (
   output logic        lost_event
 );
 
-  localparam logic [3:0] CREDITS = 4'd8;
+  localparam logic [4:0] CREDITS = 5'd16;
 
   // status registers at the middle of the strip
   logic [15:0] ready_now_q;
@@ -60,7 +60,7 @@ module tsd_aligner (
   logic        status_valid;
   logic        ri_step;
   logic        ri_load;
-  logic [3:0]  credits;
+  logic [4:0]  credits;
   logic [15:0] last_issue;
   logic [1:0]  load_step;
   logic [7:0]  events_pending;
@@ -87,6 +87,11 @@ module tsd_aligner (
   logic [3:0]  tag_track_4;
   logic [7:0]  tag_interval_4;
   logic [3:0]  tag_codeword_4;
+  logic        tag_valid_5;
+  logic        tag_event_5;
+  logic [3:0]  tag_track_5;
+  logic [7:0]  tag_interval_5;
+  logic [3:0]  tag_codeword_5;
   logic        event_issued;
   logic [7:0]  event_issued_interval;
   logic [47:0] event_word;
@@ -184,7 +189,7 @@ module tsd_aligner (
   assign last_candidate = ((candidates & below) == 16'd0);
   assign cursor_ready = |(cursor & ready_sel);
   assign any_far = status_exact & |(far_q & active_live);
-  assign credit_free = (credits != 4'd0);
+  assign credit_free = (credits != 5'd0);
 
   always_comb begin
     cursor_track = 4'd0;
@@ -257,7 +262,7 @@ module tsd_aligner (
       stepped_2 <= stepped_1;
       status_exact <= exact_next;
       status_valid <= exact_next | step_next;
-      credits <= credits - {3'd0, read_go | event_go} + {3'd0, credit_return} + {3'd0, lost};
+      credits <= credits - {4'd0, read_go | event_go} + {4'd0, credit_return} + {4'd0, lost};
       last_issue <= read_go ? cursor : 16'd0;
       skew_event <= skew_drop;
       overflow_event <= discard;
@@ -343,9 +348,9 @@ module tsd_aligner (
     end
   end
 
-  // tags follow the bank clock, the capture and the north-south stage
-  assign event_issued = tag_valid_2 & tag_event_2;
-  assign event_issued_interval = tag_interval_2;
+  // tags follow the bank clock, the capture, the quarter stage and the middle register
+  assign event_issued = tag_valid_3 & tag_event_3;
+  assign event_issued_interval = tag_interval_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -364,6 +369,11 @@ module tsd_aligner (
       tag_track_4 <= '0;
       tag_interval_4 <= '0;
       tag_codeword_4 <= '0;
+      tag_valid_5 <= 1'b0;
+      tag_event_5 <= 1'b0;
+      tag_track_5 <= '0;
+      tag_interval_5 <= '0;
+      tag_codeword_5 <= '0;
       event_word <= '0;
       event_number <= 16'd1;
       returned <= '0;
@@ -383,6 +393,11 @@ module tsd_aligner (
       tag_track_4 <= tag_track_3;
       tag_interval_4 <= tag_interval_3;
       tag_codeword_4 <= tag_codeword_3;
+      tag_valid_5 <= tag_valid_4;
+      tag_event_5 <= tag_event_4;
+      tag_track_5 <= tag_track_4;
+      tag_interval_5 <= tag_interval_4;
+      tag_codeword_5 <= tag_codeword_4;
       // events leave in discard order, so counting them numbers the discards
       event_word <= event_issued ? {1'b1, 1'b1, 4'd1, 2'b00, event_issued_interval, 16'd0, event_number} : 48'd0;
       if (event_issued) begin
@@ -393,10 +408,10 @@ module tsd_aligner (
   end
 
   // interval check, then the buffer entry
-  assign returned_match = (returned[47:40] == tag_interval_4) & (returned[39:36] == tag_codeword_4);
-  assign buffer_write = tag_valid_4 & (tag_event_4 | returned_match);
-  assign lost = tag_valid_4 & ~tag_event_4 & ~returned_match;
-  assign buffer_data = tag_event_4 ? returned : {1'b0, tag_track_4, returned[39:36], returned[42:40], returned[35:0]};
+  assign returned_match = (returned[47:40] == tag_interval_5) & (returned[39:36] == tag_codeword_5);
+  assign buffer_write = tag_valid_5 & (tag_event_5 | returned_match);
+  assign lost = tag_valid_5 & ~tag_event_5 & ~returned_match;
+  assign buffer_data = tag_event_5 ? returned : {1'b0, tag_track_5, returned[39:36], returned[42:40], returned[35:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -16,12 +16,12 @@ module tsd_output_buffer (
   input  logic        out_ready
 );
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 16;
 
   logic [47:0] entry [ENTRIES];
   logic [ENTRIES-1:0] entry_clk;
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
+  logic [4:0]  write_pointer;
+  logic [4:0]  read_pointer;
   logic        waiting;
   logic        load;
   logic        pop;
@@ -32,7 +32,7 @@ module tsd_output_buffer (
 
     tsd_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write && write_pointer[2:0] == index[2:0]),
+      .enable      (write && write_pointer[3:0] == index[3:0]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[index])
     );
@@ -60,14 +60,14 @@ module tsd_output_buffer (
       out_data <= '0;
     end else begin
       if (write) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer + 5'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer + 5'd1;
       end
       if (load) begin
         out_valid <= response_valid | waiting;
-        out_data <= response_valid ? response_data : entry[read_pointer[2:0]];
+        out_data <= response_valid ? response_data : entry[read_pointer[3:0]];
       end
     end
   end

@@ -84,6 +84,7 @@ module tsd_top (
   logic [15:0] read_suspect;
   logic [47:0] chain_in [16];
   logic [47:0] chain_out [16];
+  logic [47:0] quarter_word [2];
 
   logic        buffer_write;
   logic [47:0] buffer_data;
@@ -291,16 +292,23 @@ module tsd_top (
       .restart_latency    (track_restart_latency[track])
     );
 
-    // read data joins an or-chain running north and south to the middle
+    // Read data joins an or-chain running north and south to the middle,
+    // registered at the quarter points. The inner tracks add their word a
+    // cycle after capture, which holds because a bank is never read in two
+    // consecutive cycles.
     if (track == 0 || track == 15) begin : g_chain_end
       assign chain_in[track] = '0;
+    end else if (track == 4) begin : g_chain_north_quarter
+      assign chain_in[track] = quarter_word[0];
+    end else if (track == 11) begin : g_chain_south_quarter
+      assign chain_in[track] = quarter_word[1];
     end else if (track < 8) begin : g_chain_north
       assign chain_in[track] = chain_out[track-1];
     end else begin : g_chain_south
       assign chain_in[track] = chain_out[track+1];
     end
 
-    tsd_read_capture u_capture (
+    tsd_read_capture #(.LATE(track >= 4 && track < 12)) u_capture (
       .clk       (clk),
       .rst_n     (group_rst_n[track/4]),
       .scan_en   (scan_en),
@@ -310,6 +318,17 @@ module tsd_top (
       .chain_in  (chain_in[track]),
       .chain_out (chain_out[track])
     );
+  end
+
+  // quarter-point registers of the read chain
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      quarter_word[0] <= '0;
+      quarter_word[1] <= '0;
+    end else begin
+      quarter_word[0] <= chain_out[3];
+      quarter_word[1] <= chain_out[12];
+    end
   end
 
   always_comb begin
