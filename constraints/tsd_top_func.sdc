@@ -46,19 +46,21 @@ set_output_delay {*}$core_edge -max 3.4 [get_ports {out_valid out_data[*] cmd_re
 set_output_delay {*}$core_edge -min 0.0 [get_ports {out_valid out_data[*] cmd_ready}]
 
 # Scan ports, five chains a partition (four on its group clock, one on
-# core_clk), then four top chains. A partition's scan outputs leave a register
-# behind its own clock tree of about 2.3 ns, and the group clocks reach no
-# register of the top, so their budget counts from the ideal edge. They are
-# read only in shift, but they keep the budget of the functional chain
-# ports, so the path from the partition's last flop to the pin stays timed.
+# core_clk), then four top chains. They are read only in shift, and keep a
+# functional budget so that the path to the pin stays timed. The group clocks
+# reach no register of the top, so those budgets count from the ideal edge,
+# while a partition's scan output leaves a register behind its own clock tree
+# of about 2.3 ns. Nothing outside samples it in functional mode, so its
+# budget is 0.5 ns instead of the 2.2 ns of a partition's own ports.
 foreach group {0 1 2 3} {
   set group_edge [at_mean_arrival grp_clk$group]
   for {set chain [expr {5 * $group}]} {$chain < 5 * $group + 5} {incr chain} {
     set edge [expr {$chain % 5 == 4 ? $core_edge : $group_edge}]
-    set budget [expr {$chain % 5 == 4 ? 3.4 : 2.2}]
-    set_input_delay {*}$edge -max $budget [get_ports "scan_in[$chain]"]
+    set budget_in [expr {$chain % 5 == 4 ? 3.4 : 2.2}]
+    set budget_out [expr {$chain % 5 == 4 ? 3.4 : 0.5}]
+    set_input_delay {*}$edge -max $budget_in [get_ports "scan_in[$chain]"]
     set_input_delay {*}$edge -min 0.0 [get_ports "scan_in[$chain]"]
-    set_output_delay {*}$edge -max $budget [get_ports "scan_out[$chain]"]
+    set_output_delay {*}$edge -max $budget_out [get_ports "scan_out[$chain]"]
     set_output_delay {*}$edge -min 0.0 [get_ports "scan_out[$chain]"]
   }
 }

@@ -344,7 +344,7 @@ For each codeword it reads every active track in track order, then moves to
 the next codeword, and after codeword 15 to codeword 0 of the next interval.
 It issues a read only when the track at the cursor is ready and the output
 buffer has a credit. A read returns after the bank, a capture register
-beside the bank and one north-south stage. A word whose stored interval or
+beside the bank and two north-south stages. A word whose stored interval or
 codeword differs from the read position is dropped and counted as lost, so a
 stale or foreign word never leaves. Words of a suspect row leave with the
 slip flag set and confidence 0.
@@ -375,13 +375,16 @@ Rules, in order of precedence:
 Output buffer
 -------------
 
-The output stream comes from a buffer of eight 48-bit entries. ``out_valid``
-and ``out_data`` come from registers, and ``out_ready`` drives the pop and
-the credit return through a few gates. The read loop, counted in core
-cycles from issue to the credit's return, is: issue register (1), bank
-access and capture (2), north-south stage (3), buffer write (4), buffer head
-to the output register (5), transfer and credit return (6). Eight credits
-exceed the loop plus one, so the stream sustains one word per cycle.
+The output stream comes from a buffer of sixteen 48-bit entries.
+``out_valid`` and ``out_data`` come from registers, and ``out_ready`` drives
+the pop and the credit return through a few gates. The read loop, counted in
+core cycles from issue to the credit's return, is: issue register (1), bank
+access and capture (2), quarter-point stage (3), middle stage (4), buffer
+write (5), buffer head to the output register (6), transfer and credit
+return (7). Seven credits sustain one word per cycle. The other nine cover
+response words and short stalls of ``out_ready``, because the backpressure
+rule discards an interval whenever a far track meets an empty credit count,
+and a momentary shortage must not count as backpressure.
 
 Responses from the configuration unit wait in a response register and take
 the output register ahead of codewords. The order between responses and
@@ -425,14 +428,21 @@ Top timing and details
 These choices of the top's RTL fix the cycle timing seen at the ports and
 registers.
 
-- The read loop runs in seven steps, counted in core cycles: E0 the issue
+- The read loop runs in eight steps, counted in core cycles: E0 the issue
   register, E1 the bank is clocked, E2 the capture register beside the bank
-  with no logic between, E3 the north-south OR chain into the middle
-  register, E4 the interval check writes a buffer entry, E5 the buffer head
+  with no logic between, E3 the quarter-point registers, E4 the middle
+  register, E5 the interval check writes a buffer entry, E6 the buffer head
   moves to the output register and the credit returns gated by
-  ``out_ready``, E6 the transfer.
-- A credit is out for 6 cycles, so 6 credits sustain one word per cycle.
-  The 8 entries and credits leave 2 spare.
+  ``out_ready``, E7 the transfer.
+- Each half of the strip has one OR chain towards the middle. The outer four
+  tracks of a half (0 to 3, 12 to 15) join it in E2 and end in a
+  quarter-point register between tracks 3 and 4 (12 and 11). That register
+  starts the chain again in E3, where the inner tracks (4 to 11) add their
+  capture a cycle late. Their capture register still holds the word in E3,
+  because a bank is never read in two consecutive cycles. Each cycle then
+  spans at most four tracks, about 2.2 mm.
+- A credit is out for 7 cycles, so 7 credits sustain one word per cycle.
+  The 16 entries and credits leave 9 spare.
 - A read that fails the interval check returns its credit at the check.
 - Each bank writer keeps a local copy of the read position and registers its
   status, and the middle of the strip registers it again, so the status the
@@ -568,13 +578,15 @@ The east strip holds each track's skew bank beside its lane, unrotated,
 with its pins facing the bank writer, and flush against the east core edge
 with no halo on that side. Each lane therefore flows west to east without
 crossing another. A bank is 596.48 by 118.78 um and blocks Metal1 to Metal4,
-so a corridor of about 100 um between the partitions and the banks carries
-every north-south signal. Its track budget, counted at the middle banks, is
-about 190 signals: the aligner's read multiplexer (48 bits and control in
-each direction of the pipeline), the per-track ready and far bits, the
-``cfg_`` fields and the group control. The corridor offers about 200
-vertical Metal2 and Metal4 tracks each (0.48 um pitch, half taken by the
-grid and the cells' own wiring), so it holds the budget with margin.
+so a corridor of 200 um between the partitions and the banks carries
+every north-south signal. Its track budget is counted at the bank rows next
+to the middle, where the placed top of run top_grt_4 had 378 nets crossing:
+the read chain (48 bits in each half), the per-track status bits, the
+restart records, the ``cfg_`` fields, the group control and the repair
+buffers of all of them. A 100 um corridor offers about 250 usable vertical
+tracks on Metal2 and Metal4 (0.48 um pitch, after the global router's
+reserve for pin access), and that run overflowed there. The 200 um corridor
+offers about 500.
 
 The aligner's read path is a pipelined multiplexer that runs north and
 south along the strip to the output buffer. The configuration unit, the
@@ -598,16 +610,19 @@ synthesized cells                      736,723 um2
 scan twins over plain flops            103,348 um2
 partition core at 58%                  1,448,400 um2
 partition core margins                 4.80 um (x), 3.78 um (y)
-beside a partition                     731.04 um
+beside a partition (100 um corridor)   731.04 um
 along the stack                        82.68 um
 =====================================  ==========================
 
 With a partition of width w and height h, the slot is W = w + 731.04 um wide
-(100 um corridor, 596.48 um bank, two 10.08 um margins and a 14.4 um strip)
+(a 100 um corridor, 596.48 um bank, two 10.08 um margins and a 14.4 um strip)
 and L = 4h + 82.68 um long (three 20 um channels and two 11.34 um margins).
 Setting L = 6W and (w - 9.6)(h - 7.56) to the core area gives a partition of
 696.00 by 2,120.58 um (core 686.40 by 2,113.02 um, rounded to sites and
-rows) and a slot of 1,427 by 8,565 um. The first estimate of 18,000 cells
+rows) and a slot of 1,427 by 8,565 um. The corridor was widened to 200 um
+after the first global routes of the top (see the floorplan's track
+budget), with the partition unchanged, so the slot is 1,527 by 8,566 um
+(5.6:1). The first estimate of 18,000 cells
 gave a partition of about 380 by 1,560 um, and the synthesized partition
 needs about 2.5 times that area. Each of the four lanes is a band about
 528 um high across the full width, and the floorplan script repeats this
@@ -648,7 +663,11 @@ Port budgets
   clock arrival at their registers. The output and command streams have
   3.4 ns each way. Both are referred to the ideal clock with the neighbours
   balanced to the same insertion, so every port register is clocked near
-  the mean arrival of its domain.
+  the mean arrival of its domain. Scan ports in functional mode keep 2.2 ns
+  in the partition (3.4 ns on core_clk chains). At the top, a partition's
+  group-clock scan outputs keep 0.5 ns, because they leave from behind the
+  partition's 2.3 ns tree, the group clocks reach no register of the top,
+  and nothing samples them outside shift.
 
 Clock trees
   Group clocks need insertion under 4.6 ns and skew under 0.6 ns per

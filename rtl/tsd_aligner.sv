@@ -112,8 +112,8 @@ module tsd_aligner (
   logic [15:0] members;
   logic [15:0] candidates;
   logic [15:0] cursor;
+  logic [15:0] prefix;
   logic [15:0] below;
-  logic        seen;
   logic        last_candidate;
   logic [3:0]  cursor_track;
   logic        cursor_ready;
@@ -176,29 +176,26 @@ module tsd_aligner (
   assign joiners = (join_window && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live) : 16'd0;
   assign members = active_live | joiners;
   assign candidates = members & ~bad_sel & ~done;
-  // lowest candidate by a prefix or, not a carry chain
+  // lowest candidate by a prefix or in four levels, not a ripple
   always_comb begin
-    seen = 1'b0;
-    for (int track = 0; track < 16; track++) begin
-      below[track] = seen;
-      seen = seen | candidates[track];
+    prefix = candidates;
+    for (int span = 1; span < 16; span = span * 2) begin
+      prefix = prefix | (prefix << span);
     end
   end
 
+  assign below = {prefix[14:0], 1'b0};
   assign cursor = candidates & ~below;
   assign last_candidate = ((candidates & below) == 16'd0);
   assign cursor_ready = |(cursor & ready_sel);
   assign any_far = status_exact & |(far_q & active_live);
   assign credit_free = (credits != 5'd0);
 
-  always_comb begin
-    cursor_track = 4'd0;
-    for (int track = 15; track >= 0; track--) begin
-      if (cursor[track]) begin
-        cursor_track = track[3:0];
-      end
-    end
-  end
+  // the cursor is one-hot, so each bit of its number is an or
+  assign cursor_track[0] = |(cursor & 16'haaaa);
+  assign cursor_track[1] = |(cursor & 16'hcccc);
+  assign cursor_track[2] = |(cursor & 16'hf0f0);
+  assign cursor_track[3] = |(cursor & 16'hff00);
 
   // no active track: fetch the lowest confirmed track's first interval
   assign lowest_confirmed = live & (~live + 16'd1);

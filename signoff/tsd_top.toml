@@ -17,12 +17,18 @@ sdc = ["constraints/tsd_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsd_top_shift.sdc"]
 
-# scan ports in functional mode, against their chain's clock, as at the partition
+# Scan ports in functional mode, against their chain's clock. Nothing samples
+# a scan output in functional mode, and a partition's leaves from behind its
+# own clock tree, so the top keeps 0.5 ns for it.
 [[timing.port]]
-name = ["scan_in", "scan_out"]
+name = ["scan_in"]
 modes = ["func"]
 input_ns = [0.0, 2.2]
-output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -7,7 +7,7 @@ link_design tsd_top
 remove_buffers
 
 # The slot is derived from the partition's abstract: four partitions stacked
-# with 20 um channels, and across them the partition, the 100 um corridor, a
+# with 20 um channels, and across them the partition, the 200 um corridor, a
 # bank and a strip of rows west of the partitions for the read channel's
 # port buffers.
 set block [ord::get_db_block]
@@ -17,7 +17,7 @@ set group_master [$db findMaster tsd_group]
 set bank_master [$db findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
 set margin_x 10.08
 set margin_y 11.34
-set corridor 100.0
+set corridor 200.0
 set strip 14.4
 set channel 20.0
 set group_width [expr {[$group_master getWidth] / double($dbu)}]

@@ -46,11 +46,13 @@ foreach inst [$block getInsts] {
 }
 puts "track bands: $fenced cells"
 
-# global placement
-global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
-for {set track 0} {$track < 16} {incr track} {
-  set region [$band($track) getRegion]
-  odb::dbGroup_destroy $band($track)
+# Global placement keeps its timing repairs virtual. Once it kept them, the
+# unfenced cells diverged and were left scattered over the partitions (run
+# top_place_4).
+global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density 0.68 -pad_left 1 -pad_right 1
+foreach name [array names band] {
+  set region [$band($name) getRegion]
+  odb::dbGroup_destroy $band($name)
   odb::dbRegion_destroy $region
 }
 
