@@ -23,3 +23,13 @@ top_cts_4,tsd_top,8b93273,clock tree,-2.265,-2.491,0.050,,,,same flag-bit chain;
 group_signoff_3,tsd_group,838ee66,sign-off,0.028,,0.033,,0,973654,OPEN: 25 passed; coverage, mutants and gatesim open on the pending list; record 17 of 17 within 2%
 top_read_stage_trial,tsd_top,uncommitted,bench,,,,,,,four registered quarter chains: bench 16 of 18 (a spurious output overflow in the skew run and a restart register mismatch in the workload); not landed
 top_grt_4,tsd_top,fd648a7,global route,-1.071,-1.7,0.050,8248,,,after repair; two flag bits of the read OR chain left; before repair -2.850 (writer to sequencer restart records); clock NDRs taken off after the router dropped them one round at a time
+top_place_4,tsd_top,1af75a5,placement,,,,,,,200 um corridor and sequencers fenced beside their groups: global placement diverged after keeping its timing buffers and left 1353 cells over the partitions; detailed placement failed (DPL-0036)
+top_place_5,tsd_top,1af75a5,placement,-0.374,-7.537,,,,,200 um corridor with timing repairs kept virtual; worst through the aligner's 16-track ripple for the lowest candidate; group clocks +1.107
+top_place_5s,tsd_top,1af75a5,placement,-1.194,-99.737,,,,,as top_place_5 with each sequencer fenced above its group's third bank: sequencer running to the aligner; not kept
+top_cts_5,tsd_top,1af75a5,clock tree,-1.228,-109.632,,,,,from top_place_5; partitions' scan outputs -1.214 against their 2.2 ns functional budget
+top_grt_5,tsd_top,1af75a5,global route,-2.595,-321.915,,1041,,,from top_cts_5 before repair; overflow 8248 -> 1041 with the 200 um corridor, all of it over bank 7 (output buffer entry clocks and read multiplexer spread past it); crashed (signal 11) in hold repair after buffer-chain removal
+top_place_6,tsd_top,0631927,placement,-0.201,-0.432,,,,,log-depth cursor in the aligner; worst from track 0's writer to the aligner's first-interval register and to the configuration unit's drop count; group clocks +1.107
+top_cts_6,tsd_top,0631927,clock tree,-0.526,-2.434,,,,,from top_place_6; partitions' scan outputs +0.486 with the 0.5 ns budget
+top_grt_6,tsd_top,0631927,global route,-2.720,-134.749,,1106,,,from top_cts_6 before repair; overflow again over bank 7; stopped for top_grt_7
+top_place_7,tsd_top,0631927,placement,,,,,,,aligner output buffer and configuration unit fenced between banks 8 and 7 during global placement with track 7's band cut to 100 um
+top_cts_7,tsd_top,0631927,clock tree,-0.159,-0.330,,,,,from top_place_7; group clocks +0.486

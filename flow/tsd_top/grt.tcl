@@ -80,6 +80,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 80
 remove_buffer_chains
+
+# Hold repair on the routes of removed buffers crashed (run top_grt_5), so
+# the changed nets are routed again first.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 global_route -start_incremental
 detailed_placement

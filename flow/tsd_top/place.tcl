@@ -32,8 +32,13 @@ foreach inst [$block getInsts] {
   }
 }
 set gap [expr {30 * $dbu}]
+set middle_band [expr {100 * $dbu}]
 for {set track 0} {$track < 16} {incr track} {
   set south [expr {$track == 15 ? [$core yMin] : int(($lane($track) + $lane([expr {$track + 1}])) / 2 + $gap)}]
+  if {$track == 7} {
+    set south [expr {max($south, $bank_bottom($track) - $middle_band)}]
+    set middle_north $south
+  }
   set region [odb::dbRegion_create $block track_$track]
   odb::dbBox_create $region $corridor_east $south [$core xMax] $bank_bottom($track)
   set band($track) [odb::dbGroup_create $region track_$track]
@@ -45,6 +50,28 @@ foreach inst [$block getInsts] {
   incr fenced
 }
 puts "track bands: $fenced cells"
+
+# The aligner, the output buffer and the configuration unit fill the gap
+# between the banks of tracks 8 and 7, beside the stream pins, with track 7's
+# band kept short. Spread past bank 7, the buffer's entry clocks and read
+# multiplexer crossed it (run top_grt_5).
+set corridor_west 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tsd_group"} {
+    set corridor_west [expr {max($corridor_west, [[$inst getBBox] xMax])}]
+  }
+}
+set bank_top [[[$block findInst u_bank8/u_sram] getBBox] yMax]
+set region [odb::dbRegion_create $block middle]
+odb::dbBox_create $region [expr {$corridor_west + 3 * $dbu}] [expr {$bank_top + 3 * $dbu}] [$core xMax] $middle_north
+set band(middle) [odb::dbGroup_create $region middle]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(aligner|output_buffer|config)/} [$inst getName]]} continue
+  $band(middle) addInst $inst
+  incr fenced
+}
+puts "middle region: $fenced cells"
 
 # Global placement keeps its timing repairs virtual. Once it kept them, the
 # unfenced cells diverged and were left scattered over the partitions (run
@@ -59,12 +86,6 @@ foreach name [array names band] {
 # The read path's OR chain runs the length of the slot, and only the corridor
 # passes the bank rows, so the gates on each link (driver and loads) move into
 # the corridor at their height before legalization.
-set corridor_west 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "tsd_group"} {
-    set corridor_west [expr {max($corridor_west, [[$inst getBBox] xMax])}]
-  }
-}
 set moved 0
 foreach net [$block getNets] {
   if {![regexp {^chain_(in|out)\\\[(\d+)\\\]$} [$net getName] -> side bit]} continue
