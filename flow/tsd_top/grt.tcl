@@ -107,9 +107,13 @@ foreach inst [$block getInsts] {
   if {$master eq "tsd_group"} { set corridor_west [expr {max($corridor_west, [[$inst getBBox] xMax])}] }
   if {[string match RM_IHPSG13_* $master]} { set corridor_east [expr {min($corridor_east, [[$inst getBBox] xMin])}] }
 }
-set report [open $build/reports/5_1_congestion_timing.rpt]
-set lines [split [read $report] \n]
-close $report
+# the router writes no report when nothing overflows
+set lines {}
+if {[file exists $build/reports/5_1_congestion_timing.rpt]} {
+  set report [open $build/reports/5_1_congestion_timing.rpt]
+  set lines [split [read $report] \n]
+  close $report
+}
 set corridor_items 0
 foreach line $lines {
   if {![regexp {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\),\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} continue
