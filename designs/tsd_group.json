@@ -32,7 +32,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 20.0,
       "target_ns": 20.0
     }
   ],
@@ -55,6 +55,7 @@
       "rtl/tsd_sequencer.sv",
       "rtl/tsd_top.sv",
       "tb/tsd_tb_pkg.sv",
+      "tb/tsd_tb_track.sv",
       "tb/tsd_tb.sv"
     ],
     "inc": [],
@@ -62,7 +63,16 @@
     "seconds": 40,
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=slips",
+      "+test=skew",
+      "+test=slow",
+      "+test=restart",
+      "+test=allstop",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -58,10 +58,21 @@ module tsd_tb;
   int unsigned seed;
   real         core_period;
   real         group_period [4];
+  real         core_clock_period;
+  real         group_clock_period [4];
+  bit          capture_clocks;
   real         limit_ns;
   int          valid_gap_pct;
   bit          scan_clock_on;
   int          error_count;
+
+  // The bench works on scan_clk in capture mode, while the functional
+  // clocks run at their own periods and must reach no register.
+  logic        bench_clk;
+  logic [3:0]  bench_grp_clk;
+
+  assign bench_clk = capture_clocks ? scan_clk : core_clk;
+  assign bench_grp_clk = capture_clocks ? {4{scan_clk}} : grp_clk;
 
   // clock and input control
   logic [3:0]  clock_enable;
@@ -104,6 +115,7 @@ module tsd_tb;
   int           hist_epoch [16][HISTORY];
   bit           hist_slip [16][HISTORY];
   logic [15:0]  hist_flip [16][HISTORY];
+  int           hist_confidence [16][HISTORY][16];
   bit           hist_noisy [16][HISTORY];
   bit           hist_lossy [16][HISTORY];
   bit           hist_weak [16][HISTORY];
@@ -151,6 +163,8 @@ module tsd_tb;
   longint       strict_words;
   int           confidence_seen [4];
   int           weak_marks;
+  int           data_hits;
+  real          data_hit_time [16];
 
   // output protocol
   bit           held_valid;
@@ -215,7 +229,7 @@ module tsd_tb;
 
   // valid is planned one cycle ahead, so the generators and the port agree
   for (genvar g = 0; g < 4; g++) begin : gen_valid
-    always @(negedge grp_clk[g]) begin
+    always @(negedge bench_grp_clk[g]) begin
       grp_valid[g] <= valid_plan[g];
       valid_plan[g] <= !valid_hold[g] && !(valid_gap_pct > 0 && $urandom_range(0, 99) < valid_gap_pct);
     end
@@ -223,14 +237,20 @@ module tsd_tb;
 
   for (genvar t = 0; t < 16; t++) begin : gen_track
     tsd_tb_track u_track (
-      .clk       (grp_clk[t / 4]),
+      .clk       (bench_grp_clk[t / 4]),
       .track     (t),
       .soft_bits (grp_soft[t / 4][6 * (t % 4) +: 6])
     );
   end
 
+  // The group reset is released at least LOCK_DELAY + 2 core cycles after
+  // lock rises, and the lanes take their first bit at the fourth group clock
+  // edge after that. A mark sampled before then can never be acquired. In
+  // capture mode the sequencer does not hold the group, so only lock counts.
   function automatic void update_accept(int g);
-    accept_from[g] = max_real(max_real(last_rise[g], last_reset_release) + lock_delay_floor * core_period,
+    real settle;
+    settle = scan_mode ? 0.0 : 2 * core_period + 3 * group_period[g];
+    accept_from[g] = max_real(max_real(last_rise[g], last_reset_release) + lock_delay_floor * core_period + settle,
                               last_enable[g]);
   endfunction
 
@@ -269,7 +289,7 @@ module tsd_tb;
 
   task automatic run_group_clock(int g);
     forever begin
-      #(group_period[g] / 2.0);
+      #(group_clock_period[g] / 2.0);
       grp_clk[g] = ~grp_clk[g];
       if (!clock_enable[g]) begin
         clock_stopped[g] = 1'b1;
@@ -281,8 +301,12 @@ module tsd_tb;
   endtask
 
   task automatic start_clocks();
+    if (!capture_clocks) begin
+      core_clock_period = core_period;
+      group_clock_period = group_period;
+    end
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
+      forever #(core_clock_period / 2.0) core_clk = ~core_clk;
       run_group_clock(0);
       run_group_clock(1);
       run_group_clock(2);
@@ -294,7 +318,7 @@ module tsd_tb;
       join_none
   endtask
 
-  always @(negedge core_clk)
+  always @(negedge bench_clk)
     case (ready_mode)
       READY_LOW: ready_reg <= 1'b0;
       READY_RANDOM: ready_reg <= ($urandom_range(0, 99) < ready_pct);
@@ -516,6 +540,10 @@ module tsd_tb;
     if (hist_flip[t][h][c] && !parity_error && !(slip && confidence == 0))
       fail($sformatf("track %0d interval %0d codeword %0d: word with one inverted bit left without parity error (data %08h sent %08h slip %0d confidence %0d)",
                      t, a, c, data, hist_data[t][h][c], slip, confidence));
+    if (hist_confidence[t][h][c] >= 0 && confidence != hist_confidence[t][h][c] &&
+        !(slip && confidence == 0 && interval_noisy(t, a + 1)))
+      fail($sformatf("track %0d interval %0d codeword %0d: word with one inverted bit left with confidence %0d, its margin gives %0d",
+                     t, a, c, confidence, hist_confidence[t][h][c]));
     if (interval_weak(t, a + 1) && !interval_lossy(t, a) && !interval_lossy(t, a + 1) && !(slip && confidence == 0))
       fail($sformatf("track %0d interval %0d codeword %0d: the next mark scored under the threshold, but the word left unflagged (slip %0d confidence %0d)",
                      t, a, c, slip, confidence));
@@ -618,7 +646,7 @@ module tsd_tb;
     last_event_count = w[31:0];
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(posedge bench_clk) begin
     if (!rst_n) begin
       if (reset_cycles > 0 && (out_valid !== 1'b0 || cmd_ready !== 1'b0))
         fail("out_valid or cmd_ready high while rst_n is low");
@@ -657,14 +685,14 @@ module tsd_tb;
 
   bit trace_commands;
   bit verbose;
-  always @(posedge core_clk)
+  always @(posedge bench_clk)
     if (trace_commands && (cmd_valid || out_valid))
       $display("%0.1f ns cmd_valid %0d cmd_data %04h cmd_ready %0d out_valid %0d out_data %012h out_ready %0d",
                $realtime, cmd_valid, cmd_data, cmd_ready, out_valid, out_data, out_ready);
 
   // Inputs change on the falling edge, clear of the DUT's multiplexed clocks,
   // and handshakes are counted on the rising edge.
-  always @(posedge core_clk)
+  always @(posedge bench_clk)
     if (rst_n && cmd_valid === 1'b1 && cmd_ready === 1'b1)
       commands_taken++;
 
@@ -672,13 +700,13 @@ module tsd_tb;
     logic [15:0] words [3];
     int taken;
     words = '{w0, w1, w2};
-    @(negedge core_clk);
+    @(negedge bench_clk);
     for (int i = 0; i < count; i++) begin
       cmd_valid = 1'b1;
       cmd_data = words[i];
       taken = commands_taken;
       do
-        @(negedge core_clk);
+        @(negedge bench_clk);
       while (commands_taken == taken);
     end
     cmd_valid = 1'b0;
@@ -706,7 +734,7 @@ module tsd_tb;
     next_tag++;
     requests.push_back(q);
     while (responses_done <= q.response.seq)
-      @(posedge core_clk);
+      @(posedge bench_clk);
     read_data = response_data[q.response.seq % 64];
   endtask
 
@@ -714,7 +742,7 @@ module tsd_tb;
     request_t q;
     int waited;
     forever begin
-      @(posedge core_clk);
+      @(posedge bench_clk);
       if (requests.size() > 0 && !command_busy) begin
         q = requests.pop_front();
         command_busy = 1;
@@ -724,7 +752,7 @@ module tsd_tb;
         response_due = 1;
         waited = 0;
         while (responses_done <= q.response.seq && waited < 40000) begin
-          @(posedge core_clk);
+          @(posedge bench_clk);
           waited++;
         end
         if (responses_done <= q.response.seq) begin
@@ -785,7 +813,7 @@ module tsd_tb;
   endfunction
 
   task automatic wait_cycles(int n);
-    repeat (n) @(posedge core_clk);
+    repeat (n) @(posedge bench_clk);
   endtask
 
   function automatic bit tracks_running(logic [15:0] mask);
@@ -842,8 +870,9 @@ module tsd_tb;
   // starts after the release is the first interval acquisition can confirm,
   // and its first word reaches the bank about 175 bits after the mark starts.
   // Restarts where that mark is weak, impaired, planted or too close to the
-  // release to call are only reported.
-  task automatic restart_estimate(int g, int latency);
+  // release to call are only reported, and so are those where random data
+  // reached the threshold, which may leave no free candidate slot.
+  task automatic restart_estimate(int g, int latency, output bit data_hit);
     real release_time;
     real bit_time;
     real estimate;
@@ -852,17 +881,20 @@ module tsd_tb;
     bit_time = group_period[g] / (1.0 - valid_gap_pct / 100.0);
     estimate = 0.0;
     sure = 1;
+    data_hit = 0;
     for (int k = 0; k < 4; k++) begin
       int t;
       longint first;
       real mark_time;
       t = 4 * g + k;
+      if (data_hit_time[t] > release_time - core_period)
+        data_hit = 1;
       first = -1;
       mark_time = 0.0;
       for (int h = 0; h < HISTORY; h++) begin
         real m;
         m = hist_mark_time[t][h];
-        if (hist_abs[t][h] >= 0 && m > release_time - 10 * bit_time && m < release_time + 5 * bit_time)
+        if (hist_abs[t][h] >= 0 && m > release_time - core_period + 2.5 * group_period[g] && m < release_time + 5 * bit_time)
           sure = 0;
         if (hist_abs[t][h] >= 0 && m >= release_time + 5 * bit_time && (first < 0 || hist_abs[t][h] < first)) begin
           first = hist_abs[t][h];
@@ -875,8 +907,9 @@ module tsd_tb;
       else
         estimate = max_real(estimate, (mark_time + RESTART_WRITE_BITS * bit_time - release_time) / core_period);
     end
-    $display("  restart of group %0d estimated at %0.0f core cycles from the stream%s", g, estimate, sure ? "" : " (not checked)");
-    if (sure && (latency > estimate + RESTART_TOLERANCE || latency < estimate - RESTART_TOLERANCE))
+    $display("  restart of group %0d estimated at %0.0f core cycles from the stream%s%s", g, estimate,
+             sure ? "" : " (not checked)", data_hit ? ", random data reached the threshold" : "");
+    if (sure && !data_hit && (latency > estimate + RESTART_TOLERANCE || latency < estimate - RESTART_TOLERANCE))
       fail($sformatf("RESTART_LATENCY of group %0d reads %0d core cycles, the stream gives %0.0f", g, latency, estimate));
   endtask
 
@@ -886,6 +919,7 @@ module tsd_tb;
     logic [31:0] value;
     real budget;
     real pct;
+    bit data_hit;
     reg_read(REG_RESTART_LATENCY + 8'(g), value);
     budget = 2.0 * INTERVAL_BITS * group_period[g] / core_period / (1.0 - valid_gap_pct / 100.0);
     pct = value[15:0] * 100.0 / budget;
@@ -900,10 +934,10 @@ module tsd_tb;
       $display("  track %0d: first interval released %0d, its mark %0.0f bits after the release estimate",
                t, first_after[t], (hist_mark_time[t][hindex(first_after[t])] - release_time) / group_period[g]);
     end
-    restart_estimate(g, value[15:0]);
+    restart_estimate(g, value[15:0], data_hit);
     if (value[15:0] == 0)
       fail($sformatf("restart latency of group %0d reads 0 after the group came back", g));
-    if (pct > 100.0)
+    if (pct > 100.0 && !data_hit)
       fail($sformatf("restart of group %0d took %0d core cycles, over two resync intervals (%0.0f)", g, value[15:0], budget));
     if (pct > restart_worst_pct)
       restart_worst_pct = pct;
@@ -954,7 +988,7 @@ module tsd_tb;
     lock_fall(g);
     if (stop_clock) begin
       real stopped_at;
-      repeat ($urandom_range(16, 60)) @(posedge grp_clk[g]);
+      repeat ($urandom_range(16, 60)) @(posedge bench_grp_clk[g]);
       #($urandom_range(0, 999) * group_period[g] / 1000.0);
       clock_enable[g] = 1'b0;
       while (!clock_stopped[g])
@@ -964,9 +998,9 @@ module tsd_tb;
       for (int k = 0; k < 4; k++)
         skip_request[4 * g + k] = longint'(($realtime - stopped_at) / group_period[g]);
       clock_enable[g] = 1'b1;
-      repeat ($urandom_range(8, 40)) @(posedge grp_clk[g]);
+      repeat ($urandom_range(8, 40)) @(posedge bench_grp_clk[g]);
     end else begin
-      repeat ($urandom_range(20, 200)) @(posedge grp_clk[g]);
+      repeat ($urandom_range(20, 200)) @(posedge bench_grp_clk[g]);
     end
     #($urandom_range(0, 999) * group_period[g] / 1000.0);
     if (phase >= 0) begin
@@ -992,9 +1026,9 @@ module tsd_tb;
   endtask
 
   task automatic print_summary();
-    $display("words %0d, strictly checked %0d, flagged %0d, events %0d, commands %0d, confidence codes %0d/%0d/%0d/%0d, marks under the threshold %0d",
+    $display("words %0d, strictly checked %0d, flagged %0d, events %0d, commands %0d, confidence codes %0d/%0d/%0d/%0d, marks under the threshold %0d, false hits in data %0d",
              words_released, strict_words, flagged_words, event_count, commands_issued,
-             confidence_seen[0], confidence_seen[1], confidence_seen[2], confidence_seen[3], weak_marks);
+             confidence_seen[0], confidence_seen[1], confidence_seen[2], confidence_seen[3], weak_marks, data_hits);
     if (restart_count > 0)
       $display("FIGURE restart_worst_pct %0d", int'(restart_worst_pct + 0.999));
   endtask
@@ -1039,7 +1073,7 @@ module tsd_tb;
         fail("no backlog of 1000 words built up");
     end
     ready_mode = READY_HIGH;
-    @(posedge core_clk);
+    @(posedge bench_clk);
     drain_cycles = 0;
     drain_words = 0;
     drain_counting <= 1'b1;
@@ -1075,7 +1109,7 @@ module tsd_tb;
     // rst_n in mid-traffic, with a read of ID waiting across the release
     #($urandom_range(0, 7000) / 1000.0);
     while (requests.size() > 0 || command_busy)
-      @(posedge core_clk);
+      @(posedge bench_clk);
     command_busy = 1;
     rst_n = 1'b0;
     on_reset_assert();
@@ -1101,9 +1135,9 @@ module tsd_tb;
       update_accept(g);
       cycles = 0;
       taken = commands_taken;
-      @(negedge core_clk);
+      @(negedge bench_clk);
       while (commands_taken == taken && cycles < 20) begin
-        @(negedge core_clk);
+        @(negedge bench_clk);
         cycles++;
       end
       cmd_valid = 1'b0;
@@ -1112,7 +1146,7 @@ module tsd_tb;
         fail("cmd_ready did not rise after rst_n was released");
       response_due = 1;
       while (responses_done < commands_issued)
-        @(posedge core_clk);
+        @(posedge bench_clk);
       command_busy = 0;
     end
     for (int g = 0; g < 4; g++)
@@ -1224,7 +1258,7 @@ module tsd_tb;
     // LOCK_DELAY sets how long lock must be high before the group leaves reset
     reg_write(REG_LOCK_DELAY, 300);
     lock_fall(1);
-    repeat (60) @(posedge grp_clk[1]);
+    repeat (60) @(posedge bench_grp_clk[1]);
     #($urandom_range(0, 999) * group_period[1] / 1000.0);
     lock_rise(1);
     cycles = 0;
@@ -1254,7 +1288,7 @@ module tsd_tb;
       if (track_abs[t] < tr_abs[t] - 3)
         fail($sformatf("track %0d stopped after THRESHOLD was written while its group ran", t));
     lock_fall(2);
-    repeat (100) @(posedge grp_clk[2]);
+    repeat (100) @(posedge bench_grp_clk[2]);
     lock_rise(2);
     wait_cycles(3 * 415);
     if (!tracks_running(16'h0f00) && track_out[8] && track_out[9] && track_out[10] && track_out[11])
@@ -1267,7 +1301,7 @@ module tsd_tb;
     if (!(track_out[8] && track_out[9] && track_out[10] && track_out[11]))
       fail("group 2 acquired with THRESHOLD 1023 still in force, after THRESHOLD was restored while it ran");
     lock_fall(2);
-    repeat (100) @(posedge grp_clk[2]);
+    repeat (100) @(posedge bench_grp_clk[2]);
     lock_rise(2);
     wait_tracks(16'h0f00, 6 * interval_time(2), "group 2 after THRESHOLD restored");
     restart_figure(2);
@@ -1288,7 +1322,7 @@ module tsd_tb;
     begin
       response_t e;
       while (requests.size() > 0 || command_busy)
-        @(posedge core_clk);
+        @(posedge bench_clk);
       command_busy = 1;
       e.tag = 4'd3;
       e.address = REG_ID;
@@ -1316,12 +1350,12 @@ module tsd_tb;
         fail("a command was taken while the previous response waited for out_ready");
       ready_mode = READY_HIGH;
       while (commands_taken == taken)
-        @(negedge core_clk);
+        @(negedge bench_clk);
       cmd_valid = 1'b0;
       response_due = 1;
       cycles = 0;
       while (responses_done < commands_issued && cycles < 2000) begin
-        @(posedge core_clk);
+        @(posedge bench_clk);
         cycles++;
       end
       if (responses_done < commands_issued)
@@ -1367,7 +1401,7 @@ module tsd_tb;
 
     // release, then random out_ready
     ready_mode = READY_HIGH;
-    @(posedge core_clk);
+    @(posedge bench_clk);
     flow_check <= 1'b1;
     wait_cycles(3 * 415);
     flow_check <= 1'b0;
@@ -1413,7 +1447,7 @@ module tsd_tb;
     wait_cycles(16 * 415);
     for (int g = 0; g < 4; g++)
       lock_fall(g);
-    repeat (40) @(posedge grp_clk[3]);
+    repeat (40) @(posedge bench_grp_clk[3]);
     lock_rise(3);
     wait_cycles(19 * 415);
     ready_mode = READY_HIGH;
@@ -1523,12 +1557,14 @@ module tsd_tb;
     finish_run(1);
   endtask
 
-  // release phases 0 to 105 bits after a mark, two groups out at a time
+  // Release phases 4 to 105 bits after a mark, two groups out at a time. At
+  // 4 the lanes leave their flush a few bits into the mark, which they must
+  // not take.
   task automatic restart_sweep(int lane);
     for (int k = lane; k < 16; k += 2) begin
       int g;
       g = (k % 2) + 2 * ((k / 2) % 2);
-      restart_group(g, k % 3 == 0, 7 * k, k == 3 || k == 9 || k == 14, k == 6 || k == 12);
+      restart_group(g, k % 3 == 0, (k == 0) ? 4 : 7 * k, k == 3 || k == 9 || k == 14, k == 6 || k == 12);
     end
   endtask
 
@@ -1558,7 +1594,7 @@ module tsd_tb;
         lock_fall(g);
       end
       if (round == 0) begin
-        repeat (20) @(posedge core_clk);
+        repeat (20) @(posedge bench_clk);
         for (int g = 0; g < 4; g++) begin
           #($urandom_range(0, 999) * group_period[g] / 1000.0);
           clock_enable[g] = 1'b0;
@@ -1587,11 +1623,15 @@ module tsd_tb;
   endtask
 
   // Capture mode: scan_mode high and scan_en low put every domain on
-  // scan_clk, so the bench's own clocks run at its period and phase. Group
+  // scan_clk, so the bench runs on scan_clk too. The functional clocks keep
+  // their own periods, so a domain left on one of them loses words. Group
   // resets follow rst_n, so the groups keep the reset threshold.
   task automatic test_scan();
+    core_clock_period = core_period;
+    group_clock_period = group_period;
     core_period = 20.0;
     group_period = '{20.0, 20.0, 20.0, 20.0};
+    capture_clocks = 1;
     scan_mode = 1'b1;
     scan_clock_on = 1;
     init_tracks(300, 60);
@@ -1628,6 +1668,7 @@ module tsd_tb;
     response_due = 0;
     valid_gap_pct = 0;
     scan_clock_on = 0;
+    capture_clocks = 0;
     error_count = 0;
     impair_base = -1;
     impair_round = 0;
@@ -1675,6 +1716,9 @@ module tsd_tb;
     for (int k = 0; k < 4; k++)
       confidence_seen[k] = 0;
     weak_marks = 0;
+    data_hits = 0;
+    for (int t = 0; t < 16; t++)
+      data_hit_time[t] = -1.0e9;
     held_valid = 0;
     held_data = '0;
     reset_cycles = 0;

@@ -28,6 +28,16 @@ module tsd_tb_track (
   int           mark_score;
   int           mark_bits;
 
+  // bits as the lane takes them, for the margin of an inverted bit's word
+  bit           sent_hard [128];
+  int           sent_magnitude [128];
+  longint       sent_count;
+  int           margin_slot;
+  bit           margin_armed;
+  longint       margin_first;
+  longint       margin_abs;
+  int           margin_word;
+
   function automatic void mark_noisy(longint a);
     int h;
     h = int'(a % HISTORY);
@@ -52,7 +62,7 @@ module tsd_tb_track (
     int r;
     int role;
     int magnitudes [6];
-    magnitudes = '{4, 12, 18, 22, 26, 30};
+    magnitudes = '{4, 9, 12, 17, 23, 30};
     for (int s = 0; s < 17; s++) begin
       flip_offset[s] = -1;
       flip_magnitude[s] = 0;
@@ -75,12 +85,15 @@ module tsd_tb_track (
     r = int'(a - tsd_tb.impair_base);
     role = (track + 8 * tsd_tb.impair_round) % 16;
 
-    // noise that lowers confidence, one inverted bit an interval so the
-    // evidence against the true offset stays below the slip penalty
+    // Noise that lowers confidence, one inverted bit an interval so the
+    // evidence against the true offset stays below the slip penalty. Odd
+    // magnitudes in a word's last eight bits show a parity cost off by one.
+    // After a slip the inverted bit falls ahead of the recentring, so its
+    // word is decided at an offset beside the centre.
     if (role < 4) begin
       int s;
-      s = 1 + ((r * 5 + role * 4) % 16);
-      flip_offset[s] = $urandom_range(0, 32);
+      s = (r == 2 || r == 5) ? 1 + role % 3 : 1 + ((r * 5 + role * 4) % 16);
+      flip_offset[s] = (r % 2 == 1) ? $urandom_range(25, 32) : $urandom_range(0, 32);
       flip_magnitude[s] = magnitudes[(r + role * 2) % 6];
     end
 
@@ -162,6 +175,15 @@ module tsd_tb_track (
     if (mark_flips != 0 || mark_close)
       mark_noisy(abs_index - 1);
 
+    for (int c = 0; c < 16; c++)
+      tsd_tb.hist_confidence[track][h][c] = -1;
+    margin_slot = -1;
+    if ($countones(flips) == 1 && slip_position < 0 && drop_from < 0 && mark_flips == 0 && !mark_close &&
+        !zero_data && !tsd_tb.silent[track])
+      for (int k = 0; k < 16; k++)
+        if (flips[k])
+          margin_slot = k + 1;
+
     bits = interval_bits(abs_index[7:0], data);
     slip_done = 0;
     mark_score = 0;
@@ -198,6 +220,26 @@ module tsd_tb_track (
     tsd_tb.tr_pos[track] = pos;
   endfunction
 
+  function automatic int min_int(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // agreement score of the last 23 bits sent and this one, below any
+  // threshold when the window is the mark itself
+  function automatic int data_score(logic hard, int magnitude);
+    int score;
+    bit exact;
+    score = (hard == SYNC_MARK[0]) ? magnitude : -magnitude;
+    exact = hard == SYNC_MARK[0];
+    for (int i = 1; i < 24; i++) begin
+      int b;
+      b = int'((sent_count - i) % 128);
+      score += (sent_hard[b] == SYNC_MARK[i]) ? sent_magnitude[b] : -sent_magnitude[b];
+      exact &= sent_hard[b] == SYNC_MARK[i];
+    end
+    return exact ? -1000 : score;
+  endfunction
+
   function automatic logic [5:0] next_soft();
     int slot;
     int offset;
@@ -209,6 +251,12 @@ module tsd_tb_track (
         return soft_value(1'($urandom), $urandom_range(MAGNITUDE_LOW, MAGNITUDE_HIGH));
       advance();
     end
+    if (pos == margin_slot * SLOT_BITS && !margin_armed) begin
+      margin_armed = 1;
+      margin_first = sent_count;
+      margin_abs = abs_index;
+      margin_word = margin_slot - 1;
+    end
     if (pos == 0 && mark_pending) begin
       mark_pending = 0;
       tsd_tb.hist_ok[track][int'(abs_index % HISTORY)] = accepted();
@@ -218,6 +266,12 @@ module tsd_tb_track (
     slot = pos / SLOT_BITS;
     offset = pos % SLOT_BITS;
     magnitude = $urandom_range(MAGNITUDE_LOW, MAGNITUDE_HIGH);
+
+    // A clean mark keeps 8 over the threshold, raising its last bits where
+    // needed. Left to chance, a true mark missed it about once a run and
+    // failed its candidate's confirmation, which no restart survives in time.
+    if (pos < 24 && tsd_tb.group_threshold[group] + 8 - mark_score - 31 * (23 - pos) > magnitude)
+      magnitude = min_int(31, tsd_tb.group_threshold[group] + 8 - mark_score - 31 * (23 - pos));
     if (flip_offset[slot] >= 0) begin
       if (offset == flip_offset[slot]) begin
         hard = ~hard;
@@ -236,7 +290,10 @@ module tsd_tb_track (
     if (drop_from >= 0 && pos >= drop_from && pos < drop_from + drop_length)
       magnitude = 0;
     if (mark_close && pos < 24) begin
-      magnitude = (pos == 11) ? 3 : (pos < 17) ? 19 : 18;
+      int others;
+      others = (pos < 11) ? pos : pos - 1;
+      magnitude = (pos == 11) ? 3 : (tsd_tb.group_threshold[group] + 1) / 23 +
+                  ((others < (tsd_tb.group_threshold[group] + 1) % 23) ? 1 : 0);
       hard = SYNC_MARK[23 - pos] ^ (pos == 11);
     end
     if (tsd_tb.silent[track]) begin
@@ -246,6 +303,17 @@ module tsd_tb_track (
       if (pos < SLOT_BITS) begin
         mark_noisy(abs_index - 1);
         mark_lossy(abs_index - 1);
+      end
+    end
+
+    // Random data is kept clear of false hits, so only planted patterns
+    // reach the threshold outside a mark. Where the other 23 bits alone
+    // reach it, the hit is noted and excuses a slow restart.
+    if (pos >= 24 && data_score(hard, magnitude) >= tsd_tb.group_threshold[group] - 8) begin
+      magnitude = (hard == SYNC_MARK[0]) ? 1 : 31;
+      if (data_score(hard, magnitude) >= tsd_tb.group_threshold[group]) begin
+        tsd_tb.data_hits++;
+        tsd_tb.data_hit_time[track] = $realtime;
       end
     end
 
@@ -263,6 +331,43 @@ module tsd_tb_track (
     end
     advance();
     return soft_value(hard, magnitude);
+  endfunction
+
+  function automatic int window_cost(longint first);
+    bit parity;
+    int smallest;
+    parity = 0;
+    smallest = 31;
+    for (longint b = first; b < first + SLOT_BITS; b++) begin
+      parity ^= sent_hard[int'(b % 128)];
+      if (sent_magnitude[int'(b % 128)] < smallest)
+        smallest = sent_magnitude[int'(b % 128)];
+    end
+    return parity ? 0 : smallest;
+  endfunction
+
+  // After a clean mark every state one offset from the true one sits
+  // exactly P above it, and this holds while the true offset costs nothing,
+  // before and after a recentring.
+  // The margin of the word with the inverted bit is then P plus the cheaper
+  // neighbour window's parity cost less the true window's, and its
+  // confidence code follows from the thresholds.
+  function automatic void take_sent(logic [5:0] value);
+    int margin;
+    int code;
+    int penalty;
+    sent_hard[int'(sent_count % 128)] = value[5];
+    sent_magnitude[int'(sent_count % 128)] = value[5] ? 64 - int'(value) : int'(value);
+    sent_count++;
+    if (margin_armed && sent_count == margin_first + SLOT_BITS + 2) begin
+      margin_armed = 0;
+      penalty = SLIP_PENALTY_RESET;
+      margin = penalty + ((window_cost(margin_first - 1) < window_cost(margin_first + 1)) ?
+                          window_cost(margin_first - 1) : window_cost(margin_first + 1)) - window_cost(margin_first);
+      code = (margin >= penalty) ? 3 : (margin >= penalty - penalty / 4) ? 2 : (margin >= penalty / 2) ? 1 : 0;
+      if (tsd_tb.hist_abs[track][int'(margin_abs % HISTORY)] == margin_abs)
+        tsd_tb.hist_confidence[track][int'(margin_abs % HISTORY)][margin_word] = code;
+    end
   endfunction
 
   // the tape moves on while the group clock is stopped
@@ -284,6 +389,8 @@ module tsd_tb_track (
   endfunction
 
   function automatic void take_requests();
+    if (tsd_tb.start_request[track] || tsd_tb.skip_request[track] > 0 || tsd_tb.jump_request[track] > 0)
+      margin_armed = 0;
     if (tsd_tb.start_request[track]) begin
       tsd_tb.start_request[track] = 0;
       group = track / 4;
@@ -319,6 +426,9 @@ module tsd_tb_track (
     mark_pending = 0;
     mark_score = 0;
     mark_bits = 0;
+    sent_count = 0;
+    margin_slot = -1;
+    margin_armed = 0;
     for (int s = 0; s < 17; s++) begin
       flip_offset[s] = -1;
       flip_magnitude[s] = 0;
@@ -328,9 +438,12 @@ module tsd_tb_track (
 
   always @(negedge clk) begin
     take_requests();
-    if (tsd_tb.valid_plan[group])
-      soft_bits <= next_soft();
-    else
+    if (tsd_tb.valid_plan[group]) begin
+      logic [5:0] value;
+      value = next_soft();
+      take_sent(value);
+      soft_bits <= value;
+    end else
       soft_bits <= 6'($urandom);
   end
 
