@@ -118,6 +118,7 @@ module tsd_tb;
   int           hist_confidence [16][HISTORY][16];
   bit           hist_noisy [16][HISTORY];
   bit           hist_lossy [16][HISTORY];
+  bit           hist_withdraw [16][HISTORY];
   bit           hist_weak [16][HISTORY];
   longint       ready_abs [16];
   real          hist_mark_time [16][HISTORY];
@@ -264,6 +265,7 @@ module tsd_tb;
         hist_closed[t][h] = 0;
         hist_noisy[t][h] = 0;
         hist_lossy[t][h] = 0;
+        hist_withdraw[t][h] = 0;
         hist_weak[t][h] = 0;
       end
       plant_abs[t] = -1;
@@ -431,11 +433,12 @@ module tsd_tb;
     return 0;
   endfunction
 
-  // A withdrawal needs a slip, a dropout, silence or two missed marks in a
-  // row, so only these excuse lost codewords.
+  // A withdrawal needs silence, a dropout during acquisition or two missed
+  // marks in a row, so only these excuse lost codewords. A slip alone is
+  // recentred at the next mark and costs nothing.
   function automatic bit loss_excused(int t, longint first, longint last);
     for (longint a = first; a <= last + 1; a++)
-      if (hist_abs[t][hindex(a)] == a && (hist_lossy[t][hindex(a)] ||
+      if (hist_abs[t][hindex(a)] == a && (hist_withdraw[t][hindex(a)] ||
           (hist_weak[t][hindex(a)] && hist_abs[t][hindex(a - 1)] == a - 1 && hist_weak[t][hindex(a - 1)])))
         return 1;
     return 0;
@@ -1439,19 +1442,24 @@ module tsd_tb;
     reg_check(REG_SKEW_COUNT, 0, 32'hffff);
 
     // Every group leaves while event words wait, and group 3 alone comes
-    // back. The read position cannot load until the events have left, so
-    // group 3 writes more than 14 intervals past its first confirmed one and
-    // the load must start at the oldest whole interval its banks still hold.
-    // Its other tracks may then be dropped for skew and rejoin.
+    // back with tracks 12 to 14 silent, so track 15 is the only confirmed
+    // track. The read position cannot load until the events have left, so
+    // track 15 writes more than 14 intervals past its first confirmed one and
+    // the load must start at the oldest whole interval its bank still holds.
     ready_mode = READY_LOW;
     wait_cycles(16 * 415);
     for (int g = 0; g < 4; g++)
       lock_fall(g);
+    for (int t = 12; t < 15; t++)
+      silent[t] = 1;
     repeat (40) @(posedge bench_grp_clk[3]);
     lock_rise(3);
     wait_cycles(19 * 415);
     ready_mode = READY_HIGH;
-    wait_tracks(16'hf000, 4 * interval_time(3), "group 3 after a stall with every other group out");
+    wait_tracks(16'h8000, 4 * interval_time(3), "track 15 after a stall with every other track out");
+    for (int t = 12; t < 15; t++)
+      silent[t] = 0;
+    wait_tracks(16'h7000, 6 * interval_time(3), "tracks 12 to 14 after their silence");
     for (int g = 0; g < 3; g++)
       lock_rise(g);
     wait_tracks(16'h0fff, 6 * interval_time(0), "groups 0 to 2 after the stall");
@@ -1473,13 +1481,15 @@ module tsd_tb;
     // The second round moves the impairments eight tracks on and reacquires
     // every track with a false mark ahead of the true one. The false mark
     // takes the first candidate slot, so the impairments meet both slots.
+    // The release comes 70 bits after a mark, past the 60 bits of skew
+    // between a group's tracks, so no track takes a true mark first.
     for (int round = 0; round < 2; round++) begin
       if (round == 1)
         fork
-          restart_group(0, 0, 30, 1, 0);
-          restart_group(1, 0, 30, 1, 0);
-          restart_group(2, 0, 30, 1, 0);
-          restart_group(3, 0, 30, 1, 0);
+          restart_group(0, 0, 70, 1, 0);
+          restart_group(1, 0, 70, 1, 0);
+          restart_group(2, 0, 70, 1, 0);
+          restart_group(3, 0, 70, 1, 0);
         join
       impair_base = tr_abs[0];
       for (int t = 1; t < 16; t++)

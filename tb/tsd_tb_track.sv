@@ -48,8 +48,10 @@ module tsd_tb_track (
   function automatic void mark_lossy(longint a);
     int h;
     h = int'(a % HISTORY);
-    if (tsd_tb.hist_abs[track][h] == a)
+    if (tsd_tb.hist_abs[track][h] == a) begin
       tsd_tb.hist_lossy[track][h] = 1;
+      tsd_tb.hist_withdraw[track][h] = 1;
+    end
   endfunction
 
   // judged when the first mark bit is sampled, half a period after it is driven
@@ -171,6 +173,7 @@ module tsd_tb_track (
     tsd_tb.hist_noisy[track][h] = (slip_position >= 0) || (flips != 0) || (drop_from >= 0) ||
                                   (mark_flips != 0) || mark_close || tsd_tb.silent[track];
     tsd_tb.hist_lossy[track][h] = (slip_position >= 0) || (drop_from >= 0) || tsd_tb.silent[track];
+    tsd_tb.hist_withdraw[track][h] = tsd_tb.silent[track] || tsd_tb.acq_drop_abs[track] == abs_index;
     tsd_tb.hist_weak[track][h] = 0;
     if (mark_flips != 0 || mark_close)
       mark_noisy(abs_index - 1);
