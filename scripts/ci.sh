@@ -1,5 +1,5 @@
 #!/bin/bash
-# the project's test command: sign-off of sources and bench, early constraints, partition flow to global placement
+# the project's test command: sign-off of sources, bench, coverage and the top's mutants, early constraints, partition flow to global placement
 set -euo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -26,8 +26,8 @@ signoff_step() {
   verdict "build/ci/$name.log"
 }
 
-step signoff_step top_function signoff/tsd_top.toml --only lock,design,bench,mutants --out build/ci/top_function
-step signoff_step group_function signoff/tsd_group.toml --only lock,design --out build/ci/group_function
+step signoff_step top_function signoff/tsd_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
+step signoff_step group_function signoff/tsd_group.toml --only lock,design,bench,coverage --out build/ci/group_function
 step make ci_place
 step make check_floorplan
 step signoff_step group_early signoff/tsd_group.toml --early build/tsd_group/ci/3_place.odb --out build/ci/group_early

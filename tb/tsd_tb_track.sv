@@ -351,10 +351,9 @@ module tsd_tb_track (
 
   // After a clean mark every state one offset from the true one sits
   // exactly P above it, and this holds while the true offset costs nothing,
-  // before and after a recentring.
-  // The margin of the word with the inverted bit is then P plus the cheaper
-  // neighbour window's parity cost less the true window's, and its
-  // confidence code follows from the thresholds.
+  // before and after a recentring. The margin of the word with the inverted
+  // bit is then P plus the cheaper neighbour window's parity cost less the
+  // true window's, and its confidence code follows from the thresholds.
   function automatic void take_sent(logic [5:0] value);
     int margin;
     int code;
