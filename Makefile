@@ -140,9 +140,13 @@ $(1)/5_2_route.odb: $(1)/5_1_grt.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/route.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/route.tcl,5_2_route)
 
-$(1)/6_final.odb: $(1)/5_2_route.odb FORCE
+$(1)/5_3_eco.odb: $(1)/5_2_route.odb FORCE
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/eco.tcl flow/timing.tcl -- \
+	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/eco.tcl,5_3_eco)
+
+$(1)/6_final.odb: $(1)/5_3_eco.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/final.tcl -- \
-	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/final.tcl,6_final)
+	  env $(TOP_ENV) TSD_FINAL_FROM=$(1)/5_3_eco.odb $$(call openroad_stage,$(1),flow/tsd_top/final.tcl,6_final)
 $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb
 
 $(1)/6_final.gds: $(1)/6_final.odb $(GROUP)/6_final.gds FORCE

@@ -5,6 +5,18 @@ set odb [expr {[info exists ::env(TSD_FINAL_FROM)] ? $::env(TSD_FINAL_FROM) : "$
 load_design $odb constraints/tsd_top_func.sdc
 file mkdir $build/reports
 
+# A net that shares its name with a cell (the tree's delay cells and their
+# output nets) cannot be read back from Verilog, so the net is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from cells: $renamed"
+
 global_connect
 write_db $build/6_final.odb
 write_def $build/6_final.def

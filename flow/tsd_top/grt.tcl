@@ -46,13 +46,13 @@ global_connect
 detailed_placement
 
 # Signals on Metal2 to Metal5, Metal1 for pin access only, power on the two
-# thick metals above. Metal2 and Metal3 give up half their global capacity to
+# thick metals above. Metal2 and Metal3 give up about half their global capacity to
 # pin access, which keeps detailed routing quick. The corridor is the only
 # way along the slot past the banks, on Metal2 and Metal4, so those keep more
 # than the usual share.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 pin_access
@@ -64,10 +64,8 @@ foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
-# The corridor past the middle banks stays short of tracks (the route's record
-# gives the figures), so the global route leaves its last overflow to the
-# detailed router, which may detour beyond the guides.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+# first route, whose overflow the repairs below may still clear
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 # repairs on global-route parasitics
 estimate_parasitics -global_routing
@@ -88,15 +86,22 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 
 # antennas, whose diodes go in before detailed routing
+detailed_placement
+global_route -congestion_iterations 30 -allow_congestion
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
+
+# The incremental rounds and the diodes left an overflow or two at the
+# corner of bank 7, and the detailed router refuses congested guides
+# (DRT-0352), so the repaired design is routed again whole, and the stage
+# stops if anything still overflows.
+detailed_placement
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion_timing.rpt -verbose
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 global_connect
+write_db $build/5_1_grt.odb
 
 # Overflow in the corridor at the middle bank rows, where the read path and
 # the ready and configuration wires all pass (the track budget in the plan).
@@ -121,10 +126,11 @@ foreach line $lines {
 }
 puts "corridor congestion markers: $corridor_items of [llength $lines] lines in the report"
 
-estimate_parasitics -global_routing
+# Once the antenna repair has run, the router's estimate is gone (EST-0005),
+# so the closing report uses placement parasitics and the repair logs above
+# give the global-route figures.
+estimate_parasitics -placement
 report_setup_by_clock 10
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $build/5_1_grt.odb

@@ -11,8 +11,8 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-set route_options [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_options [list -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 
 # new diodes need their own route, at most three rounds

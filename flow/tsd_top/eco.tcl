@@ -1,0 +1,99 @@
+source flow/common.tcl
+source flow/timing.tcl
+set ::clock_tree_built 1
+load_design $build/5_2_route.odb constraints/tsd_top_func.sdc
+file mkdir $build/reports
+set block [ord::get_db_block]
+set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# extracted parasitics of the routed top at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/5_3_routed.spef
+read_spef -corner slow $build/reports/5_3_routed.spef
+read_spef -corner fast $build/reports/5_3_routed.spef
+report_setup_by_clock 10
+report_worst_slack -min
+
+# cells as routed, so that only new and resized ones move
+foreach inst [$block getInsts] {
+  set routed([$inst getName]) [[$inst getMaster] getName]
+}
+
+# The routed top misses setup on a few long top-level paths (lock delay to
+# the sequencers' lock counters, restart records, the first-interval or),
+# which sizing and buffers on the routed database can close.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 85
+repair_timing -hold -hold_margin 0.03 -max_utilization 85
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists routed($name)] && $routed($name) eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
+  }
+}
+puts "ECO: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# every net on a changed cell is routed again
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
+
+# The router takes up the whole routed design, and stops (DRT-1010) on the
+# short off-grid jogs that it drew itself to partition and bank pins. Those
+# nets lose their wires and the route starts again.
+proc route_again {options} {
+  global build
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 12} {incr round} {
+    if {![catch {detailed_route {*}$options} message]} return
+    set log [open $build/logs/5_3_eco.log]
+    set text [read $log]
+    close $log
+    set destroyed 0
+    foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    if {$destroyed == 0} { error $message }
+    puts "ECO: $destroyed nets with off-grid jogs routed again"
+  }
+  error "ECO: the router still stops on off-grid jogs"
+}
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_options [list -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1]
+route_again $route_options
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas -iterations 3 -ratio_margin 20
+  global_connect
+  route_again $route_options
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+check_antennas -report_file $build/reports/5_3_antennas.rpt
+
+write_db $build/5_3_eco.odb
