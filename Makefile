@@ -144,9 +144,11 @@ $(1)/5_3_eco.odb: $(1)/5_2_route.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/eco.tcl flow/timing.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/eco.tcl,5_3_eco)
 
-$(1)/6_final.odb: $(1)/5_3_eco.odb FORCE
+# The ECO stage is not in the chain yet: its route of the repaired top did
+# not converge (run top_eco_1).
+$(1)/6_final.odb: $(1)/5_2_route.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/final.tcl -- \
-	  env $(TOP_ENV) TSD_FINAL_FROM=$(1)/5_3_eco.odb $$(call openroad_stage,$(1),flow/tsd_top/final.tcl,6_final)
+	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/final.tcl,6_final)
 $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb
 
 $(1)/6_final.gds: $(1)/6_final.odb $(GROUP)/6_final.gds FORCE
@@ -162,6 +164,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+top-eco: $(TOP)/5_3_eco.odb
 
 # top hand-off: layout, abstract, timing views, netlist, parasitics and both modes' constraints
 TOP_HANDOFF := $(TOP)/tsd_top.lef $(TOP)/tsd_top_slow.lib $(TOP)/tsd_top_typ.lib $(TOP)/tsd_top_fast.lib

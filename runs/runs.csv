@@ -31,5 +31,9 @@ top_grt_5,tsd_top,1af75a5,global route,-2.595,-321.915,,1041,,,from top_cts_5 be
 top_place_6,tsd_top,0631927,placement,-0.201,-0.432,,,,,log-depth cursor in the aligner; worst from track 0's writer to the aligner's first-interval register and to the configuration unit's drop count; group clocks +1.107
 top_cts_6,tsd_top,0631927,clock tree,-0.526,-2.434,,,,,from top_place_6; partitions' scan outputs +0.486 with the 0.5 ns budget
 top_grt_6,tsd_top,0631927,global route,-2.720,-134.749,,1106,,,from top_cts_6 before repair; overflow again over bank 7; stopped for top_grt_7
-top_place_7,tsd_top,0631927,placement,,,,,,,aligner output buffer and configuration unit fenced between banks 8 and 7 during global placement with track 7's band cut to 100 um
+top_place_7,tsd_top,0631927,placement,,,,,,,aligner, output buffer and configuration unit fenced between banks 8 and 7 during global placement with track 7's band cut to 100 um
 top_cts_7,tsd_top,0631927,clock tree,-0.159,-0.330,,,,,from top_place_7; group clocks +0.486
+top_grt_7,tsd_top,bdeec02,global route,0.030,0.000,0.050,1,,,from top_cts_7 after repair; stopped before saving on the missing congestion report; the detailed router then refused its guides (DRT-0352)
+top_grt_8,tsd_top,1da9a2d,global route,-0.014,0.000,0.002,0,,,repaired top routed again whole: 0 overflow; one endpoint left at -0.014 (first-interval or)
+top_route_5,tsd_top,1da9a2d,detailed route,-0.555,-6.766,-0.074,0,0,7706968,0 violations after the route; extracted in the flow: core_clk -0.555 (lock delay to sequencer 2's lock counter) and hold -0.074 (scan_in to the partition); group clocks +0.677; 59 nets renamed apart from tree delay cells
+top_eco_1,tsd_top,1da9a2d,ECO,0.051,0.000,0.039,,466431,,repair on extracted parasitics met setup with 43 cells; the router stopped on its own off-grid jogs (DRT-1010) for nine rounds, and with every block-pin and port net rerouted it left 466431 violations after the first pass; stopped and taken out of the chain

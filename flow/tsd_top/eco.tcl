@@ -60,8 +60,8 @@ puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 
 # The router takes up the whole routed design, and stops (DRT-1010) on the
-# short off-grid jogs that it drew itself to partition and bank pins. Those
-# nets lose their wires and the route starts again.
+# short off-grid jogs that it drew itself to partition and bank pins. Nets
+# it names lose their wires and the route starts again.
 proc route_again {options} {
   global build
   set block [ord::get_db_block]
@@ -73,6 +73,7 @@ proc route_again {options} {
     set destroyed 0
     foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
       set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
       if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
       incr destroyed
@@ -82,6 +83,26 @@ proc route_again {options} {
   }
   error "ECO: the router still stops on off-grid jogs"
 }
+
+# Each round above finds only some of those nets, so every net on a
+# partition or bank pin or on a port is routed again from the start.
+set blocked 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} continue
+  if {[llength [$net getBTerms]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr blocked
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      odb::dbWire_destroy [$net getWire]
+      incr blocked
+      break
+    }
+  }
+}
+puts "ECO: $blocked nets on block pins and ports routed again"
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_options [list -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1]
