@@ -14,7 +14,7 @@ SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 .PHONY: all synth floorplan place abstract group-synth group-floorplan group-place group-abstract \
-  group-cts group-route group-final group-views group-picture top-synth top-floorplan top-place top-cts top-route top-final top-views ci_place check_floorplan check-group check-top early FORCE
+  group-cts group-route group-final group-views group-picture top-picture top-synth top-floorplan top-place top-cts top-route top-final top-views ci_place check_floorplan check-group check-top early FORCE
 
 all: place abstract
 
@@ -165,6 +165,11 @@ top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-eco: $(TOP)/5_3_eco.odb
+
+# the top's picture in the documents, from its routed GDS
+top-picture: $(TOP)/6_final.gds
+	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd out=doc/images/tsd_top.png -rd width=160 -r scripts/layout_picture.py
 
 # top hand-off: layout, abstract, timing views, netlist, parasitics and both modes' constraints
 TOP_HANDOFF := $(TOP)/tsd_top.lef $(TOP)/tsd_top_slow.lib $(TOP)/tsd_top_typ.lib $(TOP)/tsd_top_fast.lib
