@@ -700,9 +700,11 @@ tsd_top    13,000                  16 x 256x48 single-port
 total      about 85,000 placed     16
 =========  ======================  =======================
 
-The top's own logic synthesizes to 27,217 cells in the flow's synthesis
+The top's own logic synthesizes to 28,814 cells in the flow's synthesis
 (slow library, area script, partitions as black boxes, banks excluded),
-about twice the estimate of 13,000. The 16 bank writers take 18,149 of them.
+about twice the estimate of 13,000. The 16 bank writers take about 18,100
+of them. The read path's quarter-point stage and the 16-entry output
+buffer added about 1,600.
 
 NUM_PHASES is the sizing parameter, planned at 7 and accepted from 5 to 9.
 It changes the trellis width only, so throughput does not depend on it.
