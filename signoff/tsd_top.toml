@@ -46,7 +46,28 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset, released through the core reset synchronizer and carried along the strip by pipeline stages"
 
+# The partitions synchronize what crosses into them, and their own crossing
+# check proves it, so the top sees only a partition pin.
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["grp0_lock", "grp1_lock", "grp2_lock", "grp3_lock"]
 reason = "the read channel's lock is asynchronous; each partition synchronizes it in both of its domains"
+
+[[crossing]]
+scheme = "other"
+from = ["g_group[*].u_sequencer.running"]
+to = ["u_group*.grp_rst_n"]
+modes = ["func"]
+reason = "the sequencer's group reset, released through a reset synchronizer in each of the partition's domains"
+
+[[crossing]]
+scheme = "static"
+from = ["u_config.cfg_threshold", "u_config.cfg_slip_penalty", "u_config.cfg_miss_limit"]
+reason = "configuration fields are copied to a partition only while its group is held in reset"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for their scan twins after synthesis and stitched into chains after placement"

@@ -6,12 +6,18 @@ load_design $odb constraints/tsd_top_func.sdc
 file mkdir $build/reports
 
 # A net that shares its name with a cell (the tree's delay cells and their
-# output nets) cannot be read back from Verilog, so the net is renamed.
+# output nets) cannot be read back from Verilog, and one that carries a
+# port's name without reaching the port (a tie that synthesis named after
+# scan_out[20] before the chain took the port) is joined to the port by the
+# written netlist's assign. Both are renamed.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  set foreign [expr {$port ne "NULL" && [$port getNet] ne $net}]
+  if {[$block findInst $name] ne "NULL" || $foreign} {
+    $net rename "${name}_net"
     incr renamed
   }
 }
