@@ -38,4 +38,4 @@ top_grt_8,tsd_top,1da9a2d,global route,-0.014,0.000,0.002,0,,,repaired top route
 top_route_5,tsd_top,1da9a2d,detailed route,-0.555,-6.766,-0.074,0,0,7706968,0 violations after the route; extracted in the flow: core_clk -0.555 (lock delay to sequencer 2's lock counter) and hold -0.074 (scan_in to the partition); group clocks +0.677; 59 nets renamed apart from tree delay cells
 top_eco_1,tsd_top,1da9a2d,ECO,0.051,0.000,0.039,,466431,,repair on extracted parasitics met setup with 43 cells; the router stopped on its own off-grid jogs (DRT-1010) for nine rounds, and with every block-pin and port net rerouted it left 466431 violations after the first pass; stopped and taken out of the chain
 top_signoff_1,tsd_top,d412cf7,sign-off,-1.171,-37.81,-0.094,,,,FAIL: setup func slow on long top-level paths; hold at scan_in[0]; shift recovery -0.272; 777 slew misses (one tie on the output buffer's reset pins); 5 antenna nets; crossings into the partitions and the inserted scan not listed; scan_out[20] with two drivers; LVS, IR 0.17%, bench, coverage and mutants pass
-top_signoff_2,tsd_top,uncommitted,sign-off (crossings structure equiv rtl),,,,,,,with nets renamed apart from ports and the top's crossing and inserted-scan entries: all four checks pass
+top_signoff_2,tsd_top,569415e,sign-off (crossings structure equiv rtl),,,,,,,with nets renamed apart from ports and the top's crossing and inserted-scan entries: all four checks pass

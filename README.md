@@ -72,7 +72,10 @@ Closed:
 - Partition: every stage to GDS and hand-off views; sign-off OPEN.
 - Top: floorplan on the derived slot, scan, grid, placement, designed clock
   tree, global and detailed routing (0 violations), GDS, hand-off views
-  (`make top-views`), and a whole sign-off run.
+  (`make top-views`), and a whole sign-off run. LVS, IR drop, bench,
+  coverage and mutants pass there, and crossings, structure, equivalence
+  and the RTL comparison pass once the netlist and settings were mended
+  (`top_signoff_2`, commit 569415e).
 - Scan shift simulation of all 24 chains and the four-state reset run;
   flat timing of the whole hierarchy in both modes at both corners, and the
   clock report, on the routed netlists.
@@ -92,9 +95,6 @@ Open (each with its figure in `signoff/pending`):
 - Top hold at one scan input, recovery in shift, 777 slew misses from one
   tie cell on the output buffer's reset pins, 49 capacitance misses, five
   antenna nets, core_clk skew 1.067 ns over the slot at the slow corner.
-- Top sign-off settings: crossings into the partitions and the scan that
-  the flow adds are not yet listed at the top, so crossings, equivalence
-  and the RTL comparison fail; scan_out[20] has two drivers in the netlist.
 - Partition mutants: 20 of 30 (bar 26); the survivors need a bit-exact
   trellis model in the bench to be seen.
 - Restarts with weak marks: the workload now keeps clean marks 8 over the
