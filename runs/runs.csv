@@ -39,3 +39,5 @@ top_route_5,tsd_top,1da9a2d,detailed route,-0.555,-6.766,-0.074,0,0,7706968,0 vi
 top_eco_1,tsd_top,1da9a2d,ECO,0.051,0.000,0.039,,466431,,repair on extracted parasitics met setup with 43 cells; the router stopped on its own off-grid jogs (DRT-1010) for nine rounds, and with every block-pin and port net rerouted it left 466431 violations after the first pass; stopped and taken out of the chain
 top_signoff_1,tsd_top,d412cf7,sign-off,-1.171,-37.81,-0.094,,,,FAIL: setup func slow on long top-level paths; hold at scan_in[0]; shift recovery -0.272; 777 slew misses (one tie on the output buffer's reset pins); 5 antenna nets; crossings into the partitions and the inserted scan not listed; scan_out[20] with two drivers; LVS, IR 0.17%, bench, coverage and mutants pass
 top_signoff_2,tsd_top,569415e,sign-off (crossings structure equiv rtl),,,,,,,with nets renamed apart from ports and the top's crossing and inserted-scan entries: all four checks pass
+group_signoff_4,tsd_group,02a2cc1,sign-off,0.028,,0.033,,0,973654,FAIL only on the stale gate-simulation row (gate simulation now passes on the current bench); mutants 20 of 30 open; 25 checks pass; power 122.1 mW
+top_signoff_lvs,tsd_top,02a2cc1,sign-off (lvs),,,,,,,LVS passes; repeated alone because top_signoff_3 met the partition's report while group_signoff_4 was rewriting it

@@ -1,0 +1,43 @@
+First sign-off of the routed top
+================================
+
+The routed top of run top_route_5 (commit d412cf7) went through the whole
+sign-off run as `top_signoff_1`, in 33 minutes on 8 cores:
+
+::
+
+  SIGNOFF FAIL tsd_top (not signed off): 7 passed; failed: gatesim, placement,
+  macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks, sdc,
+  constrained, exceptions, record; open: equiv, rtl, structure, crossings,
+  antenna, slack, electrical, levels
+  figures: synth_cells=28794 power_mw=534.3 setup_slack_ns=-1.1713
+  hold_slack_ns=-0.094263 timed_endpoints=28741
+
+Most of the failed checks failed only on pending rows written before the
+top had a routed database (DRC, LVS, IR drop at 0.17%, grid, routing,
+macros, clocks, power, gate simulation and the constraint checks all pass
+otherwise). The real misses are these:
+
+=========================  ==========================================================
+check                      miss
+=========================  ==========================================================
+slack                      setup -1.171 ns func slow, 150 endpoints (lock delay to a
+                           sequencer's lock counter, restart records, first-interval
+                           or); hold -0.094 ns at scan_in[0]; shift recovery -0.272 ns
+electrical                 777 slew misses from one tie cell on the output buffer's
+                           reset pins; 49 capacitance misses
+antenna                    5 nets, worst ratio 492.5 on a read-chain input
+crossings, equiv, rtl,     settings and netlist, fixed in top_signoff_2
+structure
+levels                     the partition's run is OPEN and older than the top's RTL
+=========================  ==========================================================
+
+Two fixes followed without a new layout. The final stage renames a tie net
+that synthesis had named after scan_out[20], which the written netlist had
+joined to the port by an assign (two drivers, and the chains' constant
+inputs read the port). The top's configuration now lists the crossings into
+the partitions and the scan that the flow adds. With both, crossings,
+structure, equivalence and the RTL comparison pass (`top_signoff_2`).
+
+Not done in these runs: the ECO for the setup misses (runs/top_route_4.rst),
+tie fanout repair at the top, and hold buffers on the scan inputs.

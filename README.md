@@ -18,34 +18,36 @@ d412cf7) and the routed group partition (696 x 2,121 um, run
 `group_signoff_3`).
 
 **Status: not signed off.** Both levels are routed to GDS and have run the
-whole sign-off. The partition reads SIGNOFF OPEN, the top SIGNOFF FAIL,
-with every miss in `signoff/pending`. The RTL is not frozen. See "Closed
-and open" below.
+whole sign-off. The partition's last run failed only on a pending row that
+its passing gate simulation left stale (the row is removed), with its
+mutants open at 20 of 30. The top misses on slack, electrical limits and
+five antenna nets. Every miss is in `signoff/pending`. The RTL is not
+frozen. See "Closed and open" below.
 
 ## Targets and results
 
-Figures come from the partition's sign-off run `group_signoff_3` (commit
-838ee66) for its layout, the bench-side runs of the partition and the top
-at commit 8802a0b (`signoff run ... --only design,bench,coverage,mutants`),
-the top's first whole sign-off `top_signoff_1` (commit d412cf7,
-`signoff run signoff/tsd_top.toml`), the flat timing and clock report on
-the routed netlists of both levels (same commit), and the flow runs named
-in `runs/runs.csv`.
+Figures come from the whole sign-off runs `group_signoff_4` and
+`top_signoff_3` (commit 02a2cc1, `signoff run --record`, figures in
+`runs/signoff.csv`), the flat timing and clock report on the routed
+netlists of both levels (commit d412cf7, same layout), and the flow runs
+named in `runs/runs.csv`. The top's LVS was repeated alone
+(`top_signoff_lvs`, same commit), because the whole run met the
+partition's report while the partition's own run was rewriting it.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, func | >= 0 ns | +0.028 ns | -1.171 ns (`top_signoff_1`), long top-level paths; -0.555 ns in flat timing |
-| setup, shift | >= 0 ns | +4.355 ns | met at every corner (`top_signoff_1`); flat +0.086 ns |
+| setup, slow corner, 5% OCV, func | >= 0 ns | +0.028 ns | -1.171 ns, long top-level paths; -0.555 ns in flat timing |
+| setup, shift | >= 0 ns | +4.355 ns | met at every corner; flat +0.086 ns |
 | hold, slow and fast, both modes | >= 0 ns | +0.033 ns (fast) | -0.094 ns func fast at scan_in[0], -0.009 ns shift fast |
 | recovery and removal | >= 0 ns | met | -0.272 ns shift slow, rst_n to bank writers |
 | group-clock skew | <= 0.6 ns | 0.30 ns | 0.30 ns flat, each partition |
 | core_clk skew over the slot | <= 0.8 ns | 0.20 ns in the partition | 1.067 ns flat at the slow corner (over), 0.569 ns fast |
 | group-clock insertion | <= 4.6 ns | 2.41 ns | 2.48 ns flat |
 | core_clk insertion | <= 5.1 ns | 1.45 ns partition branch | 3.95 ns flat |
-| static IR drop per rail | 1% partition, 2% top | 0.26% | 0.17% (`top_signoff_1`) |
+| static IR drop per rail | 1% partition, 2% top | 0.26% | 0.17% |
 | restart within two resync intervals | <= 100% | 67% worst in the workload (`bench_restart_worst_pct`), with clean marks; see open items | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
-| DRC and LVS | clean | 0 DRC, LVS passes | LVS passes; DRC in `signoff/pending` |
+| DRC and LVS | clean | 0 DRC, LVS passes | 0 DRC (`top_signoff_1`), LVS passes (`top_signoff_lvs`) |
 | mutants, all / control | 26 of 30, 14 of 20 | 20 of 30, 17 of 20 | 26 of 30, 14 of 20 |
 | coverage, lines / branches | 90% | 100% / 99.5% | 100% / 98.7% |
 | cells (estimate) | 18,000 / 13,000 | 54,793 synthesized (51,658 logic) | 28,814 synthesized, own logic |
@@ -69,13 +71,13 @@ Closed:
   output buffer (`runs/top_route_4.rst`).
 - Placed timing at both levels within 5% of the period: the partition at
   +0.056 ns, the top at -0.201 ns on core_clk (`top_place_6`).
-- Partition: every stage to GDS and hand-off views; sign-off OPEN.
+- Partition: every stage to GDS and hand-off views; every sign-off check
+  passes but the mutants (`group_signoff_4`), gate simulation included.
 - Top: floorplan on the derived slot, scan, grid, placement, designed clock
   tree, global and detailed routing (0 violations), GDS, hand-off views
-  (`make top-views`), and a whole sign-off run. LVS, IR drop, bench,
-  coverage and mutants pass there, and crossings, structure, equivalence
-  and the RTL comparison pass once the netlist and settings were mended
-  (`top_signoff_2`, commit 569415e).
+  (`make top-views`), and whole sign-off runs. DRC, LVS, IR drop, clocks,
+  constraints, gate simulation, equivalence, the RTL comparison, crossings,
+  bench, coverage and mutants pass there (`runs/top_signoff.rst`).
 - Scan shift simulation of all 24 chains and the four-state reset run;
   flat timing of the whole hierarchy in both modes at both corners, and the
   clock report, on the routed netlists.
@@ -105,6 +107,8 @@ Open (each with its figure in `signoff/pending`):
   run excuses a slow restart after a false hit in random data.
 - Flat timing does not yet add the partition's group-reset crossing
   exception, so it reports those crossings as group-clock misses.
+- The hold false path to the partitions' group-reset pins reaches a
+  core_clk synchronizer too, and has only a one-line reason, no proof.
 - Two slips that cancel inside one interval leave it closed clean with
   wrongly cut words (Parlance-TSD specification, Mark check).
 - RTL freeze is not declared, because the acquisition fix is still to come.
