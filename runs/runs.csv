@@ -41,3 +41,4 @@ top_signoff_1,tsd_top,d412cf7,sign-off,-1.171,-37.81,-0.094,,,,FAIL: setup func 
 top_signoff_2,tsd_top,569415e,sign-off (crossings structure equiv rtl),,,,,,,with nets renamed apart from ports and the top's crossing and inserted-scan entries: all four checks pass
 group_signoff_4,tsd_group,02a2cc1,sign-off,0.028,,0.033,,0,973654,FAIL only on the stale gate-simulation row (gate simulation now passes on the current bench); mutants 20 of 30 open; 25 checks pass; power 122.1 mW
 top_signoff_lvs,tsd_top,02a2cc1,sign-off (lvs),,,,,,,LVS passes; repeated alone because top_signoff_3 met the partition's report while group_signoff_4 was rewriting it
+top_signoff_3,tsd_top,02a2cc1,sign-off,-1.171,-37.81,-0.094,,,,FAIL: 24 checks pass (crossings structure equiv rtl gatesim clocks constraints power IR bench coverage mutants among them); slack electrical antenna open; DRC killed (exit -9) with other runs on the machine and LVS met the partition's report mid-rewrite (passes alone)
