@@ -21,7 +21,9 @@ d412cf7) and the routed group partition (696 x 2,121 um, run
 whole sign-off. The partition's last run failed only on a pending row that
 its passing gate simulation left stale (the row is removed), with its
 mutants open at 20 of 30. The top misses on slack, electrical limits and
-five antenna nets. Every miss is in `signoff/pending`. The RTL is not
+five antenna nets, and its last whole run must be repeated for DRC, which
+was killed while other runs shared the machine (the first run passed it on
+the same geometry). Every miss is in `signoff/pending`. The RTL is not
 frozen. See "Closed and open" below.
 
 ## Targets and results
