@@ -41,3 +41,23 @@ structure, equivalence and the RTL comparison pass (`top_signoff_2`).
 
 Not done in these runs: the ECO for the setup misses (runs/top_route_4.rst),
 tie fanout repair at the top, and hold buffers on the scan inputs.
+
+Repeat on the mended netlist
+----------------------------
+
+`top_signoff_3` (commit 02a2cc1, `signoff run --record`) repeated the whole
+run on the same layout with the renamed nets and the new settings:
+
+::
+
+  SIGNOFF FAIL tsd_top (not signed off): 24 passed; failed: drc, lvs;
+  open: antenna, slack, electrical, levels
+  ERROR drc   error run: klayout exited with -9: no output
+  ERROR lvs   error inside/tsd_group: nothing shows that this macro is clean
+  PASS  gatesim  20 of 20    PASS  mutants  2 of 2    PASS  rtl  6 of 6
+
+The deck was killed while the partition's own whole run and a separate LVS
+run shared the machine, and the LVS check read the partition's report
+while that run was rewriting it. LVS run alone afterwards passes
+(`top_signoff_lvs`). DRC has not been repeated on this netlist; the
+geometry is that of `top_signoff_1`, which passed it.
