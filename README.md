@@ -32,7 +32,8 @@ Figures come from the whole sign-off runs `group_signoff_4` and
 `top_signoff_3` (commit 02a2cc1, `signoff run --record`, figures in
 `runs/signoff.csv`), the flat timing and clock report on the routed
 netlists of both levels (commit d412cf7, same layout), and the flow runs
-named in `runs/runs.csv`. The top's LVS was repeated alone
+named in `runs/runs.csv` (the partition's clock skew and insertion from
+`group_route_2`, commit 71bce9a). The top's LVS was repeated alone
 (`top_signoff_lvs`, same commit), because the whole run met the
 partition's report while the partition's own run was rewriting it.
 
@@ -72,7 +73,8 @@ Closed:
   read path's OR chain is registered at the quarter points with a 16-entry
   output buffer (`runs/top_route_4.rst`).
 - Placed timing at both levels within 5% of the period: the partition at
-  +0.056 ns, the top at -0.201 ns on core_clk (`top_place_6`).
+  +0.056 ns (`group_place_2`, commit 958b64c), the top at -0.201 ns on
+  core_clk (`top_place_6`, commit 0631927).
 - Partition: every stage to GDS and hand-off views; every sign-off check
   passes but the mutants (`group_signoff_4`), gate simulation included.
 - Top: floorplan on the derived slot, scan, grid, placement, designed clock
