@@ -89,7 +89,8 @@ Closed:
   at the partition.
 - CI (`scripts/ci.sh`): sign-off of sources, bench, coverage and the top's
   mutants at both levels, the partition through global placement, the
-  floorplan check and the early constraint checks.
+  floorplan check and the early constraint checks. Its last run on a clean
+  clone with an empty HOME passed in 13 min 46 s (commit 6b72bec).
 
 Open (each with its figure in `signoff/pending`):
 
