@@ -62,6 +62,7 @@ class Slot:
         self.last_mark = None
         self.last_offset = None
         self.status = STATUS_NONE
+        self.near = False
 
     def interval_of(self, slot_count):
         return (self.first_interval + slot_count // SLOTS) & 0xFF
@@ -138,15 +139,19 @@ class Lane:
 
     # acquisition
     def acquire(self, t):
-        if t - self.flush_point >= 23 and self.score[t] >= self.threshold:
+        near = self.threshold - (self.threshold >> 3)
+        if t - self.flush_point >= 23 and self.score[t] >= near:
             self.pending.append(t)
-            self.events.append(("hit", t, self.score[t]))
+            self.events.append(("hit" if self.score[t] >= self.threshold else "near hit", t, self.score[t]))
         while self.pending and self.pending[0] + 9 <= t:
             hit = self.pending.pop(0)
+            full = self.score[hit] >= self.threshold
             field = [self.hard_at(position) for position in range(hit + 1, hit + 10)]
             if sum(field) & 1:
                 continue
             if any(slot is not None and 0 < hit - slot.hit <= self.half for slot in self.slots):
+                continue
+            if not full and any(slot is not None for slot in self.slots):
                 continue
             if None not in self.slots:
                 self.events.append(("busy", t, hit))
@@ -155,7 +160,13 @@ class Lane:
             index = 0
             for bit in field[:8]:
                 index = (index << 1) | bit
+            for other in self.slots:
+                if full and other is not None and other.near and index != (other.first_interval + 1) & 0xFF:
+                    self.slots[other.number] = None
+                    self.events.append(("drop", t, other.number, "gives way"))
+                    self.words = [word for word in self.words if not (word.time == t and word.slot == other.number)]
             slot = Slot(number, hit, index, self.num_phases)
+            slot.near = not full
             self.slots[number] = slot
             self.events.append(("open", t, number, hit, index))
             for position in range(max(hit - self.half, 0), t + 1):
@@ -277,9 +288,11 @@ class Lane:
             slot.status = STATUS_NONE
             return
         expected = slot.interval_of(cut)
-        passed = (self.score[start + 23] >= self.threshold and sum(field) & 1 == 0
-                  and index == expected)
-        moved = offset != slot.last_mark
+        score = self.score[start + 23]
+        strong = score >= self.threshold
+        near = not slot.confirmed and score >= self.threshold - (self.threshold >> 3)
+        passed = (strong or near) and sum(field) & 1 == 0 and index == expected
+        moved = offset != slot.last_mark or not strong
         if self.parity_limit is not None and slot.parity_errors >= self.parity_limit:
             moved = True
         if passed:

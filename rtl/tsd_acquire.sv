@@ -6,6 +6,7 @@ module tsd_acquire #(
   input  logic                       flush,
   input  logic [9:0]                 field,
   input  logic                       mark_hit,
+  input  logic                       mark_near,
   input  logic [9:0]                 mark_cost,
   input  logic [4:0]                 index_cost,
   input  logic [4:0]                 next_index_cost,
@@ -13,6 +14,7 @@ module tsd_acquire #(
   input  logic                       confirmed,
   input  logic                       next_confirmed,
   output logic [1:0]                 open,
+  output logic [1:0]                 give_way,
   output logic [7:0]                 open_interval,
   output logic [NUM_PHASES-1:0][9:0] open_metric
 );
@@ -41,14 +43,18 @@ module tsd_acquire #(
 
   // hits wait nine bits for their index and parity
   logic [7:0] hit_line;
+  logic [7:0] near_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_line <= '0;
+      hit_line  <= '0;
+      near_line <= '0;
     end else if (flush) begin
-      hit_line <= '0;
+      hit_line  <= '0;
+      near_line <= '0;
     end else begin
-      hit_line <= {hit_line[6:0], mark_hit & complete & ~confirmed};
+      hit_line  <= {hit_line[6:0], mark_hit & complete & ~confirmed};
+      near_line <= {near_line[6:0], mark_near & complete & ~confirmed};
     end
   end
 
@@ -79,17 +85,43 @@ module tsd_acquire #(
   // The hit of nine bits ago is judged one bit ahead, from the next state of
   // the slots and the field (field[8:0] holds the index and parity of the
   // next bit), so open leaves a register and every trellis load starts from flops.
-  logic candidate;
+  // While no slot is open, a near hit also opens one. Such a candidate gives
+  // way to the next full hit that opens the other slot, unless that hit reads
+  // its own interval plus one, so it never keeps a true mark from a slot.
+  logic       candidate;
+  logic       near_only;
+  logic [1:0] near_slot;
+  logic       opened_near;
+  logic [7:0] near_interval;
 
-  assign candidate     = hit_line[7] & ~flush & ~(^field[8:0]) & next_since > 3'(HALF) & ~next_confirmed;
+  assign near_only     = near_line[7] & ~hit_line[7] & ~(|next_active);
+  assign candidate     = (hit_line[7] | near_only) & ~flush & ~(^field[8:0]) & next_since > 3'(HALF) & ~next_confirmed;
   assign open_interval = field[9:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open <= '0;
+      open        <= '0;
+      give_way    <= '0;
+      opened_near <= 1'b0;
     end else begin
-      open[0] <= candidate & ~next_active[0];
-      open[1] <= candidate & next_active[0] & ~next_active[1];
+      open[0]     <= candidate & ~next_active[0];
+      open[1]     <= candidate & next_active[0] & ~next_active[1];
+      give_way[0] <= candidate & hit_line[7] & near_slot[0] & next_active[0] & ~next_active[1] & open_interval != near_interval + 8'd1;
+      give_way[1] <= candidate & hit_line[7] & near_slot[1] & next_active[1] & ~next_active[0] & open_interval != near_interval + 8'd1;
+      opened_near <= near_only;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_slot     <= '0;
+      near_interval <= '0;
+    end else begin
+      near_slot[0] <= open[0] ? opened_near : near_slot[0] & next_active[0];
+      near_slot[1] <= open[1] ? opened_near : near_slot[1] & next_active[1];
+      if (candidate & near_only) begin
+        near_interval <= open_interval;
+      end
     end
   end
 

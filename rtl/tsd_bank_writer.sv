@@ -44,7 +44,6 @@ module tsd_bank_writer #(
 
   logic [7:0]  local_interval;
   logic        local_active;
-  logic        local_select;
   logic        read_here;
   logic        take;
   logic        write_word;
@@ -100,11 +99,9 @@ module tsd_bank_writer #(
     if (!rst_n) begin
       local_interval <= '0;
       local_active <= 1'b0;
-      local_select <= 1'b0;
     end else begin
       local_interval <= read_interval;
       local_active <= active;
-      local_select <= first_select_valid & (first_select_track == TRACK);
     end
   end
 
@@ -300,6 +297,18 @@ module tsd_bank_writer #(
   // start at the first confirmed interval, or at the oldest whole interval the bank still holds
   assign held_span = newest_closed - first_confirmed;
   assign start_interval = (!held_span[7] && held_span > 8'd14) ? newest_closed - 8'd14 : first_confirmed;
-  assign first_interval = local_select ? start_interval : 8'd0;
+
+  // The start leaves a register for the long or across the slot, sampled two
+  // cycles before the aligner loads it. A start row that the writer overtakes
+  // after sampling is the same case as one overtaken while it is read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_interval <= '0;
+    end else if (first_select_valid && first_select_track == TRACK) begin
+      first_interval <= start_interval;
+    end else begin
+      first_interval <= '0;
+    end
+  end
 
 endmodule

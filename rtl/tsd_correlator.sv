@@ -7,9 +7,11 @@ module tsd_correlator #(
   input  logic [4:0]         magnitude,
   input  logic               minus_full,
   input  logic [9:0]         threshold,
+  input  logic [9:0]         near_threshold,
   output logic [HISTORY-1:0] history,
   output logic [9:0]         mark_cost,
   output logic               mark_hit,
+  output logic               mark_near,
   output logic [4:0]         index_cost,
   output logic [4:0]         next_index_cost,
   output logic [4:0]         word_cost
@@ -125,6 +127,7 @@ module tsd_correlator #(
   // stage 2: mark cost, score offset, window minima
   logic [9:0]         cost;
   logic signed [12:0] offset;
+  logic signed [12:0] near_offset;
   logic [4:0]         index_minimum;
   logic [4:0]         low_minimum;
   logic [4:0]         high_minimum;
@@ -133,6 +136,7 @@ module tsd_correlator #(
   assign cost = (10'(partial_q[0]) + 10'(partial_q[1])) + (10'(partial_q[2]) + 10'(partial_q[3])) + (10'(partial_q[4]) + 10'(partial_q[5]));
 
   assign offset        = $signed({3'd0, total_q}) - $signed({3'd0, threshold}) - $signed({8'd0, minus_count_q, 1'b0});
+  assign near_offset   = $signed({3'd0, total_q}) - $signed({3'd0, near_threshold}) - $signed({8'd0, minus_count_q, 1'b0});
   assign index_minimum = smaller(group_minimum_q[0], ninth_q);
   assign low_minimum   = smaller(group_minimum_q[0], group_minimum_q[1]);
   assign high_minimum  = smaller(group_minimum_q[2], group_minimum_q[3]);
@@ -140,6 +144,7 @@ module tsd_correlator #(
 
   logic [9:0]         cost_q;
   logic signed [12:0] offset_q;
+  logic signed [12:0] near_offset_q;
   logic [4:0]         index_minimum_q;
   logic [4:0]         word_minimum_q;
   logic               index_parity_qq;
@@ -149,6 +154,7 @@ module tsd_correlator #(
     if (!rst_n) begin
       cost_q          <= '0;
       offset_q        <= '0;
+      near_offset_q   <= '0;
       index_minimum_q <= '0;
       word_minimum_q  <= '0;
       index_parity_qq <= 1'b0;
@@ -156,6 +162,7 @@ module tsd_correlator #(
     end else begin
       cost_q          <= cost;
       offset_q        <= offset;
+      near_offset_q   <= near_offset;
       index_minimum_q <= index_minimum;
       word_minimum_q  <= word_minimum;
       index_parity_qq <= index_parity_q;
@@ -165,19 +172,23 @@ module tsd_correlator #(
 
   // stage 3: score against threshold, parity costs; the index field has even parity, a codeword odd
   logic signed [12:0] margin;
+  logic signed [12:0] near_margin;
 
   assign margin          = offset_q - $signed({2'd0, cost_q, 1'b0});
+  assign near_margin     = near_offset_q - $signed({2'd0, cost_q, 1'b0});
   assign next_index_cost = index_parity_qq ? index_minimum_q : 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_cost  <= '0;
       mark_hit   <= 1'b0;
+      mark_near  <= 1'b0;
       index_cost <= '0;
       word_cost  <= '0;
     end else begin
       mark_cost  <= cost_q;
       mark_hit   <= margin >= 0;
+      mark_near  <= near_margin >= 0;
       index_cost <= next_index_cost;
       word_cost  <= word_parity_qq ? 5'd0 : word_minimum_q;
     end

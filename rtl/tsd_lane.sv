@@ -63,10 +63,18 @@ module tsd_lane #(
     miss_limit_q <= miss_limit;
   end
 
+  // seven eighths of the threshold, for a candidate's mark check and a hit while no slot is open
+  logic [9:0] near_threshold;
+
+  always_ff @(posedge clk) begin
+    near_threshold <= threshold_q - (threshold_q >> 3);
+  end
+
   // correlator
   logic [HISTORY-1:0] history;
   logic [9:0]         mark_cost;
   logic               mark_hit;
+  logic               mark_near;
   logic [4:0]         index_cost;
   logic [4:0]         next_index_cost;
   logic [4:0]         word_cost;
@@ -80,9 +88,11 @@ module tsd_lane #(
     .magnitude       (magnitude),
     .minus_full      (minus_full),
     .threshold       (threshold_q),
+    .near_threshold  (near_threshold),
     .history         (history),
     .mark_cost       (mark_cost),
     .mark_hit        (mark_hit),
+    .mark_near       (mark_near),
     .index_cost      (index_cost),
     .next_index_cost (next_index_cost),
     .word_cost       (word_cost)
@@ -94,6 +104,7 @@ module tsd_lane #(
   logic [1:0]                 next_confirmed;
   logic [1:0]                 confirm;
   logic [1:0]                 open;
+  logic [1:0]                 give_way;
   logic [7:0]                 open_interval;
   logic [NUM_PHASES-1:0][9:0] open_metric;
 
@@ -105,6 +116,7 @@ module tsd_lane #(
     .flush           (flush),
     .field           (history[11:2]),
     .mark_hit        (mark_hit),
+    .mark_near       (mark_near),
     .mark_cost       (mark_cost),
     .index_cost      (index_cost),
     .next_index_cost (next_index_cost),
@@ -112,6 +124,7 @@ module tsd_lane #(
     .confirmed       (|confirmed),
     .next_confirmed  (|next_confirmed),
     .open            (open),
+    .give_way        (give_way),
     .open_interval   (open_interval),
     .open_metric     (open_metric)
   );
@@ -123,8 +136,8 @@ module tsd_lane #(
   logic [1:0][49:0]  word;
   logic              written;
 
-  assign close[1] = confirm[0];
-  assign close[0] = confirm[1] & ~confirm[0];
+  assign close[1] = confirm[0] | give_way[1];
+  assign close[0] = (confirm[1] & ~confirm[0]) | give_way[0];
 
   for (genvar s = 0; s < 2; s++) begin : gen_slot
     tsd_slot #(
@@ -139,6 +152,7 @@ module tsd_lane #(
       .history        (history),
       .mark_cost      (mark_cost),
       .mark_hit       (mark_hit),
+      .mark_near      (mark_near),
       .index_cost     (index_cost),
       .word_cost      (word_cost),
       .open           (open[s]),

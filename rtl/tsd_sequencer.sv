@@ -17,10 +17,19 @@ module tsd_sequencer (
 );
 
   logic [15:0] lock_count;
+  logic [15:0] lock_delay_q;
   logic        measured;
+  logic [3:0]  restart_done_q;
+  logic [63:0] restart_time_q;
   logic [15:0] latest_01;
   logic [15:0] latest_23;
   logic [15:0] latest;
+
+  // The configuration unit and the writers sit far along the slot, so their
+  // values are registered here before the compare and the maximum.
+  always_ff @(posedge clk) begin
+    lock_delay_q <= lock_delay;
+  end
 
   // reset request, forced inactive in shift so the group follows rst_n
   always_ff @(posedge clk or negedge rst_n) begin
@@ -33,7 +42,7 @@ module tsd_sequencer (
         running <= 1'b0;
       end
     end else if (lock_sync && enable) begin
-      if (lock_count == lock_delay) begin
+      if (lock_count == lock_delay_q) begin
         running <= 1'b1;
       end else begin
         lock_count <= lock_count + 16'd1;
@@ -46,24 +55,30 @@ module tsd_sequencer (
   assign grp_rst_n = scan_mode ? rst_n_async : running;
 
   // restart latency, the last of the four tracks
-  assign latest_01 = (restart_time[15:0] > restart_time[31:16]) ? restart_time[15:0] : restart_time[31:16];
-  assign latest_23 = (restart_time[47:32] > restart_time[63:48]) ? restart_time[47:32] : restart_time[63:48];
+  assign latest_01 = (restart_time_q[15:0] > restart_time_q[31:16]) ? restart_time_q[15:0] : restart_time_q[31:16];
+  assign latest_23 = (restart_time_q[47:32] > restart_time_q[63:48]) ? restart_time_q[47:32] : restart_time_q[63:48];
   assign latest = (latest_01 > latest_23) ? latest_01 : latest_23;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timer <= '0;
       measured <= 1'b0;
+      restart_done_q <= '0;
+      restart_time_q <= '0;
       restart_latency <= '0;
     end else if (!running) begin
       timer <= '0;
       measured <= 1'b0;
+      restart_done_q <= '0;
+      restart_time_q <= '0;
       restart_latency <= '0;
     end else begin
+      restart_done_q <= restart_done;
+      restart_time_q <= restart_time;
       if (timer != 16'hffff) begin
         timer <= timer + 16'd1;
       end
-      if (!measured && restart_done == 4'hf) begin
+      if (!measured && restart_done_q == 4'hf) begin
         measured <= 1'b1;
         restart_latency <= latest;
       end

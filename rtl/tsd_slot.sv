@@ -10,6 +10,7 @@ module tsd_slot #(
   input  logic [HISTORY-1:0]         history,
   input  logic [9:0]                 mark_cost,
   input  logic                       mark_hit,
+  input  logic                       mark_near,
   input  logic [4:0]                 index_cost,
   input  logic [4:0]                 word_cost,
   input  logic                       open,
@@ -52,6 +53,7 @@ module tsd_slot #(
   logic              check;
   logic              check_opening;
   logic              check_good;
+  logic              check_weak;
   logic              survive;
   logic              recentre;
   logic signed [3:0] shift;
@@ -126,16 +128,19 @@ module tsd_slot #(
     endcase
   end
 
-  // mark score at or above threshold, per state, for the check
+  // mark score at or above the threshold and its seven eighths, per state, for the check
   logic [NUM_PHASES-1:0] passed;
+  logic [NUM_PHASES-1:0] near;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       passed <= '0;
+      near   <= '0;
     end else if (kind == KIND_MARK) begin
       for (int p = 0; p < NUM_PHASES; p++) begin
         if (walker[p]) begin
           passed[p] <= mark_hit;
+          near[p]   <= mark_near;
         end
       end
     end
@@ -304,25 +309,33 @@ module tsd_slot #(
 
   // resync check: score at the traced offset, index parity, index one past the last
   logic passed_here;
+  logic near_here;
 
   always_comb begin
     passed_here = passed[0];
+    near_here   = near[0];
     for (int p = 1; p < NUM_PHASES; p++) begin
       if (state == 4'(p)) begin
         passed_here = passed[p];
+        near_here   = near[p];
       end
     end
   end
 
+  // A candidate also passes on a mark between seven eighths of the threshold
+  // and the threshold, so one weak mark does not cost a restart an interval.
+  // The interval it closes is then suspect.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check         <= 1'b0;
       check_opening <= 1'b0;
       check_good    <= 1'b0;
+      check_weak    <= 1'b0;
     end else begin
       check         <= cut_field;
       check_opening <= cut_opening;
-      check_good    <= passed_here && index_even && index == interval;
+      check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval;
+      check_weak    <= !passed_here;
     end
   end
 
@@ -374,7 +387,7 @@ module tsd_slot #(
     end else if (survive) begin
       if (row_hit) begin
         status <= STATUS_BAD;
-      end else if (!check_good || state != last_mark) begin
+      end else if (!check_good || check_weak || state != last_mark) begin
         status <= STATUS_SUSPECT;
       end else begin
         status <= STATUS_CLEAN;
