@@ -102,7 +102,7 @@ group-picture: $(GROUP)/6_final.gds
 	  -rd out=doc/images/tsd_group.png -rd width=300 -r scripts/layout_picture.py
 
 # top stages, in $(1), through placement, on the partition's abstract
-TOP_COMMON := flow/common.tcl constraints/tsd_top_func.sdc
+TOP_COMMON := flow/common.tcl constraints/tsd_top_func.sdc flow/tsd_top/flow_bounds.tcl
 TOP_VIEWS := $(SRAM_DIR)/lef/$(SRAM).lef $(GROUP)/tsd_group.lef
 TOP_ENV := TSD_LEFS="$(TOP_VIEWS)" \
   TSD_SLOW_LIBS="$(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(GROUP)/tsd_group_slow.lib" \
@@ -132,7 +132,11 @@ $(1)/4_cts.odb: $(1)/3_place.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/cts.tcl flow/timing.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/cts.tcl,4_cts)
 
-$(1)/5_1_grt.odb: $(1)/4_cts.odb FORCE
+$(1)/4_2_shift.odb: $(1)/4_cts.odb FORCE
+	$(STAGE) $$@ $$< flow/common.tcl constraints/tsd_top_shift.sdc flow/tsd_top/shift.tcl flow/timing.tcl -- \
+	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/shift.tcl,4_2_shift)
+
+$(1)/5_1_grt.odb: $(1)/4_2_shift.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/grt.tcl flow/timing.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/grt.tcl,5_1_grt)
 

@@ -84,6 +84,14 @@ opens a free slot as a candidate, with its nominal boundary at the hit and
 its interval equal to the index read. A lane has two slots, so at most two
 candidates are open. A hit with both slots busy is ignored.
 
+While no slot is open, a near hit also opens one. A near hit scores at or
+above seven eighths of the threshold (``cfg_threshold - (cfg_threshold >> 3)``)
+with its index parity holding. A candidate opened by a near hit gives way to
+the next full hit that opens the other slot, and its slot is freed, unless
+that hit reads the candidate's own interval plus one. A weak true mark at
+the start of a restart therefore still opens a candidate, and a near hit in
+random data never keeps a true mark from a slot.
+
 Each slot has its own bit counter, trellis, decision and framer state, so
 two candidates never share a framer. Both write their words to the FIFO as
 they are cut.
@@ -171,6 +179,9 @@ the mark cost at the traced-back offset must be such that the agreement
 score at that offset reached ``cfg_threshold``, the index parity must hold,
 and the index must equal k+1.
 
+- For a candidate, a score at the traced-back offset of seven eighths of
+  the threshold is enough, so that one weak mark does not cost a restart a
+  whole interval. The interval that such a check closes is suspect.
 - A candidate (not yet confirmed) whose check holds is confirmed. The lane
   closes the other slot, drops its pending word and stops acquisition. A
   candidate whose check fails is dropped and its slot freed.
@@ -194,7 +205,8 @@ status     meaning
 00         no close: the slot opened at this interval
 10         interval k closed clean: mark found, same offset at both marks
 11         interval k closed suspect: the offsets at its two marks differ,
-           or a confirmed slot missed the mark
+           the mark scored under the threshold, or a confirmed slot
+           missed the mark
 01         interval k closed bad: the other slot wrote a word to a bank
            address that this slot had already written in interval k
 =========  ==========================================================
@@ -511,6 +523,21 @@ full false paths are used.
 Every reset asserts asynchronously and releases through a synchronizer in
 its own domain.
 
+The removal check on ``grp_rst_n`` is set aside at the partition pins,
+although one of its two receivers, the FIFO read side's reset synchronizer,
+runs on ``core_clk`` like the sequencer that drives it. In functional mode
+``grp_rst_n`` reaches only the asynchronous clears of the two flops in each
+of the partition's two reset synchronizers, because their bypass
+multiplexers select the second stage. A missed removal cannot corrupt the
+release. At the first clock edge after release the second stage's input is
+the first stage's output, which is still low from the reset, so the second
+stage stays low whatever the removal margin. The first stage takes its
+constant high input or stays low for one more cycle, and a metastable first
+stage has a whole cycle to settle before the second stage samples it. The
+synchronized reset therefore releases two or three cycles after
+``grp_rst_n`` rises, and the lanes and the aligner make no assumption about
+which. Recovery stays bounded by the one-period ``set_max_delay``.
+
 ==================  ===========================================================
 reset alone         effect
 ==================  ===========================================================
@@ -664,10 +691,13 @@ Port budgets
   3.4 ns each way. Both are referred to the ideal clock with the neighbours
   balanced to the same insertion, so every port register is clocked near
   the mean arrival of its domain. Scan ports in functional mode keep 2.2 ns
-  in the partition (3.4 ns on core_clk chains). At the top, a partition's
-  group-clock scan outputs keep 0.5 ns, because they leave from behind the
-  partition's 2.3 ns tree, the group clocks reach no register of the top,
-  and nothing samples them outside shift.
+  in the partition (3.4 ns on core_clk chains). At the top, the partitions'
+  group-clock scan inputs and outputs keep 0.5 ns, because scan_clk is held
+  outside shift, so nothing drives or samples them, and the group clocks
+  reach no register of the top. The top's budget counts from the ideal edge
+  while the partition's registers sit behind its 2.3 ns tree, and with
+  2.2 ns the hold delay that the partition's view asks for at its scan
+  inputs cost 0.64 ns of setup in flat timing.
 
 Clock trees
   Group clocks need insertion under 4.6 ns and skew under 0.6 ns per

@@ -17,13 +17,13 @@ sdc = ["constraints/tsd_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsd_top_shift.sdc"]
 
-# Scan ports in functional mode, against their chain's clock. Nothing samples
-# a scan output in functional mode, and a partition's leaves from behind its
-# own clock tree, so the top keeps 0.5 ns for it.
+# Scan ports in functional mode, against their chain's clock. With scan_clk
+# held nothing drives a scan input or samples a scan output, so the group
+# chains keep 0.5 ns each way (the core chains 3.4 ns).
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 2.2]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["scan_out"]

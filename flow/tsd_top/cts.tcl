@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/timing.tcl
 load_design $build/3_place.odb constraints/tsd_top_func.sdc
+source flow/tsd_top/flow_bounds.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set block [ord::get_db_block]
@@ -325,6 +326,7 @@ global_connect
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints constraints/tsd_top_func.sdc
+source flow/tsd_top/flow_bounds.tcl
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 report_clock_skew
@@ -334,7 +336,7 @@ report_worst_slack -min
 # setup and hold at both corners
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 remove_buffer_chains
-repair_timing -hold -hold_margin 0.05 -max_utilization 80
+repair_timing -hold -hold_margin 0.08 -max_utilization 80
 detailed_placement
 check_placement -verbose
 global_connect

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/timing.tcl
 set ::clock_tree_built 1
 load_design $build/5_2_route.odb constraints/tsd_top_func.sdc
+source flow/tsd_top/flow_bounds.tcl
 file mkdir $build/reports
 set block [ord::get_db_block]
 set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

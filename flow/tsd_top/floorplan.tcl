@@ -3,6 +3,14 @@ source flow/common.tcl
 read_verilog $build/1_synth.v
 link_design tsd_top
 
+# One tie a load. A single tie held the reset pins of every reset-less flop
+# in the output buffer, and the net broke the slew limit (run top_signoff_1).
+# The ties must be split before remove_buffers.
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 # synthesis buffers go, and repair rebuilds what placement needs
 remove_buffers
 

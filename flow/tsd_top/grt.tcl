@@ -1,7 +1,8 @@
 source flow/common.tcl
 source flow/timing.tcl
 set ::clock_tree_built 1
-load_design $build/4_cts.odb constraints/tsd_top_func.sdc
+load_design $build/4_2_shift.odb constraints/tsd_top_func.sdc
+source flow/tsd_top/flow_bounds.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 file mkdir $build/reports
 set block [ord::get_db_block]
@@ -70,7 +71,9 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # repairs on global-route parasitics
 estimate_parasitics -global_routing
 report_setup_by_clock 5
-repair_design
+# Extracted wires read up to a third more load than the router's estimate
+# (49 capacitance misses in run top_signoff_1), hence the margins.
+repair_design -slew_margin 20 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_design.rpt
@@ -85,7 +88,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05 -max_utilization 80
+repair_timing -hold -hold_margin 0.08 -max_utilization 80
 
 # antennas, whose diodes go in before detailed routing
 detailed_placement

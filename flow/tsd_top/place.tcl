@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/scan_chains.tcl
 source flow/timing.tcl
 load_design $build/2_3_pdn.odb constraints/tsd_top_func.sdc
+source flow/tsd_top/flow_bounds.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -16,7 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set corridor_east [$core xMax]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_bank(\d+)/} [$inst getName] -> track]} {
+  if {[regexp {^u_bank(\d+)/u_sram$} [$inst getName] -> track]} {
     set corridor_east [expr {min($corridor_east, [[$inst getBBox] xMin])}]
     set bank_bottom($track) [[$inst getBBox] yMin]
   }
@@ -114,7 +115,7 @@ if {$::env(TSD_PLACE) eq "global"} {
 # electrical and setup repair on placement parasitics
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80

@@ -15,10 +15,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_options [list -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 
-# new diodes need their own route, at most three rounds
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# New diodes need their own route. Rounds found 335, 61, 14 and 5 nets in
+# run top_route_5, so five rounds are allowed.
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   remove_fillers
-  repair_antennas -iterations 3 -ratio_margin 20
+  repair_antennas -iterations 1 -ratio_margin 20
   filler_placement $fill
   global_connect
   detailed_route {*}$route_options

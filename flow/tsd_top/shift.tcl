@@ -1,0 +1,24 @@
+source flow/common.tcl
+source flow/timing.tcl
+set ::clock_tree_built 1
+read_db $build/4_cts.odb
+source $platform/setRC.tcl
+read_sdc constraints/tsd_top_shift.sdc
+set_propagated_clock [all_clocks]
+
+# In shift, rst_n reaches every reset pin through the bypass multiplexers,
+# against scan_clk. The functional constraints never time that path, and
+# fanout repair left it on chains of small buffers (recovery -0.272 ns in run
+# top_signoff_1), so it is repaired here in shift mode, after the tree and
+# before the functional repairs of global routing. The path read +2.0 ns here
+# and lost about 2.3 ns to hold buffers and routed wire by sign-off, hence
+# the margin.
+estimate_parasitics -placement
+report_setup_by_clock 5
+repair_timing -setup -setup_margin 2.5 -repair_tns 100 -max_utilization 80
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_setup_by_clock 5
+
+write_db $build/4_2_shift.odb
