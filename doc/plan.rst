@@ -583,10 +583,11 @@ leave the tap level, and each bank's clock pin has a buffer of its own on the
 tap. Delay cells in front of every branch then bring the middle of its
 registers' arrivals to the latest branch, a partition's pin to that time
 less the internal latency of its view, and a bank's clock pin to that time
-less 0.6 ns. The banks therefore take their clock 0.6 ns ahead of the
-registers that write them, which covers most of their write hold and gives
-the read path the same margin. The clock nets keep the Liberty fanout limit
-of 8.
+less 0.3 ns. The banks therefore take their clock 0.3 ns ahead of the
+registers that write them, which covers part of their write hold and gives
+the read path the same margin. The lead counts against the 0.8-ns skew
+target, in which the routed registers themselves took 0.58 ns, so it cannot
+be larger. The clock nets keep the Liberty fanout limit of 8.
 
 Floorplan
 =========
