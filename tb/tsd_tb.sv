@@ -874,12 +874,14 @@ module tsd_tb;
   // and its first word reaches the bank about 175 bits after the mark starts.
   // Restarts where that mark is weak, impaired, planted or too close to the
   // release to call are only reported, and so are those where random data
-  // reached the threshold, which may leave no free candidate slot.
-  task automatic restart_estimate(int g, int latency, output bit data_hit);
+  // reached the threshold, because a false candidate may then hold a slot.
+  // This judges the register only. The budget below has no exception.
+  task automatic restart_estimate(int g, int latency);
     real release_time;
     real bit_time;
     real estimate;
     bit sure;
+    bit data_hit;
     release_time = max_real(max_real(last_rise[g], last_reset_release), last_enable[g]) + (group_lock_delay[g] + 3) * core_period;
     bit_time = group_period[g] / (1.0 - valid_gap_pct / 100.0);
     estimate = 0.0;
@@ -911,7 +913,7 @@ module tsd_tb;
         estimate = max_real(estimate, (mark_time + RESTART_WRITE_BITS * bit_time - release_time) / core_period);
     end
     $display("  restart of group %0d estimated at %0.0f core cycles from the stream%s%s", g, estimate,
-             sure ? "" : " (not checked)", data_hit ? ", random data reached the threshold" : "");
+             string'(sure ? "" : " (not checked)"), string'(data_hit ? ", random data reached the threshold" : ""));
     if (sure && !data_hit && (latency > estimate + RESTART_TOLERANCE || latency < estimate - RESTART_TOLERANCE))
       fail($sformatf("RESTART_LATENCY of group %0d reads %0d core cycles, the stream gives %0.0f", g, latency, estimate));
   endtask
@@ -922,7 +924,6 @@ module tsd_tb;
     logic [31:0] value;
     real budget;
     real pct;
-    bit data_hit;
     reg_read(REG_RESTART_LATENCY + 8'(g), value);
     budget = 2.0 * INTERVAL_BITS * group_period[g] / core_period / (1.0 - valid_gap_pct / 100.0);
     pct = value[15:0] * 100.0 / budget;
@@ -937,10 +938,10 @@ module tsd_tb;
       $display("  track %0d: first interval released %0d, its mark %0.0f bits after the release estimate",
                t, first_after[t], (hist_mark_time[t][hindex(first_after[t])] - release_time) / group_period[g]);
     end
-    restart_estimate(g, value[15:0], data_hit);
+    restart_estimate(g, value[15:0]);
     if (value[15:0] == 0)
       fail($sformatf("restart latency of group %0d reads 0 after the group came back", g));
-    if (pct > 100.0 && !data_hit)
+    if (pct > 100.0)
       fail($sformatf("restart of group %0d took %0d core cycles, over two resync intervals (%0.0f)", g, value[15:0], budget));
     if (pct > restart_worst_pct)
       restart_worst_pct = pct;
@@ -1008,7 +1009,7 @@ module tsd_tb;
     #($urandom_range(0, 999) * group_period[g] / 1000.0);
     if (phase >= 0) begin
       $display("%0.1f ns group %0d restarts about %0d bits after a mark%s%s", $realtime, g, phase,
-               plant ? ", false mark planted" : "", dropout ? ", 30-bit dropout" : "");
+               string'(plant ? ", false mark planted" : ""), string'(dropout ? ", 30-bit dropout" : ""));
       rise_at_phase(g, phase, plant, dropout);
     end
     else

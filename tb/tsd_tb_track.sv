@@ -223,10 +223,6 @@ module tsd_tb_track (
     tsd_tb.tr_pos[track] = pos;
   endfunction
 
-  function automatic int min_int(int a, int b);
-    return (a < b) ? a : b;
-  endfunction
-
   // agreement score of the last 23 bits sent and this one, below any
   // threshold when the window is the mark itself
   function automatic int data_score(logic hard, int magnitude);
@@ -269,12 +265,6 @@ module tsd_tb_track (
     slot = pos / SLOT_BITS;
     offset = pos % SLOT_BITS;
     magnitude = $urandom_range(MAGNITUDE_LOW, MAGNITUDE_HIGH);
-
-    // A clean mark keeps 8 over the threshold, raising its last bits where
-    // needed. Left to chance, a true mark missed it about once a run and
-    // failed its candidate's confirmation, which no restart survives in time.
-    if (pos < 24 && tsd_tb.group_threshold[group] + 8 - mark_score - 31 * (23 - pos) > magnitude)
-      magnitude = min_int(31, tsd_tb.group_threshold[group] + 8 - mark_score - 31 * (23 - pos));
     if (flip_offset[slot] >= 0) begin
       if (offset == flip_offset[slot]) begin
         hard = ~hard;
@@ -309,15 +299,18 @@ module tsd_tb_track (
       end
     end
 
-    // Random data is kept clear of false hits, so only planted patterns
-    // reach the threshold outside a mark. Where the other 23 bits alone
-    // reach it, the hit is noted and excuses a slow restart.
-    if (pos >= 24 && data_score(hard, magnitude) >= tsd_tb.group_threshold[group] - 8) begin
-      magnitude = (hard == SYNC_MARK[0]) ? 1 : 31;
-      if (data_score(hard, magnitude) >= tsd_tb.group_threshold[group]) begin
-        tsd_tb.data_hits++;
-        tsd_tb.data_hit_time[track] = $realtime;
-      end
+    if (tsd_tb.verbose && pos >= 24 && data_score(hard, magnitude) >= tsd_tb.group_threshold[group] -
+        tsd_tb.group_threshold[group] / 8 && data_score(hard, magnitude) < tsd_tb.group_threshold[group])
+      $display("%0.1f ns track %0d: random data scored %0d at bit %0d of interval %0d", $realtime, track,
+               data_score(hard, magnitude), pos, abs_index);
+
+    // false hits in random data, counted only
+    if (pos >= 24 && data_score(hard, magnitude) >= tsd_tb.group_threshold[group]) begin
+      tsd_tb.data_hits++;
+      tsd_tb.data_hit_time[track] = $realtime;
+      if (tsd_tb.verbose)
+        $display("%0.1f ns track %0d: random data reached the threshold at bit %0d of interval %0d", $realtime, track, pos,
+                 abs_index);
     end
 
     // A mark whose agreement score stays under the threshold counts as
@@ -330,6 +323,8 @@ module tsd_tb_track (
         tsd_tb.hist_weak[track][int'(abs_index % HISTORY)] = 1;
         mark_noisy(abs_index);
         mark_noisy(abs_index - 1);
+        if (tsd_tb.verbose)
+          $display("%0.1f ns track %0d: mark of interval %0d scored %0d", $realtime, track, abs_index, mark_score);
       end
     end
     advance();
