@@ -69,7 +69,6 @@ module tsd_bank_writer #(
   logic        latency_write;
   logic        record_a_clk;
   logic        record_b_clk;
-  logic        latency_clk;
 
   logic [7:0]  word_interval;
   logic [3:0]  word_codeword;
@@ -222,13 +221,6 @@ module tsd_bank_writer #(
     .gated_clk   (record_b_clk)
   );
 
-  tsd_clock_gate u_latency_gate (
-    .clk         (clk),
-    .enable      (latency_write),
-    .test_enable (scan_en),
-    .gated_clk   (latency_clk)
-  );
-
   always_ff @(posedge record_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid_a <= 1'b0;
@@ -253,10 +245,13 @@ module tsd_bank_writer #(
     end
   end
 
-  always_ff @(posedge latency_clk or negedge rst_n) begin
+  // The restart figure takes a plain enable. Its enable comes from the
+  // aligner's tags and the FIFO word through some 40 cells, and a clock
+  // gate's enable would have to settle before the gate's own early clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_latency <= '0;
-    end else begin
+    end else if (latency_write) begin
       restart_latency <= confirm_time;
     end
   end
