@@ -11,6 +11,42 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout -separation 0 $library/$cell/$port
 }
 
+# A bank's constant pins (byte mask, test and delay inputs) sit in one row on
+# its bottom edge, where a tie a pin put 158 ties a bank and overflowed global
+# routing at the pins (trial of run top_grt_9). One tie of each kind serves a
+# bank.
+set block [ord::get_db_block]
+set bank_ties {}
+set merged 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
+  set output [$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  set bank ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    regexp {^(u_bank\d+)/u_sram$} [[$iterm getInst] getName] -> bank
+  }
+  if {$bank eq "" || [llength [$net getBTerms]]} continue
+  if {![dict exists $bank_ties $bank,$master]} {
+    dict set bank_ties $bank,$master $net
+    continue
+  }
+  set shared [dict get $bank_ties $bank,$master]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $shared
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr merged
+}
+puts "bank ties: [dict size $bank_ties] kept, $merged merged into them"
+
 # synthesis buffers go, and repair rebuilds what placement needs
 remove_buffers
 
