@@ -42,3 +42,10 @@ top_signoff_2,tsd_top,569415e,sign-off (crossings structure equiv rtl),,,,,,,wit
 group_signoff_4,tsd_group,02a2cc1,sign-off,0.028,,0.033,,0,973654,FAIL only on the stale gate-simulation row (gate simulation now passes on the current bench); mutants 20 of 30 open; 25 checks pass; power 122.1 mW
 top_signoff_lvs,tsd_top,02a2cc1,sign-off (lvs),,,,,,,LVS passes; repeated alone because top_signoff_3 met the partition's report while group_signoff_4 was rewriting it
 top_signoff_3,tsd_top,02a2cc1,sign-off,-1.171,-37.81,-0.094,,,,FAIL: 24 checks pass (crossings structure equiv rtl gatesim clocks constraints power IR bench coverage mutants among them); slack electrical antenna open; DRC killed (exit -9) with other runs on the machine and LVS met the partition's report mid-rewrite (passes alone)
+group_route_3,tsd_group,550f210,final,0.414,0.000,0.020,,0,1007429,acquisition fix for weak marks: place +0.052 cts +0.049 grt -0.032 (placement parasitics after diodes); 0 violations after the route and 0 antenna nets; extracted in the flow +0.414; 67% utilization; views written one corner a session
+top_place_8,tsd_top,d102e00,placement,0.051,0.000,,,,,sequencer and writer registers in front of the long top paths: core_clk +0.051 (was -0.201 at top_place_6); running to a partition's grp_rst_n -0.050 against its 5.555 ns bound
+top_cts_8,tsd_top,8379634,clock tree,-0.234,-0.753,,,,,bank lead 0.3 ns; 1331 hold buffers; worst at the writers' restart-figure clock gate enables (u_latency_gate GATE, 40 cells); the shift stage then took rst_n recovery from -0.345 to +2.526; stopped for the enable change
+top_grt_9,tsd_top,d102e00,global route,-0.250,-0.600,0.080,,,,trial on the partition views of group_signoff_4 (tie per load, shift stage, margins): before repair -2.366 (first-interval or across the slot); after repair three endpoints at the restart-figure clock gate enables; 596 antenna nets found at global route
+top_cts_10,tsd_top,4b0d5da,clock tree,-0.258,-5.700,,,,,plain enable on the restart figure; 1168 hold buffers (bank lead 0.3); shift stage -0.345 -> +2.526
+top_grt_10,tsd_top,4b0d5da,global route,0.018,0.000,0.075,235,,,setup repaired to +0.018 and hold to +0.075; first route overflow 235 at the banks' pin edges where a tie a pin put 158 ties on each bank; the whole reroute after the diodes ran 25 minutes without converging and was stopped
+group_signoff_5,tsd_group,4b0d5da,sign-off,,,,,0,,FAIL: 24 pass (DRC LVS IR equivalence slack electrical clocks coverage among them); bench fails the restart run (a group restart at 922 core cycles with a planted false mark and a false hit in random data filling both slots); gate simulation from all ones fails allstop (a word left unflagged after a weak mark) and restart; mutants cannot run while the bench fails
