@@ -538,6 +538,13 @@ synchronized reset therefore releases two or three cycles after
 ``grp_rst_n`` rises, and the lanes and the aligner make no assumption about
 which. Recovery stays bounded by the one-period ``set_max_delay``.
 
+In shift, the partition sets aside hold to the D pins of the FIFO pointer
+synchronizers' first stages and from the FIFO words to the read data
+register, although scan_clk then clocks both sides. Every one of those
+flops is a scan flop whose scan enable is the ``scan_en`` port, held high in
+shift, so each takes its scan input and the D pin's value never reaches a
+register. A hold miss on D therefore cannot change any state.
+
 ==================  ===========================================================
 reset alone         effect
 ==================  ===========================================================
