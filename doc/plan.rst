@@ -312,7 +312,9 @@ The writer keeps the track's first confirmed interval: the k of the first
 close status 10 or 11 since the group reset (for 01, k+1). The group reset
 clears the first confirmed interval, the newest closed interval and every
 row's closed, suspect and bad bits, so no word written before the reset is
-released after it. It reports to the
+released after it. The suspect bits clear one cycle into the reset, because
+a read that the aligner issued in the cycle before looks up its row's bit
+in the first cycle of the reset. It reports to the
 aligner, from its own frontier and the read position, a ready bit (row
 ``ri[3:0]`` is closed and belongs to interval ``ri``), a far bit (its
 newest closed interval is 14 or more intervals ahead of ``ri``, so it is
@@ -599,7 +601,7 @@ be larger. The clock nets keep the Liberty fanout limit of 8.
 Floorplan
 =========
 
-The block fills a slot of about 1,430 by 8,570 um (6:1), derived below from
+The block fills a slot of about 1,540 by 8,660 um (5.6:1), derived below from
 the partition's synthesized area. The read channel sits on the west long
 edge and the formatter on the east. The four partitions stack from north to
 south along the west edge, group 0 at the north, with 20-um channels
@@ -641,9 +643,9 @@ margins.
 =====================================  ==========================
 term                                   value
 =====================================  ==========================
-synthesized cells                      736,723 um2
-scan twins over plain flops            103,348 um2
-partition core at 58%                  1,448,400 um2
+synthesized cells                      762,696 um2
+scan twins over plain flops            106,542 um2
+partition core at 58%                  1,499,774 um2
 partition core margins                 4.80 um (x), 3.78 um (y)
 beside a partition (100 um corridor)   731.04 um
 along the stack                        82.68 um
@@ -653,11 +655,13 @@ With a partition of width w and height h, the slot is W = w + 731.04 um wide
 (a 100 um corridor, 596.48 um bank, two 10.08 um margins and a 14.4 um strip)
 and L = 4h + 82.68 um long (three 20 um channels and two 11.34 um margins).
 Setting L = 6W and (w - 9.6)(h - 7.56) to the core area gives a partition of
-696.00 by 2,120.58 um (core 686.40 by 2,113.02 um, rounded to sites and
-rows) and a slot of 1,427 by 8,565 um. The corridor was widened to 200 um
+711.84 by 2,143.26 um (core 702.24 by 2,135.70 um, rounded to sites and
+rows) and a slot of 1,443 by 8,656 um. The corridor was widened to 200 um
 after the first global routes of the top (see the floorplan's track
-budget), with the partition unchanged, so the slot is 1,527 by 8,566 um
-(5.6:1). The first estimate of 18,000 cells
+budget), with the partition unchanged, so the slot is 1,543 by 8,657 um
+(5.6:1). The figures are those of the synthesis with the acquisition rules
+for weak marks (commit 550f210), which grew the partition from 696.00 by
+2,120.58 um. The first estimate of 18,000 cells
 gave a partition of about 380 by 1,560 um, and the synthesized partition
 needs about 2.5 times that area. Each of the four lanes is a band about
 528 um high across the full width, and the floorplan script repeats this
@@ -738,9 +742,9 @@ tsd_top    13,000                  16 x 256x48 single-port
 total      about 85,000 placed     16
 =========  ======================  =======================
 
-The top's own logic synthesizes to 28,814 cells in the flow's synthesis
+The top's own logic synthesizes to 30,757 cells in the flow's synthesis
 (slow library, area script, partitions as black boxes, banks excluded),
-about twice the estimate of 13,000. The 16 bank writers take about 18,100
+about 2.4 times the estimate of 13,000. The 16 bank writers take about 18,100
 of them. The read path's quarter-point stage and the 16-entry output
 buffer added about 1,600.
 

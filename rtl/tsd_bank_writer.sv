@@ -4,6 +4,7 @@ module tsd_bank_writer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
 
   input  logic        group_running,
@@ -154,7 +155,6 @@ module tsd_bank_writer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closed <= '0;
-      suspect <= '0;
       bad <= '0;
       has_closed <= 1'b0;
       newest_closed <= '0;
@@ -166,7 +166,6 @@ module tsd_bank_writer #(
       // a withdrawn track starts over like a restarted one
       if (withdraws) begin
         closed <= '0;
-        suspect <= '0;
         bad <= '0;
         has_closed <= 1'b0;
         confirmed <= 1'b0;
@@ -174,13 +173,11 @@ module tsd_bank_writer #(
 
       if (opens_row) begin
         closed[word_interval[3:0]] <= 1'b0;
-        suspect[word_interval[3:0]] <= 1'b0;
         bad[word_interval[3:0]] <= 1'b0;
       end
 
       if (closes_row) begin
         closed[closing_interval[3:0]] <= 1'b1;
-        suspect[closing_interval[3:0]] <= (word_status == 2'b11);
         bad[closing_interval[3:0]] <= (word_status == 2'b01);
         has_closed <= 1'b1;
         newest_closed <= closing_interval;
@@ -197,6 +194,29 @@ module tsd_bank_writer #(
 
       if (record_write) begin
         record_replace_b <= ~record_replace_b;
+      end
+    end
+  end
+
+  // The suspect bits clear one cycle into a group reset instead of at once,
+  // because a read issued in the cycle before the reset looks up its row's
+  // bit in the first cycle of the reset.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      suspect <= '0;
+    end else if (!group_running) begin
+      suspect <= '0;
+    end else begin
+      if (withdraws) begin
+        suspect <= '0;
+      end
+
+      if (opens_row) begin
+        suspect[word_interval[3:0]] <= 1'b0;
+      end
+
+      if (closes_row) begin
+        suspect[closing_interval[3:0]] <= (word_status == 2'b11);
       end
     end
   end

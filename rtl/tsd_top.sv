@@ -259,6 +259,7 @@ module tsd_top (
     tsd_bank_writer #(.TRACK(track)) u_writer (
       .clk                (clk),
       .rst_n              (writer_rst_n[track/4]),
+      .core_rst_n         (group_rst_n[track/4]),
       .scan_en            (scan_en),
       .group_running      (group_running[track/4]),
       .lock_sync          (lock_sync[track/4]),

@@ -49,3 +49,7 @@ top_grt_9,tsd_top,d102e00,global route,-0.250,-0.600,0.080,,,,trial on the parti
 top_cts_10,tsd_top,4b0d5da,clock tree,-0.258,-5.700,,,,,plain enable on the restart figure; 1168 hold buffers (bank lead 0.3); shift stage -0.345 -> +2.526
 top_grt_10,tsd_top,4b0d5da,global route,0.018,0.000,0.075,235,,,setup repaired to +0.018 and hold to +0.075; first route overflow 235 at the banks' pin edges where a tie a pin put 158 ties on each bank; the whole reroute after the diodes ran 25 minutes without converging and was stopped
 group_signoff_5,tsd_group,4b0d5da,sign-off,,,,,0,,FAIL: 24 pass (DRC LVS IR equivalence slack electrical clocks coverage among them); bench fails the restart run (a group restart at 922 core cycles with a planted false mark and a false hit in random data filling both slots); gate simulation from all ones fails allstop (a word left unflagged after a weak mark) and restart; mutants cannot run while the bench fails
+top_place_11,tsd_top,cd48f48,placement,0.051,0.000,,,,,one tie a bank for the SRAM pins and a tie a load elsewhere
+top_cts_11,tsd_top,cd48f48,clock tree,-0.324,-5.956,,,,,1366 hold buffers; shift stage rst_n recovery -0.924 -> +2.419
+top_grt_11,tsd_top,cd48f48,global route,0.008,0.000,0.080,0,,,first global route already without overflow; 433 diodes
+top_route_11,tsd_top,cd48f48,detailed route,-1.230,-78.944,0.010,0,0,7983324,0 violations; antenna rounds 319 63 11 3 1 0 nets (607 diodes); extracted in the flow -1.230 on the aligner's read track through a writer's take and confirm logic to its restart figure (41 cells); 61% utilization

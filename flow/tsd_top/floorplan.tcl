@@ -13,39 +13,46 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 
 # A bank's constant pins (byte mask, test and delay inputs) sit in one row on
 # its bottom edge, where a tie a pin put 158 ties a bank and overflowed global
-# routing at the pins (trial of run top_grt_9). One tie of each kind serves a
-# bank.
+# routing at the pins (trial of run top_grt_9). One tie for all of a bank's
+# pins broke the macro's 0.38 ns slew limit at the fast corner (run
+# top_signoff_4), so neighbouring pins share a tie in groups of 16.
 set block [ord::get_db_block]
-set bank_ties {}
-set merged 0
+set bank_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
   set output [$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
   set net [$output getNet]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
   set loads {}
-  set bank ""
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lappend loads $iterm
-    regexp {^(u_bank\d+)/u_sram$} [[$iterm getInst] getName] -> bank
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  if {$bank eq "" || [llength [$net getBTerms]]} continue
-  if {![dict exists $bank_ties $bank,$master]} {
-    dict set bank_ties $bank,$master $net
-    continue
-  }
-  set shared [dict get $bank_ties $bank,$master]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $shared
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  incr merged
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  if {![regexp {^(u_bank\d+)/u_sram$} [[$load getInst] getName] -> bank]} continue
+  dict lappend bank_pins $bank,$master [list [[[$load getMTerm] getBBox] xMin] $load $inst $net]
 }
-puts "bank ties: [dict size $bank_ties] kept, $merged merged into them"
+set kept 0
+set merged 0
+dict for {key pins} $bank_pins {
+  set index 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin x load inst net
+    if {$index % 16 == 0} {
+      set shared $net
+      incr kept
+    } else {
+      $load disconnect
+      $load connect $shared
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr merged
+    }
+    incr index
+  }
+}
+puts "bank ties: $kept kept, $merged merged into them"
 
 # synthesis buffers go, and repair rebuilds what placement needs
 remove_buffers
