@@ -74,7 +74,9 @@
       "tb/tsd_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -86,7 +88,8 @@
       "+test=slow",
       "+test=restart",
       "+test=allstop",
-      "+test=scan"
+      "+test=scan",
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,7 +59,9 @@
       "tb/tsd_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_group0",
     "plusargs": [
@@ -72,7 +74,8 @@
       "+test=slow",
       "+test=restart",
       "+test=allstop",
-      "+test=scan"
+      "+test=scan",
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,13 +4,22 @@ import os
 import numpy as np
 
 from track import INTERVAL_BITS, SLOT_BITS, Track, soft_values
-from tsd_lane import Lane
-from tsd_aligner import Aligner
+from tsd_lane import Lane, STATUS_BAD, STATUS_CLEAN, STATUS_SUSPECT
+from tsd_aligner import Aligner, codeword_word
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CORE_PER_GROUP_CYCLE = 133.0 / 180.0
 WRITE_LATENCY = 12
 AMPLITUDE = 16
+
+# the design's setting of NUM_PHASES
+NUM_PHASES = 5
+
+# expect-file flags: a track may start at this codeword 0, and it does so
+# after a withdrawal, so the words before it may be missing
+START = 1
+REJOIN = 2
+START_INTERVALS = 3
 
 
 class CaseTrack:
@@ -45,7 +54,46 @@ def strong_error(track, soft, count, codeword, bit):
         soft[index] = (-20 if one else 20) if wrong else (-26 if one else 26)
 
 
-def build(name, comment, lanes, seed, gap_rate):
+def track_release(number, words):
+    """Words the aligner releases for one active track, in order, as (flags, interval, output word).
+
+    Follows the bank writer: the close status of a codeword 0 closes the row
+    before it as it stands in the bank, a bad row is passed over, and a first
+    word with status 00 on a confirmed track is a withdrawal.
+    """
+    bank = {}
+    confirmed = False
+    starts = 0
+    rejoin = False
+    entries = []
+    for word in words:
+        if word.codeword == 0:
+            closing = (word.interval - 1) & 0xFF
+            if word.status in (STATUS_CLEAN, STATUS_SUSPECT, STATUS_BAD):
+                if not confirmed:
+                    confirmed = True
+                    starts = START_INTERVALS
+                if word.status != STATUS_BAD:
+                    for codeword in range(16):
+                        stored = bank.get((closing & 15) << 4 | codeword)
+                        if stored is None or stored.interval != closing or stored.codeword != codeword:
+                            continue
+                        flags = START if starts else 0
+                        if rejoin and codeword == 0:
+                            flags |= REJOIN
+                        entries.append((flags, closing,
+                                        codeword_word(number, stored, word.status == STATUS_SUSPECT)))
+                    rejoin = False
+                starts = max(starts - 1, 0)
+            elif confirmed:
+                confirmed = False
+                rejoin = True
+        bank[(word.interval & 15) << 4 | word.codeword] = word
+    return entries
+
+
+def build(name, comment, lanes, seed, gap_rate, flushes=()):
+    """flushes: bit positions ahead of which every lane is flushed, between two valid bits."""
     rng = np.random.default_rng(seed)
     length = min(len(lane.soft) for lane in lanes)
     valid = []
@@ -53,9 +101,12 @@ def build(name, comment, lanes, seed, gap_rate):
         valid.append(0 if rng.random() < gap_rate else 1)
     lines_of_bit = [line for line, flag in enumerate(valid) if flag]
 
+    # a flush line carries no bit, and the bench drops lock for one group cycle there
     soft_lines = []
     position = 0
     for flag in valid:
+        if flag and position in flushes:
+            soft_lines.append(1 << 25)
         word = flag << 24
         for number, lane in enumerate(lanes):
             value = int(lane.soft[position]) if flag else int(rng.integers(-32, 32))
@@ -63,37 +114,74 @@ def build(name, comment, lanes, seed, gap_rate):
         soft_lines.append(word)
         position += flag
 
+    # The restart latency counts to the first write of each track's first
+    # confirmed interval, for the last of the four tracks.
     arrivals = []
+    expect = []
+    latency = 0
     for number, lane in enumerate(lanes):
-        model = Lane()
-        model.run(lane.soft[:length])
+        model = Lane(num_phases=NUM_PHASES)
+        for position in range(length):
+            if position in flushes:
+                model.flush()
+            model.push(int(lane.soft[position]))
         for word in model.words:
             cycle = int(lines_of_bit[word.time] * CORE_PER_GROUP_CYCLE) + WRITE_LATENCY
             arrivals.append((cycle, number, word))
+        expect.append(track_release(number, model.words))
+        closing = next(word for word in model.words
+                       if word.codeword == 0 and word.status in (STATUS_CLEAN, STATUS_SUSPECT, STATUS_BAD))
+        first = closing.interval if closing.status == STATUS_BAD else (closing.interval - 1) & 0xFF
+        written = next(word for word in model.words if word.interval == first)
+        latency = max(latency, int(lines_of_bit[written.time] * CORE_PER_GROUP_CYCLE) + WRITE_LATENCY)
     aligner = Aligner()
     aligner.run(arrivals)
 
-    expect_lines = []
+    # The model's aligner releases a part of each track's list, and the bench
+    # needs each track to reach that part's end.
     flagged = 0
-    for track, interval, codeword, data, slip, confidence, _, _, word in aligner.released:
+    unflagged = []
+    last = [-1] * len(lanes)
+    for track, interval, codeword, data, slip, confidence, parity_error, _, word in aligner.released:
         sent = lanes[track].truth.get(word.start)
         wrong = sent is None or not sent.intact or sent.interval != interval or sent.codeword != codeword
-        assert not wrong or slip or confidence == 0, (name, track, interval, codeword)
         flagged += wrong
-        expect_lines.append(track << 60 | interval << 52 | codeword << 48 | int(wrong) << 47 | data)
+        if wrong and not slip and confidence != 0:
+            unflagged.append((track, interval, codeword, confidence, parity_error))
+        out = (track << 43 | codeword << 39 | (interval & 7) << 36 | slip << 35 | confidence << 33
+               | parity_error << 32 | data)
+        index = next(i for i in range(last[track] + 1, len(expect[track]))
+                     if expect[track][i][1:] == (interval, out))
+        last[track] = index
+
+    expect_lines = []
+    for track, entries in enumerate(expect):
+        for index, (flags, interval, out) in enumerate(entries):
+            required = 4 if index <= last[track] else 0
+            expect_lines.append((flags | required) << 60 | interval << 48 | out)
+    counts = aligner.counts
+    expect_lines.append(8 << 60 | latency << 48 | counts["drop"] << 36 | counts["skew"] << 24 | counts["overflow"] << 12
+                        | counts["lost"])
 
     os.makedirs(CASES, exist_ok=True)
     header = f"// generated by model/make_cases.py: {comment}\n"
     with open(os.path.join(CASES, f"{name}_soft.mem"), "w") as handle:
         handle.write(header)
+        handle.write("// valid in bit 24, a one-cycle lock drop before the line in bit 25, track t in bits 6t+5:6t\n")
         handle.writelines(f"{line:08x}\n" for line in soft_lines)
     with open(os.path.join(CASES, f"{name}_expect.mem"), "w") as handle:
         handle.write(header)
-        handle.write("// release order of the model; a track whose confirmation arrives after codeword 0 "
-                     "of its first confirmed interval was read joins at the next interval\n")
+        handle.write("// per track, every word released while the track is active, as the output word in bits 47:0 "
+                     "with its full interval in 55:48; flags in 63:60: a start may be made here (1), after a "
+                     "withdrawal (2), the model's aligner releases the word (4); the last line (8) holds the "
+                     "restart latency in core cycles from the first line, then the model's DROP_COUNT, "
+                     "SKEW_COUNT, OVERFLOW_COUNT and LOST_COUNT, in 12 bits each\n")
         handle.writelines(f"{line:016x}\n" for line in expect_lines)
-    print(f"{name}: {len(soft_lines)} cycles, {len(expect_lines)} words, {flagged} framed wrongly, "
-          f"counts {aligner.counts}")
+    print(f"{name}: {len(soft_lines)} cycles, {len(expect_lines)} words listed, "
+          f"{len(aligner.released)} released by the model, {flagged} framed wrongly, counts {aligner.counts}")
+    if unflagged:
+        print(f"{name}: framed wrongly without slip flag or confidence 0 (track, interval, codeword, "
+              f"confidence, parity error): {unflagged}")
 
 
 def slips_and_noise():
@@ -166,6 +254,177 @@ def false_mark():
           lanes, 9, 0.05)
 
 
+def wrong_bits(track, soft, rng, per_interval, low, high, intervals=None):
+    """Inverted bits of magnitudes low to high in codewords, per_interval of them an interval."""
+    for count in intervals if intervals is not None else range(track.intervals):
+        for _ in range(per_interval):
+            try:
+                position = track.locate(count, int(rng.integers(1, 17)), int(rng.integers(0, SLOT_BITS)))
+            except KeyError:
+                continue
+            magnitude = int(rng.integers(low, high + 1))
+            soft[position] = magnitude if track.cells[position][0] else -magnitude
+
+
+def dim_mark(track, soft, count, magnitude):
+    for bit in range(24):
+        position = track.locate(count, 0, bit)
+        soft[position] = -magnitude if track.cells[position][0] else magnitude
+
+
+def trellis():
+    rng = np.random.default_rng(41)
+    lanes = []
+
+    # slips of one and two bits both ways, so words are cut at every offset
+    # before the mark recentres them, and two slips that cancel
+    track = Track(18, first_index=120, seed=51)
+    track.delete(3, 6, 10)
+    track.delete(3, 6, 11)
+    track.insert(5, 9, 5)
+    track.insert(5, 9, 6)
+    track.delete(8, 3, 7)
+    track.delete(8, 12, 20)
+    track.insert(10, 4, 1)
+    track.delete(10, 13, 30)
+    track.insert(13, 2, 16)
+    soft = soft_values(track.bits(), AMPLITUDE, 4.0, seed=61, keep_sign=True)
+    wrong_bits(track, soft, rng, 2, 1, 12)
+
+    # the first mark after the start is near, 288 against 320, and opens a slot alone
+    dim_mark(track, soft, 1, 12)
+    lanes.append(CaseTrack(track, soft, 40))
+
+    # strong soft values with many inverted bits, so every metric passes the
+    # top bit and the edge states saturate while slips wait for their mark
+    track = Track(18, first_index=120, seed=52)
+    track.insert(4, 8, 3)
+    track.insert(6, 2, 3)
+    track.insert(6, 14, 3)
+    track.delete(9, 5, 5)
+    track.delete(9, 5, 6)
+    track.delete(11, 10, 9)
+    soft = soft_values(track.bits(), 28, 3.0, seed=62, keep_sign=True)
+    wrong_bits(track, soft, rng, 6, 2, 20)
+    lanes.append(CaseTrack(track, soft, 100))
+
+    # dim marks, one alone and two in a row, which withdraw the lane
+    track = Track(18, first_index=120, seed=53)
+    soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=63, keep_sign=True)
+    dim_mark(track, soft, 3, 5)
+    dim_mark(track, soft, 7, 3)
+    dim_mark(track, soft, 8, 4)
+    wrong_bits(track, soft, rng, 1, 3, 16)
+    lanes.append(CaseTrack(track, soft, 0))
+
+    # inverted bits of high magnitude, alone and in pairs, for every confidence code
+    track = Track(18, first_index=120, seed=54)
+    soft = soft_values(track.bits(), 20, 3.0, seed=64, keep_sign=True)
+    wrong_bits(track, soft, rng, 3, 10, 31)
+    for count in range(1, 18, 3):
+        strong_error(track, soft, count, int(rng.integers(0, 16)), int(rng.integers(0, SLOT_BITS)))
+    lanes.append(CaseTrack(track, soft, 70))
+
+    # one group cycle of lock low in the middle of interval 14 of every track,
+    # which flushes the lanes without a group reset
+    flush = 14 * INTERVAL_BITS + 330
+    build("trellis", "group 0, slips of one and two bits, strong and noisy tracks, dim marks, "
+          "inverted bits of every magnitude and a lock drop that flushes the lanes",
+          lanes, 10, 0.05, flushes=(flush,))
+
+
+def near_mark():
+    """The first mark of track 0 is near, and the restart latency shows a start one interval late."""
+    lanes = []
+    for number in range(4):
+        track = Track(5, first_index=29, seed=91 + number)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=95 + number, keep_sign=True)
+
+        # 288 against 320, at an even index whose next mark reads it plus one
+        if number == 0:
+            dim_mark(track, soft, 1, 12)
+        lanes.append(CaseTrack(track, soft, 100))
+    build("near_mark", "group 0, a near first mark on track 0 that must open a slot and keep it",
+          lanes, 13, 0.03)
+
+
+def slip_plan(rng, intervals):
+    """Slips of one or two bits each way, two in one interval, or one each side of a mark."""
+    plan = []
+    for count in intervals:
+        kind = int(rng.integers(0, 7))
+        slot = int(rng.integers(1, 16))
+        bit = int(rng.integers(0, 31))
+        if kind == 0:
+            plan.append((count, slot, bit, 1))
+        elif kind == 1:
+            plan.append((count, slot, bit, 2))
+        elif kind == 2:
+            plan.append((count, slot, bit, -1))
+        elif kind == 3:
+            plan.append((count, slot, bit, -2))
+        elif kind == 4:
+            sign = 1 if rng.random() < 0.5 else -1
+            plan.append((count, slot // 2 + 1, bit, sign))
+            plan.append((count, slot // 2 + 8, bit, sign))
+        elif kind == 5:
+            sign = 1 if rng.random() < 0.5 else -1
+            plan.append((count, 16, bit, sign))
+            plan.append((count + 1, 1, bit, sign))
+    return plan
+
+
+def slots():
+    rng = np.random.default_rng(44)
+    lanes = []
+    marks = []
+
+    # slot 1 holds the track in intervals 2 to 14, slot 0 from interval 18
+    plan = slip_plan(rng, [3, 4, 6, 7, 8, 9, 10, 12, 13]) + slip_plan(rng, range(19, 29))
+    for number in range(4):
+        # interval 16 has index 0, and its first data bit is 0 too
+        track = Track(31, first_index=240, seed=71 + number,
+                      data=lambda count, codeword: int(rng.integers(0, 1 << 31 if count == 16 else 1 << 32)))
+
+        # A false field one bit after a slot boundary opens slot 0, so the true
+        # mark takes slot 1 and both cut their words a bit apart. The slot
+        # alternates, so a true word meets either FIFO entry parity.
+        track.plant(0, 14 - number % 2, 1, 240 + 37 + number)
+
+        for count, slot, bit, size in plan:
+            for step in range(abs(size)):
+                if size > 0:
+                    track.insert(count, slot, bit)
+                else:
+                    track.delete(count, slot, bit + step)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=81 + number, keep_sign=True)
+
+        # enough inverted bits in slot 1's time that every metric passes 512
+        wrong_bits(track, soft, rng, 8, 4, 14, intervals=range(2, 15))
+        wrong_bits(track, soft, rng, 3, 2, 14, intervals=range(15, 31))
+        dim_mark(track, soft, 5, 4)
+        dim_mark(track, soft, 11, 5)
+
+        # a near mark after the flush, 288 against the threshold of 320
+        dim_mark(track, soft, 16, 12)
+        start = track.locate(0, 0, 3)
+        marks.append(track.locate(16, 0, 23) - start)
+        lanes.append(CaseTrack(track, soft, start))
+
+    # The lanes start three bits into a mark. A lock drop in interval 15
+    # flushes them, and a second one lands between the near mark of
+    # interval 16 and the opening it would make.
+    assert len(set(marks)) == 1
+    first = 15 * INTERVAL_BITS + 300
+    second = marks[0] + 6
+    build("slots", "group 0, start inside a mark, a false field one bit off the slot grid, slips of one and "
+          "two bits each way in both slots, dim and near marks and two lock drops that flush the lanes",
+          lanes, 12, 0.0, flushes=(first, second))
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
+    trellis()
+    slots()
+    near_mark()

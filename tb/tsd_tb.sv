@@ -99,6 +99,18 @@ module tsd_tb;
   int           jump_request [16];
   real          accept_from [4];
 
+  // reference-model cases replayed through group 0
+  bit           case_mode;
+  logic         case_valid;
+  logic [5:0]   case_value [4];
+  logic [31:0]  case_soft [40000];
+  logic [63:0]  case_expect [4096];
+  int           case_next [4];
+  int           case_end [4];
+  int           case_required [4];
+  bit           case_started [4];
+  int           case_errors;
+
   // planned impairments
   longint       impair_base;
   int           impair_round;
@@ -231,7 +243,7 @@ module tsd_tb;
   // valid is planned one cycle ahead, so the generators and the port agree
   for (genvar g = 0; g < 4; g++) begin : gen_valid
     always @(negedge bench_grp_clk[g]) begin
-      grp_valid[g] <= valid_plan[g];
+      grp_valid[g] <= (case_mode && g == 0) ? case_valid : valid_plan[g];
       valid_plan[g] <= !valid_hold[g] && !(valid_gap_pct > 0 && $urandom_range(0, 99) < valid_gap_pct);
     end
   end
@@ -603,6 +615,59 @@ module tsd_tb;
     end
   endfunction
 
+  // A case word must equal the next word the model lists for its track. A
+  // track starts at codeword 0 of one of its first confirmed intervals, and
+  // skips words only to rejoin after a withdrawal.
+  function automatic void take_case_word(logic [47:0] w);
+    int t;
+    int next;
+    int found;
+    bit rejoin;
+    t = w[46:43];
+    words_released++;
+    confidence_seen[w[34:33]]++;
+    if (t >= 4) begin
+      fail($sformatf("case word %012h from track %0d, which gets no bits", w, t));
+      return;
+    end
+    next = case_next[t];
+    if (case_started[t] && next < case_end[t] && case_expect[next][47:0] == w) begin
+      case_next[t]++;
+      return;
+    end
+    found = -1;
+    rejoin = 0;
+    for (int i = next; i < case_end[t] && found < 0; i++) begin
+      rejoin |= case_expect[i][61];
+      if (case_expect[i][60] && case_expect[i][47:0] == w && w[42:39] == 4'd0 && (!case_started[t] || rejoin))
+        found = i;
+      else if (!case_started[t] && !case_expect[i][60])
+        break;
+    end
+    if (found >= 0) begin
+      $display("%0.1f ns case: track %0d starts at interval %0d", $realtime, t, case_expect[found][55:48]);
+      case_started[t] = 1;
+      case_next[t] = found + 1;
+      return;
+    end
+    case_errors++;
+    if (next < case_end[t])
+      fail($sformatf("case: track %0d released %012h (interval low bits %0d codeword %0d slip %0d confidence %0d parity error %0d data %08h), the model gives %012h (interval %0d codeword %0d slip %0d confidence %0d parity error %0d data %08h)",
+                     t, w, w[38:36], w[42:39], w[35], w[34:33], w[32], w[31:0], case_expect[next][47:0],
+                     case_expect[next][55:48], case_expect[next][42:39], case_expect[next][35], case_expect[next][34:33],
+                     case_expect[next][32], case_expect[next][31:0]));
+    else
+      fail($sformatf("case: track %0d released %012h after the last word the model gives", t, w));
+
+    // resume after the word listed for the same place, so one fault reports once
+    for (int i = next; i < case_end[t]; i++)
+      if (case_expect[i][42:36] == w[42:36]) begin
+        case_next[t] = i + 1;
+        break;
+      end
+    case_started[t] = 1;
+  endfunction
+
   function automatic void take_response(logic [47:0] w);
     response_t e;
     if (expected.size() == 0) begin
@@ -662,7 +727,9 @@ module tsd_tb;
       held_valid = out_valid === 1'b1 && out_ready !== 1'b1;
       held_data = out_data;
       if (out_valid === 1'b1 && out_ready === 1'b1) begin
-        if (out_data[47] == 1'b0)
+        if (out_data[47] == 1'b0 && case_mode)
+          take_case_word(out_data);
+        else if (out_data[47] == 1'b0)
           take_codeword(out_data);
         else if (out_data[46] == 1'b0)
           take_response(out_data);
@@ -1654,6 +1721,139 @@ module tsd_tb;
     finish_run(1);
   endtask
 
+  // One group cycle of lock low, between two core_clk edges, reaches the
+  // lanes' lock synchronizer but not the sequencer's, so the lanes flush
+  // without a group reset.
+  task automatic lock_drop_lanes_only();
+    @(posedge core_clk);
+    #0.3;
+    grp_lock[0] = 1'b0;
+    @(posedge grp_clk[0]);
+    #0.2;
+    grp_lock[0] = 1'b1;
+  endtask
+
+  function automatic bit case_done();
+    for (int k = 0; k < 4; k++)
+      if (case_required[k] >= 0 && case_next[k] <= case_required[k])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic play_case(string name);
+    int lines;
+    int entries;
+    int t;
+    logic [63:0] counts;
+    logic [31:0] value;
+    real release_time;
+    real latency;
+    $display("%0.1f ns case %s", $realtime, name);
+    foreach (case_soft[i])
+      case_soft[i] = '1;
+    foreach (case_expect[i])
+      case_expect[i] = '1;
+    $readmemh($sformatf("tests/cases/%s_soft.mem", name), case_soft);
+    $readmemh($sformatf("tests/cases/%s_expect.mem", name), case_expect);
+    lines = 0;
+    while (lines < $size(case_soft) && case_soft[lines] != '1)
+      lines++;
+    entries = 0;
+    while (entries < $size(case_expect) && case_expect[entries] != '1)
+      entries++;
+    if (lines == 0 || entries < 2 || case_expect[entries - 1][63:60] != 4'd8) begin
+      fail($sformatf("case %s: files incomplete", name));
+      return;
+    end
+    entries--;
+    counts = case_expect[entries];
+    for (int a = REG_DROP_COUNT; a <= REG_LOST_COUNT; a++)
+      reg_write(8'(a), 0);
+
+    // each track's words, in track order
+    for (int k = 0; k < 4; k++) begin
+      case_next[k] = entries;
+      case_end[k] = entries;
+      case_required[k] = -1;
+      case_started[k] = 0;
+    end
+    for (int i = entries - 1; i >= 0; i--) begin
+      t = case_expect[i][46:43];
+      case_next[t] = i;
+      if (case_required[t] < 0 && case_expect[i][62])
+        case_required[t] = i;
+    end
+    for (int k = 0; k < 3; k++)
+      case_end[k] = case_next[k + 1];
+
+    // the lanes start from their flush with valid low
+    case_valid = 1'b0;
+    lock_rise(0);
+    release_time = $realtime + (LOCK_DELAY_RESET + 3) * core_period;
+    wait_cycles(LOCK_DELAY_RESET + 20);
+    repeat (8) @(posedge grp_clk[0]);
+    latency = (($realtime - release_time) / core_period) + counts[59:48];
+    for (int i = 0; i < lines; i++) begin
+      if (case_soft[i][25]) begin
+        case_valid = 1'b0;
+        repeat (2) @(posedge grp_clk[0]);
+        lock_drop_lanes_only();
+        repeat (4) @(posedge grp_clk[0]);
+      end else begin
+        @(posedge grp_clk[0]);
+        case_valid = case_soft[i][24];
+        for (int k = 0; k < 4; k++)
+          case_value[k] = case_soft[i][6 * k +: 6];
+      end
+    end
+    @(posedge grp_clk[0]);
+    case_valid = 1'b0;
+    for (int c = 0; c < 1000 && !case_done(); c += 8)
+      wait_cycles(8);
+    wait_cycles(100);
+
+    for (int k = 0; k < 4; k++) begin
+      $display("  track %0d: %0d of %0d listed words released, %0d required", k,
+               case_next[k] - (k == 0 ? 0 : case_end[k - 1]), case_end[k] - (k == 0 ? 0 : case_end[k - 1]),
+               case_required[k] < 0 ? 0 : case_required[k] + 1 - (k == 0 ? 0 : case_end[k - 1]));
+      if (case_required[k] >= 0 && case_next[k] <= case_required[k])
+        fail($sformatf("case %s: track %0d stopped before interval %0d codeword %0d, which the model releases",
+                       name, k, case_expect[case_next[k]][55:48], case_expect[case_next[k]][42:39]));
+    end
+
+    // The model drops a first word with close status 00 that lands 16
+    // intervals ahead and so misses the withdrawal it shows, and then drops
+    // the words after it too. The lane's writer takes the withdrawal. The
+    // specification gives no order between the two rules, so only a count
+    // from one to the model's is asked for there.
+    reg_read(REG_DROP_COUNT, value);
+    if (counts[47:36] == 0 ? value[15:0] != 0 : (value[15:0] == 0 || value[15:0] > counts[47:36]))
+      fail($sformatf("case %s: DROP_COUNT reads %0d, the model gives %0d", name, value[15:0], counts[47:36]));
+    reg_check(REG_SKEW_COUNT, 32'(counts[35:24]), 32'hffff);
+    reg_read(REG_RESTART_LATENCY, value);
+    $display("  RESTART_LATENCY of group 0 reads %0d core cycles, the model gives %0.0f", value[15:0], latency);
+    if (value[15:0] > latency + RESTART_TOLERANCE || value[15:0] < latency - RESTART_TOLERANCE)
+      fail($sformatf("case %s: RESTART_LATENCY of group 0 reads %0d core cycles, the model gives %0.0f",
+                     name, value[15:0], latency));
+    reg_check(REG_OVERFLOW_COUNT, 32'(counts[23:12]), 32'hffff);
+    reg_check(REG_LOST_COUNT, 32'(counts[11:0]), 32'hffff);
+    lock_fall(0);
+    wait_cycles(100);
+  endtask
+
+  task automatic test_cases();
+    init_tracks(300, 60);
+    start_run();
+    case_mode = 1;
+    play_case("slips_noise");
+    play_case("false_mark");
+    play_case("trellis");
+    play_case("slots");
+    play_case("near_mark");
+    if (case_errors > 0)
+      $display("case words differing from the model: %0d", case_errors);
+  endtask
+
   // main
 
   initial begin
@@ -1680,6 +1880,9 @@ module tsd_tb;
     valid_gap_pct = 0;
     scan_clock_on = 0;
     capture_clocks = 0;
+    case_mode = 0;
+    case_valid = 1'b0;
+    case_errors = 0;
     error_count = 0;
     impair_base = -1;
     impair_round = 0;
@@ -1785,6 +1988,7 @@ module tsd_tb;
       "restart": test_restart();
       "allstop": test_allstop();
       "scan": test_scan();
+      "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
