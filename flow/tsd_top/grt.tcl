@@ -76,7 +76,9 @@ report_setup_by_clock 5
 repair_design -slew_margin 20 -cap_margin 30
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_design.rpt
+# The incremental router writes its congestion report under a garbled file
+# name in the working folder, so it is given none.
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 80
