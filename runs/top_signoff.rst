@@ -61,3 +61,50 @@ run shared the machine, and the LVS check read the partition's report
 while that run was rewriting it. LVS run alone afterwards passes
 (`top_signoff_lvs`). DRC has not been repeated on this netlist; the
 geometry is that of `top_signoff_1`, which passed it.
+
+Layout of top_route_11
+----------------------
+
+`top_signoff_4` (commit f7647eb, `signoff run --record`, layout of
+`top_route_11` at commit cd48f48) ran alone after the partition's
+`group_signoff_5`:
+
+::
+
+  SIGNOFF FAIL tsd_top (not signed off): 21 passed; failed: gatesim,
+  antenna, drc, lvs; open: bench, mutants, slack, electrical, levels
+  FAIL  antenna  nothing fails under the pending row tsd_top:antenna
+  FAIL  drc      nothing fails under the pending row tsd_top:drc
+  FAIL  lvs      nothing fails under the pending row tsd_top:lvs
+  OPEN  slack    setup/func/slow -1.7467 ns, 620 of 12276 endpoints
+  FAIL  gatesim  synth and final, allstop and restart, from all ones
+
+Antennas, DRC and LVS are clean; their stale rows are removed. Recovery in
+shift went from -0.272 to +2.490 ns, the scan-input hold miss is gone, and
+IR drop is 0.17% (VSS) and 0.15% (VDD). Setup got worse: 554 of the 620
+missing endpoints start at the aligner's read track and end in a writer's
+row bookkeeping or restart figure (runs/top_route_6.rst). The electrical
+misses moved to the SRAM test pins behind the one tie a bank shared, which
+commit 513df48 splits into groups of 16.
+
+The all-ones gate simulation of allstop released a suspect word unflagged.
+A read issued in the cycle before a group reset looked up its row's
+suspect bit after the reset had cleared it. Commit 513df48 clears those
+bits one cycle into the reset; allstop then passes from all ones at RTL and
+on the synthesized netlist. The restart misses are the bench's failing
+restart run.
+
+=================================  ==============  ==============
+figure                             top_signoff_3   top_signoff_4
+=================================  ==============  ==============
+setup func slow                    -1.171 ns       -1.747 ns
+failing setup endpoints            150             620
+hold func fast                     -0.094 ns       -0.003 ns
+recovery shift slow                -0.272 ns       +2.490 ns
+slew misses (all corners)          777 slow        35 slow, 151 fast
+antenna nets                       5               0
+DRC                                killed          clean
+LVS                                clean alone     clean
+IR drop VSS / VDD                  0.17% / -       0.17% / 0.15%
+power                              -               558.8 mW
+=================================  ==============  ==============
