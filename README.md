@@ -12,111 +12,119 @@ core clock, in functional and scan shift modes.
 
 ![routed top](doc/images/tsd_top.png) ![routed partition](doc/images/tsd_group.png)
 
-The pictures are the routed top (1,527 x 8,566 um, partitions on the west,
-skew banks on the east, Metal5 and above hidden; run `top_route_5`, commit
-d412cf7) and the routed group partition (696 x 2,121 um, run
-`group_signoff_3`).
+The pictures are the routed top (1,543 x 8,657 um, partitions on the west,
+skew banks on the east, Metal5 and above hidden; run `top_route_11`, commit
+cd48f48) and the routed group partition (712 x 2,143 um, run
+`group_route_3`, commit 550f210).
 
-**Status: not signed off.** Both levels are routed to GDS and have run the
-whole sign-off. The partition's last run failed only on a pending row that
-its passing gate simulation left stale (the row is removed), with its
-mutants open at 20 of 30. The top misses on slack, electrical limits and
-five antenna nets, and its last whole run must be repeated for DRC, which
-was killed while other runs shared the machine (the first run passed it on
-the same geometry). Every miss is in `signoff/pending`. The RTL is not
-frozen. See "Closed and open" below.
+**Status: not signed off.** Both levels are routed to GDS with the
+acquisition rules for weak marks and have run the whole sign-off. DRC,
+LVS, antennas, IR drop, clocks, equivalence and crossings are clean at both
+levels. The top misses setup by 1.747 ns on paths from the aligner's read
+track into the writers, and slew at SRAM test pins. The bench, whose
+stimulus is no longer shaped, now fails its restart run at the default
+seed and a new bit-exact cases run at both levels, and the mutant runs
+cannot start while it fails. Every miss is in `signoff/pending`. The RTL
+is not frozen. The layouts predate two later RTL changes (see "Closed and
+open").
 
 ## Targets and results
 
-Figures come from the whole sign-off runs `group_signoff_4` and
-`top_signoff_3` (commit 02a2cc1, `signoff run --record`, figures in
-`runs/signoff.csv`), the flat timing and clock report on the routed
-netlists of both levels (commit d412cf7, same layout), and the flow runs
-named in `runs/runs.csv` (the partition's clock skew and insertion from
-`group_route_2`, commit 71bce9a). The top's LVS was repeated alone
-(`top_signoff_lvs`, same commit), because the whole run met the
-partition's report while the partition's own run was rewriting it.
+Figures come from the whole sign-off runs `group_signoff_5` (commit
+4b0d5da) and `top_signoff_4` (commit f7647eb), both `signoff run
+--record` with figures in `runs/signoff.csv`, on the layouts of
+`group_route_3` (commit 550f210) and `top_route_11` (commit cd48f48).
+Flat timing, the clock report, the scan shift simulation and the
+four-state run were run on the same routed netlists. Partition clock
+figures come from its flow report (`group_route_3`).
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, func | >= 0 ns | +0.028 ns | -1.171 ns, long top-level paths; -0.555 ns in flat timing |
-| setup, shift | >= 0 ns | +4.355 ns | met at every corner; flat +0.086 ns |
-| hold, slow and fast, both modes | >= 0 ns | +0.033 ns (fast) | -0.094 ns func fast at scan_in[0], -0.009 ns shift fast |
-| recovery and removal | >= 0 ns | met | -0.272 ns shift slow, rst_n to bank writers |
-| group-clock skew | <= 0.6 ns | 0.30 ns | 0.30 ns flat, each partition |
-| core_clk skew over the slot | <= 0.8 ns | 0.20 ns in the partition | 1.067 ns flat at the slow corner (over), 0.569 ns fast |
-| group-clock insertion | <= 4.6 ns | 2.41 ns | 2.48 ns flat |
-| core_clk insertion | <= 5.1 ns | 1.45 ns partition branch | 3.95 ns flat |
-| static IR drop per rail | 1% partition, 2% top | 0.26% | 0.17% |
-| restart within two resync intervals | <= 100% | 67% worst in the workload (`bench_restart_worst_pct`), with clean marks; see open items | same bench |
+| setup, slow corner, 5% OCV, func | >= 0 ns | +0.197 ns | -1.747 ns, 620 endpoints (read track to the writers); flat -1.23 ns |
+| setup, shift | >= 0 ns | +6.978 ns | +4.651 ns; flat +2.144 ns |
+| hold, slow and fast, both modes | >= 0 ns | +0.025 ns (fast) | -0.003 ns at one scan path (fast, both modes); flat +0.004 ns |
+| recovery and removal | >= 0 ns | met (+0.148 ns removal, shift fast) | met (+2.490 ns recovery in shift) |
+| group-clock skew | <= 0.6 ns | 0.302 ns | 0.302 ns flat, each partition |
+| core_clk skew over the slot | <= 0.8 ns | 0.163 ns in the partition | 0.751 ns flat at the slow corner with the banks' 0.3 ns lead, 0.340 ns fast |
+| group-clock insertion | <= 4.6 ns | 2.44 ns | 2.50 ns flat |
+| core_clk insertion | <= 5.1 ns | 1.43 ns partition branch | 3.98 ns flat |
+| static IR drop per rail | 1% partition, 2% top | 0.24% | 0.17% |
+| restart within two resync intervals | <= 100% | workload worst 66.5% over 252 restarts; the restart run fails at 111.1% | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
-| DRC and LVS | clean | 0 DRC, LVS passes | 0 DRC (`top_signoff_1`), LVS passes (`top_signoff_lvs`) |
-| mutants, all / control | 26 of 30, 14 of 20 | 20 of 30, 17 of 20 | 26 of 30, 14 of 20 |
-| coverage, lines / branches | 90% | 100% / 99.5% | 100% / 98.7% |
-| cells (estimate) | 18,000 / 13,000 | 54,793 synthesized (51,658 logic) | 28,814 synthesized, own logic |
+| DRC and LVS | clean | clean | clean |
+| mutants, all / control | 26 of 30, 14 of 20 | cannot run (27 of 30, 18 of 20 on a scratch copy) | cannot run (26 of 30, 14 of 20 before the cases run) |
+| coverage, lines / branches | 90% | 100% / 99.5% | 100% / 98.8% |
+| cells (estimate) | 18,000 / 13,000 | 56,761 synthesized | 30,757 synthesized, own logic |
 
 The cell estimates are missed at every NUM_PHASES from 5 to 9 (38,657 to
 57,253 in the first flat synthesis); NUM_PHASES is 5, the nearest. The
-outlines were derived again from the synthesized area: partition 696 x
-2,121 um, and a slot of 1,527 x 8,566 um (5.6:1) once the corridor was
-widened to 200 um (Parlance-TSD specification, Floorplan).
+outlines follow from the synthesized area at 58% utilization: partition
+712 x 2,143 um, and a slot of 1,543 x 8,657 um (5.6:1) with the 200 um
+corridor (Parlance-TSD specification, Outline derivation).
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface manual and review table, with the second review's
-  cases S1 to S5 in the design.
-- Reference model of the lane and the aligner, which fixed the traceback
-  depth, the confidence thresholds and the threshold rule.
-- Full RTL of both levels and a self-checking testbench of ten runs. The
-  read path's OR chain is registered at the quarter points with a 16-entry
-  output buffer (`runs/top_route_4.rst`).
-- Placed timing at both levels within 5% of the period: the partition at
-  +0.056 ns (`group_place_2`, commit 958b64c), the top at -0.201 ns on
-  core_clk (`top_place_6`, commit 0631927).
-- Partition: every stage to GDS and hand-off views; every sign-off check
-  passes but the mutants (`group_signoff_4`), gate simulation included.
-- Top: floorplan on the derived slot, scan, grid, placement, designed clock
-  tree, global and detailed routing (0 violations), GDS, hand-off views
-  (`make top-views`), and whole sign-off runs. DRC, LVS, IR drop, clocks,
-  constraints, gate simulation, equivalence, the RTL comparison, crossings,
-  bench, coverage and mutants pass there (`runs/top_signoff.rst`).
-- Scan shift simulation of all 24 chains and the four-state reset run;
-  flat timing of the whole hierarchy in both modes at both corners, and the
-  clock report, on the routed netlists.
-- Mutant and coverage bars at the top; coverage and the control-mutant bar
-  at the partition.
+  cases S1 to S5 in the design. Written proofs stand beside the hold
+  exceptions that lie inside one clock (Parlance-TSD specification, Clocks,
+  resets and modes).
+- Reference model of the lane and the aligner, and a testbench of eleven
+  runs at both levels, among them a bit-exact comparison of released words
+  with the model on five generated cases.
+- Acquisition rules for weak marks in the RTL (a candidate's check at 7/8
+  of the threshold, a near hit that opens a slot while none is open).
+- The top's three slowest paths of the previous layout now start from
+  local registers, and the writers' restart figure has a plain enable
+  (`runs/top_route_6.rst`).
+- Top flow: a tie a load (shared in groups of 16 at the SRAM pins), a
+  shift-mode repair stage for rst_n through the reset bypasses, margins at
+  global-route repair, five antenna rounds. The top's first global route
+  had no overflow, detailed routing ended with 0 violations, and the route
+  has no antenna net.
+- Partition: every stage to GDS and hand-off views; 24 sign-off checks pass
+  (`group_signoff_5`).
+- Top: every stage to GDS and hand-off views (`make top-views`); 21
+  sign-off checks pass (`top_signoff_4`), DRC, LVS, antennas and IR drop
+  among them.
+- Own scripts on the routed netlists: the scan shift simulation of all 24
+  chains and the four-state reset run pass; flat timing passes in shift at
+  both corners and in functional mode at the fast corner; the clock report
+  passes at both corners.
 - CI (`scripts/ci.sh`): sign-off of sources, bench, coverage and the top's
   mutants at both levels, the partition through global placement, the
-  floorplan check and the early constraint checks. Its last run on a clean
-  clone with an empty HOME passed in 13 min 46 s (commit 6b72bec).
+  floorplan check and the early constraint checks.
 
 Open (each with its figure in `signoff/pending`):
 
-- Top setup: -1.171 ns at the slow corner on long top-level paths (lock
-  delay to a sequencer's lock counter, restart records, the first-interval
-  or). The scripted ECO stage met them in its own timing with 43 cells,
-  but its route stopped on the router's own off-grid jogs at block pins and
-  was taken out of the chain (`top_eco_1`).
-- Top hold at one scan input, recovery in shift, 777 slew misses from one
-  tie cell on the output buffer's reset pins, 49 capacitance misses, five
-  antenna nets, core_clk skew 1.067 ns over the slot at the slow corner.
-- Partition mutants: 20 of 30 (bar 26); the survivors need a bit-exact
-  trellis model in the bench to be seen.
-- Restarts with weak marks: the workload now keeps clean marks 8 over the
-  threshold and random data clear of false hits. Under the earlier,
-  unshaped stimulus about 0.56% of group restarts exceed two resync
-  intervals (a weak confirming mark fails the candidate check); the fix is
-  diagnosed (`runs/restart_sweep.rst`) and not yet in the RTL. The restart
-  run excuses a slow restart after a false hit in random data.
-- Flat timing does not yet add the partition's group-reset crossing
-  exception, so it reports those crossings as group-clock misses.
-- The hold false path to the partitions' group-reset pins reaches a
-  core_clk synchronizer too, and has only a one-line reason, no proof.
+- Top setup: -1.747 ns on paths that leave the aligner's read track, cross
+  the slot to all 16 writers and run through a writer's take and row
+  bookkeeping in the same cycle. Global routing estimated +0.008 ns; the
+  diodes that the route's antenna rounds add are not seen by any repair.
+  The cure is a registered read select in the RTL or a scripted ECO; the
+  ECO stage (`make top-eco`) is still out of the chain (`top_eco_1`).
+- Top electrical: slew misses at the SRAM test pins behind one tie a bank
+  (151 pins at the fast corner, 29 at typical), 35 at the slow corner (an
+  antenna diode at a partition pin, a sequencer gate) and one capacitance
+  miss. The split into ties of 16 pins is committed but not yet routed.
+- Restart run: fails at its default seed (111.1%) because two candidate
+  slots cannot hold a planted false mark, a false hit in random data and
+  the true mark at once; two more seeds of 20 miss, one of them by a bug in
+  the near hit's give-way compare, which reads the interval a bit early.
+- Cases run: besides the give-way bug, a recentring by two on a noisy
+  track starts its shifted-in edge state 11 below the model.
+- Mutants at both levels cannot run while the bench fails.
+- Further seeds of the backpressure and slow runs fail (seeds 1, 3, 5 and
+  2, 3); not yet diagnosed.
 - Two slips that cancel inside one interval leave it closed clean with
   wrongly cut words (Parlance-TSD specification, Mark check).
-- RTL freeze is not declared, because the acquisition fix is still to come.
+- RTL freeze is not declared, because the failing restart and cases runs
+  call for RTL changes.
+- The layouts predate commit 513df48, which clears the writers' suspect
+  bits one cycle into a group reset (the all-ones gate simulation of
+  allstop released a suspect word unflagged) and splits the SRAM ties. A
+  run of the top on it was under way when these figures were written.
 
 ## Using the repository
 
