@@ -93,10 +93,15 @@ module tsd_acquire #(
   logic [1:0] near_slot;
   logic       opened_near;
   logic [7:0] near_interval;
+  logic [7:0] candidate_interval;
 
   assign near_only     = near_line[7] & ~hit_line[7] & ~(|next_active);
   assign candidate     = (hit_line[7] | near_only) & ~flush & ~(^field[8:0]) & next_since > 3'(HALF) & ~next_confirmed;
   assign open_interval = field[9:2];
+
+  // In the candidate's own cycle the index is still one bit short of its
+  // place, so the give-way rule reads it from field[8:1].
+  assign candidate_interval = field[8:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,8 +111,8 @@ module tsd_acquire #(
     end else begin
       open[0]     <= candidate & ~next_active[0];
       open[1]     <= candidate & next_active[0] & ~next_active[1];
-      give_way[0] <= candidate & hit_line[7] & near_slot[0] & next_active[0] & ~next_active[1] & open_interval != near_interval + 8'd1;
-      give_way[1] <= candidate & hit_line[7] & near_slot[1] & next_active[1] & ~next_active[0] & open_interval != near_interval + 8'd1;
+      give_way[0] <= candidate & hit_line[7] & near_slot[0] & next_active[0] & ~next_active[1] & candidate_interval != near_interval + 8'd1;
+      give_way[1] <= candidate & hit_line[7] & near_slot[1] & next_active[1] & ~next_active[0] & candidate_interval != near_interval + 8'd1;
       opened_near <= near_only;
     end
   end
@@ -120,7 +125,7 @@ module tsd_acquire #(
       near_slot[0] <= open[0] ? opened_near : near_slot[0] & next_active[0];
       near_slot[1] <= open[1] ? opened_near : near_slot[1] & next_active[1];
       if (candidate & near_only) begin
-        near_interval <= open_interval;
+        near_interval <= candidate_interval;
       end
     end
   end
