@@ -110,10 +110,13 @@ Open (each with its figure in `signoff/pending`):
   miss. The split into ties of 16 pins is committed but not yet routed.
 - Restart run: fails at its default seed (111.1%) because two candidate
   slots cannot hold a planted false mark, a false hit in random data and
-  the true mark at once; two more seeds of 20 miss, one of them by a bug in
-  the near hit's give-way compare, which reads the interval a bit early.
-- Cases run: besides the give-way bug, a recentring by two on a noisy
-  track starts its shifted-in edge state 11 below the model.
+  the true mark at once, and a true mark at 418 of 430 cannot open while a
+  false candidate holds a slot (seed 3). Seed 1 missed by a bug in the near
+  hit's give-way compare, which read the interval a bit early; commit
+  c473264 fixes it in the RTL.
+- Cases run: a recentring by two on a noisy track starts its shifted-in
+  edge state 11 below the model, so one word leaves with confidence 1
+  where the model gives 0.
 - Mutants at both levels cannot run while the bench fails.
 - Further seeds of the backpressure and slow runs fail (seeds 1, 3, 5 and
   2, 3); not yet diagnosed.
@@ -121,10 +124,10 @@ Open (each with its figure in `signoff/pending`):
   wrongly cut words (Parlance-TSD specification, Mark check).
 - RTL freeze is not declared, because the failing restart and cases runs
   call for RTL changes.
-- The layouts predate commit 513df48, which clears the writers' suspect
-  bits one cycle into a group reset (the all-ones gate simulation of
-  allstop released a suspect word unflagged) and splits the SRAM ties. A
-  run of the top on it was under way when these figures were written.
+- The layouts predate two RTL fixes: commit 513df48 clears the writers'
+  suspect bits one cycle into a group reset (the all-ones gate simulation
+  of allstop released a suspect word unflagged) and splits the SRAM ties,
+  and commit c473264 fixes the give-way compare in the partition.
 
 ## Using the repository
 
