@@ -53,7 +53,7 @@ figures come from its flow report (`group_route_3`).
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean |
 | mutants, all / control | 26 of 30, 14 of 20 | cannot run (27 of 30, 18 of 20 on a scratch copy) | cannot run (26 of 30, 14 of 20 before the cases run) |
-| coverage, lines / branches | 90% | 100% / 99.5% | 100% / 98.8% |
+| coverage, lines / branches | 90% | 100% / 99.5% in `group_signoff_5`; cannot measure since the cases run fails | 100% / 98.8% in `top_signoff_4`; likewise |
 | cells (estimate) | 18,000 / 13,000 | 56,761 synthesized | 30,757 synthesized, own logic |
 
 The cell estimates are missed at every NUM_PHASES from 5 to 9 (38,657 to
@@ -117,7 +117,7 @@ Open (each with its figure in `signoff/pending`):
 - Cases run: a recentring by two on a noisy track starts its shifted-in
   edge state 11 below the model, so one word leaves with confidence 1
   where the model gives 0.
-- Mutants at both levels cannot run while the bench fails.
+- Mutants and coverage at both levels cannot run while the bench fails.
 - Further seeds of the backpressure and slow runs fail (seeds 1, 3, 5 and
   2, 3); not yet diagnosed.
 - Two slips that cancel inside one interval leave it closed clean with
