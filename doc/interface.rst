@@ -184,4 +184,7 @@ two groups confirmed while no track is     the lower-numbered track sets
 active                                     the read position
 discard and a queued event word            one event word per discard, in
                                            order
+a track's first word with close status 00  the track is withdrawn and the
+16 or more intervals ahead of the read     word is dropped and counted in
+position                                   DROP_COUNT
 =========================================  ================================

@@ -559,7 +559,10 @@ grp_rst_n (group)   the group's lanes and both sides of its FIFOs clear. The
                     confirmation. Other groups and the output stream go on.
                     ``cw_valid`` is low while the read side is in reset.
 lock fall           the sequencer asserts the group reset (above); the lanes
-                    flush while the synchronized lock is low.
+                    flush while the synchronized lock is low. A drop short
+                    enough to fall between two core_clk edges reaches only
+                    the lanes' synchronizer, so the lanes flush without a
+                    group reset and the writers see a withdrawal.
 ==================  ===========================================================
 
 No port accepts a transfer while the logic behind it is in reset:

@@ -54,3 +54,6 @@ top_cts_11,tsd_top,cd48f48,clock tree,-0.324,-5.956,,,,,1366 hold buffers; shift
 top_grt_11,tsd_top,cd48f48,global route,0.008,0.000,0.080,0,,,first global route already without overflow; 433 diodes
 top_route_11,tsd_top,cd48f48,detailed route,-1.230,-78.944,0.010,0,0,7983324,0 violations; antenna rounds 319 63 11 3 1 0 nets (607 diodes); extracted in the flow -1.230 on the aligner's read track through a writer's take and confirm logic to its restart figure (41 cells); 61% utilization
 top_signoff_4,tsd_top,f7647eb,sign-off,-1.747,-256.8,-0.003,,0,747090,FAIL: 21 pass (DRC LVS antenna IR clocks equivalence crossings coverage among them); setup 620 endpoints on the read-track paths; 186 slew pins (SRAM test pins behind one tie a bank); all-ones gate simulation of allstop and restart; stale pending rows for antenna DRC and LVS; shift recovery +2.490; layout top_route_11
+top_place_12,tsd_top,513df48,placement,0.052,0.000,,,,,suspect bits cleared one cycle into a group reset; SRAM ties shared in groups of 16 (176 ties)
+top_cts_12,tsd_top,513df48,clock tree,0.002,0.000,,,,,1407 hold buffers; shift stage rst_n recovery -0.417 -> +2.463
+top_grt_12,tsd_top,513df48,global route,0.031,0.000,0.080,0,,,no overflow at any route; 462 diodes; closing report on placement parasitics -0.074
