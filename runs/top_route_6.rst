@@ -80,3 +80,15 @@ repair load these long nets and are not seen by any repair. The cure is in
 the RTL (a registered read select for each writer) or a scripted ECO on the
 routed database, and neither is done yet. The ECO stage of top_eco_1 is still
 out of the chain.
+
+Repeat with the suspect-bit fix
+-------------------------------
+
+top_route_12 (commit 513df48) added the writers' suspect-bit fix and split
+the SRAM ties into groups of 16 neighbouring pins (176 ties). Its global
+route again had no overflow, the route ended with 0 violations and no
+antenna net (rounds of 349, 45, 14 and 1 nets), and the flow's own
+extraction read core_clk at -0.421 ns (TNS -6.2 ns) and hold at -0.020 ns,
+on the same read-track family. The layout differs from top_route_11 by the
+ties and the repairs that followed them, so part of the 0.8 ns between the
+two runs is placement noise rather than a fix.
