@@ -58,3 +58,4 @@ top_place_12,tsd_top,513df48,placement,0.052,0.000,,,,,suspect bits cleared one 
 top_cts_12,tsd_top,513df48,clock tree,0.002,0.000,,,,,1407 hold buffers; shift stage rst_n recovery -0.417 -> +2.463
 top_grt_12,tsd_top,513df48,global route,0.031,0.000,0.080,0,,,no overflow at any route; 462 diodes; closing report on placement parasitics -0.074
 top_route_12,tsd_top,513df48,detailed route,-0.421,-6.212,-0.020,0,0,7996742,0 violations; antenna rounds 349 45 14 1 0 nets; extracted in the flow -0.421 on the aligner's read valid through a writer's take to its restart figure (was -1.230 in top_route_11); 61% utilization
+top_signoff_5,tsd_top,f72203d,sign-off,-0.855,-83.68,-0.032,,0,760511,FAIL: 22 pass (DRC LVS antenna IR equivalence crossings RTL comparison power among them); setup 393 endpoints on the read-track paths; one clock pin at 152 ps; 33 slow slew pins at antenna diodes beside partition inputs; gate simulation of the cases run and the all-ones restart; layout top_route_12

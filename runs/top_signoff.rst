@@ -108,3 +108,43 @@ LVS                                clean alone     clean
 IR drop VSS / VDD                  0.17% / -       0.17% / 0.15%
 power                              -               558.8 mW
 =================================  ==============  ==============
+
+Layout of top_route_12
+----------------------
+
+`top_signoff_5` (commit f72203d, `signoff run --record`, layout of
+`top_route_12` at commit 513df48) ran alone:
+
+::
+
+  SIGNOFF FAIL tsd_top (not signed off): 22 passed; failed: gatesim,
+  clocks; open: bench, coverage, mutants, slack, electrical, levels
+  OPEN  slack    setup/func/slow -0.85524 ns, 393 of 12272 endpoints
+  FAIL  clocks   slew/func/typ 152.34 ps (at most 150), one pin
+  FAIL  gatesim  cases from every start, restart from all ones; the
+                 pending rows for allstop are stale (it now passes)
+  PASS  drc      3 of 3    PASS  lvs  11 of 11    PASS  antenna  1 of 1
+
+The writers' suspect-bit fix took the all-ones allstop miss away, and the
+SRAM pins now meet their slew limit with a tie for 16 pins. Setup moved from
+-1.747 to -0.855 ns on the same read-track family. Two small misses are new
+on this layout: one clock pin of a writer's record gate at 152 ps, and hold
+of -0.032 ns on one scan path inside a writer at the fast corner. Flat
+timing on the same netlists reads core_clk at -0.421 ns at the slow corner
+and hold at -0.023 ns at the fast corner, and the clock report reads
+core_clk's skew at 0.809 ns with the banks (0.751 ns on `top_route_11`).
+
+=================================  ==============  ==============
+figure                             top_signoff_4   top_signoff_5
+=================================  ==============  ==============
+setup func slow                    -1.747 ns       -0.855 ns
+failing setup endpoints            620             393
+hold func fast                     -0.003 ns       -0.032 ns
+recovery shift slow                +2.490 ns       +2.224 ns
+slew misses (all corners)          35 slow, 151    33 slow, 11 typ
+                                   fast
+clock slew                         met             152 ps, one pin
+DRC / LVS / antennas               clean           clean
+IR drop VSS / VDD                  0.17% / 0.15%   0.17% / 0.15%
+power                              558.8 mW        560.3 mW
+=================================  ==============  ==============
