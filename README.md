@@ -96,7 +96,9 @@ Closed:
   fast corner.
 - CI (`scripts/ci.sh`): sign-off of sources, bench, coverage and the top's
   mutants at both levels, the partition through global placement, the
-  floorplan check and the early constraint checks.
+  floorplan check and the early constraint checks. Its last run on a clean
+  clone with an empty HOME passed in 8 min 38 s (commit e4a2045), with the
+  bench, coverage and mutant items open on their pending rows.
 
 Open (each with its figure in `signoff/pending`):
 
