@@ -37,7 +37,8 @@ run --record` with figures in `runs/signoff.csv`. Flat timing, the clock
 report, the scan shift simulation and the four-state run were run on the
 same routed netlists. Partition clock figures come from its flow report.
 `top_signoff_4` on the previous layout (`top_route_11`) is recorded in
-`runs/top_signoff.rst`.
+`runs/top_signoff.rst`. Report excerpts of the newest runs stand in
+`runs/top_route_12_reports.txt` and `runs/group_route_3_reports.txt`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
@@ -127,6 +128,9 @@ Open (each with its figure in `signoff/pending`):
 - Mutants and coverage at both levels cannot run while the bench fails.
 - Further seeds of the backpressure and slow runs fail (seeds 1, 3, 5 and
   2, 3); not yet diagnosed.
+- Under heavy noise or a single strong inverted bit, some misframed words
+  leave with confidence 1 to 3 and no slip flag, in the model and the RTL
+  alike.
 - Two slips that cancel inside one interval leave it closed clean with
   wrongly cut words (Parlance-TSD specification, Mark check).
 - RTL freeze is not declared, because the failing restart and cases runs
