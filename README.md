@@ -98,7 +98,7 @@ Closed:
 - CI (`scripts/ci.sh`): sign-off of sources, bench, coverage and the top's
   mutants at both levels, the partition through global placement, the
   floorplan check and the early constraint checks. Its last run on a clean
-  clone with an empty HOME passed in 8 min 38 s (commit e4a2045), with the
+  clone with an empty HOME passed in 8 min 13 s (commit d72d4c6), with the
   bench, coverage and mutant items open on their pending rows.
 
 Open (each with its figure in `signoff/pending`):
