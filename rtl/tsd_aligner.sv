@@ -18,8 +18,7 @@ module tsd_aligner (
 
   output logic [7:0]  read_interval,
   output logic [15:0] active,
-  output logic        read_valid,
-  output logic [3:0]  read_track,
+  output logic [15:0] read_select,
   output logic [7:0]  read_address,
 
   input  logic [47:0] north_data,
@@ -61,7 +60,6 @@ module tsd_aligner (
   logic        ri_step;
   logic        ri_load;
   logic [4:0]  credits;
-  logic [15:0] last_issue;
   logic [1:0]  load_step;
   logic [7:0]  events_pending;
   logic [7:0]  event_interval;
@@ -216,7 +214,7 @@ module tsd_aligner (
   // release decisions
   assign event_go = (events_pending != 8'd0) & credit_free;
   assign read_go = status_valid & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & cursor_ready
-                 & credit_free & ~event_go & ~overflow_event & ((cursor & last_issue) == 16'd0);
+                 & credit_free & ~event_go & ~overflow_event & ((cursor & read_select) == 16'd0);
   assign skew_drop = any_far & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & ~cursor_ready;
   assign discard = any_far & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & cursor_ready & ~credit_free;
   assign codeword_end = status_valid & ~idle_load & (load_step == 2'd0) & ~discard
@@ -244,7 +242,6 @@ module tsd_aligner (
       status_exact <= 1'b0;
       status_valid <= 1'b0;
       credits <= CREDITS;
-      last_issue <= '0;
       load_step <= '0;
       first_select_valid <= 1'b0;
       first_select_track <= '0;
@@ -260,7 +257,6 @@ module tsd_aligner (
       status_exact <= exact_next;
       status_valid <= exact_next | step_next;
       credits <= credits - {4'd0, read_go | event_go} + {4'd0, credit_return} + {4'd0, lost};
-      last_issue <= read_go ? cursor : 16'd0;
       skew_event <= skew_drop;
       overflow_event <= discard;
 
@@ -325,8 +321,7 @@ module tsd_aligner (
   // issue register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_track <= '0;
+      read_select <= '0;
       read_address <= '0;
       tag_valid_1 <= 1'b0;
       tag_event_1 <= 1'b0;
@@ -334,8 +329,7 @@ module tsd_aligner (
       tag_interval_1 <= '0;
       tag_codeword_1 <= '0;
     end else begin
-      read_valid <= read_go;
-      read_track <= cursor_track;
+      read_select <= read_go ? cursor : 16'd0;
       read_address <= {ri[3:0], rc};
       tag_valid_1 <= read_go | event_go;
       tag_event_1 <= event_go;

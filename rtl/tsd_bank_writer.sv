@@ -17,8 +17,7 @@ module tsd_bank_writer #(
 
   input  logic [7:0]  read_interval,
   input  logic        active,
-  input  logic        read_valid,
-  input  logic [3:0]  read_track,
+  input  logic        read_select,
   input  logic [7:0]  read_address,
   input  logic        first_select_valid,
   input  logic [3:0]  first_select_track,
@@ -68,6 +67,8 @@ module tsd_bank_writer #(
   logic        record_write_a;
   logic        record_write_b;
   logic        latency_write;
+  logic        latency_write_q;
+  logic [15:0] confirm_time_q;
   logic        record_a_clk;
   logic        record_b_clk;
 
@@ -106,7 +107,7 @@ module tsd_bank_writer #(
   end
 
   // the fifo's output register is the write register, a read of this bank holds the word for a cycle
-  assign read_here = read_valid & (read_track == TRACK);
+  assign read_here = read_select;
   assign cw_ready = lock_sync & group_running & ~read_here;
   assign take = cw_valid & cw_ready;
   assign ahead = cw_data[47:40] - local_interval;
@@ -188,7 +189,7 @@ module tsd_bank_writer #(
         first_confirmed <= (word_status == 2'b01) ? word_interval : closing_interval;
       end
 
-      if (confirms) begin
+      if (latency_write_q) begin
         restart_done <= 1'b1;
       end
 
@@ -265,14 +266,24 @@ module tsd_bank_writer #(
     end
   end
 
-  // The restart figure takes a plain enable. Its enable comes from the
-  // aligner's tags and the FIFO word through some 40 cells, and a clock
-  // gate's enable would have to settle before the gate's own early clock.
+  // The restart figure is written a cycle after its confirmation, from
+  // registered copies, because the take decision arrives late from the
+  // aligner's read select and the FIFO word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency_write_q <= 1'b0;
+      confirm_time_q <= '0;
+    end else begin
+      latency_write_q <= latency_write;
+      confirm_time_q <= confirm_time;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_latency <= '0;
-    end else if (latency_write) begin
-      restart_latency <= confirm_time;
+    end else if (latency_write_q) begin
+      restart_latency <= confirm_time_q;
     end
   end
 

@@ -72,8 +72,7 @@ module tsd_top (
   logic [3:0]  first_select_track;
   logic [7:0]  read_interval;
   logic [15:0] active;
-  logic        read_valid;
-  logic [3:0]  read_track;
+  logic [15:0] read_select;
   logic [7:0]  read_address;
 
   logic [15:0] bank_read;
@@ -269,8 +268,7 @@ module tsd_top (
       .cw_ready           (cw_ready[track]),
       .read_interval      (read_interval),
       .active             (active[track]),
-      .read_valid         (read_valid),
-      .read_track         (read_track),
+      .read_select        (read_select[track]),
       .read_address       (read_address),
       .first_select_valid (first_select_valid),
       .first_select_track (first_select_track),
@@ -486,8 +484,7 @@ module tsd_top (
     .first_interval     (first_interval),
     .read_interval      (read_interval),
     .active             (active),
-    .read_valid         (read_valid),
-    .read_track         (read_track),
+    .read_select        (read_select),
     .read_address       (read_address),
     .north_data         (chain_out[7]),
     .south_data         (chain_out[8]),
