@@ -27,21 +27,21 @@ abstract: group-abstract
 openroad_stage = env TSD_BUILD=$(1) $(OPENROAD) -log $(1)/logs/$(3).log $(2)
 
 # partition stages, in $(1), through placement
-GROUP_COMMON := flow/common.tcl constraints/tsd_group_func.sdc
+GROUP_COMMON := flow/common.tcl flow/wire_rc.tcl constraints/tsd_group_func.sdc
 define group_flow
 $(1)/1_synth.v: FORCE
 	$(STAGE) $$@ $(GROUP_RTL) flow/tsd_group/config.mk flow/synth.sh -- flow/synth.sh tsd_group $(1) $(GROUP_RTL)
 
 $(1)/2_1_floorplan.odb: $(1)/1_synth.v FORCE
-	$(STAGE) $$@ $$< flow/common.tcl flow/tsd_group/floorplan.tcl -- \
+	$(STAGE) $$@ $$< flow/common.tcl flow/wire_rc.tcl flow/tsd_group/floorplan.tcl -- \
 	  $$(call openroad_stage,$(1),flow/tsd_group/floorplan.tcl,2_1_floorplan)
 
 $(1)/2_2_scan.odb: $(1)/2_1_floorplan.odb FORCE
-	$(STAGE) $$@ $$< flow/common.tcl flow/tsd_group/scan.tcl -- \
+	$(STAGE) $$@ $$< flow/common.tcl flow/wire_rc.tcl flow/tsd_group/scan.tcl -- \
 	  $$(call openroad_stage,$(1),flow/tsd_group/scan.tcl,2_2_scan)
 
 $(1)/2_3_pdn.odb: $(1)/2_2_scan.odb FORCE
-	$(STAGE) $$@ $$< flow/common.tcl flow/tsd_group/pdn.tcl -- \
+	$(STAGE) $$@ $$< flow/common.tcl flow/wire_rc.tcl flow/tsd_group/pdn.tcl -- \
 	  $$(call openroad_stage,$(1),flow/tsd_group/pdn.tcl,2_3_pdn)
 
 $(1)/3_place.odb: $(1)/2_3_pdn.odb FORCE
@@ -102,7 +102,7 @@ group-picture: $(GROUP)/6_final.gds
 	  -rd out=doc/images/tsd_group.png -rd width=300 -r scripts/layout_picture.py
 
 # top stages, in $(1), through placement, on the partition's abstract
-TOP_COMMON := flow/common.tcl constraints/tsd_top_func.sdc flow/tsd_top/flow_bounds.tcl
+TOP_COMMON := flow/common.tcl flow/wire_rc.tcl constraints/tsd_top_func.sdc flow/tsd_top/flow_bounds.tcl
 TOP_VIEWS := $(SRAM_DIR)/lef/$(SRAM).lef $(GROUP)/tsd_group.lef
 TOP_ENV := TSD_LEFS="$(TOP_VIEWS)" \
   TSD_SLOW_LIBS="$(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(GROUP)/tsd_group_slow.lib" \
@@ -113,15 +113,15 @@ $(1)/1_synth.v: FORCE
 	  flow/synth.sh tsd_top $(1) $(TOP_RTL)
 
 $(1)/2_1_floorplan.odb: $(1)/1_synth.v $(GROUP_VIEWS) FORCE
-	$(STAGE) $$@ $$< $(GROUP_VIEWS) flow/common.tcl flow/tsd_top/floorplan.tcl -- \
+	$(STAGE) $$@ $$< $(GROUP_VIEWS) flow/common.tcl flow/wire_rc.tcl flow/tsd_top/floorplan.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/floorplan.tcl,2_1_floorplan)
 
 $(1)/2_2_scan.odb: $(1)/2_1_floorplan.odb FORCE
-	$(STAGE) $$@ $$< flow/common.tcl flow/tsd_top/scan.tcl -- \
+	$(STAGE) $$@ $$< flow/common.tcl flow/wire_rc.tcl flow/tsd_top/scan.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/scan.tcl,2_2_scan)
 
 $(1)/2_3_pdn.odb: $(1)/2_2_scan.odb FORCE
-	$(STAGE) $$@ $$< flow/common.tcl flow/tsd_top/pdn.tcl -- \
+	$(STAGE) $$@ $$< flow/common.tcl flow/wire_rc.tcl flow/tsd_top/pdn.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/pdn.tcl,2_3_pdn)
 
 $(1)/3_place.odb: $(1)/2_3_pdn.odb FORCE
@@ -133,7 +133,7 @@ $(1)/4_cts.odb: $(1)/3_place.odb FORCE
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/cts.tcl,4_cts)
 
 $(1)/4_2_shift.odb: $(1)/4_cts.odb FORCE
-	$(STAGE) $$@ $$< flow/common.tcl constraints/tsd_top_shift.sdc flow/tsd_top/shift.tcl flow/timing.tcl -- \
+	$(STAGE) $$@ $$< flow/common.tcl flow/wire_rc.tcl constraints/tsd_top_shift.sdc flow/tsd_top/shift.tcl flow/timing.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/shift.tcl,4_2_shift)
 
 $(1)/5_1_grt.odb: $(1)/4_2_shift.odb FORCE

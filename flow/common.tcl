@@ -25,7 +25,7 @@ proc load_design {odb sdc} {
 # repairs also see the shift paths through the scan inputs.
 proc read_constraints {sdc} {
   global platform
-  source $platform/setRC.tcl
+  source flow/wire_rc.tcl
   read_sdc $sdc
   unset_case_analysis [get_ports scan_en]
 }

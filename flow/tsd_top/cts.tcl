@@ -336,9 +336,9 @@ report_setup_by_clock 10
 report_worst_slack -min
 
 # setup and hold at both corners
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 80
 remove_buffer_chains
-repair_timing -hold -hold_margin 0.08 -max_utilization 80
+repair_timing -hold -hold_margin 0.1 -max_utilization 80
 detailed_placement
 check_placement -verbose
 global_connect

@@ -28,7 +28,11 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
 
-# extracted parasitics for the final figures and the hand-off
+# Extracted parasitics for the final figures and the hand-off. The cuts take
+# the sign-off's resistances, ten times the technology file's on Via1 to Via4.
+foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef

@@ -81,7 +81,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 80
+# The sign-off read setup 0.9 ns worse than this estimate on the read
+# select paths (run top_signoff_5), before the wire figures were scaled.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 80
 remove_buffer_chains
 
 # Hold repair on the routes of removed buffers crashed (run top_grt_5), so
@@ -90,7 +92,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.08 -max_utilization 80
+repair_timing -hold -hold_margin 0.1 -max_utilization 80
 
 # antennas, whose diodes go in before detailed routing
 detailed_placement

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/timing.tcl
 set ::clock_tree_built 1
 read_db $build/4_cts.odb
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 read_sdc constraints/tsd_top_shift.sdc
 set_propagated_clock [all_clocks]
 
