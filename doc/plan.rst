@@ -194,7 +194,9 @@ becomes the slot's new nominal boundary. The bit counter, metrics and
 recorded decisions are shifted by that offset, and states shifted in from
 outside the range start at the largest metric of the states that remain. A
 track that slips by one bit in each of several dropouts therefore stays
-inside the trellis range.
+inside the trellis range. A state shifted in takes its first branch metric
+in the slot of the next exchange, so the cost of a slot that has already
+been exchanged is never added to it.
 
 The first codeword of interval k+1 carries the close status of interval k
 in two bits of the FIFO word:

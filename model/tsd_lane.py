@@ -187,6 +187,13 @@ class Lane:
         grid = t - slot.base - offset
         if grid < 0:
             return 0
+
+        # The model recentres at the exchange, the RTL some bits later. A state
+        # shifted in above the range by a move of two or more would otherwise
+        # take the cost of the slot just exchanged, one bit after the exchange.
+        if grid // SLOT_BITS < slot.exchange:
+            return 0
+
         within = grid % INTERVAL_BITS
         bit = within % SLOT_BITS
         if within == 23:
