@@ -278,8 +278,8 @@ reference model reproduces them word for word.
   NUM_PHASES 5, 7 or 9.
 - Recentring moves the bit counter at once and the metrics one state a
   cycle. Earlier decision records are read through the shift, a traceback
-  step that would leave the range stops at its edge, and a state shifted in
-  from outside counts as stay.
+  step that would leave the current range stops at its edge, and a state
+  shifted in from outside counts as stay.
 - Slot 0 of a slot's opening interval is cut but not checked. Its traced
   offset is the first mark position for the suspect comparison. The first
   word after an opening carries no slip flag.

@@ -248,12 +248,16 @@ class Lane:
             return
 
         # traceback
+        # A record from before a recentring can point below or above the
+        # current range, and the step then stops at the range's edge.
         offset = slot.records[current][2]
+        lowest = slot.centre - self.half
+        highest = slot.centre + self.half
         for earlier in range(current - 1, current - self.depth - 1, -1):
             centre, sources, _, _ = slot.records[earlier]
             index = offset - centre + self.half
             if 0 <= index < count:
-                offset = sources[index]
+                offset = min(max(sources[index], lowest), highest)
         cut = current - self.depth
         start = slot.base + offset + SLOT_BITS * cut
         margin = slot.records[cut][3]
