@@ -23,10 +23,9 @@ LVS, antennas, IR drop, equivalence and crossings are clean at both
 levels. The top misses setup
 by 0.855 ns on paths from the aligner's read track into the writers. The
 bench, whose stimulus is no longer shaped, fails its restart run at the
-default seed and a new bit-exact cases run at both levels, so mutants and
-coverage cannot run. Every miss is in `signoff/pending`. The RTL is not
-frozen, and the partition's layout predates one later RTL fix (see "Closed
-and open").
+default seed at both levels, so mutants and coverage cannot run. Every
+miss is in `signoff/pending`. The RTL is not frozen, and the partition's
+layout predates one later RTL fix (see "Closed and open").
 
 ## Targets and results
 
@@ -55,7 +54,7 @@ same routed netlists. Partition clock figures come from its flow report.
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean |
 | mutants, all / control | 26 of 30, 14 of 20 | cannot run (27 of 30, 18 of 20 on a scratch copy) | cannot run (26 of 30, 14 of 20 before the cases run) |
-| coverage, lines / branches | 90% | 100% / 99.5% in `group_signoff_5`; cannot measure since the cases run fails | 100% / 98.8% in `top_signoff_4`; likewise |
+| coverage, lines / branches | 90% | 100% / 99.5% in `group_signoff_5`; cannot measure while the restart run fails | 100% / 98.8% in `top_signoff_4`; likewise |
 | cells (estimate) | 18,000 / 13,000 | 56,761 synthesized | 31,264 synthesized (28,777 logic) |
 
 The cell estimates are missed at every NUM_PHASES from 5 to 9 (38,657 to
@@ -77,6 +76,11 @@ Closed:
   with the model on five generated cases.
 - Acquisition rules for weak marks in the RTL (a candidate's check at 7/8
   of the threshold, a near hit that opens a slot while none is open).
+- The cases run passes at both levels. The model had charged a state
+  shifted in by a recentring of two the cost of a slot already exchanged,
+  and let a traceback through a recentring leave the range. The model and
+  the slots case now follow the RTL, and the specification states both
+  rules (Parlance-TSD specification, Mark check and Lane timing).
 - The top's three slowest paths of the previous layout now start from
   local registers, and the writers' restart figure has a plain enable
   (`runs/top_route_6.rst`).
@@ -122,9 +126,6 @@ Open (each with its figure in `signoff/pending`):
   false candidate holds a slot (seed 3). Seed 1 missed by a bug in the near
   hit's give-way compare, which read the interval a bit early; commit
   c473264 fixes it in the RTL.
-- Cases run: a recentring by two on a noisy track starts its shifted-in
-  edge state 11 below the model, so one word leaves with confidence 1
-  where the model gives 0.
 - Mutants and coverage at both levels cannot run while the bench fails.
 - Further seeds of the backpressure and slow runs fail (seeds 1, 3, 5 and
   2, 3); not yet diagnosed.
@@ -133,8 +134,8 @@ Open (each with its figure in `signoff/pending`):
   alike.
 - Two slips that cancel inside one interval leave it closed clean with
   wrongly cut words (Parlance-TSD specification, Mark check).
-- RTL freeze is not declared, because the failing restart and cases runs
-  call for RTL changes.
+- RTL freeze is not declared, because the failing restart run calls for
+  RTL changes.
 - The partition's layout predates commit c473264, which fixes the
   give-way compare in its RTL; the top's layout carries every top RTL
   change, among them commit 513df48, which clears the writers' suspect bits
