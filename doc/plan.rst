@@ -194,7 +194,9 @@ becomes the slot's new nominal boundary. The bit counter, metrics and
 recorded decisions are shifted by that offset, and states shifted in from
 outside the range start at the largest metric of the states that remain. A
 track that slips by one bit in each of several dropouts therefore stays
-inside the trellis range.
+inside the trellis range. A state shifted in takes its first branch metric
+in the slot of the next exchange, so the cost of a slot that has already
+been exchanged is never added to it.
 
 The first codeword of interval k+1 carries the close status of interval k
 in two bits of the FIFO word:
@@ -276,8 +278,8 @@ reference model reproduces them word for word.
   NUM_PHASES 5, 7 or 9.
 - Recentring moves the bit counter at once and the metrics one state a
   cycle. Earlier decision records are read through the shift, a traceback
-  step that would leave the range stops at its edge, and a state shifted in
-  from outside counts as stay.
+  step that would leave the current range stops at its edge, and a state
+  shifted in from outside counts as stay.
 - Slot 0 of a slot's opening interval is cut but not checked. Its traced
   offset is the first mark position for the suspect comparison. The first
   word after an opening carries no slip flag.
