@@ -4,14 +4,20 @@
 # top read 1.0 to 1.8 times the placement estimate of the platform's figures
 # (run top_signoff_5, layout top_route_12), while its vias count 2 ohm. Layer
 # capacitance is therefore scaled by 1.25 and resistance by 1.12 here, and
-# the vias take the sign-off's figures.
+# the vias take the sign-off's figures. Global routing knows the routed
+# lengths and sets the factor to the corner's 1.12 alone.
 source $platform/setRC.tcl
-set_layer_rc -layer Metal2 -resistance 2.83941E-03 -capacitance 2.11401E-04
-set_layer_rc -layer Metal3 -resistance 1.72848E-03 -capacitance 2.28540E-04
-set_layer_rc -layer Metal4 -resistance 7.07195E-04 -capacitance 2.08068E-04
-set_layer_rc -layer Metal5 -resistance 7.66137E-04 -capacitance 1.07179E-04
-set_wire_rc -signal -resistance 2.32130E-03 -capacitance 2.16340E-04
-set_wire_rc -clock -resistance 2.78435E-03 -capacitance 1.81015E-04
+set scale [expr {[info exists ::wire_cap_scale] ? $::wire_cap_scale : 1.25}]
+foreach {layer ohms farads} {
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+} {
+  set_layer_rc -layer $layer -resistance [expr {$ohms * 1.12}] -capacitance [expr {$farads * $scale}]
+}
+set_wire_rc -signal -resistance [expr {2.07259E-03 * 1.12}] -capacitance [expr {1.73072E-04 * $scale}]
+set_wire_rc -clock -resistance [expr {2.48603E-03 * 1.12}] -capacitance [expr {1.44812E-04 * $scale}]
 
 set_layer_rc -via Via1 -resistance 20.0E-3
 set_layer_rc -via Via2 -resistance 20.0E-3

@@ -4,6 +4,9 @@ source flow/clock_tree.tcl
 source flow/tsd_group/shift_hold.tcl
 set ::clock_tree_built 1
 load_design $build/4_cts.odb constraints/tsd_group_func.sdc
+# routed lengths need only the sign-off corner's factor
+set ::wire_cap_scale 1.12
+source flow/wire_rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 file mkdir $build/reports
 
@@ -23,15 +26,17 @@ report_setup_by_clock 5
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+# The incremental router writes its congestion report under a garbled file
+# name in the working folder, so it is given none.
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 80
 shift_hold_budgets
-repair_timing -hold -hold_margin 0.05 -max_utilization 80
+repair_timing -hold -hold_margin 0.08 -max_utilization 80
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+global_route -end_incremental
 
 # antennas, whose diodes go in before detailed routing
 repair_antennas -iterations 5 -ratio_margin 20

@@ -7,12 +7,20 @@ file mkdir $build/reports
 set block [ord::get_db_block]
 set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# extracted parasitics of the routed top at both corners
+# Extracted parasitics of the routed top at both corners, as the sign-off
+# reads them: 20 ohm a cut on Via1 to Via4, and the capacitance scaled by
+# 1.12 at the slow corner and by 0.88 at the fast one.
+foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/5_3_routed.spef
-read_spef -corner slow $build/reports/5_3_routed.spef
-read_spef -corner fast $build/reports/5_3_routed.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $build/reports/5_3_routed_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $build/reports/5_3_routed_fast.spef
+read_spef -corner slow $build/reports/5_3_routed_slow.spef
+read_spef -corner fast $build/reports/5_3_routed_fast.spef
 report_setup_by_clock 10
 report_worst_slack -min
 
@@ -21,9 +29,8 @@ foreach inst [$block getInsts] {
   set routed([$inst getName]) [[$inst getMaster] getName]
 }
 
-# The routed top misses setup on a few long top-level paths (lock delay to
-# the sequencers' lock counters, restart records, the first-interval or),
-# which sizing and buffers on the routed database can close.
+# Sizing and buffers on the routed database close what the extracted
+# layout still misses.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 85

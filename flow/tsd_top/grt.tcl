@@ -2,6 +2,9 @@ source flow/common.tcl
 source flow/timing.tcl
 set ::clock_tree_built 1
 load_design $build/4_2_shift.odb constraints/tsd_top_func.sdc
+# routed lengths need only the sign-off corner's factor
+set ::wire_cap_scale 1.12
+source flow/wire_rc.tcl
 source flow/tsd_top/flow_bounds.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 file mkdir $build/reports
@@ -87,10 +90,11 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 80
 remove_buffer_chains
 
 # Hold repair on the routes of removed buffers crashed (run top_grt_5), so
-# the changed nets are routed again first.
-global_route -start_incremental
+# the changed nets are routed again first. The incremental router stopped
+# there with a heap underflow (GRT-0183, run top_grt_13), so the whole
+# design is routed again.
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.1 -max_utilization 80
 
