@@ -23,6 +23,9 @@ module tsd_sequencer (
   logic [63:0] restart_time_q;
   logic [15:0] latest_01;
   logic [15:0] latest_23;
+  logic [15:0] latest_01_q;
+  logic [15:0] latest_23_q;
+  logic        all_done_q;
   logic [15:0] latest;
 
   // The configuration unit and the writers sit far along the slot, so their
@@ -54,10 +57,13 @@ module tsd_sequencer (
 
   assign grp_rst_n = scan_mode ? rst_n_async : running;
 
-  // restart latency, the last of the four tracks
+  // Restart latency, the last of the four tracks. The maximum takes two
+  // cycles, because the sequencer's registers spread between the writers
+  // and the configuration unit. A track's figure never changes once its
+  // done bit is set.
   assign latest_01 = (restart_time_q[15:0] > restart_time_q[31:16]) ? restart_time_q[15:0] : restart_time_q[31:16];
   assign latest_23 = (restart_time_q[47:32] > restart_time_q[63:48]) ? restart_time_q[47:32] : restart_time_q[63:48];
-  assign latest = (latest_01 > latest_23) ? latest_01 : latest_23;
+  assign latest = (latest_01_q > latest_23_q) ? latest_01_q : latest_23_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,20 +71,29 @@ module tsd_sequencer (
       measured <= 1'b0;
       restart_done_q <= '0;
       restart_time_q <= '0;
+      latest_01_q <= '0;
+      latest_23_q <= '0;
+      all_done_q <= 1'b0;
       restart_latency <= '0;
     end else if (!running) begin
       timer <= '0;
       measured <= 1'b0;
       restart_done_q <= '0;
       restart_time_q <= '0;
+      latest_01_q <= '0;
+      latest_23_q <= '0;
+      all_done_q <= 1'b0;
       restart_latency <= '0;
     end else begin
       restart_done_q <= restart_done;
       restart_time_q <= restart_time;
+      latest_01_q <= latest_01;
+      latest_23_q <= latest_23;
+      all_done_q <= (restart_done_q == 4'hf);
       if (timer != 16'hffff) begin
         timer <= timer + 16'd1;
       end
-      if (!measured && restart_done_q == 4'hf) begin
+      if (!measured && all_done_q) begin
         measured <= 1'b1;
         restart_latency <= latest;
       end

@@ -59,3 +59,6 @@ top_cts_12,tsd_top,513df48,clock tree,0.002,0.000,,,,,1407 hold buffers; shift s
 top_grt_12,tsd_top,513df48,global route,0.031,0.000,0.080,0,,,no overflow at any route; 462 diodes; closing report on placement parasitics -0.074
 top_route_12,tsd_top,513df48,detailed route,-0.421,-6.212,-0.020,0,0,7996742,0 violations; antenna rounds 349 45 14 1 0 nets; extracted in the flow -0.421 on the aligner's read valid through a writer's take to its restart figure (was -1.230 in top_route_11); 61% utilization
 top_signoff_5,tsd_top,f72203d,sign-off,-0.855,-83.68,-0.032,,0,760511,FAIL: 22 pass (DRC LVS antenna IR equivalence crossings RTL comparison power among them); setup 393 endpoints on the read-track paths; one clock pin at 152 ps; 33 slow slew pins at antenna diodes beside partition inputs; gate simulation of the cases run and the all-ones restart; layout top_route_12
+top_place_13,tsd_top,1a37a46,placement,0.054,0.000,,,,,one-hot read select from the aligner; restart figure written a cycle after confirmation; wire capacitance x1.25 and 20 ohm vias in the estimates; crossings -0.353 (sequencer 3 to its partition's grp_rst_n)
+top_cts_13,tsd_top,1a37a46,clock tree,-0.359,-16.815,0.090,,,,1899 hold buffers; worst paths now from the partitions' cw_data into the writers' bookkeeping (-0.5 before repair); crossings -0.377
+top_grt_13,tsd_top,1a37a46,global route,-1.130,-1.3,,0,,,stopped: GRT-0183 heap underflow in the incremental route after setup repair; before repair -2.194 (TNS -282.7) with the placement factor on routed lengths; after repair 45 endpoints, worst the grp_rst_n crossing of partition 3
