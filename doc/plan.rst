@@ -423,13 +423,20 @@ One sequencer per group runs in the core domain.
 1. While ``lock_sync`` is low or the group is disabled, it holds
    ``grp_rst_n`` low.
 2. When ``lock_sync`` has been high for ``LOCK_DELAY`` core cycles and the
-   group is enabled, it releases ``grp_rst_n`` and starts the restart timer.
+   group is enabled, it starts the restart timer and releases the writers'
+   reset, and releases ``grp_rst_n`` one cycle later.
 3. When ``lock_sync`` falls, it removes the group's tracks from the release
-   order and stops popping their FIFOs in that cycle, and asserts
-   ``grp_rst_n`` in the next.
+   order and stops popping their FIFOs in that cycle, asserts the writers'
+   reset in the next, and ``grp_rst_n`` one cycle after that.
+
+``grp_rst_n`` leaves a register of its own, one cycle behind the
+sequencer's running state, so that the register can be placed beside the
+partition while the running state stays beside the aligner. The wire from
+that register to the partition's reset synchronizers has under 3 ns and
+the partitions lie up to 4 mm from the middle of the slot.
 
 The restart latency of a group is the number of core cycles from the
-release of ``grp_rst_n`` to the first bank write of a word whose interval is
+start of the restart timer, one cycle before ``grp_rst_n`` rises, to the first bank write of a word whose interval is
 later confirmed, taken for the last of its four tracks. Each bank writer
 keeps the interval and time of the first writes of its last two distinct
 intervals, and reads the time back when confirmation arrives. The figure is
@@ -474,7 +481,7 @@ registers.
   lock, running and no read of its bank in this cycle, which comes from the
   issue register through a few gates.
 - On a lock fall, popping stops in the same cycle, and the aligner removes
-  the group's tracks one cycle later together with ``grp_rst_n``.
+  the group's tracks one cycle later together with the writers' reset.
 - With no active track, the read position is loaded with the first confirmed
   interval, or with the oldest whole interval the bank still holds (newest
   closed minus 14) when the first confirmed interval is older. The load
@@ -485,7 +492,8 @@ registers.
   still counted in OVERFLOW_COUNT but send no event word, and the discard
   numbers fall behind the count. Reads are held for one cycle after each discard.
 - A withdrawal also clears the writer's row bits. Writer state is cleared by
-  ``grp_rst_n`` ANDed with the core reset leaf of its group.
+  the sequencer's running state (``rst_n`` in shift) ANDed with the core
+  reset leaf of its group.
 - The restart timer reads 0 in the first cycle after the release, and the
   time recorded is that of the actual bank write. RESTART_LATENCY reads 0
   while the group is in reset and is set once all four tracks have

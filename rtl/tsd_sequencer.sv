@@ -11,6 +11,7 @@ module tsd_sequencer (
   input  logic [63:0] restart_time,
 
   output logic        grp_rst_n,
+  output logic        writer_rst_n,
   output logic        running,
   output logic [15:0] timer,
   output logic [15:0] restart_latency
@@ -55,7 +56,23 @@ module tsd_sequencer (
     end
   end
 
-  assign grp_rst_n = scan_mode ? rst_n_async : running;
+  // The partition's reset leaves a register of its own, a cycle after the
+  // writers' reset, so that the register can sit beside the partition while
+  // running stays beside the aligner. The wire to the partition's reset
+  // synchronizers has less than 3 ns, and the partitions lie up to 4 mm
+  // from the middle of the slot.
+  logic release_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= running;
+    end
+  end
+
+  assign grp_rst_n = scan_mode ? rst_n_async : release_q;
+  assign writer_rst_n = scan_mode ? rst_n_async : running;
 
   // Restart latency, the last of the four tracks. The maximum takes two
   // cycles, because the sequencer's registers spread between the writers

@@ -40,6 +40,7 @@ module tsd_top (
 
   logic [3:0]  grp_rst_n;
   logic [3:0]  writer_rst_n;
+  logic [3:0]  running_rst_n;
   logic [3:0]  lock_sync;
   logic [3:0]  group_running;
   logic [15:0] group_timer [4];
@@ -244,6 +245,7 @@ module tsd_top (
       .restart_done    (restart_done[4*group +: 4]),
       .restart_time    ({track_restart_latency[4*group+3], track_restart_latency[4*group+2], track_restart_latency[4*group+1], track_restart_latency[4*group]}),
       .grp_rst_n       (grp_rst_n[group]),
+      .writer_rst_n    (running_rst_n[group]),
       .running         (group_running[group]),
       .timer           (group_timer[group]),
       .restart_latency (restart_latency[16*group +: 16])
@@ -251,7 +253,7 @@ module tsd_top (
   end
 
   // a group reset clears its writers' row and confirmation state
-  assign writer_rst_n = group_rst_n & grp_rst_n;
+  assign writer_rst_n = group_rst_n & running_rst_n;
 
   // bank writers and capture registers beside the banks
   for (genvar track = 0; track < 16; track++) begin : g_track

@@ -55,7 +55,7 @@ reason = "the read channel's lock is asynchronous; each partition synchronizes i
 
 [[crossing]]
 scheme = "other"
-from = ["g_group[*].u_sequencer.running"]
+from = ["g_group[*].u_sequencer.release_q"]
 to = ["u_group*.grp_rst_n"]
 modes = ["func"]
 reason = "the sequencer's group reset, released through a reset synchronizer in each of the partition's domains"
