@@ -159,3 +159,19 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - Each discard queues an event word with the full 8-bit interval index
        ahead of the next codeword.
      - ``test=backpressure``.
+   * - 11
+     - Two false candidates ahead of a true mark, a planted false mark and
+       then a false hit in random data, fill both slots, and a hit with both
+       slots busy is ignored. The true mark opens one interval late and a
+       group restart takes 922 core cycles, 111% of two resync intervals. A
+       near true mark (418 against a threshold of 430) cannot open while a
+       false candidate holds one slot.
+     - serious
+     - A near hit opens any free slot. With both slots busy, a hit takes the
+       slot of the lower-scoring candidate if it scores higher, the older
+       one on a tie, but never that of a candidate whose next mark it may
+       be. This replaces the near candidate's give-way. No candidate is
+       displaced while a mark check is under way.
+     - ``test=restart``. It still misses when a false candidate opens after
+       the true one at an index on the same bank row, which closes the true
+       candidate's first interval bad.

@@ -76,21 +76,38 @@ have entered the window since the last reset or flush, an agreement score at
 or above ``cfg_threshold`` is a hit. The reset value of 320 suits a nominal soft
 magnitude of 16. The threshold should be about 20 times the nominal
 magnitude (416 at 20, 480 at 24), because at 320 a magnitude of 20 already
-gives false hits in 13% of intervals of random data. The 9 bits that follow the hit are read
-as index and parity. A hit whose index parity fails is ignored. A hit within
+gives false hits in 13% of intervals of random data. A score at or above
+seven eighths of the threshold (``cfg_threshold - (cfg_threshold >> 3)``)
+is a near hit, and acquisition treats it as a hit. The 9 bits that follow
+the hit are read as index and parity, and the hit is judged at the last of
+them. A hit whose index parity fails is ignored. A hit within
 ``(NUM_PHASES - 1) / 2`` bits after the hit that opened a slot is ignored,
-because that slot's trellis already covers the offset. Otherwise the hit
-opens a free slot as a candidate, with its nominal boundary at the hit and
-its interval equal to the index read. A lane has two slots, so at most two
-candidates are open. A hit with both slots busy is ignored.
+because that slot's trellis already covers the offset.
 
-While no slot is open, a near hit also opens one. A near hit scores at or
-above seven eighths of the threshold (``cfg_threshold - (cfg_threshold >> 3)``)
-with its index parity holding. A candidate opened by a near hit gives way to
-the next full hit that opens the other slot, and its slot is freed, unless
-that hit reads the candidate's own interval plus one. A weak true mark at
-the start of a restart therefore still opens a candidate, and a near hit in
-random data never keeps a true mark from a slot.
+Otherwise the hit opens a free slot as a candidate, slot 0 first, with its
+nominal boundary at the hit and its interval equal to the index read. The
+candidate keeps the hit's score as its opening score. A lane has two slots,
+so at most two candidates are open.
+
+When both slots hold candidates, the hit takes the slot of the candidate
+with the lower opening score if the hit scores strictly higher. Of two
+candidates with equal scores, the one opened first is taken. A candidate
+whose interval plus one equals the hit's index is never taken, because the
+hit may be its own next mark. The other candidate is then tried under the
+same score test. The candidate that loses its slot is dropped, and its words
+that have not reached the FIFO are discarded. A hit that takes no slot is
+ignored. A near candidate scores under every full hit, so it is the first
+to lose its slot, and a weak true mark at the start of a restart still opens
+a candidate whenever a slot is free.
+
+The mark check of a candidate leaves the traceback 8 bits after the exchange
+that starts it, and acquisition goes by the check as it leaves. From the bit
+of that exchange to the bit of the check, no candidate is displaced and the
+checked candidate keeps its slot. A candidate that fails its check frees
+its slot from the next bit on. Words also reach the FIFO 8 bits after the
+exchange that cuts them, slot 0 first, so a word of slot 1 cut in the same
+bit as one of slot 0 waits one more bit. After a confirmed slot is dropped
+for missed marks, hits count again from the bit after its check.
 
 Each slot has its own bit counter, trellis, decision and framer state, so
 two candidates never share a framer. Both write their words to the FIFO as

@@ -10,6 +10,10 @@ STATUS_SUSPECT = 0b11
 
 MARK_SIGNS = tuple(-1 if bit else 1 for bit in MARK_BITS)
 
+# The design checks a mark and writes a word eight bits after the exchange at
+# which the model does, while its acquisition keeps step with the model's.
+CUT_DELAY = 8
+
 
 def confidence_code(margin, penalty):
     if margin >= penalty:
@@ -62,7 +66,7 @@ class Slot:
         self.last_mark = None
         self.last_offset = None
         self.status = STATUS_NONE
-        self.near = False
+        self.score = 0
 
     def interval_of(self, slot_count):
         return (self.first_interval + slot_count // SLOTS) & 0xFF
@@ -88,6 +92,8 @@ class Lane:
         self.cost = []
         self.flush_point = 0
         self.slots = [None, None]
+        self.held = [0, 0]
+        self.resume = 0
         self.pending = []
         self.words = []
         self.events = []
@@ -101,6 +107,8 @@ class Lane:
     def flush(self):
         self.flush_point = len(self.soft)
         self.slots = [None, None]
+        self.held = [0, 0]
+        self.resume = 0
         self.pending = []
         self.events.append(("flush", self.flush_point))
 
@@ -140,37 +148,55 @@ class Lane:
     # acquisition
     def acquire(self, t):
         near = self.threshold - (self.threshold >> 3)
-        if t - self.flush_point >= 23 and self.score[t] >= near:
+        if t - self.flush_point >= 23 and t >= self.resume and self.score[t] >= near:
             self.pending.append(t)
             self.events.append(("hit" if self.score[t] >= self.threshold else "near hit", t, self.score[t]))
         while self.pending and self.pending[0] + 9 <= t:
             hit = self.pending.pop(0)
-            full = self.score[hit] >= self.threshold
             field = [self.hard_at(position) for position in range(hit + 1, hit + 10)]
             if sum(field) & 1:
                 continue
             if any(slot is not None and 0 < hit - slot.hit <= self.half for slot in self.slots):
                 continue
-            if not full and any(slot is not None for slot in self.slots):
-                continue
-            if None not in self.slots:
-                self.events.append(("busy", t, hit))
-                continue
-            number = self.slots.index(None)
             index = 0
             for bit in field[:8]:
                 index = (index << 1) | bit
-            for other in self.slots:
-                if full and other is not None and other.near and index != (other.first_interval + 1) & 0xFF:
-                    self.slots[other.number] = None
-                    self.events.append(("drop", t, other.number, "gives way"))
-                    self.words = [word for word in self.words if not (word.time == t and word.slot == other.number)]
+            score = self.score[hit]
+            # a candidate that failed its check holds its slot and blocks
+            # displacement until the design's check
+            free = [number for number in (0, 1) if self.slots[number] is None and self.held[number] <= t]
+            number = free[0] if free else None
+            if number is None and max(self.held) <= t:
+                number = self.displaced(index, score)
+                if number is not None:
+                    self.slots[number] = None
+                    self.events.append(("drop", t, number, "displaced"))
+                    self.discard(number, t)
+            if number is None:
+                self.events.append(("busy", t, hit))
+                continue
             slot = Slot(number, hit, index, self.num_phases)
-            slot.near = not full
+            slot.score = score
             self.slots[number] = slot
             self.events.append(("open", t, number, hit, index))
             for position in range(max(hit - self.half, 0), t + 1):
                 self.step(slot, position)
+
+    def displaced(self, index, score):
+        # lower score first, the older candidate first on a tie; a candidate
+        # whose next mark would read this index is kept
+        for slot in sorted(self.slots, key=lambda slot: (slot.score, slot.hit)):
+            if index == (slot.first_interval + 1) & 0xFF:
+                continue
+            return slot.number if score > slot.score else None
+        return None
+
+    def discard(self, number, t):
+        # words the design has not written yet; slot 1 waits a bit behind slot 0
+        first = t - CUT_DELAY
+        shared = {word.time for word in self.words if word.slot == 0 and word.time == first - 1}
+        self.words = [word for word in self.words
+                      if not (word.slot == number and (word.time >= first or (number == 1 and word.time in shared)))]
 
     # branch metrics
     def parity_cost(self, end, length):
@@ -305,6 +331,7 @@ class Lane:
         elif not slot.confirmed:
             self.events.append(("drop", t, slot.number, "check"))
             self.slots[slot.number] = None
+            self.held[slot.number] = t + CUT_DELAY + 1
             return
         else:
             status = STATUS_SUSPECT
@@ -313,6 +340,7 @@ class Lane:
             if slot.misses >= self.miss_limit:
                 self.events.append(("drop", t, slot.number, "missed marks"))
                 self.slots[slot.number] = None
+                self.resume = t + CUT_DELAY + 1
                 return
         slot.status = status
         slot.last_mark = offset

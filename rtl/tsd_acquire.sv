@@ -5,16 +5,16 @@ module tsd_acquire #(
   input  logic                       rst_n,
   input  logic                       flush,
   input  logic [9:0]                 field,
-  input  logic                       mark_hit,
   input  logic                       mark_near,
+  input  logic [9:0]                 mark_margin,
   input  logic [9:0]                 mark_cost,
   input  logic [4:0]                 index_cost,
   input  logic [4:0]                 next_index_cost,
   input  logic [1:0]                 next_active,
+  input  logic [1:0]                 checking,
   input  logic                       confirmed,
   input  logic                       next_confirmed,
   output logic [1:0]                 open,
-  output logic [1:0]                 give_way,
   output logic [7:0]                 open_interval,
   output logic [NUM_PHASES-1:0][9:0] open_metric
 );
@@ -42,19 +42,24 @@ module tsd_acquire #(
   end
 
   // hits wait nine bits for their index and parity
-  logic [7:0] hit_line;
-  logic [7:0] near_line;
+  logic [7:0]      hit_line;
+  logic [7:0][9:0] score_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_line  <= '0;
-      near_line <= '0;
+      hit_line <= '0;
     end else if (flush) begin
-      hit_line  <= '0;
-      near_line <= '0;
+      hit_line <= '0;
     end else begin
-      hit_line  <= {hit_line[6:0], mark_hit & complete & ~confirmed};
-      near_line <= {near_line[6:0], mark_near & complete & ~confirmed};
+      hit_line <= {hit_line[6:0], mark_near & complete & ~confirmed};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_line <= '0;
+    end else begin
+      score_line <= {score_line[6:0], mark_margin};
     end
   end
 
@@ -85,47 +90,66 @@ module tsd_acquire #(
   // The hit of nine bits ago is judged one bit ahead, from the next state of
   // the slots and the field (field[8:0] holds the index and parity of the
   // next bit), so open leaves a register and every trellis load starts from flops.
-  // While no slot is open, a near hit also opens one. Such a candidate gives
-  // way to the next full hit that opens the other slot, unless that hit reads
-  // its own interval plus one, so it never keeps a true mark from a slot.
   logic       candidate;
-  logic       near_only;
-  logic [1:0] near_slot;
-  logic       opened_near;
-  logic [7:0] near_interval;
+  logic [1:0] free;
   logic [7:0] candidate_interval;
 
-  assign near_only     = near_line[7] & ~hit_line[7] & ~(|next_active);
-  assign candidate     = (hit_line[7] | near_only) & ~flush & ~(^field[8:0]) & next_since > 3'(HALF) & ~next_confirmed;
-  assign open_interval = field[9:2];
+  assign free      = ~next_active;
+  assign candidate = hit_line[7] & ~flush & ~(^field[8:0]) & next_since > 3'(HALF) & ~next_confirmed;
 
   // In the candidate's own cycle the index is still one bit short of its
-  // place, so the give-way rule reads it from field[8:1].
+  // place, so it is read from field[8:1].
   assign candidate_interval = field[8:1];
+  assign open_interval      = field[9:2];
+
+  // opening score and the index of the next mark of each open candidate
+  logic [1:0][9:0] slot_score;
+  logic [1:0][7:0] next_mark;
+  logic            newest;
+
+  // With both slots busy the hit takes the lower-scoring candidate's slot,
+  // the older one's on a tie, if it scores higher. A candidate whose next
+  // mark this hit may be is kept, and the other one is tried instead. No
+  // candidate is displaced while a mark check is under way, because its
+  // outcome is not known until the check leaves the traceback.
+  logic [1:0] kept;
+  logic [1:0] beaten;
+  logic       first_choice;
+  logic [1:0] displace;
+  logic [1:0] take;
+
+  for (genvar s = 0; s < 2; s++) begin : gen_compare
+    assign kept[s]   = candidate_interval == next_mark[s];
+    assign beaten[s] = score_line[7] > slot_score[s];
+  end
+
+  assign first_choice = slot_score[1] < slot_score[0] || (slot_score[1] == slot_score[0] && newest == 1'b0);
+  assign displace[0]  = ~(|checking) & ~kept[0] & beaten[0] & (~first_choice | kept[1]);
+  assign displace[1]  = ~(|checking) & ~kept[1] & beaten[1] & (first_choice | kept[0]);
+
+  assign take[0] = free[0] | (~free[1] & displace[0]);
+  assign take[1] = ~free[0] & (free[1] | displace[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open        <= '0;
-      give_way    <= '0;
-      opened_near <= 1'b0;
+      open <= '0;
     end else begin
-      open[0]     <= candidate & ~next_active[0];
-      open[1]     <= candidate & next_active[0] & ~next_active[1];
-      give_way[0] <= candidate & hit_line[7] & near_slot[0] & next_active[0] & ~next_active[1] & candidate_interval != near_interval + 8'd1;
-      give_way[1] <= candidate & hit_line[7] & near_slot[1] & next_active[1] & ~next_active[0] & candidate_interval != near_interval + 8'd1;
-      opened_near <= near_only;
+      open <= {2{candidate}} & take;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      near_slot     <= '0;
-      near_interval <= '0;
+      slot_score <= '0;
+      next_mark  <= '0;
+      newest     <= 1'b0;
     end else begin
-      near_slot[0] <= open[0] ? opened_near : near_slot[0] & next_active[0];
-      near_slot[1] <= open[1] ? opened_near : near_slot[1] & next_active[1];
-      if (candidate & near_only) begin
-        near_interval <= candidate_interval;
+      for (int s = 0; s < 2; s++) begin
+        if (candidate & take[s]) begin
+          slot_score[s] <= score_line[7];
+          next_mark[s]  <= candidate_interval + 8'd1;
+          newest        <= 1'(s);
+        end
       end
     end
   end

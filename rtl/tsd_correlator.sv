@@ -12,6 +12,7 @@ module tsd_correlator #(
   output logic [9:0]         mark_cost,
   output logic               mark_hit,
   output logic               mark_near,
+  output logic [9:0]         mark_margin,
   output logic [4:0]         index_cost,
   output logic [4:0]         next_index_cost,
   output logic [4:0]         word_cost
@@ -178,19 +179,23 @@ module tsd_correlator #(
   assign near_margin     = near_offset_q - $signed({2'd0, cost_q, 1'b0});
   assign next_index_cost = index_parity_qq ? index_minimum_q : 5'd0;
 
+  // Hits are ranked by the score above seven eighths of the threshold,
+  // which orders them as their scores do and fits 10 bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mark_cost  <= '0;
-      mark_hit   <= 1'b0;
-      mark_near  <= 1'b0;
-      index_cost <= '0;
-      word_cost  <= '0;
+      mark_cost   <= '0;
+      mark_hit    <= 1'b0;
+      mark_near   <= 1'b0;
+      mark_margin <= '0;
+      index_cost  <= '0;
+      word_cost   <= '0;
     end else begin
-      mark_cost  <= cost_q;
-      mark_hit   <= margin >= 0;
-      mark_near  <= near_margin >= 0;
-      index_cost <= next_index_cost;
-      word_cost  <= word_parity_qq ? 5'd0 : word_minimum_q;
+      mark_cost   <= cost_q;
+      mark_hit    <= margin >= 0;
+      mark_near   <= near_margin >= 0;
+      mark_margin <= near_margin[9:0];
+      index_cost  <= next_index_cost;
+      word_cost   <= word_parity_qq ? 5'd0 : word_minimum_q;
     end
   end
 

@@ -63,7 +63,7 @@ module tsd_lane #(
     miss_limit_q <= miss_limit;
   end
 
-  // seven eighths of the threshold, for a candidate's mark check and a hit while no slot is open
+  // seven eighths of the threshold, for a near hit and a candidate's mark check
   logic [9:0] near_threshold;
 
   always_ff @(posedge clk) begin
@@ -75,6 +75,7 @@ module tsd_lane #(
   logic [9:0]         mark_cost;
   logic               mark_hit;
   logic               mark_near;
+  logic [9:0]         mark_margin;
   logic [4:0]         index_cost;
   logic [4:0]         next_index_cost;
   logic [4:0]         word_cost;
@@ -93,6 +94,7 @@ module tsd_lane #(
     .mark_cost       (mark_cost),
     .mark_hit        (mark_hit),
     .mark_near       (mark_near),
+    .mark_margin     (mark_margin),
     .index_cost      (index_cost),
     .next_index_cost (next_index_cost),
     .word_cost       (word_cost)
@@ -102,9 +104,9 @@ module tsd_lane #(
   logic [1:0]                 confirmed;
   logic [1:0]                 next_active;
   logic [1:0]                 next_confirmed;
+  logic [1:0]                 checking;
   logic [1:0]                 confirm;
   logic [1:0]                 open;
-  logic [1:0]                 give_way;
   logic [7:0]                 open_interval;
   logic [NUM_PHASES-1:0][9:0] open_metric;
 
@@ -115,16 +117,16 @@ module tsd_lane #(
     .rst_n           (rst_n),
     .flush           (flush),
     .field           (history[11:2]),
-    .mark_hit        (mark_hit),
     .mark_near       (mark_near),
+    .mark_margin     (mark_margin),
     .mark_cost       (mark_cost),
     .index_cost      (index_cost),
     .next_index_cost (next_index_cost),
     .next_active     (next_active),
+    .checking        (checking),
     .confirmed       (|confirmed),
     .next_confirmed  (|next_confirmed),
     .open            (open),
-    .give_way        (give_way),
     .open_interval   (open_interval),
     .open_metric     (open_metric)
   );
@@ -136,8 +138,8 @@ module tsd_lane #(
   logic [1:0][49:0]  word;
   logic              written;
 
-  assign close[1] = confirm[0] | give_way[1];
-  assign close[0] = (confirm[1] & ~confirm[0]) | give_way[0];
+  assign close[1] = confirm[0];
+  assign close[0] = confirm[1] & ~confirm[0];
 
   for (genvar s = 0; s < 2; s++) begin : gen_slot
     tsd_slot #(
@@ -166,6 +168,7 @@ module tsd_lane #(
       .confirmed      (confirmed[s]),
       .next_active    (next_active[s]),
       .next_confirmed (next_confirmed[s]),
+      .checking       (checking[s]),
       .confirm        (confirm[s]),
       .word_valid     (word_valid[s]),
       .word           (word[s])

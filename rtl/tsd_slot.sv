@@ -24,6 +24,7 @@ module tsd_slot #(
   output logic                       confirmed,
   output logic                       next_active,
   output logic                       next_confirmed,
+  output logic                       checking,
   output logic                       confirm,
   output logic                       word_valid,
   output logic [49:0]                word
@@ -42,6 +43,11 @@ module tsd_slot #(
   localparam logic [1:0] STATUS_SUSPECT = 2'b11;
 
   logic active;
+  logic running;
+
+  // A slot that opens while active drops its candidate in that cycle, so
+  // nothing of the old one reaches the trellis, the framer or the check.
+  assign running = active & ~open;
 
   // position of the current bit on the nominal grid
   logic [4:0] slot_index;
@@ -99,6 +105,11 @@ module tsd_slot #(
 
   assign start_mark = slot_index == 5'd0 && bit_index == 6'(22 - HALF);
   assign start_end  = bit_index == 6'(31 - HALF);
+
+  // The mark check leaves the traceback eight bits after the exchange of
+  // slot 4. Acquisition decides a bit ahead, so it is told from the bit
+  // before that exchange until the check.
+  assign checking = active && !opening && slot_index == 5'd4 && bit_index >= 6'(HALF - 1) && bit_index <= 6'(HALF + 7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,7 +169,7 @@ module tsd_slot #(
   logic                       exchange;
   logic [NUM_PHASES-1:0][1:0] decision;
 
-  assign exchange_in = active && bit_index == 6'(HALF);
+  assign exchange_in = running && bit_index == 6'(HALF);
   assign stepping    = steps != '0;
   assign load        = open | stepping;
 
@@ -193,7 +204,7 @@ module tsd_slot #(
   ) u_trellis (
     .clk         (clk),
     .rst_n       (rst_n),
-    .event_state (walker & {NUM_PHASES{active}}),
+    .event_state (walker & {NUM_PHASES{running}}),
     .event_cost  (event_cost),
     .exchange_in (exchange_in),
     .penalty     (penalty),
@@ -256,6 +267,8 @@ module tsd_slot #(
       cut_interval <= '0;
       cut_enable   <= 1'b0;
       cut_opening  <= 1'b0;
+    end else if (open) begin
+      cut_enable   <= 1'b0;
     end else if (exchange_in) begin
       cut_slot     <= slot_index >= 5'd4 ? slot_index - 5'd4 : slot_index + 5'd13;
       cut_interval <= slot_index >= 5'd4 ? interval : interval - 8'd1;
@@ -267,8 +280,8 @@ module tsd_slot #(
   logic cut_field;
   logic cut_word;
 
-  assign cut_field = traced && cut_enable && cut_slot == 5'd0 && active && !stop;
-  assign cut_word  = traced && cut_enable && cut_slot != 5'd0 && active && !stop;
+  assign cut_field = traced && cut_enable && cut_slot == 5'd0 && running && !stop;
+  assign cut_word  = traced && cut_enable && cut_slot != 5'd0 && running && !stop;
 
   // close status of the previous interval, carried by codeword 0
   logic [1:0] status;
@@ -297,7 +310,7 @@ module tsd_slot #(
     .open         (open),
     .recentre     (recentre),
     .shift        (shift),
-    .drop         (stop),
+    .drop         (stop | open),
     .accept       (accept),
     .index        (index),
     .index_even   (index_even),
@@ -305,7 +318,7 @@ module tsd_slot #(
     .word         (word)
   );
 
-  assign word_valid = pending & ~close;
+  assign word_valid = pending & ~close & ~open;
 
   // resync check: score at the traced offset, index parity, index one past the last
   logic passed_here;
