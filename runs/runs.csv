@@ -62,3 +62,6 @@ top_signoff_5,tsd_top,f72203d,sign-off,-0.855,-83.68,-0.032,,0,760511,FAIL: 22 p
 top_place_13,tsd_top,1a37a46,placement,0.054,0.000,,,,,one-hot read select from the aligner; restart figure written a cycle after confirmation; wire capacitance x1.25 and 20 ohm vias in the estimates; crossings -0.353 (sequencer 3 to its partition's grp_rst_n)
 top_cts_13,tsd_top,1a37a46,clock tree,-0.359,-16.815,0.090,,,,1899 hold buffers; worst paths now from the partitions' cw_data into the writers' bookkeeping (-0.5 before repair); crossings -0.377
 top_grt_13,tsd_top,1a37a46,global route,-1.130,-1.3,,0,,,stopped: GRT-0183 heap underflow in the incremental route after setup repair; before repair -2.194 (TNS -282.7) with the placement factor on routed lengths; after repair 45 endpoints, worst the grp_rst_n crossing of partition 3
+top_route_13,tsd_top,1a37a46,detailed route,-0.767,-61.04,-0.10,0,0,8031544,whole global route in place of the incremental one before hold repair; grt repair -0.496 with margin 0.15 on the grp_rst_n crossing; flow extraction -0.767 on the partitions' cw_data into the writers' confirm time and row bits; layout not signed off (RTL moved on)
+group_route_14,tsd_group,60e4ddb,detailed route,0.571,0.000,0.05,0,0,1060286,candidate replacement rule (e4dd199) and the recentring model fixes; wire x1.25 estimates, 20 ohm vias in extraction; grt repair met (-0.155 with margin on a FIFO gate); 68% utilization; 0 violations; no antenna net
+top_route_14,tsd_top,0b33d7a,detailed route,-0.241,-5.00,-0.03,0,0,8029367,trial on the views of group_route_3 in a separate folder: sequencer maximum over two cycles, own grp_rst_n register (crossings +2.001); grt repair met at +0.148 with margin; worst the partitions' cw_data into the writers' first confirmed and row bits
