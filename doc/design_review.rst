@@ -171,7 +171,12 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        slot of the lower-scoring candidate if it scores higher, the older
        one on a tie, but never that of a candidate whose next mark it may
        be. This replaces the near candidate's give-way. No candidate is
-       displaced while a mark check is under way.
-     - ``test=restart``. It still misses when a false candidate opens after
-       the true one at an index on the same bank row, which closes the true
-       candidate's first interval bad.
+       displaced while a mark check is under way. A near hit whose index
+       lies on the bank row of an open candidate's interval may only take
+       that candidate's slot, under the same score test, so its words never
+       close the candidate's first interval bad. Full hits are not
+       restricted, because a planted false mark can lie on the true row.
+     - ``test=restart`` over seeds 1 to 100, ``test=slow``,
+       ``test=workload`` and ``test=allstop``. A full false hit that opens
+       after the true candidate on its row still closes the true first
+       interval bad, and the restart then lands an interval late.

@@ -100,6 +100,14 @@ ignored. A near candidate scores under every full hit, so it is the first
 to lose its slot, and a weak true mark at the start of a restart still opens
 a candidate whenever a slot is free.
 
+A near hit whose index has the same low four bits as the interval of an open
+candidate would write that candidate's bank row, and the words it writes
+there close the candidate's first interval bad. Such a near hit may only take
+that candidate's slot, under the same score test, even when the other slot
+is free. If both candidates share its row, the lower-scoring one is tried.
+Full hits are not restricted, because a false mark ahead of the true one can
+lie on the true interval's row, and the true mark must still open beside it.
+
 The mark check of a candidate leaves the traceback 8 bits after the exchange
 that starts it, and acquisition goes by the check as it leaves. From the bit
 of that exchange to the bit of the check, no candidate is displaced and the

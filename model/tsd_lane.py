@@ -93,6 +93,7 @@ class Lane:
         self.flush_point = 0
         self.slots = [None, None]
         self.held = [0, 0]
+        self.rows = [None, None]
         self.resume = 0
         self.pending = []
         self.words = []
@@ -165,9 +166,16 @@ class Lane:
             # a candidate that failed its check holds its slot and blocks
             # displacement until the design's check
             free = [number for number in (0, 1) if self.slots[number] is None and self.held[number] <= t]
+            # a near hit on the bank row of a candidate's first interval may
+            # only take that candidate's slot
+            rivals = [number for number in (0, 1) if number not in free]
+            same_row = [number for number in rivals if self.rows[number] == index & 0xF]
+            if score < self.threshold and same_row:
+                free = []
+                rivals = same_row
             number = free[0] if free else None
             if number is None and max(self.held) <= t:
-                number = self.displaced(index, score)
+                number = self.displaced(index, score, rivals)
                 if number is not None:
                     self.slots[number] = None
                     self.events.append(("drop", t, number, "displaced"))
@@ -178,14 +186,16 @@ class Lane:
             slot = Slot(number, hit, index, self.num_phases)
             slot.score = score
             self.slots[number] = slot
+            self.rows[number] = index & 0xF
             self.events.append(("open", t, number, hit, index))
             for position in range(max(hit - self.half, 0), t + 1):
                 self.step(slot, position)
 
-    def displaced(self, index, score):
+    def displaced(self, index, score, rivals):
         # lower score first, the older candidate first on a tie; a candidate
         # whose next mark would read this index is kept
-        for slot in sorted(self.slots, key=lambda slot: (slot.score, slot.hit)):
+        slots = [self.slots[number] for number in rivals]
+        for slot in sorted(slots, key=lambda slot: (slot.score, slot.hit)):
             if index == (slot.first_interval + 1) & 0xFF:
                 continue
             return slot.number if score > slot.score else None

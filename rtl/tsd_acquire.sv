@@ -6,6 +6,7 @@ module tsd_acquire #(
   input  logic                       flush,
   input  logic [9:0]                 field,
   input  logic                       mark_near,
+  input  logic                       mark_hit,
   input  logic [9:0]                 mark_margin,
   input  logic [9:0]                 mark_cost,
   input  logic [4:0]                 index_cost,
@@ -43,6 +44,7 @@ module tsd_acquire #(
 
   // hits wait nine bits for their index and parity
   logic [7:0]      hit_line;
+  logic [7:0]      full_line;
   logic [7:0][9:0] score_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,8 +59,10 @@ module tsd_acquire #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      full_line  <= '0;
       score_line <= '0;
     end else begin
+      full_line  <= {full_line[6:0], mark_hit};
       score_line <= {score_line[6:0], mark_margin};
     end
   end
@@ -112,23 +116,42 @@ module tsd_acquire #(
   // mark this hit may be is kept, and the other one is tried instead. No
   // candidate is displaced while a mark check is under way, because its
   // outcome is not known until the check leaves the traceback.
+  //
+  // A near hit whose index lies on the bank row of an open candidate's first
+  // interval may only take that candidate's slot, under the same score test,
+  // because its words would overwrite that row. Full hits are exempt, since
+  // false marks can lie ahead of the true one on its own row.
   logic [1:0] kept;
+  logic [1:0] same_row;
   logic [1:0] beaten;
   logic       first_choice;
   logic [1:0] displace;
+  logic [1:0] row_take;
   logic [1:0] take;
+  logic [3:0] row_mark;
+
+  assign row_mark = candidate_interval[3:0] + 4'd1;
 
   for (genvar s = 0; s < 2; s++) begin : gen_compare
-    assign kept[s]   = candidate_interval == next_mark[s];
-    assign beaten[s] = score_line[7] > slot_score[s];
+    assign kept[s]     = candidate_interval == next_mark[s];
+    assign same_row[s] = ~full_line[7] & ~free[s] & row_mark == next_mark[s][3:0];
+    assign beaten[s]   = score_line[7] > slot_score[s];
   end
 
   assign first_choice = slot_score[1] < slot_score[0] || (slot_score[1] == slot_score[0] && newest == 1'b0);
   assign displace[0]  = ~(|checking) & ~kept[0] & beaten[0] & (~first_choice | kept[1]);
   assign displace[1]  = ~(|checking) & ~kept[1] & beaten[1] & (first_choice | kept[0]);
+  assign row_take[0]  = ~(|checking) & same_row[0] & beaten[0] & (~same_row[1] | ~first_choice);
+  assign row_take[1]  = ~(|checking) & same_row[1] & beaten[1] & (~same_row[0] | first_choice);
 
-  assign take[0] = free[0] | (~free[1] & displace[0]);
-  assign take[1] = ~free[0] & (free[1] | displace[1]);
+  always_comb begin
+    if (|same_row) begin
+      take = row_take;
+    end else begin
+      take[0] = free[0] | (~free[1] & displace[0]);
+      take[1] = ~free[0] & (free[1] | displace[1]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -117,6 +117,7 @@ module tsd_lane #(
     .rst_n           (rst_n),
     .flush           (flush),
     .field           (history[11:2]),
+    .mark_hit        (mark_hit),
     .mark_near       (mark_near),
     .mark_margin     (mark_margin),
     .mark_cost       (mark_cost),
