@@ -65,3 +65,8 @@ top_grt_13,tsd_top,1a37a46,global route,-1.130,-1.3,,0,,,stopped: GRT-0183 heap 
 top_route_13,tsd_top,1a37a46,detailed route,-0.767,-61.04,-0.10,0,0,8031544,whole global route in place of the incremental one before hold repair; grt repair -0.496 with margin 0.15 on the grp_rst_n crossing; flow extraction -0.767 on the partitions' cw_data into the writers' confirm time and row bits; layout not signed off (RTL moved on)
 group_route_14,tsd_group,60e4ddb,detailed route,0.571,0.000,0.05,0,0,1060286,candidate replacement rule (e4dd199) and the recentring model fixes; wire x1.25 estimates, 20 ohm vias in extraction; grt repair met (-0.155 with margin on a FIFO gate); 68% utilization; 0 violations; no antenna net
 top_route_14,tsd_top,0b33d7a,detailed route,-0.241,-5.00,-0.03,0,0,8029367,trial on the views of group_route_3 in a separate folder: sequencer maximum over two cycles, own grp_rst_n register (crossings +2.001); grt repair met at +0.148 with margin; worst the partitions' cw_data into the writers' first confirmed and row bits
+top_place_15,tsd_top,43a5624,placement,0.008,0.000,,,,,views of group_route_14; one-hot read select, two-cycle maximum, own grp_rst_n registers; crossings +1.573
+top_cts_15,tsd_top,43a5624,clock tree,-0.036,-0.125,0.09,,,,328 hold buffers (1899 in top_cts_13 before the grp_rst_n register)
+top_grt_15,tsd_top,43a5624,global route,0.103,0.000,0.100,0,,,repair met with 0.15 ns margin; 1311 partition diodes; no overflow; whole reroute before hold repair ran clean
+top_route_15,tsd_top,43a5624,detailed route,-0.569,-32.50,-0.01,0,0,8298136,0 violations; antenna rounds 23 4 1 0 nets; flow extraction -0.569 on the partitions' cw_data into a writer's row bookkeeping (31 cells); 61% utilization
+group_signoff_6,tsd_group,f06f277,sign-off,0.364,0.000,0.051,,0,1060286,FAIL: 23 pass (timing all corners both modes DRC LVS IR equivalence crossings bench coverage); fails: cells 54861 against 54000; gate simulation workload from ones and restart from seed 3 (restart figure against the stream); mutants 25 of 30; layout group_route_14
