@@ -302,7 +302,11 @@ module tsd_aligner (
       end
 
       // one event word per discard, in order, counted from the registered discard
-      if (overflow_event) begin
+      if (overflow_event && event_go) begin
+        // an event that leaves in the cycle of a discard still steps the
+        // interval, or its word would leave twice and the count would gain one
+        event_interval <= event_interval + 8'd1;
+      end else if (overflow_event) begin
         if (events_pending != 8'hff) begin
           events_pending <= events_pending + 8'd1;
         end
