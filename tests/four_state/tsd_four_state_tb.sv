@@ -3,8 +3,8 @@
 module tsd_four_state_tb;
 
   localparam int LOCK_DELAY = 32;
-  // core reset synchronizer 2, reset stages up to 2, lock synchronizer 2, request register 1
-  localparam int RELEASE_LIMIT = LOCK_DELAY + 7;
+  // core reset synchronizer 2, reset stages up to 2, lock synchronizer 2, running 1, partition reset register 1
+  localparam int RELEASE_LIMIT = LOCK_DELAY + 8;
   localparam int GROUP_LIMIT = 3;
   localparam int RUN_CYCLES = 200;
 
