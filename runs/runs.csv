@@ -70,3 +70,4 @@ top_cts_15,tsd_top,43a5624,clock tree,-0.036,-0.125,0.09,,,,328 hold buffers (18
 top_grt_15,tsd_top,43a5624,global route,0.103,0.000,0.100,0,,,repair met with 0.15 ns margin; 1311 partition diodes; no overflow; whole reroute before hold repair ran clean
 top_route_15,tsd_top,43a5624,detailed route,-0.569,-32.50,-0.01,0,0,8298136,0 violations; antenna rounds 23 4 1 0 nets; flow extraction -0.569 on the partitions' cw_data into a writer's row bookkeeping (31 cells); 61% utilization
 group_signoff_6,tsd_group,f06f277,sign-off,0.364,0.000,0.051,,0,1060286,FAIL: 23 pass (timing all corners both modes DRC LVS IR equivalence crossings bench coverage); fails: cells 54861 against 54000; gate simulation workload from ones and restart from seed 3 (restart figure against the stream); mutants 25 of 30; layout group_route_14
+top_signoff_6,tsd_top,f06f277,sign-off,-0.885,-73.46,-0.020,,0,800530,FAIL: 23 pass (DRC LVS antenna IR equivalence crossings bench coverage RTL comparison power among them); setup 219 endpoints on the partitions' cw_data into the writers; hold 4 scan paths in writer 8; 31 slow slew pins at partition diodes; gate simulation of the workload from all ones; mutants 25 of 30; layout top_route_15

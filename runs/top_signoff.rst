@@ -148,3 +148,30 @@ DRC / LVS / antennas               clean           clean
 IR drop VSS / VDD                  0.17% / 0.15%   0.17% / 0.15%
 power                              558.8 mW        560.3 mW
 =================================  ==============  ==============
+
+Sign-off of top_route_15
+------------------------
+
+`top_signoff_6` (commit f06f277, layout `top_route_15` of commit 43a5624,
+on the partition views of `group_route_14`) passes 23 checks, DRC, LVS,
+antennas, IR drop, equivalence, crossings, the bench, coverage and the RTL
+comparison among them, and the clock-pin slew that failed in
+`top_signoff_5` now passes.
+
+::
+
+  SIGNOFF FAIL tsd_top (not signed off): 23 passed; failed: gatesim, clocks;
+  open: mutants, slack, electrical, levels
+  figures: synth_cells=30948 power_mw=597.85 setup_slack_ns=-0.88523
+  hold_slack_ns=-0.019931 timed_endpoints=33714
+
+The clocks failure is the stale pending row of the clock-pin slew, since
+removed. Setup misses by 0.885 ns on 219 endpoints (was 0.855 ns on 393),
+now on paths from the partitions' cw_data pins through a writer's take into
+its row bookkeeping; the read-select paths are gone. The flow's own
+extraction read -0.569 ns at nominal capacitance, so the remaining gap to
+the sign-off is about its slow-corner capacitance factor. Hold misses by
+0.020 ns on four scan paths inside writer 8. The workload run from all ones
+reads a restart figure of 604 core cycles for group 3 against 201 from the
+stream, at gate level and in the partition's run alike, and is not yet
+diagnosed.

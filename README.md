@@ -13,49 +13,41 @@ core clock, in functional and scan shift modes.
 ![routed top](doc/images/tsd_top.png) ![routed partition](doc/images/tsd_group.png)
 
 The pictures are the routed top (1,543 x 8,657 um, partitions on the west,
-skew banks on the east, Metal5 and above hidden; run `top_route_12`, commit
-513df48) and the routed group partition (712 x 2,143 um, run
-`group_route_3`, commit 550f210).
+skew banks on the east, Metal5 and above hidden; run `top_route_15`) and
+the routed group partition (712 x 2,143 um, run `group_route_14`).
 
-**Status: not signed off.** Both levels are routed to GDS with the
-acquisition rules for weak marks and have run the whole sign-off. DRC,
-LVS, antennas, IR drop, equivalence and crossings are clean at both
-levels. The top misses setup
-by 0.855 ns on paths from the aligner's read track into the writers. The
-bench, whose stimulus is no longer shaped, fails its restart run at the
-default seed at both levels, so mutants and coverage cannot run. Every
-miss is in `signoff/pending`. The RTL is not frozen, and the partition's
-layout predates one later RTL fix (see "Closed and open").
+**Status: not signed off.** Both levels are routed to GDS and have run the
+whole sign-off. The partition passes 23 checks, among them timing at every
+corner in both modes, DRC, LVS, IR drop, the bench and coverage; it misses
+its cell bound, two gate-level runs and the mutant bar. The top passes 23
+checks, among them DRC, LVS, antennas, IR drop, equivalence, crossings,
+the bench and coverage; it misses setup by 0.885 ns on the partitions'
+cw_data paths and hold by 0.020 ns. Every miss is in `signoff/pending`. The RTL is not
+frozen: the restart run passes at its default seed, but further seeds
+still miss, and one RTL change (commit aae28b4) came after both layouts.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs `group_signoff_5` (commit
-4b0d5da, layout `group_route_3` at commit 550f210) and `top_signoff_5`
-(commit f72203d, layout `top_route_12` at commit 513df48), both `signoff
-run --record` with figures in `runs/signoff.csv`. Flat timing, the clock
-report, the scan shift simulation and the four-state run were run on the
-same routed netlists. Partition clock figures come from its flow report.
-`top_signoff_4` on the previous layout (`top_route_11`) is recorded in
-`runs/top_signoff.rst`. Report excerpts of the newest runs stand in
-`runs/top_route_12_reports.txt` and `runs/group_route_3_reports.txt`.
+Partition figures come from the whole sign-off run `group_signoff_6`
+(layout `group_route_14`, commit 60e4ddb, sign-off at commit f06f277), top
+figures from `top_signoff_6` (layout `top_route_15`), both `signoff run
+--record` with figures in `runs/signoff.csv`. Rows marked with a run name
+of their own come from that run. Report excerpts stand in `runs/`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, func | >= 0 ns | +0.197 ns | -0.855 ns, 393 endpoints (read track to the writers); flat -0.421 ns |
-| setup, shift | >= 0 ns | +4.736 ns (recovery), +6.978 ns (setup) | +2.224 ns (recovery), +3.897 ns (setup); flat +1.699 ns |
-| hold, slow and fast, both modes | >= 0 ns | +0.025 ns (fast) | -0.032 ns at one scan path inside a writer (fast, both modes); flat -0.023 ns |
-| recovery and removal | >= 0 ns | met (+0.148 ns removal, shift fast) | met (+2.224 ns recovery in shift, +0.631 ns in func) |
-| group-clock skew | <= 0.6 ns | 0.302 ns | 0.302 ns flat, each partition |
-| core_clk skew over the slot | <= 0.8 ns | 0.163 ns in the partition | 0.809 ns flat at the slow corner with the banks' 0.3 ns lead (over; 0.751 ns on `top_route_11`), 0.384 ns fast |
-| group-clock insertion | <= 4.6 ns | 2.44 ns | 2.50 ns flat |
-| core_clk insertion | <= 5.1 ns | 1.43 ns partition branch | 4.11 ns flat |
-| static IR drop per rail | 1% partition, 2% top | 0.24% (VDD), 0.22% (VSS) | 0.15% (VDD), 0.17% (VSS) |
-| restart within two resync intervals | <= 100% | workload worst 66.5% over 252 restarts; the restart run fails at 111.1% | same bench |
+| setup, slow corner, 5% OCV, func | >= 0 ns | +0.364 ns | -0.885 ns, 219 endpoints (partitions' cw_data into the writers); flat -0.613 ns |
+| hold, slow and fast, both modes | >= 0 ns | +0.051 ns | -0.020 ns on 4 scan paths inside writer 8 (fast, both modes); flat -0.010 ns |
+| recovery and removal | >= 0 ns | met | met (slack check) |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | clocks check passes | clock slew and port-register checks pass; core_clk skew 0.867 ns flat at the slow corner (over, banks with their 0.3 ns lead), group clocks 0.324 ns |
+| static IR drop per rail | 1% partition, 2% top | passes (ir) | passes (ir) |
+| restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload worst 67%; over seeds 1 to 100 of the restart run 2 miss (116%) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean |
-| mutants, all / control | 26 of 30, 14 of 20 | cannot run (27 of 30, 18 of 20 on a scratch copy) | cannot run (26 of 30, 14 of 20 before the cases run) |
-| coverage, lines / branches | 90% | 100% / 99.5% in `group_signoff_5`; cannot measure while the restart run fails | 100% / 98.8% in `top_signoff_4`; likewise |
-| cells (estimate) | 18,000 / 13,000 | 56,761 synthesized | 31,264 synthesized (28,777 logic) |
+| mutants, all / control | 26 of 30, 14 of 20 | 25 of 30 | 25 of 30 |
+| coverage, lines / branches | 90% | passes | passes |
+| cells (estimate) | 18,000 / 13,000 | 54,861 (bound 54,000; 58,133 synthesized) | 30,948 synthesized |
+| power (workload activity) | | 135.3 mW | 597.9 mW |
 
 The cell estimates are missed at every NUM_PHASES from 5 to 9 (38,657 to
 57,253 in the first flat synthesis); NUM_PHASES is 5, the nearest. The
@@ -67,80 +59,78 @@ corridor (Parlance-TSD specification, Outline derivation).
 
 Closed:
 
-- Specification, interface manual and review table, with the second review's
-  cases S1 to S5 in the design. Written proofs stand beside the hold
-  exceptions that lie inside one clock (Parlance-TSD specification, Clocks,
-  resets and modes).
+- Specification, interface manual and review table, with written proofs
+  beside the hold exceptions that lie inside one clock (Parlance-TSD
+  specification, Clocks, resets and modes).
 - Reference model of the lane and the aligner, and a testbench of eleven
   runs at both levels, among them a bit-exact comparison of released words
-  with the model on five generated cases.
-- Acquisition rules for weak marks in the RTL (a candidate's check at 7/8
-  of the threshold, a near hit that opens a slot while none is open).
-- The cases run passes at both levels. The model had charged a state
-  shifted in by a recentring of two the cost of a slot already exchanged,
-  and let a traceback through a recentring leave the range. The model and
-  the slots case now follow the RTL, and the specification states both
-  rules (Parlance-TSD specification, Mark check and Lane timing).
-- The top's three slowest paths of the previous layout now start from
-  local registers, and the writers' restart figure has a plain enable
-  (`runs/top_route_6.rst`).
-- Top flow: a tie a load (shared in groups of 16 at the SRAM pins), a
-  shift-mode repair stage for rst_n through the reset bypasses, margins at
-  global-route repair, five antenna rounds. The top's global routes had no
-  overflow, detailed routing ended with 0 violations, and the route has no
-  antenna net (`top_route_12`).
-- Partition: every stage to GDS and hand-off views; 24 sign-off checks pass
-  (`group_signoff_5`).
-- Top: every stage to GDS and hand-off views (`make top-views`); 22
-  sign-off checks pass (`top_signoff_5`), DRC, LVS, antennas, IR drop,
-  equivalence, crossings, the RTL comparison, power and constraints among
-  them.
-- Own scripts on the routed netlists of `top_route_12`: the scan shift
-  simulation of all 24 chains and the four-state reset run pass; flat
-  timing passes in shift at the slow corner, and the clock report at the
-  fast corner.
+  with the model on five generated cases. Every run passes at both levels.
+- Acquisition: a near hit opens any free slot, a hit with both slots busy
+  takes the slot of the lower-scoring candidate, and a near hit on the bank
+  row of an open candidate may only take that candidate's slot
+  (Parlance-TSD specification, Acquisition; review row 11). The restart run
+  went from 111.1% to 66.3% at its default seed.
+- The model's recentring follows the RTL's timing, and the cases run
+  passes (Parlance-TSD specification, Mark check and Lane timing).
+- Top RTL for timing: a registered one-hot read select from the aligner to
+  each writer, the restart figure written a cycle after confirmation, the
+  sequencer's maximum over two cycles, and each partition's grp_rst_n from
+  a register of its own.
+- Flow: the estimates carry wire capacitance scaled toward the sign-off's
+  extraction (x1.25 at placement, x1.12 at global route) and its 20 ohm
+  cuts, the final extraction takes the sign-off's cut resistances, and the
+  top's hold repair follows a whole global route (the incremental router
+  stopped with GRT-0183 in `top_grt_13`).
+- Partition: every stage to GDS and hand-off views; 23 sign-off checks
+  pass (`group_signoff_6`).
+- Top: every stage to GDS and hand-off views (`make top-views`); 23
+  sign-off checks pass (`top_signoff_6`).
+- Own scripts on the routed netlists of `top_route_15` and
+  `group_route_14`: the scan shift simulation of all 24 chains and the
+  four-state reset run pass; flat timing passes in shift at the slow
+  corner, and the clock report at the fast corner.
 - CI (`scripts/ci.sh`): sign-off of sources, bench, coverage and the top's
   mutants at both levels, the partition through global placement, the
-  floorplan check and the early constraint checks. Its last run on a clean
-  clone with an empty HOME passed in 8 min 13 s (commit d72d4c6), with the
-  bench, coverage and mutant items open on their pending rows.
+  floorplan check and the early constraint checks.
 
 Open (each with its figure in `signoff/pending`):
 
-- Top setup: -0.855 ns on 393 endpoints, on paths that leave the
-  aligner's read track, cross the slot to all 16 writers and run through a
-  writer's take and row bookkeeping in the same cycle. Global routing
-  estimated +0.031 ns; the extracted layout reads worse on these long nets,
-  and the diodes of the route's antenna rounds are not seen by any repair.
-  The cure is a registered read select in the RTL or a scripted ECO; the
-  ECO stage (`make top-eco`) is still out of the chain (`top_eco_1`).
-- Top hold: -0.032 ns on one scan path inside a writer; flat timing reads
-  -0.023 ns of hold at the fast corner.
-- Top electrical and clocks: 33 slew pins at the slow corner (antenna
-  diodes beside partition inputs), 3 capacitance pins, and one clock pin
-  at 152 ps against 150. core_clk skew reads 0.809 ns flat against 0.8 on
-  this layout (0.751 ns on `top_route_11`).
-- Restart run: fails at its default seed (111.1%) because two candidate
-  slots cannot hold a planted false mark, a false hit in random data and
-  the true mark at once, and a true mark at 418 of 430 cannot open while a
-  false candidate holds a slot (seed 3). Seed 1 missed by a bug in the near
-  hit's give-way compare, which read the interval a bit early; commit
-  c473264 fixes it in the RTL.
-- Mutants and coverage at both levels cannot run while the bench fails.
-- Further seeds of the backpressure and slow runs fail (seeds 1, 3, 5 and
-  2, 3); not yet diagnosed.
+- Top setup: -0.885 ns on 219 endpoints, on paths from the partitions'
+  cw_data pins, which may carry a word 5.0 ns into the cycle, through a
+  writer's take into its row bookkeeping. The read-select paths of the last
+  layout are gone. The ECO stage, which now extracts as the sign-off does,
+  has not run on this layout.
+- Top hold: -0.020 ns on four scan paths inside one writer; 31 slew pins at
+  antenna diodes beside partition inputs, one capacitance pin; core_clk
+  skew 0.867 ns flat against 0.8.
+- Gate simulation at both levels: the workload run from all ones reads a
+  restart figure of 604 core cycles for group 3 where the stream gives 201;
+  not yet diagnosed.
+- Top mutants: 25 of 30 (bar 26).
+- Partition cells: 54,861 against a bound of 54,000, after the candidate
+  replacement rule.
+- Partition gate simulation: the workload run from all ones (RESTART_LATENCY
+  of group 3 reads 604 core cycles against 201 from the stream) and the
+  restart run from seed 3 on the final netlist (947 against 526); not yet
+  diagnosed.
+- Partition mutants: 25 of 30 (bar 26); better bench checks for the
+  survivors are in progress.
+- Restart: over seeds 1 to 100 of the restart run, seeds 38 and 54 miss
+  (116%), and the workload misses at seed 24 (108%), each a full false hit
+  on the bank row of the true candidate, whose words close the true first
+  interval bad. The backpressure run fails at seeds 1, 3, 5, 7, 8 and 11
+  of 1 to 12, because the join rule's caught-up test never admits a track
+  that lags the first-read track by more than about one interval while the
+  stream keeps up; a guarded join up to 6 intervals behind passed those
+  seeds on a scratch copy and awaits a review of the join rule.
 - Under heavy noise or a single strong inverted bit, some misframed words
   leave with confidence 1 to 3 and no slip flag, in the model and the RTL
-  alike.
-- Two slips that cancel inside one interval leave it closed clean with
-  wrongly cut words (Parlance-TSD specification, Mark check).
-- RTL freeze is not declared, because the failing restart run calls for
-  RTL changes.
-- The partition's layout predates commit c473264, which fixes the
-  give-way compare in its RTL; the top's layout carries every top RTL
-  change, among them commit 513df48, which clears the writers' suspect bits
-  one cycle into a group reset (the all-ones gate simulation of allstop had
-  released a suspect word unflagged; it passes on `top_route_12`).
+  alike. Two slips that cancel inside one interval leave it closed clean
+  with wrongly cut words (Parlance-TSD specification, Mark check).
+- RTL freeze is not declared. Commits aae28b4 (the same-row rule for near
+  hits) and 0e1fd1a (the aligner sent one event word twice when an event
+  left in the cycle of a discard) came after both layouts, which carry
+  commit e4dd199's acquisition rule.
 
 ## Using the repository
 
