@@ -13,8 +13,9 @@ core clock, in functional and scan shift modes.
 ![routed top](doc/images/tsd_top.png) ![routed partition](doc/images/tsd_group.png)
 
 The pictures are the routed top (1,543 x 8,657 um, partitions on the west,
-skew banks on the east, Metal5 and above hidden; run `top_route_15`) and
-the routed group partition (712 x 2,143 um, run `group_route_14`).
+skew banks on the east, Metal5 and above hidden; run `top_route_15`,
+commit 43a5624) and the routed group partition (712 x 2,143 um, run
+`group_route_14`, commit 60e4ddb).
 
 **Status: not signed off.** Both levels are routed to GDS and have run the
 whole sign-off. The partition passes 23 checks, among them timing at every
@@ -24,15 +25,20 @@ checks, among them DRC, LVS, antennas, IR drop, equivalence, crossings,
 the bench and coverage; it misses setup by 0.885 ns on the partitions'
 cw_data paths and hold by 0.020 ns. Every miss is in `signoff/pending`. The RTL is not
 frozen: the restart run passes at its default seed, but further seeds
-still miss, and one RTL change (commit aae28b4) came after both layouts.
+still miss, and two RTL changes (commits aae28b4 and 0e1fd1a) came after
+both layouts.
 
 ## Targets and results
 
 Partition figures come from the whole sign-off run `group_signoff_6`
 (layout `group_route_14`, commit 60e4ddb, sign-off at commit f06f277), top
-figures from `top_signoff_6` (layout `top_route_15`), both `signoff run
---record` with figures in `runs/signoff.csv`. Rows marked with a run name
-of their own come from that run. Report excerpts stand in `runs/`.
+figures from `top_signoff_6` (layout `top_route_15`, commit 43a5624,
+sign-off at commit f06f277), both `signoff run --record` with figures in
+`runs/signoff.csv`. Flat timing and core_clk skew come from the project's
+own scripts on the routed netlists of those two layouts. The seed sweeps
+of the restart run were made on the bench at commit aae28b4; at the
+layouts' rule (commit e4dd199) 11 of 100 seeds missed. Report excerpts
+stand in `runs/route_15_reports.txt`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
