@@ -97,7 +97,9 @@ Closed:
   corner, and the clock report at the fast corner.
 - CI (`scripts/ci.sh`): sign-off of sources, bench, coverage and the top's
   mutants at both levels, the partition through global placement, the
-  floorplan check and the early constraint checks.
+  floorplan check and the early constraint checks. Its last run on a clean
+  clone with an empty HOME passed in 15 min 50 s (commit 6e99a51), with the
+  top's mutant item open on its pending row.
 
 Open (each with its figure in `signoff/pending`):
 
