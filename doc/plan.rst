@@ -505,6 +505,13 @@ registers.
 - A writer writes straight from the FIFO output register. Its ``cw_ready`` is
   lock, running and no read of its bank in this cycle, which comes from the
   issue register through a few gates.
+- The writer's row bookkeeping (closed, bad and suspect bits, the two-entry
+  record, confirmation and withdrawal) follows the bank write by one cycle,
+  from a register of the taken word's status, interval, codeword and drop
+  test. Its status outputs therefore lag the bank by one more cycle, which
+  only delays a read. The restart timer reaches the writers through a
+  register of the same delay, so a recorded time is still that of the bank
+  write.
 - On a lock fall, popping stops in the same cycle, and the aligner removes
   the group's tracks one cycle later together with the writers' reset.
 - With no active track, the read position is loaded with the first confirmed

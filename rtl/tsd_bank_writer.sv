@@ -49,6 +49,10 @@ module tsd_bank_writer #(
   logic        write_word;
   logic [7:0]  ahead;
   logic        take_drop;
+  logic        book_take;
+  logic        book_write;
+  logic        book_close;
+  logic [13:0] book_word;
 
   logic [15:0] closed;
   logic [15:0] suspect;
@@ -122,6 +126,23 @@ module tsd_bank_writer #(
     end
   end
 
+  // The row bookkeeping runs a cycle behind the bank write, from a register
+  // of the taken word, because the word arrives late in the cycle from the
+  // partition. The status it feeds is used only after it has settled.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      book_take <= 1'b0;
+      book_write <= 1'b0;
+      book_close <= 1'b0;
+      book_word <= '0;
+    end else begin
+      book_take <= take;
+      book_write <= write_word;
+      book_close <= ~take_drop | (ahead == 8'd16);
+      book_word <= cw_data[49:36];
+    end
+  end
+
   // bank port
   assign bank_read = read_here;
   assign bank_write = write_word;
@@ -130,13 +151,13 @@ module tsd_bank_writer #(
   assign read_suspect = suspect[read_address[7:4]];
 
   // row bookkeeping
-  assign word_interval = cw_data[47:40];
-  assign word_codeword = cw_data[39:36];
-  assign word_status = cw_data[49:48];
+  assign word_interval = book_word[11:4];
+  assign word_codeword = book_word[3:0];
+  assign word_status = book_word[13:12];
   assign closing_interval = word_interval - 8'd1;
-  assign opens_row = write_word & (word_codeword == 4'd0);
-  assign closes_row = take & (word_codeword == 4'd0) & (word_status != 2'b00) & (~take_drop | (ahead == 8'd16));
-  assign withdraws = take & (word_codeword == 4'd0) & (word_status == 2'b00) & confirmed;
+  assign opens_row = book_write & (word_codeword == 4'd0);
+  assign closes_row = book_take & (word_codeword == 4'd0) & (word_status != 2'b00) & book_close;
+  assign withdraws = book_take & (word_codeword == 4'd0) & (word_status == 2'b00) & confirmed;
   assign confirms = closes_row & ~confirmed;
 
   assign in_record_a = record_valid_a & (record_interval_a == word_interval);
@@ -223,7 +244,7 @@ module tsd_bank_writer #(
   end
 
   // time of the first write of the last two intervals, and the restart figure
-  assign record_write = write_word & ~in_record_a & ~in_record_b;
+  assign record_write = book_write & ~in_record_a & ~in_record_b;
   assign record_write_a = record_write & ~record_replace_b;
   assign record_write_b = record_write & record_replace_b;
   assign latency_write = confirms & ~restart_done;

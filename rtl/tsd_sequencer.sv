@@ -18,6 +18,7 @@ module tsd_sequencer (
 );
 
   logic [15:0] lock_count;
+  logic [15:0] restart_timer;
   logic [15:0] lock_delay_q;
   logic        measured;
   logic [3:0]  restart_done_q;
@@ -84,6 +85,7 @@ module tsd_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      restart_timer <= '0;
       timer <= '0;
       measured <= 1'b0;
       restart_done_q <= '0;
@@ -93,6 +95,7 @@ module tsd_sequencer (
       all_done_q <= 1'b0;
       restart_latency <= '0;
     end else if (!running) begin
+      restart_timer <= '0;
       timer <= '0;
       measured <= 1'b0;
       restart_done_q <= '0;
@@ -107,9 +110,11 @@ module tsd_sequencer (
       latest_01_q <= latest_01;
       latest_23_q <= latest_23;
       all_done_q <= (restart_done_q == 4'hf);
-      if (timer != 16'hffff) begin
-        timer <= timer + 16'd1;
+      if (restart_timer != 16'hffff) begin
+        restart_timer <= restart_timer + 16'd1;
       end
+      // the writers book each write a cycle after it, so their copy of the timer runs a cycle late
+      timer <= restart_timer;
       if (!measured && all_done_q) begin
         measured <= 1'b1;
         restart_latency <= latest;

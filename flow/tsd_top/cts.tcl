@@ -220,8 +220,9 @@ detailed_placement
 # their view, and banks at it less the planned lead, which gives the bank's
 # write hold and read path that much margin. The lead was 0.6 ns until the
 # routed registers spread over 0.58 ns and the banks took core_clk's skew to
-# 1.07 ns (clock report on the layout of top_signoff_1).
-set bank_lead 0.3
+# 1.07 ns (clock report on the layout of top_signoff_1), and 0.3 ns until the
+# same report read 0.867 ns on the layout of top_route_15.
+set bank_lead 0.2
 set tolerance 0.06
 set delays {
   0.70 sg13g2_dlygate4sd3_1

@@ -76,7 +76,9 @@ estimate_parasitics -global_routing
 report_setup_by_clock 5
 # Extracted wires read up to a third more load than the router's estimate
 # (49 capacitance misses in run top_signoff_1), hence the margins.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 30
+set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 detailed_placement
 # The incremental router writes its congestion report under a garbled file
@@ -96,7 +98,9 @@ remove_buffer_chains
 detailed_placement
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.1 -max_utilization 80
+# Four scan paths in writer 8 missed hold by 0.020 ns at sign-off with 0.1
+# here (run top_signoff_6).
+repair_timing -hold -hold_margin 0.12 -max_utilization 80
 
 # antennas, whose diodes go in before detailed routing
 detailed_placement

@@ -114,8 +114,13 @@ if {$::env(TSD_PLACE) eq "global"} {
 
 # electrical and setup repair on placement parasitics
 estimate_parasitics -placement
+# buffer_ports and repair_design pass over an input held by case analysis,
+# which left scan_mode's net across the slot unbuffered (3.1 ns of slew at
+# the port in run top_signoff_6), so the case is lifted around them.
+unset_case_analysis [get_ports scan_mode]
 buffer_ports
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
