@@ -119,7 +119,7 @@ estimate_parasitics -placement
 # the port in run top_signoff_6), so the case is lifted around them.
 unset_case_analysis [get_ports scan_mode]
 buffer_ports
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 estimate_parasitics -placement
