@@ -3,7 +3,7 @@ import os
 
 import numpy as np
 
-from track import INTERVAL_BITS, SLOT_BITS, Track, soft_values
+from track import INTERVAL_BITS, MARK_BITS, SLOT_BITS, Track, soft_values
 from tsd_lane import Lane, STATUS_BAD, STATUS_CLEAN, STATUS_SUSPECT
 from tsd_aligner import Aligner, codeword_word
 
@@ -422,9 +422,83 @@ def slots():
           lanes, 12, 0.0, flushes=(first, second))
 
 
+def corners():
+    """Events at the edges of acquisition and of the trellis range, each on the track and slot that meets it."""
+    rng = np.random.default_rng(101)
+    lanes = []
+
+    # A false field of middling score opens slot 0 and a near mark slot 1.
+    # The next mark outscores both and takes slot 0, because slot 1 holds
+    # the candidate that it confirms. After the flush a slip of one bit
+    # before a mark and two back after it leave the survivor path of slot 0
+    # at the bottom of the range, read through the recentring. The first
+    # three bits of the words after the slips alternate between 000 and 100
+    # and their last bits between 0 and 1, so every window but the true one
+    # fails parity.
+    edges = np.random.default_rng(111)
+
+    def alternate(count, codeword):
+        value = int(edges.integers(0, 1 << 32))
+        if count == 8 and 1 <= codeword <= 9:
+            value = (value & 0x1FFFFFFE) | (codeword & 1) << 31 | (codeword & 1)
+        return value
+
+    track = Track(11, first_index=61, seed=111, data=alternate)
+    track.plant(0, 15, 1, 61 + 9)
+    track.insert(7, 16, 31)
+    track.delete(8, 1, 31)
+    track.delete(8, 2, 1)
+    soft = soft_values(track.bits(), 20, 1.0, seed=121, keep_sign=True)
+    dim_mark(track, soft, 1, 12)
+    for bit in range(24):
+        position = track.locate(0, 15, 1 + bit)
+        soft[position] = -14 if track.cells[position][0] else 14
+    lanes.append(CaseTrack(track, soft, 470))
+
+    track = Track(11, first_index=61, seed=112)
+    soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=122, keep_sign=True)
+    lanes.append(CaseTrack(track, soft, 450))
+
+    # A false field ahead of the true mark puts the track in slot 1. The
+    # words start with 0, but for word 6 of interval 3, so a window one bit
+    # late passes parity once the first bits of words 6 and 7 are inverted,
+    # while the true window fails. That state then has the lowest metric
+    # and the true one the second lowest. After the flush a mark whose every
+    # bit ahead of a transition is 0 costs nothing one bit early but for the
+    # bit before it, and words that end in 1 keep that offset level with
+    # the true one.
+    def pattern(count, codeword):
+        value = int(rng.integers(0, 1 << 31)) & 0x7FFFFFFE
+        if count == 3 and codeword == 6:
+            value |= 1 << 31
+        if count == 6 or (count == 5 and codeword == 15) or (count == 3 and codeword in (5, 6, 7)):
+            value |= 1
+        return value
+
+    track = Track(11, first_index=61, seed=113, data=pattern)
+    track.plant(0, 13, 22, 61 + 5)
+    soft = soft_values(track.bits(), 24, 1.0, seed=123, keep_sign=True)
+    soft[track.locate(3, 7, 0)] = 20
+    soft[track.locate(3, 8, 0)] = -20
+    mark = track.locate(6, 0, 0)
+    for bit in range(24):
+        small = bit < 23 and MARK_BITS[bit] != MARK_BITS[bit + 1]
+        soft[mark + bit] = 0 if small else (-31 if MARK_BITS[bit] else 31)
+    soft[mark - 1] = -31
+    lanes.append(CaseTrack(track, soft, 450))
+
+    track = Track(11, first_index=61, seed=114)
+    soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=124, keep_sign=True)
+    lanes.append(CaseTrack(track, soft, 450))
+    build("corners", "group 0, a kept candidate, the survivor path at the range's edge after a recentring, a "
+          "lowest metric one bit late and a mark on the first bit after a flush", lanes, 14, 0.0,
+          flushes=(mark - 450,))
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
     trellis()
     slots()
     near_mark()
+    corners()

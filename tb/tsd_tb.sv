@@ -1850,6 +1850,7 @@ module tsd_tb;
     play_case("trellis");
     play_case("slots");
     play_case("near_mark");
+    play_case("corners");
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
