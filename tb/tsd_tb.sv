@@ -79,6 +79,7 @@ module tsd_tb;
   logic [3:0]  clock_stopped;
   logic [3:0]  valid_hold;
   bit          silent [16];
+  real         silent_until [16];
 
   // output ready control
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_RESPONSES} ready_mode_t;
@@ -178,6 +179,11 @@ module tsd_tb;
   int           weak_marks;
   int           data_hits;
   real          data_hit_time [16];
+
+  // expected first word after a load from no active track
+  bit           start_check;
+  int           start_track;
+  longint       start_abs;
 
   // output protocol
   bit           held_valid;
@@ -283,6 +289,7 @@ module tsd_tb;
       plant_abs[t] = -1;
       acq_drop_abs[t] = -1;
       silent[t] = 0;
+      silent_until[t] = -1.0e9;
       ready_abs[t] = -1;
       skip_request[t] = 0;
       jump_request[t] = 0;
@@ -512,6 +519,13 @@ module tsd_tb;
       if (a < 0) begin
         fail($sformatf("codeword of track %0d codeword %0d data %08h matches nothing sent", t, c, data));
         return;
+      end
+      // words that waited in the output buffer since before the groups left come first
+      if (start_check && hist_abs[t][hindex(a)] == a && hist_epoch[t][hindex(a)] == group_epoch[t / 4]) begin
+        start_check = 0;
+        if (t != start_track || c != 0 || a != start_abs)
+          fail($sformatf("first word after the load is track %0d interval %0d codeword %0d, expected track %0d interval %0d codeword 0",
+                         t, a, c, start_track, start_abs));
       end
     end else begin
       a = cursor_abs + ((low_bits - int'(cursor_abs % 8) + 8) % 8);
@@ -968,7 +982,11 @@ module tsd_tb;
         m = hist_mark_time[t][h];
         if (hist_abs[t][h] >= 0 && m > release_time - core_period + 2.5 * group_period[g] && m < release_time + 5 * bit_time)
           sure = 0;
-        if (hist_abs[t][h] >= 0 && m >= release_time + 5 * bit_time && (first < 0 || hist_abs[t][h] < first)) begin
+        if (hist_abs[t][h] >= 0 && silent_until[t] > release_time && m > silent_until[t] - 24 * bit_time &&
+            m < silent_until[t] + 5 * bit_time)
+          sure = 0;
+        if (hist_abs[t][h] >= 0 && m >= release_time + 5 * bit_time && m >= silent_until[t] + 5 * bit_time &&
+            (first < 0 || hist_abs[t][h] < first)) begin
           first = hist_abs[t][h];
           mark_time = m;
         end
@@ -1658,6 +1676,38 @@ module tsd_tb;
     finish_run(1);
   endtask
 
+  // Ends a track's silence in the middle of an interval, so its next mark is
+  // whole, at least delay_ns from now.
+  task automatic end_silence(int t, real delay_ns);
+    #(delay_ns);
+    while (tr_pos[t] < 150 || tr_pos[t] > 300)
+      @(posedge bench_grp_clk[t / 4]);
+    silent_until[t] = $realtime;
+    silent[t] = 0;
+  endtask
+
+  // the track's first interval whose mark was accepted since its group last left
+  function automatic longint first_accepted(int t);
+    longint first;
+    first = -1;
+    for (int h = 0; h < HISTORY; h++)
+      if (hist_abs[t][h] >= 0 && hist_ok[t][h] && hist_epoch[t][h] == group_epoch[t / 4] &&
+          (first < 0 || hist_abs[t][h] < first))
+        first = hist_abs[t][h];
+    return first;
+  endfunction
+
+  // A group whose last track stays silent after the release confirms that
+  // track last, and its RESTART_LATENCY must be that track's. Only the
+  // estimate is checked, since the silence is not part of the restart budget.
+  task automatic silent_restart_check(int g);
+    logic [31:0] value;
+    reg_read(REG_RESTART_LATENCY + 8'(g), value);
+    $display("%0.1f ns restart of group %0d with track %0d silent after the release: latency %0d core cycles",
+             $realtime, g, 4 * g + 3, value[15:0]);
+    restart_estimate(g, value[15:0]);
+  endtask
+
   task automatic test_allstop();
     init_tracks(300, 60);
     start_run();
@@ -1697,6 +1747,51 @@ module tsd_tb;
       for (int g = 0; g < 4; g++)
         restart_figure(g);
     end
+
+    // Groups 0 and 1 restart while out_ready is low, group 1 two intervals
+    // later, so both confirm ahead of the held read position and cannot
+    // join. Groups 2 and 3 then leave, and the load must start at codeword 0
+    // of the first confirmed interval of track 0, the lowest confirmed track.
+    ready_mode = READY_LOW;
+    wait_cycles(100);
+    lock_fall(0);
+    lock_fall(1);
+    silent[3] = 1;
+    silent[7] = 1;
+    repeat (30) @(posedge bench_grp_clk[0]);
+    rise_at_phase(0, 200, 0, 0);
+    fork
+      end_silence(3, 2 * interval_time(0));
+    join_none
+    #(2 * interval_time(1));
+    rise_at_phase(1, 200, 0, 0);
+    fork
+      end_silence(7, 2 * interval_time(1));
+    join_none
+    #(2.5 * interval_time(1));
+    start_track = 0;
+    start_abs = first_accepted(0);
+    $display("%0.1f ns groups 2 and 3 leave, the load must start at interval %0d of track 0", $realtime, start_abs);
+    lock_fall(2);
+    lock_fall(3);
+    start_check = 1;
+    silent[11] = 1;
+    silent[15] = 1;
+    ready_mode = READY_HIGH;
+    wait_cycles(200);
+    if (start_check)
+      fail("no word left after the load");
+    fork
+      rise_at_phase(2, 200, 0, 0);
+      rise_at_phase(3, 200, 0, 0);
+    join
+    fork
+      end_silence(11, 2 * interval_time(2));
+      end_silence(15, 2 * interval_time(3));
+    join
+    wait_tracks(16'hffff, 6 * interval_time(0), "after the restarts with silent tracks");
+    for (int g = 0; g < 4; g++)
+      silent_restart_check(g);
     finish_run(1);
   endtask
 
@@ -1934,6 +2029,9 @@ module tsd_tb;
     data_hits = 0;
     for (int t = 0; t < 16; t++)
       data_hit_time[t] = -1.0e9;
+    start_check = 0;
+    start_track = 0;
+    start_abs = 0;
     held_valid = 0;
     held_data = '0;
     reset_cycles = 0;
