@@ -71,3 +71,5 @@ top_grt_15,tsd_top,43a5624,global route,0.103,0.000,0.100,0,,,repair met with 0.
 top_route_15,tsd_top,43a5624,detailed route,-0.569,-32.50,-0.01,0,0,8298136,0 violations; antenna rounds 23 4 1 0 nets; flow extraction -0.569 on the partitions' cw_data into a writer's row bookkeeping (31 cells); 61% utilization
 group_signoff_6,tsd_group,f06f277,sign-off,0.364,0.000,0.051,,0,1060286,FAIL: 23 pass (timing all corners both modes DRC LVS IR equivalence crossings bench coverage); fails: cells 54861 against 54000; gate simulation workload from ones and restart from seed 3 (restart figure against the stream); mutants 25 of 30; layout group_route_14
 top_signoff_6,tsd_top,f06f277,sign-off,-0.885,-73.46,-0.020,,0,800530,FAIL: 23 pass (DRC LVS antenna IR equivalence crossings bench coverage RTL comparison power among them); setup 219 endpoints on the partitions' cw_data into the writers; hold 4 scan paths in writer 8; 31 slow slew pins at partition diodes; gate simulation of the workload from all ones; mutants 25 of 30; layout top_route_15
+group_route_16,tsd_group,03359d6,detailed route,0.537,0.000,0.04,0,0,1059900,near hits on an open candidate's bank row take only that candidate's slot (aae28b4) and one event word per discard (0e1fd1a); flow unchanged from group_route_14; 0 violations after 4 rounds; 44 min on 6 threads
+group_signoff_7,tsd_group,691dd72,sign-off,0.383,0.000,0.011,,0,1059900,FAIL: 23 pass (timing all corners both modes DRC LVS IR equivalence crossings bench coverage); every gate-level run passes from all starts so two pending rows are stale; open: cells 54839 against 54000 (58095 synthesized); mutants 25 of 30; layout group_route_16
