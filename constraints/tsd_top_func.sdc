@@ -32,9 +32,17 @@ set_load 0.015 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
-# soft bits and valid of each group from the read channel
+# Soft bits and valid of each group from the read channel. The group clocks
+# reach no register of the top, so these budgets count from the ideal edge.
+# Flat timing of the whole hierarchy sets tsd_flat to keep that edge, where
+# the mean would otherwise fall inside the partitions' own 2.3 ns trees and
+# move the budget by the same amount.
+proc group_reference {group} {
+  if {[info exists ::tsd_flat]} { return [list -clock grp_clk$group] }
+  return [at_mean_arrival grp_clk$group]
+}
 foreach group {0 1 2 3} {
-  set group_edge [at_mean_arrival grp_clk$group]
+  set group_edge [group_reference $group]
   set_input_delay {*}$group_edge -max 2.2 [get_ports "grp${group}_soft[*] grp${group}_valid"]
   set_input_delay {*}$group_edge -min 0.4 [get_ports "grp${group}_soft[*] grp${group}_valid"]
 }
@@ -56,7 +64,7 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {out_valid out_data[*] cmd_re
 # whole hierarchy missed setup at the group scan inputs by up to 0.64 ns,
 # behind the hold delay that the partition's view asks for at the fast corner.
 foreach group {0 1 2 3} {
-  set group_edge [at_mean_arrival grp_clk$group]
+  set group_edge [group_reference $group]
   for {set chain [expr {5 * $group}]} {$chain < 5 * $group + 5} {incr chain} {
     set edge [expr {$chain % 5 == 4 ? $core_edge : $group_edge}]
     set budget_in [expr {$chain % 5 == 4 ? 3.4 : 0.5}]

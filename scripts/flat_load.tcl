@@ -41,6 +41,8 @@ if {[catch {
 } message]} { fail "parasitics: $message" }
 
 set ::clock_tree_built 1
+# group-clock port budgets from the ideal edge, as in the top's own timing
+set ::tsd_flat 1
 read_sdc constraints/tsd_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
