@@ -75,12 +75,13 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_setup_by_clock 5
 # Extracted wires read up to a third more load than the router's estimate
-# (49 capacitance misses in run top_signoff_1), hence the margins. Routed
-# detours in the corridor added half again on the start-interval or tree
-# (a gate driving 0.31 pF in run top_signoff_6), so long wires get
-# repeaters whatever their estimate.
+# (49 capacitance misses in run top_signoff_1), hence the margins. The
+# repeaters for wires over 800 um go in at placement only: here they added
+# 1,374 buffers on routed lengths, and the setup repair after them stalled
+# at -0.253 ns for 40 minutes (run top_grt_16), where without them it
+# reached -0.062 ns in a few.
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 20 -cap_margin 30 -max_wire_length 800
+repair_design -slew_margin 20 -cap_margin 30
 set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 detailed_placement
