@@ -637,11 +637,11 @@ leave the tap level, and each bank's clock pin has a buffer of its own on the
 tap. Delay cells in front of every branch then bring the middle of its
 registers' arrivals to the latest branch, a partition's pin to that time
 less the internal latency of its view, and a bank's clock pin to that time
-less 0.3 ns. The banks therefore take their clock 0.3 ns ahead of the
+less 0.2 ns. The banks therefore take their clock 0.2 ns ahead of the
 registers that write them, which covers part of their write hold and gives
 the read path the same margin. The lead counts against the 0.8-ns skew
-target, in which the routed registers themselves took 0.58 ns, so it cannot
-be larger. The clock nets keep the Liberty fanout limit of 8.
+target, in which the routed registers themselves took about 0.6 ns, so it
+cannot be larger. The clock nets keep the Liberty fanout limit of 8.
 
 Floorplan
 =========
@@ -754,7 +754,10 @@ Port budgets
   reach no register of the top. The top's budget counts from the ideal edge
   while the partition's registers sit behind its 2.3 ns tree, and with
   2.2 ns the hold delay that the partition's view asks for at its scan
-  inputs cost 0.64 ns of setup in flat timing.
+  inputs cost 0.64 ns of setup in flat timing. Flat timing of the whole
+  hierarchy refers the soft-bit budgets to the ideal edge as well, as the
+  top does, rather than to the mean over the partitions' registers, which
+  would move them 2.4 ns later than the top's own timing.
 
 Clock trees
   Group clocks need insertion under 4.6 ns and skew under 0.6 ns per
