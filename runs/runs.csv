@@ -73,3 +73,9 @@ group_signoff_6,tsd_group,f06f277,sign-off,0.364,0.000,0.051,,0,1060286,FAIL: 23
 top_signoff_6,tsd_top,f06f277,sign-off,-0.885,-73.46,-0.020,,0,800530,FAIL: 23 pass (DRC LVS antenna IR equivalence crossings bench coverage RTL comparison power among them); setup 219 endpoints on the partitions' cw_data into the writers; hold 4 scan paths in writer 8; 31 slow slew pins at partition diodes; gate simulation of the workload from all ones; mutants 25 of 30; layout top_route_15
 group_route_16,tsd_group,03359d6,detailed route,0.537,0.000,0.04,0,0,1059900,near hits on an open candidate's bank row take only that candidate's slot (aae28b4) and one event word per discard (0e1fd1a); flow unchanged from group_route_14; 0 violations after 4 rounds; 44 min on 6 threads
 group_signoff_7,tsd_group,691dd72,sign-off,0.383,0.000,0.011,,0,1059900,FAIL: 23 pass (timing all corners both modes DRC LVS IR equivalence crossings bench coverage); every gate-level run passes from all starts so two pending rows are stale; open: cells 54839 against 54000 (58095 synthesized); mutants 25 of 30; layout group_route_16
+top_place_16,tsd_top,691dd72,placement,0.058,0.000,,,,,views of group_route_16; writer bookkeeping a cycle behind the bank write (f497437); scan_mode buffered with its case lifted; repeaters on wires over 800 um
+top_cts_16,tsd_top,691dd72,clock tree,-0.072,-0.072,,,,,bank lead 0.2 ns; 1879 hold buffers (the book registers take cw_data straight from the partition pins)
+top_grt_16,tsd_top,691dd72,global route,-0.440,-0.493,0.09,0,,,800 um repeater rule at this repair too: 1374 buffers and the setup repair stalled 40 min at -0.253 (read_address to the far capture registers); report on placement parasitics
+top_route_16,tsd_top,691dd72,detailed route,-0.131,-0.177,0.03,0,0,8377995,0 violations; antenna rounds 289 25 5 0 nets; flow extraction -0.131 on cw_data into bank 12's A_MEN; 62% utilization
+top_signoff_7,tsd_top,8f9d7f3,sign-off,-0.442,-1.26,0.033,,0,860960,FAIL: 25 pass (DRC LVS antenna IR equivalence crossings bench coverage mutants 26 of 30 RTL comparison power among them); setup 4 endpoints (cw_data to banks 12 and 10 A_MEN/A_WEN); 2 slew pins at a capture gate; gatesim passes from every start (two stale pending rows failed the item); layout top_route_16
+top_grt_16b,tsd_top,eb1b117,global route,0.226,0.000,0.09,0,,,trial from the placement and tree of top_grt_16 without the repeater rule at this repair; setup repair reached -0.062 in minutes
