@@ -16,8 +16,9 @@ set route_options [list -output_drc $build/reports/5_2_route_drc.rpt -drc_report
 detailed_route {*}$route_options
 
 # New diodes need their own route. Rounds found 335, 61, 14 and 5 nets in
-# run top_route_5, so five rounds are allowed.
-for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+# run top_route_5, and one net was still left after five in top_route_16b,
+# so eight rounds are allowed.
+for {set round 0} {$round < 8 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas -iterations 1 -ratio_margin 20
   filler_placement $fill
