@@ -57,7 +57,7 @@ run                grt       route     sign-off    note
 =================  ========  ========  ==========  ===============================
 top_route_15       +0.103    -0.569    -0.885      219 endpoints (top_signoff_6)
 top_route_16       -0.440    -0.131    -0.442      4 endpoints, hold met (top_signoff_7)
-top_route_16b      +0.226    +0.345    see below   global route without the repeater rule
+top_route_16b      +0.226    +0.345    +0.061      none, hold +0.040 (top_signoff_9)
 =================  ========  ========  ==========  ===============================
 
 `top_signoff_7` passes 25 checks; hold passes at every corner in both
@@ -75,7 +75,13 @@ corner on the shared stem:
 
 The flow's own antenna check left one net of `top_route_16b` at a ratio of
 237.6 against 200 after its five rounds (g_track[4].u_capture/net31003,
-Metal2).
+Metal2), and `top_signoff_8` failed its antenna item on that net while
+meeting timing. A sixth round with the loop's commands, run from the saved
+database, put in one diode and routed clean; the route script now allows
+eight rounds. `top_signoff_9` on that layout passes 26 checks, DRC, LVS,
+antennas and timing at every corner in both modes among them, and leaves
+3 slew pins in sequencer 1's maximum (2.65 ns against 2.507) and the
+partition's level open.
 
 Not done: the partition's cw_data outputs still see only 15 fF in the
 partition's own constraints, so its output drivers stay small; a realistic
