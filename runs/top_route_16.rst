@@ -80,8 +80,8 @@ meeting timing. A sixth round with the loop's commands, run from the saved
 database, put in one diode and routed clean; the route script now allows
 eight rounds. `top_signoff_9` on that layout passes 26 checks, DRC, LVS,
 antennas and timing at every corner in both modes among them, and leaves
-3 slew pins in sequencer 1's maximum (2.65 ns against 2.507) and the
-partition's level open.
+3 slew pins open (two in sequencer 1's maximum at 2.65 ns and one capture
+gate at 2.508 ns, against 2.507) and the partition's level.
 
 Not done: the partition's cw_data outputs still see only 15 fF in the
 partition's own constraints, so its output drivers stay small; a realistic

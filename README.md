@@ -24,7 +24,7 @@ LVS, IR drop, gate simulation from every start, the bench and coverage; it
 is open on its cell bound and on the mutants of that run. The top meets
 setup and hold at every corner in both modes and passes DRC, LVS, IR drop,
 equivalence, crossings, gate simulation, the bench, coverage and the
-mutant bars; it is open on 3 slew pins in one sequencer and on the partition's level, and its slack item failed only on a pending row that its own passing timing made stale (removed since). Every miss is in `signoff/pending`. The RTL is
+mutant bars; it is open on 3 slew pins and on the partition's level, and its slack item failed only on a pending row that its own passing timing made stale (removed since). Every miss is in `signoff/pending`. The RTL is
 not frozen, because further seeds of three bench runs still miss.
 
 ## Targets and results
@@ -36,7 +36,7 @@ figures in `runs/signoff.csv`. Flat timing, core_clk skew and the scan
 and four-state runs come from the project's own scripts on the routed
 netlists of `top_route_16b` and `group_route_16`. The seed sweeps of the
 restart run were made on the bench at commit aae28b4. Report excerpts stand
-in `runs/top_route_16.rst` and `runs/route_15_reports.txt`.
+in `runs/top_route_16.rst` and `runs/route_16_reports.txt`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
@@ -99,8 +99,9 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Top electrical: 3 pins over the slew limit at the slow corner in
-  sequencer 1's two-cycle maximum (2.65 ns against 2.507).
+- Top electrical: 3 pins over the slew limit at the slow corner, two in
+  sequencer 1's two-cycle maximum (2.65 ns against 2.507) and one capture
+  gate at 2.508 ns.
 - Top levels: the partition's whole run is not a pass (cells, and mutants
   in that run), so the top's levels item stays open.
 - Flat timing at the slow corner misses hold by 0.035 ns at each group's
