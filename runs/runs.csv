@@ -80,5 +80,5 @@ top_route_16,tsd_top,691dd72,detailed route,-0.131,-0.177,0.03,0,0,8377995,0 vio
 top_signoff_7,tsd_top,8f9d7f3,sign-off,-0.442,-1.26,0.033,,0,860960,FAIL: 25 pass (DRC LVS antenna IR equivalence crossings bench coverage mutants 26 of 30 RTL comparison power among them); setup 4 endpoints (cw_data to banks 12 and 10 A_MEN/A_WEN); 2 slew pins at a capture gate; gatesim passes from every start (two stale pending rows failed the item); layout top_route_16
 top_grt_16b,tsd_top,eb1b117,global route,0.226,0.000,0.09,0,,,trial from the placement and tree of top_grt_16 without the repeater rule at this repair; setup repair reached -0.062 in minutes
 top_route_16b,tsd_top,eb1b117,detailed route,0.345,0.000,0.04,0,0,8377995,from top_grt_16b on 6 threads; 0 violations; antenna rounds left one Metal2 net (ratio 237.6) after five, cleared by a sixth round run from the saved database with the loop's commands (route.tcl now allows eight); flow extraction +0.345
-top_signoff_8,tsd_top,0f5a55d,sign-off,0.061,0.000,0.040,,,,layout top_route_16b after five antenna rounds: setup and hold met at every corner in both modes; antenna fails on that one net; 3 slew pins in sequencer 1; stopped during DRC once the sixth round had cleared the net (top_signoff_9 follows)
+top_signoff_8,tsd_top,0f5a55d,sign-off,0.061,0.000,0.040,,,,layout top_route_16b after five antenna rounds: setup and hold met at every corner in both modes; antenna fails on that one net; 3 slew pins (two in sequencer 1, one capture gate); stopped during DRC once the sixth round had cleared the net (top_signoff_9 follows)
 top_signoff_9,tsd_top,73c48f9,sign-off,0.061,0.000,0.040,,0,827410,FAIL: 26 pass (timing met at every corner in both modes; DRC LVS antenna IR equivalence crossings gatesim bench coverage mutants 26 of 30); slack item failed only on the stale pending row; open: 3 slew pins (two in sequencer 1, one capture gate), levels (partition); layout top_route_16b with its sixth antenna round

@@ -94,8 +94,8 @@ Closed:
 - CI (`scripts/ci.sh`): sign-off of sources, bench, coverage and mutants at
   both levels, the partition through global placement, the floorplan check
   and the early constraint checks. Its last run on a clean clone with an empty HOME passed
-  in 27 min 35 s (commit 68583ce), while a whole sign-off and the flat
-  timing runs shared the machine, against an aim of 20 minutes.
+  in 18 min 55 s on an otherwise idle machine (commit 6f807d8; only
+  documents and records changed after it).
 
 Open (each with its figure in `signoff/pending`):
 
