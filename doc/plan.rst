@@ -346,7 +346,7 @@ aligner, from its own frontier and the read position, a ready bit (row
 ``ri[3:0]`` is closed and belongs to interval ``ri``), a far bit (its
 newest closed interval is 14 or more intervals ahead of ``ri``, so it is
 writing the last free row) and a
-caught-up bit (its newest closed interval is at least ``ri - 1``).
+caught-up bit (its newest closed interval is at least ``ri - 6``).
 
 A word whose interval is 16 or more intervals ahead of the read position,
 for an active track, would overwrite a word that the aligner has not yet
@@ -398,9 +398,14 @@ Rules, in order of precedence:
 - Join: at codeword 0 of an interval, before its first read, every
   confirmed track that is not active joins if ``ri`` is at or after its
   first confirmed interval (modulo-256 distance from 0 to 127) and its
-  newest closed interval is at least ``ri - 1``. A track dropped for skew
-  therefore rejoins only once it has caught up, instead of being dropped
-  again every interval.
+  newest closed interval is at least ``ri - 6``. A track that lags the
+  tracks already read, by the tape's skew or after a restart, joins once it
+  is within six intervals, and the read position then waits for it while
+  the banks of the others hold their intervals. A track dropped for skew
+  rejoins only once it has caught up that far, instead of being dropped
+  again every interval. Six intervals of lag and up to seven of lead by
+  the active tracks over ``ri`` (after a stall of the output) stay under
+  the far distance of 14, so a joined track is not dropped for its own lag.
 - Skew: when some active track's far bit is set and the track at the cursor
   is not ready, the cursor's track is dropped from the release order and a
   skew overflow is counted.

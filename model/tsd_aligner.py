@@ -5,6 +5,7 @@ from tsd_lane import STATUS_NONE, STATUS_BAD, STATUS_CLEAN, STATUS_SUSPECT
 TRACKS = 16
 BUFFER_ENTRIES = 8
 FAR_SPREAD = 14
+JOIN_BEHIND = 6
 OVERWRITE_SPREAD = 16
 
 
@@ -159,7 +160,7 @@ class Aligner:
             for track in range(len(self.writers)):
                 if track not in self.active and self.confirmed(track):
                     newest = self.writers[track].newest_closed
-                    caught_up = newest is not None and ahead(self.read_interval, newest) <= 1
+                    caught_up = newest is not None and ahead(self.read_interval, newest) <= JOIN_BEHIND
                     if caught_up and 0 <= ahead(self.read_interval, self.writers[track].first_confirmed) < 128:
                         self.active.add(track)
                         self.log.append((cycle, "join", track, self.read_interval))

@@ -1,6 +1,7 @@
 module tsd_bank_writer #(
   parameter logic [3:0] TRACK = 4'd0,
-  parameter logic [7:0] FAR_AHEAD = 8'd14
+  parameter logic [7:0] FAR_AHEAD = 8'd14,
+  parameter logic [7:0] JOIN_BEHIND = 8'd6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -90,6 +91,8 @@ module tsd_bank_writer #(
   logic [3:0]  next_row;
   logic [7:0]  distance_now;
   logic [7:0]  join_distance_now;
+  logic [7:0]  join_floor_now;
+  logic [7:0]  join_floor_next;
   logic        held_now;
   logic        held_next;
   logic        after_first_now;
@@ -312,14 +315,16 @@ module tsd_bank_writer #(
   assign next_row = local_interval[3:0] + 4'd1;
   assign distance_now = newest_closed - local_interval;
   assign join_distance_now = local_interval - first_confirmed;
+  assign join_floor_now = 8'd0 - JOIN_BEHIND;
+  assign join_floor_next = 8'd1 - JOIN_BEHIND;
 
   // window tests for ri and ri+1 from one distance each
   assign held_now = (distance_now <= 8'd15);
   assign held_next = (distance_now != 8'd0) & (distance_now <= 8'd16);
   assign after_first_now = ~join_distance_now[7];
   assign after_first_next = (~join_distance_now[7] & (join_distance_now != 8'h7f)) | (join_distance_now == 8'hff);
-  assign caught_up_now = (~distance_now[7] & (distance_now != 8'h7f)) | (distance_now == 8'hff);
-  assign caught_up_next = ~distance_now[7];
+  assign caught_up_now = (~distance_now[7] & (distance_now != 8'h7f)) | (distance_now >= join_floor_now);
+  assign caught_up_next = ~distance_now[7] | (distance_now >= join_floor_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
