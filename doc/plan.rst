@@ -345,8 +345,16 @@ in the first cycle of the reset. It reports to the
 aligner, from its own frontier and the read position, a ready bit (row
 ``ri[3:0]`` is closed and belongs to interval ``ri``), a far bit (its
 newest closed interval is 14 or more intervals ahead of ``ri``, so it is
-writing the last free row) and a
-caught-up bit (its newest closed interval is at least ``ri - 6``).
+writing the last free row), an ahead bit (its newest closed interval is 7
+or more intervals ahead of ``ri``) and a caught-up bit (its newest closed
+interval lies from ``ri - 6`` to ``ri + 13``).
+
+While some track is read, a track that is not active and whose newest
+closed interval falls 7 or more intervals behind ``ri`` loses its
+confirmation, its newest closed interval and its rows' bits, as on a
+withdrawal, and is confirmed again by its next close status. The old rows of
+a track that stays silent with lock high therefore never meet the read
+position again after the 8-bit interval index wraps.
 
 A word whose interval is 16 or more intervals ahead of the read position,
 for an active track, would overwrite a word that the aligner has not yet
@@ -398,14 +406,17 @@ Rules, in order of precedence:
 - Join: at codeword 0 of an interval, before its first read, every
   confirmed track that is not active joins if ``ri`` is at or after its
   first confirmed interval (modulo-256 distance from 0 to 127) and its
-  newest closed interval is at least ``ri - 6``. A track that lags the
+  newest closed interval lies from ``ri - 6`` to ``ri + 13``. Joins wait
+  while any active track has its ahead bit set. A track that lags the
   tracks already read, by the tape's skew or after a restart, joins once it
-  is within six intervals, and the read position then waits for it while
-  the banks of the others hold their intervals. A track dropped for skew
-  rejoins only once it has caught up that far, instead of being dropped
-  again every interval. Six intervals of lag and up to seven of lead by
-  the active tracks over ``ri`` (after a stall of the output) stay under
-  the far distance of 14, so a joined track is not dropped for its own lag.
+  is within six intervals of ``ri``, and the read position then waits for
+  it while the banks of the others hold their intervals. While the output
+  keeps up, ``ri`` stays about one interval behind the leading track, so a
+  skew of about five intervals between tracks is absorbed. A joiner closes
+  ``ri`` within 6 intervals, and the leading track, at most 6 ahead of
+  ``ri``, needs more than 7 to set its far bit, so a track never joins only
+  to be dropped for skew. A track dropped for skew or lagging further
+  stays out until it has caught up, or loses its confirmation as above.
 - Skew: when some active track's far bit is set and the track at the cursor
   is not ready, the cursor's track is dropped from the release order and a
   skew overflow is counted.

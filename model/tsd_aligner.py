@@ -6,6 +6,7 @@ TRACKS = 16
 BUFFER_ENTRIES = 8
 FAR_SPREAD = 14
 JOIN_BEHIND = 6
+JOIN_AHEAD = 7
 OVERWRITE_SPREAD = 16
 
 
@@ -156,11 +157,23 @@ class Aligner:
             self.active.add(first)
             self.log.append((cycle, "load", first, self.read_interval))
 
-        if self.read_codeword == 0 and not self.started:
+        # a track left out that falls too far behind gives up its confirmation
+        for track in range(len(self.writers)):
+            writer = self.writers[track]
+            if track not in self.active and self.confirmed(track) and writer.newest_closed is not None:
+                if JOIN_BEHIND < ahead(self.read_interval, writer.newest_closed):
+                    writer.clear()
+                    self.log.append((cycle, "expire", track, self.read_interval))
+
+        held = any(self.writers[track].newest_closed is not None
+                   and ahead(self.writers[track].newest_closed, self.read_interval) >= JOIN_AHEAD
+                   for track in self.active)
+        if self.read_codeword == 0 and not self.started and not held:
             for track in range(len(self.writers)):
                 if track not in self.active and self.confirmed(track):
                     newest = self.writers[track].newest_closed
-                    caught_up = newest is not None and ahead(self.read_interval, newest) <= JOIN_BEHIND
+                    caught_up = (newest is not None and ahead(self.read_interval, newest) <= JOIN_BEHIND
+                                 and ahead(newest, self.read_interval) < FAR_SPREAD)
                     if caught_up and 0 <= ahead(self.read_interval, self.writers[track].first_confirmed) < 128:
                         self.active.add(track)
                         self.log.append((cycle, "join", track, self.read_interval))

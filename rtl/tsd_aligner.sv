@@ -9,6 +9,8 @@ module tsd_aligner (
   input  logic [15:0] join_now,
   input  logic [15:0] join_next,
   input  logic [15:0] far,
+  input  logic [15:0] ahead_now,
+  input  logic [15:0] ahead_next,
   input  logic [15:0] confirmed,
   input  logic [3:0]  group_running,
 
@@ -18,6 +20,7 @@ module tsd_aligner (
 
   output logic [7:0]  read_interval,
   output logic [15:0] active,
+  output logic        reading,
   output logic [15:0] read_select,
   output logic [7:0]  read_address,
 
@@ -43,6 +46,8 @@ module tsd_aligner (
   logic [15:0] join_now_q;
   logic [15:0] join_next_q;
   logic [15:0] far_q;
+  logic [15:0] ahead_now_q;
+  logic [15:0] ahead_next_q;
   logic [15:0] confirmed_q;
   logic [7:0]  first_interval_q;
 
@@ -104,6 +109,8 @@ module tsd_aligner (
   logic [15:0] ready_sel;
   logic [15:0] bad_sel;
   logic [15:0] join_sel;
+  logic [15:0] ahead_sel;
+  logic        join_hold;
   logic [15:0] live;
   logic [15:0] active_live;
   logic [15:0] joiners;
@@ -140,6 +147,8 @@ module tsd_aligner (
       join_now_q <= '0;
       join_next_q <= '0;
       far_q <= '0;
+      ahead_now_q <= '0;
+      ahead_next_q <= '0;
       confirmed_q <= '0;
       first_interval_q <= '0;
     end else begin
@@ -150,6 +159,8 @@ module tsd_aligner (
       join_now_q <= join_now;
       join_next_q <= join_next;
       far_q <= far;
+      ahead_now_q <= ahead_now;
+      ahead_next_q <= ahead_next;
       confirmed_q <= confirmed;
       first_interval_q <= first_interval;
     end
@@ -162,6 +173,7 @@ module tsd_aligner (
   assign ready_sel = status_exact ? ready_now_q : ready_next_q;
   assign bad_sel = status_exact ? bad_now_q : bad_next_q;
   assign join_sel = status_exact ? join_now_q : join_next_q;
+  assign ahead_sel = status_exact ? ahead_now_q : ahead_next_q;
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
@@ -170,8 +182,12 @@ module tsd_aligner (
   end
 
   assign active_live = active & live;
-  // joins stay open at codeword 0 until the interval's first read
-  assign joiners = (join_window && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live) : 16'd0;
+
+  // Joins stay open at codeword 0 until the interval's first read. They wait
+  // while an active track runs JOIN_AHEAD or more intervals ahead of the read
+  // position, so that a joiner's lag and that lead stay under the far distance.
+  assign join_hold = |(ahead_sel & active_live);
+  assign joiners = (join_window && status_valid && load_step == 2'd0 && !join_hold) ? (join_sel & live & ~active_live) : 16'd0;
   assign members = active_live | joiners;
   assign candidates = members & ~bad_sel & ~done;
   // lowest candidate by a prefix or in four levels, not a ripple
@@ -208,6 +224,14 @@ module tsd_aligner (
   end
 
   assign idle_load = (active_live == 16'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+    end else begin
+      reading <= ~idle_load;
+    end
+  end
   assign load_start = idle_load & (live != 16'd0) & (load_step == 2'd0) & (events_pending == 8'd0);
   assign load_now = (load_step == 2'd3);
 

@@ -1,7 +1,8 @@
 module tsd_bank_writer #(
   parameter logic [3:0] TRACK = 4'd0,
   parameter logic [7:0] FAR_AHEAD = 8'd14,
-  parameter logic [7:0] JOIN_BEHIND = 8'd6
+  parameter logic [7:0] JOIN_BEHIND = 8'd6,
+  parameter logic [7:0] JOIN_AHEAD = 8'd7
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +19,7 @@ module tsd_bank_writer #(
 
   input  logic [7:0]  read_interval,
   input  logic        active,
+  input  logic        reading,
   input  logic        read_select,
   input  logic [7:0]  read_address,
   input  logic        first_select_valid,
@@ -37,6 +39,8 @@ module tsd_bank_writer #(
   output logic        join_now,
   output logic        join_next,
   output logic        far,
+  output logic        ahead_now,
+  output logic        ahead_next,
   output logic        confirmed,
   output logic        drop,
   output logic        restart_done,
@@ -45,6 +49,7 @@ module tsd_bank_writer #(
 
   logic [7:0]  local_interval;
   logic        local_active;
+  logic        local_reading;
   logic        read_here;
   logic        take;
   logic        write_word;
@@ -84,6 +89,8 @@ module tsd_bank_writer #(
   logic        opens_row;
   logic        closes_row;
   logic        withdraws;
+  logic        expires;
+  logic        stale;
   logic        confirms;
   logic        in_record_a;
   logic        in_record_b;
@@ -93,6 +100,7 @@ module tsd_bank_writer #(
   logic [7:0]  join_distance_now;
   logic [7:0]  join_floor_now;
   logic [7:0]  join_floor_next;
+  logic [7:0]  stale_limit;
   logic        held_now;
   logic        held_next;
   logic        after_first_now;
@@ -107,9 +115,11 @@ module tsd_bank_writer #(
     if (!rst_n) begin
       local_interval <= '0;
       local_active <= 1'b0;
+      local_reading <= 1'b0;
     end else begin
       local_interval <= read_interval;
       local_active <= active;
+      local_reading <= reading;
     end
   end
 
@@ -163,6 +173,13 @@ module tsd_bank_writer #(
   assign withdraws = book_take & (word_codeword == 4'd0) & (word_status == 2'b00) & confirmed;
   assign confirms = closes_row & ~confirmed;
 
+  // While some track is read, a track left out whose newest closed interval
+  // has fallen more than JOIN_BEHIND behind the read position gives up its
+  // confirmation, so that its old rows can never meet the read position
+  // again after the interval index wraps.
+  assign stale = (distance_now > 8'd128) & (distance_now <= stale_limit);
+  assign expires = confirmed & has_closed & local_reading & ~local_active & stale;
+
   assign in_record_a = record_valid_a & (record_interval_a == word_interval);
   assign in_record_b = record_valid_b & (record_interval_b == word_interval);
 
@@ -189,7 +206,7 @@ module tsd_bank_writer #(
       restart_done <= 1'b0;
     end else begin
       // a withdrawn track starts over like a restarted one
-      if (withdraws) begin
+      if (withdraws || expires) begin
         closed <= '0;
         bad <= '0;
         has_closed <= 1'b0;
@@ -232,7 +249,7 @@ module tsd_bank_writer #(
     end else if (!group_running) begin
       suspect <= '0;
     end else begin
-      if (withdraws) begin
+      if (withdraws || expires) begin
         suspect <= '0;
       end
 
@@ -317,14 +334,15 @@ module tsd_bank_writer #(
   assign join_distance_now = local_interval - first_confirmed;
   assign join_floor_now = 8'd0 - JOIN_BEHIND;
   assign join_floor_next = 8'd1 - JOIN_BEHIND;
+  assign stale_limit = 8'd255 - JOIN_BEHIND;
 
   // window tests for ri and ri+1 from one distance each
   assign held_now = (distance_now <= 8'd15);
   assign held_next = (distance_now != 8'd0) & (distance_now <= 8'd16);
   assign after_first_now = ~join_distance_now[7];
   assign after_first_next = (~join_distance_now[7] & (join_distance_now != 8'h7f)) | (join_distance_now == 8'hff);
-  assign caught_up_now = (~distance_now[7] & (distance_now != 8'h7f)) | (distance_now >= join_floor_now);
-  assign caught_up_next = ~distance_now[7] | (distance_now >= join_floor_next);
+  assign caught_up_now = (distance_now < FAR_AHEAD) | (distance_now >= join_floor_now);
+  assign caught_up_next = (distance_now <= FAR_AHEAD) | (distance_now >= join_floor_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -335,6 +353,8 @@ module tsd_bank_writer #(
       join_now <= 1'b0;
       join_next <= 1'b0;
       far <= 1'b0;
+      ahead_now <= 1'b0;
+      ahead_next <= 1'b0;
     end else begin
       ready_now <= has_closed & held_now & closed[local_interval[3:0]] & ~bad[local_interval[3:0]];
       ready_next <= has_closed & held_next & closed[next_row] & ~bad[next_row];
@@ -343,6 +363,8 @@ module tsd_bank_writer #(
       join_now <= confirmed & has_closed & after_first_now & caught_up_now;
       join_next <= confirmed & has_closed & after_first_next & caught_up_next;
       far <= has_closed & ~distance_now[7] & (distance_now >= FAR_AHEAD);
+      ahead_now <= has_closed & ~distance_now[7] & (distance_now >= JOIN_AHEAD);
+      ahead_next <= has_closed & ~distance_now[7] & (distance_now > JOIN_AHEAD);
     end
   end
 

@@ -62,6 +62,9 @@ module tsd_top (
   logic [15:0] join_now;
   logic [15:0] join_next;
   logic [15:0] far;
+  logic [15:0] ahead_now;
+  logic [15:0] ahead_next;
+  logic        reading;
   logic [15:0] confirmed;
   logic [15:0] drop_events;
   logic [15:0] restart_done;
@@ -270,6 +273,7 @@ module tsd_top (
       .cw_ready           (cw_ready[track]),
       .read_interval      (read_interval),
       .active             (active[track]),
+      .reading            (reading),
       .read_select        (read_select[track]),
       .read_address       (read_address),
       .first_select_valid (first_select_valid),
@@ -287,6 +291,8 @@ module tsd_top (
       .join_now           (join_now[track]),
       .join_next          (join_next[track]),
       .far                (far[track]),
+      .ahead_now          (ahead_now[track]),
+      .ahead_next         (ahead_next[track]),
       .confirmed          (confirmed[track]),
       .drop               (drop_events[track]),
       .restart_done       (restart_done[track]),
@@ -479,6 +485,8 @@ module tsd_top (
     .join_now           (join_now),
     .join_next          (join_next),
     .far                (far),
+    .ahead_now          (ahead_now),
+    .ahead_next         (ahead_next),
     .confirmed          (confirmed),
     .group_running      (group_running),
     .first_select_valid (first_select_valid),
@@ -486,6 +494,7 @@ module tsd_top (
     .first_interval     (first_interval),
     .read_interval      (read_interval),
     .active             (active),
+    .reading            (reading),
     .read_select        (read_select),
     .read_address       (read_address),
     .north_data         (chain_out[7]),
