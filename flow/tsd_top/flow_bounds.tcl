@@ -9,3 +9,10 @@ foreach group {0 1 2 3} {
     set_input_delay {*}$edge -min -0.15 [get_ports "scan_in\[$chain\]"]
   }
 }
+
+# Flat timing of the routed levels missed hold by 0.035 ns at the soft-bit
+# inputs at the slow corner, where the top's timing on the partition's view
+# passed them (layout top_route_16b). Hold repair gets 0.1 ns more there.
+foreach group {0 1 2 3} {
+  set_input_delay {*}[group_reference $group] -min 0.3 [get_ports "grp${group}_soft[*] grp${group}_valid"]
+}
