@@ -336,7 +336,10 @@ over the track for that interval. The first word of an
 interval clears its own row's closed bit.
 
 The writer keeps the track's first confirmed interval: the k of the first
-close status 10 or 11 since the group reset (for 01, k+1). The group reset
+close status 10 or 11 since the group reset (for 01, k+1). Once the newest
+closed interval is more than 13 ahead of it, it follows as the newest
+closed interval minus 13, the oldest row that the next interval's words
+cannot overwrite. The group reset
 clears the first confirmed interval, the newest closed interval and every
 row's closed, suspect and bad bits, so no word written before the reset is
 released after it. The suspect bits clear one cycle into the reset, because
@@ -349,10 +352,12 @@ writing the last free row), an ahead bit (its newest closed interval is 7
 or more intervals ahead of ``ri``) and a caught-up bit (its newest closed
 interval lies from ``ri - 6`` to ``ri + 13``).
 
-While some track is read, a track that is not active and whose newest
+While some track is active, a track that is not active and whose newest
 closed interval falls 7 or more intervals behind ``ri`` loses its
 confirmation, its newest closed interval and its rows' bits, as on a
-withdrawal, and is confirmed again by its next close status. The old rows of
+withdrawal, and is confirmed again by its next close status. A track
+dropped from the release order does the same. Distances between intervals
+are taken modulo 256 as signed numbers from -128 to 127. The old rows of
 a track that stays silent with lock high therefore never meet the read
 position again after the 8-bit interval index wraps.
 
@@ -411,8 +416,9 @@ Rules, in order of precedence:
   tracks already read, by the tape's skew or after a restart, joins once it
   is within six intervals of ``ri``, and the read position then waits for
   it while the banks of the others hold their intervals. While the output
-  keeps up, ``ri`` stays about one interval behind the leading track, so a
-  skew of about five intervals between tracks is absorbed. A joiner closes
+  keeps up, ``ri`` runs one interval past the leading track's newest closed
+  interval, so a skew of up to five intervals between tracks is absorbed.
+  A joiner closes
   ``ri`` within 6 intervals, and the leading track, at most 6 ahead of
   ``ri``, needs more than 7 to set its far bit, so a track never joins only
   to be dropped for skew. A track dropped for skew or lagging further
@@ -428,6 +434,14 @@ Rules, in order of precedence:
 - A track whose group leaves the release order (lock fall, reset or
   withdrawal) is removed at once. A dropped track rejoins like a restarted
   one.
+
+An active track that stops closing intervals while no other active track
+runs ahead of it holds the read position until its lane reacquires or its
+group is reset, and tracks that confirm meanwhile cannot join. This happens
+when the only active track goes silent with its lock high. Tracks that have
+not joined do not count for the skew rule, because a single track far ahead
+of the others would otherwise drop the track at the cursor every interval
+while the stream keeps up.
 
 Output buffer
 -------------
@@ -531,9 +545,7 @@ registers.
 - On a lock fall, popping stops in the same cycle, and the aligner removes
   the group's tracks one cycle later together with the writers' reset.
 - With no active track, the read position is loaded with the first confirmed
-  interval, or with the oldest whole interval the bank still holds (newest
-  closed minus 14) when the first confirmed interval is older. The load
-  takes 4 cycles.
+  interval. The load takes 4 cycles.
 - An event word carries the discard number, counted from 1 after the core
   reset and wrapping at 65536, from a counter that register writes never
   clear. Up to 255 events can wait. If more would wait, later discards are

@@ -8,6 +8,7 @@ FAR_SPREAD = 14
 JOIN_BEHIND = 6
 JOIN_AHEAD = 7
 OVERWRITE_SPREAD = 16
+HELD_SPAN = 13
 
 
 def ahead(interval, base):
@@ -58,6 +59,8 @@ class BankWriter:
         self.newest_closed = interval
         if self.first_confirmed is None:
             self.first_confirmed = interval
+        elif ahead(interval, self.first_confirmed) > HELD_SPAN:
+            self.first_confirmed = (interval - HELD_SPAN) & 0xFF
 
     def ready(self, interval):
         row = self.rows[interval & 15]
@@ -192,6 +195,7 @@ class Aligner:
 
         if far and not ready:
             self.active.discard(track)
+            writer.clear()
             self.counts["skew"] += 1
             self.log.append((cycle, "skew", track, self.read_interval))
             return

@@ -2,7 +2,8 @@ module tsd_bank_writer #(
   parameter logic [3:0] TRACK = 4'd0,
   parameter logic [7:0] FAR_AHEAD = 8'd14,
   parameter logic [7:0] JOIN_BEHIND = 8'd6,
-  parameter logic [7:0] JOIN_AHEAD = 8'd7
+  parameter logic [7:0] JOIN_AHEAD = 8'd7,
+  parameter logic [7:0] HELD_SPAN = 8'd13
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,6 +50,7 @@ module tsd_bank_writer #(
 
   logic [7:0]  local_interval;
   logic        local_active;
+  logic        local_active_q;
   logic        local_reading;
   logic        read_here;
   logic        take;
@@ -90,7 +92,9 @@ module tsd_bank_writer #(
   logic        closes_row;
   logic        withdraws;
   logic        expires;
+  logic        leaves;
   logic        stale;
+  logic [7:0]  first_span;
   logic        confirms;
   logic        in_record_a;
   logic        in_record_b;
@@ -107,18 +111,18 @@ module tsd_bank_writer #(
   logic        after_first_next;
   logic        caught_up_now;
   logic        caught_up_next;
-  logic [7:0]  held_span;
-  logic [7:0]  start_interval;
 
   // local copies of the read position, so the long wires run flop to flop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       local_interval <= '0;
       local_active <= 1'b0;
+      local_active_q <= 1'b0;
       local_reading <= 1'b0;
     end else begin
       local_interval <= read_interval;
       local_active <= active;
+      local_active_q <= local_active;
       local_reading <= reading;
     end
   end
@@ -180,6 +184,12 @@ module tsd_bank_writer #(
   assign stale = (distance_now > 8'd128) & (distance_now <= stale_limit);
   assign expires = confirmed & has_closed & local_reading & ~local_active & stale;
 
+  // a track dropped from the release order is confirmed again by its next close
+  assign leaves = local_active_q & ~local_active;
+
+  // the first confirmed interval follows the oldest row still held
+  assign first_span = closing_interval - first_confirmed;
+
   assign in_record_a = record_valid_a & (record_interval_a == word_interval);
   assign in_record_b = record_valid_b & (record_interval_b == word_interval);
 
@@ -206,7 +216,7 @@ module tsd_bank_writer #(
       restart_done <= 1'b0;
     end else begin
       // a withdrawn track starts over like a restarted one
-      if (withdraws || expires) begin
+      if (withdraws || expires || leaves) begin
         closed <= '0;
         bad <= '0;
         has_closed <= 1'b0;
@@ -228,6 +238,8 @@ module tsd_bank_writer #(
       if (confirms) begin
         confirmed <= 1'b1;
         first_confirmed <= (word_status == 2'b01) ? word_interval : closing_interval;
+      end else if (closes_row && !first_span[7] && first_span > HELD_SPAN) begin
+        first_confirmed <= closing_interval - HELD_SPAN;
       end
 
       if (latency_write_q) begin
@@ -249,7 +261,7 @@ module tsd_bank_writer #(
     end else if (!group_running) begin
       suspect <= '0;
     end else begin
-      if (withdraws || expires) begin
+      if (withdraws || expires || leaves) begin
         suspect <= '0;
       end
 
@@ -368,10 +380,6 @@ module tsd_bank_writer #(
     end
   end
 
-  // start at the first confirmed interval, or at the oldest whole interval the bank still holds
-  assign held_span = newest_closed - first_confirmed;
-  assign start_interval = (!held_span[7] && held_span > 8'd14) ? newest_closed - 8'd14 : first_confirmed;
-
   // The start leaves a register for the long or across the slot, sampled two
   // cycles before the aligner loads it. A start row that the writer overtakes
   // after sampling is the same case as one overtaken while it is read.
@@ -379,7 +387,7 @@ module tsd_bank_writer #(
     if (!rst_n) begin
       first_interval <= '0;
     end else if (first_select_valid && first_select_track == TRACK) begin
-      first_interval <= start_interval;
+      first_interval <= first_confirmed;
     end else begin
       first_interval <= '0;
     end
