@@ -95,6 +95,8 @@ module tsd_tb;
   int           tr_pos [16];
   logic [3:0]   valid_plan;
   longint       start_position [16];
+  int           lag_track;
+  int           lag_intervals;
   bit           start_request [16];
   longint       skip_request [16];
   int           jump_request [16];
@@ -294,6 +296,8 @@ module tsd_tb;
       skip_request[t] = 0;
       jump_request[t] = 0;
     end
+    lag_track = -1;
+    lag_intervals = 0;
     for (int g = 0; g < 4; g++) begin
       longint group_offset;
       group_offset = $urandom_range(0, group_skew);
@@ -304,6 +308,17 @@ module tsd_tb;
         tr_pos[4 * g + k] = int'(start_position[4 * g + k] % INTERVAL_BITS);
       end
     end
+  endfunction
+
+  // Sets a track's stream whole intervals behind the track before it. The
+  // two share a phase and confirm together, and the lower number loads the
+  // read position, so the lagging track always has to join.
+  function automatic void lag_start(int t, int intervals);
+    lag_track = t;
+    lag_intervals = intervals;
+    start_position[t] = start_position[t - 1] - longint'(intervals) * INTERVAL_BITS;
+    tr_abs[t] = start_position[t] / INTERVAL_BITS;
+    tr_pos[t] = int'(start_position[t] % INTERVAL_BITS);
   endfunction
 
   // clocks
@@ -1103,12 +1118,17 @@ module tsd_tb;
     restart_figure(g);
   endtask
 
+  // the read position waits for a lagging track, so the others trail their own streams by its lag
+  function automatic int release_lag(int t);
+    return (lag_track >= 0 && t != lag_track) ? 4 + lag_intervals : 4;
+  endfunction
+
   task automatic finish_run(bit clean, bit backlog = 0);
     ready_mode = READY_HIGH;
     wait_cycles(3 * 415);
     for (int t = 0; t < 16; t++)
       if (!track_seen[t] || $realtime - track_time[t] > 2 * interval_time(t / 4) ||
-          (!backlog && track_abs[t] < tr_abs[t] - 4))
+          (!backlog && track_abs[t] < tr_abs[t] - release_lag(t)))
         fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
     if (clean)
       check_counters_zero();
@@ -1600,9 +1620,23 @@ module tsd_tb;
     logic [31:0] lost;
     real start;
     init_tracks(200, 40);
+    lag_start(9, 3);
     start_run();
     bring_up();
-    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+
+    // Track 9 runs three intervals behind the others, so it joins at the
+    // first interval start after its confirmation and the read position waits
+    // for it while out_ready stays high. The bound is confirmation within
+    // about three intervals of lock (a whole mark after the flush, then the
+    // check of the next), the three of lag before track 9 closes the
+    // interval read, and three of margin.
+    wait_tracks(16'hffff, (6 + lag_intervals) * interval_time(2), "start with track 9 three intervals behind");
+    wait_cycles(2 * 415);
+    for (int t = 0; t < 16; t++)
+      if (track_seen[t] && track_abs[t] < tr_abs[lag_track] - 4)
+        fail($sformatf("track %0d released up to interval %0d while track %0d sends interval %0d", t, track_abs[t],
+                       lag_track, tr_abs[lag_track]));
+    check_counters_zero();
     drops_allowed = 1;
 
     // track 6 goes silent, so the others run ahead of it
@@ -2017,6 +2051,8 @@ module tsd_tb;
       track_epoch_seen[t] = 0;
       first_after[t] = -1;
     end
+    lag_track = -1;
+    lag_intervals = 0;
     gap_words = 0;
     drops_allowed = 0;
     skip_ok = 0;
