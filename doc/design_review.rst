@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added cases
-S1 to S5. Each finding below has the failing case, its severity, the fix
+S1 to S5, and two readings of the changed join rule added cases 12 to 14. Each finding below has the failing case, its severity, the fix
 that the specification now carries, and the test or run that covers it.
 Bench runs are named by their plusargs (for example ``test=workload``).
 
@@ -180,3 +180,50 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        ``test=workload`` and ``test=allstop``. A full false hit that opens
        after the true candidate on its row still closes the true first
        interval bad, and the restart then lands an interval late.
+   * - 12
+     - Under a join test of ``ri - 1``, a track that lags the first-read
+       track by more than about one interval never joins while the stream
+       keeps up (``test=backpressure`` at seed 1: tracks 13 and 14, 1.09
+       and 1.5 intervals behind, still out after 25 intervals). Widened to
+       ``ri - 6`` alone, a silent track dropped for skew rejoins and drops
+       five more times, and a track lagging 14 to 19 intervals rejoins and
+       drops every interval. A track that stays silent with lock high keeps
+       its rows, so 256 intervals later its old words pass the interval
+       check and leave as current ones.
+     - serious
+     - A track joins when its newest closed interval lies from ``ri - 6``
+       to ``ri + 13``, and joins wait while an active track is 7 or more
+       intervals ahead of ``ri``. While some track is active, a track left
+       out that falls 7 or more intervals behind ``ri`` loses its
+       confirmation and rows as on a withdrawal, and so does a track
+       dropped from the release order.
+     - ``test=skew``: track 9 starts three intervals behind track 8 and
+       every track must be released within nine intervals with no count
+       raised, then track 6 goes silent, must be dropped for skew and must
+       rejoin within six intervals once it resumes. It fails under the join test of ``ri - 1``
+       and passes at seeds 1 to 12, as does ``test=backpressure``. No run
+       reaches the index wrap.
+   * - 13
+     - A group that confirms during an output stall of more than about 128
+       intervals is taken as before its first confirmed interval once the
+       stall ends, and waits up to 128 more intervals. The load at the
+       newest closed interval minus 14 races the first word of the next
+       interval but one for that row. The no-active load can pick a track
+       dropped for skew and release its rows again.
+     - moderate
+     - The first confirmed interval follows the newest closed interval
+       minus 13, and the load starts there. A track dropped from the
+       release order loses its confirmation.
+     - ``test=backpressure`` (20 intervals of out_ready low) and
+       ``test=allstop``. No run stalls the output for 128 intervals.
+   * - 14
+     - The only active track goes silent with lock high. No other active
+       track runs ahead of it, so the skew rule never drops it, and tracks
+       that confirm meanwhile lie after ``ri`` and cannot join. The output
+       stops until the track's lane reacquires or its group is reset.
+     - moderate
+     - None. Counting the far bits of tracks not yet joined would let one
+       track that runs far ahead of the others drop the track at the
+       cursor every interval while the stream keeps up. The specification
+       names the case (Aligner).
+     - No run.

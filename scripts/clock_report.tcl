@@ -17,9 +17,20 @@ dict for {name limit} $limits {
   lassign $limit skew_limit insertion_limit
   set pins [all_registers -clock [get_clocks $name] -edge_triggered -clock_pins]
   set times {}
+  set first_pin ""
+  set last_pin ""
   foreach pin $pins {
     set time [get_property $pin arrival_max_rise]
-    if {$time ne "" && $time ne "INF"} { lappend times $time }
+    if {$time eq "" || $time eq "INF"} continue
+    if {![llength $times] || $time < $first_time} {
+      set first_time $time
+      set first_pin [get_full_name $pin]
+    }
+    if {![llength $times] || $time > $last_time} {
+      set last_time $time
+      set last_pin [get_full_name $pin]
+    }
+    lappend times $time
   }
   if {![llength $times]} {
     puts [format "%-9s reaches no register" $name]
@@ -33,6 +44,7 @@ dict for {name limit} $limits {
   if {$verdict ne "ok"} { set passed 0 }
   puts [format "%-9s %7d %8.3f %8.3f %8.3f %4.1f/%3.1f  %s" $name [llength $times] $earliest $latest $skew \
     $skew_limit $insertion_limit $verdict]
+  puts "          earliest $first_pin, latest $last_pin"
 }
 puts [format "clock report %s: %s" $corner [expr {$passed ? "PASS" : "FAIL"}]]
 exit [expr {!$passed}]
