@@ -818,7 +818,7 @@ tsd_top    13,000                  16 x 256x48 single-port
 total      about 85,000 placed     16
 =========  ======================  =======================
 
-The top's own logic synthesizes to 30,757 cells in the flow's synthesis
+The top's own logic synthesizes to 30,921 cells in the flow's synthesis
 (slow library, area script, partitions as black boxes, banks excluded),
 about 2.4 times the estimate of 13,000. The 16 bank writers take about 18,100
 of them. The read path's quarter-point stage and the 16-entry output
@@ -843,3 +843,14 @@ and framer (about 3,500 cells a slot), and a correlator of about 2,200
 cells. NUM_PHASES is therefore set to 5, the nearest to the estimate. The
 trellis then covers offsets of -2 to +2 bits, and recentring at every mark
 keeps a drifting track inside that range.
+
+Change control
+==============
+
+The RTL is frozen at commit c845037, which carries the join rules of review
+cases 12 and 13. A later change to the RTL needs a reason from a run
+report, a review finding or a failing test, and its commit names that
+reason. Line and branch coverage, held at 90%, runs in CI together with
+the testbench and the mutants. The outlines at the freeze are those of the
+outline derivation: a partition of 711.84 by 2,143.26 um and a slot of
+1,543 by 8,657 um.

@@ -82,3 +82,5 @@ top_grt_16b,tsd_top,eb1b117,global route,0.226,0.000,0.09,0,,,trial from the pla
 top_route_16b,tsd_top,eb1b117,detailed route,0.345,0.000,0.04,0,0,8377995,from top_grt_16b on 6 threads; 0 violations; antenna rounds left one Metal2 net (ratio 237.6) after five, cleared by a sixth round run from the saved database with the loop's commands (route.tcl now allows eight); flow extraction +0.345
 top_signoff_8,tsd_top,0f5a55d,sign-off,0.061,0.000,0.040,,,,layout top_route_16b after five antenna rounds: setup and hold met at every corner in both modes; antenna fails on that one net; 3 slew pins (two in sequencer 1, one capture gate); stopped during DRC once the sixth round had cleared the net (top_signoff_9 follows)
 top_signoff_9,tsd_top,73c48f9,sign-off,0.061,0.000,0.040,,0,827410,FAIL: 26 pass (timing met at every corner in both modes; DRC LVS antenna IR equivalence crossings gatesim bench coverage mutants 26 of 30); slack item failed only on the stale pending row; open: 3 slew pins (two in sequencer 1, one capture gate), levels (partition); layout top_route_16b with its sixth antenna round
+group_route_17,tsd_group,9800b06,detailed route,0.52,0.000,0.03,0,0,1059910,rebuilt from an empty build folder with the flow and RTL of group_route_16 (6 threads); 0 violations and no antenna left; 48 min from synthesis to the views; cell area 20 um2 under group_route_16
+group_signoff_8,tsd_group,c845037,sign-off,0.363,0.000,0.012,,0,1059910,OPEN: 25 pass (timing every corner both modes DRC LVS IR equivalence crossings gatesim bench coverage mutants among them); open only the cell bound (54839 against 54000; 58095 synthesized); layout group_route_17

@@ -17,42 +17,45 @@ skew banks on the east, Metal5 and above hidden; run `top_route_16b`,
 commit eb1b117) and the routed group partition (712 x 2,143 um, run
 `group_route_16`, commit 03359d6).
 
-**Status: not signed off.** Both levels are routed to GDS and have run the
-whole sign-off on layouts that carry every RTL change so far. The partition
-passes 23 checks, among them timing at every corner in both modes, DRC,
-LVS, IR drop, gate simulation from every start, the bench and coverage; it
-is open on its cell bound and on the mutants of that run. The top meets
-setup and hold at every corner in both modes and passes DRC, LVS, IR drop,
-equivalence, crossings, gate simulation, the bench, coverage and the
-mutant bars; it is open on 3 slew pins and on the partition's level, and its slack item failed only on a pending row that its own passing timing made stale (removed since). Every miss is in `signoff/pending`. The RTL is
-not frozen, because further seeds of three bench runs still miss.
+**Status: not signed off.** The RTL is frozen at commit c845037
+(Parlance-TSD specification, Change control). The partition, whose RTL
+did not change at the freeze, was routed again and signed off whole
+(`group_signoff_8`): 25 checks pass, among them timing at every corner in
+both modes, DRC, LVS, IR drop, gate simulation, the bench, coverage and
+the mutants, and it is open only on its cell bound. The top's last whole
+sign-off (`top_signoff_9`) ran on the layout of the RTL before the join
+rule changed (commit eb1b117): it met setup and hold at every corner in
+both modes and passed DRC, LVS, IR drop, equivalence, crossings, gate
+simulation, the bench, coverage and the mutant bars, and was open on 3
+slew pins and on the partition's level. The top is being rebuilt on the
+frozen RTL. Every miss is in `signoff/pending`.
 
 ## Targets and results
 
-Partition figures come from the whole sign-off run `group_signoff_7`
-(layout `group_route_16`, commit 03359d6, sign-off at commit 691dd72), top
+Partition figures come from the whole sign-off run `group_signoff_8`
+(layout `group_route_17`, commit 9800b06, sign-off at commit c845037), top
 figures from `top_signoff_9` (layout `top_route_16b`, commit eb1b117 with its sixth antenna round; sign-off at commit 73c48f9), both `signoff run --record` with
 figures in `runs/signoff.csv`. Flat timing, core_clk skew and the scan
 and four-state runs come from the project's own scripts on the routed
 netlists of `top_route_16b` and `group_route_16`. The seed sweeps of the
-restart run were made on the bench at commit aae28b4. Report excerpts stand
+restart, workload and other runs were made on commit c845037. Report excerpts stand
 in `runs/top_route_16.rst` and `runs/route_16_reports.txt`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.383 ns | +0.061 ns; flat +0.328 ns on core_clk, +0.537 ns on the group clocks |
-| hold, every corner, both modes | >= 0 ns | +0.011 ns | +0.040 ns; flat -0.035 ns at the soft-bit inputs (slow corner) |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.363 ns | +0.061 ns; flat +0.328 ns on core_clk, +0.537 ns on the group clocks |
+| hold, every corner, both modes | >= 0 ns | +0.012 ns | +0.040 ns; flat -0.035 ns at the soft-bit inputs (slow corner) |
 | recovery and removal | >= 0 ns | met | met (slack check) |
 | group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | clocks check passes | clocks check passes; flat core_clk skew 0.858 ns at the slow corner (over, banks with their 0.2 ns lead) and 0.410 ns at the fast, group clocks 0.324 ns |
 | static IR drop per rail | 1% partition, 2% top | passes (ir) | passes (ir) |
-| restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload worst 67%; over seeds 1 to 100 of the restart run 2 miss (116%) | same bench |
+| restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload worst 67%; over seeds 1 to 100 of the restart run 2 miss (115.4% and 114.8%), over seeds 1 to 40 of the workload 1 (106.6%) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean |
 | antenna rules | none broken | passes | passes |
-| mutants, all / control | 26 of 30, 14 of 20 | 25 of 30 in the run (28 of 30 with the bench of commit 51d9e85, that item alone) | 26 of 30, 14 of 20 (bars met) |
+| mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 26 of 30, 14 of 20 (bars met) |
 | coverage, lines / branches | 90% | passes | passes |
 | cells (estimate) | 18,000 / 13,000 | 54,839 (bound 54,000; 58,095 synthesized) | 30,484 synthesized |
-| power (workload activity) | | 135.7 mW | 603.3 mW |
+| power (workload activity) | | 135.68 mW | 603.3 mW |
 
 The cell estimates are missed at every NUM_PHASES from 5 to 9 (38,657 to
 57,253 in the first flat synthesis); NUM_PHASES is 5, the nearest. The
@@ -76,6 +79,16 @@ Closed:
   (Parlance-TSD specification, Acquisition; review row 11). The wrong
   restart figure of the earlier gate-level runs from all ones was this
   case, and every gate-level run now passes at both levels.
+- Join rule (review cases 12 and 13): a confirmed track joins while its
+  newest closed interval lies from six behind the read position to 13
+  ahead, joins wait while an active track runs 7 or more ahead, a track
+  left out 7 or more behind loses its confirmation, as does a track
+  dropped from the release order, and the first confirmed interval follows
+  the newest closed minus 13. The skew run now starts a track three
+  intervals behind and must release it; backpressure and skew pass at
+  seeds 1 to 12 (they failed at 6 and at every seed before).
+- RTL freeze at commit c845037, with coverage in CI (Parlance-TSD
+  specification, Change control).
 - Top RTL for timing: a registered one-hot read select, the sequencer's
   maximum over two cycles, each partition's grp_rst_n from its own
   register, and the writers' row bookkeeping a cycle behind the bank write
@@ -102,8 +115,8 @@ Open (each with its figure in `signoff/pending`):
 - Top electrical: 3 pins over the slew limit at the slow corner, two in
   sequencer 1's two-cycle maximum (2.65 ns against 2.507) and one capture
   gate at 2.508 ns.
-- Top levels: the partition's whole run is not a pass (cells, and mutants
-  in that run), so the top's levels item stays open.
+- Top levels: the partition's whole run is open on its cell bound, so the
+  top's levels item stays open.
 - Flat timing at the slow corner misses hold by 0.035 ns at each group's
   soft-bit inputs, where the top's hold delay was sized on the partition's
   timing view. The group-clock budgets are counted from the ideal edge in
@@ -113,23 +126,20 @@ Open (each with its figure in `signoff/pending`):
   banks 0.2 ns ahead.
 - Partition cells: 54,839 against a bound of 54,000, after the candidate
   replacement rule.
-- Partition mutants: the whole run `group_signoff_7` caught 25 of 30; the
-  bench merged after it catches 28 of 30 in a run of that item alone, and
-  no whole partition run has followed.
 - Restart: over seeds 1 to 100 of the restart run, seeds 38 and 54 miss
-  (116%), and the workload misses at seed 24 (108%), each a full false hit
-  on the bank row of the true candidate, whose words close the true first
-  interval bad. The backpressure run fails at seeds 1, 3, 5, 7, 8 and 11
-  of 1 to 12, because the join rule's caught-up test never admits a track
-  that lags the first-read track by more than about one interval while the
-  stream keeps up; a guarded join up to 6 intervals behind passed those
-  seeds on a scratch copy and awaits a review of the join rule.
+  (115.4% and 114.8%), and the workload misses at seed 24 of 1 to 40
+  (106.6%), each a full false hit on the bank row of the true candidate,
+  whose words close the true first interval bad (review case 11).
+- The only active track going silent with lock high stops the output until
+  its lane reacquires or its group is reset (review case 14, no fix). No
+  run reaches the interval index wrap or a stall of 128 intervals, so the
+  expiry and the first-interval rule of cases 12 and 13 are shown only on
+  shorter cases. The writer's JOIN_BEHIND parameter gives the rule only
+  from 2 up (the design uses 6).
 - Under heavy noise or a single strong inverted bit, some misframed words
   leave with confidence 1 to 3 and no slip flag, in the model and the RTL
   alike. Two slips that cancel inside one interval leave it closed clean
   with wrongly cut words (Parlance-TSD specification, Mark check).
-- RTL freeze is not declared, because of the seed misses above and the
-  pending review of the join rule.
 - Top mutant survivors beyond the bar: two trellis bits, a FIFO read
   synchronizer bit and the full flag (no run fills a track FIFO), a reset
   stage register never reset and a returned-codeword compare (both believed
