@@ -412,7 +412,8 @@ Rules, in order of precedence:
   confirmed track that is not active joins if ``ri`` is at or after its
   first confirmed interval (modulo-256 distance from 0 to 127) and its
   newest closed interval lies from ``ri - 6`` to ``ri + 13``. Joins wait
-  while any active track has its ahead bit set. A track that lags the
+  while any active track has its ahead bit set, as registered a cycle
+  before. A track that lags the
   tracks already read, by the tape's skew or after a restart, joins once it
   is within six intervals of ``ri``, and the read position then waits for
   it while the banks of the others hold their intervals. While the output

@@ -109,7 +109,8 @@ module tsd_aligner (
   logic [15:0] ready_sel;
   logic [15:0] bad_sel;
   logic [15:0] join_sel;
-  logic [15:0] ahead_sel;
+  logic        hold_now;
+  logic        hold_next;
   logic        join_hold;
   logic [15:0] live;
   logic [15:0] active_live;
@@ -173,7 +174,6 @@ module tsd_aligner (
   assign ready_sel = status_exact ? ready_now_q : ready_next_q;
   assign bad_sel = status_exact ? bad_now_q : bad_next_q;
   assign join_sel = status_exact ? join_now_q : join_next_q;
-  assign ahead_sel = status_exact ? ahead_now_q : ahead_next_q;
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
@@ -186,7 +186,19 @@ module tsd_aligner (
   // Joins stay open at codeword 0 until the interval's first read. They wait
   // while an active track runs JOIN_AHEAD or more intervals ahead of the read
   // position, so that a joiner's lag and that lead stay under the far distance.
-  assign join_hold = |(ahead_sel & active_live);
+  // The hold comes from a register, off the decision path, and may see the
+  // active set of the cycle before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_now <= 1'b0;
+      hold_next <= 1'b0;
+    end else begin
+      hold_now <= |(ahead_now_q & active_live);
+      hold_next <= |(ahead_next_q & active_live);
+    end
+  end
+
+  assign join_hold = status_exact ? hold_now : hold_next;
   assign joiners = (join_window && status_valid && load_step == 2'd0 && !join_hold) ? (join_sel & live & ~active_live) : 16'd0;
   assign members = active_live | joiners;
   assign candidates = members & ~bad_sel & ~done;
