@@ -77,11 +77,26 @@ set mux [$block findInst u_core_clock_mux/u_mux]
 $mux setLocation [expr {round(($trunk_x + 3.0) * $dbu)}] [expr {round($middle * $dbu)}]
 $mux setPlacementStatus PLACED
 
-# clk taps, one per lane, each with the registers and gates nearest to it
+# clk taps, one per lane, each with the registers and gates nearest to it.
+# The aligner and the output buffer sit between lanes 7 and 8, where the two
+# halves of the trunk part at its root. Each unit stays whole on the tap
+# nearest its middle, so that its paths see on-chip variation only below
+# that tap (top_cts_17 lost 0.38 ns on rc and done when split).
+set unit_y {}
+foreach unit {u_aligner u_output_buffer} {
+  set values {}
+  foreach iterm [[$block findNet clk] getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![string match $unit/* [[$iterm getInst] getName]]} continue
+    lappend values [microns [lindex [$iterm getAvgXY] 2]]
+  }
+  if {[llength $values]} { dict set unit_y $unit [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] }
+}
 set sinks {}
 foreach iterm [[$block findNet clk] getITerms] {
   if {[$iterm getIoType] ne "INPUT"} continue
   set y [microns [lindex [$iterm getAvgXY] 2]]
+  set unit [lindex [split [[$iterm getInst] getName] /] 0]
+  if {[dict exists $unit_y $unit]} { set y [dict get $unit_y $unit] }
   set nearest 0
   for {set track 1} {$track < 16} {incr track} {
     if {abs($lane($track) - $y) < abs($lane($nearest) - $y)} { set nearest $track }
