@@ -84,3 +84,6 @@ top_signoff_8,tsd_top,0f5a55d,sign-off,0.061,0.000,0.040,,,,layout top_route_16b
 top_signoff_9,tsd_top,73c48f9,sign-off,0.061,0.000,0.040,,0,827410,FAIL: 26 pass (timing met at every corner in both modes; DRC LVS antenna IR equivalence crossings gatesim bench coverage mutants 26 of 30); slack item failed only on the stale pending row; open: 3 slew pins (two in sequencer 1, one capture gate), levels (partition); layout top_route_16b with its sixth antenna round
 group_route_17,tsd_group,9800b06,detailed route,0.52,0.000,0.03,0,0,1059910,rebuilt from an empty build folder with the flow and RTL of group_route_16 (6 threads); 0 violations and no antenna left; 48 min from synthesis to the views; cell area 20 um2 under group_route_16
 group_signoff_8,tsd_group,c845037,sign-off,0.363,0.000,0.012,,0,1059910,OPEN: 25 pass (timing every corner both modes DRC LVS IR equivalence crossings gatesim bench coverage mutants among them); open only the cell bound (54839 against 54000; 58095 synthesized); layout group_route_17
+top_place_17,tsd_top,c845037,placement,-0.426,-5.756,,,,,join rule of cases 12 and 13 (views of group_route_17, soft-bit hold bound +0.1 ns): the aligner's decision paths 0.48 ns worse than top_place_16 (status_valid -0.396 after repair)
+top_cts_17,tsd_top,c845037,clock tree,-0.426,-8.707,0.10,,,,-0.729 before repair on status_exact and the sequencers' running bits into rc and done (499 endpoints); the aligner's registers split between taps 7 and 8 (launch through tap 8 and capture through tap 7, 0.38 ns of on-chip variation below the trunk root); 2104 hold buffers
+top_grt_17,tsd_top,c845037,global route,-1.030,-42.32,,0,,,setup repair from -1.030 ns on rc[1] made no progress for 10 min and the run was stopped; followed by the registered join hold (c474af8) and the aligner kept on one tap (ef24d94)
