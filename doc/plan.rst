@@ -851,7 +851,10 @@ Change control
 The RTL is frozen at commit c845037, which carries the join rules of review
 cases 12 and 13. A later change to the RTL needs a reason from a run
 report, a review finding or a failing test, and its commit names that
-reason. Line and branch coverage, held at 90%, runs in CI together with
+reason. Commit c474af8 was such a change: it takes the join hold from a
+register, for the setup miss that the top's clock tree stage reported on
+the aligner's decision paths at the freeze. Line and branch coverage, held
+at 90%, runs in CI together with
 the testbench and the mutants. The outlines at the freeze are those of the
 outline derivation: a partition of 711.84 by 2,143.26 um and a slot of
 1,543 by 8,657 um.

@@ -18,7 +18,8 @@ commit eb1b117) and the routed group partition (712 x 2,143 um, run
 `group_route_16`, commit 03359d6).
 
 **Status: not signed off.** The RTL is frozen at commit c845037
-(Parlance-TSD specification, Change control). The partition, whose RTL
+(Parlance-TSD specification, Change control), and one change followed for a
+setup miss in the top's clock tree report (commit c474af8). The partition, whose RTL
 did not change at the freeze, was routed again and signed off whole
 (`group_signoff_8`): 25 checks pass, among them timing at every corner in
 both modes, DRC, LVS, IR drop, gate simulation, the bench, coverage and
