@@ -87,3 +87,6 @@ group_signoff_8,tsd_group,c845037,sign-off,0.363,0.000,0.012,,0,1059910,OPEN: 25
 top_place_17,tsd_top,c845037,placement,-0.426,-5.756,,,,,join rule of cases 12 and 13 (views of group_route_17, soft-bit hold bound +0.1 ns): the aligner's decision paths 0.48 ns worse than top_place_16 (status_valid -0.396 after repair)
 top_cts_17,tsd_top,c845037,clock tree,-0.426,-8.707,0.10,,,,-0.729 before repair on status_exact and the sequencers' running bits into rc and done (499 endpoints); the aligner's registers split between taps 7 and 8 (launch through tap 8 and capture through tap 7, 0.38 ns of on-chip variation below the trunk root); 2104 hold buffers
 top_grt_17,tsd_top,c845037,global route,-1.030,-42.32,,0,,,setup repair from -1.030 ns on rc[1] made no progress for 10 min and the run was stopped; followed by the registered join hold (c474af8) and the aligner kept on one tap (ef24d94)
+top_place_18,tsd_top,c474af8,placement,0.051,0.000,,,,,join hold from a register (c474af8): the aligner paths back to top_place_16's level
+top_cts_18,tsd_top,ef24d94,clock tree,-0.022,-0.025,0.10,,,,aligner and output buffer whole on tap 8 (762 sinks); -0.566 before repair on out_ready once the port budgets follow the tree; 1973 hold buffers
+top_grt_18,tsd_top,ef24d94,global route,0.150,0.000,0.09,0,,,setup repair from -0.772 (writer read_suspect to the capture registers) to +0.150; worst cw_data of group 2 into bank 10's A_MEN; 18 hold buffers
