@@ -90,3 +90,7 @@ top_grt_17,tsd_top,c845037,global route,-1.030,-42.32,,0,,,setup repair from -1.
 top_place_18,tsd_top,c474af8,placement,0.051,0.000,,,,,join hold from a register (c474af8): the aligner paths back to top_place_16's level
 top_cts_18,tsd_top,ef24d94,clock tree,-0.022,-0.025,0.10,,,,aligner and output buffer whole on tap 8 (762 sinks); -0.566 before repair on out_ready once the port budgets follow the tree; 1973 hold buffers
 top_grt_18,tsd_top,ef24d94,global route,0.150,0.000,0.09,0,,,setup repair from -0.772 (writer read_suspect to the capture registers) to +0.150; worst cw_data of group 2 into bank 10's A_MEN; 18 hold buffers
+top_route_18,tsd_top,ef24d94,detailed route,0.22,0.000,0.05,0,0,8361765,0 violations; antenna rounds 318 49 16 5 4 4 1 1 nets and chain_in[582] left (Metal2 at 464.89 against 200: repair_antennas placed no diode for it); flow extraction +0.22; 62% utilization; 6 threads
+top_signoff_10,tsd_top,7e47c7d,sign-off,-0.051,-0.051,-0.025,,0,844730,FAIL: 25 pass (DRC LVS IR equivalence crossings gatesim bench coverage mutants clocks corners among them); setup -0.051 on one endpoint (cw_data[140] of group 2 into bank 10's A_MEN); removal -0.025 in shift at the fast corner (rst_n to the core reset synchronizer); antenna chain_in[582]; capacitance 322.9 fF on writer 9's join_now (limit 300); levels (partition run older than the aligner change); the 3 slew pins of top_signoff_9 are gone; layout top_route_18
+top_eco_2,tsd_top,7e47c7d,ECO,0.132,0.000,,,,,repair on extracted parasitics (39 buffers, one upsizing) met both A_MEN endpoints at +0.132 and the capacitance pin; the router stopped on its own off-grid jogs (DRT-1010) at bank pins in each of twelve rounds; not in the chain
+top_eco_3,tsd_top,7e47c7d,ECO,0.132,0.000,,,,,as top_eco_2 with the 1904 nets on bank pins routed again from the start: the router then stopped on off-grid jogs at partition pins (cw_ready); not in the chain

@@ -5,7 +5,9 @@ load_design $build/5_2_route.odb constraints/tsd_top_func.sdc
 source flow/tsd_top/flow_bounds.tcl
 file mkdir $build/reports
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
 # Extracted parasitics of the routed top at both corners, as the sign-off
 # reads them: 20 ohm a cut on Via1 to Via4, and the capacitance scaled by
@@ -24,17 +26,60 @@ read_spef -corner fast $build/reports/5_3_routed_fast.spef
 report_setup_by_clock 10
 report_worst_slack -min
 
+# nets still over the antenna rule, each with the gate pins that break it
+proc antenna_violations {file} {
+  check_antennas -report_file $file
+  set found {}
+  set net ""
+  set pin ""
+  foreach line [split [read [open $file]] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} { set net [string map {\\ {}} $name] }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} { set pin [string map {\\ {}} $name] }
+    if {[string match *VIOLATED* $line] && $pin ne ""} { dict lappend found $net $pin }
+  }
+  return $found
+}
+
 # cells as routed, so that only new and resized ones move
 foreach inst [$block getInsts] {
   set routed([$inst getName]) [[$inst getMaster] getName]
 }
-
-# Sizing and buffers on the routed database close what the extracted
-# layout still misses.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 85
-repair_timing -hold -hold_margin 0.03 -max_utilization 85
+
+# The sign-off of top_route_18 read one pin over the capacitance limit
+# (join_now of writer 9, 323 fF) and -0.051 ns of setup on cw_data[140]
+# of group 2 into bank 10's A_MEN. Sizing and buffers close both.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer -max_utilization 85
+
+# The core reset synchronizer's first stage missed removal by 0.025 ns in
+# shift at the fast corner, from rst_n straight to its reset pin. A delay
+# cell in front of that pin takes the reset's release later.
+set reset_pin [get_pins u_core_reset_sync/stage1\$_DFF_PN0_/RESET_B]
+lassign [[sta::sta_to_db_pin $reset_pin] getAvgXY] -> x y
+insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $reset_pin] -load_pins $reset_pin \
+  -location [list [expr {$x / double($dbu) - 4.0}] [expr {$y / double($dbu)}]] -buffer_name eco_reset_delay -net_name eco_reset_delay
+
+# The route's own rounds leave a net when repair_antennas places no diode
+# for it (chain_in[582] of top_route_18, Metal2 at 465 against 200): two
+# diodes go beside each gate pin that breaks the rule.
+set diodes 0
+dict for {name pins} [antenna_violations $build/reports/5_3_antennas_before.rpt] {
+  set net [$block findNet $name]
+  foreach pin [lsort -unique $pins] {
+    set parts [split $pin /]
+    set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+    lassign [[$inst findITerm [lindex $parts end]] getAvgXY] -> x y
+    for {set copy 0} {$copy < 2} {incr copy} {
+      set cell [odb::dbInst_create $block $diode "eco_antenna_[incr diodes]"]
+      $cell setLocation [expr {$x + $copy * 2 * $dbu}] $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+    }
+  }
+}
+puts "ECO: $diodes antenna diodes"
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -50,6 +95,9 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+filler_placement $fill
+global_connect
+check_placement -verbose
 
 # every net on a changed cell is routed again
 set rerouted 0
@@ -67,9 +115,9 @@ foreach inst $changed {
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 
-# The router takes up the whole routed design, and stops (DRT-1010) on the
-# short off-grid jogs that it drew itself to partition and bank pins. Nets
-# it names lose their wires and the route starts again.
+# The router stops (DRT-1010) on short off-grid jogs that it drew itself to
+# partition and bank pins. The nets it names lose their wires and the route
+# starts again.
 proc route_again {options} {
   global build
   set block [ord::get_db_block]
@@ -92,37 +140,31 @@ proc route_again {options} {
   error "ECO: the router still stops on off-grid jogs"
 }
 
-# Each round above finds only some of those nets, so every net on a
-# partition or bank pin or on a port is routed again from the start.
+# The router also stops on such jogs that the main route left at the banks'
+# pins (DRT-1010 on twelve rounds of run top_eco_2), so every net on a bank
+# pin is routed again from the start.
 set blocked 0
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL"} continue
-  if {[llength [$net getBTerms]]} {
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr blocked
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      odb::dbWire_destroy [$net getWire]
-      incr blocked
-      break
-    }
   }
 }
-puts "ECO: $blocked nets on block pins and ports routed again"
+puts "ECO: $blocked nets on bank pins routed again"
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_options [list -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1]
 route_again $route_options
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -iterations 3 -ratio_margin 20
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin 20
+  filler_placement $fill
   global_connect
   route_again $route_options
 }
-filler_placement $fill
-global_connect
-check_placement -verbose
 check_antennas -report_file $build/reports/5_3_antennas.rpt
 
 write_db $build/5_3_eco.odb
