@@ -13,50 +13,52 @@ core clock, in functional and scan shift modes.
 ![routed top](doc/images/tsd_top.png) ![routed partition](doc/images/tsd_group.png)
 
 The pictures are the routed top (1,543 x 8,657 um, partitions on the west,
-skew banks on the east, Metal5 and above hidden; run `top_route_16b`,
-commit eb1b117) and the routed group partition (712 x 2,143 um, run
-`group_route_16`, commit 03359d6).
+skew banks on the east, Metal5 and above hidden; run `top_route_18`,
+commit ef24d94) and the routed group partition (712 x 2,143 um, run
+`group_route_16`, commit 03359d6, whose flow `group_route_17` repeats).
 
 **Status: not signed off.** The RTL is frozen at commit c845037
 (Parlance-TSD specification, Change control), and one change followed for a
-setup miss in the top's clock tree report (commit c474af8). The partition, whose RTL
-did not change at the freeze, was routed again and signed off whole
-(`group_signoff_8`): 25 checks pass, among them timing at every corner in
-both modes, DRC, LVS, IR drop, gate simulation, the bench, coverage and
-the mutants, and it is open only on its cell bound. The top's last whole
-sign-off (`top_signoff_9`) ran on the layout of the RTL before the join
-rule changed (commit eb1b117): it met setup and hold at every corner in
-both modes and passed DRC, LVS, IR drop, equivalence, crossings, gate
-simulation, the bench, coverage and the mutant bars, and was open on 3
-slew pins and on the partition's level. The top is being rebuilt on the
-frozen RTL. Every miss is in `signoff/pending`.
+setup miss in the top's clock tree report (commit c474af8). Both levels
+were rebuilt from an empty build folder and signed off whole. The
+partition (`group_signoff_8`) passes 25 checks, among them timing at every
+corner in both modes, DRC, LVS, IR drop, gate simulation, the bench,
+coverage and the mutants, and is open only on its cell bound. The top
+(`top_signoff_10`, layout `top_route_18`) passes 25 checks, among them
+DRC, LVS, IR drop, equivalence, crossings, gate simulation, the bench,
+coverage, the mutants, clocks and hold at every corner in function. It
+fails on one setup endpoint (-0.051 ns), one removal check in shift
+(-0.025 ns), one antenna net and one pin over the capacitance limit, and
+its levels item is open. Flat timing of the whole hierarchy passes in both
+modes at both corners. Every miss is in `signoff/pending`.
 
 ## Targets and results
 
 Partition figures come from the whole sign-off run `group_signoff_8`
 (layout `group_route_17`, commit 9800b06, sign-off at commit c845037), top
-figures from `top_signoff_9` (layout `top_route_16b`, commit eb1b117 with its sixth antenna round; sign-off at commit 73c48f9), both `signoff run --record` with
-figures in `runs/signoff.csv`. Flat timing, core_clk skew and the scan
-and four-state runs come from the project's own scripts on the routed
-netlists of `top_route_16b` and `group_route_16`. The seed sweeps of the
-restart, workload and other runs were made on commit c845037. Report excerpts stand
-in `runs/top_route_16.rst` and `runs/route_16_reports.txt`.
+figures from `top_signoff_10` (layout `top_route_18`, commit ef24d94,
+sign-off at commit 7e47c7d), both `signoff run --record` with figures in
+`runs/signoff.csv`. Flat timing, core_clk skew and the scan and
+four-state runs come from the project's own scripts on the routed netlists
+of `top_route_18` and `group_route_17`. The seed sweeps of the restart,
+workload and other runs were made on commit c845037. Report excerpts stand
+in `runs/top_route_18.rst`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.363 ns | +0.061 ns; flat +0.328 ns on core_clk, +0.537 ns on the group clocks |
-| hold, every corner, both modes | >= 0 ns | +0.012 ns | +0.040 ns; flat -0.035 ns at the soft-bit inputs (slow corner) |
-| recovery and removal | >= 0 ns | met | met (slack check) |
-| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | clocks check passes | clocks check passes; flat core_clk skew 0.858 ns at the slow corner (over, banks with their 0.2 ns lead) and 0.410 ns at the fast, group clocks 0.324 ns |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.363 ns | -0.051 ns on one endpoint (function); flat +0.198 ns on core_clk, +0.515 ns on the group clocks |
+| hold, every corner, both modes | >= 0 ns | +0.012 ns | met; flat +0.182 ns at the slow corner, +0.032 ns in shift at the fast |
+| recovery and removal | >= 0 ns | met | removal -0.025 ns in shift at the fast corner (rst_n to the core reset synchronizer) |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | clocks check passes | clocks check passes; flat core_clk skew 0.828 ns at the slow corner (over) and 0.380 ns at the fast, group clocks 0.322 ns |
 | static IR drop per rail | 1% partition, 2% top | passes (ir) | passes (ir) |
 | restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload worst 67%; over seeds 1 to 100 of the restart run 2 miss (115.4% and 114.8%), over seeds 1 to 40 of the workload 1 (106.6%) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean |
-| antenna rules | none broken | passes | passes |
-| mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 26 of 30, 14 of 20 (bars met) |
+| antenna rules | none broken | passes | one net (chain_in[582], Metal2 at 464.89 against 200) |
+| mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 26 of 30, 14 of 20 |
 | coverage, lines / branches | 90% | passes | passes |
-| cells (estimate) | 18,000 / 13,000 | 54,839 (bound 54,000; 58,095 synthesized) | 30,484 synthesized |
-| power (workload activity) | | 135.68 mW | 603.3 mW |
+| cells (estimate) | 18,000 / 13,000 | 54,839 (bound 54,000; 58,095 synthesized) | 30,836 synthesized |
+| power (workload activity) | | 135.68 mW | 604.17 mW |
 
 The cell estimates are missed at every NUM_PHASES from 5 to 9 (38,657 to
 57,253 in the first flat synthesis); NUM_PHASES is 5, the nearest. The
@@ -98,33 +100,50 @@ Closed:
 - Flow: estimates with wire capacitance scaled toward the sign-off's
   extraction and its 20 ohm cuts; scan_mode buffered with its case analysis
   lifted (31 slew misses gone); repeaters on long wires at placement only;
-  a bank lead of 0.2 ns; up to eight antenna rounds after detailed routing.
+  a bank lead of 0.2 ns; up to eight antenna rounds after detailed routing;
+  0.1 ns more hold repair at the soft-bit inputs (flow bound only), which
+  took flat hold there from -0.035 to +0.182 ns; the aligner and the output
+  buffer whole on one clock tap (their decision paths lost 0.38 ns to
+  on-chip variation across the trunk's two halves in `top_cts_17`). The
+  three slew misses of `top_signoff_9` did not return in `top_signoff_10`.
 - Partition and top: every stage to GDS and hand-off views (`make
   group-views`, `make top-views`).
-- Own scripts on `top_route_16b` and `group_route_16`: the scan shift
+- Own scripts on `top_route_18` and `group_route_17`: the scan shift
   simulation of all 24 chains and the four-state reset run pass; flat
-  timing passes in shift at both corners and in function at the fast
-  corner; the clock report passes at the fast corner.
+  timing passes in both modes at both corners; the clock report passes at
+  the fast corner.
 - CI (`scripts/ci.sh`): sign-off of sources, bench, coverage and mutants at
   both levels, the partition through global placement, the floorplan check
-  and the early constraint checks. Its last run on a clean clone with an empty HOME passed
-  in 18 min 55 s on an otherwise idle machine (commit 6f807d8; only
-  documents and records changed after it).
+  and the early constraint checks. Its last run on a clean clone with an
+  empty HOME passed in 19 min 7 s while a top flow ran beside it (commit
+  5be2ae0; only documents, records and the ECO script, which CI does not
+  run, changed after it).
 
 Open (each with its figure in `signoff/pending`):
 
-- Top electrical: 3 pins over the slew limit at the slow corner, two in
-  sequencer 1's two-cycle maximum (2.65 ns against 2.507) and one capture
-  gate at 2.508 ns.
-- Top levels: the partition's whole run is open on its cell bound, so the
-  top's levels item stays open.
-- Flat timing at the slow corner misses hold by 0.035 ns at each group's
-  soft-bit inputs, where the top's hold delay was sized on the partition's
-  timing view. The group-clock budgets are counted from the ideal edge in
-  flat timing as in the top's own (Parlance-TSD specification, Port
-  budgets).
-- core_clk skew is 0.858 ns flat at the slow corner against 0.8, with the
-  banks 0.2 ns ahead.
+- Top slack: setup -0.051 ns on one endpoint at the slow corner, cw_data
+  of group 2 through the drop test into bank 10's A_MEN (+0.150 ns at
+  global route), and removal -0.025 ns in shift at the fast corner from
+  rst_n to the core reset synchronizer's first stage.
+- Top antenna: chain_in[582] on Metal2 at a ratio of 464.89 against 200,
+  for which the route's eight antenna rounds placed no diode.
+- Top electrical: writer 9's join_now output at 322.9 fF against 300 at
+  the slow corner, antenna diodes counted as load.
+- The ECO stage (`make top-eco`, out of the chain) repairs these four on
+  extracted parasitics (setup +0.132 ns, 39 buffers and one upsizing, a
+  delay cell on the reset pin, diodes), but its route of the repaired top
+  stopped each time on off-grid jogs that the main route left at bank and
+  partition pins (DRT-1010, runs `top_eco_2` and `top_eco_3`). Running
+  the repair inside the route stage's own session, where the antenna
+  rounds route again without this error, is the next attempt.
+- Top levels: the partition's whole run is open on its cell bound and
+  predates the aligner change of commit c474af8, so the top's levels item
+  stays open.
+- core_clk skew is 0.828 ns flat at the slow corner against 0.8, from a
+  writer's gated record register (earliest, 3.532 ns) to a partition's FIFO
+  read register (latest, 4.360 ns). The balance aligns each tap branch by
+  its middle, and the registers behind one buffer of clock gates are not
+  aligned to each other.
 - Partition cells: 54,839 against a bound of 54,000, after the candidate
   replacement rule.
 - Restart: over seeds 1 to 100 of the restart run, seeds 38 and 54 miss
@@ -141,10 +160,12 @@ Open (each with its figure in `signoff/pending`):
   leave with confidence 1 to 3 and no slip flag, in the model and the RTL
   alike. Two slips that cancel inside one interval leave it closed clean
   with wrongly cut words (Parlance-TSD specification, Mark check).
-- Top mutant survivors beyond the bar: two trellis bits, a FIFO read
-  synchronizer bit and the full flag (no run fills a track FIFO), a reset
-  stage register never reset and a returned-codeword compare (both believed
-  equivalent, not proved).
+- Top mutant survivors in `top_signoff_10` beyond the bar: two trellis
+  bits, a FIFO read synchronizer bit and the full flag (no run fills a
+  track FIFO), a reset stage register never reset, a returned-codeword
+  compare, the restart figure's write enable, the sign bit of the first
+  confirmed interval's span (set only after a stall of 128 intervals), a
+  slot's written flag and an acquisition next-mark condition.
 
 ## Using the repository
 
@@ -153,7 +174,7 @@ Open (each with its figure in `signoff/pending`):
 | `scripts/ci.sh` | the test command: sign-off of sources, bench, coverage and mutants, partition flow to global placement, floorplan check, early constraint checks |
 | `make` | every stage of both levels from committed files, each redone when its inputs' content changes |
 | `make signoff` | both levels to GDS and the whole sign-off run, with the project's own scripts |
-| `make top-eco` | the top's ECO stage on the routed database (not in the chain yet) |
+| `make top-eco` | the top's ECO stage on the routed database (out of the chain: its route stops on DRT-1010) |
 
 Tools needed: `signoff` (the project's sign-off command), OpenROAD,
 OpenROAD-flow-scripts, Yosys with read_slang, Verilator, Icarus Verilog,
