@@ -94,3 +94,4 @@ top_route_18,tsd_top,ef24d94,detailed route,0.22,0.000,0.05,0,0,8361765,0 violat
 top_signoff_10,tsd_top,7e47c7d,sign-off,-0.051,-0.051,-0.025,,0,844730,FAIL: 25 pass (DRC LVS IR equivalence crossings gatesim bench coverage mutants clocks corners among them); setup -0.051 on one endpoint (cw_data[140] of group 2 into bank 10's A_MEN); removal -0.025 in shift at the fast corner (rst_n to the core reset synchronizer); antenna chain_in[582]; capacitance 322.9 fF on writer 9's join_now (limit 300); levels (partition run older than the aligner change); the 3 slew pins of top_signoff_9 are gone; layout top_route_18
 top_eco_2,tsd_top,7e47c7d,ECO,0.132,0.000,,,,,repair on extracted parasitics (39 buffers, one upsizing) met both A_MEN endpoints at +0.132 and the capacitance pin; the router stopped on its own off-grid jogs (DRT-1010) at bank pins in each of twelve rounds; not in the chain
 top_eco_3,tsd_top,7e47c7d,ECO,0.132,0.000,,,,,as top_eco_2 with the 1904 nets on bank pins routed again from the start: the router then stopped on off-grid jogs at partition pins (cw_ready); not in the chain
+group_signoff_9,tsd_group,5ecad30,sign-off,0.363,0.000,0.012,,0,1059910,OPEN: the run of group_signoff_8 repeated on the sources after the aligner change of commit c474af8, which the top's levels item counts; same figures, 25 pass, only the cell bound open; layout group_route_17

@@ -115,13 +115,15 @@ foreach inst $changed {
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 
-# The router stops (DRT-1010) on short off-grid jogs that it drew itself to
-# partition and bank pins. The nets it names lose their wires and the route
-# starts again.
+# The router stops (DRT-1010) on short off-grid jogs that the main route
+# drew to partition and bank pins, naming a few nets each time. Those nets
+# lose their wires and the route starts again, for up to 40 rounds (twelve
+# were not enough in run top_eco_2, and routing every net on a bank pin
+# again only moved the stops to partition pins in top_eco_3).
 proc route_again {options} {
   global build
   set block [ord::get_db_block]
-  for {set round 0} {$round < 12} {incr round} {
+  for {set round 0} {$round < 40} {incr round} {
     if {![catch {detailed_route {*}$options} message]} return
     set log [open $build/logs/5_3_eco.log]
     set text [read $log]
@@ -129,7 +131,7 @@ proc route_again {options} {
     set destroyed 0
     foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
       set net [$block findNet $name]
-      if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
       if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
       incr destroyed
@@ -139,21 +141,6 @@ proc route_again {options} {
   }
   error "ECO: the router still stops on off-grid jogs"
 }
-
-# The router also stops on such jogs that the main route left at the banks'
-# pins (DRT-1010 on twelve rounds of run top_eco_2), so every net on a bank
-# pin is routed again from the start.
-set blocked 0
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr blocked
-  }
-}
-puts "ECO: $blocked nets on bank pins routed again"
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_options [list -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1]

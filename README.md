@@ -21,7 +21,7 @@ commit ef24d94) and the routed group partition (712 x 2,143 um, run
 (Parlance-TSD specification, Change control), and one change followed for a
 setup miss in the top's clock tree report (commit c474af8). Both levels
 were rebuilt from an empty build folder and signed off whole. The
-partition (`group_signoff_8`) passes 25 checks, among them timing at every
+partition (`group_signoff_9`) passes 25 checks, among them timing at every
 corner in both modes, DRC, LVS, IR drop, gate simulation, the bench,
 coverage and the mutants, and is open only on its cell bound. The top
 (`top_signoff_10`, layout `top_route_18`) passes 25 checks, among them
@@ -34,8 +34,8 @@ modes at both corners. Every miss is in `signoff/pending`.
 
 ## Targets and results
 
-Partition figures come from the whole sign-off run `group_signoff_8`
-(layout `group_route_17`, commit 9800b06, sign-off at commit c845037), top
+Partition figures come from the whole sign-off run `group_signoff_9`
+(layout `group_route_17`, commit 9800b06, sign-off at commit 5ecad30), top
 figures from `top_signoff_10` (layout `top_route_18`, commit ef24d94,
 sign-off at commit 7e47c7d), both `signoff run --record` with figures in
 `runs/signoff.csv`. Flat timing, core_clk skew and the scan and
@@ -136,9 +136,10 @@ Open (each with its figure in `signoff/pending`):
   partition pins (DRT-1010, runs `top_eco_2` and `top_eco_3`). Running
   the repair inside the route stage's own session, where the antenna
   rounds route again without this error, is the next attempt.
-- Top levels: the partition's whole run is open on its cell bound and
-  predates the aligner change of commit c474af8, so the top's levels item
-  stays open.
+- Top levels: the partition's whole run is open on its cell bound, so the
+  top's levels item stays open (`top_signoff_10` read the partition run
+  before the aligner change, which it also counted; `group_signoff_9`
+  repeats it on the current sources).
 - core_clk skew is 0.828 ns flat at the slow corner against 0.8, from a
   writer's gated record register (earliest, 3.532 ns) to a partition's FIFO
   read register (latest, 4.360 ns). The balance aligns each tap branch by
