@@ -95,3 +95,4 @@ top_signoff_10,tsd_top,7e47c7d,sign-off,-0.051,-0.051,-0.025,,0,844730,FAIL: 25 
 top_eco_2,tsd_top,7e47c7d,ECO,0.132,0.000,,,,,repair on extracted parasitics (39 buffers, one upsizing) met both A_MEN endpoints at +0.132 and the capacitance pin; the router stopped on its own off-grid jogs (DRT-1010) at bank pins in each of twelve rounds; not in the chain
 top_eco_3,tsd_top,7e47c7d,ECO,0.132,0.000,,,,,as top_eco_2 with the 1904 nets on bank pins routed again from the start: the router then stopped on off-grid jogs at partition pins (cw_ready); not in the chain
 group_signoff_9,tsd_group,5ecad30,sign-off,0.363,0.000,0.012,,0,1059910,OPEN: the run of group_signoff_8 repeated on the sources after the aligner change of commit c474af8, which the top's levels item counts; same figures, 25 pass, only the cell bound open; layout group_route_17
+top_eco_4,tsd_top,d9f489e,ECO,0.132,0.000,,,,,as top_eco_2 with up to 40 rounds and escaped net names found: the router named 32 25 8 20 10 20 14 1 8 1 6 1 3 nets with off-grid jogs in successive rounds and did not converge in 13 rounds (about 3 min each); stopped before landing; not in the chain

@@ -133,7 +133,8 @@ Open (each with its figure in `signoff/pending`):
   extracted parasitics (setup +0.132 ns, 39 buffers and one upsizing, a
   delay cell on the reset pin, diodes), but its route of the repaired top
   stopped each time on off-grid jogs that the main route left at bank and
-  partition pins (DRT-1010, runs `top_eco_2` and `top_eco_3`). Running
+  partition pins (DRT-1010, runs `top_eco_2` to `top_eco_4`; the last
+  was stopped after 13 rounds that named 1 to 32 nets each). Running
   the repair inside the route stage's own session, where the antenna
   rounds route again without this error, is the next attempt.
 - Top levels: the partition's whole run is open on its cell bound, so the
