@@ -115,9 +115,9 @@ Closed:
 - CI (`scripts/ci.sh`): sign-off of sources, bench, coverage and mutants at
   both levels, the partition through global placement, the floorplan check
   and the early constraint checks. Its last run on a clean clone with an
-  empty HOME passed in 19 min 7 s while a top flow ran beside it (commit
-  5be2ae0; only documents, records and the ECO script, which CI does not
-  run, changed after it).
+  empty HOME and no other environment passed in 20 min 2 s while an ECO
+  trial ran beside it (commit d9f489e; only documents and records changed
+  after it).
 
 Open (each with its figure in `signoff/pending`):
 
