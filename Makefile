@@ -148,9 +148,7 @@ $(1)/5_3_eco.odb: $(1)/5_2_route.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/eco.tcl flow/timing.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/eco.tcl,5_3_eco)
 
-# The ECO stage is not in the chain yet: its route of the repaired top did
-# not converge (run top_eco_1).
-$(1)/6_final.odb: $(1)/5_2_route.odb FORCE
+$(1)/6_final.odb: $(1)/5_3_eco.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/final.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/final.tcl,6_final)
 $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb

@@ -180,6 +180,42 @@ if {$design eq "tsd_group"} {
     }
   }
   check {$intruders == 0} "no cell in a channel or halo ($intruders found)"
+
+  # Every connected block pin centred on a track of the top. A Metal3 pin
+  # needs its centre on a Metal3 track. The banks' Metal2 pins follow the
+  # macro's bit pitch across, so their centres are held to a Metal3 track,
+  # where the router's jogs to them run. Off-grid pins left jogs that every
+  # later incremental route stopped on (DRT-1010).
+  proc on_track {block layer_name along value} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if {$grid eq "NULL"} { return 0 }
+    set patterns [expr {$along eq "y" ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX]}]
+    for {set index 0} {$index < $patterns} {incr index} {
+      lassign [expr {$along eq "y" ? [$grid getGridPatternY $index] : [$grid getGridPatternX $index]}] origin count step
+      if {$value >= $origin && ($value - $origin) % $step == 0 && ($value - $origin) / $step < $count} { return 1 }
+    }
+    return 0
+  }
+  foreach inst $blocks {
+    lassign [$inst getOrigin] origin_x origin_y
+    set off {}
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [[$box getTechLayer] getName]
+          if {![string match Metal* $layer]} continue
+          set y [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]
+          incr pins
+          if {![on_track $block Metal3 y $y]} {
+            lappend off [format "%s on %s at y %.3f" [[$iterm getMTerm] getName] $layer [um $y]]
+          }
+        }
+      }
+    }
+    check {![llength $off] && $pins > 0} "[$inst getName]: $pins pin centres on Metal3 tracks, off: [llength $off] [lrange $off 0 2]"
+  }
 }
 
 # scan chains: one clock domain each, none ends on a synchronizer's first stage

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000                      # twice the partition's estimate of 18,000
+cells = 116000                     # twice the partition's corrected estimate of 58,000
+                                   # (NUM_PHASES 5, two candidate slots a lane; first estimate 18,000)
 
 [limits]
 ir_drop_pct = 1.0                  # the partition's share of the 3% per rail
@@ -26,3 +27,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
+
+# outline at RTL freeze, from the synthesized partition at 58% utilization in a 6:1 slot
+[[goal]]
+figure = "die_area_um2"
+max = 1596000

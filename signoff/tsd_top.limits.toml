@@ -66,3 +66,8 @@ min = 1000
 [[goal]]
 figure = "bench_restart_worst_pct"
 max = 100
+
+# slot at RTL freeze: four partitions at 58% utilization, channels, corridor and banks
+[[goal]]
+figure = "die_area_um2"
+max = 13755000

@@ -266,7 +266,11 @@ foreach tap_net $taps {
   }
 }
 
-# each register's branch: the cell that its clock path leaves the tap net by
+# Each register's branch: its clock gate, or else the cell that its clock
+# path leaves the tap net by. The gates of a lane share one buffer, and
+# aligning only that buffer's middle left the gated registers 0.33 ns ahead
+# of the partitions' read registers (core_clk skew 0.828 ns, flat clock
+# report on top_route_18), so each gate is balanced on its own.
 set tap_nets {}
 foreach tap_net $taps { dict set tap_nets $tap_net 1 }
 proc branch_of {net} {
@@ -277,7 +281,11 @@ proc branch_of {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    set input [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set branch [$inst getName]
+      break
+    }
+    set input [$inst findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} break
     if {[dict exists $tap_nets [[$input getNet] getName]]} {
       set branch [$inst getName]
@@ -287,6 +295,11 @@ proc branch_of {net} {
   }
   set branch_cache($name) $branch
   return $branch
+}
+proc branch_input {branch} {
+  set pin [get_pins -quiet $branch/A]
+  if {[llength $pin]} { return $pin }
+  return [get_pins $branch/CLK]
 }
 set branch_pins {}
 foreach inst [$block getInsts] {
@@ -308,7 +321,7 @@ for {set round 1} {$round <= 16} {incr round} {
   dict for {branch pins} $branch_pins {
     set times [lmap pin $pins { arrival $pin }]
     set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-    dict set places $branch [list $middle [get_pins $branch/A]]
+    dict set places $branch [list $middle [branch_input $branch]]
   }
   foreach index {0 1 2 3} {
     dict set places group$index [list [expr {[arrival [get_pins u_group$index/core_clk]] + $internal}] \

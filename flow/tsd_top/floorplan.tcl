@@ -57,10 +57,11 @@ puts "bank ties: $kept kept, $merged merged into them"
 # synthesis buffers go, and repair rebuilds what placement needs
 remove_buffers
 
-# The slot is derived from the partition's abstract: four partitions stacked
-# with 20 um channels, and across them the partition, the 200 um corridor, a
-# bank and a strip of rows west of the partitions for the read channel's
-# port buffers.
+# Fixed slot, derived in the specification (Outline derivation) from the
+# partition's fixed outline: four partitions stacked with 20.16 um channels
+# and 11.34 um margins along, and across them the port strip, the partition,
+# the 200 um corridor and a bank. Each channel is a whole number of Metal3
+# pitches, so every partition's pins land on the top's tracks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -68,16 +69,13 @@ set group_master [$db findMaster tsd_group]
 set bank_master [$db findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
 set margin_x 10.08
 set margin_y 11.34
-set corridor 200.0
 set strip 14.4
-set channel 20.0
+set channel 20.16
+set die_width 1564.32
+set die_height 8792.28
 set group_width [expr {[$group_master getWidth] / double($dbu)}]
 set group_height [expr {[$group_master getHeight] / double($dbu)}]
-set across [expr {2 * $margin_x + $strip + $group_width + $corridor + [$bank_master getWidth] / double($dbu)}]
-set along [expr {2 * $margin_y + 4 * $group_height + 3 * $channel}]
-set die_width [expr {ceil($across / 0.48) * 0.48}]
-set die_height [expr {ceil(($along + 0.84) / 0.42) * 0.42}]
-puts [format "slot: %.2f x %.2f um (%.1f:1) from a %.2f x %.2f um partition" \
+puts [format "slot: %.2f x %.2f um (%.1f:1) for a %.2f x %.2f um partition" \
   $die_width $die_height [expr {$die_height / $die_width}] $group_width $group_height]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
@@ -108,7 +106,8 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-# partitions stacked north to south beside the west strip, with 20 um channels
+# Partitions stacked north to south beside the west strip. Positions are
+# whole database units, so the pins stay exactly on the tracks.
 set groups {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -116,12 +115,15 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq "tsd_group"} { lappend groups $inst }
   if {[string match RM_IHPSG13_* [$master getName]]} { lappend banks $inst }
 }
-set stack [expr {4 * $group_height + 3 * $channel}]
-set stack_top [expr {floor(($core_top - ($core_top - $core_bottom - $stack) / 2) / 0.42) * 0.42}]
+set track_pitch [expr {round(0.42 * $dbu)}]
+set channel_units [expr {round($channel * $dbu)}]
+set stack [expr {4 * [$group_master getHeight] + 3 * $channel_units}]
+set stack_top [expr {([$core yMax] - ([$core dy] - $stack) / 2) / $track_pitch * $track_pitch}]
 foreach item [by_index $groups] {
   lassign $item index inst
-  set y [expr {$stack_top - ($index + 1) * $group_height - $index * $channel}]
-  place_macro -macro_name [$inst getName] -location [list [expr {$core_left + $strip}] $y] -orientation R0 -exact
+  set y [expr {$stack_top - ($index + 1) * [$group_master getHeight] - $index * $channel_units}]
+  $inst setOrient R0
+  $inst setLocation [expr {[$core xMin] + round($strip * $dbu)}] $y
   $inst setPlacementStatus FIRM
 }
 
@@ -138,18 +140,27 @@ foreach item [by_index $groups] {
     set lane_centre($track) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
 }
-puts [format "partitions: %.2f x %.2f um, stack %.2f um, corridor %.2f um" $group_width $group_height $stack \
+puts [format "partitions: %.2f x %.2f um, stack %.2f um, corridor %.2f um" $group_width $group_height [expr {$stack / double($dbu)}] \
   [expr {$core_right - [$bank_master getWidth] / double($dbu) - $core_left - $strip - $group_width}]]
 
-# banks flush with the east core edge and unrotated, their pins facing south to the
-# bank writer, each just north of its lane's centre line
+# Banks flush with the east core edge and unrotated, their pins facing south
+# to the bank writer, each just north of its lane's centre line. The pins'
+# centres sit on a Metal3 track, where the router's jogs to them run. Their
+# x positions follow the macro's 11.24 um bit pitch, so no placement puts
+# them all on the 0.48 um Metal2 tracks.
 set bank_offset 12.0
+foreach mterm [$bank_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set box [[lindex [$mterm getMPins] 0] getBBox]
+  set bank_pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  break
+}
 foreach item [by_index $banks] {
   lassign $item track inst
-  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  set x [expr {$core_right - $width}]
-  set y [snap [expr {$lane_centre($track) + $bank_offset}] 0.01]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  set pin_y [expr {round(($lane_centre($track) + $bank_offset) * $dbu) + $bank_pin_y}]
+  $inst setOrient R0
+  $inst setLocation [expr {[$core xMax] - [$bank_master getWidth]}] \
+    [expr {round($pin_y / double($track_pitch)) * $track_pitch - $bank_pin_y}]
   $inst setPlacementStatus FIRM
 }
 

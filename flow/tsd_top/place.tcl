@@ -119,6 +119,31 @@ estimate_parasitics -placement
 # the port in run top_signoff_6), so the case is lifted around them.
 unset_case_analysis [get_ports scan_mode]
 buffer_ports
+
+# Partition outputs leave through 1x buffers. cw_data[140] of group 2 drove
+# 102 fF over ten loads and took 2.28 ns out of the partition, against 1.74 ns
+# at a light load (setup -0.051 ns into bank 10, run top_signoff_10), so an
+# output with more than one load gets a buffer beside its pin.
+set split 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tsd_group"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [llength [$net getBTerms]]} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] }
+    }
+    if {[llength $loads] < 2} continue
+    lassign [$iterm getAvgXY] -> x y
+    set driver [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] -load_pins $loads \
+      -location [list [expr {$x / double($dbu) + 3.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name partition_out -net_name partition_out
+    incr split
+  }
+}
+puts "partition outputs buffered: $split"
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement

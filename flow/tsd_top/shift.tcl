@@ -16,6 +16,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_setup_by_clock 5
 repair_timing -setup -setup_margin 2.5 -repair_tns 100 -max_utilization 80
+
+# Hold and removal in shift, at both corners. rst_n reaches the core reset
+# synchronizer's reset pins straight from the port with no minimum delay
+# against scan_clk, and missed removal by 0.025 ns at the fast corner (run
+# top_signoff_10). The functional repairs never see that check.
+report_worst_slack -min
+repair_timing -hold -hold_margin 0.1 -max_utilization 80
+report_worst_slack -min
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
