@@ -663,23 +663,33 @@ through one buffer to its partition.
 Below each tap the local tree serves the lane's registers. The lane's clock
 gates hang on the tap through their own buffer, so gated and free registers
 leave the tap level, and each bank's clock pin has a buffer of its own on the
-tap. Delay cells in front of every branch then bring the middle of its
+tap. Each clock gate and each cell by which free registers leave the tap is
+a branch. Delay cells in front of every branch then bring the middle of its
 registers' arrivals to the latest branch, a partition's pin to that time
-less the internal latency of its view, and a bank's clock pin to that time
-less 0.2 ns. The banks therefore take their clock 0.2 ns ahead of the
+less the mean internal latency of its view, and a bank's clock pin to that
+time less 0.2 ns. The banks therefore take their clock 0.2 ns ahead of the
 registers that write them, which covers part of their write hold and gives
-the read path the same margin. The lead counts against the 0.8-ns skew
-target, in which the routed registers themselves took about 0.6 ns, so it
-cannot be larger. The clock nets keep the Liberty fanout limit of 8.
+the read path the same margin. Balancing the gates' shared buffer by its
+middle alone left the gated registers up to 0.33 ns ahead of the
+partitions' read registers (skew 0.828 ns in the flat clock report of
+layout top_route_18), so each gate is balanced on its own.
+
+The 0.8 ns skew target of ``core_clk`` is shared as follows. The bank lead
+takes 0.2 ns, because the banks' clock pins are sinks of the same clock.
+The partitions' internal trees spread their registers over 0.17 ns
+(1.19 to 1.36 ns in the view of run group_route_17). That leaves about
+0.4 ns for the spread of the top's branches and of their local trees after
+routing, so the lead cannot be larger. The insertion delay stays within
+5.1 ns. The clock nets keep the Liberty fanout limit of 8.
 
 Floorplan
 =========
 
-The block fills a slot of about 1,540 by 8,660 um (5.6:1), derived below from
-the partition's synthesized area. The read channel sits on the west long
-edge and the formatter on the east. The four partitions stack from north to
-south along the west edge, group 0 at the north, with 20-um channels
-between them. Each partition holds its four
+The block fills a slot of 1,564.32 by 8,792.28 um (5.6:1), derived below from
+the partition's synthesized area at the RTL freeze. The read channel sits on
+the west long edge and the formatter on the east. The four partitions stack
+from north to south along the west edge, group 0 at the north, with 20.16-um
+channels between them. Each partition holds its four
 tracks as four east-west lanes, so soft bits enter on its west edge and
 codewords leave on its east edge beside their lanes. Only ``grp_clk``,
 ``grp_soft``, ``grp_valid`` and ``grp_lock`` are on a partition's west side.
@@ -706,20 +716,24 @@ output buffer and the stream pins sit at the middle of the east edge.
 Outline derivation
 ------------------
 
-The partition's outline follows from its cell area and the slot's aspect
-ratio of 6:1. Its core holds the synthesized cells, with each flop counted
-at the size of its scan twin, at the starting utilization of 58%. Across the
-slot, each partition stands beside the corridor, its lane's bank, the top's
-two core margins and the strip of port buffers on the west edge. Along the
-slot, four partitions stack with three channels and the top's two core
-margins.
+Both outlines are fixed numbers in the floorplan scripts, derived once from
+the partition's synthesis at the RTL freeze (commit c845037, run
+group_route_17). Growth of the RTL after the freeze raises the partition's
+utilization and leaves both outlines as they are.
+
+The partition's core holds the synthesized cells, with each flop counted at
+the size of its scan twin, at a starting utilization of 58%. Its width and
+height give the slot an aspect ratio of 6:1. Across the slot, each partition
+stands beside the corridor, its lane's bank, the top's two core margins and
+the strip of port buffers on the west edge. Along the slot, four partitions
+stack with three channels and the top's two core margins.
 
 =====================================  ==========================
 term                                   value
 =====================================  ==========================
-synthesized cells                      762,696 um2
-scan twins over plain flops            106,542 um2
-partition core at 58%                  1,499,774 um2
+synthesized cells                      795,740 um2
+scan twins over plain flops            113,219 um2
+partition core at 58%                  1,567,171 um2
 partition core margins                 4.80 um (x), 3.78 um (y)
 beside a partition (100 um corridor)   731.04 um
 along the stack                        82.68 um
@@ -728,18 +742,34 @@ along the stack                        82.68 um
 With a partition of width w and height h, the slot is W = w + 731.04 um wide
 (a 100 um corridor, 596.48 um bank, two 10.08 um margins and a 14.4 um strip)
 and L = 4h + 82.68 um long (three 20 um channels and two 11.34 um margins).
-Setting L = 6W and (w - 9.6)(h - 7.56) to the core area gives a partition of
-711.84 by 2,143.26 um (core 702.24 by 2,135.70 um, rounded to sites and
-rows) and a slot of 1,443 by 8,656 um. The corridor was widened to 200 um
-after the first global routes of the top (see the floorplan's track
-budget), with the partition unchanged, so the slot is 1,543 by 8,657 um
-(5.6:1). The figures are those of the synthesis with the acquisition rules
-for weak marks (commit 550f210), which grew the partition from 696.00 by
-2,120.58 um. The first estimate of 18,000 cells
-gave a partition of about 380 by 1,560 um, and the synthesized partition
-needs about 2.5 times that area. Each of the four lanes is a band about
-528 um high across the full width, and the floorplan script repeats this
-derivation from each synthesis.
+Setting L = 6W and (w - 9.6)(h - 7.56) to the core area, and rounding to
+sites and rows, gives the partition:
+
+=========  =====================  ===================  ============
+level      core (um)              die (um)             die area
+=========  =====================  ===================  ============
+tsd_group  723.36 x 2,169.72      732.96 x 2,177.28    1,595,856 um2
+tsd_top    1,544.16 x 8,769.60    1,564.32 x 8,792.28  13,753,984 um2
+=========  =====================  ===================  ============
+
+The slot differs from the 6:1 derivation in two ways. The corridor was
+widened to 200 um after the first global routes of the top (see the
+floorplan's track budget), which makes the slot 5.6:1, and the die width is
+rounded up to the 0.48 um site, so the corridor is 200.32 um. Each channel
+is 20.16 um, 48 Metal3 pitches of 0.42 um, so the pins of every partition
+lie on the top's Metal3 tracks exactly as on partition 0. With 20 um
+channels partitions 1 to 3 sat 0.26, 0.10 and 0.36 um off those tracks,
+and every incremental route of the top stopped on the jogs that the main
+route drew to their pins. The stack then fills the top's core
+(4 x 2,177.28 + 3 x 20.16 = 8,769.60 um). Each bank is placed so that
+its pins' centres lie on a Metal3 track. Their x positions follow the
+macro's bit pitch of 11.24 um, which is no multiple of the 0.48 um Metal2
+pitch, so they cannot all lie on Metal2 tracks. The floorplan check holds
+every connected block pin to a Metal3 track.
+
+The first estimate of 18,000 cells gave a partition of about 380 by
+1,560 um, and the synthesized partition needs about 2.6 times that area.
+Each of the four lanes is a band about 542 um high across the full width.
 
 Power
 =====
@@ -811,13 +841,19 @@ Reset
 Sizes
 =====
 
-=========  ======================  =======================
-level      planned cells           memories
-=========  ======================  =======================
-tsd_group  18,000 each             none
-tsd_top    13,000                  16 x 256x48 single-port
-total      about 85,000 placed     16
-=========  ======================  =======================
+=========  ===========================  ==============  =======================
+level      planned cells                first estimate  memories
+=========  ===========================  ==============  =======================
+tsd_group  58,000 each                  18,000 each     none
+tsd_top    13,000                       13,000          16 x 256x48 single-port
+total      about 245,000 placed         about 85,000    16
+=========  ===========================  ==============  =======================
+
+The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
+with two candidate slots a lane, which the first estimate of 18,000 did not
+count. The sign-off limit on the partition's cells is twice the corrected
+figure (116,000). The partition of run group_route_17 has 54,839 cells,
+buffers and ties aside, and 58,095 in synthesis.
 
 The top's own logic synthesizes to 30,921 cells in the flow's synthesis
 (slow library, area script, partitions as black boxes, banks excluded),

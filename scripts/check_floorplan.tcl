@@ -46,7 +46,7 @@ odb::read_db $start_db $build/2_2_scan.odb
 set start_block [[$start_db getChip] getBlock]
 if {[$start_block getName] eq "tsd_group"} {
   set start [expr {[cell_area $start_block] / [core_area $start_block]}]
-  check {abs($start - 0.58) <= 0.01} [format "starting utilization %.3f, planned 0.58" $start]
+  check {$start >= 0.57 && $start <= 0.65} [format "starting utilization %.3f, 0.58 at the freeze and at most 0.65 on the fixed outline" $start]
 }
 
 read_db $build/3_place.odb

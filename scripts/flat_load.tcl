@@ -1,17 +1,23 @@
 # Reads the whole hierarchy flat for one mode and one corner: the final
-# netlists of both levels, the top's parasitics and the partition's for each
-# copy, and the top's constraints with the partition's own crossings added.
-# TSD_MODE (func, shift), TSD_CORNER (slow, fast); TSD_TOP and TSD_GROUP name
-# the two build folders.
+# netlists of both levels, the sign-off's extracted parasitics of the top and
+# of the partition for each copy, and the top's constraints with the
+# partition's own crossings added. TSD_MODE (func, shift), TSD_CORNER (slow,
+# fast); TSD_TOP and TSD_GROUP name the two build folders, TSD_TOP_SIGNOFF
+# and TSD_GROUP_SIGNOFF the sign-off runs whose parasitics are read. The
+# flow's own extraction has no corner scaling and read core_clk 0.29 ns
+# better than the sign-off's at the slow corner (layout top_route_18).
 set mode [expr {[info exists ::env(TSD_MODE)] ? $::env(TSD_MODE) : "func"}]
 set corner [expr {[info exists ::env(TSD_CORNER)] ? $::env(TSD_CORNER) : "slow"}]
 set top_build [expr {[info exists ::env(TSD_TOP)] ? $::env(TSD_TOP) : "build/tsd_top"}]
 set group_build [expr {[info exists ::env(TSD_GROUP)] ? $::env(TSD_GROUP) : "build/tsd_group"}]
+set top_signoff [expr {[info exists ::env(TSD_TOP_SIGNOFF)] ? $::env(TSD_TOP_SIGNOFF) : "build/signoff_top"}]
+set group_signoff [expr {[info exists ::env(TSD_GROUP_SIGNOFF)] ? $::env(TSD_GROUP_SIGNOFF) : "build/signoff_group"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist
 set libraries [dict create \
   slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] \
   fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]]
+set extraction [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -19,8 +25,9 @@ proc fail {message} {
 }
 if {![dict exists $libraries $corner]} { fail "unknown corner $corner" }
 if {$mode ni {func shift}} { fail "unknown mode $mode" }
-set inputs [list $group_build/6_final.v $top_build/6_final.v $top_build/6_final.spef $group_build/6_final.spef \
-  constraints/tsd_top_$mode.sdc]
+set top_spef $top_signoff/parasitics/[dict get $extraction $corner].spef
+set group_spef $group_signoff/parasitics/[dict get $extraction $corner].spef
+set inputs [list $group_build/6_final.v $top_build/6_final.v $top_spef $group_spef constraints/tsd_top_$mode.sdc]
 foreach file $inputs {
   if {![file readable $file]} { fail "missing $file" }
 }
@@ -34,9 +41,9 @@ if {[catch {
 if {[llength [get_cells -quiet u_group0/*]] == 0} { fail "u_group0 is not expanded from the partition's netlist" }
 
 if {[catch {
-  read_spef $top_build/6_final.spef
+  read_spef $top_spef
   foreach index {0 1 2 3} {
-    read_spef -path u_group$index $group_build/6_final.spef
+    read_spef -path u_group$index $group_spef
   }
 } message]} { fail "parasitics: $message" }
 

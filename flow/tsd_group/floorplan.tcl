@@ -6,15 +6,15 @@ link_design tsd_group
 # synthesis buffers go, and repair rebuilds what placement needs
 remove_buffers
 
-# Outline from the cell area at 58% and the slot's 6:1. Beside the
-# partition the slot holds the corridor, the bank and the top's margins and
-# port strip, and along it four partitions, three channels and two margins.
-set utilization 0.58
-set aspect 6.0
-set beside [expr {100.0 + 596.48 + 2 * 10.08 + 14.4}]
-set along [expr {3 * 20.0 + 2 * 11.34}]
+# Fixed outline, derived in the specification (Outline derivation) from the
+# frozen RTL's synthesis at 58% utilization in a 6:1 slot. Growth after the
+# freeze raises utilization and leaves the outline and the top's slot alone.
 set margin_x 4.8
 set margin_y 3.78
+set core_width 723.36
+set core_height 2169.72
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 set db [ord::get_db]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set cell_area 0.0
@@ -28,29 +28,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_needed [expr {($cell_area + $scan_area) / $utilization}]
-
-# the width at which the stacked slot is exactly 6:1, by bisection
-set low 100.0
-set high 3000.0
-for {set step 0} {$step < 50} {incr step} {
-  set width [expr {($low + $high) / 2}]
-  set height [expr {($aspect * ($width + $beside) - $along) / 4}]
-  if {($width - 2 * $margin_x) * ($height - 2 * $margin_y) > $core_needed} {
-    set high $width
-  } else {
-    set low $width
-  }
-}
-set site_width 0.48
-set row_height 3.78
-set core_width [expr {ceil(($width - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil(($core_needed / $core_width) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2, scan twins +%.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, slot %.0f x %.0f um" \
-  $cell_area $scan_area $core_width $core_height $die_width $die_height \
-  [expr {$die_width + $beside}] [expr {4 * $die_height + $along}]]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2 with scan twins +%.0f um2, starting utilization %.3f" \
+  $die_width $die_height $core_width $core_height $cell_area $scan_area \
+  [expr {($cell_area + $scan_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
