@@ -236,3 +236,51 @@ signoff: group-views top-views
 	  TSD_CORNER=$$corner sta -exit scripts/clock_report.tcl > build/clock_$${corner}.log 2>&1 || status=1; \
 	done; \
 	exit $$status
+
+# hand-off views of both levels in build/views/LEVEL: layout, abstract,
+# Liberty per corner, netlist, parasitics, and stand-alone constraints per
+# mode and corner, whose port budgets are plain numbers from the routed database
+VIEWS := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+.PHONY: views picture handoff-check
+
+# $(1) level, $(2) its build folder, $(3) further inputs of its constraints
+define level_views
+$(VIEWS)/$(1)/$(1).gds: $(2)/6_final.gds
+	mkdir -p $$(@D) && cp $$< $$@
+$(VIEWS)/$(1)/$(1).lef: $(2)/$(1).lef
+	mkdir -p $$(@D) && cp $$< $$@
+$(VIEWS)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
+	mkdir -p $$(@D) && cp $$< $$@
+$(VIEWS)/$(1)/$(1).v: $(2)/6_final.v
+	mkdir -p $$(@D) && cp $$< $$@
+$(VIEWS)/$(1)/$(1).spef: $(2)/6_final.spef
+	mkdir -p $$(@D) && cp $$< $$@
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(1),$(2),$(mode),$(corner),$(3)))))
+views: $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).spef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc))
+endef
+
+# $(1) level, $(2) build folder, $(3) mode, $(4) corner, $(5) further inputs
+define handoff_sdc
+$(VIEWS)/$(1)/$(1)_$(3)_$(4).sdc: $(2)/6_final.odb $(2)/6_final.spef constraints/$(1)_$(3).sdc scripts/handoff_sdc.tcl $(5)
+	mkdir -p $(VIEWS)/$(1)/logs
+	env TSD_LEVEL=$(1) TSD_MODE=$(3) TSD_CORNER=$(4) TSD_BUILD=$(2) TSD_SPEF=$(2)/6_final.spef \
+	  TSD_SDC=constraints/$(1)_$(3).sdc TSD_GROUP_VIEWS=$(GROUP) TSD_HANDOFF=$$@ \
+	  $(OPENROAD) -log $(VIEWS)/$(1)/logs/sdc_$(3)_$(4).log scripts/handoff_sdc.tcl
+endef
+
+$(eval $(call level_views,tsd_group,$(GROUP),))
+$(eval $(call level_views,tsd_top,$(TOP),$(GROUP)/tsd_group_slow.lib $(GROUP)/tsd_group_typ.lib $(GROUP)/tsd_group_fast.lib))
+
+# the hand-off constraints timed against the levels' own at both corners
+handoff-check: $(GROUP)/6_final.odb $(GROUP)/6_final.spef $(TOP)/6_final.odb $(TOP)/6_final.spef $(GROUP_VIEWS)
+	scripts/handoff_check.py tsd_group $(GROUP) $(VIEWS)/check/tsd_group
+	scripts/handoff_check.py tsd_top $(TOP) $(VIEWS)/check/tsd_top --group-views $(GROUP)
+
+# the top's picture in the documents
+picture: $(TOP)/6_final.gds
+	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd out=doc/images/tsd_top.png -rd height=640 -r scripts/top_picture.py
