@@ -1,0 +1,257 @@
+===================================
+Parlance-TSD integration notes
+===================================
+
+``tsd_top`` is a hard macro of 1,543 by 8,657 um that fills the read SoC's
+slot between the read channel (west edge) and the formatter (east edge). It
+holds four copies of the group partition ``tsd_group`` (711.84 by
+2,143.26 um) stacked north to south on the west side, group 0 at the north,
+and the 16 skew banks flush with the east edge. The read SoC places two
+instances for the head's 32 channels. Registers, word layouts and the
+command protocol are given in the Parlance-TSD interface manual; this note
+gives what the integrator needs to place, power, clock and time the block.
+
+.. image:: images/tsd_top.png
+
+The picture shows the routed top of run ``top_route_18`` as its north and
+south halves side by side (Metal5 and above hidden), drawn by
+``scripts/top_picture.py`` (``make picture``).
+
+Figures below come from the layout of run ``top_route_18`` (commit ef24d94)
+with the partition of run ``group_route_17`` (commit 9800b06), unless a row
+names another run. The design is not signed off: the open items are listed
+in ``signoff/pending`` and in the README.
+
+Clocks
+======
+
+Every clock enters on Metal3. The port budgets refer to the mean arrival of
+a clock at its registers, so the neighbours must be balanced to the
+insertion in the table. Group clocks reach no register of the top, so at the
+top their budgets count from the ideal edge at the pin, and the partition's
+own tree (about 2.3 ns at the slow corner) is inside the block.
+
+==========  =======  ===========================  ===========================
+clock       period   insertion at slow corner     insertion at fast corner
+==========  =======  ===========================  ===========================
+grp_clk0-3  5.555    2.262 to 2.584 ns (flat)     1.014 to 1.177 ns (flat)
+core_clk    7.518    3.532 to 4.360 ns (flat),    1.591 to 1.971 ns (flat),
+                     mean reference 3.447 /       mean reference 1.573 /
+                     3.813 ns (early / late)      1.739 ns (early / late)
+scan_clk    20.0     mean reference 3.369 /       mean reference 1.542 /
+                     3.726 ns (early / late)      1.705 ns (early / late)
+==========  =======  ===========================  ===========================
+
+The ranges are the earliest and latest register of each clock in flat
+timing of the whole hierarchy (``scripts/clock_report.tcl`` on the routed
+netlists and parasitics of ``top_route_18`` and ``group_route_17``, as run
+by ``make signoff``). The core_clk skew of 0.828 ns at the slow corner is
+over the specification's 0.8 ns and is listed in ``signoff/pending``. The
+mean references are the arrivals at the register that the top's constraints
+pick as nearest the mean, on the final parasitics of ``top_route_18``, as
+written into the hand-off constraints by ``scripts/handoff_sdc.tcl``
+(commit 67da12a). They are the numbers that the hand-off SDC adds to each
+core_clk and scan_clk budget.
+
+Ports and budgets
+=================
+
+Drivers are taken as ``sg13g2_buf_4`` and loads as 15 fF in every mode. In
+shift, every timed input and output has 10.0 ns (max) and 0.0 ns (min)
+against the mean scan_clk arrival.
+
+======================  ==========  ===============  =====================================
+top port                clock       max / min (ns)   reference
+======================  ==========  ===============  =====================================
+grpN_soft, grpN_valid   grp_clkN    2.2 / 0.4 in     ideal edge at the pin
+grpN_lock               none        5.555 bound      asynchronous, no hold check
+rst_n                   none        5.555 bound      asynchronous assert, no removal check
+out_ready, cmd_valid,   core_clk    3.4 / 0.0 in     mean core_clk arrival
+cmd_data
+out_valid, out_data,    core_clk    3.4 / 0.0 out    mean core_clk arrival
+cmd_ready
+scan_in/out 5N to 5N+3  grp_clkN    0.5 / 0.0        ideal edge (function mode only)
+scan_in/out 5N+4, 20-23 core_clk    3.4 / 0.0        mean core_clk arrival
+scan_mode, scan_en      none        static           case analysis in each mode
+======================  ==========  ===============  =====================================
+
+======================  ==========  ===============  =====================================
+partition port          clock       max / min (ns)   reference
+======================  ==========  ===============  =====================================
+grp_soft, grp_valid     grp_clk     2.2 / 0.4 in     mean grp_clk arrival
+grp_lock                none        5.555 bound      asynchronous
+cw_ready                core_clk    4.5 / 0.0 in     mean core_clk arrival
+cw_valid, cw_data,      core_clk    5.0 / 0.0 out    mean core_clk arrival
+lock_sync
+rst_n                   core_clk    3.5 / 0.0 in     mean core_clk arrival
+grp_rst_n               core_clk    3.5 / 0.0 in     ideal edge, 5.555 bound, no hold check
+cfg_*                   core_clk    1.5 / 0.0 in     ideal edge, 5.555 bound, static
+scan_in/out 0-3         grp_clk     2.2 / 0.0        mean grp_clk arrival
+scan_in/out 4           core_clk    2.2 / 0.0        mean core_clk arrival
+======================  ==========  ===============  =====================================
+
+Resets and the restart sequence
+===============================
+
+``rst_n`` asserts asynchronously and is released through the core reset
+synchronizer and pipeline stages along the slot. It resets every domain.
+A group is stopped and restarted by the read channel alone:
+
+1. The read channel drops ``grpN_lock`` at least 16 group-clock cycles
+   before it stops ``grp_clkN``, at any phase.
+2. On the lock fall the group's sequencer takes its tracks out of the
+   release order, asserts the bank writers' reset in the next core cycle and
+   ``grp_rst_n`` one cycle after that. The other groups and the output
+   stream go on.
+3. The read channel restarts ``grp_clkN`` glitch-free and raises the lock.
+4. After ``lock_sync`` has been high for ``LOCK_DELAY`` core cycles
+   (register 0x06, reset 32), the sequencer releases the writers and then
+   ``grp_rst_n``. The group's reset synchronizers release its lanes two or
+   three group-clock cycles later.
+5. The tracks rejoin the release order after confirmation.
+   ``RESTART_LATENCY`` N (register 0x08 + N) then holds the core cycles
+   from the release to the first bank write of a confirmed interval.
+
+The requirement is that the words reach the skew banks again within two
+resync intervals of the release. The bench's sustained workload stops and
+restarts each group three times. At its default seed (2523073144) on commit
+54a61d5 the twelve restarts took (``scripts/restart_figures.py`` on the
+bench log, CSV in ``runs/restart_figures.csv``):
+
+=====  =======  =======  =====================  =================================
+group  restart  at (ns)  latency (core cycles)  share of two resync intervals (%)
+=====  =======  =======  =====================  =================================
+0      1        21001.5  510                    61.5
+0      2        42721.0  523                    63.1
+0      3        61440.9  540                    65.1
+1      1        30331.4  548                    66.0
+1      2        61395.7  497                    59.9
+1      3        70943.6  407                    49.0
+2      1        30556.9  255                    30.8
+2      2        49179.0  199                    24.0
+2      3        74206.4  535                    64.6
+3      1        21430.1  421                    50.8
+3      2        40172.4  193                    23.3
+3      3        52652.3  287                    34.6
+=====  =======  =======  =====================  =================================
+
+The bench's own figure line gives only the worst restart of a run
+(``FIGURE restart_worst_pct 67``), which it rounds to the nearest after
+adding 0.999, so it reads 67 for a worst of 66.0%. The per-restart figures
+are taken from the bench's ``restart of group N`` lines. Over other seeds
+some restarts miss (README, restart row).
+
+Command and output streams
+==========================
+
+Both streams are valid/ready on ``core_clk``: a word moves on a rising edge
+with valid and ready high, and ``out_valid`` stays high with ``out_data``
+unchanged until the word moves. The 16-bit command stream carries register
+packets in band and the 48-bit output stream carries codewords, responses
+and events, each marked by bit 47. ``cmd_ready`` and ``out_valid`` are low
+while the core domain is in reset. The register map and the word layouts
+are in the Parlance-TSD interface manual (Command packets, Registers,
+Output word).
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS`` (1.2 V nominal), which
+also feeds the banks' array supply. The top carries its grid on TopMetal1
+(vertical, 2.2 um straps at 75.6 um) and TopMetal2 (horizontal, 2.2 um at
+75.6 um), and its supply pins are the TopMetal2 straps. Each partition's
+grid is Metal1 rails, Metal4 and Metal5 straps, with its supply pins on
+Metal5, joined to the top's TopMetal1. The static IR-drop budget of 3% per
+rail is split 1% to the partition and 2% to the top, because the two drops
+add.
+
+==========  ========  ================  =====================
+level       budget    worst rail        run
+==========  ========  ================  =====================
+tsd_group   1%        0.245% (2.95 mV)  ``group_signoff_9``
+tsd_top     2%        0.181% (2.18 mV)  ``top_signoff_10``
+==========  ========  ================  =====================
+
+Pins and layers
+===============
+
+Every signal pin of both levels is on Metal3. The top routes signals on
+Metal2 to Metal5, the partition on Metal2 to Metal4 with Metal5 for its
+grid.
+
+=========  ======================================================================
+level      pin sides
+=========  ======================================================================
+tsd_top    west: ``grp_clkN``, ``grpN_soft``, ``grpN_valid``, ``grpN_lock``, each
+           level with its partition. East: each partition's scan pins level with
+           it, and every other pin at the middle of the edge between the banks of
+           tracks 7 and 8.
+tsd_group  west: ``grp_clk``, ``grp_soft`` (each track's six bits at its lane),
+           ``grp_valid``, ``grp_lock``. East: every other pin, the FIFO ports
+           beside their lanes and the shared pins at the middle.
+=========  ======================================================================
+
+Scan
+====
+
+There are 24 chains, each in one clock domain, with ``scan_in[k]`` and
+``scan_out[k]`` at the top. Chains 5N to 5N+4 are in group N's partition,
+chains 20 to 23 in the top. Lengths are those stitched by
+``flow/scan_chains.tcl`` in the placement stages of ``top_route_18`` and
+``group_route_17``.
+
+===========  =========================  ========  =============
+chains       domain in function mode    flops     shifted by
+===========  =========================  ========  =============
+5N to 5N+3   grp_clkN (partition)       1,886 to  scan_clk
+                                        1,888
+5N+4         core_clk (partition)       252       scan_clk
+20 to 23     core_clk (top)             1,592 to  scan_clk
+                                        1,594
+===========  =========================  ========  =============
+
+In shift, ``scan_mode`` and ``scan_en`` are held high, ``grp_clk0-3`` and
+``core_clk`` low, and ``scan_clk`` (20 ns) clocks every domain. Every reset
+leaf then follows ``rst_n``, which must be high while shifting. Each clock
+gate is enabled by ``scan_en``. The scan shift simulation of all 24 chains
+passes on the routed netlists (``scripts/scan_shift_sim.sh``). In function
+mode ``scan_mode``, ``scan_en`` and ``scan_clk`` are held low.
+
+Views
+=====
+
+``make views`` builds every view of both levels into ``build/views/LEVEL``
+from the routed databases, building any stage that is missing:
+
+======================  ==================================================
+file                    content
+======================  ==================================================
+LEVEL.gds               layout (the top with its partitions merged)
+LEVEL.lef               abstract
+LEVEL_slow.lib,         timing model at the slow, typical and fast
+LEVEL_typ.lib,          corners, each written in its own session, with
+LEVEL_fast.lib          arcs to every clock pin for both modes
+LEVEL.v                 final netlist
+LEVEL.spef              parasitics of the final stage
+LEVEL_MODE_CORNER.sdc   stand-alone constraints for func and shift at
+                        slow, typ and fast
+======================  ==================================================
+
+The parasitics are one extraction with the kit's OpenRCX rule set that the
+flow uses (``IHP_rcx_patterns.rules``, one process corner, with the
+sign-off's via resistances). The kit also carries minimum, nominal and
+maximum rule sets for another flow. On the partition of ``group_route_17``
+they give about 2.1 to 2.6 times the capacitance of the flow's set (a net of
+0.153 pF reads 0.314 pF with the minimum set and 0.400 pF with the maximum),
+and setup at the slow corner then reads -3.455 ns, so no corner SPEF is
+written from them.
+
+The project's constraints take their port budgets from the routed database
+at run time. The hand-off SDC holds the same budgets as plain numbers: each
+budget against a reference register has that register's clock arrival at
+the corner added (late for -max, early for -min), and nothing is sourced.
+Because the arrival differs between corners there is one file a corner.
+``make handoff-check`` times both levels' routed databases with the hand-off
+SDC and with the project's own at the slow and fast corners in both modes,
+and fails unless every port's setup and hold slack agrees (run record
+"Hand-off constraints").
