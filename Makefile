@@ -14,7 +14,7 @@ SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 .PHONY: all synth floorplan place abstract group-synth group-floorplan group-place group-abstract \
-  group-cts group-route group-final group-views group-picture top-picture top-synth top-floorplan top-place top-cts top-route top-final top-views ci_place check_floorplan check-group check-top early FORCE
+  group-cts group-route group-final group-views group-picture top-synth top-floorplan top-place top-cts top-route top-final top-views ci_place check_floorplan check-group check-top early FORCE
 
 all: place abstract
 
@@ -73,7 +73,7 @@ $(GROUP)/5_2_route.odb: $(GROUP)/5_1_grt.odb FORCE
 $(GROUP)/6_final.odb: $(GROUP)/5_2_route.odb FORCE
 	$(STAGE) $@ $< $(GROUP_LATE) flow/tsd_group/final.tcl -- \
 	  $(call openroad_stage,$(GROUP),flow/tsd_group/final.tcl,6_final)
-$(GROUP)/6_final.def $(GROUP)/6_final.v $(GROUP)/6_final.spef: $(GROUP)/6_final.odb
+$(GROUP)/6_final.def $(GROUP)/6_final.v $(GROUP)/6_final.spef $(GROUP)/6_final_slow.spef $(GROUP)/6_final_fast.spef: $(GROUP)/6_final.odb
 
 $(GROUP)/6_final.gds: $(GROUP)/6_final.odb FORCE
 	$(STAGE) $@ $< flow/gds.sh -- flow/gds.sh $(GROUP) tsd_group
@@ -151,7 +151,7 @@ $(1)/5_3_eco.odb: $(1)/5_2_route.odb FORCE
 $(1)/6_final.odb: $(1)/5_3_eco.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/final.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/final.tcl,6_final)
-$(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb
+$(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef $(1)/6_final_slow.spef $(1)/6_final_fast.spef: $(1)/6_final.odb
 
 $(1)/6_final.gds: $(1)/6_final.odb $(GROUP)/6_final.gds FORCE
 	$(STAGE) $$@ $$< $(GROUP)/tsd_group.lef $(GROUP)/6_final.gds flow/tsd_top/gds.sh -- \
@@ -167,11 +167,6 @@ top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-eco: $(TOP)/5_3_eco.odb
-
-# the top's picture in the documents, from its routed GDS
-top-picture: $(TOP)/6_final.gds
-	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  -rd out=doc/images/tsd_top.png -rd width=160 -r scripts/layout_picture.py
 
 # top hand-off: layout, abstract, timing views, netlist, parasitics and both modes' constraints
 TOP_HANDOFF := $(TOP)/tsd_top.lef $(TOP)/tsd_top_slow.lib $(TOP)/tsd_top_typ.lib $(TOP)/tsd_top_fast.lib
@@ -253,19 +248,26 @@ $(VIEWS)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
 	mkdir -p $$(@D) && cp $$< $$@
 $(VIEWS)/$(1)/$(1).v: $(2)/6_final.v
 	mkdir -p $$(@D) && cp $$< $$@
-$(VIEWS)/$(1)/$(1).spef: $(2)/6_final.spef
+$(VIEWS)/$(1)/$(1)_typ.spef: $(2)/6_final.spef
+	mkdir -p $$(@D) && cp $$< $$@
+$(VIEWS)/$(1)/$(1)_slow.spef: $(2)/6_final_slow.spef
+	mkdir -p $$(@D) && cp $$< $$@
+$(VIEWS)/$(1)/$(1)_fast.spef: $(2)/6_final_fast.spef
 	mkdir -p $$(@D) && cp $$< $$@
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(1),$(2),$(mode),$(corner),$(3)))))
-views: $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).spef \
+views: $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc))
 endef
 
+corner_spef = $(if $(filter typ,$(1)),6_final.spef,6_final_$(1).spef)
+
 # $(1) level, $(2) build folder, $(3) mode, $(4) corner, $(5) further inputs
 define handoff_sdc
-$(VIEWS)/$(1)/$(1)_$(3)_$(4).sdc: $(2)/6_final.odb $(2)/6_final.spef constraints/$(1)_$(3).sdc scripts/handoff_sdc.tcl $(5)
+$(VIEWS)/$(1)/$(1)_$(3)_$(4).sdc: $(2)/6_final.odb $(2)/$(call corner_spef,$(4)) constraints/$(1)_$(3).sdc scripts/handoff_sdc.tcl $(5)
 	mkdir -p $(VIEWS)/$(1)/logs
-	env TSD_LEVEL=$(1) TSD_MODE=$(3) TSD_CORNER=$(4) TSD_BUILD=$(2) TSD_SPEF=$(2)/6_final.spef \
+	env TSD_LEVEL=$(1) TSD_MODE=$(3) TSD_CORNER=$(4) TSD_BUILD=$(2) TSD_SPEF=$(2)/$(call corner_spef,$(4)) \
 	  TSD_SDC=constraints/$(1)_$(3).sdc TSD_GROUP_VIEWS=$(GROUP) TSD_HANDOFF=$$@ \
 	  $(OPENROAD) -log $(VIEWS)/$(1)/logs/sdc_$(3)_$(4).log scripts/handoff_sdc.tcl
 endef

@@ -232,19 +232,23 @@ LEVEL_slow.lib,         timing model at the slow, typical and fast
 LEVEL_typ.lib,          corners, each written in its own session, with
 LEVEL_fast.lib          arcs to every clock pin for both modes
 LEVEL.v                 final netlist
-LEVEL.spef              parasitics of the final stage
+LEVEL_slow.spef,        parasitics of the final stage at the slow,
+LEVEL_typ.spef,         typical and fast corners
+LEVEL_fast.spef
 LEVEL_MODE_CORNER.sdc   stand-alone constraints for func and shift at
                         slow, typ and fast
 ======================  ==================================================
 
-The parasitics are one extraction with the kit's OpenRCX rule set that the
-flow uses (``IHP_rcx_patterns.rules``, one process corner, with the
-sign-off's via resistances). The kit also carries minimum, nominal and
+The parasitics come from one extraction with the kit's OpenRCX rule set that
+the flow uses (``IHP_rcx_patterns.rules``, with the sign-off's via
+resistances). That set is nominal only, so the slow and fast files take its
+capacitance times 1.12 and 0.88, which is how the sign-off derives its
+corners from the same rules. The kit also carries minimum, nominal and
 maximum rule sets for another flow. On the partition of ``group_route_17``
 they give about 2.1 to 2.6 times the capacitance of the flow's set (a net of
 0.153 pF reads 0.314 pF with the minimum set and 0.400 pF with the maximum),
-and setup at the slow corner then reads -3.455 ns, so no corner SPEF is
-written from them.
+and setup at the slow corner then reads -3.455 ns, so no file is written
+from them.
 
 The project's constraints take their port budgets from the routed database
 at run time. The hand-off SDC holds the same budgets as plain numbers: each

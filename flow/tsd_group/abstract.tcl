@@ -25,7 +25,7 @@ read_sdc constraints/tsd_group_func.sdc
 unset_case_analysis [get_ports {scan_mode scan_en}]
 create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+read_spef $build/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $corner]
 
 write_timing_model -library_name tsd_group_$corner -cell_name tsd_group $build/tsd_group_$corner.lib
 if {$corner eq "typ"} {

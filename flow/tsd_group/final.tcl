@@ -18,6 +18,13 @@ foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+
+# Corner parasitics as the sign-off takes them from the same rules: the
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one.
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $build/6_final_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $build/6_final_fast.spef
 read_spef $build/6_final.spef
 
 report_design_area
