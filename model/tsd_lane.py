@@ -60,6 +60,8 @@ class Slot:
         self.writing_interval = interval
         self.written = set()
         self.row_hit = False
+        self.discarded = False
+        self.removed = None
         self.parity_errors = 0
         self.confirmed = False
         self.misses = 0
@@ -74,7 +76,7 @@ class Slot:
 
 class Lane:
     def __init__(self, threshold=320, slip_penalty=32, miss_limit=2, num_phases=7, depth=3,
-                 recentre=True, bad_rule="overwrite", parity_limit=None):
+                 recentre=True, bad_rule="yield", parity_limit=None):
         assert num_phases % 2 == 1
         self.threshold = threshold
         self.penalty = slip_penalty
@@ -92,10 +94,12 @@ class Lane:
         self.cost = []
         self.flush_point = 0
         self.slots = [None, None]
+        self.last = [None, None]
         self.held = [0, 0]
         self.rows = [None, None]
         self.resume = 0
         self.pending = []
+        self.waiting = []
         self.words = []
         self.events = []
 
@@ -107,6 +111,9 @@ class Lane:
 
     def flush(self):
         self.flush_point = len(self.soft)
+        for slot in self.slots:
+            if slot is not None:
+                slot.removed = self.flush_point
         self.slots = [None, None]
         self.held = [0, 0]
         self.resume = 0
@@ -145,6 +152,7 @@ class Lane:
 
         if not any(slot is not None and slot.confirmed for slot in self.slots):
             self.acquire(t)
+        self.settle(t)
 
     # acquisition
     def acquire(self, t):
@@ -166,26 +174,35 @@ class Lane:
             # a candidate that failed its check holds its slot and blocks
             # displacement until the design's check
             free = [number for number in (0, 1) if self.slots[number] is None and self.held[number] <= t]
-            # a near hit on the bank row of a candidate's first interval may
-            # only take that candidate's slot
             rivals = [number for number in (0, 1) if number not in free]
             same_row = [number for number in rivals if self.rows[number] == index & 0xF]
-            if score < self.threshold and same_row:
-                free = []
-                rivals = same_row
-            number = free[0] if free else None
+            number = None
+            if self.bad_rule == "yield":
+                # a hit on the bank row of a candidate's first interval takes
+                # that candidate's slot if it scores higher, else opens as usual
+                if same_row and max(self.held) <= t:
+                    number = self.displaced(index, score, same_row)
+                if number is None:
+                    number = free[0] if free else None
+            else:
+                # earlier rule: a near hit on that row may only take that slot
+                if score < self.threshold and same_row:
+                    free = []
+                    rivals = same_row
+                number = free[0] if free else None
             if number is None and max(self.held) <= t:
                 number = self.displaced(index, score, rivals)
-                if number is not None:
-                    self.slots[number] = None
-                    self.events.append(("drop", t, number, "displaced"))
-                    self.discard(number, t)
+            if number is not None and self.slots[number] is not None:
+                self.remove(number, t, t)
+                self.events.append(("drop", t, number, "displaced"))
+                self.discard(number, t)
             if number is None:
                 self.events.append(("busy", t, hit))
                 continue
             slot = Slot(number, hit, index, self.num_phases)
             slot.score = score
             self.slots[number] = slot
+            self.last[number] = slot
             self.rows[number] = index & 0xF
             self.events.append(("open", t, number, hit, index))
             for position in range(max(hit - self.half, 0), t + 1):
@@ -200,6 +217,10 @@ class Lane:
                 continue
             return slot.number if score > slot.score else None
         return None
+
+    def remove(self, number, t, until):
+        self.slots[number].removed = until
+        self.slots[number] = None
 
     def discard(self, number, t):
         # words the design has not written yet; slot 1 waits a bit behind slot 0
@@ -320,10 +341,39 @@ class Lane:
         slot.parity_errors += word.parity_error
         self.words.append(word)
         slot.written.add(codeword)
+        if self.bad_rule == "yield":
+            older = self.last[1 - slot.number]
+            if (older is not None and older.hit < slot.hit and not slot.confirmed
+                    and (older.removed is None or older.removed > t + CUT_DELAY)
+                    and (older.first_interval & 15) == (slot.first_interval & 15)):
+                self.waiting.append((word, slot, older))
+            return
         other = self.slots[1 - slot.number]
         if other is not None and (interval & 15) == (other.writing_interval & 15):
             if self.bad_rule == "row" or codeword in other.written:
                 other.row_hit = True
+
+    # The design holds a word of the newer of two candidates on one row off
+    # the FIFO while the older one may still pass its check, that is until
+    # its next mark has passed at no offset at seven eighths of the
+    # threshold, or it leaves its slot. It decides as the word would be written.
+    def settle(self, t):
+        near = self.threshold - (self.threshold >> 3)
+        keep = []
+        for word, slot, older in self.waiting:
+            written = word.time + CUT_DELAY
+            if written > t:
+                keep.append((word, slot, older))
+                continue
+            last_mark = older.base + older.centre + self.half + INTERVAL_BITS + 23
+            missing = (last_mark + 1 <= written
+                       and all(self.score[last_mark - state] < near for state in range(self.num_phases)))
+            live = older.removed is None or older.removed > written
+            if live and not missing and word in self.words:
+                self.words.remove(word)
+                slot.discarded = True
+                self.events.append(("held off", written, slot.number, word.interval, word.codeword))
+        self.waiting = keep
 
     def resync(self, slot, cut, offset, start, t):
         field = [self.hard_at(position) for position in range(start + 24, start + 33)]
@@ -343,7 +393,7 @@ class Lane:
         if self.parity_limit is not None and slot.parity_errors >= self.parity_limit:
             moved = True
         if passed:
-            status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT if moved else STATUS_CLEAN
+            status = STATUS_BAD if slot.row_hit or slot.discarded else STATUS_SUSPECT if moved else STATUS_CLEAN
             slot.misses = 0
             if not slot.confirmed:
                 slot.confirmed = True
@@ -351,7 +401,7 @@ class Lane:
                 self.close_other(slot, t)
         elif not slot.confirmed:
             self.events.append(("drop", t, slot.number, "check"))
-            self.slots[slot.number] = None
+            self.remove(slot.number, t, t + CUT_DELAY + 1)
             self.held[slot.number] = t + CUT_DELAY + 1
             return
         else:
@@ -360,12 +410,13 @@ class Lane:
             self.events.append(("miss", t, slot.number, expected))
             if slot.misses >= self.miss_limit:
                 self.events.append(("drop", t, slot.number, "missed marks"))
-                self.slots[slot.number] = None
+                self.remove(slot.number, t, t + CUT_DELAY + 1)
                 self.resume = t + CUT_DELAY + 1
                 return
         slot.status = status
         slot.last_mark = offset
         slot.row_hit = False
+        slot.discarded = False
         slot.parity_errors = 0
         slot.written = set()
         slot.writing_interval = expected
@@ -377,7 +428,7 @@ class Lane:
         self.pending = []
         if other is None:
             return
-        self.slots[other.number] = None
+        self.remove(other.number, t, t + CUT_DELAY)
         self.events.append(("drop", t, other.number, "other confirmed"))
         self.words = [word for word in self.words if not (word.time == t and word.slot == other.number)]
 

@@ -10,7 +10,6 @@ module tsd_lane #(
   input  logic [9:0]  threshold,
   input  logic [5:0]  penalty,
   input  logic [1:0]  miss_limit,
-  input  logic        full,
   output logic        write,
   output logic [49:0] write_data
 );
@@ -107,6 +106,7 @@ module tsd_lane #(
   logic [1:0]                 checking;
   logic [1:0]                 confirm;
   logic [1:0]                 open;
+  logic                       newest;
   logic [7:0]                 open_interval;
   logic [NUM_PHASES-1:0][9:0] open_metric;
 
@@ -117,7 +117,6 @@ module tsd_lane #(
     .rst_n           (rst_n),
     .flush           (flush),
     .field           (history[11:2]),
-    .mark_hit        (mark_hit),
     .mark_near       (mark_near),
     .mark_margin     (mark_margin),
     .mark_cost       (mark_cost),
@@ -128,6 +127,7 @@ module tsd_lane #(
     .confirmed       (|confirmed),
     .next_confirmed  (|next_confirmed),
     .open            (open),
+    .newest          (newest),
     .open_interval   (open_interval),
     .open_metric     (open_metric)
   );
@@ -137,10 +137,19 @@ module tsd_lane #(
   logic [1:0]        accept;
   logic [1:0]        word_valid;
   logic [1:0][49:0]  word;
-  logic              written;
+  logic [1:0]        active;
+  logic [1:0][3:0]   row;
+  logic [1:0]        missing;
+  logic [1:0]        yielding;
 
   assign close[1] = confirm[0];
   assign close[0] = confirm[1] & ~confirm[0];
+
+  // The newer of two candidates on one bank row writes nothing while the
+  // older one can still pass its check, so it never overwrites the older
+  // one's words. The older one's next mark, once passed at no offset, ends it.
+  assign yielding[0] = newest == 1'b0 & active[1] & ~confirmed[1] & ~missing[1] & row[1] == row[0];
+  assign yielding[1] = newest == 1'b1 & active[0] & ~confirmed[0] & ~missing[0] & row[0] == row[1];
 
   for (genvar s = 0; s < 2; s++) begin : gen_slot
     tsd_slot #(
@@ -162,11 +171,12 @@ module tsd_lane #(
       .open_interval  (open_interval),
       .open_metric    (open_metric),
       .close          (close[s]),
-      .other_written  (written && accept[1-s]),
-      .other_row      (word[1-s][43:40]),
-      .other_codeword (word[1-s][39:36]),
+      .yielding       (yielding[s]),
       .accept         (accept[s]),
+      .active         (active[s]),
       .confirmed      (confirmed[s]),
+      .row            (row[s]),
+      .missing        (missing[s]),
       .next_active    (next_active[s]),
       .next_confirmed (next_confirmed[s]),
       .checking       (checking[s]),
@@ -181,6 +191,5 @@ module tsd_lane #(
   assign accept[1]  = word_valid[1] & ~word_valid[0];
   assign write      = advance & (|word_valid);
   assign write_data = word_valid[0] ? word[0] : word[1];
-  assign written    = ~full;
 
 endmodule

@@ -17,11 +17,12 @@ module tsd_slot #(
   input  logic [7:0]                 open_interval,
   input  logic [NUM_PHASES-1:0][9:0] open_metric,
   input  logic                       close,
-  input  logic                       other_written,
-  input  logic [3:0]                 other_row,
-  input  logic [3:0]                 other_codeword,
+  input  logic                       yielding,
   input  logic                       accept,
+  output logic                       active,
   output logic                       confirmed,
+  output logic [3:0]                 row,
+  output logic                       missing,
   output logic                       next_active,
   output logic                       next_confirmed,
   output logic                       checking,
@@ -42,7 +43,6 @@ module tsd_slot #(
   localparam logic [1:0] STATUS_CLEAN   = 2'b10;
   localparam logic [1:0] STATUS_SUSPECT = 2'b11;
 
-  logic active;
   logic running;
 
   // A slot that opens while active drops its candidate in that cycle, so
@@ -285,8 +285,7 @@ module tsd_slot #(
 
   // close status of the previous interval, carried by codeword 0
   logic [1:0] status;
-  logic [3:0] row;
-  logic       row_hit;
+  logic       discarded;
   logic [3:0] last_mark;
   logic [1:0] misses;
 
@@ -310,7 +309,7 @@ module tsd_slot #(
     .open         (open),
     .recentre     (recentre),
     .shift        (shift),
-    .drop         (stop | open),
+    .drop         (stop | open | discard),
     .accept       (accept),
     .index        (index),
     .index_even   (index_even),
@@ -318,7 +317,11 @@ module tsd_slot #(
     .word         (word)
   );
 
-  assign word_valid = pending & ~close & ~open;
+  // a word held off the row of the older candidate is lost, and its interval closes bad
+  logic discard;
+
+  assign discard    = pending & yielding;
+  assign word_valid = pending & ~close & ~open & ~yielding;
 
   // resync check: score at the traced offset, index parity, index one past the last
   logic passed_here;
@@ -398,7 +401,7 @@ module tsd_slot #(
     end else if (check && check_opening) begin
       last_mark <= state;
     end else if (survive) begin
-      if (row_hit) begin
+      if (discarded) begin
         status <= STATUS_BAD;
       end else if (!check_good || check_weak || state != last_mark) begin
         status <= STATUS_SUSPECT;
@@ -411,29 +414,24 @@ module tsd_slot #(
     end
   end
 
-  // a word of the other slot at an address this slot has written in the interval
-  logic       written_any;
-  logic [3:0] written_last;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written_any  <= 1'b0;
-      written_last <= '0;
+      discarded <= 1'b0;
     end else if (open || survive) begin
-      written_any  <= 1'b0;
-    end else if (cut_word) begin
-      written_any  <= 1'b1;
-      written_last <= 4'(cut_slot - 5'd1);
+      discarded <= 1'b0;
+    end else if (discard) begin
+      discarded <= 1'b1;
     end
   end
 
+  // the next mark reached seven eighths of the threshold at no offset, so the check will fail
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_hit <= 1'b0;
-    end else if (open || survive) begin
-      row_hit <= 1'b0;
-    end else if (other_written && other_row == row && written_any && other_codeword <= written_last) begin
-      row_hit <= 1'b1;
+      missing <= 1'b0;
+    end else if (open) begin
+      missing <= 1'b0;
+    end else if (kind == KIND_MARK && walker[LAST] && slot_index == 5'd0) begin
+      missing <= ~(|near[LAST-1:0]) & ~mark_near;
     end
   end
 
