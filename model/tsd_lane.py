@@ -62,6 +62,7 @@ class Slot:
         self.row_hit = False
         self.discarded = False
         self.removed = None
+        self.deadline = None
         self.parity_errors = 0
         self.confirmed = False
         self.misses = 0
@@ -100,6 +101,7 @@ class Lane:
         self.resume = 0
         self.pending = []
         self.waiting = []
+        self.holding = []
         self.words = []
         self.events = []
 
@@ -342,38 +344,67 @@ class Lane:
         self.words.append(word)
         slot.written.add(codeword)
         if self.bad_rule == "yield":
-            older = self.last[1 - slot.number]
-            if (older is not None and older.hit < slot.hit and not slot.confirmed
-                    and (older.removed is None or older.removed > t + CUT_DELAY)
-                    and (older.first_interval & 15) == (slot.first_interval & 15)):
-                self.waiting.append((word, slot, older))
+            self.waiting.append((word, slot, self.last[1 - slot.number]))
             return
         other = self.slots[1 - slot.number]
         if other is not None and (interval & 15) == (other.writing_interval & 15):
             if self.bad_rule == "row" or codeword in other.written:
                 other.row_hit = True
 
-    # The design holds a word of the newer of two candidates on one row off
-    # the FIFO while the older one may still pass its check, that is until
-    # its next mark has passed at no offset at seven eighths of the
-    # threshold, or it leaves its slot. It decides as the word would be written.
-    def settle(self, t):
+    # The design sends a word of the newer of two candidates on one row to
+    # its hold buffer while the older one may still pass its check, that is
+    # until the older one's next mark has passed under seven eighths of the
+    # threshold at every offset, or it leaves its slot. Once released, held
+    # words drain one a bit on bits without a direct write, and later words of
+    # that candidate follow them. The buffer serves one candidate at a time.
+    def missing(self, older, at):
+        if older.removed is not None and older.removed <= at:
+            return True
         near = self.threshold - (self.threshold >> 3)
+        last_mark = older.base + older.centre + self.half + INTERVAL_BITS + 23
+        return last_mark + 1 <= at and all(self.score[last_mark - state] < near for state in range(self.num_phases))
+
+    def yields(self, slot, older, at):
+        return (older is not None and older.hit < slot.hit and not slot.confirmed
+                and (older.first_interval & 15) == (slot.first_interval & 15)
+                and not self.missing(older, at))
+
+    def settle(self, t):
         keep = []
         for word, slot, older in self.waiting:
             written = word.time + CUT_DELAY
             if written > t:
                 keep.append((word, slot, older))
                 continue
-            last_mark = older.base + older.centre + self.half + INTERVAL_BITS + 23
-            missing = (last_mark + 1 <= written
-                       and all(self.score[last_mark - state] < near for state in range(self.num_phases)))
-            live = older.removed is None or older.removed > written
-            if live and not missing and word in self.words:
-                self.words.remove(word)
+            owner = self.holding[0][1] if self.holding else None
+            if owner is not slot and not self.yields(slot, older, written):
+                continue
+            self.words.remove(word)
+            if owner is None or owner is slot:
+                self.holding.append((word, slot, older))
+                self.events.append(("held", written, slot.number, word.interval, word.codeword))
+            else:
                 slot.discarded = True
-                self.events.append(("held off", written, slot.number, word.interval, word.codeword))
+                self.events.append(("lost", written, slot.number, word.interval, word.codeword))
         self.waiting = keep
+
+        if not self.holding:
+            return
+        word, slot, older = self.holding[0]
+        if slot.removed is not None and slot.removed <= t:
+            self.holding = []
+            return
+        if slot.deadline is not None and slot.deadline <= t:
+            # not drained by the candidate's check, so the interval closes bad
+            self.holding = []
+            slot.status = STATUS_BAD
+            self.events.append(("late", t, slot.number))
+            return
+        direct = any(other.time + CUT_DELAY == t for other in self.words[-2:])
+        if self.missing(older, t) and not direct:
+            self.holding.pop(0)
+            word.time = t - CUT_DELAY
+            self.words.append(word)
 
     def resync(self, slot, cut, offset, start, t):
         field = [self.hard_at(position) for position in range(start + 24, start + 33)]
@@ -392,6 +423,8 @@ class Lane:
         moved = offset != slot.last_mark or not strong
         if self.parity_limit is not None and slot.parity_errors >= self.parity_limit:
             moved = True
+        if slot.deadline is None:
+            slot.deadline = t + CUT_DELAY
         if passed:
             status = STATUS_BAD if slot.row_hit or slot.discarded else STATUS_SUSPECT if moved else STATUS_CLEAN
             slot.misses = 0

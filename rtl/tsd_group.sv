@@ -56,6 +56,7 @@ module tsd_group #(
   for (genvar t = 0; t < 4; t++) begin : gen_track
     logic        write;
     logic [49:0] write_data;
+    logic        full;
 
     tsd_lane #(
       .NUM_PHASES (NUM_PHASES)
@@ -69,6 +70,7 @@ module tsd_group #(
       .threshold  (cfg_threshold),
       .penalty    (cfg_slip_penalty),
       .miss_limit (cfg_miss_limit),
+      .full       (full),
       .write      (write),
       .write_data (write_data)
     );
@@ -78,6 +80,7 @@ module tsd_group #(
       .write_rst_n (group_rst_n),
       .write       (write),
       .write_data  (write_data),
+      .full        (full),
       .read_clk    (read_clk),
       .read_rst_n  (read_rst_n),
       .ready       (cw_ready[t]),

@@ -17,7 +17,8 @@ module tsd_slot #(
   input  logic [7:0]                 open_interval,
   input  logic [NUM_PHASES-1:0][9:0] open_metric,
   input  logic                       close,
-  input  logic                       yielding,
+  input  logic                       lost,
+  input  logic                       late,
   input  logic                       accept,
   output logic                       active,
   output logic                       confirmed,
@@ -26,6 +27,7 @@ module tsd_slot #(
   output logic                       next_active,
   output logic                       next_confirmed,
   output logic                       checking,
+  output logic                       checked,
   output logic                       confirm,
   output logic                       word_valid,
   output logic [49:0]                word
@@ -309,7 +311,7 @@ module tsd_slot #(
     .open         (open),
     .recentre     (recentre),
     .shift        (shift),
-    .drop         (stop | open | discard),
+    .drop         (stop | open),
     .accept       (accept),
     .index        (index),
     .index_even   (index_even),
@@ -317,11 +319,7 @@ module tsd_slot #(
     .word         (word)
   );
 
-  // a word held off the row of the older candidate is lost, and its interval closes bad
-  logic discard;
-
-  assign discard    = pending & yielding;
-  assign word_valid = pending & ~close & ~open & ~yielding;
+  assign word_valid = pending & ~close & ~open;
 
   // resync check: score at the traced offset, index parity, index one past the last
   logic passed_here;
@@ -361,6 +359,7 @@ module tsd_slot #(
   assign survive  = check && !check_opening && !close && (check_good || (confirmed && misses + 2'd1 < limit));
   assign drop     = check && !check_opening && !check_good && !(confirmed && misses + 2'd1 < limit);
   assign confirm  = check && !check_opening && check_good && !confirmed;
+  assign checked  = check && !check_opening;
   assign shift    = 4'(state) - 4'(HALF);
   assign recentre = survive && check_good && shift != 4'sd0;
 
@@ -401,7 +400,7 @@ module tsd_slot #(
     end else if (check && check_opening) begin
       last_mark <= state;
     end else if (survive) begin
-      if (discarded) begin
+      if (discarded || late) begin
         status <= STATUS_BAD;
       end else if (!check_good || check_weak || state != last_mark) begin
         status <= STATUS_SUSPECT;
@@ -419,7 +418,7 @@ module tsd_slot #(
       discarded <= 1'b0;
     end else if (open || survive) begin
       discarded <= 1'b0;
-    end else if (discard) begin
+    end else if (lost) begin
       discarded <= 1'b1;
     end
   end

@@ -3,6 +3,7 @@ module tsd_track_fifo (
   input  logic        write_rst_n,
   input  logic        write,
   input  logic [49:0] write_data,
+  output logic        full,
   input  logic        read_clk,
   input  logic        read_rst_n,
   input  logic        ready,
@@ -16,7 +17,6 @@ module tsd_track_fifo (
   logic [2:0] write_gray;
   logic [2:0] read_gray;
   logic [2:0] read_gray_sync;
-  logic       full;
   logic       push;
 
   assign full = write_gray == {~read_gray_sync[2:1], read_gray_sync[0]};
