@@ -171,15 +171,22 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        slot of the lower-scoring candidate if it scores higher, the older
        one on a tie, but never that of a candidate whose next mark it may
        be. This replaces the near candidate's give-way. No candidate is
-       displaced while a mark check is under way. A near hit whose index
-       lies on the bank row of an open candidate's interval may only take
-       that candidate's slot, under the same score test, so its words never
-       close the candidate's first interval bad. Full hits are not
-       restricted, because a planted false mark can lie on the true row.
-     - ``test=restart`` over seeds 1 to 100, ``test=slow``,
-       ``test=workload`` and ``test=allstop``. A full false hit that opens
-       after the true candidate on its row still closes the true first
-       interval bad, and the restart then lands an interval late.
+       displaced while a mark check is under way. A hit whose index lies
+       on the bank row of an open candidate's interval takes that
+       candidate's slot if it scores higher, and otherwise opens as usual.
+       While two unconfirmed candidates share a row, the newer one's words
+       wait in the lane's hold buffer until the older one's next mark has
+       passed under seven eighths of the threshold at every offset or the
+       older one leaves its slot, and they are thrown away if it confirms.
+       Words still held at the newer one's check close its interval bad.
+     - ``test=restart`` over seeds 1 to 200, ``test=workload`` over seeds
+       1 to 80, ``test=slips`` over seeds 1 to 20, and every default run of
+       the bench (the restart sweep record of the hold buffer). Restart
+       seeds 38 and 54 and workload seed 24, the misses of a full false hit
+       after the true candidate on its row, pass. In the default runs only
+       slot 1 fills the buffer, and no interval closes bad through a lost
+       or late word (both are listed as not covered), so the bad close of
+       a buffer not drained by the newer candidate's check is not tested.
    * - 12
      - Under a join test of ``ri - 1``, a track that lags the first-read
        track by more than about one interval never joins while the stream
