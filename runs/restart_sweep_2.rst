@@ -1,0 +1,100 @@
+Restart sweep of the hold buffer
+================================
+
+At commit 54a61d5 the bench's restart run missed the bound of two resync
+intervals at seeds 38 and 54 (115.4%, 114.8%) and the workload run at seed
+24 (106.6%). In each, a full false hit in random data opened a second
+candidate in the other slot of the lane after the true one, on the same bank
+row, and its words overwrote the true candidate's first interval. That
+interval then closed bad and the restart landed an interval late.
+
+The first attempt (commit 9e7fe49) let the newer of two unconfirmed
+candidates on one row write none of its words until the older one's next
+mark was found missing. It fixed the three seeds but failed ``test=slips``
+at its default seed (916 core cycles, 110.5%). There a planted false mark
+opens first on the true row, and the true candidate's first words are cut
+before the false candidate's next mark has passed, so they were dropped and
+the true first interval closed bad.
+
+The second attempt (commit fb6aaea) keeps those words in a 16-word hold
+buffer per lane and drains them to the FIFO once the older candidate's next
+mark has passed under seven eighths of the threshold at every offset, or
+the older candidate leaves its slot. They are thrown away if the older one
+confirms, and words still held at the newer one's first check close its
+interval bad. The acquisition rule of the first attempt is kept: a hit on an
+open candidate's row takes that candidate's slot if it scores higher, and
+otherwise opens as usual.
+
+How it was run
+--------------
+
+Each bench was built with
+``signoff run signoff/tsd_top.toml --only lock,design,bench --out build/X``
+(``base`` at commit 54a61d5, ``fix1`` at 9e7fe49, ``fix2`` at fb6aaea) and
+swept from the repository root with
+``scripts/restart_sweep.sh build/X/bench/obj/bench TEST FIRST LAST JOBS``,
+two or three runs at a time. A run counts as a miss when it lacks its pass
+line, whatever failed. The figure is the worst restart latency of the run in
+percent of two resync intervals.
+
+=======================  ================  ================  ================
+sweep                    commit 54a61d5    attempt 1         attempt 2
+=======================  ================  ================  ================
+bench default runs       19 of 19 pass     18 of 19 pass     19 of 19 pass
+restart, seeds 1 to 200  4 misses          47 misses         3 misses
+  over the bound         2 (115.4%)        44 (111.2%)       0
+  worst passing run      66.6%             66.6%             66.6%
+workload, seeds 1 to 80  1 miss (106.6%)   0 misses          0 misses
+  worst passing run      66.8%             66.8%             66.8%
+slips, seeds 1 to 20     0 misses          11 misses         0 misses
+  worst                  65.0%             111.9%            65.0%
+=======================  ================  ================  ================
+
+Restart seeds 38 and 54 and workload seed 24 pass with the hold buffer
+(66.5%, 66.5%, 66.6%). Under the first attempt the 44 runs over the bound
+read 110 to 112%, the slips case at other seeds (``test=slips`` failed its
+default run at 110.5%).
+
+Misses left
+-----------
+
+The three misses of attempt 2 are all the bench's check of the
+RESTART_LATENCY register against the latency that the stream gives, with
+the restart itself inside the bound::
+
+  restart 63   69432.5 ns ERROR RESTART_LATENCY of group 1 reads 726 core cycles, the stream gives 500
+  restart 109  63072.3 ns ERROR RESTART_LATENCY of group 3 reads 689 core cycles, the stream gives 511
+  restart 146  33496.4 ns ERROR RESTART_LATENCY of group 3 reads 829 core cycles, the stream gives 531
+
+Seeds 109 and 146 fail the same way at commit 54a61d5 and under attempt 1,
+so they do not come from the hold buffer. They were not traced.
+
+Seed 63 passes at commit 54a61d5 (507 core cycles, 61.1%) and fails under
+both attempts (726, 87.5%). The group restarts there with a false mark
+planted ahead of the true one, and the latency grows by 219 core cycles,
+about 300 bits, less than an interval. The likely cause, not yet traced in
+the RTL, is that the planted mark lies on the true row and opens first, so
+the true candidate's words wait in the hold buffer until the planted mark's
+next mark has passed. Its first bank write, which the register times, then
+comes later than the stream's estimate, which takes the write as the word
+is cut. The restart still completes inside the bound, but by this reading
+the register reports a later figure for every such restart, and the bench
+check fails whenever the hold is longer than its tolerance.
+
+Synthesis and sign-off
+----------------------
+
+``make group-synth`` at commit fb6aaea gives 66,721 cells against 58,095
+before (8,626 more, about 2,150 a lane: 640 entry flops, 16 clock gates,
+the 16-to-1 read multiplexer and the pointers). The area is 1,011,759 um²,
+of which 50.3% is sequential. This is over the partition's cell bound by
+more again, and it raises the utilization of the frozen outline (711.84 by
+2,143.26 um) from about 58% to about 66%. No placement was run on it.
+
+``signoff run signoff/tsd_group.toml --only lock,design,bench,coverage --out
+build/fn_group`` reads SIGNOFF PARTIAL: design, bench (16 of 16) and coverage
+(3 of 3) pass, lock is not applicable. Coverage lists two new points as not
+covered: the hold buffer taking a word of slot 0 (only slot 1 is ever the
+newer candidate in the default runs), and the bad close of a lost or late
+word. Timing of the new paths, the mutants and the gate simulation were not
+run.
