@@ -183,7 +183,10 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        1 to 80, ``test=slips`` over seeds 1 to 20, and every default run of
        the bench (the restart sweep record of the hold buffer). Restart
        seeds 38 and 54 and workload seed 24, the misses of a full false hit
-       after the true candidate on its row, pass. In the default runs only
+       after the true candidate on its row, pass. Restart seeds 63, 109
+       and 146 fail the bench's check of RESTART_LATENCY against the
+       stream inside the bound, 109 and 146 also before the change, and 63
+       from a first bank write delayed by the hold. In the default runs only
        slot 1 fills the buffer, and no interval closes bad through a lost
        or late word (both are listed as not covered), so the bad close of
        a buffer not drained by the newer candidate's check is not tested.
