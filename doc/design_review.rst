@@ -185,8 +185,11 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        seeds 38 and 54 and workload seed 24, the misses of a full false hit
        after the true candidate on its row, pass. Restart seeds 63, 109
        and 146 fail the bench's check of RESTART_LATENCY against the
-       stream inside the bound, 109 and 146 also before the change, and 63
-       from a first bank write delayed by the hold. In the default runs only
+       stream inside the bound (109 and 146 also before the change): a
+       false candidate's interval written alongside the true one pushes
+       the true interval's first write out of the bank writer's record of
+       two, so the register times it from a later write. In the default
+       runs only
        slot 1 fills the buffer, and no interval closes bad through a lost
        or late word (both are listed as not covered), so the bad close of
        a buffer not drained by the newer candidate's check is not tested.

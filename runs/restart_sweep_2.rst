@@ -66,20 +66,32 @@ the restart itself inside the bound::
   restart 109  63072.3 ns ERROR RESTART_LATENCY of group 3 reads 689 core cycles, the stream gives 511
   restart 146  33496.4 ns ERROR RESTART_LATENCY of group 3 reads 829 core cycles, the stream gives 531
 
-Seeds 109 and 146 fail the same way at commit 54a61d5 and under attempt 1,
-so they do not come from the hold buffer. They were not traced.
-
+Seeds 109 and 146 fail the same way at commit 54a61d5 and under attempt 1.
 Seed 63 passes at commit 54a61d5 (507 core cycles, 61.1%) and fails under
-both attempts (726, 87.5%). The group restarts there with a false mark
-planted ahead of the true one, and the latency grows by 219 core cycles,
-about 300 bits, less than an interval. The likely cause, not yet traced in
-the RTL, is that the planted mark lies on the true row and opens first, so
-the true candidate's words wait in the hold buffer until the planted mark's
-next mark has passed. Its first bank write, which the register times, then
-comes later than the stream's estimate, which takes the write as the word
-is cut. The restart still completes inside the bound, but by this reading
-the register reports a later figure for every such restart, and the bench
-check fails whenever the hold is longer than its tolerance.
+both attempts (726, 87.5%).
+
+Seeds 63 and 146 were traced on a copy of the RTL with displays of opens,
+checks, FIFO writes and hold buffer use (built outside the repository,
+under build/). The hold buffer takes no word in either run. In both, the
+true candidate of the last track writes its first interval while a false
+candidate in the other slot writes another interval, after the words of a
+third. At seed 63, track 5 (group 1, track 1) wrote interval 127 (planted),
+then the true interval 79 from 65,017 ns, interleaved with 108 and 201 from
+two false hits::
+
+  65017000 write slot 0 word 04f0     true interval 79, codeword 0
+  65211000 write slot 1 word 06c0     interval 108
+  66502000 write slot 1 word 0c90     interval 201
+  66668000 write slot 0 word 04f9     interval 79 again
+
+The bank writer keeps the first-write time of its last two distinct
+intervals only, so interval 79 is timed again from 66,668 ns, 1,651 ns (220
+core cycles) late, which is the difference between the register and the
+stream. The restart itself completes on time. Seed 63 is new because the
+row rule lets the true mark (row 15) take the slot of the planted mark
+(interval 127, also row 15), which frees the other slot for the two false
+hits. At commit 54a61d5 the true mark opened in the free slot and the false
+hits found both slots busy.
 
 Synthesis and sign-off
 ----------------------
