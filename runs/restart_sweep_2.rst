@@ -72,10 +72,10 @@ both attempts (726, 87.5%).
 
 Seeds 63 and 146 were traced on a copy of the RTL with displays of opens,
 checks, FIFO writes and hold buffer use (built outside the repository,
-under build/). The hold buffer takes no word in either run. In both, the
-true candidate of the last track writes its first interval while a false
-candidate in the other slot writes another interval, after the words of a
-third. At seed 63, track 5 (group 1, track 1) wrote interval 127 (planted),
+under build/). The hold buffer takes no word in either run. In both, a
+track's true candidate writes its first interval while a false candidate in
+the other slot writes another interval, after the words of a third (at seed
+146, track 14 writes 19, 96, then the true 22 beside 132). At seed 63, track 5 (group 1, track 1) wrote interval 127 (planted),
 then the true interval 79 from 65,017 ns, interleaved with 108 and 201 from
 two false hits::
 
