@@ -140,7 +140,7 @@ and the newer check comes later still. So the buffer has released well
 before the newer check unless the older mark scores near the threshold at a
 wrong offset, or the core stops popping. A lost or late word always closes
 the interval bad, and a bad interval is never released, so no word of a
-first interval is lost without its interval saying so.
+first interval is lost at the hold buffer without its interval saying so.
 
 The mark check of a candidate leaves the traceback 8 bits after the exchange
 that starts it, and acquisition goes by the check as it leaves. From the bit
