@@ -9,6 +9,7 @@ JOIN_BEHIND = 6
 JOIN_AHEAD = 7
 OVERWRITE_SPREAD = 16
 HELD_SPAN = 13
+STALL_CLOSES = 9
 
 
 def ahead(interval, base):
@@ -43,6 +44,7 @@ class BankWriter:
         self.track = track
         self.bank = [None] * 256
         self.in_reset = False
+        self.stall_closes = 0
         self.clear()
 
     def clear(self):
@@ -98,6 +100,8 @@ class Aligner:
             return
         if word.codeword == 0:
             closing = (word.interval - 1) & 0xFF
+            if word.status != STATUS_NONE and self.active:
+                writer.stall_closes += 1
             if word.status in (STATUS_CLEAN, STATUS_SUSPECT):
                 writer.close(closing, word.status == STATUS_SUSPECT)
             elif word.status == STATUS_BAD:
@@ -125,6 +129,7 @@ class Aligner:
         for track in range(4 * group, 4 * group + 4):
             writer = self.writers[track]
             writer.in_reset = asserted
+            writer.stall_closes = 0
             if asserted:
                 self.remove(track, cycle, "group reset")
                 if self.clear_rows_on_reset:
@@ -138,17 +143,23 @@ class Aligner:
         writer = self.writers[track]
         return writer.first_confirmed is not None and not writer.in_reset
 
+    def moved(self):
+        for writer in self.writers:
+            writer.stall_closes = 0
+
     def next_codeword(self):
         self.cursor = 0
         self.started = False
         if self.read_codeword == 15:
             self.read_codeword = 0
             self.read_interval = (self.read_interval + 1) & 0xFF
+            self.moved()
         else:
             self.read_codeword += 1
 
     def step(self, cycle):
         if not self.active:
+            self.moved()
             candidates = [track for track in range(len(self.writers)) if self.confirmed(track)]
             if not candidates:
                 return
@@ -171,13 +182,17 @@ class Aligner:
         held = any(self.writers[track].newest_closed is not None
                    and ahead(self.writers[track].newest_closed, self.read_interval) >= JOIN_AHEAD
                    for track in self.active)
-        if self.read_codeword == 0 and not self.started and not held:
+        # only a track that has not closed the read interval waits for the hold
+        if self.read_codeword == 0 and not self.started:
             for track in range(len(self.writers)):
                 if track not in self.active and self.confirmed(track):
-                    newest = self.writers[track].newest_closed
+                    writer = self.writers[track]
+                    newest = writer.newest_closed
                     caught_up = (newest is not None and ahead(self.read_interval, newest) <= JOIN_BEHIND
                                  and ahead(newest, self.read_interval) < FAR_SPREAD)
-                    if caught_up and 0 <= ahead(self.read_interval, self.writers[track].first_confirmed) < 128:
+                    closed = writer.ready(self.read_interval) or writer.skipped(self.read_interval)
+                    if (caught_up and (closed or not held)
+                            and 0 <= ahead(self.read_interval, writer.first_confirmed) < 128):
                         self.active.add(track)
                         self.log.append((cycle, "join", track, self.read_interval))
 
@@ -191,9 +206,11 @@ class Aligner:
         writer = self.writers[track]
         ready = writer.ready(self.read_interval)
         far = any(self.writers[other].far(self.read_interval) for other in self.active)
+        stalled = any(self.confirmed(other) and self.writers[other].stall_closes >= STALL_CLOSES
+                      for other in range(len(self.writers)))
         credit = len(self.buffer) < BUFFER_ENTRIES
 
-        if far and not ready:
+        if (far and not ready) or (stalled and not ready and not writer.skipped(self.read_interval)):
             self.active.discard(track)
             writer.clear()
             self.counts["skew"] += 1
@@ -204,6 +221,7 @@ class Aligner:
             self.read_codeword = 0
             self.cursor = 0
             self.started = False
+            self.moved()
             self.counts["overflow"] += 1
             self.pending_events.append(event_word(self.read_interval, self.counts["overflow"]))
             self.log.append((cycle, "discard", self.read_interval))

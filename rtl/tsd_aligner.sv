@@ -11,6 +11,7 @@ module tsd_aligner (
   input  logic [15:0] far,
   input  logic [15:0] ahead_now,
   input  logic [15:0] ahead_next,
+  input  logic [15:0] stalled,
   input  logic [15:0] confirmed,
   input  logic [3:0]  group_running,
 
@@ -21,6 +22,7 @@ module tsd_aligner (
   output logic [7:0]  read_interval,
   output logic [15:0] active,
   output logic        reading,
+  output logic        read_moved,
   output logic [15:0] read_select,
   output logic [7:0]  read_address,
 
@@ -48,6 +50,7 @@ module tsd_aligner (
   logic [15:0] far_q;
   logic [15:0] ahead_now_q;
   logic [15:0] ahead_next_q;
+  logic [15:0] stalled_q;
   logic [15:0] confirmed_q;
   logic [7:0]  first_interval_q;
 
@@ -111,7 +114,6 @@ module tsd_aligner (
   logic [15:0] join_sel;
   logic        hold_now;
   logic        hold_next;
-  logic        join_hold;
   logic [15:0] live;
   logic [15:0] active_live;
   logic [15:0] joiners;
@@ -124,6 +126,7 @@ module tsd_aligner (
   logic [3:0]  cursor_track;
   logic        cursor_ready;
   logic        any_far;
+  logic        any_stalled;
   logic        credit_free;
   logic        idle_load;
   logic        event_go;
@@ -150,6 +153,7 @@ module tsd_aligner (
       far_q <= '0;
       ahead_now_q <= '0;
       ahead_next_q <= '0;
+      stalled_q <= '0;
       confirmed_q <= '0;
       first_interval_q <= '0;
     end else begin
@@ -157,11 +161,12 @@ module tsd_aligner (
       ready_next_q <= ready_next;
       bad_now_q <= bad_now;
       bad_next_q <= bad_next;
-      join_now_q <= join_now;
-      join_next_q <= join_next;
+      join_now_q <= join_now & (ready_now | bad_now | {16{~hold_now}});
+      join_next_q <= join_next & (ready_next | bad_next | {16{~hold_next}});
       far_q <= far;
       ahead_now_q <= ahead_now;
       ahead_next_q <= ahead_next;
+      stalled_q <= stalled;
       confirmed_q <= confirmed;
       first_interval_q <= first_interval;
     end
@@ -183,23 +188,16 @@ module tsd_aligner (
 
   assign active_live = active & live;
 
-  // Joins stay open at codeword 0 until the interval's first read. They wait
-  // while an active track runs JOIN_AHEAD or more intervals ahead of the read
-  // position, so that a joiner's lag and that lead stay under the far distance.
-  // The hold comes from a register, off the decision path, and may see the
+  // Joins stay open at codeword 0 until the interval's first read. A track
+  // that has not yet closed the read interval waits while an active track runs
+  // JOIN_AHEAD or more intervals ahead of the read position, so that its lag
+  // and that lead stay under the far distance. The hold is folded into the
+  // join bits at the middle registers, off the decision path, and may see the
   // active set of the cycle before.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_now <= 1'b0;
-      hold_next <= 1'b0;
-    end else begin
-      hold_now <= |(ahead_now_q & active_live);
-      hold_next <= |(ahead_next_q & active_live);
-    end
-  end
+  assign hold_now = |(ahead_now_q & active_live);
+  assign hold_next = |(ahead_next_q & active_live);
 
-  assign join_hold = status_exact ? hold_now : hold_next;
-  assign joiners = (join_window && status_valid && load_step == 2'd0 && !join_hold) ? (join_sel & live & ~active_live) : 16'd0;
+  assign joiners = (join_window && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live) : 16'd0;
   assign members = active_live | joiners;
   assign candidates = members & ~bad_sel & ~done;
   // lowest candidate by a prefix or in four levels, not a ripple
@@ -215,6 +213,7 @@ module tsd_aligner (
   assign last_candidate = ((candidates & below) == 16'd0);
   assign cursor_ready = |(cursor & ready_sel);
   assign any_far = status_exact & |(far_q & active_live);
+  assign any_stalled = status_exact & |(stalled_q & live);
   assign credit_free = (credits != 5'd0);
 
   // the cursor is one-hot, so each bit of its number is an or
@@ -251,7 +250,7 @@ module tsd_aligner (
   assign event_go = (events_pending != 8'd0) & credit_free;
   assign read_go = status_valid & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & cursor_ready
                  & credit_free & ~event_go & ~overflow_event & ((cursor & read_select) == 16'd0);
-  assign skew_drop = any_far & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & ~cursor_ready;
+  assign skew_drop = (any_far | any_stalled) & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & ~cursor_ready;
   assign discard = any_far & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & cursor_ready & ~credit_free;
   assign codeword_end = status_valid & ~idle_load & (load_step == 2'd0) & ~discard
                       & ((read_go & last_candidate) | (candidates == 16'd0));
@@ -273,6 +272,7 @@ module tsd_aligner (
       join_window <= 1'b0;
       moved_1 <= 1'b1;
       moved_2 <= 1'b1;
+      read_moved <= 1'b0;
       stepped_1 <= 1'b0;
       stepped_2 <= 1'b0;
       status_exact <= 1'b0;
@@ -288,6 +288,7 @@ module tsd_aligner (
     end else begin
       moved_1 <= moved_now;
       moved_2 <= moved_1;
+      read_moved <= moved_now;
       stepped_1 <= stepped_now;
       stepped_2 <= stepped_1;
       status_exact <= exact_next;

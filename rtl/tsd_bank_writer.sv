@@ -3,7 +3,8 @@ module tsd_bank_writer #(
   parameter logic [7:0] FAR_AHEAD = 8'd14,
   parameter logic [7:0] JOIN_BEHIND = 8'd6,
   parameter logic [7:0] JOIN_AHEAD = 8'd7,
-  parameter logic [7:0] HELD_SPAN = 8'd13
+  parameter logic [7:0] HELD_SPAN = 8'd13,
+  parameter logic [3:0] STALL_CLOSES = 4'd9
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,6 +22,7 @@ module tsd_bank_writer #(
   input  logic [7:0]  read_interval,
   input  logic        active,
   input  logic        reading,
+  input  logic        read_moved,
   input  logic        read_select,
   input  logic [7:0]  read_address,
   input  logic        first_select_valid,
@@ -42,6 +44,7 @@ module tsd_bank_writer #(
   output logic        far,
   output logic        ahead_now,
   output logic        ahead_next,
+  output logic        stalled,
   output logic        confirmed,
   output logic        drop,
   output logic        restart_done,
@@ -52,6 +55,8 @@ module tsd_bank_writer #(
   logic        local_active;
   logic        local_active_q;
   logic        local_reading;
+  logic        local_moved;
+  logic [3:0]  stall_count;
   logic        read_here;
   logic        take;
   logic        write_word;
@@ -119,11 +124,13 @@ module tsd_bank_writer #(
       local_active <= 1'b0;
       local_active_q <= 1'b0;
       local_reading <= 1'b0;
+      local_moved <= 1'b0;
     end else begin
       local_interval <= read_interval;
       local_active <= active;
       local_active_q <= local_active;
       local_reading <= reading;
+      local_moved <= read_moved;
     end
   end
 
@@ -377,6 +384,23 @@ module tsd_bank_writer #(
       far <= has_closed & ~distance_now[7] & (distance_now >= FAR_AHEAD);
       ahead_now <= has_closed & ~distance_now[7] & (distance_now >= JOIN_AHEAD);
       ahead_next <= has_closed & ~distance_now[7] & (distance_now > JOIN_AHEAD);
+    end
+  end
+
+  // Intervals closed since the read position last moved. A track that the
+  // read position waits for while another has closed STALL_CLOSES intervals
+  // has stopped, because a live one closes its next interval within six.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_count <= '0;
+      stalled <= 1'b0;
+    end else begin
+      if (local_moved || !local_reading) begin
+        stall_count <= '0;
+      end else if (closes_row && stall_count != STALL_CLOSES) begin
+        stall_count <= stall_count + 4'd1;
+      end
+      stalled <= local_reading & ~local_moved & (stall_count == STALL_CLOSES);
     end
   end
 

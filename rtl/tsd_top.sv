@@ -64,7 +64,9 @@ module tsd_top (
   logic [15:0] far;
   logic [15:0] ahead_now;
   logic [15:0] ahead_next;
+  logic [15:0] stalled;
   logic        reading;
+  logic        read_moved;
   logic [15:0] confirmed;
   logic [15:0] drop_events;
   logic [15:0] restart_done;
@@ -274,6 +276,7 @@ module tsd_top (
       .read_interval      (read_interval),
       .active             (active[track]),
       .reading            (reading),
+      .read_moved         (read_moved),
       .read_select        (read_select[track]),
       .read_address       (read_address),
       .first_select_valid (first_select_valid),
@@ -293,6 +296,7 @@ module tsd_top (
       .far                (far[track]),
       .ahead_now          (ahead_now[track]),
       .ahead_next         (ahead_next[track]),
+      .stalled            (stalled[track]),
       .confirmed          (confirmed[track]),
       .drop               (drop_events[track]),
       .restart_done       (restart_done[track]),
@@ -487,6 +491,7 @@ module tsd_top (
     .far                (far),
     .ahead_now          (ahead_now),
     .ahead_next         (ahead_next),
+    .stalled            (stalled),
     .confirmed          (confirmed),
     .group_running      (group_running),
     .first_select_valid (first_select_valid),
@@ -495,6 +500,7 @@ module tsd_top (
     .read_interval      (read_interval),
     .active             (active),
     .reading            (reading),
+    .read_moved         (read_moved),
     .read_select        (read_select),
     .read_address       (read_address),
     .north_data         (chain_out[7]),
