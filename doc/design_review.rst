@@ -220,10 +220,25 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - The only active track goes silent with lock high. No other active
        track runs ahead of it, so the skew rule never drops it, and tracks
        that confirm meanwhile lie after ``ri`` and cannot join. The output
-       stops until the track's lane reacquires or its group is reset.
-     - moderate
-     - None. Counting the far bits of tracks not yet joined would let one
-       track that runs far ahead of the others drop the track at the
-       cursor every interval while the stream keeps up. The specification
-       names the case (Aligner).
-     - No run.
+       stops until the track's lane reacquires or its group is reset, while
+       the waiting tracks' banks, 16 intervals deep, overwrite their first
+       confirmed intervals.
+     - serious
+     - Stall rule, a change after the freeze (Change control): a track at
+       the cursor that is not ready is dropped from the release order, and
+       counted as a skew overflow, once any confirmed track of a running
+       group has closed 9 intervals since the read position last moved. A
+       live track within the absorbed skew of five intervals lets another
+       close at most 7, and a waiting track's first confirmed interval
+       stays in its bank for 10. Far bits of tracks not joined still do not
+       count, because one track far ahead of the others would drop the
+       track at the cursor every interval. The join hold now applies only
+       to a track that has not closed ``ri``, because after the withdrawal
+       the reloaded track runs ahead and the hold kept the waiting tracks
+       out while the read position passed their first intervals.
+     - ``test=silent``, a directed run written apart from the RTL and not
+       yet among the bench's runs. ``test=skew`` now drops its silent track
+       by the stall rule, after 13.2 intervals against 16.3 under the far
+       bit alone, with other tracks active. Still open: a track whose first
+       confirmed interval lies before that of the lowest-numbered confirmed
+       track loses the intervals between at the reload.

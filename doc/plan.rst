@@ -349,8 +349,9 @@ aligner, from its own frontier and the read position, a ready bit (row
 ``ri[3:0]`` is closed and belongs to interval ``ri``), a far bit (its
 newest closed interval is 14 or more intervals ahead of ``ri``, so it is
 writing the last free row), an ahead bit (its newest closed interval is 7
-or more intervals ahead of ``ri``) and a caught-up bit (its newest closed
-interval lies from ``ri - 6`` to ``ri + 13``).
+or more intervals ahead of ``ri``), a caught-up bit (its newest closed
+interval lies from ``ri - 6`` to ``ri + 13``) and a stalled bit (it has
+closed 9 intervals since the read position last moved).
 
 While some track is active, a track that is not active and whose newest
 closed interval falls 7 or more intervals behind ``ri`` loses its
@@ -411,9 +412,9 @@ Rules, in order of precedence:
 - Join: at codeword 0 of an interval, before its first read, every
   confirmed track that is not active joins if ``ri`` is at or after its
   first confirmed interval (modulo-256 distance from 0 to 127) and its
-  newest closed interval lies from ``ri - 6`` to ``ri + 13``. Joins wait
-  while any active track has its ahead bit set, as registered a cycle
-  before. A track that lags the
+  newest closed interval lies from ``ri - 6`` to ``ri + 13``. A track that
+  has not closed ``ri`` waits while any active track has its ahead bit set,
+  as registered a cycle before. A track that lags the
   tracks already read, by the tape's skew or after a restart, joins once it
   is within six intervals of ``ri``, and the read position then waits for
   it while the banks of the others hold their intervals. While the output
@@ -422,11 +423,17 @@ Rules, in order of precedence:
   A joiner closes
   ``ri`` within 6 intervals, and the leading track, at most 6 ahead of
   ``ri``, needs more than 7 to set its far bit, so a track never joins only
-  to be dropped for skew. A track dropped for skew or lagging further
+  to be dropped for skew. A track that has closed ``ri`` joins whatever the
+  lead of the others, because it cannot hold the read position. A track
+  dropped for skew or lagging further
   stays out until it has caught up, or loses its confirmation as above.
 - Skew: when some active track's far bit is set and the track at the cursor
   is not ready, the cursor's track is dropped from the release order and a
   skew overflow is counted.
+- Stall: when a confirmed track of a running group has its stalled bit set
+  and the track at the cursor is not ready, the cursor's track is dropped
+  from the release order as under the skew rule and a skew overflow is
+  counted.
 - Backpressure: when some active track's far bit is set and the track at
   the cursor is ready but no credit is free, the read position advances to
   codeword 0 of the next interval for every active track. The skipped
@@ -436,13 +443,38 @@ Rules, in order of precedence:
   withdrawal) is removed at once. A dropped track rejoins like a restarted
   one.
 
-An active track that stops closing intervals while no other active track
-runs ahead of it holds the read position until its lane reacquires or its
-group is reset, and tracks that confirm meanwhile cannot join. This happens
-when the only active track goes silent with its lock high. Tracks that have
-not joined do not count for the skew rule, because a single track far ahead
-of the others would otherwise drop the track at the cursor every interval
-while the stream keeps up.
+The stall rule withdraws an active track that has stopped closing
+intervals with its lock high, for example the only active track of the
+block gone silent, which no far bit of another active track would drop.
+Tracks that have not joined count for the stall rule but not for the skew
+rule. Their far bits would let a single track far ahead of the others drop
+the track at the cursor in every interval while the stream keeps up,
+whereas a stalled bit needs 9 closes without a move of the read position.
+
+The limit of 9 closes follows from the skew and the bank depth:
+
+- A live track is not withdrawn. The track that the read position last
+  read closed ``ri - 1`` before the move, and every member lags it by at
+  most five intervals, so every member closes ``ri`` within six interval
+  times of the move. Another track closes at most 7 intervals in that time,
+  so the limit must be at least 8.
+- A waiting track loses no word. While the read position waits for a
+  silent track whose newest closed interval is ``ri - 1``, a confirmed track
+  that has not joined has its first confirmed interval at ``ri + 1`` or
+  later, and leads the silent track by at most five, so its newest closed
+  interval at the move is at most ``ri + 4``, three past its first. Its
+  first confirmed interval moves on when it closes the fourteenth after it,
+  which is its eleventh close since the move. The withdrawal and the load
+  that follows must come before that, so the limit must be at most 10.
+
+The limit of 9 leaves one interval of margin on each side. The withdrawn
+track loses its confirmation and rows, and joins again under the join rule
+once it closes an interval. When it was the only active track, the read
+position is loaded as with no active track. A track whose first confirmed
+interval lies before that of the lowest-numbered confirmed track then loses
+the intervals between, as on every load with no active track. A backlog of
+the output when the read position reaches the silent track's interval
+reduces the margin by its length.
 
 Output buffer
 -------------
@@ -526,6 +558,11 @@ registers.
 - Each bank writer keeps a local copy of the read position and registers its
   status, and the middle of the strip registers it again, so the status the
   aligner sees is 3 cycles old.
+- A writer counts its closes from the cycle after it sees a move of the
+  read position (``read_moved``, registered from the aligner's move), and
+  clears its stalled bit in that cycle, so the stalled bit follows the
+  "now" bits and is used with them, like the far bit. While no track is
+  active the count stays at 0.
 - The "now" bits are used after 3 cycles without a move of the read
   position, and the "next" bits after one step. The choice between them is
   a register, formed from the moves of the cycle before. Reads stall only
@@ -853,7 +890,14 @@ cases 12 and 13. A later change to the RTL needs a reason from a run
 report, a review finding or a failing test, and its commit names that
 reason. Commit c474af8 was such a change: it takes the join hold from a
 register, for the setup miss that the top's clock tree stage reported on
-the aligner's decision paths at the freeze. Line and branch coverage, held
+the aligner's decision paths at the freeze. Commit 8ce38ed was another, for review case 14: the stall
+rule withdraws a track that holds the read position while another track
+closes 9 intervals, and the join hold no longer keeps out a track that has
+closed ``ri``. Without them the only active track, gone silent with its
+lock high, held the output while the other tracks' banks overwrote their
+first confirmed intervals, and after the withdrawal the reloaded track's
+lead held the others out while the read position passed their first
+intervals. Line and branch coverage, held
 at 90%, runs in CI together with
 the testbench and the mutants. The outlines at the freeze are those of the
 outline derivation: a partition of 711.84 by 2,143.26 um and a slot of
