@@ -237,8 +237,11 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        the reloaded track runs ahead and the hold kept the waiting tracks
        out while the read position passed their first intervals.
      - ``test=silent``, a directed run written apart from the RTL and not
-       yet among the bench's runs. ``test=skew`` now drops its silent track
-       by the stall rule, after 13.2 intervals against 16.3 under the far
-       bit alone, with other tracks active. Still open: a track whose first
-       confirmed interval lies before that of the lowest-numbered confirmed
-       track loses the intervals between at the reload.
+       yet among the bench's runs. With other tracks active,
+       ``test=skew`` now drops its silent track by the stall rule, 13.2
+       intervals after the silence begins against 16.3 under the far bit
+       alone (default seed, commits 8ce38ed and 54a61d5), and 12.2 to 13.2
+       over seeds 1 to 12. Still open: a track whose first confirmed
+       interval lies before that of the lowest-numbered confirmed track
+       loses the intervals between at the reload, and the reload moves the
+       read position by several intervals without an event word.
