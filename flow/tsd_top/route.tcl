@@ -46,6 +46,7 @@ proc split_antenna_nets {nets} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split 0
+  set added {}
   global_route -start_incremental
   dict for {name pins} $nets {
     foreach pin $pins {
@@ -55,13 +56,23 @@ proc split_antenna_nets {nets} {
       set net [get_nets -of_objects $sta_pin]
       set driven [[sta::sta_to_db_pin $sta_pin] getNet]
       if {[$driven getWire] ne "NULL"} { odb::dbWire_destroy [$driven getWire] }
-      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $sta_pin \
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $sta_pin \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name antenna_split -net_name antenna_split
+        -buffer_name antenna_split -net_name antenna_split]
+      dict set added [get_full_name $buffer] 1
       incr split
     }
   }
+
+  # only the new buffers move, since every other cell's wires are routed
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $added [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   global_route -end_incremental
   puts "antenna: $split gate pins split from their nets"
 }
