@@ -251,6 +251,28 @@ no complete remedy, because a rule that takes two parity errors as suspect
 flags 5.7% of intervals under moderate noise alone. This is a known limit
 of the design.
 
+Under heavy noise a lane can also lock onto a false grid, where a near hit in
+random data is followed one interval later by another at the next index.
+Its intervals then close clean with wrong labels, and their words leave with
+confidence 1 to 3 and no slip flag. The model's noise sweep (Gaussian noise
+on a soft amplitude of 16, threshold 320, slip penalty 32, NUM_PHASES 5,
+250 tracks of 200 intervals per level, ``model/misframe_sweep.py`` at the
+commit that added it) gives these rates among the released words:
+
+=====  ===============  ==========================  ===================
+sigma  words released   misframed, unflagged        per million
+=====  ===============  ==========================  ===================
+6      787,824          0                           0
+8      704,912          0                           0
+10     466,128          48                          103
+12     240,272          208                         866
+=====  ===============  ==========================  ===================
+
+At sigma 12 the 48 such words of the first 40 tracks lie in intervals in
+which no word carries a slip flag, and the one traced was labelled 36
+intervals away from its true interval. These are whole intervals on a false
+grid, not slips inside a true one.
+
 The bad rule compares codeword indices only. A word of the other slot
 counts when its interval shares the row and its codeword index is at or
 below the last one this slot wrote in the interval, so a false candidate

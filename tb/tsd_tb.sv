@@ -65,6 +65,9 @@ module tsd_tb;
   int          valid_gap_pct;
   bit          scan_clock_on;
   int          error_count;
+  int          first_index;
+  int          stall_intervals;
+  int          silent_intervals;
 
   // The bench works on scan_clk in capture mode, while the functional
   // clocks run at their own periods and must reach no register.
@@ -78,6 +81,7 @@ module tsd_tb;
   logic [3:0]  clock_enable;
   logic [3:0]  clock_stopped;
   logic [3:0]  valid_hold;
+  bit          core_hold;
   bit          silent [16];
   real         silent_until [16];
 
@@ -135,6 +139,7 @@ module tsd_tb;
   bit           hist_lossy [16][HISTORY];
   bit           hist_withdraw [16][HISTORY];
   bit           hist_weak [16][HISTORY];
+  logic [15:0]  hist_out [16][HISTORY];
   longint       ready_abs [16];
   real          hist_mark_time [16][HISTORY];
   longint       first_after [16];
@@ -173,6 +178,7 @@ module tsd_tb;
   int           track_epoch_seen [16];
   longint       gap_words;
   bit           drops_allowed;
+  bit           bank_age_check;
   bit           skip_ok;
   longint       words_released;
   longint       flagged_words;
@@ -278,6 +284,8 @@ module tsd_tb;
   function automatic void init_tracks(int group_skew, int track_skew);
     longint base;
     base = 1000 + $urandom_range(0, 255);
+    if (first_index >= 0)
+      base = 1024 + first_index;
     for (int t = 0; t < 16; t++) begin
       for (int h = 0; h < HISTORY; h++) begin
         hist_abs[t][h] = -1;
@@ -342,7 +350,12 @@ module tsd_tb;
       group_clock_period = group_period;
     end
     fork
-      forever #(core_clock_period / 2.0) core_clk = ~core_clk;
+      forever begin
+        #(core_clock_period / 2.0);
+        core_clk = ~core_clk;
+        while (core_hold && !core_clk)
+          @(core_hold);
+      end
       run_group_clock(0);
       run_group_clock(1);
       run_group_clock(2);
@@ -558,6 +571,9 @@ module tsd_tb;
     cursor_cw = c;
     cursor_track = t;
     event_pending = 0;
+    if (bank_age_check && tr_abs[t] - a >= 16)
+      fail($sformatf("track %0d interval %0d codeword %0d released while the track sends interval %0d, past the bank's 16 intervals",
+                     t, a, c, tr_abs[t]));
 
     // the interval must have been sent, accepted and closed
     h = hindex(a);
@@ -630,6 +646,7 @@ module tsd_tb;
     end else if (c != 0 && !impaired_between(t, a, a)) begin
       fail($sformatf("track %0d joined at interval %0d codeword %0d, not at codeword 0", t, a, c));
     end
+    hist_out[t][h][c] = 1'b1;
     track_seen[t] = 1;
     track_abs[t] = a;
     track_cw[t] = c;
@@ -1484,6 +1501,8 @@ module tsd_tb;
     logic [31:0] value;
     logic [31:0] drops;
     logic [31:0] lost;
+    if (first_index < 0)
+      first_index = 236;
     init_tracks(2 * INTERVAL_BITS, 2 * INTERVAL_BITS);
     start_run();
     bring_up();
@@ -1560,7 +1579,7 @@ module tsd_tb;
       silent[t] = 1;
     repeat (40) @(posedge bench_grp_clk[3]);
     lock_rise(3);
-    wait_cycles(19 * 415);
+    wait_cycles(stall_intervals * 415);
     ready_mode = READY_HIGH;
     wait_tracks(16'h8000, 4 * interval_time(3), "track 15 after a stall with every other track out");
     for (int t = 12; t < 15; t++)
@@ -1614,6 +1633,96 @@ module tsd_tb;
     check_counters_zero();
   endtask
 
+
+  // Stops core_clk while the lanes run, so every track FIFO fills and the
+  // words after its fourth entry are dropped. Valid is held first to bring
+  // the groups to one phase, so that no track drops the first word of an
+  // interval, which carries the close status. A word reaches the FIFO about
+  // FIFO_ENTRY_BITS after its last bit (three slots of traceback, the exchange
+  // and the cut), and the words that enter first while the read side stands
+  // must be kept and released.
+  localparam int FIFO_ENTRY_BITS = 113;
+  localparam int FILL_BITS = 12 * SLOT_BITS;
+
+  function automatic int phase_from(int t, int reference);
+    return ((tr_pos[t] - tr_pos[reference] + INTERVAL_BITS + INTERVAL_BITS / 2) % INTERVAL_BITS) - INTERVAL_BITS / 2;
+  endfunction
+
+  task automatic hold_group(int g, int bits);
+    valid_hold[g] = 1'b1;
+    repeat (bits) @(posedge bench_grp_clk[g]);
+    valid_hold[g] = 1'b0;
+  endtask
+
+  task automatic fill_fifos();
+    int hold [4];
+    int low;
+    int high;
+    int start;
+    longint stop_abs [16];
+    int stop_pos [16];
+    int kept;
+    int missing;
+    logic [31:0] lost;
+    for (int g = 1; g < 4; g++)
+      hold[g] = (tr_pos[4 * g] - tr_pos[0] + INTERVAL_BITS) % INTERVAL_BITS;
+    fork
+      hold_group(1, hold[1]);
+      hold_group(2, hold[2]);
+      hold_group(3, hold[3]);
+    join
+    repeat (4) @(posedge bench_grp_clk[0]);
+    low = 0;
+    high = 0;
+    for (int t = 0; t < 16; t++) begin
+      if (phase_from(t, 0) < low)
+        low = phase_from(t, 0);
+      if (phase_from(t, 0) > high)
+        high = phase_from(t, 0);
+    end
+    start = 2 * SLOT_BITS + FIFO_ENTRY_BITS + 20 - low;
+    start += (INTERVAL_BITS - 2 * 20 - FILL_BITS - (high - low)) / 2;
+    if (high - low > INTERVAL_BITS - 2 * 20 - FILL_BITS)
+      fail($sformatf("fifo fill: the groups spread over %0d bits after the alignment", high - low));
+    while (tr_pos[0] != start % INTERVAL_BITS)
+      @(posedge bench_grp_clk[0]);
+    for (int t = 0; t < 16; t++) begin
+      stop_abs[t] = tr_abs[t];
+      stop_pos[t] = tr_pos[t];
+    end
+    reg_read(REG_LOST_COUNT, lost);
+    $display("%0.1f ns core_clk stopped for %0d bits, tracks within %0d to %0d bits of track 0", $realtime, FILL_BITS, low, high);
+    core_hold = 1;
+    repeat (FILL_BITS) @(posedge bench_grp_clk[0]);
+    core_hold = 0;
+    wait_cycles(12 * 415);
+
+    // words entering from 15 to 90 bits after the stop lie within the first four
+    kept = 0;
+    missing = 0;
+    for (int t = 0; t < 16; t++)
+      for (int c = 0; c < 16; c++) begin
+        int entry;
+        entry = SLOT_BITS * (c + 2) + FIFO_ENTRY_BITS - stop_pos[t];
+        if (entry >= 15 && entry <= 90) begin
+          kept++;
+          if (!hist_out[t][hindex(stop_abs[t])][c]) begin
+            missing++;
+            fail($sformatf("track %0d interval %0d codeword %0d entered its FIFO among the first words after core_clk stopped, but was not released",
+                           t, stop_abs[t], c));
+          end
+        end
+      end
+    begin
+      logic [31:0] lost_after;
+      reg_read(REG_LOST_COUNT, lost_after);
+      $display("%0.1f ns after the fifo fill: %0d words checked as kept, %0d missing, LOST_COUNT up by %0d", $realtime,
+               kept, missing, lost_after[15:0] - lost[15:0]);
+      if (lost_after[15:0] == lost[15:0])
+        fail("no word was lost while core_clk stood, so no track FIFO filled");
+    end
+  endtask
+
   task automatic test_skew();
     logic [31:0] value;
     logic [31:0] drops;
@@ -1654,6 +1763,10 @@ module tsd_tb;
     if (value[8 + 6])
       fail("track 6 still active after the skew overflow");
     track_out[6] = 1;
+    if (silent_intervals > 0) begin
+      $display("%0.1f ns track 6 stays silent with lock high for %0d intervals", $realtime, silent_intervals);
+      wait_cycles(silent_intervals * 415);
+    end
     silent[6] = 0;
 
     // hold the input until the stream has caught up, then let track 6 rejoin
@@ -1664,6 +1777,7 @@ module tsd_tb;
     wait_cycles(200);
     valid_hold = 4'h0;
     wait_tracks(16'h0040, 6 * interval_time(1), "track 6 rejoining");
+    fill_fifos();
     reg_read(REG_DROP_COUNT, drops);
     reg_read(REG_LOST_COUNT, lost);
     $display("DROP_COUNT %0d, LOST_COUNT %0d, codewords missing on the stream %0d", drops[15:0], lost[15:0], gap_words);
@@ -1827,6 +1941,58 @@ module tsd_tb;
     for (int g = 0; g < 4; g++)
       silent_restart_check(g);
     finish_run(1);
+  endtask
+
+  // Track 0 is the only active track when it goes silent with lock high,
+  // and group 1 then comes up. Every word that group 1 writes from its
+  // first confirmed interval on must leave in order while its bank still
+  // holds it. Once track 0 sends again, its words leave correctly or it is
+  // withdrawn and rejoins.
+  task automatic test_silent();
+    real start;
+    bit overrun [16];
+    init_tracks(300, 60);
+    start_run();
+    for (int t = 1; t < 4; t++)
+      silent[t] = 1;
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    lock_rise(0);
+    wait_tracks(16'h0001, 6 * interval_time(0), "track 0 alone");
+    wait_cycles(2 * 415);
+    bank_age_check = 1;
+
+    $display("%0.1f ns track 0 goes silent with lock high, group 1 comes up", $realtime);
+    silent[0] = 1;
+    track_excuse[0] = 1;
+    wait_cycles(415);
+    lock_rise(1);
+    wait_tracks(16'h00f0, 6 * interval_time(1), "group 1 beside the silent track");
+    for (int t = 4; t < 8; t++) begin
+      $display("  track %0d: first interval released %0d, first accepted mark %0d", t, first_after[t], first_accepted(t));
+      if (first_after[t] > first_accepted(t) + 1)
+        fail($sformatf("track %0d released from interval %0d, its first accepted mark was interval %0d", t,
+                       first_after[t], first_accepted(t)));
+    end
+    start = $realtime;
+    while ($realtime - start < 20 * interval_time(1)) begin
+      wait_cycles(415);
+      for (int t = 4; t < 8; t++) begin
+        longint oldest;
+        oldest = track_seen[t] ? track_abs[t] + 1 : first_accepted(t);
+        if (!overrun[t] && tr_abs[t] - oldest >= 16) begin
+          overrun[t] = 1;
+          fail($sformatf("track %0d interval %0d not released while the track sends interval %0d", t, oldest, tr_abs[t]));
+        end
+      end
+    end
+
+    $display("%0.1f ns track 0 sends again", $realtime);
+    end_silence(0, 0.0);
+    wait_tracks(16'h00f1, 8 * interval_time(0), "track 0 after its silence");
+    wait_cycles(3 * 415);
+    for (int t = 0; t < 8; t++)
+      if ((t == 0 || t >= 4) && ($realtime - track_time[t] > 2 * interval_time(t / 4) || track_abs[t] < tr_abs[t] - 5))
+        fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
   endtask
 
   // Capture mode: scan_mode high and scan_en low put every domain on
@@ -2014,6 +2180,11 @@ module tsd_tb;
     case_valid = 1'b0;
     case_errors = 0;
     error_count = 0;
+    first_index = -1;
+    stall_intervals = 19;
+    silent_intervals = 0;
+    core_hold = 0;
+    bank_age_check = 0;
     impair_base = -1;
     impair_round = 0;
     for (int g = 0; g < 4; g++) begin
@@ -2096,7 +2267,13 @@ module tsd_tb;
     if ($value$plusargs("seed=%d", seed))
       ;
     void'($urandom(seed));
-    limit_ns = 400000.0;
+    if ($value$plusargs("first_index=%d", first_index))
+      ;
+    if ($value$plusargs("stall_intervals=%d", stall_intervals))
+      ;
+    if ($value$plusargs("silent_intervals=%d", silent_intervals))
+      ;
+    limit_ns = 400000.0 + (stall_intervals + silent_intervals) * 3200.0;
     if (test_name == "reset")
       scan_clock_on = 1;
     trace_commands = $test$plusargs("trace");
@@ -2122,6 +2299,7 @@ module tsd_tb;
       "slow": test_slow();
       "restart": test_restart();
       "allstop": test_allstop();
+      "silent": test_silent();
       "scan": test_scan();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));

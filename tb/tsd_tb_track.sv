@@ -170,6 +170,7 @@ module tsd_tb_track (
     tsd_tb.hist_closed[track][h] = 0;
     tsd_tb.hist_slip[track][h] = slip_position >= 0;
     tsd_tb.hist_flip[track][h] = flips;
+    tsd_tb.hist_out[track][h] = '0;
     tsd_tb.hist_noisy[track][h] = (slip_position >= 0) || (flips != 0) || (drop_from >= 0) ||
                                   (mark_flips != 0) || mark_close || tsd_tb.silent[track];
     tsd_tb.hist_lossy[track][h] = (slip_position >= 0) || (drop_from >= 0) || tsd_tb.silent[track];

@@ -1,0 +1,39 @@
+#!/bin/bash
+# bench runs kept out of the default list: fixed seeds that miss, and the long runs
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/bench_long
+jobs=${JOBS:-4}
+mkdir -p "$out"
+
+signoff run signoff/tsd_top.toml --only lock,design,bench --out "$out/build" > "$out/build.log" 2>&1
+bench=$out/build/bench/obj/bench
+if [ ! -x "$bench" ]; then
+  echo "no bench binary in $out/build"
+  exit 1
+fi
+
+runs=(
+  "+test=restart +seed=38"
+  "+test=restart +seed=54"
+  "+test=workload +seed=24"
+  "+test=backpressure +stall_intervals=140"
+  "+test=skew +silent_intervals=270"
+)
+
+run_one() {
+  local args=$1
+  local name
+  name=$(echo "$args" | tr -d '+' | tr ' =' '_-')
+  prlimit --stack=1000000000 "$bench" $args +period_ns=7.518 > "$out/$name.log" 2>&1
+  if grep -q '^BENCH PASS' "$out/$name.log" && ! grep -q 'BENCH FAIL' "$out/$name.log"; then
+    echo "PASS $args"
+  else
+    echo "FAIL $args"
+  fi
+}
+
+export -f run_one
+export bench out
+printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "{}"' | tee "$out/summary.txt"
+! grep -q '^FAIL' "$out/summary.txt"
