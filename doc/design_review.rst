@@ -201,8 +201,10 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        every track must be released within nine intervals with no count
        raised, then track 6 goes silent, must be dropped for skew and must
        rejoin within six intervals once it resumes. It fails under the join test of ``ri - 1``
-       and passes at seeds 1 to 12, as does ``test=backpressure``. No run
-       reaches the index wrap.
+       and passes at seeds 1 to 12, as does ``test=backpressure``, which
+       starts at interval index 236 and crosses the wrap. The skew run with
+       ``+silent_intervals=270`` keeps track 6 silent past the wrap and
+       passes (outside CI).
    * - 13
      - A group that confirms during an output stall of more than about 128
        intervals is taken as before its first confirmed interval once the
@@ -215,7 +217,12 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        minus 13, and the load starts there. A track dropped from the
        release order loses its confirmation.
      - ``test=backpressure`` (20 intervals of out_ready low) and
-       ``test=allstop``. No run stalls the output for 128 intervals.
+       ``test=allstop``. The backpressure run with
+       ``+stall_intervals=140`` holds the output for 140 intervals while
+       track 15 confirms (outside CI). It fails: after the stall, words that
+       the bench cannot place in the last 64 intervals sent leave for every
+       track at one read position. The bench keeps 64 intervals of history,
+       so the fault may lie in the bench or the design, and is open.
    * - 14
      - The only active track goes silent with lock high. No other active
        track runs ahead of it, so the skew rule never drops it, and tracks
@@ -226,4 +233,8 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        track that runs far ahead of the others drop the track at the
        cursor every interval while the stream keeps up. The specification
        names the case (Aligner).
-     - No run.
+     - ``test=silent``: track 0 is the only active track when it goes
+       silent with lock high, and group 1 comes up beside it. Every word
+       of group 1 from its first confirmed interval on must leave in order
+       within the bank's 16 intervals, and track 0 must be released again
+       once it sends. It fails on the present aligner.

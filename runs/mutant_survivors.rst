@@ -1,0 +1,69 @@
+=====================
+Mutant survivors, bench
+=====================
+
+The whole sign-off runs ``top_signoff_10`` and ``group_signoff_9`` left
+survivors where no run filled a track FIFO, crossed the interval index wrap
+or held the output for 128 intervals. The bench now fills every track FIFO
+in the skew run, by stopping ``core_clk`` for 12 slots while the lanes run
+(the groups are first brought to one phase by holding valid, so no track
+loses the first word of an interval). The words that entered each FIFO
+first must be released, and at least one word must be lost. The backpressure
+run starts at interval index 236, so it crosses the wrap after about 20 of
+its 105 intervals. The long runs (a 140-interval stall of the backpressure
+run and a 270-interval silence in the skew run) and the failing seeds stand
+in ``scripts/bench_long.sh``, outside CI.
+
+Each mutation below was applied by hand to a scratch copy of the RTL
+outside the repository, the bench was built from it with the sign-off's own
+build command, and the run named was repeated. A FIFO mutation was applied
+to track 3 of every group, which includes the instance of the sign-off's
+draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - mutant
+     - test or reason
+     - what was run
+   * - ``u_fifo.full`` stuck at 0 (top 102)
+     - ``test=skew`` (FIFO fill)
+     - RESULT_FULL
+   * - ``u_fifo.u_rd_sync.stage2[0]`` stuck at 0 (top 16)
+     - ``test=skew`` (FIFO fill); the stuck bit only enters the full flag
+     - RESULT_SYNC
+   * - ``first_span[7]`` stuck at 0 (top 98)
+     - Not killed. Closes of a confirmed track are in index order, and the
+       follow rule keeps the span at 13 or less after each close, so the
+       sign bit is set only by a close of an interval behind the first
+       confirmed one. That needs a lost withdrawal word (a full FIFO at
+       the first word after a reacquisition) and a tape index that jumps
+       back, which the track format does not produce.
+     - RESULT_SPAN
+   * - ``returned[39:36] == tag_codeword_5`` stuck at 1 (top 103)
+     - Equivalent in every reachable state. A bank word is written at the
+       address ``{interval[3:0], codeword}`` taken from its own fields, and
+       read at ``{ri[3:0], rc}`` with ``rc`` as the tag, so its stored
+       codeword always equals the tag. Rows not yet written after
+       ``rst_n`` are never read, because their closed bits are clear.
+     - reasoning only
+   * - ``u_reset_stage0.stage`` never reset (top 21)
+     - Not killed. Group 0's core reset leaf asserts one core cycle late,
+       because the stage before it is reset at once and the stage then
+       samples it low. The bench judges ``out_valid`` and ``cmd_ready``
+       from the second cycle of ``rst_n`` low on.
+     - reasoning only
+   * - trellis ``total[10]`` saturation and ``kept[9]`` (top 29 and 7)
+     - Not killed. A metric reaches 1023 only with a slip penalty near 63,
+       metrics near the normalization point and a mark cost of several
+       hundred at that state. No run sets up this case.
+     - not run
+   * - slot ``written_any``, ``remaining``, ``step_up``, ``row``,
+       acquisition ``next_mark`` and ``since`` (top 108 and 109,
+       partition 1, 90, 92 and 108)
+     - Not examined in this round.
+     - not run
+   * - restart figure write enable ``latency_write_q`` (top 94)
+     - Not examined in this round.
+     - not run
