@@ -153,14 +153,18 @@ Open (each with its figure in `signoff/pending`):
   (106.6%), each a full false hit on the bank row of the true candidate,
   whose words close the true first interval bad (review case 11).
 - The only active track going silent with lock high stops the output until
-  its lane reacquires or its group is reset (review case 14, no fix). No
-  run reaches the interval index wrap or a stall of 128 intervals, so the
-  expiry and the first-interval rule of cases 12 and 13 are shown only on
-  shorter cases. The writer's JOIN_BEHIND parameter gives the rule only
-  from 2 up (the design uses 6).
+  its lane reacquires or its group is reset (review case 14). The bench's
+  silent run shows the loss of the other group's words and fails until the
+  aligner withdraws such a track. The backpressure run now crosses the
+  interval index wrap. Outside CI (`scripts/bench_long.sh`), a 270-interval
+  silence in the skew run passes and a 140-interval output stall in the
+  backpressure run fails, not yet diagnosed. The writer's JOIN_BEHIND
+  parameter gives the rule only from 2 up (the design uses 6).
 - Under heavy noise or a single strong inverted bit, some misframed words
   leave with confidence 1 to 3 and no slip flag, in the model and the RTL
-  alike. Two slips that cancel inside one interval leave it closed clean
+  alike. The model's noise sweep gives 0 per million released words at
+  sigma 6 and 8 (amplitude 16), 103 at sigma 10 and 866 at sigma 12, all
+  from whole intervals on a false grid. Two slips that cancel inside one interval leave it closed clean
   with wrongly cut words (Parlance-TSD specification, Mark check).
 - Top mutant survivors in `top_signoff_10` beyond the bar: two trellis
   bits, a FIFO read synchronizer bit and the full flag (no run fills a
