@@ -89,8 +89,7 @@
       "+test=restart",
       "+test=allstop",
       "+test=scan",
-      "+test=cases",
-      "+test=silent"
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",

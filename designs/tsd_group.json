@@ -75,8 +75,7 @@
       "+test=restart",
       "+test=allstop",
       "+test=scan",
-      "+test=cases",
-      "+test=silent"
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",

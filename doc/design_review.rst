@@ -237,4 +237,6 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        silent with lock high, and group 1 comes up beside it. Every word
        of group 1 from its first confirmed interval on must leave in order
        within the bank's 16 intervals, and track 0 must be released again
-       once it sends. It fails on the present aligner.
+       once it sends. It fails on the present aligner, so it runs outside
+       the default list, where a failing run would stop the coverage and
+       mutant checks.

@@ -14,6 +14,7 @@ if [ ! -x "$bench" ]; then
 fi
 
 runs=(
+  "+test=silent"
   "+test=restart +seed=38"
   "+test=restart +seed=54"
   "+test=workload +seed=24"

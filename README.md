@@ -154,8 +154,9 @@ Open (each with its figure in `signoff/pending`):
   whose words close the true first interval bad (review case 11).
 - The only active track going silent with lock high stops the output until
   its lane reacquires or its group is reset (review case 14). The bench's
-  silent run shows the loss of the other group's words and fails until the
-  aligner withdraws such a track. The backpressure run now crosses the
+  silent run (outside CI, because a failing run stops the coverage and
+  mutant checks) shows the loss of the other group's words and fails until
+  the aligner withdraws such a track. The backpressure run now crosses the
   interval index wrap. Outside CI (`scripts/bench_long.sh`), a 270-interval
   silence in the skew run passes and a 140-interval output stall in the
   backpressure run fails, not yet diagnosed. The writer's JOIN_BEHIND
