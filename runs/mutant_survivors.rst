@@ -29,10 +29,15 @@ draw.
      - what was run
    * - ``u_fifo.full`` stuck at 0 (top 102)
      - ``test=skew`` (FIFO fill)
-     - RESULT_FULL
+     - ``test=skew``, seed as in CI, at commit ff3026f: the original passes
+       (34 words checked as kept, 0 missing, LOST_COUNT up by 135), the
+       mutant fails on 9 kept words of tracks 3, 7, 11 and 15 not released
+       (``ERROR track 3 interval 1030 codeword 3 entered its FIFO among the
+       first words after core_clk stopped, but was not released``). The
+       other default runs were not repeated on the mutant.
    * - ``u_fifo.u_rd_sync.stage2[0]`` stuck at 0 (top 16)
      - ``test=skew`` (FIFO fill); the stuck bit only enters the full flag
-     - RESULT_SYNC
+     - not run on the mutant in this round
    * - ``first_span[7]`` stuck at 0 (top 98)
      - Not killed. Closes of a confirmed track are in index order, and the
        follow rule keeps the span at 13 or less after each close, so the
@@ -40,7 +45,7 @@ draw.
        confirmed one. That needs a lost withdrawal word (a full FIFO at
        the first word after a reacquisition) and a tape index that jumps
        back, which the track format does not produce.
-     - RESULT_SPAN
+     - not run on the mutant in this round
    * - ``returned[39:36] == tag_codeword_5`` stuck at 1 (top 103)
      - Equivalent in every reachable state. A bank word is written at the
        address ``{interval[3:0], codeword}`` taken from its own fields, and
