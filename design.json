@@ -89,7 +89,8 @@
       "+test=restart",
       "+test=allstop",
       "+test=scan",
-      "+test=cases"
+      "+test=cases",
+      "+test=silent"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,7 +4,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added cases
-S1 to S5, and two readings of the changed join rule added cases 12 to 14. Each finding below has the failing case, its severity, the fix
+S1 to S5, two readings of the changed join rule added cases 12 to 14, and
+a reading of the rules changed after the freeze (the hold buffer and the
+stall rule), with only the requirements and the specification in hand,
+added cases 15 to 20. Each finding below has the failing case, its severity, the fix
 that the specification now carries, and the test or run that covers it.
 Bench runs are named by their plusargs (for example ``test=workload``).
 
@@ -267,3 +270,56 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        and 12.2 to 13.2 over seeds 1 to 12. Still open: a track whose first
        confirmed interval lies before that of the lowest-numbered confirmed
        track loses the intervals between at the reload (case 16).
+   * - 16
+     - A reload of the read position after a withdrawal (or after a lock
+       fall that removes the only active group) starts at the first
+       confirmed interval of the lowest-numbered confirmed track. Track 12
+       confirms at ``ri + 1`` and track 4 later at ``ri + 3``: the reload
+       takes ``ri + 3`` and track 12 loses ``ri + 1`` and ``ri + 2``.
+     - moderate
+     - Open. The reload should take the oldest first confirmed interval
+       (modulo 256) among confirmed tracks whose newest closed interval
+       lies within 6 of the most advanced one. It needs a 16-way comparison
+       of interval numbers in the aligner, whose decision paths are within
+       0.05 ns of the clock, and was not made in this release.
+     - None yet. ``test=silent`` brings its waiting tracks up in track
+       order, which this case does not break.
+   * - 17
+     - A reload moves the read position by several intervals, forward or
+       back, with no event word, so the formatter cannot tell where the
+       stream is not continuous (the bench's check reports a skip without
+       an event word in the case 14 run).
+     - moderate
+     - An event word on every reload that does not continue from the
+       interval last released (interface manual, event word).
+     - ``test=silent`` and the bench's check that every skip of the read
+       position follows an event word.
+   * - 18
+     - An output backlog of about two intervals before the only active
+       track goes silent uses up the stall limit's margin. The waiting
+       track's ninth close after the move comes at ``ri + 15``, where its
+       first confirmed interval leaves its bank.
+     - minor
+     - Open. A writer could also set its stalled bit while its track is
+       confirmed, not active, and 12 or more intervals past its first
+       confirmed interval.
+     - None yet.
+   * - 19
+     - A candidate whose next mark has already passed under seven eighths of
+       the threshold at every offset keeps its slot until its check, about
+       130 bits later. A true near mark in that window finds both slots busy
+       and beats neither score, so it is ignored and the restart is one
+       interval late.
+     - minor
+     - Open. Such a candidate could leave its slot at that bit.
+     - None yet.
+   * - 20
+     - A false mark that repeats every interval (a data word whose last 24
+       bits equal the mark ahead of a true mark) releases the hold buffer
+       only at its failed check, 23 cycles before the newer candidate's own
+       check, and the buffer's drain of about 20 cycles has little margin.
+       A late drain closes the true first interval bad.
+     - minor
+     - Open. A released buffer could keep draining past its owner's first
+       check, since the older candidate is always checked first.
+     - None yet.

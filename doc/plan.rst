@@ -477,8 +477,9 @@ Rules, in order of precedence:
   tracks already read, by the tape's skew or after a restart, joins once it
   is within six intervals of ``ri``, and the read position then waits for
   it while the banks of the others hold their intervals. While the output
-  keeps up, ``ri`` runs one interval past the leading track's newest closed
-  interval, so a skew of up to five intervals between tracks is absorbed.
+  keeps up, ``ri`` runs one interval past the newest closed interval of the
+  lagging track, the last to close ``ri``, so a skew of up to five
+  intervals between tracks is absorbed.
   A joiner closes
   ``ri`` within 6 intervals, and the leading track, at most 6 ahead of
   ``ri``, needs more than 7 to set its far bit, so a track never joins only
