@@ -7,7 +7,9 @@ working concrete cases through it. A second reading of the plan added cases
 S1 to S5, two readings of the changed join rule added cases 12 to 14, and
 a reading of the rules changed after the freeze (the hold buffer and the
 stall rule), with only the requirements and the specification in hand,
-added cases 15 to 20. Each finding below has the failing case, its severity, the fix
+added cases 16 to 19. Its findings on the hold buffer, which was not taken
+(Change control), are in the run record of the restart sweep after the
+freeze. Each finding below has the failing case, its severity, the fix
 that the specification now carries, and the test or run that covers it.
 Bench runs are named by their plusargs (for example ``test=workload``).
 
@@ -174,28 +176,20 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        slot of the lower-scoring candidate if it scores higher, the older
        one on a tie, but never that of a candidate whose next mark it may
        be. This replaces the near candidate's give-way. No candidate is
-       displaced while a mark check is under way. A hit whose index lies
-       on the bank row of an open candidate's interval takes that
-       candidate's slot if it scores higher, and otherwise opens as usual.
-       While two unconfirmed candidates share a row, the newer one's words
-       wait in the lane's hold buffer until the older one's next mark has
-       passed under seven eighths of the threshold at every offset or the
-       older one leaves its slot, and they are thrown away if it confirms.
-       Words still held at the newer one's check close its interval bad.
-     - ``test=restart`` over seeds 1 to 200, ``test=workload`` over seeds
-       1 to 80, ``test=slips`` over seeds 1 to 20, and every default run of
-       the bench (the restart sweep record of the hold buffer). Restart
-       seeds 38 and 54 and workload seed 24, the misses of a full false hit
-       after the true candidate on its row, pass. Restart seeds 63, 109
-       and 146 fail the bench's check of RESTART_LATENCY against the
-       stream inside the bound (109 and 146 also before the change): a
-       false candidate's interval written alongside the true one pushes
-       the true interval's first write out of the bank writer's record of
-       two, so the register times it from a later write. In the default
-       runs only
-       slot 1 fills the buffer, and no interval closes bad through a lost
-       or late word (both are listed as not covered), so the bad close of
-       a buffer not drained by the newer candidate's check is not tested.
+       displaced while a mark check is under way. A near hit whose index
+       lies on the bank row of an open candidate's interval may only take
+       that candidate's slot, under the same score test, so its words never
+       close the candidate's first interval bad. Full hits are not
+       restricted, because a planted false mark can lie on the true row.
+     - ``test=restart`` over seeds 1 to 100, ``test=slow``,
+       ``test=workload`` and ``test=allstop``. Still open: a full false hit
+       that opens after the true candidate on its row closes the true first
+       interval bad, and the restart then lands an interval late (restart
+       seeds 38 and 54, workload seed 24, in the long runs outside the
+       default list). Two fixes were tried after the freeze and not taken
+       (Change control): holding the newer candidate's words until the
+       older one's mark fails made ``test=slips`` miss, and a 16-word hold
+       buffer a lane did not fit the partition's fixed outline.
    * - 12
      - Under a join test of ``ri - 1``, a track that lags the first-read
        track by more than about one interval never joins while the stream
@@ -305,21 +299,11 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        confirmed interval.
      - None yet.
    * - 19
-     - A candidate whose next mark has already passed under seven eighths of
+     - A candidate whose next mark has already scored under seven eighths of
        the threshold at every offset keeps its slot until its check, about
        130 bits later. A true near mark in that window finds both slots busy
        and beats neither score, so it is ignored and the restart is one
        interval late.
      - minor
      - Open. Such a candidate could leave its slot at that bit.
-     - None yet.
-   * - 20
-     - A false mark that repeats every interval (a data word whose last 24
-       bits equal the mark ahead of a true mark) releases the hold buffer
-       only at its failed check, 23 cycles before the newer candidate's own
-       check, and the buffer's drain of about 20 cycles has little margin.
-       A late drain closes the true first interval bad.
-     - minor
-     - Open. A released buffer could keep draining past its owner's first
-       check, since the older candidate is always checked first.
      - None yet.

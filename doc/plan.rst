@@ -100,47 +100,13 @@ ignored. A near candidate scores under every full hit, so it is the first
 to lose its slot, and a weak true mark at the start of a restart still opens
 a candidate whenever a slot is free.
 
-A hit whose index has the same low four bits as the interval of an open
-candidate would write that candidate's bank row. Such a hit takes that
-candidate's slot if it scores strictly higher, even when the other slot is
-free, and no check is under way. If both candidates share its row, the
-lower-scoring one is tried first. Otherwise the hit opens as usual. A false
-mark ahead of the true one can lie on the true interval's row, so the true
-mark must still be able to open beside it.
-
-While two unconfirmed candidates of a lane are open on one bank row, the
-newer one sends its words to the lane's hold buffer instead of the FIFO,
-so it never overwrites a row that the older one may still confirm. The
-older candidate releases the buffer when its next mark has passed under
-seven eighths of the threshold at every offset of its trellis, because its
-check must then fail, or when it leaves its slot. The held words then drain
-to the FIFO in order, and the newer candidate's later words follow them
-through the buffer until it is empty. When the older candidate confirms, the
-newer one is closed and its held words are thrown away.
-
-==================  ============================================================
-hold buffer         behaviour
-==================  ============================================================
-size                16 words, one candidate's first interval (codewords 0 to
-                    15). Codeword, slip, confidence, parity and data are kept
-                    per word, interval and status once.
-owner               the candidate whose words it holds. A word of the other
-                    slot that needs the buffer while it is not empty is lost.
-drain               one word a cycle on the write port, after both slots'
-                    own words, and only while the FIFO is not full
-cleared             on a flush, and when the owner opens anew, is closed or
-                    dropped, or reaches its first check
-late words          words still held at the owner's first check are thrown
-                    away, and the interval that the check closes is bad
-==================  ============================================================
-
-A word of the newer candidate is cut at least 152 bits after its hit, while
-the older one's next mark has passed about 561 bits after the older hit,
-and the newer check comes later still. So the buffer has released well
-before the newer check unless the older mark scores near the threshold at a
-wrong offset, or the core stops popping. A lost or late word always closes
-the interval bad, and a bad interval is never released, so no word of a
-first interval is lost at the hold buffer without its interval saying so.
+A near hit whose index has the same low four bits as the interval of an open
+candidate would write that candidate's bank row, and the words it writes
+there close the candidate's first interval bad. Such a near hit may only take
+that candidate's slot, under the same score test, even when the other slot
+is free. If both candidates share its row, the lower-scoring one is tried.
+Full hits are not restricted, because a false mark ahead of the true one can
+lie on the true interval's row, and the true mark must still open beside it.
 
 The mark check of a candidate leaves the traceback 8 bits after the exchange
 that starts it, and acquisition goes by the check as it leaves. From the bit
@@ -148,13 +114,12 @@ of that exchange to the bit of the check, no candidate is displaced and the
 checked candidate keeps its slot. A candidate that fails its check frees
 its slot from the next bit on. Words also reach the FIFO 8 bits after the
 exchange that cuts them, slot 0 first, so a word of slot 1 cut in the same
-bit as one of slot 0 waits one more bit, unless slot 0's word goes to the
-hold buffer. After a confirmed slot is dropped
+bit as one of slot 0 waits one more bit. After a confirmed slot is dropped
 for missed marks, hits count again from the bit after its check.
 
 Each slot has its own bit counter, trellis, decision and framer state, so
 two candidates never share a framer. Both write their words to the FIFO as
-they are cut, but for words that go to the hold buffer.
+they are cut.
 
 Phase trellis
 -------------
@@ -269,9 +234,8 @@ status     meaning
 11         interval k closed suspect: the offsets at its two marks differ,
            the mark scored under the threshold, or a confirmed slot
            missed the mark
-01         interval k closed bad: a word of interval k was lost at the
-           hold buffer (the buffer served the other slot, or the word
-           was still held at the check)
+01         interval k closed bad: the other slot wrote a word to a bank
+           address that this slot had already written in interval k
 =========  ==========================================================
 
 Parity alone cannot place a slip inside an interval. With repeated
@@ -287,9 +251,10 @@ no complete remedy, because a rule that takes two parity errors as suspect
 flags 5.7% of intervals under moderate noise alone. This is a known limit
 of the design.
 
-Of two candidates on one row, the older one writes each codeword before the
-newer one can, so a false older candidate whose words land first costs the
-newer one nothing.
+The bad rule compares codeword indices only. A word of the other slot
+counts when its interval shares the row and its codeword index is at or
+below the last one this slot wrote in the interval, so a false candidate
+that writes a row before the true one overwrites it costs nothing.
 
 Under heavy noise a lane can also lock onto a false grid, where a near hit in
 random data is followed one interval later by another at the next index.
@@ -321,8 +286,8 @@ Each lane has an asynchronous FIFO of four 50-bit words, written on
 pointers are Gray coded and cross through two-flop synchronizers. The read
 port's ``cw_valid`` and ``cw_data`` come from registers. Words arrive at most
 two per 33 bits and the top pops at up to one per core cycle, so the FIFO
-fills only while the top stops popping. A slot's word that meets a full FIFO
-is dropped. The hold buffer reads the FIFO's full flag and waits instead. The group reset (``grp_rst_n``) clears both sides.
+fills only while the top stops popping. A word that meets a full FIFO is
+dropped. The group reset (``grp_rst_n``) clears both sides.
 
 Group control
 -------------
@@ -366,11 +331,9 @@ reference model reproduces them word for word.
   offset is the first mark position for the suspect comparison. The first
   word after an opening carries no slip flag.
 - A check takes effect one cycle after the slot-0 cut. If both slots confirm
-  in one cycle, slot 0 wins. Slot 0 also has priority at the FIFO, and the
-  hold buffer's drain comes last.
-- The hold buffer takes a word in the cycle its slot offers it, even when
-  the other slot writes the FIFO. Its owner's check clears it in the check
-  cycle. Hits are ignored while a slot is confirmed.
+  in one cycle, slot 0 wins. Slot 0 also has priority at the FIFO.
+- A word counts towards the bad rule only once it has entered the FIFO.
+  Hits are ignored while a slot is confirmed.
 - The FIFO holds four entries and its output register, so five words fit
   before one is dropped. Each entry sits behind a clock gate.
 - The flush is the inverted output of the lock synchronizer, so it lasts
@@ -986,22 +949,28 @@ cases 12 and 13. A later change to the RTL needs a reason from a run
 report, a review finding or a failing test, and its commit names that
 reason. Commit c474af8 was such a change: it takes the join hold from a
 register, for the setup miss that the top's clock tree stage reported on
-the aligner's decision paths at the freeze. Two changes followed for the
-misses of the bench and the review cases below.
+the aligner's decision paths at the freeze. Commit 8ce38ed was another, for
+review case 14: the stall rule withdraws a track that holds the read
+position while another track closes 9 intervals, and the join hold no
+longer keeps out a track that has closed ``ri``. Without them the only
+active track, gone silent with its lock high, held the output while the
+other tracks' banks overwrote their first confirmed intervals, and after
+the withdrawal the reloaded track's lead held the others out while the read
+position passed their first intervals.
 
-- The lane's hold buffer (review case 11). At commit 54a61d5
-  ``test=restart`` missed the bound at seeds 38 and 54 (115.4% and 114.8%
-  of two resync intervals) and ``test=workload`` at seed 24 (106.6%). In
-  each, a full false hit opened after the true candidate on its bank row,
-  and its words closed the true first interval bad.
-- The aligner's stall rule (review case 14, commit 8ce38ed). It withdraws a
-  track that holds the read position while another track closes 9
-  intervals, and the join hold no longer keeps out a track that has closed
-  ``ri``. Without them the only active track, gone silent with its lock
-  high, held the output while the other tracks' banks overwrote their first
-  confirmed intervals, and after the withdrawal the reloaded track's lead
-  held the others out while the read position passed their first
-  intervals.
+A change for review case 11 was tried and not taken (run record "Restart
+sweep after the freeze"). At commit 54a61d5 ``test=restart`` missed the
+bound at seeds 38 and 54 (115.4% and 114.8% of two resync intervals) and
+``test=workload`` at seed 24 (106.6%), each by a full false hit that opened
+after the true candidate on its bank row and closed the true first interval
+bad. Holding the newer candidate's words back until the older one's next
+mark failed met those seeds but made ``test=slips`` miss (110.5%). A
+per-lane hold buffer of 16 words met every run and seed, but it grew the
+partition's cells from 795,740 to 966,930 um2, a starting utilization of
+0.712 on the fixed outline, and its clock tree stage stopped at the
+utilization limit with setup at -3.47 ns on the drain into the track FIFOs
+(run group_place_19). The frozen acquisition rule therefore stands, and the
+misses stay listed.
 
 Line and branch coverage, held
 at 90%, runs in CI together with

@@ -60,9 +60,6 @@ class Slot:
         self.writing_interval = interval
         self.written = set()
         self.row_hit = False
-        self.discarded = False
-        self.removed = None
-        self.deadline = None
         self.parity_errors = 0
         self.confirmed = False
         self.misses = 0
@@ -77,7 +74,7 @@ class Slot:
 
 class Lane:
     def __init__(self, threshold=320, slip_penalty=32, miss_limit=2, num_phases=7, depth=3,
-                 recentre=True, bad_rule="yield", parity_limit=None):
+                 recentre=True, bad_rule="overwrite", parity_limit=None):
         assert num_phases % 2 == 1
         self.threshold = threshold
         self.penalty = slip_penalty
@@ -95,13 +92,10 @@ class Lane:
         self.cost = []
         self.flush_point = 0
         self.slots = [None, None]
-        self.last = [None, None]
         self.held = [0, 0]
         self.rows = [None, None]
         self.resume = 0
         self.pending = []
-        self.waiting = []
-        self.holding = []
         self.words = []
         self.events = []
 
@@ -113,9 +107,6 @@ class Lane:
 
     def flush(self):
         self.flush_point = len(self.soft)
-        for slot in self.slots:
-            if slot is not None:
-                slot.removed = self.flush_point
         self.slots = [None, None]
         self.held = [0, 0]
         self.resume = 0
@@ -154,7 +145,6 @@ class Lane:
 
         if not any(slot is not None and slot.confirmed for slot in self.slots):
             self.acquire(t)
-        self.settle(t)
 
     # acquisition
     def acquire(self, t):
@@ -176,35 +166,26 @@ class Lane:
             # a candidate that failed its check holds its slot and blocks
             # displacement until the design's check
             free = [number for number in (0, 1) if self.slots[number] is None and self.held[number] <= t]
+            # a near hit on the bank row of a candidate's first interval may
+            # only take that candidate's slot
             rivals = [number for number in (0, 1) if number not in free]
             same_row = [number for number in rivals if self.rows[number] == index & 0xF]
-            number = None
-            if self.bad_rule == "yield":
-                # a hit on the bank row of a candidate's first interval takes
-                # that candidate's slot if it scores higher, else opens as usual
-                if same_row and max(self.held) <= t:
-                    number = self.displaced(index, score, same_row)
-                if number is None:
-                    number = free[0] if free else None
-            else:
-                # earlier rule: a near hit on that row may only take that slot
-                if score < self.threshold and same_row:
-                    free = []
-                    rivals = same_row
-                number = free[0] if free else None
+            if score < self.threshold and same_row:
+                free = []
+                rivals = same_row
+            number = free[0] if free else None
             if number is None and max(self.held) <= t:
                 number = self.displaced(index, score, rivals)
-            if number is not None and self.slots[number] is not None:
-                self.remove(number, t, t)
-                self.events.append(("drop", t, number, "displaced"))
-                self.discard(number, t)
+                if number is not None:
+                    self.slots[number] = None
+                    self.events.append(("drop", t, number, "displaced"))
+                    self.discard(number, t)
             if number is None:
                 self.events.append(("busy", t, hit))
                 continue
             slot = Slot(number, hit, index, self.num_phases)
             slot.score = score
             self.slots[number] = slot
-            self.last[number] = slot
             self.rows[number] = index & 0xF
             self.events.append(("open", t, number, hit, index))
             for position in range(max(hit - self.half, 0), t + 1):
@@ -219,10 +200,6 @@ class Lane:
                 continue
             return slot.number if score > slot.score else None
         return None
-
-    def remove(self, number, t, until):
-        self.slots[number].removed = until
-        self.slots[number] = None
 
     def discard(self, number, t):
         # words the design has not written yet; slot 1 waits a bit behind slot 0
@@ -343,68 +320,10 @@ class Lane:
         slot.parity_errors += word.parity_error
         self.words.append(word)
         slot.written.add(codeword)
-        if self.bad_rule == "yield":
-            self.waiting.append((word, slot, self.last[1 - slot.number]))
-            return
         other = self.slots[1 - slot.number]
         if other is not None and (interval & 15) == (other.writing_interval & 15):
             if self.bad_rule == "row" or codeword in other.written:
                 other.row_hit = True
-
-    # The design sends a word of the newer of two candidates on one row to
-    # its hold buffer while the older one may still pass its check, that is
-    # until the older one's next mark has passed under seven eighths of the
-    # threshold at every offset, or it leaves its slot. Once released, held
-    # words drain one a bit on bits without a direct write, and later words of
-    # that candidate follow them. The buffer serves one candidate at a time.
-    def missing(self, older, at):
-        if older.removed is not None and older.removed <= at:
-            return True
-        near = self.threshold - (self.threshold >> 3)
-        last_mark = older.base + older.centre + self.half + INTERVAL_BITS + 23
-        return last_mark + 1 <= at and all(self.score[last_mark - state] < near for state in range(self.num_phases))
-
-    def yields(self, slot, older, at):
-        return (older is not None and older.hit < slot.hit and not slot.confirmed
-                and (older.first_interval & 15) == (slot.first_interval & 15)
-                and not self.missing(older, at))
-
-    def settle(self, t):
-        keep = []
-        for word, slot, older in self.waiting:
-            written = word.time + CUT_DELAY
-            if written > t:
-                keep.append((word, slot, older))
-                continue
-            owner = self.holding[0][1] if self.holding else None
-            if owner is not slot and not self.yields(slot, older, written):
-                continue
-            self.words.remove(word)
-            if owner is None or owner is slot:
-                self.holding.append((word, slot, older))
-                self.events.append(("held", written, slot.number, word.interval, word.codeword))
-            else:
-                slot.discarded = True
-                self.events.append(("lost", written, slot.number, word.interval, word.codeword))
-        self.waiting = keep
-
-        if not self.holding:
-            return
-        word, slot, older = self.holding[0]
-        if slot.removed is not None and slot.removed <= t:
-            self.holding = []
-            return
-        if slot.deadline is not None and slot.deadline <= t:
-            # not drained by the candidate's check, so the interval closes bad
-            self.holding = []
-            slot.status = STATUS_BAD
-            self.events.append(("late", t, slot.number))
-            return
-        direct = any(other.time + CUT_DELAY == t for other in self.words[-2:])
-        if self.missing(older, t) and not direct:
-            self.holding.pop(0)
-            word.time = t - CUT_DELAY
-            self.words.append(word)
 
     def resync(self, slot, cut, offset, start, t):
         field = [self.hard_at(position) for position in range(start + 24, start + 33)]
@@ -423,10 +342,8 @@ class Lane:
         moved = offset != slot.last_mark or not strong
         if self.parity_limit is not None and slot.parity_errors >= self.parity_limit:
             moved = True
-        if slot.deadline is None:
-            slot.deadline = t + CUT_DELAY
         if passed:
-            status = STATUS_BAD if slot.row_hit or slot.discarded else STATUS_SUSPECT if moved else STATUS_CLEAN
+            status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT if moved else STATUS_CLEAN
             slot.misses = 0
             if not slot.confirmed:
                 slot.confirmed = True
@@ -434,7 +351,7 @@ class Lane:
                 self.close_other(slot, t)
         elif not slot.confirmed:
             self.events.append(("drop", t, slot.number, "check"))
-            self.remove(slot.number, t, t + CUT_DELAY + 1)
+            self.slots[slot.number] = None
             self.held[slot.number] = t + CUT_DELAY + 1
             return
         else:
@@ -443,13 +360,12 @@ class Lane:
             self.events.append(("miss", t, slot.number, expected))
             if slot.misses >= self.miss_limit:
                 self.events.append(("drop", t, slot.number, "missed marks"))
-                self.remove(slot.number, t, t + CUT_DELAY + 1)
+                self.slots[slot.number] = None
                 self.resume = t + CUT_DELAY + 1
                 return
         slot.status = status
         slot.last_mark = offset
         slot.row_hit = False
-        slot.discarded = False
         slot.parity_errors = 0
         slot.written = set()
         slot.writing_interval = expected
@@ -461,7 +377,7 @@ class Lane:
         self.pending = []
         if other is None:
             return
-        self.remove(other.number, t, t + CUT_DELAY)
+        self.slots[other.number] = None
         self.events.append(("drop", t, other.number, "other confirmed"))
         self.words = [word for word in self.words if not (word.time == t and word.slot == other.number)]
 

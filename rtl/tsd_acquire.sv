@@ -6,6 +6,7 @@ module tsd_acquire #(
   input  logic                       flush,
   input  logic [9:0]                 field,
   input  logic                       mark_near,
+  input  logic                       mark_hit,
   input  logic [9:0]                 mark_margin,
   input  logic [9:0]                 mark_cost,
   input  logic [4:0]                 index_cost,
@@ -15,7 +16,6 @@ module tsd_acquire #(
   input  logic                       confirmed,
   input  logic                       next_confirmed,
   output logic [1:0]                 open,
-  output logic                       newest,
   output logic [7:0]                 open_interval,
   output logic [NUM_PHASES-1:0][9:0] open_metric
 );
@@ -44,6 +44,7 @@ module tsd_acquire #(
 
   // hits wait nine bits for their index and parity
   logic [7:0]      hit_line;
+  logic [7:0]      full_line;
   logic [7:0][9:0] score_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,8 +59,10 @@ module tsd_acquire #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      full_line  <= '0;
       score_line <= '0;
     end else begin
+      full_line  <= {full_line[6:0], mark_hit};
       score_line <= {score_line[6:0], mark_margin};
     end
   end
@@ -106,6 +109,7 @@ module tsd_acquire #(
   // opening score and the index of the next mark of each open candidate
   logic [1:0][9:0] slot_score;
   logic [1:0][7:0] next_mark;
+  logic            newest;
 
   // With both slots busy the hit takes the lower-scoring candidate's slot,
   // the older one's on a tie, if it scores higher. A candidate whose next
@@ -113,10 +117,10 @@ module tsd_acquire #(
   // candidate is displaced while a mark check is under way, because its
   // outcome is not known until the check leaves the traceback.
   //
-  // A hit whose index lies on the bank row of an open candidate's first
-  // interval takes that candidate's slot if it scores higher. Otherwise it
-  // opens as usual, and the slots hold its words off that row while the
-  // older candidate can still pass its check.
+  // A near hit whose index lies on the bank row of an open candidate's first
+  // interval may only take that candidate's slot, under the same score test,
+  // because its words would overwrite that row. Full hits are exempt, since
+  // false marks can lie ahead of the true one on its own row.
   logic [1:0] kept;
   logic [1:0] same_row;
   logic [1:0] beaten;
@@ -130,7 +134,7 @@ module tsd_acquire #(
 
   for (genvar s = 0; s < 2; s++) begin : gen_compare
     assign kept[s]     = candidate_interval == next_mark[s];
-    assign same_row[s] = ~free[s] & row_mark == next_mark[s][3:0];
+    assign same_row[s] = ~full_line[7] & ~free[s] & row_mark == next_mark[s][3:0];
     assign beaten[s]   = score_line[7] > slot_score[s];
   end
 
@@ -141,7 +145,7 @@ module tsd_acquire #(
   assign row_take[1]  = ~(|checking) & same_row[1] & beaten[1] & (~same_row[0] | first_choice);
 
   always_comb begin
-    if (|row_take) begin
+    if (|same_row) begin
       take = row_take;
     end else begin
       take[0] = free[0] | (~free[1] & displace[0]);

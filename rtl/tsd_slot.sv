@@ -17,17 +17,14 @@ module tsd_slot #(
   input  logic [7:0]                 open_interval,
   input  logic [NUM_PHASES-1:0][9:0] open_metric,
   input  logic                       close,
-  input  logic                       lost,
-  input  logic                       late,
+  input  logic                       other_written,
+  input  logic [3:0]                 other_row,
+  input  logic [3:0]                 other_codeword,
   input  logic                       accept,
-  output logic                       active,
   output logic                       confirmed,
-  output logic [3:0]                 row,
-  output logic                       missing,
   output logic                       next_active,
   output logic                       next_confirmed,
   output logic                       checking,
-  output logic                       checked,
   output logic                       confirm,
   output logic                       word_valid,
   output logic [49:0]                word
@@ -45,6 +42,7 @@ module tsd_slot #(
   localparam logic [1:0] STATUS_CLEAN   = 2'b10;
   localparam logic [1:0] STATUS_SUSPECT = 2'b11;
 
+  logic active;
   logic running;
 
   // A slot that opens while active drops its candidate in that cycle, so
@@ -287,7 +285,8 @@ module tsd_slot #(
 
   // close status of the previous interval, carried by codeword 0
   logic [1:0] status;
-  logic       discarded;
+  logic [3:0] row;
+  logic       row_hit;
   logic [3:0] last_mark;
   logic [1:0] misses;
 
@@ -359,7 +358,6 @@ module tsd_slot #(
   assign survive  = check && !check_opening && !close && (check_good || (confirmed && misses + 2'd1 < limit));
   assign drop     = check && !check_opening && !check_good && !(confirmed && misses + 2'd1 < limit);
   assign confirm  = check && !check_opening && check_good && !confirmed;
-  assign checked  = check && !check_opening;
   assign shift    = 4'(state) - 4'(HALF);
   assign recentre = survive && check_good && shift != 4'sd0;
 
@@ -400,7 +398,7 @@ module tsd_slot #(
     end else if (check && check_opening) begin
       last_mark <= state;
     end else if (survive) begin
-      if (discarded || late) begin
+      if (row_hit) begin
         status <= STATUS_BAD;
       end else if (!check_good || check_weak || state != last_mark) begin
         status <= STATUS_SUSPECT;
@@ -413,24 +411,29 @@ module tsd_slot #(
     end
   end
 
+  // a word of the other slot at an address this slot has written in the interval
+  logic       written_any;
+  logic [3:0] written_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      discarded <= 1'b0;
+      written_any  <= 1'b0;
+      written_last <= '0;
     end else if (open || survive) begin
-      discarded <= 1'b0;
-    end else if (lost) begin
-      discarded <= 1'b1;
+      written_any  <= 1'b0;
+    end else if (cut_word) begin
+      written_any  <= 1'b1;
+      written_last <= 4'(cut_slot - 5'd1);
     end
   end
 
-  // the next mark reached seven eighths of the threshold at no offset, so the check will fail
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      missing <= 1'b0;
-    end else if (open) begin
-      missing <= 1'b0;
-    end else if (kind == KIND_MARK && walker[LAST] && slot_index == 5'd0) begin
-      missing <= ~(|near[LAST-1:0]) & ~mark_near;
+      row_hit <= 1'b0;
+    end else if (open || survive) begin
+      row_hit <= 1'b0;
+    end else if (other_written && other_row == row && written_any && other_codeword <= written_last) begin
+      row_hit <= 1'b1;
     end
   end
 

@@ -110,3 +110,25 @@ covered: the hold buffer taking a word of slot 0 (only slot 1 is ever the
 newer candidate in the default runs), and the bad close of a lost or late
 word. Timing of the new paths, the mutants and the gate simulation were not
 run.
+
+Layout of the hold buffer
+-------------------------
+
+The partition was built with the hold buffer from the sources of commit
+6d148e9 on the fixed outline (run group_place_19). Synthesis gave 966,930
+um2 of cells with scan twins against 795,740 at the freeze, a starting
+utilization of 0.712 against 0.58. Global placement reached 94.5% with the
+cell padding, and the clock tree stage stopped on the utilization limit
+(RSZ-0025) with setup at -3.466 ns before repair and -1.562 ns after, on
+the drain from the hold buffer into the track FIFOs
+(``gen_track[3].u_fifo/gen_entry[2].mem[24]``). The hold buffer was
+therefore taken out of the RTL again, and the misses of the restart and
+workload runs stay listed.
+
+A reading of the hold buffer's rules with only the requirements and the
+specification found three more faults, which go with it: a hit on a
+candidate's row could take its slot while the other slot was free, which
+drops a weak true candidate; a released buffer was cleared at its owner's
+first check, with little margin for the drain; and the row rule let the
+true mark take a planted mark's slot and free the other for two false hits
+(restart seed 63).
