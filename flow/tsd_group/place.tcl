@@ -5,23 +5,8 @@ load_design $build/2_3_pdn.odb constraints/tsd_group_func.sdc
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# Global placement at 10 points over the starting utilization, and at
-# least 0.68. The outline is fixed, so RTL growth raises utilization.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-}
-set core_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set core_area [expr {$core_area + double([$box dx]) * [$box dy]}]
-}
-set density [expr {max(0.68, $cell_area / $core_area + 0.10)}]
-puts [format "starting utilization %.3f, placement density %.3f" [expr {$cell_area / $core_area}] $density]
-global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+# global placement
+global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
 
 # chains by location, one per lane on grp_clk and one on core_clk
 stitch_chains grp_clk {0 1 2 3} {grp_lock}
