@@ -1966,7 +1966,10 @@ module tsd_tb;
     track_excuse[0] = 1;
     wait_cycles(415);
     lock_rise(1);
-    wait_tracks(16'h00f0, 6 * interval_time(1), "group 1 beside the silent track");
+    // No word of group 1 may be lost, and its banks hold 16 intervals, so the
+    // wait is bounded by the bank depth and the first-interval check below
+    // decides.
+    wait_tracks(16'h00f0, 16 * interval_time(1), "group 1 beside the silent track");
     for (int t = 4; t < 8; t++) begin
       $display("  track %0d: first interval released %0d, first accepted mark %0d", t, first_after[t], first_accepted(t));
       if (first_after[t] > first_accepted(t) + 1)
