@@ -30,25 +30,26 @@ How it was run
 
 Each bench was built with
 ``signoff run signoff/tsd_top.toml --only lock,design,bench --out build/X``
-(``base`` at commit 54a61d5, ``fix1`` at 9e7fe49, ``fix2`` at fb6aaea) and
+(``base`` at commit 54a61d5, ``fix1`` at 9e7fe49, ``fix2`` at fb6aaea,
+``b1`` at 9afc71d) and
 swept from the repository root with
 ``scripts/restart_sweep.sh build/X/bench/obj/bench TEST FIRST LAST JOBS``,
 two or three runs at a time. A run counts as a miss when it lacks its pass
 line, whatever failed. The figure is the worst restart latency of the run in
 percent of two resync intervals.
 
-=======================  ================  ================  ================
-sweep                    commit 54a61d5    attempt 1         attempt 2
-=======================  ================  ================  ================
-bench default runs       19 of 19 pass     18 of 19 pass     19 of 19 pass
-restart, seeds 1 to 200  4 misses          47 misses         3 misses
-  over the bound         2 (115.4%)        44 (111.2%)       0
-  worst passing run      66.6%             66.6%             66.6%
-workload, seeds 1 to 80  1 miss (106.6%)   0 misses          0 misses
-  worst passing run      66.8%             66.8%             66.8%
-slips, seeds 1 to 20     0 misses          11 misses         0 misses
-  worst                  65.0%             111.9%            65.0%
-=======================  ================  ================  ================
+=======================  ================  ================  ================  ================
+sweep                    commit 54a61d5    attempt 1         attempt 2         attempt 3
+=======================  ================  ================  ================  ================
+bench default runs       19 of 19 pass     18 of 19 pass     19 of 19 pass     19 of 19 pass
+restart, seeds 1 to 200  4 misses          47 misses         3 misses          24 misses
+  over the bound         2 (115.4%)        44 (111.2%)       0                 0
+  worst passing run      66.6%             66.6%             66.6%             92.1%
+workload, seeds 1 to 80  1 miss (106.6%)   0 misses          0 misses          3 misses
+  worst passing run      66.8%             66.8%             66.8%             90.4%
+slips, seeds 1 to 20     0 misses          11 misses         0 misses          0 misses
+  worst                  65.0%             111.9%            65.0%             65.0%
+=======================  ================  ================  ================  ================
 
 Restart seeds 38 and 54 and workload seed 24 pass with the hold buffer
 (66.5%, 66.5%, 66.6%). Under the first attempt the 44 runs over the bound
@@ -132,3 +133,53 @@ drops a weak true candidate; a released buffer was cleared at its owner's
 first check, with little margin for the drain; and the row rule let the
 true mark take a planted mark's slot and free the other for two false hits
 (restart seed 63).
+
+Row takeover only with both slots busy
+--------------------------------------
+
+Under attempt 2 a weak true mark (a near hit, 300 against a threshold of
+320) that opened slot 0 lost it about 200 bits later to a false hit scoring
+330 on the same row, although slot 1 was free. The false candidate failed
+its check and the track reopened an interval later, past the bound of two
+intervals when the first mark came more than about 410 bits after release.
+Attempt 3 (commit 9afc71d, column "attempt 3" above) applies the row
+takeover only when both slots are busy. With a slot free the hit opens
+there, and the hold buffer keeps the newer candidate's words off the shared
+row. The model follows, ``model/test_model.py`` passes (7 of 7), and
+``model/make_cases.py`` changes only the restart latency of the
+``false_mark`` case, from 572 to 803 core cycles, because the true mark on
+the planted mark's row now waits in the hold buffer instead of taking the
+planted mark's slot. ``test=cases`` passes with the regenerated file.
+
+Restart seeds 38, 54 and 63 and workload seed 24 pass (66.5%, 66.5%,
+66.3%, 66.6%), so seed 63 is fixed by this change. Seeds 109 and 146 still
+fail the register check as before (689 against 511, 829 against 531).
+
+No restart misses the bound, but the register check of RESTART_LATENCY
+now fails at 24 restart seeds and 3 workload seeds instead of 3 and 0, and
+the worst passing latency rises from 66.6% to 92.1% (restart seed 198) and
+from 66.8% to 90.4% (workload seed 41). A few lines of the misses::
+
+  restart 8    96339.4 ns ERROR RESTART_LATENCY of group 0 reads 778 core cycles, the stream gives 484
+  restart 135  46502.6 ns ERROR RESTART_LATENCY of group 0 reads 808 core cycles, the stream gives 525
+  restart 175  35443.6 ns ERROR RESTART_LATENCY of group 2 reads 809 core cycles, the stream gives 535
+  workload 19  34436.2 ns ERROR RESTART_LATENCY of group 2 reads 729 core cycles, the stream gives 466
+
+The bench of main's head before the change (commit feb173c, built the same
+way) gives the figures of attempt 2: restart seeds 63, 109 and 146 miss
+(87.5%, 83.1%, 99.9%), the worst passing restart run reads 66.6%, and the
+workload sweep has no miss (worst 66.8%). The new misses therefore come
+from the change itself.
+
+These runs were not traced. The likely cause is that a false hit on the
+true row now opens beside the true candidate instead of being refused or
+taking a slot, so the bank writer sees more distinct intervals during the
+restart, and that a true mark opening second on a false candidate's row
+waits in the hold buffer for the false candidate's next mark, which moves
+its first write later. Either effect needs a trace before attempt 3 can be
+taken, and the F1 case itself (a weak true mark followed by a stronger
+false hit on its row) has no directed run or model test yet.
+None of the three attempts is in the RTL. Attempt 3 was built on the hold
+buffer of attempt 2, which does not fit the partition's fixed outline, so
+the frozen acquisition rule stands with the misses of restart seeds 38 and
+54 and workload seed 24 listed.
