@@ -241,7 +241,11 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        ``test=skew`` now drops its silent track by the stall rule, 13.2
        intervals after the silence begins against 16.3 under the far bit
        alone (default seed, commits 8ce38ed and 54a61d5), and 12.2 to 13.2
-       over seeds 1 to 12. Still open: a track whose first confirmed
-       interval lies before that of the lowest-numbered confirmed track
-       loses the intervals between at the reload, and the reload moves the
-       read position by several intervals without an event word.
+       over seeds 1 to 12. The reload after the withdrawal sends an event
+       word (code 1) with the new interval index ahead of its first
+       codeword, and the model's ``test_aligner_reload_event`` checks it.
+       The bench's event check accepts a step of one or two intervals
+       only, so no bench run yet checks a reload that moves further. Still open: a
+       track whose first confirmed interval lies before that of the
+       lowest-numbered confirmed track loses the intervals between at the
+       reload.

@@ -93,22 +93,34 @@ Response (type 1, bit 46 = 0) and event (type 1, bit 46 = 1):
 =======  ================================  ================================
 bits     response                          event
 =======  ================================  ================================
-45:42    tag of the command                event code: 1 = intervals
-                                           discarded by the output overflow
+45:42    tag of the command                event code: 1 = stream not
+                                           continuous
 41:40    status: 0 done, 1 bad opcode,     0
          2 unknown address
 39:32    register address                  new interval index (8 bits)
-31:0     read data (0 for a write)         discard number in 15:0, 0 in
+31:0     read data (0 for a write)         event number in 15:0, 0 in
                                            31:16
 =======  ================================  ================================
 
 An event word is released ahead of the first codeword that follows a
-discard, so the formatter sees the full interval index wherever the stream
-is not continuous. The discard number counts the discards since the core
-reset, modulo 65536. The first event word after ``rst_n`` carries 1 and
-every later one the number of the event before it plus one, so a gap in the
-numbers shows a lost event word. Register writes never change it, unlike
-OVERFLOW_COUNT.
+discard by the output overflow or a reload of the read position, so the
+formatter sees the full interval index wherever the stream is not
+continuous. Both carry code 1, because the formatter takes the same action
+on either, and codes 2 to 15 are reserved. A reload happens when the last
+track in the release order is withdrawn, by the skew or stall rule or by
+its lane, while another track is confirmed. The read position then restarts
+at codeword 0 of the lowest-numbered confirmed track's first confirmed
+interval, which is the index the event word carries. A reload that
+continues at the codeword after the last one released sends no event word.
+Neither does a fresh start, which is the first load after ``rst_n`` or a
+load after every track released since the previous fresh start has seen its
+group leave, and the formatter starts the stream anew there.
+
+The event number counts the event words since the core reset, modulo 65536.
+The first event word after ``rst_n`` carries 1 and every later one the
+number of the event before it plus one, so a gap in the numbers shows a
+lost event word. Register writes never change it. OVERFLOW_COUNT counts the
+discards only, so it falls behind the event number by the reloads.
 
 Command packets
 ===============
@@ -185,6 +197,7 @@ two groups confirmed while no track is     the lower-numbered track sets
 active                                     the read position
 discard and a queued event word            one event word per discard, in
                                            order
+discard while a reload event waits         the reload event goes first
 a track's first word with close status 00  the track is withdrawn and the
 16 or more intervals ahead of the read     word is dropped and counted in
 position                                   DROP_COUNT

@@ -408,7 +408,11 @@ Rules, in order of precedence:
 
 - No active track: when some track is confirmed and no track is active, the
   read position is loaded with the lowest-numbered such track's first
-  confirmed interval, codeword 0, and that track is activated.
+  confirmed interval, codeword 0, and that track is activated. A load that
+  does not continue at the codeword after the last one released queues an
+  event word with the new interval index. A fresh start sends none, which is
+  the first load after the core reset or a load after every track released
+  since the previous fresh start has seen its group leave.
 - Join: at codeword 0 of an interval, before its first read, every
   confirmed track that is not active joins if ``ri`` is at or after its
   first confirmed interval (modulo-256 distance from 0 to 127) and its
@@ -472,7 +476,8 @@ track loses its confirmation and rows, and joins again under the join rule
 once it closes an interval. When it was the only active track, the read
 position is loaded as with no active track. A track whose first confirmed
 interval lies before that of the lowest-numbered confirmed track then loses
-the intervals between, as on every load with no active track. A backlog of
+the intervals between, as on every load with no active track. The reload
+sends an event word ahead of its first codeword. A backlog of
 the output when the read position reaches the silent track's interval
 reduces the margin by its length.
 
@@ -584,11 +589,13 @@ registers.
   the group's tracks one cycle later together with the writers' reset.
 - With no active track, the read position is loaded with the first confirmed
   interval. The load takes 4 cycles.
-- An event word carries the discard number, counted from 1 after the core
-  reset and wrapping at 65536, from a counter that register writes never
-  clear. Up to 255 events can wait. If more would wait, later discards are
-  still counted in OVERFLOW_COUNT but send no event word, and the discard
-  numbers fall behind the count. Reads are held for one cycle after each discard.
+- An event word carries the event number, counted over discards and
+  reloads from 1 after the core reset and wrapping at 65536, from a counter
+  that register writes never clear. Up to 255 events can wait. If more would
+  wait, later discards are still counted in OVERFLOW_COUNT but send no event
+  word. A load waits until no discard event waits or is in flight, so a
+  reload event is always at the head of the queue and leaves before the
+  discards that follow it. Reads are held for one cycle after each discard.
 - A withdrawal also clears the writer's row bits. Writer state is cleared by
   the sequencer's running state (``rst_n`` in shift) ANDed with the core
   reset leaf of its group.
@@ -897,7 +904,11 @@ closed ``ri``. Without them the only active track, gone silent with its
 lock high, held the output while the other tracks' banks overwrote their
 first confirmed intervals, and after the withdrawal the reloaded track's
 lead held the others out while the read position passed their first
-intervals. Line and branch coverage, held
+intervals. The event word on a reload that does not continue the stream
+follows from the same case, where the reload after the withdrawal moved the
+read position several intervals with no event word, against the interface
+manual's promise of the full interval index wherever the stream is not
+continuous. It adds registers only, off the decision paths. Line and branch coverage, held
 at 90%, runs in CI together with
 the testbench and the mutants. The outlines at the freeze are those of the
 outline derivation: a partition of 711.84 by 2,143.26 um and a slot of

@@ -105,6 +105,28 @@ def test_aligner_track_order():
     assert {item[0] for item in aligner.released} == {0, 1, 2, 3}
 
 
+def test_aligner_reload_event():
+    arrivals = []
+    for number, (intervals, first_index) in enumerate([(6, 100), (24, 110)]):
+        track = Track(intervals, first_index=first_index, seed=60 + number)
+        lane, _ = lane_words(track, phase=5, seed=number)
+        arrivals += [(word.time, number, word) for word in lane.words]
+    aligner = Aligner()
+    aligner.run(arrivals)
+    assert aligner.counts["skew"] == 1, aligner.counts
+    events = [word for word in aligner.output if word >> 46 == 3]
+    assert len(events) == 1, [hex(word) for word in events]
+    code, interval, number = events[0] >> 42 & 15, events[0] >> 32 & 0xFF, events[0] & 0xFFFF
+    position = aligner.output.index(events[0])
+    following = aligner.output[position + 1]
+    assert (code, number) == (1, 1)
+    assert following >> 47 == 0 and following >> 43 & 15 == 1 and following >> 39 & 15 == 0
+    assert following >> 36 & 7 == interval & 7
+    assert 110 <= interval < 120, interval
+    earlier = [word for word in aligner.output[:position] if word >> 47 == 0]
+    assert earlier and all(word >> 43 & 15 == 0 for word in earlier)
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = 0

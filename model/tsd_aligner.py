@@ -25,8 +25,8 @@ def codeword_word(track, word, suspect):
             | slip << 35 | confidence << 33 | int(word.parity_error) << 32 | (word.data & 0xFFFFFFFF))
 
 
-def event_word(interval, overflow_count):
-    return 1 << 47 | 1 << 46 | 1 << 42 | (interval & 0xFF) << 32 | (overflow_count & 0xFFFF)
+def event_word(interval, number):
+    return 1 << 47 | 1 << 46 | 1 << 42 | (interval & 0xFF) << 32 | (number & 0xFFFF)
 
 
 class Row:
@@ -87,6 +87,8 @@ class Aligner:
         self.started = False
         self.buffer = deque()
         self.pending_events = deque()
+        self.event_number = 0
+        self.kept = set()
         self.output = []
         self.released = []
         self.counts = {"drop": 0, "skew": 0, "overflow": 0, "lost": 0}
@@ -131,6 +133,7 @@ class Aligner:
             writer.in_reset = asserted
             writer.stall_closes = 0
             if asserted:
+                self.kept.discard(track)
                 self.remove(track, cycle, "group reset")
                 if self.clear_rows_on_reset:
                     writer.clear()
@@ -146,6 +149,10 @@ class Aligner:
     def moved(self):
         for writer in self.writers:
             writer.stall_closes = 0
+
+    def queue_event(self, interval):
+        self.event_number += 1
+        self.pending_events.append(event_word(interval, self.event_number))
 
     def next_codeword(self):
         self.cursor = 0
@@ -164,11 +171,16 @@ class Aligner:
             if not candidates:
                 return
             first = candidates[0]
-            self.read_interval = self.writers[first].first_confirmed
+            interval = self.writers[first].first_confirmed
+            # a load that does not continue from the last release, other than a fresh start
+            if self.kept and (interval != self.read_interval or self.read_codeword != 0 or self.started):
+                self.queue_event(interval)
+            self.read_interval = interval
             self.read_codeword = 0
             self.cursor = 0
             self.started = False
             self.active.add(first)
+            self.kept.add(first)
             self.log.append((cycle, "load", first, self.read_interval))
 
         # a track left out that falls too far behind gives up its confirmation
@@ -194,6 +206,7 @@ class Aligner:
                     if (caught_up and (closed or not held)
                             and 0 <= ahead(self.read_interval, writer.first_confirmed) < 128):
                         self.active.add(track)
+                        self.kept.add(track)
                         self.log.append((cycle, "join", track, self.read_interval))
 
         following = [track for track in sorted(self.active) if track >= self.cursor]
@@ -223,7 +236,7 @@ class Aligner:
             self.started = False
             self.moved()
             self.counts["overflow"] += 1
-            self.pending_events.append(event_word(self.read_interval, self.counts["overflow"]))
+            self.queue_event(self.read_interval)
             self.log.append((cycle, "discard", self.read_interval))
             return
         if not credit:

@@ -71,6 +71,8 @@ module tsd_aligner (
   logic [1:0]  load_step;
   logic [7:0]  events_pending;
   logic [7:0]  event_interval;
+  logic [15:0] kept;
+  logic [15:0] running;
 
   // issue and return pipeline
   logic        tag_valid_1;
@@ -182,9 +184,11 @@ module tsd_aligner (
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      live[4*group +: 4] = confirmed_q[4*group +: 4] & {4{group_running[group]}};
+      running[4*group +: 4] = {4{group_running[group]}};
     end
   end
+
+  assign live = confirmed_q & running;
 
   assign active_live = active & live;
 
@@ -243,7 +247,7 @@ module tsd_aligner (
       reading <= ~idle_load;
     end
   end
-  assign load_start = idle_load & (live != 16'd0) & (load_step == 2'd0) & (events_pending == 8'd0);
+  assign load_start = idle_load & (live != 16'd0) & (load_step == 2'd0) & (events_pending == 8'd0) & ~overflow_event;
   assign load_now = (load_step == 2'd3);
 
   // release decisions
@@ -283,6 +287,7 @@ module tsd_aligner (
       first_select_track <= '0;
       events_pending <= '0;
       event_interval <= '0;
+      kept <= '0;
       skew_event <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
@@ -353,6 +358,16 @@ module tsd_aligner (
       end else if (event_go) begin
         events_pending <= events_pending - 8'd1;
         event_interval <= event_interval + 8'd1;
+      end
+
+      // A load that does not continue from the last release queues an event
+      // word ahead of its first codeword, unless every track read since the
+      // last fresh start has seen its group leave. No discard event waits or
+      // is in flight at a load, since load_start waits for both.
+      kept <= (kept | active) & running;
+      if (ri_load && kept != 16'd0 && (first_interval_q != ri || rc != 4'd0 || ~join_window)) begin
+        events_pending <= 8'd1;
+        event_interval <= first_interval_q;
       end
     end
   end
@@ -430,7 +445,7 @@ module tsd_aligner (
       tag_track_5 <= tag_track_4;
       tag_interval_5 <= tag_interval_4;
       tag_codeword_5 <= tag_codeword_4;
-      // events leave in discard order, so counting them numbers the discards
+      // events leave in order, so counting them numbers the event words
       event_word <= event_issued ? {1'b1, 1'b1, 4'd1, 2'b00, event_issued_interval, 16'd0, event_number} : 48'd0;
       if (event_issued) begin
         event_number <= event_number + 16'd1;
