@@ -261,7 +261,8 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        other tracks active, ``test=skew`` now drops its silent track by the
        stall rule, 13.2 intervals after the silence begins against 16.3
        under the far bit alone (default seed, commits 8ce38ed and 54a61d5),
-       and 12.2 to 13.2 over seeds 1 to 12. Still open: a track whose first
+       and 12.2 to 13.2 over seeds 1 to 12. The reload after the withdrawal
+       sends an event word (case 17). Still open: a track whose first
        confirmed interval lies before that of the lowest-numbered confirmed
        track loses the intervals between at the reload (case 16).
    * - 16
@@ -284,10 +285,12 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        stream is not continuous (the bench's check reports a skip without
        an event word in the case 14 run).
      - moderate
-     - An event word on every reload that does not continue from the
-       interval last released (interface manual, event word).
-     - ``test=silent`` and the bench's check that every skip of the read
-       position follows an event word.
+     - An event word (code 1) on every reload that does not continue from
+       the interval last released, unless it is a fresh start (interface
+       manual, event word). Registers only, off the decision paths.
+     - The model's ``test_aligner_reload_event``, ``test=silent`` and the
+       bench's check that every skip of the read position follows an event
+       word.
    * - 18
      - An output backlog of about two intervals before the only active
        track goes silent uses up the stall limit's margin. The waiting
