@@ -747,8 +747,13 @@ module tsd_tb;
     event_count++;
     if (cursor_valid) begin
       base = event_pending ? event_abs : cursor_abs;
+      // A discard skips one interval. A reload of the read position may move
+      // it by any number of intervals, back as well as forward, and the words
+      // that follow must then come from the interval that the event names.
       step = (longint'(w[39:32]) - (base % 256) + 256) % 256;
-      if (event_pending ? (step != 1) : (step != 1 && step != 2))
+      if (step >= 128)
+        step -= 256;
+      if (event_pending ? (step != 1) : (step == 0))
         fail($sformatf("event word names interval index %0d after interval %0d", w[39:32], base));
       event_abs = base + step;
       event_pending = 1;
