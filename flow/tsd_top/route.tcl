@@ -46,7 +46,8 @@ proc split_antenna_nets {nets} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split 0
-  set added {}
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
   global_route -start_incremental
   dict for {name pins} $nets {
     foreach pin $pins {
@@ -56,18 +57,19 @@ proc split_antenna_nets {nets} {
       set net [get_nets -of_objects $sta_pin]
       set driven [[sta::sta_to_db_pin $sta_pin] getNet]
       if {[$driven getWire] ne "NULL"} { odb::dbWire_destroy [$driven getWire] }
-      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $sta_pin \
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $sta_pin \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name antenna_split -net_name antenna_split]
-      dict set added [get_full_name $buffer] 1
+        -buffer_name antenna_split -net_name antenna_split
       incr split
     }
   }
 
-  # only the new buffers move, since every other cell's wires are routed
+  # Only the new buffers move, since every other cell's wires are routed.
+  # They are told apart by name in the database, where a buffer in a
+  # hierarchy carries escaped brackets that the timer's names lack.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $added [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
