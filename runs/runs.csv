@@ -96,3 +96,7 @@ top_eco_2,tsd_top,7e47c7d,ECO,0.132,0.000,,,,,repair on extracted parasitics (39
 top_eco_3,tsd_top,7e47c7d,ECO,0.132,0.000,,,,,as top_eco_2 with the 1904 nets on bank pins routed again from the start: the router then stopped on off-grid jogs at partition pins (cw_ready); not in the chain
 group_signoff_9,tsd_group,5ecad30,sign-off,0.363,0.000,0.012,,0,1059910,OPEN: the run of group_signoff_8 repeated on the sources after the aligner change of commit c474af8, which the top's levels item counts; same figures, 25 pass, only the cell bound open; layout group_route_17
 top_eco_4,tsd_top,d9f489e,ECO,0.132,0.000,,,,,as top_eco_2 with up to 40 rounds and escaped net names found: the router named 32 25 8 20 10 20 14 1 8 1 6 1 3 nets with off-grid jogs in successive rounds and did not converge in 13 rounds (about 3 min each); stopped before landing; not in the chain
+group_route_18,tsd_group,34160b1,detailed route,0.413,0.000,0.011,0,0,1059910,fixed outline (732.96 x 2177.28 um) and corner parasitics for the views on the frozen partition RTL; same placement figures as group_route_17; 6 threads
+group_place_19,tsd_group,6d148e9,clock tree,-1.562,-68.2,,,,,lane hold buffer (restart fix attempt 2): 966930 um2 of cells with scan twins; starting utilization 0.712 on the fixed outline; clock tree stage stopped at the utilization limit (RSZ-0025) with setup -3.466 before repair on the drain into the track FIFOs; the hold buffer was taken out
+top_route_19,tsd_top,e8d4400,detailed route,,,,,,,blocks on the top's tracks and the closure flow on the partition of group_route_17; detailed route clean; the antenna split stopped the stage twice (DRT-0206 with routed cells moved, then DRT-0073 with the new buffer left locked); both fixed and the run was not repeated
+group_signoff_10,tsd_group,3298521,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 27 pass (timing every corner both modes DRC LVS IR equivalence crossings gatesim bench coverage mutants 28 of 30 and 17 of 20 goals size among them); layout group_route_18

@@ -1,0 +1,107 @@
+Top closure after top_signoff_10
+================================
+
+The sign-off of layout top_route_18 (run top_signoff_10) failed on four
+items: setup -0.051 ns on one endpoint, removal -0.025 ns in shift, one
+antenna net and one pin over the capacitance limit, and the flat clock
+report read core_clk skew 0.828 ns at the slow corner. The ECO stage that
+was to repair them could not route (runs top_eco_2 to top_eco_4). Each miss
+was traced to its cause before the top was built again (runs top_route_19,
+a trial on the partition of group_route_17, and top_route_20, on the
+sources of the release).
+
+Blocks off the top's routing tracks
+-----------------------------------
+
+The incremental routes of every ECO stopped on the router's own jogs::
+
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(22.56, 818.16) end=(24.48, 818.22), layer Metal3 on net net33475
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(961.2, 5778.05) end=(961.44, 5777.94), layer Metal3 on net u_bank5/net33950
+
+The partitions were stacked with 20 um channels, which is no multiple of
+the 0.42 um Metal3 pitch, so the pins of partitions 1 to 3 lay 0.26, 0.10
+and 0.36 um off the top's Metal3 tracks. The banks were placed at the
+core's east edge with their y snapped to 0.01 um, and their pin centres
+lay 0.01 to 0.27 um off. The channels are now 20.16 um (48 pitches), and
+each bank is placed so that its pin centres lie on a Metal3 track. The
+bank pins' x positions follow the macro's bit pitch of 11.24 um and cannot
+all lie on the 0.48 um Metal2 tracks (at best 40 of 266 come within
+0.03 um of one at any offset). scripts/check_floorplan.tcl now holds every
+connected block pin to a Metal3 track. On the placement of top_route_18 it
+fails on partitions 1 to 3 and all 16 banks (19 misses), and passes on the
+new floorplan.
+
+The slot stays within the outline at the freeze: the stack of
+4 x 2,177.28 + 3 x 20.16 um now fills the top's core, so the die is
+1,564.32 x 8,792.28 um (13,753,984 um2, the limit 13,755,000).
+
+Setup into bank 10
+------------------
+
+The failing path of top_signoff_10 left partition 2 on cw_data[140] and
+took 2.278 ns in the partition's view, against 1.74 ns at a light load,
+because the partition's 1x output buffer drove 102 fF into ten loads with
+a slew of 0.65 ns. A hold delay cell of 1.106 ns followed it at the slow
+corner::
+
+  2.9221 ^ u_group2/core_clk (tsd_group)
+  5.1997 ^ u_group2/cw_data[140] (tsd_group)           fanout 10, 102.4 fF
+  6.3055 ^ g_track[10].u_writer/hold35923/X (sg13g2_dlygate4sd3_1)
+  10.5478 ^ u_bank10/u_sram/A_MEN
+  -0.0509 slack (VIOLATED)
+
+Flat timing had passed this endpoint because it read the flow's own
+extraction, which carries no corner scaling. With the sign-off's slow
+parasitics of both levels, flat timing gives core_clk -0.095 ns (run on
+top_route_18 and group_route_17), so the sign-off was right. Flat timing
+and the clock report now read the sign-off's parasitics. The partition's
+view agreed with the partition's own timing (1.74 ns at 1 fF against
+1.75 ns from its netlist and parasitics, derate removed), so the view was
+not the cause. At the top's placement every partition output with more
+than one load now gets a 4x buffer beside its pin (196 outputs), and the
+partition's views read the slow and fast parasitics of their corner.
+
+Removal in shift
+----------------
+
+rst_n reaches the core reset synchronizer's reset pins straight from the
+port, and shift times it against scan_clk with no minimum delay. No stage
+repaired hold in shift, so that removal check was never seen before
+sign-off. The shift stage now repairs hold and removal after its recovery
+repair, at both corners; it found 20 endpoints and added 19 buffers (run
+top_route_19).
+
+Antenna net chain_in[582]
+-------------------------
+
+The route's eight antenna rounds did place diodes, eight of them beside
+g_track[3].u_capture/_60_/B1, but the router joined each one on Metal3,
+while a Metal2 run of about 490 um from the driver 540 um north went
+straight into the gate. The Metal2 ratio therefore stayed 464.89 against
+200 in every round. A net that breaks the rule again after two rounds of
+diodes now gets a buffer (sg13g2_buf_8, 3.4 times the gate area of a 1x
+input) in front of each gate that breaks it, placed beside the gate with
+every routed cell locked. The first trial of this step let legalization
+move routed cells (DRT-0206), and the second locked the new buffer too,
+because its timer name lacked the escaped brackets of its database name
+(DRT-0073); both are fixed.
+
+Capacitance on writer 9's join_now
+----------------------------------
+
+The sign-off notes that antenna diodes count as load, but this net carries
+none. It runs from writer 9 to the aligner in the middle of the slot, and
+its extracted load of 322.9 fF was over 50% above the global route's
+estimate, which the repair had held under 210 fF. The ECO stage, now in
+the chain, repairs slew and capacitance on the extracted parasitics.
+
+core_clk skew
+-------------
+
+The balance rounds aligned each branch that leaves a lane tap by the middle
+of its registers' arrivals. The lane's clock gates share one buffer, so the
+registers behind different gates were not aligned to each other, and the
+earliest of them (g_track[4].u_writer/record_interval_a[0], 3.532 ns) sat
+0.83 ns before a partition's FIFO read register (4.360 ns). Each clock gate
+is now a branch of its own, which took the branches from 34 to 80 in the
+clock tree stage.
