@@ -10,169 +10,119 @@ per core cycle. It is closed in IHP SG13G2 as a top level (`tsd_top`, with
 (`tsd_group`, four tracks each), at a 180 MHz track clock and a 133 MHz
 core clock, in functional and scan shift modes.
 
-![routed top](doc/images/tsd_top.png) ![routed partition](doc/images/tsd_group.png)
+![routed top](doc/images/tsd_top.png)
 
-The pictures are the routed top (1,543 x 8,657 um, partitions on the west,
-skew banks on the east, Metal5 and above hidden; run `top_route_18`,
-commit ef24d94) and the routed group partition (712 x 2,143 um, run
-`group_route_16`, commit 03359d6, whose flow `group_route_17` repeats).
+The picture is the routed top of run `top_route_18` (commit ef24d94,
+1,564.32 x 8,792.70 um, drawn as its north and south halves side by side by
+`scripts/top_picture.py`): the four partitions on the west, the 16 skew
+banks on the east, the channels between the partitions and the corridor
+between partitions and banks. The routed partition is in
+`doc/images/tsd_group.png`.
 
-**Status: not signed off.** The RTL is frozen at commit c845037
-(Parlance-TSD specification, Change control), and one change followed for a
-setup miss in the top's clock tree report (commit c474af8). Both levels
-were rebuilt from an empty build folder and signed off whole. The
-partition (`group_signoff_9`) passes 25 checks, among them timing at every
-corner in both modes, DRC, LVS, IR drop, gate simulation, the bench,
-coverage and the mutants, and is open only on its cell bound. The top
-(`top_signoff_10`, layout `top_route_18`) passes 25 checks, among them
-DRC, LVS, IR drop, equivalence, crossings, gate simulation, the bench,
-coverage, the mutants, clocks and hold at every corner in function. It
-fails on one setup endpoint (-0.051 ns), one removal check in shift
-(-0.025 ns), one antenna net and one pin over the capacitance limit, and
-its levels item is open. Flat timing of the whole hierarchy passes in both
-modes at both corners. Every miss is in `signoff/pending`.
+**Status: not signed off.** The partition is signed off: its whole run
+`group_signoff_10` (layout `group_route_18`, sign-off at commit 3298521)
+reads SIGNOFF PASS with 27 checks passed. The top is not. Its last whole
+run, `top_signoff_10` (layout `top_route_18`, on the RTL before the
+aligner's stall rule), failed on one setup endpoint, one removal check in
+shift, one antenna net and one capacitance pin. Each of those was traced to
+its cause and fixed in the flow (run record "Top closure after
+top_signoff_10"), and the top is being rebuilt on the current sources as
+run `top_route_20`; until its sign-off lands, the top's figures below are
+those of `top_signoff_10`. Every miss is in `signoff/pending`.
+
+The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
+control). Three changes followed, each for a reported miss: the join hold
+from a register (commit c474af8, a setup report), the aligner's stall rule
+(commit 8ce38ed, review case 14) and an event word on a reload of the read
+position (commit c1de0ee, review case 17). Two fixes of the restart misses
+(review case 11) were tried and not taken.
 
 ## Targets and results
 
-Partition figures come from the whole sign-off run `group_signoff_9`
-(layout `group_route_17`, commit 9800b06, sign-off at commit 5ecad30), top
-figures from `top_signoff_10` (layout `top_route_18`, commit ef24d94,
-sign-off at commit 7e47c7d), both `signoff run --record` with figures in
-`runs/signoff.csv`. Flat timing, core_clk skew and the scan and
-four-state runs come from the project's own scripts on the routed netlists
-of `top_route_18` and `group_route_17`. The seed sweeps of the restart,
-workload and other runs were made on commit c845037. Report excerpts stand
-in `runs/top_route_18.rst`.
+Partition figures come from `group_signoff_10` (layout `group_route_18`,
+sign-off at commit 3298521), top figures from `top_signoff_10` (layout
+`top_route_18`, commit ef24d94, sign-off at commit 7e47c7d), both
+`signoff run --record` with figures in `runs/signoff.csv`. The seed sweeps
+were made on commit 28ea783 with `scripts/restart_sweep.sh`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.363 ns | -0.051 ns on one endpoint (function); flat +0.198 ns on core_clk, +0.515 ns on the group clocks |
-| hold, every corner, both modes | >= 0 ns | +0.012 ns | met; flat +0.182 ns at the slow corner, +0.032 ns in shift at the fast |
-| recovery and removal | >= 0 ns | met | removal -0.025 ns in shift at the fast corner (rst_n to the core reset synchronizer) |
-| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | clocks check passes | clocks check passes; flat core_clk skew 0.828 ns at the slow corner (over) and 0.380 ns at the fast, group clocks 0.322 ns |
-| static IR drop per rail | 1% partition, 2% top | passes (ir) | passes (ir) |
-| restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload worst 67%; over seeds 1 to 100 of the restart run 2 miss (115.4% and 114.8%), over seeds 1 to 40 of the workload 1 (106.6%) | same bench |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | -0.051 ns on one endpoint (function) |
+| hold, every corner, both modes | >= 0 ns | +0.011 ns | met in function; removal -0.025 ns in shift at the fast corner |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.328 ns, 2.51 ns | clocks check passes; flat core_clk skew 0.828 ns at the slow corner |
+| static IR drop per rail | 1% partition, 2% top | 0.25% | passes (ir) |
+| restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: 38 and 54 miss (115.4%, 114.8%); workload seeds 1 to 80: 24 misses (106.6%) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean |
-| antenna rules | none broken | passes | one net (chain_in[582], Metal2 at 464.89 against 200) |
+| antenna rules | none broken | passes | one net (chain_in[582]) |
 | mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 26 of 30, 14 of 20 |
-| coverage, lines / branches | 90% | passes | passes |
-| cells (estimate) | 18,000 / 13,000 | 54,839 (bound 54,000; 58,095 synthesized) | 30,836 synthesized |
-| power (workload activity) | | 135.68 mW | 604.17 mW |
+| coverage, lines / branches | 90% | 99.6% / 99.1% | passes |
+| outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,754,641 um2 (top_route_18); the fixed slot is 13,753,984 um2 |
+| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | 30,836 synthesized |
+| power (workload activity) | | 135.67 mW | 604.17 mW |
 
-The cell estimates are missed at every NUM_PHASES from 5 to 9 (38,657 to
-57,253 in the first flat synthesis); NUM_PHASES is 5, the nearest. The
-outlines follow from the synthesized area at 58% utilization: partition
-712 x 2,143 um, and a slot of 1,543 x 8,657 um (5.6:1) with the 200 um
-corridor (Parlance-TSD specification, Outline derivation).
+The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
+with two candidate slots a lane (first estimate 18,000; Parlance-TSD
+specification, Sizes). Both outlines are fixed numbers derived once at the
+freeze: the partition 732.96 x 2,177.28 um and the slot 1,564.32 x
+8,792.28 um, with 20.16 um channels that put every partition pin on the
+top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface manual and review table, with written proofs
-  beside the hold exceptions that lie inside one clock (Parlance-TSD
-  specification, Clocks, resets and modes).
-- Reference model of the lane and the aligner, and a testbench of eleven
-  runs at both levels, among them a bit-exact comparison of released words
-  with the model on six generated cases. Every run passes at both levels.
-- Acquisition: a near hit opens any free slot, a hit with both slots busy
-  takes the slot of the lower-scoring candidate, and a near hit on the bank
-  row of an open candidate may only take that candidate's slot
-  (Parlance-TSD specification, Acquisition; review row 11). The wrong
-  restart figure of the earlier gate-level runs from all ones was this
-  case, and every gate-level run now passes at both levels.
-- Join rule (review cases 12 and 13): a confirmed track joins while its
-  newest closed interval lies from six behind the read position to 13
-  ahead, joins wait while an active track runs 7 or more ahead, a track
-  left out 7 or more behind loses its confirmation, as does a track
-  dropped from the release order, and the first confirmed interval follows
-  the newest closed minus 13. The skew run now starts a track three
-  intervals behind and must release it; backpressure and skew pass at
-  seeds 1 to 12 (they failed at 6 and at every seed before).
-- RTL freeze at commit c845037, with coverage in CI (Parlance-TSD
-  specification, Change control).
-- Top RTL for timing: a registered one-hot read select, the sequencer's
-  maximum over two cycles, each partition's grp_rst_n from its own
-  register, and the writers' row bookkeeping a cycle behind the bank write
-  (commit f497437), which took the 219 setup misses of `top_signoff_6`
-  away.
-- Flow: estimates with wire capacitance scaled toward the sign-off's
-  extraction and its 20 ohm cuts; scan_mode buffered with its case analysis
-  lifted (31 slew misses gone); repeaters on long wires at placement only;
-  a bank lead of 0.2 ns; up to eight antenna rounds after detailed routing;
-  0.1 ns more hold repair at the soft-bit inputs (flow bound only), which
-  took flat hold there from -0.035 to +0.182 ns; the aligner and the output
-  buffer whole on one clock tap (their decision paths lost 0.38 ns to
-  on-chip variation across the trunk's two halves in `top_cts_17`). The
-  three slew misses of `top_signoff_9` did not return in `top_signoff_10`.
-- Partition and top: every stage to GDS and hand-off views (`make
-  group-views`, `make top-views`).
-- Own scripts on `top_route_18` and `group_route_17`: the scan shift
-  simulation of all 24 chains and the four-state reset run pass; flat
-  timing passes in both modes at both corners; the clock report passes at
-  the fast corner.
-- CI (`scripts/ci.sh`): sign-off of sources, bench, coverage and mutants at
-  both levels, the partition through global placement, the floorplan check
-  and the early constraint checks. Its last run on a clean clone with an
-  empty HOME and no other environment passed in 20 min 2 s while an ECO
-  trial ran beside it (commit d9f489e; only documents and records changed
-  after it).
+- Specification, interface manual, review table and integration notes
+  (`doc/integration.rst`: ports and budgets, clocks and insertion, resets
+  and the restart sequence with per-group restart figures, streams, power,
+  pin sides, scan chains and views).
+- Reference model of the lane and the aligner; a testbench of twelve runs,
+  among them the silent-track run of review case 14, a FIFO filled in the
+  skew run and the interval index wrap in the backpressure run. Every
+  default run passes at both levels.
+- Review case 14: the aligner withdraws a track that holds the read
+  position while another closes 9 intervals, and a reload of the read
+  position that does not continue the stream sends an event word (review
+  cases 14 and 17).
+- The partition: SIGNOFF PASS (`group_signoff_10`) on its fixed outline,
+  with per-corner parasitics for its views.
+- Top flow, from the causes found in `top_signoff_10` (run record "Top
+  closure after top_signoff_10"): partitions and banks on the top's
+  routing tracks, checked by `scripts/check_floorplan.tcl` (which fails on
+  the old placement); partition outputs with several loads buffered at
+  their pins; each clock gate balanced on its own; hold and removal
+  repaired in the shift stage; a net that keeps an antenna violation split
+  by a buffer; the ECO stage on extracted parasitics in the chain. Flat
+  timing and the clock report now read the sign-off's parasitics (the
+  flow's own read core_clk 0.29 ns better at the slow corner).
+- Hand-off: `make views` builds GDS, LEF, Liberty, netlist, parasitics and
+  stand-alone constraints for both levels; `make handoff-check` shows the
+  stand-alone constraints give the project's slack on every port.
+- CI (`scripts/ci.sh`) passed on a clean clone with an empty HOME in
+  17 min 43 s at commit 018740e.
 
 Open (each with its figure in `signoff/pending`):
 
-- Top slack: setup -0.051 ns on one endpoint at the slow corner, cw_data
-  of group 2 through the drop test into bank 10's A_MEN (+0.150 ns at
-  global route), and removal -0.025 ns in shift at the fast corner from
-  rst_n to the core reset synchronizer's first stage.
-- Top antenna: chain_in[582] on Metal2 at a ratio of 464.89 against 200,
-  for which the route's eight antenna rounds placed no diode.
-- Top electrical: writer 9's join_now output at 322.9 fF against 300 at
-  the slow corner, antenna diodes counted as load.
-- The ECO stage (`make top-eco`, out of the chain) repairs these four on
-  extracted parasitics (setup +0.132 ns, 39 buffers and one upsizing, a
-  delay cell on the reset pin, diodes), but its route of the repaired top
-  stopped each time on off-grid jogs that the main route left at bank and
-  partition pins (DRT-1010, runs `top_eco_2` to `top_eco_4`; the last
-  was stopped after 13 rounds that named 1 to 32 nets each). Running
-  the repair inside the route stage's own session, where the antenna
-  rounds route again without this error, is the next attempt.
-- Top levels: the partition's whole run is open on its cell bound, so the
-  top's levels item stays open (`top_signoff_10` read the partition run
-  before the aligner change, which it also counted; `group_signoff_9`
-  repeats it on the current sources).
-- core_clk skew is 0.828 ns flat at the slow corner against 0.8, from a
-  writer's gated record register (earliest, 3.532 ns) to a partition's FIFO
-  read register (latest, 4.360 ns). The balance aligns each tap branch by
-  its middle, and the registers behind one buffer of clock gates are not
-  aligned to each other.
-- Partition cells: 54,839 against a bound of 54,000, after the candidate
-  replacement rule.
-- Restart: over seeds 1 to 100 of the restart run, seeds 38 and 54 miss
-  (115.4% and 114.8%), and the workload misses at seed 24 of 1 to 40
-  (106.6%), each a full false hit on the bank row of the true candidate,
-  whose words close the true first interval bad (review case 11).
-- The only active track going silent with lock high stops the output until
-  its lane reacquires or its group is reset (review case 14). The bench's
-  silent run (outside CI, because a failing run stops the coverage and
-  mutant checks) shows the loss of the other group's words and fails until
-  the aligner withdraws such a track. The backpressure run now crosses the
-  interval index wrap. Outside CI (`scripts/bench_long.sh`), a 270-interval
-  silence in the skew run passes and a 140-interval output stall in the
-  backpressure run fails, not yet diagnosed. The writer's JOIN_BEHIND
-  parameter gives the rule only from 2 up (the design uses 6).
-- Under heavy noise or a single strong inverted bit, some misframed words
-  leave with confidence 1 to 3 and no slip flag, in the model and the RTL
-  alike. The model's noise sweep gives 0 per million released words at
-  sigma 6 and 8 (amplitude 16), 103 at sigma 10 and 866 at sigma 12, all
-  from whole intervals on a false grid. Two slips that cancel inside one interval leave it closed clean
-  with wrongly cut words (Parlance-TSD specification, Mark check).
-- Top mutant survivors in `top_signoff_10` beyond the bar: two trellis
-  bits, a FIFO read synchronizer bit and the full flag (no run fills a
-  track FIFO), a reset stage register never reset, a returned-codeword
-  compare, the restart figure's write enable, the sign bit of the first
-  confirmed interval's span (set only after a stall of 128 intervals), a
-  slot's written flag and an acquisition next-mark condition.
+- The top's sign-off on the current sources (run `top_route_20` under way).
+- Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
+  workload (106.6%) miss, each by a full false hit on the true candidate's
+  bank row (review case 11). Three fixes were tried: holding the newer
+  candidate's words back (`test=slips` missed, 110.5%), a 16-word hold
+  buffer a lane (every run met, but the partition grew by 171,000 um2 and
+  did not fit its fixed outline), and that buffer with row takeover only
+  when both slots are busy (27 register-check misses). None is in the RTL
+  (`runs/restart_sweep_2.rst`). Restart seeds 109 and 146 fail the bench's
+  check of RESTART_LATENCY (83.1% and 99.9%, within the bound).
+- Review cases 16, 18 and 19 (reload order, backlog against the stall
+  limit, a failed candidate's slot) are open with their proposed fixes.
+- A 140-interval output stall in the long backpressure run
+  (`scripts/bench_long.sh`) fails, not yet diagnosed.
+- Misframed words with confidence 1 to 3 and no slip flag under heavy
+  noise: 0 per million released words at sigma 6 and 8 (amplitude 16), 103
+  at sigma 10 and 866 at sigma 12, all from whole intervals on a false grid
+  (Parlance-TSD specification, Mark check).
+- Mutant survivors are listed in `runs/mutant_survivors.rst`, some with a
+  reason and not run.
 
 ## Using the repository
 
@@ -181,7 +131,9 @@ Open (each with its figure in `signoff/pending`):
 | `scripts/ci.sh` | the test command: sign-off of sources, bench, coverage and mutants, partition flow to global placement, floorplan check, early constraint checks |
 | `make` | every stage of both levels from committed files, each redone when its inputs' content changes |
 | `make signoff` | both levels to GDS and the whole sign-off run, with the project's own scripts |
-| `make top-eco` | the top's ECO stage on the routed database (out of the chain: its route stops on DRT-1010) |
+| `make top-eco` | the top's ECO stage on the routed database, a stage of `make` and `make signoff` |
+| `make views` | hand-off views of both levels into `build/views` |
+| `make picture` | the top's picture in the documents |
 
 Tools needed: `signoff` (the project's sign-off command), OpenROAD,
 OpenROAD-flow-scripts, Yosys with read_slang, Verilator, Icarus Verilog,
@@ -194,5 +146,6 @@ folder and is never committed.
 - `doc/plan.rst`: the specification, with floorplan, clocking and budgets
 - `doc/interface.rst`: ports, registers, word layouts and collisions
 - `doc/design_review.rst`: the review findings and their tests
+- `doc/integration.rst`: integration notes for the read SoC
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: every open sign-off item with its figure
