@@ -83,10 +83,13 @@ global_route -end_incremental -congestion_report_file $build/reports/5_3_congest
 proc route_again {options} {
   global build
   set block [ord::get_db_block]
+  set seen [file size $build/logs/5_3_eco.log]
   for {set round 0} {$round < 40} {incr round} {
     if {![catch {detailed_route {*}$options} message]} return
     set log [open $build/logs/5_3_eco.log]
+    seek $log $seen
     set text [read $log]
+    set seen [tell $log]
     close $log
     set destroyed 0
     foreach {match name} [regexp -all -inline {DRT-(?:1010|1231)\][^\n]* net (\S+)} $text] {
