@@ -148,7 +148,10 @@ $(1)/5_3_eco.odb: $(1)/5_2_route.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/eco.tcl flow/timing.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/eco.tcl,5_3_eco)
 
-$(1)/6_final.odb: $(1)/5_3_eco.odb FORCE
+# The ECO stage is not in the chain: the router cannot read back 3,213 of
+# its own routed nets, whose wires end in a point extension, and stops on
+# them (DRT-1010) a few at a time (run top_eco_5).
+$(1)/6_final.odb: $(1)/5_2_route.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/final.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/final.tcl,6_final)
 $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef $(1)/6_final_slow.spef $(1)/6_final_fast.spef: $(1)/6_final.odb
