@@ -105,3 +105,39 @@ earliest of them (g_track[4].u_writer/record_interval_a[0], 3.532 ns) sat
 0.83 ns before a partition's FIFO read register (4.360 ns). Each clock gate
 is now a branch of its own, which took the branches from 34 to 80 in the
 clock tree stage.
+
+Results
+-------
+
+Run top_route_20 built the top on the sources of commit 4ec8622 (the
+aligner's stall rule and reload event) and the partition of
+group_route_18, with the flow above. It routed clean with antenna rounds of
+354, 39, 8, 2 and 1 nets, and two nets split by a buffer, against 318 nets
+and eight rounds that left one in top_route_18. Setup after global route
+repair was +0.161 ns on its parasitics and hold +0.120 ns, and the shift
+stage repaired 10 hold endpoints with 9 buffers.
+
+The ECO stage (run top_eco_5) read setup -0.257 ns and hold -0.05 ns on
+extracted parasitics, with the worst on cw_data[43] of partition 3 into
+bank 12's A_MEN and A_WEN, and repaired them with 36 new or resized cells.
+Its route then stopped again on DRT-1010, now at partition pins on the
+tracks, for example::
+
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(24.48, 3028.2) end=(21.6, 3028.62), layer Metal3 on net net34155
+
+The routed database holds that net as orthogonal segments, one of which
+ends in a point extension at the partition pin (24.48, 3028.2). The router
+pairs the extension with the next path's end when it reads the wire back.
+3,213 nets of the routed top carry such an extension, on or off the grid,
+and the router named 1 to 27 of them a round. Six rounds took 35 minutes
+and the stage was stopped. Placing the blocks on the tracks was therefore
+not enough. Routing those nets again from their guides before the ECO's
+route is the next attempt. The ECO stage is out of the chain again, and
+the top's final database is the route stage's.
+
+The sign-off of that database (run top_signoff_11, commit 326e5d4) is in
+the README and runs/runs.csv. It read two faults of this run's own making:
+chain_in[499] has no complete parasitics, and three pins of
+g_track[15].u_capture have 2.62 ns of slew against 2.51 ns. Both lie on the
+read chain, where the antenna step split two nets, and an open left by the
+split is the likely cause. It was not traced in this session.

@@ -12,8 +12,8 @@ core clock, in functional and scan shift modes.
 
 ![routed top](doc/images/tsd_top.png)
 
-The picture is the routed top of run `top_route_18` (commit ef24d94,
-1,564.32 x 8,792.70 um, drawn as its north and south halves side by side by
+The picture is the routed top of run `top_route_20` (commit 4ec8622,
+1,564.32 x 8,792.28 um, drawn as its north and south halves side by side by
 `scripts/top_picture.py`): the four partitions on the west, the 16 skew
 banks on the east, the channels between the partitions and the corridor
 between partitions and banks. The routed partition is in
@@ -21,45 +21,49 @@ between partitions and banks. The routed partition is in
 
 **Status: not signed off.** The partition is signed off: its whole run
 `group_signoff_10` (layout `group_route_18`, sign-off at commit 3298521)
-reads SIGNOFF PASS with 27 checks passed. The top is not. Its last whole
-run, `top_signoff_10` (layout `top_route_18`, on the RTL before the
-aligner's stall rule), failed on one setup endpoint, one removal check in
-shift, one antenna net and one capacitance pin. Each of those was traced to
-its cause and fixed in the flow (run record "Top closure after
-top_signoff_10"), and the top is being rebuilt on the current sources as
-run `top_route_20`; until its sign-off lands, the top's figures below are
-those of `top_signoff_10`. Every miss is in `signoff/pending`.
+reads SIGNOFF PASS with 27 checks passed. The top is not. Its whole run
+`top_signoff_11` (layout `top_route_20`, sign-off at commit 326e5d4) passes
+routing, antenna, equivalence, crossings, IR drop, gate
+simulation, the bench, coverage, mutants, clocks and hold, and fails on
+setup (-0.388 ns, 3 endpoints into banks 12), one open net left by the
+route stage's antenna split (lvs and parasitics) and 3 slew pins on the
+same read chain. The ECO stage that repairs setup on extracted parasitics
+still cannot route: the router stops on its own wires (DRT-1010), and
+placing the blocks on the routing tracks did not cure that (run record
+"Top closure after top_signoff_10"). Every miss is in `signoff/pending`.
 
 The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
 control). Three changes followed, each for a reported miss: the join hold
 from a register (commit c474af8, a setup report), the aligner's stall rule
 (commit 8ce38ed, review case 14) and an event word on a reload of the read
-position (commit c1de0ee, review case 17). Two fixes of the restart misses
+position (commit c1de0ee, review case 17). Three fixes of the restart misses
 (review case 11) were tried and not taken.
 
 ## Targets and results
 
 Partition figures come from `group_signoff_10` (layout `group_route_18`,
-sign-off at commit 3298521), top figures from `top_signoff_10` (layout
-`top_route_18`, commit ef24d94, sign-off at commit 7e47c7d), both
-`signoff run --record` with figures in `runs/signoff.csv`. The seed sweeps
+sign-off at commit 3298521), top figures from `top_signoff_11` (layout
+`top_route_20`, commit 4ec8622, sign-off at commit 326e5d4), both
+`signoff run --record` with figures in `runs/signoff.csv`. Flat timing,
+the clock report and the scan and four-state runs are the project's own
+scripts on those layouts with the sign-off's parasitics. The seed sweeps
 were made on commit 28ea783 with `scripts/restart_sweep.sh`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | -0.051 ns on one endpoint (function) |
-| hold, every corner, both modes | >= 0 ns | +0.011 ns | met in function; removal -0.025 ns in shift at the fast corner |
-| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.328 ns, 2.51 ns | clocks check passes; flat core_clk skew 0.828 ns at the slow corner |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | -0.388 ns on 3 endpoints (function, into bank 12); flat core_clk -0.402 ns |
+| hold, every corner, both modes | >= 0 ns | +0.011 ns | met (slack item); flat +0.025 ns in shift at the fast corner |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.328 ns, 2.51 ns | clocks check passes; flat core_clk 0.671 ns at the slow corner (3.813 to 4.484 ns), 0.314 ns at the fast |
 | static IR drop per rail | 1% partition, 2% top | 0.25% | passes (ir) |
 | restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: 38 and 54 miss (115.4%, 114.8%); workload seeds 1 to 80: 24 misses (106.6%) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
-| DRC and LVS | clean | clean | clean |
-| antenna rules | none broken | passes | one net (chain_in[582]) |
-| mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 26 of 30, 14 of 20 |
+| DRC and LVS | clean | clean | LVS: one open (chain_in[499]); DRC in the record |
+| antenna rules | none broken | passes | passes |
+| mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | passes |
 | coverage, lines / branches | 90% | 99.6% / 99.1% | passes |
-| outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,754,641 um2 (top_route_18); the fixed slot is 13,753,984 um2 |
-| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | 30,836 synthesized |
-| power (workload activity) | | 135.67 mW | 604.17 mW |
+| outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,984 um2 |
+| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | see `runs/signoff.csv` |
+| scan shift and four-state reset | pass | pass | pass (layouts top_route_20, group_route_18) |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane (first estimate 18,000; Parlance-TSD
@@ -98,12 +102,21 @@ Closed:
 - Hand-off: `make views` builds GDS, LEF, Liberty, netlist, parasitics and
   stand-alone constraints for both levels; `make handoff-check` shows the
   stand-alone constraints give the project's slack on every port.
+- core_clk skew: each clock gate balanced on its own took the flat clock
+  report at the slow corner from 0.828 ns to 0.671 ns (passes).
 - CI (`scripts/ci.sh`) passed on a clean clone with an empty HOME in
-  17 min 43 s at commit 018740e.
+  17 min 43 s at commit 018740e; later commits changed only the top's
+  flow scripts, the Makefile's chain, records and documents.
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's sign-off on the current sources (run `top_route_20` under way).
+- The top (`top_signoff_11`): setup -0.388 ns on 3 endpoints, an open on
+  chain_in[499] from the route stage's antenna split, 3 slew pins on the
+  same chain, and flat core_clk setup -0.402 ns at the slow corner. The ECO
+  stage (out of the chain, `make top-eco`) repairs setup on extracted
+  parasitics but its route stops on DRT-1010 at 3,213 nets whose wires end
+  in a point extension (run `top_eco_5`); routing those nets again from
+  their guides first is the next attempt.
 - Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
   workload (106.6%) miss, each by a full false hit on the true candidate's
   bank row (review case 11). Three fixes were tried: holding the newer
@@ -131,7 +144,7 @@ Open (each with its figure in `signoff/pending`):
 | `scripts/ci.sh` | the test command: sign-off of sources, bench, coverage and mutants, partition flow to global placement, floorplan check, early constraint checks |
 | `make` | every stage of both levels from committed files, each redone when its inputs' content changes |
 | `make signoff` | both levels to GDS and the whole sign-off run, with the project's own scripts |
-| `make top-eco` | the top's ECO stage on the routed database, a stage of `make` and `make signoff` |
+| `make top-eco` | the top's ECO stage on the routed database (out of the chain: its route stops on DRT-1010) |
 | `make views` | hand-off views of both levels into `build/views` |
 | `make picture` | the top's picture in the documents |
 
