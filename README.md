@@ -42,9 +42,11 @@ position (commit c1de0ee, review case 17). Three fixes of the restart misses
 ## Targets and results
 
 Partition figures come from `group_signoff_10` (layout `group_route_18`,
-sign-off at commit 3298521), top figures from `top_signoff_11` (layout
-`top_route_20`, commit 4ec8622, sign-off at commit 326e5d4), both
-`signoff run --record` with figures in `runs/signoff.csv`. Flat timing,
+sign-off at commit 3298521), top figures from the items of `top_signoff_11` (layout
+`top_route_20`, commit 4ec8622, sign-off at commit 326e5d4). That run's DRC
+had not finished when this was landed, so its verdict and its
+`runs/signoff.csv` figures are not recorded, and DRC of the top is not
+known for this layout. Flat timing,
 the clock report and the scan and four-state runs are the project's own
 scripts on those layouts with the sign-off's parasitics. The seed sweeps
 were made on commit 28ea783 with `scripts/restart_sweep.sh`.
@@ -57,12 +59,12 @@ were made on commit 28ea783 with `scripts/restart_sweep.sh`.
 | static IR drop per rail | 1% partition, 2% top | 0.25% | passes (ir) |
 | restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: 38 and 54 miss (115.4%, 114.8%); workload seeds 1 to 80: 24 misses (106.6%) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
-| DRC and LVS | clean | clean | LVS: one open (chain_in[499]); DRC in the record |
+| DRC and LVS | clean | clean | LVS: one open (chain_in[499]); DRC not finished at landing |
 | antenna rules | none broken | passes | passes |
-| mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | passes |
+| mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | passes (mutants item) |
 | coverage, lines / branches | 90% | 99.6% / 99.1% | passes |
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,984 um2 |
-| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | see `runs/signoff.csv` |
+| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | size item passes; count not recorded (run unfinished) |
 | scan shift and four-state reset | pass | pass | pass (layouts top_route_20, group_route_18) |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
