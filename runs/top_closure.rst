@@ -141,3 +141,58 @@ chain_in[499] has no complete parasitics, and three pins of
 g_track[15].u_capture have 2.62 ns of slew against 2.51 ns. Both lie on the
 read chain, where the antenna step split two nets, and an open left by the
 split is the likely cause. It was not traced in this session.
+
+Report excerpts
+---------------
+
+Sign-off items of top_signoff_11 read before landing (DRC still running)::
+
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 5 s
+  PASS  structure    6 of 6 items passed, 38 s
+  PASS  antenna      1 of 1 items passed, 67 s
+  PASS  crossings    6 of 6 items passed, 71 s
+  PASS  placement    3 of 3 items passed, 73 s
+  PASS  equiv        6 of 6 items passed, 74 s
+  FAIL  parasitics   0 of 3 items passed, 86 s
+          fail slow_1p08V_125C: 1 of 44388 loaded nets have no or partial parasitics (unrouted or open?): chain_in\[499\]
+          fail typ_1p20V_25C: 1 of 44388 loaded nets have no or partial parasitics (unrouted or open?): chain_in\[499\]
+          fail fast_1p32V_m40C: 1 of 44388 loaded nets have no or partial parasitics (unrouted or open?): chain_in\[499\]
+  FAIL  electrical   17 of 19 items passed, 87 s
+          fail slew/func/slow_1p08V_125C: 3 pins over; worst g_track[15].u_capture/_25_/B 2.621 ns (at most 2.507), g_track[15].u_capture/_23_/Y 2.619 ns (at most
+          fail slew/shift/slow_1p08V_125C: 3 pins over; worst g_track[15].u_capture/_25_/B 2.621 ns (at most 2.507), g_track[15].u_capture/_23_/Y 2.619 ns (at mos
+  OPEN  slack        41 of 42 items passed, 90 s
+          fail setup/func/slow_1p08V_125C: -0.3879 ns (at least 0), u_group3/cw_data[43] to u_bank12/u_sram/A_MEN; 3 of 14209 endpoints miss, by 0.7203 ns in all 
+  PASS  corners      12 of 12 items passed, 117 s
+  PASS  grid         7 of 7 items passed, 148 s
+  PASS  bench        20 of 20 items passed, 162 s
+  PASS  clocks       10 of 10 items passed, 195 s
+  PASS  exceptions   3 of 3 items passed, 196 s
+  PASS  sdc          25 of 25 items passed, 198 s
+  PASS  constrained  19 of 19 items passed, 202 s
+  PASS  coverage     3 of 3 items passed, 227 s
+  PASS  macros       11 of 11 items passed, 284 s
+  FAIL  routing      5 of 6 items passed, 433 s
+          fail opens: 1 of 44388 signal nets open: chain_in[499] (g_track[5].u_capture/antenna_split36764/A on Metal1 at 802.160 5777.938 um does not reach g_trac
+  PASS  gatesim      24 of 24 items passed, 500 s
+  PASS  power        7 of 7 items passed, 502 s
+  PASS  rtl          6 of 6 items passed, 534 s
+  PASS  ir           2 of 2 items passed, 666 s
+  PASS  mutants      2 of 2 items passed, 917 s
+  FAIL  lvs          10 of 11 items passed, 941 s
+          fail opens: 1 opens: chain_in[499] is in 2 pieces, the smallest with g_track[5].u_capture/antenna_split36764/A (804.24, 5777.73)
+
+Own scripts on top_route_20 and group_route_18 with the sign-off's parasitics::
+
+  core_clk       2.415         0.0     0.047         0.0
+  flat timing func fast: PASS
+  core_clk      -0.402      -0.749     0.252         0.0
+  flat timing func slow: FAIL
+  flat timing shift fast: PASS
+  flat timing shift slow: PASS
+  core_clk     7523    1.613    1.927    0.314  0.8/5.1  ok
+  clock report fast: PASS
+  core_clk     7523    3.813    4.484    0.671  0.8/5.1  ok
+  clock report slow: PASS
+  SCAN SHIFT PASS (scripts/scan_shift_sim.sh)
+  FOUR STATE PASS (scripts/four_state_sim.sh)

@@ -23,10 +23,10 @@ between partitions and banks. The routed partition is in
 `group_signoff_10` (layout `group_route_18`, sign-off at commit 3298521)
 reads SIGNOFF PASS with 27 checks passed. The top is not. Its whole run
 `top_signoff_11` (layout `top_route_20`, sign-off at commit 326e5d4) passes
-routing, antenna, equivalence, crossings, IR drop, gate
+antenna, equivalence, crossings, IR drop, gate
 simulation, the bench, coverage, mutants, clocks and hold, and fails on
 setup (-0.388 ns, 3 endpoints into banks 12), one open net left by the
-route stage's antenna split (lvs and parasitics) and 3 slew pins on the
+route stage's antenna split (routing, lvs and parasitics) and 3 slew pins on the
 same read chain. The ECO stage that repairs setup on extracted parasitics
 still cannot route: the router stops on its own wires (DRT-1010), and
 placing the blocks on the routing tracks did not cure that (run record
@@ -59,7 +59,7 @@ were made on commit 28ea783 with `scripts/restart_sweep.sh`.
 | static IR drop per rail | 1% partition, 2% top | 0.25% | passes (ir) |
 | restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: 38 and 54 miss (115.4%, 114.8%); workload seeds 1 to 80: 24 misses (106.6%) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
-| DRC and LVS | clean | clean | LVS: one open (chain_in[499]); DRC not finished at landing |
+| DRC and LVS | clean | clean | LVS and the routing check: one open (chain_in[499]); DRC not finished at landing |
 | antenna rules | none broken | passes | passes |
 | mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | passes (mutants item) |
 | coverage, lines / branches | 90% | 99.6% / 99.1% | passes |
