@@ -141,18 +141,15 @@ $(1)/5_1_grt.odb: $(1)/4_2_shift.odb FORCE
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/grt.tcl,5_1_grt)
 
 $(1)/5_2_route.odb: $(1)/5_1_grt.odb FORCE
-	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/route.tcl -- \
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/routing.tcl flow/tsd_top/route.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/route.tcl,5_2_route)
 
 $(1)/5_3_eco.odb: $(1)/5_2_route.odb FORCE
-	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/eco.tcl flow/timing.tcl -- \
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/routing.tcl flow/tsd_top/eco.tcl flow/timing.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/eco.tcl,5_3_eco)
 
-# The ECO stage is not in the chain: the router cannot read back 3,213 of
-# its own routed nets, whose wires end in a point extension, and stops on
-# them (DRT-1010) a few at a time (run top_eco_5).
-$(1)/6_final.odb: $(1)/5_2_route.odb FORCE
-	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/final.tcl -- \
+$(1)/6_final.odb: $(1)/5_3_eco.odb FORCE
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/routing.tcl flow/tsd_top/final.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/final.tcl,6_final)
 $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef $(1)/6_final_slow.spef $(1)/6_final_fast.spef: $(1)/6_final.odb
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/timing.tcl
+source flow/tsd_top/routing.tcl
 set ::clock_tree_built 1
 load_design $build/5_2_route.odb constraints/tsd_top_func.sdc
 source flow/tsd_top/flow_bounds.tcl
@@ -7,6 +8,7 @@ file mkdir $build/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+rename_nets_apart
 
 # Extracted parasitics of the routed top at both corners, as the sign-off
 # reads them: 20 ohm a cut on Via1 to Via4, and the capacitance scaled by
@@ -25,18 +27,60 @@ read_spef -corner fast $build/reports/5_3_routed_fast.spef
 report_setup_by_clock 10
 report_worst_slack -min
 
+# The tree stage repairs hold on placement estimates, at both corners at
+# once, with a margin of 0.1 ns. In top_signoff_11 the three setup misses
+# (-0.388 ns, cw_data[43] of group 3 into bank 12's A_MEN and A_WEN) ran
+# through two of its delay cells (hold35596 and hold36302, 1.26 ns at the
+# slow corner), where the sign-off read 0.59 ns of hold slack at the fast
+# corner with both in place, and this stage's extraction read 0.55. A delay
+# cell that the tree stage named hold* on a path within setup_limit of
+# missing setup goes, one at a time, when the worst hold slack through its
+# output, less its own delay at the fast corner, keeps hold_margin.
+proc remove_spare_hold_buffers {setup_limit hold_margin} {
+  set removed 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set candidates {}
+    foreach end [find_timing_paths -path_delay max -slack_max $setup_limit -group_path_count 2000 -endpoint_path_count 1] {
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+        set inst [$pin instance]
+        set cell [get_property $inst ref_name]
+        if {![string match sg13g2_dlygate* $cell] || ![string match hold* [get_property $inst name]]} continue
+        dict set candidates [get_full_name $inst] $inst
+      }
+    }
+    set taken 0
+    dict for {name inst} $candidates {
+      set output [get_pins -of_objects $inst -filter "direction == output"]
+      set input [get_pins -of_objects $inst -filter "direction == input"]
+      set slack [get_property $output slack_min]
+      set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+                           [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      if {$slack - $delay < $hold_margin} continue
+      puts [format "hold buffer %s removed: hold slack %.3f ns, delay %.3f ns" $name $slack $delay]
+      rsz::remove_buffers_cmd [list $inst]
+      incr taken
+    }
+    incr removed $taken
+    if {!$taken} break
+  }
+  puts "ECO: $removed hold buffers removed from paths short of setup"
+  report_setup_by_clock 10
+  report_worst_slack -min
+}
+
 # cells as routed, so that only new and resized ones move
 foreach inst [$block getInsts] {
   set routed([$inst getName]) [[$inst getMaster] getName]
 }
 remove_fillers
-global_route -start_incremental
 
 # The sign-off of top_route_18 read one pin over the capacitance limit
 # (join_now of writer 9, 323 fF on a long wire to the aligner, where global
 # routing had estimated under 210 fF) and -0.051 ns of setup on cw_data[140]
 # of group 2 into bank 10's A_MEN. Sizing and buffers on the extracted
 # parasitics close both kinds.
+remove_spare_hold_buffers 0.05 0.1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer -max_utilization 85
 repair_timing -hold -hold_margin 0.03 -max_utilization 85
@@ -59,62 +103,29 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-# every net on a changed cell is routed again
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
+# Every wire is routed again, globally and then in detail, on the global
+# route stage's layers and adjustments. The router could not read back 3,213
+# of the route stage's nets, whose wires end in a point extension, and
+# stopped on them (DRT-1010) a few at a time when only the changed nets were
+# routed again (run top_eco_5, six rounds in 35 minutes), and an incremental
+# global route cannot follow a removed buffer (GRT-0703).
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr unrouted
 }
-puts "ECO: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
-
-# With blocks off the top's tracks the router stopped (DRT-1010) on the
-# short off-grid jogs that the main route drew to their pins, a few nets each
-# time, and did not converge (runs top_eco_2 to top_eco_4). The blocks now
-# sit on the tracks. A net that the router still names, for a jog or for a
-# pin without access (DRT-1231), loses its wires and the route starts again.
-proc route_again {options} {
-  global build
-  set block [ord::get_db_block]
-  set seen [file size $build/logs/5_3_eco.log]
-  for {set round 0} {$round < 40} {incr round} {
-    if {![catch {detailed_route {*}$options} message]} return
-    set log [open $build/logs/5_3_eco.log]
-    seek $log $seen
-    set text [read $log]
-    set seen [tell $log]
-    close $log
-    set destroyed 0
-    foreach {match name} [regexp -all -inline {DRT-(?:1010|1231)\][^\n]* net (\S+)} $text] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-    if {$destroyed == 0} { error $message }
-    puts "ECO: $destroyed nets with off-grid jogs routed again"
-  }
-  error "ECO: the router still stops on off-grid jogs"
-}
+puts "ECO: $unrouted nets to route again"
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_3_congestion.rpt -verbose
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set route_options [list -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1]
-route_again $route_options
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas -iterations 1 -ratio_margin 20
-  filler_placement $fill
-  global_connect
-  route_again $route_options
-}
-check_antennas -report_file $build/reports/5_3_antennas.rpt
+set route_options [list -output_drc $build/reports/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+route_with_antennas $build/reports/5_3 $route_options $fill
 
 write_db $build/5_3_eco.odb

@@ -1,27 +1,12 @@
 source flow/common.tcl
 source flow/timing.tcl
+source flow/tsd_top/routing.tcl
 set ::clock_tree_built 1
-set odb [expr {[info exists ::env(TSD_FINAL_FROM)] ? $::env(TSD_FINAL_FROM) : "$build/5_2_route.odb"}]
+set odb [expr {[info exists ::env(TSD_FINAL_FROM)] ? $::env(TSD_FINAL_FROM) : "$build/5_3_eco.odb"}]
 load_design $odb constraints/tsd_top_func.sdc
 file mkdir $build/reports
 
-# A net that shares its name with a cell (the tree's delay cells and their
-# output nets) cannot be read back from Verilog, and one that carries a
-# port's name without reaching the port (a tie that synthesis named after
-# scan_out[20] before the chain took the port) is joined to the port by the
-# written netlist's assign. Both are renamed.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set port [$block findBTerm $name]
-  set foreign [expr {$port ne "NULL" && [$port getNet] ne $net}]
-  if {[$block findInst $name] ne "NULL" || $foreign} {
-    $net rename "${name}_net"
-    incr renamed
-  }
-}
-puts "nets renamed apart from cells: $renamed"
+rename_nets_apart
 
 global_connect
 write_db $build/6_final.odb
