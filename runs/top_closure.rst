@@ -145,7 +145,8 @@ split is the likely cause. It was not traced in this session.
 Report excerpts
 ---------------
 
-Sign-off items of top_signoff_11 read before landing (DRC still running)::
+Sign-off items of top_signoff_11 (its DRC finished after the landing that
+first recorded it)::
 
   PASS  design       14 of 14 items passed, 1 s
   PASS  size         2 of 2 items passed, 5 s
@@ -181,6 +182,8 @@ Sign-off items of top_signoff_11 read before landing (DRC still running)::
   PASS  mutants      2 of 2 items passed, 917 s
   FAIL  lvs          10 of 11 items passed, 941 s
           fail opens: 1 opens: chain_in[499] is in 2 pieces, the smallest with g_track[5].u_capture/antenna_split36764/A (804.24, 5777.73)
+  PASS  drc          3 of 3 items passed, 2380 s
+  SIGNOFF FAIL tsd_top (not signed off): 24 passed; failed: routing, lvs, parasitics, electrical; open: slack
 
 Own scripts on top_route_20 and group_route_18 with the sign-off's parasitics::
 

@@ -22,15 +22,18 @@ between partitions and banks. The routed partition is in
 **Status: not signed off.** The partition is signed off: its whole run
 `group_signoff_10` (layout `group_route_18`, sign-off at commit 3298521)
 reads SIGNOFF PASS with 27 checks passed. The top is not. Its whole run
-`top_signoff_11` (layout `top_route_20`, sign-off at commit 326e5d4) passes
-antenna, equivalence, crossings, IR drop, gate
-simulation, the bench, coverage, mutants, clocks and hold, and fails on
-setup (-0.388 ns, 3 endpoints into banks 12), one open net left by the
-route stage's antenna split (routing, lvs and parasitics) and 3 slew pins on the
-same read chain. The ECO stage that repairs setup on extracted parasitics
-still cannot route: the router stops on its own wires (DRT-1010), and
-placing the blocks on the routing tracks did not cure that (run record
-"Top closure after top_signoff_10"). Every miss is in `signoff/pending`.
+`top_signoff_11` (layout `top_route_20`, sign-off at commit 326e5d4) reads
+SIGNOFF FAIL with 24 checks passed, DRC among them, and fails on setup
+(-0.388 ns, 3 endpoints into bank 12), one open net left by the route
+stage's antenna split (routing, lvs and parasitics) and 3 slew pins on the
+same read chain. The causes of the setup miss and of the ECO stage's failed
+route are found and the flow is changed (run record "Top closure after
+top_signoff_11"): the ECO stage removes tree-stage hold buffers that the
+extracted timing does not need, reads the extraction with nets renamed
+apart from cells, and routes every net again; the route and ECO stages
+check that every pin is reached. The ECO stage is back in the chain. No
+layout of the changed flow has been signed off yet. Every miss is in
+`signoff/pending`.
 
 The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
 control). Three changes followed, each for a reported miss: the join hold
@@ -42,14 +45,12 @@ position (commit c1de0ee, review case 17). Three fixes of the restart misses
 ## Targets and results
 
 Partition figures come from `group_signoff_10` (layout `group_route_18`,
-sign-off at commit 3298521), top figures from the items of `top_signoff_11` (layout
-`top_route_20`, commit 4ec8622, sign-off at commit 326e5d4). That run's DRC
-had not finished when this was landed, so its verdict and its
-`runs/signoff.csv` figures are not recorded, and DRC of the top is not
-known for this layout. Flat timing,
-the clock report and the scan and four-state runs are the project's own
-scripts on those layouts with the sign-off's parasitics. The seed sweeps
-were made on commit 28ea783 with `scripts/restart_sweep.sh`.
+sign-off at commit 3298521), top figures from `top_signoff_11` (layout
+`top_route_20`, commit 4ec8622, sign-off at commit 326e5d4, its figures in
+`runs/signoff.csv`). Flat timing, the clock report and the scan and
+four-state runs are the project's own scripts on those layouts with the
+sign-off's parasitics. The seed sweeps were made on commit 28ea783 with
+`scripts/restart_sweep.sh`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
@@ -59,12 +60,12 @@ were made on commit 28ea783 with `scripts/restart_sweep.sh`.
 | static IR drop per rail | 1% partition, 2% top | 0.25% | passes (ir) |
 | restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: 38 and 54 miss (115.4%, 114.8%); workload seeds 1 to 80: 24 misses (106.6%) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
-| DRC and LVS | clean | clean | LVS and the routing check: one open (chain_in[499]); DRC not finished at landing |
+| DRC and LVS | clean | clean | DRC passes; LVS and the routing check: one open (chain_in[499]) |
 | antenna rules | none broken | passes | passes |
 | mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | passes (mutants item) |
 | coverage, lines / branches | 90% | 99.6% / 99.1% | passes |
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,984 um2 |
-| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | size item passes; count not recorded (run unfinished) |
+| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | size item passes; 31,180 synthesized |
 | scan shift and four-state reset | pass | pass | pass (layouts top_route_20, group_route_18) |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
@@ -98,7 +99,7 @@ Closed:
   the old placement); partition outputs with several loads buffered at
   their pins; each clock gate balanced on its own; hold and removal
   repaired in the shift stage; a net that keeps an antenna violation split
-  by a buffer; the ECO stage on extracted parasitics in the chain. Flat
+  by a buffer. Flat
   timing and the clock report now read the sign-off's parasitics (the
   flow's own read core_clk 0.29 ns better at the slow corner).
 - Hand-off: `make views` builds GDS, LEF, Liberty, netlist, parasitics and
@@ -114,11 +115,14 @@ Open (each with its figure in `signoff/pending`):
 
 - The top (`top_signoff_11`): setup -0.388 ns on 3 endpoints, an open on
   chain_in[499] from the route stage's antenna split, 3 slew pins on the
-  same chain, and flat core_clk setup -0.402 ns at the slow corner. The ECO
-  stage (out of the chain, `make top-eco`) repairs setup on extracted
-  parasitics but its route stops on DRT-1010 at 3,213 nets whose wires end
-  in a point extension (run `top_eco_5`); routing those nets again from
-  their guides first is the next attempt.
+  same chain, and flat core_clk setup -0.402 ns at the slow corner. The
+  changed ECO stage, tried on the database of `top_route_20` (run
+  `top_eco_6`), took setup from -0.388 ns to -0.004 ns by removing four
+  hold buffers before any other repair; the route and ECO stages now find
+  and reroute open pins (the check reads exactly chain_in[499] on
+  `top_route_20`). A full run of the changed chain and its sign-off are
+  still to be made; the results of the trials at landing are in the run
+  record "Top closure after top_signoff_11".
 - Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
   workload (106.6%) miss, each by a full false hit on the true candidate's
   bank row (review case 11). Three fixes were tried: holding the newer
@@ -146,7 +150,7 @@ Open (each with its figure in `signoff/pending`):
 | `scripts/ci.sh` | the test command: sign-off of sources, bench, coverage and mutants, partition flow to global placement, floorplan check, early constraint checks |
 | `make` | every stage of both levels from committed files, each redone when its inputs' content changes |
 | `make signoff` | both levels to GDS and the whole sign-off run, with the project's own scripts |
-| `make top-eco` | the top's ECO stage on the routed database (out of the chain: its route stops on DRT-1010) |
+| `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics, every net routed again (in the chain ahead of 6_final) |
 | `make views` | hand-off views of both levels into `build/views` |
 | `make picture` | the top's picture in the documents |
 
