@@ -92,7 +92,7 @@ group-abstract: $(GROUP_VIEWS)
 
 # hand-off: layout, abstract, timing views, netlist, parasitics and both modes' constraints
 $(GROUP)/tsd_group_func.sdc $(GROUP)/tsd_group_shift.sdc: $(GROUP)/%: constraints/%
-	cp $< $@
+	mkdir -p $(@D) && cp $< $@
 group-views: $(GROUP_VIEWS) $(GROUP)/6_final.gds $(GROUP)/6_final.v $(GROUP)/6_final.spef \
   $(GROUP)/tsd_group_func.sdc $(GROUP)/tsd_group_shift.sdc
 
@@ -176,7 +176,7 @@ $(TOP)/tsd_top_%.lib: $(TOP)/6_final.odb FORCE
 	  $(call openroad_stage,$(TOP),flow/tsd_top/views.tcl,7_views_$*)
 $(TOP)/tsd_top.lef: $(TOP)/tsd_top_typ.lib
 $(TOP)/tsd_top_func.sdc $(TOP)/tsd_top_shift.sdc: $(TOP)/%: constraints/%
-	cp $< $@
+	mkdir -p $(@D) && cp $< $@
 top-views: $(TOP_HANDOFF) $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef \
   $(TOP)/tsd_top_func.sdc $(TOP)/tsd_top_shift.sdc
 
@@ -213,12 +213,21 @@ four_state:
 	scripts/four_state_sim.sh
 
 # every level to GDS, then the sign-off command on each level and the own checks;
-# every step runs, and the target fails at the end if any failed
-.PHONY: signoff
-signoff: group-views top-views
+# every step runs, and the target fails at the end if any failed. Each level's
+# sign-off records its exit status, so that with make -j2 the partition's runs
+# while the top is built.
+.PHONY: signoff signoff-group signoff-top
+signoff-group: group-views
+	rm -f build/signoff_group.rc; \
+	signoff run signoff/tsd_group.toml --out build/signoff_group; echo $$? > build/signoff_group.rc
+signoff-top: top-views
+	rm -f build/signoff_top.rc; \
+	signoff run signoff/tsd_top.toml --out build/signoff_top; echo $$? > build/signoff_top.rc
+signoff: signoff-group signoff-top
 	status=0; \
-	signoff run signoff/tsd_group.toml --out build/signoff_group || status=1; \
-	signoff run signoff/tsd_top.toml --out build/signoff_top || status=1; \
+	for level in group top; do \
+	  test "$$(cat build/signoff_$$level.rc 2>/dev/null)" = 0 || { echo "signoff: tsd_$$level did not pass"; status=1; }; \
+	done; \
 	scripts/scan_shift_sim.sh || status=1; \
 	scripts/four_state_sim.sh || status=1; \
 	for corner in slow fast; do for mode in func shift; do \

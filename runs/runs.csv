@@ -103,3 +103,5 @@ group_signoff_10,tsd_group,3298521,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 2
 top_route_20,tsd_top,4ec8622,detailed route,0.161,0.000,0.120,0,0,,stall rule and reload event on the partition of group_route_18; blocks on the top's tracks; 196 partition outputs buffered; 80 clock branches (each gate its own); shift stage 9 hold buffers; global route setup +0.161 and hold +0.120 after repair; 0 violations; antenna rounds 354 39 8 2 1 nets with two nets split by a buffer (one left open); 8 threads
 top_eco_5,tsd_top,326e5d4,ECO,-0.257,-0.471,-0.05,,,,extraction of top_route_20: setup -0.257 (cw_data[43] of group 3 into bank 12) and hold -0.05; 36 cells repaired; route stopped on DRT-1010 at the router's own wires ending in a point extension (3213 nets), 1 to 27 named a round, six rounds in 35 min; stopped and taken out of the chain
 top_signoff_11,tsd_top,326e5d4,sign-off,-0.388,-0.720,,,,,layout top_route_20; items read before landing: setup -0.388 on 3 endpoints into bank 12 (A_MEN A_WEN); routing, parasitics and lvs fail on chain_in[499] left open by the antenna split; 3 slew pins on g_track[15].u_capture (2.621 against 2.507); antenna equiv crossings ir gatesim bench coverage mutants clocks corners rtl power pass; DRC had not finished when the work was landed, so no verdict or figures were recorded
+top_route_21,tsd_top,9452d13,detailed route,,,,,,,trial of the route stage with the open check on the global route of top_route_20; antenna rounds 354 39 8 7 6 with splits from the fourth round (more than top_route_20's two) since a split round put no diodes on the other nets; stopped by a machine restart before it ended; 7 threads
+top_eco_6,tsd_top,9452d13,ECO,-0.004,-0.004,,,,,trial of the ECO stage on the route of top_route_20: four tree-stage hold buffers removed (setup -0.388 to -0.004 before repair); 6 hold buffers and 33 changed cells; global route 36 s; antenna rounds 174 17 3; stopped by a machine restart before its route ended; 7 threads

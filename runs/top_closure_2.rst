@@ -97,4 +97,21 @@ chain: 6_final reads 5_3_eco.odb.
 Results
 -------
 
-RESULTS_PLACEHOLDER
+Both trials were stopped before they ended, when the machine was restarted;
+their build folders and logs were lost with it, so only what was read while
+they ran stands here.
+
+- top_route_21 (route stage of this record on the global route of
+  top_route_20, 7 threads): antenna rounds found 354, 39, 8, 7 and 6 nets;
+  the fourth and fifth rounds split one net each and then the sixth split
+  six pins. In a round that split a net, the other nets got no diodes and
+  waited a round, so more nets reached a third sighting and were split than
+  in top_route_20 (two). The route stage now puts diodes on the other nets in
+  the same round as the split (flow/tsd_top/routing.tcl).
+- top_eco_6 (ECO stage of this record on the route of top_route_20,
+  7 threads): global route of every net in 36 s; after the first detailed
+  route, antenna rounds found 174, 17 and 3 nets, the third splitting one.
+  Its setup and hold after the route were not read.
+
+The first full run of the changed chain is the release run of
+`make signoff` from a clean clone (run record of that run).

@@ -199,8 +199,8 @@ proc split_antenna_nets {nets} {
 # Detailed route, then rounds of diodes until no net breaks the antenna rule.
 # Rounds found 335, 61, 14 and 5 nets in run top_route_5, and one net was
 # still left after eight in top_route_18, so eight rounds are allowed, and a
-# net found in three rounds is split. A round that splits nets routes them
-# before any diode goes in, so that the diodes are judged on the split net.
+# net found in three rounds is split. A split net has no wires when the
+# round's diodes go in, so it gets none until it is routed and judged again.
 # After every route, a net with a pin that no wire reaches loses its wires and
 # the router runs again; the stage fails if one is left.
 proc route_with_antennas {prefix options fill} {
@@ -217,9 +217,11 @@ proc route_with_antennas {prefix options fill} {
       dict incr seen $net
       if {[dict get $seen $net] >= 3} { dict set again $net $pins }
     }
-    if {[dict size $again]} {
-      split_antenna_nets $again
-    } elseif {[dict size $found]} {
+    # a net seen three times is split by buffers; the others still get
+    # diodes in the same round (top_route_21 let them wait a round, and more
+    # nets then reached three sightings)
+    if {[dict size $again]} { split_antenna_nets $again }
+    if {[dict size $found] > [dict size $again]} {
       repair_antennas -iterations 1 -ratio_margin 20
     }
     unroute_moved $places

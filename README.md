@@ -149,7 +149,7 @@ Open (each with its figure in `signoff/pending`):
 | --- | --- |
 | `scripts/ci.sh` | the test command: sign-off of sources, bench, coverage and mutants, partition flow to global placement, floorplan check, early constraint checks |
 | `make` | every stage of both levels from committed files, each redone when its inputs' content changes |
-| `make signoff` | both levels to GDS and the whole sign-off run, with the project's own scripts |
+| `make -j2 signoff` | both levels to GDS and the whole sign-off run of each (the partition's while the top is built), then the project's own scripts |
 | `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics, every net routed again (in the chain ahead of 6_final) |
 | `make views` | hand-off views of both levels into `build/views` |
 | `make picture` | the top's picture in the documents |
