@@ -229,10 +229,10 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - ``test=backpressure`` (20 intervals of out_ready low) and
        ``test=allstop``. The backpressure run with
        ``+stall_intervals=140`` holds the output for 140 intervals while
-       track 15 confirms (outside CI). It fails: after the stall, words that
-       the bench cannot place in the last 64 intervals sent leave for every
-       track at one read position. The bench keeps 64 intervals of history,
-       so the fault may lie in the bench or the design, and is open.
+       track 15 confirms (outside CI) and passes. The 17 words that the
+       output register and buffer held since out_ready fell leave first,
+       read about 170 intervals earlier, so the bench keeps 256 intervals
+       of history and refuses a stall that it cannot cover.
    * - 14
      - The only active track goes silent with lock high. No other active
        track runs ahead of it, so the skew rule never drops it, and tracks

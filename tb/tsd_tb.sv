@@ -1508,6 +1508,15 @@ module tsd_tb;
     logic [31:0] lost;
     if (first_index < 0)
       first_index = 236;
+
+    // The words in the output buffer when out_ready falls for the last stall
+    // were read up to 16 intervals behind the tracks and leave 17 intervals
+    // plus the stall later, so the history must cover that and a few more.
+    if (stall_intervals + 40 > HISTORY) begin
+      fail($sformatf("a stall of %0d intervals outlasts the bench's history of %0d intervals", stall_intervals, HISTORY));
+      return;
+    end
+
     init_tracks(2 * INTERVAL_BITS, 2 * INTERVAL_BITS);
     start_run();
     bring_up();

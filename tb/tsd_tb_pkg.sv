@@ -2,7 +2,10 @@ package tsd_tb_pkg;
 
   localparam int SLOT_BITS = 33;
   localparam int INTERVAL_BITS = 561;
-  localparam int HISTORY = 64;
+  // Words read before an output stall wait in the output buffer until it
+  // ends, so the history spans the longest stall a run asks for, not the
+  // bank depth.
+  localparam int HISTORY = 256;
   localparam logic [23:0] SYNC_MARK = 24'h15836F;
 
   // registers

@@ -134,8 +134,6 @@ Open (each with its figure in `signoff/pending`):
   check of RESTART_LATENCY (83.1% and 99.9%, within the bound).
 - Review cases 16, 18 and 19 (reload order, backlog against the stall
   limit, a failed candidate's slot) are open with their proposed fixes.
-- A 140-interval output stall in the long backpressure run
-  (`scripts/bench_long.sh`) fails, not yet diagnosed.
 - Misframed words with confidence 1 to 3 and no slip flag under heavy
   noise: 0 per million released words at sigma 6 and 8 (amplitude 16), 103
   at sigma 10 and 866 at sigma 12, all from whole intervals on a false grid
