@@ -232,7 +232,11 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        track 15 confirms (outside CI) and passes. The 17 words that the
        output register and buffer held since out_ready fell leave first,
        read about 170 intervals earlier, so the bench keeps 256 intervals
-       of history and refuses a stall that it cannot cover.
+       of history and refuses a stall that it cannot cover. One loss is
+       not caught: after a group has left, the last word of one of its
+       tracks still waiting in the output buffer can be dropped unseen,
+       because the track's next word at codeword 0 then reads as a rejoin,
+       as after words lost at the lock fall.
    * - 14
      - The only active track goes silent with lock high. No other active
        track runs ahead of it, so the skew rule never drops it, and tracks
