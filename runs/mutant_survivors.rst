@@ -36,8 +36,23 @@ draw.
        first words after core_clk stopped, but was not released``). The
        other default runs were not repeated on the mutant.
    * - ``u_fifo.u_rd_sync.stage2[0]`` stuck at 0 (top 16)
-     - ``test=skew`` (FIFO fill); the stuck bit only enters the full flag
-     - not run on the mutant in this round
+     - ``test=skew`` (FIFO fill). The bit only enters the full flag, and
+       only while the synchronized read count is 1, 2, 5 or 6. At 2 or 6 it
+       lets a fifth word over the oldest unread entry. The fill now stops
+       where every track has popped codewords 0 and 1 of the interval and
+       not codeword 2 (the skew run's track skew is 12 bits instead of 40),
+       and every word entering from 20 bits before the stop to 92 bits
+       after it must be released.
+     - ``test=skew``, seed as in CI, on the mutant in each of the 16 track
+       FIFOs alone: the original passes (53 words checked as kept, 0
+       missing, LOST_COUNT up by 136) and every mutant fails on codeword 2
+       of its track (``ERROR track 7 interval 1027 codeword 2 entered its
+       FIFO just before core_clk stopped or among the first three after,
+       but was not released``). Before the change the read count at the
+       stop was 3 on 11 tracks and 4 on the others, and all 16 mutants
+       passed. The ``full`` mutant above, applied again to track 3 of every
+       group, fails on codewords 2 to 4 of tracks 3, 7, 11 and 15. The
+       other default runs were not repeated on either mutant.
    * - ``first_span[7]`` stuck at 0 (top 98)
      - Not killed. Closes of a confirmed track are in index order, and the
        follow rule keeps the span at 13 or less after each close, so the

@@ -1646,6 +1646,13 @@ module tsd_tb;
   // FIFO_ENTRY_BITS after its last bit (three slots of traceback, the exchange
   // and the cut), and the words that enter first while the read side stands
   // must be kept and released.
+  //
+  // The stop falls about 11 bits before codeword 2 of the middle track
+  // enters its FIFO. Every track has then popped codewords 0 and 1 and not
+  // codeword 2, so its read count stands at 2 or 6, where the low bit of the
+  // Gray read pointer is high and the full flag depends on it. This holds
+  // while the tracks lie within about 20 bits of each other after the
+  // alignment, which the skew run's small track skew keeps.
   localparam int FIFO_ENTRY_BITS = 113;
   localparam int FILL_BITS = 12 * SLOT_BITS;
 
@@ -1663,6 +1670,8 @@ module tsd_tb;
     int hold [4];
     int low;
     int high;
+    int earliest;
+    int latest;
     int start;
     longint stop_abs [16];
     int stop_pos [16];
@@ -1685,8 +1694,13 @@ module tsd_tb;
       if (phase_from(t, 0) > high)
         high = phase_from(t, 0);
     end
-    start = 2 * SLOT_BITS + FIFO_ENTRY_BITS + 20 - low;
-    start += (INTERVAL_BITS - 2 * 20 - FILL_BITS - (high - low)) / 2;
+    earliest = 2 * SLOT_BITS + FIFO_ENTRY_BITS + 20 - low;
+    latest = earliest + INTERVAL_BITS - 2 * 20 - FILL_BITS - (high - low);
+    start = 4 * SLOT_BITS + FIFO_ENTRY_BITS - 11 - (low + high) / 2;
+    if (start < earliest)
+      start = earliest;
+    if (start > latest)
+      start = latest;
     if (high - low > INTERVAL_BITS - 2 * 20 - FILL_BITS)
       fail($sformatf("fifo fill: the groups spread over %0d bits after the alignment", high - low));
     while (tr_pos[0] != start % INTERVAL_BITS)
@@ -1702,18 +1716,20 @@ module tsd_tb;
     core_hold = 0;
     wait_cycles(12 * 415);
 
-    // words entering from 15 to 90 bits after the stop lie within the first four
+    // A word that entered shortly before the stop was popped or still waits
+    // in its FIFO, and at most three more fit behind it, so every word
+    // entering from 20 bits before the stop to 92 bits after it is kept.
     kept = 0;
     missing = 0;
     for (int t = 0; t < 16; t++)
       for (int c = 0; c < 16; c++) begin
         int entry;
         entry = SLOT_BITS * (c + 2) + FIFO_ENTRY_BITS - stop_pos[t];
-        if (entry >= 15 && entry <= 90) begin
+        if (entry >= -20 && entry <= 92) begin
           kept++;
           if (!hist_out[t][hindex(stop_abs[t])][c]) begin
             missing++;
-            fail($sformatf("track %0d interval %0d codeword %0d entered its FIFO among the first words after core_clk stopped, but was not released",
+            fail($sformatf("track %0d interval %0d codeword %0d entered its FIFO just before core_clk stopped or among the first three after, but was not released",
                            t, stop_abs[t], c));
           end
         end
@@ -1733,7 +1749,7 @@ module tsd_tb;
     logic [31:0] drops;
     logic [31:0] lost;
     real start;
-    init_tracks(200, 40);
+    init_tracks(200, 12);
     lag_start(9, 3);
     start_run();
     bring_up();
