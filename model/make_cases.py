@@ -495,6 +495,43 @@ def corners():
           flushes=(mark - 450,))
 
 
+def bad_row():
+    """Full false fields that open after the true mark on its bank row, so each first interval closes bad."""
+    lanes = []
+
+    # Track 0 starts an interval ahead of the others, so the read position
+    # loads at their first interval and passes over the bad ones.
+    track = Track(7, first_index=59, seed=131)
+    track.plant(1, 2, 10, 60)
+    lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=141, keep_sign=True),
+                           INTERVAL_BITS - 40))
+
+    # the false field opens in slot 1 while the true candidate holds slot 0
+    track = Track(6, first_index=60, seed=132)
+    track.plant(1, 2, 10, 61)
+    lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=142, keep_sign=True), 1))
+
+    # a near false field takes slot 0 first, the true mark opens slot 1, and
+    # the full false field on its row then displaces the near one
+    near = list(MARK_BITS)
+    for position in (3, 11, 19):
+        near[position] ^= 1
+    track = Track(6, first_index=60, seed=133)
+    track.plant(0, 8, 12, 90, pattern=near)
+    track.plant(1, 2, 20, 61)
+    soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=143, keep_sign=True)
+    for bit in range(24):
+        position = track.locate(0, *divmod(8 * SLOT_BITS + 12 + bit, SLOT_BITS))
+        soft[position] = -17 if near[bit] else 17
+    lanes.append(CaseTrack(track, soft, 1))
+
+    # the false field opens late in the interval, over codewords 0 to 9 of the true one
+    track = Track(6, first_index=60, seed=134)
+    track.plant(1, 10, 7, 61)
+    lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=144, keep_sign=True), 1))
+    build("bad_row", "group 0, a full false field after the true mark on its bank row, with the true "
+          "candidate in slot 0 and in slot 1", lanes, 15, 0.03)
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -502,3 +539,4 @@ if __name__ == "__main__":
     slots()
     near_mark()
     corners()
+    bad_row()

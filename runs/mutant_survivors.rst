@@ -79,11 +79,30 @@ draw.
        metrics near the normalization point and a mark cost of several
        hundred at that state. No run sets up this case.
      - not run
-   * - slot ``written_any``, ``remaining``, ``step_up``, ``row``,
-       acquisition ``next_mark`` and ``since`` (top 108 and 109,
-       partition 1, 90, 92 and 108)
-     - Not examined in this round.
-     - not run
+   * - slot ``written_any`` and ``row``, the bad-row rule (two of top
+       108 and 109, partition 1, 90, 92 and 108)
+     - ``test=cases``, new case ``bad_row``. On each track of group 0 a
+       full false field opens after the true mark on the bank row of its
+       first interval, with the true candidate in slot 0 (tracks 0, 1
+       and 3) or in slot 1 (track 2, behind a near field that the false
+       one displaces). Each first interval must close bad. A rule that
+       misses lets the false candidate's words leave under the true
+       interval's label. Track 0 starts an interval ahead of the others,
+       so the read position loads at the interval that they close bad.
+     - ``test=cases`` with ``bad_row`` alone, on single slots of group 0.
+       The original passes (all seven cases, RESTART_LATENCY 1020 against
+       the model's 1016 on ``bad_row``). ``written_any`` stuck at 0 and
+       inverted fail in slot 0 of tracks 0, 1 and 3 and in slot 1 of
+       track 2 (``ERROR case: track 1 released 0857859d8129 (interval low
+       bits 5 codeword 0 ...), the model gives ...``). ``row`` fails
+       stuck at 0 on bit 0 and inverted on bit 0 of track 1, stuck at 1
+       on bit 1 of track 3, stuck at 0 on bit 3 of track 2 (slot 1),
+       stuck at 1 on bit 0 of track 0, and stuck at 0 on every bit of
+       every slot. Before the case, ``written_any`` stuck at 0 and ``row``
+       stuck at 0, each on every slot at once, passed all twelve default
+       runs. Not killed: both in slot 1 of tracks 0, 1 and 3 and in
+       groups 1 to 3, which no case reaches, and ``row`` bits held at the
+       value that the case's rows already have.
    * - restart figure write enable ``latency_write_q`` (top 94)
      - Not examined in this round.
      - not run
