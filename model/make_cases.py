@@ -532,6 +532,28 @@ def bad_row():
     build("bad_row", "group 0, a full false field after the true mark on its bank row, with the true "
           "candidate in slot 0 and in slot 1", lanes, 15, 0.03)
 
+def double_hit():
+    """A first mark that also scores a full hit two bits early, whose index read early fails its next check."""
+    lanes = []
+    for number in range(4):
+        track = Track(5, first_index=60, seed=161 + number)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=171 + number, keep_sign=True)
+
+        # Bits where the mark differs from the bit two later carry nothing,
+        # and neither do the two bits before the mark, so the window two bits
+        # early agrees wherever it reads anything and scores as the mark does.
+        # A hit one bit after an opening hit is held off by the opening
+        # itself, so two bits is the only spacing that tests the count.
+        mark = track.locate(1, 0, 0)
+        soft[mark - 2] = 0
+        soft[mark - 1] = 0
+        for bit in range(24):
+            small = bit < 22 and MARK_BITS[bit] != MARK_BITS[bit + 2]
+            soft[mark + bit] = 0 if small else (-31 if MARK_BITS[bit] else 31)
+        lanes.append(CaseTrack(track, soft, 400 + 7 * number))
+    build("double_hit", "group 0, a first mark whose window two bits early also scores a full hit",
+          lanes, 16, 0.03)
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -540,3 +562,4 @@ if __name__ == "__main__":
     near_mark()
     corners()
     bad_row()
+    double_hit()

@@ -20,6 +20,16 @@ build command, and the run named was repeated. A FIFO mutation was applied
 to track 3 of every group, which includes the instance of the sign-off's
 draw.
 
+This record names the later survivors by signal only, without the change or
+the instance that the draw chose, so in the second round (on commit 4cd9e09
+and the bench commits after it) each was tried in all three forms, stuck at
+0, stuck at 1 and inverted, first on every instance at once and then on
+single instances. The scratch copy selected the form and the instance with
+plusargs, which the sign-off's design check rejects in RTL, so only its
+bench build was used. "All twelve runs" means the top's default list, run
+fastest first until one fails. A form that passes every run on some instance
+is not counted as killed, because the draw may hold that instance.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 30 40
@@ -74,11 +84,36 @@ draw.
        samples it low. The bench judges ``out_valid`` and ``cmd_ready``
        from the second cycle of ``rst_n`` low on.
      - reasoning only
-   * - trellis ``total[10]`` saturation and ``kept[9]`` (top 29 and 7)
-     - Not killed. A metric reaches 1023 only with a slip penalty near 63,
-       metrics near the normalization point and a mark cost of several
-       hundred at that state. No run sets up this case.
-     - not run
+   * - trellis ``total[10]``, the saturation of the add (top 29)
+     - Not killed. Only a mark cost can carry a metric past 1023. After an
+       exchange a state d states from the lowest one lies at most d times
+       P above it, and the lowest is under 512. The mark's sidelobes leave
+       at most about 15 of the 24 window bits against the mark at the far
+       edge, 465 at magnitude 31. With P at 32 the add saturates only when
+       the lowest state sits at one edge (a two-bit slip before its
+       recentring mark), the lowest metric is above about 430, and the
+       mark bits that disagree at the other edge are near full magnitude.
+       The bench's tracks keep the lowest metric far lower, and a model
+       case for it was not written.
+     - stuck at 0 on every instance at once (every state of every slot):
+       passes all twelve runs. Stuck at 1 and inverted were not run.
+   * - trellis ``kept[9]``, the top bit of the normalized metric in the
+       neighbour sum (top 7)
+     - Not killed in general. Stuck at 0 takes 512 off the neighbour sum
+       of a state at 512 or more while some metric is under 512, so the
+       state beside it may take its path at the exchange. That moves the
+       survivor path only beside the lowest state, once noise at the true
+       offset has lifted the lowest metric past about 230 (one mark cost
+       of about 250 and P then take the neighbour past 512). The slips run
+       does this only on the tracks that its planned noise reaches.
+     - On every instance at once, ``test=slips`` fails stuck at 0
+       (``ERROR track 1 lost codewords: expected interval 1062 codeword 0,
+       got interval 1064 codeword 0``) and stuck at 1 (``ERROR track 0
+       interval 1056 codeword 0: word with one inverted bit left with
+       confidence 3, its margin gives 2``). Stuck at 0 on one slot at a
+       time (all its states): slips fails in slot 0 of tracks 0 to 3 and
+       slot 1 of tracks 8 to 11, and passes on the other 24 slots, where
+       the other runs were not repeated.
    * - slot ``written_any`` and ``row``, the bad-row rule (two of top
        108 and 109, partition 1, 90, 92 and 108)
      - ``test=cases``, new case ``bad_row``. On each track of group 0 a
@@ -103,6 +138,82 @@ draw.
        runs. Not killed: both in slot 1 of tracks 0, 1 and 3 and in
        groups 1 to 3, which no case reaches, and ``row`` bits held at the
        value that the case's rows already have.
-   * - restart figure write enable ``latency_write_q`` (top 94)
-     - Not examined in this round.
-     - not run
+   * - slot ``step_up``, the recentring direction (one of top 108 and
+       109, partition 1, 90, 92 and 108)
+     - Not killed on every slot. Stuck at 0 turns every recentring
+       downwards and stuck at 1 upwards, so each shows only on a slot that
+       recentres the other way while it holds a confirmed candidate. The
+       slips run gives most slots such a recentring, but not all.
+     - Stuck at 0 and stuck at 1 on every slot at once fail ``test=slips``
+       (``ERROR track 9 interval 1058 codeword 1: unflagged word has data
+       1edd3625, sent 47b78d89``). On one slot at a time, slips fails
+       stuck at 0 on 25 of the 32 slots and stuck at 1 on 26, and the
+       cases run adds slot 1 of track 0 (stuck at 0) and slot 1 of track 1
+       (stuck at 1). Stuck at 0 passes all twelve runs in slot 0 of tracks
+       6, 7 and 8 and slot 1 of tracks 8, 14 and 15; stuck at 1 in slot 0
+       of tracks 5, 7 and 9 and slot 1 of tracks 13 and 15. Inverted was
+       not run on single slots.
+   * - slot ``remaining``, the recentring fill (one of top 108 and 109,
+       partition 1, 90, 92 and 108)
+     - Not examined per instance. The fill only seeds a state shifted in
+       at a recentring, and the exchange that follows replaces it by a
+       neighbour's metric plus P unless it is the smaller.
+     - Every bit stuck at 0 on every state of every slot fails
+       ``test=slips`` (``ERROR track 4 interval 1058 codeword 0: clean word
+       left as data 147316c6 slip 1 confidence 3 parity error 1, sent
+       51cc5b19``), every bit stuck at 1 fails ``test=cases`` (a word of
+       track 0 at interval 245 with confidence 0 where the model gives 1).
+       Single bits, single instances and the inverted form were not run.
+   * - acquisition ``next_mark``, the kept rule and the near same-row
+       rule (one of top 108 and 109, partition 1, 90, 92 and 108)
+     - Not killed on every instance. The kept rule matters only when both
+       slots hold candidates at a candidate's own next mark, no check is
+       under way, and that candidate has the lower opening score. The
+       false_mark case sets this up on track 1 only.
+     - All bits stuck at 0, stuck at 1 and inverted, on every lane at
+       once, pass the first eleven runs and fail ``test=cases``
+       (``ERROR case false_mark: RESTART_LATENCY of group 0 reads 720 core
+       cycles, the model gives 594``). On single entries of group 0 with
+       the false_mark case alone, all three forms fail for slot 0 of track
+       1 and pass for the other seven. The other cases and runs were not
+       repeated on single entries, and groups 1 to 3 were not tried.
+   * - acquisition ``since``, the hold-off after an opening hit (one of
+       top 108 and 109, partition 1, 90, 92 and 108)
+     - ``test=cases``, new case ``double_hit``. Bit 2 of the count is 0
+       in every reachable state, because the count stops at HALF + 1 = 3,
+       so stuck at 0 there changes nothing (reasoning only). Stuck at 1
+       or inverted, it lets a hit two bits after an opening hit open a
+       slot. A hit one bit after is held off by the opening itself, so
+       the case gives each track of group 0 a first mark whose window two
+       bits early also scores a full hit: the bits where the mark differs
+       from the bit two later carry nothing, and so do the two bits
+       ahead of the mark. The early candidate reads a wrong index and
+       fails its next check, so the lane confirms one interval later. A
+       lane that also opens on the true hit confirms at once.
+     - ``test=cases`` with ``double_hit`` alone: the original passes (all
+       eight cases, RESTART_LATENCY 714 against the model's 711 on
+       ``double_hit``). Bit 2 stuck at 1 and inverted each fail on every
+       track of group 0 alone (``ERROR case: track 3 released
+       1850f5d68ce9 (interval low bits 5 codeword 0 slip 0 confidence 0
+       ...), the model gives 1866e3155c9d (interval 62 ...)``), and so do
+       all bits stuck at 1 and all inverted. Before the case those two
+       forms, on every lane at once, passed all twelve runs. All bits
+       stuck at 0 fail ``test=scan`` (no track is released). Groups 1 to 3
+       were not tried and no case reaches them.
+   * - restart figure write enable ``latency_write_q`` (top 94, which an
+       earlier round placed in the writer of track 7)
+     - ``test=allstop``, already at commit 4cd9e09. Track 7 stays silent
+       for two intervals after group 1's last release, so it confirms
+       last. Stuck at 1 or inverted, its figure follows the timer and is
+       taken when the other three confirm, and stuck at 0 the figure
+       never arrives.
+     - ``test=allstop`` on writer 7: the original passes, stuck at 1 and
+       inverted fail (``ERROR RESTART_LATENCY of group 1 reads 821 core
+       cycles, the stream gives 1203``), stuck at 0 fails (``ERROR
+       RESTART_LATENCY of group 1 reads 0 core cycles, the stream gives
+       275``). Stuck at 1 on each writer alone: allstop, workload, restart
+       and slow together fail on 15 of the 16 writers, each where its
+       track confirms last in a checked restart. Writer 10 passes those
+       four and silent, reset, registers, backpressure, skew and slips,
+       stuck at 1 and inverted, because track 10 is never the last of
+       group 2 to confirm. No test was added for it.

@@ -2171,6 +2171,7 @@ module tsd_tb;
     play_case("near_mark");
     play_case("corners");
     play_case("bad_row");
+    play_case("double_hit");
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
