@@ -112,8 +112,10 @@ is not counted as killed, because the draw may hold that instance.
        interval 1056 codeword 0: word with one inverted bit left with
        confidence 3, its margin gives 2``). Stuck at 0 on one slot at a
        time (all its states): slips fails in slot 0 of tracks 0 to 3 and
-       slot 1 of tracks 8 to 11, and passes on the other 24 slots, where
-       the other runs were not repeated.
+       slot 1 of tracks 8 to 11, and the cases run fails in slot 1 of
+       tracks 0 to 3, so every slot of group 0 fails. The other 20 slots
+       pass slips, and the other runs were not repeated on them. Single
+       states were not tried.
    * - slot ``written_any`` and ``row``, the bad-row rule (two of top
        108 and 109, partition 1, 90, 92 and 108)
      - ``test=cases``, new case ``bad_row``. On each track of group 0 a
@@ -135,9 +137,9 @@ is not counted as killed, because the draw may hold that instance.
        stuck at 1 on bit 0 of track 0, and stuck at 0 on every bit of
        every slot. Before the case, ``written_any`` stuck at 0 and ``row``
        stuck at 0, each on every slot at once, passed all twelve default
-       runs. Not killed: both in slot 1 of tracks 0, 1 and 3 and in
-       groups 1 to 3, which no case reaches, and ``row`` bits held at the
-       value that the case's rows already have.
+       runs. Both still pass in slot 1 of tracks 0, 1 and 3 and in
+       groups 1 to 3, which no case reaches, and so do ``row`` bits held
+       at the value that the case's rows already have.
    * - slot ``step_up``, the recentring direction (one of top 108 and
        109, partition 1, 90, 92 and 108)
      - Not killed on every slot. Stuck at 0 turns every recentring
@@ -151,8 +153,8 @@ is not counted as killed, because the draw may hold that instance.
        cases run adds slot 1 of track 0 (stuck at 0) and slot 1 of track 1
        (stuck at 1). Stuck at 0 passes all twelve runs in slot 0 of tracks
        6, 7 and 8 and slot 1 of tracks 8, 14 and 15; stuck at 1 in slot 0
-       of tracks 5, 7 and 9 and slot 1 of tracks 13 and 15. Inverted was
-       not run on single slots.
+       of tracks 5, 7 and 9 and slot 1 of tracks 13 and 15. Every slot of
+       group 0 fails in both forms. Inverted was not run on single slots.
    * - slot ``remaining``, the recentring fill (one of top 108 and 109,
        partition 1, 90, 92 and 108)
      - Not examined per instance. The fill only seeds a state shifted in
@@ -213,7 +215,24 @@ is not counted as killed, because the draw may hold that instance.
        RESTART_LATENCY of group 1 reads 0 core cycles, the stream gives
        275``). Stuck at 1 on each writer alone: allstop, workload, restart
        and slow together fail on 15 of the 16 writers, each where its
-       track confirms last in a checked restart. Writer 10 passes those
-       four and silent, reset, registers, backpressure, skew and slips,
-       stuck at 1 and inverted, because track 10 is never the last of
-       group 2 to confirm. No test was added for it.
+       track confirms last in a checked restart. On writer 10 stuck at 1
+       passes those four and silent, reset, registers, backpressure, skew
+       and slips, and inverted passes allstop and the same six, because
+       track 10 is never the last of group 2 to confirm. No test was
+       added for it.
+
+Both default lists pass on commit 2a0ffb9 with ``--only lock,design,bench``:
+the top's bench 20 of 20 items, the partition's 16 of 16. The two new cases
+add 37 us to the 1,756 us that the top's twelve runs simulate (the cases run
+goes from 346 to 383 us, and the skew run stays at 144 us). Wall time was
+only measured on a machine shared with other long runs, at a load of 10 to
+23. There the top's runs took 87.6 s in all before this round and 80.8 s
+after it, and the partition's 109 s, so whether the lists stay under 40 s
+was not judged in this round.
+
+The whole mutants check was not run. Still open after this round are the
+trellis saturation, ``kept[9]`` on the 20 slots outside group 0 that slips
+does not reach, ``step_up`` in one stuck form on 9 slots outside group 0,
+``next_mark`` everywhere but slot 0 of track 1, ``written_any``, ``row`` and
+``since`` outside group 0, ``remaining`` on single bits and instances, and
+the restart figure enable of writer 10.
