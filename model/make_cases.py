@@ -554,6 +554,36 @@ def double_hit():
     build("double_hit", "group 0, a first mark whose window two bits early also scores a full hit",
           lanes, 16, 0.03)
 
+def kept_mark():
+    """A dim first mark whose own next mark finds both slots held and would displace it, were it not kept."""
+    lanes = []
+    for number in range(4):
+        track = Track(6, first_index=60, seed=181 + number)
+        field = (1, 5 + 6 * (number % 2), 10, 70 + number)
+        track.plant(*field)
+        near = list(MARK_BITS)
+        for position in (3, 11, 19):
+            near[position] ^= 1
+        if number >= 2:
+            track.plant(0, 8, 12, 90 + number, pattern=near)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=191 + number, keep_sign=True)
+
+        # the true first mark scores 336, the false field 432 and the next mark about 384
+        dim_mark(track, soft, 1, 14)
+        for bit in range(24):
+            position = track.locate(1, *divmod(field[1] * SLOT_BITS + field[2] + bit, SLOT_BITS))
+            soft[position] = -18 if MARK_BITS[bit] else 18
+
+        # on tracks 2 and 3 a near field (306) holds slot 0 first, so the true candidate opens slot 1
+        if number >= 2:
+            for bit in range(24):
+                position = track.locate(0, *divmod(8 * SLOT_BITS + 12 + bit, SLOT_BITS))
+                soft[position] = -17 if near[bit] else 17
+        lanes.append(CaseTrack(track, soft, 1))
+    build("kept_mark", "group 0, a dim first mark kept against its own next mark while a stronger false field "
+          "holds the other slot", lanes, 17, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -563,3 +593,4 @@ if __name__ == "__main__":
     corners()
     bad_row()
     double_hit()
+    kept_mark()

@@ -168,17 +168,30 @@ is not counted as killed, because the draw may hold that instance.
        Single bits, single instances and the inverted form were not run.
    * - acquisition ``next_mark``, the kept rule and the near same-row
        rule (one of top 108 and 109, partition 1, 90, 92 and 108)
-     - Not killed on every instance. The kept rule matters only when both
+     - ``test=cases``, new case ``kept_mark``, for the entry of the slot
+       that holds the true candidate. The kept rule matters only when both
        slots hold candidates at a candidate's own next mark, no check is
-       under way, and that candidate has the lower opening score. The
-       false_mark case sets this up on track 1 only.
-     - All bits stuck at 0, stuck at 1 and inverted, on every lane at
-       once, pass the first eleven runs and fail ``test=cases``
-       (``ERROR case false_mark: RESTART_LATENCY of group 0 reads 720 core
-       cycles, the model gives 594``). On single entries of group 0 with
-       the false_mark case alone, all three forms fail for slot 0 of track
-       1 and pass for the other seven. The other cases and runs were not
-       repeated on single entries, and groups 1 to 3 were not tried.
+       under way, and that candidate has the lower opening score. In the
+       case each track's true first mark is dim (336), a stronger false
+       field (432) holds the other slot, and the next true mark (about
+       384) must leave the dim candidate in place. Tracks 0 and 1 hold it
+       in slot 0, tracks 2 and 3 in slot 1 behind a near field that the
+       false one displaces. A lost candidate confirms an interval later,
+       which RESTART_LATENCY shows.
+     - Before the case, all bits stuck at 0, stuck at 1 and inverted, on
+       every lane at once, passed the first eleven runs and failed
+       ``test=cases`` (``ERROR case false_mark: RESTART_LATENCY of group 0
+       reads 720 core cycles, the model gives 594``). On single entries
+       of group 0 with false_mark alone, all three forms failed for slot 0
+       of track 1 only, and ``bad_row`` and ``double_hit`` alone caught
+       none. With ``kept_mark`` alone the original passes (all nine cases,
+       RESTART_LATENCY 588 against the model's 585), and the inverted
+       entry fails for slot 0 of tracks 0 and 1 and slot 1 of tracks 2 and
+       3 (``ERROR case kept_mark: RESTART_LATENCY of group 0 reads 1013
+       core cycles, the model gives 586``), as do all bits stuck at 0 and
+       stuck at 1 in slot 0 of track 0, bit 0 stuck at 1 in slot 1 of
+       track 2 and bit 3 stuck at 0 in slot 1 of track 3. The other four
+       entries of group 0 and groups 1 to 3 still pass.
    * - acquisition ``since``, the hold-off after an opening hit (one of
        top 108 and 109, partition 1, 90, 92 and 108)
      - ``test=cases``, new case ``double_hit``. Bit 2 of the count is 0
@@ -221,18 +234,19 @@ is not counted as killed, because the draw may hold that instance.
        track 10 is never the last of group 2 to confirm. No test was
        added for it.
 
-Both default lists pass on commit 2a0ffb9 with ``--only lock,design,bench``:
-the top's bench 20 of 20 items, the partition's 16 of 16. The two new cases
-add 37 us to the 1,756 us that the top's twelve runs simulate (the cases run
-goes from 346 to 383 us, and the skew run stays at 144 us). Wall time was
-only measured on a machine shared with other long runs, at a load of 10 to
-23. There the top's runs took 87.6 s in all before this round and 80.8 s
-after it, and the partition's 109 s, so whether the lists stay under 40 s
-was not judged in this round.
+Both default lists passed on commit 2a0ffb9 with ``--only
+lock,design,bench``: the top's bench 20 of 20 items, the partition's 16 of
+16. The three new cases add 59 us to the 1,756 us that the top's twelve runs
+simulate (the cases run goes from 346 to 405 us, and the skew run stays at
+144 us). Wall time was only measured on a machine shared with other long
+runs, at a load of 10 to 23. There the top's runs took 87.6 s in all before
+this round and 80.8 s on commit 2a0ffb9, and the partition's 109 s, so
+whether the lists stay under 40 s was not judged in this round.
 
 The whole mutants check was not run. Still open after this round are the
 trellis saturation, ``kept[9]`` on the 20 slots outside group 0 that slips
 does not reach, ``step_up`` in one stuck form on 9 slots outside group 0,
-``next_mark`` everywhere but slot 0 of track 1, ``written_any``, ``row`` and
+``next_mark`` on the four entries of group 0 that hold no true candidate
+in the cases and outside group 0, ``written_any``, ``row`` and
 ``since`` outside group 0, ``remaining`` on single bits and instances, and
 the restart figure enable of writer 10.
