@@ -532,6 +532,7 @@ def bad_row():
     build("bad_row", "group 0, a full false field after the true mark on its bank row, with the true "
           "candidate in slot 0 and in slot 1", lanes, 15, 0.03)
 
+
 def double_hit():
     """A first mark that also scores a full hit two bits early, whose index read early fails its next check."""
     lanes = []
@@ -553,6 +554,7 @@ def double_hit():
         lanes.append(CaseTrack(track, soft, 400 + 7 * number))
     build("double_hit", "group 0, a first mark whose window two bits early also scores a full hit",
           lanes, 16, 0.03)
+
 
 def kept_mark():
     """A dim first mark whose own next mark finds both slots held and would displace it, were it not kept."""

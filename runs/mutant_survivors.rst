@@ -234,14 +234,15 @@ is not counted as killed, because the draw may hold that instance.
        track 10 is never the last of group 2 to confirm. No test was
        added for it.
 
-Both default lists passed on commit 2a0ffb9 with ``--only
+Both default lists pass on commit 7a860da with ``--only
 lock,design,bench``: the top's bench 20 of 20 items, the partition's 16 of
 16. The three new cases add 59 us to the 1,756 us that the top's twelve runs
 simulate (the cases run goes from 346 to 405 us, and the skew run stays at
 144 us). Wall time was only measured on a machine shared with other long
-runs, at a load of 10 to 23. There the top's runs took 87.6 s in all before
-this round and 80.8 s on commit 2a0ffb9, and the partition's 109 s, so
-whether the lists stay under 40 s was not judged in this round.
+runs, at a load of 7 to 23, where the unchanged backpressure run took
+from 15 to 31 s. There the top's runs took 87.6 s in all before this round
+and 105 s on commit 7a860da, and the partition's 85 s, so whether the lists
+stay under 40 s was not judged in this round.
 
 The whole mutants check was not run. Still open after this round are the
 trellis saturation, ``kept[9]`` on the 20 slots outside group 0 that slips
