@@ -495,6 +495,97 @@ def corners():
           flushes=(mark - 450,))
 
 
+def bad_row():
+    """Full false fields that open after the true mark on its bank row, so each first interval closes bad."""
+    lanes = []
+
+    # Track 0 starts an interval ahead of the others, so the read position
+    # loads at their first interval and passes over the bad ones.
+    track = Track(7, first_index=59, seed=131)
+    track.plant(1, 2, 10, 60)
+    lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=141, keep_sign=True),
+                           INTERVAL_BITS - 40))
+
+    # the false field opens in slot 1 while the true candidate holds slot 0
+    track = Track(6, first_index=60, seed=132)
+    track.plant(1, 2, 10, 61)
+    lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=142, keep_sign=True), 1))
+
+    # a near false field takes slot 0 first, the true mark opens slot 1, and
+    # the full false field on its row then displaces the near one
+    near = list(MARK_BITS)
+    for position in (3, 11, 19):
+        near[position] ^= 1
+    track = Track(6, first_index=60, seed=133)
+    track.plant(0, 8, 12, 90, pattern=near)
+    track.plant(1, 2, 20, 61)
+    soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=143, keep_sign=True)
+    for bit in range(24):
+        position = track.locate(0, *divmod(8 * SLOT_BITS + 12 + bit, SLOT_BITS))
+        soft[position] = -17 if near[bit] else 17
+    lanes.append(CaseTrack(track, soft, 1))
+
+    # the false field opens late in the interval, over codewords 0 to 9 of the true one
+    track = Track(6, first_index=60, seed=134)
+    track.plant(1, 10, 7, 61)
+    lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=144, keep_sign=True), 1))
+    build("bad_row", "group 0, a full false field after the true mark on its bank row, with the true "
+          "candidate in slot 0 and in slot 1", lanes, 15, 0.03)
+
+
+def double_hit():
+    """A first mark that also scores a full hit two bits early, whose index read early fails its next check."""
+    lanes = []
+    for number in range(4):
+        track = Track(5, first_index=60, seed=161 + number)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=171 + number, keep_sign=True)
+
+        # Bits where the mark differs from the bit two later carry nothing,
+        # and neither do the two bits before the mark, so the window two bits
+        # early agrees wherever it reads anything and scores as the mark does.
+        # A hit one bit after an opening hit is held off by the opening
+        # itself, so two bits is the only spacing that tests the count.
+        mark = track.locate(1, 0, 0)
+        soft[mark - 2] = 0
+        soft[mark - 1] = 0
+        for bit in range(24):
+            small = bit < 22 and MARK_BITS[bit] != MARK_BITS[bit + 2]
+            soft[mark + bit] = 0 if small else (-31 if MARK_BITS[bit] else 31)
+        lanes.append(CaseTrack(track, soft, 400 + 7 * number))
+    build("double_hit", "group 0, a first mark whose window two bits early also scores a full hit",
+          lanes, 16, 0.03)
+
+
+def kept_mark():
+    """A dim first mark whose own next mark finds both slots held and would displace it, were it not kept."""
+    lanes = []
+    for number in range(4):
+        track = Track(6, first_index=60, seed=181 + number)
+        field = (1, 5 + 6 * (number % 2), 10, 70 + number)
+        track.plant(*field)
+        near = list(MARK_BITS)
+        for position in (3, 11, 19):
+            near[position] ^= 1
+        if number >= 2:
+            track.plant(0, 8, 12, 90 + number, pattern=near)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=191 + number, keep_sign=True)
+
+        # the true first mark scores 336, the false field 432 and the next mark about 384
+        dim_mark(track, soft, 1, 14)
+        for bit in range(24):
+            position = track.locate(1, *divmod(field[1] * SLOT_BITS + field[2] + bit, SLOT_BITS))
+            soft[position] = -18 if MARK_BITS[bit] else 18
+
+        # on tracks 2 and 3 a near field (306) holds slot 0 first, so the true candidate opens slot 1
+        if number >= 2:
+            for bit in range(24):
+                position = track.locate(0, *divmod(8 * SLOT_BITS + 12 + bit, SLOT_BITS))
+                soft[position] = -17 if near[bit] else 17
+        lanes.append(CaseTrack(track, soft, 1))
+    build("kept_mark", "group 0, a dim first mark kept against its own next mark while a stronger false field "
+          "holds the other slot", lanes, 17, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -502,3 +593,6 @@ if __name__ == "__main__":
     slots()
     near_mark()
     corners()
+    bad_row()
+    double_hit()
+    kept_mark()

@@ -20,6 +20,16 @@ build command, and the run named was repeated. A FIFO mutation was applied
 to track 3 of every group, which includes the instance of the sign-off's
 draw.
 
+This record names the later survivors by signal only, without the change or
+the instance that the draw chose, so in the second round (on commit 4cd9e09
+and the bench commits after it) each was tried in all three forms, stuck at
+0, stuck at 1 and inverted, first on every instance at once and then on
+single instances. The scratch copy selected the form and the instance with
+plusargs, which the sign-off's design check rejects in RTL, so only its
+bench build was used. "All twelve runs" means the top's default list, run
+fastest first until one fails. A form that passes every run on some instance
+is not counted as killed, because the draw may hold that instance.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 30 40
@@ -36,8 +46,23 @@ draw.
        first words after core_clk stopped, but was not released``). The
        other default runs were not repeated on the mutant.
    * - ``u_fifo.u_rd_sync.stage2[0]`` stuck at 0 (top 16)
-     - ``test=skew`` (FIFO fill); the stuck bit only enters the full flag
-     - not run on the mutant in this round
+     - ``test=skew`` (FIFO fill). The bit only enters the full flag, and
+       only while the synchronized read count is 1, 2, 5 or 6. At 2 or 6 it
+       lets a fifth word over the oldest unread entry. The fill now stops
+       where every track has popped codewords 0 and 1 of the interval and
+       not codeword 2 (the skew run's track skew is 12 bits instead of 40),
+       and every word entering from 20 bits before the stop to 92 bits
+       after it must be released.
+     - ``test=skew``, seed as in CI, on the mutant in each of the 16 track
+       FIFOs alone: the original passes (53 words checked as kept, 0
+       missing, LOST_COUNT up by 136) and every mutant fails on codeword 2
+       of its track (``ERROR track 7 interval 1027 codeword 2 entered its
+       FIFO just before core_clk stopped or among the first three after,
+       but was not released``). Before the change the read count at the
+       stop was 3 on 11 tracks and 4 on the others, and all 16 mutants
+       passed. The ``full`` mutant above, applied again to track 3 of every
+       group, fails on codewords 2 to 4 of tracks 3, 7, 11 and 15. The
+       other default runs were not repeated on either mutant.
    * - ``first_span[7]`` stuck at 0 (top 98)
      - Not killed. Closes of a confirmed track are in index order, and the
        follow rule keeps the span at 13 or less after each close, so the
@@ -59,16 +84,170 @@ draw.
        samples it low. The bench judges ``out_valid`` and ``cmd_ready``
        from the second cycle of ``rst_n`` low on.
      - reasoning only
-   * - trellis ``total[10]`` saturation and ``kept[9]`` (top 29 and 7)
-     - Not killed. A metric reaches 1023 only with a slip penalty near 63,
-       metrics near the normalization point and a mark cost of several
-       hundred at that state. No run sets up this case.
-     - not run
-   * - slot ``written_any``, ``remaining``, ``step_up``, ``row``,
-       acquisition ``next_mark`` and ``since`` (top 108 and 109,
+   * - trellis ``total[10]``, the saturation of the add (top 29)
+     - Not killed. Only a mark cost can carry a metric past 1023. After an
+       exchange a state d states from the lowest one lies at most d times
+       P above it, and the lowest is under 512. The mark's sidelobes leave
+       at most about 15 of the 24 window bits against the mark at the far
+       edge, 465 at magnitude 31. With P at 32 the add saturates only when
+       the lowest state sits at one edge (a two-bit slip before its
+       recentring mark), the lowest metric is above about 430, and the
+       mark bits that disagree at the other edge are near full magnitude.
+       The bench's tracks keep the lowest metric far lower, and a model
+       case for it was not written.
+     - stuck at 0 on every instance at once (every state of every slot):
+       passes all twelve runs. Stuck at 1 and inverted were not run.
+   * - trellis ``kept[9]``, the top bit of the normalized metric in the
+       neighbour sum (top 7)
+     - Not killed in general. Stuck at 0 takes 512 off the neighbour sum
+       of a state at 512 or more while some metric is under 512, so the
+       state beside it may take its path at the exchange. That moves the
+       survivor path only beside the lowest state, once noise at the true
+       offset has lifted the lowest metric past about 230 (one mark cost
+       of about 250 and P then take the neighbour past 512). The slips run
+       does this only on the tracks that its planned noise reaches.
+     - On every instance at once, ``test=slips`` fails stuck at 0
+       (``ERROR track 1 lost codewords: expected interval 1062 codeword 0,
+       got interval 1064 codeword 0``) and stuck at 1 (``ERROR track 0
+       interval 1056 codeword 0: word with one inverted bit left with
+       confidence 3, its margin gives 2``). Stuck at 0 on one slot at a
+       time (all its states): slips fails in slot 0 of tracks 0 to 3 and
+       slot 1 of tracks 8 to 11, and the cases run fails in slot 1 of
+       tracks 0 to 3, so every slot of group 0 fails. The other 20 slots
+       pass slips, and the other runs were not repeated on them. Single
+       states were not tried.
+   * - slot ``written_any`` and ``row``, the bad-row rule (two of top
+       108 and 109, partition 1, 90, 92 and 108)
+     - ``test=cases``, new case ``bad_row``. On each track of group 0 a
+       full false field opens after the true mark on the bank row of its
+       first interval, with the true candidate in slot 0 (tracks 0, 1
+       and 3) or in slot 1 (track 2, behind a near field that the false
+       one displaces). Each first interval must close bad. A rule that
+       misses lets the false candidate's words leave under the true
+       interval's label. Track 0 starts an interval ahead of the others,
+       so the read position loads at the interval that they close bad.
+     - ``test=cases`` with ``bad_row`` alone, on single slots of group 0.
+       The original passes (all seven cases, RESTART_LATENCY 1020 against
+       the model's 1016 on ``bad_row``). ``written_any`` stuck at 0 and
+       inverted fail in slot 0 of tracks 0, 1 and 3 and in slot 1 of
+       track 2 (``ERROR case: track 1 released 0857859d8129 (interval low
+       bits 5 codeword 0 ...), the model gives ...``). ``row`` fails
+       stuck at 0 on bit 0 and inverted on bit 0 of track 1, stuck at 1
+       on bit 1 of track 3, stuck at 0 on bit 3 of track 2 (slot 1),
+       stuck at 1 on bit 0 of track 0, and stuck at 0 on every bit of
+       every slot. Before the case, ``written_any`` stuck at 0 and ``row``
+       stuck at 0, each on every slot at once, passed all twelve default
+       runs. Both still pass in slot 1 of tracks 0, 1 and 3 and in
+       groups 1 to 3, which no case reaches, and so do ``row`` bits held
+       at the value that the case's rows already have.
+   * - slot ``step_up``, the recentring direction (one of top 108 and
+       109, partition 1, 90, 92 and 108)
+     - Not killed on every slot. Stuck at 0 turns every recentring
+       downwards and stuck at 1 upwards, so each shows only on a slot that
+       recentres the other way while it holds a confirmed candidate. The
+       slips run gives most slots such a recentring, but not all.
+     - Stuck at 0 and stuck at 1 on every slot at once fail ``test=slips``
+       (``ERROR track 9 interval 1058 codeword 1: unflagged word has data
+       1edd3625, sent 47b78d89``). On one slot at a time, slips fails
+       stuck at 0 on 25 of the 32 slots and stuck at 1 on 26, and the
+       cases run adds slot 1 of track 0 (stuck at 0) and slot 1 of track 1
+       (stuck at 1). Stuck at 0 passes all twelve runs in slot 0 of tracks
+       6, 7 and 8 and slot 1 of tracks 8, 14 and 15; stuck at 1 in slot 0
+       of tracks 5, 7 and 9 and slot 1 of tracks 13 and 15. Every slot of
+       group 0 fails in both forms. Inverted was not run on single slots.
+   * - slot ``remaining``, the recentring fill (one of top 108 and 109,
        partition 1, 90, 92 and 108)
-     - Not examined in this round.
-     - not run
-   * - restart figure write enable ``latency_write_q`` (top 94)
-     - Not examined in this round.
-     - not run
+     - Not examined per instance. The fill only seeds a state shifted in
+       at a recentring, and the exchange that follows replaces it by a
+       neighbour's metric plus P unless it is the smaller.
+     - Every bit stuck at 0 on every state of every slot fails
+       ``test=slips`` (``ERROR track 4 interval 1058 codeword 0: clean word
+       left as data 147316c6 slip 1 confidence 3 parity error 1, sent
+       51cc5b19``), every bit stuck at 1 fails ``test=cases`` (a word of
+       track 0 at interval 245 with confidence 0 where the model gives 1).
+       Single bits, single instances and the inverted form were not run.
+   * - acquisition ``next_mark``, the kept rule and the near same-row
+       rule (one of top 108 and 109, partition 1, 90, 92 and 108)
+     - ``test=cases``, new case ``kept_mark``, for the entry of the slot
+       that holds the true candidate. The kept rule matters only when both
+       slots hold candidates at a candidate's own next mark, no check is
+       under way, and that candidate has the lower opening score. In the
+       case each track's true first mark is dim (336), a stronger false
+       field (432) holds the other slot, and the next true mark (about
+       384) must leave the dim candidate in place. Tracks 0 and 1 hold it
+       in slot 0, tracks 2 and 3 in slot 1 behind a near field that the
+       false one displaces. A lost candidate confirms an interval later,
+       which RESTART_LATENCY shows.
+     - Before the case, all bits stuck at 0, stuck at 1 and inverted, on
+       every lane at once, passed the first eleven runs and failed
+       ``test=cases`` (``ERROR case false_mark: RESTART_LATENCY of group 0
+       reads 720 core cycles, the model gives 594``). On single entries
+       of group 0 with false_mark alone, all three forms failed for slot 0
+       of track 1 only, and ``bad_row`` and ``double_hit`` alone caught
+       none. With ``kept_mark`` alone the original passes (all nine cases,
+       RESTART_LATENCY 588 against the model's 585), and the inverted
+       entry fails for slot 0 of tracks 0 and 1 and slot 1 of tracks 2 and
+       3 (``ERROR case kept_mark: RESTART_LATENCY of group 0 reads 1013
+       core cycles, the model gives 586``), as do all bits stuck at 0 and
+       stuck at 1 in slot 0 of track 0, bit 0 stuck at 1 in slot 1 of
+       track 2 and bit 3 stuck at 0 in slot 1 of track 3. The other four
+       entries of group 0 and groups 1 to 3 still pass.
+   * - acquisition ``since``, the hold-off after an opening hit (one of
+       top 108 and 109, partition 1, 90, 92 and 108)
+     - ``test=cases``, new case ``double_hit``. Bit 2 of the count is 0
+       in every reachable state, because the count stops at HALF + 1 = 3,
+       so stuck at 0 there changes nothing (reasoning only). Stuck at 1
+       or inverted, it lets a hit two bits after an opening hit open a
+       slot. A hit one bit after is held off by the opening itself, so
+       the case gives each track of group 0 a first mark whose window two
+       bits early also scores a full hit: the bits where the mark differs
+       from the bit two later carry nothing, and so do the two bits
+       ahead of the mark. The early candidate reads a wrong index and
+       fails its next check, so the lane confirms one interval later. A
+       lane that also opens on the true hit confirms at once.
+     - ``test=cases`` with ``double_hit`` alone: the original passes (all
+       eight cases, RESTART_LATENCY 714 against the model's 711 on
+       ``double_hit``). Bit 2 stuck at 1 and inverted each fail on every
+       track of group 0 alone (``ERROR case: track 3 released
+       1850f5d68ce9 (interval low bits 5 codeword 0 slip 0 confidence 0
+       ...), the model gives 1866e3155c9d (interval 62 ...)``), and so do
+       all bits stuck at 1 and all inverted. Before the case those two
+       forms, on every lane at once, passed all twelve runs. All bits
+       stuck at 0 fail ``test=scan`` (no track is released). Groups 1 to 3
+       were not tried and no case reaches them.
+   * - restart figure write enable ``latency_write_q`` (top 94, which an
+       earlier round placed in the writer of track 7)
+     - ``test=allstop``, already at commit 4cd9e09. Track 7 stays silent
+       for two intervals after group 1's last release, so it confirms
+       last. Stuck at 1 or inverted, its figure follows the timer and is
+       taken when the other three confirm, and stuck at 0 the figure
+       never arrives.
+     - ``test=allstop`` on writer 7: the original passes, stuck at 1 and
+       inverted fail (``ERROR RESTART_LATENCY of group 1 reads 821 core
+       cycles, the stream gives 1203``), stuck at 0 fails (``ERROR
+       RESTART_LATENCY of group 1 reads 0 core cycles, the stream gives
+       275``). Stuck at 1 on each writer alone: allstop, workload, restart
+       and slow together fail on 15 of the 16 writers, each where its
+       track confirms last in a checked restart. On writer 10 stuck at 1
+       passes those four and silent, reset, registers, backpressure, skew
+       and slips, and inverted passes allstop and the same six, because
+       track 10 is never the last of group 2 to confirm. No test was
+       added for it.
+
+Both default lists pass on commit 7a860da with ``--only
+lock,design,bench``: the top's bench 20 of 20 items, the partition's 16 of
+16. The three new cases add 59 us to the 1,756 us that the top's twelve runs
+simulate (the cases run goes from 346 to 405 us, and the skew run stays at
+144 us). Wall time was only measured on a machine shared with other long
+runs, at a load of 7 to 23, where the unchanged backpressure run took
+from 15 to 31 s. There the top's runs took 87.6 s in all before this round
+and 105 s on commit 7a860da, and the partition's 85 s, so whether the lists
+stay under 40 s was not judged in this round.
+
+The whole mutants check was not run. Still open after this round are the
+trellis saturation, ``kept[9]`` on the 20 slots outside group 0 that slips
+does not reach, ``step_up`` in one stuck form on 9 slots outside group 0,
+``next_mark`` on the four entries of group 0 that hold no true candidate
+in the cases and outside group 0, ``written_any``, ``row`` and
+``since`` outside group 0, ``remaining`` on single bits and instances, and
+the restart figure enable of writer 10.
