@@ -138,8 +138,16 @@ Open (each with its figure in `signoff/pending`):
   noise: 0 per million released words at sigma 6 and 8 (amplitude 16), 103
   at sigma 10 and 866 at sigma 12, all from whole intervals on a false grid
   (Parlance-TSD specification, Mark check).
-- Mutant survivors are listed in `runs/mutant_survivors.rst`, some with a
-  reason and not run.
+- Mutant survivors: of the nine left unexamined after `top_signoff_10`,
+  four now fail a bench test (the FIFO's read-pointer synchronizer in the
+  skew run, and the slot's `written_any` and `row` and acquisition's
+  `since` and `next_mark` in new cases of the cases run), but the new cases
+  reach them in group 0 only. The trellis saturation bits, `step_up` and
+  `remaining` are not killed, each with its reason, and `latency_write_q`
+  of writer 10 survives (`runs/mutant_survivors.rst`).
+- The bench's default runs took 78 s together on the merged bench, over the
+  40 s that the sign-off asks for to keep gate simulation and mutants
+  quick (a note, not a miss).
 
 ## Using the repository
 
