@@ -105,3 +105,6 @@ top_eco_5,tsd_top,326e5d4,ECO,-0.257,-0.471,-0.05,,,,extraction of top_route_20:
 top_signoff_11,tsd_top,326e5d4,sign-off,-0.388,-0.720,,,,,layout top_route_20; items read before landing: setup -0.388 on 3 endpoints into bank 12 (A_MEN A_WEN); routing, parasitics and lvs fail on chain_in[499] left open by the antenna split; 3 slew pins on g_track[15].u_capture (2.621 against 2.507); antenna equiv crossings ir gatesim bench coverage mutants clocks corners rtl power pass; DRC had not finished when the work was landed, so no verdict or figures were recorded
 top_route_21,tsd_top,9452d13,detailed route,,,,,,,trial of the route stage with the open check on the global route of top_route_20; antenna rounds 354 39 8 7 6 with splits from the fourth round (more than top_route_20's two) since a split round put no diodes on the other nets; stopped by a machine restart before it ended; 7 threads
 top_eco_6,tsd_top,9452d13,ECO,-0.004,-0.004,,,,,trial of the ECO stage on the route of top_route_20: four tree-stage hold buffers removed (setup -0.388 to -0.004 before repair); 6 hold buffers and 33 changed cells; global route 36 s; antenna rounds 174 17 3; stopped by a machine restart before its route ended; 7 threads
+group_route_19,tsd_group,4cd9e09,detailed route,0.413,0.000,0.011,0,0,1059910,release run (make -j2 signoff in a clean clone); every sign-off figure equal to group_route_18's; 8 threads
+group_signoff_11,tsd_group,4cd9e09,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 29 pass; layout group_route_19; first invocation of the release run
+group_release_1,tsd_group,4cd9e09,release,0.413,0.000,0.011,,0,1059910,signoff run --release on layout group_route_19: PASS 29

@@ -1,0 +1,42 @@
+Release 1.0 run
+===============
+
+Release 1.0 was built by ``make -j2 signoff NUM_CORES=8`` in a clean clone
+of branch ``release-1.0`` with ``build/`` linked to an empty folder, then
+``signoff run --release`` on each level. Every figure of the README's
+table comes from this run.
+
+The first invocation, at commit 4cd9e09, built the partition and signed it
+off (SIGNOFF PASS, 29 checks), then stopped in the top's global route
+stage on a crash of the global router::
+
+  buffer chains: 8 rebuffer cells removed
+  Signal 11 received
+   2# grt::GlobalRouter::removeNet(odb::dbNet*)
+   4# odb::dbNet::mergeNet(odb::dbNet*)
+   5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+The netlist up to that point equalled run top_route_20's (setup +0.161 ns
+after the stage's repair, as there), where the same removal had passed.
+Commit bd765cf leaves the rebuffer chains in at that stage, and
+``make -j2 signoff`` was started again on the same build folder. Every stage
+ahead of the global route was taken from the first invocation unchanged,
+since no input of theirs changed, and the partition's sign-off ran again.
+
+Partition
+---------
+
+The partition's layout (run group_route_19, commit 4cd9e09) equals that of
+group_route_18 in every sign-off figure. Its sign-off, in the first
+invocation (group_signoff_11, commit 4cd9e09), and ``signoff run --release``
+after it (group_release_1) both read::
+
+  SIGNOFF PASS tsd_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  figures: bench_drain_words_per_kcycle=1000 bench_restart_worst_pct=67 synth_cells=58095
+    die_area_um2=1.5959e+06 core_area_um2=1.5695e+06 cell_area_um2=1.0599e+06
+    wire_length_um=2.5558e+06 power_mw=135.67 period_ns=7.518
+    setup_slack_ns=0.41283 hold_slack_ns=0.011104 timed_endpoints=47027
+
+The partition's sign-off beside the top's build took every core in the
+first invocation, and the top's placement then ran at about 2.3 threads of
+8; the Makefile now gives it 6 cores.

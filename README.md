@@ -19,21 +19,20 @@ banks on the east, the channels between the partitions and the corridor
 between partitions and banks. The routed partition is in
 `doc/images/tsd_group.png`.
 
-**Status: not signed off.** The partition is signed off: its whole run
-`group_signoff_10` (layout `group_route_18`, sign-off at commit 3298521)
-reads SIGNOFF PASS with 27 checks passed. The top is not. Its whole run
-`top_signoff_11` (layout `top_route_20`, sign-off at commit 326e5d4) reads
-SIGNOFF FAIL with 24 checks passed, DRC among them, and fails on setup
-(-0.388 ns, 3 endpoints into bank 12), one open net left by the route
-stage's antenna split (routing, lvs and parasitics) and 3 slew pins on the
-same read chain. The causes of the setup miss and of the ECO stage's failed
-route are found and the flow is changed (run record "Top closure after
-top_signoff_11"): the ECO stage removes tree-stage hold buffers that the
-extracted timing does not need, reads the extraction with nets renamed
-apart from cells, and routes every net again; the route and ECO stages
-check that every pin is reached. The ECO stage is back in the chain. No
-layout of the changed flow has been signed off yet. Every miss is in
-`signoff/pending`.
+**Status: not signed off.** Release 1.0 is being built from a clean clone
+of commit bd765cf (branch `release-1.0`) by `make -j2 signoff`. Its
+partition is signed off: `group_signoff_11` reads SIGNOFF PASS with 29
+checks passed, and `signoff run --release` on the partition
+(`group_release_1`) reads SIGNOFF PASS as well, with every figure equal to
+`group_signoff_10`'s. The first invocation of the run stopped in the top's
+global route stage on a crash of the global router while rebuffer chains
+were removed, and the stage now leaves them in (run record "Release 1.0
+run"). The top's new layout had not reached its sign-off at this commit;
+its last whole sign-off, `top_signoff_11` (layout `top_route_20`, sign-off
+at commit 326e5d4), reads SIGNOFF FAIL with 24 checks passed, DRC among
+them, and fails on setup (-0.388 ns, 3 endpoints into bank 12), one open
+net left by the route stage's antenna split (routing, lvs and parasitics)
+and 3 slew pins on the same read chain. Every miss is in `signoff/pending`.
 
 The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
 control). Three changes followed, each for a reported miss: the join hold
