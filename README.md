@@ -106,9 +106,10 @@ Closed:
   stand-alone constraints give the project's slack on every port.
 - core_clk skew: each clock gate balanced on its own took the flat clock
   report at the slow corner from 0.828 ns to 0.671 ns (passes).
-- CI (`scripts/ci.sh`) passed on a clean clone with an empty HOME in
-  17 min 43 s at commit 018740e; later commits changed only the top's
-  flow scripts, the Makefile's chain, records and documents.
+- CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
+  an empty HOME in 37 min 10 s at commit afd70a3, while the release run and
+  the partition's sign-off shared the machine (load 15 to 26); it took
+  17 min 43 s on a quiet machine at commit 018740e.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -144,9 +145,9 @@ Open (each with its figure in `signoff/pending`):
   reach them in group 0 only. The trellis saturation bits, `step_up` and
   `remaining` are not killed, each with its reason, and `latency_write_q`
   of writer 10 survives (`runs/mutant_survivors.rst`).
-- The bench's default runs took 78 s together on the merged bench, over the
-  40 s that the sign-off asks for to keep gate simulation and mutants
-  quick (a note, not a miss).
+- The bench's default runs took 78 s together on the merged bench, on a
+  loaded machine, over the 40 s that the sign-off asks for to keep gate
+  simulation and mutants quick (a note, not a miss).
 
 ## Using the repository
 
