@@ -28,7 +28,8 @@ Partition
 
 The partition's layout (run group_route_19, commit 4cd9e09) equals that of
 group_route_18 in every sign-off figure. Its sign-off, in the first
-invocation (group_signoff_11, commit 4cd9e09), and ``signoff run --release``
+invocation (group_signoff_11, commit 4cd9e09) and in the second
+(group_signoff_12, commit bd765cf), and ``signoff run --release``
 after it (group_release_1) both read::
 
   SIGNOFF PASS tsd_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults

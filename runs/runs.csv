@@ -108,3 +108,4 @@ top_eco_6,tsd_top,9452d13,ECO,-0.004,-0.004,,,,,trial of the ECO stage on the ro
 group_route_19,tsd_group,4cd9e09,detailed route,0.413,0.000,0.011,0,0,1059910,release run (make -j2 signoff in a clean clone); every sign-off figure equal to group_route_18's; 8 threads
 group_signoff_11,tsd_group,4cd9e09,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 29 pass; layout group_route_19; first invocation of the release run
 group_release_1,tsd_group,4cd9e09,release,0.413,0.000,0.011,,0,1059910,signoff run --release on layout group_route_19: PASS 29
+group_signoff_12,tsd_group,bd765cf,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 29 pass; layout group_route_19; second invocation of the release run

@@ -21,9 +21,10 @@ between partitions and banks. The routed partition is in
 
 **Status: not signed off.** Release 1.0 is being built from a clean clone
 of commit bd765cf (branch `release-1.0`) by `make -j2 signoff`. Its
-partition is signed off: `group_signoff_11` reads SIGNOFF PASS with 29
-checks passed, and `signoff run --release` on the partition
-(`group_release_1`) reads SIGNOFF PASS as well, with every figure equal to
+partition is signed off: its sign-off in each invocation of the run
+(`group_signoff_11` at commit 4cd9e09, `group_signoff_12` at bd765cf) reads
+SIGNOFF PASS with 29 checks passed, and so does `signoff run --release` on
+the partition (`group_release_1`), with every figure equal to
 `group_signoff_10`'s. The first invocation of the run stopped in the top's
 global route stage on a crash of the global router while rebuffer chains
 were removed, and the stage now leaves them in (run record "Release 1.0
