@@ -41,3 +41,22 @@ after it (group_release_1) both read::
 The partition's sign-off beside the top's build took every core in the
 first invocation, and the top's placement then ran at about 2.3 threads of
 8; the Makefile now gives it 6 cores.
+
+Top route
+---------
+
+The top's route stage (layout top_route_22) ended with no router
+violation and no antenna violation. Its rounds found 357, 34 and 5 nets
+breaking the antenna rule, and the third split three gate pins by
+buffers, in the same round as the other nets' diodes. After the route that
+followed, the stage's own check found each split buffer's input unreached
+by its net's wire, as on chain_in[499] in top_route_20::
+
+  open pin: chain_in\[312\] at g_track\[9\].u_capture/antenna_split36659/A
+  open pin: chain_in\[345\] at g_track\[8\].u_capture/antenna_split36660/A
+  open pin: chain_in\[680\] at g_track\[1\].u_capture/antenna_split36661/A
+
+The three nets lost their wires and were routed again, and the check then
+found no open pin. So the open after a split is repeatable: the router
+leaves the split net's old wire in place of a new one to the buffer. The
+check and the reroute cover it, and its cause in the split is not mended.
