@@ -57,6 +57,6 @@ by its net's wire, as on chain_in[499] in top_route_20::
   open pin: chain_in\[680\] at g_track\[1\].u_capture/antenna_split36661/A
 
 The three nets lost their wires and were routed again, and the check then
-found no open pin. So the open after a split is repeatable: the router
-leaves the split net's old wire in place of a new one to the buffer. The
-check and the reroute cover it, and its cause in the split is not mended.
+found no open pin. The open after a split is therefore repeatable. Why
+the route after the split leaves the buffer's input unreached was not
+traced; the check and the reroute cover it.
