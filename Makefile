@@ -215,11 +215,12 @@ four_state:
 # every level to GDS, then the sign-off command on each level and the own checks;
 # every step runs, and the target fails at the end if any failed. Each level's
 # sign-off records its exit status, so that with make -j2 the partition's runs
-# while the top is built.
+# while the top is built, on cores of its own.
 .PHONY: signoff signoff-group signoff-top
+GROUP_SIGNOFF_CORES ?= 6
 signoff-group: group-views
 	rm -f build/signoff_group.rc; \
-	signoff run signoff/tsd_group.toml --out build/signoff_group; echo $$? > build/signoff_group.rc
+	signoff run signoff/tsd_group.toml -j $(GROUP_SIGNOFF_CORES) --out build/signoff_group; echo $$? > build/signoff_group.rc
 signoff-top: top-views
 	rm -f build/signoff_top.rc; \
 	signoff run signoff/tsd_top.toml --out build/signoff_top; echo $$? > build/signoff_top.rc
