@@ -93,7 +93,11 @@ estimate_parasitics -global_routing
 # The sign-off read setup 0.9 ns worse than this estimate on the read
 # select paths (run top_signoff_5), before the wire figures were scaled.
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 80
-remove_buffer_chains
+
+# Chains of rebuffer cells stay in at this stage. Removing eight of them
+# crashed the global router in its net merge (signal 11 in
+# GlobalRouter::removeNet, release run of Release 1.0), where the same
+# removal had passed on the same netlist in run top_route_20.
 
 # Hold repair on the routes of removed buffers crashed (run top_grt_5), so
 # the changed nets are routed again first. The incremental router stopped
