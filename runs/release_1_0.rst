@@ -60,3 +60,29 @@ The three nets lost their wires and were routed again, and the check then
 found no open pin. The open after a split is therefore repeatable. Why
 the route after the split leaves the buffer's input unreached was not
 traced; the check and the reroute cover it.
+
+Top ECO
+-------
+
+The ECO stage read the extraction of top_route_22 at setup -0.456 ns on
+core_clk (TNS -0.856 ns), again into the banks through tree-stage hold
+buffers, and removed four of them::
+
+  hold buffer hold35558 removed: hold slack 0.545 ns, delay 0.249 ns
+  hold buffer hold35596 removed: hold slack 0.594 ns, delay 0.249 ns
+  hold buffer hold36242 removed: hold slack 0.347 ns, delay 0.243 ns
+  hold buffer hold35420 removed: hold slack 0.551 ns, delay 0.243 ns
+  setup core_clk   WNS    0.122 ns  TNS      0.000 ns
+
+Hold repair then put in 7 buffers (28 new or resized cells in all), and
+the stage began to route all 44,294 signal nets again.
+
+Not finished
+------------
+
+The work was landed while the ECO stage's detailed route ran, at the end
+of the session's time, so the run was stopped there. The top has no
+6_final layout, views, sign-off or release run from this run, and flat
+timing, the clock report and the scan and four-state runs were not run on
+it. Every stage through 5_2_route of this run is deterministic at 8
+threads; ``make -j2 signoff NUM_CORES=8`` at this commit rebuilds them.

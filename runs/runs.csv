@@ -109,3 +109,5 @@ group_route_19,tsd_group,4cd9e09,detailed route,0.413,0.000,0.011,0,0,1059910,re
 group_signoff_11,tsd_group,4cd9e09,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 29 pass; layout group_route_19; first invocation of the release run
 group_release_1,tsd_group,4cd9e09,release,0.413,0.000,0.011,,0,1059910,signoff run --release on layout group_route_19: PASS 29
 group_signoff_12,tsd_group,bd765cf,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 29 pass; layout group_route_19; second invocation of the release run
+top_route_22,tsd_top,bd765cf,detailed route,,,,0,0,,release run; global route stage without the rebuffer-chain removal; antenna rounds 357 34 5 (3 pins split in the round of the others' diodes); 3 open split inputs found by the stage's check and routed again; 0 violations 0 antenna; 8 threads
+top_eco_7,tsd_top,bd765cf,ECO,0.122,0.000,,,,,release run on top_route_22: extracted setup -0.456 (TNS -0.856); 4 tree-stage hold buffers removed -> +0.122; 7 hold buffers and 28 changed cells; stopped during its route when the session's time ran out

@@ -28,8 +28,13 @@ the partition (`group_release_1`), with every figure equal to
 `group_signoff_10`'s. The first invocation of the run stopped in the top's
 global route stage on a crash of the global router while rebuffer chains
 were removed, and the stage now leaves them in (run record "Release 1.0
-run"). The top's new layout had not reached its sign-off at this commit;
-its last whole sign-off, `top_signoff_11` (layout `top_route_20`, sign-off
+run"). The top's new layout is routed (`top_route_22`, no router or
+antenna violation, three opens after an antenna split found by the
+stage's own check and routed again) and its ECO stage read setup
++0.122 ns after removing four tree-stage hold buffers (-0.456 ns before).
+The run was stopped during the ECO stage's route, when the session's time
+ran out, so the top of Release 1.0 has no sign-off yet and Release 1.0 is
+not made. The top's last whole sign-off, `top_signoff_11` (layout `top_route_20`, sign-off
 at commit 326e5d4), reads SIGNOFF FAIL with 24 checks passed, DRC among
 them, and fails on setup (-0.388 ns, 3 endpoints into bank 12), one open
 net left by the route stage's antenna split (routing, lvs and parasitics)
