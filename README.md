@@ -107,6 +107,9 @@ Closed:
   by a buffer. Flat
   timing and the clock report now read the sign-off's parasitics (the
   flow's own read core_clk 0.29 ns better at the slow corner).
+- The 140-interval output stall of the long backpressure run passes: the
+  words that waited in the output buffer through the stall had outlived the
+  bench's 64 intervals of history, which is now 256 (review case 13).
 - Hand-off: `make views` builds GDS, LEF, Liberty, netlist, parasitics and
   stand-alone constraints for both levels; `make handoff-check` shows the
   stand-alone constraints give the project's slack on every port.
@@ -121,14 +124,14 @@ Open (each with its figure in `signoff/pending`):
 
 - The top (`top_signoff_11`): setup -0.388 ns on 3 endpoints, an open on
   chain_in[499] from the route stage's antenna split, 3 slew pins on the
-  same chain, and flat core_clk setup -0.402 ns at the slow corner. The
-  changed ECO stage, tried on the database of `top_route_20` (run
-  `top_eco_6`), took setup from -0.388 ns to -0.004 ns by removing four
-  hold buffers before any other repair; the route and ECO stages now find
-  and reroute open pins (the check reads exactly chain_in[499] on
-  `top_route_20`). A full run of the changed chain and its sign-off are
-  still to be made; the results of the trials at landing are in the run
-  record "Top closure after top_signoff_11".
+  same chain, and flat core_clk setup -0.402 ns at the slow corner. In the
+  release run the route stage's check found three such opens and routed
+  them again, and the ECO stage met setup in its own timing (+0.122 ns);
+  the run was stopped in the ECO stage's route, so no layout of the
+  changed chain has been signed off (run record "Release 1.0 run").
+- Release 1.0 (issue of the hand-off): the views, integration notes and
+  restart figures have landed; the release run's top and
+  `signoff run --release` on the top are still to be made.
 - Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
   workload (106.6%) miss, each by a full false hit on the true candidate's
   bank row (review case 11). Three fixes were tried: holding the newer
