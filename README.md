@@ -19,39 +19,12 @@ banks on the east, the channels between the partitions and the corridor
 between partitions and banks. The routed partition is in
 `doc/images/tsd_group.png`.
 
-**Status: not signed off.** Release 1.0 is being built from a clean clone
-of commit bd765cf (branch `release-1.0`) by `make -j2 signoff`. Its
-partition is signed off: its sign-off in each invocation of the run
-(`group_signoff_11` at commit 4cd9e09, `group_signoff_12` at bd765cf) reads
-SIGNOFF PASS with 29 checks passed, and so does `signoff run --release` on
-the partition (`group_release_1`), with every figure equal to
-`group_signoff_10`'s. The first invocation of the run stopped in the top's
-global route stage on a crash of the global router while rebuffer chains
-were removed, and the stage now leaves them in (run record "Release 1.0
-run"). The top's new layout is routed (`top_route_22`, no router or
-antenna violation, three opens after an antenna split found by the
-stage's own check and routed again) and its ECO stage read setup
-+0.122 ns after removing four tree-stage hold buffers (-0.456 ns before).
-The run was stopped during the ECO stage's route, when the session's time
-ran out, so the top of Release 1.0 has no sign-off yet and Release 1.0 is
-not made. The top's last whole sign-off, `top_signoff_11` (layout `top_route_20`, sign-off
-at commit 326e5d4), reads SIGNOFF FAIL with 24 checks passed, DRC among
-them, and fails on setup (-0.388 ns, 3 endpoints into bank 12), one open
-net left by the route stage's antenna split (routing, lvs and parasitics)
-and 3 slew pins on the same read chain. Every miss is in `signoff/pending`.
-
-The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
-control). Three changes followed, each for a reported miss: the join hold
-from a register (commit c474af8, a setup report), the aligner's stall rule
-(commit 8ce38ed, review case 14) and an event word on a reload of the read
-position (commit c1de0ee, review case 17). Three fixes of the restart misses
-(review case 11) were tried and not taken.
-
 ## Targets and results
 
 Partition figures come from `group_signoff_10` (layout `group_route_18`,
-sign-off at commit 3298521), top figures from `top_signoff_11` (layout
-`top_route_20`, commit 4ec8622, sign-off at commit 326e5d4, its figures in
+sign-off at commit 3298521), and `group_signoff_12` of the release run
+(commit bd765cf) gave every one of them again. Top figures come from
+`top_signoff_11` (layout `top_route_20`, commit 4ec8622, sign-off at commit 326e5d4, its figures in
 `runs/signoff.csv`). Flat timing, the clock report and the scan and
 four-state runs are the project's own scripts on those layouts with the
 sign-off's parasitics. The seed sweeps were made on commit 28ea783 with
@@ -79,6 +52,36 @@ specification, Sizes). Both outlines are fixed numbers derived once at the
 freeze: the partition 732.96 x 2,177.28 um and the slot 1,564.32 x
 8,792.28 um, with 20.16 um channels that put every partition pin on the
 top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
+
+## Status
+
+**Not signed off.** Release 1.0 was started from a clean clone of commit
+bd765cf (branch `release-1.0`, merged into main) by `make -j2 signoff`. Its
+partition is signed off: its sign-off in each invocation of the run
+(`group_signoff_11` at commit 4cd9e09, `group_signoff_12` at bd765cf) reads
+SIGNOFF PASS with 29 checks passed, and so does `signoff run --release` on
+the partition (`group_release_1`), with every figure equal to
+`group_signoff_10`'s. The first invocation of the run stopped in the top's
+global route stage on a crash of the global router while rebuffer chains
+were removed, and the stage now leaves them in (run record "Release 1.0
+run"). The top's new layout is routed (`top_route_22`, no router or
+antenna violation, three opens after an antenna split found by the
+stage's own check and routed again) and its ECO stage read setup
++0.122 ns after removing four tree-stage hold buffers (-0.456 ns before).
+The run was stopped during the ECO stage's route, when the session's time
+ran out, so the top of Release 1.0 has no sign-off yet and Release 1.0 is
+not made. The top's last whole sign-off, `top_signoff_11` (layout
+`top_route_20`, sign-off at commit 326e5d4), reads SIGNOFF FAIL with 24 checks passed, DRC among
+them, and fails on setup (-0.388 ns, 3 endpoints into bank 12), one open
+net left by the route stage's antenna split (routing, lvs and parasitics)
+and 3 slew pins on the same read chain. Every miss is in `signoff/pending`.
+
+The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
+control). Three changes followed, each for a reported miss: the join hold
+from a register (commit c474af8, a setup report), the aligner's stall rule
+(commit 8ce38ed, review case 14) and an event word on a reload of the read
+position (commit c1de0ee, review case 17). Three fixes of the restart misses
+(review case 11) were tried and not taken.
 
 ## Closed and open
 
