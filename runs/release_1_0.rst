@@ -84,5 +84,7 @@ The work was landed while the ECO stage's detailed route ran, at the end
 of the session's time, so the run was stopped there. The top has no
 6_final layout, views, sign-off or release run from this run, and flat
 timing, the clock report and the scan and four-state runs were not run on
-it. Every stage through 5_2_route of this run is deterministic at 8
+it. No picture was drawn of top_route_22, which has no GDS; the README's
+picture is of top_route_20, the newest top layout with one. Every stage
+through 5_2_route of this run is deterministic at 8
 threads; ``make -j2 signoff NUM_CORES=8`` at this commit rebuilds them.
