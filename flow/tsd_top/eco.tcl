@@ -24,6 +24,15 @@ adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $build/reports/5_3_routed_fast.spef
 read_spef -corner slow $build/reports/5_3_routed_slow.spef
 read_spef -corner fast $build/reports/5_3_routed_fast.spef
+# Nets that the repairs below create or change have no extracted
+# parasitics. With no estimation source the resizer times them as bare pins
+# (EST-0027, wire load models, none given): in the release run it put a
+# sg13g2_buf_1 on 1.5 mm of the aligner's read address (360 fF after the
+# route, setup -1.263 ns in the final report against +0.122 ns here). With
+# placement as the source, a changed net gets a placement estimate and every
+# other net keeps its extracted parasitics (setup then read -1.130 ns before
+# the repair and +0.124 ns after it on that database).
+est::set_parasitics_src placement
 report_setup_by_clock 10
 report_worst_slack -min
 
@@ -81,7 +90,11 @@ remove_fillers
 # of group 2 into bank 10's A_MEN. Sizing and buffers on the extracted
 # parasitics close both kinds.
 remove_spare_hold_buffers 0.05 0.1
-repair_design -slew_margin 10 -cap_margin 10
+# Every net is routed again below, and the new routes move wires: in the
+# release run the read chain's net _02_ of track 4's capture unit went from
+# 138 fF here to 175 fF at the slow corner, and its slew from 2.13 ns to
+# 2.68 ns (limit 2.507). The margins cover that change.
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer -max_utilization 85
 repair_timing -hold -hold_margin 0.03 -max_utilization 85
 
