@@ -2,10 +2,10 @@
 Parlance-TSD integration notes
 ===================================
 
-``tsd_top`` is a hard macro of 1,543 by 8,657 um that fills the read SoC's
+``tsd_top`` is a hard macro of 1,564.32 by 8,792.28 um that fills the read SoC's
 slot between the read channel (west edge) and the formatter (east edge). It
-holds four copies of the group partition ``tsd_group`` (711.84 by
-2,143.26 um) stacked north to south on the west side, group 0 at the north,
+holds four copies of the group partition ``tsd_group`` (732.96 by
+2,177.28 um) stacked north to south on the west side, group 0 at the north,
 and the 16 skew banks flush with the east edge. The read SoC places two
 instances for the head's 32 channels. Registers, word layouts and the
 command protocol are given in the Parlance-TSD interface manual; this note

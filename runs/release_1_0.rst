@@ -77,14 +77,66 @@ buffers, and removed four of them::
 Hold repair then put in 7 buffers (28 new or resized cells in all), and
 the stage began to route all 44,294 signal nets again.
 
-Not finished
-------------
+The second invocation was stopped while the ECO stage's detailed route ran,
+at the end of a session's time.
 
-The work was landed while the ECO stage's detailed route ran, at the end
-of the session's time, so the run was stopped there. The top has no
-6_final layout, views, sign-off or release run from this run, and flat
-timing, the clock report and the scan and four-state runs were not run on
-it. No picture was drawn of top_route_22, which has no GDS; the README's
-picture is of top_route_20, the newest top layout with one. Every stage
-through 5_2_route of this run is deterministic at 8
-threads; ``make -j2 signoff NUM_CORES=8`` at this commit rebuilds them.
+Third invocation: the ECO on commit bd765cf
+-------------------------------------------
+
+``make -j2 signoff NUM_CORES=8`` was started again on the same build folder
+at commit bd765cf. The partition's sign-off ran again (group_signoff_13,
+SIGNOFF PASS, 29 checks, every figure as above), and the ECO stage ran
+from its start (run top_eco_8). Its route of all nets ended with 0
+violations after antenna rounds of 187, 24, 5 and 2 nets; the third round
+split three gate pins, and the stage's check again found each split
+buffer's input open and routed those nets again::
+
+  open pin: chain_in\[217\] at g_track\[11\].u_capture/antenna_split36689/A
+  open pin: u_reset_stage3/stage at u_reset_stage3/antenna_split36690/A
+  open pin: g_track\[4\].u_capture/net31628 at g_track\[4\].u_capture/antenna_split36691/A
+  [INFO ANT-0002] Found 0 net violations.
+
+The final stage's report then read setup far below the ECO's own figure::
+
+  setup core_clk   WNS   -1.263 ns  TNS     -2.466 ns
+  path  -1.263 ns slack, 11.857 ns arrival, 39 cells: u_aligner/read_address[6]$_DFF_PN0_/Q -> g_track[1].u_capture/suspect_q$_DFF_PN0_/D
+
+The path runs through two buffers that the ECO's design-rule repair had
+added, each a sg13g2_buf_1 on a long branch of the read address
+(fanout36665 with 8 loads and 325 fF at 2.05 ns of slew, fanout36662 with
+10 loads). The ECO had repaired with no estimation source (EST-0027, wire
+load models, of which the kit gives none), so each new net was timed as
+bare pins. The sign-off of this layout (top_signoff_12) was stopped after
+15 of its checks, with these items read:
+
+- slack: setup -1.8815 ns in function at the slow corner on the same path,
+  3 of 14,210 endpoints;
+- electrical: fanout36665/X at 360.8 fF against 300, and three slew pins on
+  g_track[4].u_capture (_23_/Y and _25_/A at 2.68 ns against 2.507), the
+  read chain's net _02_ (one o21ai_1 driving 600 um), which the ECO's
+  extraction had read at 2.13 ns before the reroute;
+- clocks: slew 181.14 ps at the typical corner against 150 on 4 pins, worst
+  chain_in[213]'s register, on the tree net clknet_3_6_0_clk_tap_1233776,
+  whose far register is 300 um from its buf_16; on the route stage's wires
+  the same pin read 0.11 to 0.17 ns at the fast and slow corners, and 0.16
+  to 0.20 ns after the ECO's reroute;
+- parasitics: passes, and the pending row's open (chain_in[499] of
+  top_route_20) no longer fails; macros, grid, corners, exceptions, sdc,
+  constrained, bench, coverage, equiv, crossings, placement, structure and
+  antenna pass.
+
+Commit e636d0e makes placement the resizer's estimation source in the ECO
+after the extracted parasitics are read, so that changed nets get a
+placement estimate while the others keep their extraction: on the route of
+this run the repair then read -1.130 ns before timing repair and +0.124 ns
+after it (three cells sized up). The design-rule repair takes margins of
+25% on slew and 20% on capacitance, to cover what the reroute moves. The
+clock slew was not given a fix: the ECO changes no clock net, but its
+reroute of every net moves the clock wires too.
+
+Fourth invocation: commit e636d0e
+---------------------------------
+
+``make -j2 signoff NUM_CORES=8`` was started again on the same build folder
+at commit e636d0e. The partition's stages were kept (no input changed) and
+its sign-off ran again; the top restarted at the ECO stage.

@@ -111,3 +111,6 @@ group_release_1,tsd_group,4cd9e09,release,0.413,0.000,0.011,,0,1059910,signoff r
 group_signoff_12,tsd_group,bd765cf,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 29 pass; layout group_route_19; second invocation of the release run
 top_route_22,tsd_top,bd765cf,detailed route,,,,0,0,,release run; global route stage without the rebuffer-chain removal; antenna rounds 357 34 5 (3 pins split in the round of the others' diodes); 3 open split inputs found by the stage's check and routed again; 0 violations 0 antenna; 8 threads
 top_eco_7,tsd_top,bd765cf,ECO,0.122,0.000,,,,,release run on top_route_22: extracted setup -0.456 (TNS -0.856); 4 tree-stage hold buffers removed -> +0.122; 7 hold buffers and 28 changed cells; stopped during its route when the session's time ran out
+group_signoff_13,tsd_group,bd765cf,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 29 pass; layout group_route_19; third invocation of the release run
+top_eco_8,tsd_top,bd765cf,ECO,0.122,0.000,,,0,,release run on top_route_22 (third invocation): 4 tree-stage hold buffers removed (-0.456 -> +0.122); 21 design-rule buffers timed without wire (EST-0027); antenna rounds 187 24 5 2 with 3 split inputs found open and routed again; final report setup -1.263 through two of those buffers
+top_signoff_12,tsd_top,bd765cf,sign-off,-1.8815,,,,,,layout top_eco_8; stopped after 15 checks: setup -1.8815 (read_address[6] through an ECO buf_1); electrical cap 360.8 fF on that buffer and 3 slew pins on track 4's capture (2.68 ns); clocks slew 181.14 ps at typ on 4 pins; parasitics pass (open gone)
