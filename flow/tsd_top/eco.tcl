@@ -137,6 +137,18 @@ set_global_routing_layer_adjustment Metal5 0.1
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_3_congestion.rpt -verbose
 
+# The repairs above leave placement as the estimation source, and the edits
+# of routing (diodes, moved fill) then leave nets waiting for a new
+# estimate, which the antenna split's buffer insertion refuses (EST-0104,
+# inconsistent parasitics state; the release run's fourth invocation stopped
+# on it). Every net is estimated again before a split, which clears them;
+# the estimates are not used after the repairs.
+rename split_antenna_nets split_antenna_nets_routed
+proc split_antenna_nets {nets} {
+  estimate_parasitics -placement
+  return [split_antenna_nets_routed $nets]
+}
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_options [list -output_drc $build/reports/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
 route_with_antennas $build/reports/5_3 $route_options $fill
