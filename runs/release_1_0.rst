@@ -140,3 +140,37 @@ Fourth invocation: commit e636d0e
 ``make -j2 signoff NUM_CORES=8`` was started again on the same build folder
 at commit e636d0e. The partition's stages were kept (no input changed) and
 its sign-off ran again; the top restarted at the ECO stage.
+
+The partition's sign-off (group_signoff_14) read SIGNOFF PASS again, 29
+checks, every figure as above. The ECO stage (run top_eco_9) removed the
+same four hold buffers (+0.122 ns), and its design-rule repair, now on
+placement estimates for the nets it changes and with the wider margins,
+found 37 slew, 8 fanout and 11 capacitance violations, put in 44 buffers
+and sized 10 cells. Timing repair then read -0.447 ns (the read address
+through the new buffers) and met +0.124 ns by sizing two cells up; hold
+repair put in 7 buffers (62 new or resized cells in all). The route of all
+nets ended with 0 violations, and antenna rounds found 194, 19 and 2 nets.
+The two nets of the third round were to be split, and the split's buffer
+insertion stopped the stage::
+
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: eco.tcl, 142 EST-0104
+
+With placement as the estimation source, the routing rounds' diodes and
+fill moves leave nets waiting for an estimate, which insert_buffer
+refuses. A script on the route of top_route_22 (the repairs, a new global
+route, one antenna round, fill, then one split) stopped on EST-0104 in the
+same way, and went through with ``estimate_parasitics -placement`` ahead of
+the split; commit 2089954 puts that ahead of every split in the ECO stage.
+
+Not finished
+------------
+
+The ECO stage would take about 95 minutes again and the top's sign-off
+about 65 after it, which did not fit in the session's time left, so the
+run was not started again. The top of Release 1.0 therefore has no
+sign-off of a completed ECO on the changed stage, and no ``signoff run
+--release``. The build folder of this run holds every stage up to
+5_2_route (top_route_22) and the partition's views; ``make -j2 signoff
+NUM_CORES=8`` at commit 2089954 or later restarts the top at its ECO
+stage, since only the ECO stage's script changed.

@@ -114,3 +114,5 @@ top_eco_7,tsd_top,bd765cf,ECO,0.122,0.000,,,,,release run on top_route_22: extra
 group_signoff_13,tsd_group,bd765cf,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 29 pass; layout group_route_19; third invocation of the release run
 top_eco_8,tsd_top,bd765cf,ECO,0.122,0.000,,,0,,release run on top_route_22 (third invocation): 4 tree-stage hold buffers removed (-0.456 -> +0.122); 21 design-rule buffers timed without wire (EST-0027); antenna rounds 187 24 5 2 with 3 split inputs found open and routed again; final report setup -1.263 through two of those buffers
 top_signoff_12,tsd_top,bd765cf,sign-off,-1.8815,,,,,,layout top_eco_8; stopped after 15 checks: setup -1.8815 (read_address[6] through an ECO buf_1); electrical cap 360.8 fF on that buffer and 3 slew pins on track 4's capture (2.68 ns); clocks slew 181.14 ps at typ on 4 pins; parasitics pass (open gone)
+group_signoff_14,tsd_group,e636d0e,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 29 pass; layout group_route_19; fourth invocation of the release run
+top_eco_9,tsd_top,e636d0e,ECO,0.124,0.000,,,,,release run on top_route_22 (fourth invocation): repairs on placement estimates for changed nets (44 buffers; -0.447 -> +0.124 by 2 sizings; 7 hold buffers; 62 cells); antenna rounds 194 19 2; stopped at the split on EST-0104 (fixed in 2089954)
