@@ -197,8 +197,8 @@ Scan
 There are 24 chains, each in one clock domain, with ``scan_in[k]`` and
 ``scan_out[k]`` at the top. Chains 5N to 5N+4 are in group N's partition,
 chains 20 to 23 in the top. Lengths are those stitched by
-``flow/scan_chains.tcl`` in the placement stages of ``top_route_18`` and
-``group_route_17``.
+``flow/scan_chains.tcl`` in the placement stages of the release run
+(layouts ``top_route_22`` and ``group_route_19``).
 
 ===========  =========================  ========  =============
 chains       domain in function mode    flops     shifted by
@@ -206,8 +206,8 @@ chains       domain in function mode    flops     shifted by
 5N to 5N+3   grp_clkN (partition)       1,886 to  scan_clk
                                         1,888
 5N+4         core_clk (partition)       252       scan_clk
-20 to 23     core_clk (top)             1,592 to  scan_clk
-                                        1,594
+20 to 23     core_clk (top)             1,624 to  scan_clk
+                                        1,626
 ===========  =========================  ========  =============
 
 In shift, ``scan_mode`` and ``scan_en`` are held high, ``grp_clk0-3`` and

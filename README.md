@@ -23,16 +23,18 @@ between partitions and banks. The routed partition is in
 
 Partition figures come from `group_signoff_10` (layout `group_route_18`,
 sign-off at commit 3298521), and `group_signoff_12` of the release run
-(commit bd765cf) gave every one of them again. Top figures come from
-`top_signoff_11` (layout `top_route_20`, commit 4ec8622, sign-off at commit 326e5d4, its figures in
-`runs/signoff.csv`). Flat timing, the clock report and the scan and
+(commits bd765cf and e636d0e, runs `group_signoff_12` to `group_signoff_14`) gave
+every one of them again. Top figures come from `top_signoff_11` (layout
+`top_route_20`, commit 4ec8622, sign-off at commit 326e5d4, its figures in
+`runs/signoff.csv`), the top's last whole sign-off; the partial
+`top_signoff_12` of the release run is in the Status section. Flat timing, the clock report and the scan and
 four-state runs are the project's own scripts on those layouts with the
 sign-off's parasitics. The seed sweeps were made on commit 28ea783 with
 `scripts/restart_sweep.sh`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | -0.388 ns on 3 endpoints (function, into bank 12); flat core_clk -0.402 ns |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | -0.388 ns on 3 endpoints (function, into bank 12); flat core_clk -0.402 ns; `top_signoff_12` (partial, ECO since changed): -1.8815 ns |
 | hold, every corner, both modes | >= 0 ns | +0.011 ns | met (slack item); flat +0.025 ns in shift at the fast corner |
 | group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.328 ns, 2.51 ns | clocks check passes; flat core_clk 0.671 ns at the slow corner (3.813 to 4.484 ns), 0.314 ns at the fast |
 | static IR drop per rail | 1% partition, 2% top | 0.25% | passes (ir) |
@@ -55,26 +57,32 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**Not signed off.** Release 1.0 was started from a clean clone of commit
-bd765cf (branch `release-1.0`, merged into main) by `make -j2 signoff`. Its
-partition is signed off: its sign-off in each invocation of the run
-(`group_signoff_11` at commit 4cd9e09, `group_signoff_12` at bd765cf) reads
-SIGNOFF PASS with 29 checks passed, and so does `signoff run --release` on
-the partition (`group_release_1`), with every figure equal to
-`group_signoff_10`'s. The first invocation of the run stopped in the top's
-global route stage on a crash of the global router while rebuffer chains
-were removed, and the stage now leaves them in (run record "Release 1.0
-run"). The top's new layout is routed (`top_route_22`, no router or
-antenna violation, three opens after an antenna split found by the
-stage's own check and routed again) and its ECO stage read setup
-+0.122 ns after removing four tree-stage hold buffers (-0.456 ns before).
-The run was stopped during the ECO stage's route, when the session's time
-ran out, so the top of Release 1.0 has no sign-off yet and Release 1.0 is
-not made. The top's last whole sign-off, `top_signoff_11` (layout
-`top_route_20`, sign-off at commit 326e5d4), reads SIGNOFF FAIL with 24 checks passed, DRC among
-them, and fails on setup (-0.388 ns, 3 endpoints into bank 12), one open
-net left by the route stage's antenna split (routing, lvs and parasitics)
-and 3 slew pins on the same read chain. Every miss is in `signoff/pending`.
+**Not signed off.** Release 1.0 is not made. Its run was started from a
+clean clone (branch `release-1.0`) by `make -j2 signoff NUM_CORES=8` and
+went on over four invocations on the same build folder, each keeping the
+stages whose inputs had not changed (run record "Release 1.0 run"). The
+partition is signed off: every invocation's sign-off reads SIGNOFF PASS
+with 29 checks (`group_signoff_11` at commit 4cd9e09, `group_signoff_12`
+and `group_signoff_13` at bd765cf, `group_signoff_14` at e636d0e), and so
+does `signoff run --release` on the partition (`group_release_1`), with
+every figure equal to `group_signoff_10`'s.
+
+The top's layout `top_route_22` (commit bd765cf) routed with no violation.
+Its ECO stage completed once (`top_eco_8`), but its design-rule repair had
+timed its new buffers with no wire, and the sign-off of that layout
+(`top_signoff_12`, stopped after 15 checks) read setup -1.8815 ns through
+one of them, a capacitance pin on it, 3 slew pins on a capture unit's read
+chain net and a clock slew of 181 ps on 4 pins at the typical corner (limit
+150); its parasitics check passed, and the open of `top_signoff_11` was
+gone. The ECO stage now estimates the nets it changes by placement, with
+wider slew and capacitance margins (commit e636d0e): its run `top_eco_9`
+met +0.124 ns in its own timing, and then stopped at an antenna split on a
+tool error (EST-0104), which commit 2089954 fixes ahead of every split (a
+short script showed the error and the fix). The ECO and the top's sign-off
+take about 160 minutes together, which did not fit in the session left, so
+the top has no sign-off of the current flow. The last whole sign-off of the
+top is `top_signoff_11` (layout `top_route_20`, SIGNOFF FAIL, 24 checks
+passed, DRC among them). Every miss is in `signoff/pending`.
 
 The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
 control). Three changes followed, each for a reported miss: the join hold
@@ -125,16 +133,19 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The top (`top_signoff_11`): setup -0.388 ns on 3 endpoints, an open on
-  chain_in[499] from the route stage's antenna split, 3 slew pins on the
-  same chain, and flat core_clk setup -0.402 ns at the slow corner. In the
-  release run the route stage's check found three such opens and routed
-  them again, and the ECO stage met setup in its own timing (+0.122 ns);
-  the run was stopped in the ECO stage's route, so no layout of the
-  changed chain has been signed off (run record "Release 1.0 run").
+- The top: `top_signoff_12` (layout `top_eco_8`, stopped after 15
+  checks) read setup -1.8815 ns, 360.8 fF on an ECO buffer and 3 slew pins
+  (2.68 ns) on track 4's capture read chain, all from the ECO's repair,
+  which is changed but not yet signed off, and a clock slew of 181 ps
+  against 150 on 4 pins of one tree net after the ECO's reroute of every
+  net (no fix made). Routing and LVS stand at `top_signoff_11`'s open
+  (chain_in[499]), which the route and ECO stages now find and route again;
+  flat timing was last run on `top_route_20` (core_clk -0.402 ns at the slow
+  corner).
 - Release 1.0 (issue of the hand-off): the views, integration notes and
-  restart figures have landed; the release run's top and
-  `signoff run --release` on the top are still to be made.
+  restart figures have landed; the release run's top (ECO stage onwards,
+  restarted by `make -j2 signoff NUM_CORES=8`) and `signoff run --release`
+  on the top are still to be made.
 - Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
   workload (106.6%) miss, each by a full false hit on the true candidate's
   bank row (review case 11). Three fixes were tried: holding the newer
@@ -168,7 +179,7 @@ Open (each with its figure in `signoff/pending`):
 | `scripts/ci.sh` | the test command: sign-off of sources, bench, coverage and mutants, partition flow to global placement, floorplan check, early constraint checks |
 | `make` | every stage of both levels from committed files, each redone when its inputs' content changes |
 | `make -j2 signoff` | both levels to GDS and the whole sign-off run of each (the partition's while the top is built), then the project's own scripts |
-| `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics, every net routed again (in the chain ahead of 6_final) |
+| `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics (nets it changes estimated by placement), every net routed again (in the chain ahead of 6_final) |
 | `make views` | hand-off views of both levels into `build/views` |
 | `make picture` | the top's picture in the documents |
 
