@@ -127,9 +127,10 @@ Closed:
 - core_clk skew: each clock gate balanced on its own took the flat clock
   report at the slow corner from 0.828 ns to 0.671 ns (passes).
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
-  an empty HOME in 37 min 10 s at commit afd70a3, while the release run and
-  the partition's sign-off shared the machine (load 15 to 26); it took
-  17 min 43 s on a quiet machine at commit 018740e.
+  an empty HOME in 14 min 40 s at commit 0c061dc on a quiet machine, with
+  the top's bench, coverage and mutants beside the other steps; run one
+  after the other at commit 4dc244a, the steps took 31 min (the top's
+  mutants 897 s of it).
 
 Open (each with its figure in `signoff/pending`):
 
