@@ -12,11 +12,13 @@ core clock, in functional and scan shift modes.
 
 ![routed top](doc/images/tsd_top.png)
 
-The picture is the routed top of run `top_route_20` (commit 4ec8622,
-1,564.32 x 8,792.28 um, drawn as its north and south halves side by side by
-`scripts/top_picture.py`): the four partitions on the west, the 16 skew
+The picture is the newest routed top, run `top_eco_8` of the release run
+(commit bd765cf, 1,564.32 x 8,792.28 um, not signed off: see Status),
+drawn as its north and south halves side by side by
+`scripts/top_picture.py`: the four partitions on the west, the 16 skew
 banks on the east, the channels between the partitions and the corridor
-between partitions and banks. The routed partition is in
+between partitions and banks. Report excerpts of that layout are in
+`runs/top_eco_8_reports.txt`. The routed partition is in
 `doc/images/tsd_group.png`.
 
 ## Targets and results
