@@ -98,6 +98,40 @@ repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer -max_utilization 85
 repair_timing -hold -hold_margin 0.03 -max_utilization 85
 
+# Clock nets with slow register, clock gate or macro clock pins (loads other
+# than the tree's buffers and delay cells) get wires of twice the width and
+# spacing in the reroute below. The sign-off of top_eco_8 (run top_signoff_12) read
+# 181 ps of clock-pin slew at the typical corner against 150 on the
+# registers of one tree net, clknet_3_6_0_clk_tap_1233776, whose sg13g2_buf_16
+# stands 200 to 300 um from its loads: on the route stage's wires its pins
+# read 0.11 to 0.17 ns (fast to slow corner), and 0.16 to 0.20 ns once this
+# stage had routed every net again. Its extracted resistance was 801 ohm, 621
+# of it in the wires, so halving the wires' resistance takes most of the
+# slew away and moves the arrival by little. Moving such drivers to their
+# loads instead shifted the arrivals below them by -0.30 to +0.17 ns on
+# placement estimates (a trial on the route stage's database of
+# top_route_22), which would undo the tree's balance. The nets are chosen on
+# this stage's extraction, at the slow corner.
+set wide_clock_limit 0.11
+set wide_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![llength $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  if {$worst > $wide_clock_limit} {
+    lappend wide_clock_nets [$net getName]
+    puts [format "wide clock wires: %s, worst pin slew %.3f ns" [$net getName] $worst]
+  }
+}
+puts "ECO: [llength $wide_clock_nets] clock nets to route with wide wires"
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -129,6 +163,12 @@ foreach net [$block getNets] {
   incr unrouted
 }
 puts "ECO: $unrouted nets to route again"
+create_ndr -name clock_wide \
+  -width {Metal1 0.16 Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4 TopMetal1 1.64 TopMetal2 2.0} \
+  -spacing {Metal1 0.18 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 1.64 TopMetal2 2.0}
+foreach name $wide_clock_nets {
+  assign_ndr -ndr clock_wide -net $name
+}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.45
