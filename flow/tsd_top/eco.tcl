@@ -93,9 +93,75 @@ remove_spare_hold_buffers 0.05 0.1
 # Every net is routed again below, and the new routes move wires: in the
 # release run the read chain's net _02_ of track 4's capture unit went from
 # 138 fF here to 175 fF at the slow corner, and its slew from 2.13 ns to
-# 2.68 ns (limit 2.507). The margins cover that change.
+# 2.68 ns (limit 2.507). The margins cover that change. The repairs size
+# their buffers on placement estimates, which came out at about half the
+# routed load: in top_signoff_13 a sg13g2_buf_1 and a sg13g2_buf_2 that
+# this stage had added drove 142 and 202 fF after the route, 1.57 ns of the
+# aligner's read address path that missed setup by 0.371 ns. The two
+# smallest buffers are kept out of these repairs.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer -max_utilization 85
+
+# A long net stays over 80% of its driver's capacitance limit after the
+# repair, because the repair splits wires by their placement estimate:
+# _033_ read 276 fF here against 300, 166 fF estimated, and 305 fF with
+# its diodes in top_signoff_13. Each such net gets a sg13g2_buf_8 halfway
+# between its driver and its loads.
+proc liberty_cap_limits {file} {
+  set limits {}
+  set cell ""
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} continue
+    if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} continue
+    if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} { dict set limits $cell/$pin $value }
+  }
+  close $channel
+  return $limits
+}
+proc split_long_nets {limits fraction} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set report $::build/reports/5_3_long_nets.rpt
+  set_max_capacitance [expr {0.3 * $fraction}] [current_design]
+  report_check_types -max_capacitance -violators -digits 4 > $report
+  set_max_capacitance 1000 [current_design]
+  set channel [open $report]
+  set split 0
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name load]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set key $cell/[get_property $pin lib_pin_name]
+    if {![dict exists $limits $key] || $load < $fraction * [dict get $limits $key]} continue
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x0 y0
+    set xs 0.0
+    set ys 0.0
+    foreach sink $loads {
+      lassign [[sta::sta_to_db_pin $sink] getAvgXY] -> x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set x [expr {($x0 + $xs / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($y0 + $ys / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_split -net_name eco_split
+    puts [format "long net %s: %s drives %.1f fF of %.0f, buffered at (%.1f, %.1f) um" \
+      [get_full_name $net] $name [expr {$load * 1000}] [expr {[dict get $limits $key] * 1000}] $x $y]
+    incr split
+  }
+  close $channel
+  puts "ECO: $split long nets buffered"
+}
+split_long_nets [liberty_cap_limits $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] 0.8
+
+repair_timing -setup -setup_margin 0.1 -sequence unbuffer,sizeup,swap,buffer -max_utilization 85
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_timing -hold -hold_margin 0.03 -max_utilization 85
 
 # Clock nets with slow register, clock gate or macro clock pins (loads other

@@ -28,7 +28,8 @@ adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build/6_final_slow.spef
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $build/6_final_fast.spef
-read_spef $build/6_final.spef
+read_spef -corner slow $build/6_final_slow.spef
+read_spef -corner fast $build/6_final_fast.spef
 
 report_design_area
 report_clock_skew
