@@ -165,19 +165,18 @@ unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_timing -hold -hold_margin 0.03 -max_utilization 85
 
 # Clock nets with slow register, clock gate or macro clock pins (loads other
-# than the tree's buffers and delay cells) get wires of twice the width and
-# spacing in the reroute below. The sign-off of top_eco_8 (run top_signoff_12) read
-# 181 ps of clock-pin slew at the typical corner against 150 on the
-# registers of one tree net, clknet_3_6_0_clk_tap_1233776, whose sg13g2_buf_16
-# stands 200 to 300 um from its loads: on the route stage's wires its pins
-# read 0.11 to 0.17 ns (fast to slow corner), and 0.16 to 0.20 ns once this
-# stage had routed every net again. Its extracted resistance was 801 ohm, 621
-# of it in the wires, so halving the wires' resistance takes most of the
-# slew away and moves the arrival by little. Moving such drivers to their
-# loads instead shifted the arrivals below them by -0.30 to +0.17 ns on
-# placement estimates (a trial on the route stage's database of
-# top_route_22), which would undo the tree's balance. The nets are chosen on
-# this stage's extraction, at the slow corner.
+# than the tree's buffers and delay cells) are routed again at twice the
+# spacing below. The sign-off of top_eco_8 (run top_signoff_12) read 181 ps
+# of clock-pin slew at the typical corner against 150 on the registers of
+# clknet_3_6_0_clk_tap_1233776, whose sg13g2_buf_16 stands 200 to 300 um
+# from its loads. Its pins read 0.11 to 0.17 ns (fast to slow corner) on the
+# route stage's wires and 0.16 to 0.20 ns once this stage had routed every
+# net again. Twice the width as well (run top_eco_11) broke the antenna rule
+# on one of the eight nets through three rounds, and the split put a buffer
+# in its clock path. Moving the drivers to their loads shifted the arrivals
+# below them by -0.30 to +0.17 ns on placement estimates, which would undo
+# the tree's balance. The nets are chosen on this stage's extraction, at the
+# slow corner.
 set wide_clock_limit 0.11
 set wide_clock_nets {}
 foreach net [$block getNets] {
@@ -193,10 +192,10 @@ foreach net [$block getNets] {
   }
   if {$worst > $wide_clock_limit} {
     lappend wide_clock_nets [$net getName]
-    puts [format "wide clock wires: %s, worst pin slew %.3f ns" [$net getName] $worst]
+    puts [format "wide spacing: %s, worst pin slew %.3f ns" [$net getName] $worst]
   }
 }
-puts "ECO: [llength $wide_clock_nets] clock nets to route with wide wires"
+puts "ECO: [llength $wide_clock_nets] clock nets to route at twice the spacing"
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -230,7 +229,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: $unrouted nets to route again"
 create_ndr -name clock_wide \
-  -width {Metal1 0.16 Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4 TopMetal1 1.64 TopMetal2 2.0} \
+  -width {Metal1 0.16 Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2 TopMetal1 1.64 TopMetal2 2.0} \
   -spacing {Metal1 0.18 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 1.64 TopMetal2 2.0}
 foreach name $wide_clock_nets {
   assign_ndr -ndr clock_wide -net $name
