@@ -1842,6 +1842,72 @@ module tsd_tb;
     end
   endtask
 
+  // Lock is raised just after a core_clk edge, and grp_rst_n rises
+  // LOCK_DELAY + 4 core edges later (two for lock_sync, LOCK_DELAY + 1 for
+  // the lock count and one for the grp_rst_n register). The reset
+  // synchronizer releases the lanes at the second group clock edge after
+  // that or later, and the flush holds for two more edges, so the earliest
+  // port bit that a lane can take is the one sampled at the fourth. The
+  // last mark of the group to start begins one bit before that edge, and no
+  // track may release its interval.
+  task automatic restart_on_edge(int g);
+    real core_edge;
+    real group_edge;
+    real group_step;
+    real first_bit;
+    real release_edge;
+    int last_mark;
+    lock_fall(g);
+    repeat (60) @(posedge grp_clk[g]);
+    @(posedge core_clk);
+    core_edge = $realtime;
+    @(posedge grp_clk[g]);
+    group_step = $realtime;
+    @(posedge grp_clk[g]);
+    group_edge = $realtime;
+    group_step = group_edge - group_step;
+
+    // edge n from here samples bit tr_pos + n - 1
+    last_mark = 0;
+    for (int k = 0; k < 4; k++) begin
+      int mark_edge;
+      mark_edge = INTERVAL_BITS - tr_pos[4 * g + k] + 1;
+      if (mark_edge - (INTERVAL_BITS - tr_pos[4 * g] + 1) > INTERVAL_BITS / 2)
+        mark_edge -= INTERVAL_BITS;
+      if (mark_edge - (INTERVAL_BITS - tr_pos[4 * g] + 1) < -INTERVAL_BITS / 2)
+        mark_edge += INTERVAL_BITS;
+      if (mark_edge > last_mark)
+        last_mark = mark_edge;
+    end
+    if (last_mark < 120)
+      last_mark += INTERVAL_BITS;
+
+    // a core edge that puts the fourth group edge after it on the bit after the mark
+    release_edge = -1.0;
+    for (int tries = 0; tries < 8 && release_edge < 0.0; tries++) begin
+      first_bit = group_edge + (last_mark + 1) * group_step;
+      for (int i = 0; core_edge + i * core_period < first_bit; i++) begin
+        real edge_time;
+        edge_time = core_edge + i * core_period;
+        if (edge_time > first_bit - 4 * group_step + 0.6 && edge_time < first_bit - 3 * group_step - 0.6)
+          release_edge = edge_time;
+      end
+      if (release_edge < 0.0)
+        last_mark += INTERVAL_BITS;
+    end
+    if (release_edge < 0.0) begin
+      fail($sformatf("restart of group %0d: no core_clk edge fits the release", g));
+      return;
+    end
+    $display("%0.1f ns group %0d restarts with its lanes' first bit at %0.1f ns, one bit after a mark", $realtime, g,
+             first_bit);
+    #(release_edge - (lock_delay + 4) * core_period + 0.5 - $realtime);
+    lock_rise(g);
+    accept_from[g] = first_bit - group_step / 4.0;
+    wait_tracks(16'hf << (4 * g), 6 * interval_time(g), $sformatf("restart of group %0d", g));
+    restart_figure(g);
+  endtask
+
   task automatic test_restart();
     init_tracks(INTERVAL_BITS, 2);
     start_run();
@@ -1851,6 +1917,7 @@ module tsd_tb;
       restart_sweep(0);
       restart_sweep(1);
     join
+    restart_on_edge(0);
     finish_run(1);
   endtask
 
