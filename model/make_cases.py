@@ -586,6 +586,48 @@ def kept_mark():
           "holds the other slot", lanes, 17, 0.03)
 
 
+def upward_drift():
+    """Tracks held by slot 1 whose slips leave the state filled in above the range at a recentring on the survivor path."""
+    near = list(MARK_BITS)
+    for position in (3, 11, 19):
+        near[position] ^= 1
+
+    # seed, index of the near field, slips (interval, slot, bit, bits inserted) and inverted bits (position, soft value)
+    drifts = {
+        516: (54, ((1, 2, 0, 1), (2, 16, 32, 1), (3, 1, 8, -2), (3, 12, 21, 1), (5, 16, 32, -1), (6, 1, 21, 2),
+                   (6, 16, 32, -1), (7, 1, 2, 2), (8, 15, 14, -1)),
+              ((2183, 12),)),
+        3234: (69, ((1, 16, 32, 1), (2, 1, 0, -2), (2, 10, 2, 2), (3, 16, 32, 1), (4, 1, 0, -2), (4, 16, 26, 1),
+                    (5, 16, 32, -1), (6, 1, 13, 2), (6, 3, 19, -2), (7, 16, 32, -1), (8, 1, 9, 2)),
+               ((808, 13), (2861, -7), (668, -10), (827, 12), (4010, -2), (1554, -11), (1969, 9), (2097, 13),
+                (4770, -9))),
+    }
+
+    # tracks 2 and 3 repeat tracks 0 and 1, so slot 1 of every lane holds a drifting track
+    lanes = []
+    for seed in (3234, 516, 3234, 516):
+        field, slips, inverted = drifts[seed]
+        track = Track(10, first_index=35, seed=seed)
+
+        # a near field (306) holds slot 0 first, so the true candidate opens slot 1
+        track.plant(0, 8, 12, field, pattern=near)
+        for count, slot, bit, size in slips:
+            for step in range(abs(size)):
+                if size > 0:
+                    track.insert(count, slot, bit)
+                else:
+                    track.delete(count, slot, bit + step)
+        soft = soft_values(track.bits(), AMPLITUDE, 1.0, seed=seed + 1, keep_sign=True)
+        for bit in range(24):
+            position = track.locate(0, *divmod(8 * SLOT_BITS + 12 + bit, SLOT_BITS))
+            soft[position] = -17 if near[bit] else 17
+        for position, value in inverted:
+            soft[position] = value
+        lanes.append(CaseTrack(track, soft, 1))
+    build("upward_drift", "group 0, tracks in slot 1 that slip both ways, one or two bits at a time, whose "
+          "recentrings fill states above the range that later carry the survivor path", lanes, 18, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -596,3 +638,4 @@ if __name__ == "__main__":
     bad_row()
     double_hit()
     kept_mark()
+    upward_drift()

@@ -2249,6 +2249,7 @@ module tsd_tb;
     play_case("bad_row");
     play_case("double_hit");
     play_case("kept_mark");
+    play_case("upward_drift");
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
