@@ -1848,15 +1848,20 @@ module tsd_tb;
   // synchronizer releases the lanes at the second group clock edge after
   // that or later, and the flush holds for two more edges, so the earliest
   // port bit that a lane can take is the one sampled at the fourth. The
-  // last mark of the group to start begins one bit before that edge, and no
-  // track may release its interval.
+  // first mark of the group to start begins two bits before that edge. No
+  // track may release its interval, and RESTART_LATENCY must reach the first
+  // write of the interval after it, since the track of that mark can confirm
+  // no earlier. The figure does not depend on where the read position is.
   task automatic restart_on_edge(int g);
     real core_edge;
     real group_edge;
     real group_step;
     real first_bit;
     real release_edge;
-    int last_mark;
+    real estimate;
+    int first_mark;
+    int lead;
+    logic [31:0] value;
     lock_fall(g);
     repeat (60) @(posedge grp_clk[g]);
     @(posedge core_clk);
@@ -1867,25 +1872,23 @@ module tsd_tb;
     group_edge = $realtime;
     group_step = group_edge - group_step;
 
-    // edge n from here samples bit tr_pos + n - 1
-    last_mark = 0;
-    for (int k = 0; k < 4; k++) begin
-      int mark_edge;
-      mark_edge = INTERVAL_BITS - tr_pos[4 * g + k] + 1;
-      if (mark_edge - (INTERVAL_BITS - tr_pos[4 * g] + 1) > INTERVAL_BITS / 2)
-        mark_edge -= INTERVAL_BITS;
-      if (mark_edge - (INTERVAL_BITS - tr_pos[4 * g] + 1) < -INTERVAL_BITS / 2)
-        mark_edge += INTERVAL_BITS;
-      if (mark_edge > last_mark)
-        last_mark = mark_edge;
+    // Edge n from here samples bit tr_pos + n - 1, so the next mark of the
+    // group's first track starts at edge INTERVAL_BITS - tr_pos + 1.
+    lead = 0;
+    for (int k = 1; k < 4; k++) begin
+      int behind;
+      behind = (tr_pos[4 * g] - tr_pos[4 * g + k] + INTERVAL_BITS + INTERVAL_BITS / 2) % INTERVAL_BITS - INTERVAL_BITS / 2;
+      if (behind < lead)
+        lead = behind;
     end
-    if (last_mark < 120)
-      last_mark += INTERVAL_BITS;
+    first_mark = INTERVAL_BITS - tr_pos[4 * g] + 1 + lead;
+    while (first_mark * group_step < (lock_delay + 4) * core_period + 20.0)
+      first_mark += INTERVAL_BITS;
 
-    // a core edge that puts the fourth group edge after it on the bit after the mark
+    // a core edge that puts the fourth group edge after it two bits after the mark
     release_edge = -1.0;
     for (int tries = 0; tries < 8 && release_edge < 0.0; tries++) begin
-      first_bit = group_edge + (last_mark + 1) * group_step;
+      first_bit = group_edge + (first_mark + 2) * group_step;
       for (int i = 0; core_edge + i * core_period < first_bit; i++) begin
         real edge_time;
         edge_time = core_edge + i * core_period;
@@ -1893,19 +1896,27 @@ module tsd_tb;
           release_edge = edge_time;
       end
       if (release_edge < 0.0)
-        last_mark += INTERVAL_BITS;
+        first_mark += INTERVAL_BITS;
     end
     if (release_edge < 0.0) begin
       fail($sformatf("restart of group %0d: no core_clk edge fits the release", g));
       return;
     end
-    $display("%0.1f ns group %0d restarts with its lanes' first bit at %0.1f ns, one bit after a mark", $realtime, g,
+    $display("%0.1f ns group %0d restarts with its lanes' first bit at %0.1f ns, two bits after a mark", $realtime, g,
              first_bit);
     #(release_edge - (lock_delay + 4) * core_period + 0.5 - $realtime);
     lock_rise(g);
     accept_from[g] = first_bit - group_step / 4.0;
     wait_tracks(16'hf << (4 * g), 6 * interval_time(g), $sformatf("restart of group %0d", g));
     restart_figure(g);
+
+    // the restart timer starts one core cycle before grp_rst_n rises
+    estimate = (group_edge + (first_mark + INTERVAL_BITS + RESTART_WRITE_BITS) * group_step - release_edge) / core_period
+               + 1.0;
+    reg_read(REG_RESTART_LATENCY + 8'(g), value);
+    if (value[15:0] < estimate - RESTART_TOLERANCE)
+      fail($sformatf("RESTART_LATENCY of group %0d reads %0d core cycles, but its first mark after the release gives %0.0f",
+                     g, value[15:0], estimate));
   endtask
 
   task automatic test_restart();
