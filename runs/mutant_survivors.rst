@@ -251,3 +251,143 @@ does not reach, ``step_up`` in one stuck form on 9 slots outside group 0,
 in the cases and outside group 0, ``written_any``, ``row`` and
 ``since`` outside group 0, ``remaining`` on single bits and instances, and
 the restart figure enable of writer 10.
+
+Partition sign-off group_signoff_15
+===================================
+
+The partition's sign-off run ``group_signoff_15`` (commit 2e645d2, signoff
+1.6d) passed its mutants check with five survivors, numbers 1, 9, 90, 92
+and 108. The partition is tested inside the top's bench, and the tool's
+mutated netlist of ``tsd_group`` is compiled in place of the module, so
+each mutation stands in the named lane, slot or control instance of all
+four groups at once. Lane 2, for example, carries tracks 2, 6, 10 and 14 of
+the top. The renamed unmutated copy that the tool also compiles is not
+instantiated.
+
+Each mutation was applied by hand to a scratch copy of the RTL outside the
+repository. The scratch lane and slot took their track and slot numbers as
+parameters, so that only the named instance changed, and a plusarg selected
+the mutant, so the scratch copy served bench builds only. The bench was
+built with the sign-off's bench build command, with only its paths
+changed, and every run used the plusargs of the tool's mutant runs
+(``+verilator+seed+1 +verilator+rand+reset+1 +test=NAME
++period_ns=7.518``). On the bench of commit eae9177 the design and all five
+mutants passed all twelve runs of the top's default list. Three of the
+mutants are equivalent. For those, a scratch probe on the bench of commit
+2964388 (before the new case) compared the mutated register with a copy
+that follows the original logic, and counted the cycles in which the two
+differ and those in which the difference could be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - mutant
+     - test or reason
+     - what was run
+   * - the range test of ``remaining[4]`` stuck at 0, so state 4's term
+       of the recentring fill reads 0, in slot 1 of lane 2 (partition 1)
+     - ``test=cases``, new case ``upward_drift``. The fill seeds the
+       states shifted in at a recentring with the largest metric of the
+       states that stay, and the mutant leaves out state 4. That only
+       matters on an upward recentring at which state 4 is the largest,
+       for example a check traced at offset +1 while the lowest metric is
+       already back at 0, and only shows when the track then slips upward
+       far enough that the seeded state carries the survivor path. In the
+       case a near field puts every track of group 0 in slot 1, and slips
+       of one and two bits both ways do this. The slips and the inverted
+       bits were taken from a run of the reference model with the same
+       change over 4,500 generated tracks, of which two changed a released
+       word. Tracks 0 and 2 carry one of them and tracks 1 and 3 the other.
+     - Before the case, all twelve runs passed. With ``upward_drift``
+       alone the original passes (RESTART_LATENCY 588 core cycles
+       against the model's 585) and the mutant fails on the two words of
+       track 2 that the model with the same change gives differently. On the bench of commit 9171ce5 the
+       cases run fails (``ERROR case: track 2 released 15da04fafdac
+       (interval low bits 5 codeword 11 slip 1 confidence 1 parity error
+       0 data 04fafdac), the model gives 15dac13e7f6b (interval 37
+       codeword 11 ...)``, then codeword 12) and the other eleven runs
+       pass. Other slots and the fill terms of other states were not
+       tried.
+   * - ``scan_mode`` stuck at 1 at the select of
+       ``u_group_reset.u_bypass`` (partition 9)
+     - ``test=restart``, new last restart. The select passes ``grp_rst_n``
+       to the lanes without the synchronizer, so they take their first
+       bit at the second group clock edge after ``grp_rst_n`` rises
+       instead of the fourth. Only a mark that starts in those two bits
+       shows it. Lock is raised just after a ``core_clk`` edge, so
+       ``grp_rst_n`` rises LOCK_DELAY + 4 core edges later, and the rise is
+       chosen so that the fourth group clock edge after it samples the
+       second bit after the start of the first mark of group 0. No track
+       may release that mark's interval, and RESTART_LATENCY must reach
+       the first write of the next interval, which holds whatever the
+       read position is when the group rejoins. A synchronizer that
+       releases at the third edge, which the specification allows, only
+       moves the lanes later.
+     - Before the change, all twelve runs passed. On the bench of commit
+       9171ce5 the original passes ``test=restart`` (RESTART_LATENCY 553
+       core cycles for that restart) and the mutant fails it
+       with 20 errors, the first ``ERROR track 0 interval 1230 released,
+       but its mark arrived while the group was in reset or unlocked``.
+       The other eleven runs pass. With seeds 2 to 9 the original passes
+       and the mutant fails every time, three times only on the figure
+       (``ERROR RESTART_LATENCY of group 0 reads 139 core cycles, but its
+       first mark after the release gives 546``). The first version of the
+       step, with the last mark one bit ahead of that edge, missed the
+       mutant at seeds 3 and 4, where the read position had passed the
+       early interval. A scratch bench that put the lanes' first bit on
+       the start of a mark saw the original release that interval on the
+       three tracks whose mark starts there and not on track 3, whose mark
+       starts a bit earlier, so the derived edge is the first bit that the
+       design takes.
+   * - acquisition ``since`` never reset, lane 1 (partition 90)
+     - Equivalent. The lock synchronizer that gives the flush is cleared
+       by the same group reset, so every release is followed by two group
+       clock cycles of flush, and the lane's clock gate opens on the flush.
+       In the first of them the flush loads the count with HALF + 1, its
+       reset value, and blocks every opening. While the reset is asserted,
+       the count only feeds registers that the reset holds clear (the
+       openings, the slots' scores and next marks).
+     - All twelve runs pass, before and on the bench of commit 9171ce5.
+       The probe found the count different from the original's in one
+       cycle per group and run, always in reset or flush.
+   * - slot ``row`` with ``check && check_opening`` inverted in its
+       logic, slot 0 of lane 0 (partition 92). The row then keeps the
+       opening interval's row and no check updates it.
+     - Equivalent. The row is compared with the other slot's words, and
+       a candidate's first surviving check confirms it. From then until
+       the slot is dropped, hits are ignored and the other slot is closed
+       with its pending word, so no word of the other slot is written,
+       and the next opening loads the row again.
+     - All twelve runs pass, before and on the bench of commit 9171ce5.
+       The probe found the row of that slot different from the original's
+       in 606,108 cycles over the twelve runs and four groups, none of
+       them with a word of the other slot.
+   * - slot ``step_up`` with ``recentre`` stuck at 1 in its logic, slot 0
+       of lane 2 (partition 108). The direction then follows the sign of
+       the traced offset in every cycle without a stop or an opening.
+     - Equivalent. The direction is read only while the metrics step, in
+       the one or two cycles after a recentring. The traced offset moves
+       only during a traceback, which starts after an exchange, and the
+       next exchange comes more than 20 bits after the check, so the sign
+       that the mutant follows is the one taken at the recentring.
+     - All twelve runs pass, before and on the bench of commit 9171ce5.
+       The probe found the direction different from the original's in
+       34,901 cycles over the twelve runs and four groups, none of them
+       while the metrics step.
+
+The two additions lengthen the top's twelve runs from 1,809 to 1,860 us
+of simulated time (the cases run from 405 to 439 us, the restart run from
+129 to 146 us). With ``--only lock,design,bench`` on commit 9171ce5,
+``signoff`` passes the top's bench (20 of 20 items) and the partition's
+(16 of 16), with the note that the runs took 78 s and 69 s in all.
+The lists were over the 40 s that the tool asks for before this round as
+well (105 s in the round above). The machine was shared with flow runs at
+a load of about 20 throughout, so the wall time was not judged.
+
+Survivor 1 is killed by the cases run and survivor 9 by the restart run.
+Survivors 90, 92 and 108 are equivalent by the reasons above, which the
+probe counts support but do not prove. The whole mutants check was not
+run, so no new draw was made on the new bench, and each mutation was tried
+only in the form and instance that the sign-off named. Coverage, gate-level
+simulation and the long runs of ``scripts/bench_long.sh`` were not run.
