@@ -217,13 +217,15 @@ four_state:
 # sign-off records its exit status, so that with make -j2 the partition's runs
 # while the top is built, on cores of its own.
 .PHONY: signoff signoff-group signoff-top
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 GROUP_SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 signoff-group: group-views
 	rm -f build/signoff_group.rc; \
-	signoff run signoff/tsd_group.toml -j $(GROUP_SIGNOFF_CORES) --out build/signoff_group; echo $$? > build/signoff_group.rc
+	signoff run signoff/tsd_group.toml -j $(GROUP_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff_group; echo $$? > build/signoff_group.rc
 signoff-top: top-views
 	rm -f build/signoff_top.rc; \
-	signoff run signoff/tsd_top.toml --out build/signoff_top; echo $$? > build/signoff_top.rc
+	signoff run signoff/tsd_top.toml $(SIGNOFF_FLAGS) --out build/signoff_top; echo $$? > build/signoff_top.rc
 signoff: signoff-group signoff-top
 	status=0; \
 	for level in group top; do \
