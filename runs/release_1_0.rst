@@ -163,14 +163,63 @@ route, one antenna round, fill, then one split) stopped on EST-0104 in the
 same way, and went through with ``estimate_parasitics -placement`` ahead of
 the split; commit 2089954 puts that ahead of every split in the ECO stage.
 
-Not finished
-------------
+Fifth invocation: commit 2e645d2
+--------------------------------
 
-The ECO stage would take about 95 minutes again and the top's sign-off
-about 65 after it, which did not fit in the session's time left, so the
-run was not started again. The top of Release 1.0 therefore has no
-sign-off of a completed ECO on the changed stage, and no ``signoff run
---release``. The build folder of this run holds every stage up to
-5_2_route (top_route_22) and the partition's views; ``make -j2 signoff
-NUM_CORES=8`` at commit 2089954 or later restarts the top at its ECO
-stage, since only the ECO stage's script changed.
+The build folder of the fourth invocation was kept, so the top restarted
+at its ECO stage. The partition's sign-off (group_signoff_15) read SIGNOFF
+PASS, 29 checks, every figure as before. This version of the sign-off
+command names the exact mutation of each survivor, and the five it listed
+for the partition are in runs/mutant_survivors.rst (two now fail a test,
+three are equivalent).
+
+The ECO stage (top_eco_10) took out 4 of the tree stage's hold buffers,
+added 44 design-rule buffers and 7 hold buffers (62 new or resized cells),
+routed every net with no violation, found 194, 19 and 2 nets in its
+antenna rounds, split the two gate pins of the third round, and routed the
+three pins left open by the split again. Its final report read +0.10 ns of
+setup, but that stage timed both corners on the typical SPEF.
+
+The top's sign-off of that layout (top_signoff_13) read SIGNOFF FAIL with
+25 checks passed. Routing, LVS and clocks passed, with nothing left under
+their pending rows, and DRC passed. The record check failed on
+excepted_endpoints (202 against the 204 recorded), and two items stayed
+open::
+
+  fail setup/func/slow_1p08V_125C: -0.3708 ns (at least 0), u_aligner/read_address[6]$_DFF_PN0_/Q to g_track[1].u_capture/suspect_q$_DFF_PN0_/D; 2 of 14208 endpoints miss
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _153_/Y 305.5 fF (at most 300)
+
+The setup path runs through a sg13g2_buf_1 (fanout36667) and a
+sg13g2_buf_2 (fanout36664) that the ECO's design-rule repair had sized on
+placement estimates. After the route they drove 142 and 202 fF and took
+0.81 and 0.76 ns. The net _033_ has one load 768 um from its driver and
+read 276 fF in the ECO's extraction, where the placement estimate that the
+repair splits wires by gave 166 fF, so the repair left it whole. Its
+reroute and diodes took it to 305.5 fF. Flat timing read the same path
+(core_clk -0.371 ns at the slow corner). The other flat timing cases, the
+clock report (core_clk skew 0.750 ns at the slow corner) and the scan and
+four-state runs passed. Excerpts are in runs/top_signoff_13_reports.txt.
+
+Commit 8e5a991 keeps sg13g2_buf_1 and sg13g2_buf_2 out of the ECO's
+design-rule and setup repairs, puts a sg13g2_buf_8 halfway along each net
+still over 80% of its driver's capacitance limit after the repair (seven
+nets on this route), raises the setup margin to 0.1 ns, and makes the
+final stage read the slow and fast SPEF. On the extraction of top_eco_10's
+input the repaired path reads +1.114 ns on placement estimates, through a
+sg13g2_buf_16 and a sg13g2_buf_4.
+
+Clock nets at twice the spacing
+-------------------------------
+
+Before that, commit eae9177 gave the clock nets whose register, gate or
+macro clock pins read over 0.11 ns at the slow corner (eight nets on
+top_route_22, among them the net of top_signoff_12's 181 ps) wires of
+twice the width and spacing for the ECO's reroute. Its run (top_eco_11,
+in a second clone with a copy of this build folder) broke the antenna rule
+on one of them, clknet_5_28__leaf_clk_tap_433768, through three rounds, and
+the split put a buffer into that clock path. The run was stopped, and
+commit 03efc71 keeps the default width with twice the spacing. Moving the
+slow nets' drivers to their loads had been tried first, on placement
+estimates of top_route_22: the arrivals below them moved by -0.30 to
++0.17 ns, which undoes the tree's balance.
+
