@@ -250,8 +250,50 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_
 # the estimates are not used after the repairs.
 rename split_antenna_nets split_antenna_nets_routed
 proc split_antenna_nets {nets} {
+  global unsplit
   estimate_parasitics -placement
+  foreach name [dict keys $nets] {
+    if {[dict exists $unsplit $name]} { dict unset nets $name }
+  }
+  if {![dict size $nets]} return
   return [split_antenna_nets_routed $nets]
+}
+
+# A split buffer whose input no wire reaches is taken out again, and its
+# net is not split a second time. In run top_eco_12 the inputs of three
+# split buffers stayed open through four routes, each routed again from the
+# same guides, and the stage would have stopped on them.
+set unsplit {}
+proc undo_splits {buffers} {
+  global unsplit
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  global_route -start_incremental
+  dict for {name net_name} $buffers {
+    puts "antenna split undone: $name, input $net_name unreached"
+    dict set unsplit $net_name 1
+    set inst [$block findInst $name]
+    set output [[$inst findITerm X] getNet]
+    foreach net [list [$block findNet $net_name] $output] {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set cell [get_cells -quiet -hierarchical *[lindex [split $name /] end]]
+    if {[llength $cell] != 1} { error "antenna split buffer $name not found in the timer" }
+    rsz::remove_buffers_cmd [list $cell]
+  }
+  global_route -end_incremental
+}
+rename unroute_open_nets unroute_open_nets_plain
+proc unroute_open_nets {} {
+  set buffers {}
+  foreach open [pin_opens [[ord::get_db_block] getNets]] {
+    lassign $open net iterm
+    set inst [$iterm getInst]
+    if {![string match *antenna_split* [$inst getName]] || [$iterm getIoType] ne "INPUT"} continue
+    dict set buffers [$inst getName] [$net getName]
+  }
+  if {[dict size $buffers]} { undo_splits $buffers }
+  return [unroute_open_nets_plain]
 }
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
