@@ -2051,6 +2051,60 @@ module tsd_tb;
     finish_run(1);
   endtask
 
+  // Group g restarts with its first three tracks silent, so its last track
+  // confirms alone. That track leads the others by 150 to 210 bits, and its
+  // lanes are flushed 70 bits into the interval after its confirmation,
+  // where the silence of the others ends. The last track then withdraws and
+  // opens one interval after the others, and its bank writer sees a new
+  // interval with no first write of the one before while they confirm. A
+  // track's later confirmations do not count, so RESTART_LATENCY must be
+  // that of the other three.
+  task automatic flushed_restart(int g);
+    int last;
+    longint lead;
+    longint opening;
+    logic [31:0] value;
+    last = 4 * g + 3;
+    lock_fall(g);
+    for (int k = 0; k < 3; k++)
+      silent[4 * g + k] = 1;
+    repeat (30) @(posedge bench_grp_clk[g]);
+
+    lead = INTERVAL_BITS;
+    for (int k = 0; k < 3; k++) begin
+      longint behind;
+      behind = (tr_abs[last] - tr_abs[4 * g + k]) * INTERVAL_BITS + tr_pos[last] - tr_pos[4 * g + k];
+      if (behind < lead)
+        lead = behind;
+    end
+    if (lead < 150)
+      skip_request[last] = 150 - lead;
+    repeat (2) @(posedge bench_grp_clk[g]);
+
+    $display("%0.1f ns group %0d restarts with tracks %0d to %0d silent", $realtime, g, 4 * g, last - 1);
+    rise_at_phase(g, 200, 0, 0);
+    opening = -1;
+    while (opening < 0) begin
+      @(posedge bench_grp_clk[g]);
+      opening = first_accepted(last);
+    end
+    while (tr_abs[last] != opening + 2 || tr_pos[last] != 70)
+      @(posedge bench_grp_clk[g]);
+    $display("%0.1f ns lanes of group %0d flushed, track %0d confirmed at interval %0d", $realtime, g, last, opening + 1);
+    track_excuse[last] = 1;
+    lock_drop_lanes_only(g);
+    for (int k = 0; k < 3; k++) begin
+      silent_until[4 * g + k] = $realtime;
+      silent[4 * g + k] = 0;
+    end
+
+    wait_tracks(16'hf << (4 * g), 6 * interval_time(g), $sformatf("flushed restart of group %0d", g));
+    reg_read(REG_RESTART_LATENCY + 8'(g), value);
+    $display("%0.1f ns restart of group %0d with track %0d flushed after it confirmed: latency %0d core cycles",
+             $realtime, g, last, value[15:0]);
+    restart_estimate(g, value[15:0]);
+  endtask
+
   // Track 0 is the only active track when it goes silent with lock high,
   // and group 1 then comes up. Every word that group 1 writes from its
   // first confirmed interval on must leave in order while its bank still
@@ -2104,6 +2158,8 @@ module tsd_tb;
     for (int t = 0; t < 8; t++)
       if ((t == 0 || t >= 4) && ($realtime - track_time[t] > 2 * interval_time(t / 4) || track_abs[t] < tr_abs[t] - 5))
         fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
+
+    flushed_restart(1);
   endtask
 
   // Capture mode: scan_mode high and scan_en low put every domain on
@@ -2130,13 +2186,13 @@ module tsd_tb;
   // One group cycle of lock low, between two core_clk edges, reaches the
   // lanes' lock synchronizer but not the sequencer's, so the lanes flush
   // without a group reset.
-  task automatic lock_drop_lanes_only();
+  task automatic lock_drop_lanes_only(int g);
     @(posedge core_clk);
     #0.3;
-    grp_lock[0] = 1'b0;
-    @(posedge grp_clk[0]);
+    grp_lock[g] = 1'b0;
+    @(posedge grp_clk[g]);
     #0.2;
-    grp_lock[0] = 1'b1;
+    grp_lock[g] = 1'b1;
   endtask
 
   function automatic bit case_done();
@@ -2203,7 +2259,7 @@ module tsd_tb;
       if (case_soft[i][25]) begin
         case_valid = 1'b0;
         repeat (2) @(posedge grp_clk[0]);
-        lock_drop_lanes_only();
+        lock_drop_lanes_only(0);
         repeat (4) @(posedge grp_clk[0]);
       end else begin
         @(posedge grp_clk[0]);
