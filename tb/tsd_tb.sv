@@ -106,8 +106,9 @@ module tsd_tb;
   int           jump_request [16];
   real          accept_from [4];
 
-  // reference-model cases replayed through group 0
+  // reference-model cases replayed through one group
   bit           case_mode;
+  int           case_group;
   logic         case_valid;
   logic [5:0]   case_value [4];
   logic [31:0]  case_soft [40000];
@@ -257,7 +258,7 @@ module tsd_tb;
   // valid is planned one cycle ahead, so the generators and the port agree
   for (genvar g = 0; g < 4; g++) begin : gen_valid
     always @(negedge bench_grp_clk[g]) begin
-      grp_valid[g] <= (case_mode && g == 0) ? case_valid : valid_plan[g];
+      grp_valid[g] <= (case_mode && g == case_group) ? case_valid : valid_plan[g];
       valid_plan[g] <= !valid_hold[g] && !(valid_gap_pct > 0 && $urandom_range(0, 99) < valid_gap_pct);
     end
   end
@@ -669,13 +670,16 @@ module tsd_tb;
     int next;
     int found;
     bit rejoin;
-    t = w[46:43];
+    t = int'(w[46:43]) - 4 * case_group;
     words_released++;
     confidence_seen[w[34:33]]++;
-    if (t >= 4) begin
-      fail($sformatf("case word %012h from track %0d, which gets no bits", w, t));
+    if (t < 0 || t >= 4) begin
+      fail($sformatf("case word %012h from track %0d, which gets no bits", w, w[46:43]));
       return;
     end
+
+    // the model numbers the case's tracks 0 to 3
+    w[46:43] = 4'(t);
     next = case_next[t];
     if (case_started[t] && next < case_end[t] && case_expect[next][47:0] == w) begin
       case_next[t]++;
@@ -2202,7 +2206,7 @@ module tsd_tb;
     return 1;
   endfunction
 
-  task automatic play_case(string name);
+  task automatic play_case(string name, int g = 0);
     int lines;
     int entries;
     int t;
@@ -2210,7 +2214,8 @@ module tsd_tb;
     logic [31:0] value;
     real release_time;
     real latency;
-    $display("%0.1f ns case %s", $realtime, name);
+    $display("%0.1f ns case %s on group %0d", $realtime, name, g);
+    case_group = g;
     foreach (case_soft[i])
       case_soft[i] = '1;
     foreach (case_expect[i])
@@ -2250,25 +2255,25 @@ module tsd_tb;
 
     // the lanes start from their flush with valid low
     case_valid = 1'b0;
-    lock_rise(0);
+    lock_rise(g);
     release_time = $realtime + (LOCK_DELAY_RESET + 3) * core_period;
     wait_cycles(LOCK_DELAY_RESET + 20);
-    repeat (8) @(posedge grp_clk[0]);
+    repeat (8) @(posedge grp_clk[g]);
     latency = (($realtime - release_time) / core_period) + counts[59:48];
     for (int i = 0; i < lines; i++) begin
       if (case_soft[i][25]) begin
         case_valid = 1'b0;
-        repeat (2) @(posedge grp_clk[0]);
-        lock_drop_lanes_only(0);
-        repeat (4) @(posedge grp_clk[0]);
+        repeat (2) @(posedge grp_clk[g]);
+        lock_drop_lanes_only(g);
+        repeat (4) @(posedge grp_clk[g]);
       end else begin
-        @(posedge grp_clk[0]);
+        @(posedge grp_clk[g]);
         case_valid = case_soft[i][24];
         for (int k = 0; k < 4; k++)
           case_value[k] = case_soft[i][6 * k +: 6];
       end
     end
-    @(posedge grp_clk[0]);
+    @(posedge grp_clk[g]);
     case_valid = 1'b0;
     for (int c = 0; c < 1000 && !case_done(); c += 8)
       wait_cycles(8);
@@ -2292,14 +2297,14 @@ module tsd_tb;
     if (counts[47:36] == 0 ? value[15:0] != 0 : (value[15:0] == 0 || value[15:0] > counts[47:36]))
       fail($sformatf("case %s: DROP_COUNT reads %0d, the model gives %0d", name, value[15:0], counts[47:36]));
     reg_check(REG_SKEW_COUNT, 32'(counts[35:24]), 32'hffff);
-    reg_read(REG_RESTART_LATENCY, value);
-    $display("  RESTART_LATENCY of group 0 reads %0d core cycles, the model gives %0.0f", value[15:0], latency);
+    reg_read(REG_RESTART_LATENCY + 8'(g), value);
+    $display("  RESTART_LATENCY of group %0d reads %0d core cycles, the model gives %0.0f", g, value[15:0], latency);
     if (value[15:0] > latency + RESTART_TOLERANCE || value[15:0] < latency - RESTART_TOLERANCE)
-      fail($sformatf("case %s: RESTART_LATENCY of group 0 reads %0d core cycles, the model gives %0.0f",
-                     name, value[15:0], latency));
+      fail($sformatf("case %s: RESTART_LATENCY of group %0d reads %0d core cycles, the model gives %0.0f",
+                     name, g, value[15:0], latency));
     reg_check(REG_OVERFLOW_COUNT, 32'(counts[23:12]), 32'hffff);
     reg_check(REG_LOST_COUNT, 32'(counts[11:0]), 32'hffff);
-    lock_fall(0);
+    lock_fall(g);
     wait_cycles(100);
   endtask
 
@@ -2317,6 +2322,7 @@ module tsd_tb;
     play_case("double_hit");
     play_case("kept_mark");
     play_case("upward_drift");
+    play_case("kept_mark", 1);
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
@@ -2348,6 +2354,7 @@ module tsd_tb;
     scan_clock_on = 0;
     capture_clocks = 0;
     case_mode = 0;
+    case_group = 0;
     case_valid = 1'b0;
     case_errors = 0;
     error_count = 0;
@@ -2444,7 +2451,7 @@ module tsd_tb;
       ;
     if ($value$plusargs("silent_intervals=%d", silent_intervals))
       ;
-    limit_ns = 400000.0 + (stall_intervals + silent_intervals) * 3200.0;
+    limit_ns = 500000.0 + (stall_intervals + silent_intervals) * 3200.0;
     if (test_name == "reset")
       scan_clock_on = 1;
     trace_commands = $test$plusargs("trace");

@@ -436,8 +436,8 @@ module tsd_tb_track (
 
   always @(negedge clk) begin
     take_requests();
-    if (tsd_tb.case_mode && track < 4)
-      soft_bits <= tsd_tb.case_value[track];
+    if (tsd_tb.case_mode && track / 4 == tsd_tb.case_group)
+      soft_bits <= tsd_tb.case_value[track % 4];
     else if (tsd_tb.valid_plan[group]) begin
       logic [5:0] value;
       value = next_soft();
