@@ -586,6 +586,27 @@ def kept_mark():
           "holds the other slot", lanes, 17, 0.03)
 
 
+def reopened_slot():
+    """Slot 1 reopens on the true mark behind an early full field of the same index, after an earlier candidate wrote from it."""
+    lanes = []
+    for number in range(4):
+        track = Track(6, first_index=60, seed=201 + number)
+
+        # two full false fields on other rows fill both slots, write, and fail their checks
+        track.plant(1, 1, 10, 90 + number)
+        track.plant(1, 4, 10, 100 + number)
+
+        # a full field with the next mark's index opens slot 0 40 bits ahead
+        # of that mark, which opens slot 1 and must close its interval clean
+        track.plant(2, 15, 26, 63)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=211 + number, keep_sign=True)
+        dim_mark(track, soft, 1, 4)
+        dim_mark(track, soft, 2, 4)
+        lanes.append(CaseTrack(track, soft, 1))
+    build("reopened_slot", "group 0, slot 1 reopened behind an early full field on its row, after a false "
+          "candidate in that slot wrote and failed its check", lanes, 19, 0.03)
+
+
 def upward_drift():
     """Tracks held by slot 1 whose slips leave the state filled in above the range at a recentring on the survivor path."""
     near = list(MARK_BITS)
@@ -639,3 +660,4 @@ if __name__ == "__main__":
     double_hit()
     kept_mark()
     upward_drift()
+    reopened_slot()

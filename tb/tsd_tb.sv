@@ -2322,6 +2322,7 @@ module tsd_tb;
     play_case("double_hit");
     play_case("kept_mark");
     play_case("upward_drift");
+    play_case("reopened_slot");
     play_case("kept_mark", 1);
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
