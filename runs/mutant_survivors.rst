@@ -391,3 +391,127 @@ probe counts support but do not prove. The whole mutants check was not
 run, so no new draw was made on the new bench, and each mutation was tried
 only in the form and instance that the sign-off named. Coverage, gate-level
 simulation and the long runs of ``scripts/bench_long.sh`` were not run.
+
+Top sign-off top_signoff_13
+===========================
+
+The top's sign-off run ``top_signoff_13`` (commit 2e645d2, signoff 1.6d)
+passed its mutants check with eight survivors. Numbers 7, 21 and 29 come
+from the draw over all modules, and 94, 98, 103, 108 and 109 from the draw
+in control logic. The tool runs each mutant through the twelve runs with
+``+verilator+seed+1 +verilator+rand+reset+1 +test=NAME +period_ns=7.518``,
+fastest first, and the run repeated for 94, 108 and 109 was the cases run,
+which passed, so every run passed on them.
+
+The three control survivors are new forms. The tool mutates one use of a
+signal, not the register that drives it. Survivor 94 holds only the load
+condition of ``restart_latency`` in the writer of track 7 at 1, so
+``restart_done`` still follows ``latency_write_q``. The earlier round's
+``latency_write_q`` stuck at 1, which ``test=allstop`` kills, also set the
+done bit at once. Survivor 108 removes only ``open`` from the clear of
+``written_any`` in slot 1 of track 0. Survivor 109 loads ``next_mark`` of
+slot 0 in every cycle in the acquisition of lane 1 of group 1 (track 5),
+because the mutated ``candidate & take[0]`` feeds only that register's
+multiplexer in the tool's netlist.
+
+Each mutation was applied by hand to a scratch copy of the RTL outside the
+repository. A plusarg and the instance's path selected it, so the copy
+served bench builds only. The bench was built with the sign-off's bench
+build command, with only its paths changed and the scratch RTL in place
+of the tool's netlist, and every run used the tool's plusargs. On the bench
+of commit 1552d51 all three passed all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - mutant
+     - test or reason
+     - what was run
+   * - ``latency_write_q`` stuck at 1 as the load condition of
+       ``restart_latency`` only, writer of track 7 (top 94)
+     - ``test=silent``, new last step. The sequencer takes the maximum of
+       the four figures when all four done bits are set, so with track 7
+       last the mutant reads the correct value in the same cycle. With
+       track 7 earlier, its figure follows the time of the first write of
+       the interval before its current word, which is never later than the
+       last track's own figure, unless the writer never wrote that interval.
+       In the step, group 1 restarts with tracks 4 to 6 silent and track 7
+       150 to 210 bits ahead of them, so track 7 confirms alone. Its lanes
+       are flushed 70 bits into the interval after its confirmation, when
+       the silence of the others ends. Track 7 withdraws and opens one
+       interval after tracks 4 to 6, which then confirm while its writer
+       holds a word with no recorded first write of the interval before.
+       RESTART_LATENCY must stay that of tracks 4 to 6.
+     - On the bench of commit 32529cc the original passes ``test=silent``
+       (latency 1246 core cycles, 1239 from the stream) and the mutant
+       fails (``ERROR RESTART_LATENCY of group 1 reads 1661 core cycles,
+       the stream gives 1239``). With ``+seed=2`` to ``+seed=4`` the
+       original passes and the mutant fails. With ``+seed=5`` and
+       ``+seed=6`` the silent run fails on the original before the new
+       step (``ERROR track 0 is no longer released (last interval 1258,
+       sending 1292)``), on the bench of commit 1552d51 as well, and the
+       mutant adds the figure error. That failure was not examined.
+   * - ``open`` stuck at 0 in the clear of ``written_any``, slot 1 of
+       track 0 (top 108)
+     - ``test=cases``, new case ``reopened_slot``. The slot then keeps
+       the bad-rule state of a candidate that was dropped without
+       surviving a check, until the new candidate's first word. A word of
+       the other slot on the new row in that window marks the interval
+       bad. In the case two full false fields on other rows fill both
+       slots, write whole intervals and fail their checks, while the true
+       marks of those intervals are dim. A full field with the next true
+       index then lies 40 bits ahead of the true mark, so it opens slot 0,
+       the true mark opens slot 1, and codeword 0 of slot 0 is written
+       between the opening of slot 1 and its first word. Slot 1 confirms
+       at the next mark, and its interval must close clean.
+     - With the final bench the original passes (RESTART_LATENCY 1417 core
+       cycles against the model's 1412, every track starts at interval 63)
+       and the mutant fails (``ERROR case reopened_slot: RESTART_LATENCY
+       of group 0 reads 1877 core cycles, the model gives 1412``). A first
+       version flushed the lanes in place of the failed checks. The mutant
+       then closed the interval bad after a withdrawal, and the case check
+       allows a track to rejoin at any of its first three confirmed
+       intervals, so it passed. The bad close now comes at the first
+       confirmation after the group reset, where the figure shows it.
+   * - ``candidate & take[0]`` stuck at 1 as the load condition of
+       ``next_mark`` of slot 0, lane 1 of group 1 (top 109)
+     - ``test=cases``, case ``kept_mark`` replayed through group 1. The
+       replay of cases was limited to group 0 and now takes any group.
+       With the entry loaded in every cycle the kept rule no longer holds
+       the dim true candidate of slot 0 against its own next mark, which
+       displaces it, so the lane confirms an interval later.
+     - With the final bench the original passes (RESTART_LATENCY of group
+       1 reads 589 core cycles, the model gives 585) and the mutant fails
+       (``ERROR case kept_mark: RESTART_LATENCY of group 1 reads 1013 core
+       cycles, the model gives 585``). The other cases were not replayed
+       through groups 1 to 3.
+   * - trellis ``kept[9]`` stuck at 1, state 3 of slot 0 of track 8
+       (top 7)
+     - Not killed. The record above reasons about stuck at 0, and tried
+       stuck at 1 only on every instance at once, where ``test=slips``
+       fails. This draw is stuck at 1 on one state of one slot, and no
+       reason was worked out for it in this round.
+     - All twelve runs pass on the final bench.
+   * - ``u_reset_stage0.stage`` never reset (top 21), trellis
+       ``total[10]`` stuck at 0 as the saturation condition, state 2 of
+       slot 0 of track 2 (top 29), ``first_span[7]`` stuck at 0 in the
+       follow rule of writer 10 (top 98), ``returned[39:36] ==
+       tag_codeword_5`` stuck at 1 (top 103)
+     - The mutations named match the entries above, in form and in
+       instance or in a set of instances that contains it.
+     - not run in this round
+
+With the final bench the original passes all twelve runs. The top's runs
+simulate 1,920 us in all, against 1,860 us before. The silent run grows
+from 117 to 133 us, and the cases run from 439 to 483 us, 22 us for each
+new case replay. The watchdog was raised from 400 to 500 us for the cases
+run. The runs took about 19 s for cases and 5.5 s for silent, at a load
+of about 10. ``model/make_cases.py`` writes the earlier case files
+unchanged.
+
+Survivors 94, 108 and 109 are killed by the runs named. Survivors 7, 21,
+29 and 98 remain, and 103 is equivalent by the reason above. The whole
+mutants check was not run, so no new draw was made on the new bench.
+Coverage, gate-level simulation and the long runs of
+``scripts/bench_long.sh`` were not run.
