@@ -510,6 +510,11 @@ run. The runs took about 19 s for cases and 5.5 s for silent, at a load
 of about 10. ``model/make_cases.py`` writes the earlier case files
 unchanged.
 
+With ``--only lock,design,bench`` on the final commit, ``signoff`` passes
+the top's bench (20 of 20 items, with the note that the runs took 78 s in
+all) and the partition's (16 of 16, 81 s), and ends with SIGNOFF PARTIAL
+for both. The lists were already over the 40 s that the tool asks for.
+
 Survivors 94, 108 and 109 are killed by the runs named. Survivors 7, 21,
 29 and 98 remain, and 103 is equivalent by the reason above. The whole
 mutants check was not run, so no new draw was made on the new bench.
