@@ -435,7 +435,8 @@ of commit 1552d51 all three passed all twelve runs.
        last the mutant reads the correct value in the same cycle. With
        track 7 earlier, its figure follows the time of the first write of
        the interval before its current word, which is never later than the
-       last track's own figure, unless the writer never wrote that interval.
+       last track's own figure, unless the writer never wrote that
+       interval or the word closes its interval bad.
        In the step, group 1 restarts with tracks 4 to 6 silent and track 7
        150 to 210 bits ahead of them, so track 7 confirms alone. Its lanes
        are flushed 70 bits into the interval after its confirmation, when
@@ -443,10 +444,11 @@ of commit 1552d51 all three passed all twelve runs.
        interval after tracks 4 to 6, which then confirm while its writer
        holds a word with no recorded first write of the interval before.
        RESTART_LATENCY must stay that of tracks 4 to 6.
-     - On the bench of commit 32529cc the original passes ``test=silent``
-       (latency 1246 core cycles, 1239 from the stream) and the mutant
-       fails (``ERROR RESTART_LATENCY of group 1 reads 1661 core cycles,
-       the stream gives 1239``). With ``+seed=2`` to ``+seed=4`` the
+     - On the bench of commit 32529cc and on the final bench the original
+       passes ``test=silent`` (latency 1246 core cycles, 1239 from the
+       stream) and the mutant fails (``ERROR RESTART_LATENCY of group 1
+       reads 1661 core cycles, the stream gives 1239``), while it still
+       passes ``test=allstop``. With ``+seed=2`` to ``+seed=4`` the
        original passes and the mutant fails. With ``+seed=5`` and
        ``+seed=6`` the silent run fails on the original before the new
        step (``ERROR track 0 is no longer released (last interval 1258,
@@ -510,10 +512,10 @@ run. The runs took about 19 s for cases and 5.5 s for silent, at a load
 of about 10. ``model/make_cases.py`` writes the earlier case files
 unchanged.
 
-With ``--only lock,design,bench`` on the final commit, ``signoff`` passes
-the top's bench (20 of 20 items, with the note that the runs took 78 s in
-all) and the partition's (16 of 16, 81 s), and ends with SIGNOFF PARTIAL
-for both. The lists were already over the 40 s that the tool asks for.
+With ``--only lock,design,bench`` on the final bench, ``signoff`` passes
+the top's bench (20 of 20 items, with the note that the runs took 77 s to
+78 s in all) and the partition's (16 of 16, 69 s to 81 s), and ends with
+SIGNOFF PARTIAL for both. The lists were already over the 40 s that the tool asks for.
 
 Survivors 94, 108 and 109 are killed by the runs named. Survivors 7, 21,
 29 and 98 remain, and 103 is equivalent by the reason above. The whole
