@@ -106,8 +106,9 @@ module tsd_tb;
   int           jump_request [16];
   real          accept_from [4];
 
-  // reference-model cases replayed through group 0
+  // reference-model cases replayed through one group
   bit           case_mode;
+  int           case_group;
   logic         case_valid;
   logic [5:0]   case_value [4];
   logic [31:0]  case_soft [40000];
@@ -257,7 +258,7 @@ module tsd_tb;
   // valid is planned one cycle ahead, so the generators and the port agree
   for (genvar g = 0; g < 4; g++) begin : gen_valid
     always @(negedge bench_grp_clk[g]) begin
-      grp_valid[g] <= (case_mode && g == 0) ? case_valid : valid_plan[g];
+      grp_valid[g] <= (case_mode && g == case_group) ? case_valid : valid_plan[g];
       valid_plan[g] <= !valid_hold[g] && !(valid_gap_pct > 0 && $urandom_range(0, 99) < valid_gap_pct);
     end
   end
@@ -669,13 +670,16 @@ module tsd_tb;
     int next;
     int found;
     bit rejoin;
-    t = w[46:43];
+    t = int'(w[46:43]) - 4 * case_group;
     words_released++;
     confidence_seen[w[34:33]]++;
-    if (t >= 4) begin
-      fail($sformatf("case word %012h from track %0d, which gets no bits", w, t));
+    if (t < 0 || t >= 4) begin
+      fail($sformatf("case word %012h from track %0d, which gets no bits", w, w[46:43]));
       return;
     end
+
+    // the model numbers the case's tracks 0 to 3
+    w[46:43] = 4'(t);
     next = case_next[t];
     if (case_started[t] && next < case_end[t] && case_expect[next][47:0] == w) begin
       case_next[t]++;
@@ -2051,6 +2055,60 @@ module tsd_tb;
     finish_run(1);
   endtask
 
+  // Group g restarts with its first three tracks silent, so its last track
+  // confirms alone. That track leads the others by 150 to 210 bits, and its
+  // lanes are flushed 70 bits into the interval after its confirmation,
+  // where the silence of the others ends. The last track then withdraws and
+  // opens one interval after the others, and its bank writer sees a new
+  // interval with no first write of the one before while they confirm. A
+  // track's later confirmations do not count, so RESTART_LATENCY must be
+  // that of the other three.
+  task automatic flushed_restart(int g);
+    int last;
+    longint lead;
+    longint opening;
+    logic [31:0] value;
+    last = 4 * g + 3;
+    lock_fall(g);
+    for (int k = 0; k < 3; k++)
+      silent[4 * g + k] = 1;
+    repeat (30) @(posedge bench_grp_clk[g]);
+
+    lead = INTERVAL_BITS;
+    for (int k = 0; k < 3; k++) begin
+      longint behind;
+      behind = (tr_abs[last] - tr_abs[4 * g + k]) * INTERVAL_BITS + tr_pos[last] - tr_pos[4 * g + k];
+      if (behind < lead)
+        lead = behind;
+    end
+    if (lead < 150)
+      skip_request[last] = 150 - lead;
+    repeat (2) @(posedge bench_grp_clk[g]);
+
+    $display("%0.1f ns group %0d restarts with tracks %0d to %0d silent", $realtime, g, 4 * g, last - 1);
+    rise_at_phase(g, 200, 0, 0);
+    opening = -1;
+    while (opening < 0) begin
+      @(posedge bench_grp_clk[g]);
+      opening = first_accepted(last);
+    end
+    while (tr_abs[last] != opening + 2 || tr_pos[last] != 70)
+      @(posedge bench_grp_clk[g]);
+    $display("%0.1f ns lanes of group %0d flushed, track %0d confirmed at interval %0d", $realtime, g, last, opening + 1);
+    track_excuse[last] = 1;
+    lock_drop_lanes_only(g);
+    for (int k = 0; k < 3; k++) begin
+      silent_until[4 * g + k] = $realtime;
+      silent[4 * g + k] = 0;
+    end
+
+    wait_tracks(16'hf << (4 * g), 6 * interval_time(g), $sformatf("flushed restart of group %0d", g));
+    reg_read(REG_RESTART_LATENCY + 8'(g), value);
+    $display("%0.1f ns restart of group %0d with track %0d flushed after it confirmed: latency %0d core cycles",
+             $realtime, g, last, value[15:0]);
+    restart_estimate(g, value[15:0]);
+  endtask
+
   // Track 0 is the only active track when it goes silent with lock high,
   // and group 1 then comes up. Every word that group 1 writes from its
   // first confirmed interval on must leave in order while its bank still
@@ -2104,6 +2162,8 @@ module tsd_tb;
     for (int t = 0; t < 8; t++)
       if ((t == 0 || t >= 4) && ($realtime - track_time[t] > 2 * interval_time(t / 4) || track_abs[t] < tr_abs[t] - 5))
         fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
+
+    flushed_restart(1);
   endtask
 
   // Capture mode: scan_mode high and scan_en low put every domain on
@@ -2130,13 +2190,13 @@ module tsd_tb;
   // One group cycle of lock low, between two core_clk edges, reaches the
   // lanes' lock synchronizer but not the sequencer's, so the lanes flush
   // without a group reset.
-  task automatic lock_drop_lanes_only();
+  task automatic lock_drop_lanes_only(int g);
     @(posedge core_clk);
     #0.3;
-    grp_lock[0] = 1'b0;
-    @(posedge grp_clk[0]);
+    grp_lock[g] = 1'b0;
+    @(posedge grp_clk[g]);
     #0.2;
-    grp_lock[0] = 1'b1;
+    grp_lock[g] = 1'b1;
   endtask
 
   function automatic bit case_done();
@@ -2146,7 +2206,7 @@ module tsd_tb;
     return 1;
   endfunction
 
-  task automatic play_case(string name);
+  task automatic play_case(string name, int g = 0);
     int lines;
     int entries;
     int t;
@@ -2154,7 +2214,8 @@ module tsd_tb;
     logic [31:0] value;
     real release_time;
     real latency;
-    $display("%0.1f ns case %s", $realtime, name);
+    $display("%0.1f ns case %s on group %0d", $realtime, name, g);
+    case_group = g;
     foreach (case_soft[i])
       case_soft[i] = '1;
     foreach (case_expect[i])
@@ -2194,25 +2255,25 @@ module tsd_tb;
 
     // the lanes start from their flush with valid low
     case_valid = 1'b0;
-    lock_rise(0);
+    lock_rise(g);
     release_time = $realtime + (LOCK_DELAY_RESET + 3) * core_period;
     wait_cycles(LOCK_DELAY_RESET + 20);
-    repeat (8) @(posedge grp_clk[0]);
+    repeat (8) @(posedge grp_clk[g]);
     latency = (($realtime - release_time) / core_period) + counts[59:48];
     for (int i = 0; i < lines; i++) begin
       if (case_soft[i][25]) begin
         case_valid = 1'b0;
-        repeat (2) @(posedge grp_clk[0]);
-        lock_drop_lanes_only();
-        repeat (4) @(posedge grp_clk[0]);
+        repeat (2) @(posedge grp_clk[g]);
+        lock_drop_lanes_only(g);
+        repeat (4) @(posedge grp_clk[g]);
       end else begin
-        @(posedge grp_clk[0]);
+        @(posedge grp_clk[g]);
         case_valid = case_soft[i][24];
         for (int k = 0; k < 4; k++)
           case_value[k] = case_soft[i][6 * k +: 6];
       end
     end
-    @(posedge grp_clk[0]);
+    @(posedge grp_clk[g]);
     case_valid = 1'b0;
     for (int c = 0; c < 1000 && !case_done(); c += 8)
       wait_cycles(8);
@@ -2236,14 +2297,14 @@ module tsd_tb;
     if (counts[47:36] == 0 ? value[15:0] != 0 : (value[15:0] == 0 || value[15:0] > counts[47:36]))
       fail($sformatf("case %s: DROP_COUNT reads %0d, the model gives %0d", name, value[15:0], counts[47:36]));
     reg_check(REG_SKEW_COUNT, 32'(counts[35:24]), 32'hffff);
-    reg_read(REG_RESTART_LATENCY, value);
-    $display("  RESTART_LATENCY of group 0 reads %0d core cycles, the model gives %0.0f", value[15:0], latency);
+    reg_read(REG_RESTART_LATENCY + 8'(g), value);
+    $display("  RESTART_LATENCY of group %0d reads %0d core cycles, the model gives %0.0f", g, value[15:0], latency);
     if (value[15:0] > latency + RESTART_TOLERANCE || value[15:0] < latency - RESTART_TOLERANCE)
-      fail($sformatf("case %s: RESTART_LATENCY of group 0 reads %0d core cycles, the model gives %0.0f",
-                     name, value[15:0], latency));
+      fail($sformatf("case %s: RESTART_LATENCY of group %0d reads %0d core cycles, the model gives %0.0f",
+                     name, g, value[15:0], latency));
     reg_check(REG_OVERFLOW_COUNT, 32'(counts[23:12]), 32'hffff);
     reg_check(REG_LOST_COUNT, 32'(counts[11:0]), 32'hffff);
-    lock_fall(0);
+    lock_fall(g);
     wait_cycles(100);
   endtask
 
@@ -2261,6 +2322,8 @@ module tsd_tb;
     play_case("double_hit");
     play_case("kept_mark");
     play_case("upward_drift");
+    play_case("reopened_slot");
+    play_case("kept_mark", 1);
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
@@ -2292,6 +2355,7 @@ module tsd_tb;
     scan_clock_on = 0;
     capture_clocks = 0;
     case_mode = 0;
+    case_group = 0;
     case_valid = 1'b0;
     case_errors = 0;
     error_count = 0;
@@ -2388,7 +2452,7 @@ module tsd_tb;
       ;
     if ($value$plusargs("silent_intervals=%d", silent_intervals))
       ;
-    limit_ns = 400000.0 + (stall_intervals + silent_intervals) * 3200.0;
+    limit_ns = 500000.0 + (stall_intervals + silent_intervals) * 3200.0;
     if (test_name == "reset")
       scan_clock_on = 1;
     trace_commands = $test$plusargs("trace");
