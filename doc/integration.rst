@@ -13,7 +13,7 @@ gives what the integrator needs to place, power, clock and time the block.
 
 .. image:: images/tsd_top.png
 
-The picture shows the routed top of run ``top_eco_8`` (the release run,
+The picture shows the routed top of run ``top_eco_10`` (the release run,
 not signed off) as its north and south halves side by side (Metal5 and above hidden), drawn by
 ``scripts/top_picture.py`` (``make picture``).
 
