@@ -223,3 +223,23 @@ slow nets' drivers to their loads had been tried first, on placement
 estimates of top_route_22: the arrivals below them moved by -0.30 to
 +0.17 ns, which undoes the tree's balance.
 
+Split inputs left open
+----------------------
+
+The ECO at commit 03efc71 (run top_eco_12, in a third clone with a copy of
+the build folder) read setup +0.124 ns after its repairs, with seven long
+nets buffered and eight clock nets at twice the spacing, and routed every
+net with no violation. Its antenna rounds found 193, 15 and 5 nets and
+split three gate pins. The split buffers' inputs were then found open after
+every route::
+
+  open pin: chain_in\[140\] at g_track\[13\].u_capture/antenna_split36720/A
+  open pin: chain_in\[246\] at g_track\[10\].u_capture/antenna_split36721/A
+  open pin: chain_in\[441\] at g_track\[6\].u_capture/antenna_split36722/A
+
+Each round destroyed those nets' wires and routed them again from the same
+guides, four times with the same result, and the stage's last check would
+have stopped it, so the run was stopped. Commit c1c768f takes such a
+split buffer out again (the nets merge, get a new global route, and are
+not split a second time); a script on top_eco_10's database took one split
+out that way. Its run is top_eco_13, at 14 threads.

@@ -120,3 +120,4 @@ group_signoff_15,tsd_group,2e645d2,sign-off,0.413,0.000,0.011,,0,1059910,PASS: 2
 top_eco_10,tsd_top,2e645d2,ECO,0.10,0.000,0.05,,0,,release run on top_route_22 (fifth invocation): 4 tree-stage hold buffers out; 44 design-rule buffers on placement estimates; 7 hold buffers; 62 cells; antenna rounds 194 19 2 and 2 inputs split; final report +0.10 read on the typical SPEF at both corners (fixed in 8e5a991)
 top_signoff_13,tsd_top,2e645d2,sign-off,-0.3708,,0.0485,,0,863590,layout top_eco_10; FAIL 25 pass: routing lvs clocks pass with nothing under their pending rows; record excepted_endpoints 202 against 204; open: setup -0.3708 on 2 endpoints (read_address[6] through ECO buffers buf_1 at 142 fF and buf_2 at 202 fF) and _153_/Y 305.5 fF (276 fF before the reroute and its diodes); DRC pass; flat func slow core_clk -0.371 (same path); flat clock report core_clk skew 0.750 slow; scan shift and four-state pass
 top_eco_11,tsd_top,eae9177,ECO,,,,,,,8 clock nets at twice the width and spacing; antenna rounds 198 24 4 split a clock leaf net (clknet_5_28__leaf_clk_tap_433768) with a buffer; stopped before its final stage
+top_eco_12,tsd_top,03efc71,ECO,0.124,0.000,0.036,,0,,no buf_1 or buf_2 in the repairs (44 buffers; +0.124 after setup repair; 7 hold buffers); 7 long nets buffered; 8 clock nets at twice the spacing; 68 cells; antenna rounds 193 15 5 and 3 inputs split; those inputs (chain_in[140] [246] [441]) stayed open through four routes from the same guides; stopped before the stage's final check
