@@ -298,6 +298,10 @@ proc unroute_open_nets {} {
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_options [list -output_drc $build/reports/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-route_with_antennas $build/reports/5_3 $route_options $fill
+# a route that leaves pins open is written out for diagnosis before the stage fails
+if {[catch {route_with_antennas $build/reports/5_3 $route_options $fill} message]} {
+  write_db $build/reports/5_3_eco_failed.odb
+  error $message
+}
 
 write_db $build/5_3_eco.odb
