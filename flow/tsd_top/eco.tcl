@@ -103,11 +103,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 25 -cap_margin 20
 
-# A long net stays over 80% of its driver's capacitance limit after the
-# repair, because the repair splits wires by their placement estimate:
-# _033_ read 276 fF here against 300, 166 fF estimated, and 305 fF with
-# its diodes in top_signoff_13. Each such net gets a sg13g2_buf_8 halfway
-# between its driver and its loads.
+# A long net stays over 80% of its driver's capacitance limit, or over 60%
+# of the slew limit at a pin, after the repair, because the repair splits wires by
+# their placement estimate: _033_ read 276 fF here against 300, 166 fF
+# estimated, and 305 fF with its diodes in top_signoff_13, and track 9's
+# capture read chain came out of top_eco_13 at 2.58 ns against 2.51. Each
+# such net gets a sg13g2_buf_8 halfway between its driver and its loads.
 proc liberty_cap_limits {file} {
   set limits {}
   set cell ""
@@ -120,23 +121,39 @@ proc liberty_cap_limits {file} {
   close $channel
   return $limits
 }
-proc split_long_nets {limits fraction} {
+proc split_long_nets {limits fraction slew_fraction} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set report $::build/reports/5_3_long_nets.rpt
   set_max_capacitance [expr {0.3 * $fraction}] [current_design]
-  report_check_types -max_capacitance -violators -digits 4 > $report
+  set_max_transition [expr {2.5074 * $slew_fraction}] [current_design]
+  report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
   set_max_capacitance 1000 [current_design]
+  set_max_transition 1000 [current_design]
+
+  # drivers over the fraction of their own capacitance limit, and the
+  # drivers of pins over the fraction of the slew limit
+  set drivers {}
   set channel [open $report]
-  set split 0
   while {[gets $channel line] >= 0} {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name load]} continue
+    if {[regexp {^max capacitance} $line]} { set kind cap }
+    if {[regexp {^max slew} $line]} { set kind slew }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name value]} continue
     set pin [get_pins -quiet $name]
     if {![llength $pin]} continue
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    set key $cell/[get_property $pin lib_pin_name]
-    if {![dict exists $limits $key] || $load < $fraction * [dict get $limits $key]} continue
-    set net [get_nets -of_objects $pin]
-    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [[[[sta::sta_to_db_pin $driver] getInst] getMaster] isBlock]} continue
+    set key [get_property [get_cells -of_objects $driver] ref_name]/[get_property $driver lib_pin_name]
+    set limit [expr {[dict exists $limits $key] ? [dict get $limits $key] : 0.3}]
+    if {$kind eq "cap" && $value < $fraction * $limit} continue
+    dict set drivers [get_full_name $driver] [list $driver $net $kind $value]
+  }
+  close $channel
+
+  set split 0
+  dict for {name item} $drivers {
+    lassign $item pin net kind value
     set loads [get_pins -of_objects $net -filter "direction == input"]
     if {![llength $loads]} continue
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x0 y0
@@ -151,14 +168,12 @@ proc split_long_nets {limits fraction} {
     set y [expr {($y0 + $ys / [llength $loads]) / 2.0 / $dbu}]
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [list $x $y] \
       -buffer_name eco_split -net_name eco_split
-    puts [format "long net %s: %s drives %.1f fF of %.0f, buffered at (%.1f, %.1f) um" \
-      [get_full_name $net] $name [expr {$load * 1000}] [expr {[dict get $limits $key] * 1000}] $x $y]
+    puts [format "long net %s: %s at %s %.4f, buffered at (%.1f, %.1f) um" [get_full_name $net] $name $kind $value $x $y]
     incr split
   }
-  close $channel
   puts "ECO: $split long nets buffered"
 }
-split_long_nets [liberty_cap_limits $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] 0.8
+split_long_nets [liberty_cap_limits $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] 0.8 0.6
 
 repair_timing -setup -setup_margin 0.1 -sequence unbuffer,sizeup,swap,buffer -max_utilization 85
 unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
