@@ -13,8 +13,8 @@ gives what the integrator needs to place, power, clock and time the block.
 
 .. image:: images/tsd_top.png
 
-The picture shows the routed top of run ``top_eco_10`` (the release run,
-not signed off) as its north and south halves side by side (Metal5 and above hidden), drawn by
+The picture shows the routed top of run ``top_eco_13`` (signed off as
+``top_signoff_14`` with two slew pins open) as its north and south halves side by side (Metal5 and above hidden), drawn by
 ``scripts/top_picture.py`` (``make picture``).
 
 Figures below come from the layout of run ``top_route_18`` (commit ef24d94)
@@ -169,7 +169,7 @@ add.
 level       budget    worst rail        run
 ==========  ========  ================  =====================
 tsd_group   1%        0.245% (2.95 mV)  ``group_signoff_9``
-tsd_top     2%        0.181% (2.18 mV)  ``top_signoff_10``
+tsd_top     2%        0.181% (2.18 mV)  ``top_signoff_14``
 ==========  ========  ================  =====================
 
 Pins and layers

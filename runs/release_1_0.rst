@@ -270,3 +270,44 @@ The miss went into the pending list ahead of the sign-off, which ran with
 buffers every net over 60% of the slew limit after the repair as well (43
 nets on the input of top_eco_10, every capture read chain net over 1.5 ns
 among them); no route has been made with it.
+
+Sign-off of top_eco_13
+----------------------
+
+The views and the GDS followed, and the sign-off (top_signoff_14) read::
+
+  SIGNOFF OPEN tsd_top (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+Setup is +0.2243 ns and hold +0.0453 ns, the clock-pin slew 121.5 ps
+(143.9 ps in top_signoff_13), and DRC, LVS, routing, antenna, IR, power,
+mutants, coverage and gate-level simulation pass. The record check wrote
+the new figures to runs/signoff.csv. The only open item is the slew on
+track 9's capture read chain. Flat timing passes in both modes at both
+corners (core_clk +0.194 ns in function at the slow corner), the clock
+report reads core_clk skew 0.650 ns at the slow corner and 0.295 ns at the
+fast, and scan shift and the four-state reset pass. Excerpts are in
+runs/top_signoff_14_reports.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - layout
+     - setup (ns)
+     - clock slew (ps)
+     - open or failing
+   * - top_signoff_12
+     - top_eco_8
+     - -1.8815
+     - 181.1
+     - slack, electrical, clocks (stopped after 15 checks)
+   * - top_signoff_13
+     - top_eco_10
+     - -0.3708
+     - 143.9
+     - slack, electrical (a capacitance pin), record
+   * - top_signoff_14
+     - top_eco_13
+     - +0.2243
+     - 121.5
+     - electrical (two slew pins)

@@ -122,3 +122,4 @@ top_signoff_13,tsd_top,2e645d2,sign-off,-0.3708,,0.0485,,0,863590,layout top_eco
 top_eco_11,tsd_top,eae9177,ECO,,,,,,,8 clock nets at twice the width and spacing; antenna rounds 198 24 4 split a clock leaf net (clknet_5_28__leaf_clk_tap_433768) with a buffer; stopped before its final stage
 top_eco_12,tsd_top,03efc71,ECO,0.124,0.000,0.036,,0,,no buf_1 or buf_2 in the repairs (44 buffers; +0.124 after setup repair; 7 hold buffers); 7 long nets buffered; 8 clock nets at twice the spacing; 68 cells; antenna rounds 193 15 5 and 3 inputs split; those inputs (chain_in[140] [246] [441]) stayed open through four routes from the same guides; stopped before the stage's final check
 top_eco_13,tsd_top,c1c768f,ECO,0.223,0.000,0.04,,0,,14 threads in a clean clone; repairs as top_eco_12 (68 cells, 7 long nets, 8 clock nets at twice the spacing); antenna rounds 193 15 5 then 3 splits; the 3 split inputs open after the next route and taken out; the gate pins behind them open after two more routes and reached in the third; final report on the slow SPEF setup +0.223 hold +0.04 with 2 slew pins on track 9's capture read chain at 2.58 ns (limit 2.51)
+top_signoff_14,tsd_top,9e85d94,sign-off,0.2243,,0.0453,,0,863850,layout top_eco_13 (commit c1c768f); SIGNOFF OPEN: 29 pass, electrical open (2 slew pins at 2.578 ns on track 9's capture read chain, both modes); record renewed (--record); clock slew 121.5 ps; DRC LVS routing pass; flat timing func and shift at both corners pass (core_clk +0.194 slow); clock report core_clk skew 0.650 slow 0.295 fast; scan shift and four-state pass

@@ -12,13 +12,13 @@ core clock, in functional and scan shift modes.
 
 ![routed top](doc/images/tsd_top.png)
 
-The picture is the newest signed-off top, run `top_eco_10` of the release
-run (commit 2e645d2, 1,564.32 x 8,792.28 um, SIGNOFF FAIL in
-`top_signoff_13`: see Status), drawn as its north and south halves side by
-side by `scripts/top_picture.py`: the four partitions on the west, the 16
-skew banks on the east, the channels between the partitions and the
-corridor between partitions and banks. Report excerpts of that layout are
-in `runs/top_signoff_13_reports.txt`. The routed partition is in
+The picture is the top of run `top_eco_13` (commit c1c768f, 1,564.32 x
+8,792.28 um), signed off as `top_signoff_14` with two slew pins open (see
+Status), drawn as its north and south halves side by side by
+`scripts/top_picture.py`: the four partitions on the west, the 16 skew
+banks on the east, the channels between the partitions and the corridor
+between partitions and banks. Report excerpts are in
+`runs/top_signoff_14_reports.txt`. The routed partition is in
 `doc/images/tsd_group.png`.
 
 ## Targets and results
@@ -26,17 +26,19 @@ in `runs/top_signoff_13_reports.txt`. The routed partition is in
 Partition figures come from `group_signoff_15` (layout `group_route_19`,
 commit 2e645d2), the fifth invocation of the release run; every earlier
 invocation (`group_signoff_11` to `group_signoff_14`) and `group_signoff_10`
-gave the same figures. Top figures come from `top_signoff_13` (layout
-`top_eco_10`, commit 2e645d2), the top's last whole sign-off, with the
-project's own scripts on the same layouts and the sign-off's parasitics.
-The seed sweeps were made on commit 28ea783 with `scripts/restart_sweep.sh`.
+gave the same figures. Top figures come from `top_signoff_14` (layout
+`top_eco_13`, commit c1c768f, sign-off with `--record` at commit 9e85d94,
+which adds only the pending row of its slew miss), with the project's own
+scripts on the same layouts and the sign-off's parasitics. The seed sweeps
+were made on commit 28ea783 with `scripts/restart_sweep.sh`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | -0.3708 ns on 2 endpoints (function, the aligner's read address into two capture units); flat core_clk -0.371 ns on the same path |
-| hold, every corner, both modes | >= 0 ns | +0.011 ns | +0.0485 ns; flat +0.025 ns (group clocks and shift, fast corner) |
-| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.328 ns, 2.51 ns | clocks check passes (clock-pin slew 143.9 ps against 150); flat core_clk 0.750 ns at the slow corner (3.727 to 4.478 ns), 0.374 ns at the fast |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | +0.2243 ns; flat core_clk +0.194 ns |
+| hold, every corner, both modes | >= 0 ns | +0.011 ns | +0.0453 ns; flat +0.025 ns (group clocks and shift, fast corner) |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.328 ns, 2.51 ns | clocks check passes (clock-pin slew 121.5 ps against 150); flat core_clk 0.650 ns at the slow corner (3.792 to 4.442 ns), 0.295 ns at the fast |
 | static IR drop per rail | 1% partition, 2% top | 0.25% | 0.181% |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass | 2 pins at 2.578 ns against 2.507 (one net of track 9's capture read chain, both modes) |
 | restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: 38 and 54 miss (115.4%, 114.8%); workload seeds 1 to 80: 24 misses (106.6%) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean (DRC, LVS and routing pass) |
@@ -45,7 +47,7 @@ The seed sweeps were made on commit 28ea783 with `scripts/restart_sweep.sh`.
 | coverage, lines / branches | 90% | 99.6% / 99.1% | 99.8% / 98.9% |
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,939 um2 |
 | cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | size item passes; 31,180 synthesized |
-| scan shift and four-state reset | pass | pass | pass (layouts top_eco_10, group_route_19) |
+| scan shift and four-state reset | pass | pass | pass (layouts top_eco_13, group_route_19) |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane (first estimate 18,000; Parlance-TSD
@@ -64,22 +66,19 @@ partition is signed off: every invocation's sign-off reads SIGNOFF PASS
 with 29 checks (`group_signoff_11` to `group_signoff_15`), and so does
 `signoff run --release` on the partition (`group_release_1`).
 
-The top's ECO stage completed in the fifth invocation (`top_eco_10`), and
-its sign-off (`top_signoff_13`) read SIGNOFF FAIL with 25 checks passed:
-DRC, LVS, routing, clocks, antenna, IR, power, mutants, coverage and
-gate-level simulation among them. Open: setup -0.3708 ns on the aligner's
-read address, through a sg13g2_buf_1 and a sg13g2_buf_2 that the ECO's
-repair had sized on placement estimates and that drove 142 and 202 fF
-after the route; one capacitance pin (`_153_/Y`, 305.5 fF against 300, a
-768 um net with one load that the repair had left whole); and the record
-check (excepted endpoints 202 against the 204 recorded). The ECO now keeps
-the two smallest buffers out of its repairs, buffers each net left over
-80% of its capacitance limit, routes the slow clock nets at twice the
-spacing, and takes out a split buffer whose input the router leaves open
-(commits 8e5a991, 03efc71 and c1c768f). Its run `top_eco_12` showed that
-last case (three split inputs open through four routes) and was stopped;
-`top_eco_13`, at 14 threads in a clean clone of commit c1c768f, had not
-finished its sign-off when this was written.
+The top's last layout, `top_eco_13`, was built by `make -j2 signoff-top
+NUM_CORES=14 SIGNOFF_FLAGS=--record` in a clean clone of commit c1c768f,
+with a copy of the release run's build folder (every stage up to the route
+unchanged). Its sign-off, `top_signoff_14`, reads SIGNOFF OPEN: 29 checks passed, and electrical is open (on the pending list). Setup, hold,
+clocks, routing, LVS, antenna, IR, power, mutants, coverage and gate-level
+simulation pass, as do flat timing in both modes at both corners, the
+clock report, scan shift and the four-state reset. The one miss is a slew
+of 2.578 ns against 2.507 on two pins of one net of track 9's capture read
+chain, which the ECO's extraction had read at 1.62 ns before it routed
+every net again; it is on the pending list. The ECO at commit c65e426
+buffers every net over 60% of the slew limit after its repair (43 nets on
+that input), which no route has tried yet. The path from `top_signoff_13`
+(setup -0.3708 ns) to this run is in the run record "Release 1.0 run".
 
 The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
 control). Three changes followed, each for a reported miss: the join hold
@@ -107,8 +106,12 @@ Closed:
 - The partition: SIGNOFF PASS on its fixed outline, with per-corner
   parasitics for its views, each timing view written in a session of its
   own.
-- The top: routing, LVS and clock slew, open or failing in earlier
-  sign-offs, pass in `top_signoff_13`, and their pending rows are removed.
+- The top: setup (-0.3708 ns in `top_signoff_13`), the capacitance pin,
+  routing, LVS and clock slew, open or failing in earlier sign-offs, pass
+  in `top_signoff_14`, and so do flat timing and the clock report; their
+  pending rows are removed. The ECO keeps the two smallest buffers out of
+  its repairs, buffers long nets, routes the slow clock nets at twice the
+  spacing, and takes out an antenna split whose input stays open.
 - Top flow, from the causes found in `top_signoff_10` (run record "Top
   closure after top_signoff_10"): partitions and banks on the top's
   routing tracks, checked by `scripts/check_floorplan.tcl` (which fails on
@@ -131,10 +134,9 @@ Closed:
 
 Open (each with its figure in `signoff/pending` or in the Status above):
 
-- The top: setup, one capacitance pin and the record check of
-  `top_signoff_13`, and flat timing on its layout (core_clk -0.371 ns at the
-  slow corner on the same path), all on the ECO stage as it was at commit
-  2e645d2. The changed ECO (`top_eco_13`) has no sign-off yet.
+- The top: two slew pins of `top_signoff_14` (2.578 ns against 2.507 on
+  track 9's capture read chain); the ECO's slew rule of commit c65e426 is
+  not yet routed.
 - Release 1.0 (issue of the hand-off): the views, integration notes and
   restart figures have landed; a top that passes and `signoff run
   --release` on the top are still to be made.
