@@ -69,7 +69,7 @@ with 29 checks (`group_signoff_11` to `group_signoff_15`), and so does
 The top's last layout, `top_eco_13`, was built by `make -j2 signoff-top
 NUM_CORES=14 SIGNOFF_FLAGS=--record` in a clean clone of commit c1c768f,
 with a copy of the release run's build folder (every stage up to the route
-unchanged). Its sign-off, `top_signoff_14`, reads SIGNOFF OPEN: 29 checks passed, and electrical is open (on the pending list). Setup, hold,
+unchanged). Its sign-off, `top_signoff_14`, reads SIGNOFF OPEN: 29 checks passed, and electrical is open. Setup, hold,
 clocks, routing, LVS, antenna, IR, power, mutants, coverage and gate-level
 simulation pass, as do flat timing in both modes at both corners, the
 clock report, scan shift and the four-state reset. The one miss is a slew
