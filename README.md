@@ -129,8 +129,9 @@ Closed:
   stand-alone constraints for both levels; `make handoff-check` shows the
   stand-alone constraints give the project's slack on every port.
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
-  an empty HOME at commit abb3ac3 in 21 minutes, at low priority beside a
-  flow run.
+  an empty HOME at commit b1d3e26 in 22 minutes, beside the top's DRC; its
+  top mutants step, on the newest bench, left survivors 7, 21, 29, 98 and
+  103 of the same draw (94, 108 and 109 are killed).
 
 Open (each with its figure in `signoff/pending` or in the Status above):
 
@@ -162,8 +163,9 @@ Open (each with its figure in `signoff/pending` or in the Status above):
   of `top_signoff_13`, stuck at 1 in one state, passes every run with no
   reason found), `step_up` and `remaining` on some slots, the reset
   stage's first leaf, `first_span[7]`, and `latency_write_q` of writer 10
-  (`runs/mutant_survivors.rst`). The whole mutants check has not been run
-  on the bench with this round's tests.
+  (`runs/mutant_survivors.rst`). The top's whole sign-off
+  (`top_signoff_14`) ran on the bench of commit c1c768f, without the top
+  round's tests; CI's mutants step ran them.
 - The bench's default runs take 78 to 82 s together, over the 40 s that
   the sign-off asks for to keep gate simulation and mutants quick (a note,
   not a miss).
