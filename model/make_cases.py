@@ -649,6 +649,25 @@ def upward_drift():
           "recentrings fill states above the range that later carry the survivor path", lanes, 18, 0.03)
 
 
+def two_bit_slips():
+    """Slips of two bits up and then down on tracks held by slot 0, which the survivor path follows through the state between."""
+    lanes = []
+    for number in range(4):
+        track = Track(7, first_index=40, seed=221 + number)
+
+        # The state two bits up is held at 2P over the lowest metric only
+        # through the state between, and it must be that low to win at the
+        # mark after the slip. The slip down does the same on the other side.
+        slot = 4 + 3 * number
+        for step in range(2):
+            track.insert(2, slot, 10)
+            track.delete(4, slot, 10 + step)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=231 + number, keep_sign=True)
+        lanes.append(CaseTrack(track, soft, 1))
+    build("two_bit_slips", "group 2, a slip of two bits up and, two intervals later, one of two bits down, "
+          "inside the interval, on tracks held by slot 0", lanes, 20, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -661,3 +680,4 @@ if __name__ == "__main__":
     kept_mark()
     upward_drift()
     reopened_slot()
+    two_bit_slips()

@@ -2324,6 +2324,7 @@ module tsd_tb;
     play_case("upward_drift");
     play_case("reopened_slot");
     play_case("kept_mark", 1);
+    play_case("two_bit_slips", 2);
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
@@ -2452,7 +2453,7 @@ module tsd_tb;
       ;
     if ($value$plusargs("silent_intervals=%d", silent_intervals))
       ;
-    limit_ns = 500000.0 + (stall_intervals + silent_intervals) * 3200.0;
+    limit_ns = 600000.0 + (stall_intervals + silent_intervals) * 3200.0;
     if (test_name == "reset")
       scan_clock_on = 1;
     trace_commands = $test$plusargs("trace");
