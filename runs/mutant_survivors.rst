@@ -490,11 +490,34 @@ of commit 1552d51 all three passed all twelve runs.
        through groups 1 to 3.
    * - trellis ``kept[9]`` stuck at 1, state 3 of slot 0 of track 8
        (top 7)
-     - Not killed. The record above reasons about stuck at 0, and tried
-       stuck at 1 only on every instance at once, where ``test=slips``
-       fails. This draw is stuck at 1 on one state of one slot, and no
-       reason was worked out for it in this round.
-     - All twelve runs pass on the final bench.
+     - ``test=cases``, new case ``two_bit_slips`` replayed through group
+       2. The mutant adds 512 to the neighbour sum of state 3 whenever its
+       normalized metric is under 512, so states 2 and 4 never take its
+       path. With state 2 lowest, state 4 is then no longer held at 2P
+       over it and keeps the mark cost of its last mark. After a slip of
+       two bits up, the survivor path moves to state 4 only at the next
+       mark, and only if state 4 is that low, so the mutant checks that
+       mark at the old offset, misses it, cuts the last three codewords
+       before it at the old offset, and withdraws the track after a
+       second miss. In the case every track of group 2 is held by slot 0
+       and slips two bits up inside interval 42 and two bits down inside
+       interval 44. In the reference model with the same change, state 4
+       of track 0 stands at 563 where the original holds it at 64, the
+       lowest metric plus 2P.
+     - On the bench of commit 2b625cf, with the tool's plusargs, the
+       original passes the cases run (RESTART_LATENCY of group 2 reads 591
+       core cycles, the model gives 589) and the mutant fails it (``ERROR
+       case: track 0 released 06a993825baf (interval low bits 2 codeword
+       13 slip 1 confidence 0 parity error 1 data 93825baf), the model
+       gives 06a84e0a6ebf (interval 42 codeword 13 ...)``, then codewords
+       14 and 15 and codeword 0 of interval 45). On the bench of commit
+       302977a, before the case, the mutant passed the cases and slips
+       runs. The same form also fails the new case on state 3 of slot 0
+       of tracks 9, 10 and 11 and on states 1 and 2 of slot 0 of track 8,
+       and passes it on state 3 of slot 1 of track 8. The model with the
+       same change agrees on each, and gives no difference for states 0
+       and 4 of slot 0 or for any state of slot 1. The other eleven runs
+       were not repeated on the mutant.
    * - ``u_reset_stage0.stage`` never reset (top 21), trellis
        ``total[10]`` stuck at 0 as the saturation condition, state 2 of
        slot 0 of track 2 (top 29), ``first_span[7]`` stuck at 0 in the
@@ -522,3 +545,14 @@ Survivors 94, 108 and 109 are killed by the runs named. Survivors 7, 21,
 mutants check was not run, so no new draw was made on the new bench.
 Coverage, gate-level simulation and the long runs of
 ``scripts/bench_long.sh`` were not run.
+
+Survivor 7 was answered afterwards by the ``two_bit_slips`` case (commit
+2b625cf). The replay adds 25 us to the cases run (483 to 508 us) and the
+top's runs now simulate 1,945 us in all. The watchdog was raised from 500
+to 600 us. The earlier case files are written unchanged. With ``--only
+lock,design,bench`` on that commit, ``signoff`` passes the top's bench
+(20 of 20 items, with the note that the runs took 108 s in all) and the
+partition's (16 of 16, 98 s), and ends with SIGNOFF PARTIAL for both. The
+machine was shared with a layout run, so the wall time was not judged.
+Survivors 21, 29 and 98 remain. The whole mutants check was not run, so
+the tool has not drawn on the new bench.
