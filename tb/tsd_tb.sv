@@ -2158,7 +2158,11 @@ module tsd_tb;
     $display("%0.1f ns track 0 sends again", $realtime);
     end_silence(0, 0.0);
     wait_tracks(16'h00f1, 8 * interval_time(0), "track 0 after its silence");
-    wait_cycles(3 * 415);
+    // Track 0 confirms the interval of its first mark when it closes it. If
+    // group 1 closed that interval first, its reads have begun, so track 0
+    // joins at the next interval and its first word leaves about 3.1
+    // intervals after the silence ends. The check therefore waits four.
+    wait_cycles(4 * 415);
     for (int t = 0; t < 8; t++)
       if ((t == 0 || t >= 4) && ($realtime - track_time[t] > 2 * interval_time(t / 4) || track_abs[t] < tr_abs[t] - 5))
         fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
