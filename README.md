@@ -150,9 +150,6 @@ Open (each with its figure in `signoff/pending` or in the Status above):
   when both slots are busy (27 register-check misses). None is in the RTL
   (`runs/restart_sweep_2.rst`). Restart seeds 109 and 146 fail the bench's
   check of RESTART_LATENCY (83.1% and 99.9%, within the bound).
-- The silent run fails at seeds 5 and 6 on the design as it stands (track 0
-  is no longer released), ahead of any step added in this round; not
-  examined.
 - Review cases 16, 18 and 19 (reload order, backlog against the stall
   limit, a failed candidate's slot) are open with their proposed fixes.
 - Misframed words with confidence 1 to 3 and no slip flag under heavy
