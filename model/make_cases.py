@@ -668,6 +668,33 @@ def two_bit_slips():
           "inside the interval, on tracks held by slot 0", lanes, 20, 0.03)
 
 
+def saturation():
+    """An inverted mark while the lowest metric stands near 400, so the centre state's add must saturate."""
+    lanes = []
+    for number in range(4):
+        rng = np.random.default_rng(241 + number)
+        track = Track(6, first_index=70, seed=241 + number,
+                      data=lambda count, codeword: 0 if count == 2 and codeword <= 12 else int(rng.integers(0, 1 << 32)))
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=251 + number, keep_sign=True)
+
+        # Words 0 to 12 of interval 2 are zero with the parity bit inverted,
+        # all at magnitude 31, so every window there fails parity and the
+        # metrics rise together by about 400. The mark of interval 3 is then
+        # inverted at full magnitude and costs the centre state 744, which
+        # takes its sum past 1023.
+        for codeword in range(13):
+            for bit in range(SLOT_BITS):
+                position = track.locate(2, codeword + 1, bit)
+                one = track.cells[position][0] ^ (bit == 16)
+                soft[position] = -31 if one else 31
+        mark = track.locate(3, 0, 0)
+        for bit in range(24):
+            soft[mark + bit] = 31 if MARK_BITS[bit] else -31
+        lanes.append(CaseTrack(track, soft, 1 + 5 * number))
+    build("saturation", "group 0, an inverted mark at full magnitude while the lowest metric stands near 400, "
+          "on tracks held by slot 0", lanes, 21, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -681,3 +708,4 @@ if __name__ == "__main__":
     upward_drift()
     reopened_slot()
     two_bit_slips()
+    saturation()
