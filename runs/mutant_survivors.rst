@@ -518,13 +518,88 @@ of commit 1552d51 all three passed all twelve runs.
        same change agrees on each, and gives no difference for states 0
        and 4 of slot 0 or for any state of slot 1. The other eleven runs
        were not repeated on the mutant.
-   * - ``u_reset_stage0.stage`` never reset (top 21), trellis
-       ``total[10]`` stuck at 0 as the saturation condition, state 2 of
-       slot 0 of track 2 (top 29), ``first_span[7]`` stuck at 0 in the
-       follow rule of writer 10 (top 98), ``returned[39:36] ==
-       tag_codeword_5`` stuck at 1 (top 103)
-     - The mutations named match the entries above, in form and in
-       instance or in a set of instances that contains it.
+   * - trellis ``total[10]`` stuck at 0 as the saturation condition,
+       state 2 of slot 0 of track 2 (top 29)
+     - ``test=cases``, new case ``saturation``. State 2 is the centre
+       state, so it holds the lowest metric while the track keeps its
+       offset, and the add passes 1023 only at a mark that costs it more
+       than 1023 less that metric. The earlier entry took only the
+       sidelobes of a true mark into account. An inverted mark at full
+       magnitude costs the centre state 744, so a lowest metric over 280
+       is enough. In the case every track of group 0 is held by slot 0.
+       Words 0 to 12 of interval 72 are zero with the parity bit inverted,
+       at magnitude 31, so every window fails parity and the metrics rise
+       together to about 400. The mark of interval 73 is then inverted.
+       The design saturates state 2 at 1023 and takes a neighbour's path
+       through the mark, so the last three words of interval 72 are cut at
+       the neighbour's offset and interval 73 closes suspect. The mutant
+       wraps the sum to a small value and keeps the centre, so those words
+       are cut at the true offset and interval 73 closes clean. The
+       reference model with the same change gives 19 different words on
+       tracks 0 to 2 and 17 on track 3.
+     - On the bench of commit eae4db6, with the tool's plusargs, the
+       original passes the cases run (RESTART_LATENCY of group 0 reads 600
+       core cycles for the new case, the model gives 595) and the mutant
+       fails it with 19 errors, the first ``ERROR case: track 2 released
+       1688f651cdbe (interval low bits 0 codeword 13 slip 1 confidence 0
+       parity error 0 data f651cdbe), the model gives 1688eca39b7d
+       (interval 72 codeword 13 ...)``, then every word of interval 73
+       released with confidence 3 where the model gives slip 1 and
+       confidence 0. The same form in state 2 of slot 0 of track 0 fails
+       with 19 errors and of track 3 with 17, as the model gives. The
+       other eleven runs were not repeated on the mutant.
+   * - ``first_span[7]`` stuck at 0 in the follow rule of writer 10 (top
+       98)
+     - Not killed. The mutant also applies the follow rule to a close
+       that lies 1 to 128 intervals behind the first confirmed interval,
+       and moves that interval to the close minus 13. A confirmed writer
+       sees the closes of one candidate in index order, and the first word
+       of any new candidate (close status 00) withdraws the track, so such
+       a close needs that word lost at a full FIFO (``core_clk`` stopped
+       while the lane reopens) and a new candidate on an index behind the
+       old one, for example a lane that held a false grid ahead of the
+       true one. The changed interval is read only by the join of a
+       confirmed track that has not joined and by the load with no active
+       track. An active track whose rows fall behind is dropped by the
+       skew or stall rule and confirmed again at its next close, which
+       rewrites the interval in both designs. A test therefore needs
+       track 10 confirmed, out of the release order and ahead of the read
+       position across the lost withdrawal, and then a join or a load that
+       reads the interval. As a case this needs a ``core_clk`` hold in the
+       case files, the FIFO loss in the model's arrivals, and a start
+       check that allows a track to start at a first confirmed interval
+       that a later candidate rewrote. It was not written in this round.
+     - On the bench of commit eae4db6 the mutant passes all twelve runs.
+       A probe in every writer counted the closes of a confirmed track
+       behind its first confirmed interval and found none in the twelve
+       runs, against 14 withdrawals taken (13 in the cases run, 1 in the
+       silent run).
+   * - ``u_reset_stage0.stage`` never reset (top 21)
+     - Equivalent at the ports. With ``rst_n`` low, the core reset, the
+       sequencers, the aligner, the configuration unit, the output buffer
+       and the quarter-point registers are held by the synchronized core
+       reset from the fall of ``rst_n`` until two ``core_clk`` edges after
+       its rise, and ``writer_rst_n`` of group 0 falls at once with
+       ``running``. The leaf of group 0 (``group_rst_n[0]``) then only
+       asserts at the first ``core_clk`` edge after the fall, when the
+       stage samples the stage before it low, and releases in the same
+       cycle as the original. The registers that it alone resets (the
+       suspect bits of writers 0 to 3, the read capture of tracks 0 to 3
+       and the core-side lock synchronizer of group 0) change at most at
+       that one edge and are cleared after it. They feed only registers
+       that the core reset holds, and the bank and FIFO of each track are
+       not written or read while ``running`` is low. The capture register
+       that has no reset is loaded at every edge where its valid bit is
+       set, so an old value never leaves. No port reads these registers
+       directly. In shift the stage is bypassed.
+     - On the bench of commit eae4db6 the mutant passes ``test=reset``
+       and ``test=scan``, and a scratch monitor of ``out_valid``,
+       ``out_data``, ``cmd_ready`` and ``scan_out`` gave the same 4,527
+       changes in the reset run and 737 in the scan run, at the same
+       times, on the original and on the mutant. The tool's run had
+       already passed all twelve runs.
+   * - ``returned[39:36] == tag_codeword_5`` stuck at 1 (top 103)
+     - The mutation named matches the entry above, in form and instance.
      - not run in this round
 
 With the final bench the original passes all twelve runs. The top's runs
@@ -556,3 +631,21 @@ partition's (16 of 16, 98 s), and ends with SIGNOFF PARTIAL for both. The
 machine was shared with a layout run, so the wall time was not judged.
 Survivors 21, 29 and 98 remain. The whole mutants check was not run, so
 the tool has not drawn on the new bench.
+
+Survivor 29 was then answered by the ``saturation`` case (commit
+eae4db6), replayed through group 0. The replay adds 21 us to the cases run
+(508 to 529 us), and the top's runs now simulate 1,966 us in all, within
+the cases run's watchdog of 600 us. The earlier case files are written
+unchanged. Survivor 21 is equivalent by the reason in its row, which the
+port monitor supports but does not prove. Survivor 98 remains, with the
+test that it needs described in its row. Each mutation was applied by
+hand to a scratch copy of the RTL, selected by a plusarg and the
+instance's path, and built with the sign-off's bench build command with
+only the paths changed. With ``--only lock,design,bench`` on commit
+eae4db6, ``signoff`` passes the top's bench (20 of 20 items, with the
+note that the runs took 104 s in all) and the partition's (16 of 16,
+103 s), and ends with SIGNOFF PARTIAL for both. The machine was shared
+with a layout run, so the wall time was not judged. The whole mutants
+check was not run, so the tool has not drawn on the new bench.
+Coverage, gate-level simulation and the long runs of
+``scripts/bench_long.sh`` were not run.
