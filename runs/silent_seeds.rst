@@ -70,8 +70,9 @@ with the same error, and mutant survivor 94 still fails at the default
 seed and seeds 2 to 6 on its restart figure. Coverage, the mutants check
 and the long scripts were not run on this change.
 
-The probes also showed track 0 back in the active set for two cycles
+The probes also showed track 0 back in the active set for three cycles
 right after the stall withdrawal (45156.9 to 45179.4 ns), on a join bit
-registered three cycles earlier, and writer 0 leaving a second time. No
-read was issued and only one skew drop was counted, so nothing was lost
-in this run. It was not examined further and is listed as open.
+registered before writer 0 had seen the drop, and writer 0 leaving a second
+time. No read was issued and only one skew drop was counted in this run.
+The cause and the cases where it is seen at the ports are in the run record
+Stall withdrawal re-entry.

@@ -20,6 +20,8 @@ runs=(
   "+test=workload +seed=24"
   "+test=backpressure +stall_intervals=140"
   "+test=skew +silent_intervals=270"
+  "+test=silent_pair"
+  "+test=held_group"
 )
 
 run_one() {

@@ -2170,6 +2170,93 @@ module tsd_tb;
     flushed_restart(1);
   endtask
 
+  // Tracks 0 and 1 are the only active tracks when both go silent with lock
+  // high, and group 1 then comes up. The stall rule drops track 0 and then
+  // track 1, so SKEW_COUNT must read 2 once group 1 is released. Both drops
+  // come at codeword 0 before its first read, while the dropped track's join
+  // bit, registered before its writer has seen the drop, is still high.
+  task automatic test_silent_pair();
+    logic [31:0] value;
+    init_tracks(300, 60);
+    start_run();
+    for (int t = 2; t < 4; t++)
+      silent[t] = 1;
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    lock_rise(0);
+    wait_tracks(16'h0003, 6 * interval_time(0), "tracks 0 and 1 alone");
+    wait_cycles(2 * 415);
+    bank_age_check = 1;
+    reg_check(REG_SKEW_COUNT, 0, 32'hffff);
+
+    $display("%0.1f ns tracks 0 and 1 go silent with lock high, group 1 comes up", $realtime);
+    for (int t = 0; t < 2; t++) begin
+      silent[t] = 1;
+      track_excuse[t] = 1;
+    end
+    wait_cycles(415);
+    lock_rise(1);
+    wait_tracks(16'h00f0, 16 * interval_time(1), "group 1 beside the silent tracks");
+    reg_read(REG_SKEW_COUNT, value);
+    $display("%0.1f ns SKEW_COUNT %0d with tracks 0 and 1 withdrawn", $realtime, value[15:0]);
+    if (value[15:0] != 2)
+      fail($sformatf("SKEW_COUNT reads %0d after the stall rule dropped tracks 0 and 1, expected 2", value[15:0]));
+    check_status(4'b1100, 4'b0011, 16'h00f0);
+
+    $display("%0.1f ns tracks 0 and 1 send again", $realtime);
+    end_silence(0, 0.0);
+    silent_until[1] = $realtime;
+    silent[1] = 0;
+    wait_tracks(16'h00f3, 8 * interval_time(0), "tracks 0 and 1 after their silence");
+    wait_cycles(4 * 415);
+    for (int t = 0; t < 8; t++)
+      if ((t < 2 || t >= 4) && ($realtime - track_time[t] > 2 * interval_time(t / 4) || track_abs[t] < tr_abs[t] - 5))
+        fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
+    reg_check(REG_SKEW_COUNT, 2, 32'hffff);
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+    reg_check(REG_LOST_COUNT, 0, 32'hffff);
+  endtask
+
+  // Group 0 stops for about eight intervals while its lock stays high, so the
+  // stall rule drops its tracks in turn at codeword 0 of the interval that
+  // group 0 has not closed. The tracks of group 0 share one phase, and
+  // +hold_bits places their close of that interval against the drops (4385
+  // to 4390 close it within the four cycles after the first drop at the
+  // default seed). A dropped track rejoins only at codeword 0 after its next
+  // close, so every interval of group 0 released after the stop must leave
+  // whole.
+  task automatic test_held_group();
+    logic [31:0] value;
+    int hold_bits;
+    longint first;
+    init_tracks(300, 0);
+    start_run();
+    bring_up();
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+    wait_cycles(2 * 415);
+    check_counters_zero();
+    hold_bits = 4388;
+    if ($value$plusargs("hold_bits=%d", hold_bits))
+      ;
+    first = tr_abs[0];
+    $display("%0.1f ns group 0 stops for %0d bits with lock high", $realtime, hold_bits);
+    drops_allowed = 1;
+    for (int t = 0; t < 4; t++)
+      track_excuse[t] = 1;
+    hold_group(0, hold_bits);
+    wait_cycles(6 * 415);
+    reg_read(REG_SKEW_COUNT, value);
+    $display("%0.1f ns SKEW_COUNT %0d after the stop", $realtime, value[15:0]);
+    for (int t = 0; t < 4; t++)
+      for (longint a = first; a < track_abs[t]; a++)
+        if (hist_abs[t][hindex(a)] == a && hist_out[t][hindex(a)] != 16'h0000 && hist_out[t][hindex(a)] != 16'hffff)
+          fail($sformatf("track %0d interval %0d left in part, codewords %04h", t, a, hist_out[t][hindex(a)]));
+    for (int t = 0; t < 16; t++)
+      if ($realtime - track_time[t] > 2 * interval_time(t / 4))
+        fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
+    reg_check(REG_LOST_COUNT, 0, 32'hffff);
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+  endtask
+
   // Capture mode: scan_mode high and scan_en low put every domain on
   // scan_clk, so the bench runs on scan_clk too. The functional clocks keep
   // their own periods, so a domain left on one of them loses words. Group
@@ -2484,6 +2571,8 @@ module tsd_tb;
       "restart": test_restart();
       "allstop": test_allstop();
       "silent": test_silent();
+      "silent_pair": test_silent_pair();
+      "held_group": test_held_group();
       "scan": test_scan();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));
