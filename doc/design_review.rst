@@ -7,7 +7,7 @@ working concrete cases through it. A second reading of the plan added cases
 S1 to S5, two readings of the changed join rule added cases 12 to 14, and
 a reading of the rules changed after the freeze (the hold buffer and the
 stall rule), with only the requirements and the specification in hand,
-added cases 16 to 19. Its findings on the hold buffer, which was not taken
+added cases 16 to 19. A probe of the silent run added case 20. Its findings on the hold buffer, which was not taken
 (Change control), are in the run record of the restart sweep after the
 freeze. Each finding below has the failing case, its severity, the fix
 that the specification now carries, and the test or run that covers it.
@@ -314,3 +314,19 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - minor
      - Open. Such a candidate could leave its slot at that bit.
      - None yet.
+   * - 20
+     - A track dropped by the skew or stall rule at codeword 0, before the
+       interval's first read, passes the join rule again for three cycles,
+       because its join and live bits still show its confirmation until
+       its writer has left. With another active track and no ahead bit it
+       is dropped and counted in every one of those cycles (SKEW_COUNT 5
+       for two tracks). If it closes the interval in that window, its
+       codeword 0 is released after the drop and the rest of the interval
+       never leaves.
+     - moderate
+     - A dropped bit per track in the aligner, set by the drop and cleared
+       when the track's confirmation falls, keeps the track out of the join
+       rule (Aligner, release order).
+     - ``test=silent_pair`` (SKEW_COUNT must read 2 after the stall rule
+       drops tracks 0 and 1) and ``test=held_group`` (no interval of a
+       dropped track leaves in part), both outside the default list.

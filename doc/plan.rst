@@ -468,7 +468,10 @@ Rules, in order of precedence:
   with the new interval index is queued ahead of the next codeword.
 - A track whose group leaves the release order (lock fall, reset or
   withdrawal) is removed at once. A dropped track rejoins like a restarted
-  one.
+  one. Its confirmation reaches the aligner four cycles after the drop, so
+  the aligner keeps a dropped bit for it, set by the drop and cleared when
+  its confirmation falls, and the join rule passes no track whose dropped
+  bit is set.
 
 The stall rule withdraws an active track that has stopped closing
 intervals with its lock high, for example the only active track of the

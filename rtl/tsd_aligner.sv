@@ -72,6 +72,7 @@ module tsd_aligner (
   logic [7:0]  events_pending;
   logic [7:0]  event_interval;
   logic [15:0] kept;
+  logic [15:0] dropped;
   logic [15:0] running;
 
   // issue and return pipeline
@@ -201,7 +202,7 @@ module tsd_aligner (
   assign hold_now = |(ahead_now_q & active_live);
   assign hold_next = |(ahead_next_q & active_live);
 
-  assign joiners = (join_window && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live) : 16'd0;
+  assign joiners = (join_window && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live & ~dropped) : 16'd0;
   assign members = active_live | joiners;
   assign candidates = members & ~bad_sel & ~done;
   // lowest candidate by a prefix or in four levels, not a ripple
@@ -288,6 +289,7 @@ module tsd_aligner (
       events_pending <= '0;
       event_interval <= '0;
       kept <= '0;
+      dropped <= '0;
       skew_event <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
@@ -304,6 +306,7 @@ module tsd_aligner (
 
       // release order
       active <= members & ~(skew_drop ? cursor : 16'd0);
+      dropped <= (dropped | (skew_drop ? cursor : 16'd0)) & live;
 
       if (load_start) begin
         load_step <= 2'd1;
