@@ -324,9 +324,15 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        codeword 0 is released after the drop and the rest of the interval
        never leaves.
      - moderate
-     - A dropped bit per track in the aligner, set by the drop and cleared
-       when the track's confirmation falls, keeps the track out of the join
-       rule (Aligner, release order).
+     - The aligner sends each drop to the track's writer, which clears the
+       confirmation as when the track leaves the release order, also for a
+       track dropped in the cycle it joins. A dropped bit per track in the
+       aligner, set by the drop and cleared once the registered
+       confirmation or the group's running state is low, keeps the track
+       out of the join rule and the load with no active track (Aligner,
+       rules). A first version without the drop to the writer shut out a
+       track dropped in the cycle it joins for good, since its writer never
+       left.
      - ``test=silent_pair`` (SKEW_COUNT must read 2 after the stall rule
        drops tracks 0 and 1) and ``test=held_group`` (no interval of a
        dropped track leaves in part), both outside the default list.

@@ -461,6 +461,12 @@ Rules, in order of precedence:
   and the track at the cursor is not ready, the cursor's track is dropped
   from the release order as under the skew rule and a skew overflow is
   counted.
+- A track dropped by the skew or stall rule, whether active or joining in
+  that cycle, loses its confirmation, and the aligner sees the loss four
+  cycles after the drop. Until then a dropped bit, set by the drop and
+  cleared once the registered confirmation or the group's running state is
+  low, keeps the track out of the join rule and out of the load with no
+  active track.
 - Backpressure: when some active track's far bit is set and the track at
   the cursor is ready but no credit is free, the read position advances to
   codeword 0 of the next interval for every active track. The skipped
@@ -468,10 +474,7 @@ Rules, in order of precedence:
   with the new interval index is queued ahead of the next codeword.
 - A track whose group leaves the release order (lock fall, reset or
   withdrawal) is removed at once. A dropped track rejoins like a restarted
-  one. Its confirmation reaches the aligner four cycles after the drop, so
-  the aligner keeps a dropped bit for it, set by the drop and cleared when
-  its confirmation falls, and the join rule passes no track whose dropped
-  bit is set.
+  one.
 
 The stall rule withdraws an active track that has stopped closing
 intervals with its lock high, for example the only active track of the

@@ -21,6 +21,7 @@ module tsd_aligner (
 
   output logic [7:0]  read_interval,
   output logic [15:0] active,
+  output logic [15:0] drop_select,
   output logic        reading,
   output logic        read_moved,
   output logic [15:0] read_select,
@@ -73,6 +74,7 @@ module tsd_aligner (
   logic [7:0]  event_interval;
   logic [15:0] kept;
   logic [15:0] dropped;
+  logic [15:0] loadable;
   logic [15:0] running;
 
   // issue and return pipeline
@@ -228,7 +230,8 @@ module tsd_aligner (
   assign cursor_track[3] = |(cursor & 16'hff00);
 
   // no active track: fetch the lowest confirmed track's first interval
-  assign lowest_confirmed = live & (~live + 16'd1);
+  assign loadable = live & ~dropped;
+  assign lowest_confirmed = loadable & (~loadable + 16'd1);
 
   always_comb begin
     lowest_confirmed_track = 4'd0;
@@ -248,7 +251,7 @@ module tsd_aligner (
       reading <= ~idle_load;
     end
   end
-  assign load_start = idle_load & (live != 16'd0) & (load_step == 2'd0) & (events_pending == 8'd0) & ~overflow_event;
+  assign load_start = idle_load & (loadable != 16'd0) & (load_step == 2'd0) & (events_pending == 8'd0) & ~overflow_event;
   assign load_now = (load_step == 2'd3);
 
   // release decisions
@@ -290,6 +293,7 @@ module tsd_aligner (
       event_interval <= '0;
       kept <= '0;
       dropped <= '0;
+      drop_select <= '0;
       skew_event <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
@@ -306,6 +310,10 @@ module tsd_aligner (
 
       // release order
       active <= members & ~(skew_drop ? cursor : 16'd0);
+      // A dropped track's writer clears its confirmation, which arrives here
+      // four cycles later. Until then its join bit is stale, so the track is
+      // kept out of the join rule and the load.
+      drop_select <= skew_drop ? cursor : 16'd0;
       dropped <= (dropped | (skew_drop ? cursor : 16'd0)) & live;
 
       if (load_start) begin

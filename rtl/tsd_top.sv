@@ -78,6 +78,7 @@ module tsd_top (
   logic [3:0]  first_select_track;
   logic [7:0]  read_interval;
   logic [15:0] active;
+  logic [15:0] drop_select;
   logic [15:0] read_select;
   logic [7:0]  read_address;
 
@@ -275,6 +276,7 @@ module tsd_top (
       .cw_ready           (cw_ready[track]),
       .read_interval      (read_interval),
       .active             (active[track]),
+      .dropped            (drop_select[track]),
       .reading            (reading),
       .read_moved         (read_moved),
       .read_select        (read_select[track]),
@@ -499,6 +501,7 @@ module tsd_top (
     .first_interval     (first_interval),
     .read_interval      (read_interval),
     .active             (active),
+    .drop_select        (drop_select),
     .reading            (reading),
     .read_moved         (read_moved),
     .read_select        (read_select),
