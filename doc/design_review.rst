@@ -330,9 +330,11 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        aligner, set by the drop and cleared once the registered
        confirmation or the group's running state is low, keeps the track
        out of the join rule and the load with no active track (Aligner,
-       rules). A first version without the drop to the writer shut out a
-       track dropped in the cycle it joins for good, since its writer never
-       left.
+       rules). No track joins while no track is active, because a join at
+       the old read position in the cycle the load starts let the load move
+       the read position under the joined track. A first version without
+       the drop to the writer shut out a track dropped in the cycle it
+       joins for good, since its writer never left.
      - ``test=silent_pair`` (SKEW_COUNT must read 2 after the stall rule
        drops tracks 0 and 1) and ``test=held_group`` (no interval of a
        dropped track leaves in part), both outside the default list.

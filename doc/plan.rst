@@ -451,9 +451,11 @@ Rules, in order of precedence:
   ``ri`` within 6 intervals, and the leading track, at most 6 ahead of
   ``ri``, needs more than 7 to set its far bit, so a track never joins only
   to be dropped for skew. A track that has closed ``ri`` joins whatever the
-  lead of the others, because it cannot hold the read position. A track
-  dropped for skew or lagging further
-  stays out until it has caught up, or loses its confirmation as above.
+  lead of the others, because it cannot hold the read position. A
+  confirmed track that has not joined and lags further stays out until it
+  has caught up, or loses its confirmation as above. A track dropped by
+  the skew or stall rule rejoins as described below. No track joins while
+  no track is active, since the load then takes precedence.
 - Skew: when some active track's far bit is set and the track at the cursor
   is not ready, the cursor's track is dropped from the release order and a
   skew overflow is counted.
@@ -461,12 +463,6 @@ Rules, in order of precedence:
   and the track at the cursor is not ready, the cursor's track is dropped
   from the release order as under the skew rule and a skew overflow is
   counted.
-- A track dropped by the skew or stall rule, whether active or joining in
-  that cycle, loses its confirmation, and the aligner sees the loss four
-  cycles after the drop. Until then a dropped bit, set by the drop and
-  cleared once the registered confirmation or the group's running state is
-  low, keeps the track out of the join rule and out of the load with no
-  active track.
 - Backpressure: when some active track's far bit is set and the track at
   the cursor is ready but no credit is free, the read position advances to
   codeword 0 of the next interval for every active track. The skipped
@@ -475,6 +471,13 @@ Rules, in order of precedence:
 - A track whose group leaves the release order (lock fall, reset or
   withdrawal) is removed at once. A dropped track rejoins like a restarted
   one.
+
+A track dropped by the skew or stall rule, whether active or joining in
+that cycle, loses its confirmation, and the aligner sees the loss four
+cycles after the drop. Until then a dropped bit, set by the drop and
+cleared once the registered confirmation or the group's running state is
+low, keeps the track out of the join rule and out of the load with no
+active track.
 
 The stall rule withdraws an active track that has stopped closing
 intervals with its lock high, for example the only active track of the
@@ -625,6 +628,13 @@ registers.
   word. A load waits until no discard event waits or is in flight, so a
   reload event is always at the head of the queue and leaves before the
   discards that follow it. Reads are held for one cycle after each discard.
+- The aligner registers each skew or stall drop to the track's writer
+  (``release_drop``), which leaves two cycles after the drop as on a fall
+  of its active bit, also for a track dropped in the cycle it joins. A
+  close that the writer takes in those two cycles does not confirm the
+  track, and the one taken in the leave cycle keeps its row bits with no
+  confirmation. The track is then confirmed by the first close after the
+  leave, which sets its first confirmed interval past those rows.
 - A withdrawal also clears the writer's row bits. Writer state is cleared by
   the sequencer's running state (``rst_n`` in shift) ANDed with the core
   reset leaf of its group.
@@ -975,6 +985,16 @@ after the withdrawal moved the read position several intervals with no
 event word, against the interface manual's promise of the full interval
 index wherever the stream is not continuous (review case 17). It adds
 registers only, off the decision paths.
+
+The change for review case 20 (branch aligner-dropped) keeps a track that
+the skew or stall rule drops out of the join rule and the load until its
+confirmation has fallen, sends each drop to the track's writer, and lets no
+track join while no track is active. Its reason is the run record "Stall
+withdrawal re-entry", where ``test=silent_pair`` read SKEW_COUNT 5 for two
+drops and ``test=held_group`` released codeword 0 of an interval after its
+track's drop. It adds an input to the aligner's join condition, on the
+decision path that missed setup at the freeze, so the top is run again
+from synthesis.
 
 A change for review case 11 was tried and not taken (run record "Restart
 sweep after the freeze"). At commit 54a61d5 ``test=restart`` missed the

@@ -21,7 +21,7 @@ module tsd_bank_writer #(
 
   input  logic [7:0]  read_interval,
   input  logic        active,
-  input  logic        dropped,
+  input  logic        release_drop,
   input  logic        reading,
   input  logic        read_moved,
   input  logic        read_select,
@@ -55,7 +55,7 @@ module tsd_bank_writer #(
   logic [7:0]  local_interval;
   logic        local_active;
   logic        local_active_q;
-  logic        local_dropped;
+  logic        local_release_drop;
   logic        local_reading;
   logic        local_moved;
   logic [3:0]  stall_count;
@@ -125,14 +125,14 @@ module tsd_bank_writer #(
       local_interval <= '0;
       local_active <= 1'b0;
       local_active_q <= 1'b0;
-      local_dropped <= 1'b0;
+      local_release_drop <= 1'b0;
       local_reading <= 1'b0;
       local_moved <= 1'b0;
     end else begin
       local_interval <= read_interval;
       local_active <= active;
       local_active_q <= local_active;
-      local_dropped <= dropped;
+      local_release_drop <= release_drop;
       local_reading <= reading;
       local_moved <= read_moved;
     end
@@ -198,7 +198,7 @@ module tsd_bank_writer #(
   // A track dropped from the release order is confirmed again by its next
   // close. One dropped in the cycle it joins was never active, so the drop
   // itself counts as leaving too.
-  assign leaves = (local_active_q & ~local_active) | local_dropped;
+  assign leaves = (local_active_q & ~local_active) | local_release_drop;
 
   // the first confirmed interval follows the oldest row still held
   assign first_span = closing_interval - first_confirmed;

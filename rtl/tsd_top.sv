@@ -276,7 +276,7 @@ module tsd_top (
       .cw_ready           (cw_ready[track]),
       .read_interval      (read_interval),
       .active             (active[track]),
-      .dropped            (drop_select[track]),
+      .release_drop       (drop_select[track]),
       .reading            (reading),
       .read_moved         (read_moved),
       .read_select        (read_select[track]),
