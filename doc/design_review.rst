@@ -4,13 +4,14 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added cases
-S1 to S5, two readings of the changed join rule added cases 12 to 14, and
-a reading of the rules changed after the freeze (the hold buffer and the
+S1 to S5, two readings of the changed join rule added cases 12 to 14, and a
+reading of the rules changed after the freeze (the hold buffer and the
 stall rule), with only the requirements and the specification in hand,
-added cases 16 to 19. A probe of the silent run added case 20. Its findings on the hold buffer, which was not taken
+added cases 16 to 19. Its findings on the hold buffer, which was not taken
 (Change control), are in the run record of the restart sweep after the
-freeze. Each finding below has the failing case, its severity, the fix
-that the specification now carries, and the test or run that covers it.
+freeze. A probe of the silent run added case 20. Each finding below has the
+failing case, its severity, the fix that the specification now carries, and
+the test or run that covers it.
 Bench runs are named by their plusargs (for example ``test=workload``).
 
 .. list-table::
@@ -327,6 +328,10 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - A dropped bit per track in the aligner, set by the drop and cleared
        when the track's confirmation falls, keeps the track out of the join
        rule (Aligner, release order).
-     - ``test=silent_pair`` (SKEW_COUNT must read 2 after the stall rule
-       drops tracks 0 and 1) and ``test=held_group`` (no interval of a
-       dropped track leaves in part), both outside the default list.
+     - The last step of ``test=silent``, in which the stall rule drops
+       every active track while group 2 comes up and SKEW_COUNT must rise
+       by one for each. ``test=silent_pair`` (SKEW_COUNT must read 2 after
+       the stall rule drops tracks 0 and 1) and ``test=held_group`` (no
+       interval of a dropped track leaves in part) run outside the default
+       list. ``test=held_group`` stays there because the window of
+       ``+hold_bits`` that reaches the case depends on the seed's timing.

@@ -21,6 +21,8 @@ runs=(
   "+test=backpressure +stall_intervals=140"
   "+test=skew +silent_intervals=270"
   "+test=silent_pair"
+  # held_group reaches its case only in a window of hold_bits set by the
+  # seed's timing, so it cannot join the default list
   "+test=held_group"
 )
 

@@ -2168,6 +2168,41 @@ module tsd_tb;
         fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
 
     flushed_restart(1);
+    silent_active_tracks();
+  endtask
+
+  // Tracks 0 and 4 to 7 go silent with lock high, and group 2 comes up an
+  // interval later, so its first confirmed interval lies past the read
+  // position and it cannot join. The stall rule then drops every active
+  // track at codeword 0, all but the last while another active track is
+  // left and none is ahead. A dropped track must stay out of the join rule
+  // until its confirmation falls, so each drop counts once. Track 7 is not
+  // always back in the release order after its flushed restart, so the
+  // expected count follows STATUS.
+  task automatic silent_active_tracks();
+    logic [31:0] earlier;
+    logic [31:0] value;
+    logic [15:0] waiting;
+    $display("%0.1f ns tracks 0 and 4 to 7 go silent with lock high", $realtime);
+    for (int t = 0; t < 8; t++)
+      if (t == 0 || t >= 4) begin
+        silent[t] = 1;
+        track_excuse[t] = 1;
+      end
+    wait_cycles(415);
+    reg_read(REG_STATUS, value);
+    waiting = value[23:8];
+    reg_read(REG_SKEW_COUNT, earlier);
+    $display("%0.1f ns active tracks %04h wait on their silence, group 2 comes up", $realtime, waiting);
+    if ($countones(waiting) < 2 || (waiting & 16'hff0e) != 16'h0000)
+      fail($sformatf("active tracks %04h before the stall drops, expected two or more of tracks 0 and 4 to 7", waiting));
+    lock_rise(2);
+    wait_tracks(16'h0f00, 16 * interval_time(2), "group 2 beside the silent tracks");
+    reg_read(REG_SKEW_COUNT, value);
+    $display("%0.1f ns SKEW_COUNT %0d with tracks %04h withdrawn, %0d before", $realtime, value[15:0], waiting, earlier[15:0]);
+    if (value[15:0] - earlier[15:0] != 16'($countones(waiting)))
+      fail($sformatf("SKEW_COUNT rose by %0d after the stall rule dropped tracks %04h", value[15:0] - earlier[15:0], waiting));
+    check_status(4'b1000, 4'b0111, 16'h0f00);
   endtask
 
   // Tracks 0 and 1 are the only active tracks when both go silent with lock

@@ -96,9 +96,9 @@ Closed:
   and the restart sequence with per-group restart figures, streams, power,
   pin sides, scan chains and views).
 - Reference model of the lane and the aligner; a testbench of twelve runs,
-  among them the silent-track run of review case 14, a FIFO filled in the
-  skew run and the interval index wrap in the backpressure run. Every
-  default run passes at both levels at their default seeds.
+  among them the silent-track run of review cases 14 and 20, a FIFO filled
+  in the skew run and the interval index wrap in the backpressure run.
+  Every default run passes at both levels at their default seeds.
 - Review case 14: the aligner withdraws a track that holds the read
   position while another closes 9 intervals, and a reload of the read
   position that does not continue the stream sends an event word (review
