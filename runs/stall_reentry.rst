@@ -97,3 +97,58 @@ lock,design,bench``, which passed its twelve runs. The probe and fix benches
 were scratch Verilator builds of the same sources with bound ``$display``
 probes. Coverage, mutants, gate-level runs and the other extra runs were
 not run on this change.
+
+With the dropped bit
+--------------------
+
+Commit 2a44ee4 puts the dropped bit into the aligner as described above. On
+that commit both benches pass with ``--only lock,design,bench``.
+``scripts/bench_long.sh`` with two jobs passes ``test=silent_pair``,
+``test=held_group``, ``test=silent`` and the long backpressure and skew
+runs. It fails restart seeds 38 and 54 and workload seed 24 with the
+figures already listed as misses (956, 952 and 883 core cycles against 828
+or 829). ``test=silent_pair`` passes at the default seed and seeds 1 to 4
+with SKEW_COUNT 2. ``test=held_group`` passes at every ``+hold_bits`` from
+4380 to 4395, with SKEW_COUNT 0 up to 4384, 1 to 3 from 4385 to 4388 and 4
+from 4389 on. ``test=silent`` passes at seeds 1 to 10.
+
+The silent run now ends with the case, so that the top's mutants and
+gate-level checks see the rule. The partition's list has no silent run,
+and the aligner is not in its RTL. Tracks 0 and 4 to 7 go silent, group 2 comes up an
+interval later, and SKEW_COUNT must rise by one for each track that STATUS
+shows active before the drops (tracks 0, 4, 5 and 6, and track 7 at some
+seeds). The step adds 34 us of simulated time (136 to 170 us at the
+default seed). Its wait of one interval matters. In a first version group
+2 came up at once, confirmed at the read position and joined, and its ahead
+bit held the dropped tracks out, so the frozen aligner counted the same 4
+drops as the new one. With the wait, a scratch build with the frozen
+aligner fails the step.
+Every track but the last is dropped and counted four times (that aligner
+has no dropped bit, and the probe prints 0000 in its place)::
+
+  170053.4 PROBE skew_drop cursor 0001 active 0071 live 0f71 ri 43 rc 0 dropped 0000 ready 0000 bad 0000 stalled 0400
+  170060.9 PROBE skew_drop cursor 0001 active 0070 live 0f71 ri 43 rc 0 dropped 0000 ready 0000 bad 0000 stalled 0400
+  170384.2 ns ERROR SKEW_COUNT rose by 13 after the stall rule dropped tracks 0071
+
+At seed 2 it rises by 17 for tracks 00f1. A scratch build of the branch's
+sources with the new step passes at the default seed and seeds 1 to 10,
+with SKEW_COUNT rising by 4 or 5, and the bench built by ``signoff`` passes
+it at the default seed.
+
+====================================  ====================  ====================
+run                                   frozen aligner        commit 2a44ee4
+====================================  ====================  ====================
+silent with its new step, seeds       default and 2 run,    pass
+default and 1 to 10                   both fail
+silent_pair, seeds default and 1-4    default run, fails    pass, SKEW_COUNT 2
+held_group, hold_bits 4380 to 4395    4384 to 4392 run,     pass
+                                      4385 to 4390 fail
+====================================  ====================  ====================
+
+``test=held_group`` stays in ``scripts/bench_long.sh`` because its window
+of ``+hold_bits`` follows the seed's timing. On the frozen aligner at 4388
+it fails at the default seed and seed 3 and passes at seeds 1, 2 and 4.
+Coverage, mutants, gate-level runs and ``scripts/restart_sweep.sh`` were
+not run. The frozen-aligner runs used scratch Verilator builds with the
+old ``tsd_aligner.sv``, one of them with a ``$display`` probe of the
+aligner added to a copy of the bench.
