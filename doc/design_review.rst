@@ -343,3 +343,6 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        interval of a dropped track leaves in part) run outside the default
        list. ``test=held_group`` stays there because the window of
        ``+hold_bits`` that reaches the case depends on the seed's timing.
+       ``test=stalled_joiner``, also outside it, drops track 0 in the
+       cycle it joins, beside silent track 4. Track 0 must be loaded at
+       the interval of its next close, and SKEW_COUNT must read 2.

@@ -24,6 +24,9 @@ runs=(
   # held_group reaches its case only in a window of hold_bits set by the
   # seed's timing, so it cannot join the default list
   "+test=held_group"
+  # stalled_joiner needs group 0 thirteen intervals behind group 1 from the
+  # start, so it is a run of its own (62 us)
+  "+test=stalled_joiner"
 )
 
 run_one() {

@@ -564,7 +564,10 @@ module tsd_tb;
         fail($sformatf("read position skipped from interval %0d to %0d without an event word (track %0d codeword %0d)",
                        cursor_abs, a, t, c));
     end
-    if (cursor_valid && !(a > cursor_abs || (a == cursor_abs && {c, t} > {cursor_cw, cursor_track})))
+    // The event word places the first word after it, and a reload may move
+    // the read position back to an earlier first confirmed interval.
+    if (cursor_valid && !(event_pending && !jump_ok) &&
+        !(a > cursor_abs || (a == cursor_abs && {c, t} > {cursor_cw, cursor_track})))
       fail($sformatf("order: track %0d interval %0d codeword %0d after track %0d interval %0d codeword %0d",
                      t, a, c, cursor_track, cursor_abs, cursor_cw));
     cursor_valid = 1;
@@ -2292,6 +2295,67 @@ module tsd_tb;
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
   endtask
 
+  // Track 4 is the only active track when it goes silent with lock high, and
+  // the read position waits at codeword 0 of interval ri. Track 0 runs 13
+  // intervals and 280 bits behind it, so it loses its confirmation at every
+  // close until it comes within six intervals of ri. That close, at ri - 6,
+  // is its ninth since the read position last moved, so its join bit and its
+  // stalled bit reach the aligner in the same cycle, track 0 is at the cursor
+  // and not ready, and the stall rule drops it in the cycle it joins. Track 4
+  // is dropped in the next cycle. Track 0 must be confirmed again by its next
+  // close and loaded at ri - 5, and each drop counts once.
+  task automatic test_stalled_joiner();
+    logic [31:0] value;
+    longint read_interval;
+    longint origin;
+    init_tracks(0, 0);
+    origin = start_position[4];
+    for (int t = 0; t < 4; t++) begin
+      start_position[t] = origin - 13 * INTERVAL_BITS - 280;
+      tr_abs[t] = start_position[t] / INTERVAL_BITS;
+      tr_pos[t] = int'(start_position[t] % INTERVAL_BITS);
+    end
+    start_run();
+    for (int t = 1; t < 8; t++)
+      if (t != 4)
+        silent[t] = 1;
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    lock_rise(1);
+    wait_tracks(16'h0010, 6 * interval_time(1), "track 4 alone");
+    lock_rise(0);
+    wait_cycles(4 * 415);
+    reg_check(REG_SKEW_COUNT, 0, 32'hffff);
+    check_status(4'b1100, 4'b0011, 16'h0010);
+
+    // Silent after its mark, so the interval before it closes. The lane
+    // passes its first missed mark, so the silent interval closes too and ri
+    // stops one past it.
+    while (tr_pos[4] < 250 || tr_pos[4] > 300)
+      @(posedge bench_grp_clk[1]);
+    read_interval = tr_abs[4] + 1;
+    silent[4] = 1;
+    track_excuse[4] = 1;
+    $display("%0.1f ns track 4 goes silent, the read position waits at interval %0d, track 0 sends interval %0d",
+             $realtime, read_interval, tr_abs[0]);
+    wait_tracks(16'h0001, 14 * interval_time(0), "track 0 after the stall drops");
+    wait_cycles(3 * 415);
+    reg_read(REG_SKEW_COUNT, value);
+    $display("%0.1f ns SKEW_COUNT %0d, track 0 released from interval %0d", $realtime, value[15:0], first_after[0]);
+    if (value[15:0] != 2)
+      fail($sformatf("SKEW_COUNT reads %0d after the stall rule dropped tracks 0 and 4, expected 2", value[15:0]));
+    if (first_after[0] != read_interval - 5)
+      fail($sformatf("track 0 released from interval %0d, expected interval %0d, its first close after the drop at %0d",
+                     first_after[0], read_interval - 5, read_interval - 6));
+    for (longint a = first_after[0]; a < track_abs[0]; a++)
+      if (hist_abs[0][hindex(a)] == a && hist_out[0][hindex(a)] != 16'hffff)
+        fail($sformatf("track 0 interval %0d left in part, codewords %04h", a, hist_out[0][hindex(a)]));
+    if ($realtime - track_time[0] > 2 * interval_time(0))
+      fail($sformatf("track 0 is no longer released (last interval %0d, sending %0d)", track_abs[0], tr_abs[0]));
+    check_status(4'b1100, 4'b0011, 16'h0001);
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+    reg_check(REG_LOST_COUNT, 0, 32'hffff);
+  endtask
+
   // Capture mode: scan_mode high and scan_en low put every domain on
   // scan_clk, so the bench runs on scan_clk too. The functional clocks keep
   // their own periods, so a domain left on one of them loses words. Group
@@ -2609,6 +2673,7 @@ module tsd_tb;
       "silent": test_silent();
       "silent_pair": test_silent_pair();
       "held_group": test_held_group();
+      "stalled_joiner": test_stalled_joiner();
       "scan": test_scan();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));
