@@ -152,3 +152,103 @@ Coverage, mutants, gate-level runs and ``scripts/restart_sweep.sh`` were
 not run. The frozen-aligner runs used scratch Verilator builds with the
 old ``tsd_aligner.sv``, one of them with a ``$display`` probe of the
 aligner added to a copy of the bench.
+
+With the drop to the writer
+---------------------------
+
+Commit e9161b0 registers each skew or stall drop to the track's writer
+(``release_drop``), which then leaves as on a fall of its active bit, and
+keeps dropped tracks out of the load with no active track. Commit 1ae8d3f
+lets no track join while no track is active. The runs below used the
+branch head, commit 6446099, which also holds the silent run's new step.
+Both benches pass with ``--only lock,design,bench``, the top's with its
+twelve runs (20 of 20 items) and the partition's with its eleven (16 of
+16 items).
+
+``scripts/bench_long.sh`` with two jobs passes ``test=silent``,
+``test=silent_pair``, ``test=held_group`` and the long backpressure and
+skew runs. It fails restart seeds 38 and 54 and workload seed 24 with the
+figures already listed as misses (956, 952 and 883 core cycles against 828
+or 829). ``test=silent_pair`` passes at the default seed and seeds 1 to 4
+with SKEW_COUNT 2. ``test=held_group`` passes at every ``+hold_bits`` from
+4380 to 4395, with the counts seen on commit 2a44ee4 (0 up to 4384, 1 at
+4385 and 4386, 2 at 4387, 3 at 4388 and 4 from 4389 on). ``test=silent``
+passes at seeds 1 to 10. Its last step's SKEW_COUNT rises by 4 for tracks
+0071 (seeds 1 and 5 to 7) and by 5 for tracks 00f1 (the other seeds).
+
+The rule against joins while no track is active could change a restart's
+figure. ``test=restart`` at seeds 1 to 40 and ``test=workload`` at
+seeds 1 to 20 were therefore run on the branch head and on a scratch build
+of the same bench with the frozen RTL of commit 2da72c3. All 920
+RESTART_LATENCY figures of the 60 runs are equal, and so are the verdicts.
+Restart seed 38 fails on both (956 core cycles in group 2), and every
+other run passes.
+
+A track dropped in the cycle it joins
+-------------------------------------
+
+``test=stalled_joiner`` drops a joiner that was never active. Track 4 is
+the only active track when it goes silent with lock high. Its lane passes
+the first missed mark, so the read position waits at codeword 0 of the
+interval after the silent one. Track 0 runs 13 intervals and 280 bits
+behind track 4, so while track 4 is read it loses its confirmation at each
+close (its newest closed interval lies more than six behind ``ri``). Its
+close of ``ri - 6`` is its ninth since the read position last moved. The
+join bit and the stalled bit that this close sets reach the aligner in the
+same cycle, and track 0 is at the cursor and not ready. The run requires
+SKEW_COUNT 2 (tracks 0 and 4), a load at ``ri - 5``, where track 0 is
+confirmed again by its first close after the drop, and every later
+interval of track 0 released whole. It passes on the branch head at the
+default seed and seeds 1 to 10 in 62 us of simulated time. The timing is
+the same at every seed, and only the interval indices and the data change.
+The run needs the two groups 13 intervals apart from the start, so it
+runs in ``scripts/bench_long.sh`` and not as a step of a default run.
+With the run added (commit f71be04), ``scripts/bench_long.sh`` with two
+jobs passes it and the five runs above and fails the same three seeds with
+the same figures, and both benches pass with ``--only lock,design,bench``.
+
+A ``$display`` probe of the aligner in scratch builds shows the drop at
+each RTL version (default seed, ``ri`` 171)::
+
+  branch head
+  49382.0 PROBE skew_drop cursor 0001 active 0010 joiners 0001 live 0011 ri 171 rc 0 dropped 0000 ready 0000 stalled 0001
+  49389.5 PROBE skew_drop cursor 0010 active 0010 joiners 0000 live 0011 ri 171 rc 0 dropped 0001 ready 0000 stalled 0001
+  52509.5 PROBE ri_load interval 166
+
+  commit 2da72c3, one drop of track 0 in each cycle up to
+  68071.7 PROBE skew_drop cursor 0001 active 0010 joiners 0001 live 0011 ri 171 rc 0 dropped 0000 ready 0000 stalled 0001
+  68086.8 PROBE skew_drop cursor 0010 active 0011 joiners 0000 live 0011 ri 171 rc 0 dropped 0000 ready 0001 stalled 0001
+  73379.4 ns ERROR SKEW_COUNT reads 2488 after the stall rule dropped tracks 0 and 4, expected 2
+
+  commit 2a44ee4
+  49389.5 PROBE skew_drop cursor 0010 active 0010 joiners 0000 live 0011 ri 171 rc 0 dropped 0001 ready 0000 stalled 0001
+  49397.0 PROBE load_start live 0011 dropped 0011
+  49419.6 PROBE ri_load interval 165
+  58944.9 ns ERROR track 0 released from interval 1189, expected interval 1190, its first close after the drop at 1189
+
+On commit 2a44ee4 the dropped track is not shut out in this run. Track 4
+was the last active track, so the load with no active track starts in the
+cycle after its drop and takes track 0, whose dropped bit is set but whose
+confirmation never fell. The read position is loaded with ``ri - 6``, the
+interval that track 0 closed before its drop. A shut-out needs another active track that stays in the
+release order, and no run was made for it.
+
+================================  ===============  ===============  ===============
+stalled_joiner                    commit 2da72c3   commit 2a44ee4   branch head
+================================  ===============  ===============  ===============
+seeds                             default, 1, 2    default, 1, 2    default, 1-10
+SKEW_COUNT                        2488             2                2
+first interval of track 0         ``ri``           ``ri - 6``       ``ri - 5``
+verdict                           fail             fail             pass
+================================  ===============  ===============  ===============
+
+The bench's order check failed the reload at first, because track 0's
+first word after the event word lies before track 4's last one. The event
+word already places that word, and the interface manual lets a reload
+start at an earlier interval, so the check now skips the first word after
+an event word.
+
+Coverage, mutants, gate-level runs and ``scripts/restart_sweep.sh`` were
+not run, and no seeds of the other extra runs beyond those listed. The
+scratch builds were Verilator builds of the branch's bench with the RTL of
+each commit, without ``signoff``.
