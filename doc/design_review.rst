@@ -331,9 +331,11 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        aligner, set by the drop and cleared once the registered
        confirmation or the group's running state is low, keeps the track
        out of the join rule and the load with no active track (Aligner,
-       rules). No track joins while no track is active, because a join at
-       the old read position in the cycle the load starts let the load move
-       the read position under the joined track. A first version without
+       rules). A join in a cycle with no active track holds off the load,
+       because a join at the old read position in the cycle the load
+       starts let the load move the read position under the joined track.
+       Blocking the join instead put the idle test on the aligner's
+       decision path and cost 0.4 ns at the top's clock tree stage. A first version without
        the drop to the writer shut out a track dropped in the cycle it
        joins for good, since its writer never left.
      - The last step of ``test=silent``, in which the stall rule drops

@@ -428,8 +428,8 @@ slip flag set and confidence 0.
 
 Rules, in order of precedence:
 
-- No active track: when some track is confirmed and no track is active, the
-  read position is loaded with the lowest-numbered such track's first
+- No active track: when some track is confirmed, no track is active and
+  none joins in that cycle, the read position is loaded with the lowest-numbered such track's first
   confirmed interval, codeword 0, and that track is activated. A load that
   does not continue at the codeword after the last one released queues an
   event word with the new interval index. A fresh start sends none, which is
@@ -454,8 +454,9 @@ Rules, in order of precedence:
   lead of the others, because it cannot hold the read position. A
   confirmed track that has not joined and lags further stays out until it
   has caught up, or loses its confirmation as above. A track dropped by
-  the skew or stall rule rejoins as described below. No track joins while
-  no track is active, since the load then takes precedence.
+  the skew or stall rule rejoins as described below. A track that joins
+  in a cycle with no active track holds off the load, and the read
+  position continues with it.
 - Skew: when some active track's far bit is set and the track at the cursor
   is not ready, the cursor's track is dropped from the release order and a
   skew overflow is counted.
@@ -988,13 +989,16 @@ registers only, off the decision paths.
 
 The change for review case 20 (branch aligner-dropped) keeps a track that
 the skew or stall rule drops out of the join rule and the load until its
-confirmation has fallen, sends each drop to the track's writer, and lets no
-track join while no track is active. Its reason is the run record "Stall
-withdrawal re-entry", where ``test=silent_pair`` read SKEW_COUNT 5 for two
-drops and ``test=held_group`` released codeword 0 of an interval after its
-track's drop. It adds an input to the aligner's join condition, on the
-decision path that missed setup at the freeze, so the top is run again
-from synthesis.
+confirmation has fallen, sends each drop to the track's writer, and holds
+off the load in a cycle in which a track joins while no track is active.
+Its reason is the run record "Stall withdrawal re-entry", where
+``test=silent_pair`` read SKEW_COUNT 5 for two drops and
+``test=held_group`` released codeword 0 of an interval after its track's
+drop. It adds a registered input to the aligner's join condition, on the
+decision path that missed setup at the freeze. A first form that blocked
+joins while no track was active read -0.332 ns at the top's clock tree
+stage against +0.069 ns on the frozen RTL, on that path, so the idle test
+moved to the load.
 
 A change for review case 11 was tried and not taken (run record "Restart
 sweep after the freeze"). At commit 54a61d5 ``test=restart`` missed the

@@ -204,7 +204,7 @@ module tsd_aligner (
   assign hold_now = |(ahead_now_q & active_live);
   assign hold_next = |(ahead_next_q & active_live);
 
-  assign joiners = (join_window && status_valid && load_step == 2'd0 && !idle_load) ? (join_sel & live & ~active_live & ~dropped) : 16'd0;
+  assign joiners = (join_window && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live & ~dropped) : 16'd0;
   assign members = active_live | joiners;
   assign candidates = members & ~bad_sel & ~done;
   // lowest candidate by a prefix or in four levels, not a ripple
@@ -251,7 +251,10 @@ module tsd_aligner (
       reading <= ~idle_load;
     end
   end
-  assign load_start = idle_load & (loadable != 16'd0) & (load_step == 2'd0) & (events_pending == 8'd0) & ~overflow_event;
+  // a track joining while none is active holds off the load, which would move
+  // the read position under it; the idle test stays off the decision path
+  assign load_start = idle_load & (loadable != 16'd0) & (load_step == 2'd0) & (events_pending == 8'd0) & ~overflow_event
+                    & (joiners == 16'd0);
   assign load_now = (load_step == 2'd3);
 
   // release decisions
