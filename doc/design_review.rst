@@ -348,3 +348,15 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        ``test=stalled_joiner``, also outside it, drops track 0 in the
        cycle it joins, beside silent track 4. Track 0 must be loaded at
        the interval of its next close, and SKEW_COUNT must read 2.
+   * - 21
+     - A fresh start, which sends no event word, is a load after every
+       track released since the previous fresh start has seen its group
+       leave. The RTL keeps that set from the active bits, not from
+       releases, so a track that joined and was dropped before any of its
+       words left makes the next load send an event word where none is
+       due.
+     - minor
+     - Open. Either the specification says "every track that has been
+       active since the previous fresh start", or the set is taken from
+       the registered read select.
+     - None yet.

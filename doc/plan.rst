@@ -510,7 +510,9 @@ once it closes an interval. When it was the only active track, the read
 position is loaded as with no active track. A track whose first confirmed
 interval lies before that of the lowest-numbered confirmed track then loses
 the intervals between, as on every load with no active track. The reload
-sends an event word ahead of its first codeword. A backlog of
+sends an event word ahead of its first codeword. If a track joins in the
+cycle after the drop, there is no reload: the read position stays at
+``ri`` and no event word is sent. A backlog of
 the output when the read position reaches the silent track's interval
 reduces the margin by its length.
 
@@ -621,7 +623,10 @@ registers.
 - On a lock fall, popping stops in the same cycle, and the aligner removes
   the group's tracks one cycle later together with the writers' reset.
 - With no active track, the read position is loaded with the first confirmed
-  interval. The load takes 4 cycles.
+  interval. The load takes 4 cycles. No track joins from the cycle a load
+  starts until three cycles after it sets the read position. A join with
+  no active track takes its cycle, and the first read, drop or discard
+  comes in the next.
 - An event word carries the event number, counted over discards and
   reloads from 1 after the core reset and wrapping at 65536, from a counter
   that register writes never clear. Up to 255 events can wait. If more would
