@@ -27,6 +27,9 @@ runs=(
   # stalled_joiner needs group 0 thirteen intervals behind group 1 from the
   # start, so it is a run of its own (62 us)
   "+test=stalled_joiner"
+  # idle_joiner places a join in the cycle after the only active track's
+  # drop by +join_bits, a window of one cycle, so it is a run of its own
+  "+test=idle_joiner"
 )
 
 run_one() {

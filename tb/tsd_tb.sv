@@ -2356,6 +2356,89 @@ module tsd_tb;
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
   endtask
 
+  // Track 4 is the only active track when it goes silent with lock high, and
+  // the read position waits at codeword 0 of interval ri. Track 5 starts
+  // sending in interval ri, so its first confirmed interval lies past ri and
+  // it cannot join, and its ninth close since the read position last moved
+  // lets the stall rule drop track 4. Track 6 starts in interval ri - 1,
+  // nine intervals behind track 5 and +join_bits later in phase, so its
+  // first close confirms ri and it joins ready. At the default of 2 its join
+  // bit reaches the aligner in the cycle after the drop, when the load with
+  // no active track would start from track 5. The read position must
+  // continue at ri with track 6, with no event word and one drop counted.
+  // At 0 and 1 track 6 joins in the cycle of the drop. From 3 on its join
+  // bit comes after the load from track 5 has started, as the rules allow,
+  // and the checks do not apply.
+  task automatic test_idle_joiner();
+    logic [31:0] value;
+    longint read_interval;
+    longint origin;
+    int join_bits;
+    int events;
+    init_tracks(0, 0);
+    join_bits = 2;
+    if ($value$plusargs("join_bits=%d", join_bits))
+      ;
+    origin = start_position[4];
+    start_position[6] = origin - 9 * INTERVAL_BITS - join_bits;
+    tr_abs[6] = start_position[6] / INTERVAL_BITS;
+    tr_pos[6] = int'(start_position[6] % INTERVAL_BITS);
+    start_run();
+    for (int t = 5; t < 8; t++)
+      silent[t] = 1;
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    lock_rise(1);
+    wait_tracks(16'h0010, 6 * interval_time(1), "track 4 alone");
+    wait_cycles(4 * 415);
+    reg_check(REG_SKEW_COUNT, 0, 32'hffff);
+    check_status(4'b1101, 4'b0010, 16'h0010);
+
+    // silent after its mark, as in test=stalled_joiner
+    while (tr_pos[4] < 250 || tr_pos[4] > 300)
+      @(posedge bench_grp_clk[1]);
+    read_interval = tr_abs[4] + 1;
+    silent[4] = 1;
+    track_excuse[4] = 1;
+    events = event_count;
+    $display("%0.1f ns track 4 goes silent, the read position waits at interval %0d", $realtime, read_interval);
+    while (tr_abs[5] != read_interval || tr_pos[5] < 150 || tr_pos[5] > 300)
+      @(posedge bench_grp_clk[1]);
+    silent_until[5] = $realtime;
+    silent[5] = 0;
+    while (tr_abs[6] != read_interval - 1 || tr_pos[6] < 150 || tr_pos[6] > 300)
+      @(posedge bench_grp_clk[1]);
+    $display("%0.1f ns track 6 starts sending %0d bits behind track 5's phase, interval %0d", $realtime, join_bits,
+             tr_abs[6]);
+    silent_until[6] = $realtime;
+    silent[6] = 0;
+    wait_tracks(16'h0060, 6 * interval_time(1), "tracks 5 and 6 after the stall drop");
+    wait_cycles(3 * 415);
+    reg_read(REG_SKEW_COUNT, value);
+    $display("%0.1f ns SKEW_COUNT %0d, track 6 released from interval %0d, track 5 from %0d, %0d event words since the silence",
+             $realtime, value[15:0], first_after[6], first_after[5], event_count - events);
+    if (value[15:0] != 1)
+      fail($sformatf("SKEW_COUNT reads %0d after the stall rule dropped track 4, expected 1", value[15:0]));
+    if (first_after[6] != read_interval)
+      fail($sformatf("track 6 released from interval %0d, expected interval %0d, where it joined with no active track",
+                     first_after[6], read_interval));
+    if (event_count != events)
+      fail($sformatf("%0d event words after the drop, expected none, since the read position continues at interval %0d",
+                     event_count - events, read_interval));
+    if (first_after[5] != read_interval + 1)
+      fail($sformatf("track 5 released from interval %0d, expected its first confirmed interval %0d", first_after[5],
+                     read_interval + 1));
+    for (int t = 5; t < 7; t++) begin
+      for (longint a = first_after[t]; a < track_abs[t]; a++)
+        if (hist_abs[t][hindex(a)] == a && hist_out[t][hindex(a)] != 16'hffff)
+          fail($sformatf("track %0d interval %0d left in part, codewords %04h", t, a, hist_out[t][hindex(a)]));
+      if ($realtime - track_time[t] > 2 * interval_time(1))
+        fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
+    end
+    check_status(4'b1101, 4'b0010, 16'h0060);
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+    reg_check(REG_LOST_COUNT, 0, 32'hffff);
+  endtask
+
   // Capture mode: scan_mode high and scan_en low put every domain on
   // scan_clk, so the bench runs on scan_clk too. The functional clocks keep
   // their own periods, so a domain left on one of them loses words. Group
@@ -2674,6 +2757,7 @@ module tsd_tb;
       "silent_pair": test_silent_pair();
       "held_group": test_held_group();
       "stalled_joiner": test_stalled_joiner();
+      "idle_joiner": test_idle_joiner();
       "scan": test_scan();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));
