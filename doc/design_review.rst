@@ -348,3 +348,6 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        ``test=stalled_joiner``, also outside it, drops track 0 in the
        cycle it joins, beside silent track 4. Track 0 must be loaded at
        the interval of its next close, and SKEW_COUNT must read 2.
+       ``test=idle_joiner``, also outside it, joins track 6 in the cycle
+       after the stall rule drops the only active track, and the read
+       position must continue with track 6 without an event word.

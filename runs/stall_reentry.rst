@@ -252,3 +252,92 @@ Coverage, mutants, gate-level runs and ``scripts/restart_sweep.sh`` were
 not run, and no seeds of the other extra runs beyond those listed. The
 scratch builds were Verilator builds of the branch's bench with the RTL of
 each commit, without ``signoff``.
+
+With the load held off for a joiner
+-----------------------------------
+
+Commit 37f7b7e lets a track join in a cycle with no active track and holds
+off the load in that cycle, in place of the rule of 1ae8d3f that no track
+joins while no track is active. On that commit both benches pass with
+``--only lock,design,bench``, the top's with its twelve runs (20 of 20
+items) and the partition's with its eleven (16 of 16 items).
+
+``scripts/bench_long.sh`` with two jobs passes ``test=silent``,
+``test=silent_pair``, ``test=held_group``, ``test=stalled_joiner`` and the
+long backpressure and skew runs. It fails restart seeds 38 and 54 and
+workload seed 24 with the figures already listed as misses (956, 952 and
+883 core cycles against 828 or 829). That run used a checkout of the commit
+outside the project's folder, where the lock step found nothing to compare.
+``test=stalled_joiner`` passes at the default seed and seeds 1 to 10 with
+SKEW_COUNT 2 and track 0 released from the same intervals as on commit
+6446099. ``test=silent_pair`` passes at the default seed and seeds 1 to 4
+with SKEW_COUNT 2. ``test=held_group`` passes at every ``+hold_bits`` from
+4380 to 4395 with the counts seen before (0 up to 4384, 1 at 4385 and
+4386, 2 at 4387, 3 at 4388 and 4 from 4389 on). ``test=silent`` passes at
+seeds 1 to 10 with the same rises as before. ``test=restart`` at seeds 1 to
+40 and ``test=workload`` at seeds 1 to 20 give the same 920
+RESTART_LATENCY figures and verdicts as the frozen RTL's runs recorded
+above. Restart seed 38 fails at 956 core cycles in group 2, and every other
+run passes.
+
+A join in the cycle after the drop
+----------------------------------
+
+``test=idle_joiner`` reaches the cycle that the commit changes. Track 4 is
+the only active track when it goes silent with lock high, and the read
+position waits at codeword 0 of ``ri``. Track 5 starts sending in interval
+``ri``, so its first confirmed interval lies past ``ri``, and its ninth
+close lets the stall rule drop track 4. Track 6 starts sending in interval
+``ri - 1``, nine intervals behind track 5 and ``+join_bits`` bits later in
+phase, so its first close confirms ``ri`` with the track ready. The run
+requires the read position to continue at ``ri`` with track 6, no event
+word, SKEW_COUNT 1, track 5 released from its first confirmed interval and
+every later interval of both tracks released whole. At the default of 2
+bits, a ``$display`` probe of the aligner shows the join bit in the cycle
+after the drop and no load (branch head, default seed, ``ri`` 205)::
+
+  54118.3 PROBE skew_drop cursor 0010 active 0010 joiners 0000 live 0070 ri 205 rc 0 dropped 0000 ready 0000 stalled 0020
+  54125.8 PROBE join joiners 0040 active 0000 live 0070 join_sel 0050 ri 205 rc 0 load_start 0
+
+Commit e9161b0 starts the load in that cycle beside the join and reloads
+``ri`` with track 5's first confirmed interval, so track 6's interval
+``ri`` never leaves. Commit 1ae8d3f blocks the join and makes the same
+load, and track 6 joins only at ``ri + 3``::
+
+  commit e9161b0
+  54125.8 PROBE join joiners 0040 active 0000 live 0070 join_sel 0050 ri 205 rc 0 load_start 1
+  54148.4 PROBE ri_load interval 206
+  66921.5 ns ERROR track 6 released from interval 1230, expected interval 1229, where it joined with no active track
+
+  commit 1ae8d3f
+  54125.8 PROBE load_start live 0070 dropped 0010 join_sel 0050
+  54148.4 PROBE ri_load interval 206
+  54652.1 PROBE join joiners 0040 active 0020 live 0060 join_sel 0060 ri 208 rc 0 load_start 0
+  73176.5 ns ERROR track 6 released from interval 1232, expected interval 1229, where it joined with no active track
+
+Both also fail the check for an event word. At 0 and 1 bits track 6 joins
+in the cycle of the drop, and all three commits pass. At 3 bits track 6's
+confirmation reaches the aligner in the cycle after the drop, but its join
+bit comes a cycle later, after the load from track 5 has started. All three
+commits then release track 6 from ``ri + 3`` after an event word. The load
+with no active track then follows its rule, and the run's checks do not
+apply. The run therefore keeps
+2 bits and runs in ``scripts/bench_long.sh`` (commit 0d87afb). The timing
+is the same at every seed. On the branch head the run passes at the
+default seed, at seeds 1 to 10 and at 0, 1 and 2 bits, in 64 us of
+simulated time, and ``scripts/bench_long.sh`` passes it with the results
+above for its other runs.
+
+==================  ==============  ==============  ==============
+idle_joiner         commit e9161b0  commit 1ae8d3f  branch head
+==================  ==============  ==============  ==============
+join_bits 0 and 1   pass            pass            pass
+join_bits 2         fail            fail            pass
+join_bits 3         fail            fail            fail
+==================  ==============  ==============  ==============
+
+Coverage, mutants, gate-level runs and ``scripts/restart_sweep.sh`` were
+not run, nor the frozen RTL on ``test=idle_joiner``. The timing figures in
+the commit's message were not checked. The runs at earlier commits used
+scratch Verilator builds of the branch's bench with each commit's RTL and
+the probe bound to the aligner, without ``signoff``.
