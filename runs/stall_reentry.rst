@@ -341,3 +341,29 @@ not run, nor the frozen RTL on ``test=idle_joiner``. The timing figures in
 the commit's message were not checked. The runs at earlier commits used
 scratch Verilator builds of the branch's bench with each commit's RTL and
 the probe bound to the aligner, without ``signoff``.
+
+Top through the clock tree stage
+--------------------------------
+
+The top was synthesized, placed and taken through the clock tree stage
+twice from the branch, with the partition of release 1.0, at 6 threads
+(``make top-cts``, outside the release's build folder). At 1ae8d3f, which
+blocked joins while no track was active, the stage's repair ended at
+-0.332 ns on core_clk, on paths from a sequencer's running bit through the
+aligner's join and cursor logic into its own registers::
+
+  path  -0.332 ns slack, 11.781 ns arrival, 63 cells: g_group[2].u_sequencer/running$_DFF_PN0_/Q -> u_aligner/_2696_/D
+
+The frozen RTL had ended that stage at +0.069 ns. At 37f7b7e, where the
+join holds off the load, no aligner decision path is among the twenty
+worst. The stage ended at -0.368 ns, on the partitions' codeword ports into
+the banks and on out_ready into the output buffer and the credits::
+
+  setup core_clk   WNS   -0.368 ns  TNS     -4.955 ns
+  path  -0.368 ns slack, 11.666 ns arrival, 33 cells: u_group2/cw_data[90] -> u_bank9/u_sram/A_WEN
+  path  -0.345 ns slack, 11.874 ns arrival, 12 cells: out_ready -> u_output_buffer/out_data[44]$_DFFE_PN0P_/D
+
+Those paths also led the frozen RTL's list before the stage's repair
+(-0.416 ns and -0.409 ns), which met them there. Placement read +0.026 ns
+against +0.045 ns on the frozen RTL. Why the repair left them this time was
+not looked into, and no later stage was run.
