@@ -367,7 +367,15 @@ report_worst_slack -min
 # setup and hold at both corners
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 80
 remove_buffer_chains
-repair_timing -hold -hold_margin 0.1 -max_utilization 80
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -max_utilization 80
+detailed_placement
+
+# Hold buffers at the partitions' cw_data ports and on out_ready took setup
+# from +0.10 to -0.37 ns once legalized (run top_cts_fix_2), so setup is
+# repaired again on the legal placement, keeping the hold buffers.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -max_utilization 80
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -max_utilization 80
 detailed_placement
 check_placement -verbose
 global_connect
