@@ -189,6 +189,10 @@ module tsd_tb;
   int           data_hits;
   real          data_hit_time [16];
 
+  // a track held out of the release order before an interval
+  int           hold_track;
+  longint       hold_abs;
+
   // expected first word after a load from no active track
   bit           start_check;
   int           start_track;
@@ -567,6 +571,9 @@ module tsd_tb;
     if (cursor_valid && !(a > cursor_abs || (a == cursor_abs && {c, t} > {cursor_cw, cursor_track})))
       fail($sformatf("order: track %0d interval %0d codeword %0d after track %0d interval %0d codeword %0d",
                      t, a, c, cursor_track, cursor_abs, cursor_cw));
+    if (t == hold_track && a < hold_abs)
+      fail($sformatf("track %0d released at interval %0d codeword %0d, before its first confirmed interval, at %0d or later",
+                     t, a, c, hold_abs));
     cursor_valid = 1;
     cursor_abs = a;
     cursor_cw = c;
@@ -2109,6 +2116,74 @@ module tsd_tb;
     restart_estimate(g, value[15:0]);
   endtask
 
+  // Track 10 comes up alone in group 2 with its index six intervals ahead
+  // of the other tracks, as on a false grid, and confirms there out of the
+  // release order. Its index then falls back to about the read position, so
+  // the lane misses two marks, withdraws and confirms a candidate a few
+  // intervals before its first confirmed interval. core_clk stands from the
+  // first missed mark until the candidate has confirmed, so the full track
+  // FIFO drops the candidate's first word with its close status 00, and no
+  // false hit in the data can open another candidate once core_clk runs.
+  // The writer keeps its confirmation and its first confirmed interval,
+  // which a close behind it never moves, so the track must join no earlier
+  // than that interval. Groups 0 and 1 are held while core_clk stands, so
+  // that none of their words is lost.
+  localparam int FALSE_LEAD = 6;
+
+  function automatic longint lowest_sending(logic [15:0] mask);
+    longint lowest;
+    lowest = -1;
+    for (int t = 0; t < 16; t++)
+      if (mask[t] && (lowest < 0 || tr_abs[t] < lowest))
+        lowest = tr_abs[t];
+    return lowest;
+  endfunction
+
+  task automatic lost_withdrawal();
+    longint opening;
+    longint back;
+    silent[8] = 1;
+    silent[9] = 1;
+    silent[11] = 1;
+    jump_request[10] = int'(lowest_sending(16'h00f1) + FALSE_LEAD - tr_abs[10]);
+    repeat (2) @(posedge bench_grp_clk[2]);
+    $display("%0.1f ns group 2 comes up with track 10 alone, %0d intervals ahead of the others", $realtime,
+             FALSE_LEAD);
+    rise_at_phase(2, 200, 0, 0);
+    opening = -1;
+    while (opening < 0) begin
+      @(posedge bench_grp_clk[2]);
+      opening = first_accepted(10);
+    end
+    while (tr_abs[10] != opening + 1 || tr_pos[10] != 300)
+      @(posedge bench_grp_clk[2]);
+    hold_track = 10;
+    hold_abs = opening;
+
+    back = lowest_sending(16'h00f1) - 3;
+    $display("%0.1f ns track 10 confirmed from interval %0d or later, read position about %0d, its index falls back to %0d",
+             $realtime, opening, cursor_abs, back);
+    jump_request[10] = int'(back - tr_abs[10]);
+    while (tr_abs[10] != back + 1 || tr_pos[10] != 300)
+      @(posedge bench_grp_clk[2]);
+    valid_hold[0] = 1'b1;
+    valid_hold[1] = 1'b1;
+    core_hold = 1;
+    while (tr_abs[10] != back + 4 || tr_pos[10] != 280)
+      @(posedge bench_grp_clk[2]);
+    core_hold = 0;
+    valid_hold[0] = 1'b0;
+    valid_hold[1] = 1'b0;
+    $display("%0.1f ns core_clk runs again, track 10 sends interval %0d", $realtime, tr_abs[10]);
+
+    wait_tracks(16'h0400, 12 * interval_time(2), "track 10 after its lost withdrawal");
+    $display("%0.1f ns track 10 joined at interval %0d", $realtime, first_after[10]);
+    if (first_after[10] > opening + 1)
+      fail($sformatf("track 10 joined at interval %0d, its first confirmed interval is %0d or %0d", first_after[10],
+                     opening, opening + 1));
+    hold_track = -1;
+  endtask
+
   // Track 0 is the only active track when it goes silent with lock high,
   // and group 1 then comes up. Every word that group 1 writes from its
   // first confirmed interval on must leave in order while its bank still
@@ -2168,6 +2243,7 @@ module tsd_tb;
         fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
 
     flushed_restart(1);
+    lost_withdrawal();
   endtask
 
   // Capture mode: scan_mode high and scan_en low put every domain on
@@ -2421,6 +2497,8 @@ module tsd_tb;
     data_hits = 0;
     for (int t = 0; t < 16; t++)
       data_hit_time[t] = -1.0e9;
+    hold_track = -1;
+    hold_abs = 0;
     start_check = 0;
     start_track = 0;
     start_abs = 0;

@@ -387,7 +387,7 @@ module tsd_tb_track (
   endfunction
 
   function automatic void take_requests();
-    if (tsd_tb.start_request[track] || tsd_tb.skip_request[track] > 0 || tsd_tb.jump_request[track] > 0)
+    if (tsd_tb.start_request[track] || tsd_tb.skip_request[track] > 0 || tsd_tb.jump_request[track] != 0)
       margin_armed = 0;
     if (tsd_tb.start_request[track]) begin
       tsd_tb.start_request[track] = 0;
@@ -401,7 +401,7 @@ module tsd_tb_track (
       skip_bits(tsd_tb.skip_request[track]);
       tsd_tb.skip_request[track] = 0;
     end
-    if (tsd_tb.jump_request[track] > 0) begin
+    if (tsd_tb.jump_request[track] != 0) begin
       abs_index += tsd_tb.jump_request[track];
       tsd_tb.jump_request[track] = 0;
       build_interval(pos == 0);
