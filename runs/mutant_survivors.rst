@@ -550,30 +550,42 @@ of commit 1552d51 all three passed all twelve runs.
        other eleven runs were not repeated on the mutant.
    * - ``first_span[7]`` stuck at 0 in the follow rule of writer 10 (top
        98)
-     - Not killed. The mutant also applies the follow rule to a close
-       that lies 1 to 128 intervals behind the first confirmed interval,
-       and moves that interval to the close minus 13. A confirmed writer
-       sees the closes of one candidate in index order, and the first word
-       of any new candidate (close status 00) withdraws the track, so such
-       a close needs that word lost at a full FIFO (``core_clk`` stopped
-       while the lane reopens) and a new candidate on an index behind the
-       old one, for example a lane that held a false grid ahead of the
-       true one. The changed interval is read only by the join of a
-       confirmed track that has not joined and by the load with no active
-       track. An active track whose rows fall behind is dropped by the
-       skew or stall rule and confirmed again at its next close, which
-       rewrites the interval in both designs. A test therefore needs
-       track 10 confirmed, out of the release order and ahead of the read
-       position across the lost withdrawal, and then a join or a load that
-       reads the interval. As a case this needs a ``core_clk`` hold in the
-       case files, the FIFO loss in the model's arrivals, and a start
-       check that allows a track to start at a first confirmed interval
-       that a later candidate rewrote. It was not written in this round.
-     - On the bench of commit eae4db6 the mutant passes all twelve runs.
-       A probe in every writer counted the closes of a confirmed track
-       behind its first confirmed interval and found none in the twelve
-       runs, against 14 withdrawals taken (13 in the cases run, 1 in the
-       silent run).
+     - ``test=silent``, new last step. The mutant also applies the follow
+       rule to a close that lies 1 to 128 intervals behind the first
+       confirmed interval, and moves that interval to the close minus 13.
+       A confirmed writer sees such a close only when the first word of a
+       new candidate (close status 00) is lost at a full FIFO, and the
+       interval is read only by the join of a confirmed track that has not
+       joined and by the load with no active track. A step of the bench
+       reaches this with less new machinery than a case, which would need
+       a ``core_clk`` hold in the case files and the FIFO loss in the
+       model. In the step group 2 comes up with tracks 8, 9 and 11 silent
+       and the index of track 10 six intervals ahead of the active tracks,
+       as on a false grid, so track 10 confirms there and stays out of the
+       release order. Its index then falls back to three intervals behind
+       the slowest active track. The lane misses two marks, withdraws and
+       confirms a candidate about five intervals before the first
+       confirmed interval. ``core_clk`` stands from the first missed mark
+       until that candidate has confirmed, with the valid inputs of groups
+       0 and 1 held low, so the candidate's first word meets a full FIFO
+       and no false hit in the data can open another candidate once
+       ``core_clk`` runs. A shorter stop, ending before the confirmation,
+       let such a candidate's first word through and withdraw the track at
+       one setting. By the Bank writers and Aligner sections of the
+       specification the writer keeps its first confirmed interval, and
+       the track must join no earlier than there. The mutant moves the
+       interval back and the track joins at once. The bench's interval
+       jumps may now go back as well as forward.
+     - With the tool's plusargs, the original passes ``test=silent`` on
+       the bench of commit 16a3fcc (``track 10 confirmed from interval
+       1074 or later, read position about 1068, its index falls back to
+       1066``, ``track 10 joined at interval 1074``) and the mutant fails
+       it (``ERROR track 10 released at interval 1071 codeword 0, before
+       its first confirmed interval, at 1074 or later``). With ``+seed=2``
+       to ``+seed=4`` the original passes and the mutant fails. A probe in
+       a scratch copy of the RTL showed that the candidate's first word
+       met the full FIFO and that writer 10 took no withdrawal in the
+       original. The other eleven runs were not repeated on the mutant.
    * - ``u_reset_stage0.stage`` never reset (top 21)
      - Equivalent at the ports. With ``rst_n`` low, the core reset, the
        sequencers, the aligner, the configuration unit, the output buffer
@@ -648,4 +660,19 @@ note that the runs took 104 s in all) and the partition's (16 of 16,
 with a layout run, so the wall time was not judged. The whole mutants
 check was not run, so the tool has not drawn on the new bench.
 Coverage, gate-level simulation and the long runs of
+``scripts/bench_long.sh`` were not run.
+
+Survivor 98 was then answered by a new last step of the silent run (commit
+16a3fcc). The silent run grows from 133 to 173 us, and the top's runs now
+simulate 2,006 us in all. That is about 2.5 s more at the 16 to 18 us per
+second that the runs reached on the shared machine. The mutation was
+applied by hand to a scratch copy of the RTL as before. With ``--only
+lock,design,bench`` on commit 16a3fcc, ``signoff`` passes the top's bench
+(20 of 20 items, with the note that the runs took 103 s in all) and the
+partition's (16 of 16, 86 s), and ends with SIGNOFF PARTIAL for both. The
+partition's list has no silent run, so there only the bench's other changes
+were run. The machine was shared with a layout run, so the wall time was
+not judged. Survivor 21 stays equivalent by the reason in its row. The
+whole mutants check was not run, so the tool has not drawn on the new
+bench. Coverage, gate-level simulation and the long runs of
 ``scripts/bench_long.sh`` were not run.

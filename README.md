@@ -123,7 +123,7 @@ Closed:
   in `group_signoff_15`, two fail new tests (a case whose recentrings fill
   the state above the range, and a restart placed on the reset
   synchronizer's edge) and three are equivalent with their reasons; of the
-  top's control survivors in `top_signoff_13`, 94, 108 and 109 fail new
+  top's control survivors in `top_signoff_13`, 94, 98, 108 and 109 fail new
   steps of the silent and cases runs (`runs/mutant_survivors.rst`).
 - Hand-off: `make views` builds GDS, LEF, Liberty, netlist, parasitics and
   stand-alone constraints for both levels; `make handoff-check` shows the
