@@ -248,7 +248,7 @@ signoff: signoff-group signoff-top
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-.PHONY: views picture handoff-check
+.PHONY: views views-table picture handoff-check
 
 # $(1) level, $(2) its build folder, $(3) further inputs of its constraints
 define level_views
@@ -291,6 +291,10 @@ $(eval $(call level_views,tsd_top,$(TOP),$(GROUP)/tsd_group_slow.lib $(GROUP)/ts
 handoff-check: $(GROUP)/6_final.odb $(GROUP)/6_final.spef $(TOP)/6_final.odb $(TOP)/6_final.spef $(GROUP_VIEWS)
 	scripts/handoff_check.py tsd_group $(GROUP) $(VIEWS)/check/tsd_group
 	scripts/handoff_check.py tsd_top $(TOP) $(VIEWS)/check/tsd_top --group-views $(GROUP)
+
+# sizes and checksums of the handed-over files
+views-table: views
+	scripts/views_table.py $(VIEWS) "Hand-off views of release 1.0" runs/views_1_0.rst
 
 # the top's picture in the documents
 picture: $(TOP)/6_final.gds
