@@ -19,7 +19,7 @@ tsd_top,bench_restart_worst_pct,67
 tsd_top,cell_area_um2,863849
 tsd_top,core_area_um2,1.35417e+07
 tsd_top,die_area_um2,1.37539e+07
-tsd_top,excepted_endpoints,212
+tsd_top,excepted_endpoints,204
 tsd_top,exceptions,14
 tsd_top,hold_slack_ns,0.04534
 tsd_top,max_delays_ns,5.555
