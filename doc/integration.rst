@@ -13,14 +13,18 @@ gives what the integrator needs to place, power, clock and time the block.
 
 .. image:: images/tsd_top.png
 
-The picture shows the routed top of run ``top_eco_13`` (signed off as
-``top_signoff_14`` with two slew pins open) as its north and south halves side by side (Metal5 and above hidden), drawn by
+The picture shows the routed top of release 1.0 (run ``top_eco_14``,
+released as ``top_release_2``) as its north and south halves side by side
+(Metal5 and above hidden), drawn by
 ``scripts/top_picture.py`` (``make picture``).
 
-Figures below come from the layout of run ``top_route_18`` (commit ef24d94)
-with the partition of run ``group_route_17`` (commit 9800b06), unless a row
-names another run. The design is not signed off: the open items are listed
-in ``signoff/pending`` and in the README.
+Release 1.0 (tag ``release-1.0``) is the top of run ``top_eco_14`` with the
+partition of run ``group_route_19``, signed off by ``signoff run
+--release`` on both levels. The clock figures below come from those
+layouts. Other figures come from the layout of run ``top_route_18`` (commit
+ef24d94) with the partition of run ``group_route_17`` (commit 9800b06),
+unless a row names another run. The items still open are listed in
+``signoff/pending`` and in the README.
 
 Clocks
 ======
@@ -34,23 +38,23 @@ own tree (about 2.3 ns at the slow corner) is inside the block.
 ==========  =======  ===========================  ===========================
 clock       period   insertion at slow corner     insertion at fast corner
 ==========  =======  ===========================  ===========================
-grp_clk0-3  5.555    2.262 to 2.584 ns (flat)     1.014 to 1.177 ns (flat)
-core_clk    7.518    3.532 to 4.360 ns (flat),    1.591 to 1.971 ns (flat),
-                     mean reference 3.447 /       mean reference 1.573 /
-                     3.813 ns (early / late)      1.739 ns (early / late)
-scan_clk    20.0     mean reference 3.369 /       mean reference 1.542 /
-                     3.726 ns (early / late)      1.705 ns (early / late)
+grp_clk0-3  5.555    2.306 to 2.618 ns (flat)     0.993 to 1.159 ns (flat)
+core_clk    7.518    3.763 to 4.442 ns (flat),    1.595 to 1.911 ns (flat),
+                     mean reference 3.656 /       mean reference 1.519 /
+                     4.043 ns (early / late)      1.680 ns (early / late)
+scan_clk    20.0     mean reference 3.638 /       mean reference 1.511 /
+                     4.023 ns (early / late)      1.671 ns (early / late)
 ==========  =======  ===========================  ===========================
 
 The ranges are the earliest and latest register of each clock in flat
 timing of the whole hierarchy (``scripts/clock_report.tcl`` on the routed
-netlists and parasitics of ``top_route_18`` and ``group_route_17``, as run
-by ``make signoff``). The core_clk skew of 0.828 ns at the slow corner is
-over the specification's 0.8 ns and is listed in ``signoff/pending``. The
-mean references are the arrivals at the register that the top's constraints
-pick as nearest the mean, on the final parasitics of ``top_route_18``, as
-written into the hand-off constraints by ``scripts/handoff_sdc.tcl``
-(commit 67da12a). They are the numbers that the hand-off SDC adds to each
+netlists and parasitics of ``top_eco_14`` and ``group_route_19``, as run
+by ``make signoff``). The core_clk skew is 0.679 ns at the slow corner and
+0.316 ns at the fast, within the specification's 0.8 ns. The mean
+references are the arrivals at the register that the top's constraints
+pick as nearest the mean, on the final parasitics of ``top_eco_14``, as
+written into the hand-off constraints by ``scripts/handoff_sdc.tcl`` for
+release 1.0. They are the numbers that the hand-off SDC adds to each
 core_clk and scan_clk budget.
 
 Ports and budgets
@@ -169,7 +173,7 @@ add.
 level       budget    worst rail        run
 ==========  ========  ================  =====================
 tsd_group   1%        0.245% (2.95 mV)  ``group_signoff_9``
-tsd_top     2%        0.181% (2.18 mV)  ``top_signoff_14``
+tsd_top     2%        0.181% (2.18 mV)  ``top_release_2``
 ==========  ========  ================  =====================
 
 Pins and layers

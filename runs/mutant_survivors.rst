@@ -676,3 +676,17 @@ not judged. Survivor 21 stays equivalent by the reason in its row. The
 whole mutants check was not run, so the tool has not drawn on the new
 bench. Coverage, gate-level simulation and the long runs of
 ``scripts/bench_long.sh`` were not run.
+
+Release runs top_release_2 and group_release_2
+==============================================
+
+The release runs on commit 5b8c7f6 drew again. The top caught 29 of 30
+mutants over all modules and 18 of 20 in control logic, with survivors 21
+(``u_reset_stage0.stage`` never reset), 98 (``first_span[7]`` stuck at 0 in
+writer 10) and 103 (``returned[39:36] == tag_codeword_5`` stuck at 1), each
+the same form and instance as in top_signoff_13. Survivor 21 is equivalent
+at the ports and 103 equivalent, with the reasons above. Survivor 98 fails
+the silent run's last step, which was added after the release commit
+(commit 16a3fcc), so the release's bench could not kill it. The partition
+caught 30 of 30 and 17 of 20, with survivors 90, 92 and 108, the forms and
+instances of group_signoff_15, equivalent by the reasons given there.

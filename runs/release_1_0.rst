@@ -311,3 +311,91 @@ runs/top_signoff_14_reports.txt.
      - +0.2243
      - 121.5
      - electrical (two slew pins)
+
+ECO with the slew rule: top_eco_14
+----------------------------------
+
+Run top_eco_14 took the ECO of commit c65e426 in a clean clone of commit
+302977a, with a copy of the release run's build folder up to the top's
+route stage and the partition (``make -j2 signoff-top NUM_CORES=14``). Its
+repairs buffered 42 nets halfway, 35 of them for a pin over 60% of the slew
+limit and 7 for a load over 80% of the driver's capacitance limit, among
+them every capture read chain net over 1.5 ns::
+
+  long net g_track[9].u_capture/_02_: g_track[9].u_capture/_23_/Y at slew 1.6198, buffered at (1123.1, 3566.5) um
+  ECO: 42 long nets buffered
+  ECO: 103 new or resized cells
+
+The antenna rounds found 227, 23 and 1 nets. The third split three gate
+pins, whose split inputs the next route left open. The stage took them out
+again, and the route after that reached the gate pins behind them, as in
+top_eco_13. The final report, on the slow and fast SPEF, read setup
++0.110 ns (u_group3/cw_data[140] into bank 14's A_MEN) and hold +0.04 ns.
+An own report on the same database and SPEF, with the slew limit of
+2.5074 ns set on every pin, found no pin over it; the worst slew relative
+to its limit is bank 8's A_DIN[43] at 0.505 ns against 0.595.
+
+Release sign-off of the top
+---------------------------
+
+With the slew miss gone, its pending row was removed, and ``signoff run
+--release`` on the top ran on commit 6327646 (top_release_1). Every check
+passed except the record: the excepted endpoints read 204 against 212
+recorded from top_signoff_14, over the 2% that the record allows. The ECO
+had changed the cells under the exceptions. A run of the exceptions check
+alone with ``--record`` renewed that figure (commit 5b8c7f6), and the
+release run on that commit (top_release_2) read::
+
+  SIGNOFF PASS tsd_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup is +0.1095 ns at the slow corner (u_group3/cw_data[140] into bank
+14's A_MEN), hold +0.0385 ns at the fast corner, the clock-pin slew 110.9
+ps, the worst signal slew 0.505 ns against 0.595 at a bank input, the
+worst load 284.9 fF against 300, and IR drop 0.181%. The mutants check
+caught 29 of 30 over all modules and 18 of 20 in control logic, with
+survivors 21, 98 and 103 (the bench of that commit predates the step that
+kills 98), and coverage read 99.8% of lines and 99.1% of branches. The
+partition's release run on the same commit (group_release_2) read the
+figures of group_signoff_15, with 30 of 30 and 17 of 20 mutants caught
+and full line and branch coverage::
+
+  SIGNOFF PASS tsd_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Flat timing passes in both modes at both corners (core_clk +0.093 ns in
+function at the slow corner, hold +0.025 ns on the group clocks at the
+fast), the clock report reads core_clk skew 0.679 ns at the slow corner
+and 0.316 ns at the fast, and scan shift and the four-state reset pass.
+The hand-off constraints gave the project's slack on every port of both
+levels at both corners (``make handoff-check``, 48 comparisons). The views
+are listed with their sizes and checksums in runs/views_1_0.rst.
+Excerpts are in runs/top_eco_14_reports.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - setup (ns)
+     - clock slew (ps)
+     - open or failing
+   * - top_signoff_14
+     - top_eco_13
+     - +0.2243
+     - 121.5
+     - electrical (two slew pins at 2.578 ns)
+   * - top_release_1
+     - top_eco_14
+     - +0.1095
+     - 110.9
+     - record (excepted endpoints 204 against 212)
+   * - top_release_2
+     - top_eco_14
+     - +0.1095
+     - 110.9
+     - none (SIGNOFF PASS)
+
+The release is tagged ``release-1.0`` at commit 5b8c7f6. The build folder
+was a copy of the release run's, so ``make -j2 signoff`` from a clean
+checkout has not been run in one go on this commit. Every stage that ran
+again did so because its inputs' content changed, and the others were
+taken as built.

@@ -123,3 +123,8 @@ top_eco_11,tsd_top,eae9177,ECO,,,,,,,8 clock nets at twice the width and spacing
 top_eco_12,tsd_top,03efc71,ECO,0.124,0.000,0.036,,0,,no buf_1 or buf_2 in the repairs (44 buffers; +0.124 after setup repair; 7 hold buffers); 7 long nets buffered; 8 clock nets at twice the spacing; 68 cells; antenna rounds 193 15 5 and 3 inputs split; those inputs (chain_in[140] [246] [441]) stayed open through four routes from the same guides; stopped before the stage's final check
 top_eco_13,tsd_top,c1c768f,ECO,0.223,0.000,0.04,,0,,14 threads in a clean clone; repairs as top_eco_12 (68 cells, 7 long nets, 8 clock nets at twice the spacing); antenna rounds 193 15 5 then 3 splits; the 3 split inputs open after the next route and taken out; the gate pins behind them open after two more routes and reached in the third; final report on the slow SPEF setup +0.223 hold +0.04 with 2 slew pins on track 9's capture read chain at 2.58 ns (limit 2.51)
 top_signoff_14,tsd_top,9e85d94,sign-off,0.2243,,0.0453,,0,863850,layout top_eco_13 (commit c1c768f); SIGNOFF OPEN: 29 pass, electrical open (2 slew pins at 2.578 ns on track 9's capture read chain, both modes); record renewed (--record); clock slew 121.5 ps; DRC LVS routing pass; flat timing func and shift at both corners pass (core_clk +0.194 slow); clock report core_clk skew 0.650 slow 0.295 fast; scan shift and four-state pass
+top_eco_14,tsd_top,302977a,ECO,0.110,0.000,0.04,,0,,ECO of commit c65e426 in a clean clone with a copy of the release run's build folder (14 threads): 42 long nets buffered (35 by slew over 60% of the limit including every capture read chain net over 1.5 ns and 7 by capacitance); 103 new or resized cells; antenna rounds 227 23 1 then 3 splits taken out again with their gate pins reached by a later route; final report on slow and fast SPEF setup +0.110 hold +0.04; no pin over the slew limit in an own report
+top_release_1,tsd_top,6327646,release,0.1095,,0.0385,,0,865082,layout top_eco_14; signoff run --release FAIL: 30 pass; record excepted_endpoints 204 against 212 recorded
+top_record_1,tsd_top,5b8c7f6,record,,,,,,,signoff run --only exceptions --record on layout top_eco_14: excepted endpoints 204 written to runs/signoff.csv
+top_release_2,tsd_top,5b8c7f6,release,0.1095,0.000,0.0385,,0,865082,layout top_eco_14; signoff run --release SIGNOFF PASS: 31 pass; clock slew 110.9 ps; mutants 29/30 and 18/20 (survivors 21 98 103); coverage 99.8/99.1; IR 0.181%; flat timing func and shift at both corners pass (core_clk +0.093 slow); clock report core_clk skew 0.679 slow 0.316 fast; scan shift and four-state pass; hand-off constraints equal the project's slack on every port (48 comparisons)
+group_release_2,tsd_group,5b8c7f6,release,0.413,0.000,0.011,,0,1059910,layout group_route_19; signoff run --release SIGNOFF PASS: 29 pass; mutants 30/30 and 17/20; coverage 100/100

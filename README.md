@@ -12,42 +12,38 @@ core clock, in functional and scan shift modes.
 
 ![routed top](doc/images/tsd_top.png)
 
-The picture is the top of run `top_eco_13` (commit c1c768f, 1,564.32 x
-8,792.28 um), signed off as `top_signoff_14` with two slew pins open (see
-Status), drawn as its north and south halves side by side by
-`scripts/top_picture.py`: the four partitions on the west, the 16 skew
-banks on the east, the channels between the partitions and the corridor
-between partitions and banks. Report excerpts are in
-`runs/top_signoff_14_reports.txt`. The routed partition is in
+The picture is the top of run `top_eco_14` (commit 302977a, 1,564.32 x
+8,792.28 um), released as `top_release_2`, drawn as its north and south
+halves side by side by `scripts/top_picture.py`: the four partitions on
+the west, the 16 skew banks on the east, the channels between the
+partitions and the corridor between partitions and banks. Report excerpts
+are in `runs/top_eco_14_reports.txt`. The routed partition is in
 `doc/images/tsd_group.png`.
 
 ## Targets and results
 
-Partition figures come from `group_signoff_15` (layout `group_route_19`,
-commit 2e645d2), the fifth invocation of the release run; every earlier
-invocation (`group_signoff_11` to `group_signoff_14`) and `group_signoff_10`
-gave the same figures. Top figures come from `top_signoff_14` (layout
-`top_eco_13`, commit c1c768f, sign-off with `--record` at commit 9e85d94,
-which adds only the pending row of its slew miss), with the project's own
-scripts on the same layouts and the sign-off's parasitics. The seed sweeps
-were made on commit 28ea783 with `scripts/restart_sweep.sh`.
+Figures of both levels come from the release runs `group_release_2` and
+`top_release_2` (`signoff run --release`, commit 5b8c7f6) on the layouts
+`group_route_19` and `top_eco_14`, and from the project's own scripts on
+the same layouts with the sign-off's parasitics. The seed sweeps were made
+on commit 28ea783 with `scripts/restart_sweep.sh`.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | +0.2243 ns; flat core_clk +0.194 ns |
-| hold, every corner, both modes | >= 0 ns | +0.011 ns | +0.0453 ns; flat +0.025 ns (group clocks and shift, fast corner) |
-| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.328 ns, 2.51 ns | clocks check passes (clock-pin slew 121.5 ps against 150); flat core_clk 0.650 ns at the slow corner (3.792 to 4.442 ns), 0.295 ns at the fast |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | +0.1095 ns; flat core_clk +0.093 ns |
+| hold, every corner, both modes | >= 0 ns | +0.011 ns | +0.0385 ns; flat +0.025 ns (group clocks and shift, fast corner) |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.328 ns, 2.51 ns | clocks check passes (clock-pin slew 110.9 ps against 150); flat core_clk 0.679 ns at the slow corner (3.763 to 4.442 ns), 0.316 ns at the fast; group clocks 0.311 ns |
 | static IR drop per rail | 1% partition, 2% top | 0.25% | 0.181% |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass | 2 pins at 2.578 ns against 2.507 (one net of track 9's capture read chain, both modes) |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst slew 0.505 ns against 0.595 at a bank input, worst load 284.9 fF against 300) |
 | restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: 38 and 54 miss (115.4%, 114.8%); workload seeds 1 to 80: 24 misses (106.6%) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean (DRC, LVS and routing pass) |
 | antenna rules | none broken | passes | passes |
-| mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 90% / 75% (passes) |
-| coverage, lines / branches | 90% | 99.6% / 99.1% | 99.8% / 98.9% |
+| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 29 of 30, 18 of 20 |
+| coverage, lines / branches | 90% | 100% / 100% | 99.8% / 99.1% |
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,939 um2 |
 | cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | size item passes; 31,180 synthesized |
-| scan shift and four-state reset | pass | pass | pass (layouts top_eco_13, group_route_19) |
+| scan shift and four-state reset | pass | pass | pass (layouts top_eco_14, group_route_19) |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane (first estimate 18,000; Parlance-TSD
@@ -58,27 +54,28 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**Not signed off.** Release 1.0 is not made. Its run was started from a
-clean clone (branch `release-1.0`) by `make -j2 signoff NUM_CORES=8` and
-went on over five invocations on the same build folder, each keeping the
-stages whose inputs had not changed (run record "Release 1.0 run"). The
-partition is signed off: every invocation's sign-off reads SIGNOFF PASS
-with 29 checks (`group_signoff_11` to `group_signoff_15`), and so does
-`signoff run --release` on the partition (`group_release_1`).
+**Release 1.0 is signed off** (tag `release-1.0`, commit 5b8c7f6). `signoff
+run --release` reads SIGNOFF PASS on both levels on that commit: the
+partition with 29 checks (`group_release_2`, layout `group_route_19`) and
+the top with 31 (`top_release_2`, layout `top_eco_14`). Flat timing in both
+modes at both corners, the clock report, scan shift, the four-state reset
+and the hand-off constraints' comparison pass on the same layouts. The
+views are listed with their sizes and checksums in `runs/views_1_0.rst`.
 
-The top's last layout, `top_eco_13`, was built by `make -j2 signoff-top
-NUM_CORES=14 SIGNOFF_FLAGS=--record` in a clean clone of commit c1c768f,
-with a copy of the release run's build folder (every stage up to the route
-unchanged). Its sign-off, `top_signoff_14`, reads SIGNOFF OPEN: 29 checks passed, and electrical is open. Setup, hold,
-clocks, routing, LVS, antenna, IR, power, mutants, coverage and gate-level
-simulation pass, as do flat timing in both modes at both corners, the
-clock report, scan shift and the four-state reset. The one miss is a slew
-of 2.578 ns against 2.507 on two pins of one net of track 9's capture read
-chain, which the ECO's extraction had read at 1.62 ns before it routed
-every net again; it is on the pending list. The ECO at commit c65e426
-buffers every net over 60% of the slew limit after its repair (43 nets on
-that input), which no route has tried yet. The path from `top_signoff_13`
-(setup -0.3708 ns) to this run is in the run record "Release 1.0 run".
+The release run was started from a clean clone by `make -j2 signoff
+NUM_CORES=8` and went on over several invocations on the same build
+folder, and the top's last ECO (`top_eco_14`, the slew rule of commit
+c65e426) ran in a clean clone with a copy of that folder (run record
+"Release 1.0 run"). One `make -j2 signoff` from a clean checkout has not
+been run in one go on the release commit. The first release run of the
+top (`top_release_1`) failed only its record check, on the excepted
+endpoints (204 against 212), which a run of the exceptions check with
+`--record` renewed.
+
+Release 1.0 carries the frozen RTL and its known misses, listed under Open
+below: most seriously review case 20, a track dropped by the stall or skew
+rule that can rejoin for three cycles, which the branch `aligner-dropped`
+fixes for the next release.
 
 The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
 control). Three changes followed, each for a reported miss: the join hold
@@ -105,13 +102,13 @@ Closed:
   cases 14 and 17).
 - The partition: SIGNOFF PASS on its fixed outline, with per-corner
   parasitics for its views, each timing view written in a session of its
-  own.
-- The top: setup (-0.3708 ns in `top_signoff_13`), the capacitance pin,
-  routing, LVS and clock slew, open or failing in earlier sign-offs, pass
-  in `top_signoff_14`, and so do flat timing and the clock report; their
-  pending rows are removed. The ECO keeps the two smallest buffers out of
-  its repairs, buffers long nets, routes the slow clock nets at twice the
-  spacing, and takes out an antenna split whose input stays open.
+  own, and `signoff run --release` on the release commit (`group_release_2`).
+- The top: `signoff run --release` reads SIGNOFF PASS on layout
+  `top_eco_14` (`top_release_2`). The slew miss of `top_signoff_14` went
+  with the ECO's rule that buffers every net over 60% of the slew limit
+  after its repair (42 nets). The ECO also keeps the two smallest buffers
+  out of its repairs, routes the slow clock nets at twice the spacing, and
+  takes out an antenna split whose input stays open.
 - Top flow, from the causes found in `top_signoff_10` (run record "Top
   closure after top_signoff_10"): partitions and banks on the top's
   routing tracks, checked by `scripts/check_floorplan.tcl` (which fails on
@@ -119,28 +116,36 @@ Closed:
   their pins; each clock gate balanced on its own; hold and removal
   repaired in the shift stage; a net that keeps an antenna violation split
   by a buffer; the ECO in the chain.
-- Mutant survivors named by this sign-off version: of the partition's five
-  in `group_signoff_15`, two fail new tests (a case whose recentrings fill
-  the state above the range, and a restart placed on the reset
-  synchronizer's edge) and three are equivalent with their reasons; of the
-  top's control survivors in `top_signoff_13`, 94, 98, 108 and 109 fail new
-  steps of the silent and cases runs (`runs/mutant_survivors.rst`).
 - Hand-off: `make views` builds GDS, LEF, Liberty, netlist, parasitics and
   stand-alone constraints for both levels; `make handoff-check` shows the
-  stand-alone constraints give the project's slack on every port.
+  stand-alone constraints give the project's slack on every port of both
+  levels at both corners on the released layouts; `make views-table`
+  writes `runs/views_1_0.rst`.
+- Mutant survivors: every survivor named by the sign-offs and release runs
+  has a test that kills it or a reason for equivalence
+  (`runs/mutant_survivors.rst`). New since `top_signoff_14`: top 7 and 29
+  fail new cases of the cases run (`two_bit_slips`, `saturation`), top 98
+  fails a new last step of the silent run (added after the release
+  commit, so `top_release_2` still names it), and top 21 is equivalent at
+  the ports with its reason.
+- The silent run's misses at seeds 5 to 7 came from the bench, which
+  checked for the returning track a tenth of an interval before the join
+  rule lets it in; seeds 1 to 10 pass (run record "Silent run at seeds 5 to
+  7").
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
-  an empty HOME at commit b1d3e26 in 22 minutes, beside the top's DRC; its
-  top mutants step, on the newest bench, left survivors 7, 21, 29, 98 and
-  103 of the same draw (94, 108 and 109 are killed).
+  an empty HOME at commit b1d3e26 in 22 minutes.
 
-Open (each with its figure in `signoff/pending` or in the Status above):
+Open (each with its figure in `signoff/pending`):
 
-- The top: two slew pins of `top_signoff_14` (2.578 ns against 2.507 on
-  track 9's capture read chain); the ECO's slew rule of commit c65e426 is
-  not yet routed.
-- Release 1.0 (issue of the hand-off): the views, integration notes and
-  restart figures have landed; a top that passes and `signoff run
-  --release` on the top are still to be made.
+- Review case 20, found by a probe of the silent run: a track that the
+  stall or skew rule drops at codeword 0 passes the join rule again for
+  three cycles. SKEW_COUNT then reads 5 for two drops (`test=silent_pair`),
+  and one run of `test=held_group` releases codeword 0 of an interval after
+  its track's drop and never the rest. Both fail on the release RTL and run
+  in `scripts/bench_long.sh` (run record "Stall withdrawal re-entry"). The
+  fix is on the branch `aligner-dropped`, read twice against the
+  requirements and the specification; it is not in release 1.0, and its
+  layout has not been built.
 - Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
   workload (106.6%) miss, each by a full false hit on the true candidate's
   bank row (review case 11). Three fixes were tried: holding the newer
@@ -156,14 +161,9 @@ Open (each with its figure in `signoff/pending` or in the Status above):
   noise: 0 per million released words at sigma 6 and 8 (amplitude 16), 103
   at sigma 10 and 866 at sigma 12, all from whole intervals on a false grid
   (Parlance-TSD specification, Mark check).
-- Mutant survivors: the trellis saturation bits and `kept[9]` (survivor 7
-  of `top_signoff_13`, stuck at 1 in one state, passes every run with no
-  reason found), `step_up` and `remaining` on some slots, the reset
-  stage's first leaf, `first_span[7]`, and `latency_write_q` of writer 10
-  (`runs/mutant_survivors.rst`). The top's whole sign-off
-  (`top_signoff_14`) ran on the bench of commit c1c768f, without the top
-  round's tests; CI's mutants step ran them.
-- The bench's default runs take 78 to 82 s together, over the 40 s that
+- One `make -j2 signoff` from a clean checkout, ECO included, has not run
+  in one go on the release commit (see Status).
+- The bench's default runs take 84 to 108 s together, over the 40 s that
   the sign-off asks for to keep gate simulation and mutants quick (a note,
   not a miss).
 
