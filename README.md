@@ -133,7 +133,8 @@ Closed:
   rule lets it in; seeds 1 to 10 pass (run record "Silent run at seeds 5 to
   7").
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
-  an empty HOME at commit b1d3e26 in 22 minutes.
+  an empty HOME at commit 0b89b4d in 19 min 32 s; its top mutants step
+  left survivors 21 and 103, both equivalent with their reasons.
 
 Open (each with its figure in `signoff/pending`):
 
