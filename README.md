@@ -144,9 +144,13 @@ Open (each with its figure in `signoff/pending`):
   and one run of `test=held_group` releases codeword 0 of an interval after
   its track's drop and never the rest. Both fail on the release RTL and run
   in `scripts/bench_long.sh` (run record "Stall withdrawal re-entry"). The
-  fix is on the branch `aligner-dropped`, read twice against the
-  requirements and the specification; it is not in release 1.0, and its
-  layout has not been built.
+  fix is on the branch `aligner-dropped`, read three times against the
+  requirements and the specification, with the tests `stalled_joiner` and
+  `idle_joiner` and a last step of the silent run. It is not in release
+  1.0. Its top was taken only through the clock tree stage, which ended at
+  -0.368 ns on port paths into the banks and the output buffer.
+- Review case 21 (on the branch): a fresh start's set of tracks is kept
+  from the active bits, not from releases; open, minor.
 - Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
   workload (106.6%) miss, each by a full false hit on the true candidate's
   bank row (review case 11). Three fixes were tried: holding the newer
