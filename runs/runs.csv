@@ -128,3 +128,5 @@ top_release_1,tsd_top,6327646,release,0.1095,,0.0385,,0,865082,layout top_eco_14
 top_record_1,tsd_top,5b8c7f6,record,,,,,,,signoff run --only exceptions --record on layout top_eco_14: excepted endpoints 204 written to runs/signoff.csv
 top_release_2,tsd_top,5b8c7f6,release,0.1095,0.000,0.0385,,0,865082,layout top_eco_14; signoff run --release SIGNOFF PASS: 31 pass; clock slew 110.9 ps; mutants 29/30 and 18/20 (survivors 21 98 103); coverage 99.8/99.1; IR 0.181%; flat timing func and shift at both corners pass (core_clk +0.093 slow); clock report core_clk skew 0.679 slow 0.316 fast; scan shift and four-state pass; hand-off constraints equal the project's slack on every port (48 comparisons)
 group_release_2,tsd_group,5b8c7f6,release,0.413,0.000,0.011,,0,1059910,layout group_route_19; signoff run --release SIGNOFF PASS: 29 pass; mutants 30/30 and 17/20; coverage 100/100
+top_cts_fix_1,tsd_top,1ae8d3f,clock tree,-0.332,-7.117,,,,,branch aligner-dropped (no join while no track is active) synthesized placed and through the clock tree stage at 6 threads outside the release build; worst paths from a sequencer's running bit through the aligner's join and cursor logic (frozen RTL +0.069 at this stage); stopped in global route
+top_cts_fix_2,tsd_top,37f7b7e,clock tree,-0.368,-4.955,,,,,branch aligner-dropped (a join with no active track holds off the load); placement +0.026 (frozen +0.045); after the stage's repair -0.368 on u_group2/cw_data[90] into bank 9's A_WEN and out_ready into the output buffer; no aligner path among the twenty worst; no later stage run

@@ -147,8 +147,13 @@ Open (each with its figure in `signoff/pending`):
   fix is on the branch `aligner-dropped`, read three times against the
   requirements and the specification, with the tests `stalled_joiner` and
   `idle_joiner` and a last step of the silent run. It is not in release
-  1.0. Its top was taken only through the clock tree stage, which ended at
-  -0.368 ns on port paths into the banks and the output buffer.
+  1.0. Its top was taken only through the clock tree stage (run
+  `top_cts_fix_2`, commit 37f7b7e, outside the release's build folder),
+  which ended at -0.368 ns on port paths into the banks and the output
+  buffer; the earlier form at 1ae8d3f read -0.332 ns on the aligner's
+  decision path (`top_cts_fix_1`).
+- Release 1.0 was not built by one `make -j2 signoff` from a clean
+  checkout at the release commit (see Status).
 - Review case 21 (on the branch): a fresh start's set of tracks is kept
   from the active bits, not from releases; open, minor.
 - Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
@@ -166,8 +171,6 @@ Open (each with its figure in `signoff/pending`):
   noise: 0 per million released words at sigma 6 and 8 (amplitude 16), 103
   at sigma 10 and 866 at sigma 12, all from whole intervals on a false grid
   (Parlance-TSD specification, Mark check).
-- One `make -j2 signoff` from a clean checkout, ECO included, has not run
-  in one go on the release commit (see Status).
 - The bench's default runs take 84 to 108 s together, over the 40 s that
   the sign-off asks for to keep gate simulation and mutants quick (a note,
   not a miss).
