@@ -359,7 +359,15 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        words left makes the next load send an event word where none is
        due.
      - minor
-     - Open. Either the specification says "every track that has been
-       active since the previous fresh start", or the set is taken from
-       the registered read select.
-     - None yet.
+     - The specification now states the rule as the RTL keeps it, and the
+       RTL is unchanged. The extra event word comes only at a load that
+       does not continue the stream, names the interval of the codeword
+       that follows and keeps the event numbers without a gap, so the
+       formatter can take it like any reload event. A fresh start is now
+       a load at which every track that has been active since the
+       previous fresh start has seen its group leave (Aligner, rules, and
+       the interface manual, Output word). The manual's reload also covers
+       the last active group's leave.
+     - None. The bench checks such an event word as it checks every other
+       (code, number and an index other than that of the interval last
+       released), and no run checks that a fresh start sends none.

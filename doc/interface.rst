@@ -107,14 +107,21 @@ discard by the output overflow or a reload of the read position, so the
 formatter sees the full interval index wherever the stream is not
 continuous. Both carry code 1, because the formatter takes the same action
 on either, and codes 2 to 15 are reserved. A reload happens when the last
-track in the release order is withdrawn, by the skew or stall rule or by
-its lane, while another track is confirmed. The read position then restarts
-at codeword 0 of the lowest-numbered confirmed track's first confirmed
-interval, which is the index the event word carries. A reload that
-continues at the codeword after the last one released sends no event word.
-Neither does a fresh start, which is the first load after ``rst_n`` or a
-load after every track released since the previous fresh start has seen its
-group leave, and the formatter starts the stream anew there.
+track in the release order leaves it while another track is confirmed,
+because the track is withdrawn by the skew or stall rule or by its lane, or
+because its group leaves. The read position then restarts at codeword 0 of
+the lowest-numbered confirmed track's first confirmed interval, which is
+the index the event word carries. A reload that continues at the codeword
+after the last one released sends no event word. Neither does a fresh
+start, which is the first load after ``rst_n`` or a load at which every
+track that has been active (STATUS bits 23:8) since the previous fresh
+start has seen its group leave since it was last active. The formatter
+starts the stream anew there. A track that joined and left the release
+order before any of its words were released counts as well, so while its
+group runs the next load is not a fresh start. Unless that load continues
+the stream, it sends an event word, although no word of that track was
+seen. The word names the interval of the codeword that follows, as at any
+reload, so the formatter can take it in the same way.
 
 The event number counts the event words since the core reset, modulo 65536.
 The first event word after ``rst_n`` carries 1 and every later one the

@@ -433,8 +433,13 @@ Rules, in order of precedence:
   confirmed interval, codeword 0, and that track is activated. A load that
   does not continue at the codeword after the last one released queues an
   event word with the new interval index. A fresh start sends none, which is
-  the first load after the core reset or a load after every track released
-  since the previous fresh start has seen its group leave.
+  the first load after the core reset or a load at which every track that
+  has been active since the previous fresh start has seen its group leave
+  since it was last active. A track that joined and left the release order
+  before any of its words were released counts, so while its group runs
+  the next load is not a fresh start and sends an event word unless it
+  continues the stream. A track dropped in the cycle it joins has not been
+  active.
 - Join: at codeword 0 of an interval, before its first read, every
   confirmed track that is not active joins if ``ri`` is at or after its
   first confirmed interval (modulo-256 distance from 0 to 127) and its

@@ -96,6 +96,11 @@ Closed:
   among them the silent-track run of review cases 14 and 20, a FIFO filled
   in the skew run and the interval index wrap in the backpressure run.
   Every default run passes at both levels at their default seeds.
+- Review case 21 (on the branch): the specification and the interface
+  manual define a fresh start from the tracks that have been active since
+  the previous one, as the RTL keeps the set. A track that joined and left
+  the release order before its first release makes the next load send an
+  event word, which names the interval that follows like any reload event.
 - Review case 14: the aligner withdraws a track that holds the read
   position while another closes 9 intervals, and a reload of the read
   position that does not continue the stream sends an event word (review
@@ -154,8 +159,6 @@ Open (each with its figure in `signoff/pending`):
   decision path (`top_cts_fix_1`).
 - Release 1.0 was not built by one `make -j2 signoff` from a clean
   checkout at the release commit (see Status).
-- Review case 21 (on the branch): a fresh start's set of tracks is kept
-  from the active bits, not from releases; open, minor.
 - Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
   workload (106.6%) miss, each by a full false hit on the true candidate's
   bank row (review case 11). Three fixes were tried: holding the newer
