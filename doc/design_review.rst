@@ -339,7 +339,7 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        the drop to the writer shut out a track dropped in the cycle it
        joins for good, since its writer never left.
      - The last step of ``test=silent``, in which the stall rule drops
-       every active track while group 2 comes up and SKEW_COUNT must rise
+       every active track while group 3 comes up and SKEW_COUNT must rise
        by one for each. ``test=silent_pair`` (SKEW_COUNT must read 2 after
        the stall rule drops tracks 0 and 1) and ``test=held_group`` (no
        interval of a dropped track leaves in part) run outside the default

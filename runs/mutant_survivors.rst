@@ -550,7 +550,7 @@ of commit 1552d51 all three passed all twelve runs.
        other eleven runs were not repeated on the mutant.
    * - ``first_span[7]`` stuck at 0 in the follow rule of writer 10 (top
        98)
-     - ``test=silent``, new last step. The mutant also applies the follow
+     - ``test=silent``, new step. The mutant also applies the follow
        rule to a close that lies 1 to 128 intervals behind the first
        confirmed interval, and moves that interval to the close minus 13.
        A confirmed writer sees such a close only when the first word of a
@@ -586,6 +586,10 @@ of commit 1552d51 all three passed all twelve runs.
        a scratch copy of the RTL showed that the candidate's first word
        met the full FIFO and that writer 10 took no withdrawal in the
        original. The other eleven runs were not repeated on the mutant.
+       After the merge with release 1.0 the step runs before the stall
+       drops, and the mutant fails it at the default seed and seeds 1 to
+       3 (run record Stall withdrawal re-entry, section After the merge
+       with release 1.0).
    * - ``u_reset_stage0.stage`` never reset (top 21)
      - Equivalent at the ports. With ``rst_n`` low, the core reset, the
        sequencers, the aligner, the configuration unit, the output buffer
@@ -686,7 +690,7 @@ mutants over all modules and 18 of 20 in control logic, with survivors 21
 writer 10) and 103 (``returned[39:36] == tag_codeword_5`` stuck at 1), each
 the same form and instance as in top_signoff_13. Survivor 21 is equivalent
 at the ports and 103 equivalent, with the reasons above. Survivor 98 fails
-the silent run's last step, which was added after the release commit
-(commit 16a3fcc), so the release's bench could not kill it. The partition
-caught 30 of 30 and 17 of 20, with survivors 90, 92 and 108, the forms and
+the silent run's step with the lost withdrawal of track 10, which was added
+after the release commit (commit 16a3fcc), so the release's bench could not
+kill it. The partition caught 30 of 30 and 17 of 20, with survivors 90, 92 and 108, the forms and
 instances of group_signoff_15, equivalent by the reasons given there.

@@ -367,3 +367,66 @@ Those paths also led the frozen RTL's list before the stage's repair
 (-0.416 ns and -0.409 ns), which met them there. Placement read +0.026 ns
 against +0.045 ns on the frozen RTL. Why the repair left them this time was
 not looked into, and no later stage was run.
+
+After the merge with release 1.0
+--------------------------------
+
+The merge of release 1.0 into the branch (commit 39a2fe9) ran the lost
+withdrawal of track 10 and then the stall drops as the silent run's last
+two steps. Both had been written for group 2 still down. The lost
+withdrawal leaves group 2 up with track 10 active, so the stall step found
+track 10 in STATUS and group 2 never came up again::
+
+  fail run/test=silent: BENCH FAIL, after: 176451.7 ns ERROR active tracks 04f1 before the stall drops, expected two or more of tracks 0 and 4 to 7
+
+The lost withdrawal stays as it was, because the survivor that it answers
+lies in writer 10. The stall step now follows it with group 3 as the group
+that comes up, and track 10 goes silent beside tracks 0 and 4 to 7, so
+its drop is counted with theirs. In a first version all six tracks went
+silent at one instant, and seeds 3 and 4 failed. At seed 3 track 7 had
+passed the next mark and closed one more interval than the others. A
+``$display`` probe of the aligner showed the other tracks dropped at
+codeword 0 and the read position then moving on with track 7 alone, which
+restarted the stall count::
+
+  214108.2 PROBE skew_drop cursor 0400 active 0480 live f4e0 ri 203 rc 0 dropped 0070 ready 0080 stalled 5000
+  214333.7 PROBE ri_step ri 203 active 0080
+  232166.4 ns ERROR group 3 beside the silent tracks: tracks f000 not released within 49889 ns
+
+At seed 4 STATUS still showed tracks 0 and 7 active at the end.
+Each track now goes silent at bit 200 of the same interval, one past the
+newest interval that any of them sends, so none of them closes that
+interval and the read position waits for all of them at its codeword 0.
+The check on SKEW_COUNT and the final STATUS (every group locked, tracks
+12 to 15 active) are kept.
+
+===============================  ======================  ======================
+test=silent                      branch RTL              release 1.0 RTL
+===============================  ======================  ======================
+commit 39a2fe9, default seed     fail, STATUS 04f1       not run
+first version, seeds 1 to 10     8 pass, 3 and 4 fail    not run
+this version, default seed       pass, rise of 6         fail, rise of 21
+this version, seeds 1 to 10      pass, rise of 6         fail, rise of 21
+===============================  ======================  ======================
+
+On the release 1.0 RTL the only error at each seed is the stall step's
+``ERROR SKEW_COUNT rose by 21 after the stall rule dropped tracks 04f1``.
+The lost withdrawal passes there, as it did on main. With mutant 98
+(``first_span[7]`` stuck at 0 in writer 10) in a scratch copy of the
+branch's RTL, the silent run fails at the default seed with the tool's
+plusargs and at seeds 1 to 3, on the lost withdrawal
+(``163868.5 ns ERROR track 10 released at interval 1071 codeword 0, before
+its first confirmed interval, at 1074 or later`` at the default seed). The
+stall step that follows it still passes with a rise of 6.
+
+The silent run now simulates 211 us at the default seed, against the
+173 us recorded on main and 170 us on the branch before the merge. The
+lost withdrawal takes 37 us and the stall step 38 us, of which up to two
+intervals are the wait for the common interval. The top's twelve runs simulate 2,044 us in
+all. With ``--only lock,design,bench``, ``signoff`` passes the top's bench
+(20 of 20 items, with the note that the runs took 87 s in all) and the
+partition's (16 of 16 items, 73 s), whose list has no silent run. The
+release and mutant benches were scratch Verilator builds with the
+sign-off's bench build command, with only the paths changed. Coverage,
+the mutants check, gate-level runs, ``scripts/bench_long.sh`` and the
+extra runs were not run on this change.

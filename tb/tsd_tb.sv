@@ -2130,7 +2130,8 @@ module tsd_tb;
   // The writer keeps its confirmation and its first confirmed interval,
   // which a close behind it never moves, so the track must join no earlier
   // than that interval. Groups 0 and 1 are held while core_clk stands, so
-  // that none of their words is lost.
+  // that none of their words is lost. Group 2 must still be down, so the
+  // step comes before the stall drops.
   localparam int FALSE_LEAD = 6;
 
   function automatic longint lowest_sending(logic [15:0] mask);
@@ -2250,38 +2251,62 @@ module tsd_tb;
     silent_active_tracks();
   endtask
 
-  // Tracks 0 and 4 to 7 go silent with lock high, and group 2 comes up an
-  // interval later, so its first confirmed interval lies past the read
-  // position and it cannot join. The stall rule then drops every active
-  // track at codeword 0, all but the last while another active track is
-  // left and none is ahead. A dropped track must stay out of the join rule
-  // until its confirmation falls, so each drop counts once. Track 7 is not
-  // always back in the release order after its flushed restart, so the
-  // expected count follows STATUS.
+  task automatic silence_in(int t, longint interval, int position);
+    while (tr_abs[t] < interval || tr_pos[t] < position)
+      @(posedge bench_grp_clk[t / 4]);
+    silent[t] = 1;
+    track_excuse[t] = 1;
+  endtask
+
+  // Tracks 0, 4 to 7 and 10 go silent with lock high, and group 3 comes up
+  // an interval later, so its first confirmed interval lies past the read
+  // position and it cannot join. Group 2 is already up from the lost
+  // withdrawal, with track 10 its only active track. The stall rule then
+  // drops every active track at codeword 0, all but the last while another
+  // active track is left and none is ahead. A dropped track must stay out
+  // of the join rule until its confirmation falls, so each drop counts
+  // once. Track 7 is not always back in the release order after its
+  // flushed restart, so the expected count follows STATUS.
   task automatic silent_active_tracks();
+    logic [15:0] silenced;
+    longint latest;
     logic [31:0] earlier;
     logic [31:0] value;
     logic [15:0] waiting;
-    $display("%0.1f ns tracks 0 and 4 to 7 go silent with lock high", $realtime);
-    for (int t = 0; t < 8; t++)
-      if (t == 0 || t >= 4) begin
-        silent[t] = 1;
-        track_excuse[t] = 1;
-      end
+    silenced = 16'h04f1;
+    latest = -1;
+    for (int t = 0; t < 16; t++)
+      if (silenced[t] && tr_abs[t] > latest)
+        latest = tr_abs[t];
+
+    // Each track goes silent at bit 200 of the same interval, so all of
+    // them wait at its codeword 0. At one instant, a track a mark ahead
+    // (track 7 after its flushed restart) would close one more interval
+    // and move the read position alone, which restarts the stall count.
+    $display("%0.1f ns tracks 0, 4 to 7 and 10 go silent with lock high in interval %0d", $realtime, latest + 1);
+    fork
+      silence_in(0, latest + 1, 200);
+      silence_in(4, latest + 1, 200);
+      silence_in(5, latest + 1, 200);
+      silence_in(6, latest + 1, 200);
+      silence_in(7, latest + 1, 200);
+      silence_in(10, latest + 1, 200);
+    join
     wait_cycles(415);
     reg_read(REG_STATUS, value);
     waiting = value[23:8];
     reg_read(REG_SKEW_COUNT, earlier);
-    $display("%0.1f ns active tracks %04h wait on their silence, group 2 comes up", $realtime, waiting);
-    if ($countones(waiting) < 2 || (waiting & 16'hff0e) != 16'h0000)
-      fail($sformatf("active tracks %04h before the stall drops, expected two or more of tracks 0 and 4 to 7", waiting));
-    lock_rise(2);
-    wait_tracks(16'h0f00, 16 * interval_time(2), "group 2 beside the silent tracks");
+    $display("%0.1f ns active tracks %04h wait on their silence, group 3 comes up", $realtime, waiting);
+    if ($countones(waiting) < 2 || (waiting & ~silenced) != 16'h0000)
+      fail($sformatf("active tracks %04h before the stall drops, expected two or more of tracks 0, 4 to 7 and 10",
+                     waiting));
+    lock_rise(3);
+    wait_tracks(16'hf000, 16 * interval_time(3), "group 3 beside the silent tracks");
     reg_read(REG_SKEW_COUNT, value);
     $display("%0.1f ns SKEW_COUNT %0d with tracks %04h withdrawn, %0d before", $realtime, value[15:0], waiting, earlier[15:0]);
     if (value[15:0] - earlier[15:0] != 16'($countones(waiting)))
       fail($sformatf("SKEW_COUNT rose by %0d after the stall rule dropped tracks %04h", value[15:0] - earlier[15:0], waiting));
-    check_status(4'b1000, 4'b0111, 16'h0f00);
+    check_status(4'b0000, 4'b1111, 16'hf000);
   endtask
 
   // Tracks 0 and 1 are the only active tracks when both go silent with lock

@@ -125,7 +125,7 @@ Closed:
   has a test that kills it or a reason for equivalence
   (`runs/mutant_survivors.rst`). New since `top_signoff_14`: top 7 and 29
   fail new cases of the cases run (`two_bit_slips`, `saturation`), top 98
-  fails a new last step of the silent run (added after the release
+  fails a new step of the silent run (added after the release
   commit, so `top_release_2` still names it), and top 21 is equivalent at
   the ports with its reason.
 - The silent run's misses at seeds 5 to 7 came from the bench, which
