@@ -293,8 +293,9 @@ handoff-check: $(GROUP)/6_final.odb $(GROUP)/6_final.spef $(TOP)/6_final.odb $(T
 	scripts/handoff_check.py tsd_top $(TOP) $(VIEWS)/check/tsd_top --group-views $(GROUP)
 
 # sizes and checksums of the handed-over files
+RELEASE ?= 1.1
 views-table: views
-	scripts/views_table.py $(VIEWS) "Hand-off views of release 1.0" runs/views_1_0.rst
+	scripts/views_table.py $(VIEWS) "Hand-off views of release $(RELEASE)" runs/views_$(subst .,_,$(RELEASE)).rst
 
 # the top's picture in the documents
 picture: $(TOP)/6_final.gds
