@@ -98,9 +98,13 @@ remove_spare_hold_buffers 0.05 0.1
 # routed load: in top_signoff_13 a sg13g2_buf_1 and a sg13g2_buf_2 that
 # this stage had added drove 142 and 202 fF after the route, 1.57 ns of the
 # aligner's read address path that missed setup by 0.371 ns. The two
-# smallest buffers are kept out of these repairs.
+# smallest buffers are kept out of these repairs, and so are the delay
+# cells, which the repair otherwise takes as the smallest buffers left: in
+# top_eco_15 it put 16 sg13g2_dlygate4sd3_1 on fanout repairs, one of them
+# 1.2 ns on a sequencer's running bit into a partition's FIFO read gate,
+# which flat timing missed by 0.13 ns.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_design -slew_margin 25 -cap_margin 20
 
 # A long net stays over 80% of its driver's capacitance limit, or over 60%
@@ -176,7 +180,7 @@ proc split_long_nets {limits fraction slew_fraction} {
 split_long_nets [liberty_cap_limits $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] 0.8 0.6
 
 repair_timing -setup -setup_margin 0.1 -sequence unbuffer,sizeup,swap,buffer -max_utilization 85
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.03 -max_utilization 85
 
 # Clock nets with slow register, clock gate or macro clock pins (loads other
