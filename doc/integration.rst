@@ -13,12 +13,12 @@ gives what the integrator needs to place, power, clock and time the block.
 
 .. image:: images/tsd_top.png
 
-The picture shows the routed top of release 1.0 (run ``top_eco_14``,
-released as ``top_release_2``) as its north and south halves side by side
+The picture shows the routed top of release 1.1 (run ``top_eco_16``,
+released as ``top_release_4``) as its north and south halves side by side
 (Metal5 and above hidden), drawn by
 ``scripts/top_picture.py`` (``make picture``).
 
-Release 1.0 (tag ``release-1.0``) is the top of run ``top_eco_14`` with the
+Release 1.1 (tag ``release-1.1``) is the top of run ``top_eco_16`` with the
 partition of run ``group_route_19``, signed off by ``signoff run
 --release`` on both levels. The clock figures below come from those
 layouts. Other figures come from the layout of run ``top_route_18`` (commit
@@ -39,22 +39,22 @@ own tree (about 2.3 ns at the slow corner) is inside the block.
 clock       period   insertion at slow corner     insertion at fast corner
 ==========  =======  ===========================  ===========================
 grp_clk0-3  5.555    2.306 to 2.618 ns (flat)     0.993 to 1.159 ns (flat)
-core_clk    7.518    3.763 to 4.442 ns (flat),    1.595 to 1.911 ns (flat),
-                     mean reference 3.656 /       mean reference 1.519 /
-                     4.043 ns (early / late)      1.680 ns (early / late)
-scan_clk    20.0     mean reference 3.638 /       mean reference 1.511 /
-                     4.023 ns (early / late)      1.671 ns (early / late)
+core_clk    7.518    3.828 to 4.553 ns (flat),    1.645 to 1.967 ns (flat),
+                     mean reference 3.728 /       mean reference 1.549 /
+                     4.126 ns (early / late)      1.715 ns (early / late)
+scan_clk    20.0     mean reference 3.683 /       mean reference 1.532 /
+                     4.077 ns (early / late)      1.696 ns (early / late)
 ==========  =======  ===========================  ===========================
 
 The ranges are the earliest and latest register of each clock in flat
 timing of the whole hierarchy (``scripts/clock_report.tcl`` on the routed
-netlists and parasitics of ``top_eco_14`` and ``group_route_19``, as run
-by ``make signoff``). The core_clk skew is 0.679 ns at the slow corner and
-0.316 ns at the fast, within the specification's 0.8 ns. The mean
+netlists and parasitics of ``top_eco_16`` and ``group_route_19``, as run
+by ``make signoff``). The core_clk skew is 0.726 ns at the slow corner and
+0.323 ns at the fast, within the specification's 0.8 ns. The mean
 references are the arrivals at the register that the top's constraints
-pick as nearest the mean, on the final parasitics of ``top_eco_14``, as
+pick as nearest the mean, on the final parasitics of ``top_eco_16``, as
 written into the hand-off constraints by ``scripts/handoff_sdc.tcl`` for
-release 1.0. They are the numbers that the hand-off SDC adds to each
+release 1.1. They are the numbers that the hand-off SDC adds to each
 core_clk and scan_clk budget.
 
 Ports and budgets
@@ -120,7 +120,8 @@ The requirement is that the words reach the skew banks again within two
 resync intervals of the release. The bench's sustained workload stops and
 restarts each group three times. At its default seed (2523073144) on commit
 54a61d5 the twelve restarts took (``scripts/restart_figures.py`` on the
-bench log, CSV in ``runs/restart_figures.csv``):
+bench log, CSV in ``runs/restart_figures.csv``). The RTL of release 1.1
+(commit d14651c) gives the same twelve figures:
 
 =====  =======  =======  =====================  =================================
 group  restart  at (ns)  latency (core cycles)  share of two resync intervals (%)
@@ -173,7 +174,7 @@ add.
 level       budget    worst rail        run
 ==========  ========  ================  =====================
 tsd_group   1%        0.245% (2.95 mV)  ``group_signoff_9``
-tsd_top     2%        0.181% (2.18 mV)  ``top_release_2``
+tsd_top     2%        0.181% (2.18 mV)  ``top_release_4``
 ==========  ========  ================  =====================
 
 Pins and layers

@@ -997,7 +997,7 @@ event word, against the interface manual's promise of the full interval
 index wherever the stream is not continuous (review case 17). It adds
 registers only, off the decision paths.
 
-The change for review case 20 (branch aligner-dropped) keeps a track that
+The change for review case 20 (release 1.1) keeps a track that
 the skew or stall rule drops out of the join rule and the load until its
 confirmation has fallen, sends each drop to the track's writer, and holds
 off the load in a cycle in which a track joins while no track is active.
@@ -1008,7 +1008,9 @@ drop. It adds a registered input to the aligner's join condition, on the
 decision path that missed setup at the freeze. A first form that blocked
 joins while no track was active read -0.332 ns at the top's clock tree
 stage against +0.069 ns on the frozen RTL, on that path, so the idle test
-moved to the load.
+moved to the load. With it the top's clock tree stage ended at +0.040 ns
+once setup was repaired again after the hold buffers (run record "Release
+1.1 run").
 
 A change for review case 11 was tried and not taken (run record "Restart
 sweep after the freeze"). At commit 54a61d5 ``test=restart`` missed the

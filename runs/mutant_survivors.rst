@@ -694,3 +694,17 @@ the silent run's step with the lost withdrawal of track 10, which was added
 after the release commit (commit 16a3fcc), so the release's bench could not
 kill it. The partition caught 30 of 30 and 17 of 20, with survivors 90, 92 and 108, the forms and
 instances of group_signoff_15, equivalent by the reasons given there.
+
+Release runs of release 1.1
+===========================
+
+The release runs on commit 2c4e150 (top_release_3 and group_release_3) and
+3995ba5 (top_release_4 and group_release_4) drew again. Each top run caught 29 of 30 mutants over all modules and 19 of 20 in
+control logic, with survivors 21 (``u_reset_stage0.stage`` never reset) and
+103 (``returned[39:36] == tag_codeword_5`` stuck at 1, now at line 472 of
+the aligner), the forms and instances of top_release_2. Both stay
+equivalent by the reasons in their rows. Survivor 98 is not among them; by
+hand it fails the silent run's lost withdrawal (run record Stall
+withdrawal re-entry). Each partition run
+caught 30 of 30 and 17 of 20, with survivors 90, 92 and 108 as in
+group_release_2, equivalent by the reasons given there.

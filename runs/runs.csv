@@ -130,3 +130,12 @@ top_release_2,tsd_top,5b8c7f6,release,0.1095,0.000,0.0385,,0,865082,layout top_e
 group_release_2,tsd_group,5b8c7f6,release,0.413,0.000,0.011,,0,1059910,layout group_route_19; signoff run --release SIGNOFF PASS: 29 pass; mutants 30/30 and 17/20; coverage 100/100
 top_cts_fix_1,tsd_top,1ae8d3f,clock tree,-0.332,-7.117,,,,,branch aligner-dropped (no join while no track is active) synthesized placed and through the clock tree stage at 6 threads outside the release build; worst paths from a sequencer's running bit through the aligner's join and cursor logic (frozen RTL +0.069 at this stage); stopped in global route
 top_cts_fix_2,tsd_top,37f7b7e,clock tree,-0.368,-4.955,,,,,branch aligner-dropped (a join with no active track holds off the load); placement +0.026 (frozen +0.045); after the stage's repair -0.368 on u_group2/cw_data[90] into bank 9's A_WEN and out_ready into the output buffer; no aligner path among the twenty worst; no later stage run
+top_cts_fix_3,tsd_top,0e39400,clock tree,0.040,0.000,0.10,,,,branch aligner-dropped with the tree stage's setup repair again after hold repair and legalization (hold buffers kept): -0.368 -> +0.107 by 5 sizings and 5 buffers; 50 more hold buffers; +0.040 on placement estimates; 6 threads (same run with only a setup margin on the hold repair: unchanged at -0.368)
+top_route_23,tsd_top,0e39400,detailed route,-0.010,-0.010,0.09,0,0,,release 1.1 (12 threads): global route stage 25 min ending -0.010 setup and +0.09 hold on placement parasitics (its hold repair stopped at -0.221 with 2 buffers RSZ-0064); route 77 min; antenna rounds 334 32 12 (6 pins split) 1 0; 6 split inputs found open and routed again; 0 violations 0 antenna
+top_eco_15,tsd_top,0e39400,ECO,0.129,0.000,0.03,,0,,release 1.1 on top_route_23 (12 threads 50 min): extracted -0.143 -> +0.038 with 7 tree-stage hold buffers out; 55 design-rule nets; 51 long nets buffered; 12 hold buffers; 126 new or resized cells; 11 clock nets at twice the spacing; antenna rounds 200 10 1 (1 split) 0; final report +0.129 / +0.03
+top_record_2,tsd_top,cf3ec9e,record,0.1293,,0.0375,,,877232,signoff run --only bench size placement routing power slack constrained exceptions parasitics --record on layout top_eco_15: 9 pass; figures written to runs/signoff.csv (commit 2c4e150): 31247 cells; 208 excepted endpoints; wire 5.424e6 um; power 605.8 mW
+top_release_3,tsd_top,2c4e150,release,0.1293,0.000,0.0375,,0,877232,layout top_eco_15; signoff run --release FAIL: 30 pass; levels failed on the partition report left from release 1.0 (RTL changed since); mutants survivors 21 and 103; equiv note: 1 of 23473 points on random cycles; own flat timing func slow -0.13 on one endpoint (a dlygate4sd3_1 fanout buffer of the ECO at 1.21 ns); flat fast and shift pass; clock report scan shift and four-state pass
+group_release_3,tsd_group,2c4e150,release,0.413,0.000,0.011,,0,1059910,layout group_route_19; signoff run --release SIGNOFF PASS: 29 pass; mutants survivors 90 92 108 (as group_release_2); figures as release 1.0
+top_eco_16,tsd_top,3995ba5,ECO,0.106,0.000,0.02,,0,,release 1.1 on top_route_23 with delay cells barred from the ECO's design-rule and setup repairs (12 threads 51 min): extracted -0.143 -> +0.038 with 7 tree-stage hold buffers out; 50 design-rule buffers on 55 nets (none a delay cell); 51 long nets; 12 hold buffers; 123 cells; antenna rounds 197 17 3 (3 split) 0; final report +0.106 / +0.02
+top_release_4,tsd_top,3995ba5,release,0.1485,0.000,0.0290,,0,877130,layout top_eco_16; signoff run --release SIGNOFF PASS: 31 pass; clock slew 125.1 ps; mutants 29/30 and 19/20 (survivors 21 103); coverage 99.8/98.9; IR 0.181%; flat timing func and shift at both corners pass (core_clk +0.149 slow); clock report core_clk skew 0.726 slow 0.323 fast; scan shift four-state and hand-off constraints (48 comparisons) pass
+group_release_4,tsd_group,3995ba5,release,0.413,0.000,0.011,,0,1059910,layout group_route_19; signoff run --release SIGNOFF PASS: 29 pass; mutants 30/30 and 17/20 (survivors 90 92 108); figures as release 1.0

@@ -365,8 +365,9 @@ the banks and on out_ready into the output buffer and the credits::
 
 Those paths also led the frozen RTL's list before the stage's repair
 (-0.416 ns and -0.409 ns), which met them there. Placement read +0.026 ns
-against +0.045 ns on the frozen RTL. Why the repair left them this time was
-not looked into, and no later stage was run.
+against +0.045 ns on the frozen RTL. The stage's hold repair, after its
+setup repair had met them, took them out again; the run record "Release 1.1
+run" gives the cause and the fix, and the layout that followed.
 
 After the merge with release 1.0
 --------------------------------

@@ -12,38 +12,39 @@ core clock, in functional and scan shift modes.
 
 ![routed top](doc/images/tsd_top.png)
 
-The picture is the top of run `top_eco_14` (commit 302977a, 1,564.32 x
-8,792.28 um), released as `top_release_2`, drawn as its north and south
+The picture is the top of run `top_eco_16` (release 1.1, 1,564.32 x
+8,792.28 um), released as `top_release_4`, drawn as its north and south
 halves side by side by `scripts/top_picture.py`: the four partitions on
 the west, the 16 skew banks on the east, the channels between the
 partitions and the corridor between partitions and banks. Report excerpts
-are in `runs/top_eco_14_reports.txt`. The routed partition is in
+are in `runs/top_eco_16_reports.txt`. The routed partition is in
 `doc/images/tsd_group.png`.
 
 ## Targets and results
 
-Figures of both levels come from the release runs `group_release_2` and
-`top_release_2` (`signoff run --release`, commit 5b8c7f6) on the layouts
-`group_route_19` and `top_eco_14`, and from the project's own scripts on
+Figures of both levels come from the release runs `group_release_4` and
+`top_release_4` (`signoff run --release`, commit 3995ba5) on the layouts
+`group_route_19` and `top_eco_16`, and from the project's own scripts on
 the same layouts with the sign-off's parasitics. The seed sweeps were made
-on commit 28ea783 with `scripts/restart_sweep.sh`.
+on commit 28ea783 with `scripts/restart_sweep.sh`; the fixed seeds that
+miss were run again on release 1.1's RTL with the same figures.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | +0.1095 ns; flat core_clk +0.093 ns |
-| hold, every corner, both modes | >= 0 ns | +0.011 ns | +0.0385 ns; flat +0.025 ns (group clocks and shift, fast corner) |
-| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.328 ns, 2.51 ns | clocks check passes (clock-pin slew 110.9 ps against 150); flat core_clk 0.679 ns at the slow corner (3.763 to 4.442 ns), 0.316 ns at the fast; group clocks 0.311 ns |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | +0.1485 ns; flat core_clk +0.149 ns |
+| hold, every corner, both modes | >= 0 ns | +0.011 ns | +0.0290 ns; flat +0.025 ns (group clocks and shift, fast corner) |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.328 ns, 2.51 ns | clocks check passes (clock-pin slew 125.1 ps against 150); flat core_clk 0.726 ns at the slow corner (3.828 to 4.553 ns), 0.323 ns at the fast (1.645 to 1.967 ns); group clocks 0.311 ns |
 | static IR drop per rail | 1% partition, 2% top | 0.25% | 0.181% |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst slew 0.505 ns against 0.595 at a bank input, worst load 284.9 fF against 300) |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst slew 0.44 ns against 0.595 at a bank input, worst load 267 fF against 300) |
 | restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: 38 and 54 miss (115.4%, 114.8%); workload seeds 1 to 80: 24 misses (106.6%) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean (DRC, LVS and routing pass) |
 | antenna rules | none broken | passes | passes |
-| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 29 of 30, 18 of 20 |
-| coverage, lines / branches | 90% | 100% / 100% | 99.8% / 99.1% |
+| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 |
+| coverage, lines / branches | 90% | 100% / 100% | 99.8% / 98.9% |
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,939 um2 |
-| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | size item passes; 31,180 synthesized |
-| scan shift and four-state reset | pass | pass | pass (layouts top_eco_14, group_route_19) |
+| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | size item passes; 31,247 synthesized |
+| scan shift and four-state reset | pass | pass | pass (layouts top_eco_16, group_route_19) |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane (first estimate 18,000; Parlance-TSD
@@ -54,35 +55,37 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**Release 1.0 is signed off** (tag `release-1.0`, commit 5b8c7f6). `signoff
-run --release` reads SIGNOFF PASS on both levels on that commit: the
-partition with 29 checks (`group_release_2`, layout `group_route_19`) and
-the top with 31 (`top_release_2`, layout `top_eco_14`). Flat timing in both
+**Release 1.1 is signed off** (tag `release-1.1`, commit 3995ba5). `signoff
+run --release` reads SIGNOFF PASS on both levels on that commit: the top
+with 31 checks (`top_release_4`, layout `top_eco_16`) and the
+partition with 29 (`group_release_4`, layout `group_route_19`, the
+partition of release 1.0, whose RTL is unchanged). Flat timing in both
 modes at both corners, the clock report, scan shift, the four-state reset
 and the hand-off constraints' comparison pass on the same layouts. The
-views are listed with their sizes and checksums in `runs/views_1_0.rst`.
+views are listed with their sizes and checksums in `runs/views_1_1.rst`.
 
-The release run was started from a clean clone by `make -j2 signoff
-NUM_CORES=8` and went on over several invocations on the same build
-folder, and the top's last ECO (`top_eco_14`, the slew rule of commit
-c65e426) ran in a clean clone with a copy of that folder (run record
-"Release 1.0 run"). One `make -j2 signoff` from a clean checkout has not
-been run in one go on the release commit. The first release run of the
-top (`top_release_1`) failed only its record check, on the excepted
-endpoints (204 against 212), which a run of the exceptions check with
-`--record` renewed.
+Release 1.1 carries the fix of review case 20: a track that the stall or
+skew rule drops stays out of the join rule and the load until its
+confirmation falls, each drop goes to the track's writer, and a join with
+no active track holds off the load (Parlance-TSD specification, Change
+control). Release 1.0 (tag `release-1.0`, commit 5b8c7f6) carries the
+frozen RTL without it.
 
-Release 1.0 carries the frozen RTL and its known misses, listed under Open
-below: most seriously review case 20, a track dropped by the stall or skew
-rule that can rejoin for three cycles, which the branch `aligner-dropped`
-fixes for the next release.
+Neither release was built by one `make -j2 signoff` from a clean
+checkout. Release 1.1's top was built again from synthesis in a build
+folder that already held the partition of release 1.0, each stage redone
+only where its inputs' content changed, over several invocations (run
+record "Release 1.1 run"). From the clock tree stage to the views the top
+took about 3 hours at 12 threads; with the partition (about 75 minutes)
+and both sign-offs, one run in one go needs about 6 hours.
 
 The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
-control). Three changes followed, each for a reported miss: the join hold
+control). Four changes followed, each for a reported miss: the join hold
 from a register (commit c474af8, a setup report), the aligner's stall rule
-(commit 8ce38ed, review case 14) and an event word on a reload of the read
-position (commit c1de0ee, review case 17). Three fixes of the restart misses
-(review case 11) were tried and not taken.
+(commit 8ce38ed, review case 14), an event word on a reload of the read
+position (commit c1de0ee, review case 17) and the dropped bit of review
+case 20 (release 1.1). Three fixes of the restart misses (review case 11)
+were tried and not taken.
 
 ## Closed and open
 
@@ -96,76 +99,64 @@ Closed:
   among them the silent-track run of review cases 14 and 20, a FIFO filled
   in the skew run and the interval index wrap in the backpressure run.
   Every default run passes at both levels at their default seeds.
-- Review case 21 (on the branch): the specification and the interface
-  manual define a fresh start from the tracks that have been active since
-  the previous one, as the RTL keeps the set. A track that joined and left
-  the release order before its first release makes the next load send an
-  event word, which names the interval that follows like any reload event.
+- Review case 20 (release 1.1): the dropped bit, read three times against
+  the requirements and the specification. The silent run's stall step
+  fails on the release 1.0 RTL (SKEW_COUNT rises by 21 for 6 drops) and
+  passes at seeds 1 to 10; `test=silent_pair`, `held_group`,
+  `stalled_joiner` and `idle_joiner` pass in `scripts/bench_long.sh`
+  (run record "Stall withdrawal re-entry").
+- Review case 21: the specification and the interface manual define a
+  fresh start from the tracks that have been active since the previous
+  one, as the RTL keeps the set. A track that joined and left the release
+  order before its first release makes the next load send an event word,
+  which names the interval that follows like any reload event.
 - Review case 14: the aligner withdraws a track that holds the read
   position while another closes 9 intervals, and a reload of the read
   position that does not continue the stream sends an event word (review
   cases 14 and 17).
 - The partition: SIGNOFF PASS on its fixed outline, with per-corner
   parasitics for its views, each timing view written in a session of its
-  own, and `signoff run --release` on the release commit (`group_release_2`).
+  own, and `signoff run --release` on the release commit.
 - The top: `signoff run --release` reads SIGNOFF PASS on layout
-  `top_eco_14` (`top_release_2`). The slew miss of `top_signoff_14` went
-  with the ECO's rule that buffers every net over 60% of the slew limit
-  after its repair (42 nets). The ECO also keeps the two smallest buffers
-  out of its repairs, routes the slow clock nets at twice the spacing, and
-  takes out an antenna split whose input stays open.
+  `top_eco_16`. Its clock tree stage repairs setup again after its hold
+  repair, which had taken the branch's port paths from +0.10 to -0.37 ns
+  (`top_cts_fix_3`), and its ECO keeps delay cells out of its design-rule
+  and setup repairs, where one of them had cost a flat path 1.2 ns
+  (`top_eco_15`).
 - Top flow, from the causes found in `top_signoff_10` (run record "Top
   closure after top_signoff_10"): partitions and banks on the top's
   routing tracks, checked by `scripts/check_floorplan.tcl` (which fails on
   the old placement); partition outputs with several loads buffered at
   their pins; each clock gate balanced on its own; hold and removal
   repaired in the shift stage; a net that keeps an antenna violation split
-  by a buffer; the ECO in the chain.
+  by a buffer; the ECO in the chain, which buffers every net over 60% of
+  the slew limit after its repair.
 - Hand-off: `make views` builds GDS, LEF, Liberty, netlist, parasitics and
   stand-alone constraints for both levels; `make handoff-check` shows the
   stand-alone constraints give the project's slack on every port of both
   levels at both corners on the released layouts; `make views-table`
-  writes `runs/views_1_0.rst`.
+  writes `runs/views_1_1.rst`.
 - Mutant survivors: every survivor named by the sign-offs and release runs
   has a test that kills it or a reason for equivalence
-  (`runs/mutant_survivors.rst`). New since `top_signoff_14`: top 7 and 29
-  fail new cases of the cases run (`two_bit_slips`, `saturation`), top 98
-  fails a new step of the silent run (added after the release
-  commit, so `top_release_2` still names it), and top 21 is equivalent at
-  the ports with its reason.
-- The silent run's misses at seeds 5 to 7 came from the bench, which
-  checked for the returning track a tenth of an interval before the join
-  rule lets it in; seeds 1 to 10 pass (run record "Silent run at seeds 5 to
-  7").
+  (`runs/mutant_survivors.rst`). Release 1.1's draw leaves top 21 and 103,
+  both equivalent at the ports with their reasons; top 98 fails the silent
+  run's lost withdrawal.
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
-  an empty HOME at commit 0b89b4d in 19 min 32 s; its top mutants step
-  left survivors 21 and 103, both equivalent with their reasons.
+  an empty HOME at commit d14651c in 23 min 36 s, beside a layout run at
+  12 threads; its top mutants step left survivors 21 and 103.
 
 Open (each with its figure in `signoff/pending`):
 
-- Review case 20, found by a probe of the silent run: a track that the
-  stall or skew rule drops at codeword 0 passes the join rule again for
-  three cycles. SKEW_COUNT then reads 5 for two drops (`test=silent_pair`),
-  and one run of `test=held_group` releases codeword 0 of an interval after
-  its track's drop and never the rest. Both fail on the release RTL and run
-  in `scripts/bench_long.sh` (run record "Stall withdrawal re-entry"). The
-  fix is on the branch `aligner-dropped`, read three times against the
-  requirements and the specification, with the tests `stalled_joiner` and
-  `idle_joiner` and a last step of the silent run. It is not in release
-  1.0. Its top was taken only through the clock tree stage (run
-  `top_cts_fix_2`, commit 37f7b7e, outside the release's build folder),
-  which ended at -0.368 ns on port paths into the banks and the output
-  buffer; the earlier form at 1ae8d3f read -0.332 ns on the aligner's
-  decision path (`top_cts_fix_1`).
-- Release 1.0 was not built by one `make -j2 signoff` from a clean
-  checkout at the release commit (see Status).
+- One `make -j2 signoff` from a clean checkout at the release commit has
+  not been run (see Status).
 - Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
   workload (106.6%) miss, each by a full false hit on the true candidate's
-  bank row (review case 11). Three fixes were tried: holding the newer
-  candidate's words back (`test=slips` missed, 110.5%), a 16-word hold
-  buffer a lane (every run met, but the partition grew by 171,000 um2 and
-  did not fit its fixed outline), and that buffer with row takeover only
-  when both slots are busy (27 register-check misses). None is in the RTL
+  bank row (review case 11), on release 1.1's RTL as on release 1.0's.
+  Three fixes were tried: holding the newer candidate's words back
+  (`test=slips` missed, 110.5%), a 16-word hold buffer a lane (every run
+  met, but the partition grew by 171,000 um2 and did not fit its fixed
+  outline), and that buffer with row takeover only when both slots are
+  busy (27 register-check misses). None is in the RTL
   (`runs/restart_sweep_2.rst`). Restart seeds 109 and 146 fail the bench's
   check of RESTART_LATENCY (83.1% and 99.9%, within the bound).
 - Review cases 16, 18 and 19 (reload order, backlog against the stall
@@ -174,7 +165,17 @@ Open (each with its figure in `signoff/pending`):
   noise: 0 per million released words at sigma 6 and 8 (amplitude 16), 103
   at sigma 10 and 866 at sigma 12, all from whole intervals on a false grid
   (Parlance-TSD specification, Mark check).
-- The bench's default runs take 84 to 108 s together, over the 40 s that
+- Weaknesses found by reading, with no run behind them: the bench fails an
+  event word that names the same interval, modulo 256, as the last word
+  released, which the RTL can send at a reload whose first interval is the
+  current one at a codeword other than 0, and no run reaches that case;
+  the reference model counts a track dropped in the step it joins as
+  active for the fresh-start rule, where the RTL does not; no run checks
+  that a fresh start sends no event word.
+- The top's equivalence check passes, with one of 23,473 compare points
+  (`u_config.drop_total[1]`) resting on 20,000 random cycles instead of a
+  proof (a note of the sign-off, not a miss).
+- The bench's default runs take 78 to 108 s together, over the 40 s that
   the sign-off asks for to keep gate simulation and mutants quick (a note,
   not a miss).
 
