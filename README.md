@@ -142,8 +142,9 @@ Closed:
   both equivalent at the ports with their reasons; top 98 fails the silent
   run's lost withdrawal.
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
-  an empty HOME at commit d14651c in 23 min 36 s, beside a layout run at
-  12 threads; its top mutants step left survivors 21 and 103.
+  an empty HOME at commit 2a406d2 in 13 min 16 s on a quiet machine (and at
+  d14651c in 23 min 36 s beside a layout run); its top mutants step left
+  survivors 21 and 103.
 
 Open (each with its figure in `signoff/pending`):
 
