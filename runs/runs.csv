@@ -139,3 +139,4 @@ group_release_3,tsd_group,2c4e150,release,0.413,0.000,0.011,,0,1059910,layout gr
 top_eco_16,tsd_top,3995ba5,ECO,0.106,0.000,0.02,,0,,release 1.1 on top_route_23 with delay cells barred from the ECO's design-rule and setup repairs (12 threads 51 min): extracted -0.143 -> +0.038 with 7 tree-stage hold buffers out; 50 design-rule buffers on 55 nets (none a delay cell); 51 long nets; 12 hold buffers; 123 cells; antenna rounds 197 17 3 (3 split) 0; final report +0.106 / +0.02
 top_release_4,tsd_top,3995ba5,release,0.1485,0.000,0.0290,,0,877130,layout top_eco_16; signoff run --release SIGNOFF PASS: 31 pass; clock slew 125.1 ps; mutants 29/30 and 19/20 (survivors 21 103); coverage 99.8/98.9; IR 0.181%; flat timing func and shift at both corners pass (core_clk +0.149 slow); clock report core_clk skew 0.726 slow 0.323 fast; scan shift four-state and hand-off constraints (48 comparisons) pass
 group_release_4,tsd_group,3995ba5,release,0.413,0.000,0.011,,0,1059910,layout group_route_19; signoff run --release SIGNOFF PASS: 29 pass; mutants 30/30 and 17/20 (survivors 90 92 108); figures as release 1.0
+top_levels_1,tsd_top,3995ba5,levels,,,,,,,signoff run --only levels with the partition report left from release 1.0 renamed: PASS reading build/release_group (group_release_3 on commit 2c4e150 with the same RTL and GDS)
