@@ -1,6 +1,8 @@
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 6
+# threads of the partition's stages; the partition's releases were built at 8
+GROUP_NUM_CORES ?= $(NUM_CORES)
 
 STAGE := flow/stage.sh
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
@@ -23,30 +25,30 @@ floorplan: group-floorplan top-floorplan
 place: group-place top-place
 abstract: group-abstract
 
-# one own stage: $(1) build folder, $(2) script, $(3) log name
-openroad_stage = env TSD_BUILD=$(1) $(OPENROAD) -log $(1)/logs/$(3).log $(2)
+# one own stage: $(1) build folder, $(2) script, $(3) log name, $(4) threads if not NUM_CORES
+openroad_stage = env TSD_BUILD=$(1) openroad -exit -no_init -threads $(or $(4),$(NUM_CORES)) -log $(1)/logs/$(3).log $(2)
 
 # partition stages, in $(1), through placement
 GROUP_COMMON := flow/common.tcl flow/wire_rc.tcl constraints/tsd_group_func.sdc
 define group_flow
 $(1)/1_synth.v: FORCE
-	$(STAGE) $$@ $(GROUP_RTL) flow/tsd_group/config.mk flow/synth.sh -- flow/synth.sh tsd_group $(1) $(GROUP_RTL)
+	$(STAGE) $$@ $(GROUP_RTL) flow/tsd_group/config.mk flow/synth.sh -- env NUM_CORES=$(GROUP_NUM_CORES) flow/synth.sh tsd_group $(1) $(GROUP_RTL)
 
 $(1)/2_1_floorplan.odb: $(1)/1_synth.v FORCE
 	$(STAGE) $$@ $$< flow/common.tcl flow/wire_rc.tcl flow/tsd_group/floorplan.tcl -- \
-	  $$(call openroad_stage,$(1),flow/tsd_group/floorplan.tcl,2_1_floorplan)
+	  $$(call openroad_stage,$(1),flow/tsd_group/floorplan.tcl,2_1_floorplan,$(GROUP_NUM_CORES))
 
 $(1)/2_2_scan.odb: $(1)/2_1_floorplan.odb FORCE
 	$(STAGE) $$@ $$< flow/common.tcl flow/wire_rc.tcl flow/tsd_group/scan.tcl -- \
-	  $$(call openroad_stage,$(1),flow/tsd_group/scan.tcl,2_2_scan)
+	  $$(call openroad_stage,$(1),flow/tsd_group/scan.tcl,2_2_scan,$(GROUP_NUM_CORES))
 
 $(1)/2_3_pdn.odb: $(1)/2_2_scan.odb FORCE
 	$(STAGE) $$@ $$< flow/common.tcl flow/wire_rc.tcl flow/tsd_group/pdn.tcl -- \
-	  $$(call openroad_stage,$(1),flow/tsd_group/pdn.tcl,2_3_pdn)
+	  $$(call openroad_stage,$(1),flow/tsd_group/pdn.tcl,2_3_pdn,$(GROUP_NUM_CORES))
 
 $(1)/3_place.odb: $(1)/2_3_pdn.odb FORCE
 	$(STAGE) $$@ $$< $(GROUP_COMMON) flow/tsd_group/place.tcl flow/scan_chains.tcl flow/timing.tcl =$(2) -- \
-	  env $(2) $$(call openroad_stage,$(1),flow/tsd_group/place.tcl,3_place)
+	  env $(2) $$(call openroad_stage,$(1),flow/tsd_group/place.tcl,3_place,$(GROUP_NUM_CORES))
 endef
 
 $(eval $(call group_flow,$(GROUP),TSD_PLACE=full))
@@ -60,19 +62,19 @@ group-place: $(GROUP)/3_place.odb
 GROUP_LATE := $(GROUP_COMMON) flow/timing.tcl flow/clock_tree.tcl flow/tsd_group/shift_hold.tcl
 $(GROUP)/4_cts.odb: $(GROUP)/3_place.odb FORCE
 	$(STAGE) $@ $< $(GROUP_LATE) flow/tsd_group/cts.tcl -- \
-	  $(call openroad_stage,$(GROUP),flow/tsd_group/cts.tcl,4_cts)
+	  $(call openroad_stage,$(GROUP),flow/tsd_group/cts.tcl,4_cts,$(GROUP_NUM_CORES))
 
 $(GROUP)/5_1_grt.odb: $(GROUP)/4_cts.odb FORCE
 	$(STAGE) $@ $< $(GROUP_LATE) flow/tsd_group/grt.tcl -- \
-	  $(call openroad_stage,$(GROUP),flow/tsd_group/grt.tcl,5_1_grt)
+	  $(call openroad_stage,$(GROUP),flow/tsd_group/grt.tcl,5_1_grt,$(GROUP_NUM_CORES))
 
 $(GROUP)/5_2_route.odb: $(GROUP)/5_1_grt.odb FORCE
 	$(STAGE) $@ $< $(GROUP_LATE) flow/tsd_group/route.tcl -- \
-	  $(call openroad_stage,$(GROUP),flow/tsd_group/route.tcl,5_2_route)
+	  $(call openroad_stage,$(GROUP),flow/tsd_group/route.tcl,5_2_route,$(GROUP_NUM_CORES))
 
 $(GROUP)/6_final.odb: $(GROUP)/5_2_route.odb FORCE
 	$(STAGE) $@ $< $(GROUP_LATE) flow/tsd_group/final.tcl -- \
-	  $(call openroad_stage,$(GROUP),flow/tsd_group/final.tcl,6_final)
+	  $(call openroad_stage,$(GROUP),flow/tsd_group/final.tcl,6_final,$(GROUP_NUM_CORES))
 $(GROUP)/6_final.def $(GROUP)/6_final.v $(GROUP)/6_final.spef $(GROUP)/6_final_slow.spef $(GROUP)/6_final_fast.spef: $(GROUP)/6_final.odb
 
 $(GROUP)/6_final.gds: $(GROUP)/6_final.odb FORCE
@@ -86,7 +88,7 @@ group-final: $(GROUP)/6_final.odb $(GROUP)/6_final.gds
 GROUP_VIEWS := $(GROUP)/tsd_group.lef $(GROUP)/tsd_group_slow.lib $(GROUP)/tsd_group_typ.lib $(GROUP)/tsd_group_fast.lib
 $(GROUP)/tsd_group_%.lib: $(GROUP)/6_final.odb FORCE
 	$(STAGE) $@ $< flow/tsd_group/abstract.tcl constraints/tsd_group_func.sdc -- \
-	  env TSD_CORNER=$* $(call openroad_stage,$(GROUP),flow/tsd_group/abstract.tcl,7_abstract_$*)
+	  env TSD_CORNER=$* $(call openroad_stage,$(GROUP),flow/tsd_group/abstract.tcl,7_abstract_$*,$(GROUP_NUM_CORES))
 $(GROUP)/tsd_group.lef: $(GROUP)/tsd_group_typ.lib
 group-abstract: $(GROUP_VIEWS)
 
