@@ -30,6 +30,11 @@ runs=(
   # idle_joiner places a join in the cycle after the only active track's
   # drop by +join_bits, a window of one cycle, so it is a run of its own
   "+test=idle_joiner"
+  # review cases 16, 18 and 19, which miss on the frozen RTL
+  "+test=reload_order"
+  "+test=reload_order +by_lock_fall"
+  "+test=stall_backlog"
+  "+test=failed_candidate"
 )
 
 run_one() {

@@ -2540,6 +2540,430 @@ module tsd_tb;
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
   endtask
 
+  // Random data that reaches the threshold between a group's lock rise and a
+  // track's first close can move the track's confirmation on by an interval.
+  bit           early_data_hit [16];
+
+  task automatic watch_first_close(int t, real rise);
+    longint first;
+    first = -1;
+    while (first < 0) begin
+      @(posedge bench_grp_clk[t / 4]);
+      first = first_accepted(t);
+    end
+    while (tr_abs[t] <= first || (tr_abs[t] == first + 1 && tr_pos[t] < 300))
+      @(posedge bench_grp_clk[t / 4]);
+    early_data_hit[t] = data_hit_time[t] > rise;
+  endtask
+
+  // A track that came up alone beside a waiting read position must leave
+  // from its first confirmed interval, that of its first mark after the
+  // release, and whole from there on. A full false hit in the data or a weak
+  // first mark can delay the confirmation by an interval, and a loss then
+  // cannot be told from it, so the check fails as not made.
+  task automatic check_first_released(int t);
+    longint first;
+    first = first_accepted(t);
+    $display("  track %0d: first accepted mark of interval %0d, released from interval %0d", t, first, first_after[t]);
+    if (first < 0 || first_after[t] < 0) begin
+      fail($sformatf("track %0d was never released", t));
+      return;
+    end
+    if (early_data_hit[t] || hist_weak[t][hindex(first)]) begin
+      fail($sformatf("track %0d: random data reached the threshold or its first mark was weak, so its first confirmed interval is not known",
+                     t));
+      return;
+    end
+    if (first_after[t] == first + 1)
+      fail($sformatf("track %0d released from interval %0d, its first confirmed interval is %0d, so its words of interval %0d were lost",
+                     t, first_after[t], first, first));
+    else if (first_after[t] > first)
+      fail($sformatf("track %0d released from interval %0d, its first confirmed interval is %0d, so its words of intervals %0d to %0d were lost",
+                     t, first_after[t], first, first, first_after[t] - 1));
+    else if (first_after[t] < first)
+      fail($sformatf("track %0d released from interval %0d, before its first accepted mark at %0d", t, first_after[t],
+                     first));
+    for (longint a = first_after[t]; a < track_abs[t]; a++)
+      if (hist_abs[t][hindex(a)] == a && hist_out[t][hindex(a)] != 16'hffff)
+        fail($sformatf("track %0d interval %0d left in part, codewords %04h", t, a, hist_out[t][hindex(a)]));
+  endtask
+
+  // Waits for the next event word and shows where the given track is then.
+  task automatic wait_event(int events, int t, longint read_interval, real timeout_ns);
+    real start;
+    start = $realtime;
+    while (event_count == events && $realtime - start < timeout_ns)
+      wait_cycles(1);
+    if (event_count == events)
+      $display("%0.1f ns no event word", $realtime);
+    else
+      $display("%0.1f ns event word naming interval %0d (ri + %0d), track %0d sends interval %0d (ri + %0d) at bit %0d",
+               $realtime, event_abs, event_abs - read_interval, t, tr_abs[t], tr_abs[t] - read_interval, tr_pos[t]);
+  endtask
+
+  // Track 0 is the only active track when it goes silent with lock high, and
+  // the read position waits at codeword 0 of interval ri. Track 12 comes up
+  // alone in group 3 and confirms at ri + 1, and track 4 alone in group 1
+  // confirms at ri + 3, so neither can join. Track 0 then leaves the release
+  // order, by the stall rule at track 12's ninth close or, with
+  // +by_lock_fall, by the fall of its group's lock once track 4 has
+  // confirmed. The reload must lose no word of either waiting track
+  // (review case 16).
+  task automatic test_reload_order();
+    bit by_lock_fall;
+    longint read_interval;
+    real rise_12;
+    real rise_4;
+    int events;
+    logic [31:0] value;
+    by_lock_fall = $test$plusargs("by_lock_fall");
+    init_tracks(300, 60);
+    start_run();
+    for (int t = 1; t < 16; t++)
+      silent[t] = t != 4 && t != 12;
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    lock_rise(0);
+    wait_tracks(16'h0001, 6 * interval_time(0), "track 0 alone");
+    wait_cycles(2 * 415);
+    bank_age_check = 1;
+
+    // silent after its mark, as in test=stalled_joiner
+    while (tr_pos[0] < 250 || tr_pos[0] > 300)
+      @(posedge bench_grp_clk[0]);
+    read_interval = tr_abs[0] + 1;
+    silent[0] = 1;
+    track_excuse[0] = 1;
+    events = event_count;
+    $display("%0.1f ns track 0 goes silent, the read position waits at interval %0d", $realtime, read_interval);
+
+    // each group leaves reset in the interval before the mark its track confirms
+    while (tr_abs[12] != read_interval || tr_pos[12] < 150 || tr_pos[12] > 300)
+      @(posedge bench_grp_clk[3]);
+    rise_12 = $realtime;
+    lock_rise(3);
+    fork
+      watch_first_close(12, rise_12);
+    join_none
+    while (tr_abs[4] != read_interval + 2 || tr_pos[4] < 150 || tr_pos[4] > 300)
+      @(posedge bench_grp_clk[1]);
+    rise_4 = $realtime;
+    lock_rise(1);
+    fork
+      watch_first_close(4, rise_4);
+    join_none
+    $display("%0.1f ns groups 3 and 1 are up, track 12 to confirm at interval %0d (ri + 1), track 4 at %0d (ri + 3)",
+             $realtime, read_interval + 1, read_interval + 3);
+
+    if (by_lock_fall) begin
+      while (tr_abs[4] != read_interval + 4 || tr_pos[4] < 300)
+        @(posedge bench_grp_clk[1]);
+      $display("%0.1f ns lock of group 0 falls, track 12 sends interval %0d (ri + %0d)", $realtime, tr_abs[12],
+               tr_abs[12] - read_interval);
+      lock_fall(0);
+    end else begin
+      wait_event(events, 12, read_interval, 14 * interval_time(3));
+    end
+    wait_tracks(16'h1010, 16 * interval_time(1), "tracks 4 and 12 after the reload");
+    wait_cycles(2 * 415);
+    reg_read(REG_SKEW_COUNT, value);
+    $display("%0.1f ns SKEW_COUNT %0d, %0d event words since the silence", $realtime, value[15:0], event_count - events);
+    check_first_released(12);
+    check_first_released(4);
+    if (value[15:0] != (by_lock_fall ? 0 : 1))
+      fail($sformatf("SKEW_COUNT reads %0d, expected %0d", value[15:0], by_lock_fall ? 0 : 1));
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+    reg_check(REG_LOST_COUNT, 0, 32'hffff);
+  endtask
+
+  // Track 0 is the only active track and out_ready is low when it goes
+  // silent with lock high, so the words of its last two intervals wait for
+  // the output. Track 4 runs nearly five intervals ahead of it, the skew
+  // that the join rule absorbs, and comes up alone in group 1 to confirm at
+  // ri + 1, where ri is the interval after track 0's last. out_ready rises
+  // once track 4 has closed ri + 6, so the read position reaches ri about
+  // two intervals late, and track 4's ninth close after that move is
+  // ri + 15, where its first confirmed interval leaves its bank. The stall
+  // rule then drops track 0 and the reload must lose no word of track 4
+  // (review case 18). +closed_ahead=N, from 4 up, lets out_ready rise once
+  // track 4 has closed ri + N instead.
+  task automatic test_stall_backlog();
+    longint read_interval;
+    int closed_ahead;
+    real rise;
+    real closed;
+    int events;
+    logic [31:0] value;
+    closed_ahead = 6;
+    if ($value$plusargs("closed_ahead=%d", closed_ahead))
+      ;
+    init_tracks(0, 0);
+    start_position[4] = start_position[0] + 5 * INTERVAL_BITS - 30;
+    tr_abs[4] = start_position[4] / INTERVAL_BITS;
+    tr_pos[4] = int'(start_position[4] % INTERVAL_BITS);
+    start_run();
+    for (int t = 1; t < 8; t++)
+      silent[t] = t != 4;
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    lock_rise(0);
+    wait_tracks(16'h0001, 6 * interval_time(0), "track 0 alone");
+    wait_cycles(2 * 415);
+    bank_age_check = 1;
+    read_interval = tr_abs[0] + 7;
+
+    while (tr_abs[4] != read_interval || tr_pos[4] < 150 || tr_pos[4] > 300)
+      @(posedge bench_grp_clk[1]);
+    rise = $realtime;
+    lock_rise(1);
+    fork
+      watch_first_close(4, rise);
+    join_none
+    $display("%0.1f ns group 1 is up, track 4 to confirm at interval %0d (ri + 1)", $realtime, read_interval + 1);
+
+    // out_ready low before track 0 closes ri - 2, silent after the mark of ri - 1
+    while (tr_abs[0] != read_interval - 2 || tr_pos[0] < 300)
+      @(posedge bench_grp_clk[0]);
+    ready_mode = READY_LOW;
+    while (tr_abs[0] != read_interval - 1 || tr_pos[0] < 250 || tr_pos[0] > 300)
+      @(posedge bench_grp_clk[0]);
+    silent[0] = 1;
+    track_excuse[0] = 1;
+    events = event_count;
+    $display("%0.1f ns track 0 goes silent with out_ready low, the read position is to wait at interval %0d",
+             $realtime, read_interval);
+
+    // out_ready rises between track 4's close of ri + closed_ahead and its next
+    while (tr_abs[4] != read_interval + closed_ahead + 1 || tr_pos[4] < 400)
+      @(posedge bench_grp_clk[1]);
+    ready_mode = READY_HIGH;
+    while (!(track_seen[0] && track_abs[0] == read_interval - 1 && track_cw[0] == 15) &&
+           tr_abs[4] < read_interval + closed_ahead + 3)
+      wait_cycles(1);
+    closed = hist_mark_time[0][hindex(read_interval)] + RESTART_WRITE_BITS * group_period[0];
+    $display("%0.1f ns read position at interval %0d, %0.1f intervals after track 0 closed ri - 1, track 4 sends interval %0d (ri + %0d) at bit %0d",
+             $realtime, read_interval, ($realtime - closed) / interval_time(0), tr_abs[4], tr_abs[4] - read_interval,
+             tr_pos[4]);
+    if (!(track_seen[0] && track_abs[0] == read_interval - 1 && track_cw[0] == 15))
+      fail($sformatf("track 0 interval %0d did not leave after out_ready rose", read_interval - 1));
+    wait_event(events, 4, read_interval, 14 * interval_time(1));
+    wait_tracks(16'h0010, 6 * interval_time(1), "track 4 after the stall drop");
+    wait_cycles(2 * 415);
+    reg_read(REG_SKEW_COUNT, value);
+    $display("%0.1f ns SKEW_COUNT %0d, %0d event words since the silence", $realtime, value[15:0], event_count - events);
+    check_first_released(4);
+    if (value[15:0] != 1)
+      fail($sformatf("SKEW_COUNT reads %0d after the stall rule dropped track 0, expected 1", value[15:0]));
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+    reg_check(REG_LOST_COUNT, 0, 32'hffff);
+  endtask
+
+  // test=failed_candidate drives group 0 bit by bit through the case path.
+  // Interval 0 of the stream holds the release, and track 0 carries planted
+  // full marks in its slots 15 and 16 there. Its marks of intervals 1 and 2
+  // are near, and every other mark is full.
+  localparam int DIRECT_INTERVALS = 8;
+  localparam int DIRECT_BITS = DIRECT_INTERVALS * INTERVAL_BITS;
+  localparam int DIRECT_FULL = 24;
+  localparam int DIRECT_NEAR = 16;
+  localparam int PLANT_FIRST = 15 * SLOT_BITS;
+  localparam int PLANT_SECOND = 16 * SLOT_BITS;
+
+  bit           direct_hard [4][DIRECT_BITS];
+  int           direct_magnitude [4][DIRECT_BITS];
+  logic [31:0]  direct_data [4][DIRECT_INTERVALS][16];
+  int           direct_first;
+  real          direct_mark_time [DIRECT_INTERVALS];
+
+  function automatic bit direct_planted(int k, int n, int p);
+    return k == 0 && n == 0 && p >= PLANT_FIRST;
+  endfunction
+
+  function automatic bit direct_mark_end(int k, int i);
+    int p;
+    p = i % INTERVAL_BITS;
+    return p == 23 || (direct_planted(k, i / INTERVAL_BITS, p) && (p == PLANT_FIRST + 23 || p == PLANT_SECOND + 23));
+  endfunction
+
+  function automatic bit direct_mark_bit(int k, int n, int p);
+    return p < 24 || (direct_planted(k, n, p) && (p - PLANT_FIRST) % SLOT_BITS < 24);
+  endfunction
+
+  function automatic void direct_interval(int k, int n);
+    logic [31:0] data [16];
+    logic [560:0] bits;
+    for (int c = 0; c < 16; c++)
+      data[c] = direct_data[k][n][c];
+    bits = interval_bits(8'(direct_first + n), data);
+
+    // planted indices on bank rows that no true interval of the stream uses
+    if (k == 0 && n == 0) begin
+      bits[560 - PLANT_FIRST -: 33] = resync_bits(8'(direct_first + 12));
+      bits[560 - PLANT_SECOND -: 33] = resync_bits(8'(direct_first + 8));
+    end
+    for (int p = 0; p < INTERVAL_BITS; p++) begin
+      direct_hard[k][n * INTERVAL_BITS + p] = bits[560 - p];
+      if (direct_mark_bit(k, n, p))
+        direct_magnitude[k][n * INTERVAL_BITS + p] = (k == 0 && (n == 1 || n == 2) && p < 24) ? DIRECT_NEAR : DIRECT_FULL;
+    end
+  endfunction
+
+  function automatic int direct_score(int k, int i);
+    int score;
+    score = 0;
+    for (int q = 0; q < 24; q++)
+      score += (direct_hard[k][i - 23 + q] == SYNC_MARK[23 - q]) ? direct_magnitude[k][i - 23 + q] :
+               -direct_magnitude[k][i - 23 + q];
+    return score;
+  endfunction
+
+  // Random data gets new values wherever a window other than a mark would
+  // score a near hit, so the only candidates are the ones planned.
+  function automatic bit direct_build(int near);
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < DIRECT_INTERVALS; n++) begin
+        for (int c = 0; c < 16; c++)
+          direct_data[k][n][c] = $urandom;
+        for (int p = 0; p < INTERVAL_BITS; p++)
+          direct_magnitude[k][n * INTERVAL_BITS + p] = $urandom_range(MAGNITUDE_LOW, MAGNITUDE_HIGH);
+        direct_interval(k, n);
+      end
+    for (int pass = 0; pass < 100; pass++) begin
+      int changes;
+      changes = 0;
+      for (int k = 0; k < 4; k++)
+        for (int i = 23; i < DIRECT_BITS; i++)
+          if (!direct_mark_end(k, i) && direct_score(k, i) >= near) begin
+            bit done;
+            done = 0;
+            changes++;
+            for (int e = i; e >= i - 23 && !done; e -= 23) begin
+              int n;
+              int p;
+              n = e / INTERVAL_BITS;
+              p = e % INTERVAL_BITS;
+              if (p >= SLOT_BITS && !direct_planted(k, n, p)) begin
+                direct_data[k][n][p / SLOT_BITS - 1] = $urandom;
+                direct_interval(k, n);
+                done = 1;
+              end
+            end
+            for (int b = i - 23; b <= i && !done; b++)
+              if (!direct_mark_bit(k, b / INTERVAL_BITS, b % INTERVAL_BITS))
+                direct_magnitude[k][b] = $urandom_range(MAGNITUDE_LOW, MAGNITUDE_HIGH);
+          end
+      if (changes == 0)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // every word of intervals first to last, a start allowed up to start_last
+  function automatic void direct_expect(int k, int first, int start_last, int required_last, inout int entry);
+    case_next[k] = entry;
+    for (int n = first; n < DIRECT_INTERVALS - 1; n++)
+      for (int c = 0; c < 16; c++) begin
+        logic [3:0] flags;
+        flags = {1'b0, n <= required_last, 1'b0, n <= start_last};
+        case_expect[entry] = {flags, 4'd0, 8'(direct_first + n), 1'b0, 4'(k), 4'(c), 3'(direct_first + n), 1'b0, 2'd3,
+                              1'b0, direct_data[k][n][c]};
+        if (n <= required_last)
+          case_required[k] = entry;
+        entry++;
+      end
+    case_end[k] = entry;
+    case_started[k] = 0;
+  endfunction
+
+  // The release comes about 330 bits into interval 0. The planted marks open
+  // both slots, so the near mark of interval 1 is ignored, as the rules
+  // allow. The planted candidates' next marks fall in random data 33 and 66
+  // bits ahead of the near mark of interval 2, which both have failed at
+  // every offset before it, while their checks come about 70 and 100 bits
+  // after it. Four tracks confirm from interval 1 or 2 at the latest, and
+  // the restart must meet two resync intervals (review case 19).
+  task automatic test_failed_candidate();
+    int near;
+    int rise_bit;
+    int entry;
+    int weakest;
+    logic [31:0] value;
+    real rise;
+    real budget;
+    init_tracks(300, 60);
+    start_run();
+    near = THRESHOLD_PROGRAMMED - (THRESHOLD_PROGRAMMED >> 3);
+    direct_first = $urandom_range(0, 255);
+    if (!direct_build(near)) begin
+      fail("failed candidate: no stream without near hits in its data");
+      return;
+    end
+    weakest = -1000;
+    for (int o = -2; o <= 2; o++)
+      for (int m = 0; m < 2; m++) begin
+        int score;
+        score = direct_score(0, INTERVAL_BITS + (m == 0 ? PLANT_FIRST : PLANT_SECOND) + 23 + o);
+        if (score > weakest)
+          weakest = score;
+      end
+    $display("%0.1f ns track 0: planted marks score %0d and %0d, true marks of intervals 1 and 2 score %0d and %0d (near from %0d, full from %0d), the planted candidates' next marks at most %0d at offsets -2 to 2",
+             $realtime, direct_score(0, PLANT_FIRST + 23), direct_score(0, PLANT_SECOND + 23),
+             direct_score(0, INTERVAL_BITS + 23), direct_score(0, 2 * INTERVAL_BITS + 23), near, THRESHOLD_PROGRAMMED,
+             weakest);
+    if (weakest >= near)
+      fail("failed candidate: a planted candidate's next mark scores a near hit");
+
+    entry = 0;
+    direct_expect(0, 2, 5, 5, entry);
+    for (int k = 1; k < 4; k++)
+      direct_expect(k, 1, 3, 5, entry);
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    for (int a = REG_DROP_COUNT; a <= REG_LOST_COUNT; a++)
+      reg_write(8'(a), 0);
+
+    // the lanes leave reset about 55 bits after lock rises
+    rise_bit = $urandom_range(260, 290);
+    case_mode = 1;
+    case_group = 0;
+    case_valid = 1'b0;
+    rise = 0.0;
+    for (int i = 0; i < DIRECT_BITS; i++) begin
+      @(posedge grp_clk[0]);
+      if (i % INTERVAL_BITS == 0)
+        direct_mark_time[i / INTERVAL_BITS] = $realtime;
+      if (i == rise_bit) begin
+        rise = $realtime;
+        lock_rise(0);
+      end
+      case_valid = 1'b1;
+      for (int k = 0; k < 4; k++)
+        case_value[k] = soft_value(direct_hard[k][i], direct_magnitude[k][i]);
+    end
+    @(posedge grp_clk[0]);
+    case_valid = 1'b0;
+    for (int c = 0; c < 1000 && !case_done(); c += 8)
+      wait_cycles(8);
+    wait_cycles(100);
+    for (int k = 0; k < 4; k++)
+      if (case_next[k] <= case_required[k])
+        fail($sformatf("failed candidate: track %0d stopped before interval %0d codeword %0d", k,
+                       case_expect[case_next[k]][55:48], case_expect[case_next[k]][42:39]));
+
+    // the restart timer starts LOCK_DELAY + 3 core cycles after lock rises
+    reg_read(REG_RESTART_LATENCY, value);
+    budget = 2.0 * INTERVAL_BITS * group_period[0] / core_period;
+    $display("%0.1f ns restart of group 0: latency %0d core cycles, %0.1f%% of two resync intervals (%0.0f)", $realtime,
+             value[15:0], value[15:0] * 100.0 / budget, budget);
+    for (int n = 2; n < 4; n++)
+      $display("  track 0 confirmed from interval %0d would take about %0.0f core cycles", direct_first + n,
+               (direct_mark_time[n] + RESTART_WRITE_BITS * group_period[0] - rise) / core_period - LOCK_DELAY_RESET - 3);
+    if (value[15:0] == 0)
+      fail("RESTART_LATENCY of group 0 reads 0 after every track was released");
+    if (value[15:0] > budget)
+      fail($sformatf("restart of group 0 took %0d core cycles, over two resync intervals (%0.0f)", value[15:0], budget));
+    reg_check(REG_DROP_COUNT, 0, 32'hffff);
+    reg_check(REG_LOST_COUNT, 0, 32'hffff);
+    lock_fall(0);
+  endtask
+
   // Capture mode: scan_mode high and scan_en low put every domain on
   // scan_clk, so the bench runs on scan_clk too. The functional clocks keep
   // their own periods, so a domain left on one of them loses words. Group
@@ -2861,6 +3285,9 @@ module tsd_tb;
       "held_group": test_held_group();
       "stalled_joiner": test_stalled_joiner();
       "idle_joiner": test_idle_joiner();
+      "reload_order": test_reload_order();
+      "stall_backlog": test_stall_backlog();
+      "failed_candidate": test_failed_candidate();
       "scan": test_scan();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));
