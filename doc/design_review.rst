@@ -282,7 +282,14 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        lies within 6 of the most advanced one. It needs a 16-way comparison
        of interval numbers in the aligner, whose decision paths are within
        0.05 ns of the clock, and was not made in this release.
-     - None yet. ``test=silent`` brings its waiting tracks up in track
+     - ``test=reload_order``, outside the default list. Track 0 goes
+       silent as the only active track, track 12 comes up alone and
+       confirms at ``ri + 1``, track 4 at ``ri + 3``, and track 0 leaves
+       by the stall rule (with ``+by_lock_fall``, by its group's lock
+       fall). Each waiting track must leave from its first confirmed
+       interval. Both forms fail on the frozen RTL at seeds 1 to 6, where
+       the reload takes ``ri + 3`` and track 12 loses ``ri + 1`` and
+       ``ri + 2``. ``test=silent`` brings its waiting tracks up in track
        order, which this case does not break.
    * - 17
      - A reload moves the read position by several intervals, forward or
@@ -305,7 +312,15 @@ Bench runs are named by their plusargs (for example ``test=workload``).
      - Open. A writer could also set its stalled bit while its track is
        confirmed, not active, and 12 or more intervals past its first
        confirmed interval.
-     - None yet.
+     - ``test=stall_backlog``, outside the default list. out_ready is low
+       while the only active track goes silent, and rises once the
+       waiting track, nearly five intervals ahead, has closed ``ri + 6``,
+       so the read position reaches ``ri`` 2.6 intervals late. The waiting
+       track must leave from its first confirmed interval. The run fails on
+       the frozen RTL at seeds 1 to 6, where the stall drop follows the
+       close of ``ri + 15`` and the reload takes ``ri + 2``. With
+       ``+closed_ahead=5`` (1.6 intervals late) it passes, and with 7 the
+       track loses two intervals.
    * - 19
      - A candidate whose next mark has already scored under seven eighths of
        the threshold at every offset keeps its slot until its check, about
@@ -314,7 +329,15 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        interval late.
      - minor
      - Open. Such a candidate could leave its slot at that bit.
-     - None yet.
+     - ``test=failed_candidate``, outside the default list, drives group 0
+       bit by bit. After the release two planted full marks fill both
+       slots, so the near true mark that follows is ignored as the rules
+       allow. Their next marks fall in random data 33 and 66 bits ahead of
+       the next true mark, which is near as well. The restart must meet two
+       resync intervals. The run fails on the frozen RTL at seeds 1 to 6,
+       with RESTART_LATENCY at 1,133 to 1,153 core cycles (137% to 139%),
+       because track 0 confirms from the interval after that near mark.
+       Confirmed from the near mark, it would take about 717 (86%).
    * - 20
      - A track dropped by the skew or stall rule at codeword 0, before the
        interval's first read, passes the join rule again for three cycles,

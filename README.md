@@ -162,6 +162,8 @@ Open (each with its figure in `signoff/pending`):
   check of RESTART_LATENCY (83.1% and 99.9%, within the bound).
 - Review cases 16, 18 and 19 (reload order, backlog against the stall
   limit, a failed candidate's slot) are open with their proposed fixes.
+  Their directed runs, `reload_order`, `stall_backlog` and
+  `failed_candidate` in `scripts/bench_long.sh`, fail on the frozen RTL.
 - Misframed words with confidence 1 to 3 and no slip flag under heavy
   noise: 0 per million released words at sigma 6 and 8 (amplitude 16), 103
   at sigma 10 and 866 at sigma 12, all from whole intervals on a false grid
