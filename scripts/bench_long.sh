@@ -30,6 +30,8 @@ runs=(
   # idle_joiner places a join in the cycle after the only active track's
   # drop by +join_bits, a window of one cycle, so it is a run of its own
   "+test=idle_joiner"
+  # the default list is full, so current_reload runs here
+  "+test=current_reload"
 )
 
 run_one() {

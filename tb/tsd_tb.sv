@@ -169,6 +169,9 @@ module tsd_tb;
   longint       event_abs;
   logic [31:0]  last_event_count;
   int           event_count;
+  int           current_events;
+  bit           fresh_start;
+  int           ready_cycles;
   bit           track_seen [16];
   longint       track_abs [16];
   int           track_cw [16];
@@ -394,6 +397,8 @@ module tsd_tb;
     end
     cursor_valid = 0;
     jump_ok = 1;
+    fresh_start = 1;
+    ready_cycles = DISCARD_CLEAR_CYCLES;
     event_pending = 0;
     last_event_count = 0;
     expected.delete();
@@ -429,6 +434,12 @@ module tsd_tb;
     for (int t = 0; t < 16; t++)
       if (!track_out[t])
         jump_ok = 0;
+
+    // Every track released so far has seen its group leave, so the next load
+    // is a fresh start. A track that joined and left before its first word
+    // would make it not fresh, and the bench cannot see one.
+    if (jump_ok)
+      fresh_start = 1;
   endfunction
 
   task automatic lock_fall(int g);
@@ -669,6 +680,7 @@ module tsd_tb;
         first_after[t] = a;
       track_out[t] = 0;
       jump_ok = 0;
+      fresh_start = 0;
     end
   endfunction
 
@@ -682,6 +694,7 @@ module tsd_tb;
     bit rejoin;
     t = int'(w[46:43]) - 4 * case_group;
     words_released++;
+    fresh_start = 0;
     confidence_seen[w[34:33]]++;
     if (t < 0 || t >= 4) begin
       fail($sformatf("case word %012h from track %0d, which gets no bits", w, w[46:43]));
@@ -759,16 +772,29 @@ module tsd_tb;
       return;
     end
     event_count++;
+    step = 1;
     if (cursor_valid) begin
       base = event_pending ? event_abs : cursor_abs;
-      // A discard skips one interval. A reload of the read position may move
-      // it by any number of intervals, back as well as forward, and the words
-      // that follow must then come from the interval that the event names.
+      // A discard names an interval after the read position, and a reload the
+      // first confirmed interval of the track it loads, which may lie back or
+      // forward or be that of the last word released. A reload that continues
+      // the stream sends no event word. With no output stall there is no
+      // discard either, so the interval after a codeword 15 may not be named.
       step = (longint'(w[39:32]) - (base % 256) + 256) % 256;
       if (step >= 128)
         step -= 256;
-      if (event_pending ? (step != 1) : (step == 0))
-        fail($sformatf("event word names interval index %0d after interval %0d", w[39:32], base));
+      if (event_pending ? (step == 0) : (step == 1 && cursor_cw == 15 && ready_cycles >= DISCARD_CLEAR_CYCLES))
+        fail($sformatf("event word names interval index %0d, where the stream continues from interval %0d%s", w[39:32],
+                       base, string'(event_pending ? " after an event word" : " codeword 15")));
+      if (!event_pending && step == 0)
+        current_events++;
+    end
+
+    // Discard events queued before the groups left may still come, one
+    // interval apart, until out_ready has been high for a while.
+    if (fresh_start && (ready_cycles >= DISCARD_CLEAR_CYCLES || (event_pending && step != 1)))
+      fail($sformatf("event word naming interval index %0d at a fresh start", w[39:32]));
+    if (cursor_valid) begin
       event_abs = base + step;
       event_pending = 1;
       for (int t = 0; t < 16; t++)
@@ -814,6 +840,7 @@ module tsd_tb;
     if (out_ready === 1'b1)
       for (int g = 0; g < 4; g++)
         epoch_end_cycles[g]++;
+    ready_cycles = (out_ready === 1'b1) ? ready_cycles + 1 : 0;
   end
 
   // command stream
@@ -2540,6 +2567,75 @@ module tsd_tb;
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
   endtask
 
+  // Track 0 runs 200 bits behind group 1 in phase. It goes silent with lock
+  // high, so the stall rule drops it while its group runs, and it then
+  // confirms the interval of its first mark again after group 1's reads of
+  // that interval have begun and out_ready has stopped them. Group 1 then
+  // leaves, and the read position is loaded with the current interval at a
+  // codeword other than 0. The stream does not continue, so an event word
+  // must name the interval of the last word released.
+  task automatic test_current_reload();
+    logic [31:0] value;
+    longint first;
+    real start;
+    init_tracks(0, 0);
+    start_position[0] -= 200;
+    tr_abs[0] = start_position[0] / INTERVAL_BITS;
+    tr_pos[0] = int'(start_position[0] % INTERVAL_BITS);
+    start_run();
+    for (int t = 1; t < 4; t++)
+      silent[t] = 1;
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    lock_rise(0);
+    lock_rise(1);
+    wait_tracks(16'h00f1, 6 * interval_time(0), "tracks 0 and 4 to 7");
+    wait_cycles(2 * 415);
+
+    // silent after its mark, as in test=stalled_joiner
+    while (tr_pos[0] < 250 || tr_pos[0] > 300)
+      @(posedge bench_grp_clk[0]);
+    silent[0] = 1;
+    track_excuse[0] = 1;
+    $display("%0.1f ns track 0 goes silent, the read position waits at interval %0d", $realtime, tr_abs[0]);
+    start = $realtime;
+    do begin
+      wait_cycles(415);
+      reg_read(REG_SKEW_COUNT, value);
+    end while (value[15:0] == 0 && $realtime - start < 16 * interval_time(0));
+    if (value[15:0] != 1)
+      fail($sformatf("SKEW_COUNT reads %0d after the silence of track 0, expected 1", value[15:0]));
+    wait_cycles(3 * 415);
+
+    end_silence(0, 0.0);
+    first = tr_abs[0] + 1;
+    $display("%0.1f ns track 0 sends again, its first mark starts interval %0d", $realtime, first);
+    while (track_abs[4] < first)
+      @(posedge bench_clk);
+    ready_mode = READY_LOW;
+    while (tr_abs[0] != first + 1 || tr_pos[0] < 300)
+      @(posedge bench_grp_clk[0]);
+    $display("%0.1f ns track 0 has closed interval %0d, group 1 leaves with its reads stopped", $realtime, first);
+    lock_fall(1);
+    wait_cycles(50);
+    ready_mode = READY_HIGH;
+    start = $realtime;
+    while (track_abs[0] <= first && $realtime - start < 3 * interval_time(0))
+      wait_cycles(32);
+    $display("%0.1f ns %0d event words named the interval of the last word released, track 0 at interval %0d",
+             $realtime, current_events, track_abs[0]);
+    if (current_events != 1)
+      fail($sformatf("%0d event words named the interval of the last word released, expected 1", current_events));
+    if (hist_out[0][hindex(first)] != 16'hffff)
+      fail($sformatf("track 0 interval %0d left in part, codewords %04h", first, hist_out[0][hindex(first)]));
+
+    lock_rise(1);
+    wait_tracks(16'h00f0, 6 * interval_time(1), "group 1 after the reload");
+    wait_cycles(2 * 415);
+    reg_check(REG_SKEW_COUNT, 1, 32'hffff);
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+    reg_check(REG_LOST_COUNT, 0, 32'hffff);
+  endtask
+
   // Capture mode: scan_mode high and scan_en low put every domain on
   // scan_clk, so the bench runs on scan_clk too. The functional clocks keep
   // their own periods, so a domain left on one of them loses words. Group
@@ -2766,6 +2862,9 @@ module tsd_tb;
     event_abs = 0;
     last_event_count = 0;
     event_count = 0;
+    current_events = 0;
+    fresh_start = 1;
+    ready_cycles = 0;
     for (int t = 0; t < 16; t++) begin
       track_seen[t] = 0;
       track_abs[t] = 0;
@@ -2861,6 +2960,7 @@ module tsd_tb;
       "held_group": test_held_group();
       "stalled_joiner": test_stalled_joiner();
       "idle_joiner": test_idle_joiner();
+      "current_reload": test_current_reload();
       "scan": test_scan();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));

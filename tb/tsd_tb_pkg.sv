@@ -42,6 +42,11 @@ package tsd_tb_pkg;
   localparam real RESTART_WRITE_BITS = 175.0;
   localparam real RESTART_TOLERANCE = 40.0;
 
+  // While out_ready stays high the seven-cycle credit loop never runs dry, so
+  // there is no discard, and after this many core cycles no earlier discard
+  // event waits. A reset clears them at once.
+  localparam int DISCARD_CLEAR_CYCLES = 512;
+
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_BAD_OPCODE = 2'd1;
   localparam logic [1:0] STATUS_UNKNOWN_ADDRESS = 2'd2;
