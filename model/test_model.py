@@ -3,7 +3,7 @@ import sys
 import traceback
 
 from track import MARK, Track, codeword_bits, decode_codeword, resync_field, soft_values
-from tsd_lane import Lane, STATUS_CLEAN, STATUS_NONE, STATUS_SUSPECT
+from tsd_lane import FifoWord, Lane, STATUS_CLEAN, STATUS_NONE, STATUS_SUSPECT
 from tsd_aligner import Aligner
 
 
@@ -125,6 +125,39 @@ def test_aligner_reload_event():
     assert 110 <= interval < 120, interval
     earlier = [word for word in aligner.output[:position] if word >> 47 == 0]
     assert earlier and all(word >> 43 & 15 == 0 for word in earlier)
+
+
+
+def plain_words(track, intervals, start, period=400):
+    """One clean interval per period from start, closing the one before at codeword 0."""
+    arrivals = []
+    for number, interval in enumerate(intervals):
+        for codeword in range(16):
+            status = STATUS_NONE if number == 0 or codeword else STATUS_CLEAN
+            word = FifoWord(data=interval << 8 | codeword, interval=interval & 0xFF, codeword=codeword, slip=False,
+                            confidence=3, parity_error=False, status=status,
+                            time=start + number * period + codeword * period // 16)
+            arrivals.append((word.time, track, word))
+    return arrivals
+
+
+def test_aligner_join_drop_not_active():
+    # Track 4 is read alone and stops after interval 109 closes, so the read
+    # position waits at 110. Track 0 runs 14 intervals behind and loses its
+    # confirmation at every close until it closes 104, its ninth close since
+    # the move, so it joins and the stall rule drops it in one step. Group 1
+    # then leaves, and the load from track 0 is a fresh start.
+    arrivals = plain_words(4, range(100, 111), 1000) + plain_words(0, range(90, 109), 2400)
+    aligner = Aligner()
+    aligner.run(arrivals, resets=[(8401, 20000, 1)])
+    joins = [entry[0] for entry in aligner.log if entry[1:3] == ("join", 0)]
+    drops = [entry[0] for entry in aligner.log if entry[1:3] == ("skew", 0)]
+    assert joins and drops and joins[0] == drops[0] == 8400, aligner.log
+    loads = [entry[1:] for entry in aligner.log if entry[1] == "load"]
+    assert loads == [("load", 4, 100), ("load", 0, 105)], loads
+    events = [word for word in aligner.output if word >> 46 == 3]
+    assert not events, [hex(word) for word in events]
+    assert aligner.released[-1][:3] == (0, 107, 15), aligner.released[-1][:3]
 
 
 def main():

@@ -194,6 +194,7 @@ class Aligner:
         held = any(self.writers[track].newest_closed is not None
                    and ahead(self.writers[track].newest_closed, self.read_interval) >= JOIN_AHEAD
                    for track in self.active)
+        joined = set()
         # only a track that has not closed the read interval waits for the hold
         if self.read_codeword == 0 and not self.started:
             for track in range(len(self.writers)):
@@ -205,6 +206,8 @@ class Aligner:
                     closed = writer.ready(self.read_interval) or writer.skipped(self.read_interval)
                     if (caught_up and (closed or not held)
                             and 0 <= ahead(self.read_interval, writer.first_confirmed) < 128):
+                        if track not in self.kept:
+                            joined.add(track)
                         self.active.add(track)
                         self.kept.add(track)
                         self.log.append((cycle, "join", track, self.read_interval))
@@ -225,6 +228,9 @@ class Aligner:
 
         if (far and not ready) or (stalled and not ready and not writer.skipped(self.read_interval)):
             self.active.discard(track)
+            # a track dropped in the step it joins has not been active
+            if track in joined:
+                self.kept.discard(track)
             writer.clear()
             self.counts["skew"] += 1
             self.log.append((cycle, "skew", track, self.read_interval))
