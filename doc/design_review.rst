@@ -368,6 +368,7 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        previous fresh start has seen its group leave (Aligner, rules, and
        the interface manual, Output word). The manual's reload also covers
        the last active group's leave.
-     - None. The bench checks such an event word as it checks every other
-       (code, number and an index other than that of the interval last
-       released), and no run checks that a fresh start sends none.
+     - Every run fails an event word at a fresh start, after ``rst_n`` and
+       once every released track's group has left. The bench cannot see a
+       track that joined and left before its first word, so no run reaches
+       the load of this case.

@@ -166,13 +166,12 @@ Open (each with its figure in `signoff/pending`):
   noise: 0 per million released words at sigma 6 and 8 (amplitude 16), 103
   at sigma 10 and 866 at sigma 12, all from whole intervals on a false grid
   (Parlance-TSD specification, Mark check).
-- Weaknesses found by reading, with no run behind them: the bench fails an
-  event word that names the same interval, modulo 256, as the last word
-  released, which the RTL can send at a reload whose first interval is the
-  current one at a codeword other than 0, and no run reaches that case;
-  the reference model counts a track dropped in the step it joins as
-  active for the fresh-start rule, where the RTL does not; no run checks
-  that a fresh start sends no event word.
+- Event word checks with no run behind them: no run reaches a reload that
+  continues the stream, so a scratch RTL that sends an event word there
+  passed the twelve default runs and five long ones. The bench cannot see a track that
+  joined and left before its first word, which keeps the next load from
+  being a fresh start while its group runs (review case 21), so no run
+  reaches that load either.
 - The top's equivalence check passes, with one of 23,473 compare points
   (`u_config.drop_total[1]`) resting on 20,000 random cycles instead of a
   proof (a note of the sign-off, not a miss).
