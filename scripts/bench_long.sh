@@ -35,6 +35,8 @@ runs=(
   "+test=reload_order +by_lock_fall"
   "+test=stall_backlog"
   "+test=failed_candidate"
+  # the default list is full, so current_reload runs here
+  "+test=current_reload"
 )
 
 run_one() {
