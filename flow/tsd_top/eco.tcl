@@ -259,7 +259,36 @@ set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_3_congestion.rpt -verbose
+# The first make -j2 signoff from a clean clone (commit 6898c5c) stopped
+# here on GRT-0116 after 30 congestion iterations: 3 tracks over in two
+# neighbouring gcells beside bank 7 (capacity 24, usage 25 and 26), with
+# 15% of the resources used over the die. An overflow of a track or two in
+# a few gcells is left to the detailed router, whose result the routing
+# and DRC checks of the sign-off judge; more than that stops the stage.
+proc congestion_overflow {file} {
+  set worst 0
+  set total 0
+  # the router writes the report only when overflow is left
+  if {![file exists $file]} { return {0 0} }
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {comment:.*overflow:\s*([0-9]+)} $line -> over]} {
+      set worst [expr {max($worst, $over)}]
+      incr total $over
+    } elseif {[regexp {comment:} $line]} {
+      error "congestion report: unparsed line: $line"
+    }
+  }
+  close $channel
+  return [list $worst $total]
+}
+file delete -force $build/reports/5_3_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/5_3_congestion.rpt -verbose
+lassign [congestion_overflow $build/reports/5_3_congestion.rpt] worst_overflow total_overflow
+puts "ECO: global route overflow $total_overflow tracks, at most $worst_overflow in a gcell"
+if {$worst_overflow > 2 || $total_overflow > 8} {
+  error "ECO: global route left $total_overflow tracks of overflow, at most $worst_overflow in a gcell"
+}
 
 # The repairs above leave placement as the estimation source, and the edits
 # of routing (diodes, moved fill) then leave nets waiting for a new
@@ -321,6 +350,18 @@ set route_options [list -output_drc $build/reports/5_3_eco_drc.rpt -drc_report_i
 if {[catch {route_with_antennas $build/reports/5_3 $route_options $fill} message]} {
   write_db $build/reports/5_3_eco_failed.odb
   error $message
+}
+# the overflow left above must be gone after the detailed route
+set drc_left 0
+set channel [open $build/reports/5_3_eco_drc.rpt]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*violation type} $line]} { incr drc_left }
+}
+close $channel
+puts "ECO: $drc_left routing violations after the detailed route"
+if {$drc_left} {
+  write_db $build/reports/5_3_eco_failed.odb
+  error "ECO: $drc_left routing violations after the detailed route"
 }
 
 write_db $build/5_3_eco.odb
