@@ -140,3 +140,8 @@ top_eco_16,tsd_top,3995ba5,ECO,0.106,0.000,0.02,,0,,release 1.1 on top_route_23 
 top_release_4,tsd_top,3995ba5,release,0.1485,0.000,0.0290,,0,877130,layout top_eco_16; signoff run --release SIGNOFF PASS: 31 pass; clock slew 125.1 ps; mutants 29/30 and 19/20 (survivors 21 103); coverage 99.8/98.9; IR 0.181%; flat timing func and shift at both corners pass (core_clk +0.149 slow); clock report core_clk skew 0.726 slow 0.323 fast; scan shift four-state and hand-off constraints (48 comparisons) pass
 group_release_4,tsd_group,3995ba5,release,0.413,0.000,0.011,,0,1059910,layout group_route_19; signoff run --release SIGNOFF PASS: 29 pass; mutants 30/30 and 17/20 (survivors 90 92 108); figures as release 1.0
 top_levels_1,tsd_top,3995ba5,levels,,,,,,,signoff run --only levels with the partition report left from release 1.0 renamed: PASS reading build/release_group (group_release_3 on commit 2c4e150 with the same RTL and GDS)
+group_onego_1,tsd_group,6898c5c,signoff,,,,,0,,one-go run 1 (make -j2 signoff NUM_CORES=12 GROUP_NUM_CORES=8 from a clean clone): partition from synthesis at 8 threads in 53 min; the make's sign-off SIGNOFF PASS 29 checks (84 min on 3 cores)
+group_release_5,tsd_group,6898c5c,release,0.383,0.000,0.011,,0,1059927,layout of one-go run 1; signoff run --release SIGNOFF PASS: 29 pass; skew 0.323 latency 2.506; IR 0.246%; coverage 100/100; mutants 100% and 85% control (survivors 90 92 108); 54839 logic cells
+top_onego_1,tsd_top,6898c5c,ECO,,,,3,,,one-go run 1: top through route clean (antenna splits on 4 scan nets); the ECO's global route stopped on GRT-0116 after 30 congestion iterations: 3 tracks over in two gcells beside bank 7 (usage 14.93%)
+top_eco_17,tsd_top,5db9898,ECO,0.093,0.000,,3,0,,third invocation on the one-go build (the second on 44fb90c stopped on DRT-0352 after the first antenna round's diodes): overflow 3 left to the detailed router; extracted -0.115 -> +0.093; 38 design-rule buffers on 42 nets; 43 long nets; 8 hold buffers; 316 diodes then 14 nets; 0 routing violations
+group_signoff_13,tsd_group,44fb90c,signoff,,,,,0,,second invocation of the one-go build (same layout as group_release_5) with the merged bench checks: SIGNOFF PASS 29 checks

@@ -75,9 +75,16 @@ Neither release was built by one `make -j2 signoff` from a clean
 checkout. Release 1.1's top was built again from synthesis in a build
 folder that already held the partition of release 1.0, each stage redone
 only where its inputs' content changed, over several invocations (run
-record "Release 1.1 run"). From the clock tree stage to the views the top
-took about 3 hours at 12 threads; with the partition (about 75 minutes)
-and both sign-offs, one run in one go needs about 6 hours.
+record "Release 1.1 run"). The first run in one go from a clean clone
+(commit 6898c5c, run record "One-go run 1") gave the partition SIGNOFF
+PASS, in the make and under `signoff run --release` (`group_release_5`,
+setup +0.383 ns, hold +0.011 ns), and stopped after 3.5 hours at the top's
+ECO, whose global route left 3 tracks of overflow in two gcells beside
+bank 7. Commits 44fb90c and 5db9898 let the ECO leave such an overflow to
+the detailed router, which must end with no violation, and a third
+invocation on the same folder completed the ECO with no routing or antenna
+violation (`top_eco_17`).
+A run in one go needs about 6 hours and is still open.
 
 The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
 control). Four changes followed, each for a reported miss: the join hold
@@ -149,7 +156,8 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 - One `make -j2 signoff` from a clean checkout at the release commit has
-  not been run (see Status).
+  not passed: the first, at commit 6898c5c, stopped at the top's ECO (see
+  Status and the run record "One-go run 1").
 - Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
   workload (106.6%) miss, each by a full false hit on the true candidate's
   bank row (review case 11), on release 1.1's RTL as on release 1.0's.
@@ -164,6 +172,15 @@ Open (each with its figure in `signoff/pending`):
   limit, a failed candidate's slot) are open with their proposed fixes.
   Their directed runs, `reload_order`, `stall_backlog` and
   `failed_candidate` in `scripts/bench_long.sh`, fail on the frozen RTL.
+  The branch `review-16-18-19` (not merged, not laid out) fixes the three
+  cases in the specification, the model and the RTL, and cases 22 and 23
+  found by a first reading of that change by a reader given only the
+  requirements and the specification. Its directed runs and the default
+  list pass on the branch, restart seed 5 misses there (108.1%) beside
+  seeds 38 and 54, and a second such reading left cases 29 to 36 open,
+  three of them major (a track on a false grid leading the first load,
+  the new terms on the aligner's decision paths, a tied track losing its
+  first interval).
 - Misframed words with confidence 1 to 3 and no slip flag under heavy
   noise: 0 per million released words at sigma 6 and 8 (amplitude 16), 103
   at sigma 10 and 866 at sigma 12, all from whole intervals on a false grid
