@@ -75,7 +75,27 @@ then 14 nets) ended with no violation and no antenna violation::
   ECO: 0 routing violations after the detailed route
 
 The final stage, the views and the top's sign-off followed in a fourth
-invocation (``make signoff-top``) on the same build folder.
+invocation (``make signoff-top``) on the same build folder (top_signoff_14).
+The final report read +0.102 ns of setup and +0.05 ns of hold. The
+sign-off passed slack (42 items), routing, antenna, parasitics, equivalence,
+bench, coverage, gate simulation, IR drop, LVS (the partition read from
+group_release_5) and mutants (survivors 21 and 103, as in release 1.1), and
+failed on four pins, each of a class that the ECO's margins were set for on
+earlier layouts (its DRC check had not ended when this record was
+written)::
+
+  fail slew/func/slow_1p08V_125C: 2 pins over; worst g_track[8].u_capture/_28_/B 2.598 ns (at most 2.507)
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_track[9].u_writer/join_now$_DFF_PN0_/Q 310 fF (at most 300)
+  fail slew/func/typ_1p20V_25C: 150.69 ps (at most 150), u_reset_stage1/stage$_DFF_PN0_/CLK; 1 of 6547 pins over
+
+Writer 9's join_now is the net that the ECO's comments name from
+top_route_18, and a read capture chain is the kind they name from
+top_eco_13 (track 9's there, track 8's here). The ECO judges such nets
+on its extraction before it routes every net again, and the new routes
+and the diodes moved them past the limits. The clock pin is on a net that
+the ECO did not route at twice the spacing, since it read under 0.11 ns
+there. These want a last ECO round on the routed database, judged on the
+sign-off's parasitics, which was not made in this session.
 
 Neither invocation after the first is part of a run in one go, so release
 1.1 stays the signed-off release, and the one-go run is still open. The

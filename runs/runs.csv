@@ -145,3 +145,4 @@ group_release_5,tsd_group,6898c5c,release,0.383,0.000,0.011,,0,1059927,layout of
 top_onego_1,tsd_top,6898c5c,ECO,,,,3,,,one-go run 1: top through route clean (antenna splits on 4 scan nets); the ECO's global route stopped on GRT-0116 after 30 congestion iterations: 3 tracks over in two gcells beside bank 7 (usage 14.93%)
 top_eco_17,tsd_top,5db9898,ECO,0.093,0.000,,3,0,,third invocation on the one-go build (the second on 44fb90c stopped on DRT-0352 after the first antenna round's diodes): overflow 3 left to the detailed router; extracted -0.115 -> +0.093; 38 design-rule buffers on 42 nets; 43 long nets; 8 hold buffers; 316 diodes then 14 nets; 0 routing violations
 group_signoff_13,tsd_group,44fb90c,signoff,,,,,0,,second invocation of the one-go build (same layout as group_release_5) with the merged bench checks: SIGNOFF PASS 29 checks
+top_signoff_14,tsd_top,5db9898,signoff,,,,,,,fourth invocation on the one-go build (layout top_eco_17; final report +0.102 / +0.05): SIGNOFF FAIL on electrical (track 8 read capture chain slew 2.598 ns against 2.507; writer 9 join_now 310 fF against 300 with diodes) and clocks (u_reset_stage1 clock pin 150.69 ps against 150 at typ); slack routing antenna lvs ir equiv bench coverage gatesim pass; mutants survivors 21 103; drc not ended at the record

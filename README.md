@@ -83,7 +83,12 @@ ECO, whose global route left 3 tracks of overflow in two gcells beside
 bank 7. Commits 44fb90c and 5db9898 let the ECO leave such an overflow to
 the detailed router, which must end with no violation, and a third
 invocation on the same folder completed the ECO with no routing or antenna
-violation (`top_eco_17`).
+violation (`top_eco_17`). The top's sign-off of that build
+(`top_signoff_14`) met slack and routing and missed on four pins: two of
+track 8's read capture chain at 2.598 ns against 2.507, writer 9's
+join_now at 310 fF against 300 with its diodes, and one reset register's
+clock pin at 150.69 ps against 150 at the typical corner. They want a last
+ECO round on the routed database, which was not made.
 A run in one go needs about 6 hours and is still open.
 
 The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
