@@ -100,3 +100,7 @@ sign-off's parasitics, which was not made in this session.
 Neither invocation after the first is part of a run in one go, so release
 1.1 stays the signed-off release, and the one-go run is still open. The
 partition's sign-off of the second invocation ran on commit 44fb90c.
+
+The layout of top_eco_17 is drawn in ``doc/images/tsd_top_onego.png`` by
+``make picture``'s script, and excerpts of its stages and sign-offs are in
+``runs/top_signoff_14_reports.txt``.

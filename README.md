@@ -17,7 +17,10 @@ The picture is the top of run `top_eco_16` (release 1.1, 1,564.32 x
 halves side by side by `scripts/top_picture.py`: the four partitions on
 the west, the 16 skew banks on the east, the channels between the
 partitions and the corridor between partitions and banks. Report excerpts
-are in `runs/top_eco_16_reports.txt`. The routed partition is in
+are in `runs/top_eco_16_reports.txt`. The newest routed top, `top_eco_17`
+of the one-go build (not signed off), is drawn the same way in
+`doc/images/tsd_top_onego.png`, with excerpts in
+`runs/top_signoff_14_reports.txt`. The routed partition is in
 `doc/images/tsd_group.png`.
 
 ## Targets and results
@@ -107,6 +110,10 @@ Closed:
   (`doc/integration.rst`: ports and budgets, clocks and insertion, resets
   and the restart sequence with per-group restart figures, streams, power,
   pin sides, scan chains and views).
+- Bench checks from this session: every run fails an event word at a fresh
+  start, the event word of a reload at the current interval is accepted
+  (`current_reload`, which the old check failed), and the reference model
+  leaves a track dropped in the step it joins out of the fresh-start rule.
 - Reference model of the lane and the aligner; a testbench of twelve runs,
   among them the silent-track run of review cases 14 and 20, a FIFO filled
   in the skew run and the interval index wrap in the backpressure run.
