@@ -161,9 +161,10 @@ Closed:
   both equivalent at the ports with their reasons; top 98 fails the silent
   run's lost withdrawal.
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
-  an empty HOME at commit 2a406d2 in 13 min 16 s on a quiet machine (and at
-  d14651c in 23 min 36 s beside a layout run); its top mutants step left
-  survivors 21 and 103.
+  an empty HOME at commit 93f6b84 in 13 min 1 s beside the top's DRC run
+  (and at 0e1c632 in 38 min beside the layout run); its top mutants step
+  left survivors 21 and 103. The commit after it adds only a picture and
+  documents.
 
 Open (each with its figure in `signoff/pending`):
 
