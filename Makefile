@@ -87,7 +87,7 @@ group-final: $(GROUP)/6_final.odb $(GROUP)/6_final.gds
 # partition views for the top, from the routed database, each corner in its own session
 GROUP_VIEWS := $(GROUP)/tsd_group.lef $(GROUP)/tsd_group_slow.lib $(GROUP)/tsd_group_typ.lib $(GROUP)/tsd_group_fast.lib
 $(GROUP)/tsd_group_%.lib: $(GROUP)/6_final.odb FORCE
-	$(STAGE) $@ $< flow/tsd_group/abstract.tcl constraints/tsd_group_func.sdc -- \
+	$(STAGE) $@ $< flow/tsd_group/abstract.tcl constraints/tsd_group_func.sdc scripts/check_view_arcs.py -- \
 	  env TSD_CORNER=$* $(call openroad_stage,$(GROUP),flow/tsd_group/abstract.tcl,7_abstract_$*,$(GROUP_NUM_CORES))
 $(GROUP)/tsd_group.lef: $(GROUP)/tsd_group_typ.lib
 group-abstract: $(GROUP_VIEWS)
@@ -172,8 +172,9 @@ top-eco: $(TOP)/5_3_eco.odb
 
 # top hand-off: layout, abstract, timing views, netlist, parasitics and both modes' constraints
 TOP_HANDOFF := $(TOP)/tsd_top.lef $(TOP)/tsd_top_slow.lib $(TOP)/tsd_top_typ.lib $(TOP)/tsd_top_fast.lib
-$(TOP)/tsd_top_%.lib: $(TOP)/6_final.odb FORCE
-	$(STAGE) $@ $< flow/tsd_top/views.tcl constraints/tsd_top_func.sdc $(GROUP_VIEWS) -- \
+$(TOP)/tsd_top_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/6_final_slow.spef $(TOP)/6_final_fast.spef FORCE
+	$(STAGE) $@ $< flow/tsd_top/views.tcl constraints/tsd_top_func.sdc scripts/check_view_arcs.py $(GROUP_VIEWS) \
+	  $(TOP)/6_final.spef $(TOP)/6_final_slow.spef $(TOP)/6_final_fast.spef -- \
 	  env $(TOP_ENV) TSD_GROUP_VIEWS=$(GROUP) TSD_CORNER=$* \
 	  $(call openroad_stage,$(TOP),flow/tsd_top/views.tcl,7_views_$*)
 $(TOP)/tsd_top.lef: $(TOP)/tsd_top_typ.lib

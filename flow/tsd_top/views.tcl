@@ -17,13 +17,17 @@ read_liberty $platform/lib/$cells
 read_liberty $banks
 read_liberty $::env(TSD_GROUP_VIEWS)/tsd_group_$corner.lib
 read_db $build/6_final.odb
-read_spef $build/6_final.spef
+# the corner's own parasitics, as the sign-off reads them
+read_spef $build/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $corner]
 
 # the integrator times its own drivers, so the views are written without one
 set ::clock_tree_built 1
 set ::tsd_views 1
 read_sdc constraints/tsd_top_func.sdc
-unset_case_analysis [get_ports {scan_mode scan_en}]
+# One view serves both modes. The scan controls and scan_clk are left free
+# and scan_clk is a clock too: a clock on a pin held at 0 by case analysis
+# propagates nowhere, and the view would have no arc related to scan_clk.
+unset_case_analysis [get_ports {scan_mode scan_en scan_clk}]
 create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
 
@@ -31,3 +35,5 @@ write_timing_model -library_name tsd_top_$corner -cell_name tsd_top $build/tsd_t
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $build/tsd_top.lef
 }
+# every clock pin has arcs in the view
+exec python3 scripts/check_view_arcs.py $build/tsd_top_$corner.lib grp_clk0 grp_clk1 grp_clk2 grp_clk3 core_clk scan_clk
