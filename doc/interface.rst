@@ -145,7 +145,8 @@ bits     header field
 =======  =========================================
 
 Every command gets exactly one response, in command order. A reserved
-opcode takes no data words and answers with status 1. ``cmd_ready`` is low
+opcode takes no data words and answers with status 1. A response with
+status 1 or 2 carries the header's address and data 0. ``cmd_ready`` is low
 while the core domain is in reset and while the response register holds a
 response that has not left, so one command at most is waiting for its
 response.

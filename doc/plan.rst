@@ -60,7 +60,7 @@ A 24-bit window holds the newest 24 soft bits. Two sums are formed over it
 in a pipelined adder tree:
 
 - the agreement score, the sum of the soft values signed by the mark bits
-  (a mark bit of 1 negates the soft value), from -756 to +744;
+  (a mark bit of 1 negates the soft value), from -756 to +756;
 - the mark cost, the sum of the mismatch costs of the window against the
   mark.
 
@@ -95,7 +95,8 @@ candidates with equal scores, the one opened first is taken. A candidate
 whose interval plus one equals the hit's index is never taken, because the
 hit may be its own next mark. The other candidate is then tried under the
 same score test. The candidate that loses its slot is dropped, and its words
-that have not reached the FIFO are discarded. A hit that takes no slot is
+that have not reached the FIFO are discarded, including a word due at the
+FIFO in the bit in which the hit is judged. A hit that takes no slot is
 ignored. A near candidate scores under every full hit, so it is the first
 to lose its slot, and a weak true mark at the start of a restart still opens
 a candidate whenever a slot is free.
@@ -115,7 +116,7 @@ checked candidate keeps its slot. A candidate that fails its check frees
 its slot from the next bit on. Words also reach the FIFO 8 bits after the
 exchange that cuts them, slot 0 first, so a word of slot 1 cut in the same
 bit as one of slot 0 waits one more bit. After a confirmed slot is dropped
-for missed marks, hits count again from the bit after its check.
+for missed marks, hits whose last mark bit follows its check count again.
 
 Each slot has its own bit counter, trellis, decision and framer state, so
 two candidates never share a framer. Both write their words to the FIFO as
@@ -175,12 +176,12 @@ D slots back is cut. Tracing back is pipelined one step a cycle.
 
 The confidence code of a slot is the margin at its own exchange, quantized
 against fractions of the slip penalty: 3 at ``P`` or more, 2 at ``3P/4`` or
-more, 1 at ``P/2`` or more, else 0. It travels with the slot through the D
-slots of the traceback. On a clean track the margin is at least P, so code
-3 is normal. A parity failure lowers the margin by the weakest bit's
-magnitude, so codes 2 and 1 follow noise and codes 1 and 0 mostly mark
-framing doubt around a slip. The reference model gives every code on
-tracks with slips at every noise level tried (Reference model).
+more, 1 at ``P/2`` rounded down or more, else 0. It travels with the slot
+through the D slots of the traceback. On a clean track the margin is at
+least P, so code 3 is normal. A parity failure lowers the margin by the
+weakest bit's magnitude, so codes 2 and 1 follow noise and codes 1 and 0
+mostly mark framing doubt around a slip. The reference model gives every
+code on tracks with slips at every noise level tried (Reference model).
 
 Framer
 ------
@@ -194,7 +195,8 @@ the framer takes the slot's 33 bits from the history at that offset.
 - Slots 1 to 16 are codewords. The framer removes the parity bit and
   writes a word with the data, interval index, codeword index, slip flag,
   confidence and parity error. The slip flag marks the first word cut at an
-  offset that differs from the word before it.
+  offset that differs from the word before it on the tape, so that a
+  recentring alone sets no flag.
 
 Mark check, confirmation and recentring
 ---------------------------------------
@@ -310,7 +312,8 @@ reference model reproduces them word for word.
   valid is low. During a flush the input stage feeds zero soft bits, which
   clear the window by overwriting it.
 - The correlator's sums are three bits late. The agreement score is the
-  running sum of magnitudes minus twice the mismatch sum, and ranges from
+  running sum of magnitudes minus twice the mismatch sum, with a -32
+  counted as 32 in the score and as 31 in every cost, and ranges from
   -756 to +756.
 - A hit is taken once 27 bits have arrived since the flush (the 24-bit
   window and the correlator's delay).
@@ -328,7 +331,8 @@ reference model reproduces them word for word.
   step that would leave the current range stops at its edge, and a state
   shifted in from outside counts as stay.
 - Slot 0 of a slot's opening interval is cut but not checked. Its traced
-  offset is the first mark position for the suspect comparison. The first
+  offset is the first mark position for the suspect comparison. After a
+  missed mark, its traced offset is the first mark position. The first
   word after an opening carries no slip flag.
 - A check takes effect one cycle after the slot-0 cut. If both slots confirm
   in one cycle, slot 0 wins. Slot 0 also has priority at the FIFO.
@@ -570,9 +574,10 @@ the partitions lie up to 4 mm from the middle of the slot.
 
 The restart latency of a group is the number of core cycles from the
 start of the restart timer, one cycle before ``grp_rst_n`` rises, to the first bank write of a word whose interval is
-later confirmed, taken for the last of its four tracks. Each bank writer
+later confirmed, taken as the latest of its four tracks' times. Each bank writer
 keeps the interval and time of the first writes of its last two distinct
-intervals, and reads the time back when confirmation arrives. The figure is
+intervals, and reads the time back when confirmation arrives, before the
+confirming word enters the record. The figure is
 in a readable register.
 
 In shift mode the sequencer's requests are forced inactive, so every group
