@@ -34,4 +34,4 @@ if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $build/tsd_group.lef
 }
 # every clock pin has arcs in the view
-exec python3 scripts/check_view_arcs.py $build/tsd_group_$corner.lib grp_clk core_clk scan_clk
+puts [exec python3 scripts/check_view_arcs.py $build/tsd_group_$corner.lib grp_clk core_clk scan_clk]

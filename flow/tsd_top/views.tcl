@@ -36,4 +36,4 @@ if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $build/tsd_top.lef
 }
 # every clock pin has arcs in the view
-exec python3 scripts/check_view_arcs.py $build/tsd_top_$corner.lib grp_clk0 grp_clk1 grp_clk2 grp_clk3 core_clk scan_clk
+puts [exec python3 scripts/check_view_arcs.py $build/tsd_top_$corner.lib grp_clk0 grp_clk1 grp_clk2 grp_clk3 core_clk scan_clk]
