@@ -1351,6 +1351,89 @@ module tsd_tb;
     finish_run(1);
   endtask
 
+  // rst_n with every lock low and out_ready low, so the output register is
+  // empty when the first response reaches it. A read of ID moves in the
+  // first cycle after the release and a read of CONTROL is offered from the
+  // next, which must not be taken while the ID response waits on out_data.
+  task automatic command_behind_response();
+    response_t e;
+    int cycles;
+    int taken;
+    int ready_cycle;
+    while (requests.size() > 0 || command_busy)
+      @(posedge bench_clk);
+    command_busy = 1;
+    ready_mode = READY_LOW;
+    @(negedge bench_clk);
+    rst_n = 1'b0;
+    on_reset_assert();
+    e.tag = 4'd3;
+    e.address = REG_ID;
+    e.status = STATUS_DONE;
+    e.write = 0;
+    e.check = 1;
+    e.expect_data = ID_VALUE;
+    e.mask = '1;
+    e.seq = commands_issued;
+    commands_issued++;
+    expected.push_back(e);
+    e.tag = 4'd5;
+    e.address = REG_CONTROL;
+    e.expect_data = 32'hf;
+    e.mask = 32'hf;
+    e.seq = commands_issued;
+    commands_issued++;
+    expected.push_back(e);
+    cmd_valid = 1'b1;
+    cmd_data = {OPCODE_READ, 4'd3, 2'b00, REG_ID};
+    wait_cycles(12);
+    @(negedge bench_clk);
+    rst_n = 1'b1;
+    last_reset_release = $realtime;
+    for (int g = 0; g < 4; g++)
+      update_accept(g);
+
+    // cycle 0 is the one in which the ID read moves
+    taken = commands_taken;
+    cycles = 0;
+    while (commands_taken == taken && cycles < 20) begin
+      @(negedge bench_clk);
+      cycles++;
+    end
+    if (commands_taken == taken)
+      fail("cmd_ready did not rise within 20 cycles of rst_n with out_ready low");
+    cmd_data = {OPCODE_READ, 4'd5, 2'b00, REG_CONTROL};
+    ready_cycle = -1;
+    for (int i = 1; i <= 64; i++) begin
+      @(posedge bench_clk);
+      if (cmd_ready === 1'b1 && ready_cycle < 0)
+        ready_cycle = i;
+    end
+    $display("%0.1f ns ID read taken %0d cycles after rst_n, out_valid %0d with out_ready low, cmd_ready %s", $realtime,
+             cycles, out_valid, ready_cycle < 0 ? "low since" : $sformatf("high in cycle %0d", ready_cycle));
+    if (ready_cycle >= 0)
+      fail($sformatf("cmd_ready high in cycle %0d after the ID read, while its response waits on out_data", ready_cycle));
+    if (commands_taken != taken + 1)
+      fail("the CONTROL read was taken while the ID response waited on out_data");
+
+    ready_mode = READY_HIGH;
+    cycles = 0;
+    while (commands_taken < taken + 2 && cycles < 100) begin
+      @(negedge bench_clk);
+      cycles++;
+    end
+    cmd_valid = 1'b0;
+    response_due = 1;
+    cycles = 0;
+    while (responses_done < commands_issued && cycles < 2000) begin
+      @(posedge bench_clk);
+      cycles++;
+    end
+    if (responses_done < commands_issued)
+      fail("no response to the CONTROL read after out_ready rose");
+    command_busy = 0;
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     int cycles;
@@ -1358,6 +1441,7 @@ module tsd_tb;
     valid_gap_pct = 2;
     init_tracks(300, 60);
     start_run();
+    command_behind_response();
 
     // reset values, read before any group has been measured
     reg_check(REG_ID, ID_VALUE, '1);
