@@ -37,6 +37,12 @@ runs=(
   "+test=failed_candidate"
   # the default list is full, so current_reload runs here
   "+test=current_reload"
+  # track 0 fourteen intervals ahead of the others, and leads on either side
+  "+test=far_track"
+  "+test=far_track +seed=1"
+  "+test=far_track +seed=2"
+  "+test=far_track +lead=10"
+  "+test=far_track +lead=15"
 )
 
 run_one() {

@@ -182,6 +182,7 @@ module tsd_tb;
   int           track_epoch_seen [16];
   longint       gap_words;
   bit           drops_allowed;
+  int           gap_track = -1;
   bit           bank_age_check;
   bit           skip_ok;
   longint       words_released;
@@ -658,7 +659,7 @@ module tsd_tb;
           fail($sformatf("track %0d repeated: interval %0d codeword %0d after interval %0d codeword %0d",
                          t, a, c, track_abs[t], track_cw[t]));
         end else if (loss_excused(t, track_abs[t], a)) begin
-        end else if (drops_allowed) begin
+        end else if (drops_allowed || t == gap_track) begin
           gap_words += (a - next_abs) * 16 + c - next_cw;
         end else begin
           fail($sformatf("track %0d lost codewords: expected interval %0d codeword %0d, got interval %0d codeword %0d",
@@ -3144,6 +3145,57 @@ module tsd_tb;
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
   endtask
 
+  // Track 0's tape runs +lead intervals (14 by default) ahead of the other
+  // tracks, which lie within 360 bits of each other, and out_ready stays
+  // high. Group 0 locks an interval after the others, so that a track within
+  // the skew loads the read position. Tracks 1 to 15 must stay active and be
+  // released without a gap to the end of the run. Track 0 may stay out, join
+  // or be dropped, and its lost words are only counted.
+  task automatic test_far_track();
+    int lead;
+    logic [31:0] value;
+    logic [15:0] shut_out;
+    lead = 14;
+    if ($value$plusargs("lead=%d", lead))
+      ;
+    init_tracks(300, 60);
+    start_position[0] += longint'(lead) * INTERVAL_BITS;
+    tr_abs[0] = start_position[0] / INTERVAL_BITS;
+    tr_pos[0] = int'(start_position[0] % INTERVAL_BITS);
+    gap_track = 0;
+    start_run();
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    for (int g = 1; g < 4; g++)
+      lock_rise(g);
+    #(interval_time(0));
+    lock_rise(0);
+    wait_tracks(16'hfffe, 8 * interval_time(0), "tracks 1 to 15");
+    $display("%0.1f ns tracks 1 to 15 released, read position at interval %0d, track 0 sends interval %0d, %0d ahead",
+             $realtime, cursor_abs, tr_abs[0], lead);
+
+    shut_out = '0;
+    for (int i = 0; i < lead + 12; i++) begin
+      wait_cycles(415);
+      reg_read(REG_STATUS, value);
+      for (int t = 1; t < 16; t++)
+        if (!shut_out[t] && (!value[8 + t] || $realtime - track_time[t] > 2 * interval_time(t / 4))) begin
+          shut_out[t] = 1;
+          fail($sformatf("track %0d shut out at read position %0d: active %0d, last released interval %0d, sending %0d",
+                         t, cursor_abs, value[8 + t], track_abs[t], tr_abs[t]));
+        end
+    end
+    reg_read(REG_SKEW_COUNT, value);
+    $display("%0.1f ns SKEW_COUNT %0d, tracks shut out %04h, track 0 %s, %0d of its codewords missing", $realtime,
+             value[15:0], shut_out, track_seen[0] ? $sformatf("released from interval %0d", first_after[0]) : "never released",
+             gap_words);
+    reg_read(REG_STATUS, value);
+    $display("%0.1f ns STATUS track active %04h", $realtime, value[23:8]);
+    for (int t = 1; t < 16; t++)
+      if (!shut_out[t] && track_abs[t] < tr_abs[t] - 4)
+        fail($sformatf("track %0d released up to interval %0d while it sends %0d", t, track_abs[t], tr_abs[t]));
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+  endtask
+
   // Capture mode: scan_mode high and scan_en low put every domain on
   // scan_clk, so the bench runs on scan_clk too. The functional clocks keep
   // their own periods, so a domain left on one of them loses words. Group
@@ -3472,6 +3524,7 @@ module tsd_tb;
       "stall_backlog": test_stall_backlog();
       "failed_candidate": test_failed_candidate();
       "current_reload": test_current_reload();
+      "far_track": test_far_track();
       "scan": test_scan();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));
