@@ -2713,26 +2713,64 @@ module tsd_tb;
                $realtime, event_abs, event_abs - read_interval, t, tr_abs[t], tr_abs[t] - read_interval, tr_pos[t]);
   endtask
 
-  // Track 0 is the only active track when it goes silent with lock high, and
-  // the read position waits at codeword 0 of interval ri. Track 12 comes up
-  // alone in group 3 and confirms at ri + 1, and track 4 alone in group 1
-  // confirms at ri + 3, so neither can join. Track 0 then leaves the release
-  // order, by the stall rule at track 12's ninth close or, with
+  // A lock rise time from earliest to latest at which the group's lanes take
+  // their first bit at least 24 bits after the start of a mark and 16 bits
+  // before the next, on every track of the group, so the first confirmed
+  // interval of each track is known. Returns -1 when no such time is found.
+  function automatic real clear_rise(int g, real earliest, real latest);
+    for (int tries = 0; tries < 200; tries++) begin
+      real rise;
+      real first_bit;
+      bit clear;
+      rise = earliest + (latest - earliest) * $urandom_range(0, 1000) / 1000.0;
+      first_bit = rise + (lock_delay + 2) * core_period + 3 * group_period[g];
+      clear = 1;
+      for (int k = 0; k < 4; k++) begin
+        int t;
+        real bits;
+        t = 4 * g + k;
+        bits = (first_bit - $realtime) / group_period[g] - (INTERVAL_BITS - tr_pos[t]);
+        bits = bits - INTERVAL_BITS * $floor(bits / INTERVAL_BITS);
+        if (bits < 24.0 || bits > INTERVAL_BITS - 16.0)
+          clear = 0;
+      end
+      if (clear)
+        return rise;
+    end
+    return -1.0;
+  endfunction
+
+  task automatic rise_between(int g, real earliest, real latest, string what);
+    real rise;
+    rise = clear_rise(g, earliest, latest);
+    if (rise < 0.0) begin
+      fail($sformatf("%s: no lock rise of group %0d clear of its marks", what, g));
+      rise = earliest;
+    end
+    #(rise - $realtime);
+    lock_rise(g);
+  endtask
+
+  // Input B of review case 16. Track 0 is the only active track, with
+  // tracks 1 to 3 silent and lock high, and out_ready stays high. Track 0
+  // goes silent after a mark, so the read position waits at codeword 0 of
+  // interval ri. Group 3 locks 1.0 to 1.5 intervals later and group 1 2.0
+  // to 2.5 intervals after group 3, so both confirm past ri and cannot
+  // join. Track 0 then leaves the release order, by the stall rule or, with
   // +by_lock_fall, by the fall of its group's lock once track 4 has
-  // confirmed. The reload must lose no word of either waiting track
-  // (review case 16).
+  // confirmed. Every track of groups 1 and 3 must be released from its
+  // first confirmed interval on, whole.
   task automatic test_reload_order();
     bit by_lock_fall;
     longint read_interval;
-    real rise_12;
-    real rise_4;
+    real silence;
     int events;
     logic [31:0] value;
     by_lock_fall = $test$plusargs("by_lock_fall");
     init_tracks(300, 60);
     start_run();
-    for (int t = 1; t < 16; t++)
-      silent[t] = t != 4 && t != 12;
+    for (int t = 1; t < 4; t++)
+      silent[t] = 1;
     reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
     lock_rise(0);
     wait_tracks(16'h0001, 6 * interval_time(0), "track 0 alone");
@@ -2742,126 +2780,117 @@ module tsd_tb;
     // silent after its mark, as in test=stalled_joiner
     while (tr_pos[0] < 250 || tr_pos[0] > 300)
       @(posedge bench_grp_clk[0]);
+    silence = $realtime;
     read_interval = tr_abs[0] + 1;
     silent[0] = 1;
     track_excuse[0] = 1;
     events = event_count;
     $display("%0.1f ns track 0 goes silent, the read position waits at interval %0d", $realtime, read_interval);
 
-    // each group leaves reset in the interval before the mark its track confirms
-    while (tr_abs[12] != read_interval || tr_pos[12] < 150 || tr_pos[12] > 300)
-      @(posedge bench_grp_clk[3]);
-    rise_12 = $realtime;
-    lock_rise(3);
+    rise_between(3, silence + 1.0 * interval_time(3), silence + 1.5 * interval_time(3), "group 3");
     fork
-      watch_first_close(12, rise_12);
+      watch_first_close(12, last_rise[3]);
+      watch_first_close(13, last_rise[3]);
+      watch_first_close(14, last_rise[3]);
+      watch_first_close(15, last_rise[3]);
     join_none
-    while (tr_abs[4] != read_interval + 2 || tr_pos[4] < 150 || tr_pos[4] > 300)
-      @(posedge bench_grp_clk[1]);
-    rise_4 = $realtime;
-    lock_rise(1);
+    rise_between(1, last_rise[3] + 2.0 * interval_time(1), last_rise[3] + 2.5 * interval_time(1), "group 1");
     fork
-      watch_first_close(4, rise_4);
+      watch_first_close(4, last_rise[1]);
+      watch_first_close(5, last_rise[1]);
+      watch_first_close(6, last_rise[1]);
+      watch_first_close(7, last_rise[1]);
     join_none
-    $display("%0.1f ns groups 3 and 1 are up, track 12 to confirm at interval %0d (ri + 1), track 4 at %0d (ri + 3)",
-             $realtime, read_interval + 1, read_interval + 3);
+    $display("%0.1f ns group 3 locked %0.2f intervals after the silence, group 1 %0.2f intervals after group 3", $realtime,
+             (last_rise[3] - silence) / interval_time(3), (last_rise[1] - last_rise[3]) / interval_time(1));
 
     if (by_lock_fall) begin
-      while (tr_abs[4] != read_interval + 4 || tr_pos[4] < 300)
+      longint first;
+      first = -1;
+      while (first < 0) begin
         @(posedge bench_grp_clk[1]);
-      $display("%0.1f ns lock of group 0 falls, track 12 sends interval %0d (ri + %0d)", $realtime, tr_abs[12],
-               tr_abs[12] - read_interval);
+        first = first_accepted(4);
+      end
+      while (tr_abs[4] <= first || (tr_abs[4] == first + 1 && tr_pos[4] < 300))
+        @(posedge bench_grp_clk[1]);
+      $display("%0.1f ns track 4 has confirmed, lock of group 0 falls, track 12 sends interval %0d (ri + %0d)", $realtime,
+               tr_abs[12], tr_abs[12] - read_interval);
       lock_fall(0);
     end else begin
       wait_event(events, 12, read_interval, 14 * interval_time(3));
     end
-    wait_tracks(16'h1010, 16 * interval_time(1), "tracks 4 and 12 after the reload");
+    wait_tracks(16'hf0f0, 16 * interval_time(1), "groups 1 and 3 after the reload");
     wait_cycles(2 * 415);
     reg_read(REG_SKEW_COUNT, value);
     $display("%0.1f ns SKEW_COUNT %0d, %0d event words since the silence", $realtime, value[15:0], event_count - events);
-    check_first_released(12);
-    check_first_released(4);
+    for (int t = 4; t < 16; t++)
+      if (t < 8 || t >= 12)
+        check_first_released(t);
     if (value[15:0] != (by_lock_fall ? 0 : 1))
       fail($sformatf("SKEW_COUNT reads %0d, expected %0d", value[15:0], by_lock_fall ? 0 : 1));
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
   endtask
 
-  // Track 0 is the only active track and out_ready is low when it goes
-  // silent with lock high, so the words of its last two intervals wait for
-  // the output. Track 4 runs nearly five intervals ahead of it, the skew
-  // that the join rule absorbs, and comes up alone in group 1 to confirm at
-  // ri + 1, where ri is the interval after track 0's last. out_ready rises
-  // once track 4 has closed ri + 6, so the read position reaches ri about
-  // two intervals late, and track 4's ninth close after that move is
-  // ri + 15, where its first confirmed interval leaves its bank. The stall
-  // rule then drops track 0 and the reload must lose no word of track 4
-  // (review case 18). +closed_ahead=N, from 4 up, lets out_ready rise once
-  // track 4 has closed ri + N instead.
+  // Input A of review case 18. Track 0 is the only active track, with
+  // tracks 1 to 3 silent and lock high. out_ready falls after a mark of
+  // track 0, which goes silent one interval later. Group 1 locks 1.7 to 2.0
+  // intervals after the silence, and out_ready stays low until +low_after
+  // intervals (8 by default) after the lock, so the read position reaches
+  // the silent interval late. The stall rule then withdraws track 0, and
+  // every track of group 1 must be released from its first confirmed
+  // interval on, whole.
   task automatic test_stall_backlog();
+    real low_after;
+    real silence;
     longint read_interval;
-    int closed_ahead;
-    real rise;
-    real closed;
     int events;
     logic [31:0] value;
-    closed_ahead = 6;
-    if ($value$plusargs("closed_ahead=%d", closed_ahead))
+    low_after = 8.0;
+    if ($value$plusargs("low_after=%f", low_after))
       ;
-    init_tracks(0, 0);
-    start_position[4] = start_position[0] + 5 * INTERVAL_BITS - 30;
-    tr_abs[4] = start_position[4] / INTERVAL_BITS;
-    tr_pos[4] = int'(start_position[4] % INTERVAL_BITS);
+    init_tracks(300, 60);
     start_run();
-    for (int t = 1; t < 8; t++)
-      silent[t] = t != 4;
+    for (int t = 1; t < 4; t++)
+      silent[t] = 1;
     reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
     lock_rise(0);
     wait_tracks(16'h0001, 6 * interval_time(0), "track 0 alone");
     wait_cycles(2 * 415);
     bank_age_check = 1;
-    read_interval = tr_abs[0] + 7;
 
-    while (tr_abs[4] != read_interval || tr_pos[4] < 150 || tr_pos[4] > 300)
-      @(posedge bench_grp_clk[1]);
-    rise = $realtime;
-    lock_rise(1);
-    fork
-      watch_first_close(4, rise);
-    join_none
-    $display("%0.1f ns group 1 is up, track 4 to confirm at interval %0d (ri + 1)", $realtime, read_interval + 1);
-
-    // out_ready low before track 0 closes ri - 2, silent after the mark of ri - 1
-    while (tr_abs[0] != read_interval - 2 || tr_pos[0] < 300)
+    while (tr_pos[0] < 250 || tr_pos[0] > 300)
       @(posedge bench_grp_clk[0]);
     ready_mode = READY_LOW;
-    while (tr_abs[0] != read_interval - 1 || tr_pos[0] < 250 || tr_pos[0] > 300)
-      @(posedge bench_grp_clk[0]);
+    #(interval_time(0));
+    silence = $realtime;
+    read_interval = tr_abs[0] + 1;
     silent[0] = 1;
     track_excuse[0] = 1;
     events = event_count;
-    $display("%0.1f ns track 0 goes silent with out_ready low, the read position is to wait at interval %0d",
+    $display("%0.1f ns track 0 goes silent an interval after out_ready fell, the read position is to wait at interval %0d",
              $realtime, read_interval);
 
-    // out_ready rises between track 4's close of ri + closed_ahead and its next
-    while (tr_abs[4] != read_interval + closed_ahead + 1 || tr_pos[4] < 400)
-      @(posedge bench_grp_clk[1]);
+    rise_between(1, silence + 1.7 * interval_time(1), silence + 2.0 * interval_time(1), "group 1");
+    fork
+      watch_first_close(4, last_rise[1]);
+      watch_first_close(5, last_rise[1]);
+      watch_first_close(6, last_rise[1]);
+      watch_first_close(7, last_rise[1]);
+    join_none
+    $display("%0.1f ns group 1 locked %0.2f intervals after the silence, out_ready low for %0.1f intervals more", $realtime,
+             (last_rise[1] - silence) / interval_time(1), low_after);
+    #(last_rise[1] + low_after * interval_time(1) - $realtime);
     ready_mode = READY_HIGH;
-    while (!(track_seen[0] && track_abs[0] == read_interval - 1 && track_cw[0] == 15) &&
-           tr_abs[4] < read_interval + closed_ahead + 3)
-      wait_cycles(1);
-    closed = hist_mark_time[0][hindex(read_interval)] + RESTART_WRITE_BITS * group_period[0];
-    $display("%0.1f ns read position at interval %0d, %0.1f intervals after track 0 closed ri - 1, track 4 sends interval %0d (ri + %0d) at bit %0d",
-             $realtime, read_interval, ($realtime - closed) / interval_time(0), tr_abs[4], tr_abs[4] - read_interval,
-             tr_pos[4]);
-    if (!(track_seen[0] && track_abs[0] == read_interval - 1 && track_cw[0] == 15))
-      fail($sformatf("track 0 interval %0d did not leave after out_ready rose", read_interval - 1));
+    $display("%0.1f ns out_ready rises, track 4 sends interval %0d (ri + %0d)", $realtime, tr_abs[4],
+             tr_abs[4] - read_interval);
     wait_event(events, 4, read_interval, 14 * interval_time(1));
-    wait_tracks(16'h0010, 6 * interval_time(1), "track 4 after the stall drop");
+    wait_tracks(16'h00f0, 6 * interval_time(1), "group 1 after the stall drop");
     wait_cycles(2 * 415);
     reg_read(REG_SKEW_COUNT, value);
     $display("%0.1f ns SKEW_COUNT %0d, %0d event words since the silence", $realtime, value[15:0], event_count - events);
-    check_first_released(4);
+    for (int t = 4; t < 8; t++)
+      check_first_released(t);
     if (value[15:0] != 1)
       fail($sformatf("SKEW_COUNT reads %0d after the stall rule dropped track 0, expected 1", value[15:0]));
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
