@@ -43,6 +43,11 @@ runs=(
   "+test=far_track +seed=2"
   "+test=far_track +lead=10"
   "+test=far_track +lead=15"
+  # more than 255 waiting discards, from 285 intervals of out_ready low (10 s),
+  # and from 284, where the first codeword after the last event word has the
+  # interval low bits that the formatter expects
+  "+test=event_overflow"
+  "+test=event_overflow +stall_intervals=284"
 )
 
 run_one() {

@@ -172,6 +172,8 @@ module tsd_tb;
   int           current_events;
   bit           fresh_start;
   int           ready_cycles;
+  bit           event_gaps_allowed = 0;
+  longint       events_unsent = 0;
   bit           track_seen [16];
   longint       track_abs [16];
   int           track_cw [16];
@@ -765,6 +767,7 @@ module tsd_tb;
   function automatic void take_event(logic [47:0] w);
     longint base;
     longint step;
+    logic [15:0] skipped;
     if (verbose)
       $display("%0.1f ns event word: interval index %0d, count %0d (cursor interval %0d codeword %0d)",
                $realtime, w[39:32], w[31:0], cursor_abs, cursor_cw);
@@ -801,7 +804,10 @@ module tsd_tb;
       for (int t = 0; t < 16; t++)
         track_event_excuse[t] = 1;
     end
-    if (w[31:0] != {16'd0, last_event_count[15:0] + 16'd1})
+    skipped = w[15:0] - last_event_count[15:0] - 16'd1;
+    if (event_gaps_allowed && w[31:16] == 16'd0 && skipped < 16'h8000)
+      events_unsent += skipped;
+    else if (w[31:0] != {16'd0, last_event_count[15:0] + 16'd1})
       fail($sformatf("event word carries discard number %0d after %0d", w[31:0], last_event_count));
     last_event_count = w[31:0];
   endfunction
@@ -3225,6 +3231,147 @@ module tsd_tb;
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
   endtask
 
+  // test=event_overflow
+  bit           stream_placed;
+  longint       stream_abs;
+  int           stream_cw;
+  int           stream_track;
+  bit           stream_event;
+  logic [7:0]   stream_event_index;
+  bit           stream_note_event;
+  logic [15:0]  stream_noted_number;
+
+  function automatic longint sent_interval(int t, int c, logic [31:0] data);
+    longint found;
+    found = -1;
+    for (int h = 0; h < HISTORY; h++)
+      if (hist_abs[t][h] >= 0 && hist_data[t][h][c] == data && hist_abs[t][h] > found)
+        found = hist_abs[t][h];
+    return found;
+  endfunction
+
+  // Places each codeword by its data rather than its label. A codeword that
+  // does not continue the stream must follow an event word naming its
+  // interval. The bench's cursor is then set to the true interval, so that
+  // one fault reports once.
+  task automatic watch_stream();
+    logic [47:0] w;
+    int t;
+    int c;
+    longint a;
+    bit continues;
+    stream_placed = 0;
+    stream_event = 0;
+    forever begin
+      @(posedge bench_clk);
+      if (!(rst_n && out_valid === 1'b1 && out_ready === 1'b1))
+        continue;
+      w = out_data;
+      if (w[47] && w[46]) begin
+        stream_event = 1;
+        stream_event_index = w[39:32];
+        if (stream_note_event) begin
+          stream_note_event = 0;
+          stream_noted_number = w[15:0];
+        end
+      end
+      if (w[47])
+        continue;
+      @(negedge bench_clk);
+      t = w[46:43];
+      c = w[42:39];
+      a = sent_interval(t, c, w[31:0]);
+      if (a < 0)
+        continue;
+      continues = (a == stream_abs && {c, t} > {stream_cw, stream_track}) ||
+                  (a == stream_abs + 1 && stream_cw == 15 && c == 0);
+      if (stream_placed && stream_event && (a[7:0] != stream_event_index || c != 0))
+        fail($sformatf("track %0d codeword %0d of interval index %0d follows an event word naming interval index %0d",
+                       t, c, a[7:0], stream_event_index));
+      else if (stream_placed && !stream_event && !continues)
+        fail($sformatf("track %0d codeword %0d of interval index %0d follows codeword %0d of interval index %0d with no event word",
+                       t, c, a[7:0], stream_cw, stream_abs[7:0]));
+      if (cursor_abs != a) begin
+        cursor_abs = a;
+        track_abs[t] = a;
+      end
+      stream_placed = 1;
+      stream_abs = a;
+      stream_cw = c;
+      stream_track = t;
+      stream_event = 0;
+    end
+  endtask
+
+  // Group 0 runs alone, with the other groups' locks low and their clocks
+  // stopped. out_ready is low for +stall_intervals intervals (285 by
+  // default), high for 3, low for 16, then high, so more than 255 discards
+  // wait in the first stall. Every codeword after a discard must follow an
+  // event word naming its interval, and the event numbers, gaps included,
+  // must count every discard.
+  task automatic test_event_overflow();
+    logic [31:0] first_count;
+    logic [31:0] count;
+    logic [31:0] value;
+    int first_events;
+    longint first_unsent;
+    logic [31:0] first_numbered;
+    real window;
+    if (stall_intervals < 270) begin
+      fail($sformatf("a first stall of %0d intervals queues no more than 255 discards, it needs 270 or more", stall_intervals));
+      return;
+    end
+    init_tracks(300, 60);
+    start_run();
+    for (int g = 1; g < 4; g++)
+      clock_enable[g] = 1'b0;
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    lock_rise(0);
+    wait_tracks(16'h000f, 6 * interval_time(0), "group 0 alone");
+    wait_cycles(2 * 415);
+    check_counters_zero();
+    event_gaps_allowed = 1;
+    fork
+      watch_stream();
+    join_none
+
+    $display("%0.1f ns out_ready low for %0d intervals", $realtime, stall_intervals);
+    ready_mode = READY_LOW;
+    #(stall_intervals * interval_time(0));
+    ready_mode = READY_HIGH;
+    window = $realtime;
+    #(2.8 * interval_time(0));
+    reg_read(REG_OVERFLOW_COUNT, first_count);
+    first_events = event_count;
+    first_unsent = events_unsent;
+    first_numbered = last_event_count;
+    $display("%0.1f ns after the first stall: OVERFLOW_COUNT %0d, %0d event words numbered up to %0d, %0d numbers skipped",
+             $realtime, first_count[15:0], first_events, first_numbered, first_unsent);
+    if (first_count[15:0] < 256)
+      fail($sformatf("OVERFLOW_COUNT reads %0d after the first stall, so no more than 255 discards waited", first_count[15:0]));
+    #(window + 3 * interval_time(0) - $realtime);
+
+    ready_mode = READY_LOW;
+    #(16 * interval_time(0));
+    stream_note_event = 1;
+    ready_mode = READY_HIGH;
+    wait_cycles(8 * 415);
+    reg_read(REG_OVERFLOW_COUNT, count);
+    $display("%0.1f ns after the second stall: OVERFLOW_COUNT %0d, %0d event words numbered up to %0d, %0d numbers skipped, the first after the stall numbered %0d",
+             $realtime, count[15:0], event_count, last_event_count, events_unsent,
+             stream_note_event ? 0 : stream_noted_number);
+    if (stream_note_event)
+      fail("no event word after the second stall");
+    if (last_event_count[15:0] != count[15:0])
+      fail($sformatf("the last event word carries number %0d, but OVERFLOW_COUNT counts %0d discards and no reload took place",
+                     last_event_count[15:0], count[15:0]));
+    for (int t = 0; t < 4; t++)
+      if ($realtime - track_time[t] > 2 * interval_time(0) || track_abs[t] < tr_abs[t] - 4)
+        fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
+    reg_read(REG_DROP_COUNT, value);
+    $display("DROP_COUNT %0d", value[15:0]);
+  endtask
+
   // Capture mode: scan_mode high and scan_en low put every domain on
   // scan_clk, so the bench runs on scan_clk too. The functional clocks keep
   // their own periods, so a domain left on one of them loses words. Group
@@ -3514,6 +3661,8 @@ module tsd_tb;
     void'($urandom(seed));
     if ($value$plusargs("first_index=%d", first_index))
       ;
+    if (test_name == "event_overflow")
+      stall_intervals = 285;
     if ($value$plusargs("stall_intervals=%d", stall_intervals))
       ;
     if ($value$plusargs("silent_intervals=%d", silent_intervals))
@@ -3554,6 +3703,7 @@ module tsd_tb;
       "failed_candidate": test_failed_candidate();
       "current_reload": test_current_reload();
       "far_track": test_far_track();
+      "event_overflow": test_event_overflow();
       "scan": test_scan();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));

@@ -3,9 +3,9 @@ package tsd_tb_pkg;
   localparam int SLOT_BITS = 33;
   localparam int INTERVAL_BITS = 561;
   // Words read before an output stall wait in the output buffer until it
-  // ends, so the history spans the longest stall a run asks for, not the
-  // bank depth.
-  localparam int HISTORY = 256;
+  // ends, so the history spans the longest stall a run asks for (285
+  // intervals in test=event_overflow), not the bank depth.
+  localparam int HISTORY = 512;
   localparam logic [23:0] SYNC_MARK = 24'h15836F;
 
   // registers
