@@ -146,9 +146,9 @@ bits     header field
 
 Every command gets exactly one response, in command order. A reserved
 opcode takes no data words and answers with status 1. ``cmd_ready`` is low
-while the core domain is in reset and while the response register holds a
-response that has not left, so one command at most is waiting for its
-response.
+while the core domain is in reset, and from the cycle after the last word of
+a command until the cycle after its response has moved on ``out_data``, so
+one command at most is waiting for its response.
 
 Registers
 =========
@@ -197,7 +197,7 @@ counter in one cycle                       the event counts after it (1)
 write to a ``cfg_`` register while its     the running group keeps its
 group runs                                 values until its next reset
 command while a response is blocked by     cmd_ready stays low until the
-out_ready                                  response leaves
+out_ready                                  response has moved on out_data
 lock fall and a word arriving from the     the word is not popped; the
 group in one cycle                         reset clears it
 two groups confirmed while no track is     the lower-numbered track sets

@@ -662,7 +662,9 @@ registers.
   and groups 0 and 3 after two.
 - ``cmd_ready`` comes from a register, and the header is registered before
   it is decoded. The response register is loaded two cycles after the last
-  command word.
+  command word. The output buffer flags a response held in its output
+  register, so ``cmd_ready`` rises only in the cycle after the response has
+  moved on ``out_data``.
 
 Clocks, resets and modes
 ========================

@@ -9,6 +9,7 @@ module tsd_config (
   output logic        response_valid,
   output logic [47:0] response_data,
   input  logic        response_taken,
+  input  logic        response_held,
 
   input  logic [3:0]  group_running,
   input  logic [3:0]  lock_sync,
@@ -112,7 +113,8 @@ module tsd_config (
       end else if (response_taken) begin
         response_valid <= 1'b0;
       end
-      cmd_ready <= ~complete & ~execute & ~(response_valid & ~response_taken);
+      // the next command waits until the response has moved on out_data
+      cmd_ready <= ~complete & ~execute & ~response_valid & ~response_held;
     end
   end
 

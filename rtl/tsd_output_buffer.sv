@@ -10,6 +10,7 @@ module tsd_output_buffer (
   input  logic        response_valid,
   input  logic [47:0] response_data,
   output logic        response_taken,
+  output logic        response_held,
 
   output logic        out_valid,
   output logic [47:0] out_data,
@@ -25,6 +26,7 @@ module tsd_output_buffer (
   logic        waiting;
   logic        load;
   logic        pop;
+  logic        out_response;
 
   // entries load on their own gated clock
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
@@ -51,12 +53,14 @@ module tsd_output_buffer (
   assign response_taken = load & response_valid;
   assign pop = load & ~response_valid & waiting;
   assign credit_return = pop;
+  assign response_held = out_response & ~load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       out_valid <= 1'b0;
+      out_response <= 1'b0;
       out_data <= '0;
     end else begin
       if (write) begin
@@ -67,6 +71,7 @@ module tsd_output_buffer (
       end
       if (load) begin
         out_valid <= response_valid | waiting;
+        out_response <= response_valid;
         out_data <= response_valid ? response_data : entry[read_pointer[3:0]];
       end
     end

@@ -98,6 +98,7 @@ module tsd_top (
   logic        response_valid;
   logic [47:0] response_data;
   logic        response_taken;
+  logic        response_held;
   logic        skew_event;
   logic        overflow_event;
   logic        lost_event;
@@ -526,6 +527,7 @@ module tsd_top (
     .response_valid (response_valid),
     .response_data  (response_data),
     .response_taken (response_taken),
+    .response_held  (response_held),
     .out_valid      (out_valid),
     .out_data       (out_data),
     .out_ready      (out_ready)
@@ -540,6 +542,7 @@ module tsd_top (
     .response_valid   (response_valid),
     .response_data    (response_data),
     .response_taken   (response_taken),
+    .response_held    (response_held),
     .group_running    (group_running),
     .lock_sync        (lock_sync),
     .track_active     (active),
