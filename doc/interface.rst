@@ -123,11 +123,17 @@ the stream, it sends an event word, although no word of that track was
 seen. The word names the interval of the codeword that follows, as at any
 reload, so the formatter can take it in the same way.
 
-The event number counts the event words since the core reset, modulo 65536.
-The first event word after ``rst_n`` carries 1 and every later one the
-number of the event before it plus one, so a gap in the numbers shows a
-lost event word. Register writes never change it. OVERFLOW_COUNT counts the
-discards only, so it falls behind the event number by the reloads.
+Each discard and each reload that calls for an event word takes the next
+event number, starting from 1 after ``rst_n`` and counting modulo 65536.
+Up to 255 event words can wait for the output. A discard that finds 255
+waiting drops the oldest of them, and its number is never sent. The last
+event word ahead of a codeword therefore names that codeword's interval,
+and a gap in the numbers shows how many event words were dropped. The
+waiting words other than the last are named in steps of one from the
+oldest. Their names differ from their discards' intervals only where the
+read position passed an interval that every active track closed bad while
+they waited. Register writes never change the number. OVERFLOW_COUNT counts
+the discards only, so it falls behind the event number by the reloads.
 
 Command packets
 ===============
@@ -204,6 +210,8 @@ two groups confirmed while no track is     the lower-numbered track sets
 active                                     the read position
 discard and a queued event word            one event word per discard, in
                                            order
+discard that finds 255 event words         the oldest is dropped and its
+waiting                                    number is never sent
 discard while a reload event waits         the reload event goes first
 a track's first word with close status 00  the track is withdrawn and the
 16 or more intervals ahead of the read     word is dropped and counted in

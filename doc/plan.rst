@@ -634,11 +634,18 @@ registers.
   comes in the next.
 - An event word carries the event number, counted over discards and
   reloads from 1 after the core reset and wrapping at 65536, from a counter
-  that register writes never clear. Up to 255 events can wait. If more would
-  wait, later discards are still counted in OVERFLOW_COUNT but send no event
-  word. A load waits until no discard event waits or is in flight, so a
-  reload event is always at the head of the queue and leaves before the
-  discards that follow it. Reads are held for one cycle after each discard.
+  that register writes never clear. Up to 255 events can wait. A discard
+  that finds 255 waiting drops the oldest, whose number is then never sent.
+  The queue holds the oldest event's interval, the count and the newest
+  discard's interval. The last waiting event names the newest discard's
+  interval, which places the codeword that follows, and the others are
+  named in steps of one from the oldest. An earlier event's name differs
+  from its own discard's interval only where the read position passed an
+  interval that every active track closed bad while events waited. A load
+  waits until no discard event waits or is in flight, so a reload event is
+  always at the head of the queue and leaves before the discards that
+  follow it, unless 255 of them come before it leaves and drop it. Reads
+  are held for one cycle after each discard.
 - The aligner registers each skew or stall drop to the track's writer
   (``release_drop``), which leaves two cycles after the drop as on a fall
   of its active bit, also for a track dropped in the cycle it joins. A

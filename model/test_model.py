@@ -160,6 +160,28 @@ def test_aligner_join_drop_not_active():
     assert aligner.released[-1][:3] == (0, 107, 15), aligner.released[-1][:3]
 
 
+def test_aligner_event_queue_full():
+    # Track 0 runs alone while the output stalls for 300 intervals, so the
+    # discards outrun the queue of 255 events. The oldest events are dropped
+    # and their numbers never sent, and the last event word names the
+    # interval of the codeword that follows it.
+    arrivals = plain_words(0, range(320), 1000)
+    stall_end = 1000 + 300 * 400
+    aligner = Aligner(tracks=1)
+    aligner.run(arrivals, ready=lambda cycle: cycle >= stall_end, cycles=1000 + 330 * 400)
+    discards = aligner.counts["overflow"]
+    events = [(position, word) for position, word in enumerate(aligner.output) if word >> 46 == 3]
+    numbers = [word & 0xFFFF for _, word in events]
+    assert discards > 255, discards
+    assert numbers == list(range(discards - 254, discards + 1)), numbers[:3]
+    position, last = events[-1]
+    following = aligner.output[position + 1]
+    assert following >> 47 == 0 and following >> 39 & 15 == 0, hex(following)
+    assert following >> 36 & 7 == (last >> 32) & 7, (hex(following), hex(last))
+    codewords_before = sum(1 for word in aligner.output[:position] if word >> 47 == 0)
+    assert aligner.released[codewords_before][1:3] == ((last >> 32) & 0xFF, 0)
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = 0

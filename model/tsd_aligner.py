@@ -10,6 +10,7 @@ JOIN_AHEAD = 7
 OVERWRITE_SPREAD = 16
 HELD_SPAN = 13
 STALL_CLOSES = 9
+EVENT_QUEUE = 255
 
 
 def ahead(interval, base):
@@ -88,6 +89,7 @@ class Aligner:
         self.buffer = deque()
         self.pending_events = deque()
         self.event_number = 0
+        self.oldest_event_interval = 0
         self.kept = set()
         self.output = []
         self.released = []
@@ -151,8 +153,22 @@ class Aligner:
             writer.stall_closes = 0
 
     def queue_event(self, interval):
+        # a full queue drops its oldest event, whose number is never sent
+        if not self.pending_events:
+            self.oldest_event_interval = interval
+        elif len(self.pending_events) == EVENT_QUEUE:
+            self.pending_events.popleft()
+            self.oldest_event_interval = (self.oldest_event_interval + 1) & 0xFF
         self.event_number += 1
-        self.pending_events.append(event_word(interval, self.event_number))
+        self.pending_events.append((interval, self.event_number))
+
+    def issue_event(self):
+        # the last waiting event names its own interval, the others count on from the oldest
+        interval, number = self.pending_events.popleft()
+        if self.pending_events:
+            interval = self.oldest_event_interval
+        self.oldest_event_interval = (self.oldest_event_interval + 1) & 0xFF
+        self.buffer.append(event_word(interval, number))
 
     def next_codeword(self):
         self.cursor = 0
@@ -248,7 +264,7 @@ class Aligner:
         if not credit:
             return
         if self.pending_events:
-            self.buffer.append(self.pending_events.popleft())
+            self.issue_event()
             return
         if writer.skipped(self.read_interval):
             self.cursor = track + 1

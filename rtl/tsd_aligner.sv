@@ -72,6 +72,8 @@ module tsd_aligner (
   logic [1:0]  load_step;
   logic [7:0]  events_pending;
   logic [7:0]  event_interval;
+  logic [7:0]  newest_event_interval;
+  logic [7:0]  head_event_interval;
   logic [15:0] kept;
   logic [15:0] dropped;
   logic [15:0] loadable;
@@ -103,6 +105,10 @@ module tsd_aligner (
   logic [3:0]  tag_track_5;
   logic [7:0]  tag_interval_5;
   logic [3:0]  tag_codeword_5;
+  logic        event_skipped;
+  logic        event_skipped_1;
+  logic        event_skipped_2;
+  logic        event_skipped_3;
   logic        event_issued;
   logic [7:0]  event_issued_interval;
   logic [47:0] event_word;
@@ -294,6 +300,7 @@ module tsd_aligner (
       first_select_track <= '0;
       events_pending <= '0;
       event_interval <= '0;
+      newest_event_interval <= '0;
       kept <= '0;
       dropped <= '0;
       drop_select <= '0;
@@ -357,14 +364,23 @@ module tsd_aligner (
         done <= done | cursor;
       end
 
-      // one event word per discard, in order, counted from the registered discard
+      // One event word per discard, in order, counted from the registered
+      // discard. The waiting events are named from the oldest in steps of one,
+      // and the last one from the newest discard, because a bad interval of
+      // every active track steps the read position without a discard.
+      if (overflow_event) begin
+        newest_event_interval <= ri;
+      end
       if (overflow_event && event_go) begin
         // an event that leaves in the cycle of a discard still steps the
         // interval, or its word would leave twice and the count would gain one
         event_interval <= event_interval + 8'd1;
       end else if (overflow_event) begin
+        // a full queue drops its oldest event and keeps the newest
         if (events_pending != 8'hff) begin
           events_pending <= events_pending + 8'd1;
+        end else begin
+          event_interval <= event_interval + 8'd1;
         end
         if (events_pending == 8'd0) begin
           event_interval <= ri;
@@ -382,11 +398,16 @@ module tsd_aligner (
       if (ri_load && kept != 16'd0 && (first_interval_q != ri || rc != 4'd0 || ~join_window)) begin
         events_pending <= 8'd1;
         event_interval <= first_interval_q;
+        newest_event_interval <= first_interval_q;
       end
     end
   end
 
   assign read_interval = ri;
+
+  // event queue head and drop
+  assign head_event_interval = (events_pending == 8'd1) ? newest_event_interval : event_interval;
+  assign event_skipped = overflow_event & ~event_go & (events_pending == 8'hff);
 
   // issue register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -404,7 +425,7 @@ module tsd_aligner (
       tag_valid_1 <= read_go | event_go;
       tag_event_1 <= event_go;
       tag_track_1 <= cursor_track;
-      tag_interval_1 <= event_go ? event_interval : ri;
+      tag_interval_1 <= event_go ? head_event_interval : ri;
       tag_codeword_1 <= rc;
     end
   end
@@ -435,6 +456,9 @@ module tsd_aligner (
       tag_track_5 <= '0;
       tag_interval_5 <= '0;
       tag_codeword_5 <= '0;
+      event_skipped_1 <= 1'b0;
+      event_skipped_2 <= 1'b0;
+      event_skipped_3 <= 1'b0;
       event_word <= '0;
       event_number <= 16'd1;
       returned <= '0;
@@ -459,9 +483,14 @@ module tsd_aligner (
       tag_track_5 <= tag_track_4;
       tag_interval_5 <= tag_interval_4;
       tag_codeword_5 <= tag_codeword_4;
-      // events leave in order, so counting them numbers the event words
+      // Events are numbered in queue order. A dropped event reaches the
+      // counter in step with the tags of the words issued around it, so its
+      // number is left out.
+      event_skipped_1 <= event_skipped;
+      event_skipped_2 <= event_skipped_1;
+      event_skipped_3 <= event_skipped_2;
       event_word <= event_issued ? {1'b1, 1'b1, 4'd1, 2'b00, event_issued_interval, 16'd0, event_number} : 48'd0;
-      if (event_issued) begin
+      if (event_issued || event_skipped_3) begin
         event_number <= event_number + 16'd1;
       end
       returned <= north_data | south_data | event_word;
