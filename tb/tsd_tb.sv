@@ -172,6 +172,8 @@ module tsd_tb;
   int           current_events;
   bit           fresh_start;
   int           ready_cycles;
+  bit           event_gaps_allowed = 0;
+  longint       events_unsent = 0;
   bit           track_seen [16];
   longint       track_abs [16];
   int           track_cw [16];
@@ -182,6 +184,7 @@ module tsd_tb;
   int           track_epoch_seen [16];
   longint       gap_words;
   bit           drops_allowed;
+  int           gap_track = -1;
   bit           bank_age_check;
   bit           skip_ok;
   longint       words_released;
@@ -658,7 +661,7 @@ module tsd_tb;
           fail($sformatf("track %0d repeated: interval %0d codeword %0d after interval %0d codeword %0d",
                          t, a, c, track_abs[t], track_cw[t]));
         end else if (loss_excused(t, track_abs[t], a)) begin
-        end else if (drops_allowed) begin
+        end else if (drops_allowed || t == gap_track) begin
           gap_words += (a - next_abs) * 16 + c - next_cw;
         end else begin
           fail($sformatf("track %0d lost codewords: expected interval %0d codeword %0d, got interval %0d codeword %0d",
@@ -764,6 +767,7 @@ module tsd_tb;
   function automatic void take_event(logic [47:0] w);
     longint base;
     longint step;
+    logic [15:0] skipped;
     if (verbose)
       $display("%0.1f ns event word: interval index %0d, count %0d (cursor interval %0d codeword %0d)",
                $realtime, w[39:32], w[31:0], cursor_abs, cursor_cw);
@@ -800,7 +804,10 @@ module tsd_tb;
       for (int t = 0; t < 16; t++)
         track_event_excuse[t] = 1;
     end
-    if (w[31:0] != {16'd0, last_event_count[15:0] + 16'd1})
+    skipped = w[15:0] - last_event_count[15:0] - 16'd1;
+    if (event_gaps_allowed && w[31:16] == 16'd0 && skipped < 16'h8000)
+      events_unsent += skipped;
+    else if (w[31:0] != {16'd0, last_event_count[15:0] + 16'd1})
       fail($sformatf("event word carries discard number %0d after %0d", w[31:0], last_event_count));
     last_event_count = w[31:0];
   endfunction
@@ -1351,6 +1358,89 @@ module tsd_tb;
     finish_run(1);
   endtask
 
+  // rst_n with every lock low and out_ready low, so the output register is
+  // empty when the first response reaches it. A read of ID moves in the
+  // first cycle after the release and a read of CONTROL is offered from the
+  // next, which must not be taken while the ID response waits on out_data.
+  task automatic command_behind_response();
+    response_t e;
+    int cycles;
+    int taken;
+    int ready_cycle;
+    while (requests.size() > 0 || command_busy)
+      @(posedge bench_clk);
+    command_busy = 1;
+    ready_mode = READY_LOW;
+    @(negedge bench_clk);
+    rst_n = 1'b0;
+    on_reset_assert();
+    e.tag = 4'd3;
+    e.address = REG_ID;
+    e.status = STATUS_DONE;
+    e.write = 0;
+    e.check = 1;
+    e.expect_data = ID_VALUE;
+    e.mask = '1;
+    e.seq = commands_issued;
+    commands_issued++;
+    expected.push_back(e);
+    e.tag = 4'd5;
+    e.address = REG_CONTROL;
+    e.expect_data = 32'hf;
+    e.mask = 32'hf;
+    e.seq = commands_issued;
+    commands_issued++;
+    expected.push_back(e);
+    cmd_valid = 1'b1;
+    cmd_data = {OPCODE_READ, 4'd3, 2'b00, REG_ID};
+    wait_cycles(12);
+    @(negedge bench_clk);
+    rst_n = 1'b1;
+    last_reset_release = $realtime;
+    for (int g = 0; g < 4; g++)
+      update_accept(g);
+
+    // cycle 0 is the one in which the ID read moves
+    taken = commands_taken;
+    cycles = 0;
+    while (commands_taken == taken && cycles < 20) begin
+      @(negedge bench_clk);
+      cycles++;
+    end
+    if (commands_taken == taken)
+      fail("cmd_ready did not rise within 20 cycles of rst_n with out_ready low");
+    cmd_data = {OPCODE_READ, 4'd5, 2'b00, REG_CONTROL};
+    ready_cycle = -1;
+    for (int i = 1; i <= 64; i++) begin
+      @(posedge bench_clk);
+      if (cmd_ready === 1'b1 && ready_cycle < 0)
+        ready_cycle = i;
+    end
+    $display("%0.1f ns ID read taken %0d cycles after rst_n, out_valid %0d with out_ready low, cmd_ready %s", $realtime,
+             cycles, out_valid, ready_cycle < 0 ? "low since" : $sformatf("high in cycle %0d", ready_cycle));
+    if (ready_cycle >= 0)
+      fail($sformatf("cmd_ready high in cycle %0d after the ID read, while its response waits on out_data", ready_cycle));
+    if (commands_taken != taken + 1)
+      fail("the CONTROL read was taken while the ID response waited on out_data");
+
+    ready_mode = READY_HIGH;
+    cycles = 0;
+    while (commands_taken < taken + 2 && cycles < 100) begin
+      @(negedge bench_clk);
+      cycles++;
+    end
+    cmd_valid = 1'b0;
+    response_due = 1;
+    cycles = 0;
+    while (responses_done < commands_issued && cycles < 2000) begin
+      @(posedge bench_clk);
+      cycles++;
+    end
+    if (responses_done < commands_issued)
+      fail("no response to the CONTROL read after out_ready rose");
+    command_busy = 0;
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     int cycles;
@@ -1358,6 +1448,7 @@ module tsd_tb;
     valid_gap_pct = 2;
     init_tracks(300, 60);
     start_run();
+    command_behind_response();
 
     // reset values, read before any group has been measured
     reg_check(REG_ID, ID_VALUE, '1);
@@ -2628,26 +2719,64 @@ module tsd_tb;
                $realtime, event_abs, event_abs - read_interval, t, tr_abs[t], tr_abs[t] - read_interval, tr_pos[t]);
   endtask
 
-  // Track 0 is the only active track when it goes silent with lock high, and
-  // the read position waits at codeword 0 of interval ri. Track 12 comes up
-  // alone in group 3 and confirms at ri + 1, and track 4 alone in group 1
-  // confirms at ri + 3, so neither can join. Track 0 then leaves the release
-  // order, by the stall rule at track 12's ninth close or, with
+  // A lock rise time from earliest to latest at which the group's lanes take
+  // their first bit at least 24 bits after the start of a mark and 16 bits
+  // before the next, on every track of the group, so the first confirmed
+  // interval of each track is known. Returns -1 when no such time is found.
+  function automatic real clear_rise(int g, real earliest, real latest);
+    for (int tries = 0; tries < 200; tries++) begin
+      real rise;
+      real first_bit;
+      bit clear;
+      rise = earliest + (latest - earliest) * $urandom_range(0, 1000) / 1000.0;
+      first_bit = rise + (lock_delay + 2) * core_period + 3 * group_period[g];
+      clear = 1;
+      for (int k = 0; k < 4; k++) begin
+        int t;
+        real bits;
+        t = 4 * g + k;
+        bits = (first_bit - $realtime) / group_period[g] - (INTERVAL_BITS - tr_pos[t]);
+        bits = bits - INTERVAL_BITS * $floor(bits / INTERVAL_BITS);
+        if (bits < 24.0 || bits > INTERVAL_BITS - 16.0)
+          clear = 0;
+      end
+      if (clear)
+        return rise;
+    end
+    return -1.0;
+  endfunction
+
+  task automatic rise_between(int g, real earliest, real latest, string what);
+    real rise;
+    rise = clear_rise(g, earliest, latest);
+    if (rise < 0.0) begin
+      fail($sformatf("%s: no lock rise of group %0d clear of its marks", what, g));
+      rise = earliest;
+    end
+    #(rise - $realtime);
+    lock_rise(g);
+  endtask
+
+  // Input B of review case 16. Track 0 is the only active track, with
+  // tracks 1 to 3 silent and lock high, and out_ready stays high. Track 0
+  // goes silent after a mark, so the read position waits at codeword 0 of
+  // interval ri. Group 3 locks 1.0 to 1.5 intervals later and group 1 2.0
+  // to 2.5 intervals after group 3, so both confirm past ri and cannot
+  // join. Track 0 then leaves the release order, by the stall rule or, with
   // +by_lock_fall, by the fall of its group's lock once track 4 has
-  // confirmed. The reload must lose no word of either waiting track
-  // (review case 16).
+  // confirmed. Every track of groups 1 and 3 must be released from its
+  // first confirmed interval on, whole.
   task automatic test_reload_order();
     bit by_lock_fall;
     longint read_interval;
-    real rise_12;
-    real rise_4;
+    real silence;
     int events;
     logic [31:0] value;
     by_lock_fall = $test$plusargs("by_lock_fall");
     init_tracks(300, 60);
     start_run();
-    for (int t = 1; t < 16; t++)
-      silent[t] = t != 4 && t != 12;
+    for (int t = 1; t < 4; t++)
+      silent[t] = 1;
     reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
     lock_rise(0);
     wait_tracks(16'h0001, 6 * interval_time(0), "track 0 alone");
@@ -2657,126 +2786,117 @@ module tsd_tb;
     // silent after its mark, as in test=stalled_joiner
     while (tr_pos[0] < 250 || tr_pos[0] > 300)
       @(posedge bench_grp_clk[0]);
+    silence = $realtime;
     read_interval = tr_abs[0] + 1;
     silent[0] = 1;
     track_excuse[0] = 1;
     events = event_count;
     $display("%0.1f ns track 0 goes silent, the read position waits at interval %0d", $realtime, read_interval);
 
-    // each group leaves reset in the interval before the mark its track confirms
-    while (tr_abs[12] != read_interval || tr_pos[12] < 150 || tr_pos[12] > 300)
-      @(posedge bench_grp_clk[3]);
-    rise_12 = $realtime;
-    lock_rise(3);
+    rise_between(3, silence + 1.0 * interval_time(3), silence + 1.5 * interval_time(3), "group 3");
     fork
-      watch_first_close(12, rise_12);
+      watch_first_close(12, last_rise[3]);
+      watch_first_close(13, last_rise[3]);
+      watch_first_close(14, last_rise[3]);
+      watch_first_close(15, last_rise[3]);
     join_none
-    while (tr_abs[4] != read_interval + 2 || tr_pos[4] < 150 || tr_pos[4] > 300)
-      @(posedge bench_grp_clk[1]);
-    rise_4 = $realtime;
-    lock_rise(1);
+    rise_between(1, last_rise[3] + 2.0 * interval_time(1), last_rise[3] + 2.5 * interval_time(1), "group 1");
     fork
-      watch_first_close(4, rise_4);
+      watch_first_close(4, last_rise[1]);
+      watch_first_close(5, last_rise[1]);
+      watch_first_close(6, last_rise[1]);
+      watch_first_close(7, last_rise[1]);
     join_none
-    $display("%0.1f ns groups 3 and 1 are up, track 12 to confirm at interval %0d (ri + 1), track 4 at %0d (ri + 3)",
-             $realtime, read_interval + 1, read_interval + 3);
+    $display("%0.1f ns group 3 locked %0.2f intervals after the silence, group 1 %0.2f intervals after group 3", $realtime,
+             (last_rise[3] - silence) / interval_time(3), (last_rise[1] - last_rise[3]) / interval_time(1));
 
     if (by_lock_fall) begin
-      while (tr_abs[4] != read_interval + 4 || tr_pos[4] < 300)
+      longint first;
+      first = -1;
+      while (first < 0) begin
         @(posedge bench_grp_clk[1]);
-      $display("%0.1f ns lock of group 0 falls, track 12 sends interval %0d (ri + %0d)", $realtime, tr_abs[12],
-               tr_abs[12] - read_interval);
+        first = first_accepted(4);
+      end
+      while (tr_abs[4] <= first || (tr_abs[4] == first + 1 && tr_pos[4] < 300))
+        @(posedge bench_grp_clk[1]);
+      $display("%0.1f ns track 4 has confirmed, lock of group 0 falls, track 12 sends interval %0d (ri + %0d)", $realtime,
+               tr_abs[12], tr_abs[12] - read_interval);
       lock_fall(0);
     end else begin
       wait_event(events, 12, read_interval, 14 * interval_time(3));
     end
-    wait_tracks(16'h1010, 16 * interval_time(1), "tracks 4 and 12 after the reload");
+    wait_tracks(16'hf0f0, 16 * interval_time(1), "groups 1 and 3 after the reload");
     wait_cycles(2 * 415);
     reg_read(REG_SKEW_COUNT, value);
     $display("%0.1f ns SKEW_COUNT %0d, %0d event words since the silence", $realtime, value[15:0], event_count - events);
-    check_first_released(12);
-    check_first_released(4);
+    for (int t = 4; t < 16; t++)
+      if (t < 8 || t >= 12)
+        check_first_released(t);
     if (value[15:0] != (by_lock_fall ? 0 : 1))
       fail($sformatf("SKEW_COUNT reads %0d, expected %0d", value[15:0], by_lock_fall ? 0 : 1));
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
   endtask
 
-  // Track 0 is the only active track and out_ready is low when it goes
-  // silent with lock high, so the words of its last two intervals wait for
-  // the output. Track 4 runs nearly five intervals ahead of it, the skew
-  // that the join rule absorbs, and comes up alone in group 1 to confirm at
-  // ri + 1, where ri is the interval after track 0's last. out_ready rises
-  // once track 4 has closed ri + 6, so the read position reaches ri about
-  // two intervals late, and track 4's ninth close after that move is
-  // ri + 15, where its first confirmed interval leaves its bank. The stall
-  // rule then drops track 0 and the reload must lose no word of track 4
-  // (review case 18). +closed_ahead=N, from 4 up, lets out_ready rise once
-  // track 4 has closed ri + N instead.
+  // Input A of review case 18. Track 0 is the only active track, with
+  // tracks 1 to 3 silent and lock high. out_ready falls after a mark of
+  // track 0, which goes silent one interval later. Group 1 locks 1.7 to 2.0
+  // intervals after the silence, and out_ready stays low until +low_after
+  // intervals (8 by default) after the lock, so the read position reaches
+  // the silent interval late. The stall rule then withdraws track 0, and
+  // every track of group 1 must be released from its first confirmed
+  // interval on, whole.
   task automatic test_stall_backlog();
+    real low_after;
+    real silence;
     longint read_interval;
-    int closed_ahead;
-    real rise;
-    real closed;
     int events;
     logic [31:0] value;
-    closed_ahead = 6;
-    if ($value$plusargs("closed_ahead=%d", closed_ahead))
+    low_after = 8.0;
+    if ($value$plusargs("low_after=%f", low_after))
       ;
-    init_tracks(0, 0);
-    start_position[4] = start_position[0] + 5 * INTERVAL_BITS - 30;
-    tr_abs[4] = start_position[4] / INTERVAL_BITS;
-    tr_pos[4] = int'(start_position[4] % INTERVAL_BITS);
+    init_tracks(300, 60);
     start_run();
-    for (int t = 1; t < 8; t++)
-      silent[t] = t != 4;
+    for (int t = 1; t < 4; t++)
+      silent[t] = 1;
     reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
     lock_rise(0);
     wait_tracks(16'h0001, 6 * interval_time(0), "track 0 alone");
     wait_cycles(2 * 415);
     bank_age_check = 1;
-    read_interval = tr_abs[0] + 7;
 
-    while (tr_abs[4] != read_interval || tr_pos[4] < 150 || tr_pos[4] > 300)
-      @(posedge bench_grp_clk[1]);
-    rise = $realtime;
-    lock_rise(1);
-    fork
-      watch_first_close(4, rise);
-    join_none
-    $display("%0.1f ns group 1 is up, track 4 to confirm at interval %0d (ri + 1)", $realtime, read_interval + 1);
-
-    // out_ready low before track 0 closes ri - 2, silent after the mark of ri - 1
-    while (tr_abs[0] != read_interval - 2 || tr_pos[0] < 300)
+    while (tr_pos[0] < 250 || tr_pos[0] > 300)
       @(posedge bench_grp_clk[0]);
     ready_mode = READY_LOW;
-    while (tr_abs[0] != read_interval - 1 || tr_pos[0] < 250 || tr_pos[0] > 300)
-      @(posedge bench_grp_clk[0]);
+    #(interval_time(0));
+    silence = $realtime;
+    read_interval = tr_abs[0] + 1;
     silent[0] = 1;
     track_excuse[0] = 1;
     events = event_count;
-    $display("%0.1f ns track 0 goes silent with out_ready low, the read position is to wait at interval %0d",
+    $display("%0.1f ns track 0 goes silent an interval after out_ready fell, the read position is to wait at interval %0d",
              $realtime, read_interval);
 
-    // out_ready rises between track 4's close of ri + closed_ahead and its next
-    while (tr_abs[4] != read_interval + closed_ahead + 1 || tr_pos[4] < 400)
-      @(posedge bench_grp_clk[1]);
+    rise_between(1, silence + 1.7 * interval_time(1), silence + 2.0 * interval_time(1), "group 1");
+    fork
+      watch_first_close(4, last_rise[1]);
+      watch_first_close(5, last_rise[1]);
+      watch_first_close(6, last_rise[1]);
+      watch_first_close(7, last_rise[1]);
+    join_none
+    $display("%0.1f ns group 1 locked %0.2f intervals after the silence, out_ready low for %0.1f intervals more", $realtime,
+             (last_rise[1] - silence) / interval_time(1), low_after);
+    #(last_rise[1] + low_after * interval_time(1) - $realtime);
     ready_mode = READY_HIGH;
-    while (!(track_seen[0] && track_abs[0] == read_interval - 1 && track_cw[0] == 15) &&
-           tr_abs[4] < read_interval + closed_ahead + 3)
-      wait_cycles(1);
-    closed = hist_mark_time[0][hindex(read_interval)] + RESTART_WRITE_BITS * group_period[0];
-    $display("%0.1f ns read position at interval %0d, %0.1f intervals after track 0 closed ri - 1, track 4 sends interval %0d (ri + %0d) at bit %0d",
-             $realtime, read_interval, ($realtime - closed) / interval_time(0), tr_abs[4], tr_abs[4] - read_interval,
-             tr_pos[4]);
-    if (!(track_seen[0] && track_abs[0] == read_interval - 1 && track_cw[0] == 15))
-      fail($sformatf("track 0 interval %0d did not leave after out_ready rose", read_interval - 1));
+    $display("%0.1f ns out_ready rises, track 4 sends interval %0d (ri + %0d)", $realtime, tr_abs[4],
+             tr_abs[4] - read_interval);
     wait_event(events, 4, read_interval, 14 * interval_time(1));
-    wait_tracks(16'h0010, 6 * interval_time(1), "track 4 after the stall drop");
+    wait_tracks(16'h00f0, 6 * interval_time(1), "group 1 after the stall drop");
     wait_cycles(2 * 415);
     reg_read(REG_SKEW_COUNT, value);
     $display("%0.1f ns SKEW_COUNT %0d, %0d event words since the silence", $realtime, value[15:0], event_count - events);
-    check_first_released(4);
+    for (int t = 4; t < 8; t++)
+      check_first_released(t);
     if (value[15:0] != 1)
       fail($sformatf("SKEW_COUNT reads %0d after the stall rule dropped track 0, expected 1", value[15:0]));
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
@@ -3058,6 +3178,198 @@ module tsd_tb;
     reg_check(REG_SKEW_COUNT, 1, 32'hffff);
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
+  endtask
+
+  // Track 0's tape runs +lead intervals (14 by default) ahead of the other
+  // tracks, which lie within 360 bits of each other, and out_ready stays
+  // high. Group 0 locks an interval after the others, so that a track within
+  // the skew loads the read position. Tracks 1 to 15 must stay active and be
+  // released without a gap to the end of the run. Track 0 may stay out, join
+  // or be dropped, and its lost words are only counted.
+  task automatic test_far_track();
+    int lead;
+    logic [31:0] value;
+    logic [15:0] shut_out;
+    lead = 14;
+    if ($value$plusargs("lead=%d", lead))
+      ;
+    init_tracks(300, 60);
+    start_position[0] += longint'(lead) * INTERVAL_BITS;
+    tr_abs[0] = start_position[0] / INTERVAL_BITS;
+    tr_pos[0] = int'(start_position[0] % INTERVAL_BITS);
+    gap_track = 0;
+    start_run();
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    for (int g = 1; g < 4; g++)
+      lock_rise(g);
+    #(interval_time(0));
+    lock_rise(0);
+    wait_tracks(16'hfffe, 8 * interval_time(0), "tracks 1 to 15");
+    $display("%0.1f ns tracks 1 to 15 released, read position at interval %0d, track 0 sends interval %0d, %0d ahead",
+             $realtime, cursor_abs, tr_abs[0], lead);
+
+    shut_out = '0;
+    for (int i = 0; i < lead + 12; i++) begin
+      wait_cycles(415);
+      reg_read(REG_STATUS, value);
+      for (int t = 1; t < 16; t++)
+        if (!shut_out[t] && (!value[8 + t] || $realtime - track_time[t] > 2 * interval_time(t / 4))) begin
+          shut_out[t] = 1;
+          fail($sformatf("track %0d shut out at read position %0d: active %0d, last released interval %0d, sending %0d",
+                         t, cursor_abs, value[8 + t], track_abs[t], tr_abs[t]));
+        end
+    end
+    reg_read(REG_SKEW_COUNT, value);
+    $display("%0.1f ns SKEW_COUNT %0d, tracks shut out %04h, track 0 %s, %0d of its codewords missing", $realtime,
+             value[15:0], shut_out, track_seen[0] ? $sformatf("released from interval %0d", first_after[0]) : "never released",
+             gap_words);
+    reg_read(REG_STATUS, value);
+    $display("%0.1f ns STATUS track active %04h", $realtime, value[23:8]);
+    for (int t = 1; t < 16; t++)
+      if (!shut_out[t] && track_abs[t] < tr_abs[t] - 4)
+        fail($sformatf("track %0d released up to interval %0d while it sends %0d", t, track_abs[t], tr_abs[t]));
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+  endtask
+
+  // test=event_overflow
+  bit           stream_placed;
+  longint       stream_abs;
+  int           stream_cw;
+  int           stream_track;
+  bit           stream_event;
+  logic [7:0]   stream_event_index;
+  bit           stream_note_event;
+  logic [15:0]  stream_noted_number;
+
+  function automatic longint sent_interval(int t, int c, logic [31:0] data);
+    longint found;
+    found = -1;
+    for (int h = 0; h < HISTORY; h++)
+      if (hist_abs[t][h] >= 0 && hist_data[t][h][c] == data && hist_abs[t][h] > found)
+        found = hist_abs[t][h];
+    return found;
+  endfunction
+
+  // Places each codeword by its data rather than its label. A codeword that
+  // does not continue the stream must follow an event word naming its
+  // interval. The bench's cursor is then set to the true interval, so that
+  // one fault reports once.
+  task automatic watch_stream();
+    logic [47:0] w;
+    int t;
+    int c;
+    longint a;
+    bit continues;
+    stream_placed = 0;
+    stream_event = 0;
+    forever begin
+      @(posedge bench_clk);
+      if (!(rst_n && out_valid === 1'b1 && out_ready === 1'b1))
+        continue;
+      w = out_data;
+      if (w[47] && w[46]) begin
+        stream_event = 1;
+        stream_event_index = w[39:32];
+        if (stream_note_event) begin
+          stream_note_event = 0;
+          stream_noted_number = w[15:0];
+        end
+      end
+      if (w[47])
+        continue;
+      @(negedge bench_clk);
+      t = w[46:43];
+      c = w[42:39];
+      a = sent_interval(t, c, w[31:0]);
+      if (a < 0)
+        continue;
+      continues = (a == stream_abs && {c, t} > {stream_cw, stream_track}) ||
+                  (a == stream_abs + 1 && stream_cw == 15 && c == 0);
+      if (stream_placed && stream_event && (a[7:0] != stream_event_index || c != 0))
+        fail($sformatf("track %0d codeword %0d of interval index %0d follows an event word naming interval index %0d",
+                       t, c, a[7:0], stream_event_index));
+      else if (stream_placed && !stream_event && !continues)
+        fail($sformatf("track %0d codeword %0d of interval index %0d follows codeword %0d of interval index %0d with no event word",
+                       t, c, a[7:0], stream_cw, stream_abs[7:0]));
+      if (cursor_abs != a) begin
+        cursor_abs = a;
+        track_abs[t] = a;
+      end
+      stream_placed = 1;
+      stream_abs = a;
+      stream_cw = c;
+      stream_track = t;
+      stream_event = 0;
+    end
+  endtask
+
+  // Group 0 runs alone, with the other groups' locks low and their clocks
+  // stopped. out_ready is low for +stall_intervals intervals (285 by
+  // default), high for 3, low for 16, then high, so more than 255 discards
+  // wait in the first stall. Every codeword after a discard must follow an
+  // event word naming its interval, and the event numbers, gaps included,
+  // must count every discard.
+  task automatic test_event_overflow();
+    logic [31:0] first_count;
+    logic [31:0] count;
+    logic [31:0] value;
+    int first_events;
+    longint first_unsent;
+    logic [31:0] first_numbered;
+    real window;
+    if (stall_intervals < 270) begin
+      fail($sformatf("a first stall of %0d intervals queues no more than 255 discards, it needs 270 or more", stall_intervals));
+      return;
+    end
+    init_tracks(300, 60);
+    start_run();
+    for (int g = 1; g < 4; g++)
+      clock_enable[g] = 1'b0;
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    lock_rise(0);
+    wait_tracks(16'h000f, 6 * interval_time(0), "group 0 alone");
+    wait_cycles(2 * 415);
+    check_counters_zero();
+    event_gaps_allowed = 1;
+    fork
+      watch_stream();
+    join_none
+
+    $display("%0.1f ns out_ready low for %0d intervals", $realtime, stall_intervals);
+    ready_mode = READY_LOW;
+    #(stall_intervals * interval_time(0));
+    ready_mode = READY_HIGH;
+    window = $realtime;
+    #(2.8 * interval_time(0));
+    reg_read(REG_OVERFLOW_COUNT, first_count);
+    first_events = event_count;
+    first_unsent = events_unsent;
+    first_numbered = last_event_count;
+    $display("%0.1f ns after the first stall: OVERFLOW_COUNT %0d, %0d event words numbered up to %0d, %0d numbers skipped",
+             $realtime, first_count[15:0], first_events, first_numbered, first_unsent);
+    if (first_count[15:0] < 256)
+      fail($sformatf("OVERFLOW_COUNT reads %0d after the first stall, so no more than 255 discards waited", first_count[15:0]));
+    #(window + 3 * interval_time(0) - $realtime);
+
+    ready_mode = READY_LOW;
+    #(16 * interval_time(0));
+    stream_note_event = 1;
+    ready_mode = READY_HIGH;
+    wait_cycles(8 * 415);
+    reg_read(REG_OVERFLOW_COUNT, count);
+    $display("%0.1f ns after the second stall: OVERFLOW_COUNT %0d, %0d event words numbered up to %0d, %0d numbers skipped, the first after the stall numbered %0d",
+             $realtime, count[15:0], event_count, last_event_count, events_unsent,
+             stream_note_event ? 0 : stream_noted_number);
+    if (stream_note_event)
+      fail("no event word after the second stall");
+    if (last_event_count[15:0] != count[15:0])
+      fail($sformatf("the last event word carries number %0d, but OVERFLOW_COUNT counts %0d discards and no reload took place",
+                     last_event_count[15:0], count[15:0]));
+    for (int t = 0; t < 4; t++)
+      if ($realtime - track_time[t] > 2 * interval_time(0) || track_abs[t] < tr_abs[t] - 4)
+        fail($sformatf("track %0d is no longer released (last interval %0d, sending %0d)", t, track_abs[t], tr_abs[t]));
+    reg_read(REG_DROP_COUNT, value);
+    $display("DROP_COUNT %0d", value[15:0]);
   endtask
 
   // Capture mode: scan_mode high and scan_en low put every domain on
@@ -3349,6 +3661,8 @@ module tsd_tb;
     void'($urandom(seed));
     if ($value$plusargs("first_index=%d", first_index))
       ;
+    if (test_name == "event_overflow")
+      stall_intervals = 285;
     if ($value$plusargs("stall_intervals=%d", stall_intervals))
       ;
     if ($value$plusargs("silent_intervals=%d", silent_intervals))
@@ -3388,6 +3702,8 @@ module tsd_tb;
       "stall_backlog": test_stall_backlog();
       "failed_candidate": test_failed_candidate();
       "current_reload": test_current_reload();
+      "far_track": test_far_track();
+      "event_overflow": test_event_overflow();
       "scan": test_scan();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));
