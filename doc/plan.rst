@@ -429,8 +429,11 @@ slip flag set and confidence 0.
 Rules, in order of precedence:
 
 - No active track: when some track is confirmed, no track is active and
-  none joins in that cycle, the read position is loaded with the lowest-numbered such track's first
-  confirmed interval, codeword 0, and that track is activated. A load that
+  none joins in that cycle, the read position is loaded with the oldest
+  first confirmed interval among such tracks (modulo 256, the
+  lowest-numbered track on a tie), codeword 0, and that track is
+  activated. The others join under the join rule once the read position
+  reaches their own first confirmed intervals. A load that
   does not continue at the codeword after the last one released queues an
   event word with the new interval index. A fresh start sends none, which is
   the first load after the core reset or a load at which every track that
@@ -512,9 +515,8 @@ The limit of 9 closes follows from the skew and the bank depth:
 The limit of 9 leaves one interval of margin on each side. The withdrawn
 track loses its confirmation and rows, and joins again under the join rule
 once it closes an interval. When it was the only active track, the read
-position is loaded as with no active track. A track whose first confirmed
-interval lies before that of the lowest-numbered confirmed track then loses
-the intervals between, as on every load with no active track. The reload
+position is loaded as with no active track, at the oldest first confirmed
+interval, so every waiting track is released from its own. The reload
 sends an event word ahead of its first codeword. If a track joins in the
 cycle after the drop, there is no reload: the read position stays at
 ``ri`` and no event word is sent. A backlog of
@@ -627,8 +629,10 @@ registers.
   write.
 - On a lock fall, popping stops in the same cycle, and the aligner removes
   the group's tracks one cycle later together with the writers' reset.
-- With no active track, the read position is loaded with the first confirmed
-  interval. The load takes 4 cycles. No track joins from the cycle a load
+- With no active track, the load selects the writers in turn, one a cycle,
+  keeps the oldest first confirmed interval as each returns two cycles
+  later, and fetches that one again for the read position. The load takes
+  22 cycles. No track joins from the cycle a load
   starts until three cycles after it sets the read position. A join with
   no active track takes its cycle, and the first read, drop or discard
   comes in the next.

@@ -160,6 +160,25 @@ def test_aligner_join_drop_not_active():
     assert aligner.released[-1][:3] == (0, 107, 15), aligner.released[-1][:3]
 
 
+def released_intervals(aligner, track):
+    return [item[1] for item in aligner.released if item[0] == track and item[2] == 0]
+
+def test_aligner_reload_oldest_first():
+    # Track 4 is read alone and stops after interval 109 closes, so the read
+    # position waits at 110. Track 12 confirms 111 and track 8 confirms 113,
+    # at the same tape position. The stall rule drops track 4, and the reload
+    # must start at 111, track 12's first confirmed interval, not at track
+    # 8's (review case 16).
+    arrivals = plain_words(4, range(100, 111), 1000)
+    arrivals += plain_words(12, range(111, 140), 5400)
+    arrivals += plain_words(8, range(113, 140), 6200)
+    aligner = Aligner()
+    aligner.run(arrivals)
+    loads = [entry[1:] for entry in aligner.log if entry[1] == "load"]
+    assert loads == [("load", 4, 100), ("load", 12, 111)], loads
+    assert released_intervals(aligner, 12) == list(range(111, 139)), released_intervals(aligner, 12)
+    assert released_intervals(aligner, 8) == list(range(113, 139)), released_intervals(aligner, 8)
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = 0

@@ -170,7 +170,11 @@ class Aligner:
             candidates = [track for track in range(len(self.writers)) if self.confirmed(track)]
             if not candidates:
                 return
+            # the oldest first confirmed interval, the lowest track on a tie
             first = candidates[0]
+            for track in candidates[1:]:
+                if ahead(self.writers[track].first_confirmed, self.writers[first].first_confirmed) < 0:
+                    first = track
             interval = self.writers[first].first_confirmed
             # a load that does not continue from the last release, other than a fresh start
             if self.kept and (interval != self.read_interval or self.read_codeword != 0 or self.started):

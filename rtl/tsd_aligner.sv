@@ -77,6 +77,16 @@ module tsd_aligner (
   logic [15:0] loadable;
   logic [15:0] running;
 
+  // survey of the first confirmed intervals during a load
+  logic        survey;
+  logic        sample_valid_1;
+  logic        sample_valid_2;
+  logic [3:0]  sample_track_1;
+  logic [3:0]  sample_track_2;
+  logic        oldest_valid;
+  logic [3:0]  oldest_track;
+  logic [7:0]  oldest_interval;
+
   // issue and return pipeline
   logic        tag_valid_1;
   logic        tag_event_1;
@@ -140,8 +150,9 @@ module tsd_aligner (
   logic        discard;
   logic        codeword_end;
   logic        interval_end;
-  logic [15:0] lowest_confirmed;
-  logic [3:0]  lowest_confirmed_track;
+  logic [7:0]  sample_lead;
+  logic        sample_take;
+  logic        survey_end;
   logic        load_start;
   logic        load_now;
   logic        returned_match;
@@ -229,18 +240,14 @@ module tsd_aligner (
   assign cursor_track[2] = |(cursor & 16'hf0f0);
   assign cursor_track[3] = |(cursor & 16'hff00);
 
-  // no active track: fetch the lowest confirmed track's first interval
+  // No active track: the load reads every writer's first confirmed interval
+  // in turn and keeps the oldest, the lowest track on a tie. A sample returns
+  // two cycles after its select, so the running minimum takes one compare a
+  // cycle and stays off the decision paths.
   assign loadable = live & ~dropped;
-  assign lowest_confirmed = loadable & (~loadable + 16'd1);
-
-  always_comb begin
-    lowest_confirmed_track = 4'd0;
-    for (int track = 15; track >= 0; track--) begin
-      if (lowest_confirmed[track]) begin
-        lowest_confirmed_track = track[3:0];
-      end
-    end
-  end
+  assign sample_lead = first_interval_q - oldest_interval;
+  assign sample_take = sample_valid_2 & loadable[sample_track_2] & (~oldest_valid | sample_lead[7]);
+  assign survey_end = sample_valid_2 & (sample_track_2 == 4'd15);
 
   assign idle_load = (active_live == 16'd0);
 
@@ -290,6 +297,14 @@ module tsd_aligner (
       status_valid <= 1'b0;
       credits <= CREDITS;
       load_step <= '0;
+      survey <= 1'b0;
+      sample_valid_1 <= 1'b0;
+      sample_valid_2 <= 1'b0;
+      sample_track_1 <= '0;
+      sample_track_2 <= '0;
+      oldest_valid <= 1'b0;
+      oldest_track <= '0;
+      oldest_interval <= '0;
       first_select_valid <= 1'b0;
       first_select_track <= '0;
       events_pending <= '0;
@@ -319,10 +334,37 @@ module tsd_aligner (
       drop_select <= skew_drop ? cursor : 16'd0;
       dropped <= (dropped | (skew_drop ? cursor : 16'd0)) & live;
 
+      sample_valid_1 <= survey & first_select_valid;
+      sample_valid_2 <= sample_valid_1;
+      sample_track_1 <= first_select_track;
+      sample_track_2 <= sample_track_1;
+
+      if (load_start) begin
+        oldest_valid <= 1'b0;
+      end else if (sample_take) begin
+        oldest_valid <= 1'b1;
+        oldest_track <= sample_track_2;
+        oldest_interval <= first_interval_q;
+      end
+
+      // the survey holds load_step at 1, then the oldest is fetched again
+      // for the load itself, which aborts if no sampled track was loadable
       if (load_start) begin
         load_step <= 2'd1;
+        survey <= 1'b1;
         first_select_valid <= 1'b1;
-        first_select_track <= lowest_confirmed_track;
+        first_select_track <= 4'd0;
+      end else if (survey) begin
+        first_select_valid <= first_select_valid & (first_select_track != 4'd15);
+        first_select_track <= first_select_track + 4'd1;
+        if (survey_end) begin
+          survey <= 1'b0;
+          first_select_valid <= sample_take | oldest_valid;
+          first_select_track <= sample_take ? sample_track_2 : oldest_track;
+          if (!sample_take && !oldest_valid) begin
+            load_step <= 2'd0;
+          end
+        end
       end else if (load_step == 2'd1 || load_step == 2'd2) begin
         load_step <= load_step + 2'd1;
         first_select_valid <= 1'b0;
