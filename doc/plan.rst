@@ -373,7 +373,9 @@ newest closed interval is 14 or more intervals ahead of ``ri``, so it is
 writing the last free row), an ahead bit (its newest closed interval is 7
 or more intervals ahead of ``ri``), a caught-up bit (its newest closed
 interval lies from ``ri - 6`` to ``ri + 13``) and a stalled bit (it has
-closed 9 intervals since the read position last moved).
+closed 9 intervals since the read position last moved, or 3 while it waits
+for the read position to reach its first confirmed interval and that
+interval is 12 or 13 behind its newest closed one).
 
 While some track is active, a track that is not active and whose newest
 closed interval falls 7 or more intervals behind ``ri`` loses its
@@ -494,7 +496,8 @@ block gone silent, which no far bit of another active track would drop.
 Tracks that have not joined count for the stall rule but not for the skew
 rule. Their far bits would let a single track far ahead of the others drop
 the track at the cursor in every interval while the stream keeps up,
-whereas a stalled bit needs 9 closes without a move of the read position.
+whereas a stalled bit needs several closes without a move of the read
+position.
 
 The limit of 9 closes follows from the skew and the bank depth:
 
@@ -512,16 +515,32 @@ The limit of 9 closes follows from the skew and the bank depth:
   which is its eleventh close since the move. The withdrawal and the load
   that follows must come before that, so the limit must be at most 10.
 
-The limit of 9 leaves one interval of margin on each side. The withdrawn
-track loses its confirmation and rows, and joins again under the join rule
-once it closes an interval. When it was the only active track, the read
-position is loaded as with no active track, at the oldest first confirmed
-interval, so every waiting track is released from its own. The reload
-sends an event word ahead of its first codeword. If a track joins in the
-cycle after the drop, there is no reload: the read position stays at
-``ri`` and no event word is sent. A backlog of
-the output when the read position reaches the silent track's interval
-reduces the margin by its length.
+The limit of 9 leaves one interval of margin on each side. The count
+starts at the last move of the read position, so an output backlog at that
+move takes from the margin of the second bound. A waiting track, one whose
+first confirmed interval lies past ``ri``, therefore also sets its stalled
+bit once its newest closed interval is 12 or 13 past its first confirmed
+interval and it has closed 3 intervals since the move. The withdrawal and
+the reload then come well before its next close, while its first confirmed
+interval is still held. The first bound holds for this
+condition as well, because a live member closes ``ri`` within six interval
+times of the last member's close of ``ri - 1`` whatever the backlog, and a
+waiting track that leads the members by at most five is then at most 10
+past its first confirmed interval. A stream that keeps up moves the read
+position once an interval, so a track far ahead of the others closes at
+most two intervals between moves and never sets the bit this way. A
+waiting track loses no word if the read position reaches the silent
+track's interval before the waiting track closes the eleventh interval
+after its first confirmed one, which allows an output backlog of up to
+seven intervals at that move.
+
+The withdrawn track loses its confirmation and rows, and joins again under
+the join rule once it closes an interval. When it was the only active
+track, the read position is loaded as with no active track, at the oldest
+first confirmed interval, so every waiting track is released from its own.
+The reload sends an event word ahead of its first codeword. If a track
+joins in the cycle after the drop, there is no reload: the read position
+stays at ``ri`` and no event word is sent.
 
 Output buffer
 -------------

@@ -179,6 +179,21 @@ def test_aligner_reload_oldest_first():
     assert released_intervals(aligner, 12) == list(range(111, 139)), released_intervals(aligner, 12)
     assert released_intervals(aligner, 8) == list(range(113, 139)), released_intervals(aligner, 8)
 
+def test_aligner_stall_after_backlog():
+    # Track 0 is read alone and stops after interval 109 closes. Track 4 runs
+    # five intervals ahead and confirms 111. The output stops before track 0
+    # closes 108 and runs again once track 4 has closed 116, so the read
+    # position reaches 110 late. The stall rule must still drop track 0
+    # before track 4's first confirmed interval leaves its bank (review case
+    # 18).
+    arrivals = plain_words(0, range(100, 111), 1000) + plain_words(4, range(111, 140), 3400)
+    aligner = Aligner()
+    aligner.run(arrivals, ready=lambda cycle: not 4500 <= cycle < 6000)
+    loads = [entry[1:] for entry in aligner.log if entry[1] == "load"]
+    assert loads == [("load", 0, 100), ("load", 4, 111)], loads
+    assert released_intervals(aligner, 4) == list(range(111, 139)), released_intervals(aligner, 4)
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = 0

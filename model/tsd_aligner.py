@@ -10,6 +10,7 @@ JOIN_AHEAD = 7
 OVERWRITE_SPREAD = 16
 HELD_SPAN = 13
 STALL_CLOSES = 9
+WAIT_CLOSES = 3
 
 
 def ahead(interval, base):
@@ -50,6 +51,7 @@ class BankWriter:
     def clear(self):
         self.rows = [Row() for _ in range(16)]
         self.first_confirmed = None
+        self.first_ending = False
         self.newest_closed = None
 
     def close(self, interval, suspect):
@@ -61,8 +63,13 @@ class BankWriter:
         self.newest_closed = interval
         if self.first_confirmed is None:
             self.first_confirmed = interval
-        elif ahead(interval, self.first_confirmed) > HELD_SPAN:
-            self.first_confirmed = (interval - HELD_SPAN) & 0xFF
+            self.first_ending = False
+        else:
+            # one spare close left before the first confirmed interval moves on
+            span = ahead(interval, self.first_confirmed)
+            self.first_ending = HELD_SPAN - 1 <= span <= HELD_SPAN
+            if span > HELD_SPAN:
+                self.first_confirmed = (interval - HELD_SPAN) & 0xFF
 
     def ready(self, interval):
         row = self.rows[interval & 15]
@@ -74,6 +81,12 @@ class BankWriter:
 
     def far(self, interval):
         return self.newest_closed is not None and ahead(self.newest_closed, interval) >= FAR_SPREAD
+
+    def stalled(self, interval):
+        # a waiting track near the end of its bank needs fewer closes
+        waiting = ahead(interval, self.first_confirmed) < 0
+        return (self.stall_closes >= STALL_CLOSES
+                or (self.first_ending and waiting and self.stall_closes >= WAIT_CLOSES))
 
 
 class Aligner:
@@ -226,7 +239,7 @@ class Aligner:
         writer = self.writers[track]
         ready = writer.ready(self.read_interval)
         far = any(self.writers[other].far(self.read_interval) for other in self.active)
-        stalled = any(self.confirmed(other) and self.writers[other].stall_closes >= STALL_CLOSES
+        stalled = any(self.confirmed(other) and self.writers[other].stalled(self.read_interval)
                       for other in range(len(self.writers)))
         credit = len(self.buffer) < BUFFER_ENTRIES
 

@@ -4,7 +4,8 @@ module tsd_bank_writer #(
   parameter logic [7:0] JOIN_BEHIND = 8'd6,
   parameter logic [7:0] JOIN_AHEAD = 8'd7,
   parameter logic [7:0] HELD_SPAN = 8'd13,
-  parameter logic [3:0] STALL_CLOSES = 4'd9
+  parameter logic [3:0] STALL_CLOSES = 4'd9,
+  parameter logic [3:0] WAIT_CLOSES = 4'd3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -75,6 +76,7 @@ module tsd_bank_writer #(
   logic        has_closed;
   logic [7:0]  newest_closed;
   logic [7:0]  first_confirmed;
+  logic        first_ending;
   logic        record_valid_a;
   logic        record_valid_b;
   logic [7:0]  record_interval_a;
@@ -118,6 +120,7 @@ module tsd_bank_writer #(
   logic        after_first_next;
   logic        caught_up_now;
   logic        caught_up_next;
+  logic        waiting_full;
 
   // local copies of the read position, so the long wires run flop to flop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -225,6 +228,7 @@ module tsd_bank_writer #(
       newest_closed <= '0;
       confirmed <= 1'b0;
       first_confirmed <= '0;
+      first_ending <= 1'b0;
       record_replace_b <= 1'b0;
       restart_done <= 1'b0;
     end else begin
@@ -253,6 +257,13 @@ module tsd_bank_writer #(
         first_confirmed <= (word_status == 2'b01) ? word_interval : closing_interval;
       end else if (closes_row && !first_span[7] && first_span > HELD_SPAN) begin
         first_confirmed <= closing_interval - HELD_SPAN;
+      end
+
+      // the first confirmed interval has one spare close left in the bank
+      if (confirms) begin
+        first_ending <= 1'b0;
+      end else if (closes_row) begin
+        first_ending <= ~first_span[7] & (first_span >= HELD_SPAN - 8'd1) & (first_span <= HELD_SPAN);
       end
 
       if (latency_write_q) begin
@@ -396,6 +407,12 @@ module tsd_bank_writer #(
   // Intervals closed since the read position last moved. A track that the
   // read position waits for while another has closed STALL_CLOSES intervals
   // has stopped, because a live one closes its next interval within six.
+  // A track waiting for the read position to reach its first confirmed
+  // interval counts as stalled sooner once that interval is near the end of
+  // its bank, so an output backlog before the last move costs it no word.
+  // WAIT_CLOSES keeps a stream that moves once an interval from setting it.
+  assign waiting_full = confirmed & first_ending & join_distance_now[7];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stall_count <= '0;
@@ -406,7 +423,7 @@ module tsd_bank_writer #(
       end else if (closes_row && stall_count != STALL_CLOSES) begin
         stall_count <= stall_count + 4'd1;
       end
-      stalled <= local_reading & ~local_moved & (stall_count == STALL_CLOSES);
+      stalled <= local_reading & ~local_moved & ((stall_count == STALL_CLOSES) | (waiting_full & (stall_count >= WAIT_CLOSES)));
     end
   end
 
