@@ -372,7 +372,7 @@ aligner, from its own frontier and the read position, a ready bit (row
 newest closed interval is 14 or more intervals ahead of ``ri``, so it is
 writing the last free row), an ahead bit (its newest closed interval is 7
 or more intervals ahead of ``ri``), a caught-up bit (its newest closed
-interval lies from ``ri - 6`` to ``ri + 13``) and a stalled bit (it has
+interval lies from ``ri - 6`` to ``ri + 12``) and a stalled bit (it has
 closed 9 intervals since the read position last moved, or 3 while it waits
 for the read position to reach its first confirmed interval and that
 interval is 12 or 13 behind its newest closed one).
@@ -448,7 +448,7 @@ Rules, in order of precedence:
 - Join: at codeword 0 of an interval, before its first read, every
   confirmed track that is not active joins if ``ri`` is at or after its
   first confirmed interval (modulo-256 distance from 0 to 127) and its
-  newest closed interval lies from ``ri - 6`` to ``ri + 13``. A track that
+  newest closed interval lies from ``ri - 6`` to ``ri + 12``. A track that
   has not closed ``ri`` waits while any active track has its ahead bit set,
   as registered a cycle before. A track that lags the
   tracks already read, by the tape's skew or after a restart, joins once it
@@ -461,7 +461,13 @@ Rules, in order of precedence:
   ``ri`` within 6 intervals, and the leading track, at most 6 ahead of
   ``ri``, needs more than 7 to set its far bit, so a track never joins only
   to be dropped for skew. A track that has closed ``ri`` joins whatever the
-  lead of the others, because it cannot hold the read position. A
+  lead of the others, because it cannot hold the read position. Its own
+  lead is bounded by the window instead. While the read position waits for
+  a member one interval behind it, a joiner at most 12 ahead of ``ri``
+  leads that member by at most 13 and cannot set its far bit before the
+  member closes ``ri``, and a track that leads it by 14 or more stays out.
+  While a joiner that lagged is still catching up, a track up to 12 ahead
+  of ``ri`` can still join and drop it for skew. A
   confirmed track that has not joined and lags further stays out until it
   has caught up, or loses its confirmation as above. A track dropped by
   the skew or stall rule rejoins as described below. A track that joins
@@ -530,9 +536,12 @@ past its first confirmed interval. A stream that keeps up moves the read
 position once an interval, so a track far ahead of the others closes at
 most two intervals between moves and never sets the bit this way. A
 waiting track loses no word if the read position reaches the silent
-track's interval before the waiting track closes the eleventh interval
-after its first confirmed one, which allows an output backlog of up to
-seven intervals at that move.
+track's interval before the waiting track closes the tenth interval after
+its first confirmed one, which allows an output backlog of up to six
+intervals at that move. One interval later the bit is still set in time,
+but a waiting track 13 past its first confirmed interval at the reload
+joins one interval late, because the join window ends at ``ri + 12``,
+unless it is the track loaded.
 
 The withdrawn track loses its confirmation and rows, and joins again under
 the join rule once it closes an interval. When it was the only active

@@ -163,6 +163,23 @@ def test_aligner_join_drop_not_active():
 def released_intervals(aligner, track):
     return [item[1] for item in aligner.released if item[0] == track and item[2] == 0]
 
+
+def test_aligner_leading_track_stays_out():
+    # Tracks 1 to 3 run together from interval 100. Track 0 carries indices
+    # 14 higher and confirms a little later, so the read position reaches its
+    # first confirmed interval 114 with track 0 13 ahead. It must stay out,
+    # and tracks 1 to 3 must be released throughout with no skew drop.
+    arrivals = plain_words(0, range(114, 150), 1030)
+    for track in range(1, 4):
+        arrivals += plain_words(track, range(100, 136), 1000)
+    aligner = Aligner()
+    aligner.run(arrivals)
+    assert aligner.counts["skew"] == 0, (aligner.counts, [entry for entry in aligner.log if entry[1] != "join"])
+    assert not released_intervals(aligner, 0), released_intervals(aligner, 0)[:4]
+    for track in range(1, 4):
+        assert released_intervals(aligner, track) == list(range(100, 135)), (track, released_intervals(aligner, track))
+
+
 def test_aligner_reload_oldest_first():
     # Track 4 is read alone and stops after interval 109 closes, so the read
     # position waits at 110. Track 12 confirms 111 and track 8 confirms 113,
@@ -178,6 +195,7 @@ def test_aligner_reload_oldest_first():
     assert loads == [("load", 4, 100), ("load", 12, 111)], loads
     assert released_intervals(aligner, 12) == list(range(111, 139)), released_intervals(aligner, 12)
     assert released_intervals(aligner, 8) == list(range(113, 139)), released_intervals(aligner, 8)
+
 
 def test_aligner_stall_after_backlog():
     # Track 0 is read alone and stops after interval 109 closes. Track 4 runs

@@ -7,6 +7,7 @@ BUFFER_ENTRIES = 8
 FAR_SPREAD = 14
 JOIN_BEHIND = 6
 JOIN_AHEAD = 7
+JOIN_LEAD = 12
 OVERWRITE_SPREAD = 16
 HELD_SPAN = 13
 STALL_CLOSES = 9
@@ -219,7 +220,7 @@ class Aligner:
                     writer = self.writers[track]
                     newest = writer.newest_closed
                     caught_up = (newest is not None and ahead(self.read_interval, newest) <= JOIN_BEHIND
-                                 and ahead(newest, self.read_interval) < FAR_SPREAD)
+                                 and ahead(newest, self.read_interval) <= JOIN_LEAD)
                     closed = writer.ready(self.read_interval) or writer.skipped(self.read_interval)
                     if (caught_up and (closed or not held)
                             and 0 <= ahead(self.read_interval, writer.first_confirmed) < 128):

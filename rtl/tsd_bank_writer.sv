@@ -3,6 +3,7 @@ module tsd_bank_writer #(
   parameter logic [7:0] FAR_AHEAD = 8'd14,
   parameter logic [7:0] JOIN_BEHIND = 8'd6,
   parameter logic [7:0] JOIN_AHEAD = 8'd7,
+  parameter logic [7:0] JOIN_LEAD = 8'd12,
   parameter logic [7:0] HELD_SPAN = 8'd13,
   parameter logic [3:0] STALL_CLOSES = 4'd9,
   parameter logic [3:0] WAIT_CLOSES = 4'd3
@@ -377,8 +378,11 @@ module tsd_bank_writer #(
   assign held_next = (distance_now != 8'd0) & (distance_now <= 8'd16);
   assign after_first_now = ~join_distance_now[7];
   assign after_first_next = (~join_distance_now[7] & (join_distance_now != 8'h7f)) | (join_distance_now == 8'hff);
-  assign caught_up_now = (distance_now < FAR_AHEAD) | (distance_now >= join_floor_now);
-  assign caught_up_next = (distance_now <= FAR_AHEAD) | (distance_now >= join_floor_next);
+  // A joiner at most JOIN_LEAD ahead of ri leads the member that ri waits for,
+  // one interval behind ri, by under FAR_AHEAD, so it never sets its far bit
+  // while that member closes ri.
+  assign caught_up_now = (distance_now <= JOIN_LEAD) | (distance_now >= join_floor_now);
+  assign caught_up_next = (distance_now <= JOIN_LEAD + 8'd1) | (distance_now >= join_floor_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
