@@ -376,8 +376,10 @@ aligner, from its own frontier and the read position, a ready bit (row
 newest closed interval is 14 or more intervals ahead of ``ri``, so it is
 writing the last free row), an ahead bit (its newest closed interval is 7
 or more intervals ahead of ``ri``), a caught-up bit (its newest closed
-interval lies from ``ri - 6`` to ``ri + 13``) and a stalled bit (it has
-closed 9 intervals since the read position last moved).
+interval lies from ``ri - 6`` to ``ri + 12``) and a stalled bit (it has
+closed 9 intervals since the read position last moved, or 3 while it waits
+for the read position to reach its first confirmed interval and that
+interval is 12 or 13 behind its newest closed one).
 
 While some track is active, a track that is not active and whose newest
 closed interval falls 7 or more intervals behind ``ri`` loses its
@@ -433,8 +435,11 @@ slip flag set and confidence 0.
 Rules, in order of precedence:
 
 - No active track: when some track is confirmed, no track is active and
-  none joins in that cycle, the read position is loaded with the lowest-numbered such track's first
-  confirmed interval, codeword 0, and that track is activated. A load that
+  none joins in that cycle, the read position is loaded with the oldest
+  first confirmed interval among such tracks (modulo 256, the
+  lowest-numbered track on a tie), codeword 0, and that track is
+  activated. The others join under the join rule once the read position
+  reaches their own first confirmed intervals. A load that
   does not continue at the codeword after the last one released queues an
   event word with the new interval index. A fresh start sends none, which is
   the first load after the core reset or a load at which every track that
@@ -447,7 +452,7 @@ Rules, in order of precedence:
 - Join: at codeword 0 of an interval, before its first read, every
   confirmed track that is not active joins if ``ri`` is at or after its
   first confirmed interval (modulo-256 distance from 0 to 127) and its
-  newest closed interval lies from ``ri - 6`` to ``ri + 13``. A track that
+  newest closed interval lies from ``ri - 6`` to ``ri + 12``. A track that
   has not closed ``ri`` waits while any active track has its ahead bit set,
   as registered a cycle before. A track that lags the
   tracks already read, by the tape's skew or after a restart, joins once it
@@ -460,7 +465,13 @@ Rules, in order of precedence:
   ``ri`` within 6 intervals, and the leading track, at most 6 ahead of
   ``ri``, needs more than 7 to set its far bit, so a track never joins only
   to be dropped for skew. A track that has closed ``ri`` joins whatever the
-  lead of the others, because it cannot hold the read position. A
+  lead of the others, because it cannot hold the read position. Its own
+  lead is bounded by the window instead. While the read position waits for
+  a member one interval behind it, a joiner at most 12 ahead of ``ri``
+  leads that member by at most 13 and cannot set its far bit before the
+  member closes ``ri``, and a track that leads it by 14 or more stays out.
+  While a joiner that lagged is still catching up, a track up to 12 ahead
+  of ``ri`` can still join and drop it for skew. A
   confirmed track that has not joined and lags further stays out until it
   has caught up, or loses its confirmation as above. A track dropped by
   the skew or stall rule rejoins as described below. A track that joins
@@ -495,7 +506,8 @@ block gone silent, which no far bit of another active track would drop.
 Tracks that have not joined count for the stall rule but not for the skew
 rule. Their far bits would let a single track far ahead of the others drop
 the track at the cursor in every interval while the stream keeps up,
-whereas a stalled bit needs 9 closes without a move of the read position.
+whereas a stalled bit needs several closes without a move of the read
+position.
 
 The limit of 9 closes follows from the skew and the bank depth:
 
@@ -513,17 +525,35 @@ The limit of 9 closes follows from the skew and the bank depth:
   which is its eleventh close since the move. The withdrawal and the load
   that follows must come before that, so the limit must be at most 10.
 
-The limit of 9 leaves one interval of margin on each side. The withdrawn
-track loses its confirmation and rows, and joins again under the join rule
-once it closes an interval. When it was the only active track, the read
-position is loaded as with no active track. A track whose first confirmed
-interval lies before that of the lowest-numbered confirmed track then loses
-the intervals between, as on every load with no active track. The reload
-sends an event word ahead of its first codeword. If a track joins in the
-cycle after the drop, there is no reload: the read position stays at
-``ri`` and no event word is sent. A backlog of
-the output when the read position reaches the silent track's interval
-reduces the margin by its length.
+The limit of 9 leaves one interval of margin on each side. The count
+starts at the last move of the read position, so an output backlog at that
+move takes from the margin of the second bound. A waiting track, one whose
+first confirmed interval lies past ``ri``, therefore also sets its stalled
+bit once its newest closed interval is 12 or 13 past its first confirmed
+interval and it has closed 3 intervals since the move. The withdrawal and
+the reload then come well before its next close, while its first confirmed
+interval is still held. The first bound holds for this
+condition as well, because a live member closes ``ri`` within six interval
+times of the last member's close of ``ri - 1`` whatever the backlog, and a
+waiting track that leads the members by at most five is then at most 10
+past its first confirmed interval. A stream that keeps up moves the read
+position once an interval, so a track far ahead of the others closes at
+most two intervals between moves and never sets the bit this way. A
+waiting track loses no word if the read position reaches the silent
+track's interval before the waiting track closes the tenth interval after
+its first confirmed one, which allows an output backlog of up to six
+intervals at that move. One interval later the bit is still set in time,
+but a waiting track 13 past its first confirmed interval at the reload
+joins one interval late, because the join window ends at ``ri + 12``,
+unless it is the track loaded.
+
+The withdrawn track loses its confirmation and rows, and joins again under
+the join rule once it closes an interval. When it was the only active
+track, the read position is loaded as with no active track, at the oldest
+first confirmed interval, so every waiting track is released from its own.
+The reload sends an event word ahead of its first codeword. If a track
+joins in the cycle after the drop, there is no reload: the read position
+stays at ``ri`` and no event word is sent.
 
 Output buffer
 -------------
@@ -632,8 +662,10 @@ registers.
   write.
 - On a lock fall, popping stops in the same cycle, and the aligner removes
   the group's tracks one cycle later together with the writers' reset.
-- With no active track, the read position is loaded with the first confirmed
-  interval. The load takes 4 cycles. No track joins from the cycle a load
+- With no active track, the load selects the writers in turn, one a cycle,
+  keeps the oldest first confirmed interval as each returns two cycles
+  later, and fetches that one again for the read position. The load takes
+  22 cycles. No track joins from the cycle a load
   starts until three cycles after it sets the read position. A join with
   no active track takes its cycle, and the first read, drop or discard
   comes in the next.

@@ -182,6 +182,58 @@ def test_aligner_event_queue_full():
     assert aligner.released[codewords_before][1:3] == ((last >> 32) & 0xFF, 0)
 
 
+def released_intervals(aligner, track):
+    return [item[1] for item in aligner.released if item[0] == track and item[2] == 0]
+
+
+def test_aligner_leading_track_stays_out():
+    # Tracks 1 to 3 run together from interval 100. Track 0 carries indices
+    # 14 higher and confirms a little later, so the read position reaches its
+    # first confirmed interval 114 with track 0 13 ahead. It must stay out,
+    # and tracks 1 to 3 must be released throughout with no skew drop.
+    arrivals = plain_words(0, range(114, 150), 1030)
+    for track in range(1, 4):
+        arrivals += plain_words(track, range(100, 136), 1000)
+    aligner = Aligner()
+    aligner.run(arrivals)
+    assert aligner.counts["skew"] == 0, (aligner.counts, [entry for entry in aligner.log if entry[1] != "join"])
+    assert not released_intervals(aligner, 0), released_intervals(aligner, 0)[:4]
+    for track in range(1, 4):
+        assert released_intervals(aligner, track) == list(range(100, 135)), (track, released_intervals(aligner, track))
+
+
+def test_aligner_reload_oldest_first():
+    # Track 4 is read alone and stops after interval 109 closes, so the read
+    # position waits at 110. Track 12 confirms 111 and track 8 confirms 113,
+    # at the same tape position. The stall rule drops track 4, and the reload
+    # must start at 111, track 12's first confirmed interval, not at track
+    # 8's (review case 16).
+    arrivals = plain_words(4, range(100, 111), 1000)
+    arrivals += plain_words(12, range(111, 140), 5400)
+    arrivals += plain_words(8, range(113, 140), 6200)
+    aligner = Aligner()
+    aligner.run(arrivals)
+    loads = [entry[1:] for entry in aligner.log if entry[1] == "load"]
+    assert loads == [("load", 4, 100), ("load", 12, 111)], loads
+    assert released_intervals(aligner, 12) == list(range(111, 139)), released_intervals(aligner, 12)
+    assert released_intervals(aligner, 8) == list(range(113, 139)), released_intervals(aligner, 8)
+
+
+def test_aligner_stall_after_backlog():
+    # Track 0 is read alone and stops after interval 109 closes. Track 4 runs
+    # five intervals ahead and confirms 111. The output stops before track 0
+    # closes 108 and runs again once track 4 has closed 116, so the read
+    # position reaches 110 late. The stall rule must still drop track 0
+    # before track 4's first confirmed interval leaves its bank (review case
+    # 18).
+    arrivals = plain_words(0, range(100, 111), 1000) + plain_words(4, range(111, 140), 3400)
+    aligner = Aligner()
+    aligner.run(arrivals, ready=lambda cycle: not 4500 <= cycle < 6000)
+    loads = [entry[1:] for entry in aligner.log if entry[1] == "load"]
+    assert loads == [("load", 0, 100), ("load", 4, 111)], loads
+    assert released_intervals(aligner, 4) == list(range(111, 139)), released_intervals(aligner, 4)
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = 0

@@ -7,10 +7,12 @@ BUFFER_ENTRIES = 8
 FAR_SPREAD = 14
 JOIN_BEHIND = 6
 JOIN_AHEAD = 7
+JOIN_LEAD = 12
 OVERWRITE_SPREAD = 16
 HELD_SPAN = 13
 STALL_CLOSES = 9
 EVENT_QUEUE = 255
+WAIT_CLOSES = 3
 
 
 def ahead(interval, base):
@@ -51,6 +53,7 @@ class BankWriter:
     def clear(self):
         self.rows = [Row() for _ in range(16)]
         self.first_confirmed = None
+        self.first_ending = False
         self.newest_closed = None
 
     def close(self, interval, suspect):
@@ -62,8 +65,13 @@ class BankWriter:
         self.newest_closed = interval
         if self.first_confirmed is None:
             self.first_confirmed = interval
-        elif ahead(interval, self.first_confirmed) > HELD_SPAN:
-            self.first_confirmed = (interval - HELD_SPAN) & 0xFF
+            self.first_ending = False
+        else:
+            # one spare close left before the first confirmed interval moves on
+            span = ahead(interval, self.first_confirmed)
+            self.first_ending = HELD_SPAN - 1 <= span <= HELD_SPAN
+            if span > HELD_SPAN:
+                self.first_confirmed = (interval - HELD_SPAN) & 0xFF
 
     def ready(self, interval):
         row = self.rows[interval & 15]
@@ -75,6 +83,12 @@ class BankWriter:
 
     def far(self, interval):
         return self.newest_closed is not None and ahead(self.newest_closed, interval) >= FAR_SPREAD
+
+    def stalled(self, interval):
+        # a waiting track near the end of its bank needs fewer closes
+        waiting = ahead(interval, self.first_confirmed) < 0
+        return (self.stall_closes >= STALL_CLOSES
+                or (self.first_ending and waiting and self.stall_closes >= WAIT_CLOSES))
 
 
 class Aligner:
@@ -186,7 +200,11 @@ class Aligner:
             candidates = [track for track in range(len(self.writers)) if self.confirmed(track)]
             if not candidates:
                 return
+            # the oldest first confirmed interval, the lowest track on a tie
             first = candidates[0]
+            for track in candidates[1:]:
+                if ahead(self.writers[track].first_confirmed, self.writers[first].first_confirmed) < 0:
+                    first = track
             interval = self.writers[first].first_confirmed
             # a load that does not continue from the last release, other than a fresh start
             if self.kept and (interval != self.read_interval or self.read_codeword != 0 or self.started):
@@ -218,7 +236,7 @@ class Aligner:
                     writer = self.writers[track]
                     newest = writer.newest_closed
                     caught_up = (newest is not None and ahead(self.read_interval, newest) <= JOIN_BEHIND
-                                 and ahead(newest, self.read_interval) < FAR_SPREAD)
+                                 and ahead(newest, self.read_interval) <= JOIN_LEAD)
                     closed = writer.ready(self.read_interval) or writer.skipped(self.read_interval)
                     if (caught_up and (closed or not held)
                             and 0 <= ahead(self.read_interval, writer.first_confirmed) < 128):
@@ -238,7 +256,7 @@ class Aligner:
         writer = self.writers[track]
         ready = writer.ready(self.read_interval)
         far = any(self.writers[other].far(self.read_interval) for other in self.active)
-        stalled = any(self.confirmed(other) and self.writers[other].stall_closes >= STALL_CLOSES
+        stalled = any(self.confirmed(other) and self.writers[other].stalled(self.read_interval)
                       for other in range(len(self.writers)))
         credit = len(self.buffer) < BUFFER_ENTRIES
 
