@@ -124,9 +124,9 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        stop and a restart at an unrelated index the output hangs, or waits
        about 96 intervals for the modulo compare to wrap.
      - serious
-     - With no active track, the read position is loaded with the first
-       confirmed interval of the lowest-numbered confirmed track, codeword
-       0, and that track is activated.
+     - With no active track, the read position is loaded with the oldest
+       first confirmed interval among the confirmed tracks, codeword 0, and
+       that track is activated.
      - ``test=allstop`` and the aligner model's case.
    * - S2
      - Parity cannot place a slip inside an interval. With all-zero data a
@@ -203,7 +203,7 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        check and leave as current ones.
      - serious
      - A track joins when its newest closed interval lies from ``ri - 6``
-       to ``ri + 13``, and joins wait while an active track is 7 or more
+       to ``ri + 12``, and joins wait while an active track is 7 or more
        intervals ahead of ``ri``. While some track is active, a track left
        out that falls 7 or more intervals behind ``ri`` loses its
        confirmation and rows as on a withdrawal, and so does a track
@@ -267,9 +267,7 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        stall rule, 13.2 intervals after the silence begins against 16.3
        under the far bit alone (default seed, commits 8ce38ed and 54a61d5),
        and 12.2 to 13.2 over seeds 1 to 12. The reload after the withdrawal
-       sends an event word (case 17). Still open: a track whose first
-       confirmed interval lies before that of the lowest-numbered confirmed
-       track loses the intervals between at the reload (case 16).
+       sends an event word (case 17).
    * - 16
      - A reload of the read position after a withdrawal (or after a lock
        fall that removes the only active group) starts at the first
@@ -277,20 +275,19 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        confirms at ``ri + 1`` and track 4 later at ``ri + 3``: the reload
        takes ``ri + 3`` and track 12 loses ``ri + 1`` and ``ri + 2``.
      - moderate
-     - Open. The reload should take the oldest first confirmed interval
-       (modulo 256) among confirmed tracks whose newest closed interval
-       lies within 6 of the most advanced one. It needs a 16-way comparison
-       of interval numbers in the aligner, whose decision paths are within
-       0.05 ns of the clock, and was not made in this release.
-     - ``test=reload_order``, outside the default list. Track 0 goes
-       silent as the only active track, track 12 comes up alone and
-       confirms at ``ri + 1``, track 4 at ``ri + 3``, and track 0 leaves
-       by the stall rule (with ``+by_lock_fall``, by its group's lock
-       fall). Each waiting track must leave from its first confirmed
-       interval. Both forms fail on the frozen RTL at seeds 1 to 6, where
-       the reload takes ``ri + 3`` and track 12 loses ``ri + 1`` and
-       ``ri + 2``. ``test=silent`` brings its waiting tracks up in track
-       order, which this case does not break.
+     - The load with no active track reads every writer's first confirmed
+       interval in turn, one a cycle, and keeps the oldest (modulo 256, the
+       lowest-numbered track on a tie), so the load takes 22 cycles. A
+       running minimum of one 8-bit compare a cycle keeps it off the
+       decision paths.
+     - ``test=reload_order``, outside the default list. Track 4 goes
+       silent as the only active track, group 3 locks 1.0 to 1.5
+       intervals later and group 1 2.0 to 2.5 intervals after group 3, and
+       track 4 leaves by the stall rule (with ``+by_lock_fall``, by its
+       group's lock fall). Tracks 4 to 7 and 12 to 15 must each leave from
+       their first confirmed interval with every interval after it whole.
+       Both forms failed at seeds 1 to 6 before the change (tracks 12 to 15
+       released two intervals late) and pass after it.
    * - 17
      - A reload moves the read position by several intervals, forward or
        back, with no event word, so the formatter cannot tell where the
@@ -309,18 +306,19 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        track's ninth close after the move comes at ``ri + 15``, where its
        first confirmed interval leaves its bank.
      - minor
-     - Open. A writer could also set its stalled bit while its track is
-       confirmed, not active, and 12 or more intervals past its first
-       confirmed interval.
-     - ``test=stall_backlog``, outside the default list. out_ready is low
-       while the only active track goes silent, and rises once the
-       waiting track, nearly five intervals ahead, has closed ``ri + 6``,
-       so the read position reaches ``ri`` 2.6 intervals late. The waiting
-       track must leave from its first confirmed interval. The run fails on
-       the frozen RTL at seeds 1 to 6, where the stall drop follows the
-       close of ``ri + 15`` and the reload takes ``ri + 2``. With
-       ``+closed_ahead=5`` (1.6 intervals late) it passes, and with 7 the
-       track loses two intervals.
+     - A writer whose track waits for the read position to reach its first
+       confirmed interval, while that interval is 12 or 13 behind its
+       newest closed one, also sets its stalled bit after 3 closes without
+       a move of the read position.
+     - ``test=stall_backlog``, outside the default list. Group 0 runs
+       alone with one live track, out_ready falls, the live track goes
+       silent one interval later, group 1 locks 1.7 to 2.0 intervals after
+       that, and out_ready stays low for ``+low_after`` intervals (default
+       8). Tracks 4 to 7 must each leave from their first confirmed
+       interval. Before the change it failed from 7 to 8.5 intervals at
+       seeds 1 to 3. After it, it passes from 4 to 11. From 12 intervals a
+       track joins one interval late, and from 13 intervals tracks lose
+       intervals (pending).
    * - 19
      - A candidate whose next mark has already scored under seven eighths of
        the threshold at every offset keeps its slot until its check, about

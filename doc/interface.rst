@@ -110,7 +110,7 @@ on either, and codes 2 to 15 are reserved. A reload happens when the last
 track in the release order leaves it while another track is confirmed,
 because the track is withdrawn by the skew or stall rule or by its lane, or
 because its group leaves. The read position then restarts at codeword 0 of
-the lowest-numbered confirmed track's first confirmed interval, which is
+the oldest first confirmed interval among the confirmed tracks, which is
 the index the event word carries. A reload that continues at the codeword
 after the last one released sends no event word. Neither does a fresh
 start, which is the first load after ``rst_n`` or a load at which every

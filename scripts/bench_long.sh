@@ -30,10 +30,11 @@ runs=(
   # idle_joiner places a join in the cycle after the only active track's
   # drop by +join_bits, a window of one cycle, so it is a run of its own
   "+test=idle_joiner"
-  # review cases 16, 18 and 19, which miss on the frozen RTL
+  # waiting tracks at a reload (review cases 16 and 18)
   "+test=reload_order"
   "+test=reload_order +by_lock_fall"
   "+test=stall_backlog"
+  # a candidate whose next mark has failed keeps its slot (review case 19)
   "+test=failed_candidate"
   # the default list is full, so current_reload runs here
   "+test=current_reload"
