@@ -37,6 +37,18 @@ runs=(
   "+test=failed_candidate"
   # the default list is full, so current_reload runs here
   "+test=current_reload"
+  # false grid from a copy of the resync field in the data, which lets
+  # corrupted codewords leave unflagged
+  "+test=data_copy"
+  # copies of the resync field tied with the first mark after a restart, and
+  # a copy on the true interval's bank row, push the restart past two resync
+  # intervals
+  "+test=tied_copies +seed=1"
+  "+test=tied_copies +seed=2"
+  "+test=tied_copies +seed=3"
+  "+test=row_copies +seed=1"
+  "+test=row_copies +seed=5"
+  "+test=row_copies +seed=11"
 )
 
 run_one() {

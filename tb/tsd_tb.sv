@@ -126,6 +126,14 @@ module tsd_tb;
   int           plant_slot [16];
   longint       acq_drop_abs [16];
   int           acq_drop_from [16];
+  int           fixed_magnitude;
+
+  // copies of the resync field in the data
+  longint       copy_abs [16][COPY_SLOTS];
+  int           copy_start [16][COPY_SLOTS];
+  logic [7:0]   copy_index [16][COPY_SLOTS];
+  int           copy_every_bit [16];
+  bit           copy_request [16];
 
   // what was sent, per track and interval
   longint       hist_abs [16][HISTORY];
@@ -191,6 +199,16 @@ module tsd_tb;
   int           weak_marks;
   int           data_hits;
   real          data_hit_time [16];
+
+  // corrupted words, counted per track and per lock epoch since grid_epoch
+  bit           tally_words;
+  longint       wrong_words;
+  longint       wrong_unflagged;
+  int           wrong_unflagged_confidence [4];
+  longint       clean_flagged;
+  int           grid_epoch [4];
+  int           grid_words [16][3];
+  int           grid_wrong [16][3];
 
   // a track held out of the release order before an interval
   int           hold_track;
@@ -306,6 +324,10 @@ module tsd_tb;
       end
       plant_abs[t] = -1;
       acq_drop_abs[t] = -1;
+      for (int n = 0; n < COPY_SLOTS; n++)
+        copy_abs[t][n] = -1;
+      copy_every_bit[t] = -1;
+      copy_request[t] = 0;
       silent[t] = 0;
       silent_until[t] = -1.0e9;
       ready_abs[t] = -1;
@@ -525,6 +547,41 @@ module tsd_tb;
     return hist_abs[t][h] == a && hist_noisy[t][h];
   endfunction
 
+  // A corrupted word is one whose data differs from the tape's codeword at
+  // its labelled interval and codeword index. It counts as flagged when it
+  // carries a parity error, the slip flag or confidence 0, the marks of a
+  // suspect interval and of a word that failed parity. Confidence 1 and 2
+  // leave a word unflagged.
+  function automatic void tally_word(int t, longint a, int c, logic [47:0] w);
+    int h;
+    int phase;
+    bit flagged;
+    h = hindex(a);
+    flagged = w[35] || w[34:33] == 2'd0 || w[32];
+    phase = hist_epoch[t][h] - grid_epoch[t / 4];
+    if (phase >= 0 && phase < 3)
+      grid_words[t][phase]++;
+    if (!hist_noisy[t][h] && !interval_noisy(t, a + 1))
+      strict_words++;
+    if (w[31:0] != hist_data[t][h][c]) begin
+      wrong_words++;
+      if (phase >= 0 && phase < 3)
+        grid_wrong[t][phase]++;
+      if (!flagged) begin
+        wrong_unflagged++;
+        wrong_unflagged_confidence[w[34:33]]++;
+      end
+      if (wrong_words <= 4 || (!flagged && wrong_unflagged <= 4))
+        $display("%0.1f ns track %0d interval %0d codeword %0d left as data %08h slip %0d confidence %0d parity error %0d, the tape has %08h",
+                 $realtime, t, a, c, w[31:0], w[35], w[34:33], w[32], hist_data[t][h][c]);
+    end else if (!hist_noisy[t][h] && !interval_noisy(t, a + 1) && (w[35] || w[34:33] != 2'd3 || w[32])) begin
+      clean_flagged++;
+      if (clean_flagged <= 4)
+        $display("%0.1f ns track %0d interval %0d codeword %0d left with the tape's data but slip %0d confidence %0d parity error %0d",
+                 $realtime, t, a, c, w[35], w[34:33], w[32]);
+    end
+  endfunction
+
   function automatic void take_codeword(logic [47:0] w);
     int t;
     int c;
@@ -632,7 +689,9 @@ module tsd_tb;
 
     // A slip in the interval before is recentred at this interval's mark, so
     // this interval must leave clean.
-    if (!hist_noisy[t][h] && !interval_noisy(t, a + 1)) begin
+    if (tally_words) begin
+      tally_word(t, a, c, w);
+    end else if (!hist_noisy[t][h] && !interval_noisy(t, a + 1)) begin
       strict_words++;
       if (slip || parity_error || confidence != 3 || data != hist_data[t][h][c])
         fail($sformatf("track %0d interval %0d codeword %0d: clean word left as data %08h slip %0d confidence %0d parity error %0d, sent %08h",
@@ -1028,6 +1087,15 @@ module tsd_tb;
     end
   endtask
 
+  function automatic bit copy_near(int t, longint a);
+    if (copy_every_bit[t] >= 0)
+      return 1;
+    for (int n = 0; n < COPY_SLOTS; n++)
+      if (copy_abs[t][n] >= a - 1 && copy_abs[t][n] <= a + 1)
+        return 1;
+    return 0;
+  endfunction
+
   // The restart latency measured from the stream side: the first mark that
   // starts after the release is the first interval acquisition can confirm,
   // and its first word reaches the bank about 175 bits after the mark starts.
@@ -1070,7 +1138,7 @@ module tsd_tb;
         end
       end
       if (first < 0 || hist_weak[t][hindex(first)] || hist_lossy[t][hindex(first)] || !hist_ok[t][hindex(first)] ||
-          plant_abs[t] == first || acq_drop_abs[t] == first)
+          plant_abs[t] == first || acq_drop_abs[t] == first || copy_near(t, first))
         sure = 0;
       else
         estimate = max_real(estimate, (mark_time + RESTART_WRITE_BITS * bit_time - release_time) / core_period);
@@ -3224,6 +3292,195 @@ module tsd_tb;
       $display("case words differing from the model: %0d", case_errors);
   endtask
 
+  // Copies of the resync field in the data. The lanes take their first bit
+  // at about the fourth group clock edge after grp_rst_n rises, LOCK_DELAY + 4
+  // core edges after lock (see restart_on_edge).
+  function automatic real lane_start(int g);
+    return $realtime + (lock_delay + 4) * core_period + 4 * group_period[g];
+  endfunction
+
+  function automatic int lane_start_bit(int t);
+    return (tr_pos[t] + int'((lane_start(t / 4) - $realtime) / group_period[t / 4])) % INTERVAL_BITS;
+  endfunction
+
+  // the time at which the first bit of interval a of track t is sampled
+  function automatic real mark_time_of(int t, longint a);
+    return $realtime + (real'((a - tr_abs[t]) * INTERVAL_BITS) - tr_pos[t]) * group_period[t / 4];
+  endfunction
+
+  // a start bit in the data, off the slot grid, where a copy leaves every
+  // codeword that it overlaps a data bit to restore parity
+  function automatic int copy_position();
+    int start;
+    do
+      start = $urandom_range(SLOT_BITS + 1, INTERVAL_BITS - SLOT_BITS - 1);
+    while (start % SLOT_BITS == 0);
+    return start;
+  endfunction
+
+  function automatic void plan_copy(int t, longint a, int start, logic [7:0] index);
+    int n;
+    n = -1;
+    for (int i = 0; i < COPY_SLOTS && n < 0; i++)
+      if (copy_abs[t][i] < tr_abs[t])
+        n = i;
+    if (n < 0 || a < tr_abs[t] || (a == tr_abs[t] && tr_pos[t] >= SLOT_BITS * (start / SLOT_BITS))) begin
+      fail($sformatf("track %0d: copy of the resync field at bit %0d of interval %0d planned too late", t, start, a));
+      return;
+    end
+    copy_abs[t][n] = a;
+    copy_start[t][n] = start;
+    copy_index[t][n] = index;
+    if (a == tr_abs[t])
+      copy_request[t] = 1;
+  endfunction
+
+  // Lock low for 16 to 36 group-clock cycles, then high. With tied set, k
+  // is the first mark of each track that starts 200 bits or more after its
+  // lanes' first bit, and the interval before it carries copies 105 and 70
+  // bits ahead of mark k, with indices k + 50 to k + 149 and 77 more. They
+  // score as mark k does at the nominal magnitude. Otherwise j is the first
+  // mark after the lanes' first bit, and intervals j and j + 1 each carry
+  // one copy at a random bit with the index 16 on, on the same bank row.
+  task automatic restart_with_copies(int g, bit tied);
+    real start;
+    #($urandom_range(0, 5000) / 1000.0);
+    lock_fall(g);
+    repeat ($urandom_range(16, 36)) @(posedge bench_grp_clk[g]);
+    #($urandom_range(0, 999) * group_period[g] / 1000.0);
+    start = lane_start(g);
+    for (int k = 0; k < 4; k++) begin
+      int t;
+      longint first;
+      t = 4 * g + k;
+      first = tr_abs[t];
+      if (tied) begin
+        logic [7:0] index;
+        while (mark_time_of(t, first) < start + 200 * group_period[g])
+          first++;
+        index = 8'(first + $urandom_range(50, 149));
+        plan_copy(t, first - 1, INTERVAL_BITS - 105, index);
+        plan_copy(t, first - 1, INTERVAL_BITS - 70, index + 8'd77);
+        $display("  track %0d: mark k of interval %0d starts %0.0f bits after the lanes' first bit, copies with indices %0d and %0d",
+                 t, first, (mark_time_of(t, first) - start) / group_period[g], index, index + 8'd77);
+      end else begin
+        int position [2];
+        while (mark_time_of(t, first) < start)
+          first++;
+        for (int n = 0; n < 2; n++) begin
+          position[n] = copy_position();
+          plan_copy(t, first + n, position[n], 8'(first + n + 16));
+        end
+        $display("  track %0d: mark j of interval %0d starts %0.0f bits after the lanes' first bit, copies at bits %0d and %0d of intervals j and j + 1",
+                 t, first, (mark_time_of(t, first) - start) / group_period[g], position[0], position[1]);
+      end
+    end
+    lock_rise(g);
+    wait_tracks(16'hf << (4 * g), 6 * interval_time(g), $sformatf("restart of group %0d", g));
+    restart_figure(g);
+  endtask
+
+  // Each group in turn is restarted beside the others, at the nominal
+  // magnitude and the reset threshold.
+  task automatic test_copy_restarts(bit tied);
+    fixed_magnitude = MAGNITUDE_NOMINAL;
+    init_tracks(300, 60);
+    start_run();
+    for (int g = 0; g < 4; g++) begin
+      #($urandom_range(0, 3000) / 1000.0);
+      lock_rise(g);
+    end
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+    for (int g = 0; g < 4; g++) begin
+      wait_cycles($urandom_range(50, 400));
+      $display("%0.1f ns group %0d restarts, %s", $realtime, g,
+               string'(tied ? "two copies ahead of mark k" : "a copy on the true bank row in intervals j and j + 1"));
+      restart_with_copies(g, tied);
+    end
+    finish_run(1);
+  endtask
+
+  // The lanes of group 1 must hold the true grid in each lock epoch: every
+  // word released from it has the tape's data, and at least one interval.
+  task automatic check_grid(int phase);
+    logic [31:0] value;
+    reg_read(REG_RESTART_LATENCY + 8'd1, value);
+    $display("%0.1f ns group 1, lock epoch %0d: RESTART_LATENCY %0d core cycles", $realtime, phase, value[15:0]);
+    for (int t = 4; t < 8; t++) begin
+      $display("  track %0d: %0d words released, %0d differ from the tape", t, grid_words[t][phase],
+               grid_wrong[t][phase]);
+      if (grid_wrong[t][phase] > 0)
+        fail($sformatf("track %0d released %0d words off the true grid in lock epoch %0d", t, grid_wrong[t][phase],
+                       phase));
+      else if (grid_words[t][phase] < 16)
+        fail($sformatf("track %0d released %0d words in lock epoch %0d", t, grid_words[t][phase], phase));
+    end
+  endtask
+
+  // Every interval of group 1's tracks carries a copy of the resync field
+  // with its own index from +copy_bit (445 unless set, at random with
+  // +copy_random), so the copies follow each other 561 bits apart like
+  // marks. Group 1 comes up after the others and is restarted twice.
+  task automatic test_data_copy();
+    int copy_bit;
+    real rise;
+    copy_bit = 445;
+    if ($value$plusargs("copy_bit=%d", copy_bit))
+      ;
+    if ($test$plusargs("copy_random"))
+      copy_bit = copy_position();
+    if (copy_bit <= SLOT_BITS || copy_bit >= INTERVAL_BITS - SLOT_BITS || copy_bit % SLOT_BITS == 0) begin
+      fail($sformatf("copy at bit %0d: not in the data or on the slot grid", copy_bit));
+      return;
+    end
+    fixed_magnitude = MAGNITUDE_NOMINAL;
+    init_tracks(300, 60);
+    for (int t = 4; t < 8; t++)
+      copy_every_bit[t] = copy_bit;
+    start_run();
+    tally_words = 1;
+    for (int g = 0; g < 4; g++)
+      if (g != 1) begin
+        #($urandom_range(0, 3000) / 1000.0);
+        lock_rise(g);
+      end
+    wait_tracks(16'hff0f, 6 * interval_time(0), "start of groups 0, 2 and 3");
+    grid_epoch = group_epoch;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase > 0) begin
+        lock_fall(1);
+        repeat ($urandom_range(16, 36)) @(posedge bench_grp_clk[1]);
+        #($urandom_range(0, 999) * group_period[1] / 1000.0);
+      end
+      $display("%0.1f ns group 1 comes up, a copy of the resync field at bit %0d of every interval", $realtime,
+               copy_bit);
+      for (int t = 4; t < 8; t++)
+        $display("  track %0d: the lanes' first bit is about bit %0d of an interval", t, lane_start_bit(t));
+      rise = $realtime;
+      lock_rise(1);
+
+      // The epoch lasts 4 to 5 intervals, so each restart falls at a phase of
+      // its own, and at least one interval after the lanes are released.
+      wait_tracks(16'h00f0, 6 * interval_time(1), $sformatf("group 1 in lock epoch %0d", phase));
+      wait_cycles(int'(interval_time(1) / core_period));
+      rise += (4.0 + $urandom_range(0, 999) / 1000.0) * interval_time(1);
+      if ($realtime < rise)
+        #(rise - $realtime);
+      check_grid(phase);
+    end
+    finish_run(0);
+
+    $display("corrupted words %0d, unflagged %0d (confidence 1/2/3: %0d/%0d/%0d), tape's data flagged in clean intervals %0d",
+             wrong_words, wrong_unflagged, wrong_unflagged_confidence[1], wrong_unflagged_confidence[2],
+             wrong_unflagged_confidence[3], clean_flagged);
+    if (wrong_words > 0)
+      fail($sformatf("%0d codewords left whose data differs from the tape at their label, %0d of them unflagged",
+                     wrong_words, wrong_unflagged));
+    if (clean_flagged > 0)
+      fail($sformatf("%0d codewords of clean intervals left flagged", clean_flagged));
+  endtask
+
   // main
 
   initial begin
@@ -3262,6 +3519,26 @@ module tsd_tb;
     bank_age_check = 0;
     impair_base = -1;
     impair_round = 0;
+    fixed_magnitude = 0;
+    for (int t = 0; t < 16; t++) begin
+      for (int n = 0; n < COPY_SLOTS; n++)
+        copy_abs[t][n] = -1;
+      copy_every_bit[t] = -1;
+      copy_request[t] = 0;
+    end
+    tally_words = 0;
+    wrong_words = 0;
+    wrong_unflagged = 0;
+    clean_flagged = 0;
+    for (int k = 0; k < 4; k++) begin
+      wrong_unflagged_confidence[k] = 0;
+      grid_epoch[k] = 0;
+    end
+    for (int t = 0; t < 16; t++)
+      for (int p = 0; p < 3; p++) begin
+        grid_words[t][p] = 0;
+        grid_wrong[t][p] = 0;
+      end
     for (int g = 0; g < 4; g++) begin
       group_epoch[g] = 0;
       last_rise[g] = 0.0;
@@ -3388,6 +3665,9 @@ module tsd_tb;
       "stall_backlog": test_stall_backlog();
       "failed_candidate": test_failed_candidate();
       "current_reload": test_current_reload();
+      "data_copy": test_data_copy();
+      "tied_copies": test_copy_restarts(1);
+      "row_copies": test_copy_restarts(0);
       "scan": test_scan();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));

@@ -32,6 +32,12 @@ package tsd_tb_pkg;
   localparam int MAGNITUDE_LOW = 12;
   localparam int MAGNITUDE_HIGH = 31;
 
+  // the nominal soft magnitude that the reset threshold of 320 suits
+  localparam int MAGNITUDE_NOMINAL = 16;
+
+  // copies of the resync field planned per track
+  localparam int COPY_SLOTS = 4;
+
   // The threshold is set to 20 times the mean magnitude, as acquisition asks.
   // The reset value of 320 suits a magnitude of 16 and lets random data at
   // these levels fill both candidate slots with false hits.

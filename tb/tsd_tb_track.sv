@@ -146,6 +146,57 @@ module tsd_tb_track (
     end
   endfunction
 
+  function automatic void put_field(inout logic [560:0] bits, inout logic [560:0] covered, input int start,
+                                    input logic [7:0] index);
+    logic [32:0] field;
+    field = resync_bits(index);
+    for (int q = 0; q < SLOT_BITS; q++) begin
+      bits[560 - start - q] = field[32 - q];
+      covered[560 - start - q] = 1'b1;
+    end
+  endfunction
+
+  // Copies of the resync field go into the data wherever the bench plans
+  // them. Each codeword that a copy leaves with even parity gets its first
+  // data bit that no copy covers inverted, so the tape stays legal.
+  function automatic void place_copies(inout logic [31:0] data [16]);
+    logic [560:0] bits;
+    logic [560:0] covered;
+    bit placed;
+    bits = interval_bits(abs_index[7:0], data);
+    covered = '0;
+    placed = 0;
+    for (int n = 0; n < COPY_SLOTS; n++)
+      if (tsd_tb.copy_abs[track][n] == abs_index) begin
+        put_field(bits, covered, tsd_tb.copy_start[track][n], tsd_tb.copy_index[track][n]);
+        placed = 1;
+      end
+    if (tsd_tb.copy_every_bit[track] >= 0) begin
+      put_field(bits, covered, tsd_tb.copy_every_bit[track], abs_index[7:0]);
+      placed = 1;
+    end
+    if (!placed)
+      return;
+
+    for (int c = 0; c < 16; c++) begin
+      logic [32:0] word;
+      word = bits[527 - SLOT_BITS * c -: 33];
+      if (!(^word)) begin
+        int free;
+        free = -1;
+        for (int i = 0; i < SLOT_BITS && free < 0; i++)
+          if (i != 16 && !covered[527 - SLOT_BITS * c - i])
+            free = i;
+        if (free < 0)
+          tsd_tb.fail($sformatf("track %0d interval %0d: codeword %0d lies under copies of the resync field", track,
+                                abs_index, c));
+        else
+          word[32 - free] = ~word[32 - free];
+      end
+      data[c] = {word[32:17], word[15:0]};
+    end
+  endfunction
+
   function automatic void build_interval(bit sent);
     int h;
     logic [31:0] data [16];
@@ -156,6 +207,7 @@ module tsd_tb_track (
       data[c] = zero_data ? 32'd0 : $urandom;
     if (tsd_tb.plant_abs[track] == abs_index)
       plant_pattern(data[tsd_tb.plant_slot[track] - 1], data[tsd_tb.plant_slot[track]], 20, resync_bits(8'($urandom)));
+    place_copies(data);
     flips = '0;
     for (int s = 1; s < 17; s++)
       if (flip_offset[s] >= 0)
@@ -266,6 +318,8 @@ module tsd_tb_track (
     slot = pos / SLOT_BITS;
     offset = pos % SLOT_BITS;
     magnitude = $urandom_range(MAGNITUDE_LOW, MAGNITUDE_HIGH);
+    if (tsd_tb.fixed_magnitude > 0)
+      magnitude = tsd_tb.fixed_magnitude;
     if (flip_offset[slot] >= 0) begin
       if (offset == flip_offset[slot]) begin
         hard = ~hard;
@@ -405,6 +459,20 @@ module tsd_tb_track (
       abs_index += tsd_tb.jump_request[track];
       tsd_tb.jump_request[track] = 0;
       build_interval(pos == 0);
+    end
+
+    // copies planned into the interval being sent, ahead of its position
+    if (tsd_tb.copy_request[track]) begin
+      logic [31:0] data [16];
+      int h;
+      tsd_tb.copy_request[track] = 0;
+      h = int'(abs_index % HISTORY);
+      for (int c = 0; c < 16; c++)
+        data[c] = tsd_tb.hist_data[track][h][c];
+      place_copies(data);
+      for (int c = 0; c < 16; c++)
+        tsd_tb.hist_data[track][h][c] = data[c];
+      bits = interval_bits(abs_index[7:0], data);
     end
   endfunction
 
