@@ -202,11 +202,21 @@ Mark check, confirmation and recentring
 When slot 0 of interval k+1 leaves the traceback, the slot checks its mark:
 the mark cost at the traced-back offset must be such that the agreement
 score at that offset reached ``cfg_threshold``, the index parity must hold,
-and the index must equal k+1.
+and the index must equal k+1. The check also counts the strong parity
+failures of interval k. A codeword fails strongly when its window at the
+traced-back offset fails parity and every bit of its slot's span, the 37
+bits that the windows of all offsets cover at NUM_PHASES 5, has a magnitude
+of at least ``cfg_threshold >> 6`` (5 at the reset value of 320, about a
+third of the nominal magnitude). A parity failure on a weak bit is the
+normal effect of noise on the true grid, whereas on a false grid of a clean
+track about half of the windows fail on strong bits.
 
 - For a candidate, a score at the traced-back offset of seven eighths of
   the threshold is enough, so that one weak mark does not cost a restart a
   whole interval. The interval that such a check closes is suspect.
+- A candidate must also have at most one strong parity failure in its
+  interval. One is allowed, because a single strong bit error in a
+  codeword must not cost a restart an interval.
 - A candidate (not yet confirmed) whose check holds is confirmed. The lane
   closes the other slot, drops its pending word and stops acquisition. A
   candidate whose check fails is dropped and its slot freed.
@@ -230,10 +240,12 @@ in two bits of the FIFO word:
 status     meaning
 =========  ==========================================================
 00         no close: the slot opened at this interval
-10         interval k closed clean: mark found, same offset at both marks
+10         interval k closed clean: mark found, same offset at both marks,
+           at most one strong parity failure
 11         interval k closed suspect: the offsets at its two marks differ,
-           the mark scored under the threshold, or a confirmed slot
-           missed the mark
+           the mark scored under the threshold, a confirmed slot
+           missed the mark, or the interval holds more than one strong
+           parity failure
 01         interval k closed bad: the other slot wrote a word to a bank
            address that this slot had already written in interval k
 =========  ==========================================================
@@ -334,6 +346,12 @@ reference model reproduces them word for word.
   in one cycle, slot 0 wins. Slot 0 also has priority at the FIFO.
 - A word counts towards the bad rule only once it has entered the FIFO.
   Hits are ignored while a slot is confirmed.
+- A slot's span is strong when the correlator finds the weakest bit of the
+  window at or above ``cfg_threshold >> 6`` at the branch metric event of
+  every state. The result is shifted along with the slot's decision
+  records, so a strong failure is counted as the word is cut at its traced
+  offset. The count covers the 16 codewords of the interval that the check
+  closes.
 - The FIFO holds four entries and its output register, so five words fit
   before one is dropped. Each entry sits behind a clock gate.
 - The flush is the inverted output of the lock synchronizer, so it lasts

@@ -28,8 +28,11 @@ def released(lane):
 
 
 def chunk(job):
-    sigma, seed = job
+    sigma, seed, copy = job
     track = Track(INTERVALS, first_index=seed % 256, seed=seed)
+    if copy is not None:
+        for count in range(INTERVALS):
+            track.plant(count, *divmod(copy, 33), (seed + count) % 256)
     phase = 37 + seed % 500
     lane = Lane(threshold=320, slip_penalty=32, miss_limit=2, num_phases=5)
     lane.run(soft_values(track.bits(), AMPLITUDE, sigma, seed=seed + 7919)[phase:])
@@ -55,9 +58,10 @@ def main():
     parser.add_argument("--sigma", type=float, nargs="+", default=[4.0, 6.0, 8.0, 10.0])
     parser.add_argument("--chunks", type=int, default=40, help="tracks of 200 intervals per noise level")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--copy", type=int, help="bit of every interval that starts a copy of its resync field")
     args = parser.parse_args()
 
-    jobs = [(sigma, 1000 * i + 17) for sigma in args.sigma for i in range(args.chunks)]
+    jobs = [(sigma, 1000 * i + 17, args.copy) for sigma in args.sigma for i in range(args.chunks)]
     totals = {sigma: {} for sigma in args.sigma}
     with Pool(args.jobs) as pool:
         for sigma, counts in pool.imap_unordered(chunk, jobs):
@@ -65,7 +69,8 @@ def main():
                 totals[sigma][key] = totals[sigma].get(key, 0) + value
 
     print(f"amplitude {AMPLITUDE:.0f}, threshold 320, slip penalty 32, NUM_PHASES 5, "
-          f"{args.chunks} tracks of {INTERVALS} intervals per level")
+          f"{args.chunks} tracks of {INTERVALS} intervals per level"
+          + (f", a copy of the resync field at bit {args.copy}" if args.copy is not None else ""))
     print("sigma  released  clean-closed  misframed  unflagged conf 1-3  per million  of them parity clean")
     for sigma in args.sigma:
         t = totals[sigma]

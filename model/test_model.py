@@ -91,6 +91,20 @@ def test_false_mark_before_true_mark():
     assert first[0].time + 1 == 560 + 5 * 33 + 3 + 1
 
 
+def test_field_copy_keeps_true_grid():
+    # A copy of the resync field with the interval's own index at bit 445 of
+    # every interval. The lane meets a copy first, whose next copy carries the
+    # next index, but about half of that grid's windows fail parity.
+    track = Track(8, first_index=20, seed=23)
+    for count in range(8):
+        track.plant(count, 13, 16, 20 + count)
+    lane, truth = lane_words(track, sigma=0.0, phase=100, num_phases=5)
+    confirmed = [e for e in lane.events if e[0] == "confirm"]
+    assert confirmed and confirmed[0][3] == 21, confirmed
+    kept = [word for word in lane.words if word.slot == confirmed[0][2] and word.interval >= 21]
+    assert len(kept) >= 16 * 5 and all(framed(word, truth) for word in kept), kept[:2]
+
+
 def test_aligner_track_order():
     arrivals = []
     for number in range(4):

@@ -14,6 +14,11 @@ MARK_SIGNS = tuple(-1 if bit else 1 for bit in MARK_BITS)
 # which the model does, while its acquisition keeps step with the model's.
 CUT_DELAY = 8
 
+# Strong parity failures that an interval may hold and still close clean, and
+# the weakest magnitude of a strong window as a shift of the threshold.
+FAULT_LIMIT = 1
+STRONG_SHIFT = 6
+
 
 def confidence_code(margin, penalty):
     if margin >= penalty:
@@ -60,7 +65,8 @@ class Slot:
         self.writing_interval = interval
         self.written = set()
         self.row_hit = False
-        self.parity_errors = 0
+        self.strong = {}
+        self.faults = 0
         self.confirmed = False
         self.misses = 0
         self.last_mark = None
@@ -74,7 +80,7 @@ class Slot:
 
 class Lane:
     def __init__(self, threshold=320, slip_penalty=32, miss_limit=2, num_phases=7, depth=3,
-                 recentre=True, bad_rule="overwrite", parity_limit=None):
+                 recentre=True, bad_rule="overwrite", fault_limit=FAULT_LIMIT):
         assert num_phases % 2 == 1
         self.threshold = threshold
         self.penalty = slip_penalty
@@ -84,7 +90,8 @@ class Lane:
         self.depth = depth
         self.recentre = recentre
         self.bad_rule = bad_rule
-        self.parity_limit = parity_limit
+        self.fault_limit = fault_limit
+        self.strong_level = threshold >> STRONG_SHIFT
         self.soft = []
         self.hard = []
         self.magnitude = []
@@ -209,6 +216,9 @@ class Lane:
                       if not (word.slot == number and (word.time >= first or (number == 1 and word.time in shared)))]
 
     # branch metrics
+    def weakest(self, end, length):
+        return min(self.magnitude_at(position) for position in range(end - length + 1, end + 1))
+
     def parity_cost(self, end, length):
         ones = 0
         weakest = 31
@@ -242,7 +252,22 @@ class Lane:
     def exchange_time(self, slot):
         return slot.base + slot.centre + SLOT_BITS * slot.exchange + SLOT_BITS + self.half
 
+    def watch(self, slot, t):
+        # strong windows of each codeword slot
+        strong_level = self.strong_level
+        for state in range(self.num_phases):
+            offset = slot.centre + state - self.half
+            grid = t - slot.base - offset
+            if grid < 0 or grid // SLOT_BITS < slot.exchange:
+                continue
+            within = grid % INTERVAL_BITS
+            if within % SLOT_BITS == SLOT_BITS - 1 and within != SLOT_BITS - 1:
+                count = grid // SLOT_BITS
+                strong = self.weakest(t, SLOT_BITS) >= strong_level
+                slot.strong[count] = slot.strong.get(count, True) and strong
+
     def step(self, slot, t):
+        self.watch(slot, t)
         metrics = slot.metrics
         normalize = min(metrics) >= METRIC_TOP
         if t == self.exchange_time(slot):
@@ -317,7 +342,8 @@ class Lane:
                         status=slot.status if codeword == 0 else STATUS_NONE,
                         time=t, slot=slot.number, start=start)
         slot.last_offset = offset
-        slot.parity_errors += word.parity_error
+        if word.parity_error and slot.strong.get(cut, False):
+            slot.faults += 1
         self.words.append(word)
         slot.written.add(codeword)
         other = self.slots[1 - slot.number]
@@ -330,6 +356,8 @@ class Lane:
         index = 0
         for bit in field[:8]:
             index = (index << 1) | bit
+        faults_ok = slot.faults <= self.fault_limit
+        slot.faults = 0
         if cut == 0:
             slot.last_mark = offset
             slot.status = STATUS_NONE
@@ -338,10 +366,9 @@ class Lane:
         score = self.score[start + 23]
         strong = score >= self.threshold
         near = not slot.confirmed and score >= self.threshold - (self.threshold >> 3)
-        passed = (strong or near) and sum(field) & 1 == 0 and index == expected
-        moved = offset != slot.last_mark or not strong
-        if self.parity_limit is not None and slot.parity_errors >= self.parity_limit:
-            moved = True
+        passed = ((strong or near) and sum(field) & 1 == 0 and index == expected
+                  and (faults_ok or slot.confirmed))
+        moved = offset != slot.last_mark or not strong or not faults_ok
         if passed:
             status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT if moved else STATUS_CLEAN
             slot.misses = 0
@@ -366,7 +393,6 @@ class Lane:
         slot.status = status
         slot.last_mark = offset
         slot.row_hit = False
-        slot.parity_errors = 0
         slot.written = set()
         slot.writing_interval = expected
         if passed and self.recentre and offset != slot.centre:

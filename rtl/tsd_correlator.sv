@@ -15,7 +15,8 @@ module tsd_correlator #(
   output logic [9:0]         mark_margin,
   output logic [4:0]         index_cost,
   output logic [4:0]         next_index_cost,
-  output logic [4:0]         word_cost
+  output logic [4:0]         word_cost,
+  output logic               word_strong
 );
 
   // the newest bit is at index 0, and mark bit i is the one sent i bits before the last
@@ -180,7 +181,8 @@ module tsd_correlator #(
   assign next_index_cost = index_parity_qq ? index_minimum_q : 5'd0;
 
   // Hits are ranked by the score above seven eighths of the threshold,
-  // which orders them as their scores do and fits 10 bits.
+  // which orders them as their scores do and fits 10 bits. A window is
+  // strong when its weakest bit reaches a sixty-fourth of the threshold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_cost   <= '0;
@@ -189,6 +191,7 @@ module tsd_correlator #(
       mark_margin <= '0;
       index_cost  <= '0;
       word_cost   <= '0;
+      word_strong <= 1'b0;
     end else begin
       mark_cost   <= cost_q;
       mark_hit    <= margin >= 0;
@@ -196,6 +199,7 @@ module tsd_correlator #(
       mark_margin <= near_margin[9:0];
       index_cost  <= next_index_cost;
       word_cost   <= word_parity_qq ? 5'd0 : word_minimum_q;
+      word_strong <= word_minimum_q >= 5'(threshold[9:6]);
     end
   end
 

@@ -79,6 +79,7 @@ module tsd_lane #(
   logic [4:0]         index_cost;
   logic [4:0]         next_index_cost;
   logic [4:0]         word_cost;
+  logic               word_strong;
 
   tsd_correlator #(
     .HISTORY (HISTORY)
@@ -97,7 +98,8 @@ module tsd_lane #(
     .mark_margin     (mark_margin),
     .index_cost      (index_cost),
     .next_index_cost (next_index_cost),
-    .word_cost       (word_cost)
+    .word_cost       (word_cost),
+    .word_strong     (word_strong)
   );
 
   // acquisition
@@ -158,6 +160,7 @@ module tsd_lane #(
       .mark_near      (mark_near),
       .index_cost     (index_cost),
       .word_cost      (word_cost),
+      .word_strong    (word_strong),
       .open           (open[s]),
       .open_interval  (open_interval),
       .open_metric    (open_metric),

@@ -13,6 +13,7 @@ module tsd_slot #(
   input  logic                       mark_near,
   input  logic [4:0]                 index_cost,
   input  logic [4:0]                 word_cost,
+  input  logic                       word_strong,
   input  logic                       open,
   input  logic [7:0]                 open_interval,
   input  logic [NUM_PHASES-1:0][9:0] open_metric,
@@ -32,6 +33,9 @@ module tsd_slot #(
 
   localparam int HALF = (NUM_PHASES - 1) / 2;
   localparam int LAST = NUM_PHASES - 1;
+
+  // strong parity failures that an interval may hold and still close clean
+  localparam logic [1:0] FAULT_LIMIT = 2'd1;
 
   localparam logic [1:0] KIND_MARK  = 2'd0;
   localparam logic [1:0] KIND_INDEX = 2'd1;
@@ -60,6 +64,7 @@ module tsd_slot #(
   logic              check_opening;
   logic              check_good;
   logic              check_weak;
+  logic              check_parity;
   logic              survive;
   logic              recentre;
   logic signed [3:0] shift;
@@ -157,6 +162,20 @@ module tsd_slot #(
     end
   end
 
+  // strength of the slot's span
+  logic       strong_now;
+  logic [3:0] strong_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strong_now <= 1'b0;
+    end else if (start_end) begin
+      strong_now <= 1'b1;
+    end else if (kind == KIND_WORD && walker != '0) begin
+      strong_now <= strong_now & word_strong;
+    end
+  end
+
   // trellis, with recentring applied one state a cycle
   logic                       exchange_in;
   logic                       stepping;
@@ -172,6 +191,15 @@ module tsd_slot #(
   assign exchange_in = running && bit_index == 6'(HALF);
   assign stepping    = steps != '0;
   assign load        = open | stepping;
+
+  // strength of each slot, pushed at its exchange, so entry 3 is the slot being cut
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strong_line <= '0;
+    end else if (exchange_in) begin
+      strong_line <= {strong_line[2:0], strong_now};
+    end
+  end
 
   for (genvar p = 0; p < NUM_PHASES; p++) begin : gen_load
     logic [9:0] above;
@@ -320,6 +348,31 @@ module tsd_slot #(
 
   assign word_valid = pending & ~close & ~open;
 
+  // strong parity failures of the words cut in the interval, at their traced offsets
+  logic       strong_cut;
+  logic [1:0] faults;
+  logic       faults_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strong_cut <= 1'b0;
+    end else begin
+      strong_cut <= cut_word & strong_line[3];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      faults <= '0;
+    end else if (open || check) begin
+      faults <= '0;
+    end else if (strong_cut && word[32] && faults != 2'd2) begin
+      faults <= faults + 2'd1;
+    end
+  end
+
+  assign faults_ok = faults <= FAULT_LIMIT;
+
   // resync check: score at the traced offset, index parity, index one past the last
   logic passed_here;
   logic near_here;
@@ -337,18 +390,22 @@ module tsd_slot #(
 
   // A candidate also passes on a mark between seven eighths of the threshold
   // and the threshold, so one weak mark does not cost a restart an interval.
-  // The interval it closes is then suspect.
+  // The interval it closes is then suspect. A candidate also needs no more
+  // strong parity failures than the limit, and a confirmed slot's interval
+  // with more closes suspect.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check         <= 1'b0;
       check_opening <= 1'b0;
       check_good    <= 1'b0;
       check_weak    <= 1'b0;
+      check_parity  <= 1'b0;
     end else begin
       check         <= cut_field;
       check_opening <= cut_opening;
-      check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval;
+      check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || confirmed);
       check_weak    <= !passed_here;
+      check_parity  <= faults_ok;
     end
   end
 
@@ -400,7 +457,7 @@ module tsd_slot #(
     end else if (survive) begin
       if (row_hit) begin
         status <= STATUS_BAD;
-      end else if (!check_good || check_weak || state != last_mark) begin
+      end else if (!check_good || check_weak || !check_parity || state != last_mark) begin
         status <= STATUS_SUSPECT;
       end else begin
         status <= STATUS_CLEAN;
