@@ -90,15 +90,22 @@ candidate keeps the hit's score as its opening score. A lane has two slots,
 so at most two candidates are open.
 
 When both slots hold candidates, the hit takes the slot of the candidate
-with the lower opening score if the hit scores strictly higher. Of two
-candidates with equal scores, the one opened first is taken. A candidate
-whose interval plus one equals the hit's index is never taken, because the
-hit may be its own next mark. The other candidate is then tried under the
-same score test. The candidate that loses its slot is dropped, and its words
-that have not reached the FIFO are discarded. A hit that takes no slot is
-ignored. A near candidate scores under every full hit, so it is the first
-to lose its slot, and a weak true mark at the start of a restart still opens
-a candidate whenever a slot is free.
+with the lower opening score if the hit scores as high or higher. A copy of
+the resync field in the data scores as the true mark does, so two copies
+ahead of it would otherwise hold both slots against it. Of two candidates
+with equal scores, one in doubt is taken first, and otherwise the one opened
+last, which has shown less of its grid. A candidate is in doubt once a
+codeword window at its nominal boundary has failed parity strongly (see the
+mark check). A candidate whose interval plus one equals the hit's index is
+never taken, because the hit may be its own next mark. The other candidate
+is then tried, and the hit must score strictly higher than it. A copy of
+the field at the same place in every interval would otherwise take, with
+its next copy, the slot of a true candidate that opened between the two.
+The candidate that loses its slot is dropped, and its words that have not
+reached the FIFO are discarded. A hit that takes no slot is ignored. A near
+candidate scores under every full hit, so it is the first to lose its slot,
+and a weak true mark at the start of a restart still opens a candidate
+whenever a slot is free.
 
 A near hit whose index has the same low four bits as the interval of an open
 candidate would write that candidate's bank row, and the words it writes
@@ -108,14 +115,28 @@ is free. If both candidates share its row, the lower-scoring one is tried.
 Full hits are not restricted, because a false mark ahead of the true one can
 lie on the true interval's row, and the true mark must still open beside it.
 
+A candidate that is not in doubt guards the bank addresses that it has
+written in its first interval. A word that the other candidate cuts on the
+same bank row, at a codeword index at or below the last one the guard has
+written, would close the guard's first interval bad. Such a word is refused
+as it is cut, so it never reaches the FIFO, and its candidate leaves its
+slot. Only a candidate that opened after the guard cuts such words. A false
+field that opens after the true candidate on its row therefore costs the
+restart nothing. A candidate in doubt guards nothing, and the bad rule of
+the close status applies to it.
+
 The mark check of a candidate leaves the traceback 8 bits after the exchange
 that starts it, and acquisition goes by the check as it leaves. From the bit
 of that exchange to the bit of the check, no candidate is displaced and the
 checked candidate keeps its slot. A candidate that fails its check frees
-its slot from the next bit on. Words also reach the FIFO 8 bits after the
-exchange that cuts them, slot 0 first, so a word of slot 1 cut in the same
-bit as one of slot 0 waits one more bit. After a confirmed slot is dropped
-for missed marks, hits count again from the bit after its check.
+its slot from the next bit on. A candidate whose next mark scores under
+seven eighths of the threshold at every offset of its trellis cannot pass
+its check, and it leaves its slot as soon as the window of its latest
+offset has been scored, about 130 bits before its check, so that a true
+mark in that time finds the slot free. Words also reach the FIFO 8 bits
+after the exchange that cuts them, slot 0 first, so a word of slot 1 cut in
+the same bit as one of slot 0 waits one more bit. After a confirmed slot is
+dropped for missed marks, hits count again from the bit after its check.
 
 Each slot has its own bit counter, trellis, decision and framer state, so
 two candidates never share a framer. Both write their words to the FIFO as
@@ -352,6 +373,14 @@ reference model reproduces them word for word.
   records, so a strong failure is counted as the word is cut at its traced
   offset. The count covers the 16 codewords of the interval that the check
   closes.
+- Acquisition sees a candidate's doubt from the second bit after the last
+  bit of the failing window at the nominal offset, and sees the slot of a
+  candidate whose next mark has failed as free from the second bit after
+  the last bit of the mark window of the latest offset.
+- A refused word is judged at its cut, against the written words and the
+  doubt of the other slot as they stand then. Its candidate frees its slot
+  from the next bit on, as after a failed check. An opening in the bit of
+  either departure takes the slot, and the departure is void.
 - The FIFO holds four entries and its output register, so five words fit
   before one is dropped. Each entry sits behind a clock gate.
 - The flush is the inverted output of the lock synchronizer, so it lasts

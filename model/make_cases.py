@@ -241,7 +241,7 @@ def false_mark():
     track.plant(1, 9, 5, 61 + 7)
     lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=32, keep_sign=True), 400))
 
-    # false mark at bit 450 on the true mark's row, which closes that interval bad
+    # false mark at bit 450 on the true mark's row, which leaves at its next mark
     track = Track(8, first_index=60, seed=13)
     track.plant(0, 13, 22, 61 + 48)
     lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=33, keep_sign=True), 1))
@@ -496,7 +496,12 @@ def corners():
 
 
 def bad_row():
-    """Full false fields that open after the true mark on its bank row, so each first interval closes bad."""
+    """Full false fields that open after the true mark on its bank row.
+
+    Their first words are refused while the true candidate has no doubt. On
+    tracks 2 and 3 a strong error in its codeword 0 puts it in doubt first,
+    so the false field writes its row and the first interval closes bad.
+    """
     lanes = []
 
     # Track 0 starts an interval ahead of the others, so the read position
@@ -523,14 +528,17 @@ def bad_row():
     for bit in range(24):
         position = track.locate(0, *divmod(8 * SLOT_BITS + 12 + bit, SLOT_BITS))
         soft[position] = -17 if near[bit] else 17
+    strong_error(track, soft, 1, 0, 12)
     lanes.append(CaseTrack(track, soft, 1))
 
     # the false field opens late in the interval, over codewords 0 to 9 of the true one
     track = Track(6, first_index=60, seed=134)
     track.plant(1, 10, 7, 61)
-    lanes.append(CaseTrack(track, soft_values(track.bits(), AMPLITUDE, 3.0, seed=144, keep_sign=True), 1))
+    soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=144, keep_sign=True)
+    strong_error(track, soft, 1, 0, 20)
+    lanes.append(CaseTrack(track, soft, 1))
     build("bad_row", "group 0, a full false field after the true mark on its bank row, with the true "
-          "candidate in slot 0 and in slot 1", lanes, 15, 0.03)
+          "candidate in slot 0 and in slot 1, refused or closing the true interval bad", lanes, 15, 0.03)
 
 
 def double_hit():
@@ -596,8 +604,10 @@ def reopened_slot():
         track.plant(1, 1, 10, 90 + number)
         track.plant(1, 4, 10, 100 + number)
 
-        # a full field with the next mark's index opens slot 0 40 bits ahead
-        # of that mark, which opens slot 1 and must close its interval clean
+        # A full field with the next mark's index opens slot 0 40 bits ahead
+        # of that mark, which opens slot 1 and must close its interval clean.
+        # On track 2 the field's grid passes parity until the true
+        # candidate's first word, which it then refuses.
         track.plant(2, 15, 26, 63)
         soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=211 + number, keep_sign=True)
         dim_mark(track, soft, 1, 4)

@@ -2,7 +2,7 @@
 import sys
 import traceback
 
-from track import MARK, Track, codeword_bits, decode_codeword, resync_field, soft_values
+from track import INTERVAL_BITS, MARK, MARK_BITS, SLOT_BITS, Track, codeword_bits, decode_codeword, resync_field, soft_values
 from tsd_lane import FifoWord, Lane, STATUS_CLEAN, STATUS_NONE, STATUS_SUSPECT
 from tsd_aligner import Aligner
 
@@ -103,6 +103,47 @@ def test_field_copy_keeps_true_grid():
     assert confirmed and confirmed[0][3] == 21, confirmed
     kept = [word for word in lane.words if word.slot == confirmed[0][2] and word.interval >= 21]
     assert len(kept) >= 16 * 5 and all(framed(word, truth) for word in kept), kept[:2]
+
+
+def test_field_copies_before_first_mark():
+    # Two copies with unrelated indices 105 and 70 bits before the first true
+    # mark score as it does and fill both slots. The mark takes one of them.
+    track = Track(6, first_index=40, seed=24)
+    for before, index in ((105, 140), (70, 217)):
+        track.plant(0, *divmod(INTERVAL_BITS - before, SLOT_BITS), index)
+    lane, truth = lane_words(track, sigma=0.0, phase=200, num_phases=5)
+    confirmed = [e for e in lane.events if e[0] == "confirm"]
+    assert confirmed and confirmed[0][3] == 41, confirmed
+
+
+def test_failed_candidate_leaves_at_its_mark():
+    # Two full false fields fill both slots ahead of a near true mark, which
+    # is ignored. Their next marks fall in data 100 and 50 bits ahead of the
+    # next true mark, also near, and they leave there, so that mark opens.
+    track = Track(6, first_index=70, seed=25)
+    track.plant(0, 13, 32, 150)
+    track.plant(0, 15, 16, 180)
+    soft = soft_values(track.bits(), 16, 0.0)
+    for count in (1, 2):
+        mark = track.locate(count, 0, 0)
+        for bit in range(24):
+            soft[mark + bit] = -12 if MARK_BITS[bit] else 12
+    lane = Lane(num_phases=5)
+    lane.run(soft[1:])
+    assert [e[3] for e in lane.events if e[0] == "drop" and e[3] == "missed mark"] == ["missed mark"] * 2
+    confirmed = [e for e in lane.events if e[0] == "confirm"]
+    assert confirmed and confirmed[0][3] == 72, confirmed
+
+
+def test_false_field_on_true_row():
+    # A full field with the index 16 later opens after the true mark on its
+    # bank row. Its first word is refused, so the true interval closes clean.
+    track = Track(5, first_index=60, seed=26)
+    track.plant(1, 6, 10, 61 + 16)
+    lane, truth = lane_words(track, sigma=0.0, phase=300, num_phases=5)
+    assert [e[0] for e in lane.events if e[0] == "refused"] == ["refused"]
+    closing = [word for word in lane.words if word.interval == 62 and word.codeword == 0]
+    assert closing and closing[0].status == STATUS_CLEAN, closing
 
 
 def test_aligner_track_order():

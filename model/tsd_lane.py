@@ -19,6 +19,12 @@ CUT_DELAY = 8
 FAULT_LIMIT = 1
 STRONG_SHIFT = 6
 
+# Bits from the window end of the latest offset at a candidate's next mark,
+# and from the window end of a strong failure at its nominal offset, to the
+# acquisition step that sees the design's slot leave or its doubt.
+MISSED_DELAY = 2
+DOUBT_DELAY = 2
+
 
 def confidence_code(margin, penalty):
     if margin >= penalty:
@@ -67,6 +73,8 @@ class Slot:
         self.row_hit = False
         self.strong = {}
         self.faults = 0
+        self.doubt = None
+        self.leave = None
         self.confirmed = False
         self.misses = 0
         self.last_mark = None
@@ -100,6 +108,7 @@ class Lane:
         self.flush_point = 0
         self.slots = [None, None]
         self.held = [0, 0]
+        self.failed = [None, None]
         self.rows = [None, None]
         self.resume = 0
         self.pending = []
@@ -116,6 +125,7 @@ class Lane:
         self.flush_point = len(self.soft)
         self.slots = [None, None]
         self.held = [0, 0]
+        self.failed = [None, None]
         self.resume = 0
         self.pending = []
         self.events.append(("flush", self.flush_point))
@@ -150,6 +160,15 @@ class Lane:
             if self.slots[number] is not None:
                 self.step(self.slots[number], t)
 
+        # a candidate whose next mark failed, or whose word was refused, leaves
+        for number in (0, 1):
+            slot = self.slots[number]
+            if slot is not None and slot.leave is not None and slot.leave[0] <= t:
+                self.slots[number] = None
+                self.events.append(("drop", t, number, slot.leave[1]))
+                if slot.leave[1] == "missed mark":
+                    self.discard(number, t)
+
         if not any(slot is not None and slot.confirmed for slot in self.slots):
             self.acquire(t)
 
@@ -182,7 +201,7 @@ class Lane:
                 rivals = same_row
             number = free[0] if free else None
             if number is None and max(self.held) <= t:
-                number = self.displaced(index, score, rivals)
+                number = self.displaced(index, score, rivals, t)
                 if number is not None:
                     self.slots[number] = None
                     self.events.append(("drop", t, number, "displaced"))
@@ -198,15 +217,23 @@ class Lane:
             for position in range(max(hit - self.half, 0), t + 1):
                 self.step(slot, position)
 
-    def displaced(self, index, score, rivals):
-        # lower score first, the older candidate first on a tie; a candidate
-        # whose next mark would read this index is kept
+    def displaced(self, index, score, rivals, t):
+        # Lower score first, then a candidate in doubt, then the newer one. A
+        # hit as high as the candidate takes its slot, but a candidate whose
+        # next mark would read this index is kept, and the other one must
+        # then score lower than the hit.
         slots = [self.slots[number] for number in rivals]
-        for slot in sorted(slots, key=lambda slot: (slot.score, slot.hit)):
+        held = any(slot is not None and index == (slot.first_interval + 1) & 0xFF for slot in self.slots)
+        order = sorted(slots, key=lambda slot: (slot.score, not self.in_doubt(slot, t), -slot.hit))
+        for slot in order:
             if index == (slot.first_interval + 1) & 0xFF:
                 continue
-            return slot.number if score > slot.score else None
+            beaten = score > slot.score if held else score >= slot.score
+            return slot.number if beaten else None
         return None
+
+    def in_doubt(self, slot, t):
+        return slot.doubt is not None and slot.doubt <= t
 
     def discard(self, number, t):
         # words the design has not written yet; slot 1 waits a bit behind slot 0
@@ -253,7 +280,8 @@ class Lane:
         return slot.base + slot.centre + SLOT_BITS * slot.exchange + SLOT_BITS + self.half
 
     def watch(self, slot, t):
-        # strong windows of each codeword slot
+        # strong windows of each codeword slot, a strong failure at the
+        # nominal offset, and the next mark of a candidate at every offset
         strong_level = self.strong_level
         for state in range(self.num_phases):
             offset = slot.centre + state - self.half
@@ -265,6 +293,14 @@ class Lane:
                 count = grid // SLOT_BITS
                 strong = self.weakest(t, SLOT_BITS) >= strong_level
                 slot.strong[count] = slot.strong.get(count, True) and strong
+                if state == self.half and strong and self.parity_cost(t, SLOT_BITS) and slot.doubt is None:
+                    slot.doubt = t + DOUBT_DELAY
+                    self.events.append(("doubt", t, slot.number))
+            if (state == self.num_phases - 1 and within == 23 and grid >= INTERVAL_BITS and not slot.confirmed
+                    and slot.leave is None):
+                near = self.threshold - (self.threshold >> 3)
+                if all(self.score[t - self.num_phases + 1 + p] < near for p in range(self.num_phases)):
+                    slot.leave = (t + MISSED_DELAY, "missed mark")
 
     def step(self, slot, t):
         self.watch(slot, t)
@@ -344,12 +380,36 @@ class Lane:
         slot.last_offset = offset
         if word.parity_error and slot.strong.get(cut, False):
             slot.faults += 1
+
+        # A candidate with no doubt refuses the other one's word on a bank
+        # address that it has already written in its interval, and the other
+        # one leaves. The design decides at its cut, eight bits later.
+        guard = self.guard(1 - slot.number, t)
+        if (guard is not None and not slot.confirmed and (interval & 15) == (guard.writing_interval & 15)
+                and codeword <= max(guard.written)):
+            self.events.append(("refused", t, slot.number, interval, codeword))
+            if slot.leave is None:
+                slot.leave = (t + CUT_DELAY + 1, "refused")
+            return
         self.words.append(word)
         slot.written.add(codeword)
         other = self.slots[1 - slot.number]
         if other is not None and (interval & 15) == (other.writing_interval & 15):
             if self.bad_rule == "row" or codeword in other.written:
                 other.row_hit = True
+
+    def guard(self, number, t):
+        # the other slot's candidate as the design sees it at this word's cut
+        slot = self.slots[number]
+        if slot is None and self.failed[number] is not None and self.held[number] >= t + CUT_DELAY:
+            slot = self.failed[number]
+        if slot is None or slot.confirmed or not slot.written:
+            return None
+        if slot.leave is not None and slot.leave[0] < t + CUT_DELAY:
+            return None
+        if slot.doubt is not None and slot.doubt <= t + CUT_DELAY:
+            return None
+        return slot
 
     def resync(self, slot, cut, offset, start, t):
         field = [self.hard_at(position) for position in range(start + 24, start + 33)]
@@ -380,6 +440,7 @@ class Lane:
             self.events.append(("drop", t, slot.number, "check"))
             self.slots[slot.number] = None
             self.held[slot.number] = t + CUT_DELAY + 1
+            self.failed[slot.number] = slot
             return
         else:
             status = STATUS_SUSPECT

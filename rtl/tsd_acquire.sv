@@ -13,6 +13,7 @@ module tsd_acquire #(
   input  logic [4:0]                 next_index_cost,
   input  logic [1:0]                 next_active,
   input  logic [1:0]                 checking,
+  input  logic [1:0]                 doubt,
   input  logic                       confirmed,
   input  logic                       next_confirmed,
   output logic [1:0]                 open,
@@ -111,9 +112,11 @@ module tsd_acquire #(
   logic [1:0][7:0] next_mark;
   logic            newest;
 
-  // With both slots busy the hit takes the lower-scoring candidate's slot,
-  // the older one's on a tie, if it scores higher. A candidate whose next
-  // mark this hit may be is kept, and the other one is tried instead. No
+  // With both slots busy the hit takes the lower-scoring candidate's slot if
+  // it scores as high or higher. Of two candidates with equal scores, one in
+  // doubt is taken first, and then the newer one, which has shown less of
+  // its grid. A candidate whose next mark this hit may be is kept, and the
+  // other one is tried instead, which the hit must then outscore. No
   // candidate is displaced while a mark check is under way, because its
   // outcome is not known until the check leaves the traceback.
   //
@@ -122,8 +125,11 @@ module tsd_acquire #(
   // because its words would overwrite that row. Full hits are exempt, since
   // false marks can lie ahead of the true one on its own row.
   logic [1:0] kept;
+  logic       held;
   logic [1:0] same_row;
+  logic [1:0] tied;
   logic [1:0] beaten;
+  logic [1:0] row_beaten;
   logic       first_choice;
   logic [1:0] displace;
   logic [1:0] row_take;
@@ -132,17 +138,27 @@ module tsd_acquire #(
 
   assign row_mark = candidate_interval[3:0] + 4'd1;
 
+  // A displacement needs both slots busy, so kept and held leave out the
+  // slots' next state, which comes late in the cycle.
   for (genvar s = 0; s < 2; s++) begin : gen_compare
     assign kept[s]     = candidate_interval == next_mark[s];
     assign same_row[s] = ~full_line[7] & ~free[s] & row_mark == next_mark[s][3:0];
-    assign beaten[s]   = score_line[7] > slot_score[s];
+    assign tied[s]     = score_line[7] >= slot_score[s];
   end
 
-  assign first_choice = slot_score[1] < slot_score[0] || (slot_score[1] == slot_score[0] && newest == 1'b0);
+  assign held = |kept;
+
+  for (genvar s = 0; s < 2; s++) begin : gen_score
+    assign beaten[s]     = held ? score_line[7] > slot_score[s] : tied[s];
+    assign row_beaten[s] = free[1-s] ? tied[s] : beaten[s];
+  end
+
+  assign first_choice = slot_score[1] < slot_score[0] ||
+                        (slot_score[1] == slot_score[0] && (doubt[1] != doubt[0] ? doubt[1] : newest == 1'b1));
   assign displace[0]  = ~(|checking) & ~kept[0] & beaten[0] & (~first_choice | kept[1]);
   assign displace[1]  = ~(|checking) & ~kept[1] & beaten[1] & (first_choice | kept[0]);
-  assign row_take[0]  = ~(|checking) & same_row[0] & beaten[0] & (~same_row[1] | ~first_choice);
-  assign row_take[1]  = ~(|checking) & same_row[1] & beaten[1] & (~same_row[0] | first_choice);
+  assign row_take[0]  = ~(|checking) & same_row[0] & row_beaten[0] & (~same_row[1] | ~first_choice);
+  assign row_take[1]  = ~(|checking) & same_row[1] & row_beaten[1] & (~same_row[0] | first_choice);
 
   always_comb begin
     if (|same_row) begin

@@ -107,6 +107,7 @@ module tsd_lane #(
   logic [1:0]                 next_active;
   logic [1:0]                 next_confirmed;
   logic [1:0]                 checking;
+  logic [1:0]                 doubt;
   logic [1:0]                 confirm;
   logic [1:0]                 open;
   logic [7:0]                 open_interval;
@@ -127,6 +128,7 @@ module tsd_lane #(
     .next_index_cost (next_index_cost),
     .next_active     (next_active),
     .checking        (checking),
+    .doubt           (doubt),
     .confirmed       (|confirmed),
     .next_confirmed  (|next_confirmed),
     .open            (open),
@@ -140,6 +142,9 @@ module tsd_lane #(
   logic [1:0]        word_valid;
   logic [1:0][49:0]  word;
   logic              written;
+  logic [1:0]        guard;
+  logic [1:0][3:0]   guard_row;
+  logic [1:0][3:0]   guard_last;
 
   assign close[1] = confirm[0];
   assign close[0] = confirm[1] & ~confirm[0];
@@ -149,33 +154,40 @@ module tsd_lane #(
       .NUM_PHASES (NUM_PHASES),
       .HISTORY    (HISTORY)
     ) u_slot (
-      .clk            (lane_clk),
-      .rst_n          (rst_n),
-      .flush          (flush),
-      .penalty        (penalty_q),
-      .miss_limit     (miss_limit_q),
-      .history        (history),
-      .mark_cost      (mark_cost),
-      .mark_hit       (mark_hit),
-      .mark_near      (mark_near),
-      .index_cost     (index_cost),
-      .word_cost      (word_cost),
-      .word_strong    (word_strong),
-      .open           (open[s]),
-      .open_interval  (open_interval),
-      .open_metric    (open_metric),
-      .close          (close[s]),
-      .other_written  (written && accept[1-s]),
-      .other_row      (word[1-s][43:40]),
-      .other_codeword (word[1-s][39:36]),
-      .accept         (accept[s]),
-      .confirmed      (confirmed[s]),
-      .next_active    (next_active[s]),
-      .next_confirmed (next_confirmed[s]),
-      .checking       (checking[s]),
-      .confirm        (confirm[s]),
-      .word_valid     (word_valid[s]),
-      .word           (word[s])
+      .clk              (lane_clk),
+      .rst_n            (rst_n),
+      .flush            (flush),
+      .penalty          (penalty_q),
+      .miss_limit       (miss_limit_q),
+      .history          (history),
+      .mark_cost        (mark_cost),
+      .mark_hit         (mark_hit),
+      .mark_near        (mark_near),
+      .index_cost       (index_cost),
+      .word_cost        (word_cost),
+      .word_strong      (word_strong),
+      .open             (open[s]),
+      .open_interval    (open_interval),
+      .open_metric      (open_metric),
+      .close            (close[s]),
+      .other_written    (written && accept[1-s]),
+      .other_row        (word[1-s][43:40]),
+      .other_codeword   (word[1-s][39:36]),
+      .other_guard      (guard[1-s]),
+      .other_guard_row  (guard_row[1-s]),
+      .other_guard_last (guard_last[1-s]),
+      .accept           (accept[s]),
+      .confirmed        (confirmed[s]),
+      .next_active      (next_active[s]),
+      .next_confirmed   (next_confirmed[s]),
+      .checking         (checking[s]),
+      .confirm          (confirm[s]),
+      .doubt            (doubt[s]),
+      .guard            (guard[s]),
+      .guard_row        (guard_row[s]),
+      .guard_last       (guard_last[s]),
+      .word_valid       (word_valid[s]),
+      .word             (word[s])
     );
   end
 

@@ -21,12 +21,19 @@ module tsd_slot #(
   input  logic                       other_written,
   input  logic [3:0]                 other_row,
   input  logic [3:0]                 other_codeword,
+  input  logic                       other_guard,
+  input  logic [3:0]                 other_guard_row,
+  input  logic [3:0]                 other_guard_last,
   input  logic                       accept,
   output logic                       confirmed,
   output logic                       next_active,
   output logic                       next_confirmed,
   output logic                       checking,
   output logic                       confirm,
+  output logic                       doubt,
+  output logic                       guard,
+  output logic [3:0]                 guard_row,
+  output logic [3:0]                 guard_last,
   output logic                       word_valid,
   output logic [49:0]                word
 );
@@ -69,9 +76,13 @@ module tsd_slot #(
   logic              recentre;
   logic signed [3:0] shift;
   logic              drop;
+  logic              missed;
+  logic              refused;
   logic              stop;
 
-  assign stop = flush | close | drop;
+  // A candidate also leaves when its next mark fails at every offset or its
+  // word is refused. Both act a bit late, so an opening in that bit wins.
+  assign stop = flush | close | drop | ((missed | refused) & ~open);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,7 +173,16 @@ module tsd_slot #(
     end
   end
 
-  // strength of the slot's span
+  // next mark of a candidate under seven eighths of the threshold at every offset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missed <= 1'b0;
+    end else begin
+      missed <= running && !confirmed && !opening && kind == KIND_MARK && walker[LAST] && !mark_near && near[LAST-1:0] == '0;
+    end
+  end
+
+  // strength of the slot's span, and doubt from the nominal window
   logic       strong_now;
   logic [3:0] strong_line;
 
@@ -173,6 +193,16 @@ module tsd_slot #(
       strong_now <= 1'b1;
     end else if (kind == KIND_WORD && walker != '0) begin
       strong_now <= strong_now & word_strong;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      doubt <= 1'b0;
+    end else if (open) begin
+      doubt <= 1'b0;
+    end else if (running && kind == KIND_WORD && walker[HALF] && word_cost != '0 && word_strong) begin
+      doubt <= 1'b1;
     end
   end
 
@@ -346,7 +376,7 @@ module tsd_slot #(
     .word         (word)
   );
 
-  assign word_valid = pending & ~close & ~open;
+  assign word_valid = pending & ~close & ~open & ~refused;
 
   // strong parity failures of the words cut in the interval, at their traced offsets
   logic       strong_cut;
@@ -491,6 +521,21 @@ module tsd_slot #(
       row_hit <= 1'b0;
     end else if (other_written && other_row == row && written_any && other_codeword <= written_last) begin
       row_hit <= 1'b1;
+    end
+  end
+
+  // A candidate in no doubt guards the words it has written in its interval.
+  // A word of the other candidate that would overwrite one of them is
+  // refused at its cut, and that candidate leaves its slot.
+  assign guard      = active & ~confirmed & ~doubt & written_any;
+  assign guard_row  = row;
+  assign guard_last = written_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+    end else begin
+      refused <= cut_word && other_guard && other_guard_row == cut_interval[3:0] && 4'(cut_slot - 5'd1) <= other_guard_last;
     end
   end
 
