@@ -230,14 +230,21 @@ bits that the windows of all offsets cover at NUM_PHASES 5, has a magnitude
 of at least ``cfg_threshold >> 6`` (5 at the reset value of 320, about a
 third of the nominal magnitude). A parity failure on a weak bit is the
 normal effect of noise on the true grid, whereas on a false grid of a clean
-track about half of the windows fail on strong bits.
+track about half of the windows fail on strong bits. The check also notes
+whether the traced offset moved both up and down from the mark that opens
+interval k, through its codewords, to the mark that closes it. A false grid
+from copies of the field has both marks at its nominal offset, so its path
+can reach words that pass parity, such as those of a true grid within the
+trellis range, only by leaving that offset and coming back. A slip of the
+true grid moves the offset one way.
 
 - For a candidate, a score at the traced-back offset of seven eighths of
   the threshold is enough, so that one weak mark does not cost a restart a
   whole interval. The interval that such a check closes is suspect.
 - A candidate must also have at most one strong parity failure in its
-  interval. One is allowed, because a single strong bit error in a
-  codeword must not cost a restart an interval.
+  interval, and its traced offset must not have moved both ways. One
+  failure is allowed, because a single strong bit error in a codeword must
+  not cost a restart an interval.
 - A candidate (not yet confirmed) whose check holds is confirmed. The lane
   closes the other slot, drops its pending word and stops acquisition. A
   candidate whose check fails is dropped and its slot freed.
@@ -262,11 +269,11 @@ status     meaning
 =========  ==========================================================
 00         no close: the slot opened at this interval
 10         interval k closed clean: mark found, same offset at both marks,
-           at most one strong parity failure
+           at most one strong parity failure, offset not moved both ways
 11         interval k closed suspect: the offsets at its two marks differ,
            the mark scored under the threshold, a confirmed slot
-           missed the mark, or the interval holds more than one strong
-           parity failure
+           missed the mark, the interval holds more than one strong
+           parity failure, or its offset moved both ways
 01         interval k closed bad: the other slot wrote a word to a bank
            address that this slot had already written in interval k
 =========  ==========================================================
@@ -372,7 +379,9 @@ reference model reproduces them word for word.
   every state. The result is shifted along with the slot's decision
   records, so a strong failure is counted as the word is cut at its traced
   offset. The count covers the 16 codewords of the interval that the check
-  closes.
+  closes. The moves of the traced offset compare codeword 0 with the
+  opening mark, every other codeword with the word before it, and the
+  closing mark with codeword 15.
 - Acquisition sees a candidate's doubt from the second bit after the last
   bit of the failing window at the nominal offset, and sees the slot of a
   candidate whose next mark has failed as free from the second bit after

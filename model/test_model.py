@@ -105,6 +105,20 @@ def test_field_copy_keeps_true_grid():
     assert len(kept) >= 16 * 5 and all(framed(word, truth) for word in kept), kept[:2]
 
 
+def test_field_copy_beside_slot_grid():
+    # A copy one bit after a slot boundary: the copy's trellis covers the true
+    # grid, whose words pass parity, but its path must leave the copy's offset
+    # for them and come back at the next copy.
+    track = Track(10, first_index=20, seed=496005)
+    for count in range(10):
+        track.plant(count, 15, 1, 20 + count)
+    lane, truth = lane_words(track, sigma=0.0, phase=5, num_phases=5)
+    confirmed = [e for e in lane.events if e[0] == "confirm"]
+    assert confirmed and confirmed[0][3] == 21, confirmed
+    kept = [word for word in lane.words if word.slot == confirmed[0][2] and word.interval >= 21]
+    assert kept and all(framed(word, truth) for word in kept), kept[:2]
+
+
 def test_field_copies_before_first_mark():
     # Two copies with unrelated indices 105 and 70 bits before the first true
     # mark score as it does and fill both slots. The mark takes one of them.

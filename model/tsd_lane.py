@@ -73,6 +73,8 @@ class Slot:
         self.row_hit = False
         self.strong = {}
         self.faults = 0
+        self.went_up = False
+        self.went_down = False
         self.doubt = None
         self.leave = None
         self.confirmed = False
@@ -377,9 +379,10 @@ class Lane:
                         parity_error=(sum(bits) & 1) == 0,
                         status=slot.status if codeword == 0 else STATUS_NONE,
                         time=t, slot=slot.number, start=start)
-        slot.last_offset = offset
         if word.parity_error and slot.strong.get(cut, False):
             slot.faults += 1
+        self.moves(slot, offset, slot.last_mark if codeword == 0 else slot.last_offset)
+        slot.last_offset = offset
 
         # A candidate with no doubt refuses the other one's word on a bank
         # address that it has already written in its interval, and the other
@@ -397,6 +400,12 @@ class Lane:
         if other is not None and (interval & 15) == (other.writing_interval & 15):
             if self.bad_rule == "row" or codeword in other.written:
                 other.row_hit = True
+
+    def moves(self, slot, offset, previous):
+        # directions of the traced offset's moves between the interval's marks
+        if previous is not None:
+            slot.went_up |= offset > previous
+            slot.went_down |= offset < previous
 
     def guard(self, number, t):
         # the other slot's candidate as the design sees it at this word's cut
@@ -416,8 +425,10 @@ class Lane:
         index = 0
         for bit in field[:8]:
             index = (index << 1) | bit
-        faults_ok = slot.faults <= self.fault_limit
+        self.moves(slot, offset, slot.last_offset)
+        faults_ok = slot.faults <= self.fault_limit and not (slot.went_up and slot.went_down)
         slot.faults = 0
+        slot.went_up = slot.went_down = False
         if cut == 0:
             slot.last_mark = offset
             slot.status = STATUS_NONE

@@ -19,6 +19,8 @@ module tsd_framer #(
   output logic [7:0]         index,
   output logic               index_even,
   output logic               pending,
+  output logic               moved_up,
+  output logic               moved_down,
   output logic [49:0]        word
 );
 
@@ -60,7 +62,9 @@ module tsd_framer #(
   logic              previous_valid;
   logic              slip;
 
-  assign slip = previous_valid && previous != $signed({2'd0, state});
+  assign slip       = previous_valid && previous != $signed({2'd0, state});
+  assign moved_up   = previous_valid && previous < $signed({2'd0, state});
+  assign moved_down = previous_valid && previous > $signed({2'd0, state});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

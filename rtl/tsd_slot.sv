@@ -351,6 +351,8 @@ module tsd_slot #(
   logic [7:0] index;
   logic       index_even;
   logic       pending;
+  logic       moved_up;
+  logic       moved_down;
 
   tsd_framer #(
     .NUM_PHASES (NUM_PHASES),
@@ -373,6 +375,8 @@ module tsd_slot #(
     .index        (index),
     .index_even   (index_even),
     .pending      (pending),
+    .moved_up     (moved_up),
+    .moved_down   (moved_down),
     .word         (word)
   );
 
@@ -381,7 +385,6 @@ module tsd_slot #(
   // strong parity failures of the words cut in the interval, at their traced offsets
   logic       strong_cut;
   logic [1:0] faults;
-  logic       faults_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -401,7 +404,35 @@ module tsd_slot #(
     end
   end
 
-  assign faults_ok = faults <= FAULT_LIMIT;
+  // Moves of the traced offset from the opening mark through the words to
+  // the closing mark. A false grid from copies of the field has both marks
+  // at its nominal offset, so its path can leave that offset for words that
+  // pass parity only by coming back, while a slip of the true grid moves
+  // one way. Codeword 0 is compared with the opening mark.
+  logic went_up;
+  logic went_down;
+  logic returned;
+  logic faults_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      went_up   <= 1'b0;
+      went_down <= 1'b0;
+    end else if (open || check) begin
+      went_up   <= 1'b0;
+      went_down <= 1'b0;
+    end else if (cut_word && cut_slot == 5'd1) begin
+      went_up   <= went_up | (state > last_mark);
+      went_down <= went_down | (state < last_mark);
+    end else if (cut_word) begin
+      went_up   <= went_up | moved_up;
+      went_down <= went_down | moved_down;
+    end
+  end
+
+  // the closing mark's move from codeword 15 counts at its own cut
+  assign returned  = (went_up | moved_up) & (went_down | moved_down);
+  assign faults_ok = faults <= FAULT_LIMIT && !returned;
 
   // resync check: score at the traced offset, index parity, index one past the last
   logic passed_here;
