@@ -38,17 +38,20 @@ runs=(
   # the default list is full, so current_reload runs here
   "+test=current_reload"
   # false grid from a copy of the resync field in the data, which lets
-  # corrupted codewords leave unflagged
+  # corrupted codewords leave unflagged (copies at bits 445, 123, 362, 465)
   "+test=data_copy"
+  "+test=data_copy +copy_random +seed=3"
+  "+test=data_copy +copy_random +seed=7"
+  "+test=data_copy +copy_random +seed=11"
   # copies of the resync field tied with the first mark after a restart, and
   # a copy on the true interval's bank row, push the restart past two resync
   # intervals
   "+test=tied_copies +seed=1"
-  "+test=tied_copies +seed=2"
-  "+test=tied_copies +seed=3"
-  "+test=row_copies +seed=1"
-  "+test=row_copies +seed=5"
+  "+test=tied_copies +seed=10"
+  "+test=tied_copies +seed=13"
+  "+test=row_copies +seed=3"
   "+test=row_copies +seed=11"
+  "+test=row_copies +seed=12"
 )
 
 run_one() {

@@ -3392,7 +3392,7 @@ module tsd_tb;
     end
     wait_tracks(16'hffff, 6 * interval_time(0), "start");
     for (int g = 0; g < 4; g++) begin
-      wait_cycles($urandom_range(50, 400));
+      #($urandom_range(0, 999) * interval_time(g) / 1000.0);
       $display("%0.1f ns group %0d restarts, %s", $realtime, g,
                string'(tied ? "two copies ahead of mark k" : "a copy on the true bank row in intervals j and j + 1"));
       restart_with_copies(g, tied);
@@ -3446,6 +3446,7 @@ module tsd_tb;
       end
     wait_tracks(16'hff0f, 6 * interval_time(0), "start of groups 0, 2 and 3");
     grid_epoch = group_epoch;
+    #($urandom_range(0, 999) * interval_time(1) / 1000.0);
 
     for (int phase = 0; phase < 3; phase++) begin
       if (phase > 0) begin
@@ -3460,13 +3461,14 @@ module tsd_tb;
       rise = $realtime;
       lock_rise(1);
 
-      // The epoch lasts 4 to 5 intervals, so each restart falls at a phase of
-      // its own, and at least one interval after the lanes are released.
+      // The epoch lasts 4 intervals and at least two after the lanes are
+      // released, and then up to one more, so that each start falls at a
+      // phase of its own against the copies.
       wait_tracks(16'h00f0, 6 * interval_time(1), $sformatf("group 1 in lock epoch %0d", phase));
-      wait_cycles(int'(interval_time(1) / core_period));
-      rise += (4.0 + $urandom_range(0, 999) / 1000.0) * interval_time(1);
-      if ($realtime < rise)
-        #(rise - $realtime);
+      wait_cycles(int'(2 * interval_time(1) / core_period));
+      if ($realtime < rise + 4 * interval_time(1))
+        #(rise + 4 * interval_time(1) - $realtime);
+      #($urandom_range(0, 999) * interval_time(1) / 1000.0);
       check_grid(phase);
     end
     finish_run(0);
