@@ -285,11 +285,17 @@ mark. The close status therefore decides the release of a whole interval
 flagged.
 
 Two slips that cancel inside one interval leave both marks at the same
-offset, so the interval closes clean although some of its words were cut
-wrongly. The reference model shows this for most such pairs. Parity gives
-no complete remedy, because a rule that takes two parity errors as suspect
-flags 5.7% of intervals under moderate noise alone. This is a known limit
-of the design.
+offset. The interval closes suspect when the traced offset followed both
+slips, which moves it both ways, or when two of its words fail parity
+strongly. Otherwise it closes clean, although some of its words were cut
+wrongly. Of 300 such pairs in the reference model (a deleted and an
+inserted bit, at least two codewords apart, random data,
+``model/derive_constants.py --only cancel``), 34 at sigma 2 and 80 at
+sigma 5 still close clean with misframed words that carry no flag, against
+279 and 298 without these two rules. Parity gives no complete remedy,
+because a rule that takes any two parity errors as suspect flags 5.7% of
+intervals under moderate noise alone, which is why only strong failures
+count. This is a known limit of the design.
 
 The bad rule compares codeword indices only. A word of the other slot
 counts when its interval shares the row and its codeword index is at or
@@ -298,25 +304,37 @@ that writes a row before the true one overwrites it costs nothing.
 
 Under heavy noise a lane can also lock onto a false grid, where a near hit in
 random data is followed one interval later by another at the next index.
-Its intervals then close clean with wrong labels, and their words leave with
-confidence 1 to 3 and no slip flag. The model's noise sweep (Gaussian noise
-on a soft amplitude of 16, threshold 320, slip penalty 32, NUM_PHASES 5,
-250 tracks of 200 intervals per level, ``model/misframe_sweep.py`` at the
-commit that added it) gives these rates among the released words:
+Its windows then fail parity on weak bits, which the strong count cannot
+tell from noise, so its intervals close clean with wrong labels, and their
+words leave with confidence 1 to 3 and no slip flag. The model's noise
+sweep (Gaussian noise on a soft amplitude of 16, threshold 320, slip
+penalty 32, NUM_PHASES 5, 250 tracks of 200 intervals per level,
+``model/misframe_sweep.py``) gives these rates among the released words:
 
 =====  ===============  ==========================  ===================
 sigma  words released   misframed, unflagged        per million
 =====  ===============  ==========================  ===================
 6      787,824          0                           0
-8      704,912          0                           0
-10     466,128          48                          103
-12     240,272          208                         866
+8      704,080          0                           0
+10     465,152          48                          103
+12     239,184          208                         870
 =====  ===============  ==========================  ===================
 
 At sigma 12 the 48 such words of the first 40 tracks lie in intervals in
 which no word carries a slip flag, and the one traced was labelled 36
 intervals away from its true interval. These are whole intervals on a false
 grid, not slips inside a true one.
+
+A copy of the resync field in the codeword data, followed one interval later
+by a copy with the next index, makes such a grid at any noise level. With
+little noise its windows fail strongly, or its path moves both ways, and
+the check refuses it. The same sweep with a copy of each interval's own
+field at bit 445 (40 tracks per level, ``--copy 445``) releases no
+misframed word at sigma 0, 2 and 4. At sigma 6 it releases 6,441
+unflagged misframed words of 125,360 (5.1%), and at sigma 8 57,437 of
+114,576 (50%), because weak bits then hide the false grid's failures.
+Without the strong count and the moves, every level from 0 to 8 gave 55% to
+80%. This is the limit of the mark check.
 
 Track FIFO
 ----------

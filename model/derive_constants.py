@@ -192,6 +192,28 @@ def depth_table(pool, depths, trials):
     return rows
 
 
+# two slips that cancel inside one interval
+def cancel_case(arguments):
+    sigma, seed = arguments
+    rng = np.random.default_rng(seed)
+    track = Track(5, first_index=30, seed=seed)
+    first = int(rng.integers(1, 8))
+    second = int(rng.integers(first + 2, 16))
+    early, late = int(rng.integers(1, SLOT_BITS)), int(rng.integers(1, SLOT_BITS))
+    if rng.random() < 0.5:
+        track.delete(2, first, early)
+        track.insert(2, second, late)
+    else:
+        track.insert(2, first, early)
+        track.delete(2, second, late)
+    lane = Lane(num_phases=5)
+    lane.run(soft_values(track.bits(), AMPLITUDE, sigma, seed=seed + 5))
+    words = [word for word in lane.words if word.interval == 32]
+    close = [word.status for word in lane.words if word.interval == 33 and word.codeword == 0]
+    unflagged = [word for word, ok in zip(words, framed(words, track)) if not ok and not word.slip and word.confidence]
+    return close[:1] == [STATUS_CLEAN] and bool(unflagged)
+
+
 # confidence codes
 def confidence_case(arguments):
     sigma, slips, seed = arguments
@@ -318,7 +340,7 @@ def case_all_stop(clear_rows, restart_index, seed=60):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--only", default="threshold,restart,depth,confidence,cases")
+    parser.add_argument("--only", default="threshold,restart,depth,cancel,confidence,cases")
     parser.add_argument("--trials", type=int, default=300)
     options = parser.parse_args()
     parts = options.only.split(",")
@@ -361,6 +383,12 @@ def main():
             print(f"  D={depth} {name:8s} misframed/slip {wrong:.2f}  flag at slip {exact:.2f}  within 1 {within:.2f}"
                   f"  unflagged {unflagged:.2f}  suspect {suspect:.2f}  framed after {followed:.2f}"
                   f"  worst restart {latency} bits ({100 * latency / BUDGET:.1f}%)")
+
+    if "cancel" in parts:
+        print("two slips that cancel in one interval, NUM_PHASES 5: pairs closed clean with unflagged misframed words")
+        for sigma in (2.0, 5.0):
+            results = pool.map(cancel_case, [(sigma, 100 + n) for n in range(options.trials)], chunksize=8)
+            print(f"  sigma {sigma}: {sum(results)} of {len(results)}")
 
     if "confidence" in parts:
         print("confidence codes with P=32")
