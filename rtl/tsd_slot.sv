@@ -71,7 +71,7 @@ module tsd_slot #(
   logic              check_opening;
   logic              check_good;
   logic              check_weak;
-  logic              check_parity;
+  logic              check_faults;
   logic              survive;
   logic              recentre;
   logic signed [3:0] shift;
@@ -451,22 +451,22 @@ module tsd_slot #(
 
   // A candidate also passes on a mark between seven eighths of the threshold
   // and the threshold, so one weak mark does not cost a restart an interval.
-  // The interval it closes is then suspect. A candidate also needs no more
-  // strong parity failures than the limit, and a confirmed slot's interval
-  // with more closes suspect.
+  // The interval it closes is then suspect. A candidate also needs its
+  // strong parity failures within the limit and no return of its offset,
+  // and a confirmed slot's interval that fails either closes suspect.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check         <= 1'b0;
       check_opening <= 1'b0;
       check_good    <= 1'b0;
       check_weak    <= 1'b0;
-      check_parity  <= 1'b0;
+      check_faults  <= 1'b0;
     end else begin
       check         <= cut_field;
       check_opening <= cut_opening;
       check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || confirmed);
       check_weak    <= !passed_here;
-      check_parity  <= faults_ok;
+      check_faults  <= faults_ok;
     end
   end
 
@@ -518,7 +518,7 @@ module tsd_slot #(
     end else if (survive) begin
       if (row_hit) begin
         status <= STATUS_BAD;
-      end else if (!check_good || check_weak || !check_parity || state != last_mark) begin
+      end else if (!check_good || check_weak || !check_faults || state != last_mark) begin
         status <= STATUS_SUSPECT;
       end else begin
         status <= STATUS_CLEAN;
