@@ -90,16 +90,23 @@ candidate keeps the hit's score as its opening score. A lane has two slots,
 so at most two candidates are open.
 
 When both slots hold candidates, the hit takes the slot of the candidate
-with the lower opening score if the hit scores strictly higher. Of two
-candidates with equal scores, the one opened first is taken. A candidate
-whose interval plus one equals the hit's index is never taken, because the
-hit may be its own next mark. The other candidate is then tried under the
-same score test. The candidate that loses its slot is dropped, and its words
-that have not reached the FIFO are discarded, including a word due at the
-FIFO in the bit in which the hit is judged. A hit that takes no slot is
-ignored. A near candidate scores under every full hit, so it is the first
-to lose its slot, and a weak true mark at the start of a restart still opens
-a candidate whenever a slot is free.
+with the lower opening score if the hit scores as high or higher. A copy of
+the resync field in the data scores as the true mark does, so two copies
+ahead of it would otherwise hold both slots against it. Of two candidates
+with equal scores, one in doubt is taken first, and otherwise the one opened
+last, which has shown less of its grid. A candidate is in doubt once a
+codeword window at its nominal boundary has failed parity strongly (see the
+mark check). A candidate whose interval plus one equals the hit's index is
+never taken, because the hit may be its own next mark. The other candidate
+is then tried, and the hit must score strictly higher than it. A copy of
+the field at the same place in every interval would otherwise take, with
+its next copy, the slot of a true candidate that opened between the two.
+The candidate that loses its slot is dropped, and its words that have not
+reached the FIFO are discarded, including a word due at the FIFO in the bit
+in which the hit is judged. A hit that takes no slot is ignored. A near
+candidate scores under every full hit, so it is the first to lose its slot,
+and a weak true mark at the start of a restart still opens a candidate
+whenever a slot is free.
 
 A near hit whose index has the same low four bits as the interval of an open
 candidate would write that candidate's bank row, and the words it writes
@@ -109,14 +116,29 @@ is free. If both candidates share its row, the lower-scoring one is tried.
 Full hits are not restricted, because a false mark ahead of the true one can
 lie on the true interval's row, and the true mark must still open beside it.
 
+A candidate that is not in doubt guards the bank addresses that it has
+written in its first interval. A word that the other candidate cuts on the
+same bank row, at a codeword index at or below the last one the guard has
+written, would close the guard's first interval bad. Such a word is refused
+as it is cut, so it never reaches the FIFO, and its candidate leaves its
+slot. Only a candidate that opened after the guard cuts such words. A false
+field that opens after the true candidate on its row therefore costs the
+restart nothing. A candidate in doubt guards nothing, and the bad rule of
+the close status applies to it.
+
 The mark check of a candidate leaves the traceback 8 bits after the exchange
 that starts it, and acquisition goes by the check as it leaves. From the bit
 of that exchange to the bit of the check, no candidate is displaced and the
 checked candidate keeps its slot. A candidate that fails its check frees
-its slot from the next bit on. Words also reach the FIFO 8 bits after the
-exchange that cuts them, slot 0 first, so a word of slot 1 cut in the same
-bit as one of slot 0 waits one more bit. After a confirmed slot is dropped
-for missed marks, hits whose last mark bit follows its check count again.
+its slot from the next bit on. A candidate whose next mark scores under
+seven eighths of the threshold at every offset of its trellis cannot pass
+its check, and it leaves its slot as soon as the window of its latest
+offset has been scored, about 130 bits before its check, so that a true
+mark in that time finds the slot free. Words also reach the FIFO 8 bits
+after the exchange that cuts them, slot 0 first, so a word of slot 1 cut in
+the same bit as one of slot 0 waits one more bit. After a confirmed slot is
+dropped for missed marks, hits whose last mark bit follows its check count
+again.
 
 Each slot has its own bit counter, trellis, decision and framer state, so
 two candidates never share a framer. Both write their words to the FIFO as
@@ -204,11 +226,28 @@ Mark check, confirmation and recentring
 When slot 0 of interval k+1 leaves the traceback, the slot checks its mark:
 the mark cost at the traced-back offset must be such that the agreement
 score at that offset reached ``cfg_threshold``, the index parity must hold,
-and the index must equal k+1.
+and the index must equal k+1. The check also counts the strong parity
+failures of interval k. A codeword fails strongly when its window at the
+traced-back offset fails parity and every bit of its slot's span, the 37
+bits that the windows of all offsets cover at NUM_PHASES 5, has a magnitude
+of at least ``cfg_threshold >> 6`` (5 at the reset value of 320, about a
+third of the nominal magnitude). A parity failure on a weak bit is the
+normal effect of noise on the true grid, whereas on a false grid of a clean
+track about half of the windows fail on strong bits. The check also notes
+whether the traced offset moved both up and down from the mark that opens
+interval k, through its codewords, to the mark that closes it. A false grid
+from copies of the field has both marks at its nominal offset, so its path
+can reach words that pass parity, such as those of a true grid within the
+trellis range, only by leaving that offset and coming back. A slip of the
+true grid moves the offset one way.
 
 - For a candidate, a score at the traced-back offset of seven eighths of
   the threshold is enough, so that one weak mark does not cost a restart a
   whole interval. The interval that such a check closes is suspect.
+- A candidate must also have at most one strong parity failure in its
+  interval, and its traced offset must not have moved both ways. One
+  failure is allowed, because a single strong bit error in a codeword must
+  not cost a restart an interval.
 - A candidate (not yet confirmed) whose check holds is confirmed. The lane
   closes the other slot, drops its pending word and stops acquisition. A
   candidate whose check fails is dropped and its slot freed.
@@ -232,10 +271,12 @@ in two bits of the FIFO word:
 status     meaning
 =========  ==========================================================
 00         no close: the slot opened at this interval
-10         interval k closed clean: mark found, same offset at both marks
+10         interval k closed clean: mark found, same offset at both marks,
+           at most one strong parity failure, offset not moved both ways
 11         interval k closed suspect: the offsets at its two marks differ,
-           the mark scored under the threshold, or a confirmed slot
-           missed the mark
+           the mark scored under the threshold, a confirmed slot
+           missed the mark, the interval holds more than one strong
+           parity failure, or its offset moved both ways
 01         interval k closed bad: the other slot wrote a word to a bank
            address that this slot had already written in interval k
 =========  ==========================================================
@@ -247,11 +288,17 @@ mark. The close status therefore decides the release of a whole interval
 flagged.
 
 Two slips that cancel inside one interval leave both marks at the same
-offset, so the interval closes clean although some of its words were cut
-wrongly. The reference model shows this for most such pairs. Parity gives
-no complete remedy, because a rule that takes two parity errors as suspect
-flags 5.7% of intervals under moderate noise alone. This is a known limit
-of the design.
+offset. The interval closes suspect when the traced offset followed both
+slips, which moves it both ways, or when two of its words fail parity
+strongly. Otherwise it closes clean, although some of its words were cut
+wrongly. Of 300 such pairs in the reference model (a deleted and an
+inserted bit, at least two codewords apart, random data,
+``model/derive_constants.py --only cancel``), 34 at sigma 2 and 80 at
+sigma 5 still close clean with misframed words that carry no flag, against
+279 and 298 without these two rules. Parity gives no complete remedy,
+because a rule that takes any two parity errors as suspect flags 5.7% of
+intervals under moderate noise alone, which is why only strong failures
+count. This is a known limit of the design.
 
 The bad rule compares codeword indices only. A word of the other slot
 counts when its interval shares the row and its codeword index is at or
@@ -260,25 +307,37 @@ that writes a row before the true one overwrites it costs nothing.
 
 Under heavy noise a lane can also lock onto a false grid, where a near hit in
 random data is followed one interval later by another at the next index.
-Its intervals then close clean with wrong labels, and their words leave with
-confidence 1 to 3 and no slip flag. The model's noise sweep (Gaussian noise
-on a soft amplitude of 16, threshold 320, slip penalty 32, NUM_PHASES 5,
-250 tracks of 200 intervals per level, ``model/misframe_sweep.py`` at the
-commit that added it) gives these rates among the released words:
+Its windows then fail parity on weak bits, which the strong count cannot
+tell from noise, so its intervals close clean with wrong labels, and their
+words leave with confidence 1 to 3 and no slip flag. The model's noise
+sweep (Gaussian noise on a soft amplitude of 16, threshold 320, slip
+penalty 32, NUM_PHASES 5, 250 tracks of 200 intervals per level,
+``model/misframe_sweep.py``) gives these rates among the released words:
 
 =====  ===============  ==========================  ===================
 sigma  words released   misframed, unflagged        per million
 =====  ===============  ==========================  ===================
 6      787,824          0                           0
-8      704,912          0                           0
-10     466,128          48                          103
-12     240,272          208                         866
+8      704,080          0                           0
+10     465,152          48                          103
+12     239,184          208                         870
 =====  ===============  ==========================  ===================
 
 At sigma 12 the 48 such words of the first 40 tracks lie in intervals in
 which no word carries a slip flag, and the one traced was labelled 36
 intervals away from its true interval. These are whole intervals on a false
 grid, not slips inside a true one.
+
+A copy of the resync field in the codeword data, followed one interval later
+by a copy with the next index, makes such a grid at any noise level. With
+little noise its windows fail strongly, or its path moves both ways, and
+the check refuses it. The same sweep with a copy of each interval's own
+field at bit 445 (40 tracks per level, ``--copy 445``) releases no
+misframed word at sigma 0, 2 and 4. At sigma 6 it releases 6,441
+unflagged misframed words of 125,360 (5.1%), and at sigma 8 57,437 of
+114,576 (50%), because weak bits then hide the false grid's failures.
+Without the strong count and the moves, every level from 0 to 8 gave 55% to
+80%. This is the limit of the mark check.
 
 Track FIFO
 ----------
@@ -338,6 +397,22 @@ reference model reproduces them word for word.
   in one cycle, slot 0 wins. Slot 0 also has priority at the FIFO.
 - A word counts towards the bad rule only once it has entered the FIFO.
   Hits are ignored while a slot is confirmed.
+- A slot's span is strong when the correlator finds the weakest bit of the
+  window at or above ``cfg_threshold >> 6`` at the branch metric event of
+  every state. The result is shifted along with the slot's decision
+  records, so a strong failure is counted as the word is cut at its traced
+  offset. The count covers the 16 codewords of the interval that the check
+  closes. The moves of the traced offset compare codeword 0 with the
+  opening mark, every other codeword with the word before it, and the
+  closing mark with codeword 15.
+- Acquisition sees a candidate's doubt from the second bit after the last
+  bit of the failing window at the nominal offset, and sees the slot of a
+  candidate whose next mark has failed as free from the second bit after
+  the last bit of the mark window of the latest offset.
+- A refused word is judged at its cut, against the written words and the
+  doubt of the other slot as they stand then. Its candidate frees its slot
+  from the next bit on, as after a failed check. An opening in the bit of
+  either departure takes the slot, and the departure is void.
 - The FIFO holds four entries and its output register, so five words fit
   before one is dropped. Each entry sits behind a clock gate.
 - The flush is the inverted output of the lock synchronizer, so it lasts

@@ -14,6 +14,17 @@ MARK_SIGNS = tuple(-1 if bit else 1 for bit in MARK_BITS)
 # which the model does, while its acquisition keeps step with the model's.
 CUT_DELAY = 8
 
+# Strong parity failures that an interval may hold and still close clean, and
+# the weakest magnitude of a strong window as a shift of the threshold.
+FAULT_LIMIT = 1
+STRONG_SHIFT = 6
+
+# Bits from the window end of the latest offset at a candidate's next mark,
+# and from the window end of a strong failure at its nominal offset, to the
+# acquisition step that sees the design's slot leave or its doubt.
+MISSED_DELAY = 2
+DOUBT_DELAY = 2
+
 
 def confidence_code(margin, penalty):
     if margin >= penalty:
@@ -60,7 +71,12 @@ class Slot:
         self.writing_interval = interval
         self.written = set()
         self.row_hit = False
-        self.parity_errors = 0
+        self.strong = {}
+        self.faults = 0
+        self.went_up = False
+        self.went_down = False
+        self.doubt = None
+        self.leave = None
         self.confirmed = False
         self.misses = 0
         self.last_mark = None
@@ -74,7 +90,7 @@ class Slot:
 
 class Lane:
     def __init__(self, threshold=320, slip_penalty=32, miss_limit=2, num_phases=7, depth=3,
-                 recentre=True, bad_rule="overwrite", parity_limit=None):
+                 recentre=True, bad_rule="overwrite", fault_limit=FAULT_LIMIT):
         assert num_phases % 2 == 1
         self.threshold = threshold
         self.penalty = slip_penalty
@@ -84,7 +100,8 @@ class Lane:
         self.depth = depth
         self.recentre = recentre
         self.bad_rule = bad_rule
-        self.parity_limit = parity_limit
+        self.fault_limit = fault_limit
+        self.strong_level = threshold >> STRONG_SHIFT
         self.soft = []
         self.hard = []
         self.magnitude = []
@@ -93,6 +110,7 @@ class Lane:
         self.flush_point = 0
         self.slots = [None, None]
         self.held = [0, 0]
+        self.failed = [None, None]
         self.rows = [None, None]
         self.resume = 0
         self.pending = []
@@ -109,6 +127,7 @@ class Lane:
         self.flush_point = len(self.soft)
         self.slots = [None, None]
         self.held = [0, 0]
+        self.failed = [None, None]
         self.resume = 0
         self.pending = []
         self.events.append(("flush", self.flush_point))
@@ -143,6 +162,15 @@ class Lane:
             if self.slots[number] is not None:
                 self.step(self.slots[number], t)
 
+        # a candidate whose next mark failed, or whose word was refused, leaves
+        for number in (0, 1):
+            slot = self.slots[number]
+            if slot is not None and slot.leave is not None and slot.leave[0] <= t:
+                self.slots[number] = None
+                self.events.append(("drop", t, number, slot.leave[1]))
+                if slot.leave[1] == "missed mark":
+                    self.discard(number, t)
+
         if not any(slot is not None and slot.confirmed for slot in self.slots):
             self.acquire(t)
 
@@ -175,7 +203,7 @@ class Lane:
                 rivals = same_row
             number = free[0] if free else None
             if number is None and max(self.held) <= t:
-                number = self.displaced(index, score, rivals)
+                number = self.displaced(index, score, rivals, t)
                 if number is not None:
                     self.slots[number] = None
                     self.events.append(("drop", t, number, "displaced"))
@@ -191,15 +219,23 @@ class Lane:
             for position in range(max(hit - self.half, 0), t + 1):
                 self.step(slot, position)
 
-    def displaced(self, index, score, rivals):
-        # lower score first, the older candidate first on a tie; a candidate
-        # whose next mark would read this index is kept
+    def displaced(self, index, score, rivals, t):
+        # Lower score first, then a candidate in doubt, then the newer one. A
+        # hit as high as the candidate takes its slot, but a candidate whose
+        # next mark would read this index is kept, and the other one must
+        # then score lower than the hit.
         slots = [self.slots[number] for number in rivals]
-        for slot in sorted(slots, key=lambda slot: (slot.score, slot.hit)):
+        held = any(slot is not None and index == (slot.first_interval + 1) & 0xFF for slot in self.slots)
+        order = sorted(slots, key=lambda slot: (slot.score, not self.in_doubt(slot, t), -slot.hit))
+        for slot in order:
             if index == (slot.first_interval + 1) & 0xFF:
                 continue
-            return slot.number if score > slot.score else None
+            beaten = score > slot.score if held else score >= slot.score
+            return slot.number if beaten else None
         return None
+
+    def in_doubt(self, slot, t):
+        return slot.doubt is not None and slot.doubt <= t
 
     def discard(self, number, t):
         # words the design has not written yet; slot 1 waits a bit behind slot 0
@@ -209,6 +245,9 @@ class Lane:
                       if not (word.slot == number and (word.time >= first or (number == 1 and word.time in shared)))]
 
     # branch metrics
+    def weakest(self, end, length):
+        return min(self.magnitude_at(position) for position in range(end - length + 1, end + 1))
+
     def parity_cost(self, end, length):
         ones = 0
         weakest = 31
@@ -242,7 +281,31 @@ class Lane:
     def exchange_time(self, slot):
         return slot.base + slot.centre + SLOT_BITS * slot.exchange + SLOT_BITS + self.half
 
+    def watch(self, slot, t):
+        # strong windows of each codeword slot, a strong failure at the
+        # nominal offset, and the next mark of a candidate at every offset
+        strong_level = self.strong_level
+        for state in range(self.num_phases):
+            offset = slot.centre + state - self.half
+            grid = t - slot.base - offset
+            if grid < 0 or grid // SLOT_BITS < slot.exchange:
+                continue
+            within = grid % INTERVAL_BITS
+            if within % SLOT_BITS == SLOT_BITS - 1 and within != SLOT_BITS - 1:
+                count = grid // SLOT_BITS
+                strong = self.weakest(t, SLOT_BITS) >= strong_level
+                slot.strong[count] = slot.strong.get(count, True) and strong
+                if state == self.half and strong and self.parity_cost(t, SLOT_BITS) and slot.doubt is None:
+                    slot.doubt = t + DOUBT_DELAY
+                    self.events.append(("doubt", t, slot.number))
+            if (state == self.num_phases - 1 and within == 23 and grid >= INTERVAL_BITS and not slot.confirmed
+                    and slot.leave is None):
+                near = self.threshold - (self.threshold >> 3)
+                if all(self.score[t - self.num_phases + 1 + p] < near for p in range(self.num_phases)):
+                    slot.leave = (t + MISSED_DELAY, "missed mark")
+
     def step(self, slot, t):
+        self.watch(slot, t)
         metrics = slot.metrics
         normalize = min(metrics) >= METRIC_TOP
         if t == self.exchange_time(slot):
@@ -316,8 +379,21 @@ class Lane:
                         parity_error=(sum(bits) & 1) == 0,
                         status=slot.status if codeword == 0 else STATUS_NONE,
                         time=t, slot=slot.number, start=start)
+        if word.parity_error and slot.strong.get(cut, False):
+            slot.faults += 1
+        self.moves(slot, offset, slot.last_mark if codeword == 0 else slot.last_offset)
         slot.last_offset = offset
-        slot.parity_errors += word.parity_error
+
+        # A candidate with no doubt refuses the other one's word on a bank
+        # address that it has already written in its interval, and the other
+        # one leaves. The design decides at its cut, eight bits later.
+        guard = self.guard(1 - slot.number, t)
+        if (guard is not None and not slot.confirmed and (interval & 15) == (guard.writing_interval & 15)
+                and codeword <= max(guard.written)):
+            self.events.append(("refused", t, slot.number, interval, codeword))
+            if slot.leave is None:
+                slot.leave = (t + CUT_DELAY + 1, "refused")
+            return
         self.words.append(word)
         slot.written.add(codeword)
         other = self.slots[1 - slot.number]
@@ -325,11 +401,34 @@ class Lane:
             if self.bad_rule == "row" or codeword in other.written:
                 other.row_hit = True
 
+    def moves(self, slot, offset, previous):
+        # directions of the traced offset's moves between the interval's marks
+        if previous is not None:
+            slot.went_up |= offset > previous
+            slot.went_down |= offset < previous
+
+    def guard(self, number, t):
+        # the other slot's candidate as the design sees it at this word's cut
+        slot = self.slots[number]
+        if slot is None and self.failed[number] is not None and self.held[number] >= t + CUT_DELAY:
+            slot = self.failed[number]
+        if slot is None or slot.confirmed or not slot.written:
+            return None
+        if slot.leave is not None and slot.leave[0] < t + CUT_DELAY:
+            return None
+        if slot.doubt is not None and slot.doubt <= t + CUT_DELAY:
+            return None
+        return slot
+
     def resync(self, slot, cut, offset, start, t):
         field = [self.hard_at(position) for position in range(start + 24, start + 33)]
         index = 0
         for bit in field[:8]:
             index = (index << 1) | bit
+        self.moves(slot, offset, slot.last_offset)
+        faults_ok = slot.faults <= self.fault_limit and not (slot.went_up and slot.went_down)
+        slot.faults = 0
+        slot.went_up = slot.went_down = False
         if cut == 0:
             slot.last_mark = offset
             slot.status = STATUS_NONE
@@ -338,10 +437,9 @@ class Lane:
         score = self.score[start + 23]
         strong = score >= self.threshold
         near = not slot.confirmed and score >= self.threshold - (self.threshold >> 3)
-        passed = (strong or near) and sum(field) & 1 == 0 and index == expected
-        moved = offset != slot.last_mark or not strong
-        if self.parity_limit is not None and slot.parity_errors >= self.parity_limit:
-            moved = True
+        passed = ((strong or near) and sum(field) & 1 == 0 and index == expected
+                  and (faults_ok or slot.confirmed))
+        moved = offset != slot.last_mark or not strong or not faults_ok
         if passed:
             status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT if moved else STATUS_CLEAN
             slot.misses = 0
@@ -353,6 +451,7 @@ class Lane:
             self.events.append(("drop", t, slot.number, "check"))
             self.slots[slot.number] = None
             self.held[slot.number] = t + CUT_DELAY + 1
+            self.failed[slot.number] = slot
             return
         else:
             status = STATUS_SUSPECT
@@ -366,7 +465,6 @@ class Lane:
         slot.status = status
         slot.last_mark = offset
         slot.row_hit = False
-        slot.parity_errors = 0
         slot.written = set()
         slot.writing_interval = expected
         if passed and self.recentre and offset != slot.centre:

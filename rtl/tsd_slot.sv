@@ -13,6 +13,7 @@ module tsd_slot #(
   input  logic                       mark_near,
   input  logic [4:0]                 index_cost,
   input  logic [4:0]                 word_cost,
+  input  logic                       word_strong,
   input  logic                       open,
   input  logic [7:0]                 open_interval,
   input  logic [NUM_PHASES-1:0][9:0] open_metric,
@@ -20,18 +21,28 @@ module tsd_slot #(
   input  logic                       other_written,
   input  logic [3:0]                 other_row,
   input  logic [3:0]                 other_codeword,
+  input  logic                       other_guard,
+  input  logic [3:0]                 other_guard_row,
+  input  logic [3:0]                 other_guard_last,
   input  logic                       accept,
   output logic                       confirmed,
   output logic                       next_active,
   output logic                       next_confirmed,
   output logic                       checking,
   output logic                       confirm,
+  output logic                       doubt,
+  output logic                       guard,
+  output logic [3:0]                 guard_row,
+  output logic [3:0]                 guard_last,
   output logic                       word_valid,
   output logic [49:0]                word
 );
 
   localparam int HALF = (NUM_PHASES - 1) / 2;
   localparam int LAST = NUM_PHASES - 1;
+
+  // strong parity failures that an interval may hold and still close clean
+  localparam logic [1:0] FAULT_LIMIT = 2'd1;
 
   localparam logic [1:0] KIND_MARK  = 2'd0;
   localparam logic [1:0] KIND_INDEX = 2'd1;
@@ -60,13 +71,18 @@ module tsd_slot #(
   logic              check_opening;
   logic              check_good;
   logic              check_weak;
+  logic              check_faults;
   logic              survive;
   logic              recentre;
   logic signed [3:0] shift;
   logic              drop;
+  logic              missed;
+  logic              refused;
   logic              stop;
 
-  assign stop = flush | close | drop;
+  // A candidate also leaves when its next mark fails at every offset or its
+  // word is refused. Both act a bit late, so an opening in that bit wins.
+  assign stop = flush | close | drop | ((missed | refused) & ~open);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,6 +173,39 @@ module tsd_slot #(
     end
   end
 
+  // next mark of a candidate under seven eighths of the threshold at every offset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missed <= 1'b0;
+    end else begin
+      missed <= running && !confirmed && !opening && kind == KIND_MARK && walker[LAST] && !mark_near && near[LAST-1:0] == '0;
+    end
+  end
+
+  // strength of the slot's span, and doubt from the nominal window
+  logic       strong_now;
+  logic [3:0] strong_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strong_now <= 1'b0;
+    end else if (start_end) begin
+      strong_now <= 1'b1;
+    end else if (kind == KIND_WORD && walker != '0) begin
+      strong_now <= strong_now & word_strong;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      doubt <= 1'b0;
+    end else if (open) begin
+      doubt <= 1'b0;
+    end else if (running && kind == KIND_WORD && walker[HALF] && word_cost != '0 && word_strong) begin
+      doubt <= 1'b1;
+    end
+  end
+
   // trellis, with recentring applied one state a cycle
   logic                       exchange_in;
   logic                       stepping;
@@ -172,6 +221,15 @@ module tsd_slot #(
   assign exchange_in = running && bit_index == 6'(HALF);
   assign stepping    = steps != '0;
   assign load        = open | stepping;
+
+  // strength of each slot, pushed at its exchange, so entry 3 is the slot being cut
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strong_line <= '0;
+    end else if (exchange_in) begin
+      strong_line <= {strong_line[2:0], strong_now};
+    end
+  end
 
   for (genvar p = 0; p < NUM_PHASES; p++) begin : gen_load
     logic [9:0] above;
@@ -293,6 +351,8 @@ module tsd_slot #(
   logic [7:0] index;
   logic       index_even;
   logic       pending;
+  logic       moved_up;
+  logic       moved_down;
 
   tsd_framer #(
     .NUM_PHASES (NUM_PHASES),
@@ -315,10 +375,64 @@ module tsd_slot #(
     .index        (index),
     .index_even   (index_even),
     .pending      (pending),
+    .moved_up     (moved_up),
+    .moved_down   (moved_down),
     .word         (word)
   );
 
-  assign word_valid = pending & ~close & ~open;
+  assign word_valid = pending & ~close & ~open & ~refused;
+
+  // strong parity failures of the words cut in the interval, at their traced offsets
+  logic       strong_cut;
+  logic [1:0] faults;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strong_cut <= 1'b0;
+    end else begin
+      strong_cut <= cut_word & strong_line[3];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      faults <= '0;
+    end else if (open || check) begin
+      faults <= '0;
+    end else if (strong_cut && word[32] && faults != 2'd2) begin
+      faults <= faults + 2'd1;
+    end
+  end
+
+  // Moves of the traced offset from the opening mark through the words to
+  // the closing mark. A false grid from copies of the field has both marks
+  // at its nominal offset, so its path can leave that offset for words that
+  // pass parity only by coming back, while a slip of the true grid moves
+  // one way. Codeword 0 is compared with the opening mark.
+  logic went_up;
+  logic went_down;
+  logic returned;
+  logic faults_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      went_up   <= 1'b0;
+      went_down <= 1'b0;
+    end else if (open || check) begin
+      went_up   <= 1'b0;
+      went_down <= 1'b0;
+    end else if (cut_word && cut_slot == 5'd1) begin
+      went_up   <= went_up | (state > last_mark);
+      went_down <= went_down | (state < last_mark);
+    end else if (cut_word) begin
+      went_up   <= went_up | moved_up;
+      went_down <= went_down | moved_down;
+    end
+  end
+
+  // the closing mark's move from codeword 15 counts at its own cut
+  assign returned  = (went_up | moved_up) & (went_down | moved_down);
+  assign faults_ok = faults <= FAULT_LIMIT && !returned;
 
   // resync check: score at the traced offset, index parity, index one past the last
   logic passed_here;
@@ -337,18 +451,22 @@ module tsd_slot #(
 
   // A candidate also passes on a mark between seven eighths of the threshold
   // and the threshold, so one weak mark does not cost a restart an interval.
-  // The interval it closes is then suspect.
+  // The interval it closes is then suspect. A candidate also needs its
+  // strong parity failures within the limit and no return of its offset,
+  // and a confirmed slot's interval that fails either closes suspect.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check         <= 1'b0;
       check_opening <= 1'b0;
       check_good    <= 1'b0;
       check_weak    <= 1'b0;
+      check_faults  <= 1'b0;
     end else begin
       check         <= cut_field;
       check_opening <= cut_opening;
-      check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval;
+      check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || confirmed);
       check_weak    <= !passed_here;
+      check_faults  <= faults_ok;
     end
   end
 
@@ -400,7 +518,7 @@ module tsd_slot #(
     end else if (survive) begin
       if (row_hit) begin
         status <= STATUS_BAD;
-      end else if (!check_good || check_weak || state != last_mark) begin
+      end else if (!check_good || check_weak || !check_faults || state != last_mark) begin
         status <= STATUS_SUSPECT;
       end else begin
         status <= STATUS_CLEAN;
@@ -434,6 +552,21 @@ module tsd_slot #(
       row_hit <= 1'b0;
     end else if (other_written && other_row == row && written_any && other_codeword <= written_last) begin
       row_hit <= 1'b1;
+    end
+  end
+
+  // A candidate in no doubt guards the words it has written in its interval.
+  // A word of the other candidate that would overwrite one of them is
+  // refused at its cut, and that candidate leaves its slot.
+  assign guard      = active & ~confirmed & ~doubt & written_any;
+  assign guard_row  = row;
+  assign guard_last = written_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+    end else begin
+      refused <= cut_word && other_guard && other_guard_row == cut_interval[3:0] && 4'(cut_slot - 5'd1) <= other_guard_last;
     end
   end
 
