@@ -2180,7 +2180,87 @@ module tsd_tb;
     wait_tracks(16'hffff, 6 * interval_time(0), "after the restarts with silent tracks");
     for (int g = 0; g < 4; g++)
       silent_restart_check(g);
+    oldest_reload();
     finish_run(1);
+  endtask
+
+  // Groups 1, 3 and 0 restart in that order while out_ready is low, about
+  // two intervals apart, so all three confirm ahead of the held read
+  // position, and the oldest first confirmed interval, that of track 4, lies
+  // between a newer one on a lower track and one on a higher track. Group 2
+  // then leaves, and the load must start at codeword 0 of track 4's first
+  // confirmed interval. Every waiting track must then be released from its
+  // own first confirmed interval.
+  task automatic oldest_reload();
+    int shift;
+    longint oldest;
+    longint middle;
+    longint newest;
+    ready_mode = READY_LOW;
+    wait_cycles(100);
+    lock_fall(0);
+    lock_fall(1);
+    lock_fall(3);
+    repeat (30) @(posedge bench_grp_clk[1]);
+
+    // A compare against a stale oldest still picks track 4 when the index
+    // wraps between the first confirmed intervals of tracks 4 and 12, so the
+    // waiting groups are moved past such a wrap, and group 2 with them later.
+    shift = ((tr_abs[4] + 2) % 256 >= 250) ? 8 : 0;
+    for (int t = 0; t < 16; t++)
+      if (t < 8 || t >= 12)
+        jump_request[t] = shift;
+    repeat (2) @(posedge bench_grp_clk[1]);
+
+    rise_at_phase(1, 200, 0, 0);
+    fork
+      watch_first_close(4, last_rise[1]);
+      watch_first_close(5, last_rise[1]);
+      watch_first_close(6, last_rise[1]);
+      watch_first_close(7, last_rise[1]);
+    join_none
+    #(interval_time(3));
+    rise_at_phase(3, 200, 0, 0);
+    fork
+      watch_first_close(12, last_rise[3]);
+      watch_first_close(13, last_rise[3]);
+      watch_first_close(14, last_rise[3]);
+      watch_first_close(15, last_rise[3]);
+    join_none
+    #(interval_time(0));
+    rise_at_phase(0, 200, 0, 0);
+    fork
+      watch_first_close(0, last_rise[0]);
+      watch_first_close(1, last_rise[0]);
+      watch_first_close(2, last_rise[0]);
+      watch_first_close(3, last_rise[0]);
+    join_none
+    #(2.5 * interval_time(0));
+
+    oldest = first_accepted(4);
+    middle = first_accepted(12);
+    newest = first_accepted(0);
+    $display("%0.1f ns group 2 leaves, the load must start at interval %0d of track 4, tracks 12 and 0 confirmed from %0d and %0d",
+             $realtime, oldest, middle, newest);
+    if (oldest < 0 || middle <= oldest || newest <= middle)
+      fail($sformatf("first confirmed intervals %0d, %0d and %0d of tracks 4, 12 and 0 are not in the order planned", oldest,
+                     middle, newest));
+    start_track = 4;
+    start_abs = oldest;
+    lock_fall(2);
+    start_check = 1;
+    ready_mode = READY_HIGH;
+    wait_cycles(200);
+    if (start_check)
+      fail("no word left after the load");
+
+    for (int k = 0; k < 4; k++)
+      jump_request[8 + k] = shift;
+    rise_at_phase(2, 200, 0, 0);
+    wait_tracks(16'hffff, 6 * interval_time(2), "after the load at the oldest first confirmed interval");
+    for (int t = 0; t < 16; t++)
+      if (t < 8 || t >= 12)
+        check_first_released(t);
   endtask
 
   // Group g restarts with its first three tracks silent, so its last track
