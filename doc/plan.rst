@@ -1133,19 +1133,42 @@ moved to the load. With it the top's clock tree stage ended at +0.040 ns
 once setup was repaired again after the hold buffers (run record "Release
 1.1 run").
 
-A change for review case 11 was tried and not taken (run record "Restart
-sweep after the freeze"). At commit 54a61d5 ``test=restart`` missed the
-bound at seeds 38 and 54 (115.4% and 114.8% of two resync intervals) and
-``test=workload`` at seed 24 (106.6%), each by a full false hit that opened
-after the true candidate on its bank row and closed the true first interval
-bad. Holding the newer candidate's words back until the older one's next
-mark failed met those seeds but made ``test=slips`` miss (110.5%). A
-per-lane hold buffer of 16 words met every run and seed, but it grew the
-partition's cells from 795,740 to 966,930 um2, a starting utilization of
-0.712 on the fixed outline, and its clock tree stage stopped at the
-utilization limit with setup at -3.47 ns on the drain into the track FIFOs
-(run group_place_19). The frozen acquisition rule therefore stands, and the
-misses stay listed.
+Earlier changes for review case 11 were tried and not taken (run record
+"Restart sweep after the freeze"). At commit 54a61d5 ``test=restart``
+missed the bound at seeds 38 and 54 (115.4% and 114.8% of two resync
+intervals) and ``test=workload`` at seed 24 (106.6%), each by a full false
+hit that opened after the true candidate on its bank row and closed the
+true first interval bad. Holding the newer candidate's words back until the
+older one's next mark failed met those seeds but made ``test=slips`` miss
+(110.5%). A per-lane hold buffer of 16 words met every run and seed, but it
+grew the partition's cells from 795,740 to 966,930 um2, a starting
+utilization of 0.712 on the fixed outline, and its clock tree stage stopped
+at the utilization limit with setup at -3.47 ns on the drain into the track
+FIFOs (run group_place_19).
+
+The changes after release 1.1 answer bench runs that failed on its RTL and
+pass with them: ``test=data_copy`` (a copy of the resync field in the data
+confirmed a false grid, and up to 772 corrupted codewords left, 494 of them
+unflagged), ``test=tied_copies`` and ``test=row_copies`` (copies of the
+field ahead of the first marks held both slots, or closed the true first
+interval bad, and restarts reached 166.6% and 116.6% of two resync
+intervals), ``test=failed_candidate`` (review case 19), ``test=far_track``
+(a track 14 intervals ahead joined and shut healthy tracks out),
+``test=reload_order`` and ``test=stall_backlog`` (review cases 16 and 18),
+``test=event_overflow`` (past 255 waiting discards the stream jumped with
+no event word) and the first step of ``test=registers`` (cmd_ready took a
+second command while the first response waited on out_data). The mark
+check counts strong parity failures and offsets that move both ways (Mark
+check, confirmation and recentring). A tie takes a slot, a failed next mark
+frees its slot, and a candidate not in doubt refuses the words of the other
+candidate on its row, which is the fix of review case 11 (Acquisition). The
+load takes the oldest first confirmed interval, the join window ends at
+``ri + 12``, and a waiting track near the end of its bank counts as stalled
+after 3 closes (Aligner). The event queue numbers every event and keeps the
+newest discard, and cmd_ready waits for the response to leave on out_data
+(Top timing and details). In synthesis at two threads the partition grew
+from 58,095 to 58,833 cells and the top from 31,267 to 31,719. These
+changes are not laid out yet.
 
 Line and branch coverage, held
 at 90%, runs in CI together with
