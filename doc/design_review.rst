@@ -174,23 +174,21 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        false candidate holds one slot.
      - serious
      - A near hit opens any free slot. With both slots busy, a hit takes the
-       slot of the lower-scoring candidate if it scores higher, the older
-       one on a tie, but never that of a candidate whose next mark it may
-       be. This replaces the near candidate's give-way. No candidate is
-       displaced while a mark check is under way. A near hit whose index
-       lies on the bank row of an open candidate's interval may only take
-       that candidate's slot, under the same score test, so its words never
-       close the candidate's first interval bad. Full hits are not
-       restricted, because a planted false mark can lie on the true row.
+       slot of the lower-scoring candidate if it scores as high or higher,
+       but never that of a candidate whose next mark it may be. No
+       candidate is displaced while a mark check is under way. A near hit
+       whose index lies on the bank row of an open candidate's interval may
+       only take that candidate's slot. A candidate not in doubt refuses, at
+       its cut, a word of the other candidate that would close its first
+       interval bad, and that candidate leaves (Acquisition).
      - ``test=restart`` over seeds 1 to 100, ``test=slow``,
-       ``test=workload`` and ``test=allstop``. Still open: a full false hit
-       that opens after the true candidate on its row closes the true first
-       interval bad, and the restart then lands an interval late (restart
-       seeds 38 and 54, workload seed 24, in the long runs outside the
-       default list). Two fixes were tried after the freeze and not taken
-       (Change control): holding the newer candidate's words until the
-       older one's mark fails made ``test=slips`` miss, and a 16-word hold
-       buffer a lane did not fit the partition's fixed outline.
+       ``test=workload``, ``test=allstop``, and ``test=row_copies`` (a full
+       copy of the field on the true interval's row in each of the first
+       two intervals after a restart) outside the default list, which
+       failed on release 1.1's RTL at 17 of seeds 1 to 20 (up to 116.6%)
+       and passes. Restart seeds 38 and 54 and workload seed 24, which
+       missed by such a hit, pass. Two earlier fixes were not taken (Change
+       control).
    * - 12
      - Under a join test of ``ri - 1``, a track that lags the first-read
        track by more than about one interval never joins while the stream
@@ -326,7 +324,8 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        and beats neither score, so it is ignored and the restart is one
        interval late.
      - minor
-     - Open. Such a candidate could leave its slot at that bit.
+     - Such a candidate leaves its slot once the window of its latest
+       offset has been scored (Acquisition).
      - ``test=failed_candidate``, outside the default list, drives group 0
        bit by bit. After the release two planted full marks fill both
        slots, so the near true mark that follows is ignored as the rules
@@ -335,7 +334,7 @@ Bench runs are named by their plusargs (for example ``test=workload``).
        resync intervals. The run fails on the frozen RTL at seeds 1 to 6,
        with RESTART_LATENCY at 1,133 to 1,153 core cycles (137% to 139%),
        because track 0 confirms from the interval after that near mark.
-       Confirmed from the near mark, it would take about 717 (86%).
+       It passes with the fix at seeds 1 to 10 (worst 89.1%).
    * - 20
      - A track dropped by the skew or stall rule at codeword 0, before the
        interval's first read, passes the join rule again for three cycles,
