@@ -1,46 +1,19 @@
-# The ECO routes every net again after its repairs, and the new routes move
-# wires that its margins were set on. A few pins came out over a limit that
-# the ECO's own extraction had met (run top_signoff_14: track 8's capture
-# read chain at 2.598 ns against 2.507, writer 9's join_now at 310 fF against
-# 300 with its diodes, and the clock pin of u_reset_stage1 at 150.69 ps
-# against 150 at the typical corner). This stage reads the routed database
-# as the sign-off does, at all three corners, mends only the nets near a
-# limit, and routes them again incrementally.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set build $::env(TSD_BUILD)
-set input [expr {[info exists ::env(TSD_FIX_FROM)] ? $::env(TSD_FIX_FROM) : "$build/5_3_eco.odb"}]
-set output [expr {[info exists ::env(TSD_FIX_TO)] ? $::env(TSD_FIX_TO) : "$build/5_4_fix.odb"}]
-set sdc [expr {[info exists ::env(TSD_FIX_SDC)] ? $::env(TSD_FIX_SDC) : "constraints/tsd_top_func.sdc"}]
-
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach lef [expr {[info exists ::env(TSD_LEFS)] ? $::env(TSD_LEFS) : ""}] {
-  read_lef $lef
-}
-
-# three corners, since the clock-pin slew limit is judged at the typical one
-define_corners slow typ fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner typ $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach corner {slow typ fast} {
-  set name TSD_[string toupper $corner]_LIBS
-  if {![info exists ::env($name)]} continue
-  foreach lib $::env($name) { read_liberty -corner $corner $lib }
-}
-
-source flow/timing.tcl
-source flow/tsd_top/routing.tcl
-set ::clock_tree_built 1
-read_db $input
-source flow/wire_rc.tcl
-read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
-file mkdir $build/reports
+# The last repair round of the ECO, sourced at its end in the same session,
+# since only there does the detailed router route changed nets alone: a
+# fresh session's detailed_route on a routed database routed every net again
+# over its old wires (a trial on the routed partition doubled its wire
+# length and left 427,000 shorts and spacing violations). The ECO routes
+# every net again after its repairs, and the new routes move wires that its
+# margins were set on. A few pins came out over a limit that the ECO's own
+# extraction had met (run top_signoff_14: track 8's capture read chain at
+# 2.598 ns against 2.507, writer 9's join_now at 310 fF against 300 with its
+# diodes, and the clock pin of u_reset_stage1 at 150.69 ps against 150 at
+# the typical corner). This round reads the routed database as the sign-off
+# does, at all three corners, mends only the nets near a limit, and routes
+# them again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-rename_nets_apart
 
 # limits of the sign-off and the fraction of them that this stage keeps
 set slew_limit 2.5074
@@ -48,14 +21,12 @@ set clock_slew_limit 0.150
 set fraction [expr {[info exists ::env(TSD_FIX_FRACTION)] ? $::env(TSD_FIX_FRACTION) : 0.92}]
 set clock_fraction [expr {[info exists ::env(TSD_FIX_CLOCK_FRACTION)] ? $::env(TSD_FIX_CLOCK_FRACTION) : $fraction}]
 
-# the sign-off's extraction: 20 ohm a cut on Via1 to Via4, capacitance
-# scaled by 1.12 at the slow corner and by 0.88 at the fast one
-foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
+# the sign-off's extraction, on the resistances that the ECO has set
 proc extract_corners {tag} {
   global build platform
+  # new buffers and their nets share names, whose SPEF nodes would read as
+  # the buffers' pins (STA-1652 in the first trial of this round)
+  rename_nets_apart
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/reports/${tag}_typ.spef
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
@@ -106,7 +77,7 @@ proc nets_near_limits {tag} {
   global build slew_limit clock_slew_limit fraction clock_fraction cap_limits
   set nets {}
 
-  set report $build/reports/${tag}_signal.rpt
+  set report $build/reports/5_3_fix_${tag}_signal.rpt
   set_max_capacitance [expr {0.3 * $fraction}] [current_design]
   set_max_transition [expr {$slew_limit * $fraction}] [current_design]
   report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
@@ -130,7 +101,7 @@ proc nets_near_limits {tag} {
     dict set nets [get_full_name $net] [list signal $value $name]
   }
 
-  set report $build/reports/${tag}_clock.rpt
+  set report $build/reports/5_3_fix_${tag}_clock.rpt
   set_max_transition [expr {$clock_slew_limit * $clock_fraction}] [current_design]
   report_check_types -max_slew -scenes typ -violators -digits 4 > $report
   set_max_transition 1000 [current_design]
@@ -151,10 +122,26 @@ proc nets_near_limits {tag} {
   return $nets
 }
 
-# A signal net gets a sg13g2_buf_8 halfway between its driver and the
-# centre of its loads, which take the buffer's output; its diodes stay on
-# the driver's side. A clock net's driver is sized up a step where the
-# family has one, and the net is routed again at twice the spacing.
+# A signal net's driver is sized up a step where its family has one, and
+# the net gets a sg13g2_buf_4 halfway between the driver and the centre of
+# its loads, which take the buffer's output; its diodes stay on the driver's
+# side. A sg13g2_buf_8 there loaded a weak driver more than the loads it
+# took (a trial on the routed partition read 0.86 ns before and 1.05 ns
+# after on one such net). A clock net's driver is sized up a step, and the
+# net is routed again at twice the spacing.
+proc upsize {cell} {
+  set master [get_property $cell ref_name]
+  if {[regexp {^sg13g2_(s?df|dl|lgcp|slgcp|sighold|antenna|tie|fill|decap)} $master]} return
+  if {![regexp {^(sg13g2_\w+?)_([0-9]+)$} $master -> family size]} return
+  set sizes {1 2 4 8 16}
+  set index [lsearch $sizes $size]
+  if {$index < 0 || $index + 1 >= [llength $sizes]} return
+  set larger [get_lib_cells -quiet */${family}_[lindex $sizes [expr {$index + 1}]]]
+  if {![llength $larger]} return
+  replace_cell $cell [lindex $larger 0]
+  puts "fix: [get_full_name $cell] $master -> [get_name [lindex $larger 0]]"
+}
+
 proc mend_nets {nets} {
   global dbu
   set block [ord::get_db_block]
@@ -183,21 +170,13 @@ proc mend_nets {nets} {
       }
       set x [expr {($x0 + $xs / [llength $loads]) / 2.0 / $dbu}]
       set y [expr {($y0 + $ys / [llength $loads]) / 2.0 / $dbu}]
-      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [list $x $y] \
+      upsize [get_cells -of_objects $driver]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location [list $x $y] \
         -buffer_name fix_split -net_name fix_split
       puts [format "fix: %s buffered at (%.1f, %.1f) um" $name $x $y]
       dict set touched $name 1
     } else {
-      set cell [get_cells -of_objects $driver]
-      set master [get_property $cell ref_name]
-      if {[regexp {^(sg13g2_(buf|inv))_([0-9]+)$} $master -> family kind size]} {
-        set sizes {1 2 4 8 16}
-        set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
-        if {$next ne "" && [llength [get_lib_cells -quiet */${family}_$next]]} {
-          replace_cell $cell [lindex [get_lib_cells */${family}_$next] 0]
-          puts "fix: [get_full_name $cell] $master -> ${family}_$next"
-        }
-      }
+      upsize [get_cells -of_objects $driver]
       lappend ::wide_nets [[sta::sta_to_db_net $net] getName]
       dict set touched $name 1
     }
@@ -205,69 +184,25 @@ proc mend_nets {nets} {
   return $touched
 }
 
-# The detailed router cannot read back a wire that ends in a point
-# extension, and stops on it (DRT-1010, unsupported non-orthogonal wire) when
-# a later session routes other nets incrementally: in a trial of this stage
-# on a routed partition it stopped on six port nets out of 270 such wires.
-# Those nets are routed again with the mended ones.
-proc point_extension_nets {} {
-  set found {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    while {1} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op == $odb::dbWireDecoder_POINT_EXT} { lappend found $net; break }
-    }
-  }
-  return $found
-}
-
-set route_options [list -output_drc $build/reports/5_4_fix_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc $build/reports/5_3_fix_drc.rpt -drc_report_iter_step 10 -verbose 1]
 create_ndr -name clock_fix \
   -width {Metal1 0.16 Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2 TopMetal1 1.64 TopMetal2 2.0} \
   -spacing {Metal1 0.18 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 1.64 TopMetal2 2.0}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-
-# The ECO leaves up to 2 tracks of overflow a gcell to the detailed router,
-# so the incremental routes here allow it too.
-rename global_route global_route_strict
-proc global_route {args} {
-  if {"-end_incremental" in $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
-  global_route_strict {*}$args
-}
-rename repair_antennas repair_antennas_strict
-proc repair_antennas {args} {
-  if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
-  repair_antennas_strict {*}$args
-}
-# antenna splits need every net estimated first (EST-0104 otherwise)
-rename split_antenna_nets split_antenna_nets_routed
-proc split_antenna_nets {nets} {
-  estimate_parasitics -placement
-  return [split_antenna_nets_routed $nets]
-}
-
 set rounds 2
 for {set round 1} {$round <= $rounds + 1} {incr round} {
-  extract_corners 5_4_fix_$round
+  extract_corners 5_3_fix_$round
   report_setup_by_clock 5
   report_worst_slack -min
   set nets [nets_near_limits round$round]
   if {![dict size $nets] || $round > $rounds} break
 
-  # only new and resized cells move, and only their nets are routed again
+  # Only new and resized cells move, and only their nets are routed again.
+  # Every net is estimated first, because the buffer insertion refuses nets
+  # left without parasitics by the edits of routing (EST-0104 in the first
+  # trial of this round); the estimates serve only the edits.
   est::set_parasitics_src placement
+  estimate_parasitics -placement
   remove_fillers
-  pin_access
   global_route -start_incremental
   set before {}
   foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
@@ -299,36 +234,30 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     assign_ndr -ndr clock_fix -net $name
     dict set rerouted $name $net
   }
-  set extended [point_extension_nets]
-  foreach net $extended {
-    dict set rerouted [$net getName] $net
-  }
   dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "fix round $round: [llength $changed] new or resized cells, [llength $extended] nets with point extensions, [dict size $rerouted] nets routed again"
+  puts "fix round $round: [llength $changed] new or resized cells, [dict size $rerouted] nets routed again"
   global_route -end_incremental
   filler_placement $fill
   global_connect
   check_placement -verbose
 
-  route_with_antennas $build/reports/5_4_fix_$round $route_options $fill
+  route_with_antennas $build/reports/5_3_fix_$round $route_options $fill
   set drc_left 0
-  set channel [open $build/reports/5_4_fix_drc.rpt]
+  set channel [open $build/reports/5_3_fix_drc.rpt]
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*violation type} $line]} { incr drc_left }
   }
   close $channel
   puts "fix round $round: $drc_left routing violations after the detailed route"
   if {$drc_left} {
-    write_db $build/reports/5_4_fix_failed.odb
+    write_db $build/reports/5_3_fix_failed.odb
     error "fix: $drc_left routing violations after the detailed route"
   }
 }
 
-# A net still near a limit after the last round is left to the sign-off,
-# which judges it; the stage says so.
+# a net still near a limit after the last round is left to the sign-off
 if {[dict size $nets]} {
   puts "fix: [dict size $nets] nets still near a limit after $rounds rounds"
 }
-write_db $output
