@@ -7,12 +7,18 @@ not laid out), three runs side by side::
 
   scripts/restart_sweep.sh BENCH restart 1 200 3
   scripts/restart_sweep.sh BENCH workload 1 80 3
+  scripts/restart_sweep.sh BENCH tied_copies 1 40 3
+  scripts/restart_sweep.sh BENCH row_copies 1 40 3
+  scripts/restart_sweep.sh BENCH failed_candidate 1 10 3
 
 =================  ========  ======  ===============================
 run                seeds     misses  worst restart (two intervals)
 =================  ========  ======  ===============================
 restart            1 to 200  1       93.0% (seed 103)
 workload           1 to 80   0       66.8% (seed 71)
+tied_copies        1 to 40   0       72.5% (seed 36)
+row_copies         1 to 40   0       66.5% (seed 24)
+failed_candidate   1 to 10   0       89.1% (seed 5)
 =================  ========  ======  ===============================
 
 The one miss is seed 109, which meets the bound (83.1%) but fails the
@@ -27,7 +33,6 @@ On release 1.1's RTL (run record "Restart sweep after the freeze") seeds
 38 and 54 missed the bound at 115.4% and 114.8% and workload seed 24 at
 106.6%, each by a full false hit on the true candidate's bank row. All
 three pass on commit 7b2bad1 and stay as fixed-seed runs in
-``scripts/bench_long.sh``, together with ``test=tied_copies`` and
-``test=row_copies``, whose listed seeds reached 166.6% and 116.6% on
-release 1.1's RTL and read at most 72.5% and 66.5% over seeds 1 to 40 on
-the mended RTL of the acquisition branch.
+``scripts/bench_long.sh``. There ``test=tied_copies``, ``test=row_copies``
+and ``test=failed_candidate`` reached 166.6%, 116.6% and 139% on release
+1.1's RTL at their listed seeds.
