@@ -234,8 +234,9 @@ file                    content
 LEVEL.gds               layout (the top with its partitions merged)
 LEVEL.lef               abstract
 LEVEL_slow.lib,         timing model at the slow, typical and fast
-LEVEL_typ.lib,          corners, each written in its own session, with
-LEVEL_fast.lib          arcs to every clock pin for both modes
+LEVEL_typ.lib,          corners, each written in its own session on the
+LEVEL_fast.lib          corner's parasitics, with arcs related to every
+                        clock pin, scan_clk included, for both modes
 LEVEL.v                 final netlist
 LEVEL_slow.spef,        parasitics of the final stage at the slow,
 LEVEL_typ.spef,         typical and fast corners
@@ -243,6 +244,13 @@ LEVEL_fast.spef
 LEVEL_MODE_CORNER.sdc   stand-alone constraints for func and shift at
                         slow, typ and fast
 ======================  ==================================================
+
+The flow fails a view with no arc related to one of the level's clock pins.
+The views of release 1.1 were written with scan_clk held by case analysis
+and have no arc related to it, so they time nothing in shift, and its
+top's corner views were characterized on the typical parasitics. Views
+written by the flow on main have both, as in one-go run 2 (304 arcs related
+to scan_clk in each partition view, 367 in each top view).
 
 The parasitics come from one extraction with the kit's OpenRCX rule set that
 the flow uses (``IHP_rcx_patterns.rules``, with the sign-off's via

@@ -66,46 +66,57 @@ partition of release 1.0, whose RTL is unchanged). Flat timing in both
 modes at both corners, the clock report, scan shift, the four-state reset
 and the hand-off constraints' comparison pass on the same layouts. The
 views are listed with their sizes and checksums in `runs/views_1_1.rst`.
+Release 1.0 (tag `release-1.0`, commit 5b8c7f6) carries the frozen RTL
+without the fix of review case 20.
 
-Release 1.1 carries the fix of review case 20: a track that the stall or
-skew rule drops stays out of the join rule and the load until its
-confirmation falls, each drop goes to the track's writer, and a join with
-no active track holds off the load (Parlance-TSD specification, Change
-control). Release 1.0 (tag `release-1.0`, commit 5b8c7f6) carries the
-frozen RTL without it.
+**Main's RTL is newer than any layout.** After release 1.1 the RTL took
+the mends of issue 25's items 1 to 6 (a false grid from a copy of the
+resync field in the data, slow restarts from copies ahead of the first
+marks, a track far ahead shutting others out, waiting tracks losing
+intervals at a reload, event words past 255 waiting discards, and
+cmd_ready with a response waiting on out_data), which also close review
+cases 11, 16, 18 and 19 (Parlance-TSD specification, Change control). Each
+has a bench run that fails on release 1.1's RTL and passes on main. Main
+has no layout, no sign-off of a layout and no views: the one new layout of
+both levels that carries these changes is still to be made
+(`signoff/pending`, `rtl_not_laid_out`).
 
-Neither release was built by one `make -j2 signoff` from a clean
-checkout. Release 1.1's top was built again from synthesis in a build
-folder that already held the partition of release 1.0, each stage redone
-only where its inputs' content changed, over several invocations (run
-record "Release 1.1 run"). The first run in one go from a clean clone
-(commit 6898c5c, run record "One-go run 1") gave the partition SIGNOFF
-PASS, in the make and under `signoff run --release` (`group_release_5`,
-setup +0.383 ns, hold +0.011 ns), and stopped after 3.5 hours at the top's
-ECO, whose global route left 3 tracks of overflow in two gcells beside
-bank 7. Commits 44fb90c and 5db9898 let the ECO leave such an overflow to
-the detailed router, which must end with no violation, and a third
-invocation on the same folder completed the ECO with no routing or antenna
-violation (`top_eco_17`). The top's sign-off of that build
-(`top_signoff_14`) met slack and routing and missed on four pins: two of
-track 8's read capture chain at 2.598 ns against 2.507, writer 9's
-join_now at 310 fF against 300 with its diodes, and one reset register's
-clock pin at 150.69 ps against 150 at the typical corner. They want a last
-ECO round on the routed database, which was not made.
-A run in one go needs about 6 hours and is still open.
+**One-go run 2** (run record "One-go run 2") is the first `make -j2
+signoff` from a clean clone that went through both levels in one
+invocation: commit 69216d9, release 1.1's RTL with the timing views'
+fix of issue 25 item 7. The partition signed off (SIGNOFF PASS, 29 checks,
+setup +0.413 ns, hold +0.011 ns). RESULT_TOP
 
-The RTL was frozen at commit c845037 (Parlance-TSD specification, Change
-control). Four changes followed, each for a reported miss: the join hold
-from a register (commit c474af8, a setup report), the aligner's stall rule
-(commit 8ce38ed, review case 14), an event word on a reload of the read
-position (commit c1de0ee, review case 17) and the dropped bit of review
-case 20 (release 1.1). Three fixes of the restart misses (review case 11)
-were tried and not taken.
+The flow on main differs from that run's in the ECO, which ends with a
+last repair round in its own session (`flow/tsd_top/fix.tcl`): the routed
+top is read at all three corners as the sign-off reads it, and only the
+nets near a slew, capacitance or clock-pin slew limit are mended and
+routed again. It targets the four pins of `top_signoff_14`. RESULT_FIX
 
 ## Closed and open
 
 Closed:
 
+- Issue 25 items 1 to 6 in the RTL, model and documents on main (not laid
+  out). Their runs, each seen failing on release 1.1's RTL: `data_copy`
+  (up to 772 corrupted codewords, 494 unflagged, now none),
+  `tied_copies` and `row_copies` (restarts up to 166.6% and 116.6%, now at
+  most 72.5% and 66.5% over seeds 1 to 40), `failed_candidate` (137% to
+  139%, now at most 89.1%), `far_track` (up to 14 healthy tracks shut
+  out), `reload_order` with and without `+by_lock_fall`, `stall_backlog`,
+  `event_overflow` (a jump of 17 intervals with no event word) and the
+  first step of `registers` (cmd_ready took a second command). All 32 runs
+  of `scripts/bench_long.sh` pass on commit 7b2bad1, the default list
+  passes, and the reference model's 18 tests pass. The restart sweep on
+  main reads 93.0% at worst over seeds 1 to 200 (`runs/restart_sweep_3.rst`).
+- Issue 25 item 7: both levels' timing views leave scan_clk free, and each
+  written Liberty view is checked for arcs related to every clock pin
+  (`scripts/check_view_arcs.py`, seen failing on a view without scan_clk
+  arcs). In one-go run 2 the partition's views have 304 arcs related to
+  scan_clk and the top's 367, and the top's corner views read the
+  corner's own parasitics.
+- Issue 26: nine rules of the specification and the interface manual
+  stated as the design has them.
 - Specification, interface manual, review table and integration notes
   (`doc/integration.rst`: ports and budgets, clocks and insertion, resets
   and the restart sequence with per-group restart figures, streams, power,
@@ -168,36 +179,28 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- One `make -j2 signoff` from a clean checkout at the release commit has
-  not passed: the first, at commit 6898c5c, stopped at the top's ECO (see
-  Status and the run record "One-go run 1").
-- Restart: seeds 38 and 54 of the restart run (115.4%, 114.8%) and 24 of the
-  workload (106.6%) miss, each by a full false hit on the true candidate's
-  bank row (review case 11), on release 1.1's RTL as on release 1.0's.
-  Three fixes were tried: holding the newer candidate's words back
-  (`test=slips` missed, 110.5%), a 16-word hold buffer a lane (every run
-  met, but the partition grew by 171,000 um2 and did not fit its fixed
-  outline), and that buffer with row takeover only when both slots are
-  busy (27 register-check misses). None is in the RTL
-  (`runs/restart_sweep_2.rst`). Restart seeds 109 and 146 fail the bench's
-  check of RESTART_LATENCY (83.1% and 99.9%, within the bound).
-- Review cases 16, 18 and 19 (reload order, backlog against the stall
-  limit, a failed candidate's slot) are open with their proposed fixes.
-  Their directed runs, `reload_order`, `stall_backlog` and
-  `failed_candidate` in `scripts/bench_long.sh`, fail on the frozen RTL.
-  The branch `review-16-18-19` (not merged, not laid out) fixes the three
-  cases in the specification, the model and the RTL, and cases 22 and 23
-  found by a first reading of that change by a reader given only the
-  requirements and the specification. Its directed runs and the default
-  list pass on the branch, restart seed 5 misses there (108.1%) beside
-  seeds 38 and 54, and a second such reading left cases 29 to 36 open,
-  three of them major (a track on a false grid leading the first load,
-  the new terms on the aligner's decision paths, a tied track losing its
-  first interval).
+- The one new layout of both levels on main's RTL (issue 25), its
+  sign-off at both levels, the project's scripts on it and its views. The
+  restart figures of the integration notes and the targets table above
+  are those of release 1.1's layout.
+- Release 1.1's restart misses (seeds 38 and 54 of the restart run,
+  115.4% and 114.8%, and 24 of the workload, 106.6%) stand for the
+  released layout. On main they pass, and restart seed 109 fails only the
+  bench's check of RESTART_LATENCY against the stream (83.1%, within the
+  bound).
+- Weaknesses of main's RTL found by reasoning and probes, not reached by a
+  run (`rtl_weaknesses`): a longer output backlog before a withdrawal than
+  `stall_backlog` allows, a far-ahead track confirming first and alone at
+  a fresh start, a joiner up to 12 ahead dropping a lagging joiner, a
+  track confirming during the 22-cycle load, acquisition corners that
+  cost one interval, a confirmed false grid that only closes suspect, and
+  event words naming intervals after an all-bad interval.
 - Misframed words with confidence 1 to 3 and no slip flag under heavy
-  noise: 0 per million released words at sigma 6 and 8 (amplitude 16), 103
-  at sigma 10 and 866 at sigma 12, all from whole intervals on a false grid
-  (Parlance-TSD specification, Mark check).
+  noise, on main's RTL: 0 per million released words at sigma 6 and 8
+  (amplitude 16), 103 at sigma 10 and 870 at sigma 12, and with a copy of
+  the resync field in every interval's data 5.1% at sigma 6 and 50% at
+  sigma 8, the mark check's limit (Parlance-TSD specification, Mark
+  check).
 - Event word checks with no run behind them: no run reaches a reload that
   continues the stream, so a scratch RTL that sends an event word there
   passed the twelve default runs and five long ones. The bench cannot see a track that
@@ -218,7 +221,7 @@ Open (each with its figure in `signoff/pending`):
 | `scripts/ci.sh` | the test command: sign-off of sources, bench, coverage and mutants, partition flow to global placement, floorplan check, early constraint checks |
 | `make` | every stage of both levels from committed files, each redone when its inputs' content changes |
 | `make -j2 signoff` | both levels to GDS and the whole sign-off run of each (the partition's while the top is built), then the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
-| `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics (nets it changes estimated by placement, no buffer under sg13g2_buf_4), long nets buffered, slow clock nets at twice the spacing, every net routed again (in the chain ahead of 6_final) |
+| `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics (nets it changes estimated by placement, no buffer under sg13g2_buf_4), long nets buffered, slow clock nets at twice the spacing, every net routed again, then up to two rounds that read the routed top at all three corners and route only the mended nets again (in the chain ahead of 6_final) |
 | `make views` | hand-off views of both levels into `build/views` |
 | `make picture` | the top's picture in the documents |
 
