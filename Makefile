@@ -16,7 +16,7 @@ SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 .PHONY: all synth floorplan place abstract group-synth group-floorplan group-place group-abstract \
-  group-cts group-route group-final group-views group-picture top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views ci_place check_floorplan check-group check-top early FORCE
+  group-cts group-route group-final group-views group-picture top-synth top-floorplan top-place top-cts top-route top-final top-views ci_place check_floorplan check-group check-top early FORCE
 
 all: place abstract
 
@@ -108,8 +108,7 @@ TOP_COMMON := flow/common.tcl flow/wire_rc.tcl constraints/tsd_top_func.sdc flow
 TOP_VIEWS := $(SRAM_DIR)/lef/$(SRAM).lef $(GROUP)/tsd_group.lef
 TOP_ENV := TSD_LEFS="$(TOP_VIEWS)" \
   TSD_SLOW_LIBS="$(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(GROUP)/tsd_group_slow.lib" \
-  TSD_FAST_LIBS="$(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(GROUP)/tsd_group_fast.lib" \
-  TSD_TYP_LIBS="$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(GROUP)/tsd_group_typ.lib"
+  TSD_FAST_LIBS="$(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(GROUP)/tsd_group_fast.lib"
 define top_flow
 $(1)/1_synth.v: FORCE
 	$(STAGE) $$@ $(TOP_RTL) flow/tsd_top/config.mk flow/tsd_top/canonicalize.tcl flow/synth.sh -- \
@@ -148,7 +147,7 @@ $(1)/5_2_route.odb: $(1)/5_1_grt.odb FORCE
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/route.tcl,5_2_route)
 
 $(1)/5_3_eco.odb: $(1)/5_2_route.odb FORCE
-	$(STAGE) $$@ $$< $(TOP_COMMON) $(GROUP)/tsd_group_typ.lib flow/tsd_top/routing.tcl flow/tsd_top/eco.tcl flow/tsd_top/fix.tcl flow/timing.tcl -- \
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/routing.tcl flow/tsd_top/eco.tcl flow/timing.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/eco.tcl,5_3_eco)
 
 $(1)/6_final.odb: $(1)/5_3_eco.odb FORCE

@@ -7,15 +7,10 @@ foreach lef [expr {[info exists ::env(TSD_LEFS)] ? $::env(TSD_LEFS) : ""}] {
   read_lef $lef
 }
 
-# a stage that judges the clock-pin slew limit adds the typical corner
-set corners [expr {[info exists ::tsd_corners] ? $::tsd_corners : {slow fast}}]
-define_corners {*}$corners
+define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-if {"typ" in $corners} {
-  read_liberty -corner typ $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-}
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach corner $corners {
+foreach corner {slow fast} {
   set name TSD_[string toupper $corner]_LIBS
   if {![info exists ::env($name)]} continue
   foreach lib $::env($name) { read_liberty -corner $corner $lib }

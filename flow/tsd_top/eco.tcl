@@ -1,4 +1,3 @@
-set ::tsd_corners {slow typ fast}
 source flow/common.tcl
 source flow/timing.tcl
 source flow/tsd_top/routing.tcl
@@ -19,13 +18,11 @@ foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/5_3_routed_typ.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build/reports/5_3_routed_slow.spef
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $build/reports/5_3_routed_fast.spef
 read_spef -corner slow $build/reports/5_3_routed_slow.spef
-read_spef -corner typ $build/reports/5_3_routed_typ.spef
 read_spef -corner fast $build/reports/5_3_routed_fast.spef
 # Nets that the repairs below create or change have no extracted
 # parasitics. With no estimation source the resizer times them as bare pins
@@ -379,7 +376,5 @@ if {$drc_left} {
   write_db $build/reports/5_3_eco_failed.odb
   error "ECO: $drc_left routing violations after the detailed route"
 }
-
-source flow/tsd_top/fix.tcl
 
 write_db $build/5_3_eco.odb
