@@ -85,13 +85,26 @@ both levels that carries these changes is still to be made
 signoff` from a clean clone that went through both levels in one
 invocation: commit 69216d9, release 1.1's RTL with the timing views'
 fix of issue 25 item 7. The partition signed off (SIGNOFF PASS, 29 checks,
-setup +0.413 ns, hold +0.011 ns). RESULT_TOP
+setup +0.413 ns, hold +0.011 ns). The top passed 30 of its 31 checks,
+among them slack (setup +0.0280 ns, hold +0.0050 ns), electrical, clocks,
+DRC, LVS, IR and mutants, and failed only the record check: the views'
+new scan_clk arcs let the top time the partitions' scan paths, which
+moved its timed endpoints from the recorded 37,406 to 38,639 (3.3%, against
+2%) and its excepted endpoints from 208 to 210. Scan shift, the four-state
+reset, flat timing in both modes at both corners (core_clk +0.013 ns at
+the slow corner) and the clock report passed on the same build. The make
+therefore ended with a failure, and no single invocation has yet given
+SIGNOFF PASS at both levels. A run on main's RTL moves every figure and
+needs `SIGNOFF_FLAGS=--record`.
 
-The flow on main differs from that run's in the ECO, which ends with a
-last repair round in its own session (`flow/tsd_top/fix.tcl`): the routed
-top is read at all three corners as the sign-off reads it, and only the
-nets near a slew, capacitance or clock-pin slew limit are mended and
-routed again. It targets the four pins of `top_signoff_14`. RESULT_FIX
+The flow on main is that of one-go run 2. A last repair round after the
+ECO, aimed at the four pins that failed `top_signoff_14` (none failed in
+one-go run 2), was tried and is not in the flow: a session of its own
+cannot route the mended nets alone, and in the ECO's session its
+extraction read setup -0.824 ns where the final stage read +0.028 ns on
+the same layout and its buffer insertion stopped on EST-0104 (run record
+"One-go run 2", commit a638852). The class of those four pins stays open
+(`release_one_go`).
 
 ## Closed and open
 
@@ -221,7 +234,7 @@ Open (each with its figure in `signoff/pending`):
 | `scripts/ci.sh` | the test command: sign-off of sources, bench, coverage and mutants, partition flow to global placement, floorplan check, early constraint checks |
 | `make` | every stage of both levels from committed files, each redone when its inputs' content changes |
 | `make -j2 signoff` | both levels to GDS and the whole sign-off run of each (the partition's while the top is built), then the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
-| `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics (nets it changes estimated by placement, no buffer under sg13g2_buf_4), long nets buffered, slow clock nets at twice the spacing, every net routed again, then up to two rounds that read the routed top at all three corners and route only the mended nets again (in the chain ahead of 6_final) |
+| `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics (nets it changes estimated by placement, no buffer under sg13g2_buf_4), long nets buffered, slow clock nets at twice the spacing, every net routed again (in the chain ahead of 6_final) |
 | `make views` | hand-off views of both levels into `build/views` |
 | `make picture` | the top's picture in the documents |
 
