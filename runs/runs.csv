@@ -146,7 +146,7 @@ top_onego_1,tsd_top,6898c5c,ECO,,,,3,,,one-go run 1: top through route clean (an
 top_eco_17,tsd_top,5db9898,ECO,0.093,0.000,,3,0,,third invocation on the one-go build (the second on 44fb90c stopped on DRT-0352 after the first antenna round's diodes): overflow 3 left to the detailed router; extracted -0.115 -> +0.093; 38 design-rule buffers on 42 nets; 43 long nets; 8 hold buffers; 316 diodes then 14 nets; 0 routing violations
 group_signoff_13,tsd_group,44fb90c,signoff,,,,,0,,second invocation of the one-go build (same layout as group_release_5) with the merged bench checks: SIGNOFF PASS 29 checks
 top_signoff_14,tsd_top,5db9898,signoff,,,,,,,fourth invocation on the one-go build (layout top_eco_17; final report +0.102 / +0.05): SIGNOFF FAIL on electrical (track 8 read capture chain slew 2.598 ns against 2.507; writer 9 join_now 310 fF against 300 with diodes) and clocks (u_reset_stage1 clock pin 150.69 ps against 150 at typ); slack routing antenna lvs ir equiv bench coverage gatesim pass; mutants survivors 21 103; drc not ended at the record
-group_onego_2,tsd_group,69216d9,signoff,0.413,0.000,0.011,,0,1059900,one-go run 2 (make -j2 signoff NUM_CORES=10 GROUP_NUM_CORES=8 GROUP_SIGNOFF_CORES=2 from a clean clone): partition to views in 39 min; views with 304 scan_clk arcs a corner; SIGNOFF PASS 29 checks (group_signoff_14); mutant survivors 90 92 108
+group_onego_2,tsd_group,69216d9,signoff,0.413,0.000,0.011,,0,1059900,one-go run 2 (make -j2 signoff NUM_CORES=10 GROUP_NUM_CORES=8 GROUP_SIGNOFF_CORES=2 from a clean clone): partition to views in 39 min; views with 304 scan_clk arcs a corner; SIGNOFF PASS 29 checks (group_signoff_16); mutant survivors 90 92 108
 top_eco_18,tsd_top,69216d9,ECO,0.074,0.000,,0,0,,one-go run 2: 15 hold buffers out (-0.496 -> +0.074 extracted); 38 long nets; 18 clock nets at twice the spacing; 123 new or resized cells; overflow 0; 0 routing violations; final +0.028 / +0.00
 top_signoff_15,tsd_top,69216d9,signoff,0.0280,0.000,0.0050,,0,879260,one-go run 2 top sign-off: SIGNOFF FAIL on record only (timed_endpoints 38639 against 37406; excepted_endpoints 210 against 208; moved by the views' scan_clk arcs); 30 checks pass incl. electrical clocks slack drc lvs ir mutants (survivors 21 103); flat core_clk slow +0.013; scan shift and four-state pass
 group_fix_1,tsd_group,c43b1ac,trial,,,,,,,last repair round in a session of its own on the routed partition (6_final of one-go run 2): detailed route stopped on DRT-1010 (point-extension wires of 6 port nets)
