@@ -17,10 +17,10 @@ The picture is the top of run `top_eco_16` (release 1.1, 1,564.32 x
 halves side by side by `scripts/top_picture.py`: the four partitions on
 the west, the 16 skew banks on the east, the channels between the
 partitions and the corridor between partitions and banks. Report excerpts
-are in `runs/top_eco_16_reports.txt`. The newest routed top, `top_eco_17`
-of the one-go build (not signed off), is drawn the same way in
-`doc/images/tsd_top_onego.png`, with excerpts in
-`runs/top_signoff_14_reports.txt`. The routed partition is in
+are in `runs/top_eco_16_reports.txt`. The newest routed top, `top_eco_18`
+of one-go run 2 (release 1.1's RTL, not signed off), is drawn the same way
+in `doc/images/tsd_top_onego.png`, with excerpts in
+`runs/top_signoff_15_reports.txt`. The routed partition is in
 `doc/images/tsd_group.png`.
 
 ## Targets and results
