@@ -106,6 +106,12 @@ the same layout and its buffer insertion stopped on EST-0104 (run record
 "One-go run 2", commit a638852). The class of those four pins stays open
 (`release_one_go`).
 
+The next step is the one new layout of main, from a clean clone, as
+`make -j2 signoff NUM_CORES=10 GROUP_NUM_CORES=8 GROUP_SIGNOFF_CORES=2
+SIGNOFF_FLAGS=--record`. One-go run 2 took 3 h 14 min to the top's views and
+4 h 50 min to the end of the project's scripts, 73 min of it in the top's
+DRC.
+
 ## Closed and open
 
 Closed:
