@@ -207,6 +207,11 @@ Open (each with its figure in `signoff/pending`):
   released layout. On main they pass, and restart seed 109 fails only the
   bench's check of RESTART_LATENCY against the stream (83.1%, within the
   bound).
+- The partition's mutants check fails on main's RTL: 13 of 20 control
+  mutants caught (65% against 70%), with survivors in the new mark check
+  and acquisition logic that only the long runs reach
+  (`group_mutants_main`). The top's mutants check passes (survivors 21,
+  103 and 108, each with its reason in `runs/mutant_survivors.rst`).
 - Weaknesses of main's RTL found by reasoning and probes, not reached by a
   run (`rtl_weaknesses`): a longer output backlog before a withdrawal than
   `stall_backlog` allows, a far-ahead track confirming first and alone at
