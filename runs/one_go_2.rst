@@ -24,6 +24,10 @@ with 29 checks: setup +0.413 ns, hold +0.011 ns, 58,095 synthesized cells,
 die 1,595,859 um2 (the fixed outline), mutant survivors 90, 92 and 108 as
 in release 1.1. Each view has arcs related to all three clock pins (304
 related to scan_clk and 224 to core_clk in each corner's view).
+``scripts/check_view_arcs.py`` passes the slow view and fails a copy of it
+with the lines related to scan_clk taken out::
+
+  check_view_arcs: /tmp/stripped.lib: no arc related to scan_clk
 
 Top
 ---

@@ -130,8 +130,8 @@ Closed:
   main reads 93.0% at worst over seeds 1 to 200 (`runs/restart_sweep_3.rst`).
 - Issue 25 item 7: both levels' timing views leave scan_clk free, and each
   written Liberty view is checked for arcs related to every clock pin
-  (`scripts/check_view_arcs.py`, seen failing on a view without scan_clk
-  arcs). In one-go run 2 the partition's views have 304 arcs related to
+  (`scripts/check_view_arcs.py`, seen failing on one-go run 2's
+  partition view with its scan_clk arcs taken out). In one-go run 2 the partition's views have 304 arcs related to
   scan_clk and the top's 367, and the top's corner views read the
   corner's own parasitics.
 - Issue 26: nine rules of the specification and the interface manual
