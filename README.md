@@ -191,10 +191,9 @@ Closed:
   both equivalent at the ports with their reasons; top 98 fails the silent
   run's lost withdrawal.
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
-  an empty HOME at commit 93f6b84 in 13 min 1 s beside the top's DRC run
-  (and at 0e1c632 in 38 min beside the layout run); its top mutants step
-  left survivors 21 and 103. The commit after it adds only a picture and
-  documents.
+  an empty HOME at commit e7c12ee in 13 min 10 s; its top mutants step
+  left survivors 21, 103 and 108. The commits after it change only the
+  README, `signoff/pending` and run records.
 
 Open (each with its figure in `signoff/pending`):
 
