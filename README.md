@@ -70,7 +70,7 @@ Release 1.0 (tag `release-1.0`, commit 5b8c7f6) carries the frozen RTL
 without the fix of review case 20.
 
 **Main's RTL is newer than any layout.** After release 1.1 the RTL took
-the mends of issue 25's items 1 to 6 (a false grid from a copy of the
+six mends (a false grid from a copy of the
 resync field in the data, slow restarts from copies ahead of the first
 marks, a track far ahead shutting others out, waiting tracks losing
 intervals at a reload, event words past 255 waiting discards, and
@@ -84,7 +84,7 @@ both levels that carries these changes is still to be made
 **One-go run 2** (run record "One-go run 2") is the first `make -j2
 signoff` from a clean clone that went through both levels in one
 invocation: commit 69216d9, release 1.1's RTL with the timing views'
-fix of issue 25 item 7. The partition signed off (SIGNOFF PASS, 29 checks,
+fix of the timing views. The partition signed off (SIGNOFF PASS, 29 checks,
 setup +0.413 ns, hold +0.011 ns). The top passed 30 of its 31 checks,
 among them slack (setup +0.0280 ns, hold +0.0050 ns), electrical, clocks,
 DRC, LVS, IR and mutants, and failed only the record check: the views'
@@ -116,8 +116,9 @@ DRC.
 
 Closed:
 
-- Issue 25 items 1 to 6 in the RTL, model and documents on main (not laid
-  out). Their runs, each seen failing on release 1.1's RTL: `data_copy`
+- The six mends after release 1.1 in the RTL, model and documents on
+  main (not laid out). Their runs, each seen failing on release 1.1's
+  RTL: `data_copy`
   (up to 772 corrupted codewords, 494 unflagged, now none),
   `tied_copies` and `row_copies` (restarts up to 166.6% and 116.6%, now at
   most 72.5% and 66.5% over seeds 1 to 40), `failed_candidate` (137% to
@@ -128,13 +129,13 @@ Closed:
   of `scripts/bench_long.sh` pass on commit 7b2bad1, the default list
   passes, and the reference model's 18 tests pass. The restart sweep on
   main reads 93.0% at worst over seeds 1 to 200 (`runs/restart_sweep_3.rst`).
-- Issue 25 item 7: both levels' timing views leave scan_clk free, and each
+- Timing views: both levels' views leave scan_clk free, and each
   written Liberty view is checked for arcs related to every clock pin
   (`scripts/check_view_arcs.py`, seen failing on one-go run 2's
   partition view with its scan_clk arcs taken out). In one-go run 2 the partition's views have 304 arcs related to
   scan_clk and the top's 367, and the top's corner views read the
   corner's own parasitics.
-- Issue 26: nine rules of the specification and the interface manual
+- Nine rules of the specification and the interface manual
   stated as the design has them.
 - Specification, interface manual, review table and integration notes
   (`doc/integration.rst`: ports and budgets, clocks and insertion, resets
@@ -197,7 +198,7 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The one new layout of both levels on main's RTL (issue 25), its
+- The one new layout of both levels on main's RTL, its
   sign-off at both levels, the project's scripts on it and its views. The
   restart figures of the integration notes and the targets table above
   are those of release 1.1's layout.
