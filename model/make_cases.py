@@ -705,6 +705,53 @@ def saturation():
           "on tracks held by slot 0", lanes, 21, 0.03)
 
 
+def slot_rules():
+    """The check and refusal rules of the slot that each track's candidate holds, one rule a track."""
+    near = list(MARK_BITS)
+    for position in (3, 11, 19):
+        near[position] ^= 1
+    rng = np.random.default_rng(261)
+    lanes = []
+    for number in range(4):
+        track = Track(5, first_index=60, seed=261 + number)
+
+        # a near field (306) holds slot 0 first, so the true candidate opens slot 1
+        track.plant(0, 8, 12, 90 + number, pattern=near)
+
+        # Track 0: a full field on the true candidate's row displaces the near
+        # one in slot 0, and its first word is refused, because the true
+        # candidate has no doubt and has written codeword 0 of that row.
+        if number == 0:
+            track.plant(1, 2, 20, 61)
+
+        # track 2: a slip of one bit up, which the next mark recentres
+        if number == 2:
+            track.insert(2, 9, 5)
+
+        # Track 3: the inserted bit fails parity at the mark's offset, so
+        # codeword 0 of interval 62 is cut one bit up, and codeword 8 comes
+        # back down. The offset returns, so the interval closes suspect.
+        if number == 3:
+            track.insert(2, 1, 0, 1 - (track.data[(2, 0)] & 1))
+            track.delete(2, 9, 3)
+
+        # track 1: a weak parity failure, which leaves interval 62 clean
+        errors = []
+        if number == 1:
+            errors.append(track.locate(2, 6, 14))
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=271 + number, keep_sign=True, errors=errors)
+        for bit in range(24):
+            position = track.locate(0, *divmod(8 * SLOT_BITS + 12 + bit, SLOT_BITS))
+            soft[position] = -17 if near[bit] else 17
+
+        # inverted bits lift the lowest metric before track 2's recentring
+        if number == 2:
+            wrong_bits(track, soft, rng, 4, 6, 9, intervals=(2,))
+        lanes.append(CaseTrack(track, soft, 1))
+    build("slot_rules", "group 0, true candidates in slot 1 behind a near field, with a weak parity failure, a "
+          "recentring on a raised metric and a return of the offset, and in slot 0 against a refused full field",
+          lanes, 22, 0.03)
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -719,3 +766,4 @@ if __name__ == "__main__":
     reopened_slot()
     two_bit_slips()
     saturation()
+    slot_rules()

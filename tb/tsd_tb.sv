@@ -3680,6 +3680,7 @@ module tsd_tb;
     play_case("kept_mark", 1);
     play_case("two_bit_slips", 2);
     play_case("saturation");
+    play_case("slot_rules");
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
