@@ -710,10 +710,22 @@ def slot_rules():
     near = list(MARK_BITS)
     for position in (3, 11, 19):
         near[position] ^= 1
-    rng = np.random.default_rng(261)
+
+    # first bits of codewords 0 to 4 of interval 63 on track 2 alternate
+    rng = np.random.default_rng(4126)
+
+    def alternate(count, codeword):
+        value = int(rng.integers(0, 1 << 32))
+        if count == 3 and codeword <= 4:
+            value = (value & 0x7FFFFFFF) | (codeword & 1) << 31
+        return value
+
     lanes = []
     for number in range(4):
-        track = Track(5, first_index=60, seed=261 + number)
+        if number == 2:
+            track = Track(5, first_index=60, seed=4126, data=alternate)
+        else:
+            track = Track(5, first_index=60, seed=261 + number)
 
         # a near field (306) holds slot 0 first, so the true candidate opens slot 1
         track.plant(0, 8, 12, 90 + number, pattern=near)
@@ -724,9 +736,16 @@ def slot_rules():
         if number == 0:
             track.plant(1, 2, 20, 61)
 
-        # track 2: a slip of one bit up, which the next mark recentres
+        # Track 2: the mark of interval 63 lies one bit up, and its index
+        # parity bit is taken out, so the codewords stay in place. Their
+        # windows one bit up fail parity, and the check recentres one bit up
+        # while the lowest metric is back at the true offset. The fill then
+        # comes from state 4, and the offset climbs three bits to it.
         if number == 2:
-            track.insert(2, 9, 5)
+            track.insert(3, 0, 0)
+            track.delete(3, 0, 32)
+            for slot, bit in ((4, 26), (7, 5), (8, 8)):
+                track.insert(3, slot, bit)
 
         # Track 3: the inserted bit fails parity at the mark's offset, so
         # codeword 0 of interval 62 is cut one bit up, and codeword 8 comes
@@ -739,18 +758,17 @@ def slot_rules():
         errors = []
         if number == 1:
             errors.append(track.locate(2, 6, 14))
-        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=271 + number, keep_sign=True, errors=errors)
+        if number == 2:
+            soft = soft_values(track.bits(), 20, 1.0, seed=4127, keep_sign=True)
+        else:
+            soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=271 + number, keep_sign=True, errors=errors)
         for bit in range(24):
             position = track.locate(0, *divmod(8 * SLOT_BITS + 12 + bit, SLOT_BITS))
             soft[position] = -17 if near[bit] else 17
-
-        # inverted bits lift the lowest metric before track 2's recentring
-        if number == 2:
-            wrong_bits(track, soft, rng, 4, 6, 9, intervals=(2,))
         lanes.append(CaseTrack(track, soft, 1))
     build("slot_rules", "group 0, true candidates in slot 1 behind a near field, with a weak parity failure, a "
-          "recentring on a raised metric and a return of the offset, and in slot 0 against a refused full field",
-          lanes, 22, 0.03)
+          "recentring whose fill carries the survivor path and a return of the offset, and in slot 0 against a "
+          "refused full field", lanes, 22, 0.03)
 
 if __name__ == "__main__":
     slips_and_noise()
