@@ -706,7 +706,7 @@ def saturation():
 
 
 def slot_rules():
-    """The check and refusal rules of the slot that each track's candidate holds, one rule a track."""
+    """A rule of the slot that each track's candidate holds: a refusal, the strong failure count, the recentring fill and a return of the offset."""
     near = list(MARK_BITS)
     for position in (3, 11, 19):
         near[position] ^= 1
