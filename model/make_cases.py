@@ -705,6 +705,71 @@ def saturation():
           "on tracks held by slot 0", lanes, 21, 0.03)
 
 
+def slot_rules():
+    """A rule of the slot that each track's candidate holds: a refusal, the strong failure count, the recentring fill and a return of the offset."""
+    near = list(MARK_BITS)
+    for position in (3, 11, 19):
+        near[position] ^= 1
+
+    # first bits of codewords 0 to 4 of interval 63 on track 2 alternate
+    rng = np.random.default_rng(4126)
+
+    def alternate(count, codeword):
+        value = int(rng.integers(0, 1 << 32))
+        if count == 3 and codeword <= 4:
+            value = (value & 0x7FFFFFFF) | (codeword & 1) << 31
+        return value
+
+    lanes = []
+    for number in range(4):
+        if number == 2:
+            track = Track(5, first_index=60, seed=4126, data=alternate)
+        else:
+            track = Track(5, first_index=60, seed=261 + number)
+
+        # a near field (306) holds slot 0 first, so the true candidate opens slot 1
+        track.plant(0, 8, 12, 90 + number, pattern=near)
+
+        # Track 0: a full field on the true candidate's row displaces the near
+        # one in slot 0, and its first word is refused, because the true
+        # candidate has no doubt and has written codeword 0 of that row.
+        if number == 0:
+            track.plant(1, 2, 20, 61)
+
+        # Track 2: the mark of interval 63 lies one bit up, and its index
+        # parity bit is taken out, so the codewords stay in place. Their
+        # windows one bit up fail parity, and the check recentres one bit up
+        # while the lowest metric is back at the true offset. The fill then
+        # comes from state 4, and the offset climbs three bits to it.
+        if number == 2:
+            track.insert(3, 0, 0)
+            track.delete(3, 0, 32)
+            for slot, bit in ((4, 26), (7, 5), (8, 8)):
+                track.insert(3, slot, bit)
+
+        # Track 3: the inserted bit fails parity at the mark's offset, so
+        # codeword 0 of interval 62 is cut one bit up, and codeword 8 comes
+        # back down. The offset returns, so the interval closes suspect.
+        if number == 3:
+            track.insert(2, 1, 0, 1 - (track.data[(2, 0)] & 1))
+            track.delete(2, 9, 3)
+
+        # track 1: a weak parity failure, which leaves interval 62 clean
+        errors = []
+        if number == 1:
+            errors.append(track.locate(2, 6, 14))
+        if number == 2:
+            soft = soft_values(track.bits(), 20, 1.0, seed=4127, keep_sign=True)
+        else:
+            soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=271 + number, keep_sign=True, errors=errors)
+        for bit in range(24):
+            position = track.locate(0, *divmod(8 * SLOT_BITS + 12 + bit, SLOT_BITS))
+            soft[position] = -17 if near[bit] else 17
+        lanes.append(CaseTrack(track, soft, 1))
+    build("slot_rules", "group 0, true candidates in slot 1 behind a near field, with a weak parity failure, a "
+          "recentring whose fill carries the survivor path and a return of the offset, and in slot 0 against a "
+          "refused full field", lanes, 22, 0.03)
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -719,3 +784,4 @@ if __name__ == "__main__":
     reopened_slot()
     two_bit_slips()
     saturation()
+    slot_rules()
