@@ -127,6 +127,8 @@ module tsd_tb;
   longint       acq_drop_abs [16];
   int           acq_drop_from [16];
   int           fixed_magnitude;
+  longint       dim_abs [16] = '{default: -1};
+  int           dim_magnitude;
 
   // copies of the resync field in the data
   longint       copy_abs [16][COPY_SLOTS];
@@ -2119,6 +2121,58 @@ module tsd_tb;
                      g, value[15:0], estimate));
   endtask
 
+  // The lanes start about 80 bits after a mark of group g, so each track's
+  // next mark k is its first. A copy of the field 105 bits ahead of mark k
+  // opens slot 0 and mark k, dimmed to 19 against the data's 20, opens slot
+  // 1. The copy fails its next mark, and a second copy 81 bits ahead of mark
+  // k + 1 opens slot 0 again, scoring above mark k. Mark k + 1 is slot 1's
+  // next mark, so it must leave that slot alone, and every track confirms
+  // interval k there. The copies' indices lie on other bank rows.
+  task automatic kept_mark_restart(int g);
+    real start;
+    real release_time;
+    real estimate;
+    logic [31:0] value;
+    fixed_magnitude = 20;
+    dim_magnitude = 19;
+    lock_fall(g);
+    repeat (40) @(posedge bench_grp_clk[g]);
+    while (lane_start_bit(4 * g) < 75 || lane_start_bit(4 * g) > 85 || 8'(tr_abs[4 * g] + 3) < 8'd3)
+      @(posedge bench_grp_clk[g]);
+    start = lane_start(g);
+    estimate = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      int t;
+      longint first;
+      t = 4 * g + k;
+      first = tr_abs[t];
+      while (mark_time_of(t, first) < start)
+        first++;
+      dim_abs[t] = first;
+      plan_copy(t, first - 1, INTERVAL_BITS - 105, 8'(first + 5));
+      plan_copy(t, first, INTERVAL_BITS - 81, 8'(first + 9));
+      estimate = max_real(estimate, mark_time_of(t, first) + RESTART_WRITE_BITS * group_period[g]);
+      $display("  track %0d: mark k of interval %0d starts %0.0f bits after the lanes' first bit", t, first,
+               (mark_time_of(t, first) - start) / group_period[g]);
+    end
+    $display("%0.1f ns group %0d restarts, mark k dimmed between two copies", $realtime, g);
+    lock_rise(g);
+    wait_tracks(16'hf << (4 * g), 6 * interval_time(g), $sformatf("restart of group %0d", g));
+    restart_figure(g);
+    fixed_magnitude = 0;
+    for (int k = 0; k < 4; k++)
+      dim_abs[4 * g + k] = -1;
+
+    // the restart timer starts one core cycle before grp_rst_n rises
+    release_time = last_rise[g] + (group_lock_delay[g] + 3) * core_period;
+    estimate = (estimate - release_time) / core_period;
+    reg_read(REG_RESTART_LATENCY + 8'(g), value);
+    $display("  mark k gives %0.0f core cycles", estimate);
+    if (value[15:0] > estimate + RESTART_TOLERANCE || value[15:0] < estimate - RESTART_TOLERANCE)
+      fail($sformatf("RESTART_LATENCY of group %0d reads %0d core cycles, but mark k gives %0.0f", g, value[15:0],
+                     estimate));
+  endtask
+
   task automatic test_restart();
     init_tracks(INTERVAL_BITS, 2);
     start_run();
@@ -2129,6 +2183,7 @@ module tsd_tb;
       restart_sweep(1);
     join
     restart_on_edge(0);
+    kept_mark_restart(1);
     finish_run(1);
   endtask
 

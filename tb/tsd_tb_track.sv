@@ -320,6 +320,8 @@ module tsd_tb_track (
     magnitude = $urandom_range(MAGNITUDE_LOW, MAGNITUDE_HIGH);
     if (tsd_tb.fixed_magnitude > 0)
       magnitude = tsd_tb.fixed_magnitude;
+    if (pos < 24 && tsd_tb.dim_abs[track] == abs_index)
+      magnitude = tsd_tb.dim_magnitude;
     if (flip_offset[slot] >= 0) begin
       if (offset == flip_offset[slot]) begin
         hard = ~hard;
