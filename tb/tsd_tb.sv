@@ -129,6 +129,7 @@ module tsd_tb;
   int           fixed_magnitude;
   longint       dim_abs [16] = '{default: -1};
   int           dim_magnitude;
+  longint       pair_abs [16] = '{default: -1};
 
   // copies of the resync field in the data
   longint       copy_abs [16][COPY_SLOTS];
@@ -2127,7 +2128,11 @@ module tsd_tb;
   // 1. The copy fails its next mark, and a second copy 81 bits ahead of mark
   // k + 1 opens slot 0 again, scoring above mark k. Mark k + 1 is slot 1's
   // next mark, so it must leave that slot alone, and every track confirms
-  // interval k there. The copies' indices lie on other bank rows.
+  // interval k there. The copies' indices lie on other bank rows. Held in
+  // slot 1, each track then gets a deleted bit and an inserted bit inside
+  // one interval, so its offset moves down and back up and every word of
+  // that interval must leave flagged, an inserted bit in the next, and an
+  // inverted bit in the one after, whose confidence the bench derives.
   task automatic kept_mark_restart(int g);
     real start;
     real release_time;
@@ -2159,9 +2164,10 @@ module tsd_tb;
     lock_rise(g);
     wait_tracks(16'hf << (4 * g), 6 * interval_time(g), $sformatf("restart of group %0d", g));
     restart_figure(g);
-    fixed_magnitude = 0;
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       dim_abs[4 * g + k] = -1;
+      pair_abs[4 * g + k] = tr_abs[4 * g + k] + 1;
+    end
 
     // the restart timer starts one core cycle before grp_rst_n rises
     release_time = last_rise[g] + (group_lock_delay[g] + 3) * core_period;
@@ -2171,6 +2177,12 @@ module tsd_tb;
     if (value[15:0] > estimate + RESTART_TOLERANCE || value[15:0] < estimate - RESTART_TOLERANCE)
       fail($sformatf("RESTART_LATENCY of group %0d reads %0d core cycles, but mark k gives %0.0f", g, value[15:0],
                      estimate));
+
+    while (tr_abs[4 * g] < pair_abs[4 * g] + 4)
+      wait_cycles(64);
+    fixed_magnitude = 0;
+    for (int k = 0; k < 4; k++)
+      pair_abs[4 * g + k] = -1;
   endtask
 
   task automatic test_restart();

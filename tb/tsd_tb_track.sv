@@ -19,6 +19,8 @@ module tsd_tb_track (
   int           slip_position;
   bit           slip_insert;
   bit           slip_done;
+  int           insert_position;
+  bit           insert_done;
   int           drop_from;
   int           drop_length;
   logic [23:0]  mark_flips;
@@ -80,6 +82,18 @@ module tsd_tb_track (
     if (tsd_tb.acq_drop_abs[track] == a) begin
       drop_from = tsd_tb.acq_drop_from[track];
       drop_length = 30;
+    end
+
+    // a deleted bit in codeword 0 and an inserted bit before codeword 15,
+    // then an inserted bit before codeword 7 of the next interval
+    insert_position = -1;
+    if (tsd_tb.pair_abs[track] >= 0 && tsd_tb.pair_abs[track] == a) begin
+      slip_position = SLOT_BITS + 10;
+      insert_position = 16 * SLOT_BITS;
+    end
+    if (tsd_tb.pair_abs[track] >= 0 && tsd_tb.pair_abs[track] + 1 == a) begin
+      slip_position = 8 * SLOT_BITS;
+      slip_insert = 1;
     end
 
     if (tsd_tb.impair_base < 0 || a < tsd_tb.impair_base || a >= tsd_tb.impair_base + 8)
@@ -197,6 +211,28 @@ module tsd_tb_track (
     end
   endfunction
 
+  // One inverted bit in codeword 0, 1 or 2, decided one bit late before the
+  // recentring. Its place in the word is chosen so that the window one bit
+  // earlier passes parity and the window one bit later fails, so the earlier
+  // neighbour alone sets the word's margin. No place serves a word whose
+  // last bit equals the bit before it and whose first bit differs from the
+  // bit after it.
+  function automatic void plan_margin_flip(logic [31:0] data [16]);
+    logic [560:0] sent;
+    sent = interval_bits(abs_index[7:0], data);
+    for (int s = 1; s < 4; s++) begin
+      bit last_differs;
+      bit first_differs;
+      last_differs = sent[560 - SLOT_BITS * s - 32] != sent[561 - SLOT_BITS * s];
+      first_differs = sent[560 - SLOT_BITS * s] != sent[560 - SLOT_BITS * s - SLOT_BITS];
+      if (last_differs || !first_differs) begin
+        flip_offset[s] = !last_differs ? 32 : first_differs ? 0 : 10;
+        flip_magnitude[s] = 17;
+        return;
+      end
+    end
+  endfunction
+
   function automatic void build_interval(bit sent);
     int h;
     logic [31:0] data [16];
@@ -208,6 +244,8 @@ module tsd_tb_track (
     if (tsd_tb.plant_abs[track] == abs_index)
       plant_pattern(data[tsd_tb.plant_slot[track] - 1], data[tsd_tb.plant_slot[track]], 20, resync_bits(8'($urandom)));
     place_copies(data);
+    if (tsd_tb.pair_abs[track] >= 0 && tsd_tb.pair_abs[track] + 2 == abs_index)
+      plan_margin_flip(data);
     flips = '0;
     for (int s = 1; s < 17; s++)
       if (flip_offset[s] >= 0)
@@ -242,6 +280,7 @@ module tsd_tb_track (
 
     bits = interval_bits(abs_index[7:0], data);
     slip_done = 0;
+    insert_done = 0;
     mark_score = 0;
     mark_bits = 0;
     tsd_tb.tr_abs[track] = abs_index;
@@ -302,6 +341,10 @@ module tsd_tb_track (
       if (slip_insert)
         return soft_value(1'($urandom), $urandom_range(MAGNITUDE_LOW, MAGNITUDE_HIGH));
       advance();
+    end
+    if (insert_position == pos && !insert_done) begin
+      insert_done = 1;
+      return soft_value(1'($urandom), $urandom_range(MAGNITUDE_LOW, MAGNITUDE_HIGH));
     end
     if (pos == margin_slot * SLOT_BITS && !margin_armed) begin
       margin_armed = 1;
@@ -486,6 +529,8 @@ module tsd_tb_track (
     slip_position = -1;
     slip_insert = 0;
     slip_done = 0;
+    insert_position = -1;
+    insert_done = 0;
     drop_from = -1;
     drop_length = 0;
     mark_flips = '0;
