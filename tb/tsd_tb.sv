@@ -205,6 +205,7 @@ module tsd_tb;
   int           weak_marks;
   int           data_hits;
   real          data_hit_time [16];
+  bit           guard_first_close [16];
 
   // corrupted words, counted per track and per lock epoch since grid_epoch
   bit           tally_words;
@@ -2331,6 +2332,12 @@ module tsd_tb;
     longint oldest;
     longint middle;
     longint newest;
+    // The watched tracks send data that cannot reach the threshold and marks
+    // that do, so a false hit or a weak mark cannot move a first confirmed
+    // interval on and leave the release check not made.
+    for (int t = 0; t < 16; t++)
+      guard_first_close[t] = t < 8 || t >= 12;
+
     ready_mode = READY_LOW;
     wait_cycles(100);
     lock_fall(0);
@@ -2887,6 +2894,7 @@ module tsd_tb;
     while (tr_abs[t] <= first || (tr_abs[t] == first + 1 && tr_pos[t] < 300))
       @(posedge bench_grp_clk[t / 4]);
     early_data_hit[t] = data_hit_time[t] > rise;
+    guard_first_close[t] = 0;
   endtask
 
   // A track that came up alone beside a waiting read position must leave
@@ -4051,8 +4059,10 @@ module tsd_tb;
       confidence_seen[k] = 0;
     weak_marks = 0;
     data_hits = 0;
-    for (int t = 0; t < 16; t++)
+    for (int t = 0; t < 16; t++) begin
       data_hit_time[t] = -1.0e9;
+      guard_first_close[t] = 0;
+    end
     hold_track = -1;
     hold_abs = 0;
     start_check = 0;

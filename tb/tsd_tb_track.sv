@@ -331,6 +331,39 @@ module tsd_tb_track (
     return exact ? -1000 : score;
   endfunction
 
+  // The data of a guarded track stays under the threshold in every window. A
+  // data bit that agrees with a window is lowered until the window would stay
+  // under with each later bit at MAGNITUDE_LOW, so at the programmed threshold
+  // MAGNITUDE_LOW is always enough. A mark bit is raised until the mark can
+  // still reach the threshold with its later bits at MAGNITUDE_HIGH.
+  function automatic int guarded_magnitude(logic hard, int magnitude);
+    int threshold;
+    int result;
+    threshold = tsd_tb.group_threshold[group];
+    result = magnitude;
+    if (pos < 24) begin
+      if (threshold - mark_score - (23 - pos) * MAGNITUDE_HIGH > result)
+        result = threshold - mark_score - (23 - pos) * MAGNITUDE_HIGH;
+      return (result > MAGNITUDE_HIGH) ? MAGNITUDE_HIGH : result;
+    end
+    for (int e = pos; e < pos + 24 && e < INTERVAL_BITS; e++) begin
+      int bound;
+      if (hard != SYNC_MARK[e - pos])
+        continue;
+      bound = threshold - 1;
+      for (int q = e - 23; q < pos; q++) begin
+        int b;
+        b = int'((sent_count - (pos - q)) % 128);
+        bound -= (sent_hard[b] == SYNC_MARK[e - q]) ? sent_magnitude[b] : -sent_magnitude[b];
+      end
+      for (int q = pos + 1; q <= e; q++)
+        bound -= (bits[560 - q] == SYNC_MARK[e - q]) ? MAGNITUDE_LOW : -MAGNITUDE_LOW;
+      if (bound < result)
+        result = bound;
+    end
+    return (result < MAGNITUDE_LOW) ? MAGNITUDE_LOW : result;
+  endfunction
+
   function automatic logic [5:0] next_soft();
     int slot;
     int offset;
@@ -398,6 +431,11 @@ module tsd_tb_track (
         mark_lossy(abs_index - 1);
       end
     end
+
+    if (tsd_tb.guard_first_close[track] && !tsd_tb.silent[track] && tsd_tb.fixed_magnitude == 0 &&
+        tsd_tb.dim_abs[track] != abs_index && flip_offset[slot] < 0 && mark_flips == 0 && !mark_close &&
+        drop_from < 0 && slip_position < 0 && insert_position < 0)
+      magnitude = guarded_magnitude(hard, magnitude);
 
     if (tsd_tb.verbose && pos >= 24 && data_score(hard, magnitude) >= tsd_tb.group_threshold[group] -
         tsd_tb.group_threshold[group] / 8 && data_score(hard, magnitude) < tsd_tb.group_threshold[group])
