@@ -153,3 +153,6 @@ group_fix_1,tsd_group,c43b1ac,trial,,,,,,,last repair round in a session of its 
 group_fix_2,tsd_group,c43b1ac,trial,,,,,427165,,same with the 270 point-extension nets rerouted: the fresh session's detailed route routed every net again over the old wires (2566124 um; 427165 violations after iteration 1); stopped
 group_fix_3,tsd_group,a638852,trial,,,,,0,,round in the session of a full route (5_1_grt of one-go run 2 routed in the trial; fraction 0.35): rounds of 256 and 352 nets routed with 0 violations; 128 -> 176 -> 16 nets near the lowered limits; grp_clk -0.034 after the round's buffers
 top_eco_19,tsd_top,a638852,trial,-0.824,-25.751,,0,,,ECO with the last round in its session on 5_2_route of one-go run 2: ECO as top_eco_18; the round's extraction read -0.824 ns (final stage of the same layout +0.028) and 18 nets near the limits; its first buffer insertion stopped on EST-0104 in two invocations; round taken out
+group_onego_3,tsd_group,67c6b5e,route,0.545,0.000,0.06,0,0,1069901,one-go run 3 (make -j2 signoff NUM_CORES=10 GROUP_NUM_CORES=8 GROUP_SIGNOFF_CORES=2 SIGNOFF_FLAGS=--record from a clean clone; main's RTL): partition to views in 43 min; final stage grp_clk +0.545 core_clk +0.606 hold +0.06; 304 scan_clk arcs a view; 58833 synthesized cells
+group_signoff_17,tsd_group,67c6b5e,signoff,0.426,0.000,0.025,,0,1069901,one-go run 3 make's partition sign-off (bench of 67c6b5e): SIGNOFF FAIL on mutants (control 65% 13 of 20; survivors 1 15 19 30 91 92 95 99 105 108 109) and gatesim (test=allstop final netlist from ones failed as not made: random data reached the threshold on track 6); 26 checks pass; IR 0.289%
+top_eco_20,tsd_top,67c6b5e,ECO,0.045,0.000,,0,0,,one-go run 3: 2 hold buffers out (+0.001 -> +0.045 extracted); 36 long nets; 8 clock nets at twice the spacing; 86 new or resized cells; overflow 0; 0 routing violations; final +0.104 / +0.04; place 33 min CTS 3 shift 1 grt 12 route 40 ECO 51
