@@ -13,17 +13,19 @@ gives what the integrator needs to place, power, clock and time the block.
 
 .. image:: images/tsd_top.png
 
-The picture shows the routed top of release 1.1 (run ``top_eco_16``,
-released as ``top_release_4``) as its north and south halves side by side
-(Metal5 and above hidden), drawn by
-``scripts/top_picture.py`` (``make picture``).
+The picture shows the routed top of one-go run 3 (layout ``top_eco_20``)
+as its north and south halves side by side (Metal5 and above hidden),
+drawn by ``scripts/top_picture.py`` (``make picture``).
 
-Release 1.1 (tag ``release-1.1``) is the top of run ``top_eco_16`` with the
-partition of run ``group_route_19``, signed off by ``signoff run
---release`` on both levels. The clock figures below come from those
-layouts. Other figures come from the layout of run ``top_route_18`` (commit
-ef24d94) with the partition of run ``group_route_17`` (commit 9800b06),
-unless a row names another run. The items still open are listed in
+The layout of one-go run 3 is the top of run ``top_eco_20`` with the
+partition of run ``group_onego_3``, on the RTL of commit 67c6b5e. The
+partition is signed off (``group_signoff_18``). The top's sign-off
+``top_signoff_16`` passed its timing, electrical, clock, IR and function
+checks and was stopped before LVS and DRC had ended, so the top is not
+signed off yet (README, Status). Every figure below comes from that
+layout unless a row names another run.
+Release 1.1 (tag ``release-1.1``) is the last release made by ``signoff
+run --release``, on the older RTL. The items still open are listed in
 ``signoff/pending`` and in the README.
 
 Clocks
@@ -38,24 +40,24 @@ own tree (about 2.3 ns at the slow corner) is inside the block.
 ==========  =======  ===========================  ===========================
 clock       period   insertion at slow corner     insertion at fast corner
 ==========  =======  ===========================  ===========================
-grp_clk0-3  5.555    2.306 to 2.618 ns (flat)     0.993 to 1.159 ns (flat)
-core_clk    7.518    3.828 to 4.553 ns (flat),    1.645 to 1.967 ns (flat),
-                     mean reference 3.728 /       mean reference 1.549 /
-                     4.126 ns (early / late)      1.715 ns (early / late)
-scan_clk    20.0     mean reference 3.683 /       mean reference 1.532 /
-                     4.077 ns (early / late)      1.696 ns (early / late)
+grp_clk0-3  5.555    2.264 to 2.623 ns (flat)     0.985 to 1.131 ns (flat)
+core_clk    7.518    3.683 to 4.465 ns (flat),    1.583 to 2.008 ns (flat),
+                     mean reference 3.628 /       mean reference 1.510 /
+                     4.016 ns (early / late)      1.671 ns (early / late)
+scan_clk    20.0     mean reference 3.647 /       mean reference 1.513 /
+                     4.036 ns (early / late)      1.674 ns (early / late)
 ==========  =======  ===========================  ===========================
 
 The ranges are the earliest and latest register of each clock in flat
 timing of the whole hierarchy (``scripts/clock_report.tcl`` on the routed
-netlists and parasitics of ``top_eco_16`` and ``group_route_19``, as run
-by ``make signoff``). The core_clk skew is 0.726 ns at the slow corner and
-0.323 ns at the fast, within the specification's 0.8 ns. The mean
-references are the arrivals at the register that the top's constraints
-pick as nearest the mean, on the final parasitics of ``top_eco_16``, as
-written into the hand-off constraints by ``scripts/handoff_sdc.tcl`` for
-release 1.1. They are the numbers that the hand-off SDC adds to each
-core_clk and scan_clk budget.
+netlists and the sign-off's parasitics of ``top_eco_20`` and
+``group_onego_3``). The core_clk skew is 0.782 ns at the slow corner and
+0.425 ns at the fast, within the specification's 0.8 ns, and the group
+clocks' 0.358 ns and 0.146 ns. The mean references are the arrivals at the
+register that the top's constraints pick as nearest the mean, on the final
+parasitics of ``top_eco_20``, as written into the hand-off constraints by
+``scripts/handoff_sdc.tcl`` (``make views``). They are the numbers that the
+hand-off SDC adds to each core_clk and scan_clk budget.
 
 Ports and budgets
 =================
@@ -119,9 +121,10 @@ A group is stopped and restarted by the read channel alone:
 The requirement is that the words reach the skew banks again within two
 resync intervals of the release. The bench's sustained workload stops and
 restarts each group three times. At its default seed (2523073144) on commit
-54a61d5 the twelve restarts took (``scripts/restart_figures.py`` on the
-bench log, CSV in ``runs/restart_figures.csv``). The RTL of release 1.1
-(commit d14651c) gives the same twelve figures:
+2db1cd5, the bench of the sign-off of one-go run 3, the twelve restarts
+took (``scripts/restart_figures.py`` on the bench log, CSV in
+``runs/restart_figures.csv``). The RTL of release 1.1 gives the same
+twelve figures:
 
 =====  =======  =======  =====================  =================================
 group  restart  at (ns)  latency (core cycles)  share of two resync intervals (%)
@@ -173,8 +176,8 @@ add.
 ==========  ========  ================  =====================
 level       budget    worst rail        run
 ==========  ========  ================  =====================
-tsd_group   1%        0.245% (2.95 mV)  ``group_signoff_9``
-tsd_top     2%        0.181% (2.18 mV)  ``top_release_4``
+tsd_group   1%        0.289% (3.47 mV)  ``group_signoff_18``
+tsd_top     2%        0.15% (1.81 mV)   ``top_signoff_16``
 ==========  ========  ================  =====================
 
 Pins and layers
@@ -202,17 +205,16 @@ Scan
 There are 24 chains, each in one clock domain, with ``scan_in[k]`` and
 ``scan_out[k]`` at the top. Chains 5N to 5N+4 are in group N's partition,
 chains 20 to 23 in the top. Lengths are those stitched by
-``flow/scan_chains.tcl`` in the placement stages of the release run
-(layouts ``top_route_22`` and ``group_route_19``).
+``flow/scan_chains.tcl`` in the placement stages of one-go run 3.
 
 ===========  =========================  ========  =============
 chains       domain in function mode    flops     shifted by
 ===========  =========================  ========  =============
-5N to 5N+3   grp_clkN (partition)       1,886 to  scan_clk
-                                        1,888
+5N to 5N+3   grp_clkN (partition)       1,916 to  scan_clk
+                                        1,920
 5N+4         core_clk (partition)       252       scan_clk
-20 to 23     core_clk (top)             1,624 to  scan_clk
-                                        1,626
+20 to 23     core_clk (top)             1,649 to  scan_clk
+                                        1,651
 ===========  =========================  ========  =============
 
 In shift, ``scan_mode`` and ``scan_en`` are held high, ``grp_clk0-3`` and
@@ -246,11 +248,12 @@ LEVEL_MODE_CORNER.sdc   stand-alone constraints for func and shift at
 ======================  ==================================================
 
 The flow fails a view with no arc related to one of the level's clock pins.
-The views of release 1.1 were written with scan_clk held by case analysis
-and have no arc related to it, so they time nothing in shift, and its
-top's corner views were characterized on the typical parasitics. Views
-written by the flow on main have both, as in one-go run 2 (304 arcs related
-to scan_clk in each partition view, 367 in each top view).
+The views of one-go run 3 have 304 arcs related to scan_clk in each
+partition view and 367 in each top view, and each top view was
+characterized on its corner's parasitics. The views of release 1.1 were
+written with scan_clk held by case analysis and have no arc related to it,
+so they time nothing in shift, and its top's corner views were
+characterized on the typical parasitics.
 
 The parasitics come from one extraction with the kit's OpenRCX rule set that
 the flow uses (``IHP_rcx_patterns.rules``, with the sign-off's via

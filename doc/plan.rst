@@ -1067,10 +1067,10 @@ total      about 245,000 placed         about 85,000    16
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane, which the first estimate of 18,000 did not
 count. The sign-off limit on the partition's cells is twice the corrected
-figure (116,000). The partition of run group_route_17 has 54,839 cells,
-buffers and ties aside, and 58,095 in synthesis.
+figure (116,000). The partition of one-go run 3 (layout group_onego_3)
+has 55,591 cells, buffers and ties aside, and 58,833 in synthesis.
 
-The top's own logic synthesizes to 30,921 cells in the flow's synthesis
+The top's own logic synthesizes to 31,719 cells in the flow's synthesis
 (slow library, area script, partitions as black boxes, banks excluded),
 about 2.4 times the estimate of 13,000. The 16 bank writers take about 18,100
 of them. The read path's quarter-point stage and the 16-entry output
@@ -1167,8 +1167,8 @@ load takes the oldest first confirmed interval, the join window ends at
 after 3 closes (Aligner). The event queue numbers every event and keeps the
 newest discard, and cmd_ready waits for the response to leave on out_data
 (Top timing and details). In synthesis at two threads the partition grew
-from 58,095 to 58,833 cells and the top from 31,267 to 31,719. These
-changes are not laid out yet.
+from 58,095 to 58,833 cells and the top from 31,267 to 31,719. The
+layout of one-go run 3 carries them (run record "One-go run 3").
 
 Line and branch coverage, held
 at 90%, runs in CI together with

@@ -156,3 +156,5 @@ top_eco_19,tsd_top,a638852,trial,-0.824,-25.751,,0,,,ECO with the last round in 
 group_onego_3,tsd_group,67c6b5e,route,0.545,0.000,0.06,0,0,1069901,one-go run 3 (make -j2 signoff NUM_CORES=10 GROUP_NUM_CORES=8 GROUP_SIGNOFF_CORES=2 SIGNOFF_FLAGS=--record from a clean clone; main's RTL): partition to views in 43 min; final stage grp_clk +0.545 core_clk +0.606 hold +0.06; 304 scan_clk arcs a view; 58833 synthesized cells
 group_signoff_17,tsd_group,67c6b5e,signoff,0.426,0.000,0.025,,0,1069901,one-go run 3 make's partition sign-off (bench of 67c6b5e): SIGNOFF FAIL on mutants (control 65% 13 of 20; survivors 1 15 19 30 91 92 95 99 105 108 109) and gatesim (test=allstop final netlist from ones failed as not made: random data reached the threshold on track 6); 26 checks pass; IR 0.289%
 top_eco_20,tsd_top,67c6b5e,ECO,0.045,0.000,,0,0,,one-go run 3: 2 hold buffers out (+0.001 -> +0.045 extracted); 36 long nets; 8 clock nets at twice the spacing; 86 new or resized cells; overflow 0; 0 routing violations; final +0.104 / +0.04; place 33 min CTS 3 shift 1 grt 12 route 40 ECO 51
+group_signoff_18,tsd_group,2db1cd5,signoff,0.426,0.000,0.025,,0,1069901,one-go run 3 partition layout (group_onego_3) signed off from a clone of 2db1cd5 (same RTL and flow; bench with the survivor tests and the allstop guard): SIGNOFF PASS 28 checks; mutants 30 of 30 and 17 of 20 (survivors 91 95 109); gatesim 22 items; IR 0.289%; record figures written
+top_signoff_16,tsd_top,2db1cd5,signoff,0.1042,0.000,0.0341,,,,one-go run 3 top layout (top_eco_20) from the clone of 2db1cd5: 26 checks pass (slack electrical clocks routing antenna ir equiv gatesim mutants survivors 21 103 108 and the rest); killed by the kernel when the machine ran out of memory (22:32); lvs drc record not ended; no verdict

@@ -1,19 +1,19 @@
 name,figure,value
 tsd_group,bench_drain_words_per_kcycle,1000
 tsd_group,bench_restart_worst_pct,67
-tsd_group,cell_area_um2,1.05991e+06
+tsd_group,cell_area_um2,1.0699e+06
 tsd_group,core_area_um2,1.56949e+06
 tsd_group,die_area_um2,1.59586e+06
-tsd_group,excepted_endpoints,834
+tsd_group,excepted_endpoints,832
 tsd_group,exceptions,21
-tsd_group,hold_slack_ns,0.011104
+tsd_group,hold_slack_ns,0.025263
 tsd_group,max_delays_ns,5.555
 tsd_group,period_ns,7.518
-tsd_group,power_mw,135.674
-tsd_group,setup_slack_ns,0.412831
-tsd_group,synth_cells,58095
-tsd_group,timed_endpoints,47027
-tsd_group,wire_length_um,2.55576e+06
+tsd_group,power_mw,138.467
+tsd_group,setup_slack_ns,0.426347
+tsd_group,synth_cells,58833
+tsd_group,timed_endpoints,47770
+tsd_group,wire_length_um,2.54851e+06
 tsd_top,bench_drain_words_per_kcycle,1000
 tsd_top,bench_restart_worst_pct,67
 tsd_top,cell_area_um2,877232

@@ -12,42 +12,45 @@ core clock, in functional and scan shift modes.
 
 ![routed top](doc/images/tsd_top.png)
 
-The picture is the top of run `top_eco_16` (release 1.1, 1,564.32 x
-8,792.28 um), released as `top_release_4`, drawn as its north and south
+The picture is the top of one-go run 3 (layout `top_eco_20`, 1,564.32 x
+8,792.28 um), the layout of main's RTL, drawn as its north and south
 halves side by side by `scripts/top_picture.py`: the four partitions on
 the west, the 16 skew banks on the east, the channels between the
 partitions and the corridor between partitions and banks. Report excerpts
-are in `runs/top_eco_16_reports.txt`. The newest routed top, `top_eco_18`
-of one-go run 2 (release 1.1's RTL, not signed off), is drawn the same way
-in `doc/images/tsd_top_onego.png`, with excerpts in
-`runs/top_signoff_15_reports.txt`. The routed partition is in
-`doc/images/tsd_group.png`.
+are in `runs/top_signoff_16_reports.txt`. The routed partition of the same
+run (`group_onego_3`) is in `doc/images/tsd_group.png`.
 
 ## Targets and results
 
-Figures of both levels come from the release runs `group_release_4` and
-`top_release_4` (`signoff run --release`, commit 3995ba5) on the layouts
-`group_route_19` and `top_eco_16`, and from the project's own scripts on
-the same layouts with the sign-off's parasitics. The seed sweeps were made
-on commit 28ea783 with `scripts/restart_sweep.sh`; the fixed seeds that
-miss were run again on release 1.1's RTL with the same figures.
+Figures of both levels come from one-go run 3 (run record "One-go run
+3"): the layouts `group_onego_3` and `top_eco_20`, made by one `make -j2
+signoff` from a clean clone of commit 67c6b5e, judged by
+`group_signoff_18` and `top_signoff_16` from a clone of commit 2db1cd5
+(the same RTL, flow and constraints, with the bench's later tests) on
+those layouts, and from the project's own scripts on the same layouts with
+the sign-off's parasitics. The top's figures are read from the reports of
+`top_signoff_16`, which was stopped before its end (Status), and its
+coverage and mutant figures from CI at commit 2db1cd5, whose bench and
+draw are the same. The seed sweeps were made with
+`scripts/restart_sweep.sh` on the bench of commit 7b2bad1, whose RTL is
+that of the layout (`runs/restart_sweep_3.rst`).
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.413 ns | +0.1485 ns; flat core_clk +0.149 ns |
-| hold, every corner, both modes | >= 0 ns | +0.011 ns | +0.0290 ns; flat +0.025 ns (group clocks and shift, fast corner) |
-| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.328 ns, 2.51 ns | clocks check passes (clock-pin slew 125.1 ps against 150); flat core_clk 0.726 ns at the slow corner (3.828 to 4.553 ns), 0.323 ns at the fast (1.645 to 1.967 ns); group clocks 0.311 ns |
-| static IR drop per rail | 1% partition, 2% top | 0.25% | 0.181% |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst slew 0.44 ns against 0.595 at a bank input, worst load 267 fF against 300) |
-| restart within two resync intervals | <= 100% | restart run 66.3% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: 38 and 54 miss (115.4%, 114.8%); workload seeds 1 to 80: 24 misses (106.6%) | same bench |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.426 ns | +0.1042 ns; flat core_clk +0.104 ns |
+| hold, every corner, both modes | >= 0 ns | +0.025 ns | +0.0341 ns; flat +0.034 ns (core_clk and shift, fast corner) |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.341 ns, 2.46 ns | clocks check passes; flat core_clk 0.782 ns at the slow corner (3.683 to 4.465 ns), 0.425 ns at the fast (1.583 to 2.008 ns); group clocks 0.358 ns |
+| static IR drop per rail | 1% partition, 2% top | 0.289% | 0.15% (1.81 mV) |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst slew 0.436 ns against 0.595 at a bank input, worst load 289 fF against 300) |
+| restart within two resync intervals | <= 100% | restart run 66.7% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: worst 93.0%, seed 109 fails the bench's check of RESTART_LATENCY against the stream at 83.1%; workload seeds 1 to 80: worst 66.8%; tied and row copies of the resync field, seeds 1 to 40: worst 72.5% and 66.5% | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
-| DRC and LVS | clean | clean | clean (DRC, LVS and routing pass) |
+| DRC and LVS | clean | clean | routing passes; DRC and LVS not yet judged (see Status) |
 | antenna rules | none broken | passes | passes |
-| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 29 of 30, 19 of 20 |
-| coverage, lines / branches | 90% | 100% / 100% | 99.8% / 98.9% |
+| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 29 of 30, 18 of 20 |
+| coverage, lines / branches | 90% | 100% / 100% | 99.5% / 98.8% |
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,939 um2 |
-| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 54,839 (bound 116,000; 58,095 synthesized) | size item passes; 31,247 synthesized |
-| scan shift and four-state reset | pass | pass | pass (layouts top_eco_16, group_route_19) |
+| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 55,591 (bound 116,000; 58,833 synthesized) | size item passes; 31,719 synthesized |
+| scan shift and four-state reset | pass | pass | pass (layouts top_eco_20, group_onego_3) |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane (first estimate 18,000; Parlance-TSD
@@ -58,67 +61,54 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**Release 1.1 is signed off** (tag `release-1.1`, commit 3995ba5). `signoff
-run --release` reads SIGNOFF PASS on both levels on that commit: the top
-with 31 checks (`top_release_4`, layout `top_eco_16`) and the
-partition with 29 (`group_release_4`, layout `group_route_19`, the
-partition of release 1.0, whose RTL is unchanged). Flat timing in both
-modes at both corners, the clock report, scan shift, the four-state reset
-and the hand-off constraints' comparison pass on the same layouts. The
-views are listed with their sizes and checksums in `runs/views_1_1.rst`.
-Release 1.0 (tag `release-1.0`, commit 5b8c7f6) carries the frozen RTL
-without the fix of review case 20.
+**The layout of main's RTL is signed off at the partition; the top's
+sign-off has not ended.** One-go run 3
+(run record "One-go run 3") laid out main's RTL, which carries the six
+mends after release 1.1 (a false grid from a copy of the resync field in
+the data, slow restarts from copies ahead of the first marks, a track far
+ahead shutting others out, waiting tracks losing intervals at a reload,
+event words past 255 waiting discards, and cmd_ready with a response
+waiting on out_data; Parlance-TSD specification, Change control) and the
+timing views' fix. `make -j2 signoff` from a clean clone of commit 67c6b5e
+built both levels to GDS and their views in one invocation (3 h 5 min to
+the top's views). The sign-off of the same layouts from a clone of commit
+2db1cd5, whose RTL, flow, constraints and sign-off configuration are those
+of 67c6b5e and whose bench has the later tests, reads SIGNOFF PASS with 28 checks for the
+partition (`group_signoff_18`). The top has no verdict yet: its
+sign-off `top_signoff_16` passed 26 checks, among them slack, electrical,
+clocks, routing, antenna, IR, equivalence, gate simulation and mutants,
+before the machine ran out of memory (a CI run had been started beside
+it) and the kernel stopped it with LVS, DRC and the record check
+unfinished. The same run, alone on the machine, was started again as
+`top_signoff_17` on the same layouts and had not ended at this commit. Scan shift through every chain, the four-state reset,
+flat timing in both modes at both corners, the clock report and the
+hand-off constraints' comparison pass on the same layouts. The views are
+listed with their sizes and checksums in `runs/views_onego_3.rst`.
 
-**Main's RTL is newer than any layout.** After release 1.1 the RTL took
-six mends (a false grid from a copy of the
-resync field in the data, slow restarts from copies ahead of the first
-marks, a track far ahead shutting others out, waiting tracks losing
-intervals at a reload, event words past 255 waiting discards, and
-cmd_ready with a response waiting on out_data), which also close review
-cases 11, 16, 18 and 19 (Parlance-TSD specification, Change control). Each
-has a bench run that fails on release 1.1's RTL and passes on main. Main
-has no layout, no sign-off of a layout and no views: the one new layout of
-both levels that carries these changes is still to be made
-(`signoff/pending`, `rtl_not_laid_out`).
+The make itself did not end clean: its sign-off of the partition
+(`group_signoff_17`, bench of commit 67c6b5e) failed the mutants check
+(control 65%, survivors without tests at that commit) and gate simulation
+(`test=allstop` on the final netlist from all ones failed as not made,
+because random data on a watched track reached the threshold), and its
+sign-off of the top was stopped in favour of the run on the newer bench.
+So no single invocation has yet given SIGNOFF PASS at both levels
+(`signoff/pending`, `release_one_go`).
 
-**One-go run 2** (run record "One-go run 2") is the first `make -j2
-signoff` from a clean clone that went through both levels in one
-invocation: commit 69216d9, release 1.1's RTL with the timing views'
-fix of the timing views. The partition signed off (SIGNOFF PASS, 29 checks,
-setup +0.413 ns, hold +0.011 ns). The top passed 30 of its 31 checks,
-among them slack (setup +0.0280 ns, hold +0.0050 ns), electrical, clocks,
-DRC, LVS, IR and mutants, and failed only the record check: the views'
-new scan_clk arcs let the top time the partitions' scan paths, which
-moved its timed endpoints from the recorded 37,406 to 38,639 (3.3%, against
-2%) and its excepted endpoints from 208 to 210. Scan shift, the four-state
-reset, flat timing in both modes at both corners (core_clk +0.013 ns at
-the slow corner) and the clock report passed on the same build. The make
-therefore ended with a failure, and no single invocation has yet given
-SIGNOFF PASS at both levels. A run on main's RTL moves every figure and
-needs `SIGNOFF_FLAGS=--record`.
-
-The flow on main is that of one-go run 2. A last repair round after the
-ECO, aimed at the four pins that failed `top_signoff_14` (none failed in
-one-go run 2), was tried and is not in the flow: a session of its own
-cannot route the mended nets alone, and in the ECO's session its
-extraction read setup -0.824 ns where the final stage read +0.028 ns on
-the same layout and its buffer insertion stopped on EST-0104 (run record
-"One-go run 2", commit a638852). The class of those four pins stays open
-(`release_one_go`).
-
-The next step is the one new layout of main, from a clean clone, as
-`make -j2 signoff NUM_CORES=10 GROUP_NUM_CORES=8 GROUP_SIGNOFF_CORES=2
-SIGNOFF_FLAGS=--record`. One-go run 2 took 3 h 14 min to the top's views and
-4 h 50 min to the end of the project's scripts, 73 min of it in the top's
-DRC.
+**Release 1.1 is the last release** (tag `release-1.1`, commit 3995ba5),
+made by `signoff run --release` on both levels (`top_release_4` on layout
+`top_eco_16`, `group_release_4` on layout `group_route_19`), on the RTL
+before the six mends. Its views have no arcs related to scan_clk
+(integration notes, Views). Release 1.0 (tag `release-1.0`, commit
+5b8c7f6) carries the frozen RTL without the fix of review case 20. No
+release has been made of one-go run 3's layout.
 
 ## Closed and open
 
 Closed:
 
-- The six mends after release 1.1 in the RTL, model and documents on
-  main (not laid out). Their runs, each seen failing on release 1.1's
-  RTL: `data_copy`
+- The six mends after release 1.1 in the RTL, model and documents, laid
+  out in one-go run 3, whose partition is signed off. Their runs,
+  each seen failing on release 1.1's RTL: `data_copy`
   (up to 772 corrupted codewords, 494 unflagged, now none),
   `tied_copies` and `row_copies` (restarts up to 166.6% and 116.6%, now at
   most 72.5% and 66.5% over seeds 1 to 40), `failed_candidate` (137% to
@@ -128,20 +118,21 @@ Closed:
   first step of `registers` (cmd_ready took a second command). All 32 runs
   of `scripts/bench_long.sh` pass on commit 7b2bad1, the default list
   passes, and the reference model's 18 tests pass. The restart sweep on
-  main reads 93.0% at worst over seeds 1 to 200 (`runs/restart_sweep_3.rst`).
+  this RTL reads 93.0% at worst over seeds 1 to 200 (`runs/restart_sweep_3.rst`).
 - Timing views: both levels' views leave scan_clk free, and each
   written Liberty view is checked for arcs related to every clock pin
   (`scripts/check_view_arcs.py`, seen failing on one-go run 2's
-  partition view with its scan_clk arcs taken out). In one-go run 2 the partition's views have 304 arcs related to
-  scan_clk and the top's 367, and the top's corner views read the
-  corner's own parasitics.
+  partition view with its scan_clk arcs taken out). In one-go run 3 the
+  partition's views have 304 arcs related to scan_clk and the top's 367,
+  the top's corner views read the corner's own parasitics, and the top's
+  sign-off times the partitions in shift on these views.
 - Nine rules of the specification and the interface manual
   stated as the design has them.
 - Specification, interface manual, review table and integration notes
   (`doc/integration.rst`: ports and budgets, clocks and insertion, resets
   and the restart sequence with per-group restart figures, streams, power,
   pin sides, scan chains and views).
-- Bench checks from this session: every run fails an event word at a fresh
+- Bench checks: every run fails an event word at a fresh
   start, the event word of a reload at the current interval is accepted
   (`current_reload`, which the old check failed), and the reference model
   leaves a track dropped in the step it joins out of the fresh-start rule.
@@ -184,34 +175,43 @@ Closed:
 - Hand-off: `make views` builds GDS, LEF, Liberty, netlist, parasitics and
   stand-alone constraints for both levels; `make handoff-check` shows the
   stand-alone constraints give the project's slack on every port of both
-  levels at both corners on the released layouts; `make views-table`
-  writes `runs/views_1_1.rst`.
+  levels at both corners, on release 1.1's layouts and on those of one-go
+  run 3 (24 comparisons a level); `runs/views_1_1.rst` and
+  `runs/views_onego_3.rst` list the views of each with sizes and
+  checksums (`scripts/views_table.py`).
 - Mutant survivors: every survivor named by the sign-offs and release runs
   has a test that kills it or a reason for equivalence
-  (`runs/mutant_survivors.rst`). Release 1.1's draw leaves top 21 and 103,
-  both equivalent at the ports with their reasons; top 98 fails the silent
-  run's lost withdrawal.
+  (`runs/mutant_survivors.rst`). The partition's survivors on main's RTL
+  before the bench's new tests (1, 15, 19, 30, 92, 99, 105 and 108) fail
+  the new case `slot_rules` of the cases run or the new last restart of
+  the restart run; `group_signoff_18` leaves 91, 95 and 109, each
+  equivalent by its reason (91 by a k-induction proof whose files are not
+  in the repository). `top_signoff_16` leaves 21, 103 and 108, each with its reason.
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
-  an empty HOME at commit e7c12ee in 13 min 10 s; its top mutants step
-  left survivors 21, 103 and 108. The commits after it change only the
-  README, `signoff/pending` and run records.
+  an empty HOME at commit 2db1cd5 in 18 min 33 s, beside the sign-off
+  runs; its top mutants step left survivors 21, 103 and 108. The commits
+  after it change only the README, the documents, `signoff/pending`, run
+  records, pictures and `eco/`, which is outside the build and CI.
 
 Open (each with its figure in `signoff/pending`):
 
-- The one new layout of both levels on main's RTL, its
-  sign-off at both levels, the project's scripts on it and its views. The
-  restart figures of the integration notes and the targets table above
-  are those of release 1.1's layout.
+- The top's sign-off on one-go run 3's layout: `top_signoff_16` passed
+  26 checks and was stopped when the machine ran out of memory, before
+  LVS, DRC and the record check had ended; `top_signoff_17` was running
+  at this commit (`top_signoff_main`).
+- A single `make -j2 signoff` that signs off both levels: in one-go run 3
+  the make's own sign-off of the partition ran on the bench before its
+  new tests and failed mutants and gate simulation, and its top sign-off
+  was stopped, so the layouts were judged from a clone of a later commit
+  with the same RTL and flow (`release_one_go`).
 - Release 1.1's restart misses (seeds 38 and 54 of the restart run,
   115.4% and 114.8%, and 24 of the workload, 106.6%) stand for the
-  released layout. On main they pass, and restart seed 109 fails only the
-  bench's check of RESTART_LATENCY against the stream (83.1%, within the
-  bound).
-- The partition's mutants check fails on main's RTL: 13 of 20 control
-  mutants caught (65% against 70%), with survivors in the new mark check
-  and acquisition logic that only the long runs reach
-  (`group_mutants_main`). The top's mutants check passes (survivors 21,
-  103 and 108, each with its reason in `runs/mutant_survivors.rst`).
+  released layout. On main they pass. Restart seed 109 and `test=allstop`
+  at seed 63 fail only the bench's check of RESTART_LATENCY against the
+  stream (83.1% and 504 against 278 core cycles, within the bound;
+  `bench_extra_seeds`).
+- No release of one-go run 3's layout has been made (`signoff run
+  --release`); release 1.1 is the last.
 - Weaknesses of main's RTL found by reasoning and probes, not reached by a
   run (`rtl_weaknesses`): a longer output backlog before a withdrawal than
   `stall_backlog` allows, a far-ahead track confirming first and alone at
@@ -231,11 +231,13 @@ Open (each with its figure in `signoff/pending`):
   joined and left before its first word, which keeps the next load from
   being a fresh start while its group runs (review case 21), so no run
   reaches that load either.
-- The top's equivalence check passes, with one of 23,473 compare points
-  (`u_config.drop_total[1]`) resting on 20,000 random cycles instead of a
-  proof (a note of the sign-off, not a miss).
-- The bench's default runs take 78 to 108 s together, over the 40 s that
-  the sign-off asks for to keep gate simulation and mutants quick (a note,
+- The allstop run's load step keeps its watched tracks clear of false
+  hits from the bit where its guard is set, so a false hit in a window
+  already partly sent can still make its check fail as not made; the
+  long runs `reload_order` and `stall_backlog` have no such guard
+  (`bench_model_weaknesses`).
+- The bench's default runs took 78 s together in `top_signoff_16` and 80 s
+  in CI, over the 40 s that the sign-off asks for to keep gate simulation and mutants quick (a note,
   not a miss).
 
 ## Using the repository
@@ -248,6 +250,13 @@ Open (each with its figure in `signoff/pending`):
 | `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics (nets it changes estimated by placement, no buffer under sg13g2_buf_4), long nets buffered, slow clock nets at twice the spacing, every net routed again (in the chain ahead of 6_final) |
 | `make views` | hand-off views of both levels into `build/views` |
 | `make picture` | the top's picture in the documents |
+
+`eco/` holds ECO scripts that the layout of one-go run 3 does not use,
+outside the build and CI: `eco/tsd_top_fix.tcl`, the top's last repair
+round after the ECO, runs in the flow at commit a638852, and
+`eco/tsd_group_eco.tcl`, an ECO stage on the routed partition, is the
+script of commit 15a1cbe, where it ran on its own on the routed database
+(run record "Partition ECO stage, first trial").
 
 Tools needed: `signoff` (the project's sign-off command), OpenROAD,
 OpenROAD-flow-scripts, Yosys with read_slang, Verilator, Icarus Verilog,
