@@ -19,11 +19,8 @@ drawn by ``scripts/top_picture.py`` (``make picture``).
 
 The layout of one-go run 3 is the top of run ``top_eco_20`` with the
 partition of run ``group_onego_3``, on the RTL of commit 67c6b5e. The
-partition is signed off (``group_signoff_18``). The top's sign-off
-``top_signoff_16`` passed its timing, electrical, clock, IR and function
-checks and was stopped before LVS and DRC had ended, so the top is not
-signed off yet (README, Status). Every figure below comes from that
-layout unless a row names another run.
+two levels are signed off (``top_signoff_17`` and ``group_signoff_18``).
+Every figure below comes from that layout unless a row names another run.
 Release 1.1 (tag ``release-1.1``) is the last release made by ``signoff
 run --release``, on the older RTL. The items still open are listed in
 ``signoff/pending`` and in the README.
@@ -177,7 +174,7 @@ add.
 level       budget    worst rail        run
 ==========  ========  ================  =====================
 tsd_group   1%        0.289% (3.47 mV)  ``group_signoff_18``
-tsd_top     2%        0.15% (1.81 mV)   ``top_signoff_16``
+tsd_top     2%        0.185% (2.22 mV)  ``top_signoff_17``
 ==========  ========  ================  =====================
 
 Pins and layers

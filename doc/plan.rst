@@ -1070,7 +1070,7 @@ count. The sign-off limit on the partition's cells is twice the corrected
 figure (116,000). The partition of one-go run 3 (layout group_onego_3)
 has 55,591 cells, buffers and ties aside, and 58,833 in synthesis.
 
-The top's own logic synthesizes to 31,719 cells in the flow's synthesis
+The top's own logic synthesizes to 31,699 cells in the flow's synthesis
 (slow library, area script, partitions as black boxes, banks excluded),
 about 2.4 times the estimate of 13,000. The 16 bank writers take about 18,100
 of them. The read path's quarter-point stage and the 16-entry output

@@ -109,9 +109,16 @@ shift   fast   +6.1853     +0.0341
 
 Its worst slew is 0.436 ns against 0.595 at a bank's address input and
 its worst load 289 fF against 300 at a bank writer's output, and the
-static drop is 0.15% on VDD (1.81 mV) and 0.14% on VSS. The same sign-off
+static drop in the IR tool's log is 0.15% on VDD (1.81 mV) and 0.14% on VSS. The same sign-off
 was started again at 23:39 with nothing else on the machine
-(top_signoff_17).
+(top_signoff_17, ``--out build/signoff_top2``) and read SIGNOFF PASS at
+00:40 with 30 checks (frozen, rebuilt, faults and record not applicable;
+the record check wrote its 15 figures to ``runs/signoff.csv``): the same
+slacks, DRC (862 rules, 58 minutes), LVS (406,412 instances, 45,909 nets
+and 231 ports compared), clocks (clock-pin slew 120.6 ps against 150),
+electrical, IR (0.185%, 2.22 mV), gate simulation and mutants (29 of 30,
+18 of 20, survivors 21, 103 and 108). Its excerpts are in
+``runs/top_signoff_17_reports.txt``.
 
 The project's scripts on the same layouts: scan shift passed through every
 chain and the four-state reset passed (both in the make, after its

@@ -158,3 +158,4 @@ group_signoff_17,tsd_group,67c6b5e,signoff,0.426,0.000,0.025,,0,1069901,one-go r
 top_eco_20,tsd_top,67c6b5e,ECO,0.045,0.000,,0,0,,one-go run 3: 2 hold buffers out (+0.001 -> +0.045 extracted); 36 long nets; 8 clock nets at twice the spacing; 86 new or resized cells; overflow 0; 0 routing violations; final +0.104 / +0.04; place 33 min CTS 3 shift 1 grt 12 route 40 ECO 51
 group_signoff_18,tsd_group,2db1cd5,signoff,0.426,0.000,0.025,,0,1069901,one-go run 3 partition layout (group_onego_3) signed off from a clone of 2db1cd5 (same RTL and flow; bench with the survivor tests and the allstop guard): SIGNOFF PASS 28 checks; mutants 30 of 30 and 17 of 20 (survivors 91 95 109); gatesim 22 items; IR 0.289%; record figures written
 top_signoff_16,tsd_top,2db1cd5,signoff,0.1042,0.000,0.0341,,,,one-go run 3 top layout (top_eco_20) from the clone of 2db1cd5: 26 checks pass (slack electrical clocks routing antenna ir equiv gatesim mutants survivors 21 103 108 and the rest); killed by the kernel when the machine ran out of memory (22:32); lvs drc record not ended; no verdict
+top_signoff_17,tsd_top,2db1cd5,signoff,0.1042,0.000,0.0341,,0,,one-go run 3 top layout (top_eco_20) from the clone of 2db1cd5 run alone: SIGNOFF PASS 30 checks; drc 862 rules 58 min; lvs; clocks (clock pin 120.6 ps); electrical (slew 0.436/0.595 ns at a bank input, 288.6/300 fF); IR 0.185%; mutants 29/30 18/20 survivors 21 103 108; 15 record figures written

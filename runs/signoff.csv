@@ -16,16 +16,16 @@ tsd_group,timed_endpoints,47770
 tsd_group,wire_length_um,2.54851e+06
 tsd_top,bench_drain_words_per_kcycle,1000
 tsd_top,bench_restart_worst_pct,67
-tsd_top,cell_area_um2,877232
+tsd_top,cell_area_um2,880833
 tsd_top,core_area_um2,1.35417e+07
 tsd_top,die_area_um2,1.37539e+07
-tsd_top,excepted_endpoints,208
+tsd_top,excepted_endpoints,202
 tsd_top,exceptions,14
-tsd_top,hold_slack_ns,0.037469
+tsd_top,hold_slack_ns,0.034117
 tsd_top,max_delays_ns,5.555
 tsd_top,period_ns,7.518
-tsd_top,power_mw,605.801
-tsd_top,setup_slack_ns,0.129279
-tsd_top,synth_cells,31247
-tsd_top,timed_endpoints,37406
-tsd_top,wire_length_um,5.42432e+06
+tsd_top,power_mw,618.408
+tsd_top,setup_slack_ns,0.104244
+tsd_top,synth_cells,31699
+tsd_top,timed_endpoints,38947
+tsd_top,wire_length_um,5.47799e+06

@@ -17,7 +17,7 @@ The picture is the top of one-go run 3 (layout `top_eco_20`, 1,564.32 x
 halves side by side by `scripts/top_picture.py`: the four partitions on
 the west, the 16 skew banks on the east, the channels between the
 partitions and the corridor between partitions and banks. Report excerpts
-are in `runs/top_signoff_16_reports.txt`. The routed partition of the same
+are in `runs/top_signoff_17_reports.txt`. The routed partition of the same
 run (`group_onego_3`) is in `doc/images/tsd_group.png`.
 
 ## Targets and results
@@ -25,13 +25,10 @@ run (`group_onego_3`) is in `doc/images/tsd_group.png`.
 Figures of both levels come from one-go run 3 (run record "One-go run
 3"): the layouts `group_onego_3` and `top_eco_20`, made by one `make -j2
 signoff` from a clean clone of commit 67c6b5e, judged by
-`group_signoff_18` and `top_signoff_16` from a clone of commit 2db1cd5
+`group_signoff_18` and `top_signoff_17` from a clone of commit 2db1cd5
 (the same RTL, flow and constraints, with the bench's later tests) on
 those layouts, and from the project's own scripts on the same layouts with
-the sign-off's parasitics. The top's figures are read from the reports of
-`top_signoff_16`, which was stopped before its end (Status), and its
-coverage and mutant figures from CI at commit 2db1cd5, whose bench and
-draw are the same. The seed sweeps were made with
+the sign-off's parasitics. The seed sweeps were made with
 `scripts/restart_sweep.sh` on the bench of commit 7b2bad1, whose RTL is
 that of the layout (`runs/restart_sweep_3.rst`).
 
@@ -39,17 +36,17 @@ that of the layout (`runs/restart_sweep_3.rst`).
 | --- | --- | --- | --- |
 | setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.426 ns | +0.1042 ns; flat core_clk +0.104 ns |
 | hold, every corner, both modes | >= 0 ns | +0.025 ns | +0.0341 ns; flat +0.034 ns (core_clk and shift, fast corner) |
-| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.341 ns, 2.46 ns | clocks check passes; flat core_clk 0.782 ns at the slow corner (3.683 to 4.465 ns), 0.425 ns at the fast (1.583 to 2.008 ns); group clocks 0.358 ns |
-| static IR drop per rail | 1% partition, 2% top | 0.289% | 0.15% (1.81 mV) |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.341 ns, 2.46 ns | clocks check passes (clock-pin slew 120.6 ps against 150); flat core_clk 0.782 ns at the slow corner (3.683 to 4.465 ns), 0.425 ns at the fast (1.583 to 2.008 ns); group clocks 0.358 ns |
+| static IR drop per rail | 1% partition, 2% top | 0.289% | 0.185% (2.22 mV) |
 | slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst slew 0.436 ns against 0.595 at a bank input, worst load 289 fF against 300) |
 | restart within two resync intervals | <= 100% | restart run 66.7% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: worst 93.0%, seed 109 fails the bench's check of RESTART_LATENCY against the stream at 83.1%; workload seeds 1 to 80: worst 66.8%; tied and row copies of the resync field, seeds 1 to 40: worst 72.5% and 66.5% | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
-| DRC and LVS | clean | clean | routing passes; DRC and LVS not yet judged (see Status) |
+| DRC and LVS | clean | clean | clean (DRC, LVS and routing pass) |
 | antenna rules | none broken | passes | passes |
 | mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 29 of 30, 18 of 20 |
 | coverage, lines / branches | 90% | 100% / 100% | 99.5% / 98.8% |
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,939 um2 |
-| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 55,591 (bound 116,000; 58,833 synthesized) | size item passes; 31,719 synthesized |
+| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 55,591 (bound 116,000; 58,833 synthesized) | size item passes; 31,699 synthesized |
 | scan shift and four-state reset | pass | pass | pass (layouts top_eco_20, group_onego_3) |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
@@ -61,8 +58,7 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**The layout of main's RTL is signed off at the partition; the top's
-sign-off has not ended.** One-go run 3
+**The layout of main's RTL is signed off at both levels.** One-go run 3
 (run record "One-go run 3") laid out main's RTL, which carries the six
 mends after release 1.1 (a false grid from a copy of the resync field in
 the data, slow restarts from copies ahead of the first marks, a track far
@@ -74,13 +70,11 @@ built both levels to GDS and their views in one invocation (3 h 5 min to
 the top's views). The sign-off of the same layouts from a clone of commit
 2db1cd5, whose RTL, flow, constraints and sign-off configuration are those
 of 67c6b5e and whose bench has the later tests, reads SIGNOFF PASS with 28 checks for the
-partition (`group_signoff_18`). The top has no verdict yet: its
-sign-off `top_signoff_16` passed 26 checks, among them slack, electrical,
-clocks, routing, antenna, IR, equivalence, gate simulation and mutants,
-before the machine ran out of memory (a CI run had been started beside
-it) and the kernel stopped it with LVS, DRC and the record check
-unfinished. The same run, alone on the machine, was started again as
-`top_signoff_17` on the same layouts and had not ended at this commit. Scan shift through every chain, the four-state reset,
+partition (`group_signoff_18`). For the top,
+`top_signoff_17` reads SIGNOFF PASS with 30 checks. An earlier run of the
+same sign-off, `top_signoff_16`, passed 26 checks and was stopped by the
+kernel when the machine ran out of memory (a CI run had been started
+beside two sign-offs), before LVS, DRC and the record check had ended. Scan shift through every chain, the four-state reset,
 flat timing in both modes at both corners, the clock report and the
 hand-off constraints' comparison pass on the same layouts. The views are
 listed with their sizes and checksums in `runs/views_onego_3.rst`.
@@ -107,7 +101,7 @@ release has been made of one-go run 3's layout.
 Closed:
 
 - The six mends after release 1.1 in the RTL, model and documents, laid
-  out in one-go run 3, whose partition is signed off. Their runs,
+  out in one-go run 3 and signed off there at both levels. Their runs,
   each seen failing on release 1.1's RTL: `data_copy`
   (up to 772 corrupted codewords, 494 unflagged, now none),
   `tied_copies` and `row_copies` (restarts up to 166.6% and 116.6%, now at
@@ -186,7 +180,7 @@ Closed:
   the new case `slot_rules` of the cases run or the new last restart of
   the restart run; `group_signoff_18` leaves 91, 95 and 109, each
   equivalent by its reason (91 by a k-induction proof whose files are not
-  in the repository). `top_signoff_16` leaves 21, 103 and 108, each with its reason.
+  in the repository). `top_signoff_17` leaves 21, 103 and 108, each with its reason.
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
   an empty HOME at commit 2db1cd5 in 18 min 33 s, beside the sign-off
   runs; its top mutants step left survivors 21, 103 and 108. The commits
@@ -195,10 +189,6 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's sign-off on one-go run 3's layout: `top_signoff_16` passed
-  26 checks and was stopped when the machine ran out of memory, before
-  LVS, DRC and the record check had ended; `top_signoff_17` was running
-  at this commit (`top_signoff_main`).
 - A single `make -j2 signoff` that signs off both levels: in one-go run 3
   the make's own sign-off of the partition ran on the bench before its
   new tests and failed mutants and gate simulation, and its top sign-off
@@ -236,7 +226,7 @@ Open (each with its figure in `signoff/pending`):
   already partly sent can still make its check fail as not made; the
   long runs `reload_order` and `stall_backlog` have no such guard
   (`bench_model_weaknesses`).
-- The bench's default runs took 78 s together in `top_signoff_16` and 80 s
+- The bench's default runs took 78 s together in `top_signoff_16`, 98 s in `top_signoff_17` and 80 s
   in CI, over the 40 s that the sign-off asks for to keep gate simulation and mutants quick (a note,
   not a miss).
 
