@@ -94,9 +94,9 @@ with the lower opening score if the hit scores as high or higher. A copy of
 the resync field in the data scores as the true mark does, so two copies
 ahead of it would otherwise hold both slots against it. Of two candidates
 with equal scores, one in doubt is taken first, and otherwise the one opened
-last, which has shown less of its grid. A candidate is in doubt once a
-codeword window at its nominal boundary has failed parity strongly (see the
-mark check). A candidate whose interval plus one equals the hit's index is
+last, which has shown less of its grid. A candidate is in doubt once its
+window at the nominal boundary fails parity with every bit of that window at
+or above ``cfg_threshold >> 6``. A candidate whose interval plus one equals the hit's index is
 never taken, because the hit may be its own next mark. The other candidate
 is then tried, and the hit must score strictly higher than it. A copy of
 the field at the same place in every interval would otherwise take, with
