@@ -55,6 +55,23 @@ runs=(
   "+test=data_copy +copy_random +seed=3"
   "+test=data_copy +copy_random +seed=7"
   "+test=data_copy +copy_random +seed=11"
+  # the same copy at bit 368 under noise of sigma 6, where misframed words
+  # must leave flagged, and the same noise without the copy, where none is
+  # misframed
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=1"
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=2"
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=3"
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=4"
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=5"
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=6"
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=7"
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=8"
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=9"
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=10"
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=11"
+  "+test=data_copy +copy_bit=368 +sigma=6 +seed=12"
+  "+test=data_copy +no_copy +sigma=6 +seed=1"
+  "+test=data_copy +no_copy +sigma=6 +seed=2"
   # copies of the resync field tied with the first mark after a restart, and
   # a copy on the true interval's bank row, push the restart past two resync
   # intervals

@@ -138,6 +138,9 @@ module tsd_tb;
   int           copy_every_bit [16];
   bit           copy_request [16];
 
+  // gaussian noise on the soft values
+  real          noise_sigma [16] = '{default: 0.0};
+
   // what was sent, per track and interval
   longint       hist_abs [16][HISTORY];
   logic [31:0]  hist_data [16][HISTORY][16];
@@ -216,6 +219,12 @@ module tsd_tb;
   int           grid_epoch [4];
   int           grid_words [16][3];
   int           grid_wrong [16][3];
+
+  // words more than MISFRAME_BITS off the tape, under noise
+  longint       misframed_words = 0;
+  longint       misframed_unflagged = 0;
+  int           grid_misframed [16][3] = '{default: '{default: 0}};
+  int           grid_misframed_unflagged [16][3] = '{default: '{default: 0}};
 
   // a track held out of the release order before an interval
   int           hold_track;
@@ -570,6 +579,16 @@ module tsd_tb;
       grid_words[t][phase]++;
     if (!hist_noisy[t][h] && !interval_noisy(t, a + 1))
       strict_words++;
+    if ($countones(w[31:0] ^ hist_data[t][h][c]) > MISFRAME_BITS) begin
+      misframed_words++;
+      if (phase >= 0 && phase < 3)
+        grid_misframed[t][phase]++;
+      if (!flagged) begin
+        misframed_unflagged++;
+        if (phase >= 0 && phase < 3)
+          grid_misframed_unflagged[t][phase]++;
+      end
+    end
     if (w[31:0] != hist_data[t][h][c]) begin
       wrong_words++;
       if (phase >= 0 && phase < 3)
@@ -3870,10 +3889,21 @@ module tsd_tb;
 
   // The lanes of group 1 must hold the true grid in each lock epoch: every
   // word released from it has the tape's data, and at least one interval.
-  task automatic check_grid(int phase);
+  // Under noise the tape's data may differ in a few bits, so there only
+  // the misframed words count, and those that leave unflagged fail.
+  task automatic check_grid(int phase, bit noisy);
     logic [31:0] value;
     reg_read(REG_RESTART_LATENCY + 8'd1, value);
     $display("%0.1f ns group 1, lock epoch %0d: RESTART_LATENCY %0d core cycles", $realtime, phase, value[15:0]);
+    if (noisy) begin
+      for (int t = 4; t < 8; t++) begin
+        $display("  track %0d: %0d words released, %0d misframed, %0d of them unflagged", t, grid_words[t][phase],
+                 grid_misframed[t][phase], grid_misframed_unflagged[t][phase]);
+        if (grid_words[t][phase] < 16)
+          fail($sformatf("track %0d released %0d words in lock epoch %0d", t, grid_words[t][phase], phase));
+      end
+      return;
+    end
     for (int t = 4; t < 8; t++) begin
       $display("  track %0d: %0d words released, %0d differ from the tape", t, grid_words[t][phase],
                grid_wrong[t][phase]);
@@ -3888,9 +3918,13 @@ module tsd_tb;
   // Every interval of group 1's tracks carries a copy of the resync field
   // with its own index from +copy_bit (445 unless set, at random with
   // +copy_random), so the copies follow each other 561 bits apart like
-  // marks. Group 1 comes up after the others and is restarted twice.
+  // marks. Group 1 comes up after the others and is restarted twice. With
+  // +sigma those four tracks get gaussian noise of that sigma, and with
+  // +no_copy they carry no copy.
   task automatic test_data_copy();
     int copy_bit;
+    real sigma;
+    bit with_copy;
     real rise;
     copy_bit = 445;
     if ($value$plusargs("copy_bit=%d", copy_bit))
@@ -3901,10 +3935,16 @@ module tsd_tb;
       fail($sformatf("copy at bit %0d: not in the data or on the slot grid", copy_bit));
       return;
     end
+    sigma = 0.0;
+    if ($value$plusargs("sigma=%f", sigma))
+      ;
+    with_copy = !$test$plusargs("no_copy");
     fixed_magnitude = MAGNITUDE_NOMINAL;
     init_tracks(300, 60);
-    for (int t = 4; t < 8; t++)
-      copy_every_bit[t] = copy_bit;
+    for (int t = 4; t < 8; t++) begin
+      copy_every_bit[t] = with_copy ? copy_bit : -1;
+      noise_sigma[t] = sigma;
+    end
     start_run();
     tally_words = 1;
     for (int g = 0; g < 4; g++)
@@ -3922,8 +3962,11 @@ module tsd_tb;
         repeat ($urandom_range(16, 36)) @(posedge bench_grp_clk[1]);
         #($urandom_range(0, 999) * group_period[1] / 1000.0);
       end
-      $display("%0.1f ns group 1 comes up, a copy of the resync field at bit %0d of every interval", $realtime,
-               copy_bit);
+      if (with_copy)
+        $display("%0.1f ns group 1 comes up, a copy of the resync field at bit %0d of every interval, noise sigma %0.1f",
+                 $realtime, copy_bit, sigma);
+      else
+        $display("%0.1f ns group 1 comes up, no copy of the resync field, noise sigma %0.1f", $realtime, sigma);
       for (int t = 4; t < 8; t++)
         $display("  track %0d: the lanes' first bit is about bit %0d of an interval", t, lane_start_bit(t));
       rise = $realtime;
@@ -3937,9 +3980,22 @@ module tsd_tb;
       if ($realtime < rise + 4 * interval_time(1))
         #(rise + 4 * interval_time(1) - $realtime);
       #($urandom_range(0, 999) * interval_time(1) / 1000.0);
-      check_grid(phase);
+      check_grid(phase, sigma > 0.0);
     end
     finish_run(0);
+
+    if (sigma > 0.0) begin
+      $display("words more than %0d bits off the tape %0d, unflagged %0d (noise sigma %0.1f, %s)", MISFRAME_BITS,
+               misframed_words, misframed_unflagged, sigma,
+               string'(with_copy ? $sformatf("copy at bit %0d", copy_bit) : "no copy"));
+      if (misframed_unflagged > 0)
+        fail($sformatf("%0d misframed codewords left unflagged, of %0d misframed", misframed_unflagged,
+                       misframed_words));
+      else if (!with_copy && misframed_words > 0)
+        fail($sformatf("%0d codewords left more than %0d bits off the tape, with noise and no copy", misframed_words,
+                       MISFRAME_BITS));
+      return;
+    end
 
     $display("corrupted words %0d, unflagged %0d (confidence 1/2/3: %0d/%0d/%0d), tape's data flagged in clean intervals %0d",
              wrong_words, wrong_unflagged, wrong_unflagged_confidence[1], wrong_unflagged_confidence[2],

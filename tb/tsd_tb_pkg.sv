@@ -38,6 +38,10 @@ package tsd_tb_pkg;
   // copies of the resync field planned per track
   localparam int COPY_SLOTS = 4;
 
+  // A released word that differs from the tape in more bits than this is
+  // misframed. Noise alone on the true grid leaves far fewer wrong bits.
+  localparam int MISFRAME_BITS = 6;
+
   // The threshold is set to 20 times the mean magnitude, as acquisition asks.
   // The reset value of 320 suits a magnitude of 16 and lets random data at
   // these levels fill both candidate slots with false hits.

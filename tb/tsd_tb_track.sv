@@ -278,6 +278,9 @@ module tsd_tb_track (
         if (flips[k])
           margin_slot = k + 1;
 
+    if (tsd_tb.noise_sigma[track] > 0.0)
+      tsd_tb.hist_noisy[track][h] = 1;
+
     bits = interval_bits(abs_index[7:0], data);
     slip_done = 0;
     insert_done = 0;
@@ -364,6 +367,26 @@ module tsd_tb_track (
     return (result < MAGNITUDE_LOW) ? MAGNITUDE_LOW : result;
   endfunction
 
+  function automatic real gaussian();
+    real u1;
+    real u2;
+    u1 = (real'({32'd0, $urandom}) + 1.0) / 4294967297.0;
+    u2 = real'({32'd0, $urandom}) / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
+  endfunction
+
+  // noise added to the signed soft value, rounded and clipped to -32 to 31
+  function automatic void add_noise(inout logic hard, inout int magnitude);
+    int value;
+    value = (hard ? -magnitude : magnitude) + int'(tsd_tb.noise_sigma[track] * gaussian());
+    if (value < -32)
+      value = -32;
+    if (value > 31)
+      value = 31;
+    hard = value < 0;
+    magnitude = hard ? -value : value;
+  endfunction
+
   function automatic logic [5:0] next_soft();
     int slot;
     int offset;
@@ -436,6 +459,9 @@ module tsd_tb_track (
         tsd_tb.dim_abs[track] != abs_index && flip_offset[slot] < 0 && mark_flips == 0 && !mark_close &&
         drop_from < 0 && slip_position < 0 && insert_position < 0)
       magnitude = guarded_magnitude(hard, magnitude);
+
+    if (tsd_tb.noise_sigma[track] > 0.0)
+      add_noise(hard, magnitude);
 
     if (tsd_tb.verbose && pos >= 24 && data_score(hard, magnitude) >= tsd_tb.group_threshold[group] -
         tsd_tb.group_threshold[group] / 8 && data_score(hard, magnitude) < tsd_tb.group_threshold[group])
