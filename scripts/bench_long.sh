@@ -81,6 +81,23 @@ runs=(
   "+test=row_copies +seed=3"
   "+test=row_copies +seed=11"
   "+test=row_copies +seed=12"
+  # a copy on the true bank row that opens ahead of mark k and guards its
+  # row, and one that follows a strong bit error in interval k, must cost no
+  # restart more than two resync intervals
+  "+test=guard_copy +seed=1"
+  "+test=guard_copy +seed=2"
+  "+test=guard_copy +seed=3"
+  "+test=guard_copy +seed=4"
+  "+test=guard_copy +seed=5"
+  "+test=guard_copy +seed=6"
+  "+test=doubt_copy +seed=1"
+  "+test=doubt_copy +seed=2"
+  "+test=doubt_copy +seed=3"
+  "+test=doubt_copy +seed=4"
+  "+test=doubt_copy +seed=5"
+  "+test=doubt_copy +seed=6"
+  "+test=doubt_copy +seed=7"
+  "+test=doubt_copy +seed=8"
 )
 
 run_one() {

@@ -138,8 +138,13 @@ module tsd_tb;
   int           copy_every_bit [16];
   bit           copy_request [16];
 
-  // gaussian noise on the soft values
+  // gaussian noise on the soft values, one strong bit error, and the
+  // interval whose copy has its grid's windows kept at odd parity
   real          noise_sigma [16] = '{default: 0.0};
+  longint       error_abs [16] = '{default: -1};
+  int           error_bit [16];
+  longint       grid_abs [16] = '{default: -1};
+  int           grid_bit [16];
 
   // what was sent, per track and interval
   longint       hist_abs [16][HISTORY];
@@ -3887,6 +3892,101 @@ module tsd_tb;
     finish_run(1);
   endtask
 
+  // A copy with the index k + 16, on the bank row of interval k, whose
+  // grid passes parity across mark k only if the parity of its last s bits
+  // equals that of mark k's first s bits, s being its distance from the slot
+  // grid.
+  function automatic bit grid_fits(longint k, int shift);
+    logic [32:0] copy;
+    logic [32:0] mark;
+    logic copy_parity;
+    logic mark_parity;
+    copy = resync_bits(8'(k + 16));
+    mark = resync_bits(8'(k));
+    copy_parity = 0;
+    mark_parity = 0;
+    for (int q = 0; q < shift; q++) begin
+      copy_parity ^= copy[q];
+      mark_parity ^= mark[32 - q];
+    end
+    return copy_parity == mark_parity;
+  endfunction
+
+  // Lock low for 16 to 36 group-clock cycles, then high, and k the first
+  // mark of each track that starts 200 bits or more after its lanes' first
+  // bit. Without strong_error, interval k - 1 carries a copy with the index
+  // k + 16 that starts 1 to 5 codewords ahead of mark k, 3 to 30 bits off
+  // the slot grid, and the windows of its grid pass parity up to codeword 5
+  // of interval k. With strong_error, one bit of codeword 0, 1 or 2 of
+  // interval k arrives inverted at the nominal magnitude, and the copy starts
+  // at a random bit after that codeword.
+  task automatic restart_with_row_copy(int g, bit strong_error);
+    real start;
+    #($urandom_range(0, 5000) / 1000.0);
+    lock_fall(g);
+    repeat ($urandom_range(16, 36)) @(posedge bench_grp_clk[g]);
+    #($urandom_range(0, 999) * group_period[g] / 1000.0);
+    start = lane_start(g);
+    for (int k = 0; k < 4; k++) begin
+      int t;
+      longint first;
+      int position;
+      t = 4 * g + k;
+      first = tr_abs[t];
+      while (mark_time_of(t, first) < start + 200 * group_period[g])
+        first++;
+      if (!strong_error) begin
+        int ahead;
+        int shift;
+        do begin
+          ahead = $urandom_range(1, 5);
+          shift = $urandom_range(3, 30);
+        end while (!grid_fits(first, shift));
+        position = (16 - ahead) * SLOT_BITS + shift;
+        grid_abs[t] = first - 1;
+        grid_bit[t] = position;
+        plan_copy(t, first - 1, position, 8'(first + 16));
+        $display("  track %0d: mark k of interval %0d starts %0.0f bits after the lanes' first bit, copy with index %0d at bit %0d of interval k - 1",
+                 t, first, (mark_time_of(t, first) - start) / group_period[g], 8'(first + 16), position);
+      end else begin
+        int word;
+        word = $urandom_range(0, 2);
+        error_abs[t] = first;
+        error_bit[t] = (word + 1) * SLOT_BITS + $urandom_range(0, SLOT_BITS - 1);
+        do
+          position = $urandom_range((word + 2) * SLOT_BITS + 1, INTERVAL_BITS - SLOT_BITS - 1);
+        while (position % SLOT_BITS == 0);
+        plan_copy(t, first, position, 8'(first + 16));
+        $display("  track %0d: mark k of interval %0d starts %0.0f bits after the lanes' first bit, bit %0d inverted in codeword %0d, copy with index %0d at bit %0d",
+                 t, first, (mark_time_of(t, first) - start) / group_period[g], error_bit[t], word, 8'(first + 16),
+                 position);
+      end
+    end
+    lock_rise(g);
+    wait_tracks(16'hf << (4 * g), 6 * interval_time(g), $sformatf("restart of group %0d", g));
+    restart_figure(g);
+  endtask
+
+  // each group in turn restarted beside the others, at the nominal magnitude
+  task automatic test_row_copy(bit strong_error);
+    fixed_magnitude = MAGNITUDE_NOMINAL;
+    init_tracks(300, 60);
+    start_run();
+    for (int g = 0; g < 4; g++) begin
+      #($urandom_range(0, 3000) / 1000.0);
+      lock_rise(g);
+    end
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+    for (int g = 0; g < 4; g++) begin
+      #($urandom_range(0, 999) * interval_time(g) / 1000.0);
+      $display("%0.1f ns group %0d restarts, %s", $realtime, g,
+               string'(strong_error ? "a strong bit error and a copy on the true bank row in interval k" :
+                                      "a copy on the true bank row ahead of mark k"));
+      restart_with_row_copy(g, strong_error);
+    end
+    finish_run(1);
+  endtask
+
   // The lanes of group 1 must hold the true grid in each lock epoch: every
   // word released from it has the tape's data, and at least one interval.
   // Under noise the tape's data may differ in a few bits, so there only
@@ -4200,6 +4300,8 @@ module tsd_tb;
       "data_copy": test_data_copy();
       "tied_copies": test_copy_restarts(1);
       "row_copies": test_copy_restarts(0);
+      "guard_copy": test_row_copy(0);
+      "doubt_copy": test_row_copy(1);
       "scan": test_scan();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));

@@ -211,6 +211,52 @@ module tsd_tb_track (
     end
   endfunction
 
+  function automatic logic head_parity(logic [560:0] bits, int slot, int length);
+    logic parity;
+    parity = 0;
+    for (int q = 0; q < length; q++)
+      parity ^= bits[560 - SLOT_BITS * slot - q];
+    return parity;
+  endfunction
+
+  // The windows of the grid that a copy at grid_bit of interval grid_abs
+  // starts pass parity up to codeword 5 of the next interval. With s the
+  // copy's distance from the slot grid, a window across two codewords passes
+  // when the first s bits of both have equal parity, and a window across a
+  // resync field when they differ, because the field has even parity. One
+  // data bit away from the parity bit sets the parity of a codeword's first
+  // s bits and keeps the codeword odd.
+  function automatic void align_grid(inout logic [31:0] data [16]);
+    logic [560:0] bits;
+    int shift;
+    int first;
+    int last;
+    logic want;
+    if (tsd_tb.grid_abs[track] < 0 || abs_index < tsd_tb.grid_abs[track] || abs_index > tsd_tb.grid_abs[track] + 1)
+      return;
+    bits = interval_bits(abs_index[7:0], data);
+    shift = tsd_tb.grid_bit[track] % SLOT_BITS;
+    if (abs_index == tsd_tb.grid_abs[track]) begin
+      first = tsd_tb.grid_bit[track] / SLOT_BITS + 2;
+      last = 16;
+      want = head_parity(bits, first - 1, shift);
+      if (want != head_parity({resync_bits(8'(abs_index + 1)), 528'd0}, 0, shift))
+        tsd_tb.fail($sformatf("track %0d interval %0d: the copy's grid cannot pass parity across the next mark", track,
+                              abs_index));
+    end else begin
+      first = 1;
+      last = 6;
+      want = ~head_parity(bits, 0, shift);
+    end
+    for (int slot = first; slot <= last; slot++)
+      if (head_parity(bits, slot, shift) != want) begin
+        if (shift <= 16)
+          data[slot - 1][31] = ~data[slot - 1][31];
+        else
+          data[slot - 1][0] = ~data[slot - 1][0];
+      end
+  endfunction
+
   // One inverted bit in codeword 0, 1 or 2, decided one bit late before the
   // recentring. Its place in the word is chosen so that the window one bit
   // earlier passes parity and the window one bit later fails, so the earlier
@@ -244,6 +290,7 @@ module tsd_tb_track (
     if (tsd_tb.plant_abs[track] == abs_index)
       plant_pattern(data[tsd_tb.plant_slot[track] - 1], data[tsd_tb.plant_slot[track]], 20, resync_bits(8'($urandom)));
     place_copies(data);
+    align_grid(data);
     if (tsd_tb.pair_abs[track] >= 0 && tsd_tb.pair_abs[track] + 2 == abs_index)
       plan_margin_flip(data);
     flips = '0;
@@ -280,6 +327,10 @@ module tsd_tb_track (
 
     if (tsd_tb.noise_sigma[track] > 0.0)
       tsd_tb.hist_noisy[track][h] = 1;
+    if (tsd_tb.error_abs[track] == abs_index) begin
+      tsd_tb.hist_flip[track][h][tsd_tb.error_bit[track] / SLOT_BITS - 1] = 1'b1;
+      tsd_tb.hist_noisy[track][h] = 1;
+    end
 
     bits = interval_bits(abs_index[7:0], data);
     slip_done = 0;
@@ -429,6 +480,8 @@ module tsd_tb_track (
         magnitude = 31;
       end
     end
+    if (tsd_tb.error_abs[track] == abs_index && pos == tsd_tb.error_bit[track])
+      hard = ~hard;
     if (mark_flips != 0 && pos < 24) begin
       magnitude = 12;
       if (mark_flips[23 - pos]) begin
@@ -579,6 +632,7 @@ module tsd_tb_track (
       for (int c = 0; c < 16; c++)
         data[c] = tsd_tb.hist_data[track][h][c];
       place_copies(data);
+      align_grid(data);
       for (int c = 0; c < 16; c++)
         tsd_tb.hist_data[track][h][c] = data[c];
       bits = interval_bits(abs_index[7:0], data);
