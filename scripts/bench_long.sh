@@ -34,6 +34,16 @@ runs=(
   "+test=reload_order"
   "+test=reload_order +by_lock_fall"
   "+test=stall_backlog"
+  # a longer backlog, so the waiting tracks are 13 past their first confirmed
+  # interval at the reload, which their banks still hold
+  "+test=stall_backlog +lock_after=1.8 +low_after=11.5 +seed=1"
+  "+test=stall_backlog +lock_after=1.8 +low_after=11.5 +seed=4"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.2 +seed=1"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.2 +seed=2"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.2 +seed=3"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.8 +seed=1"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.8 +seed=2"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.8 +seed=3"
   # a candidate whose next mark has failed keeps its slot (review case 19)
   "+test=failed_candidate"
   # the default list is full, so current_reload runs here

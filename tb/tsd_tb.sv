@@ -3061,23 +3061,41 @@ module tsd_tb;
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
   endtask
 
+  // the newest interval of track t closed in its group's present lock epoch
+  function automatic longint newest_closed(int t);
+    longint newest;
+    newest = -1;
+    for (int h = 0; h < HISTORY; h++)
+      if (hist_abs[t][h] > newest && hist_closed[t][h] && hist_epoch[t][h] == group_epoch[t / 4])
+        newest = hist_abs[t][h];
+    return newest;
+  endfunction
+
   // Input A of review case 18. Track 0 is the only active track, with
   // tracks 1 to 3 silent and lock high. out_ready falls after a mark of
   // track 0, which goes silent one interval later. Group 1 locks 1.7 to 2.0
-  // intervals after the silence, and out_ready stays low until +low_after
-  // intervals (8 by default) after the lock, so the read position reaches
-  // the silent interval late. The stall rule then withdraws track 0, and
-  // every track of group 1 must be released from its first confirmed
-  // interval on, whole.
+  // intervals after the silence (+lock_after to 0.1 more), and out_ready
+  // stays low until +low_after intervals (8 by default) after the lock, so
+  // the read position reaches the silent interval late. The stall rule then
+  // withdraws track 0, and every track of group 1 must be released from its
+  // first confirmed interval on, whole, while its bank still holds that
+  // interval at the reload.
   task automatic test_stall_backlog();
     real low_after;
+    real lock_after;
+    real lock_span;
     real silence;
     longint read_interval;
+    longint held [8];
     int events;
     logic [31:0] value;
     low_after = 8.0;
     if ($value$plusargs("low_after=%f", low_after))
       ;
+    lock_after = 1.7;
+    lock_span = 0.3;
+    if ($value$plusargs("lock_after=%f", lock_after))
+      lock_span = 0.1;
     init_tracks(300, 60);
     start_run();
     for (int t = 1; t < 4; t++)
@@ -3092,6 +3110,9 @@ module tsd_tb;
       @(posedge bench_grp_clk[0]);
     ready_mode = READY_LOW;
     #(interval_time(0));
+    // Words read before out_ready fell wait in the output buffer for the
+    // whole hold, so the bank age is judged only once they have left.
+    bank_age_check = 0;
     silence = $realtime;
     read_interval = tr_abs[0] + 1;
     silent[0] = 1;
@@ -3100,7 +3121,7 @@ module tsd_tb;
     $display("%0.1f ns track 0 goes silent an interval after out_ready fell, the read position is to wait at interval %0d",
              $realtime, read_interval);
 
-    rise_between(1, silence + 1.7 * interval_time(1), silence + 2.0 * interval_time(1), "group 1");
+    rise_between(1, silence + lock_after * interval_time(1), silence + (lock_after + lock_span) * interval_time(1), "group 1");
     fork
       watch_first_close(4, last_rise[1]);
       watch_first_close(5, last_rise[1]);
@@ -3113,13 +3134,26 @@ module tsd_tb;
     ready_mode = READY_HIGH;
     $display("%0.1f ns out_ready rises, track 4 sends interval %0d (ri + %0d)", $realtime, tr_abs[4],
              tr_abs[4] - read_interval);
+    wait_cycles(64);
+    bank_age_check = 1;
     wait_event(events, 4, read_interval, 14 * interval_time(1));
+    for (int t = 4; t < 8; t++) begin
+      held[t] = newest_closed(t) - first_accepted(t);
+      $display("  track %0d: newest closed interval %0d at the reload, %0d past its first confirmed interval", t,
+               newest_closed(t), held[t]);
+    end
     wait_tracks(16'h00f0, 6 * interval_time(1), "group 1 after the stall drop");
     wait_cycles(2 * 415);
     reg_read(REG_SKEW_COUNT, value);
     $display("%0.1f ns SKEW_COUNT %0d, %0d event words since the silence", $realtime, value[15:0], event_count - events);
+
+    // a first confirmed interval is held until the track closes the fourteenth after it
     for (int t = 4; t < 8; t++)
-      check_first_released(t);
+      if (held[t] > 13)
+        fail($sformatf("track %0d had closed %0d intervals past its first confirmed interval at the reload, so the bank no longer held it and the check is not made",
+                       t, held[t]));
+      else
+        check_first_released(t);
     if (value[15:0] != 1)
       fail($sformatf("SKEW_COUNT reads %0d after the stall rule dropped track 0, expected 1", value[15:0]));
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
