@@ -54,6 +54,17 @@ runs=(
   "+test=far_track +seed=2"
   "+test=far_track +lead=10"
   "+test=far_track +lead=15"
+  # a group that confirms during the load, one interval older than the group
+  # that started it, 4 to 14 bits behind in phase (lag bits 10, 6, 12, 4, 4,
+  # 14, 10 and 10 at these seeds)
+  "+test=load_survey +seed=1"
+  "+test=load_survey +seed=2"
+  "+test=load_survey +seed=3"
+  "+test=load_survey +seed=4"
+  "+test=load_survey +seed=5"
+  "+test=load_survey +seed=6"
+  "+test=load_survey +seed=7"
+  "+test=load_survey +seed=8"
   # more than 255 waiting discards, from 285 intervals of out_ready low (10 s),
   # and from 284, where the first codeword after the last event word has the
   # interval low bits that the formatter expects

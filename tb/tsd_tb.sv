@@ -3437,6 +3437,38 @@ module tsd_tb;
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
   endtask
 
+  // Moves each track's tape on so that, with every lock rising at rise,
+  // track t's first whole mark after its lanes start arrives first_bits[t]
+  // bits after that start and carries the index base + lead[t].
+  task automatic place_first_marks(real rise, int first_bits [16], int lead [16], output longint base);
+    longint first [16];
+    base = 0;
+    for (int t = 0; t < 16; t++) begin
+      int g;
+      real bits;
+      int skip;
+      g = t / 4;
+      bits = (rise + (lock_delay + 4) * core_period + 4 * group_period[g] - $realtime) / group_period[g];
+      skip = ((INTERVAL_BITS - first_bits[t] - tr_pos[t] - int'(bits)) % INTERVAL_BITS + INTERVAL_BITS) % INTERVAL_BITS;
+      skip_request[t] = skip;
+      first[t] = tr_abs[t] + (tr_pos[t] + int'(bits) + skip) / INTERVAL_BITS + 1;
+      if (first[t] - lead[t] + 1 > base)
+        base = first[t] - lead[t] + 1;
+    end
+    for (int t = 0; t < 16; t++)
+      jump_request[t] = int'(base + lead[t] - first[t]);
+    wait_cycles(4);
+    if ($realtime > rise - 50.0)
+      fail("first marks placed too late for the lock rise");
+  endtask
+
+  // lock of every group at rise, the power-up after THRESHOLD is programmed
+  task automatic rise_all(real rise);
+    #(rise - $realtime);
+    for (int g = 0; g < 4; g++)
+      lock_rise(g);
+  endtask
+
   // Track 0's tape runs +lead intervals (14 by default) ahead of the other
   // tracks, which lie within 360 bits of each other, and out_ready stays
   // high. Group 0 locks an interval after the others, so that a track within
@@ -3487,6 +3519,53 @@ module tsd_tb;
         fail($sformatf("track %0d released up to interval %0d while it sends %0d", t, track_abs[t], tr_abs[t]));
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
   endtask
+
+  // Every group locks at once. Group 1's first whole mark after its lanes
+  // start arrives 250 to 450 bits in, and groups 2 and 3 are in step with
+  // it. Group 0's tapes lag one interval and +lag_bits (4 to 14 unless set),
+  // so its first confirmed interval is one older than group 1's and it
+  // confirms while the load that group 1 starts is under way. Every track
+  // must be released from its own first confirmed interval.
+  task automatic test_load_survey();
+    int first_bits [16];
+    int leads [16];
+    int group_bits;
+    int lag_bits;
+    longint base;
+    real rise;
+    group_bits = $urandom_range(250, 450);
+    lag_bits = $urandom_range(4, 14);
+    if ($value$plusargs("lag_bits=%d", lag_bits))
+      ;
+    init_tracks(0, 0);
+    start_run();
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+
+    // The tracks send data that cannot reach the threshold and marks that
+    // do, so a false hit or a weak mark cannot move a first confirmed
+    // interval on and leave the check not made.
+    for (int t = 0; t < 16; t++) begin
+      first_bits[t] = (t < 4) ? group_bits + lag_bits : group_bits;
+      leads[t] = (t < 4) ? -1 : 0;
+      guard_first_close[t] = 1;
+    end
+    rise = $realtime + 200.0;
+    place_first_marks(rise, first_bits, leads, base);
+    rise_all(rise);
+    for (int t = 0; t < 16; t++)
+      fork
+        automatic int k = t;
+        watch_first_close(k, rise);
+      join_none
+    $display("%0.1f ns every group locks, group 1's first whole mark of interval %0d comes %0d bits after its lanes start, group 0's of interval %0d %0d bits after that",
+             $realtime, base, group_bits, base - 1, lag_bits);
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+    wait_cycles(2 * 415);
+    for (int t = 0; t < 16; t++)
+      check_first_released(t);
+    finish_run(1);
+  endtask
+
 
   // test=event_overflow
   bit           stream_placed;
@@ -4174,6 +4253,7 @@ module tsd_tb;
       "failed_candidate": test_failed_candidate();
       "current_reload": test_current_reload();
       "far_track": test_far_track();
+      "load_survey": test_load_survey();
       "event_overflow": test_event_overflow();
       "data_copy": test_data_copy();
       "tied_copies": test_copy_restarts(1);
