@@ -54,6 +54,14 @@ runs=(
   "+test=far_track +seed=2"
   "+test=far_track +lead=10"
   "+test=far_track +lead=15"
+  # every group locks at once, and track 14, 14 intervals ahead, confirms
+  # first and alone, its first whole mark 100 bits after its lanes start
+  "+test=far_track +far=14 +far_bits=100 +seed=1"
+  "+test=far_track +far=14 +far_bits=100 +seed=2"
+  "+test=far_track +far=14 +far_bits=100 +seed=3"
+  "+test=far_track +far=14 +far_bits=100 +seed=4"
+  "+test=far_track +far=14 +far_bits=100 +seed=5"
+  "+test=far_track +far=14 +far_bits=100 +seed=6"
   # a group that confirms during the load, one interval older than the group
   # that started it, 4 to 14 bits behind in phase (lag bits 10, 6, 12, 4, 4,
   # 14, 10 and 10 at these seeds)

@@ -3469,53 +3469,94 @@ module tsd_tb;
       lock_rise(g);
   endtask
 
-  // Track 0's tape runs +lead intervals (14 by default) ahead of the other
-  // tracks, which lie within 360 bits of each other, and out_ready stays
-  // high. Group 0 locks an interval after the others, so that a track within
-  // the skew loads the read position. Tracks 1 to 15 must stay active and be
-  // released without a gap to the end of the run. Track 0 may stay out, join
-  // or be dropped, and its lost words are only counted.
+  // Track +far (0 unless set) runs +lead intervals (14 by default) ahead of
+  // the other tracks, and out_ready stays high. The others lie within 360
+  // bits of each other, and the far track's group locks an interval after
+  // the others, so that a track within the skew loads the read position.
+  // With +far_bits every group locks at once, the far track's first whole
+  // mark arrives +far_bits after its lanes start and every other track's 250
+  // to 500 bits after, so the far track confirms first and alone. The run
+  // then lasts 26 intervals from the lock. The other 15 tracks must stay
+  // active and be released without a gap to the end of the run. The far
+  // track may stay out, join or be dropped, and its lost words are only
+  // counted.
   task automatic test_far_track();
     int lead;
+    int far;
+    int far_bits;
+    int intervals;
+    real rise;
     logic [31:0] value;
     logic [15:0] shut_out;
+    logic [15:0] others;
     lead = 14;
     if ($value$plusargs("lead=%d", lead))
       ;
+    far = 0;
+    if ($value$plusargs("far=%d", far))
+      ;
+    far_bits = -1;
+    if ($value$plusargs("far_bits=%d", far_bits))
+      ;
+    others = ~(16'h0001 << far);
     init_tracks(300, 60);
-    start_position[0] += longint'(lead) * INTERVAL_BITS;
-    tr_abs[0] = start_position[0] / INTERVAL_BITS;
-    tr_pos[0] = int'(start_position[0] % INTERVAL_BITS);
-    gap_track = 0;
+    if (far_bits < 0) begin
+      start_position[far] += longint'(lead) * INTERVAL_BITS;
+      tr_abs[far] = start_position[far] / INTERVAL_BITS;
+      tr_pos[far] = int'(start_position[far] % INTERVAL_BITS);
+    end
+    gap_track = far;
     start_run();
     reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
-    for (int g = 1; g < 4; g++)
-      lock_rise(g);
-    #(interval_time(0));
-    lock_rise(0);
-    wait_tracks(16'hfffe, 8 * interval_time(0), "tracks 1 to 15");
-    $display("%0.1f ns tracks 1 to 15 released, read position at interval %0d, track 0 sends interval %0d, %0d ahead",
-             $realtime, cursor_abs, tr_abs[0], lead);
 
+    if (far_bits >= 0) begin
+      int first_bits [16];
+      int leads [16];
+      longint base;
+      for (int t = 0; t < 16; t++) begin
+        first_bits[t] = (t == far) ? far_bits : $urandom_range(250, 500);
+        leads[t] = (t == far) ? lead : 0;
+      end
+      rise = $realtime + 200.0;
+      place_first_marks(rise, first_bits, leads, base);
+      rise_all(rise);
+      $display("%0.1f ns every group locks, track %0d's first whole mark of interval %0d comes %0d bits after its lanes start, the others' of interval %0d 250 to 500 bits after",
+               $realtime, far, base + lead, far_bits, base);
+      wait_tracks(others, 8 * interval_time(0), $sformatf("tracks other than %0d", far));
+      intervals = 26 - int'(($realtime - rise) / interval_time(0));
+    end else begin
+      for (int g = 0; g < 4; g++)
+        if (g != far / 4)
+          lock_rise(g);
+      #(interval_time(0));
+      lock_rise(far / 4);
+      wait_tracks(others, 8 * interval_time(0), $sformatf("tracks other than %0d", far));
+      intervals = lead + 12;
+    end
+    $display("%0.1f ns read position at interval %0d, track %0d sends interval %0d, %0d ahead", $realtime, cursor_abs,
+             far, tr_abs[far], lead);
+
+    // a track never released is reported once, by the wait above
     shut_out = '0;
-    for (int i = 0; i < lead + 12; i++) begin
+    for (int i = 0; i < intervals; i++) begin
       wait_cycles(415);
       reg_read(REG_STATUS, value);
-      for (int t = 1; t < 16; t++)
-        if (!shut_out[t] && (!value[8 + t] || $realtime - track_time[t] > 2 * interval_time(t / 4))) begin
+      for (int t = 0; t < 16; t++)
+        if (t != far && track_seen[t] && !shut_out[t] &&
+            (!value[8 + t] || $realtime - track_time[t] > 2 * interval_time(t / 4))) begin
           shut_out[t] = 1;
           fail($sformatf("track %0d shut out at read position %0d: active %0d, last released interval %0d, sending %0d",
                          t, cursor_abs, value[8 + t], track_abs[t], tr_abs[t]));
         end
     end
     reg_read(REG_SKEW_COUNT, value);
-    $display("%0.1f ns SKEW_COUNT %0d, tracks shut out %04h, track 0 %s, %0d of its codewords missing", $realtime,
-             value[15:0], shut_out, track_seen[0] ? $sformatf("released from interval %0d", first_after[0]) : "never released",
-             gap_words);
+    $display("%0.1f ns SKEW_COUNT %0d, tracks shut out %04h, track %0d %s, %0d of its codewords missing", $realtime,
+             value[15:0], shut_out, far,
+             track_seen[far] ? $sformatf("released from interval %0d", first_after[far]) : "never released", gap_words);
     reg_read(REG_STATUS, value);
     $display("%0.1f ns STATUS track active %04h", $realtime, value[23:8]);
-    for (int t = 1; t < 16; t++)
-      if (!shut_out[t] && track_abs[t] < tr_abs[t] - 4)
+    for (int t = 0; t < 16; t++)
+      if (t != far && track_seen[t] && !shut_out[t] && track_abs[t] < tr_abs[t] - 4)
         fail($sformatf("track %0d released up to interval %0d while it sends %0d", t, track_abs[t], tr_abs[t]));
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
   endtask
