@@ -62,6 +62,14 @@ runs=(
   "+test=far_track +far=14 +far_bits=100 +seed=4"
   "+test=far_track +far=14 +far_bits=100 +seed=5"
   "+test=far_track +far=14 +far_bits=100 +seed=6"
+  # a track five intervals behind the others returns after a restart while
+  # a track nine ahead of them has joined
+  "+test=far_joiner +seed=1"
+  "+test=far_joiner +seed=2"
+  "+test=far_joiner +seed=3"
+  "+test=far_joiner +seed=4"
+  "+test=far_joiner +seed=5"
+  "+test=far_joiner +seed=6"
   # a group that confirms during the load, one interval older than the group
   # that started it, 4 to 14 bits behind in phase (lag bits 10, 6, 12, 4, 4,
   # 14, 10 and 10 at these seeds)

@@ -3607,6 +3607,96 @@ module tsd_tb;
     finish_run(1);
   endtask
 
+  // Tracks in step, except track +lag (chosen by the seed unless set) five
+  // intervals behind the others and track +far, in another group, nine
+  // ahead of them. Every group locks at once. The first whole marks come 250
+  // to 450 bits after the lanes start, and the far track's 480 to 540 bits
+  // after, so that it does not confirm first and alone. The lagging track's
+  // group restarts ten intervals after the lock. The read position then
+  // runs with the others while the far track joins, and waits for the
+  // lagging track once it confirms again. For 20 intervals after the
+  // restart, every track but the far one must stay active and be released
+  // without a gap, the lagging track from its return on. The far track may
+  // stay out, join or be dropped, and its lost words are only counted.
+  task automatic test_far_joiner();
+    int lag;
+    int far;
+    int first_bits [16];
+    int leads [16];
+    longint base;
+    real rise;
+    real restart;
+    logic [31:0] value;
+    logic [15:0] shut_out;
+    logic [15:0] others;
+    lag = $urandom_range(0, 15);
+    if ($value$plusargs("lag=%d", lag))
+      ;
+    far = 4 * ((lag / 4 + $urandom_range(1, 3)) % 4) + $urandom_range(0, 3);
+    if ($value$plusargs("far=%d", far))
+      ;
+    if (far / 4 == lag / 4) begin
+      fail($sformatf("tracks %0d and %0d share a group", lag, far));
+      return;
+    end
+    others = ~(16'h0001 << far);
+    init_tracks(0, 0);
+    gap_track = far;
+    lag_track = lag;
+    lag_intervals = 5;
+    start_run();
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    for (int t = 0; t < 16; t++) begin
+      first_bits[t] = (t == far) ? $urandom_range(480, 540) : $urandom_range(250, 450);
+      leads[t] = (t == lag) ? -5 : (t == far) ? 9 : 0;
+    end
+    rise = $realtime + 200.0;
+    place_first_marks(rise, first_bits, leads, base);
+    rise_all(rise);
+    $display("%0.1f ns every group locks, track %0d five intervals behind the others and track %0d nine ahead", $realtime,
+             lag, far);
+    // the read position waits up to six intervals for the lagging track
+    wait_tracks(others, rise + 10 * interval_time(0) - $realtime, $sformatf("tracks other than %0d", far));
+    if ($realtime < rise + 10 * interval_time(0))
+      #(rise + 10 * interval_time(0) - $realtime);
+
+    // lock low for 16 to 36 group-clock cycles
+    lock_fall(lag / 4);
+    repeat ($urandom_range(16, 36)) @(posedge bench_grp_clk[lag / 4]);
+    #($urandom_range(0, 999) * group_period[lag / 4] / 1000.0);
+    lock_rise(lag / 4);
+    restart = $realtime;
+    $display("%0.1f ns group %0d restarts, read position at interval %0d, track %0d sends interval %0d and track %0d %0d",
+             $realtime, lag / 4, cursor_abs, lag, tr_abs[lag], far, tr_abs[far]);
+    wait_tracks(others, 12 * interval_time(0), $sformatf("group %0d after its restart", lag / 4));
+    $display("%0.1f ns track %0d released again from interval %0d", $realtime, lag, first_after[lag]);
+
+    // A track not released since the restart is reported once, by the wait
+    // above. The read position may wait up to six intervals for the lagging
+    // track to close it, so a pause of eight is allowed.
+    shut_out = '0;
+    while ($realtime < restart + 20 * interval_time(0)) begin
+      wait_cycles(415);
+      reg_read(REG_STATUS, value);
+      for (int t = 0; t < 16; t++)
+        if (t != far && !track_out[t] && !shut_out[t] &&
+            (!value[8 + t] || $realtime - track_time[t] > 8 * interval_time(t / 4))) begin
+          shut_out[t] = 1;
+          fail($sformatf("track %0d shut out at read position %0d: active %0d, last released interval %0d, sending %0d",
+                         t, cursor_abs, value[8 + t], track_abs[t], tr_abs[t]));
+        end
+    end
+    reg_read(REG_SKEW_COUNT, value);
+    $display("%0.1f ns SKEW_COUNT %0d, tracks shut out %04h, track %0d %s, %0d of its codewords missing", $realtime,
+             value[15:0], shut_out, far,
+             track_seen[far] ? $sformatf("last released at interval %0d", track_abs[far]) : "never released", gap_words);
+    reg_read(REG_STATUS, value);
+    $display("%0.1f ns STATUS track active %04h", $realtime, value[23:8]);
+    for (int t = 0; t < 16; t++)
+      if (t != far && !track_out[t] && !shut_out[t] && track_abs[t] < tr_abs[t] - release_lag(t))
+        fail($sformatf("track %0d released up to interval %0d while it sends %0d", t, track_abs[t], tr_abs[t]));
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+  endtask
 
   // test=event_overflow
   bit           stream_placed;
@@ -4295,6 +4385,7 @@ module tsd_tb;
       "current_reload": test_current_reload();
       "far_track": test_far_track();
       "load_survey": test_load_survey();
+      "far_joiner": test_far_joiner();
       "event_overflow": test_event_overflow();
       "data_copy": test_data_copy();
       "tied_copies": test_copy_restarts(1);
