@@ -34,6 +34,16 @@ runs=(
   "+test=reload_order"
   "+test=reload_order +by_lock_fall"
   "+test=stall_backlog"
+  # a longer backlog, so the waiting tracks are 13 past their first confirmed
+  # interval at the reload, which their banks still hold
+  "+test=stall_backlog +lock_after=1.8 +low_after=11.5 +seed=1"
+  "+test=stall_backlog +lock_after=1.8 +low_after=11.5 +seed=4"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.2 +seed=1"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.2 +seed=2"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.2 +seed=3"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.8 +seed=1"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.8 +seed=2"
+  "+test=stall_backlog +lock_after=1.8 +low_after=12.8 +seed=3"
   # a candidate whose next mark has failed keeps its slot (review case 19)
   "+test=failed_candidate"
   # the default list is full, so current_reload runs here
@@ -44,6 +54,33 @@ runs=(
   "+test=far_track +seed=2"
   "+test=far_track +lead=10"
   "+test=far_track +lead=15"
+  # every group locks at once, and track 14, 14 intervals ahead, confirms
+  # first and alone, its first whole mark 100 bits after its lanes start
+  "+test=far_track +far=14 +far_bits=100 +seed=1"
+  "+test=far_track +far=14 +far_bits=100 +seed=2"
+  "+test=far_track +far=14 +far_bits=100 +seed=3"
+  "+test=far_track +far=14 +far_bits=100 +seed=4"
+  "+test=far_track +far=14 +far_bits=100 +seed=5"
+  "+test=far_track +far=14 +far_bits=100 +seed=6"
+  # a track five intervals behind the others returns after a restart while
+  # a track nine ahead of them has joined
+  "+test=far_joiner +seed=1"
+  "+test=far_joiner +seed=2"
+  "+test=far_joiner +seed=3"
+  "+test=far_joiner +seed=4"
+  "+test=far_joiner +seed=5"
+  "+test=far_joiner +seed=6"
+  # a group that confirms during the load, one interval older than the group
+  # that started it, 4 to 14 bits behind in phase (lag bits 10, 6, 12, 4, 4,
+  # 14, 10 and 10 at these seeds)
+  "+test=load_survey +seed=1"
+  "+test=load_survey +seed=2"
+  "+test=load_survey +seed=3"
+  "+test=load_survey +seed=4"
+  "+test=load_survey +seed=5"
+  "+test=load_survey +seed=6"
+  "+test=load_survey +seed=7"
+  "+test=load_survey +seed=8"
   # more than 255 waiting discards, from 285 intervals of out_ready low (10 s),
   # and from 284, where the first codeword after the last event word has the
   # interval low bits that the formatter expects

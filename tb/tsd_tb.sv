@@ -3085,23 +3085,41 @@ module tsd_tb;
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
   endtask
 
+  // the newest interval of track t closed in its group's present lock epoch
+  function automatic longint newest_closed(int t);
+    longint newest;
+    newest = -1;
+    for (int h = 0; h < HISTORY; h++)
+      if (hist_abs[t][h] > newest && hist_closed[t][h] && hist_epoch[t][h] == group_epoch[t / 4])
+        newest = hist_abs[t][h];
+    return newest;
+  endfunction
+
   // Input A of review case 18. Track 0 is the only active track, with
   // tracks 1 to 3 silent and lock high. out_ready falls after a mark of
   // track 0, which goes silent one interval later. Group 1 locks 1.7 to 2.0
-  // intervals after the silence, and out_ready stays low until +low_after
-  // intervals (8 by default) after the lock, so the read position reaches
-  // the silent interval late. The stall rule then withdraws track 0, and
-  // every track of group 1 must be released from its first confirmed
-  // interval on, whole.
+  // intervals after the silence (+lock_after to 0.1 more), and out_ready
+  // stays low until +low_after intervals (8 by default) after the lock, so
+  // the read position reaches the silent interval late. The stall rule then
+  // withdraws track 0, and every track of group 1 must be released from its
+  // first confirmed interval on, whole, while its bank still holds that
+  // interval at the reload.
   task automatic test_stall_backlog();
     real low_after;
+    real lock_after;
+    real lock_span;
     real silence;
     longint read_interval;
+    longint held [8];
     int events;
     logic [31:0] value;
     low_after = 8.0;
     if ($value$plusargs("low_after=%f", low_after))
       ;
+    lock_after = 1.7;
+    lock_span = 0.3;
+    if ($value$plusargs("lock_after=%f", lock_after))
+      lock_span = 0.1;
     init_tracks(300, 60);
     start_run();
     for (int t = 1; t < 4; t++)
@@ -3116,6 +3134,9 @@ module tsd_tb;
       @(posedge bench_grp_clk[0]);
     ready_mode = READY_LOW;
     #(interval_time(0));
+    // Words read before out_ready fell wait in the output buffer for the
+    // whole hold, so the bank age is judged only once they have left.
+    bank_age_check = 0;
     silence = $realtime;
     read_interval = tr_abs[0] + 1;
     silent[0] = 1;
@@ -3124,7 +3145,7 @@ module tsd_tb;
     $display("%0.1f ns track 0 goes silent an interval after out_ready fell, the read position is to wait at interval %0d",
              $realtime, read_interval);
 
-    rise_between(1, silence + 1.7 * interval_time(1), silence + 2.0 * interval_time(1), "group 1");
+    rise_between(1, silence + lock_after * interval_time(1), silence + (lock_after + lock_span) * interval_time(1), "group 1");
     fork
       watch_first_close(4, last_rise[1]);
       watch_first_close(5, last_rise[1]);
@@ -3137,13 +3158,26 @@ module tsd_tb;
     ready_mode = READY_HIGH;
     $display("%0.1f ns out_ready rises, track 4 sends interval %0d (ri + %0d)", $realtime, tr_abs[4],
              tr_abs[4] - read_interval);
+    wait_cycles(64);
+    bank_age_check = 1;
     wait_event(events, 4, read_interval, 14 * interval_time(1));
+    for (int t = 4; t < 8; t++) begin
+      held[t] = newest_closed(t) - first_accepted(t);
+      $display("  track %0d: newest closed interval %0d at the reload, %0d past its first confirmed interval", t,
+               newest_closed(t), held[t]);
+    end
     wait_tracks(16'h00f0, 6 * interval_time(1), "group 1 after the stall drop");
     wait_cycles(2 * 415);
     reg_read(REG_SKEW_COUNT, value);
     $display("%0.1f ns SKEW_COUNT %0d, %0d event words since the silence", $realtime, value[15:0], event_count - events);
+
+    // a first confirmed interval is held until the track closes the fourteenth after it
     for (int t = 4; t < 8; t++)
-      check_first_released(t);
+      if (held[t] > 13)
+        fail($sformatf("track %0d had closed %0d intervals past its first confirmed interval at the reload, so the bank no longer held it and the check is not made",
+                       t, held[t]));
+      else
+        check_first_released(t);
     if (value[15:0] != 1)
       fail($sformatf("SKEW_COUNT reads %0d after the stall rule dropped track 0, expected 1", value[15:0]));
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
@@ -3427,53 +3461,263 @@ module tsd_tb;
     reg_check(REG_LOST_COUNT, 0, 32'hffff);
   endtask
 
-  // Track 0's tape runs +lead intervals (14 by default) ahead of the other
-  // tracks, which lie within 360 bits of each other, and out_ready stays
-  // high. Group 0 locks an interval after the others, so that a track within
-  // the skew loads the read position. Tracks 1 to 15 must stay active and be
-  // released without a gap to the end of the run. Track 0 may stay out, join
-  // or be dropped, and its lost words are only counted.
+  // Moves each track's tape on so that, with every lock rising at rise,
+  // track t's first whole mark after its lanes start arrives first_bits[t]
+  // bits after that start and carries the index base + lead[t].
+  task automatic place_first_marks(real rise, int first_bits [16], int lead [16], output longint base);
+    longint first [16];
+    base = 0;
+    for (int t = 0; t < 16; t++) begin
+      int g;
+      real bits;
+      int skip;
+      g = t / 4;
+      bits = (rise + (lock_delay + 4) * core_period + 4 * group_period[g] - $realtime) / group_period[g];
+      skip = ((INTERVAL_BITS - first_bits[t] - tr_pos[t] - int'(bits)) % INTERVAL_BITS + INTERVAL_BITS) % INTERVAL_BITS;
+      skip_request[t] = skip;
+      first[t] = tr_abs[t] + (tr_pos[t] + int'(bits) + skip) / INTERVAL_BITS + 1;
+      if (first[t] - lead[t] + 1 > base)
+        base = first[t] - lead[t] + 1;
+    end
+    for (int t = 0; t < 16; t++)
+      jump_request[t] = int'(base + lead[t] - first[t]);
+    wait_cycles(4);
+    if ($realtime > rise - 50.0)
+      fail("first marks placed too late for the lock rise");
+  endtask
+
+  // lock of every group at rise, the power-up after THRESHOLD is programmed
+  task automatic rise_all(real rise);
+    #(rise - $realtime);
+    for (int g = 0; g < 4; g++)
+      lock_rise(g);
+  endtask
+
+  // Track +far (0 unless set) runs +lead intervals (14 by default) ahead of
+  // the other tracks, and out_ready stays high. The others lie within 360
+  // bits of each other, and the far track's group locks an interval after
+  // the others, so that a track within the skew loads the read position.
+  // With +far_bits every group locks at once, the far track's first whole
+  // mark arrives +far_bits after its lanes start and every other track's 250
+  // to 500 bits after, so the far track confirms first and alone. The run
+  // then lasts 26 intervals from the lock. The other 15 tracks must stay
+  // active and be released without a gap to the end of the run. The far
+  // track may stay out, join or be dropped, and its lost words are only
+  // counted.
   task automatic test_far_track();
     int lead;
+    int far;
+    int far_bits;
+    int intervals;
+    real rise;
     logic [31:0] value;
     logic [15:0] shut_out;
+    logic [15:0] others;
     lead = 14;
     if ($value$plusargs("lead=%d", lead))
       ;
+    far = 0;
+    if ($value$plusargs("far=%d", far))
+      ;
+    far_bits = -1;
+    if ($value$plusargs("far_bits=%d", far_bits))
+      ;
+    others = ~(16'h0001 << far);
     init_tracks(300, 60);
-    start_position[0] += longint'(lead) * INTERVAL_BITS;
-    tr_abs[0] = start_position[0] / INTERVAL_BITS;
-    tr_pos[0] = int'(start_position[0] % INTERVAL_BITS);
-    gap_track = 0;
+    if (far_bits < 0) begin
+      start_position[far] += longint'(lead) * INTERVAL_BITS;
+      tr_abs[far] = start_position[far] / INTERVAL_BITS;
+      tr_pos[far] = int'(start_position[far] % INTERVAL_BITS);
+    end
+    gap_track = far;
     start_run();
     reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
-    for (int g = 1; g < 4; g++)
-      lock_rise(g);
-    #(interval_time(0));
-    lock_rise(0);
-    wait_tracks(16'hfffe, 8 * interval_time(0), "tracks 1 to 15");
-    $display("%0.1f ns tracks 1 to 15 released, read position at interval %0d, track 0 sends interval %0d, %0d ahead",
-             $realtime, cursor_abs, tr_abs[0], lead);
 
+    if (far_bits >= 0) begin
+      int first_bits [16];
+      int leads [16];
+      longint base;
+      for (int t = 0; t < 16; t++) begin
+        first_bits[t] = (t == far) ? far_bits : $urandom_range(250, 500);
+        leads[t] = (t == far) ? lead : 0;
+      end
+      rise = $realtime + 200.0;
+      place_first_marks(rise, first_bits, leads, base);
+      rise_all(rise);
+      $display("%0.1f ns every group locks, track %0d's first whole mark of interval %0d comes %0d bits after its lanes start, the others' of interval %0d 250 to 500 bits after",
+               $realtime, far, base + lead, far_bits, base);
+      wait_tracks(others, 8 * interval_time(0), $sformatf("tracks other than %0d", far));
+      intervals = 26 - int'(($realtime - rise) / interval_time(0));
+    end else begin
+      for (int g = 0; g < 4; g++)
+        if (g != far / 4)
+          lock_rise(g);
+      #(interval_time(0));
+      lock_rise(far / 4);
+      wait_tracks(others, 8 * interval_time(0), $sformatf("tracks other than %0d", far));
+      intervals = lead + 12;
+    end
+    $display("%0.1f ns read position at interval %0d, track %0d sends interval %0d, %0d ahead", $realtime, cursor_abs,
+             far, tr_abs[far], lead);
+
+    // a track never released is reported once, by the wait above
     shut_out = '0;
-    for (int i = 0; i < lead + 12; i++) begin
+    for (int i = 0; i < intervals; i++) begin
       wait_cycles(415);
       reg_read(REG_STATUS, value);
-      for (int t = 1; t < 16; t++)
-        if (!shut_out[t] && (!value[8 + t] || $realtime - track_time[t] > 2 * interval_time(t / 4))) begin
+      for (int t = 0; t < 16; t++)
+        if (t != far && track_seen[t] && !shut_out[t] &&
+            (!value[8 + t] || $realtime - track_time[t] > 2 * interval_time(t / 4))) begin
           shut_out[t] = 1;
           fail($sformatf("track %0d shut out at read position %0d: active %0d, last released interval %0d, sending %0d",
                          t, cursor_abs, value[8 + t], track_abs[t], tr_abs[t]));
         end
     end
     reg_read(REG_SKEW_COUNT, value);
-    $display("%0.1f ns SKEW_COUNT %0d, tracks shut out %04h, track 0 %s, %0d of its codewords missing", $realtime,
-             value[15:0], shut_out, track_seen[0] ? $sformatf("released from interval %0d", first_after[0]) : "never released",
-             gap_words);
+    $display("%0.1f ns SKEW_COUNT %0d, tracks shut out %04h, track %0d %s, %0d of its codewords missing", $realtime,
+             value[15:0], shut_out, far,
+             track_seen[far] ? $sformatf("released from interval %0d", first_after[far]) : "never released", gap_words);
     reg_read(REG_STATUS, value);
     $display("%0.1f ns STATUS track active %04h", $realtime, value[23:8]);
-    for (int t = 1; t < 16; t++)
-      if (!shut_out[t] && track_abs[t] < tr_abs[t] - 4)
+    for (int t = 0; t < 16; t++)
+      if (t != far && track_seen[t] && !shut_out[t] && track_abs[t] < tr_abs[t] - 4)
+        fail($sformatf("track %0d released up to interval %0d while it sends %0d", t, track_abs[t], tr_abs[t]));
+    reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
+  endtask
+
+  // Every group locks at once. Group 1's first whole mark after its lanes
+  // start arrives 250 to 450 bits in, and groups 2 and 3 are in step with
+  // it. Group 0's tapes lag one interval and +lag_bits (4 to 14 unless set),
+  // so its first confirmed interval is one older than group 1's and it
+  // confirms while the load that group 1 starts is under way. Every track
+  // must be released from its own first confirmed interval.
+  task automatic test_load_survey();
+    int first_bits [16];
+    int leads [16];
+    int group_bits;
+    int lag_bits;
+    longint base;
+    real rise;
+    group_bits = $urandom_range(250, 450);
+    lag_bits = $urandom_range(4, 14);
+    if ($value$plusargs("lag_bits=%d", lag_bits))
+      ;
+    init_tracks(0, 0);
+    start_run();
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+
+    // The tracks send data that cannot reach the threshold and marks that
+    // do, so a false hit or a weak mark cannot move a first confirmed
+    // interval on and leave the check not made.
+    for (int t = 0; t < 16; t++) begin
+      first_bits[t] = (t < 4) ? group_bits + lag_bits : group_bits;
+      leads[t] = (t < 4) ? -1 : 0;
+      guard_first_close[t] = 1;
+    end
+    rise = $realtime + 200.0;
+    place_first_marks(rise, first_bits, leads, base);
+    rise_all(rise);
+    for (int t = 0; t < 16; t++)
+      fork
+        automatic int k = t;
+        watch_first_close(k, rise);
+      join_none
+    $display("%0.1f ns every group locks, group 1's first whole mark of interval %0d comes %0d bits after its lanes start, group 0's of interval %0d %0d bits after that",
+             $realtime, base, group_bits, base - 1, lag_bits);
+    wait_tracks(16'hffff, 6 * interval_time(0), "start");
+    wait_cycles(2 * 415);
+    for (int t = 0; t < 16; t++)
+      check_first_released(t);
+    finish_run(1);
+  endtask
+
+  // Tracks in step, except track +lag (chosen by the seed unless set) five
+  // intervals behind the others and track +far, in another group, nine
+  // ahead of them. Every group locks at once. The first whole marks come 250
+  // to 450 bits after the lanes start, and the far track's 480 to 540 bits
+  // after, so that it does not confirm first and alone. The lagging track's
+  // group restarts ten intervals after the lock. The read position then
+  // runs with the others while the far track joins, and waits for the
+  // lagging track once it confirms again. For 20 intervals after the
+  // restart, every track but the far one must stay active and be released
+  // without a gap, the lagging track from its return on. The far track may
+  // stay out, join or be dropped, and its lost words are only counted.
+  task automatic test_far_joiner();
+    int lag;
+    int far;
+    int first_bits [16];
+    int leads [16];
+    longint base;
+    real rise;
+    real restart;
+    logic [31:0] value;
+    logic [15:0] shut_out;
+    logic [15:0] others;
+    lag = $urandom_range(0, 15);
+    if ($value$plusargs("lag=%d", lag))
+      ;
+    far = 4 * ((lag / 4 + $urandom_range(1, 3)) % 4) + $urandom_range(0, 3);
+    if ($value$plusargs("far=%d", far))
+      ;
+    if (far / 4 == lag / 4) begin
+      fail($sformatf("tracks %0d and %0d share a group", lag, far));
+      return;
+    end
+    others = ~(16'h0001 << far);
+    init_tracks(0, 0);
+    gap_track = far;
+    lag_track = lag;
+    lag_intervals = 5;
+    start_run();
+    reg_write(REG_THRESHOLD, THRESHOLD_PROGRAMMED);
+    for (int t = 0; t < 16; t++) begin
+      first_bits[t] = (t == far) ? $urandom_range(480, 540) : $urandom_range(250, 450);
+      leads[t] = (t == lag) ? -5 : (t == far) ? 9 : 0;
+    end
+    rise = $realtime + 200.0;
+    place_first_marks(rise, first_bits, leads, base);
+    rise_all(rise);
+    $display("%0.1f ns every group locks, track %0d five intervals behind the others and track %0d nine ahead", $realtime,
+             lag, far);
+    // the read position waits up to six intervals for the lagging track
+    wait_tracks(others, rise + 10 * interval_time(0) - $realtime, $sformatf("tracks other than %0d", far));
+    if ($realtime < rise + 10 * interval_time(0))
+      #(rise + 10 * interval_time(0) - $realtime);
+
+    // lock low for 16 to 36 group-clock cycles
+    lock_fall(lag / 4);
+    repeat ($urandom_range(16, 36)) @(posedge bench_grp_clk[lag / 4]);
+    #($urandom_range(0, 999) * group_period[lag / 4] / 1000.0);
+    lock_rise(lag / 4);
+    restart = $realtime;
+    $display("%0.1f ns group %0d restarts, read position at interval %0d, track %0d sends interval %0d and track %0d %0d",
+             $realtime, lag / 4, cursor_abs, lag, tr_abs[lag], far, tr_abs[far]);
+    wait_tracks(others, 12 * interval_time(0), $sformatf("group %0d after its restart", lag / 4));
+    $display("%0.1f ns track %0d released again from interval %0d", $realtime, lag, first_after[lag]);
+
+    // A track not released since the restart is reported once, by the wait
+    // above. The read position may wait up to six intervals for the lagging
+    // track to close it, so a pause of eight is allowed.
+    shut_out = '0;
+    while ($realtime < restart + 20 * interval_time(0)) begin
+      wait_cycles(415);
+      reg_read(REG_STATUS, value);
+      for (int t = 0; t < 16; t++)
+        if (t != far && !track_out[t] && !shut_out[t] &&
+            (!value[8 + t] || $realtime - track_time[t] > 8 * interval_time(t / 4))) begin
+          shut_out[t] = 1;
+          fail($sformatf("track %0d shut out at read position %0d: active %0d, last released interval %0d, sending %0d",
+                         t, cursor_abs, value[8 + t], track_abs[t], tr_abs[t]));
+        end
+    end
+    reg_read(REG_SKEW_COUNT, value);
+    $display("%0.1f ns SKEW_COUNT %0d, tracks shut out %04h, track %0d %s, %0d of its codewords missing", $realtime,
+             value[15:0], shut_out, far,
+             track_seen[far] ? $sformatf("last released at interval %0d", track_abs[far]) : "never released", gap_words);
+    reg_read(REG_STATUS, value);
+    $display("%0.1f ns STATUS track active %04h", $realtime, value[23:8]);
+    for (int t = 0; t < 16; t++)
+      if (t != far && !track_out[t] && !shut_out[t] && track_abs[t] < tr_abs[t] - release_lag(t))
         fail($sformatf("track %0d released up to interval %0d while it sends %0d", t, track_abs[t], tr_abs[t]));
     reg_check(REG_OVERFLOW_COUNT, 0, 32'hffff);
   endtask
@@ -4296,6 +4540,8 @@ module tsd_tb;
       "failed_candidate": test_failed_candidate();
       "current_reload": test_current_reload();
       "far_track": test_far_track();
+      "load_survey": test_load_survey();
+      "far_joiner": test_far_joiner();
       "event_overflow": test_event_overflow();
       "data_copy": test_data_copy();
       "tied_copies": test_copy_restarts(1);
