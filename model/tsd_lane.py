@@ -14,10 +14,13 @@ MARK_SIGNS = tuple(-1 if bit else 1 for bit in MARK_BITS)
 # which the model does, while its acquisition keeps step with the model's.
 CUT_DELAY = 8
 
-# Strong parity failures that an interval may hold and still close clean, and
-# the weakest magnitude of a strong window as a shift of the threshold.
-FAULT_LIMIT = 1
+# The weakest magnitude of a strong window is a sixty-fourth of the threshold.
+# A parity failure costs the weakest magnitude of its slot's span, at most
+# two strong levels, and an interval closes clean with a fault cost of at
+# most three strong levels, which takes one strong bit error.
 STRONG_SHIFT = 6
+FAULT_CAP = 2
+FAULT_LIMIT = 3
 
 # Bits from the window end of the latest offset at a candidate's next mark,
 # and from the window end of a strong failure at its nominal offset, to the
@@ -71,8 +74,8 @@ class Slot:
         self.writing_interval = interval
         self.written = set()
         self.row_hit = False
-        self.strong = {}
-        self.faults = 0
+        self.weakest_span = {}
+        self.fault_cost = 0
         self.went_up = False
         self.went_down = False
         self.doubt = None
@@ -90,7 +93,7 @@ class Slot:
 
 class Lane:
     def __init__(self, threshold=320, slip_penalty=32, miss_limit=2, num_phases=7, depth=3,
-                 recentre=True, bad_rule="overwrite", fault_limit=FAULT_LIMIT):
+                 recentre=True, bad_rule="overwrite"):
         assert num_phases % 2 == 1
         self.threshold = threshold
         self.penalty = slip_penalty
@@ -100,8 +103,9 @@ class Lane:
         self.depth = depth
         self.recentre = recentre
         self.bad_rule = bad_rule
-        self.fault_limit = fault_limit
         self.strong_level = threshold >> STRONG_SHIFT
+        self.fault_cap = FAULT_CAP * self.strong_level
+        self.fault_limit = FAULT_LIMIT * self.strong_level
         self.soft = []
         self.hard = []
         self.magnitude = []
@@ -282,7 +286,7 @@ class Lane:
         return slot.base + slot.centre + SLOT_BITS * slot.exchange + SLOT_BITS + self.half
 
     def watch(self, slot, t):
-        # strong windows of each codeword slot, a strong failure at the
+        # weakest bit of each codeword slot's span, a strong failure at the
         # nominal offset, and the next mark of a candidate at every offset
         strong_level = self.strong_level
         for state in range(self.num_phases):
@@ -293,8 +297,9 @@ class Lane:
             within = grid % INTERVAL_BITS
             if within % SLOT_BITS == SLOT_BITS - 1 and within != SLOT_BITS - 1:
                 count = grid // SLOT_BITS
-                strong = self.weakest(t, SLOT_BITS) >= strong_level
-                slot.strong[count] = slot.strong.get(count, True) and strong
+                weakest = self.weakest(t, SLOT_BITS)
+                strong = weakest >= strong_level
+                slot.weakest_span[count] = min(slot.weakest_span.get(count, self.fault_cap), weakest)
                 if state == self.half and strong and self.parity_cost(t, SLOT_BITS) and slot.doubt is None:
                     slot.doubt = t + DOUBT_DELAY
                     self.events.append(("doubt", t, slot.number))
@@ -379,8 +384,8 @@ class Lane:
                         parity_error=(sum(bits) & 1) == 0,
                         status=slot.status if codeword == 0 else STATUS_NONE,
                         time=t, slot=slot.number, start=start)
-        if word.parity_error and slot.strong.get(cut, False):
-            slot.faults += 1
+        if word.parity_error and slot.fault_cost <= self.fault_limit:
+            slot.fault_cost += slot.weakest_span.get(cut, 0)
         self.moves(slot, offset, slot.last_mark if codeword == 0 else slot.last_offset)
         slot.last_offset = offset
 
@@ -426,8 +431,8 @@ class Lane:
         for bit in field[:8]:
             index = (index << 1) | bit
         self.moves(slot, offset, slot.last_offset)
-        faults_ok = slot.faults <= self.fault_limit and not (slot.went_up and slot.went_down)
-        slot.faults = 0
+        faults_ok = slot.fault_cost <= self.fault_limit and not (slot.went_up and slot.went_down)
+        slot.fault_cost = 0
         slot.went_up = slot.went_down = False
         if cut == 0:
             slot.last_mark = offset
@@ -437,8 +442,10 @@ class Lane:
         score = self.score[start + 23]
         strong = score >= self.threshold
         near = not slot.confirmed and score >= self.threshold - (self.threshold >> 3)
+        # A confirmed slot's faults at an unmoved mark count as a missed
+        # mark, since a slip would have moved it.
         passed = ((strong or near) and sum(field) & 1 == 0 and index == expected
-                  and (faults_ok or slot.confirmed))
+                  and (faults_ok or (slot.confirmed and offset != slot.last_mark)))
         moved = offset != slot.last_mark or not strong or not faults_ok
         if passed:
             status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT if moved else STATUS_CLEAN

@@ -16,6 +16,7 @@ module tsd_correlator #(
   output logic [4:0]         index_cost,
   output logic [4:0]         next_index_cost,
   output logic [4:0]         word_cost,
+  output logic [4:0]         word_weakest,
   output logic               word_strong
 );
 
@@ -185,21 +186,23 @@ module tsd_correlator #(
   // strong when its weakest bit reaches a sixty-fourth of the threshold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mark_cost   <= '0;
-      mark_hit    <= 1'b0;
-      mark_near   <= 1'b0;
-      mark_margin <= '0;
-      index_cost  <= '0;
-      word_cost   <= '0;
-      word_strong <= 1'b0;
+      mark_cost    <= '0;
+      mark_hit     <= 1'b0;
+      mark_near    <= 1'b0;
+      mark_margin  <= '0;
+      index_cost   <= '0;
+      word_cost    <= '0;
+      word_weakest <= '0;
+      word_strong  <= 1'b0;
     end else begin
-      mark_cost   <= cost_q;
-      mark_hit    <= margin >= 0;
-      mark_near   <= near_margin >= 0;
-      mark_margin <= near_margin[9:0];
-      index_cost  <= next_index_cost;
-      word_cost   <= word_parity_qq ? 5'd0 : word_minimum_q;
-      word_strong <= word_minimum_q >= 5'(threshold[9:6]);
+      mark_cost    <= cost_q;
+      mark_hit     <= margin >= 0;
+      mark_near    <= near_margin >= 0;
+      mark_margin  <= near_margin[9:0];
+      index_cost   <= next_index_cost;
+      word_cost    <= word_parity_qq ? 5'd0 : word_minimum_q;
+      word_weakest <= word_minimum_q;
+      word_strong  <= word_minimum_q >= 5'(threshold[9:6]);
     end
   end
 

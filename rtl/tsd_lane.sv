@@ -70,6 +70,15 @@ module tsd_lane #(
     near_threshold <= threshold_q - (threshold_q >> 3);
   end
 
+  // largest cost of one parity failure and the fault cost an interval may hold, two and three strong levels
+  logic [4:0] fault_cap;
+  logic [5:0] fault_limit;
+
+  always_ff @(posedge clk) begin
+    fault_cap   <= {threshold_q[9:6], 1'b0};
+    fault_limit <= 6'(threshold_q[9:6]) + {1'b0, threshold_q[9:6], 1'b0};
+  end
+
   // correlator
   logic [HISTORY-1:0] history;
   logic [9:0]         mark_cost;
@@ -79,6 +88,7 @@ module tsd_lane #(
   logic [4:0]         index_cost;
   logic [4:0]         next_index_cost;
   logic [4:0]         word_cost;
+  logic [4:0]         word_weakest;
   logic               word_strong;
 
   tsd_correlator #(
@@ -99,6 +109,7 @@ module tsd_lane #(
     .index_cost      (index_cost),
     .next_index_cost (next_index_cost),
     .word_cost       (word_cost),
+    .word_weakest    (word_weakest),
     .word_strong     (word_strong)
   );
 
@@ -165,7 +176,10 @@ module tsd_lane #(
       .mark_near        (mark_near),
       .index_cost       (index_cost),
       .word_cost        (word_cost),
+      .word_weakest     (word_weakest),
       .word_strong      (word_strong),
+      .fault_cap        (fault_cap),
+      .fault_limit      (fault_limit),
       .open             (open[s]),
       .open_interval    (open_interval),
       .open_metric      (open_metric),

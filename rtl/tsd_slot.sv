@@ -13,7 +13,10 @@ module tsd_slot #(
   input  logic                       mark_near,
   input  logic [4:0]                 index_cost,
   input  logic [4:0]                 word_cost,
+  input  logic [4:0]                 word_weakest,
   input  logic                       word_strong,
+  input  logic [4:0]                 fault_cap,
+  input  logic [5:0]                 fault_limit,
   input  logic                       open,
   input  logic [7:0]                 open_interval,
   input  logic [NUM_PHASES-1:0][9:0] open_metric,
@@ -40,9 +43,6 @@ module tsd_slot #(
 
   localparam int HALF = (NUM_PHASES - 1) / 2;
   localparam int LAST = NUM_PHASES - 1;
-
-  // strong parity failures that an interval may hold and still close clean
-  localparam logic [1:0] FAULT_LIMIT = 2'd1;
 
   localparam logic [1:0] KIND_MARK  = 2'd0;
   localparam logic [1:0] KIND_INDEX = 2'd1;
@@ -182,17 +182,17 @@ module tsd_slot #(
     end
   end
 
-  // strength of the slot's span, and doubt from the nominal window
-  logic       strong_now;
-  logic [3:0] strong_line;
+  // weakest bit of the slot's span up to the cap, and doubt from the nominal window
+  logic [4:0]      span_weakest;
+  logic [3:0][4:0] span_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strong_now <= 1'b0;
+      span_weakest <= '0;
     end else if (start_end) begin
-      strong_now <= 1'b1;
-    end else if (kind == KIND_WORD && walker != '0) begin
-      strong_now <= strong_now & word_strong;
+      span_weakest <= fault_cap;
+    end else if (kind == KIND_WORD && walker != '0 && word_weakest < span_weakest) begin
+      span_weakest <= word_weakest;
     end
   end
 
@@ -222,12 +222,12 @@ module tsd_slot #(
   assign stepping    = steps != '0;
   assign load        = open | stepping;
 
-  // strength of each slot, pushed at its exchange, so entry 3 is the slot being cut
+  // weakest bit of each slot, pushed at its exchange, so entry 3 is the slot being cut
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strong_line <= '0;
+      span_line <= '0;
     end else if (exchange_in) begin
-      strong_line <= {strong_line[2:0], strong_now};
+      span_line <= {span_line[2:0], span_weakest};
     end
   end
 
@@ -382,25 +382,27 @@ module tsd_slot #(
 
   assign word_valid = pending & ~close & ~open & ~refused;
 
-  // strong parity failures of the words cut in the interval, at their traced offsets
-  logic       strong_cut;
-  logic [1:0] faults;
+  // Fault cost of the words cut in the interval: each parity failure at its
+  // traced offset adds the weakest bit of its slot's span. The sum stops
+  // once it is over the limit, so it cannot wrap.
+  logic [4:0] cut_weakest;
+  logic [6:0] fault_cost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strong_cut <= 1'b0;
+      cut_weakest <= '0;
     end else begin
-      strong_cut <= cut_word & strong_line[3];
+      cut_weakest <= cut_word ? span_line[3] : 5'd0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      faults <= '0;
+      fault_cost <= '0;
     end else if (open || check) begin
-      faults <= '0;
-    end else if (strong_cut && word[32] && faults != 2'd2) begin
-      faults <= faults + 2'd1;
+      fault_cost <= '0;
+    end else if (word[32] && fault_cost <= 7'(fault_limit)) begin
+      fault_cost <= fault_cost + 7'(cut_weakest);
     end
   end
 
@@ -432,7 +434,7 @@ module tsd_slot #(
 
   // the closing mark's move from codeword 15 counts at its own cut
   assign returned  = (went_up | moved_up) & (went_down | moved_down);
-  assign faults_ok = faults <= FAULT_LIMIT && !returned;
+  assign faults_ok = fault_cost <= 7'(fault_limit) && !returned;
 
   // resync check: score at the traced offset, index parity, index one past the last
   logic passed_here;
@@ -451,9 +453,10 @@ module tsd_slot #(
 
   // A candidate also passes on a mark between seven eighths of the threshold
   // and the threshold, so one weak mark does not cost a restart an interval.
-  // The interval it closes is then suspect. A candidate also needs its
-  // strong parity failures within the limit and no return of its offset,
-  // and a confirmed slot's interval that fails either closes suspect.
+  // The interval it closes is then suspect. A mark also needs its
+  // interval's fault cost within the limit and no return of its offset. A
+  // confirmed slot whose mark moved is excused, because a slip fails words
+  // until the path follows it, and its interval closes suspect.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check         <= 1'b0;
@@ -464,7 +467,7 @@ module tsd_slot #(
     end else begin
       check         <= cut_field;
       check_opening <= cut_opening;
-      check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || confirmed);
+      check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || (confirmed && state != last_mark));
       check_weak    <= !passed_here;
       check_faults  <= faults_ok;
     end
