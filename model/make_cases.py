@@ -498,9 +498,10 @@ def corners():
 def bad_row():
     """Full false fields that open after the true mark on its bank row.
 
-    Their first words are refused while the true candidate has no doubt. On
-    tracks 2 and 3 a strong error in its codeword 0 puts it in doubt first,
-    so the false field writes its row and the first interval closes bad.
+    Their first words are refused while the true candidate leads on parity.
+    On tracks 2 and 3 a strong error in its codeword 0 comes before the false
+    field opens, so it does not count against the true candidate's lead, and
+    the first interval still closes clean.
     """
     lanes = []
 
@@ -538,7 +539,7 @@ def bad_row():
     strong_error(track, soft, 1, 0, 20)
     lanes.append(CaseTrack(track, soft, 1))
     build("bad_row", "group 0, a full false field after the true mark on its bank row, with the true "
-          "candidate in slot 0 and in slot 1, refused or closing the true interval bad", lanes, 15, 0.03)
+          "candidate in slot 0 and in slot 1, and a strong error ahead of the field, refused", lanes, 15, 0.03)
 
 
 def double_hit():

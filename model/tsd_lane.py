@@ -79,6 +79,9 @@ class Slot:
         self.went_up = False
         self.went_down = False
         self.doubt = None
+        self.evidence = 0
+        self.younger = True
+        self.lead = True
         self.leave = None
         self.confirmed = False
         self.misses = 0
@@ -162,6 +165,15 @@ class Lane:
         self.score.append(score)
         self.cost.append(cost)
 
+        # which candidate leads on parity, as the design's guard sees it
+        # eight bits later at a word's cut
+        for number in (0, 1):
+            slot = self.slots[number]
+            other = self.slots[1 - number]
+            if slot is not None:
+                slot.lead = (other is None or slot.evidence < other.evidence
+                             or (slot.evidence == other.evidence and not slot.younger))
+
         for number in (0, 1):
             if self.slots[number] is not None:
                 self.step(self.slots[number], t)
@@ -215,6 +227,10 @@ class Lane:
             if number is None:
                 self.events.append(("busy", t, hit))
                 continue
+            other = self.slots[1 - number]
+            if other is not None:
+                other.evidence = 0
+                other.younger = False
             slot = Slot(number, hit, index, self.num_phases)
             slot.score = score
             self.slots[number] = slot
@@ -303,6 +319,8 @@ class Lane:
                 if state == self.half and strong and self.parity_cost(t, SLOT_BITS) and slot.doubt is None:
                     slot.doubt = t + DOUBT_DELAY
                     self.events.append(("doubt", t, slot.number))
+                if state == self.half and slot.evidence < 128:
+                    slot.evidence += min(self.parity_cost(t, SLOT_BITS), self.fault_cap)
             if (state == self.num_phases - 1 and within == 23 and grid >= INTERVAL_BITS and not slot.confirmed
                     and slot.leave is None):
                 near = self.threshold - (self.threshold >> 3)
@@ -389,9 +407,9 @@ class Lane:
         self.moves(slot, offset, slot.last_mark if codeword == 0 else slot.last_offset)
         slot.last_offset = offset
 
-        # A candidate with no doubt refuses the other one's word on a bank
-        # address that it has already written in its interval, and the other
-        # one leaves. The design decides at its cut, eight bits later.
+        # A candidate that leads on parity refuses the other one's word on a
+        # bank address that it has already written in its interval, and the
+        # other one leaves. The design decides at its cut, eight bits later.
         guard = self.guard(1 - slot.number, t)
         if (guard is not None and not slot.confirmed and (interval & 15) == (guard.writing_interval & 15)
                 and codeword <= max(guard.written)):
@@ -421,7 +439,7 @@ class Lane:
             return None
         if slot.leave is not None and slot.leave[0] < t + CUT_DELAY:
             return None
-        if slot.doubt is not None and slot.doubt <= t + CUT_DELAY:
+        if not slot.lead:
             return None
         return slot
 

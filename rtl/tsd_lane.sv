@@ -156,6 +156,7 @@ module tsd_lane #(
   logic [1:0]        guard;
   logic [1:0][3:0]   guard_row;
   logic [1:0][3:0]   guard_last;
+  logic [1:0][7:0]   evidence;
 
   assign close[1] = confirm[0];
   assign close[0] = confirm[1] & ~confirm[0];
@@ -184,6 +185,8 @@ module tsd_lane #(
       .open_interval    (open_interval),
       .open_metric      (open_metric),
       .close            (close[s]),
+      .other_open       (open[1-s]),
+      .other_evidence   (evidence[1-s]),
       .other_written    (written && accept[1-s]),
       .other_row        (word[1-s][43:40]),
       .other_codeword   (word[1-s][39:36]),
@@ -197,6 +200,7 @@ module tsd_lane #(
       .checking         (checking[s]),
       .confirm          (confirm[s]),
       .doubt            (doubt[s]),
+      .evidence         (evidence[s]),
       .guard            (guard[s]),
       .guard_row        (guard_row[s]),
       .guard_last       (guard_last[s]),

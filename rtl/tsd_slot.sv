@@ -21,6 +21,8 @@ module tsd_slot #(
   input  logic [7:0]                 open_interval,
   input  logic [NUM_PHASES-1:0][9:0] open_metric,
   input  logic                       close,
+  input  logic                       other_open,
+  input  logic [7:0]                 other_evidence,
   input  logic                       other_written,
   input  logic [3:0]                 other_row,
   input  logic [3:0]                 other_codeword,
@@ -34,6 +36,7 @@ module tsd_slot #(
   output logic                       checking,
   output logic                       confirm,
   output logic                       doubt,
+  output logic [7:0]                 evidence,
   output logic                       guard,
   output logic [3:0]                 guard_row,
   output logic [3:0]                 guard_last,
@@ -558,10 +561,50 @@ module tsd_slot #(
     end
   end
 
-  // A candidate in no doubt guards the words it has written in its interval.
-  // A word of the other candidate that would overwrite one of them is
+  // Parity failures at the nominal offset since either slot last opened, each
+  // up to the cap, so both slots' sums cover the same stretch of the track.
+  // The sum stops at 128, where two sums still compare as a tie at worst.
+  logic younger;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evidence <= '0;
+    end else if (open || other_open) begin
+      evidence <= '0;
+    end else if (running && kind == KIND_WORD && walker[HALF] && !evidence[7]) begin
+      evidence <= evidence + 8'(word_cost < fault_cap ? word_cost : fault_cap);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      younger <= 1'b0;
+    end else if (open) begin
+      younger <= 1'b1;
+    end else if (other_open) begin
+      younger <= 1'b0;
+    end
+  end
+
+  // The candidate that leads on parity, the older one on a tie, guards the
+  // words it has written in its interval. The lead is taken eight bits
+  // before the cut it acts on, where the reference model sees it.
+  logic       lead;
+  logic [7:0] lead_line;
+
+  assign lead = evidence < other_evidence || (evidence == other_evidence && !younger);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_line <= '0;
+    end else begin
+      lead_line <= {lead_line[6:0], lead};
+    end
+  end
+
+  // A word of the other candidate that would overwrite a guarded word is
   // refused at its cut, and that candidate leaves its slot.
-  assign guard      = active & ~confirmed & ~doubt & written_any;
+  assign guard      = active & ~confirmed & lead_line[7] & written_any;
   assign guard_row  = row;
   assign guard_last = written_last;
 
