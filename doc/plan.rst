@@ -116,15 +116,25 @@ is free. If both candidates share its row, the lower-scoring one is tried.
 Full hits are not restricted, because a false mark ahead of the true one can
 lie on the true interval's row, and the true mark must still open beside it.
 
-A candidate that is not in doubt guards the bank addresses that it has
-written in its first interval. A word that the other candidate cuts on the
-same bank row, at a codeword index at or below the last one the guard has
-written, would close the guard's first interval bad. Such a word is refused
-as it is cut, so it never reaches the FIFO, and its candidate leaves its
-slot. Only a candidate that opened after the guard cuts such words. A false
-field that opens after the true candidate on its row therefore costs the
-restart nothing. A candidate in doubt guards nothing, and the bad rule of
-the close status applies to it.
+Each candidate sums the parity costs of its codeword windows at the nominal
+boundary, each cost limited to two strong levels (Mark check, confirmation
+and recentring). The sum restarts whenever either slot opens, so the sums of
+two candidates cover the same stretch of the track. The candidate with the
+lower sum leads, and on equal sums the one that opened first. A leading
+candidate guards the bank addresses that it has written in its first
+interval. A word that the other candidate cuts on the same bank row, at a
+codeword index at or below the last one the guard has written, would close
+the guard's first interval bad. Such a word is refused as it is cut, so it
+never reaches the FIFO, and its candidate leaves its slot. A false field
+that opens after the true candidate on its row therefore costs the restart
+nothing, also when a strong bit error of the true interval lies ahead of the
+field. A true mark that opens after a false field on its row takes the lead
+once a window of the false grid fails parity. If every window of the false
+grid passes until the true candidate cuts its first word on the row, about
+four windows after it opens, the false field keeps the lead and the true
+candidate leaves its slot. This is a limit of the guard. A candidate that
+does not lead guards nothing, and the bad rule of the close status applies
+to it.
 
 The mark check of a candidate leaves the traceback 8 bits after the exchange
 that starts it, and acquisition goes by the check as it leaves. From the bit
@@ -226,14 +236,15 @@ Mark check, confirmation and recentring
 When slot 0 of interval k+1 leaves the traceback, the slot checks its mark:
 the mark cost at the traced-back offset must be such that the agreement
 score at that offset reached ``cfg_threshold``, the index parity must hold,
-and the index must equal k+1. The check also counts the strong parity
-failures of interval k. A codeword fails strongly when its window at the
-traced-back offset fails parity and every bit of its slot's span, the 37
-bits that the windows of all offsets cover at NUM_PHASES 5, has a magnitude
-of at least ``cfg_threshold >> 6`` (5 at the reset value of 320, about a
-third of the nominal magnitude). A parity failure on a weak bit is the
-normal effect of noise on the true grid, whereas on a false grid of a clean
-track about half of the windows fail on strong bits. The check also notes
+and the index must equal k+1. The check also sums the fault cost of
+interval k. Each codeword whose window at the traced-back offset fails
+parity adds the smallest magnitude in its slot's span, the 37 bits that the
+windows of all offsets cover at NUM_PHASES 5, limited to two strong levels.
+A strong level is ``cfg_threshold >> 6`` (5 at the reset value of 320, about
+a third of the nominal magnitude). Noise makes the true grid fail parity
+through one weak bit, mostly of magnitude 0 to 2, whereas about half of the
+windows of a false grid fail, with their weakest bit typically at 3 to 8
+under moderate noise. The check also notes
 whether the traced offset moved both up and down from the mark that opens
 interval k, through its codewords, to the mark that closes it. A false grid
 from copies of the field has both marks at its nominal offset, so its path
@@ -244,16 +255,20 @@ true grid moves the offset one way.
 - For a candidate, a score at the traced-back offset of seven eighths of
   the threshold is enough, so that one weak mark does not cost a restart a
   whole interval. The interval that such a check closes is suspect.
-- A candidate must also have at most one strong parity failure in its
-  interval, and its traced offset must not have moved both ways. One
-  failure is allowed, because a single strong bit error in a codeword must
-  not cost a restart an interval.
+- A mark must also have a fault cost of at most three strong levels in its
+  interval, and its traced offset must not have moved both ways. One strong
+  bit error costs two levels and is allowed, because a single strong bit
+  error in a codeword must not cost a restart an interval.
 - A candidate (not yet confirmed) whose check holds is confirmed. The lane
   closes the other slot, drops its pending word and stops acquisition. A
   candidate whose check fails is dropped and its slot freed.
 - A confirmed slot whose check fails continues with interval k+1 at the same
   offset, without recentring, and counts a missed mark. After ``cfg_miss_limit`` consecutive
-  missed marks the slot is dropped and acquisition restarts.
+  missed marks the slot is dropped and acquisition restarts. The fault cost
+  and the moves count for a confirmed slot only when its mark is at the
+  offset of the mark that opened the interval, because a slip fails words
+  until the path follows it. With the mark moved, the check holds and the
+  interval closes suspect.
 
 After every check that the slot survives, the traced-back offset of slot 0
 becomes the slot's new nominal boundary. The bit counter, metrics and
@@ -272,11 +287,11 @@ status     meaning
 =========  ==========================================================
 00         no close: the slot opened at this interval
 10         interval k closed clean: mark found, same offset at both marks,
-           at most one strong parity failure, offset not moved both ways
+           fault cost within the limit, offset not moved both ways
 11         interval k closed suspect: the offsets at its two marks differ,
            the mark scored under the threshold, a confirmed slot
-           missed the mark, the interval holds more than one strong
-           parity failure, or its offset moved both ways
+           missed the mark, the fault cost is over the limit, or its
+           offset moved both ways
 01         interval k closed bad: the other slot wrote a word to a bank
            address that this slot had already written in interval k
 =========  ==========================================================
@@ -289,16 +304,15 @@ flagged.
 
 Two slips that cancel inside one interval leave both marks at the same
 offset. The interval closes suspect when the traced offset followed both
-slips, which moves it both ways, or when two of its words fail parity
-strongly. Otherwise it closes clean, although some of its words were cut
+slips, which moves it both ways, or when its fault cost is over the limit. Otherwise it closes clean, although some of its words were cut
 wrongly. Of 300 such pairs in the reference model (a deleted and an
 inserted bit, at least two codewords apart, random data,
-``model/derive_constants.py --only cancel``), 34 at sigma 2 and 80 at
+``model/derive_constants.py --only cancel``), 34 at sigma 2 and 104 at
 sigma 5 still close clean with misframed words that carry no flag, against
 279 and 298 without these two rules. Parity gives no complete remedy,
 because a rule that takes any two parity errors as suspect flags 5.7% of
-intervals under moderate noise alone, which is why only strong failures
-count. This is a known limit of the design.
+intervals under moderate noise alone, which is why a failure counts by the
+magnitude of its weakest bit. This is a known limit of the design.
 
 The bad rule compares codeword indices only. A word of the other slot
 counts when its interval shares the row and its codeword index is at or
@@ -307,37 +321,47 @@ that writes a row before the true one overwrites it costs nothing.
 
 Under heavy noise a lane can also lock onto a false grid, where a near hit in
 random data is followed one interval later by another at the next index.
-Its windows then fail parity on weak bits, which the strong count cannot
-tell from noise, so its intervals close clean with wrong labels, and their
-words leave with confidence 1 to 3 and no slip flag. The model's noise
-sweep (Gaussian noise on a soft amplitude of 16, threshold 320, slip
-penalty 32, NUM_PHASES 5, 250 tracks of 200 intervals per level,
-``model/misframe_sweep.py``) gives these rates among the released words:
+Its windows then fail parity on weak bits, which the fault cost cannot
+tell from noise at sigma 12, so some of its intervals close clean with
+wrong labels, and their words leave with confidence 1 to 3 and no slip
+flag. The model's noise sweep (Gaussian noise on a soft amplitude of 16,
+threshold 320, slip penalty 32, NUM_PHASES 5, 40 tracks of 200 intervals
+per level, ``model/misframe_sweep.py``) gives these rates among the
+released words:
 
 =====  ===============  ==========================  ===================
 sigma  words released   misframed, unflagged        per million
 =====  ===============  ==========================  ===================
-6      787,824          0                           0
-8      704,080          0                           0
-10     465,152          48                          103
-12     239,184          208                         870
+6      125,856          0                           0
+8      106,864          0                           0
+10     70,784           0                           0
+12     37,344           48                          1,285
 =====  ===============  ==========================  ===================
-
-At sigma 12 the 48 such words of the first 40 tracks lie in intervals in
-which no word carries a slip flag, and the one traced was labelled 36
-intervals away from its true interval. These are whole intervals on a false
-grid, not slips inside a true one.
 
 A copy of the resync field in the codeword data, followed one interval later
 by a copy with the next index, makes such a grid at any noise level. With
 little noise its windows fail strongly, or its path moves both ways, and
-the check refuses it. The same sweep with a copy of each interval's own
-field at bit 445 (40 tracks per level, ``--copy 445``) releases no
-misframed word at sigma 0, 2 and 4. At sigma 6 it releases 6,441
-unflagged misframed words of 125,360 (5.1%), and at sigma 8 57,437 of
-114,576 (50%), because weak bits then hide the false grid's failures.
-Without the strong count and the moves, every level from 0 to 8 gave 55% to
-80%. This is the limit of the mark check.
+the check refuses it. A false grid that passes a check and is confirmed
+fails the checks that follow at an unmoved mark, so it is dropped after
+``cfg_miss_limit`` of them, and those intervals close suspect. The same
+sweep with a copy of each interval's own field at bit 445 (``--copy 445``)
+gives:
+
+=====  ===============  ==========================  ===================
+sigma  words released   misframed, unflagged        per million
+=====  ===============  ==========================  ===================
+0      126,720          0                           0
+2      126,000          0                           0
+4      126,112          0                           0
+6      124,592          176                         1,413
+8      99,728           22,723                      227,850
+=====  ===============  ==========================  ===================
+
+Under noise the fault cost of one interval cannot separate the two grids
+completely. At sigma 6 a false grid still stays within the limit in some
+intervals, and the intervals that such a grid closes clean leave unflagged.
+At sigma 8 the costs of the two grids overlap. This is the limit of the
+mark check.
 
 Track FIFO
 ----------
@@ -397,20 +421,21 @@ reference model reproduces them word for word.
   in one cycle, slot 0 wins. Slot 0 also has priority at the FIFO.
 - A word counts towards the bad rule only once it has entered the FIFO.
   Hits are ignored while a slot is confirmed.
-- A slot's span is strong when the correlator finds the weakest bit of the
-  window at or above ``cfg_threshold >> 6`` at the branch metric event of
-  every state. The result is shifted along with the slot's decision
-  records, so a strong failure is counted as the word is cut at its traced
-  offset. The count covers the 16 codewords of the interval that the check
-  closes. The moves of the traced offset compare codeword 0 with the
+- The weakest bit of a slot's span is the smallest of the window minima
+  that the correlator gives at the branch metric events of every state,
+  limited to two strong levels. It is shifted along with the slot's
+  decision records, so a failure's cost is added as the word is cut at its
+  traced offset. The sum covers the 16 codewords of the interval that the
+  check closes, and it stops growing once it is over the limit. The moves of the traced offset compare codeword 0 with the
   opening mark, every other codeword with the word before it, and the
   closing mark with codeword 15.
 - Acquisition sees a candidate's doubt from the second bit after the last
   bit of the failing window at the nominal offset, and sees the slot of a
   candidate whose next mark has failed as free from the second bit after
   the last bit of the mark window of the latest offset.
-- A refused word is judged at its cut, against the written words and the
-  doubt of the other slot as they stand then. Its candidate frees its slot
+- A refused word is judged at its cut, against the written words of the
+  other slot as they stand then and the lead as it stood eight bits
+  earlier. The parity sums of the lead stop at 128. Its candidate frees its slot
   from the next bit on, as after a failed check. An opening in the bit of
   either departure takes the slot, and the departure is void.
 - The FIFO holds four entries and its output register, so five words fit
@@ -1158,10 +1183,11 @@ intervals), ``test=failed_candidate`` (review case 19), ``test=far_track``
 ``test=event_overflow`` (past 255 waiting discards the stream jumped with
 no event word) and the first step of ``test=registers`` (cmd_ready took a
 second command while the first response waited on out_data). The mark
-check counts strong parity failures and offsets that move both ways (Mark
-check, confirmation and recentring). A tie takes a slot, a failed next mark
-frees its slot, and a candidate not in doubt refuses the words of the other
-candidate on its row, which is the fix of review case 11 (Acquisition). The
+check sums the fault cost of parity failures and notes offsets that move
+both ways (Mark check, confirmation and recentring). A tie takes a slot, a
+failed next mark frees its slot, and the candidate that leads on parity
+refuses the words of the other candidate on its row, which is the fix of
+review case 11 (Acquisition). The
 load takes the oldest first confirmed interval, the join window ends at
 ``ri + 12``, and a waiting track near the end of its bank counts as stalled
 after 3 closes (Aligner). The event queue numbers every event and keeps the
