@@ -22,6 +22,15 @@ STRONG_SHIFT = 6
 FAULT_CAP = 2
 FAULT_LIMIT = 3
 
+# A candidate confirms at its first check only with a fault cost of at most
+# one strong level. Up to the limit it is held unconfirmed for one more
+# interval, which closes its first interval suspect, and it confirms at its
+# next check when the fault cost of both intervals is within the limit.
+FAULT_CLEAR = 1
+
+# windows before a candidate's mark that count against its lead
+LOOK_BACK = 3
+
 # Bits from the window end of the latest offset at a candidate's next mark,
 # and from the window end of a strong failure at its nominal offset, to the
 # acquisition step that sees the design's slot leave or its doubt.
@@ -80,10 +89,12 @@ class Slot:
         self.went_down = False
         self.doubt = None
         self.evidence = 0
+        self.prior = 0
         self.younger = True
         self.lead = True
         self.leave = None
         self.confirmed = False
+        self.deferred = False
         self.misses = 0
         self.last_mark = None
         self.last_offset = None
@@ -109,6 +120,7 @@ class Lane:
         self.strong_level = threshold >> STRONG_SHIFT
         self.fault_cap = FAULT_CAP * self.strong_level
         self.fault_limit = FAULT_LIMIT * self.strong_level
+        self.fault_clear = FAULT_CLEAR * self.strong_level
         self.soft = []
         self.hard = []
         self.magnitude = []
@@ -187,7 +199,7 @@ class Lane:
                 if slot.leave[1] == "missed mark":
                     self.discard(number, t)
 
-        if not any(slot is not None and slot.confirmed for slot in self.slots):
+        if not any(slot is not None and (slot.confirmed or slot.deferred) for slot in self.slots):
             self.acquire(t)
 
     # acquisition
@@ -229,15 +241,32 @@ class Lane:
                 continue
             other = self.slots[1 - number]
             if other is not None:
-                other.evidence = 0
+                other.evidence = other.prior
                 other.younger = False
             slot = Slot(number, hit, index, self.num_phases)
             slot.score = score
+            slot.prior = self.prior(hit)
+            slot.evidence = slot.prior
             self.slots[number] = slot
             self.rows[number] = index & 0xF
             self.events.append(("open", t, number, hit, index))
             for position in range(max(hit - self.half, 0), t + 1):
                 self.step(slot, position)
+
+    def prior(self, hit):
+        # Codewords of a true grid precede its mark and pass parity, while a
+        # copy of the field in the data follows data off its grid. Each window
+        # before the mark that fails parity costs a strong level, once the
+        # lane has seen all of them since the last flush.
+        if hit - SLOT_BITS * LOOK_BACK - 23 < self.flush_point:
+            return 0
+        cost = 0
+        for window in range(LOOK_BACK):
+            end = hit - 24 - SLOT_BITS * window
+            ones = sum(self.hard[position] for position in range(end - SLOT_BITS + 1, end + 1))
+            if ones & 1 == 0:
+                cost += self.strong_level
+        return cost
 
     def displaced(self, index, score, rivals, t):
         # Lower score first, then a candidate in doubt, then the newer one. A
@@ -449,7 +478,8 @@ class Lane:
         for bit in field[:8]:
             index = (index << 1) | bit
         self.moves(slot, offset, slot.last_offset)
-        faults_ok = slot.fault_cost <= self.fault_limit and not (slot.went_up and slot.went_down)
+        cost = slot.fault_cost
+        faults_ok = cost <= self.fault_limit and not (slot.went_up and slot.went_down)
         slot.fault_cost = 0
         slot.went_up = slot.went_down = False
         if cut == 0:
@@ -465,11 +495,21 @@ class Lane:
         passed = ((strong or near) and sum(field) & 1 == 0 and index == expected
                   and (faults_ok or (slot.confirmed and offset != slot.last_mark)))
         moved = offset != slot.last_mark or not strong or not faults_ok
-        if passed:
+        # a candidate over one strong level defers its confirmation, and its
+        # fault cost carries into the next interval
+        defer = passed and not slot.confirmed and not slot.deferred and cost > self.fault_clear
+        if defer:
+            status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT
+            slot.deferred = True
+            slot.fault_cost = cost
+            self.events.append(("defer", t, slot.number, (expected - 1) & 0xFF))
+            self.close_other(slot, t)
+        elif passed:
             status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT if moved else STATUS_CLEAN
             slot.misses = 0
             if not slot.confirmed:
                 slot.confirmed = True
+                slot.deferred = False
                 self.events.append(("confirm", t, slot.number, (expected - 1) & 0xFF))
                 self.close_other(slot, t)
         elif not slot.confirmed:
@@ -477,6 +517,8 @@ class Lane:
             self.slots[slot.number] = None
             self.held[slot.number] = t + CUT_DELAY + 1
             self.failed[slot.number] = slot
+            if slot.deferred:
+                self.resume = t + CUT_DELAY + 1
             return
         else:
             status = STATUS_SUSPECT

@@ -5,6 +5,7 @@ module tsd_acquire #(
   input  logic                       rst_n,
   input  logic                       flush,
   input  logic [9:0]                 field,
+  input  logic [98:0]                preceding,
   input  logic                       mark_near,
   input  logic                       mark_hit,
   input  logic [9:0]                 mark_margin,
@@ -18,6 +19,7 @@ module tsd_acquire #(
   input  logic                       next_confirmed,
   output logic [1:0]                 open,
   output logic [7:0]                 open_interval,
+  output logic [1:0]                 open_failing,
   output logic [NUM_PHASES-1:0][9:0] open_metric
 );
 
@@ -27,19 +29,24 @@ module tsd_acquire #(
   // the correlator output is three bits behind the newest bit
   localparam int FULL = 27;
 
-  // valid bits since the last flush
-  logic [4:0] count;
-  logic       complete;
+  // the three codeword windows before a hit's mark are all held from this count on
+  localparam int SEEN = FULL + 107;
 
-  assign complete = count == 5'(FULL);
+  // valid bits since the last flush
+  logic [7:0] count;
+  logic       complete;
+  logic       seen;
+
+  assign complete = count >= 8'(FULL);
+  assign seen     = count == 8'(SEEN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (flush) begin
       count <= '0;
-    end else if (!complete) begin
-      count <= count + 5'd1;
+    end else if (!seen) begin
+      count <= count + 8'd1;
     end
   end
 
@@ -106,6 +113,17 @@ module tsd_acquire #(
   // place, so it is read from field[8:1].
   assign candidate_interval = field[8:1];
   assign open_interval      = field[9:2];
+
+  // codeword windows before the judged hit's mark that fail parity
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_failing <= '0;
+    end else if (seen) begin
+      open_failing <= 2'(~^preceding[32:0]) + 2'(~^preceding[65:33]) + 2'(~^preceding[98:66]);
+    end else begin
+      open_failing <= '0;
+    end
+  end
 
   // opening score and the index of the next mark of each open candidate
   logic [1:0][9:0] slot_score;

@@ -120,8 +120,12 @@ module tsd_lane #(
   logic [1:0]                 checking;
   logic [1:0]                 doubt;
   logic [1:0]                 confirm;
+  logic [1:0]                 defer;
+  logic [1:0]                 deferred;
+  logic [1:0]                 next_deferred;
   logic [1:0]                 open;
   logic [7:0]                 open_interval;
+  logic [1:0]                 open_failing;
   logic [NUM_PHASES-1:0][9:0] open_metric;
 
   tsd_acquire #(
@@ -131,6 +135,7 @@ module tsd_lane #(
     .rst_n           (rst_n),
     .flush           (flush),
     .field           (history[11:2]),
+    .preceding       (history[133:35]),
     .mark_hit        (mark_hit),
     .mark_near       (mark_near),
     .mark_margin     (mark_margin),
@@ -140,10 +145,11 @@ module tsd_lane #(
     .next_active     (next_active),
     .checking        (checking),
     .doubt           (doubt),
-    .confirmed       (|confirmed),
-    .next_confirmed  (|next_confirmed),
+    .confirmed       (|{confirmed, deferred}),
+    .next_confirmed  (|{next_confirmed, next_deferred}),
     .open            (open),
     .open_interval   (open_interval),
+    .open_failing    (open_failing),
     .open_metric     (open_metric)
   );
 
@@ -158,8 +164,8 @@ module tsd_lane #(
   logic [1:0][3:0]   guard_last;
   logic [1:0][7:0]   evidence;
 
-  assign close[1] = confirm[0];
-  assign close[0] = confirm[1] & ~confirm[0];
+  assign close[1] = confirm[0] | defer[0];
+  assign close[0] = (confirm[1] | defer[1]) & ~(confirm[0] | defer[0]);
 
   for (genvar s = 0; s < 2; s++) begin : gen_slot
     tsd_slot #(
@@ -183,6 +189,7 @@ module tsd_lane #(
       .fault_limit      (fault_limit),
       .open             (open[s]),
       .open_interval    (open_interval),
+      .open_failing     (open_failing),
       .open_metric      (open_metric),
       .close            (close[s]),
       .other_open       (open[1-s]),
@@ -199,6 +206,9 @@ module tsd_lane #(
       .next_confirmed   (next_confirmed[s]),
       .checking         (checking[s]),
       .confirm          (confirm[s]),
+      .defer            (defer[s]),
+      .deferred         (deferred[s]),
+      .next_deferred    (next_deferred[s]),
       .doubt            (doubt[s]),
       .evidence         (evidence[s]),
       .guard            (guard[s]),

@@ -19,6 +19,7 @@ module tsd_slot #(
   input  logic [5:0]                 fault_limit,
   input  logic                       open,
   input  logic [7:0]                 open_interval,
+  input  logic [1:0]                 open_failing,
   input  logic [NUM_PHASES-1:0][9:0] open_metric,
   input  logic                       close,
   input  logic                       other_open,
@@ -35,6 +36,9 @@ module tsd_slot #(
   output logic                       next_confirmed,
   output logic                       checking,
   output logic                       confirm,
+  output logic                       defer,
+  output logic                       deferred,
+  output logic                       next_deferred,
   output logic                       doubt,
   output logic [7:0]                 evidence,
   output logic                       guard,
@@ -75,6 +79,7 @@ module tsd_slot #(
   logic              check_good;
   logic              check_weak;
   logic              check_faults;
+  logic              check_clear;
   logic              survive;
   logic              recentre;
   logic signed [3:0] shift;
@@ -402,7 +407,7 @@ module tsd_slot #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fault_cost <= '0;
-    end else if (open || check) begin
+    end else if (open || (check && !defer)) begin
       fault_cost <= '0;
     end else if (word[32] && fault_cost <= 7'(fault_limit)) begin
       fault_cost <= fault_cost + 7'(cut_weakest);
@@ -467,12 +472,14 @@ module tsd_slot #(
       check_good    <= 1'b0;
       check_weak    <= 1'b0;
       check_faults  <= 1'b0;
+      check_clear   <= 1'b0;
     end else begin
       check         <= cut_field;
       check_opening <= cut_opening;
       check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || (confirmed && state != last_mark));
       check_weak    <= !passed_here;
       check_faults  <= faults_ok;
+      check_clear   <= fault_cost <= 7'(fault_cap[4:1]);
     end
   end
 
@@ -481,7 +488,8 @@ module tsd_slot #(
   assign limit    = miss_limit == 2'd0 ? 2'd1 : miss_limit;
   assign survive  = check && !check_opening && !close && (check_good || (confirmed && misses + 2'd1 < limit));
   assign drop     = check && !check_opening && !check_good && !(confirmed && misses + 2'd1 < limit);
-  assign confirm  = check && !check_opening && check_good && !confirmed;
+  assign defer    = check && !check_opening && check_good && !confirmed && !deferred && !check_clear;
+  assign confirm  = check && !check_opening && check_good && !confirmed && !defer;
   assign shift    = 4'(state) - 4'(HALF);
   assign recentre = survive && check_good && shift != 4'sd0;
 
@@ -509,6 +517,20 @@ module tsd_slot #(
     end
   end
 
+  // A candidate whose fault cost is over one strong level at its first check
+  // is held unconfirmed for one more interval, and its fault cost carries on
+  // into that interval. It closes the other slot as a confirmation does, and
+  // acquisition waits meanwhile, so no candidate opens on its own grid.
+  assign next_deferred = (deferred | defer) & ~stop & ~open & ~confirm;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deferred <= 1'b0;
+    end else begin
+      deferred <= next_deferred;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status    <= STATUS_NONE;
@@ -524,7 +546,7 @@ module tsd_slot #(
     end else if (survive) begin
       if (row_hit) begin
         status <= STATUS_BAD;
-      end else if (!check_good || check_weak || !check_faults || state != last_mark) begin
+      end else if (!check_good || check_weak || !check_faults || defer || state != last_mark) begin
         status <= STATUS_SUSPECT;
       end else begin
         status <= STATUS_CLEAN;
@@ -563,14 +585,30 @@ module tsd_slot #(
 
   // Parity failures at the nominal offset since either slot last opened, each
   // up to the cap, so both slots' sums cover the same stretch of the track.
-  // The sum stops at 128, where two sums still compare as a tie at worst.
-  logic younger;
+  // Each sum starts from a strong level for every window before the slot's
+  // own mark that failed parity. The sum stops at 128, where two sums still
+  // compare as a tie at worst.
+  logic       younger;
+  logic [5:0] open_prior;
+  logic [5:0] prior;
+
+  assign open_prior = (open_failing[0] ? 6'(fault_cap[4:1]) : 6'd0) + (open_failing[1] ? 6'({fault_cap[4:1], 1'b0}) : 6'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prior <= '0;
+    end else if (open) begin
+      prior <= open_prior;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       evidence <= '0;
-    end else if (open || other_open) begin
-      evidence <= '0;
+    end else if (open) begin
+      evidence <= 8'(open_prior);
+    end else if (other_open) begin
+      evidence <= 8'(prior);
     end else if (running && kind == KIND_WORD && walker[HALF] && !evidence[7]) begin
       evidence <= evidence + 8'(word_cost < fault_cap ? word_cost : fault_cap);
     end
