@@ -118,9 +118,14 @@ lie on the true interval's row, and the true mark must still open beside it.
 
 Each candidate sums the parity costs of its codeword windows at the nominal
 boundary, each cost limited to two strong levels (Mark check, confirmation
-and recentring). The sum restarts whenever either slot opens, so the sums of
-two candidates cover the same stretch of the track. The candidate with the
-lower sum leads, and on equal sums the one that opened first. A leading
+and recentring). The sum starts at one strong level for each of the three
+codeword windows before the candidate's own mark that fails parity, counted
+only when the lane has taken all of their bits since the last reset or
+flush. A true mark follows codewords of its own grid, whereas a copy of the
+field in the data follows data off its grid. The sum restarts from that
+value whenever either slot opens, so the sums of two candidates cover the
+same stretch of the track. The candidate with the lower sum leads, and on
+equal sums the one that opened first. A leading
 candidate guards the bank addresses that it has written in its first
 interval. A word that the other candidate cuts on the same bank row, at a
 codeword index at or below the last one the guard has written, would close
@@ -128,11 +133,13 @@ the guard's first interval bad. Such a word is refused as it is cut, so it
 never reaches the FIFO, and its candidate leaves its slot. A false field
 that opens after the true candidate on its row therefore costs the restart
 nothing, also when a strong bit error of the true interval lies ahead of the
-field. A true mark that opens after a false field on its row takes the lead
-once a window of the false grid fails parity. If every window of the false
-grid passes until the true candidate cuts its first word on the row, about
-four windows after it opens, the false field keeps the lead and the true
-candidate leaves its slot. This is a limit of the guard. A candidate that
+field. A true mark that opens after a false field on its row leads from its
+opening when one of the windows before the false field's mark failed
+parity, and otherwise once a window of the false grid fails. If those three
+windows and every window of the false grid pass until the true candidate
+cuts its first word on the row, about four windows after it opens, the false
+field keeps the lead and the true candidate leaves its slot. This is a limit
+of the guard. A candidate that
 does not lead guards nothing, and the bad rule of the close status applies
 to it.
 
@@ -256,12 +263,21 @@ true grid moves the offset one way.
   the threshold is enough, so that one weak mark does not cost a restart a
   whole interval. The interval that such a check closes is suspect.
 - A mark must also have a fault cost of at most three strong levels in its
-  interval, and its traced offset must not have moved both ways. One strong
-  bit error costs two levels and is allowed, because a single strong bit
-  error in a codeword must not cost a restart an interval.
-- A candidate (not yet confirmed) whose check holds is confirmed. The lane
-  closes the other slot, drops its pending word and stops acquisition. A
-  candidate whose check fails is dropped and its slot freed.
+  interval, and its traced offset must not have moved both ways.
+- A candidate (not yet confirmed) whose check holds with a fault cost of at
+  most one strong level is confirmed. The lane closes the other slot, drops
+  its pending word and stops acquisition. A candidate whose check fails is
+  dropped and its slot freed.
+- A candidate whose check holds with a fault cost over one strong level is
+  deferred. Its interval closes suspect, the lane closes the other slot and
+  drops its pending word as for a confirmation, and acquisition waits. The
+  fault cost is not cleared, so the next check sums both intervals, and the
+  candidate is confirmed when that check holds and dropped otherwise. One
+  interval of 16 windows cannot separate a false grid from a true one under
+  moderate noise, while true grids mostly cost under one strong level. One
+  strong bit error costs two levels and defers the candidate, so its first
+  interval is still released, with every word flagged, and a single strong
+  bit error does not cost a restart an interval.
 - A confirmed slot whose check fails continues with interval k+1 at the same
   offset, without recentring, and counts a missed mark. After ``cfg_miss_limit`` consecutive
   missed marks the slot is dropped and acquisition restarts. The fault cost
@@ -290,8 +306,8 @@ status     meaning
            fault cost within the limit, offset not moved both ways
 11         interval k closed suspect: the offsets at its two marks differ,
            the mark scored under the threshold, a confirmed slot
-           missed the mark, the fault cost is over the limit, or its
-           offset moved both ways
+           missed the mark, the fault cost is over the limit, its
+           offset moved both ways, or the check deferred the candidate
 01         interval k closed bad: the other slot wrote a word to a bank
            address that this slot had already written in interval k
 =========  ==========================================================
@@ -332,11 +348,15 @@ released words:
 =====  ===============  ==========================  ===================
 sigma  words released   misframed, unflagged        per million
 =====  ===============  ==========================  ===================
-6      125,856          0                           0
-8      106,864          0                           0
-10     70,784           0                           0
-12     37,344           48                          1,285
+6      125,824          0                           0
+8      93,584           0                           0
+10     49,712           0                           0
+12     26,720           32                          1,198
 =====  ===============  ==========================  ===================
+
+From sigma 8 on, fewer words are released than with a single check, because
+a deferred true candidate whose two intervals exceed the limit is dropped
+after acquisition has waited through its second interval.
 
 A copy of the resync field in the codeword data, followed one interval later
 by a copy with the next index, makes such a grid at any noise level. With
@@ -353,15 +373,16 @@ sigma  words released   misframed, unflagged        per million
 0      126,720          0                           0
 2      126,000          0                           0
 4      126,112          0                           0
-6      124,592          176                         1,413
-8      99,728           22,723                      227,850
+6      124,576          0                           0
+8      76,608           4,567                       59,615
 =====  ===============  ==========================  ===================
 
-Under noise the fault cost of one interval cannot separate the two grids
-completely. At sigma 6 a false grid still stays within the limit in some
-intervals, and the intervals that such a grid closes clean leave unflagged.
-At sigma 8 the costs of the two grids overlap. This is the limit of the
-mark check.
+The fault cost of one interval cannot separate the two grids under noise,
+so a candidate over one strong level is deferred and judged on two
+intervals. At sigma 6 no false grid is confirmed in the sweep. At sigma 8 the
+costs of the two grids also overlap over two intervals, and a confirmed false
+grid closes some intervals clean before its checks fail. This is the limit
+of the mark check.
 
 Track FIFO
 ----------
