@@ -71,7 +71,8 @@ the lane.
 Acquisition
 -----------
 
-Acquisition runs while the lane has no confirmed slot. Once 24 valid bits
+Acquisition runs while the lane has no confirmed or deferred slot (Mark
+check, confirmation and recentring). Once 24 valid bits
 have entered the window since the last reset or flush, an agreement score at
 or above ``cfg_threshold`` is a hit. The reset value of 320 suits a nominal soft
 magnitude of 16. The threshold should be about 20 times the nominal
