@@ -14,10 +14,22 @@ MARK_SIGNS = tuple(-1 if bit else 1 for bit in MARK_BITS)
 # which the model does, while its acquisition keeps step with the model's.
 CUT_DELAY = 8
 
-# Strong parity failures that an interval may hold and still close clean, and
-# the weakest magnitude of a strong window as a shift of the threshold.
-FAULT_LIMIT = 1
+# The weakest magnitude of a strong window is a sixty-fourth of the threshold.
+# A parity failure costs the weakest magnitude of its slot's span, at most
+# two strong levels, and an interval closes clean with a fault cost of at
+# most three strong levels, which takes one strong bit error.
 STRONG_SHIFT = 6
+FAULT_CAP = 2
+FAULT_LIMIT = 3
+
+# A candidate confirms at its first check only with a fault cost of at most
+# one strong level. Up to the limit it is held unconfirmed for one more
+# interval, which closes its first interval suspect, and it confirms at its
+# next check when the fault cost of both intervals is within the limit.
+FAULT_CLEAR = 1
+
+# windows before a candidate's mark that count against its lead
+LOOK_BACK = 3
 
 # Bits from the window end of the latest offset at a candidate's next mark,
 # and from the window end of a strong failure at its nominal offset, to the
@@ -71,13 +83,18 @@ class Slot:
         self.writing_interval = interval
         self.written = set()
         self.row_hit = False
-        self.strong = {}
-        self.faults = 0
+        self.weakest_span = {}
+        self.fault_cost = 0
         self.went_up = False
         self.went_down = False
         self.doubt = None
+        self.evidence = 0
+        self.prior = 0
+        self.younger = True
+        self.lead = True
         self.leave = None
         self.confirmed = False
+        self.deferred = False
         self.misses = 0
         self.last_mark = None
         self.last_offset = None
@@ -90,7 +107,7 @@ class Slot:
 
 class Lane:
     def __init__(self, threshold=320, slip_penalty=32, miss_limit=2, num_phases=7, depth=3,
-                 recentre=True, bad_rule="overwrite", fault_limit=FAULT_LIMIT):
+                 recentre=True, bad_rule="overwrite"):
         assert num_phases % 2 == 1
         self.threshold = threshold
         self.penalty = slip_penalty
@@ -100,8 +117,10 @@ class Lane:
         self.depth = depth
         self.recentre = recentre
         self.bad_rule = bad_rule
-        self.fault_limit = fault_limit
         self.strong_level = threshold >> STRONG_SHIFT
+        self.fault_cap = FAULT_CAP * self.strong_level
+        self.fault_limit = FAULT_LIMIT * self.strong_level
+        self.fault_clear = FAULT_CLEAR * self.strong_level
         self.soft = []
         self.hard = []
         self.magnitude = []
@@ -158,6 +177,15 @@ class Lane:
         self.score.append(score)
         self.cost.append(cost)
 
+        # which candidate leads on parity, as the design's guard sees it
+        # eight bits later at a word's cut
+        for number in (0, 1):
+            slot = self.slots[number]
+            other = self.slots[1 - number]
+            if slot is not None:
+                slot.lead = (other is None or slot.evidence < other.evidence
+                             or (slot.evidence == other.evidence and not slot.younger))
+
         for number in (0, 1):
             if self.slots[number] is not None:
                 self.step(self.slots[number], t)
@@ -171,7 +199,7 @@ class Lane:
                 if slot.leave[1] == "missed mark":
                     self.discard(number, t)
 
-        if not any(slot is not None and slot.confirmed for slot in self.slots):
+        if not any(slot is not None and (slot.confirmed or slot.deferred) for slot in self.slots):
             self.acquire(t)
 
     # acquisition
@@ -211,13 +239,34 @@ class Lane:
             if number is None:
                 self.events.append(("busy", t, hit))
                 continue
+            other = self.slots[1 - number]
+            if other is not None:
+                other.evidence = other.prior
+                other.younger = False
             slot = Slot(number, hit, index, self.num_phases)
             slot.score = score
+            slot.prior = self.prior(hit)
+            slot.evidence = slot.prior
             self.slots[number] = slot
             self.rows[number] = index & 0xF
             self.events.append(("open", t, number, hit, index))
             for position in range(max(hit - self.half, 0), t + 1):
                 self.step(slot, position)
+
+    def prior(self, hit):
+        # Codewords of a true grid precede its mark and pass parity, while a
+        # copy of the field in the data follows data off its grid. Each window
+        # before the mark that fails parity costs a strong level, once the
+        # lane has seen all of them since the last flush.
+        if hit - SLOT_BITS * LOOK_BACK - 23 < self.flush_point:
+            return 0
+        cost = 0
+        for window in range(LOOK_BACK):
+            end = hit - 24 - SLOT_BITS * window
+            ones = sum(self.hard[position] for position in range(end - SLOT_BITS + 1, end + 1))
+            if ones & 1 == 0:
+                cost += self.strong_level
+        return cost
 
     def displaced(self, index, score, rivals, t):
         # Lower score first, then a candidate in doubt, then the newer one. A
@@ -282,7 +331,7 @@ class Lane:
         return slot.base + slot.centre + SLOT_BITS * slot.exchange + SLOT_BITS + self.half
 
     def watch(self, slot, t):
-        # strong windows of each codeword slot, a strong failure at the
+        # weakest bit of each codeword slot's span, a strong failure at the
         # nominal offset, and the next mark of a candidate at every offset
         strong_level = self.strong_level
         for state in range(self.num_phases):
@@ -293,11 +342,14 @@ class Lane:
             within = grid % INTERVAL_BITS
             if within % SLOT_BITS == SLOT_BITS - 1 and within != SLOT_BITS - 1:
                 count = grid // SLOT_BITS
-                strong = self.weakest(t, SLOT_BITS) >= strong_level
-                slot.strong[count] = slot.strong.get(count, True) and strong
+                weakest = self.weakest(t, SLOT_BITS)
+                strong = weakest >= strong_level
+                slot.weakest_span[count] = min(slot.weakest_span.get(count, self.fault_cap), weakest)
                 if state == self.half and strong and self.parity_cost(t, SLOT_BITS) and slot.doubt is None:
                     slot.doubt = t + DOUBT_DELAY
                     self.events.append(("doubt", t, slot.number))
+                if state == self.half and slot.evidence < 128:
+                    slot.evidence += min(self.parity_cost(t, SLOT_BITS), self.fault_cap)
             if (state == self.num_phases - 1 and within == 23 and grid >= INTERVAL_BITS and not slot.confirmed
                     and slot.leave is None):
                 near = self.threshold - (self.threshold >> 3)
@@ -379,14 +431,14 @@ class Lane:
                         parity_error=(sum(bits) & 1) == 0,
                         status=slot.status if codeword == 0 else STATUS_NONE,
                         time=t, slot=slot.number, start=start)
-        if word.parity_error and slot.strong.get(cut, False):
-            slot.faults += 1
+        if word.parity_error and slot.fault_cost <= self.fault_limit:
+            slot.fault_cost += slot.weakest_span.get(cut, 0)
         self.moves(slot, offset, slot.last_mark if codeword == 0 else slot.last_offset)
         slot.last_offset = offset
 
-        # A candidate with no doubt refuses the other one's word on a bank
-        # address that it has already written in its interval, and the other
-        # one leaves. The design decides at its cut, eight bits later.
+        # A candidate that leads on parity refuses the other one's word on a
+        # bank address that it has already written in its interval, and the
+        # other one leaves. The design decides at its cut, eight bits later.
         guard = self.guard(1 - slot.number, t)
         if (guard is not None and not slot.confirmed and (interval & 15) == (guard.writing_interval & 15)
                 and codeword <= max(guard.written)):
@@ -416,7 +468,7 @@ class Lane:
             return None
         if slot.leave is not None and slot.leave[0] < t + CUT_DELAY:
             return None
-        if slot.doubt is not None and slot.doubt <= t + CUT_DELAY:
+        if not slot.lead:
             return None
         return slot
 
@@ -426,8 +478,9 @@ class Lane:
         for bit in field[:8]:
             index = (index << 1) | bit
         self.moves(slot, offset, slot.last_offset)
-        faults_ok = slot.faults <= self.fault_limit and not (slot.went_up and slot.went_down)
-        slot.faults = 0
+        cost = slot.fault_cost
+        faults_ok = cost <= self.fault_limit and not (slot.went_up and slot.went_down)
+        slot.fault_cost = 0
         slot.went_up = slot.went_down = False
         if cut == 0:
             slot.last_mark = offset
@@ -437,14 +490,26 @@ class Lane:
         score = self.score[start + 23]
         strong = score >= self.threshold
         near = not slot.confirmed and score >= self.threshold - (self.threshold >> 3)
+        # A confirmed slot's faults at an unmoved mark count as a missed
+        # mark, since a slip would have moved it.
         passed = ((strong or near) and sum(field) & 1 == 0 and index == expected
-                  and (faults_ok or slot.confirmed))
+                  and (faults_ok or (slot.confirmed and offset != slot.last_mark)))
         moved = offset != slot.last_mark or not strong or not faults_ok
-        if passed:
+        # a candidate over one strong level defers its confirmation, and its
+        # fault cost carries into the next interval
+        defer = passed and not slot.confirmed and not slot.deferred and cost > self.fault_clear
+        if defer:
+            status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT
+            slot.deferred = True
+            slot.fault_cost = cost
+            self.events.append(("defer", t, slot.number, (expected - 1) & 0xFF))
+            self.close_other(slot, t)
+        elif passed:
             status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT if moved else STATUS_CLEAN
             slot.misses = 0
             if not slot.confirmed:
                 slot.confirmed = True
+                slot.deferred = False
                 self.events.append(("confirm", t, slot.number, (expected - 1) & 0xFF))
                 self.close_other(slot, t)
         elif not slot.confirmed:
@@ -452,6 +517,8 @@ class Lane:
             self.slots[slot.number] = None
             self.held[slot.number] = t + CUT_DELAY + 1
             self.failed[slot.number] = slot
+            if slot.deferred:
+                self.resume = t + CUT_DELAY + 1
             return
         else:
             status = STATUS_SUSPECT

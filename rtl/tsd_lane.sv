@@ -70,6 +70,15 @@ module tsd_lane #(
     near_threshold <= threshold_q - (threshold_q >> 3);
   end
 
+  // largest cost of one parity failure and the fault cost an interval may hold, two and three strong levels
+  logic [4:0] fault_cap;
+  logic [5:0] fault_limit;
+
+  always_ff @(posedge clk) begin
+    fault_cap   <= {threshold_q[9:6], 1'b0};
+    fault_limit <= 6'(threshold_q[9:6]) + {1'b0, threshold_q[9:6], 1'b0};
+  end
+
   // correlator
   logic [HISTORY-1:0] history;
   logic [9:0]         mark_cost;
@@ -79,6 +88,7 @@ module tsd_lane #(
   logic [4:0]         index_cost;
   logic [4:0]         next_index_cost;
   logic [4:0]         word_cost;
+  logic [4:0]         word_weakest;
   logic               word_strong;
 
   tsd_correlator #(
@@ -99,6 +109,7 @@ module tsd_lane #(
     .index_cost      (index_cost),
     .next_index_cost (next_index_cost),
     .word_cost       (word_cost),
+    .word_weakest    (word_weakest),
     .word_strong     (word_strong)
   );
 
@@ -109,8 +120,12 @@ module tsd_lane #(
   logic [1:0]                 checking;
   logic [1:0]                 doubt;
   logic [1:0]                 confirm;
+  logic [1:0]                 defer;
+  logic [1:0]                 deferred;
+  logic [1:0]                 next_deferred;
   logic [1:0]                 open;
   logic [7:0]                 open_interval;
+  logic [1:0]                 open_failing;
   logic [NUM_PHASES-1:0][9:0] open_metric;
 
   tsd_acquire #(
@@ -120,6 +135,7 @@ module tsd_lane #(
     .rst_n           (rst_n),
     .flush           (flush),
     .field           (history[11:2]),
+    .preceding       (history[133:35]),
     .mark_hit        (mark_hit),
     .mark_near       (mark_near),
     .mark_margin     (mark_margin),
@@ -129,10 +145,11 @@ module tsd_lane #(
     .next_active     (next_active),
     .checking        (checking),
     .doubt           (doubt),
-    .confirmed       (|confirmed),
-    .next_confirmed  (|next_confirmed),
+    .confirmed       (|{confirmed, deferred}),
+    .next_confirmed  (|{next_confirmed, next_deferred}),
     .open            (open),
     .open_interval   (open_interval),
+    .open_failing    (open_failing),
     .open_metric     (open_metric)
   );
 
@@ -145,9 +162,10 @@ module tsd_lane #(
   logic [1:0]        guard;
   logic [1:0][3:0]   guard_row;
   logic [1:0][3:0]   guard_last;
+  logic [1:0][7:0]   evidence;
 
-  assign close[1] = confirm[0];
-  assign close[0] = confirm[1] & ~confirm[0];
+  assign close[1] = confirm[0] | defer[0];
+  assign close[0] = (confirm[1] | defer[1]) & ~(confirm[0] | defer[0]);
 
   for (genvar s = 0; s < 2; s++) begin : gen_slot
     tsd_slot #(
@@ -165,11 +183,17 @@ module tsd_lane #(
       .mark_near        (mark_near),
       .index_cost       (index_cost),
       .word_cost        (word_cost),
+      .word_weakest     (word_weakest),
       .word_strong      (word_strong),
+      .fault_cap        (fault_cap),
+      .fault_limit      (fault_limit),
       .open             (open[s]),
       .open_interval    (open_interval),
+      .open_failing     (open_failing),
       .open_metric      (open_metric),
       .close            (close[s]),
+      .other_open       (open[1-s]),
+      .other_evidence   (evidence[1-s]),
       .other_written    (written && accept[1-s]),
       .other_row        (word[1-s][43:40]),
       .other_codeword   (word[1-s][39:36]),
@@ -182,7 +206,11 @@ module tsd_lane #(
       .next_confirmed   (next_confirmed[s]),
       .checking         (checking[s]),
       .confirm          (confirm[s]),
+      .defer            (defer[s]),
+      .deferred         (deferred[s]),
+      .next_deferred    (next_deferred[s]),
       .doubt            (doubt[s]),
+      .evidence         (evidence[s]),
       .guard            (guard[s]),
       .guard_row        (guard_row[s]),
       .guard_last       (guard_last[s]),

@@ -13,11 +13,17 @@ module tsd_slot #(
   input  logic                       mark_near,
   input  logic [4:0]                 index_cost,
   input  logic [4:0]                 word_cost,
+  input  logic [4:0]                 word_weakest,
   input  logic                       word_strong,
+  input  logic [4:0]                 fault_cap,
+  input  logic [5:0]                 fault_limit,
   input  logic                       open,
   input  logic [7:0]                 open_interval,
+  input  logic [1:0]                 open_failing,
   input  logic [NUM_PHASES-1:0][9:0] open_metric,
   input  logic                       close,
+  input  logic                       other_open,
+  input  logic [7:0]                 other_evidence,
   input  logic                       other_written,
   input  logic [3:0]                 other_row,
   input  logic [3:0]                 other_codeword,
@@ -30,7 +36,11 @@ module tsd_slot #(
   output logic                       next_confirmed,
   output logic                       checking,
   output logic                       confirm,
+  output logic                       defer,
+  output logic                       deferred,
+  output logic                       next_deferred,
   output logic                       doubt,
+  output logic [7:0]                 evidence,
   output logic                       guard,
   output logic [3:0]                 guard_row,
   output logic [3:0]                 guard_last,
@@ -40,9 +50,6 @@ module tsd_slot #(
 
   localparam int HALF = (NUM_PHASES - 1) / 2;
   localparam int LAST = NUM_PHASES - 1;
-
-  // strong parity failures that an interval may hold and still close clean
-  localparam logic [1:0] FAULT_LIMIT = 2'd1;
 
   localparam logic [1:0] KIND_MARK  = 2'd0;
   localparam logic [1:0] KIND_INDEX = 2'd1;
@@ -72,6 +79,7 @@ module tsd_slot #(
   logic              check_good;
   logic              check_weak;
   logic              check_faults;
+  logic              check_clear;
   logic              survive;
   logic              recentre;
   logic signed [3:0] shift;
@@ -182,17 +190,17 @@ module tsd_slot #(
     end
   end
 
-  // strength of the slot's span, and doubt from the nominal window
-  logic       strong_now;
-  logic [3:0] strong_line;
+  // weakest bit of the slot's span up to the cap, and doubt from the nominal window
+  logic [4:0]      span_weakest;
+  logic [3:0][4:0] span_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strong_now <= 1'b0;
+      span_weakest <= '0;
     end else if (start_end) begin
-      strong_now <= 1'b1;
-    end else if (kind == KIND_WORD && walker != '0) begin
-      strong_now <= strong_now & word_strong;
+      span_weakest <= fault_cap;
+    end else if (kind == KIND_WORD && walker != '0 && word_weakest < span_weakest) begin
+      span_weakest <= word_weakest;
     end
   end
 
@@ -222,12 +230,12 @@ module tsd_slot #(
   assign stepping    = steps != '0;
   assign load        = open | stepping;
 
-  // strength of each slot, pushed at its exchange, so entry 3 is the slot being cut
+  // weakest bit of each slot, pushed at its exchange, so entry 3 is the slot being cut
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strong_line <= '0;
+      span_line <= '0;
     end else if (exchange_in) begin
-      strong_line <= {strong_line[2:0], strong_now};
+      span_line <= {span_line[2:0], span_weakest};
     end
   end
 
@@ -382,25 +390,27 @@ module tsd_slot #(
 
   assign word_valid = pending & ~close & ~open & ~refused;
 
-  // strong parity failures of the words cut in the interval, at their traced offsets
-  logic       strong_cut;
-  logic [1:0] faults;
+  // Fault cost of the words cut in the interval: each parity failure at its
+  // traced offset adds the weakest bit of its slot's span. The sum stops
+  // once it is over the limit, so it cannot wrap.
+  logic [4:0] cut_weakest;
+  logic [6:0] fault_cost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strong_cut <= 1'b0;
+      cut_weakest <= '0;
     end else begin
-      strong_cut <= cut_word & strong_line[3];
+      cut_weakest <= cut_word ? span_line[3] : 5'd0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      faults <= '0;
-    end else if (open || check) begin
-      faults <= '0;
-    end else if (strong_cut && word[32] && faults != 2'd2) begin
-      faults <= faults + 2'd1;
+      fault_cost <= '0;
+    end else if (open || (check && !defer)) begin
+      fault_cost <= '0;
+    end else if (word[32] && fault_cost <= 7'(fault_limit)) begin
+      fault_cost <= fault_cost + 7'(cut_weakest);
     end
   end
 
@@ -432,7 +442,7 @@ module tsd_slot #(
 
   // the closing mark's move from codeword 15 counts at its own cut
   assign returned  = (went_up | moved_up) & (went_down | moved_down);
-  assign faults_ok = faults <= FAULT_LIMIT && !returned;
+  assign faults_ok = fault_cost <= 7'(fault_limit) && !returned;
 
   // resync check: score at the traced offset, index parity, index one past the last
   logic passed_here;
@@ -451,9 +461,10 @@ module tsd_slot #(
 
   // A candidate also passes on a mark between seven eighths of the threshold
   // and the threshold, so one weak mark does not cost a restart an interval.
-  // The interval it closes is then suspect. A candidate also needs its
-  // strong parity failures within the limit and no return of its offset,
-  // and a confirmed slot's interval that fails either closes suspect.
+  // The interval it closes is then suspect. A mark also needs its
+  // interval's fault cost within the limit and no return of its offset. A
+  // confirmed slot whose mark moved is excused, because a slip fails words
+  // until the path follows it, and its interval closes suspect.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check         <= 1'b0;
@@ -461,12 +472,14 @@ module tsd_slot #(
       check_good    <= 1'b0;
       check_weak    <= 1'b0;
       check_faults  <= 1'b0;
+      check_clear   <= 1'b0;
     end else begin
       check         <= cut_field;
       check_opening <= cut_opening;
-      check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || confirmed);
+      check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || (confirmed && state != last_mark));
       check_weak    <= !passed_here;
       check_faults  <= faults_ok;
+      check_clear   <= fault_cost <= 7'(fault_cap[4:1]);
     end
   end
 
@@ -475,7 +488,8 @@ module tsd_slot #(
   assign limit    = miss_limit == 2'd0 ? 2'd1 : miss_limit;
   assign survive  = check && !check_opening && !close && (check_good || (confirmed && misses + 2'd1 < limit));
   assign drop     = check && !check_opening && !check_good && !(confirmed && misses + 2'd1 < limit);
-  assign confirm  = check && !check_opening && check_good && !confirmed;
+  assign defer    = check && !check_opening && check_good && !confirmed && !deferred && !check_clear;
+  assign confirm  = check && !check_opening && check_good && !confirmed && !defer;
   assign shift    = 4'(state) - 4'(HALF);
   assign recentre = survive && check_good && shift != 4'sd0;
 
@@ -503,6 +517,20 @@ module tsd_slot #(
     end
   end
 
+  // A candidate whose fault cost is over one strong level at its first check
+  // is held unconfirmed for one more interval, and its fault cost carries on
+  // into that interval. It closes the other slot as a confirmation does, and
+  // acquisition waits meanwhile, so no candidate opens on its own grid.
+  assign next_deferred = (deferred | defer) & ~stop & ~open & ~confirm;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deferred <= 1'b0;
+    end else begin
+      deferred <= next_deferred;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status    <= STATUS_NONE;
@@ -518,7 +546,7 @@ module tsd_slot #(
     end else if (survive) begin
       if (row_hit) begin
         status <= STATUS_BAD;
-      end else if (!check_good || check_weak || !check_faults || state != last_mark) begin
+      end else if (!check_good || check_weak || !check_faults || defer || state != last_mark) begin
         status <= STATUS_SUSPECT;
       end else begin
         status <= STATUS_CLEAN;
@@ -555,10 +583,66 @@ module tsd_slot #(
     end
   end
 
-  // A candidate in no doubt guards the words it has written in its interval.
-  // A word of the other candidate that would overwrite one of them is
+  // Parity failures at the nominal offset since either slot last opened, each
+  // up to the cap, so both slots' sums cover the same stretch of the track.
+  // Each sum starts from a strong level for every window before the slot's
+  // own mark that failed parity. The sum stops at 128, where two sums still
+  // compare as a tie at worst.
+  logic       younger;
+  logic [5:0] open_prior;
+  logic [5:0] prior;
+
+  assign open_prior = (open_failing[0] ? 6'(fault_cap[4:1]) : 6'd0) + (open_failing[1] ? 6'({fault_cap[4:1], 1'b0}) : 6'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prior <= '0;
+    end else if (open) begin
+      prior <= open_prior;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evidence <= '0;
+    end else if (open) begin
+      evidence <= 8'(open_prior);
+    end else if (other_open) begin
+      evidence <= 8'(prior);
+    end else if (running && kind == KIND_WORD && walker[HALF] && !evidence[7]) begin
+      evidence <= evidence + 8'(word_cost < fault_cap ? word_cost : fault_cap);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      younger <= 1'b0;
+    end else if (open) begin
+      younger <= 1'b1;
+    end else if (other_open) begin
+      younger <= 1'b0;
+    end
+  end
+
+  // The candidate that leads on parity, the older one on a tie, guards the
+  // words it has written in its interval. The lead is taken eight bits
+  // before the cut it acts on, where the reference model sees it.
+  logic       lead;
+  logic [7:0] lead_line;
+
+  assign lead = evidence < other_evidence || (evidence == other_evidence && !younger);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_line <= '0;
+    end else begin
+      lead_line <= {lead_line[6:0], lead};
+    end
+  end
+
+  // A word of the other candidate that would overwrite a guarded word is
   // refused at its cut, and that candidate leaves its slot.
-  assign guard      = active & ~confirmed & ~doubt & written_any;
+  assign guard      = active & ~confirmed & lead_line[7] & written_any;
   assign guard_row  = row;
   assign guard_last = written_last;
 
