@@ -451,7 +451,8 @@ aligner, from its own frontier and the read position, a ready bit (row
 newest closed interval is 14 or more intervals ahead of ``ri``, so it is
 writing the last free row), an ahead bit (its newest closed interval is 7
 or more intervals ahead of ``ri``), a caught-up bit (its newest closed
-interval lies from ``ri - 6`` to ``ri + 12``) and a stalled bit (it has
+interval lies from ``ri - 6`` to ``ri + 12``), an edge bit (its newest
+closed interval is ``ri + 13``) and a stalled bit (it has
 closed 9 intervals since the read position last moved, or 3 while it waits
 for the read position to reach its first confirmed interval and that
 interval is 12 or 13 behind its newest closed one).
@@ -527,7 +528,13 @@ Rules, in order of precedence:
 - Join: at codeword 0 of an interval, before its first read, every
   confirmed track that is not active joins if ``ri`` is at or after its
   first confirmed interval (modulo-256 distance from 0 to 127) and its
-  newest closed interval lies from ``ri - 6`` to ``ri + 12``. A track that
+  newest closed interval lies from ``ri - 6`` to ``ri + 12``, or is
+  ``ri + 13`` while every active track and every other joiner has closed
+  ``ri + 1``. A track whose bank still holds interval ``ri`` is at most 13
+  ahead of it, so a waiting track that has closed the thirteenth interval
+  after its first confirmed one still joins there when the tracks already
+  read are level with it, as after a reload. A joiner 13 ahead then leads
+  no member by more than 12. A track that
   has not closed ``ri`` waits while any active track has its ahead bit set,
   as registered a cycle before. A track that lags the
   tracks already read, by the tape's skew or after a restart, joins once it
@@ -618,9 +625,8 @@ waiting track loses no word if the read position reaches the silent
 track's interval before the waiting track closes the tenth interval after
 its first confirmed one, which allows an output backlog of up to six
 intervals at that move. One interval later the bit is still set in time,
-but a waiting track 13 past its first confirmed interval at the reload
-joins one interval late, because the join window ends at ``ri + 12``,
-unless it is the track loaded.
+and a waiting track 13 past its first confirmed interval at the reload
+joins there, at the edge of the join window.
 
 The withdrawn track loses its confirmation and rows, and joins again under
 the join rule once it closes an interval. When it was the only active

@@ -162,6 +162,15 @@ class Aligner:
         writer = self.writers[track]
         return writer.first_confirmed is not None and not writer.in_reset
 
+    def closed_read(self, track, interval):
+        writer = self.writers[track]
+        return writer.ready(interval) or writer.skipped(interval)
+
+    def in_window(self, track, lead):
+        newest = self.writers[track].newest_closed
+        return (newest is not None and ahead(self.read_interval, newest) <= JOIN_BEHIND
+                and ahead(newest, self.read_interval) <= lead)
+
     def moved(self):
         for writer in self.writers:
             writer.stall_closes = 0
@@ -231,13 +240,18 @@ class Aligner:
         joined = set()
         # only a track that has not closed the read interval waits for the hold
         if self.read_codeword == 0 and not self.started:
+            following_read = (self.read_interval + 1) & 0xFF
+            edge_clear = all(self.closed_read(track, following_read) for track in self.active)
+            for track in range(len(self.writers)):
+                if (track not in self.active and self.confirmed(track) and self.in_window(track, JOIN_LEAD)
+                        and 0 <= ahead(self.read_interval, self.writers[track].first_confirmed) < 128):
+                    edge_clear = edge_clear and self.closed_read(track, following_read)
             for track in range(len(self.writers)):
                 if track not in self.active and self.confirmed(track):
                     writer = self.writers[track]
-                    newest = writer.newest_closed
-                    caught_up = (newest is not None and ahead(self.read_interval, newest) <= JOIN_BEHIND
-                                 and ahead(newest, self.read_interval) <= JOIN_LEAD)
-                    closed = writer.ready(self.read_interval) or writer.skipped(self.read_interval)
+                    # one past the window while every member and joiner has closed ri + 1
+                    caught_up = self.in_window(track, JOIN_LEAD + 1 if edge_clear else JOIN_LEAD)
+                    closed = self.closed_read(track, self.read_interval)
                     if (caught_up and (closed or not held)
                             and 0 <= ahead(self.read_interval, writer.first_confirmed) < 128):
                         if track not in self.kept:

@@ -8,6 +8,7 @@ module tsd_aligner (
   input  logic [15:0] bad_next,
   input  logic [15:0] join_now,
   input  logic [15:0] join_next,
+  input  logic [15:0] join_edge,
   input  logic [15:0] far,
   input  logic [15:0] ahead_now,
   input  logic [15:0] ahead_next,
@@ -135,6 +136,7 @@ module tsd_aligner (
   logic [15:0] join_sel;
   logic        hold_now;
   logic        hold_next;
+  logic        edge_clear;
   logic [15:0] live;
   logic [15:0] active_live;
   logic [15:0] joiners;
@@ -183,7 +185,7 @@ module tsd_aligner (
       ready_next_q <= ready_next;
       bad_now_q <= bad_now;
       bad_next_q <= bad_next;
-      join_now_q <= join_now & (ready_now | bad_now | {16{~hold_now}});
+      join_now_q <= (join_now & (ready_now | bad_now | {16{~hold_now}})) | (join_edge & {16{edge_clear}});
       join_next_q <= join_next & (ready_next | bad_next | {16{~hold_next}});
       far_q <= far;
       ahead_now_q <= ahead_now;
@@ -220,6 +222,12 @@ module tsd_aligner (
   // active set of the cycle before.
   assign hold_now = |(ahead_now_q & active_live);
   assign hold_next = |(ahead_next_q & active_live);
+
+  // A joiner 13 ahead of ri joins only while every member and every other
+  // joiner has closed ri + 1, so that it leads none of them by 13 or more and
+  // cannot set its far bit first. The test takes the writers' bits of the
+  // same cycle as the join bits, so it is exact whenever join_now_q is used.
+  assign edge_clear = ~|((active_live | (join_now & live)) & ~ready_next & ~bad_next);
 
   assign joiners = (join_window && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live & ~dropped) : 16'd0;
   assign members = active_live | joiners;

@@ -44,6 +44,7 @@ module tsd_bank_writer #(
   output logic        bad_next,
   output logic        join_now,
   output logic        join_next,
+  output logic        join_edge,
   output logic        far,
   output logic        ahead_now,
   output logic        ahead_next,
@@ -121,6 +122,7 @@ module tsd_bank_writer #(
   logic        after_first_next;
   logic        caught_up_now;
   logic        caught_up_next;
+  logic        at_edge_now;
   logic        waiting_full;
 
   // local copies of the read position, so the long wires run flop to flop
@@ -383,6 +385,8 @@ module tsd_bank_writer #(
   // while that member closes ri.
   assign caught_up_now = (distance_now <= JOIN_LEAD) | (distance_now >= join_floor_now);
   assign caught_up_next = (distance_now <= JOIN_LEAD + 8'd1) | (distance_now >= join_floor_next);
+  // one past the window, the oldest row held when ri is the first confirmed interval
+  assign at_edge_now = (distance_now == JOIN_LEAD + 8'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -392,6 +396,7 @@ module tsd_bank_writer #(
       bad_next <= 1'b0;
       join_now <= 1'b0;
       join_next <= 1'b0;
+      join_edge <= 1'b0;
       far <= 1'b0;
       ahead_now <= 1'b0;
       ahead_next <= 1'b0;
@@ -402,6 +407,7 @@ module tsd_bank_writer #(
       bad_next <= has_closed & held_next & closed[next_row] & bad[next_row];
       join_now <= confirmed & has_closed & after_first_now & caught_up_now;
       join_next <= confirmed & has_closed & after_first_next & caught_up_next;
+      join_edge <= confirmed & has_closed & after_first_now & at_edge_now;
       far <= has_closed & ~distance_now[7] & (distance_now >= FAR_AHEAD);
       ahead_now <= has_closed & ~distance_now[7] & (distance_now >= JOIN_AHEAD);
       ahead_next <= has_closed & ~distance_now[7] & (distance_now > JOIN_AHEAD);

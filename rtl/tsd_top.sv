@@ -61,6 +61,7 @@ module tsd_top (
   logic [15:0] bad_next;
   logic [15:0] join_now;
   logic [15:0] join_next;
+  logic [15:0] join_edge;
   logic [15:0] far;
   logic [15:0] ahead_now;
   logic [15:0] ahead_next;
@@ -296,6 +297,7 @@ module tsd_top (
       .bad_next           (bad_next[track]),
       .join_now           (join_now[track]),
       .join_next          (join_next[track]),
+      .join_edge          (join_edge[track]),
       .far                (far[track]),
       .ahead_now          (ahead_now[track]),
       .ahead_next         (ahead_next[track]),
@@ -491,6 +493,7 @@ module tsd_top (
     .bad_next           (bad_next),
     .join_now           (join_now),
     .join_next          (join_next),
+    .join_edge          (join_edge),
     .far                (far),
     .ahead_now          (ahead_now),
     .ahead_next         (ahead_next),
