@@ -746,7 +746,10 @@ registers.
 - With no active track, the load selects the writers in turn, one a cycle,
   keeps the oldest first confirmed interval as each returns two cycles
   later, and fetches that one again for the read position. The load takes
-  22 cycles. No track joins from the cycle a load
+  22 cycles. A confirmation that reaches the aligner during the survey or
+  before the fetch starts the survey again from track 0, so the load weighs
+  every track confirmed before its fetch and ends 22 cycles after the last
+  such confirmation. No track joins from the cycle a load
   starts until three cycles after it sets the read position. A join with
   no active track takes its cycle, and the first read, drop or discard
   comes in the next.

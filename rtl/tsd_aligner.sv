@@ -89,6 +89,8 @@ module tsd_aligner (
   logic        oldest_valid;
   logic [3:0]  oldest_track;
   logic [7:0]  oldest_interval;
+  logic [15:0] loadable_q;
+  logic        survey_again;
 
   // issue and return pipeline
   logic        tag_valid_1;
@@ -263,6 +265,11 @@ module tsd_aligner (
   assign sample_take = sample_valid_2 & loadable[sample_track_2] & (~oldest_valid | sample_lead[7]);
   assign survey_end = sample_valid_2 & (sample_track_2 == 4'd15);
 
+  // A track confirmed after its turn, up to the fetch of the oldest, starts
+  // the survey again from track 0, and the samples still in flight are
+  // dropped so that the new survey ends on its own sample of track 15.
+  assign survey_again = (load_step == 2'd1 || load_step == 2'd2) & |(loadable & ~loadable_q);
+
   assign idle_load = (active_live == 16'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -319,6 +326,7 @@ module tsd_aligner (
       oldest_valid <= 1'b0;
       oldest_track <= '0;
       oldest_interval <= '0;
+      loadable_q <= '0;
       first_select_valid <= 1'b0;
       first_select_track <= '0;
       events_pending <= '0;
@@ -349,12 +357,13 @@ module tsd_aligner (
       drop_select <= skew_drop ? cursor : 16'd0;
       dropped <= (dropped | (skew_drop ? cursor : 16'd0)) & live;
 
-      sample_valid_1 <= survey & first_select_valid;
-      sample_valid_2 <= sample_valid_1;
+      sample_valid_1 <= survey & first_select_valid & ~survey_again;
+      sample_valid_2 <= sample_valid_1 & ~survey_again;
       sample_track_1 <= first_select_track;
       sample_track_2 <= sample_track_1;
+      loadable_q <= loadable;
 
-      if (load_start) begin
+      if (load_start || survey_again) begin
         oldest_valid <= 1'b0;
       end else if (sample_take) begin
         oldest_valid <= 1'b1;
@@ -364,7 +373,7 @@ module tsd_aligner (
 
       // the survey holds load_step at 1, then the oldest is fetched again
       // for the load itself, which aborts if no sampled track was loadable
-      if (load_start) begin
+      if (load_start || survey_again) begin
         load_step <= 2'd1;
         survey <= 1'b1;
         first_select_valid <= 1'b1;
