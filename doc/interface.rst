@@ -178,8 +178,9 @@ address  name                kind  fields
 0x08+N   RESTART_LATENCY N   RO    [15:0] restart latency of group N in core
                                    cycles (N = 0..3), 0 until measured
 0x10     DROP_COUNT          RC    writes dropped to protect unread words
-0x11     SKEW_COUNT          RC    tracks dropped by the skew and stall
-                                   rules
+0x11     SKEW_COUNT          RC    drops by the skew, stall and outvoted
+                                   rules, one for each drop, also where
+                                   one drop takes several tracks
 0x12     OVERFLOW_COUNT      RC    intervals discarded by backpressure
 0x13     LOST_COUNT          RC    reads dropped by the interval check
 =======  ==================  ====  =======================================

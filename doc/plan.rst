@@ -452,16 +452,21 @@ newest closed interval is 14 or more intervals ahead of ``ri``, so it is
 writing the last free row), an ahead bit (its newest closed interval is 7
 or more intervals ahead of ``ri``), a caught-up bit (its newest closed
 interval lies from ``ri - 6`` to ``ri + 12``), an edge bit (its newest
-closed interval is ``ri + 13``) and a stalled bit (it has
+closed interval is ``ri + 13``), a trailing bit (its newest closed interval
+is ``ri - 2`` or older), a behind bit (it is left behind as below and has
+closed an interval since the read position last moved) and a stalled bit
+(it has
 closed 9 intervals since the read position last moved, or 3 while it waits
 for the read position to reach its first confirmed interval and that
 interval is 12 or 13 behind its newest closed one).
 
-While some track is active, a track that is not active and whose newest
-closed interval falls 7 or more intervals behind ``ri`` loses its
-confirmation, its newest closed interval and its rows' bits, as on a
-withdrawal, and is confirmed again by its next close status. A track
-dropped from the release order does the same. Distances between intervals
+While some track is active, a confirmed track that is not active and whose
+newest closed interval falls 7 or more intervals behind ``ri`` is left
+behind. It loses its confirmation, its newest closed interval and its rows'
+bits, as on a withdrawal, at the first move of the read position while it
+is left behind, which is at once when that move left it behind, and is
+confirmed again by its next close status. A track dropped from the release
+order does the same. Distances between intervals
 are taken modulo 256 as signed numbers from -128 to 127. The old rows of
 a track that stays silent with lock high therefore never meet the read
 position again after the 8-bit interval index wraps.
@@ -534,9 +539,12 @@ Rules, in order of precedence:
   ahead of it, so a waiting track that has closed the thirteenth interval
   after its first confirmed one still joins there when the tracks already
   read are level with it, as after a reload. A joiner 13 ahead then leads
-  no member by more than 12. A track that
-  has not closed ``ri`` waits while any active track has its ahead bit set,
-  as registered a cycle before. A track that lags the
+  no member by more than 12. A track that has closed ``ri`` and has its
+  ahead bit set waits while an active track or another joiner has its
+  trailing bit set. A track that
+  has not closed ``ri`` waits while any active track has its ahead bit set
+  and the active tracks with their ahead bit set are at least half of the
+  active tracks, as registered a cycle before. A track that lags the
   tracks already read, by the tape's skew or after a restart, joins once it
   is within six intervals of ``ri``, and the read position then waits for
   it while the banks of the others hold their intervals. While the output
@@ -546,14 +554,17 @@ Rules, in order of precedence:
   A joiner closes
   ``ri`` within 6 intervals, and the leading track, at most 6 ahead of
   ``ri``, needs more than 7 to set its far bit, so a track never joins only
-  to be dropped for skew. A track that has closed ``ri`` joins whatever the
-  lead of the others, because it cannot hold the read position. Its own
-  lead is bounded by the window instead. While the read position waits for
-  a member one interval behind it, a joiner at most 12 ahead of ``ri``
-  leads that member by at most 13 and cannot set its far bit before the
-  member closes ``ri``, and a track that leads it by 14 or more stays out.
-  While a joiner that lagged is still catching up, a track up to 12 ahead
-  of ``ri`` can still join and drop it for skew. A
+  to be dropped for skew. A track that has closed ``ri`` cannot hold the
+  read position, and its own lead is bounded by the window. While the read
+  position waits for a member one interval behind it, a joiner at most 12
+  ahead of ``ri`` leads that member by at most 13 and cannot set its far
+  bit before the member closes ``ri``, and a track that leads it by 14 or
+  more stays out. A joiner 7 or more ahead waits while a member lags by two
+  or more, so it never leads a member that is catching up by 14. When the
+  tracks ahead are fewer than the others, they are the ones out of range.
+  They hold no lagging joiner, which joins and is released with the others,
+  and their far bits drop them under the skew rule instead of the track at
+  the cursor. A
   confirmed track that has not joined and lags further stays out until it
   has caught up, or loses its confirmation as above. A track dropped by
   the skew or stall rule rejoins as described below. A track that joins
@@ -561,13 +572,25 @@ Rules, in order of precedence:
   position continues with it.
 - Skew: when some active track's far bit is set and the track at the cursor
   is not ready, the cursor's track is dropped from the release order and a
-  skew overflow is counted.
+  skew overflow is counted. When the active tracks with their ahead bit set
+  are fewer than half of the active tracks, every active track with its far
+  bit set is dropped instead, whether or not the cursor's track is ready,
+  and one skew overflow is counted.
+- Outvoted: when more confirmed tracks that are not active have their
+  behind bit set than there are active tracks, every active track and every
+  joiner of that cycle is dropped as under the skew rule and one skew
+  overflow is counted. The load with no active track then starts from the
+  oldest first confirmed interval, that of the tracks behind. This is the
+  case of a track far ahead that confirmed first and alone and was loaded,
+  while the others confirm behind it.
 - Stall: when a confirmed track of a running group has its stalled bit set
   and the track at the cursor is not ready, the cursor's track is dropped
   from the release order as under the skew rule and a skew overflow is
   counted.
-- Backpressure: when some active track's far bit is set and the track at
-  the cursor is ready but no credit is free, the read position advances to
+- Backpressure: when some active track's far bit is set, the active tracks
+  with their ahead bit set are at least half of the active tracks, and the
+  track at the cursor is ready but no credit is free, the read position
+  advances to
   codeword 0 of the next interval for every active track. The skipped
   interval is discarded, an output overflow is counted, and an event word
   with the new interval index is queued ahead of the next codeword.

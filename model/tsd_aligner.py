@@ -48,6 +48,8 @@ class BankWriter:
         self.bank = [None] * 256
         self.in_reset = False
         self.stall_closes = 0
+        self.moved_since = False
+        self.stale_seen = False
         self.clear()
 
     def clear(self):
@@ -174,6 +176,23 @@ class Aligner:
     def moved(self):
         for writer in self.writers:
             writer.stall_closes = 0
+            writer.moved_since = True
+
+    def trails(self, track):
+        newest = self.writers[track].newest_closed
+        return newest is not None and ahead(self.read_interval, newest) >= 2
+
+    def ahead_of_read(self, track, spread):
+        newest = self.writers[track].newest_closed
+        return newest is not None and ahead(newest, self.read_interval) >= spread
+
+    def drop(self, track, cycle, joined):
+        self.active.discard(track)
+        # a track dropped in the step it joins has not been active
+        if track in joined:
+            self.kept.discard(track)
+        self.writers[track].clear()
+        self.log.append((cycle, "skew", track, self.read_interval))
 
     def queue_event(self, interval):
         # a full queue drops its oldest event, whose number is never sent
@@ -226,32 +245,54 @@ class Aligner:
             self.kept.add(first)
             self.log.append((cycle, "load", first, self.read_interval))
 
-        # a track left out that falls too far behind gives up its confirmation
+        # A track left out that falls too far behind gives up its confirmation
+        # at the next move, and at once when a move leaves it behind. Those
+        # that have closed since the move count against the active tracks.
+        behind = 0
         for track in range(len(self.writers)):
             writer = self.writers[track]
-            if track not in self.active and self.confirmed(track) and writer.newest_closed is not None:
-                if JOIN_BEHIND < ahead(self.read_interval, writer.newest_closed):
-                    writer.clear()
-                    self.log.append((cycle, "expire", track, self.read_interval))
+            stale = (track not in self.active and self.confirmed(track) and writer.newest_closed is not None
+                     and JOIN_BEHIND < ahead(self.read_interval, writer.newest_closed))
+            if stale and writer.stale_seen:
+                writer.clear()
+                self.log.append((cycle, "expire", track, self.read_interval))
+                stale = False
+            elif stale and writer.stall_closes and not writer.moved_since:
+                behind += 1
+            writer.stale_seen = stale and (writer.stale_seen or writer.moved_since)
+            writer.moved_since = False
 
-        held = any(self.writers[track].newest_closed is not None
-                   and ahead(self.writers[track].newest_closed, self.read_interval) >= JOIN_AHEAD
-                   for track in self.active)
+        # outvoted active tracks leave, and the load starts from the others
+        if behind > len(self.active):
+            for track in sorted(self.active):
+                self.drop(track, cycle, set())
+            self.counts["skew"] += 1
+            return
+
+        # the ahead tracks hold joiners and the far bits only while they are at least half
+        ahead_count = sum(1 for track in self.active if self.ahead_of_read(track, JOIN_AHEAD))
+        ahead_major = 2 * ahead_count >= len(self.active)
+        held = ahead_count > 0 and ahead_major
         joined = set()
         # only a track that has not closed the read interval waits for the hold
         if self.read_codeword == 0 and not self.started:
             following_read = (self.read_interval + 1) & 0xFF
             edge_clear = all(self.closed_read(track, following_read) for track in self.active)
+            trailing = any(self.trails(track) for track in self.active)
             for track in range(len(self.writers)):
                 if (track not in self.active and self.confirmed(track) and self.in_window(track, JOIN_LEAD)
                         and 0 <= ahead(self.read_interval, self.writers[track].first_confirmed) < 128):
                     edge_clear = edge_clear and self.closed_read(track, following_read)
+                    trailing = trailing or self.trails(track)
             for track in range(len(self.writers)):
                 if track not in self.active and self.confirmed(track):
                     writer = self.writers[track]
                     # one past the window while every member and joiner has closed ri + 1
                     caught_up = self.in_window(track, JOIN_LEAD + 1 if edge_clear else JOIN_LEAD)
                     closed = self.closed_read(track, self.read_interval)
+                    # an ahead joiner waits while a member or joiner lags ri by two or more
+                    if trailing and self.ahead_of_read(track, JOIN_AHEAD):
+                        continue
                     if (caught_up and (closed or not held)
                             and 0 <= ahead(self.read_interval, writer.first_confirmed) < 128):
                         if track not in self.kept:
@@ -259,6 +300,13 @@ class Aligner:
                         self.active.add(track)
                         self.kept.add(track)
                         self.log.append((cycle, "join", track, self.read_interval))
+
+        far_tracks = [track for track in sorted(self.active) if self.writers[track].far(self.read_interval)]
+        if far_tracks and not ahead_major:
+            for track in far_tracks:
+                self.drop(track, cycle, joined)
+            self.counts["skew"] += 1
+            return
 
         following = [track for track in sorted(self.active) if track >= self.cursor]
         if not following:
@@ -275,13 +323,8 @@ class Aligner:
         credit = len(self.buffer) < BUFFER_ENTRIES
 
         if (far and not ready) or (stalled and not ready and not writer.skipped(self.read_interval)):
-            self.active.discard(track)
-            # a track dropped in the step it joins has not been active
-            if track in joined:
-                self.kept.discard(track)
-            writer.clear()
+            self.drop(track, cycle, joined)
             self.counts["skew"] += 1
-            self.log.append((cycle, "skew", track, self.read_interval))
             return
         if far and ready and not credit:
             self.read_interval = (self.read_interval + 1) & 0xFF

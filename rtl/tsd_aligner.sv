@@ -13,6 +13,8 @@ module tsd_aligner (
   input  logic [15:0] ahead_now,
   input  logic [15:0] ahead_next,
   input  logic [15:0] stalled,
+  input  logic [15:0] behind,
+  input  logic [15:0] trailing,
   input  logic [15:0] confirmed,
   input  logic [3:0]  group_running,
 
@@ -53,6 +55,7 @@ module tsd_aligner (
   logic [15:0] ahead_now_q;
   logic [15:0] ahead_next_q;
   logic [15:0] stalled_q;
+  logic [15:0] behind_q;
   logic [15:0] confirmed_q;
   logic [7:0]  first_interval_q;
 
@@ -139,6 +142,8 @@ module tsd_aligner (
   logic        hold_now;
   logic        hold_next;
   logic        edge_clear;
+  logic        trail_now;
+  logic        trail_next;
   logic [15:0] live;
   logic [15:0] active_live;
   logic [15:0] joiners;
@@ -157,6 +162,14 @@ module tsd_aligner (
   logic        event_go;
   logic        read_go;
   logic        skew_drop;
+  logic        far_drop;
+  logic        outvoted_drop;
+  logic [15:0] drop_mask;
+  logic [4:0]  active_count;
+  logic [4:0]  ahead_count;
+  logic [4:0]  behind_count;
+  logic        ahead_major;
+  logic        outvoted;
   logic        discard;
   logic        codeword_end;
   logic        interval_end;
@@ -180,6 +193,7 @@ module tsd_aligner (
       ahead_now_q <= '0;
       ahead_next_q <= '0;
       stalled_q <= '0;
+      behind_q <= '0;
       confirmed_q <= '0;
       first_interval_q <= '0;
     end else begin
@@ -187,12 +201,14 @@ module tsd_aligner (
       ready_next_q <= ready_next;
       bad_now_q <= bad_now;
       bad_next_q <= bad_next;
-      join_now_q <= (join_now & (ready_now | bad_now | {16{~hold_now}})) | (join_edge & {16{edge_clear}});
-      join_next_q <= join_next & (ready_next | bad_next | {16{~hold_next}});
+      join_now_q <= (join_now & (ready_now | bad_now | {16{~hold_now}}) & ~(ahead_now & {16{trail_now}}))
+                  | (join_edge & {16{edge_clear}});
+      join_next_q <= join_next & (ready_next | bad_next | {16{~hold_next}}) & ~(ahead_next & {16{trail_next}});
       far_q <= far;
       ahead_now_q <= ahead_now;
       ahead_next_q <= ahead_next;
       stalled_q <= stalled;
+      behind_q <= behind;
       confirmed_q <= confirmed;
       first_interval_q <= first_interval;
     end
@@ -222,14 +238,47 @@ module tsd_aligner (
   // and that lead stay under the far distance. The hold is folded into the
   // join bits at the middle registers, off the decision path, and may see the
   // active set of the cycle before.
-  assign hold_now = |(ahead_now_q & active_live);
-  assign hold_next = |(ahead_next_q & active_live);
+  assign hold_now = |(ahead_now_q & active_live) & ahead_major;
+  assign hold_next = |(ahead_next_q & active_live) & ahead_major;
+
+  // The active tracks with their ahead bit set are out of range of the others
+  // when they are fewer, so they hold no joiner and their far bits drop
+  // themselves. The active tracks are outvoted when more tracks left out
+  // close behind ri than are active. Both counts are registered, since they
+  // change only over intervals.
+  function automatic logic [4:0] count_of(logic [15:0] bits);
+    count_of = '0;
+    for (int track = 0; track < 16; track++) begin
+      count_of = count_of + {4'd0, bits[track]};
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_count <= '0;
+      ahead_count <= '0;
+      behind_count <= '0;
+    end else begin
+      active_count <= count_of(active_live);
+      ahead_count <= count_of(ahead_now_q & active_live);
+      behind_count <= count_of(behind_q & live & ~active_live & ~dropped);
+    end
+  end
+
+  assign ahead_major = ({ahead_count, 1'b0} >= {1'b0, active_count});
+  assign outvoted = (behind_count > active_count);
 
   // A joiner 13 ahead of ri joins only while every member and every other
   // joiner has closed ri + 1, so that it leads none of them by 13 or more and
   // cannot set its far bit first. The test takes the writers' bits of the
   // same cycle as the join bits, so it is exact whenever join_now_q is used.
   assign edge_clear = ~|((active_live | (join_now & live)) & ~ready_next & ~bad_next);
+
+  // A joiner with its ahead bit set waits while a member or another joiner
+  // lags ri by two or more, since it could lead that one by 14. For ri + 1
+  // those are the ones that have not closed ri.
+  assign trail_now = |((active_live | (join_now & live)) & trailing);
+  assign trail_next = |((active_live | (join_next & live)) & ~ready_now & ~bad_now);
 
   assign joiners = (join_window && status_valid && load_step == 2'd0) ? (join_sel & live & ~active_live & ~dropped) : 16'd0;
   assign members = active_live | joiners;
@@ -289,8 +338,11 @@ module tsd_aligner (
   assign event_go = (events_pending != 8'd0) & credit_free;
   assign read_go = status_valid & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & cursor_ready
                  & credit_free & ~event_go & ~overflow_event & ((cursor & read_select) == 16'd0);
-  assign skew_drop = (any_far | any_stalled) & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & ~cursor_ready;
-  assign discard = any_far & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & cursor_ready & ~credit_free;
+  assign skew_drop = ((any_far & ahead_major) | any_stalled) & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & ~cursor_ready;
+  assign discard = any_far & ahead_major & ~idle_load & (load_step == 2'd0) & (candidates != 16'd0) & cursor_ready & ~credit_free;
+  assign far_drop = any_far & ~ahead_major & ~idle_load & (load_step == 2'd0);
+  assign outvoted_drop = outvoted & ~idle_load & (load_step == 2'd0);
+  assign drop_mask = (skew_drop ? cursor : 16'd0) | (far_drop ? (far_q & active_live) : 16'd0) | (outvoted_drop ? members : 16'd0);
   assign codeword_end = status_valid & ~idle_load & (load_step == 2'd0) & ~discard
                       & ((read_go & last_candidate) | (candidates == 16'd0));
   assign interval_end = codeword_end & (rc == 4'd15);
@@ -346,16 +398,16 @@ module tsd_aligner (
       status_exact <= exact_next;
       status_valid <= exact_next | step_next;
       credits <= credits - {4'd0, read_go | event_go} + {4'd0, credit_return} + {4'd0, lost};
-      skew_event <= skew_drop;
+      skew_event <= skew_drop | far_drop | outvoted_drop;
       overflow_event <= discard;
 
       // release order
-      active <= members & ~(skew_drop ? cursor : 16'd0);
+      active <= members & ~drop_mask;
       // A dropped track's writer clears its confirmation, which arrives here
       // four cycles later. Until then its join bit is stale, so the track is
       // kept out of the join rule and the load.
-      drop_select <= skew_drop ? cursor : 16'd0;
-      dropped <= (dropped | (skew_drop ? cursor : 16'd0)) & live;
+      drop_select <= drop_mask;
+      dropped <= (dropped | drop_mask) & live;
 
       sample_valid_1 <= survey & first_select_valid & ~survey_again;
       sample_valid_2 <= sample_valid_1 & ~survey_again;

@@ -48,7 +48,9 @@ module tsd_bank_writer #(
   output logic        far,
   output logic        ahead_now,
   output logic        ahead_next,
+  output logic        trailing,
   output logic        stalled,
+  output logic        behind,
   output logic        confirmed,
   output logic        drop,
   output logic        restart_done,
@@ -105,6 +107,8 @@ module tsd_bank_writer #(
   logic        expires;
   logic        leaves;
   logic        stale;
+  logic        left_behind;
+  logic        stale_seen;
   logic [7:0]  first_span;
   logic        confirms;
   logic        in_record_a;
@@ -196,10 +200,14 @@ module tsd_bank_writer #(
 
   // While some track is read, a track left out whose newest closed interval
   // has fallen more than JOIN_BEHIND behind the read position gives up its
-  // confirmation, so that its old rows can never meet the read position
-  // again after the interval index wraps.
+  // confirmation at the next move of the read position, so that its old rows
+  // can never meet the read position again after the interval index wraps.
+  // One left behind by a move gives it up at once. One that closes behind
+  // stays confirmed until the move, so that tracks confirming together behind
+  // a far track that was loaded alone can outvote it.
   assign stale = (distance_now > 8'd128) & (distance_now <= stale_limit);
-  assign expires = confirmed & has_closed & local_reading & ~local_active & stale;
+  assign left_behind = confirmed & has_closed & local_reading & ~local_active & stale;
+  assign expires = left_behind & stale_seen;
 
   // A track dropped from the release order is confirmed again by its next
   // close. One dropped in the cycle it joins was never active, so the drop
@@ -400,6 +408,7 @@ module tsd_bank_writer #(
       far <= 1'b0;
       ahead_now <= 1'b0;
       ahead_next <= 1'b0;
+      trailing <= 1'b0;
     end else begin
       ready_now <= has_closed & held_now & closed[local_interval[3:0]] & ~bad[local_interval[3:0]];
       ready_next <= has_closed & held_next & closed[next_row] & ~bad[next_row];
@@ -411,6 +420,7 @@ module tsd_bank_writer #(
       far <= has_closed & ~distance_now[7] & (distance_now >= FAR_AHEAD);
       ahead_now <= has_closed & ~distance_now[7] & (distance_now >= JOIN_AHEAD);
       ahead_next <= has_closed & ~distance_now[7] & (distance_now > JOIN_AHEAD);
+      trailing <= has_closed & distance_now[7] & (distance_now != 8'hff);
     end
   end
 
@@ -427,6 +437,8 @@ module tsd_bank_writer #(
     if (!rst_n) begin
       stall_count <= '0;
       stalled <= 1'b0;
+      stale_seen <= 1'b0;
+      behind <= 1'b0;
     end else begin
       if (local_moved || !local_reading) begin
         stall_count <= '0;
@@ -434,6 +446,9 @@ module tsd_bank_writer #(
         stall_count <= stall_count + 4'd1;
       end
       stalled <= local_reading & ~local_moved & ((stall_count == STALL_CLOSES) | (waiting_full & (stall_count >= WAIT_CLOSES)));
+      stale_seen <= left_behind & (stale_seen | local_moved);
+      // left behind and live, it has closed since the last move
+      behind <= left_behind & ~local_moved & (stall_count != 4'd0);
     end
   end
 

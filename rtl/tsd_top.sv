@@ -62,6 +62,8 @@ module tsd_top (
   logic [15:0] join_now;
   logic [15:0] join_next;
   logic [15:0] join_edge;
+  logic [15:0] behind;
+  logic [15:0] trailing;
   logic [15:0] far;
   logic [15:0] ahead_now;
   logic [15:0] ahead_next;
@@ -298,6 +300,8 @@ module tsd_top (
       .join_now           (join_now[track]),
       .join_next          (join_next[track]),
       .join_edge          (join_edge[track]),
+      .behind             (behind[track]),
+      .trailing           (trailing[track]),
       .far                (far[track]),
       .ahead_now          (ahead_now[track]),
       .ahead_next         (ahead_next[track]),
@@ -494,6 +498,8 @@ module tsd_top (
     .join_now           (join_now),
     .join_next          (join_next),
     .join_edge          (join_edge),
+    .behind             (behind),
+    .trailing           (trailing),
     .far                (far),
     .ahead_now          (ahead_now),
     .ahead_next         (ahead_next),
