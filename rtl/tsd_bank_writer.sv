@@ -296,10 +296,6 @@ module tsd_bank_writer #(
     end else if (!group_running) begin
       suspect <= '0;
     end else begin
-      if (withdraws || expires || leaves) begin
-        suspect <= '0;
-      end
-
       if (opens_row) begin
         suspect[word_interval[3:0]] <= 1'b0;
       end
