@@ -102,6 +102,15 @@ never taken, because the hit may be its own next mark. The other candidate
 is then tried, and the hit must score strictly higher than it. A copy of
 the field at the same place in every interval would otherwise take, with
 its next copy, the slot of a true candidate that opened between the two.
+A hit within ``(NUM_PHASES - 1) / 2`` bits of one interval after the hit
+that opened a candidate lies on that candidate's own grid, and that
+candidate's check judges its mark. While the other candidate leads on
+parity (below), such a hit is ignored. Under noise a copy of the field can
+outscore the true mark, and each of its copies would otherwise displace
+the true candidate again. When the other slot is free, or the candidate
+itself leads, the hit is treated as any other, so a true candidate that
+fails its check for the faults of its interval still has its next mark
+open beside it.
 The candidate that loses its slot is dropped, and its words that have not
 reached the FIFO are discarded, including a word due at the FIFO in the bit
 in which the hit is judged. A hit that takes no slot is ignored. A near
@@ -350,9 +359,9 @@ released words:
 sigma  words released   misframed, unflagged        per million
 =====  ===============  ==========================  ===================
 6      125,824          0                           0
-8      93,584           0                           0
-10     49,712           0                           0
-12     26,720           32                          1,198
+8      93,520           0                           0
+10     49,488           0                           0
+12     26,432           32                          1,211
 =====  ===============  ==========================  ===================
 
 From sigma 8 on, fewer words are released than with a single check, because
@@ -372,10 +381,10 @@ gives:
 sigma  words released   misframed, unflagged        per million
 =====  ===============  ==========================  ===================
 0      126,720          0                           0
-2      126,000          0                           0
-4      126,112          0                           0
-6      124,576          0                           0
-8      76,608           4,567                       59,615
+2      126,720          0                           0
+4      126,720          0                           0
+6      125,680          0                           0
+8      80,784           3,751                       46,433
 =====  ===============  ==========================  ===================
 
 The fault cost of one interval cannot separate the two grids under noise,

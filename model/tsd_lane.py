@@ -92,6 +92,7 @@ class Slot:
         self.prior = 0
         self.younger = True
         self.lead = True
+        self.led = True
         self.leave = None
         self.confirmed = False
         self.deferred = False
@@ -183,6 +184,7 @@ class Lane:
             slot = self.slots[number]
             other = self.slots[1 - number]
             if slot is not None:
+                slot.led = slot.lead
                 slot.lead = (other is None or slot.evidence < other.evidence
                              or (slot.evidence == other.evidence and not slot.younger))
 
@@ -214,6 +216,13 @@ class Lane:
             if sum(field) & 1:
                 continue
             if any(slot is not None and 0 < hit - slot.hit <= self.half for slot in self.slots):
+                continue
+            # A hit on a candidate's own grid one interval on is its next mark,
+            # which that candidate's check judges. It may not take the other
+            # candidate's slot while the other one leads on parity.
+            if any(slot is not None and not slot.led and abs(hit - slot.hit - INTERVAL_BITS) <= self.half
+                   for slot in self.slots):
+                self.events.append(("own mark", t, hit))
                 continue
             index = 0
             for bit in field[:8]:

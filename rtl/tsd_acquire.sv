@@ -15,6 +15,7 @@ module tsd_acquire #(
   input  logic [1:0]                 next_active,
   input  logic [1:0]                 checking,
   input  logic [1:0]                 doubt,
+  input  logic [1:0]                 own_mark,
   input  logic                       confirmed,
   input  logic                       next_confirmed,
   output logic [1:0]                 open,
@@ -107,7 +108,7 @@ module tsd_acquire #(
   logic [7:0] candidate_interval;
 
   assign free      = ~next_active;
-  assign candidate = hit_line[7] & ~flush & ~(^field[8:0]) & next_since > 3'(HALF) & ~next_confirmed;
+  assign candidate = hit_line[7] & ~flush & ~(^field[8:0]) & next_since > 3'(HALF) & ~next_confirmed & ~(|own_mark);
 
   // In the candidate's own cycle the index is still one bit short of its
   // place, so it is read from field[8:1].

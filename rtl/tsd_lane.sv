@@ -119,6 +119,7 @@ module tsd_lane #(
   logic [1:0]                 next_confirmed;
   logic [1:0]                 checking;
   logic [1:0]                 doubt;
+  logic [1:0]                 own_mark;
   logic [1:0]                 confirm;
   logic [1:0]                 defer;
   logic [1:0]                 deferred;
@@ -145,6 +146,7 @@ module tsd_lane #(
     .next_active     (next_active),
     .checking        (checking),
     .doubt           (doubt),
+    .own_mark        (own_mark),
     .confirmed       (|{confirmed, deferred}),
     .next_confirmed  (|{next_confirmed, next_deferred}),
     .open            (open),
@@ -193,6 +195,7 @@ module tsd_lane #(
       .open_metric      (open_metric),
       .close            (close[s]),
       .other_open       (open[1-s]),
+      .other_active     (next_active[1-s]),
       .other_evidence   (evidence[1-s]),
       .other_written    (written && accept[1-s]),
       .other_row        (word[1-s][43:40]),
@@ -210,6 +213,7 @@ module tsd_lane #(
       .deferred         (deferred[s]),
       .next_deferred    (next_deferred[s]),
       .doubt            (doubt[s]),
+      .own_mark         (own_mark[s]),
       .evidence         (evidence[s]),
       .guard            (guard[s]),
       .guard_row        (guard_row[s]),

@@ -23,6 +23,7 @@ module tsd_slot #(
   input  logic [NUM_PHASES-1:0][9:0] open_metric,
   input  logic                       close,
   input  logic                       other_open,
+  input  logic                       other_active,
   input  logic [7:0]                 other_evidence,
   input  logic                       other_written,
   input  logic [3:0]                 other_row,
@@ -40,6 +41,7 @@ module tsd_slot #(
   output logic                       deferred,
   output logic                       next_deferred,
   output logic                       doubt,
+  output logic                       own_mark,
   output logic [7:0]                 evidence,
   output logic                       guard,
   output logic [3:0]                 guard_row,
@@ -637,6 +639,23 @@ module tsd_slot #(
       lead_line <= '0;
     end else begin
       lead_line <= {lead_line[6:0], lead};
+    end
+  end
+
+  // A hit judged in the bits around this candidate's next mark lies on its
+  // own grid, and the candidate's check judges it, so the hit may not take
+  // the other candidate's slot while the other one leads on parity. The flag
+  // is set a bit ahead from the position and lead before, so the candidate
+  // term leaves a register.
+  logic [6:0] mark_position;
+
+  assign mark_position = slot_index == 5'd0 ? 7'(bit_index) : 7'(bit_index) + 7'd33;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_mark <= 1'b0;
+    end else begin
+      own_mark <= active && !stop && !open && !opening && other_active && !lead && slot_index <= 5'd1 && mark_position >= 7'(30 - HALF) && mark_position <= 7'(30 + HALF);
     end
   end
 
