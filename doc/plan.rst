@@ -1251,13 +1251,44 @@ both ways (Mark check, confirmation and recentring). A tie takes a slot, a
 failed next mark frees its slot, and the candidate that leads on parity
 refuses the words of the other candidate on its row, which is the fix of
 review case 11 (Acquisition). The
-load takes the oldest first confirmed interval, the join window ends at
-``ri + 12``, and a waiting track near the end of its bank counts as stalled
-after 3 closes (Aligner). The event queue numbers every event and keeps the
+load took the oldest first confirmed interval, the join window was set to
+end at ``ri + 12``, and a waiting track near the end of its bank counts as
+stalled after 3 closes (Aligner). The event queue numbers every event and keeps the
 newest discard, and cmd_ready waits for the response to leave on out_data
 (Top timing and details). In synthesis at two threads the partition grew
 from 58,095 to 58,833 cells and the top from 31,267 to 31,719. The
 layout of one-go run 3 carries them (run record "One-go run 3").
+
+The changes after one-go run 3 answer bench runs that failed on its RTL
+and pass with them: ``test=data_copy`` under noise (a copy of the field at
+bit 368 and sigma 6 let 5 to 89 misframed words leave unflagged at 10 of
+seeds 1 to 12), ``test=doubt_copy`` (a strong bit error ahead of a copy on
+the true row, restarts up to 116.4% of two resync intervals),
+``test=far_track +far=14 +far_bits=100`` (a track far ahead confirmed
+first and alone and shut the other 15 out), ``test=far_joiner`` (a far
+joiner dropped a lagging track for skew), ``test=stall_backlog
++lock_after=1.8`` (waiting tracks lost their first confirmed interval
+after holds of 11.5 to 12.8 intervals) and ``test=load_survey`` (a group
+that confirmed during the load was released one or two intervals late).
+The noisy ``test=data_copy`` still fails at seed 10, where a restart runs
+late with no misframed word, and ``test=guard_copy`` (a copy on the true
+row ahead of the first true mark, restarts up to 116.8%) misses at 3 of
+seeds 1 to 6 instead of 5, a limit of the guard (Acquisition). A parity failure costs the weakest bit of its slot's span, a
+candidate over one strong level is deferred and judged on two intervals,
+and a confirmed slot counts a missed mark when its fault cost fails at an
+unmoved mark (Mark check, confirmation and recentring). The candidate that
+leads on parity guards its row, each candidate's sum starting from the
+windows before its own mark, and a hit on an open candidate's own grid
+does not displace the other candidate while that one leads (Acquisition).
+A waiting track 13 past its first confirmed interval joins there at a
+reload, the load weighs every track confirmed before its fetch, a track
+left behind the read position loses its confirmation at the next move and
+outvotes fewer active tracks, and ahead tracks that are fewer than half of
+the active ones hold no lagging joiner (Aligner). A withdrawal no longer
+clears the bank writer's suspect bits, which let a word of a suspect
+interval leave without its flag in the two cycles in which the aligner
+still reads a withdrawn track. In synthesis the partition grew from 58,833
+to 63,057 cells and the top from 31,699 to 33,994.
 
 Line and branch coverage, held
 at 90%, runs in CI together with

@@ -13,7 +13,7 @@ core clock, in functional and scan shift modes.
 ![routed top](doc/images/tsd_top.png)
 
 The picture is the top of one-go run 3 (layout `top_eco_20`, 1,564.32 x
-8,792.28 um), the layout of main's RTL, drawn as its north and south
+8,792.28 um), the layout of the RTL of commit 67c6b5e, drawn as its north and south
 halves side by side by `scripts/top_picture.py`: the four partitions on
 the west, the 16 skew banks on the east, the channels between the
 partitions and the corridor between partitions and banks. Report excerpts
@@ -23,8 +23,9 @@ run (`group_onego_3`) is in `doc/images/tsd_group.png`.
 ## Targets and results
 
 Figures of both levels come from one-go run 3 (run record "One-go run
-3"): the layouts `group_onego_3` and `top_eco_20`, made by one `make -j2
-signoff` from a clean clone of commit 67c6b5e, judged by
+3"): the layouts `group_onego_3` and `top_eco_20` of the RTL of commit
+67c6b5e, which main's RTL has since changed, made by one `make -j2
+signoff` from a clean clone of that commit, judged by
 `group_signoff_18` and `top_signoff_17` from a clone of commit 2db1cd5
 (the same RTL, flow and constraints, with the bench's later tests) on
 those layouts, and from the project's own scripts on the same layouts with
@@ -58,8 +59,24 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**The layout of main's RTL is signed off at both levels.** One-go run 3
-(run record "One-go run 3") laid out main's RTL, which carries the six
+**Main's RTL has changed since its last signed-off layout.** Commit
+f593658 carries five further mends in the RTL after one-go run 3: the
+mark check's fault cost and deferred check, with a confirmed false grid
+now withdrawn, the candidate guard by parity lead and the own-grid rule
+of acquisition, the aligner's join, load and skew rules for far, lagging
+and late-confirming tracks and for waiting tracks after a long backlog,
+and the bank writer's suspect bits at a withdrawal (Parlance-TSD
+specification, Change control). Its bench passes the default list and
+every run of `scripts/bench_long.sh` except the listed misses below. Its
+layout, one-go run 4 (`make -j2 signoff` from a clean clone of f593658),
+had not ended when this was written, so no figure in the targets table is
+of main's RTL, and main's RTL is not signed off (`signoff/pending`,
+`layout_of_main`). A trial layout of the partition on the first of these
+mends (`group_trial_1`, commit 0fad21d) ended with setup +0.48 ns and hold
++0.04 ns at 73% utilization.
+
+**The layout of commit 67c6b5e's RTL is signed off at both levels.** One-go run 3
+(run record "One-go run 3") laid out the RTL of commit 67c6b5e, which carries the six
 mends after release 1.1 (a false grid from a copy of the resync field in
 the data, slow restarts from copies ahead of the first marks, a track far
 ahead shutting others out, waiting tracks losing intervals at a reload,
@@ -100,6 +117,21 @@ release has been made of one-go run 3's layout.
 
 Closed:
 
+- Five mends in main's RTL after one-go run 3, not yet laid out, each
+  with its test in `scripts/bench_long.sh`, seen failing on the RTL of
+  one-go run 3 and passing on main: `data_copy +copy_bit=368 +sigma=6`
+  (5 to 89 unflagged misframed words at 10 of seeds 1 to 12, now none;
+  seed 10 still late, listed), `doubt_copy` (6 of 8 seeds over two resync
+  intervals, worst 116.4%, now all pass, worst 66.7%), `far_track +far=14
+  +far_bits=100` (15 tracks shut out at every seed, now released with the
+  far track dropped), `far_joiner` (4 of 6 seeds lost the lagging track
+  for the rest of the run, now all pass), `stall_backlog +lock_after=1.8`
+  (7 of 8 lost the waiting tracks' first confirmed interval, now none) and
+  `load_survey` (5 of 8 released a group late, now none); `guard_copy`
+  misses at 3 of 6 seeds instead of 5 (listed). The bank writer keeps its
+  suspect bits at a withdrawal, found when a word of a suspect interval
+  left unflagged in the cases run on an intermediate case set. The default
+  list passes and the reference model's 18 tests pass.
 - The six mends after release 1.1 in the RTL, model and documents, laid
   out in one-go run 3 and signed off there at both levels. Their runs,
   each seen failing on release 1.1's RTL: `data_copy`
@@ -175,8 +207,8 @@ Closed:
   checksums (`scripts/views_table.py`).
 - Mutant survivors: every survivor named by the sign-offs and release runs
   has a test that kills it or a reason for equivalence
-  (`runs/mutant_survivors.rst`). The partition's survivors on main's RTL
-  before the bench's new tests (1, 15, 19, 30, 92, 99, 105 and 108) fail
+  (`runs/mutant_survivors.rst`). The partition's survivors on the RTL of
+  commit 67c6b5e before the bench's new tests (1, 15, 19, 30, 92, 99, 105 and 108) fail
   the new case `slot_rules` of the cases run or the new last restart of
   the restart run; `group_signoff_18` leaves 91, 95 and 109, each
   equivalent by its reason (91 by a k-induction proof whose files are not
@@ -202,19 +234,32 @@ Open (each with its figure in `signoff/pending`):
   `bench_extra_seeds`).
 - No release of one-go run 3's layout has been made (`signoff run
   --release`); release 1.1 is the last.
-- Weaknesses of main's RTL found by reasoning and probes, not reached by a
-  run (`rtl_weaknesses`): a longer output backlog before a withdrawal than
-  `stall_backlog` allows, a far-ahead track confirming first and alone at
-  a fresh start, a joiner up to 12 ahead dropping a lagging joiner, a
-  track confirming during the 22-cycle load, acquisition corners that
-  cost one interval, a confirmed false grid that only closes suspect, and
-  event words naming intervals after an all-bad interval.
-- Misframed words with confidence 1 to 3 and no slip flag under heavy
-  noise, on main's RTL: 0 per million released words at sigma 6 and 8
-  (amplitude 16), 103 at sigma 10 and 870 at sigma 12, and with a copy of
-  the resync field in every interval's data 5.1% at sigma 6 and 50% at
-  sigma 8, the mark check's limit (Parlance-TSD specification, Mark
-  check).
+- The layout of main's RTL (commit f593658) at both levels, and its
+  sign-off (`layout_of_main`): one-go run 4 had not ended when this was
+  written.
+- A copy of the resync field on the true row ahead of the first true mark,
+  with every window of its grid passing parity, still pushes a restart past
+  two resync intervals: `test=guard_copy` misses at seeds 1, 2 and 5 of 1
+  to 6, worst 108.8% (116.8% before the mends), because the two
+  candidates' parity sums are equal when the true candidate cuts its first
+  word on the row (`restart_copy_ahead`).
+- `test=data_copy +copy_bit=368 +sigma=6` releases no misframed word at
+  seeds 1 to 12, but seed 10 releases one track late after a restart
+  (about 198% of two resync intervals), when noise corrupts a true mark's
+  index and the kept rule then protects the copy (`copy_restart_latency`).
+- Misframed words under heavier noise (`misframed_confidence`): with a
+  copy of the field in every interval's data the model's sweep releases
+  none at sigma 0 to 6 and 4.6% of released words at sigma 8, where the
+  two grids' fault costs overlap over two intervals too (the mark check's
+  limit, Parlance-TSD specification, Mark check); without a copy none at
+  sigma 6 to 10 and 1,211 per million at sigma 12.
+- Weaknesses of main's RTL found by probes and reasoning
+  (`rtl_weaknesses`): a lagging track that returns while a far joiner
+  waits is still dropped once by the stall rule and loses about two
+  intervals (`test=far_joiner` passes, since it asks only for a release
+  again within 12 intervals), the majority rule for lagging joiners
+  counts ahead tracks and not their lead, and event words after an
+  all-bad interval can name other intervals.
 - Event word checks with no run behind them: no run reaches a reload that
   continues the stream, so a scratch RTL that sends an event word there
   passed the twelve default runs and five long ones. The bench cannot see a track that
