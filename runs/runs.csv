@@ -159,3 +159,4 @@ top_eco_20,tsd_top,67c6b5e,ECO,0.045,0.000,,0,0,,one-go run 3: 2 hold buffers ou
 group_signoff_18,tsd_group,2db1cd5,signoff,0.426,0.000,0.025,,0,1069901,one-go run 3 partition layout (group_onego_3) signed off from a clone of 2db1cd5 (same RTL and flow; bench with the survivor tests and the allstop guard): SIGNOFF PASS 28 checks; mutants 30 of 30 and 17 of 20 (survivors 91 95 109); gatesim 22 items; IR 0.289%; record figures written
 top_signoff_16,tsd_top,2db1cd5,signoff,0.1042,0.000,0.0341,,,,one-go run 3 top layout (top_eco_20) from the clone of 2db1cd5: 26 checks pass (slack electrical clocks routing antenna ir equiv gatesim mutants survivors 21 103 108 and the rest); killed by the kernel when the machine ran out of memory (22:32); lvs drc record not ended; no verdict
 top_signoff_17,tsd_top,2db1cd5,signoff,0.1042,0.000,0.0341,,0,,one-go run 3 top layout (top_eco_20) from the clone of 2db1cd5 run alone: SIGNOFF PASS 30 checks; drc 862 rules 58 min; lvs; clocks (clock pin 120.6 ps); electrical (slew 0.436/0.595 ns at a bank input, 288.6/300 fF); IR 0.185%; mutants 29/30 18/20 survivors 21 103 108; 15 record figures written
+group_trial_1,tsd_group,0fad21d,final,0.48,0.000,0.04,0,0,1142582,trial layout of the partition on the first mends of the mark check and guard (make group-views at 8 threads): CTS +0.055 on slot check into acquire slot_score; final setup +0.48 (worst reported path +0.571 ns) hold +0.04; 62815 synthesized cells; design area 1142582 um2 at 73% utilization; antennas 0; not signed off; superseded by the RTL of f593658
