@@ -134,7 +134,11 @@ only when the lane has taken all of their bits since the last reset or
 flush. A true mark follows codewords of its own grid, whereas a copy of the
 field in the data follows data off its grid. The sum restarts from that
 value whenever either slot opens, so the sums of two candidates cover the
-same stretch of the track. The candidate with the lower sum leads, and on
+same stretch of the track. When a slot opens beside an older candidate, the
+older candidate's sum also takes one strong level for each of its last four
+windows at the nominal boundary that failed parity, one that ends in the bit
+of the opening included. These windows cover the newer candidate's three
+windows and its resync field. The candidate with the lower sum leads, and on
 equal sums the one that opened first. A leading
 candidate guards the bank addresses that it has written in its first
 interval. A word that the other candidate cuts on the same bank row, at a
@@ -143,13 +147,15 @@ the guard's first interval bad. Such a word is refused as it is cut, so it
 never reaches the FIFO, and its candidate leaves its slot. A false field
 that opens after the true candidate on its row therefore costs the restart
 nothing, also when a strong bit error of the true interval lies ahead of the
-field. A true mark that opens after a false field on its row leads from its
-opening when one of the windows before the false field's mark failed
-parity, and otherwise once a window of the false grid fails. If those three
-windows and every window of the false grid pass until the true candidate
-cuts its first word on the row, about four windows after it opens, the false
-field keeps the lead and the true candidate leaves its slot. This is a limit
-of the guard. A candidate that
+field, unless that error lies in the true candidate's last four windows and
+the false grid passes its three windows and every window until its first
+word on the row. A true mark that opens after a false field on its row
+leads from its opening when one of the windows before the false field's
+mark, or one of the false grid's last four windows, failed parity, and
+otherwise once a later window of the false grid fails. If all of these
+windows pass until the true candidate cuts its first word on the row, about
+four windows after it opens, the false field keeps the lead and the true
+candidate leaves its slot. These are limits of the guard. A candidate that
 does not lead guards nothing, and the bad rule of the close status applies
 to it.
 

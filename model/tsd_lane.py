@@ -90,6 +90,7 @@ class Slot:
         self.doubt = None
         self.evidence = 0
         self.prior = 0
+        self.recent = []
         self.younger = True
         self.lead = True
         self.led = True
@@ -250,7 +251,9 @@ class Lane:
                 continue
             other = self.slots[1 - number]
             if other is not None:
-                other.evidence = other.prior
+                # the older slot's last four nominal windows cover the newer
+                # one's look-back and resync field
+                other.evidence = other.prior + self.strong_level * sum(other.recent)
                 other.younger = False
             slot = Slot(number, hit, index, self.num_phases)
             slot.score = score
@@ -359,6 +362,10 @@ class Lane:
                     self.events.append(("doubt", t, slot.number))
                 if state == self.half and slot.evidence < 128:
                     slot.evidence += min(self.parity_cost(t, SLOT_BITS), self.fault_cap)
+                if state == self.half:
+                    slot.recent = slot.recent[-3:] + [self.parity_cost(t, SLOT_BITS) != 0]
+            elif within == SLOT_BITS - 1 and state == self.half:
+                slot.recent = slot.recent[-3:] + [False]
             if (state == self.num_phases - 1 and within == 23 and grid >= INTERVAL_BITS and not slot.confirmed
                     and slot.leave is None):
                 near = self.threshold - (self.threshold >> 3)

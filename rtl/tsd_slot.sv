@@ -596,6 +596,31 @@ module tsd_slot #(
 
   assign open_prior = (open_failing[0] ? 6'(fault_cap[4:1]) : 6'd0) + (open_failing[1] ? 6'({fault_cap[4:1], 1'b0}) : 6'd0);
 
+  // The older slot's sum also takes a strong level for each of its last four
+  // nominal windows that failed, including one that ends in the opening
+  // cycle. They cover the newer slot's look-back and its resync field, where
+  // a false grid from a mark off the codeword grid fails.
+  logic       window;
+  logic       window_failed;
+  logic [3:0] recent;
+  logic [2:0] recent_count;
+  logic [7:0] older_prior;
+
+  assign window        = running && kind != KIND_MARK && walker[HALF];
+  assign window_failed = window && kind == KIND_WORD && word_cost != '0;
+  assign recent_count  = 3'(recent[0]) + 3'(recent[1]) + 3'(recent[2]) + 3'(recent[3]) + 3'(window_failed);
+  assign older_prior   = 8'(prior) + 8'(recent_count) * 8'(fault_cap[4:1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent <= '0;
+    end else if (open) begin
+      recent <= '0;
+    end else if (window) begin
+      recent <= {recent[2:0], window_failed};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prior <= '0;
@@ -610,7 +635,7 @@ module tsd_slot #(
     end else if (open) begin
       evidence <= 8'(open_prior);
     end else if (other_open) begin
-      evidence <= 8'(prior);
+      evidence <= older_prior;
     end else if (running && kind == KIND_WORD && walker[HALF] && !evidence[7]) begin
       evidence <= evidence + 8'(word_cost < fault_cap ? word_cost : fault_cap);
     end

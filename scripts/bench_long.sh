@@ -135,6 +135,17 @@ runs=(
   "+test=doubt_copy +seed=6"
   "+test=doubt_copy +seed=7"
   "+test=doubt_copy +seed=8"
+  # a false mark off the codeword grid planted ahead of the true mark of a
+  # restart, whose grid passes the windows from the true opening to the true
+  # candidate's first word
+  "+test=restart +seed=19"
+  "+test=restart +seed=91"
+  "+test=restart +seed=134"
+  "+test=restart +seed=136"
+  "+test=restart +seed=138"
+  "+test=restart +seed=152"
+  "+test=restart +seed=190"
+  "+test=restart +seed=191"
 )
 
 run_one() {
