@@ -1293,8 +1293,12 @@ outvotes fewer active tracks, and ahead tracks that are fewer than half of
 the active ones hold no lagging joiner (Aligner). A withdrawal no longer
 clears the bank writer's suspect bits, which let a word of a suspect
 interval leave without its flag in the two cycles in which the aligner
-still reads a withdrawn track. In synthesis the partition grew from 58,833
-to 63,057 cells and the top from 31,699 to 33,994.
+still reads a withdrawn track. The restart run at seeds 19, 91, 134, 136, 138,
+152, 190 and 191 (a false mark planted after the restart, one interval
+late on the first form of the parity lead) asked for the older
+candidate's last four failed windows to count when a slot opens beside it
+(Acquisition). In synthesis the partition grew from 58,833 to 63,057 cells
+(commit f593658) and the top from 31,699 to 33,994.
 
 Line and branch coverage, held
 at 90%, runs in CI together with

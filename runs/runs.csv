@@ -160,3 +160,6 @@ group_signoff_18,tsd_group,2db1cd5,signoff,0.426,0.000,0.025,,0,1069901,one-go r
 top_signoff_16,tsd_top,2db1cd5,signoff,0.1042,0.000,0.0341,,,,one-go run 3 top layout (top_eco_20) from the clone of 2db1cd5: 26 checks pass (slack electrical clocks routing antenna ir equiv gatesim mutants survivors 21 103 108 and the rest); killed by the kernel when the machine ran out of memory (22:32); lvs drc record not ended; no verdict
 top_signoff_17,tsd_top,2db1cd5,signoff,0.1042,0.000,0.0341,,0,,one-go run 3 top layout (top_eco_20) from the clone of 2db1cd5 run alone: SIGNOFF PASS 30 checks; drc 862 rules 58 min; lvs; clocks (clock pin 120.6 ps); electrical (slew 0.436/0.595 ns at a bank input, 288.6/300 fF); IR 0.185%; mutants 29/30 18/20 survivors 21 103 108; 15 record figures written
 group_trial_1,tsd_group,0fad21d,final,0.48,0.000,0.04,0,0,1142582,trial layout of the partition on the first mends of the mark check and guard (make group-views at 8 threads): CTS +0.055 on slot check into acquire slot_score; final setup +0.48 (worst reported path +0.571 ns) hold +0.04; 62815 synthesized cells; design area 1142582 um2 at 73% utilization; antennas 0; not signed off; superseded by the RTL of f593658
+group_onego_4,tsd_group,f593658,final,0.43,0.000,0.03,0,0,1145492,one-go run 4 (make -j2 signoff NUM_CORES=8 GROUP_NUM_CORES=8 GROUP_SIGNOFF_CORES=4 from a clean clone of f593658): partition to views in 58 min; 63057 synthesized cells; 73% utilization; superseded by the guard change of 9d4a16f; not signed off
+group_signoff_19,tsd_group,f593658,signoff,,,,,,1145492,one-go run 4 make's partition sign-off: lock design size structure antenna lvs equiv placement passed; stopped at 07:13 before drc timing gatesim coverage mutants ended; no verdict
+top_cts_onego_4,tsd_top,f593658,CTS,0.106,0.000,0.01,,,,one-go run 4 top: core_clk -0.620 before the tree stage's repair (out_ready into the output buffer) and +0.106 after; shift stage hold +0.10; 33994 synthesized cells; stopped in global routing

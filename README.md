@@ -60,20 +60,23 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 ## Status
 
 **Main's RTL has changed since its last signed-off layout.** Commit
-f593658 carries five further mends in the RTL after one-go run 3: the
+9d4a16f carries five further mends in the RTL after one-go run 3: the
 mark check's fault cost and deferred check, with a confirmed false grid
 now withdrawn, the candidate guard by parity lead and the own-grid rule
 of acquisition, the aligner's join, load and skew rules for far, lagging
 and late-confirming tracks and for waiting tracks after a long backlog,
 and the bank writer's suspect bits at a withdrawal (Parlance-TSD
-specification, Change control). Its bench passes the default list and
-every run of `scripts/bench_long.sh` except the listed misses below. Its
-layout, one-go run 4 (`make -j2 signoff` from a clean clone of f593658),
-had not ended when this was written, so no figure in the targets table is
-of main's RTL, and main's RTL is not signed off (`signoff/pending`,
-`layout_of_main`). A trial layout of the partition on the first of these
-mends (`group_trial_1`, commit 0fad21d) ended with setup +0.48 ns and hold
-+0.04 ns at 73% utilization.
+specification, Change control). Its bench passes the default list, every
+run of `scripts/bench_long.sh` except the listed misses below, and the
+restart sweep over seeds 1 to 200 except seed 109 (worst 93.0%,
+`runs/restart_sweep_4.rst`). No layout of this RTL exists yet, so no
+figure in the targets table is of main's RTL, and main's RTL is not
+signed off (`signoff/pending`, `layout_of_main`). One-go run 4 (run
+record "One-go run 4") laid out the partition of the RTL of commit
+f593658, one guard rule short of main (setup +0.43 ns, hold +0.03 ns at
+73% utilization), took the top through its clock tree (core_clk +0.106
+ns) and was stopped when the restart sweep showed that RTL one interval
+late at 8 of 200 seeds.
 
 **The layout of commit 67c6b5e's RTL is signed off at both levels.** One-go run 3
 (run record "One-go run 3") laid out the RTL of commit 67c6b5e, which carries the six
@@ -128,7 +131,11 @@ Closed:
   for the rest of the run, now all pass), `stall_backlog +lock_after=1.8`
   (7 of 8 lost the waiting tracks' first confirmed interval, now none) and
   `load_survey` (5 of 8 released a group late, now none); `guard_copy`
-  misses at 3 of 6 seeds instead of 5 (listed). The bank writer keeps its
+  misses at 3 of 6 seeds instead of 5 (listed). When a slot opens beside
+  an older candidate, the older one's last four failed windows count in
+  its parity sum, which the restart sweep asked for (seeds 19, 91, 134,
+  136, 138, 152, 190 and 191 were one interval late on commit f593658,
+  108.0% to 112.4%, and pass now). The bank writer keeps its
   suspect bits at a withdrawal, found when a word of a suspect interval
   left unflagged in the cases run on an intermediate case set. The default
   list passes and the reference model's 18 tests pass.
@@ -234,9 +241,8 @@ Open (each with its figure in `signoff/pending`):
   `bench_extra_seeds`).
 - No release of one-go run 3's layout has been made (`signoff run
   --release`); release 1.1 is the last.
-- The layout of main's RTL (commit f593658) at both levels, and its
-  sign-off (`layout_of_main`): one-go run 4 had not ended when this was
-  written.
+- The layout of main's RTL (commit 9d4a16f) at both levels, and its
+  sign-off (`layout_of_main`).
 - A copy of the resync field on the true row ahead of the first true mark,
   with every window of its grid passing parity, still pushes a restart past
   two resync intervals: `test=guard_copy` misses at seeds 1, 2 and 5 of 1
