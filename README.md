@@ -66,8 +66,8 @@ now withdrawn, the candidate guard by parity lead and the own-grid rule
 of acquisition, the aligner's join, load and skew rules for far, lagging
 and late-confirming tracks and for waiting tracks after a long backlog,
 and the bank writer's suspect bits at a withdrawal (Parlance-TSD
-specification, Change control). Its bench passes the default list, every
-run of `scripts/bench_long.sh` except the listed misses below, and the
+specification, Change control). Its bench passes the default list, 92 of
+the 96 runs of `scripts/bench_long.sh` (the four misses are listed below), and the
 restart sweep over seeds 1 to 200 except seed 109 (worst 93.0%,
 `runs/restart_sweep_4.rst`). No layout of this RTL exists yet, so no
 figure in the targets table is of main's RTL, and main's RTL is not
