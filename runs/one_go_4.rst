@@ -19,8 +19,11 @@ and a mutant run). Its final stage read::
   worst slack min 0.03
   Design area 1145492 um^2 73% utilization.
 
-with 63,057 cells in synthesis (58,833 in one-go run 3). The worst paths
-run through the slots' traceback into their fill registers, as before.
+with 63,057 cells in synthesis (58,833 in one-go run 3). The worst path
+runs from a slot's check register into its FIFO's entry gate (+0.426 ns).
+The routed partition is drawn in ``doc/images/tsd_group_onego_4.png``
+(``scripts/layout_picture.py``), and excerpts of both levels' reports are
+in ``runs/one_go_4_reports.txt``.
 
 The make's partition sign-off passed lock, design, size, structure,
 antenna, lvs, equiv and placement before it was stopped. DRC, timing,
