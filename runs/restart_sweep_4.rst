@@ -43,5 +43,13 @@ restart            1 to 200  1       93.0% (seed 103)
 
 The eight seeds pass (worst 66.7%) and stay in ``scripts/bench_long.sh``.
 Seed 109 still fails the bench's check of RESTART_LATENCY against the
-stream at 83.1%, as on every RTL since release 1.1. The workload sweep was
-not run again on 9d4a16f.
+stream at 83.1%, as on every RTL since release 1.1.
+
+The workload sweep on the bench of commit 06ff6e0, whose RTL is that of
+9d4a16f:
+
+=================  ========  ======  ===============================
+run                seeds     misses  worst restart (two intervals)
+=================  ========  ======  ===============================
+workload           1 to 80   0       66.8% (seed 71)
+=================  ========  ======  ===============================
