@@ -3,7 +3,7 @@ import os
 
 import numpy as np
 
-from track import INTERVAL_BITS, MARK_BITS, SLOT_BITS, Track, soft_values
+from track import INTERVAL_BITS, MARK_BITS, SLOT_BITS, Track, codeword_bits, soft_values
 from tsd_lane import Lane, STATUS_BAD, STATUS_CLEAN, STATUS_SUSPECT
 from tsd_aligner import Aligner, codeword_word
 
@@ -771,6 +771,112 @@ def slot_rules():
           "recentring whose fill carries the survivor path and a return of the offset, and in slot 0 against a "
           "refused full field", lanes, 22, 0.03)
 
+
+def field_soft(track, soft, count, slot, bit, magnitude, pattern=MARK_BITS):
+    for offset in range(24):
+        position = track.locate(count, *divmod(slot * SLOT_BITS + bit + offset, SLOT_BITS))
+        soft[position] = -magnitude if pattern[offset] else magnitude
+
+
+def doubt_tie():
+    """Three fields of equal score, the first in doubt, and a strong error after the confirmation.
+
+    A full field opens slot 0 and fails parity strongly at its nominal
+    offset, so it is in doubt. The true mark opens slot 1, and a third full
+    field after it must take slot 0, because the candidate in doubt goes
+    first on equal scores, before the newer one. The true candidate then
+    confirms in slot 1, and a strong error in its second interval costs two
+    strong levels, within the limit, so that interval closes clean.
+    """
+    track = Track(4, first_index=60, seed=301)
+    track.plant(0, 3, 10, 90)
+    track.plant(1, 2, 10, 100)
+    soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=302, keep_sign=True)
+
+    # every field scores 432
+    field_soft(track, soft, 0, 3, 10, 18)
+    field_soft(track, soft, 1, 2, 10, 18)
+    dim_mark(track, soft, 1, 18)
+    strong_error(track, soft, 2, 6, 12)
+
+    lanes = [CaseTrack(track, soft, 1) for _ in range(4)]
+    build("doubt_tie", "group 0, three full fields of equal score, of which the first is in doubt, and a strong "
+          "error in the second interval of the true candidate, confirmed in slot 1", lanes, 23, 0.03)
+
+
+def alternating(seed, offset):
+    """Data on which every window offset bits into the grid fails parity in intervals 0 and 1.
+
+    Interval 1 is meant to follow a bit inserted ahead of its codeword 0, so
+    there the windows of the grid before the slip fail as well. A window
+    that takes the bits from k on of one codeword and the bits before k of
+    the next fails parity when the parities of the two codewords' bits from
+    k on differ, so they alternate from codeword to codeword.
+    """
+    rng = np.random.default_rng(seed)
+
+    def tail(value, start):
+        return sum(codeword_bits(value)[start:]) & 1
+
+    def data(count, codeword):
+        while True:
+            value = int(rng.integers(0, 1 << 32))
+            if count == 0 and tail(value, offset) == codeword & 1:
+                return value
+            if count == 1 and value & 1 == codeword & 1 and tail(value, offset - 1) == codeword & 1:
+                return value
+            if count > 1:
+                return value
+
+    return data
+
+
+def lead_sums():
+    """Parity sums of two candidates on one row that decide which of them the guard refuses.
+
+    Tracks 0 and 1: a full false field on the true row opens slot 0 at the
+    end of interval 60, and the true mark opens slot 1. A bit inserted ahead
+    of codeword 0 moves every true word one bit up, and the data makes every
+    window at both nominal offsets fail parity strongly, so both sums pass
+    128. The false field's sum starts one strong level higher and stops at
+    135, and the true sum at 130, so the true candidate leads and is
+    confirmed. A sum that ran on would reach 140 and hand the lead to the
+    false field, which then refuses the true words.
+
+    Tracks 2 and 3: a near field holds slot 0 first, so a full false field on
+    the true row opens slot 1, and the true mark displaces the near field.
+    The false field passes parity on its three windows and from the true
+    opening to the first true word, so only a failure in its last four
+    windows puts the true candidate ahead, and its words are not refused.
+    """
+    near = list(MARK_BITS)
+    for position in (3, 11, 19):
+        near[position] ^= 1
+
+    lanes = []
+    for seed in (315, 319):
+        track = Track(4, first_index=60, seed=seed, data=alternating(seed, 17))
+        track.plant(0, 15, 17, 61)
+        track.insert(1, 1, 0)
+
+        # two weak errors before the true mark start its sum at two strong levels
+        errors = [track.locate(0, 14, 20), track.locate(0, 16, 20)]
+        soft = soft_values(track.bits(), AMPLITUDE, 1.0, seed=seed + 1, keep_sign=True, errors=errors)
+        field_soft(track, soft, 0, 15, 17, 18)
+        lanes.append(CaseTrack(track, soft, 1))
+
+    for seed, slot, bit in ((404, 12, 5), (437, 11, 20)):
+        track = Track(4, first_index=60, seed=seed)
+        track.plant(0, 3, 12, 90, pattern=near)
+        track.plant(0, slot, bit, 61)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=seed + 1, keep_sign=True)
+        field_soft(track, soft, 0, 3, 12, 17, near)
+        lanes.append(CaseTrack(track, soft, 1))
+
+    build("lead_sums", "group 0, a full false field on the true row beside the true candidate, with both parity "
+          "sums past 128, and with the false field's sum taken from its last four windows", lanes, 24, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -786,3 +892,5 @@ if __name__ == "__main__":
     two_bit_slips()
     saturation()
     slot_rules()
+    doubt_tie()
+    lead_sums()

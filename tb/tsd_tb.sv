@@ -4024,6 +4024,8 @@ module tsd_tb;
     play_case("two_bit_slips", 2);
     play_case("saturation");
     play_case("slot_rules");
+    play_case("doubt_tie");
+    play_case("lead_sums");
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
