@@ -595,6 +595,52 @@ def kept_mark():
           "holds the other slot", lanes, 17, 0.03)
 
 
+def acquisition_rules():
+    """A near field that scores under the dim candidate it would displace, and a false field whose look-back fails parity."""
+    near = list(MARK_BITS)
+    for position in (3, 11, 19):
+        near[position] ^= 1
+
+    lanes = []
+    for number in range(4):
+        if number % 2 == 0:
+            # A dim true mark (336) opens slot 0 and a false field (432)
+            # slot 1. The near field that follows (306) finds both slots
+            # held and scores under the dim candidate, so it must be turned
+            # away. Above seven eighths of the threshold the two scores
+            # read 26 and 56, which differ in the bit of 32. The mark
+            # before is too dim for a hit, so every track starts at
+            # interval 62.
+            track = Track(5, first_index=60, seed=281 + number)
+            false_field = (2, 5, 10, 70 + number)
+            near_field = (2, 10, 12, 100 + number)
+            track.plant(*false_field)
+            track.plant(*near_field, pattern=near)
+            soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=291 + number, keep_sign=True)
+            dim_mark(track, soft, 1, 4)
+            dim_mark(track, soft, 2, 14)
+            for (count, slot, bit, _), pattern, magnitude in ((false_field, MARK_BITS, 18), (near_field, near, 17)):
+                for offset in range(24):
+                    position = track.locate(count, *divmod(slot * SLOT_BITS + bit + offset, SLOT_BITS))
+                    soft[position] = -magnitude if pattern[offset] else magnitude
+        else:
+            # A full field with the next mark's index opens slot 0 40 bits
+            # ahead of that mark, which opens slot 1. Two of the three
+            # windows before the field fail parity, and the field's grid
+            # passes parity until after the true candidate's first word.
+            # Only the look-back then puts the true candidate in the lead,
+            # so the field, whose codeword 0 comes first, may not refuse
+            # the true one's.
+            seed = 314 if number == 1 else 319
+            track = Track(5, first_index=60, seed=seed)
+            track.plant(1, 15, 26, 62)
+            soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=seed + 1000, keep_sign=True)
+            dim_mark(track, soft, 1, 4)
+        lanes.append(CaseTrack(track, soft, 1))
+    build("acquisition_rules", "group 0, a near field under a dim candidate with both slots held, and a false "
+          "field ahead of the true mark on its row whose look-back fails parity", lanes, 23, 0.03)
+
+
 def reopened_slot():
     """Slot 1 reopens on the true mark behind an early full field of the same index, after an earlier candidate wrote from it."""
     lanes = []
@@ -781,6 +827,7 @@ if __name__ == "__main__":
     bad_row()
     double_hit()
     kept_mark()
+    acquisition_rules()
     upward_drift()
     reopened_slot()
     two_bit_slips()

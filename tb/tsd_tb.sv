@@ -4018,6 +4018,7 @@ module tsd_tb;
     play_case("bad_row");
     play_case("double_hit");
     play_case("kept_mark");
+    play_case("acquisition_rules");
     play_case("upward_drift");
     play_case("reopened_slot");
     play_case("kept_mark", 1);
