@@ -4018,6 +4018,7 @@ module tsd_tb;
     play_case("bad_row");
     play_case("double_hit");
     play_case("kept_mark");
+    play_case("acquisition_rules");
     play_case("upward_drift");
     play_case("reopened_slot");
     play_case("kept_mark", 1);
@@ -4506,7 +4507,7 @@ module tsd_tb;
       ;
     if ($value$plusargs("silent_intervals=%d", silent_intervals))
       ;
-    limit_ns = 600000.0 + (stall_intervals + silent_intervals) * 3200.0;
+    limit_ns = 800000.0 + (stall_intervals + silent_intervals) * 3200.0;
     if (test_name == "reset")
       scan_clock_on = 1;
     trace_commands = $test$plusargs("trace");
