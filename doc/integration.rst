@@ -13,13 +13,13 @@ gives what the integrator needs to place, power, clock and time the block.
 
 .. image:: images/tsd_top.png
 
-The picture shows the routed top of one-go run 3 (layout ``top_eco_20``)
+The picture shows the routed top of one-go run 5 (layout ``top_eco_21``)
 as its north and south halves side by side (Metal5 and above hidden),
 drawn by ``scripts/top_picture.py`` (``make picture``).
 
-The layout of one-go run 3 is the top of run ``top_eco_20`` with the
-partition of run ``group_onego_3``, on the RTL of commit 67c6b5e. The
-two levels are signed off (``top_signoff_17`` and ``group_signoff_18``).
+The layout of one-go run 5 is the top of run ``top_eco_21`` with the
+partition of run ``group_onego_5``, on the RTL of commit 9d4a16f. The
+two levels are signed off (``top_signoff_18`` and ``group_signoff_20``).
 Every figure below comes from that layout unless a row names another run.
 Release 1.1 (tag ``release-1.1``) is the last release made by ``signoff
 run --release``, on the older RTL. The items still open are listed in
@@ -37,22 +37,22 @@ own tree (about 2.3 ns at the slow corner) is inside the block.
 ==========  =======  ===========================  ===========================
 clock       period   insertion at slow corner     insertion at fast corner
 ==========  =======  ===========================  ===========================
-grp_clk0-3  5.555    2.264 to 2.623 ns (flat)     0.985 to 1.131 ns (flat)
-core_clk    7.518    3.683 to 4.465 ns (flat),    1.583 to 2.008 ns (flat),
-                     mean reference 3.628 /       mean reference 1.510 /
-                     4.016 ns (early / late)      1.671 ns (early / late)
-scan_clk    20.0     mean reference 3.647 /       mean reference 1.513 /
-                     4.036 ns (early / late)      1.674 ns (early / late)
+grp_clk0-3  5.555    2.274 to 2.666 ns (flat)     0.980 to 1.152 ns (flat)
+core_clk    7.518    3.624 to 4.264 ns (flat),    1.541 to 1.852 ns (flat),
+                     mean reference 3.546 /       mean reference 1.480 /
+                     3.925 ns (early / late)      1.637 ns (early / late)
+scan_clk    20.0     mean reference 3.587 /       mean reference 1.492 /
+                     3.971 ns (early / late)      1.651 ns (early / late)
 ==========  =======  ===========================  ===========================
 
 The ranges are the earliest and latest register of each clock in flat
 timing of the whole hierarchy (``scripts/clock_report.tcl`` on the routed
-netlists and the sign-off's parasitics of ``top_eco_20`` and
-``group_onego_3``). The core_clk skew is 0.782 ns at the slow corner and
-0.425 ns at the fast, within the specification's 0.8 ns, and the group
-clocks' 0.358 ns and 0.146 ns. The mean references are the arrivals at the
+netlists and the sign-off's parasitics of ``top_eco_21`` and
+``group_onego_5``). The core_clk skew is 0.640 ns at the slow corner and
+0.311 ns at the fast, within the specification's 0.8 ns, and the group
+clocks' 0.392 ns and 0.171 ns. The mean references are the arrivals at the
 register that the top's constraints pick as nearest the mean, on the final
-parasitics of ``top_eco_20``, as written into the hand-off constraints by
+parasitics of ``top_eco_21``, as written into the hand-off constraints by
 ``scripts/handoff_sdc.tcl`` (``make views``). They are the numbers that the
 hand-off SDC adds to each core_clk and scan_clk budget.
 
@@ -118,31 +118,30 @@ A group is stopped and restarted by the read channel alone:
 The requirement is that the words reach the skew banks again within two
 resync intervals of the release. The bench's sustained workload stops and
 restarts each group three times. At its default seed (2523073144) on commit
-2db1cd5, the bench of the sign-off of one-go run 3, the twelve restarts
-took (``scripts/restart_figures.py`` on the bench log, CSV in
-``runs/restart_figures.csv``). The RTL of release 1.1 gives the same
-twelve figures:
+06ff6e0, the bench of the sign-off of one-go run 5, whose RTL is that of
+the layout, the twelve restarts took (``scripts/restart_figures.py`` on
+the bench log, CSV in ``runs/restart_figures.csv``):
 
 =====  =======  =======  =====================  =================================
 group  restart  at (ns)  latency (core cycles)  share of two resync intervals (%)
 =====  =======  =======  =====================  =================================
-0      1        21001.5  510                    61.5
-0      2        42721.0  523                    63.1
-0      3        61440.9  540                    65.1
-1      1        30331.4  548                    66.0
-1      2        61395.7  497                    59.9
-1      3        70943.6  407                    49.0
-2      1        30556.9  255                    30.8
-2      2        49179.0  199                    24.0
-2      3        74206.4  535                    64.6
-3      1        21430.1  421                    50.8
-3      2        40172.4  193                    23.3
-3      3        52652.3  287                    34.6
+0      1        30399.0  504                    60.8
+0      2        48923.4  495                    59.7
+0      3        70860.9  511                    61.6
+1      1        17798.9  549                    66.1
+1      2        49051.2  510                    61.5
+1      3        70815.8  554                    66.8
+2      1        17971.8  176                    21.3
+2      2        36751.7  195                    23.5
+2      3        58666.7  275                    33.2
+3      1        27692.6  226                    27.2
+3      2        40074.7  237                    28.6
+3      3        58877.2  289                    34.8
 =====  =======  =======  =====================  =================================
 
 The bench's own figure line gives only the worst restart of a run
-(``FIGURE restart_worst_pct 67``), which it rounds to the nearest after
-adding 0.999, so it reads 67 for a worst of 66.0%. The per-restart figures
+(``FIGURE restart_worst_pct 68``), which it rounds to the nearest after
+adding 0.999, so it reads 68 for a worst of 66.8%. The per-restart figures
 are taken from the bench's ``restart of group N`` lines. Over other seeds
 some restarts miss (README, restart row).
 
@@ -173,8 +172,8 @@ add.
 ==========  ========  ================  =====================
 level       budget    worst rail        run
 ==========  ========  ================  =====================
-tsd_group   1%        0.289% (3.47 mV)  ``group_signoff_18``
-tsd_top     2%        0.185% (2.22 mV)  ``top_signoff_17``
+tsd_group   1%        0.295% (3.54 mV)  ``group_signoff_20``
+tsd_top     2%        0.255% (3.06 mV)  ``top_signoff_18``
 ==========  ========  ================  =====================
 
 Pins and layers
@@ -202,16 +201,16 @@ Scan
 There are 24 chains, each in one clock domain, with ``scan_in[k]`` and
 ``scan_out[k]`` at the top. Chains 5N to 5N+4 are in group N's partition,
 chains 20 to 23 in the top. Lengths are those stitched by
-``flow/scan_chains.tcl`` in the placement stages of one-go run 3.
+``flow/scan_chains.tcl`` in the placement stages of one-go run 5.
 
 ===========  =========================  ========  =============
 chains       domain in function mode    flops     shifted by
 ===========  =========================  ========  =============
-5N to 5N+3   grp_clkN (partition)       1,916 to  scan_clk
-                                        1,920
+5N to 5N+3   grp_clkN (partition)       2,052 to  scan_clk
+                                        2,054
 5N+4         core_clk (partition)       252       scan_clk
-20 to 23     core_clk (top)             1,649 to  scan_clk
-                                        1,651
+20 to 23     core_clk (top)             1,677 to  scan_clk
+                                        1,678
 ===========  =========================  ========  =============
 
 In shift, ``scan_mode`` and ``scan_en`` are held high, ``grp_clk0-3`` and
@@ -245,7 +244,7 @@ LEVEL_MODE_CORNER.sdc   stand-alone constraints for func and shift at
 ======================  ==================================================
 
 The flow fails a view with no arc related to one of the level's clock pins.
-The views of one-go run 3 have 304 arcs related to scan_clk in each
+The views of one-go run 5 have 304 arcs related to scan_clk in each
 partition view and 367 in each top view, and each top view was
 characterized on its corner's parasitics. The views of release 1.1 were
 written with scan_clk held by case analysis and have no arc related to it,

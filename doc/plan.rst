@@ -1161,12 +1161,12 @@ total      about 245,000 placed         about 85,000    16
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane, which the first estimate of 18,000 did not
 count. The sign-off limit on the partition's cells is twice the corrected
-figure (116,000). The partition of one-go run 3 (layout group_onego_3)
-has 55,591 cells, buffers and ties aside, and 58,833 in synthesis.
+figure (116,000). The partition of one-go run 5 (layout group_onego_5)
+has 59,776 cells, buffers and ties aside, and 63,528 in synthesis.
 
-The top's own logic synthesizes to 31,699 cells in the flow's synthesis
+The top's own logic synthesizes to 33,994 cells in the flow's synthesis
 (slow library, area script, partitions as black boxes, banks excluded),
-about 2.4 times the estimate of 13,000. The 16 bank writers take about 18,100
+about 2.6 times the estimate of 13,000. The 16 bank writers take about 18,100
 of them. The read path's quarter-point stage and the 16-entry output
 buffer added about 1,600.
 
@@ -1297,8 +1297,9 @@ still reads a withdrawn track. The restart run at seeds 19, 91, 134, 136, 138,
 152, 190 and 191 (a false mark planted after the restart, one interval
 late on the first form of the parity lead) asked for the older
 candidate's last four failed windows to count when a slot opens beside it
-(Acquisition). In synthesis the partition grew from 58,833 to 63,057 cells
-(commit f593658) and the top from 31,699 to 33,994.
+(Acquisition). In synthesis the partition grew from 58,833 to 63,528 cells
+and the top from 31,699 to 33,994. The layout of one-go run 5 carries
+these changes (run record "One-go run 5").
 
 Line and branch coverage, held
 at 90%, runs in CI together with

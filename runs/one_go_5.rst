@@ -51,7 +51,7 @@ record "Mutant survivors, bench", the two sections on commit 06ff6e0).
 Top
 ---
 
-The top (27,293 cells in synthesis) was floorplanned on the partition's
+The top (33,994 cells in synthesis) was floorplanned on the partition's
 views at 09:22, placed at 09:55 and given its clock tree at 09:58. The
 tree stage ended with core_clk at -0.031 ns (a late read capture into the
 aligner), and global routing at 10:22 with no overflow and core_clk at
@@ -66,5 +66,59 @@ The final stage read::
   worst slack min 0.01
   Design area 8428589 um^2 62% utilization.
 
-The views were written at 12:37, and the make's sign-off of the top,
-``top_signoff_18``, started then.
+The views were written at 12:37. The make's sign-off of the top,
+``top_signoff_18`` (all cores once the partition's had ended), read SIGNOFF
+PASS with 30 checks at 13:48:
+
+=====================================  ===========================================
+figure                                 value
+=====================================  ===========================================
+setup, slow corner, func               +0.2453 ns (partition 0's cw_data into bank 2's A_WEN)
+hold, fast corner, func and shift      +0.0068 ns (a bank writer's record_time_a into confirm_time_q, scan input)
+clock-pin slew, port skew              105.7 ps (typical), 0.154 ns (core_clk, slow)
+worst slew, worst load                 2.466 ns against 2.507, 273 fF against 300
+static IR drop                         0.255% (3.06 mV)
+logic cells, registers                 31,633, 6,710 (33,994 in synthesis)
+coverage, lines / branches             99.4% / 98.2%
+mutants, all / control                 26 of 30, 17 of 20
+timed endpoints, excepted              39,615, 206
+=====================================  ===========================================
+
+Its mutants check left survivors 12, 21, 28, 30, 102, 104 and 107. 21 (the
+first reset stage never reset) and 102 (the tag compare of a returned bank
+word, numbered 103 in earlier draws) have their reasons in the run record
+"Mutant survivors, bench"; 12, 28, 30, 104 and 107 have neither a test nor
+a reason yet (``signoff/pending``, ``top_mutants_main``). The record item
+wrote 15 figures to ``runs/signoff.csv``.
+
+Project scripts
+---------------
+
+The make then ran the project's own checks on the same build, and they
+were also run by hand on it during the top's sign-off, with the same
+results:
+
+==============================  =================================================
+check                           result
+==============================  =================================================
+scan shift, 24 chains           pass (chains 2,052 to 2,054 flops in the partition, 252 on its core_clk, 1,677 to 1,678 in the top)
+four-state reset                pass
+flat timing, func, slow         core_clk +0.228 ns, group clocks +0.076 ns, hold +0.106 / +0.189 ns
+flat timing, func, fast         core_clk hold +0.007 ns, group clocks hold +0.035 ns
+flat timing, shift, slow        scan_clk +1.143 ns, hold +0.106 ns
+flat timing, shift, fast        scan_clk +6.098 ns, hold +0.007 ns
+clock report, slow              core_clk 3.624 to 4.264 ns (skew 0.640), group clocks 2.274 to 2.666 ns (0.392)
+clock report, fast              core_clk 1.541 to 1.852 ns (skew 0.311), group clocks 0.980 to 1.152 ns (0.171)
+==============================  =================================================
+
+``make views`` and ``make handoff-check`` were run on the same build after
+the views: the hand-off constraints agree with the project's on every
+port, 24 comparisons a level (top shift hold at the fast corner +0.0029 ns
+in both). The views are listed in ``runs/views_onego_5.rst``. The pictures
+are ``doc/images/tsd_top.png`` (``scripts/top_picture.py``) and
+``doc/images/tsd_group.png`` (``scripts/layout_picture.py``), and excerpts
+of the reports are in ``runs/one_go_5_reports.txt``.
+
+What was not run: a whole sign-off on the bench with the three later cases
+(only the partition's bench and mutants checks, ``signoff_new_bench``),
+and ``signoff run --release``.

@@ -163,3 +163,8 @@ group_trial_1,tsd_group,0fad21d,final,0.48,0.000,0.04,0,0,1142582,trial layout o
 group_onego_4,tsd_group,f593658,final,0.43,0.000,0.03,0,0,1145492,one-go run 4 (make -j2 signoff NUM_CORES=8 GROUP_NUM_CORES=8 GROUP_SIGNOFF_CORES=4 from a clean clone of f593658): partition to views in 58 min; 63057 synthesized cells; 73% utilization; superseded by the guard change of 9d4a16f; not signed off
 group_signoff_19,tsd_group,f593658,signoff,,,,,,1145492,one-go run 4 make's partition sign-off: lock design size structure antenna lvs equiv placement passed; stopped at 07:13 before drc timing gatesim coverage mutants ended; no verdict
 top_cts_onego_4,tsd_top,f593658,CTS,0.106,0.000,0.01,,,,one-go run 4 top: core_clk -0.620 before the tree stage's repair (out_ready into the output buffer) and +0.106 after; shift stage hold +0.10; 33994 synthesized cells; stopped in global routing
+group_onego_5,tsd_group,06ff6e0,final,0.23,0.000,0.04,0,0,1155860,one-go run 5 (make -j2 signoff NUM_CORES=8 GROUP_NUM_CORES=8 GROUP_SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record from a clean clone of 06ff6e0; RTL of 9d4a16f): partition to views in 66 min; 63528 synthesized cells; 74% utilization; worst path a correlator word cost into a slot's doubt
+group_signoff_20,tsd_group,06ff6e0,signoff,0.0757,0.000,0.0337,,0,1155860,one-go run 5 make's partition sign-off (4 cores): SIGNOFF PASS 28 checks; IR 0.295%; clock skew 0.373 ns; mutants 28/30 14/20 survivors 7 26 90 92 93 99 101 109; coverage 99.7/99.6
+mut_group_32,tsd_group,fcac895,mutants,,,,,,,partition bench and mutants (--only lock,design,bench,mutants) on the bench with cases acquisition_rules doubt_tie lead_sums: pass 30/30 18/20 survivors 90 93; runs 90 s
+top_eco_21,tsd_top,06ff6e0,final,0.20,0.000,0.01,0,0,8428589,one-go run 5 top: CTS core_clk -0.031; grt -0.158 no overflow; route 0 violations; ECO -0.276 -> +0.134 estimated (6 resized 1 setup 10 hold buffers 42 long nets 14 wide clock nets) 0 routing violations; final +0.20/+0.01; 33994 synthesized cells; views at 12:37
+top_signoff_18,tsd_top,06ff6e0,signoff,0.2453,0.000,0.0068,,0,,one-go run 5 make's top sign-off: SIGNOFF PASS 30 checks; clocks (clock pin 105.7 ps); electrical (slew 2.466/2.507 ns, 273/300 fF); IR 0.255%; mutants 26/30 17/20 survivors 12 21 28 30 102 104 107; coverage 99.4/98.2; 15 record figures written

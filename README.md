@@ -12,43 +12,40 @@ core clock, in functional and scan shift modes.
 
 ![routed top](doc/images/tsd_top.png)
 
-The picture is the top of one-go run 3 (layout `top_eco_20`, 1,564.32 x
-8,792.28 um), the layout of the RTL of commit 67c6b5e, drawn as its north and south
-halves side by side by `scripts/top_picture.py`: the four partitions on
-the west, the 16 skew banks on the east, the channels between the
-partitions and the corridor between partitions and banks. Report excerpts
-are in `runs/top_signoff_17_reports.txt`. The routed partition of the same
-run (`group_onego_3`) is in `doc/images/tsd_group.png`.
+The picture is the top of one-go run 5 (layout `top_eco_21`, 1,564.32 x
+8,792.28 um), the layout of main's RTL (commit 9d4a16f), drawn as its
+north and south halves side by side by `scripts/top_picture.py`: the four
+partitions on the west, the 16 skew banks on the east, the channels
+between the partitions and the corridor between partitions and banks.
+Report excerpts are in `runs/one_go_5_reports.txt`. The routed partition
+of the same run (`group_onego_5`) is in `doc/images/tsd_group.png`.
 
 ## Targets and results
 
-Figures of both levels come from one-go run 3 (run record "One-go run
-3"): the layouts `group_onego_3` and `top_eco_20` of the RTL of commit
-67c6b5e, which main's RTL has since changed, made by one `make -j2
-signoff` from a clean clone of that commit, judged by
-`group_signoff_18` and `top_signoff_17` from a clone of commit 2db1cd5
-(the same RTL, flow and constraints, with the bench's later tests) on
-those layouts, and from the project's own scripts on the same layouts with
-the sign-off's parasitics. The seed sweeps were made with
-`scripts/restart_sweep.sh` on the bench of commit 7b2bad1, whose RTL is
-that of the layout (`runs/restart_sweep_3.rst`).
+Figures of both levels come from one-go run 5 (run record "One-go run
+5"): one `make -j2 signoff` from a clean clone of commit 06ff6e0, whose
+RTL is main's, which built the layouts `group_onego_5` and `top_eco_21`
+and judged them with `group_signoff_20` and `top_signoff_18`, and the
+project's own scripts on the same layouts with the sign-off's parasitics.
+The seed sweeps were made with `scripts/restart_sweep.sh` on the bench of
+the same RTL (`runs/restart_sweep_4.rst`).
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.426 ns | +0.1042 ns; flat core_clk +0.104 ns |
-| hold, every corner, both modes | >= 0 ns | +0.025 ns | +0.0341 ns; flat +0.034 ns (core_clk and shift, fast corner) |
-| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.341 ns, 2.46 ns | clocks check passes (clock-pin slew 120.6 ps against 150); flat core_clk 0.782 ns at the slow corner (3.683 to 4.465 ns), 0.425 ns at the fast (1.583 to 2.008 ns); group clocks 0.358 ns |
-| static IR drop per rail | 1% partition, 2% top | 0.289% | 0.185% (2.22 mV) |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst slew 0.436 ns against 0.595 at a bank input, worst load 289 fF against 300) |
-| restart within two resync intervals | <= 100% | restart run 66.7% at its default seed, workload 66.0% (per group in the integration notes); restart seeds 1 to 200: worst 93.0%, seed 109 fails the bench's check of RESTART_LATENCY against the stream at 83.1%; workload seeds 1 to 80: worst 66.8%; tied and row copies of the resync field, seeds 1 to 40: worst 72.5% and 66.5% | same bench |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.0757 ns | +0.2453 ns (a partition output into bank 2's write enable); flat core_clk +0.228 ns, group clocks +0.076 ns |
+| hold, every corner, both modes | >= 0 ns | +0.0337 ns | +0.0068 ns (a bank writer's scan input, fast corner); flat +0.007 ns (core_clk, fast corner), +0.035 ns (group clocks) |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.373 ns; grp_clk 2.19 to 2.58 ns in the final stage | clocks check passes (clock-pin slew 105.7 ps against 150, port skew 0.154 ns against 0.5); flat core_clk 0.640 ns at the slow corner (3.624 to 4.264 ns), 0.311 ns at the fast (1.541 to 1.852 ns); group clocks 0.392 ns |
+| static IR drop per rail | 1% partition, 2% top | 0.295% | 0.255% (3.06 mV) |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst slew 2.466 ns against 2.507 at a read capture gate, worst load 273 fF against 300) |
+| restart within two resync intervals | <= 100% | workload run 66.8% at its default seed (per group in the integration notes); restart seeds 1 to 200: worst 93.0%, seed 109 fails the bench's check of RESTART_LATENCY against the stream at 83.1%; workload seeds 1 to 80: worst 66.8%; `guard_copy` misses at seeds 1, 2 and 5 (worst 108.8%) and `data_copy +sigma=6` at seed 10 (about 198%), both listed | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean (DRC, LVS and routing pass) |
 | antenna rules | none broken | passes | passes |
-| mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 29 of 30, 18 of 20 |
-| coverage, lines / branches | 90% | 100% / 100% | 99.5% / 98.8% |
+| mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 14 of 20; 30 of 30, 18 of 20 on the bench with the new cases | 26 of 30, 17 of 20 (bench of commit 06ff6e0) |
+| coverage, lines / branches | 90% | 99.7% / 99.6% | 99.4% / 98.2% |
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,939 um2 |
-| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 55,591 (bound 116,000; 58,833 synthesized) | size item passes; 31,699 synthesized |
-| scan shift and four-state reset | pass | pass | pass (layouts top_eco_20, group_onego_3) |
+| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 59,776 (bound 116,000; 63,528 synthesized) | size item passes; 31,633 logic cells, 33,994 synthesized |
+| scan shift and four-state reset | pass | pass | pass (layouts top_eco_21, group_onego_5) |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane (first estimate 18,000; Parlance-TSD
@@ -59,70 +56,51 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**Main's RTL has changed since its last signed-off layout.** Commit
-9d4a16f carries five further mends in the RTL after one-go run 3: the
-mark check's fault cost and deferred check, with a confirmed false grid
-now withdrawn, the candidate guard by parity lead and the own-grid rule
-of acquisition, the aligner's join, load and skew rules for far, lagging
-and late-confirming tracks and for waiting tracks after a long backlog,
-and the bank writer's suspect bits at a withdrawal (Parlance-TSD
-specification, Change control). Its bench passes the default list, 92 of
-the 96 runs of `scripts/bench_long.sh` (the four misses are listed below), and the
+**Main's RTL is laid out and signed off at both levels.** One-go run 5
+(run record "One-go run 5") is one `make -j2 signoff` from a clean clone
+of commit 06ff6e0, whose RTL is main's (commit 9d4a16f: the mark check's
+fault cost and deferred check, the candidate guard by parity lead and the
+own-grid rule, the aligner's join, load and skew rules, and the bank
+writer's suspect bits at a withdrawal; Parlance-TSD specification, Change
+control). In that one invocation the partition (`group_onego_5`) and the
+top (`top_eco_21`) were built to GDS with their views (4 h 21 min to the
+top's views), the partition's sign-off `group_signoff_20` read SIGNOFF
+PASS with 28 checks, the top's `top_signoff_18` read SIGNOFF PASS with 30
+checks, and scan shift through every chain, the four-state reset, flat
+timing in both modes at both corners and the clock report passed. `make
+views` and `make handoff-check` (24 comparisons a level) passed on the same
+build, and the views are listed with sizes and checksums in
+`runs/views_onego_5.rst`.
+
+Both sign-offs ran on the bench of commit 06ff6e0. The bench has since
+gained three cases for the partition's mutant survivors. On it the
+partition's bench and mutants checks pass (`--only
+lock,design,bench,mutants`, survivors 90 and 93), but no whole sign-off
+has been run on it. The top's mutants check left seven survivors, five of
+them new and without a test yet (`top_mutants_main`).
+
+Main's bench passes the default list, 92 of the 96 runs of
+`scripts/bench_long.sh` (the four misses are listed below) and the
 restart sweep over seeds 1 to 200 except seed 109 (worst 93.0%,
-`runs/restart_sweep_4.rst`). No layout of this RTL exists yet, so no
-figure in the targets table is of main's RTL, and main's RTL is not
-signed off (`signoff/pending`, `layout_of_main`). One-go run 4 (run
-record "One-go run 4") laid out the partition of the RTL of commit
-f593658, one guard rule short of main (setup +0.43 ns, hold +0.03 ns at
-73% utilization), took the top through its clock tree (core_clk +0.106
-ns) and was stopped when the restart sweep showed that RTL one interval
-late at 8 of 200 seeds.
-
-**The layout of commit 67c6b5e's RTL is signed off at both levels.** One-go run 3
-(run record "One-go run 3") laid out the RTL of commit 67c6b5e, which carries the six
-mends after release 1.1 (a false grid from a copy of the resync field in
-the data, slow restarts from copies ahead of the first marks, a track far
-ahead shutting others out, waiting tracks losing intervals at a reload,
-event words past 255 waiting discards, and cmd_ready with a response
-waiting on out_data; Parlance-TSD specification, Change control) and the
-timing views' fix. `make -j2 signoff` from a clean clone of commit 67c6b5e
-built both levels to GDS and their views in one invocation (3 h 5 min to
-the top's views). The sign-off of the same layouts from a clone of commit
-2db1cd5, whose RTL, flow, constraints and sign-off configuration are those
-of 67c6b5e and whose bench has the later tests, reads SIGNOFF PASS with 28 checks for the
-partition (`group_signoff_18`). For the top,
-`top_signoff_17` reads SIGNOFF PASS with 30 checks. An earlier run of the
-same sign-off, `top_signoff_16`, passed 26 checks and was stopped by the
-kernel when the machine ran out of memory (a CI run had been started
-beside two sign-offs), before LVS, DRC and the record check had ended. Scan shift through every chain, the four-state reset,
-flat timing in both modes at both corners, the clock report and the
-hand-off constraints' comparison pass on the same layouts. The views are
-listed with their sizes and checksums in `runs/views_onego_3.rst`.
-
-The make itself did not end clean: its sign-off of the partition
-(`group_signoff_17`, bench of commit 67c6b5e) failed the mutants check
-(control 65%, survivors without tests at that commit) and gate simulation
-(`test=allstop` on the final netlist from all ones failed as not made,
-because random data on a watched track reached the threshold), and its
-sign-off of the top was stopped in favour of the run on the newer bench.
-So no single invocation has yet given SIGNOFF PASS at both levels
-(`signoff/pending`, `release_one_go`).
+`runs/restart_sweep_4.rst`).
 
 **Release 1.1 is the last release** (tag `release-1.1`, commit 3995ba5),
 made by `signoff run --release` on both levels (`top_release_4` on layout
 `top_eco_16`, `group_release_4` on layout `group_route_19`), on the RTL
-before the six mends. Its views have no arcs related to scan_clk
-(integration notes, Views). Release 1.0 (tag `release-1.0`, commit
-5b8c7f6) carries the frozen RTL without the fix of review case 20. No
-release has been made of one-go run 3's layout.
+before the six mends of one-go run 3 and the five of one-go run 5. Its
+views have no arcs related to scan_clk (integration notes, Views).
+Release 1.0 (tag `release-1.0`, commit 5b8c7f6) carries the frozen RTL
+without the fix of review case 20. No release has been made of the
+layouts of one-go runs 3 and 5.
 
 ## Closed and open
 
 Closed:
 
-- Five mends in main's RTL after one-go run 3, not yet laid out, each
-  with its test in `scripts/bench_long.sh`, seen failing on the RTL of
-  one-go run 3 and passing on main: `data_copy +copy_bit=368 +sigma=6`
+- Five mends in main's RTL after one-go run 3, laid out in one-go run 5
+  and signed off there at both levels, each with its test in
+  `scripts/bench_long.sh`, seen failing on the RTL of one-go run 3 and
+  passing on main: `data_copy +copy_bit=368 +sigma=6`
   (5 to 89 unflagged misframed words at 10 of seeds 1 to 12, now none;
   seed 10 still late, listed), `doubt_copy` (6 of 8 seeds over two resync
   intervals, worst 116.4%, now all pass, worst 66.7%), `far_track +far=14
@@ -139,6 +117,9 @@ Closed:
   suspect bits at a withdrawal, found when a word of a suspect interval
   left unflagged in the cases run on an intermediate case set. The default
   list passes and the reference model's 18 tests pass.
+- One `make -j2 signoff` from a clean clone that signs off both levels:
+  one-go run 5 (commit 06ff6e0). One-go runs 1 to 3 needed later
+  invocations or a sign-off from a later commit, and run 4 was stopped.
 - The six mends after release 1.1 in the RTL, model and documents, laid
   out in one-go run 3 and signed off there at both levels. Their runs,
   each seen failing on release 1.1's RTL: `data_copy`
@@ -209,40 +190,46 @@ Closed:
   stand-alone constraints for both levels; `make handoff-check` shows the
   stand-alone constraints give the project's slack on every port of both
   levels at both corners, on release 1.1's layouts and on those of one-go
-  run 3 (24 comparisons a level); `runs/views_1_1.rst` and
-  `runs/views_onego_3.rst` list the views of each with sizes and
-  checksums (`scripts/views_table.py`).
+  runs 3 and 5 (24 comparisons a level); `runs/views_1_1.rst`,
+  `runs/views_onego_3.rst` and `runs/views_onego_5.rst` list the views of
+  each with sizes and checksums (`scripts/views_table.py`).
 - Mutant survivors: every survivor named by the sign-offs and release runs
-  has a test that kills it or a reason for equivalence
-  (`runs/mutant_survivors.rst`). The partition's survivors on the RTL of
-  commit 67c6b5e before the bench's new tests (1, 15, 19, 30, 92, 99, 105 and 108) fail
-  the new case `slot_rules` of the cases run or the new last restart of
-  the restart run; `group_signoff_18` leaves 91, 95 and 109, each
-  equivalent by its reason (91 by a k-induction proof whose files are not
-  in the repository). `top_signoff_17` leaves 21, 103 and 108, each with its reason.
+  up to one-go run 3, and every partition survivor on main's RTL, has a
+  test that kills it or a reason for equivalence
+  (`runs/mutant_survivors.rst`). `group_signoff_20` on main's RTL left
+  7, 26, 90, 92, 93, 99, 101 and 109. Three new cases of the cases run
+  (`acquisition_rules`, `doubt_tie` and `lead_sums`) kill 7, 26, 92, 99,
+  101 and 109, each seen on its mutant applied by hand, and the
+  partition's mutants check on the bench with them (commit fcac895,
+  `--only lock,design,bench,mutants`) leaves only 90 and 93. Both are
+  equivalent by their reasons, 90 by a k-induction proof whose files are
+  not in the repository and 93 by reasoning that probe counts support.
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
-  an empty HOME at commit 2db1cd5 in 18 min 33 s, beside the sign-off
-  runs; its top mutants step left survivors 21, 103 and 108. The commits
-  after it change only the README, the documents, `signoff/pending`, run
-  records, pictures and `eco/`, which is outside the build and CI.
+  an empty HOME at commit 06ff6e0 in 33 min 31 s. The later commits add
+  the three cases of the cases run, a longer bench watchdog (800 us, as
+  the cases run now simulates about 596 us), the documents and run
+  records of one-go run 5, and its pictures.
 
 Open (each with its figure in `signoff/pending`):
 
-- A single `make -j2 signoff` that signs off both levels: in one-go run 3
-  the make's own sign-off of the partition ran on the bench before its
-  new tests and failed mutants and gate simulation, and its top sign-off
-  was stopped, so the layouts were judged from a clone of a later commit
-  with the same RTL and flow (`release_one_go`).
 - Release 1.1's restart misses (seeds 38 and 54 of the restart run,
   115.4% and 114.8%, and 24 of the workload, 106.6%) stand for the
   released layout. On main they pass. Restart seed 109 and `test=allstop`
   at seed 63 fail only the bench's check of RESTART_LATENCY against the
   stream (83.1% and 504 against 278 core cycles, within the bound;
   `bench_extra_seeds`).
-- No release of one-go run 3's layout has been made (`signoff run
-  --release`); release 1.1 is the last.
-- The layout of main's RTL (commit 9d4a16f) at both levels, and its
-  sign-off (`layout_of_main`).
+- No release of the layouts of one-go runs 3 and 5 has been made
+  (`signoff run --release`); release 1.1 is the last.
+- Top mutant survivors on main's RTL without a test or a reason:
+  `top_signoff_18` left 12 (a lane's slip penalty bit inverted), 28 (a
+  slot's younger flag stuck at 0), 30 (the stop term of the own-grid rule
+  stuck at 0), 104 (a slot's check_clear never reset) and 107 (the
+  correlator's mark_near never reset), beside 21 and 102, which have their
+  reasons from earlier rounds; whether the bench's new cases kill any of
+  the five was not run (`top_mutants_main`).
+- Whole sign-offs on the bench with the new cases: the layouts of one-go
+  run 5 were judged on the bench of commit 06ff6e0; on the later bench only
+  the partition's bench and mutants checks were run (`signoff_new_bench`).
 - A copy of the resync field on the true row ahead of the first true mark,
   with every window of its grid passing parity, still pushes a restart past
   two resync intervals: `test=guard_copy` misses at seeds 1, 2 and 5 of 1
@@ -277,9 +264,9 @@ Open (each with its figure in `signoff/pending`):
   already partly sent can still make its check fail as not made; the
   long runs `reload_order` and `stall_backlog` have no such guard
   (`bench_model_weaknesses`).
-- The bench's default runs took 78 s together in `top_signoff_16`, 98 s in `top_signoff_17` and 80 s
-  in CI, over the 40 s that the sign-off asks for to keep gate simulation and mutants quick (a note,
-  not a miss).
+- The bench's default runs took 88 s together in `group_signoff_20` and
+  94 s in `top_signoff_18`, over the 40 s that the sign-off asks for to
+  keep gate simulation and mutants quick (a note, not a miss).
 
 ## Using the repository
 
@@ -292,7 +279,7 @@ Open (each with its figure in `signoff/pending`):
 | `make views` | hand-off views of both levels into `build/views` |
 | `make picture` | the top's picture in the documents |
 
-`eco/` holds ECO scripts that the layout of one-go run 3 does not use,
+`eco/` holds ECO scripts that the layouts of one-go runs 3 and 5 do not use,
 outside the build and CI: `eco/tsd_top_fix.tcl`, the top's last repair
 round after the ECO, runs in the flow at commit a638852, and
 `eco/tsd_group_eco.tcl`, an ECO stage on the routed partition, is the
