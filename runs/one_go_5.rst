@@ -94,9 +94,9 @@ wrote 15 figures to ``runs/signoff.csv``.
 Project scripts
 ---------------
 
-The make then ran the project's own checks on the same build, and they
-were also run by hand on it during the top's sign-off, with the same
-results:
+The make then ran the project's own checks on the same build and ended
+at 14:10 with no error. The same checks had also been run by hand on the
+build during the top's sign-off, and their tables equal the make's:
 
 ==============================  =================================================
 check                           result
