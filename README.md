@@ -204,11 +204,12 @@ Closed:
   `--only lock,design,bench,mutants`) leaves only 90 and 93. Both are
   equivalent by their reasons, 90 by a k-induction proof whose files are
   not in the repository and 93 by reasoning that probe counts support.
-- CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone with
-  an empty HOME at commit 06ff6e0 in 33 min 31 s. The later commits add
-  the three cases of the cases run, a longer bench watchdog (800 us, as
-  the cases run now simulates about 596 us), the documents and run
-  records of one-go run 5, and its pictures.
+- CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone of
+  commit 33470e6 with an empty HOME in about 41 minutes, on a machine
+  still running the flat timing of one-go run 5 at its start (bench items
+  1,342 s and 1,336 s, top mutants survivors 12, 21, 28, 30, 102, 104 and
+  107). The later commits change only run records, the README and
+  `signoff/pending`.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -225,8 +226,8 @@ Open (each with its figure in `signoff/pending`):
   slot's younger flag stuck at 0), 30 (the stop term of the own-grid rule
   stuck at 0), 104 (a slot's check_clear never reset) and 107 (the
   correlator's mark_near never reset), beside 21 and 102, which have their
-  reasons from earlier rounds; whether the bench's new cases kill any of
-  the five was not run (`top_mutants_main`).
+  reasons from earlier rounds. The local CI run on commit 33470e6, whose
+  bench has the three new cases, left the same seven (`top_mutants_main`).
 - Whole sign-offs on the bench with the new cases: the layouts of one-go
   run 5 were judged on the bench of commit 06ff6e0; on the later bench only
   the partition's bench and mutants checks were run (`signoff_new_bench`).
