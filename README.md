@@ -205,7 +205,7 @@ Closed:
   equivalent by their reasons, 90 by a k-induction proof whose files are
   not in the repository and 93 by reasoning that probe counts support.
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed on a clean clone of
-  commit 33470e6 with an empty HOME in about 41 minutes, on a machine
+  commit 33470e6 with an empty HOME in 34 minutes, on a machine
   still running the flat timing of one-go run 5 at its start (bench items
   1,342 s and 1,336 s, top mutants survivors 12, 21, 28, 30, 102, 104 and
   107). The later commits change only run records, the README and
