@@ -136,8 +136,8 @@ field in the data follows data off its grid. The sum restarts from that
 value whenever either slot opens, so the sums of two candidates cover the
 same stretch of the track. When a slot opens beside an older candidate, the
 older candidate's sum also takes one strong level for each of its last four
-windows at the nominal boundary that failed parity, one that ends in the bit
-of the opening included. These windows cover the newer candidate's three
+windows at the nominal boundary whose parity cost is not zero, one that ends
+in the bit of the opening included. These windows cover the newer candidate's three
 windows and its resync field. The candidate with the lower sum leads, and on
 equal sums the one that opened first. A leading
 candidate guards the bank addresses that it has written in its first
