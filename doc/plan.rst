@@ -280,6 +280,16 @@ true grid moves the offset one way.
   whole interval. The interval that such a check closes is suspect.
 - A mark must also have a fault cost of at most three strong levels in its
   interval, and its traced offset must not have moved both ways.
+- A candidate (not yet confirmed) fails its check while it trails the
+  other slot's candidate on parity (Acquisition), when that candidate lies
+  on another grid and has been open for six codeword slots when the check
+  is cut. Both sums then cover the same stretch of the track, at least six
+  windows, and the grid that failed fewer of them is the likelier one,
+  whereas the fault cost of one interval weighs a failure by its weakest
+  bit, which under noise is as small on a false grid as on the true one. A
+  candidate that opened on a hit at this candidate's next mark lies on its
+  own grid and does not count. The lead is the guard's, taken eight bits
+  before the cut.
 - A candidate (not yet confirmed) whose check holds with a fault cost of at
   most one strong level is confirmed. The lane closes the other slot, drops
   its pending word and stops acquisition. A candidate whose check fails is

@@ -115,10 +115,12 @@ def build(name, comment, lanes, seed, gap_rate, flushes=()):
         position += flag
 
     # The restart latency counts to the first write of each track's first
-    # confirmed interval, for the last of the four tracks.
+    # confirmed interval, for the last of the four tracks, and it stays 0
+    # while a track has closed no interval.
     arrivals = []
     expect = []
     latency = 0
+    silent = False
     for number, lane in enumerate(lanes):
         model = Lane(num_phases=NUM_PHASES)
         for position in range(length):
@@ -129,11 +131,16 @@ def build(name, comment, lanes, seed, gap_rate, flushes=()):
             cycle = int(lines_of_bit[word.time] * CORE_PER_GROUP_CYCLE) + WRITE_LATENCY
             arrivals.append((cycle, number, word))
         expect.append(track_release(number, model.words))
-        closing = next(word for word in model.words
-                       if word.codeword == 0 and word.status in (STATUS_CLEAN, STATUS_SUSPECT, STATUS_BAD))
+        closing = next((word for word in model.words
+                        if word.codeword == 0 and word.status in (STATUS_CLEAN, STATUS_SUSPECT, STATUS_BAD)), None)
+        if closing is None:
+            silent = True
+            continue
         first = closing.interval if closing.status == STATUS_BAD else (closing.interval - 1) & 0xFF
         written = next(word for word in model.words if word.interval == first)
         latency = max(latency, int(lines_of_bit[written.time] * CORE_PER_GROUP_CYCLE) + WRITE_LATENCY)
+    if silent:
+        latency = 0
     aligner = Aligner()
     aligner.run(arrivals)
 
@@ -923,6 +930,36 @@ def lead_sums():
           "sums past 128, and with the false field's sum taken from its last four windows", lanes, 24, 0.03)
 
 
+def grid_lead():
+    """Copies of the resync field in every interval's data, under noise of sigma 6, where a false grid trails.
+
+    On each track a copy of each interval's own field stands at one bit of
+    every interval's data, and Gaussian noise of sigma 6 is added to the soft
+    values. In each, the copy's grid opens first and the true mark opens in
+    the other slot. The copy's check holds with a fault cost of at most one
+    strong level, but over the stretch since the true candidate opened the
+    false grid failed more of its windows, so it trails on parity and fails
+    its check, and the true candidate is confirmed at its own check. Without
+    the lead at the check, the false grid was confirmed on these tracks and
+    its interval closed clean with misframed words.
+    """
+    lanes = []
+    for seed in (1307, 1383, 1968, 2336):
+        rng = np.random.default_rng(seed + 555)
+        track = Track(6, first_index=60, seed=seed)
+        while True:
+            bit = int(rng.integers(34, INTERVAL_BITS - 33))
+            if bit % 33:
+                break
+        for count in range(6):
+            track.plant(count, *divmod(bit, 33), 60 + count)
+        phase = int(rng.integers(0, INTERVAL_BITS))
+        soft = soft_values(track.bits(), AMPLITUDE, 6.0, seed=seed + 7919)
+        lanes.append(CaseTrack(track, soft, phase))
+    build("grid_lead", "group 0, a copy of each interval's field in every interval's data under noise of sigma 6, "
+          "where the copy's grid opens first and trails the true candidate on parity at its check", lanes, 25, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -941,3 +978,4 @@ if __name__ == "__main__":
     slot_rules()
     doubt_tie()
     lead_sums()
+    grid_lead()

@@ -31,6 +31,12 @@ FAULT_CLEAR = 1
 # windows before a candidate's mark that count against its lead
 LOOK_BACK = 3
 
+# Bits from the other candidate's hit to a check, in the model's time, from
+# which a candidate must lead on parity to pass its check: the other
+# candidate has then been open for six codeword slots when the design's
+# check is cut.
+SETTLED = 200
+
 # Bits from the window end of the latest offset at a candidate's next mark,
 # and from the window end of a strong failure at its nominal offset, to the
 # acquisition step that sees the design's slot leave or its doubt.
@@ -510,6 +516,14 @@ class Lane:
         # mark, since a slip would have moved it.
         passed = ((strong or near) and sum(field) & 1 == 0 and index == expected
                   and (faults_ok or (slot.confirmed and offset != slot.last_mark)))
+        # A candidate that trails on parity a candidate of another grid,
+        # open for six codeword slots, fails its check: over the same stretch
+        # of the track the other grid failed fewer of its windows. A
+        # candidate opened on this one's next mark lies on its own grid.
+        other = self.slots[1 - slot.number]
+        if (not slot.confirmed and other is not None and not slot.lead and t - other.hit >= SETTLED
+                and abs(other.hit - slot.hit - INTERVAL_BITS) > self.half):
+            passed = False
         moved = offset != slot.last_mark or not strong or not faults_ok
         # a candidate over one strong level defers its confirmation, and its
         # fault cost carries into the next interval

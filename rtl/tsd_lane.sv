@@ -165,6 +165,7 @@ module tsd_lane #(
   logic [1:0][3:0]   guard_row;
   logic [1:0][3:0]   guard_last;
   logic [1:0][7:0]   evidence;
+  logic [1:0]        settled;
 
   assign close[1] = confirm[0] | defer[0];
   assign close[0] = (confirm[1] | defer[1]) & ~(confirm[0] | defer[0]);
@@ -196,6 +197,7 @@ module tsd_lane #(
       .close            (close[s]),
       .other_open       (open[1-s]),
       .other_active     (next_active[1-s]),
+      .other_settled    (settled[1-s]),
       .other_evidence   (evidence[1-s]),
       .other_written    (written && accept[1-s]),
       .other_row        (word[1-s][43:40]),
@@ -214,6 +216,7 @@ module tsd_lane #(
       .next_deferred    (next_deferred[s]),
       .doubt            (doubt[s]),
       .own_mark         (own_mark[s]),
+      .settled          (settled[s]),
       .evidence         (evidence[s]),
       .guard            (guard[s]),
       .guard_row        (guard_row[s]),

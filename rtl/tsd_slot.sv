@@ -24,6 +24,7 @@ module tsd_slot #(
   input  logic                       close,
   input  logic                       other_open,
   input  logic                       other_active,
+  input  logic                       other_settled,
   input  logic [7:0]                 other_evidence,
   input  logic                       other_written,
   input  logic [3:0]                 other_row,
@@ -42,6 +43,7 @@ module tsd_slot #(
   output logic                       next_deferred,
   output logic                       doubt,
   output logic                       own_mark,
+  output logic                       settled,
   output logic [7:0]                 evidence,
   output logic                       guard,
   output logic [3:0]                 guard_row,
@@ -82,6 +84,7 @@ module tsd_slot #(
   logic              check_weak;
   logic              check_faults;
   logic              check_clear;
+  logic              check_lead;
   logic              survive;
   logic              recentre;
   logic signed [3:0] shift;
@@ -478,12 +481,25 @@ module tsd_slot #(
     end else begin
       check         <= cut_field;
       check_opening <= cut_opening;
-      check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || (confirmed && state != last_mark));
+      check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || (confirmed && state != last_mark)) && (confirmed || check_lead);
       check_weak    <= !passed_here;
       check_faults  <= faults_ok;
       check_clear   <= fault_cost <= 7'(fault_cap[4:1]);
     end
   end
+
+  // A candidate that trails on parity a candidate of another grid, open for
+  // six codeword slots, fails its check: over the same stretch of the track
+  // the other grid failed fewer of its windows. A candidate that opened on
+  // this one's next mark lies on its own grid. The lead is taken eight bits
+  // before the cut, as for the guard.
+  logic       lead;
+  logic [7:0] lead_line;
+  logic       on_grid;
+  logic       grid_mark;
+
+  assign check_lead = lead_line[7] || !other_settled || on_grid;
+  assign settled    = active && (!opening || slot_index >= 5'd7);
 
   logic [1:0] limit;
 
@@ -654,10 +670,7 @@ module tsd_slot #(
   // The candidate that leads on parity, the older one on a tie, guards the
   // words it has written in its interval. The lead is taken eight bits
   // before the cut it acts on, where the reference model sees it.
-  logic       lead;
-  logic [7:0] lead_line;
-
-  assign lead = evidence < other_evidence || (evidence == other_evidence && !younger);
+  assign lead = !other_active || evidence < other_evidence || (evidence == other_evidence && !younger);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -681,6 +694,25 @@ module tsd_slot #(
       own_mark <= 1'b0;
     end else begin
       own_mark <= active && !stop && !open && !opening && other_active && !lead && slot_index <= 5'd1 && mark_position >= 7'(30 - HALF) && mark_position <= 7'(30 + HALF);
+    end
+  end
+
+  // the other slot opens on a hit at this candidate's next mark
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grid_mark <= 1'b0;
+    end else begin
+      grid_mark <= active && !stop && !open && !opening && slot_index <= 5'd1 && mark_position >= 7'(30 - HALF) && mark_position <= 7'(30 + HALF);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      on_grid <= 1'b0;
+    end else if (open) begin
+      on_grid <= 1'b0;
+    end else if (other_open) begin
+      on_grid <= grid_mark;
     end
   end
 

@@ -4027,6 +4027,7 @@ module tsd_tb;
     play_case("slot_rules");
     play_case("doubt_tie");
     play_case("lead_sums");
+    play_case("grid_lead");
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
