@@ -375,9 +375,9 @@ released words:
 sigma  words released   misframed, unflagged        per million
 =====  ===============  ==========================  ===================
 6      125,824          0                           0
-8      93,520           0                           0
-10     49,488           0                           0
-12     26,432           32                          1,211
+8      92,544           0                           0
+10     47,088           0                           0
+12     24,224           16                          661
 =====  ===============  ==========================  ===================
 
 From sigma 8 on, fewer words are released than with a single check, because
@@ -399,16 +399,39 @@ sigma  words released   misframed, unflagged        per million
 0      126,720          0                           0
 2      126,720          0                           0
 4      126,720          0                           0
-6      125,680          0                           0
-8      80,784           3,751                       46,433
+6      125,792          0                           0
+8      88,992           1,656                       18,608
 =====  ===============  ==========================  ===================
 
-The fault cost of one interval cannot separate the two grids under noise,
-so a candidate over one strong level is deferred and judged on two
-intervals. At sigma 6 no false grid is confirmed in the sweep. At sigma 8 the
-costs of the two grids also overlap over two intervals, and a confirmed false
-grid closes some intervals clean before its checks fail. This is the limit
-of the mark check.
+A copy at one bit gives the sweep about 40 acquisitions a level. The mark
+check's rates come from a sweep of many acquisitions
+(``model/acquisition_sweep.py``): 12,000 tracks of nine intervals a level,
+each with a copy of each interval's own field at a random bit of every
+interval, and the lane started at a random bit of the first interval, as at
+power-up or after a restart. A confirmation is false when most words of the
+interval that it closes were cut off the true grid:
+
+=====  =============  =====  =========  =========  ==========
+sigma  confirmations  false  deferrals  released   misframed,
+                                                   unflagged
+=====  =============  =====  =========  =========  ==========
+0      12,000         0      0          1,344,368  0
+2      12,000         0      0          1,344,272  0
+4      12,000         0      0          1,344,144  0
+6      12,046         6      1,753      1,305,856  128
+8      7,796          802    15,085     731,232    30,806
+=====  =============  =====  =========  =========  ==========
+
+At sigma 6 about one acquisition in 2,000 still confirms a false grid, and
+its interval closes clean with misframed words. Such a grid passes all but
+one or two of its 16 windows, as the true grid does under that noise, and it
+leads the true candidate on parity or meets none. One interval cannot tell
+it from the true grid, and judging every candidate on two intervals would
+release the first interval of every acquisition flagged; in the model that
+left one false confirmation in 11,964 acquisitions at sigma 6. At sigma 8
+the costs of the two grids also overlap over two intervals, and a confirmed
+false grid closes some intervals clean before its checks fail. These are
+the limits of the mark check.
 
 Track FIFO
 ----------
@@ -1310,6 +1333,15 @@ candidate's last four failed windows to count when a slot opens beside it
 (Acquisition). In synthesis the partition grew from 58,833 to 63,528 cells
 and the top from 31,699 to 33,994. The layout of one-go run 5 carries
 these changes (run record "One-go run 5").
+
+The change after one-go run 5 answers the cases run's ``grid_lead``, which
+fails on the RTL of commit 9d4a16f: under noise of sigma 6 a copy of each
+interval's field in every interval's data was confirmed as a grid on one
+interval, and 100 misframed words left unflagged. A candidate that trails
+the other slot's candidate of another grid on parity fails its check (Mark
+check, confirmation and recentring). In synthesis the partition grew from
+63,528 to 63,654 cells. The layout of one-go run 6 carries it (run record
+"One-go run 6").
 
 Line and branch coverage, held
 at 90%, runs in CI together with
