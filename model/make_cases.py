@@ -960,6 +960,69 @@ def grid_lead():
           "where the copy's grid opens first and trails the true candidate on parity at its check", lanes, 25, 0.03)
 
 
+def zero_ends(track, soft, cells):
+    """Soft value 0 on the last bit of each listed (interval count, slot) where that bit is 0."""
+    for count, slot in cells:
+        position = track.locate(count, slot, SLOT_BITS - 1)
+        if track.cells[position][0] == 0:
+            soft[position] = 0
+
+
+def passing_look_back(make_track, count, slot, bit):
+    """A track from make_track(seed) whose three windows before the field at (count, slot, bit) pass parity."""
+    seed = 0
+    while True:
+        track = make_track(seed)
+        bits = track.bits()
+        start = track.locate(count, slot, bit)
+        if all(sum(bits[start - SLOT_BITS * (window + 1):start - SLOT_BITS * window]) & 1 for window in range(3)):
+            return track
+        seed += 1
+
+
+def own_mark():
+    """A hit at a trailing candidate's next mark, which may not take the leading candidate's slot.
+
+    The true mark of interval 61 opens slot 0, and a weak wrong bit in each
+    of codewords 13 to 15 before it fails its three look-back windows, so
+    its sum starts at three strong levels. A dim full field (336) in the
+    data of interval 61 then opens slot 1 with three passing look-back
+    windows. Every codeword from codeword 12 of interval 60 to codeword 7
+    of interval 62 ends in a 0 of magnitude 0, which every window of the
+    field's grid takes, so its failures cost nothing, its sum stays 0 and
+    it leads. The true mark of interval 62 lies on the trailing candidate's
+    own grid, so it may not open, and the true candidate fails its check.
+    The field misses its next mark, and the track is confirmed at the mark
+    of interval 64. A hit that took the field's slot would put the true
+    candidate on its own grid, and it would be confirmed at the mark of
+    interval 62.
+    """
+    lanes = []
+    for number in range(4):
+        def make_track(attempt):
+            rng = np.random.default_rng(331 + number + 10 * attempt)
+
+            def data(count, codeword):
+                value = int(rng.integers(0, 1 << 32))
+                return value & ~1 if (count, codeword) >= (0, 12) and (count, codeword) <= (2, 7) else value
+
+            track = Track(5, first_index=60, seed=341 + number + 10 * attempt, data=data)
+            track.plant(1, 10, 5, 90)
+            return track
+
+        track = passing_look_back(make_track, 1, 10, 5)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=351 + number, keep_sign=True)
+        field_soft(track, soft, 1, 10, 5, 14)
+        for codeword in (13, 14, 15):
+            position = track.locate(0, codeword + 1, 20)
+            soft[position] = 2 if track.cells[position][0] else -2
+        zero_ends(track, soft, [(0, slot) for slot in range(13, 17)] + [(1, slot) for slot in range(1, 17)]
+                  + [(2, slot) for slot in range(0, 9)])
+        lanes.append(CaseTrack(track, soft, 280))
+    build("own_mark", "group 0, a true candidate in slot 0 that trails a false field on parity, whose next "
+          "mark may not take the field's slot", lanes, 26, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -979,3 +1042,4 @@ if __name__ == "__main__":
     doubt_tie()
     lead_sums()
     grid_lead()
+    own_mark()

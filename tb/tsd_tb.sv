@@ -4028,6 +4028,7 @@ module tsd_tb;
     play_case("doubt_tie");
     play_case("lead_sums");
     play_case("grid_lead");
+    play_case("own_mark");
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
