@@ -1023,6 +1023,46 @@ def own_mark():
           "mark may not take the field's slot", lanes, 26, 0.03)
 
 
+def older_tie():
+    """Two candidates that tie on parity, of which the older one leads.
+
+    A dim full field (336) with index 90 opens slot 0 56 bits ahead of the
+    true mark of interval 65, which opens slot 1. A copy with index 91 at
+    288 stands one interval on, so the field meets its next mark, and as the
+    copy does not outscore the true candidate, it leaves it in place. Every codeword from codeword 10 of interval 64 to codeword 7 of
+    interval 66, and the index parity bits of intervals 65 and 66, end in a
+    0 of magnitude 0, which every window of the field's grid takes, so both
+    sums stay 0. On the tie the older field leads, so the true mark of
+    interval 66, on the younger candidate's own grid, may not take its slot,
+    and the field is confirmed at its check and holds the track, with every
+    word flagged. Were the younger candidate to lead, that mark would
+    displace the field and the true candidate would be confirmed.
+    """
+    lanes = []
+    for number in range(4):
+        def make_track(attempt):
+            rng = np.random.default_rng(361 + number + 10 * attempt)
+
+            def data(count, codeword):
+                value = int(rng.integers(0, 1 << 32))
+                return value & ~1 if (count, codeword) >= (0, 10) and (count, codeword) <= (2, 7) else value
+
+            track = Track(3, first_index=64, seed=371 + number + 10 * attempt, data=data)
+            track.plant(0, 15, 10, 90)
+            track.plant(1, 15, 10, 91)
+            return track
+
+        track = passing_look_back(make_track, 0, 15, 10)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=381 + number, keep_sign=True)
+        field_soft(track, soft, 0, 15, 10, 14)
+        field_soft(track, soft, 1, 15, 10, 12)
+        zero_ends(track, soft, [(0, slot) for slot in range(11, 17)] + [(1, slot) for slot in range(0, 17)]
+                  + [(2, slot) for slot in range(0, 9)])
+        lanes.append(CaseTrack(track, soft, 330))
+    build("older_tie", "group 2, a false field in slot 0 that ties with the younger true candidate on parity "
+          "and so keeps its slot at the true candidate's next mark", lanes, 27, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -1043,3 +1083,4 @@ if __name__ == "__main__":
     lead_sums()
     grid_lead()
     own_mark()
+    older_tie()
