@@ -1063,6 +1063,26 @@ def older_tie():
           "and so keeps its slot at the true candidate's next mark", lanes, 27, 0.03)
 
 
+def confidence_edge():
+    """Words whose margin lies at half the slip penalty.
+
+    The bits stand at magnitude 24 with noise of sigma 1, but for one
+    inverted bit of magnitude 17 in interval 72 of each track. The true offset's window there fails parity
+    at a cost of 17, so where a neighbour passes the margin is P - 17, one
+    under P/2, and the word leaves with confidence 0. A penalty one higher
+    gives it confidence 1.
+    """
+    rng = np.random.default_rng(401)
+    lanes = []
+    for number in range(4):
+        track = Track(4, first_index=70, seed=90 + number)
+        soft = soft_values(track.bits(), 24, 1.0, seed=95 + number, keep_sign=True)
+        wrong_bits(track, soft, rng, 1, 17, 17, intervals=[2])
+        lanes.append(CaseTrack(track, soft, 440))
+    build("confidence_edge", "group 3, one inverted bit of magnitude 17 an interval, which leaves its word with "
+          "a margin one under half the slip penalty", lanes, 28, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -1084,3 +1104,4 @@ if __name__ == "__main__":
     grid_lead()
     own_mark()
     older_tie()
+    confidence_edge()
