@@ -77,7 +77,10 @@ gained three cases for the partition's mutant survivors. On it the
 partition's bench and mutants checks pass (`--only
 lock,design,bench,mutants`, survivors 90 and 93), but no whole sign-off
 has been run on it. The top's mutants check left seven survivors, five of
-them new and without a test yet (`top_mutants_main`).
+them new. Three more cases of the cases run (`own_mark`, `older_tie` and
+`confidence_edge`) kill 30, 28 and 12, each seen on its mutant applied by
+hand, and 104 and 107 are equivalent by reasoning. The top's mutants
+check has not been run on the new bench (`top_mutants_main`).
 
 Main's bench passes the default list, 92 of the 96 runs of
 `scripts/bench_long.sh` (the four misses are listed below) and the
@@ -221,13 +224,13 @@ Open (each with its figure in `signoff/pending`):
   `bench_extra_seeds`).
 - No release of the layouts of one-go runs 3 and 5 has been made
   (`signoff run --release`); release 1.1 is the last.
-- Top mutant survivors on main's RTL without a test or a reason:
-  `top_signoff_18` left 12 (a lane's slip penalty bit inverted), 28 (a
-  slot's younger flag stuck at 0), 30 (the stop term of the own-grid rule
-  stuck at 0), 104 (a slot's check_clear never reset) and 107 (the
-  correlator's mark_near never reset), beside 21 and 102, which have their
-  reasons from earlier rounds. The local CI run on commit 33470e6, whose
-  bench has the three new cases, left the same seven (`top_mutants_main`).
+- Top mutants check on the bench with the new cases: `top_signoff_18`
+  left 12, 28, 30, 104 and 107 beside 21 and 102, and the local CI run on
+  commit 33470e6 left the same seven. The cases run's `confidence_edge`,
+  `older_tie` and `own_mark` kill 12, 28 and 30 by hand (30 also fails
+  `grid_lead`), and 104 and 107 are equivalent by reasoning
+  (`runs/mutant_survivors.rst`), but the tool has not drawn on this bench
+  (`top_mutants_main`).
 - Whole sign-offs on the bench with the new cases: the layouts of one-go
   run 5 were judged on the bench of commit 06ff6e0; on the later bench only
   the partition's bench and mutants checks were run (`signoff_new_bench`).
