@@ -233,7 +233,8 @@ Open (each with its figure in `signoff/pending`):
   (`top_mutants_main`).
 - Whole sign-offs on the bench with the new cases: the layouts of one-go
   run 5 were judged on the bench of commit 06ff6e0; on the later bench only
-  the partition's bench and mutants checks were run (`signoff_new_bench`).
+  the partition's bench and mutants checks and the top's bench were run
+  (`signoff_new_bench`).
 - A copy of the resync field on the true row ahead of the first true mark,
   with every window of its grid passing parity, still pushes a restart past
   two resync intervals: `test=guard_copy` misses at seeds 1, 2 and 5 of 1
