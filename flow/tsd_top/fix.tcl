@@ -65,7 +65,7 @@ if {![info exists ::env(TSD_FIX_NETS)]} {
   extract_slow 5_4_before
   set nets [slow_nets 5_4_before [expr {$slew_limit * $fraction}]]
   if {![dict size $nets]} {
-    write_db $build/5_4_fix.odb
+    file copy -force $build/5_3_eco.odb $build/5_4_fix.odb
     exit
   }
   set list $build/reports/5_4_nets.txt
@@ -191,11 +191,14 @@ if {$drc_left} {
   error "fix: $drc_left routing violations after the detailed route"
 }
 
-# the routed result must be under the limit itself
+# The database is written ahead of the extraction, which drops the wires'
+# patches (a first write after it left 14,412 Metal2 minimum-area
+# violations in the sign-off's routing check). The routed result must be
+# under the limit itself.
+write_db $build/5_4_fix.odb
 extract_slow 5_4_after
 set left [slow_nets 5_4_after $slew_limit]
 if {[dict size $left]} {
-  write_db $build/reports/5_4_fix_failed.odb
+  file rename -force $build/5_4_fix.odb $build/reports/5_4_fix_failed.odb
   error "fix: [dict size $left] nets still over the slew limit"
 }
-write_db $build/5_4_fix.odb
