@@ -1194,8 +1194,8 @@ total      about 245,000 placed         about 85,000    16
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane, which the first estimate of 18,000 did not
 count. The sign-off limit on the partition's cells is twice the corrected
-figure (116,000). The partition of one-go run 5 (layout group_onego_5)
-has 59,776 cells, buffers and ties aside, and 63,528 in synthesis.
+figure (116,000). The partition of one-go run 6 (layout group_onego_6)
+has 59,870 cells, buffers and ties aside, and 63,654 in synthesis.
 
 The top's own logic synthesizes to 33,994 cells in the flow's synthesis
 (slow library, area script, partitions as black boxes, banks excluded),

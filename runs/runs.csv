@@ -168,3 +168,9 @@ group_signoff_20,tsd_group,06ff6e0,signoff,0.0757,0.000,0.0337,,0,1155860,one-go
 mut_group_32,tsd_group,fcac895,mutants,,,,,,,partition bench and mutants (--only lock,design,bench,mutants) on the bench with cases acquisition_rules doubt_tie lead_sums: pass 30/30 18/20 survivors 90 93; runs 90 s
 top_eco_21,tsd_top,06ff6e0,final,0.20,0.000,0.01,0,0,8428589,one-go run 5 top: CTS core_clk -0.031; grt -0.158 no overflow; route 0 violations; ECO -0.276 -> +0.134 estimated (6 resized 1 setup 10 hold buffers 42 long nets 14 wide clock nets) 0 routing violations; final +0.20/+0.01; 33994 synthesized cells; views at 12:37
 top_signoff_18,tsd_top,06ff6e0,signoff,0.2453,0.000,0.0068,,0,,one-go run 5 make's top sign-off: SIGNOFF PASS 30 checks; clocks (clock pin 105.7 ps); electrical (slew 2.466/2.507 ns, 273/300 fF); IR 0.255%; mutants 26/30 17/20 survivors 12 21 28 30 102 104 107; coverage 99.4/98.2; 15 record figures written
+group_onego_6,tsd_group,b38fd94,final,0.22,0.000,0.05,0,0,1156196,one-go run 6 (make -j2 signoff NUM_CORES=11 GROUP_NUM_CORES=12 GROUP_SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record from a clean clone of b38fd94): partition to views in 29 min; grt -0.298; 63654 synthesized cells; 74% utilization; worst path a traceback state into group_largest_q
+group_signoff_21,tsd_group,b38fd94,signoff,0.0896,0.000,0.0374,,0,1156196,one-go run 6 make's partition sign-off (4 cores): SIGNOFF PASS 28 checks; IR 0.314%; clock skew 0.566 ns; mutants 29/30 18/20 survivors 15 90 93; coverage 99.7/99.6; bench runs 64 s
+top_eco_22,tsd_top,b38fd94,final,0.002,0.000,0.03,0,0,8424574,one-go run 6 top: grt core_clk -0.337 no overflow; route 0 violations; ECO -0.081 estimated (41 long nets 12 hold buffers 14 wide clock nets 108 new or resized cells) 0 routing violations; final +0.002/+0.03 (aligner first_select_track into active[9])
+top_signoff_19,tsd_top,b38fd94,signoff,,,,,,,one-go run 6 make's top sign-off on top_eco_22: electrical FAIL (slew 2.544 against 2.507 ns at g_track[13].u_capture/_25_/A); slack corners parasitics equiv crossings structure placement antenna size pass; stopped at 19:53
+top_fix_1,tsd_top,990cc96,final,0.002,0.000,0.03,0,,8424588,fix stage on top_eco_22: g_track[13].u_capture/_02_ (2.5436 ns) split by a sg13g2_buf_4; 2 nets routed again with 0 violations; no net over the limit after; database written after the check's extraction
+top_signoff_20,tsd_top,990cc96,signoff,,,,,,,top sign-off on top_fix_1: electrical 19/19 slack 42/42 pass; routing FAIL (14412 Metal2 2297 Metal3 1057 Metal4 minimum-area and 9 Metal2 spacing violations from patches dropped by the fix stage's extraction); stopped at 20:48
