@@ -13,14 +13,17 @@ gives what the integrator needs to place, power, clock and time the block.
 
 .. image:: images/tsd_top.png
 
-The picture shows the routed top of one-go run 5 (layout ``top_eco_21``)
+The picture shows the routed top of one-go run 6 (layout ``top_fix_2``)
 as its north and south halves side by side (Metal5 and above hidden),
 drawn by ``scripts/top_picture.py`` (``make picture``).
 
-The layout of one-go run 5 is the top of run ``top_eco_21`` with the
-partition of run ``group_onego_5``, on the RTL of commit 9d4a16f. The
-two levels are signed off (``top_signoff_18`` and ``group_signoff_20``).
-Every figure below comes from that layout unless a row names another run.
+The layout of one-go run 6 is the top of run ``top_fix_2`` with the
+partition of run ``group_onego_6``, on the RTL of commit b38fd94. The
+partition is signed off (``group_signoff_21``). The top's sign-off
+``top_signoff_21`` passed 27 checks and failed drc, lvs and levels for
+reasons of the run (its DRC killed for want of memory, and no sign-off of
+the partition in its build), so the top is not signed off. Every figure
+below comes from that layout unless a row names another run.
 Release 1.1 (tag ``release-1.1``) is the last release made by ``signoff
 run --release``, on the older RTL. The items still open are listed in
 ``signoff/pending`` and in the README.
@@ -37,22 +40,22 @@ own tree (about 2.3 ns at the slow corner) is inside the block.
 ==========  =======  ===========================  ===========================
 clock       period   insertion at slow corner     insertion at fast corner
 ==========  =======  ===========================  ===========================
-grp_clk0-3  5.555    2.274 to 2.666 ns (flat)     0.980 to 1.152 ns (flat)
-core_clk    7.518    3.624 to 4.264 ns (flat),    1.541 to 1.852 ns (flat),
-                     mean reference 3.546 /       mean reference 1.480 /
-                     3.925 ns (early / late)      1.637 ns (early / late)
-scan_clk    20.0     mean reference 3.587 /       mean reference 1.492 /
-                     3.971 ns (early / late)      1.651 ns (early / late)
+grp_clk0-3  5.555    2.289 to 2.647 ns (flat)     0.990 to 1.166 ns (flat)
+core_clk    7.518    3.607 to 4.503 ns (flat),    1.544 to 1.962 ns (flat),
+                     mean reference 3.594 /       mean reference 1.488 /
+                     3.977 ns (early / late)      1.646 ns (early / late)
+scan_clk    20.0     mean reference 3.622 /       mean reference 1.502 /
+                     4.008 ns (early / late)      1.661 ns (early / late)
 ==========  =======  ===========================  ===========================
 
 The ranges are the earliest and latest register of each clock in flat
 timing of the whole hierarchy (``scripts/clock_report.tcl`` on the routed
-netlists and the sign-off's parasitics of ``top_eco_21`` and
-``group_onego_5``). The core_clk skew is 0.640 ns at the slow corner and
-0.311 ns at the fast, within the specification's 0.8 ns, and the group
-clocks' 0.392 ns and 0.171 ns. The mean references are the arrivals at the
+netlists and the sign-off's parasitics of ``top_fix_2`` and
+``group_onego_6``). The core_clk skew is 0.897 ns at the slow corner, over
+the specification's 0.8 ns (listed as ``top_flat_timing``), and 0.418 ns at
+the fast. The group clocks' skew is 0.357 ns and 0.175 ns. The mean references are the arrivals at the
 register that the top's constraints pick as nearest the mean, on the final
-parasitics of ``top_eco_21``, as written into the hand-off constraints by
+parasitics of ``top_fix_2``, as written into the hand-off constraints by
 ``scripts/handoff_sdc.tcl`` (``make views``). They are the numbers that the
 hand-off SDC adds to each core_clk and scan_clk budget.
 
@@ -118,8 +121,8 @@ A group is stopped and restarted by the read channel alone:
 The requirement is that the words reach the skew banks again within two
 resync intervals of the release. The bench's sustained workload stops and
 restarts each group three times. At its default seed (2523073144) on commit
-06ff6e0, the bench of the sign-off of one-go run 5, whose RTL is that of
-the layout, the twelve restarts took (``scripts/restart_figures.py`` on
+b38fd94, whose RTL is that of the layout, the twelve restarts took the same
+figures as on the RTL of one-go run 5 (``scripts/restart_figures.py`` on
 the bench log, CSV in ``runs/restart_figures.csv``):
 
 =====  =======  =======  =====================  =================================
@@ -172,8 +175,8 @@ add.
 ==========  ========  ================  =====================
 level       budget    worst rail        run
 ==========  ========  ================  =====================
-tsd_group   1%        0.295% (3.54 mV)  ``group_signoff_20``
-tsd_top     2%        0.255% (3.06 mV)  ``top_signoff_18``
+tsd_group   1%        0.314% (3.77 mV)  ``group_signoff_21``
+tsd_top     2%        0.255% (3.06 mV)  ``top_signoff_21``
 ==========  ========  ================  =====================
 
 Pins and layers
@@ -201,13 +204,13 @@ Scan
 There are 24 chains, each in one clock domain, with ``scan_in[k]`` and
 ``scan_out[k]`` at the top. Chains 5N to 5N+4 are in group N's partition,
 chains 20 to 23 in the top. Lengths are those stitched by
-``flow/scan_chains.tcl`` in the placement stages of one-go run 5.
+``flow/scan_chains.tcl`` in the placement stages of one-go run 6.
 
 ===========  =========================  ========  =============
 chains       domain in function mode    flops     shifted by
 ===========  =========================  ========  =============
-5N to 5N+3   grp_clkN (partition)       2,052 to  scan_clk
-                                        2,054
+5N to 5N+3   grp_clkN (partition)       2,056 to  scan_clk
+                                        2,058
 5N+4         core_clk (partition)       252       scan_clk
 20 to 23     core_clk (top)             1,677 to  scan_clk
                                         1,678
@@ -244,7 +247,7 @@ LEVEL_MODE_CORNER.sdc   stand-alone constraints for func and shift at
 ======================  ==================================================
 
 The flow fails a view with no arc related to one of the level's clock pins.
-The views of one-go run 5 have 304 arcs related to scan_clk in each
+The views of one-go run 6 have 304 arcs related to scan_clk in each
 partition view and 367 in each top view, and each top view was
 characterized on its corner's parasitics. The views of release 1.1 were
 written with scan_clk held by case analysis and have no arc related to it,

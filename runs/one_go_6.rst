@@ -121,3 +121,32 @@ register of group 1. The partition's core_clk came out 0.17 ns later on
 average than in one-go run 5, and 0.25 ns later at its latest register.
 ``make views`` and ``make handoff-check`` (24 comparisons a level) passed,
 and the views are listed in ``runs/views_onego_6.rst``.
+
+The top's sign-off on ``top_fix_2``, ``top_signoff_21`` (20:57 to
+22:41), reads SIGNOFF FAIL with 27 checks passed and three failed:
+
+=====================================  ===========================================
+figure                                 value
+=====================================  ===========================================
+setup, slow corner                     +0.0021 ns
+hold                                   +0.0333 ns
+clock-pin slew, port skew              123.9 ps, 0.352 ns
+static IR drop                         0.255% (3.06 mV)
+logic cells, synthesized               31,633, 33,994
+cell area, utilization                 907,554 um2, 62.2%
+coverage, lines / branches             99.40% / 98.26%
+mutants, all / control                 28 of 30, 14 of 20
+bench runs                             84 s in all
+=====================================  ===========================================
+
+Its drc check stopped on ``klayout exited with -9: no output``: the
+kernel's log shows three klayout processes of 11 to 18 GB killed for want
+of memory, while the sign-off ran at ``-j 13`` beside the project's flat
+timing. Its lvs check failed on ``inside/tsd_group: nothing shows that
+this macro is clean``, and levels on ``tsd_group: no run of its own has
+judged this GDS``, because the partition's sign-off ran in the one-go
+run's build and not in this one. The layout itself is not shown faulty by
+any of them, but the top is not signed off. The mutants check left 21 and
+28 among all modules and 96, 97, 103, 104, 106 and 109 in control logic;
+28, 96 and 103 sit in the lead rule's own-grid and settled terms, and 28,
+96, 97, 103 and 104 have no test yet.

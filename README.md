@@ -12,40 +12,44 @@ core clock, in functional and scan shift modes.
 
 ![routed top](doc/images/tsd_top.png)
 
-The picture is the top of one-go run 5 (layout `top_eco_21`, 1,564.32 x
-8,792.28 um), the layout of main's RTL (commit 9d4a16f), drawn as its
+The picture is the top of one-go run 6 (layout `top_fix_2`, 1,564.32 x
+8,792.28 um), the layout of main's RTL (commit b38fd94), drawn as its
 north and south halves side by side by `scripts/top_picture.py`: the four
 partitions on the west, the 16 skew banks on the east, the channels
 between the partitions and the corridor between partitions and banks.
-Report excerpts are in `runs/one_go_5_reports.txt`. The routed partition
-of the same run (`group_onego_5`) is in `doc/images/tsd_group.png`.
+Report excerpts are in `runs/one_go_6_reports.txt`. The routed partition
+of the same run (`group_onego_6`) is in `doc/images/tsd_group.png`.
 
 ## Targets and results
 
-Figures of both levels come from one-go run 5 (run record "One-go run
-5"): one `make -j2 signoff` from a clean clone of commit 06ff6e0, whose
-RTL is main's, which built the layouts `group_onego_5` and `top_eco_21`
-and judged them with `group_signoff_20` and `top_signoff_18`, and the
-project's own scripts on the same layouts with the sign-off's parasitics.
-The seed sweeps were made with `scripts/restart_sweep.sh` on the bench of
-the same RTL (`runs/restart_sweep_4.rst`).
+Figures of both levels come from one-go run 6 (run record "One-go run
+6"). One `make -j2 signoff` from a clean clone of commit b38fd94, whose RTL
+is main's, built the partition `group_onego_6` and judged it with
+`group_signoff_21`. Its top (`top_eco_22`) failed the top's slew limit at
+one pin, and the top went on from the ECO's database with the fix stage of
+commit 0f67a71 (`make signoff-top` in a clone of that commit on a copy of
+the same build): layout `top_fix_2`, judged by `top_signoff_21`.
+The project's own scripts ran on `group_onego_6` and `top_fix_2` with the
+sign-offs' parasitics. The seed sweeps were made with
+`scripts/restart_sweep.sh` on the bench of commit b38fd94.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.0757 ns | +0.2453 ns (a partition output into bank 2's write enable); flat core_clk +0.228 ns, group clocks +0.076 ns |
-| hold, every corner, both modes | >= 0 ns | +0.0337 ns | +0.0068 ns (a bank writer's scan input, fast corner); flat +0.007 ns (core_clk, fast corner), +0.035 ns (group clocks) |
-| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.373 ns; grp_clk 2.19 to 2.58 ns in the final stage | clocks check passes (clock-pin slew 105.7 ps against 150, port skew 0.154 ns against 0.5); flat core_clk 0.640 ns at the slow corner (3.624 to 4.264 ns), 0.311 ns at the fast (1.541 to 1.852 ns); group clocks 0.392 ns |
-| static IR drop per rail | 1% partition, 2% top | 0.295% | 0.255% (3.06 mV) |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst slew 2.466 ns against 2.507 at a read capture gate, worst load 273 fF against 300) |
-| restart within two resync intervals | <= 100% | workload run 66.8% at its default seed (per group in the integration notes); restart seeds 1 to 200: worst 93.0%, seed 109 fails the bench's check of RESTART_LATENCY against the stream at 83.1%; workload seeds 1 to 80: worst 66.8%; `guard_copy` misses at seeds 1, 2 and 5 (worst 108.8%) and `data_copy +sigma=6` at seed 10 (about 198%), both listed | same bench |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.0896 ns | +0.0021 ns; flat core_clk -0.019 ns (out_ready into the output buffer, listed), group clocks +0.09 ns |
+| hold, every corner, both modes | >= 0 ns | +0.0374 ns | +0.0333 ns; flat +0.033 ns (core_clk, fast corner), +0.047 ns (group clocks), scan_clk +0.000 ns |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.566 ns; grp_clk 2.22 to 2.58 ns in the final stage | clocks check passes (clock-pin slew 123.9 ps against 150, port skew 0.352 ns against 0.5); flat core_clk 0.897 ns at the slow corner (3.607 to 4.503 ns, over the limit, listed), 0.418 ns at the fast (1.544 to 1.962 ns); group clocks 0.357 ns |
+| static IR drop per rail | 1% partition, 2% top | 0.314% | 0.255% (3.06 mV) |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst load 276 against 300 fF); `top_eco_22` before the fix stage: 2.544 ns against 2.507 at track 13's capture chain |
+| restart within two resync intervals | <= 100% | workload run 66.8% at its default seed (per group in the integration notes); restart seeds 1 to 200: worst 93.0%, seed 109 fails the bench's check of RESTART_LATENCY against the stream at 83.1%; workload seeds 1 to 80: worst 66.8%; `guard_copy` misses at seeds 1, 2 and 5 (worst 108.8%; the cause allows about 116%) and `data_copy +sigma=6` at seed 10 (about 198%), both listed | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
-| DRC and LVS | clean | clean | clean (DRC, LVS and routing pass) |
+| DRC and LVS | clean | clean | routing passes; DRC not completed (klayout killed for want of memory) and LVS failed for want of the partition's sign-off in the same build (listed) |
 | antenna rules | none broken | passes | passes |
-| mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 14 of 20; 30 of 30, 18 of 20 on the bench with the new cases | 26 of 30, 17 of 20 (bench of commit 06ff6e0) |
-| coverage, lines / branches | 90% | 99.7% / 99.6% | 99.4% / 98.2% |
+| mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 15, 90, 93) | 28 of 30, 14 of 20 (survivors 21, 28, 96, 97, 103, 104, 106, 109; five without a test, listed) |
+| coverage, lines / branches | 90% | 99.7% / 99.6% | 99.4% / 98.3% |
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,939 um2 |
-| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 59,776 (bound 116,000; 63,528 synthesized) | size item passes; 31,633 logic cells, 33,994 synthesized |
-| scan shift and four-state reset | pass | pass | pass (layouts top_eco_21, group_onego_5) |
+| cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 59,870 (bound 116,000; 63,654 synthesized) | size item passes; 31,633 logic cells, 33,994 synthesized |
+| scan shift and four-state reset | pass | pass | pass (layouts top_fix_2, group_onego_6) |
+| misframed words, a copy of the field in every interval, sigma 6 | none leaves unflagged | model: 6 false confirmations in 12,046 acquisitions, 128 misframed unflagged words of 1,305,856 (listed) | same design |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane (first estimate 18,000; Parlance-TSD
@@ -56,50 +60,79 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**Main's RTL is laid out and signed off at both levels.** One-go run 5
-(run record "One-go run 5") is one `make -j2 signoff` from a clean clone
-of commit 06ff6e0, whose RTL is main's (commit 9d4a16f: the mark check's
-fault cost and deferred check, the candidate guard by parity lead and the
-own-grid rule, the aligner's join, load and skew rules, and the bank
-writer's suspect bits at a withdrawal; Parlance-TSD specification, Change
-control). In that one invocation the partition (`group_onego_5`) and the
-top (`top_eco_21`) were built to GDS with their views (4 h 21 min to the
-top's views), the partition's sign-off `group_signoff_20` read SIGNOFF
-PASS with 28 checks, the top's `top_signoff_18` read SIGNOFF PASS with 30
-checks, and scan shift through every chain, the four-state reset, flat
-timing in both modes at both corners and the clock report passed. `make
-views` and `make handoff-check` (24 comparisons a level) passed on the same
-build, and the views are listed with sizes and checksums in
-`runs/views_onego_5.rst`.
+**Main's RTL is laid out in one new layout of both levels.** Main's RTL
+(commit b38fd94) adds one mend to that of one-go run 5: a candidate that
+trails the other slot's candidate of another grid on parity fails its
+mark check, so a copy of the resync field in every interval's data under
+noise of sigma 6 is confirmed as a grid about half as often (Parlance-TSD
+specification, Mark check and Change control). The cases run's
+`grid_lead` holds four such tracks. It fails on the RTL of one-go run 5,
+where 100 misframed words leave unflagged, and passes on main.
 
-Both sign-offs ran on the bench of commit 06ff6e0. The bench has since
-gained three cases for the partition's mutant survivors. On it the
-partition's bench and mutants checks pass (`--only
-lock,design,bench,mutants`, survivors 90 and 93), but no whole sign-off
-has been run on it. The top's mutants check left seven survivors, five of
-them new. Three more cases of the cases run (`own_mark`, `older_tie` and
-`confidence_edge`) kill 30, 28 and 12, each seen on its mutant applied by
-hand, and 104 and 107 are equivalent by reasoning. The top's mutants
-check has not been run on the new bench (`top_mutants_main`).
+One-go run 6 laid this RTL out. The partition's sign-off `group_signoff_21`
+reads SIGNOFF PASS with 28 checks. The top's `top_signoff_19`, on the
+make's own top `top_eco_22`, failed the slew limit at one pin (2.544
+against 2.507 ns), and was stopped. The fix stage (`make top-fix`) splits
+such nets on the ECO's routed database, and the top's sign-off
+`top_signoff_21` on the fixed layout `top_fix_2` passed 27 checks, slack,
+electrical, routing, mutants and coverage among them, and reads SIGNOFF
+FAIL on three: its DRC run was killed by the kernel for want of memory
+(klayout exited with -9), and its lvs and levels checks found no sign-off
+of the partition's GDS in the same build, since the partition was judged
+in the one-go run's build. The top is therefore not signed off
+(`top_signoff_run`).
+Scan shift through every chain, the four-state reset, flat timing at the
+fast corner and in shift, and the clock report at the fast corner pass.
+Flat timing at the slow corner in func misses by 0.019 ns on core_clk and
+the clock report there reads a core_clk skew of 0.897 ns against 0.8, both
+listed (`top_flat_timing`). `make views` and `make handoff-check` (24
+comparisons a level) passed on the same build, and the views are listed in
+`runs/views_onego_6.rst`.
 
-Main's bench passes the default list, 92 of the 96 runs of
-`scripts/bench_long.sh` (the four misses are listed below) and the
-restart sweep over seeds 1 to 200 except seed 109 (worst 93.0%,
-`runs/restart_sweep_4.rst`).
+A copy of the field on the true row ahead of the first true mark still
+has no mend. Both candidates have passed
+every window when the guard refuses the true word, and the copy ahead of
+the mark and a false field after it show the lane the same evidence, so
+the case stays listed with the worst that its cause allows, about 116% of
+two resync intervals (`restart_copy_ahead`).
+
+Main's bench passes the default list, the restart sweep over seeds 1 to
+200 except seed 109 (worst 93.0%) and workload seeds 1 to 80 (worst
+66.8%). `scripts/bench_long.sh` was not run in full on this RTL; its
+`guard_copy` and `data_copy +copy_bit=368 +sigma=6` runs give the same
+results as on the RTL of one-go run 5.
 
 **Release 1.1 is the last release** (tag `release-1.1`, commit 3995ba5),
 made by `signoff run --release` on both levels (`top_release_4` on layout
 `top_eco_16`, `group_release_4` on layout `group_route_19`), on the RTL
-before the six mends of one-go run 3 and the five of one-go run 5. Its
-views have no arcs related to scan_clk (integration notes, Views).
-Release 1.0 (tag `release-1.0`, commit 5b8c7f6) carries the frozen RTL
-without the fix of review case 20. No release has been made of the
-layouts of one-go runs 3 and 5.
+before the mends of one-go runs 3, 5 and 6. Its views have no arcs related
+to scan_clk (integration notes, Views). Release 1.0 (tag `release-1.0`,
+commit 5b8c7f6) carries the frozen RTL without the fix of review case 20.
+No release has been made of the layouts of one-go runs 3, 5 and 6.
 
 ## Closed and open
 
 Closed:
 
+- The false grid confirmed on one interval under noise of sigma 6, in
+  part: the lead at the mark check, laid out in one-go run 6, and the
+  cases run's `grid_lead`, seen failing on the RTL of one-go run 5 and
+  passing on main. In the model's acquisition sweep (12,000 acquisitions
+  a level) false confirmations at sigma 6 fell from 13 to 6 and misframed
+  unflagged words from 272 to 128. The rest stays listed
+  (`misframed_confidence`).
+- The partition's layout of main's RTL, signed off (`group_signoff_21`).
+- A fix stage on the top's routed database (`flow/tsd_top/fix.tcl`),
+  which splits the nets that the ECO's reroute leaves near the slew
+  limit, routes only their nets, and fails unless the route is clean and
+  no net is over the limit (seen failing on the unfixed layout with no
+  net split).
+- The specification's sentence on an older candidate's last four windows
+  states the design's rule, a parity cost that is not zero.
+- Tests for top survivors 12, 28 and 30 of `top_signoff_18`: the cases
+  run's `confidence_edge`, `older_tie` and `own_mark`, each seen killing
+  its mutant applied by hand. Survivors 104 and 107 are equivalent by
+  reasoning (`runs/mutant_survivors.rst`).
 - Five mends in main's RTL after one-go run 3, laid out in one-go run 5
   and signed off there at both levels, each with its test in
   `scripts/bench_long.sh`, seen failing on the RTL of one-go run 3 and
@@ -216,48 +249,68 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
+- The top of one-go run 6 is not signed off (`top_signoff_run`):
+  `top_signoff_21` on `top_fix_2` failed drc, whose klayout run the kernel
+  killed for want of memory (the sign-off ran with `-j 13` beside the
+  project's flat timing), and lvs and levels, which found no sign-off of
+  the partition's GDS in that build. Its other 27 checks passed. A whole
+  sign-off with the partition's run in the same build has not been made.
+
+- Flat timing of one-go run 6 at the slow corner (`top_flat_timing`):
+  core_clk setup -0.019 ns on out_ready into the output buffer, whose
+  input carries a 0.663 ns delay cell from the ECO's hold repair, and a
+  core_clk skew of 0.897 ns against 0.8, from the top's earliest writers
+  to the partitions' latest FIFO registers. The partition's core_clk
+  insertion is 0.17 ns later on average than in one-go run 5. The top's
+  sign-off on the partitions' views reads setup +0.0021 ns. No ECO has
+  been tried.
+- Misframed words from a copy of the field in every interval's data
+  (`misframed_confidence`): at sigma 6 the model confirms a false grid in
+  about one acquisition in 2,000 (6 in 12,046, 128 misframed unflagged
+  words of 1,305,856), and at sigma 8 in about one in ten. Such a grid
+  passes all but one or two of its windows, as the true one does under
+  that noise. Of three attempts, judging every candidate on two intervals
+  came nearest (1 in 11,964) but flags the first interval of every
+  acquisition and was not taken.
+- A copy of the resync field on the true row ahead of the first true mark,
+  with every window of its grid passing parity, still pushes a restart past
+  two resync intervals: `test=guard_copy` misses at seeds 1, 2 and 5 of 1
+  to 6, worst 108.8%, and the cause allows about 116%
+  (`restart_copy_ahead`).
+- `test=data_copy +copy_bit=368 +sigma=6` releases no misframed word at
+  seeds 1 to 12, but seed 10 releases one track late after a restart
+  (about 198% of two resync intervals), when noise corrupts a true mark's
+  index and the kept rule then protects the copy (`copy_restart_latency`).
+- Partition survivor 15 of `group_signoff_21`, a correlator word cost bit
+  stuck at 1 where a slot's parity sum caps a window's cost, has no test
+  yet (`group_mutants_main`).
+- The top's mutants check in `top_signoff_21` passed at 28 of 30 and 14
+  of 20, at the control bar. Survivors 28, 96, 97, 103 and 104 have no
+  test yet, three of them in the new rule's own-grid and settled terms
+  (`top_mutants_main`); 21, 106 and 109 have their reasons.
+- Sign-offs on the latest bench (`signoff_new_bench`): `group_signoff_21`
+  ran on the bench of commit b38fd94, without the three cases for the
+  top's survivors; `top_signoff_21` ran on the bench of commit 0f67a71,
+  which has them.
+- Weaknesses of main's RTL found by probes and reasoning
+  (`rtl_weaknesses`): `test=data_copy +copy_random +sigma=6`, outside the
+  bench's runs, fails at 9 of seeds 1 to 40 (10 on the RTL of one-go run
+  5) with lost intervals, late restarts and, at seed 26, an interval
+  released whose mark the bench saw in the group's reset, none with a
+  misframed unflagged word and none explained yet; a lagging track that
+  returns while a far joiner waits is still dropped once by the stall
+  rule and loses about two intervals (`test=far_joiner` passes, since it
+  asks only for a release again within 12 intervals); the majority rule
+  for lagging joiners counts ahead tracks and not their lead; and event
+  words after an all-bad interval can name other intervals.
 - Release 1.1's restart misses (seeds 38 and 54 of the restart run,
   115.4% and 114.8%, and 24 of the workload, 106.6%) stand for the
   released layout. On main they pass. Restart seed 109 and `test=allstop`
   at seed 63 fail only the bench's check of RESTART_LATENCY against the
   stream (83.1% and 504 against 278 core cycles, within the bound;
   `bench_extra_seeds`).
-- No release of the layouts of one-go runs 3 and 5 has been made
+- No release of the layouts of one-go runs 3, 5 and 6 has been made
   (`signoff run --release`); release 1.1 is the last.
-- Top mutants check on the bench with the new cases: `top_signoff_18`
-  left 12, 28, 30, 104 and 107 beside 21 and 102, and the local CI run on
-  commit 33470e6 left the same seven. The cases run's `confidence_edge`,
-  `older_tie` and `own_mark` kill 12, 28 and 30 by hand (30 also fails
-  `grid_lead`), and 104 and 107 are equivalent by reasoning
-  (`runs/mutant_survivors.rst`), but the tool has not drawn on this bench
-  (`top_mutants_main`).
-- Whole sign-offs on the bench with the new cases: the layouts of one-go
-  run 5 were judged on the bench of commit 06ff6e0; on the later bench only
-  the partition's bench and mutants checks and the top's bench were run
-  (`signoff_new_bench`).
-- A copy of the resync field on the true row ahead of the first true mark,
-  with every window of its grid passing parity, still pushes a restart past
-  two resync intervals: `test=guard_copy` misses at seeds 1, 2 and 5 of 1
-  to 6, worst 108.8% (116.8% before the mends), because the two
-  candidates' parity sums are equal when the true candidate cuts its first
-  word on the row (`restart_copy_ahead`).
-- `test=data_copy +copy_bit=368 +sigma=6` releases no misframed word at
-  seeds 1 to 12, but seed 10 releases one track late after a restart
-  (about 198% of two resync intervals), when noise corrupts a true mark's
-  index and the kept rule then protects the copy (`copy_restart_latency`).
-- Misframed words under heavier noise (`misframed_confidence`): with a
-  copy of the field in every interval's data the model's sweep releases
-  none at sigma 0 to 6 and 4.6% of released words at sigma 8, where the
-  two grids' fault costs overlap over two intervals too (the mark check's
-  limit, Parlance-TSD specification, Mark check); without a copy none at
-  sigma 6 to 10 and 1,211 per million at sigma 12.
-- Weaknesses of main's RTL found by probes and reasoning
-  (`rtl_weaknesses`): a lagging track that returns while a far joiner
-  waits is still dropped once by the stall rule and loses about two
-  intervals (`test=far_joiner` passes, since it asks only for a release
-  again within 12 intervals), the majority rule for lagging joiners
-  counts ahead tracks and not their lead, and event words after an
-  all-bad interval can name other intervals.
 - Event word checks with no run behind them: no run reaches a reload that
   continues the stream, so a scratch RTL that sends an event word there
   passed the twelve default runs and five long ones. The bench cannot see a track that
@@ -269,9 +322,11 @@ Open (each with its figure in `signoff/pending`):
   already partly sent can still make its check fail as not made; the
   long runs `reload_order` and `stall_backlog` have no such guard
   (`bench_model_weaknesses`).
-- The bench's default runs took 88 s together in `group_signoff_20` and
-  94 s in `top_signoff_18`, over the 40 s that the sign-off asks for to
+- The bench's default runs took 64 s together in `group_signoff_21` and
+  84 s in `top_signoff_21`, over the 40 s that the sign-off asks for to
   keep gate simulation and mutants quick (a note, not a miss).
+- CI (`.ci/run`) was not run locally on this landing's commits; the last
+  local run passed on commit 33470e6.
 
 ## Using the repository
 
@@ -281,10 +336,11 @@ Open (each with its figure in `signoff/pending`):
 | `make` | every stage of both levels from committed files, each redone when its inputs' content changes |
 | `make -j2 signoff` | both levels to GDS and the whole sign-off run of each (the partition's while the top is built), then the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics (nets it changes estimated by placement, no buffer under sg13g2_buf_4), long nets buffered, slow clock nets at twice the spacing, every net routed again (in the chain ahead of 6_final) |
+| `make top-fix` | the top's fix stage on the ECO's routed database: the ECO's routes extracted as the sign-off does at the slow corner, each signal net over 95% of the slew limit split by a buffer halfway, only those nets routed again, and the stage failed unless the route is clean and no net is over the limit (in the chain ahead of 6_final) |
 | `make views` | hand-off views of both levels into `build/views` |
 | `make picture` | the top's picture in the documents |
 
-`eco/` holds ECO scripts that the layouts of one-go runs 3 and 5 do not use,
+`eco/` holds ECO scripts that the layouts of one-go runs 3, 5 and 6 do not use,
 outside the build and CI: `eco/tsd_top_fix.tcl`, the top's last repair
 round after the ECO, runs in the flow at commit a638852, and
 `eco/tsd_group_eco.tcl`, an ECO stage on the routed partition, is the
