@@ -150,3 +150,8 @@ any of them, but the top is not signed off. The mutants check left 21 and
 28 among all modules and 96, 97, 103, 104, 106 and 109 in control logic;
 28, 96 and 103 sit in the lead rule's own-grid and settled terms, and 28,
 96, 97, 103 and 104 have no test yet.
+
+With ``group_signoff_21`` copied into the build, ``signoff run
+signoff/tsd_top.toml -j 4 --only lock,design,levels,lvs --out
+build/top_lvs6`` (22:42 to 23:05) read SIGNOFF PARTIAL with lvs 11 of 11
+and levels 1 of 1 passed. DRC has not been run again on ``top_fix_2``.

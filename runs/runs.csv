@@ -176,3 +176,4 @@ top_fix_1,tsd_top,990cc96,final,0.002,0.000,0.03,0,,8424588,fix stage on top_eco
 top_signoff_20,tsd_top,990cc96,signoff,,,,,,,top sign-off on top_fix_1: electrical 19/19 slack 42/42 pass; routing FAIL (14412 Metal2 2297 Metal3 1057 Metal4 minimum-area and 9 Metal2 spacing violations from patches dropped by the fix stage's extraction); stopped at 20:48
 top_fix_2,tsd_top,0f67a71,final,0.002,0.000,0.03,0,0,8424588,fix stage on top_eco_22 with the database written ahead of the check's extraction: same net split and route as top_fix_1; flat func slow core_clk -0.019 (out_ready into out_data[20]) and core_clk skew 0.897 ns at the slow corner
 top_signoff_21,tsd_top,0f67a71,signoff,0.0021,0.000,0.0333,,,,top sign-off on top_fix_2 (-j 13): SIGNOFF FAIL 27 passed; drc klayout killed for want of memory; lvs and levels without the partition's sign-off in the build; IR 0.255%; clock pin 123.9 ps; mutants 28/30 14/20 survivors 21 28 96 97 103 104 106 109; coverage 99.4/98.3
+top_lvs6,tsd_top,0f67a71,signoff,,,,,,,partial top sign-off on top_fix_2 with group_signoff_21 copied into the build (--only lock,design,levels,lvs): lvs 11/11 and levels pass; SIGNOFF PARTIAL

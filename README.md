@@ -42,7 +42,7 @@ sign-offs' parasitics. The seed sweeps were made with
 | slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst load 276 against 300 fF); `top_eco_22` before the fix stage: 2.544 ns against 2.507 at track 13's capture chain |
 | restart within two resync intervals | <= 100% | workload run 66.8% at its default seed (per group in the integration notes); restart seeds 1 to 200: worst 93.0%, seed 109 fails the bench's check of RESTART_LATENCY against the stream at 83.1%; workload seeds 1 to 80: worst 66.8%; `guard_copy` misses at seeds 1, 2 and 5 (worst 108.8%; the cause allows about 116%) and `data_copy +sigma=6` at seed 10 (about 198%), both listed | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
-| DRC and LVS | clean | clean | routing passes; DRC not completed (klayout killed for want of memory) and LVS failed for want of the partition's sign-off in the same build (listed) |
+| DRC and LVS | clean | clean | routing passes; DRC not completed (klayout killed for want of memory, listed); LVS passes in a partial run with the partition's sign-off in the build |
 | antenna rules | none broken | passes | passes |
 | mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 15, 90, 93) | 28 of 30, 14 of 20 (survivors 21, 28, 96, 97, 103, 104, 106, 109; five without a test, listed) |
 | coverage, lines / branches | 90% | 99.7% / 99.6% | 99.4% / 98.3% |
@@ -80,7 +80,9 @@ FAIL on three: its DRC run was killed by the kernel for want of memory
 (klayout exited with -9), and its lvs and levels checks found no sign-off
 of the partition's GDS in the same build, since the partition was judged
 in the one-go run's build. The top is therefore not signed off
-(`top_signoff_run`).
+(`top_signoff_run`). A partial run with the partition's sign-off copied
+into that build (`--only lock,design,levels,lvs`) passed lvs and levels, so
+only DRC is left unjudged on this layout.
 Scan shift through every chain, the four-state reset, flat timing at the
 fast corner and in shift, and the clock report at the fast corner pass.
 Flat timing at the slow corner in func misses by 0.019 ns on core_clk and
@@ -253,8 +255,10 @@ Open (each with its figure in `signoff/pending`):
   `top_signoff_21` on `top_fix_2` failed drc, whose klayout run the kernel
   killed for want of memory (the sign-off ran with `-j 13` beside the
   project's flat timing), and lvs and levels, which found no sign-off of
-  the partition's GDS in that build. Its other 27 checks passed. A whole
-  sign-off with the partition's run in the same build has not been made.
+  the partition's GDS in that build. Its other 27 checks passed, and a
+  partial run with the partition's sign-off copied into the build passed
+  lvs and levels. DRC of this layout has not been judged, and no whole
+  sign-off with the partition's run in the same build has been made.
 
 - Flat timing of one-go run 6 at the slow corner (`top_flat_timing`):
   core_clk setup -0.019 ns on out_ready into the output buffer, whose
