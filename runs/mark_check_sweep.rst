@@ -94,3 +94,12 @@ interval reaches its bank about 175 bits after its mark starts, the
 bench's restart estimate. The worst is then about 1,297 bits after the
 lanes' first bit, 116% of two resync intervals. A placement whose mark k
 starts at lane bit 545 read 950 core cycles (114.6%), which fits.
+
+Restart sweeps on the kept design
+---------------------------------
+
+``scripts/restart_sweep.sh`` on the bench of commit b38fd94, one run at a
+time: restart seeds 1 to 200 pass but seed 109, which fails only the
+bench's check of RESTART_LATENCY against the stream (83.1%), with the
+worst restart at 93.0% (seed 103); workload seeds 1 to 80 all pass, worst
+66.8% (seeds 57 and 71). Both are as on commit 9d4a16f.
