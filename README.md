@@ -329,8 +329,11 @@ Open (each with its figure in `signoff/pending`):
 - The bench's default runs took 64 s together in `group_signoff_21` and
   84 s in `top_signoff_21`, over the 40 s that the sign-off asks for to
   keep gate simulation and mutants quick (a note, not a miss).
-- CI (`.ci/run`) was not run locally on this landing's commits; the last
-  local run passed on commit 33470e6.
+- CI (`.ci/run` on a clean clone of commit ff92349 with an empty HOME)
+  passed in about 31 minutes (23:06 to 23:36), over the requirements'
+  20-minute aim. Its top mutants check left the same eight survivors as
+  `top_signoff_21`. The later commits change only `signoff/pending`, a run
+  record and this README.
 
 ## Using the repository
 
