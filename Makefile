@@ -16,7 +16,7 @@ SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 .PHONY: all synth floorplan place abstract group-synth group-floorplan group-place group-abstract \
-  group-cts group-route group-final group-views group-picture top-synth top-floorplan top-place top-cts top-route top-eco top-fix top-final top-views ci_place check_floorplan check-group check-top early FORCE
+  group-cts group-route group-final group-views group-picture top-synth top-floorplan top-place top-cts top-route top-eco top-fix top-skew top-final top-views ci_place check_floorplan check-group check-top early FORCE
 
 all: place abstract
 
@@ -154,7 +154,11 @@ $(1)/5_4_fix.odb: $(1)/5_3_eco.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/routing.tcl flow/tsd_top/fix.tcl flow/timing.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/fix.tcl,5_4_fix)
 
-$(1)/6_final.odb: $(1)/5_4_fix.odb FORCE
+$(1)/5_5_skew.odb: $(1)/5_4_fix.odb FORCE
+	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/routing.tcl flow/tsd_top/skew.tcl flow/timing.tcl -- \
+	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/skew.tcl,5_5_skew)
+
+$(1)/6_final.odb: $(1)/5_5_skew.odb FORCE
 	$(STAGE) $$@ $$< $(TOP_COMMON) flow/tsd_top/routing.tcl flow/tsd_top/final.tcl -- \
 	  env $(TOP_ENV) $$(call openroad_stage,$(1),flow/tsd_top/final.tcl,6_final)
 $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef $(1)/6_final_slow.spef $(1)/6_final_fast.spef: $(1)/6_final.odb
@@ -174,6 +178,7 @@ top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-eco: $(TOP)/5_3_eco.odb
 top-fix: $(TOP)/5_4_fix.odb
+top-skew: $(TOP)/5_5_skew.odb
 
 # top hand-off: layout, abstract, timing views, netlist, parasitics and both modes' constraints
 TOP_HANDOFF := $(TOP)/tsd_top.lef $(TOP)/tsd_top_slow.lib $(TOP)/tsd_top_typ.lib $(TOP)/tsd_top_fast.lib

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/timing.tcl
 source flow/tsd_top/routing.tcl
 set ::clock_tree_built 1
-set odb [expr {[info exists ::env(TSD_FINAL_FROM)] ? $::env(TSD_FINAL_FROM) : "$build/5_4_fix.odb"}]
+set odb [expr {[info exists ::env(TSD_FINAL_FROM)] ? $::env(TSD_FINAL_FROM) : "$build/5_5_skew.odb"}]
 load_design $odb constraints/tsd_top_func.sdc
 file mkdir $build/reports
 
