@@ -1083,6 +1083,37 @@ def confidence_edge():
           "a margin one under half the slip penalty", lanes, 28, 0.03)
 
 
+def opening_rival():
+    """A field that opens three slots before the check of a true candidate that trails it on parity.
+
+    A full false field at the end of interval 60 opens slot 0, so the true
+    mark of interval 61 opens slot 1. The field misses its next mark and
+    leaves, and a copy with index 80 in codeword 15 of interval 61 opens
+    slot 0 after it, before the true mark of interval 62. Codewords 11 to 14
+    of interval 61 each hold one wrong bit of magnitude 1, so the true
+    candidate's last four windows fail and its sum starts four strong levels
+    above the copy's, whose look-back holds at most three. From codeword 15
+    of interval 61 to codeword 2 of interval 62 every codeword ends in a 0
+    of magnitude 0, which every window of the copy's grid takes, so the
+    copy's sum stays under the true one. The copy has been open for under
+    six codeword slots at the true candidate's check, so the true candidate
+    is confirmed at the mark of interval 62 with a fault cost of four.
+    """
+    lanes = []
+    for number in range(4):
+        track = Track(4, first_index=60, seed=411 + number)
+        track.plant(0, 15, 2, 90)
+        track.plant(1, 15, 20, 80)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=421 + number, keep_sign=True)
+        for codeword in (11, 12, 13, 14):
+            position = track.locate(1, codeword + 1, 10)
+            soft[position] = 1 if track.cells[position][0] else -1
+        zero_ends(track, soft, [(1, 16)] + [(2, slot) for slot in range(0, 4)])
+        lanes.append(CaseTrack(track, soft, 280))
+    build("opening_rival", "group 3, a false field that opens three slots before the check of a true candidate "
+          "that trails it on parity", lanes, 29, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -1105,3 +1136,4 @@ if __name__ == "__main__":
     own_mark()
     older_tie()
     confidence_edge()
+    opening_rival()
