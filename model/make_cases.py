@@ -1114,6 +1114,30 @@ def opening_rival():
           "that trails it on parity", lanes, 29, 0.03)
 
 
+def slip_traceback():
+    """Slips of one or two bits up and back down, after which the lowest metric leaves the survivor path for a slot.
+
+    Each track slips up inside interval 42 and back down at the same
+    codeword of interval 44, by one bit on track 0 and by two on the
+    others, and slot 0 holds it throughout. At one of the two slips (the
+    slip up on track 1, the slip down on the others) the lowest metric of
+    an exchange or two lies off the path that the traceback follows three
+    slots later, so a word cut at the offset of the lowest metric would be
+    framed wrongly.
+    """
+    lanes = []
+    for seed, slot, size in ((243, 12, 1), (262, 14, 2), (266, 12, 2), (268, 14, 2)):
+        track = Track(7, first_index=40, seed=seed)
+        for step in range(size):
+            track.insert(2, slot, 10)
+        for step in range(size):
+            track.delete(4, slot, 10 + step)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=seed + 10, keep_sign=True)
+        lanes.append(CaseTrack(track, soft, 1))
+    build("slip_traceback", "group 0, slips of one or two bits up and back down, where the lowest metric leaves "
+          "the survivor path for a slot, on tracks held by slot 0", lanes, 20, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -1137,3 +1161,4 @@ if __name__ == "__main__":
     older_tie()
     confidence_edge()
     opening_rival()
+    slip_traceback()

@@ -4031,6 +4031,7 @@ module tsd_tb;
     play_case("own_mark");
     play_case("older_tie", 2);
     play_case("confidence_edge", 3);
+    play_case("slip_traceback");
     play_case("opening_rival", 3);
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
