@@ -4033,6 +4033,7 @@ module tsd_tb;
     play_case("confidence_edge", 3);
     play_case("slip_traceback");
     play_case("opening_rival", 3);
+    play_case("older_tie", 0);
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
