@@ -1083,6 +1083,61 @@ def confidence_edge():
           "a margin one under half the slip penalty", lanes, 28, 0.03)
 
 
+def opening_rival():
+    """A field that opens three slots before the check of a true candidate that trails it on parity.
+
+    A full false field at the end of interval 60 opens slot 0, so the true
+    mark of interval 61 opens slot 1. The field misses its next mark and
+    leaves, and a copy with index 80 in codeword 15 of interval 61 opens
+    slot 0 after it, before the true mark of interval 62. Codewords 11 to 14
+    of interval 61 each hold one wrong bit of magnitude 1, so the true
+    candidate's last four windows fail and its sum starts four strong levels
+    above the copy's, whose look-back holds at most three. From codeword 15
+    of interval 61 to codeword 2 of interval 62 every codeword ends in a 0
+    of magnitude 0, which every window of the copy's grid takes, so the
+    copy's sum stays under the true one. The copy has been open for under
+    six codeword slots at the true candidate's check, so the true candidate
+    is confirmed at the mark of interval 62 with a fault cost of four.
+    """
+    lanes = []
+    for number in range(4):
+        track = Track(4, first_index=60, seed=411 + number)
+        track.plant(0, 15, 2, 90)
+        track.plant(1, 15, 20, 80)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=421 + number, keep_sign=True)
+        for codeword in (11, 12, 13, 14):
+            position = track.locate(1, codeword + 1, 10)
+            soft[position] = 1 if track.cells[position][0] else -1
+        zero_ends(track, soft, [(1, 16)] + [(2, slot) for slot in range(0, 4)])
+        lanes.append(CaseTrack(track, soft, 280))
+    build("opening_rival", "group 3, a false field that opens three slots before the check of a true candidate "
+          "that trails it on parity", lanes, 29, 0.03)
+
+
+def slip_traceback():
+    """Slips of one or two bits up and back down, after which the lowest metric leaves the survivor path for a slot.
+
+    Each track slips up inside interval 42 and back down at the same
+    codeword of interval 44, by one bit on track 0 and by two on the
+    others, and slot 0 holds it throughout. At one of the two slips (the
+    slip up on track 1, the slip down on the others) the lowest metric of
+    an exchange or two lies off the path that the traceback follows three
+    slots later, so a word cut at the offset of the lowest metric would be
+    framed wrongly.
+    """
+    lanes = []
+    for seed, slot, size in ((243, 12, 1), (262, 14, 2), (266, 12, 2), (268, 14, 2)):
+        track = Track(7, first_index=40, seed=seed)
+        for step in range(size):
+            track.insert(2, slot, 10)
+        for step in range(size):
+            track.delete(4, slot, 10 + step)
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=seed + 10, keep_sign=True)
+        lanes.append(CaseTrack(track, soft, 1))
+    build("slip_traceback", "group 0, slips of one or two bits up and back down, where the lowest metric leaves "
+          "the survivor path for a slot, on tracks held by slot 0", lanes, 20, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -1105,3 +1160,5 @@ if __name__ == "__main__":
     own_mark()
     older_tie()
     confidence_edge()
+    opening_rival()
+    slip_traceback()
