@@ -13,17 +13,16 @@ gives what the integrator needs to place, power, clock and time the block.
 
 .. image:: images/tsd_top.png
 
-The picture shows the routed top of one-go run 6 (layout ``top_fix_2``)
+The picture shows the routed top of one-go run 6 (layout ``top_skew_1``)
 as its north and south halves side by side (Metal5 and above hidden),
 drawn by ``scripts/top_picture.py`` (``make picture``).
 
-The layout of one-go run 6 is the top of run ``top_fix_2`` with the
+The layout of one-go run 6 is the top of run ``top_skew_1`` with the
 partition of run ``group_onego_6``, on the RTL of commit b38fd94. The
-partition is signed off (``group_signoff_21``). The top's sign-off
-``top_signoff_21`` passed 27 checks and failed drc, lvs and levels for
-reasons of the run (its DRC killed for want of memory, and no sign-off of
-the partition in its build), so the top is not signed off. Every figure
-below comes from that layout unless a row names another run.
+top's layout comes from the run's ECO database through the fix stage and
+the skew stage (``make top-fix``, ``make top-skew``). The partition is
+signed off (``group_signoff_21``); the top's state is in the README.
+Every figure below comes from that layout unless a row names another run.
 Release 1.1 (tag ``release-1.1``) is the last release made by ``signoff
 run --release``, on the older RTL. The items still open are listed in
 ``signoff/pending`` and in the README.
@@ -41,21 +40,21 @@ own tree (about 2.3 ns at the slow corner) is inside the block.
 clock       period   insertion at slow corner     insertion at fast corner
 ==========  =======  ===========================  ===========================
 grp_clk0-3  5.555    2.289 to 2.647 ns (flat)     0.990 to 1.166 ns (flat)
-core_clk    7.518    3.607 to 4.503 ns (flat),    1.544 to 1.962 ns (flat),
-                     mean reference 3.594 /       mean reference 1.488 /
-                     3.977 ns (early / late)      1.646 ns (early / late)
-scan_clk    20.0     mean reference 3.622 /       mean reference 1.502 /
-                     4.008 ns (early / late)      1.661 ns (early / late)
+core_clk    7.518    3.712 to 4.386 ns (flat),    1.575 to 1.914 ns (flat),
+                     mean reference 3.599 /       mean reference 1.490 /
+                     3.982 ns (early / late)      1.648 ns (early / late)
+scan_clk    20.0     mean reference 3.627 /       mean reference 1.503 /
+                     4.013 ns (early / late)      1.663 ns (early / late)
 ==========  =======  ===========================  ===========================
 
 The ranges are the earliest and latest register of each clock in flat
 timing of the whole hierarchy (``scripts/clock_report.tcl`` on the routed
-netlists and the sign-off's parasitics of ``top_fix_2`` and
-``group_onego_6``). The core_clk skew is 0.897 ns at the slow corner, over
-the specification's 0.8 ns (listed as ``top_flat_timing``), and 0.418 ns at
-the fast. The group clocks' skew is 0.357 ns and 0.175 ns. The mean references are the arrivals at the
+netlists and the sign-off's parasitics of ``top_skew_1`` and
+``group_onego_6``). The core_clk skew is 0.673 ns at the slow corner and
+0.339 ns at the fast, against the specification's 0.8 ns. The partitions'
+core_clk registers are the latest sinks and bank 12's SRAM the earliest. The group clocks' skew is 0.357 ns and 0.175 ns. The mean references are the arrivals at the
 register that the top's constraints pick as nearest the mean, on the final
-parasitics of ``top_fix_2``, as written into the hand-off constraints by
+parasitics of ``top_skew_1``, as written into the hand-off constraints by
 ``scripts/handoff_sdc.tcl`` (``make views``). They are the numbers that the
 hand-off SDC adds to each core_clk and scan_clk budget.
 

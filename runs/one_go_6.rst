@@ -155,3 +155,75 @@ With ``group_signoff_21`` copied into the build, ``signoff run
 signoff/tsd_top.toml -j 4 --only lock,design,levels,lvs --out
 build/top_lvs6`` (22:42 to 23:05) read SIGNOFF PARTIAL with lvs 11 of 11
 and levels 1 of 1 passed. DRC has not been run again on ``top_fix_2``.
+
+Skew stage and the balanced top
+-------------------------------
+
+The flat clock report of ``top_fix_2`` (core_clk skew 0.897 ns against
+0.8) was read branch by branch on the same parasitics. The whole local
+tree of lane tap 12 (the writer and capture of track 12, the input
+registers of chain 20 and the sequencer of group 3) came 0.10 to 0.15 ns
+ahead of every other tap, and the partitions' registers came after every
+register of the top: groups 0 and 1 up to 4.456 and 4.503 ns against the
+top's latest at 4.203 ns. The flat setup miss (-0.019 ns) was out_ready
+into ``u_output_buffer/out_data[20]`` behind a 0.663 ns hold cell; the
+flat constraints refer core_clk's port budgets to a mean that includes
+the partitions' registers, 0.04 ns later than the top's own, which is
+why the sign-off read +0.021 ns there and the flat timing -0.019 ns.
+
+Commit e238636 adds the stage ``5_5_skew`` (``flow/tsd_top/skew.tcl``,
+``make top-skew``) between the fix stage and the final stage. It extracts
+both corners as the sign-off does and reads the constraints again, then
+in a first session:
+
+- takes from each partition whose latest register (pin arrival plus the
+  view's core_clk latency, plus 0.10 ns by which the view read under the
+  flat report in this run) is more than 0.10 ns after the top's latest
+  register the largest delay cell of its pin chain that leaves it no
+  earlier than that register;
+- puts the smallest delay cell that brings it within 0.70 ns of the new
+  latest sink ahead of each tap branch that starts earlier than that;
+- gives each hold cell on a path within 0.10 ns of the setup limit the
+  next smaller delay cell;
+
+each only where the setup and hold slack of the registers that move
+allow it. A second session makes the edits in the database, places only
+the changed cells, routes only their nets, and fails unless the route is
+clean, the skew it reads is within 0.75 ns, and setup and hold are no
+worse than before.
+
+In a clone of e238636 with ``build/`` on a copy of ``top_fix_2``'s build,
+``make top-skew`` (00:55 to 01:01) read a skew of 0.902 ns before and
+made eight edits: one sg13g2_buf_2 (0.135 to 0.144 ns) out of each
+partition's pin chain, an sg13g2_buf_2 ahead of tap 12's tree, and
+sg13g2_dlygate4sd2_1 in place of the sg13g2_dlygate4sd3_1 hold cells of
+``out_data[20]``, ``[21]`` and ``[22]``. Twelve nets were routed again
+with no violation. After, it read::
+
+  skew after: top registers 3.712 to 4.203 ns, all sinks 3.712 to 4.391 ns, skew 0.679 ns
+  skew after: worst setup 0.0021 ns, worst hold 0.0105 ns
+
+Run on ``top_fix_2`` with a list of no edits, its check failed as it
+should::
+
+  skew after: top registers 3.607 to 4.203 ns, all sinks 3.607 to 4.509 ns, skew 0.902 ns
+  Error: skew.tcl, 449 skew: skew 0.902 ns
+
+``make top-views`` then wrote the final stage, GDS and views of the new
+layout, ``top_skew_1``, and ``make signoff-top SIGNOFF_FLAGS="--record -j
+6"`` judged it as ``top_signoff_23`` with ``group_signoff_21`` in the same
+build.
+
+The project's scripts on ``top_skew_1`` and ``group_onego_6``, with the
+sign-offs' parasitics, all pass:
+
+=====================================  ===========================================
+script                                 result
+=====================================  ===========================================
+clock report, slow corner              core_clk 3.712 to 4.386 ns, skew 0.673 ns; group clocks 0.357 ns
+clock report, fast corner              core_clk 1.575 to 1.914 ns, skew 0.339 ns; group clocks 0.175 ns
+flat timing, func, slow                core_clk +0.002 ns, group clocks +0.09 ns; hold +0.161 ns
+flat timing, func, fast                core_clk +2.429 ns; hold +0.033 ns (core_clk), +0.047 ns (group clocks)
+flat timing, shift, slow and fast      scan_clk +1.464 and +6.187 ns; hold +0.161 and +0.000 ns
+scan shift, four-state reset           pass (24 chains), pass
+=====================================  ===========================================

@@ -16,16 +16,16 @@ tsd_group,timed_endpoints,51034
 tsd_group,wire_length_um,2.74044e+06
 tsd_top,bench_drain_words_per_kcycle,1000
 tsd_top,bench_restart_worst_pct,68
-tsd_top,cell_area_um2,907554
+tsd_top,cell_area_um2,907521
 tsd_top,core_area_um2,1.35417e+07
 tsd_top,die_area_um2,1.37539e+07
 tsd_top,excepted_endpoints,202
 tsd_top,exceptions,14
-tsd_top,hold_slack_ns,0.033285
+tsd_top,hold_slack_ns,0.033318
 tsd_top,max_delays_ns,5.555
 tsd_top,period_ns,7.518
-tsd_top,power_mw,65.7282
-tsd_top,setup_slack_ns,0.002142
+tsd_top,power_mw,650.677
+tsd_top,setup_slack_ns,0.002143
 tsd_top,synth_cells,33994
 tsd_top,timed_endpoints,39613
-tsd_top,wire_length_um,5.73582e+06
+tsd_top,wire_length_um,5.73581e+06
