@@ -193,7 +193,7 @@ clean, the skew it reads is within 0.75 ns, and setup and hold are no
 worse than before.
 
 In a clone of e238636 with ``build/`` on a copy of ``top_fix_2``'s build,
-``make top-skew`` (00:55 to 01:01) read a skew of 0.902 ns before and
+``make top-skew`` (00:50 to 01:01) read a skew of 0.902 ns before and
 made eight edits: one sg13g2_buf_2 (0.135 to 0.144 ns) out of each
 partition's pin chain, an sg13g2_buf_2 ahead of tap 12's tree, and
 sg13g2_dlygate4sd2_1 in place of the sg13g2_dlygate4sd3_1 hold cells of
@@ -227,3 +227,33 @@ flat timing, func, fast                core_clk +2.429 ns; hold +0.033 ns (core_
 flat timing, shift, slow and fast      scan_clk +1.464 and +6.187 ns; hold +0.161 and +0.000 ns
 scan shift, four-state reset           pass (24 chains), pass
 =====================================  ===========================================
+
+``top_signoff_23`` (01:07 to 03:00, ``-j 6``, on the bench of commit
+e238636) reads SIGNOFF PASS with 30 checks, among them drc (3 of 3) and
+lvs (11 of 11) with ``group_signoff_21`` in the same build:
+
+=====================================  ===========================================
+figure                                 value
+=====================================  ===========================================
+setup, slow corner                     +0.0021 ns (func), +2.0445 ns (shift)
+hold                                   +0.0333 ns (fast corner, both modes)
+clock-pin slew, port skew              123.9 ps, 0.228 ns
+static IR drop                         0.255% (3.06 mV)
+logic cells, synthesized               31,633, 33,994
+cell area, utilization                 907,521 um2, 62.2%
+coverage, lines / branches             99.40% / 98.26%
+mutants, all / control                 28 of 30, 14 of 20
+bench runs                             84 s in all
+=====================================  ===========================================
+
+Its mutants check left the same survivors as ``top_signoff_21`` (21, 28,
+96, 97, 103, 104, 106 and 109), since its bench is that of commit
+0f67a71. The cases run's plays that kill 96 and 97 came after it
+(``runs/mutant_survivors.rst``).
+
+A whole sign-off of ``top_fix_2`` with the partition's run in its build,
+``top_signoff_22`` (from 00:11, ``-j 8``), passed 26 checks, lvs among
+them, and was stopped at 01:36 during its drc, when the sign-off of
+``top_skew_1`` began its own and the two would not have fitted in memory
+together. DRC of ``top_fix_2`` was therefore never judged; that layout is
+superseded by ``top_skew_1``.

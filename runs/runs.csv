@@ -177,3 +177,6 @@ top_signoff_20,tsd_top,990cc96,signoff,,,,,,,top sign-off on top_fix_1: electric
 top_fix_2,tsd_top,0f67a71,final,0.002,0.000,0.03,0,0,8424588,fix stage on top_eco_22 with the database written ahead of the check's extraction: same net split and route as top_fix_1; flat func slow core_clk -0.019 (out_ready into out_data[20]) and core_clk skew 0.897 ns at the slow corner
 top_signoff_21,tsd_top,0f67a71,signoff,0.0021,0.000,0.0333,,,,top sign-off on top_fix_2 (-j 13): SIGNOFF FAIL 27 passed; drc klayout killed for want of memory; lvs and levels without the partition's sign-off in the build; IR 0.255%; clock pin 123.9 ps; mutants 28/30 14/20 survivors 21 28 96 97 103 104 106 109; coverage 99.4/98.3
 top_lvs6,tsd_top,0f67a71,signoff,,,,,,,partial top sign-off on top_fix_2 with group_signoff_21 copied into the build (--only lock,design,levels,lvs): lvs 11/11 and levels pass; SIGNOFF PARTIAL
+top_signoff_22,tsd_top,6442f75,signoff,,,,,,,top sign-off on top_fix_2 with group_signoff_21 in the build (-j 8): 26 checks passed (lvs among them); stopped at 01:36 during drc when top_signoff_23 began its own
+top_skew_1,tsd_top,e238636,final,0.00,0.000,0.03,0,0,8424556,skew stage on top_fix_2: one sg13g2_buf_2 out of each partition's core_clk pin chain; one ahead of lane tap 12's tree; hold cells of out_data[20] [21] [22] to sg13g2_dlygate4sd2_1; 12 nets routed again with 0 violations; stage skew 0.902 -> 0.679 ns; flat core_clk skew 0.673 ns slow 0.339 fast; flat timing all pass
+top_signoff_23,tsd_top,e238636,signoff,0.0021,0.000,0.0333,,0,,top sign-off on top_skew_1 with group_signoff_21 in the build (-j 6): SIGNOFF PASS 30 checks; drc and lvs clean; IR 0.255%; clock pin 123.9 ps port skew 0.228 ns; mutants 28/30 14/20 survivors 21 28 96 97 103 104 106 109; coverage 99.4/98.3

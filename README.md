@@ -12,12 +12,13 @@ core clock, in functional and scan shift modes.
 
 ![routed top](doc/images/tsd_top.png)
 
-The picture is the top of one-go run 6 (layout `top_fix_2`, 1,564.32 x
+The picture is the top of one-go run 6 (layout `top_skew_1`, 1,564.32 x
 8,792.28 um), the layout of main's RTL (commit b38fd94), drawn as its
 north and south halves side by side by `scripts/top_picture.py`: the four
 partitions on the west, the 16 skew banks on the east, the channels
 between the partitions and the corridor between partitions and banks.
-Report excerpts are in `runs/one_go_6_reports.txt`. The routed partition
+Report excerpts are in `runs/one_go_6_reports.txt` and
+`runs/top_skew_1_reports.txt`. The routed partition
 of the same run (`group_onego_6`) is in `doc/images/tsd_group.png`.
 
 ## Targets and results
@@ -27,28 +28,29 @@ Figures of both levels come from one-go run 6 (run record "One-go run
 is main's, built the partition `group_onego_6` and judged it with
 `group_signoff_21`. Its top (`top_eco_22`) failed the top's slew limit at
 one pin, and the top went on from the ECO's database with the fix stage of
-commit 0f67a71 (`make signoff-top` in a clone of that commit on a copy of
-the same build): layout `top_fix_2`, judged by `top_signoff_21`.
-The project's own scripts ran on `group_onego_6` and `top_fix_2` with the
+commit 0f67a71 (layout `top_fix_2`) and the skew stage of commit e238636
+(`make top-skew` and `make signoff-top` in a clone of that commit on a copy
+of the same build): layout `top_skew_1`, judged by `top_signoff_23`.
+The project's own scripts ran on `group_onego_6` and `top_skew_1` with the
 sign-offs' parasitics. The seed sweeps were made with
 `scripts/restart_sweep.sh` on the bench of commit b38fd94.
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
-| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.0896 ns | +0.0021 ns; flat core_clk -0.019 ns (out_ready into the output buffer, listed), group clocks +0.09 ns |
+| setup, slow corner, 5% OCV, both modes | >= 0 ns | +0.0896 ns | +0.0021 ns (the aligner's decision path into active[9]); flat core_clk +0.002 ns, group clocks +0.09 ns |
 | hold, every corner, both modes | >= 0 ns | +0.0374 ns | +0.0333 ns; flat +0.033 ns (core_clk, fast corner), +0.047 ns (group clocks), scan_clk +0.000 ns |
-| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.566 ns; grp_clk 2.22 to 2.58 ns in the final stage | clocks check passes (clock-pin slew 123.9 ps against 150, port skew 0.352 ns against 0.5); flat core_clk 0.897 ns at the slow corner (3.607 to 4.503 ns, over the limit, listed), 0.418 ns at the fast (1.544 to 1.962 ns); group clocks 0.357 ns |
+| group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.566 ns; grp_clk 2.22 to 2.58 ns in the final stage | clocks check passes (clock-pin slew 123.9 ps against 150, port skew 0.228 ns against 0.5); flat core_clk 0.673 ns at the slow corner (3.712 to 4.386 ns), 0.339 ns at the fast (1.575 to 1.914 ns); group clocks 0.357 ns; `top_fix_2` before the skew stage: 0.897 ns |
 | static IR drop per rail | 1% partition, 2% top | 0.314% | 0.255% (3.06 mV) |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass (worst load 276 against 300 fF); `top_eco_22` before the fix stage: 2.544 ns against 2.507 at track 13's capture chain |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass | pass; `top_eco_22` before the fix stage: 2.544 ns against 2.507 at track 13's capture chain |
 | restart within two resync intervals | <= 100% | workload run 66.8% at its default seed (per group in the integration notes); restart seeds 1 to 200: worst 93.0%, seed 109 fails the bench's check of RESTART_LATENCY against the stream at 83.1%; workload seeds 1 to 80: worst 66.8%; `guard_copy` misses at seeds 1, 2 and 5 (worst 108.8%; the cause allows about 116%) and `data_copy +sigma=6` at seed 10 (about 198%), both listed | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
-| DRC and LVS | clean | clean | routing passes; DRC not completed (klayout killed for want of memory, listed); LVS passes in a partial run with the partition's sign-off in the build |
+| DRC and LVS | clean | clean | clean |
 | antenna rules | none broken | passes | passes |
-| mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 15, 90, 93) | 28 of 30, 14 of 20 (survivors 21, 28, 96, 97, 103, 104, 106, 109; five without a test, listed) |
+| mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 15, 90, 93; 15 now has a test) | 28 of 30, 14 of 20 on the bench of commit e238636 (survivors 21, 28, 96, 97, 103, 104, 106, 109; 96 and 97 now have tests, 104 has none, listed) |
 | coverage, lines / branches | 90% | 99.7% / 99.6% | 99.4% / 98.3% |
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,939 um2 |
 | cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 59,870 (bound 116,000; 63,654 synthesized) | size item passes; 31,633 logic cells, 33,994 synthesized |
-| scan shift and four-state reset | pass | pass | pass (layouts top_fix_2, group_onego_6) |
+| scan shift and four-state reset | pass | pass | pass (layouts top_skew_1, group_onego_6) |
 | misframed words, a copy of the field in every interval, sigma 6 | none leaves unflagged | model: 6 false confirmations in 12,046 acquisitions, 128 misframed unflagged words of 1,305,856 (listed) | same design |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
@@ -60,7 +62,7 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**Main's RTL is laid out in one new layout of both levels.** Main's RTL
+**Main's RTL is laid out in one new layout of both levels, signed off at both.** Main's RTL
 (commit b38fd94) adds one mend to that of one-go run 5: a candidate that
 trails the other slot's candidate of another grid on parity fails its
 mark check, so a copy of the resync field in every interval's data under
@@ -69,27 +71,23 @@ specification, Mark check and Change control). The cases run's
 `grid_lead` holds four such tracks. It fails on the RTL of one-go run 5,
 where 100 misframed words leave unflagged, and passes on main.
 
-One-go run 6 laid this RTL out. The partition's sign-off `group_signoff_21`
-reads SIGNOFF PASS with 28 checks. The top's `top_signoff_19`, on the
-make's own top `top_eco_22`, failed the slew limit at one pin (2.544
-against 2.507 ns), and was stopped. The fix stage (`make top-fix`) splits
-such nets on the ECO's routed database, and the top's sign-off
-`top_signoff_21` on the fixed layout `top_fix_2` passed 27 checks, slack,
-electrical, routing, mutants and coverage among them, and reads SIGNOFF
-FAIL on three: its DRC run was killed by the kernel for want of memory
-(klayout exited with -9), and its lvs and levels checks found no sign-off
-of the partition's GDS in the same build, since the partition was judged
-in the one-go run's build. The top is therefore not signed off
-(`top_signoff_run`). A partial run with the partition's sign-off copied
-into that build (`--only lock,design,levels,lvs`) passed lvs and levels, so
-only DRC is left unjudged on this layout.
-Scan shift through every chain, the four-state reset, flat timing at the
-fast corner and in shift, and the clock report at the fast corner pass.
-Flat timing at the slow corner in func misses by 0.019 ns on core_clk and
-the clock report there reads a core_clk skew of 0.897 ns against 0.8, both
-listed (`top_flat_timing`). `make views` and `make handoff-check` (24
-comparisons a level) passed on the same build, and the views are listed in
-`runs/views_onego_6.rst`.
+One-go run 6 laid this RTL out, and both levels are signed off: the
+partition by `group_signoff_21` (SIGNOFF PASS, 28 checks) and the top
+by `top_signoff_23` (SIGNOFF PASS, 30 checks, DRC and LVS clean). The
+make's own top `top_eco_22` failed the slew limit at one pin (2.544
+against 2.507 ns), so the top went on from the ECO's routed database
+through two scripted stages. The fix stage (`make top-fix`) splits nets
+that the ECO's reroute leaves near the slew limit (layout `top_fix_2`).
+The skew stage (`make top-skew`) moves whole clock branches on the routed
+database: it took one buffer out of each partition's core_clk pin chain,
+put one ahead of lane tap 12's tree, and gave three hold cells on
+out_ready's paths a smaller delay cell (layout `top_skew_1`). It took the
+flat core_clk skew from 0.897 to 0.673 ns and the flat setup on out_ready
+from -0.019 ns to a pass. Scan shift through every chain, the four-state
+reset, flat timing in both modes at both corners and the clock report at
+both corners pass on `top_skew_1`, and `make views` and `make
+handoff-check` (24 comparisons a level) passed there; the views are
+listed in `runs/views_top_skew_1.rst`.
 
 A copy of the field on the true row ahead of the first true mark still
 has no mend. Both candidates have passed
@@ -116,6 +114,26 @@ No release has been made of the layouts of one-go runs 3, 5 and 6.
 
 Closed:
 
+- The top of one-go run 6, signed off: `top_signoff_23` on layout
+  `top_skew_1` reads SIGNOFF PASS with 30 checks, with the partition's
+  sign-off `group_signoff_21` in the same build.
+- A skew stage on the top's routed database (`flow/tsd_top/skew.tcl`).
+  It reads core_clk at every branch of the extracted tree, takes a delay
+  cell out of the pin chain of a partition that comes late, puts one
+  ahead of a tap branch that comes early, and gives a smaller delay cell
+  to a hold cell on a path near the setup limit. Each edit is made only
+  where the setup and hold slack of the registers that move allow it. It
+  routes only the changed nets and fails unless the route is clean, the
+  skew it reads is within 0.75 ns and setup and hold are no worse. It was
+  seen failing on `top_fix_2` with no edits (skew 0.902 ns). On
+  `top_skew_1` the flat clock report reads core_clk skew 0.673 ns against
+  0.8, and flat timing passes in both modes at both corners.
+- Tests for top survivors 96 and 97 of `top_signoff_21` and partition
+  survivor 15 of `group_signoff_21`: the cases run's new plays
+  `opening_rival` and `slip_traceback` and `older_tie` played on group 0
+  as well, each seen killing its mutant applied by hand. Top survivors 28
+  and 103 are equivalent by reasoning that a probe supports
+  (`runs/mutant_survivors.rst`). Both default lists pass with them.
 - The false grid confirmed on one interval under noise of sigma 6, in
   part: the lead at the mark check, laid out in one-go run 6, and the
   cases run's `grid_lead`, seen failing on the RTL of one-go run 5 and
@@ -251,23 +269,6 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The top of one-go run 6 is not signed off (`top_signoff_run`):
-  `top_signoff_21` on `top_fix_2` failed drc, whose klayout run the kernel
-  killed for want of memory (the sign-off ran with `-j 13` beside the
-  project's flat timing), and lvs and levels, which found no sign-off of
-  the partition's GDS in that build. Its other 27 checks passed, and a
-  partial run with the partition's sign-off copied into the build passed
-  lvs and levels. DRC of this layout has not been judged, and no whole
-  sign-off with the partition's run in the same build has been made.
-
-- Flat timing of one-go run 6 at the slow corner (`top_flat_timing`):
-  core_clk setup -0.019 ns on out_ready into the output buffer, whose
-  input carries a 0.663 ns delay cell from the ECO's hold repair, and a
-  core_clk skew of 0.897 ns against 0.8, from the top's earliest writers
-  to the partitions' latest FIFO registers. The partition's core_clk
-  insertion is 0.17 ns later on average than in one-go run 5. The top's
-  sign-off on the partitions' views reads setup +0.0021 ns. No ECO has
-  been tried.
 - Misframed words from a copy of the field in every interval's data
   (`misframed_confidence`): at sigma 6 the model confirms a false grid in
   about one acquisition in 2,000 (6 in 12,046, 128 misframed unflagged
@@ -285,17 +286,19 @@ Open (each with its figure in `signoff/pending`):
   seeds 1 to 12, but seed 10 releases one track late after a restart
   (about 198% of two resync intervals), when noise corrupts a true mark's
   index and the kept rule then protects the copy (`copy_restart_latency`).
-- Partition survivor 15 of `group_signoff_21`, a correlator word cost bit
-  stuck at 1 where a slot's parity sum caps a window's cost, has no test
-  yet (`group_mutants_main`).
-- The top's mutants check in `top_signoff_21` passed at 28 of 30 and 14
-  of 20, at the control bar. Survivors 28, 96, 97, 103 and 104 have no
-  test yet, three of them in the new rule's own-grid and settled terms
-  (`top_mutants_main`); 21, 106 and 109 have their reasons.
+- The top's mutants check in `top_signoff_23` passed at 28 of 30 and 14
+  of 20, at the control bar, with the same survivors as `top_signoff_21`.
+  Survivor 104 (the aligner's codeword compare held at 1) has no test: it
+  differs only on a bank address not written since power-up whose content
+  holds the read interval, which no default run arranges
+  (`top_mutants_main`). Survivors 96 and 97 are killed by the new plays,
+  which that sign-off's bench did not yet have.
 - Sign-offs on the latest bench (`signoff_new_bench`): `group_signoff_21`
-  ran on the bench of commit b38fd94, without the three cases for the
-  top's survivors; `top_signoff_21` ran on the bench of commit 0f67a71,
-  which has them.
+  ran on the bench of commit b38fd94 and `top_signoff_23` on that of
+  commit e238636, neither with the three plays added after them for the
+  survivors. Both default lists pass with them (`--only
+  lock,design,bench`), and no mutants check of a sign-off has drawn on
+  that bench.
 - Weaknesses of main's RTL found by probes and reasoning
   (`rtl_weaknesses`): `test=data_copy +copy_random +sigma=6`, outside the
   bench's runs, fails at 9 of seeds 1 to 40 (10 on the RTL of one-go run
@@ -327,7 +330,7 @@ Open (each with its figure in `signoff/pending`):
   long runs `reload_order` and `stall_backlog` have no such guard
   (`bench_model_weaknesses`).
 - The bench's default runs took 64 s together in `group_signoff_21` and
-  84 s in `top_signoff_21`, over the 40 s that the sign-off asks for to
+  84 s in `top_signoff_23`, over the 40 s that the sign-off asks for to
   keep gate simulation and mutants quick (a note, not a miss).
 - CI (`.ci/run` on a clean clone of commit ff92349 with an empty HOME)
   passed in about 31 minutes (23:06 to 23:36), over the requirements'
@@ -344,6 +347,7 @@ Open (each with its figure in `signoff/pending`):
 | `make -j2 signoff` | both levels to GDS and the whole sign-off run of each (the partition's while the top is built), then the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics (nets it changes estimated by placement, no buffer under sg13g2_buf_4), long nets buffered, slow clock nets at twice the spacing, every net routed again (in the chain ahead of 6_final) |
 | `make top-fix` | the top's fix stage on the ECO's routed database: the ECO's routes extracted as the sign-off does at the slow corner, each signal net over 95% of the slew limit split by a buffer halfway, only those nets routed again, and the stage failed unless the route is clean and no net is over the limit (in the chain ahead of 6_final) |
+| `make top-skew` | the top's skew stage on the fix stage's routed database: core_clk read at every branch of the tree extracted as the sign-off does, a delay cell out of a late partition's pin chain, one ahead of an early tap branch, a smaller cell for a hold cell near the setup limit, each where the moving registers' slack allows, only the changed nets routed again, and the stage failed unless the route is clean, the skew is within 0.75 ns and slack is no worse (in the chain ahead of 6_final) |
 | `make views` | hand-off views of both levels into `build/views` |
 | `make picture` | the top's picture in the documents |
 
