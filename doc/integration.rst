@@ -175,7 +175,7 @@ add.
 level       budget    worst rail        run
 ==========  ========  ================  =====================
 tsd_group   1%        0.314% (3.77 mV)  ``group_signoff_21``
-tsd_top     2%        0.255% (3.06 mV)  ``top_signoff_21``
+tsd_top     2%        0.255% (3.06 mV)  ``top_signoff_23``
 ==========  ========  ================  =====================
 
 Pins and layers
