@@ -292,12 +292,13 @@ Open (each with its figure in `signoff/pending`):
   differs only on a bank address not written since power-up whose content
   holds the read interval, which no default run arranges
   (`top_mutants_main`). Survivors 96 and 97 are killed by the new plays,
-  which that sign-off's bench did not yet have.
+  which that sign-off's bench did not yet have; CI's top mutants check on
+  the new bench caught them (28 of 30, 16 of 20).
 - Sign-offs on the latest bench (`signoff_new_bench`): `group_signoff_21`
   ran on the bench of commit b38fd94 and `top_signoff_23` on that of
   commit e238636, neither with the three plays added after them for the
   survivors. Both default lists pass with them (`--only
-  lock,design,bench`), and no mutants check of a sign-off has drawn on
+  lock,design,bench`), and only CI's top mutants check has drawn on
   that bench.
 - Weaknesses of main's RTL found by probes and reasoning
   (`rtl_weaknesses`): `test=data_copy +copy_random +sigma=6`, outside the
@@ -332,11 +333,13 @@ Open (each with its figure in `signoff/pending`):
 - The bench's default runs took 64 s together in `group_signoff_21` and
   84 s in `top_signoff_23`, over the 40 s that the sign-off asks for to
   keep gate simulation and mutants quick (a note, not a miss).
-- CI (`.ci/run` on a clean clone of commit ff92349 with an empty HOME)
-  passed in about 31 minutes (23:06 to 23:36), over the requirements'
-  20-minute aim. Its top mutants check left the same eight survivors as
-  `top_signoff_21`. The later commits change only `signoff/pending`, a run
-  record and this README.
+- CI (`.ci/run` on a clean clone of commit 6a70267 with an empty HOME)
+  passed in 37 minutes (03:08 to 03:45), over the requirements' 20-minute
+  aim, beside the partition's mutants check on the same machine. Its top
+  mutants check, on the bench with the new plays, left survivors 21 and 28
+  among all modules and 103, 104, 106 and 109 in control logic (28 of 30,
+  16 of 20): 96 and 97 are caught there. The later commits change only
+  documents, run records and `signoff/pending`.
 
 ## Using the repository
 
