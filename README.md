@@ -46,7 +46,7 @@ sign-offs' parasitics. The seed sweeps were made with
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean |
 | antenna rules | none broken | passes | passes |
-| mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 15, 90, 93; 15 now has a test) | 28 of 30, 14 of 20 on the bench of commit e238636 (survivors 21, 28, 96, 97, 103, 104, 106, 109; 96 and 97 now have tests, 104 has none, listed) |
+| mutants, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 15, 90, 93); on the bench of commit b53da57, 30 of 30 and 18 of 20 (survivors 90, 93, with their reasons) | 28 of 30, 14 of 20 on the bench of commit e238636 (survivors 21, 28, 96, 97, 103, 104, 106, 109; 96 and 97 now have tests, 104 has none, listed) |
 | coverage, lines / branches | 90% | 99.7% / 99.6% | 99.4% / 98.3% |
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,939 um2 |
 | cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 59,870 (bound 116,000; 63,654 synthesized) | size item passes; 31,633 logic cells, 33,994 synthesized |
@@ -298,8 +298,10 @@ Open (each with its figure in `signoff/pending`):
   ran on the bench of commit b38fd94 and `top_signoff_23` on that of
   commit e238636, neither with the three plays added after them for the
   survivors. Both default lists pass with them (`--only
-  lock,design,bench`), and only CI's top mutants check has drawn on
-  that bench.
+  lock,design,bench`). Mutants checks on that bench outside a sign-off
+  catch the survivors it was written for: CI's top check 28 of 30 and 16
+  of 20, and the partition's (`--only lock,design,bench,mutants`, commit
+  b53da57) 30 of 30 and 18 of 20, leaving 90 and 93.
 - Weaknesses of main's RTL found by probes and reasoning
   (`rtl_weaknesses`): `test=data_copy +copy_random +sigma=6`, outside the
   bench's runs, fails at 9 of seeds 1 to 40 (10 on the RTL of one-go run
