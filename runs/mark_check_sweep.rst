@@ -103,3 +103,136 @@ time: restart seeds 1 to 200 pass but seed 109, which fails only the
 bench's check of RESTART_LATENCY against the stream (83.1%), with the
 worst restart at 93.0% (seed 103); workload seeds 1 to 80 all pass, worst
 66.8% (seeds 57 and 71). Both are as on commit 9d4a16f.
+
+data_copy with a random copy at sigma 6
+---------------------------------------
+
+``test=data_copy +copy_random +sigma=6`` fails at seeds 1, 6, 8, 11, 15,
+23, 26, 32 and 35 of 1 to 40 on the bench of commit 6a70267 (main's RTL
+and bench). The nine seeds were run again on that bench, with and without
+``+verbose``, and then on a bench built with Verilator outside signoff from a scratch
+copy of the bench that also prints, for group 1, each slot's openings, checks, refusals and
+departures and each change of the aligner's active tracks. Each seed gave
+the same errors on all three. In the lines below, ``tape 1035.38`` is the
+interval and bit that the track was sending at the event. A true mark
+opens its slot at bit 38 of its interval and a copy at bit ``c`` at bit
+``c + 38``. ``fault`` is the fault cost in soft magnitude, where a strong
+level is 5 at the threshold of 320, a candidate is confirmed at 5 or less
+and a check fails over 15. ``ev`` is the slot's parity sum (Acquisition),
+in the same unit. No word left misframed and unflagged.
+Each failure comes from the rules of the Parlance-TSD specification (Mark
+check, confirmation and recentring, and Acquisition), and three causes
+cover them:
+
+======================  ==========================  ==================
+cause                   seeds (track, lock epoch)   errors
+======================  ==========================  ==================
+deferred, then dropped  6 (7, 0), 8 (4 and 7, 2),   lost codewords,
+                        11 (4, 2), 15 (4, 0),       release late,
+                        23 (4, 1), 26 (5, 2),       mark during reset
+                        35 (5, 2)
+two missed marks        1 (4, 2), 32 (4, 1)         lost codewords,
+                                                    no longer released
+copies on both slots    1 (4, 2), 11 (5, 2),        release late
+                        35 (5, 2)
+======================  ==========================  ==================
+
+Deferred, then dropped
+~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate whose first check holds with a fault cost over one strong level
+is deferred. It closes the other slot, its interval closes suspect and is
+released flagged, and the next check sums both intervals against the limit
+of three levels. When that check fails, the candidate is dropped and the
+lane acquires again. This costs the track two or more intervals after the
+released one. At seeds 6, 8, 11, 15, 23 and 35 the deferred candidate lay
+on the true grid, and noise alone cost it between one and three strong
+levels in its first interval (fault 6 to 14). At seed 26 it lay on the
+copy's grid::
+
+  seed 6, track 7:  1008.148 check 1007 good, fault 6, deferred; 1009.148 fault 18, dropped;
+                    1011.148 true 1010 confirmed; lost codewords, expected 1008, got 1010
+  seed 8, track 4:  1110.148 check 1109 fault 8, deferred; 1111.148 check failed on the index
+                    (score, fault cost and lead passed), dropped; 1113.148 true 1112 confirmed
+  seed 8, track 7:  1110.148 fault 11, deferred; 1111.148 fault 19, dropped; 1113.148 true 1112
+                    fails on its index; 1115.148 true 1114 confirmed (expected 1110, got 1114)
+  seed 11, track 4: 1062.148 fault 7, deferred; 1063.148 fault 17, dropped
+  seed 15, track 4: 1201.148 fault 13, deferred; 1202.148 fault 16, dropped; 1204.148 true 1203
+                    confirmed, and its first word read after the bench's bound
+  seed 23, track 4: 1022.148 true 1021 fails on its index; 1024.148 true 1023 fault 14,
+                    deferred; 1025.148 fault 16, dropped; 1027.148 true 1026 confirmed
+  seed 35, track 5: 1138.148 true 1137 fault 11, deferred; 1139.148 fault 16, dropped;
+                    1141.148 true 1140 confirmed
+  seed 26, track 5: lanes from bit 69 of 1034; 1034.128 copy at bit 90 opens as 1034, with no
+                    look-back (its windows were not all taken); true mark 1035 opens no slot;
+                    1035.238 copy's check good, fault 14, deferred; its 16 words of "1034"
+                    released, all flagged; 1036.238 fault 19, dropped; 1038.148 true 1037
+                    confirmed; lost codewords, expected 1035, got 1037
+
+At seed 26 the released words were the copy grid's, labelled with the true
+interval 1034, whose mark the lanes never took. The bench checks that label
+against the true mark's time, so it reports a mark during the group's
+reset for each of the 16 words. All 16 are misframed and flagged, as the
+specification allows for a deferred interval. The bench saw mark 1035 of
+track 5 at or above the threshold, and the other slot was free, so of the
+acquisition rules only a failed index parity explains why it opened no
+slot. The prints do not show that parity.
+
+Two missed marks
+~~~~~~~~~~~~~~~~
+
+A confirmed slot whose check fails counts a missed mark, and after
+``cfg_miss_limit`` (2) in a row it is dropped::
+
+  seed 32, track 4: 1070.148 and 1071.148 checks failed with the mark's score passing,
+                    the fault cost within the limit (6 and 4) and the slot confirmed,
+                    so on the index field; dropped; lost codewords, expected 1070, got 1072
+  seed 1, track 4:  1137.148 and 1138.148 checks failed on the score (bench: marks of 1137
+                    and 1138 scored 301 and 315); dropped; 1141.148 true 1140 confirmed;
+                    the end of the run finds the track not released since 1136
+
+The bench excuses lost codewords only after two marks that score under the
+threshold in its own count. An index bit flipped by noise, which fails the
+check as a missed mark, is not excused (seed 32). At seed 1 the excuse
+holds, but the end-of-run check comes at 71,116 ns, 454 ns after the new
+confirmation and before the track is read again.
+
+Copies on both slots
+~~~~~~~~~~~~~~~~~~~~
+
+A copy candidate's own next copy opens in the free slot. A true hit may
+not take the slot of the candidate whose interval plus one equals its
+index, and it must score strictly higher than the other one. Under noise
+it often does not, and the true mark is ignored::
+
+  seed 35, track 5: 1135.165 and 1136.165 copies at bit 127 open as 1135 and 1136;
+                    true mark 1136 opens no slot
+  seed 11, track 5: 1062.148 true 1061 fails its check on the lead (ev 14 against the
+                    copy's 9, fault 5); copies then hold both slots at the true marks of
+                    1063 and 1064
+  seed 1, track 4:  after the drop above, the copy of 1138 and a false hit in the data
+                    hold the slots, and true mark 1139 opens no slot
+
+At seed 11 the true candidate trailed on parity because, as the older
+candidate, its sum took one strong level for each failed window among its
+last four when the copy opened. Under sigma 6 the true grid fails some of
+these windows, so the rule that keeps a copy from confirming also drops a
+true candidate here.
+
+Result
+~~~~~~
+
+As far as the prints show, the design does what its specification says
+at all nine seeds. Each
+failure is a limit of the specification under noise that the lane cannot
+tell apart from a false grid. One interval of 16 windows at sigma 6 can
+cost the true grid over one strong level, and two intervals over three.
+Noise can flip an index bit. Copies of the same grid tie with the true
+mark. The bench's checks are stricter than the specification in four
+places. It excuses lost codewords only after two weak marks, not after a
+deferred candidate is dropped or an index fails twice. Its bound of 6
+intervals for a restart is its own, since the requirement of two
+intervals holds for the workload without noise. Its end-of-run check does
+not wait for a track dropped late in the run. It dates a flagged false
+interval by the true mark of its label. No RTL and model disagreement was
+found, but the reference model was not run on these streams.
