@@ -223,16 +223,16 @@ Result
 ~~~~~~
 
 As far as the prints show, the design does what its specification says
-at all nine seeds. Each
-failure is a limit of the specification under noise that the lane cannot
-tell apart from a false grid. One interval of 16 windows at sigma 6 can
-cost the true grid over one strong level, and two intervals over three.
-Noise can flip an index bit. Copies of the same grid tie with the true
-mark. The bench's checks are stricter than the specification in four
+at all nine seeds, and each failure is a limit of the specification under
+noise. One interval of 16 windows at sigma 6 can cost the true grid over
+one strong level, and two intervals over three. Noise can flip an index
+bit, which fails a check as a weak mark does. A true mark often scores no
+higher than a copy, so two copies of one grid can hold both slots against
+it. The bench's checks are stricter than the specification in four
 places. It excuses lost codewords only after two weak marks, not after a
 deferred candidate is dropped or an index fails twice. Its bound of 6
 intervals for a restart is its own, since the requirement of two
 intervals holds for the workload without noise. Its end-of-run check does
 not wait for a track dropped late in the run. It dates a flagged false
-interval by the true mark of its label. No RTL and model disagreement was
-found, but the reference model was not run on these streams.
+interval by the true mark of its label. No disagreement of the RTL and the
+model was found, but the reference model was not run on these streams.
