@@ -307,7 +307,13 @@ Open (each with its figure in `signoff/pending`):
   bench's runs, fails at 9 of seeds 1 to 40 (10 on the RTL of one-go run
   5) with lost intervals, late restarts and, at seed 26, an interval
   released whose mark the bench saw in the group's reset, none with a
-  misframed unflagged word and none explained yet; a lagging track that
+  misframed unflagged word. At each seed the lane follows the
+  specification's rules under noise it cannot tell apart (a deferred
+  candidate dropped at its next check, two missed marks, or a copy and
+  its next copy holding both slots), and the bench's checks are stricter
+  than the specification in four places (run record "data_copy with a
+  random copy at sigma 6"); the reference model was not run on these
+  streams. A lagging track that
   returns while a far joiner waits is still dropped once by the stall
   rule and loses about two intervals (`test=far_joiner` passes, since it
   asks only for a release again within 12 intervals); the majority rule
