@@ -62,7 +62,7 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**Main's RTL is laid out in one new layout of both levels, signed off at both.** Main's RTL
+**Main's RTL is laid out in one new layout of both levels, and each level's sign-off run reads SIGNOFF PASS, but no single `make signoff` from a clean checkout has yet given that at both levels (`one_go_make`).** Main's RTL
 (commit b38fd94) adds one mend to that of one-go run 5: a candidate that
 trails the other slot's candidate of another grid on parity fails its
 mark check, so a copy of the resync field in every interval's data under
@@ -87,7 +87,13 @@ from -0.019 ns to a pass. Scan shift through every chain, the four-state
 reset, flat timing in both modes at both corners and the clock report at
 both corners pass on `top_skew_1`, and `make views` and `make
 handoff-check` (24 comparisons a level) passed there; the views are
-listed in `runs/views_top_skew_1.rst`.
+listed in `runs/views_top_skew_1.rst`. The make's own top failed, and the
+fix and skew stages and the top's sign-off ran from clones of later
+commits on a copy of the make's build, so the requirements' test of one
+run that signs off every level from a clean checkout is not yet met. The
+stages are in the make's chain now, and `make -j2 signoff` from a clean
+clone of main would run them, but that run (about five hours) has not
+been made.
 
 A copy of the field on the true row ahead of the first true mark still
 has no mend. Both candidates have passed
@@ -269,6 +275,15 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
+- No single `make -j2 signoff` from a clean checkout of main has given
+  SIGNOFF PASS at both levels (`one_go_make`): in one-go run 6 the make's
+  partition passed and its top failed the slew limit, and the passing top
+  `top_signoff_23` came from the fix and skew stages run afterwards from
+  clones of commits 0f67a71 and e238636 on a copy of that build.
+- CI time (`ci_time`): `.ci/run` passes, but took about 30 minutes in CI
+  at the last landing and 37 minutes locally on commit 6a70267, against
+  the requirements' aim of 20 minutes; the bench builds and the top's
+  mutants check take most of it.
 - Misframed words from a copy of the field in every interval's data
   (`misframed_confidence`): at sigma 6 the model confirms a false grid in
   about one acquisition in 2,000 (6 in 12,046, 128 misframed unflagged
