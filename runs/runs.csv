@@ -180,3 +180,5 @@ top_lvs6,tsd_top,0f67a71,signoff,,,,,,,partial top sign-off on top_fix_2 with gr
 top_signoff_22,tsd_top,6442f75,signoff,,,,,,,top sign-off on top_fix_2 with group_signoff_21 in the build (-j 8): 26 checks passed (lvs among them); stopped at 01:36 during drc when top_signoff_23 began its own
 top_skew_1,tsd_top,e238636,final,0.00,0.000,0.03,0,0,8424556,skew stage on top_fix_2: one sg13g2_buf_2 out of each partition's core_clk pin chain; one ahead of lane tap 12's tree; hold cells of out_data[20] [21] [22] to sg13g2_dlygate4sd2_1; 12 nets routed again with 0 violations; stage skew 0.902 -> 0.679 ns; flat core_clk skew 0.673 ns slow 0.339 fast; flat timing all pass
 top_signoff_23,tsd_top,e238636,signoff,0.0021,0.000,0.0333,,0,,top sign-off on top_skew_1 with group_signoff_21 in the build (-j 6): SIGNOFF PASS 30 checks; drc and lvs clean; IR 0.255%; clock pin 123.9 ps port skew 0.228 ns; mutants 28/30 14/20 survivors 21 28 96 97 103 104 106 109; coverage 99.4/98.3
+mut_group37,tsd_group,b53da57,signoff,,,,,,,partition mutants check on the bench with the later plays (--only lock,design,bench,mutants -j 4): 30/30 18/20 survivors 90 93 (15 caught); SIGNOFF PARTIAL
+ci37,both,6a70267,ci,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 37 min (03:08 to 03:45); top mutants 28/30 16/20 survivors 21 28 103 104 106 109 (96 97 caught)
