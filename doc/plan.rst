@@ -279,7 +279,8 @@ true grid moves the offset one way.
   the threshold is enough, so that one weak mark does not cost a restart a
   whole interval. The interval that such a check closes is suspect.
 - A mark must also have a fault cost of at most three strong levels in its
-  interval, and its traced offset must not have moved both ways.
+  interval (two over both intervals of a deferred candidate), and its
+  traced offset must not have moved both ways.
 - A candidate (not yet confirmed) fails its check while it trails the
   other slot's candidate on parity (Acquisition), when that candidate lies
   on another grid and has been open for six codeword slots when the check
@@ -290,20 +291,23 @@ true grid moves the offset one way.
   candidate that opened on a hit at this candidate's next mark lies on its
   own grid and does not count. The lead is the guard's, taken eight bits
   before the cut.
-- A candidate (not yet confirmed) whose check holds with a fault cost of at
-  most one strong level is confirmed. The lane closes the other slot, drops
-  its pending word and stops acquisition. A candidate whose check fails is
-  dropped and its slot freed.
-- A candidate whose check holds with a fault cost over one strong level is
-  deferred. Its interval closes suspect, the lane closes the other slot and
-  drops its pending word as for a confirmation, and acquisition waits. The
-  fault cost is not cleared, so the next check sums both intervals, and the
-  candidate is confirmed when that check holds and dropped otherwise. One
-  interval of 16 windows cannot separate a false grid from a true one under
-  moderate noise, while true grids mostly cost under one strong level. One
-  strong bit error costs two levels and defers the candidate, so its first
-  interval is still released, with every word flagged, and a single strong
-  bit error does not cost a restart an interval.
+- A candidate (not yet confirmed) whose check holds with a fault cost of
+  zero is confirmed. The lane closes the other slot, drops its pending word
+  and stops acquisition. A candidate whose check fails is dropped and its
+  slot freed.
+- A candidate whose check holds with a fault cost above zero is deferred.
+  Its interval closes suspect, the lane closes the other slot and drops its
+  pending word as for a confirmation, and acquisition waits. The fault cost
+  is not cleared, so the next check sums both intervals, and the candidate
+  is confirmed when that check holds with the sum within two strong levels,
+  and dropped otherwise. Under noise of sigma 6 a failing window of a false
+  grid often costs only a weakest bit of magnitude 0 to 2, as a noise
+  failure of the true grid does, so one interval of 16 windows cannot
+  separate the two. A false grid's windows fail about half the time, and
+  two intervals of them rarely stay within two strong levels. A deferred
+  true candidate still releases its first interval, with every word
+  flagged, so noise costs a restart no interval unless both intervals
+  together exceed the limit.
 - A confirmed slot whose check fails continues with interval k+1 at the same
   offset, without recentring, and counts a missed mark. After ``cfg_miss_limit`` consecutive
   missed marks the slot is dropped and acquisition restarts. The fault cost

@@ -3,7 +3,8 @@ import os
 
 import numpy as np
 
-from track import INTERVAL_BITS, MARK_BITS, SLOT_BITS, Track, codeword_bits, soft_values
+from track import (INTERVAL_BITS, MARK_BITS, SLOT_BITS, Track, codeword_bits, decode_codeword,
+                   resync_field, soft_values)
 from tsd_lane import Lane, STATUS_BAD, STATUS_CLEAN, STATUS_SUSPECT
 from tsd_aligner import Aligner, codeword_word
 
@@ -1114,6 +1115,46 @@ def opening_rival():
           "that trails it on parity", lanes, 29, 0.03)
 
 
+def older_window():
+    """A field on the true candidate's codeword grid, which opens as the true candidate's window over it ends.
+
+    The true mark of interval 61 opens slot 0. A full field with index 90
+    fills one codeword of interval 61, at codeword 5, 7, 9 or 11, with one
+    mark bit inverted, so it scores 352 and the true candidate's window over
+    it passes parity. It opens slot 1 in the bit in which that window ends,
+    so the window is the last of the four that the true candidate's sum
+    takes, and the three before it pass as well. A wrong bit of magnitude 1
+    fails the window before those four, which counts for neither candidate,
+    and both sums start at 0, so the older, true candidate leads. A 0 of
+    magnitude 0 in the mark of interval 62 leaves the field grid's window
+    over that mark without cost. The true mark of interval 62 then
+    displaces the field or, on track 3, finds no slot, and the true
+    candidate passes its check with the fault cost of the weak failure.
+    Were the fifth window counted, the field would lead, the mark of
+    interval 62 would be ignored as the true candidate's own, and the true
+    candidate would fail its check.
+    """
+    lanes = []
+    for number, (slot, inverted) in enumerate(((6, 0), (8, 5), (10, 11), (12, 17))):
+        seed = 431 + number
+        track = Track(5, first_index=60, seed=seed)
+        pattern = list(MARK_BITS)
+        pattern[inverted] ^= 1
+        field = resync_field(90, pattern)
+        for bit, value in enumerate(field):
+            track.cells[track.locate(1, slot, bit)][0] = value
+        track.data[(1, slot - 1)] = decode_codeword(field)[0]
+        soft = soft_values(track.bits(), AMPLITUDE, 3.0, seed=seed + 10, keep_sign=True)
+        field_soft(track, soft, 1, slot, 0, 16, pattern)
+        position = track.locate(1, slot - 4, 10)
+        soft[position] = 1 if track.cells[position][0] else -1
+        position = track.locate(2, 0, MARK_BITS.index(0))
+        soft[position] = 0
+        lanes.append(CaseTrack(track, soft, 280))
+    build("older_window", "group 0, a field on the true candidate's codeword grid that opens as one of its windows "
+          "ends, with a failed window just before the four that count", lanes, 30, 0.03)
+
+
 def slip_traceback():
     """Slips of one or two bits up and back down, after which the lowest metric leaves the survivor path for a slot.
 
@@ -1162,3 +1203,4 @@ if __name__ == "__main__":
     confidence_edge()
     opening_rival()
     slip_traceback()
+    older_window()

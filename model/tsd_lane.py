@@ -22,11 +22,11 @@ STRONG_SHIFT = 6
 FAULT_CAP = 2
 FAULT_LIMIT = 3
 
-# A candidate confirms at its first check only with a fault cost of at most
-# one strong level. Up to the limit it is held unconfirmed for one more
-# interval, which closes its first interval suspect, and it confirms at its
-# next check when the fault cost of both intervals is within the limit.
-FAULT_CLEAR = 1
+# A candidate confirms at its first check only with a fault cost of zero.
+# Up to the limit it is held unconfirmed for one more interval, which closes
+# its first interval suspect, and it confirms at its next check when the
+# fault cost of both intervals is within the cap of two strong levels.
+FAULT_CLEAR = 0
 
 # windows before a candidate's mark that count against its lead
 LOOK_BACK = 3
@@ -501,7 +501,8 @@ class Lane:
             index = (index << 1) | bit
         self.moves(slot, offset, slot.last_offset)
         cost = slot.fault_cost
-        faults_ok = cost <= self.fault_limit and not (slot.went_up and slot.went_down)
+        faults_ok = (cost <= (self.fault_cap if slot.deferred else self.fault_limit)
+                     and not (slot.went_up and slot.went_down))
         slot.fault_cost = 0
         slot.went_up = slot.went_down = False
         if cut == 0:
@@ -525,7 +526,7 @@ class Lane:
                 and abs(other.hit - slot.hit - INTERVAL_BITS) > self.half):
             passed = False
         moved = offset != slot.last_mark or not strong or not faults_ok
-        # a candidate over one strong level defers its confirmation, and its
+        # a candidate with any fault cost defers its confirmation, and its
         # fault cost carries into the next interval
         defer = passed and not slot.confirmed and not slot.deferred and cost > self.fault_clear
         if defer:

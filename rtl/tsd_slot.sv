@@ -447,7 +447,7 @@ module tsd_slot #(
 
   // the closing mark's move from codeword 15 counts at its own cut
   assign returned  = (went_up | moved_up) & (went_down | moved_down);
-  assign faults_ok = fault_cost <= 7'(fault_limit) && !returned;
+  assign faults_ok = fault_cost <= (deferred ? 7'(fault_cap) : 7'(fault_limit)) && !returned;
 
   // resync check: score at the traced offset, index parity, index one past the last
   logic passed_here;
@@ -484,7 +484,7 @@ module tsd_slot #(
       check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || (confirmed && state != last_mark)) && (confirmed || check_lead);
       check_weak    <= !passed_here;
       check_faults  <= faults_ok;
-      check_clear   <= fault_cost <= 7'(fault_cap[4:1]);
+      check_clear   <= fault_cost == '0;
     end
   end
 
@@ -535,9 +535,10 @@ module tsd_slot #(
     end
   end
 
-  // A candidate whose fault cost is over one strong level at its first check
-  // is held unconfirmed for one more interval, and its fault cost carries on
-  // into that interval. It closes the other slot as a confirmation does, and
+  // A candidate with any fault cost at its first check is held unconfirmed
+  // for one more interval, and its fault cost carries on into that interval,
+  // where the two intervals' cost must stay within the cap of two strong
+  // levels (faults_ok). It closes the other slot as a confirmation does, and
   // acquisition waits meanwhile, so no candidate opens on its own grid.
   assign next_deferred = (deferred | defer) & ~stop & ~open & ~confirm;
 
@@ -613,9 +614,10 @@ module tsd_slot #(
   assign open_prior = (open_failing[0] ? 6'(fault_cap[4:1]) : 6'd0) + (open_failing[1] ? 6'({fault_cap[4:1], 1'b0}) : 6'd0);
 
   // The older slot's sum also takes a strong level for each of its last four
-  // nominal windows that failed, including one that ends in the opening
-  // cycle. They cover the newer slot's look-back and its resync field, where
-  // a false grid from a mark off the codeword grid fails.
+  // nominal windows that failed. A window that ends in the opening cycle is
+  // the last of the four and takes the place of the oldest. They cover the
+  // newer slot's look-back and its resync field, where a false grid from a
+  // mark off the codeword grid fails.
   logic       window;
   logic       window_failed;
   logic [3:0] recent;
@@ -624,7 +626,7 @@ module tsd_slot #(
 
   assign window        = running && kind != KIND_MARK && walker[HALF];
   assign window_failed = window && kind == KIND_WORD && word_cost != '0;
-  assign recent_count  = 3'(recent[0]) + 3'(recent[1]) + 3'(recent[2]) + 3'(recent[3]) + 3'(window_failed);
+  assign recent_count  = 3'(recent[0]) + 3'(recent[1]) + 3'(recent[2]) + (window ? 3'(window_failed) : 3'(recent[3]));
   assign older_prior   = 8'(prior) + 8'(recent_count) * 8'(fault_cap[4:1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
