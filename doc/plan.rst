@@ -279,8 +279,7 @@ true grid moves the offset one way.
   the threshold is enough, so that one weak mark does not cost a restart a
   whole interval. The interval that such a check closes is suspect.
 - A mark must also have a fault cost of at most three strong levels in its
-  interval (two over both intervals of a deferred candidate), and its
-  traced offset must not have moved both ways.
+  interval, and its traced offset must not have moved both ways.
 - A candidate (not yet confirmed) fails its check while it trails the
   other slot's candidate on parity (Acquisition), when that candidate lies
   on another grid and has been open for six codeword slots when the check
@@ -297,17 +296,20 @@ true grid moves the offset one way.
   slot freed.
 - A candidate whose check holds with a fault cost above zero is deferred.
   Its interval closes suspect, the lane closes the other slot and drops its
-  pending word as for a confirmation, and acquisition waits. The fault cost
-  is not cleared, so the next check sums both intervals, and the candidate
-  is confirmed when that check holds with the sum within two strong levels,
-  and dropped otherwise. Under noise of sigma 6 a failing window of a false
-  grid often costs only a weakest bit of magnitude 0 to 2, as a noise
-  failure of the true grid does, so one interval of 16 windows cannot
-  separate the two. A false grid's windows fail about half the time, and
-  two intervals of them rarely stay within two strong levels. A deferred
-  true candidate still releases its first interval, with every word
-  flagged, so noise costs a restart no interval unless both intervals
-  together exceed the limit.
+  pending word as for a confirmation, and acquisition waits. A deferred
+  candidate is confirmed at the first later check that holds with a fault
+  cost of at most half a strong level, rounded down, in its own interval
+  (2 at the threshold of 320). A check that holds with more keeps it
+  deferred and closes that interval suspect too, and a check that fails
+  drops it. Under noise of sigma 6 a failing window of a
+  false grid often costs only a weakest bit of magnitude 0 to 2, as a
+  noise failure of the true grid does, so one interval of 16 windows
+  cannot separate the two on a first check. A false grid that passed one
+  interval cheaply rarely does so again in the next, where it mostly costs
+  over three strong levels, while a true grid under that noise often
+  costs nothing. A deferred true candidate releases each of its
+  intervals, with every word flagged, so noise costs a restart no interval
+  unless a check fails.
 - A confirmed slot whose check fails continues with interval k+1 at the same
   offset, without recentring, and counts a missed mark. After ``cfg_miss_limit`` consecutive
   missed marks the slot is dropped and acquisition restarts. The fault cost
@@ -1346,6 +1348,25 @@ the other slot's candidate of another grid on parity fails its check (Mark
 check, confirmation and recentring). In synthesis the partition grew from
 63,528 to 63,654 cells. The layout of one-go run 6 carries it (run record
 "One-go run 6").
+
+The changes after one-go run 6 answer two misses of the RTL of commit
+b38fd94. Under noise of sigma 6 a copy of the field at a random bit of
+every interval was still confirmed as a grid on one interval, its failing
+windows going through weakest bits of magnitude 0 to 2 as the true grid's
+noise failures do: the model's acquisition sweep counted 6 false
+confirmations in 12,046 and 128 misframed words that left unflagged. A
+candidate is now confirmed at its first check only with a fault cost of
+zero, any cost defers it, and a deferred candidate is confirmed at the
+first check whose own interval costs at most half a strong level, its
+intervals till then closing suspect (Mark check, confirmation and
+recentring). The cases run's ``copy_confirm`` holds four such tracks and
+fails on the RTL of commit b38fd94. An older candidate's sum at an opening
+took the window that ends in the opening cycle besides the four before it,
+five windows against the four of Acquisition; the window now takes the
+place of the oldest, and the cases run's ``older_window`` fails on the
+five-window count. In synthesis the partition grew from 63,654 to 63,958
+cells and the top from 33,994 to 34,014. The layout of one-go run 7 carries
+both (run record "One-go run 7").
 
 Line and branch coverage, held
 at 90%, runs in CI together with

@@ -21,8 +21,8 @@ AMPLITUDE = 16.0
 INTERVALS = 9
 
 
-def run(job):
-    sigma, seed, copy = job
+def copy_track(seed, copy=True):
+    """The track of one run and the bit at which its lane starts."""
     rng = np.random.default_rng(seed)
     track = Track(INTERVALS, first_index=int(rng.integers(0, 256)), seed=seed + 1)
     if copy:
@@ -32,7 +32,12 @@ def run(job):
                 break
         for count in range(INTERVALS):
             track.plant(count, *divmod(bit, SLOT_BITS), track.first_index + count)
-    phase = int(rng.integers(0, INTERVAL_BITS))
+    return track, int(rng.integers(0, INTERVAL_BITS))
+
+
+def run(job):
+    sigma, seed, copy = job
+    track, phase = copy_track(seed, copy)
     lane = Lane(threshold=320, slip_penalty=32, miss_limit=2, num_phases=5)
     lane.run(soft_values(track.bits(), AMPLITUDE, sigma, seed=seed + 7919)[phase:])
     truth = {(w.interval, w.codeword): w.start - phase for w in track.truth() if w.start is not None}

@@ -7,6 +7,7 @@ from track import (INTERVAL_BITS, MARK_BITS, SLOT_BITS, Track, codeword_bits, de
                    resync_field, soft_values)
 from tsd_lane import Lane, STATUS_BAD, STATUS_CLEAN, STATUS_SUSPECT
 from tsd_aligner import Aligner, codeword_word
+from acquisition_sweep import copy_track
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CORE_PER_GROUP_CYCLE = 133.0 / 180.0
@@ -937,12 +938,17 @@ def grid_lead():
     On each track a copy of each interval's own field stands at one bit of
     every interval's data, and Gaussian noise of sigma 6 is added to the soft
     values. In each, the copy's grid opens first and the true mark opens in
-    the other slot. The copy's check holds with a fault cost of at most one
-    strong level, but over the stretch since the true candidate opened the
-    false grid failed more of its windows, so it trails on parity and fails
-    its check, and the true candidate is confirmed at its own check. Without
-    the lead at the check, the false grid was confirmed on these tracks and
-    its interval closed clean with misframed words.
+    the other slot. The copy's check holds on score, index and fault cost
+    (0 to 6 in soft magnitude), but over the stretch since the true
+    candidate opened the false grid failed more of its windows, so it
+    trails on parity and fails its check. The true candidate is confirmed
+    at its own check on track 0. On tracks 1 to 3 it is deferred for the
+    fault cost of its first interval; it is confirmed at its next check on
+    tracks 1 and 2, and on track 3, whose later intervals each cost 3, it
+    stays deferred to the end of the case, every interval closing suspect.
+    Without the lead at
+    the check, the false grid was confirmed on these tracks and its
+    interval closed clean with misframed words.
     """
     lanes = []
     for seed in (1307, 1383, 1968, 2336):
@@ -1098,7 +1104,8 @@ def opening_rival():
     of magnitude 0, which every window of the copy's grid takes, so the
     copy's sum stays under the true one. The copy has been open for under
     six codeword slots at the true candidate's check, so the true candidate
-    is confirmed at the mark of interval 62 with a fault cost of four.
+    passes its check at the mark of interval 62 with a fault cost of four,
+    is deferred for that cost, and is confirmed at its next check.
     """
     lanes = []
     for number in range(4):
@@ -1179,6 +1186,37 @@ def slip_traceback():
           "the survivor path for a slot, on tracks held by slot 0", lanes, 20, 0.03)
 
 
+def copy_confirm():
+    """Copies of the resync field at a random bit of every interval, under noise of sigma 6, each checked first.
+
+    Each track is run 1882, 7199, 8492 or 8526 of model/acquisition_sweep.py
+    at sigma 6: nine intervals whose data carries a copy of each interval's
+    own field at one random bit off the slot grid, with the lane started at
+    a random bit. On each, a candidate of the copy's grid reaches its check
+    with a fault cost above zero but within one strong level, its failing
+    windows having gone through weakest bits of magnitude 0 to 2. A
+    candidate is confirmed at its first check only with a fault cost of
+    zero, so the copy's candidate is deferred and its interval closes
+    suspect. Its next interval costs over one strong level, so it stays
+    deferred or, over three levels, is dropped: on tracks 0, 1 and 3 its
+    second check fails with a cost of 16, and on track 2 its second
+    interval (14) closes suspect too and its third check fails (19). The
+    true grid is confirmed later, at once or after its own deferral. Were
+    a fault cost of one strong level enough at the first check, the copy's
+    grid would be confirmed and 16 or more misframed words of its interval
+    would leave clean.
+    """
+    lanes = []
+    for run in (1882, 7199, 8492, 8526):
+        seed = 100003 * run + 11
+        track, phase = copy_track(seed)
+        soft = soft_values(track.bits(), AMPLITUDE, 6.0, seed=seed + 7919)
+        lanes.append(CaseTrack(track, soft, phase))
+    build("copy_confirm", "group 0, a copy of each interval's field at a random bit of every interval's data under "
+          "noise of sigma 6, where the copy's grid reaches its first check with a fault cost within one strong level",
+          lanes, 32, 0.03)
+
+
 if __name__ == "__main__":
     slips_and_noise()
     false_mark()
@@ -1204,3 +1242,4 @@ if __name__ == "__main__":
     opening_rival()
     slip_traceback()
     older_window()
+    copy_confirm()

@@ -23,9 +23,10 @@ FAULT_CAP = 2
 FAULT_LIMIT = 3
 
 # A candidate confirms at its first check only with a fault cost of zero.
-# Up to the limit it is held unconfirmed for one more interval, which closes
-# its first interval suspect, and it confirms at its next check when the
-# fault cost of both intervals is within the cap of two strong levels.
+# Up to the limit it is held unconfirmed, and each interval it is held
+# closes suspect. A held candidate confirms at the first check whose
+# interval costs at most half a strong level, rounded down, and leaves at
+# one that fails.
 FAULT_CLEAR = 0
 
 # windows before a candidate's mark that count against its lead
@@ -129,6 +130,7 @@ class Lane:
         self.fault_cap = FAULT_CAP * self.strong_level
         self.fault_limit = FAULT_LIMIT * self.strong_level
         self.fault_clear = FAULT_CLEAR * self.strong_level
+        self.fault_clear_deferred = self.strong_level >> 1
         self.soft = []
         self.hard = []
         self.magnitude = []
@@ -501,8 +503,7 @@ class Lane:
             index = (index << 1) | bit
         self.moves(slot, offset, slot.last_offset)
         cost = slot.fault_cost
-        faults_ok = (cost <= (self.fault_cap if slot.deferred else self.fault_limit)
-                     and not (slot.went_up and slot.went_down))
+        faults_ok = cost <= self.fault_limit and not (slot.went_up and slot.went_down)
         slot.fault_cost = 0
         slot.went_up = slot.went_down = False
         if cut == 0:
@@ -526,13 +527,14 @@ class Lane:
                 and abs(other.hit - slot.hit - INTERVAL_BITS) > self.half):
             passed = False
         moved = offset != slot.last_mark or not strong or not faults_ok
-        # a candidate with any fault cost defers its confirmation, and its
-        # fault cost carries into the next interval
-        defer = passed and not slot.confirmed and not slot.deferred and cost > self.fault_clear
+        # a candidate with any fault cost at its first check defers its
+        # confirmation, and a deferred one whose interval costs over half a
+        # strong level stays deferred
+        clear = self.fault_clear_deferred if slot.deferred else self.fault_clear
+        defer = passed and not slot.confirmed and cost > clear
         if defer:
             status = STATUS_BAD if slot.row_hit else STATUS_SUSPECT
             slot.deferred = True
-            slot.fault_cost = cost
             self.events.append(("defer", t, slot.number, (expected - 1) & 0xFF))
             self.close_other(slot, t)
         elif passed:

@@ -412,7 +412,7 @@ module tsd_slot #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fault_cost <= '0;
-    end else if (open || (check && !defer)) begin
+    end else if (open || check) begin
       fault_cost <= '0;
     end else if (word[32] && fault_cost <= 7'(fault_limit)) begin
       fault_cost <= fault_cost + 7'(cut_weakest);
@@ -447,7 +447,7 @@ module tsd_slot #(
 
   // the closing mark's move from codeword 15 counts at its own cut
   assign returned  = (went_up | moved_up) & (went_down | moved_down);
-  assign faults_ok = fault_cost <= (deferred ? 7'(fault_cap) : 7'(fault_limit)) && !returned;
+  assign faults_ok = fault_cost <= 7'(fault_limit) && !returned;
 
   // resync check: score at the traced offset, index parity, index one past the last
   logic passed_here;
@@ -484,7 +484,7 @@ module tsd_slot #(
       check_good    <= (passed_here || (near_here && !confirmed)) && index_even && index == interval && (faults_ok || (confirmed && state != last_mark)) && (confirmed || check_lead);
       check_weak    <= !passed_here;
       check_faults  <= faults_ok;
-      check_clear   <= fault_cost == '0;
+      check_clear   <= fault_cost <= (deferred ? 7'(fault_cap[4:2]) : 7'd0);
     end
   end
 
@@ -506,7 +506,7 @@ module tsd_slot #(
   assign limit    = miss_limit == 2'd0 ? 2'd1 : miss_limit;
   assign survive  = check && !check_opening && !close && (check_good || (confirmed && misses + 2'd1 < limit));
   assign drop     = check && !check_opening && !check_good && !(confirmed && misses + 2'd1 < limit);
-  assign defer    = check && !check_opening && check_good && !confirmed && !deferred && !check_clear;
+  assign defer    = check && !check_opening && check_good && !confirmed && !check_clear;
   assign confirm  = check && !check_opening && check_good && !confirmed && !defer;
   assign shift    = 4'(state) - 4'(HALF);
   assign recentre = survive && check_good && shift != 4'sd0;
@@ -535,11 +535,13 @@ module tsd_slot #(
     end
   end
 
-  // A candidate with any fault cost at its first check is held unconfirmed
-  // for one more interval, and its fault cost carries on into that interval,
-  // where the two intervals' cost must stay within the cap of two strong
-  // levels (faults_ok). It closes the other slot as a confirmation does, and
-  // acquisition waits meanwhile, so no candidate opens on its own grid.
+  // A candidate with any fault cost at its first check is held unconfirmed,
+  // and so is a deferred one whose interval cost over half a strong level,
+  // rounded down (check_clear): each such interval closes suspect, and the candidate is
+  // confirmed at the first check that holds within that bound, and dropped
+  // at one that fails. The first deferral closes the other slot as a
+  // confirmation does, and acquisition waits meanwhile, so no candidate
+  // opens on its own grid.
   assign next_deferred = (deferred | defer) & ~stop & ~open & ~confirm;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -4034,6 +4034,8 @@ module tsd_tb;
     play_case("slip_traceback");
     play_case("opening_rival", 3);
     play_case("older_tie", 0);
+    play_case("older_window");
+    play_case("copy_confirm");
     if (case_errors > 0)
       $display("case words differing from the model: %0d", case_errors);
   endtask
