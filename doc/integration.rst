@@ -120,9 +120,10 @@ A group is stopped and restarted by the read channel alone:
 The requirement is that the words reach the skew banks again within two
 resync intervals of the release. The bench's sustained workload stops and
 restarts each group three times. At its default seed (2523073144) on commit
-b38fd94, whose RTL is that of the layout, the twelve restarts took the same
-figures as on the RTL of one-go run 5 (``scripts/restart_figures.py`` on
-the bench log, CSV in ``runs/restart_figures.csv``):
+cab8421, main's RTL and that of one-go run 7, the twelve restarts took the
+same figures as on the RTL of one-go runs 5 and 6 (``scripts/restart_figures.py`` on
+the bench log of a bench built outside signoff from that commit, CSV in
+``runs/restart_figures.csv``):
 
 =====  =======  =======  =====================  =================================
 group  restart  at (ns)  latency (core cycles)  share of two resync intervals (%)
@@ -146,6 +147,18 @@ The bench's own figure line gives only the worst restart of a run
 adding 0.999, so it reads 68 for a worst of 66.8%. The per-restart figures
 are taken from the bench's ``restart of group N`` lines. Over other seeds
 some restarts miss (README, restart row).
+
+Under noise a restart can take longer. A candidate whose first interval
+has any fault cost is deferred: its intervals are written to the banks and
+released, every word flagged (slip flag, confidence 0), until an interval
+of its own is nearly clean, and only then are its words released clean.
+If a check fails while it is deferred, the lane acquires again and the
+track loses intervals. With a copy of the resync field in every interval
+of a group and noise of sigma 6 on a soft amplitude of 16, the bench's
+``test=data_copy`` saw restarts up to 158% of two resync intervals
+(README, ``restart_noise_deferral``). Software that reads
+``RESTART_LATENCY`` should expect such figures on noisy media, and can
+count flagged words to see how long a track stays unconfirmed.
 
 Command and output streams
 ==========================

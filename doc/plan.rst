@@ -377,18 +377,20 @@ threshold 320, slip penalty 32, NUM_PHASES 5, 40 tracks of 200 intervals
 per level, ``model/misframe_sweep.py``) gives these rates among the
 released words:
 
-=====  ===============  ==========================  ===================
-sigma  words released   misframed, unflagged        per million
-=====  ===============  ==========================  ===================
-6      125,824          0                           0
-8      92,544           0                           0
-10     47,088           0                           0
-12     24,224           16                          661
-=====  ===============  ==========================  ===================
+=====  ===============  ===============  ==========================  ===================
+sigma  words released   of them clean    misframed, unflagged        per million
+=====  ===============  ===============  ==========================  ===================
+6      125,760          118,416          0                           0
+8      83,184           25,456           0                           0
+10     40,608           3,584            0                           0
+12     18,400           1,008            0                           0
+=====  ===============  ===============  ==========================  ===================
 
 From sigma 8 on, fewer words are released than with a single check, because
-a deferred true candidate whose two intervals exceed the limit is dropped
-after acquisition has waited through its second interval.
+a deferred true candidate that fails a later check is dropped after
+acquisition has waited through its deferred intervals, and most released
+words leave flagged, because a true candidate stays deferred until an
+interval of its own costs at most half a strong level.
 
 A copy of the resync field in the codeword data, followed one interval later
 by a copy with the next index, makes such a grid at any noise level. With
@@ -399,15 +401,14 @@ fails the checks that follow at an unmoved mark, so it is dropped after
 sweep with a copy of each interval's own field at bit 445 (``--copy 445``)
 gives:
 
-=====  ===============  ==========================  ===================
-sigma  words released   misframed, unflagged        per million
-=====  ===============  ==========================  ===================
-0      126,720          0                           0
-2      126,720          0                           0
-4      126,720          0                           0
-6      125,792          0                           0
-8      88,992           1,656                       18,608
-=====  ===============  ==========================  ===================
+=====  ===============  ===============  ==========================  ===================
+sigma  words released   of them clean    misframed, unflagged        per million
+=====  ===============  ===============  ==========================  ===================
+4      126,720          126,624          0                           0
+6      125,728          118,304          0                           0
+8      78,256           18,512           16                          204
+10     48,304           4,448            2,032                       42,067
+=====  ===============  ===============  ==========================  ===================
 
 A copy at one bit gives the sweep about 40 acquisitions a level. The mark
 check's rates come from a sweep of many acquisitions
@@ -423,21 +424,27 @@ sigma  confirmations  false  deferrals  released   misframed,
 =====  =============  =====  =========  =========  ==========
 0      12,000         0      0          1,344,368  0
 2      12,000         0      0          1,344,272  0
-4      12,000         0      0          1,344,144  0
-6      12,046         6      1,753      1,305,856  128
-8      7,796          802    15,085     731,232    30,806
+4      12,000         0      113        1,344,144  0
+6      11,805         0      15,946     1,293,504  0
+8      1,495          52     45,132     778,608    1,648
 =====  =============  =====  =========  =========  ==========
 
-At sigma 6 about one acquisition in 2,000 still confirms a false grid, and
-its interval closes clean with misframed words. Such a grid passes all but
-one or two of its 16 windows, as the true grid does under that noise, and it
-leads the true candidate on parity or meets none. One interval cannot tell
-it from the true grid, and judging every candidate on two intervals would
-release the first interval of every acquisition flagged; in the model that
-left one false confirmation in 11,964 acquisitions at sigma 6. At sigma 8
-the costs of the two grids also overlap over two intervals, and a confirmed
-false grid closes some intervals clean before its checks fail. These are
-the limits of the mark check.
+At sigma 6 the same sweep over 48,000 tracks gives 47,296 confirmations,
+none false, 64,161 deferrals and 5,176,528 released words, none misframed
+and unflagged, so a false confirmation there is rarer than about one in
+16,000 acquisitions (three in 48,000 would be seen with 95% likelihood).
+
+Under noise of sigma 6 one interval cannot tell a false grid that passes
+all but one or two of its windows from the true grid, which is why any
+fault cost at the first check defers a candidate, and a deferred one waits
+for an interval of its own that costs at most half a strong level. The
+price is paid in restarts: a true candidate under that noise often stays
+deferred for a few intervals, released flagged, and a check that fails
+meanwhile drops it and costs the track intervals. At sigma 8 the costs of
+the two grids overlap even over several intervals, false grids are still
+confirmed (52 in 1,495 confirmations), and a confirmed false grid closes
+some intervals clean before its checks fail. These are the limits of the
+mark check.
 
 Track FIFO
 ----------
@@ -1359,14 +1366,22 @@ candidate is now confirmed at its first check only with a fault cost of
 zero, any cost defers it, and a deferred candidate is confirmed at the
 first check whose own interval costs at most half a strong level, its
 intervals till then closing suspect (Mark check, confirmation and
-recentring). The cases run's ``copy_confirm`` holds four such tracks and
-fails on the RTL of commit b38fd94. An older candidate's sum at an opening
-took the window that ends in the opening cycle besides the four before it,
-five windows against the four of Acquisition; the window now takes the
-place of the oldest, and the cases run's ``older_window`` fails on the
-five-window count. In synthesis the partition grew from 63,654 to 63,958
-cells and the top from 33,994 to 34,014. The layout of one-go run 7 carries
-both (run record "One-go run 7").
+recentring). A first form, which judged a deferred candidate once, on the
+sum of its two intervals within two strong levels, also removed the false
+grids but dropped true candidates under that noise, and restarts came late
+(``test=data_copy +copy_bit=158 +sigma=6`` failed at 9 of seeds 1 to 12,
+where the RTL of commit b38fd94 passes all 12). The cases run's
+``copy_confirm`` holds four tracks on which the older rule confirmed the
+copy's grid, and fails on the RTL of commit b38fd94 with the misframed
+words released clean. An older candidate's sum at an opening took the
+window that ends in the opening cycle besides the four before it, five
+windows against the four of Acquisition; the window now takes the place of
+the oldest. The cases run's ``older_window`` fails on the RTL of commit
+b38fd94, where the group's first confirmed interval is written late
+(RESTART_LATENCY 1231 core cycles against the model's 375). In synthesis
+the partition has 63,656 cells (63,654 before) and the top 34,014, as in
+one-go run 6. The layout of one-go run 7 carries both (run record "One-go
+run 7").
 
 Line and branch coverage, held
 at 90%, runs in CI together with

@@ -236,3 +236,73 @@ intervals holds for the workload without noise. Its end-of-run check does
 not wait for a track dropped late in the run. It dates a flagged false
 interval by the true mark of its label. No disagreement of the RTL and the
 model was found, but the reference model was not run on these streams.
+
+Mark check after one-go run 6
+=============================
+
+The RTL of commit b38fd94 still confirmed a false grid under noise of
+sigma 6 now and then (6 in 12,046 acquisitions of the model's sweep, 128
+misframed words left unflagged). The cases run's ``copy_confirm`` holds
+four tracks of that sweep (runs 1882, 7199, 8492 and 8526 of
+``model/acquisition_sweep.py`` at sigma 6) on which the model of that
+commit confirms the copy's grid at a first check with a fault cost of 2 to
+5. Three rules were tried in the model, each with a first check that
+confirms only at a fault cost of zero and defers at any other cost.
+
+``model/acquisition_sweep.py --sigma 6 --runs 48000`` (48,000 tracks of
+nine intervals, a copy of each interval's own field at a random bit of
+every interval, the lane started at a random bit), and for the last
+column the same tracks' first 3,000 read again for deferred candidates on
+the true grid that a later check dropped:
+
+=================================  =============  =====  =========  =========  ==========  =======
+rule for a deferred candidate      confirmations  false  deferrals  released   misframed,  true
+                                                                               unflagged   dropped
+=================================  =============  =====  =========  =========  ==========  =======
+main's (b38fd94), 12,000 tracks    12,046         6      1,753      1,305,856  128         44
+both intervals within two strong   47,510         0      40,837     5,048,656  0           388
+levels, judged once (5656e13)
+own interval within one strong     47,991         2      43,234     5,199,376  32          88
+level, else stays deferred
+own interval within half a strong  47,296         0      64,161     5,176,528  0           138
+level, else stays deferred (kept)
+=================================  =============  =====  =========  =========  ==========  =======
+
+The main rule's column ``true dropped`` is over its first 3,000 tracks
+too. A fault cost of zero at the first check (no deferral) was also read
+with a deferred candidate kept until an interval of cost zero: no false
+confirmation in 3,000 tracks, but 246 true candidates dropped. Restarts
+whose first closed interval began more than two intervals after the
+lane's first bit (the sweep's ``late``) were 2,641 for the rule judged
+once and 2,491 for the other two, in 48,000. That figure counts a
+deferred interval, which is released flagged, as closed, so it does not
+show the intervals lost when a deferred true candidate is dropped; the
+bench's ``test=data_copy`` does.
+
+Benches built with Verilator outside signoff, with the sign-off's build
+command, from each RTL with the bench of commit cab8421 (for RTL 5656e13,
+the sign-off's own bench build of that commit; ``test=data_copy`` is the
+same in both), one run at a time:
+
+================================================  ===============  =================  ===============
+run (group 1 restarted twice, sigma 6)             RTL b38fd94      RTL 5656e13        RTL cab8421
+================================================  ===============  =================  ===============
+``data_copy +copy_bit=158``, seeds 1 to 12         12 pass          3 pass             8 pass (4, 10,
+                                                                                       11, 12 fail)
+``data_copy +copy_bit=247``, seeds 1 to 12         11 pass (10)     not run            8 pass (4, 10,
+                                                                                       11, 12 fail)
+``data_copy +copy_bit=368``, seeds 1 to 12         11 pass (10)     not run            9 pass (10, 11,
+                                                                                       12 fail)
+================================================  ===============  =================  ===============
+
+No run on any of them released a misframed word unflagged. The misses on
+commit cab8421 are intervals lost by a track after a restart, or a track
+not released within the test's bound, where a deferred true candidate
+failed a later check; at seed 12 of bit 158 the restart of lock epoch 2
+took 1,307 core cycles (158% of two resync intervals). The cases run
+passes on commit cab8421. On the RTL of commit b38fd94, with a scratch
+copy of the bench that plays one named case, ``copy_confirm`` fails (interval 218 of track 0 released clean with
+confidence 3, which the model releases flagged) and its ``older_window``
+fails (RESTART_LATENCY of group 0 reads 1231 core cycles, the model gives
+375). The workload run's twelve restarts give the same figures as on
+commit b38fd94 (worst 66.8%).

@@ -1,0 +1,44 @@
+One-go run 7
+============
+
+``make -j2 signoff`` from a clean clone of commit cab8421 (main's RTL with
+the mark check's deferral rule and the older candidate's four windows),
+cloned into an empty folder with ``build/`` linked to an empty folder, run
+as::
+
+  make -j2 signoff NUM_CORES=11 GROUP_NUM_CORES=12 GROUP_SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record
+
+It started at 19:00. Beside it ran the model's sweeps and the bench runs
+of run record "Mark check after one-go run 6", on benches built outside
+signoff. An earlier make from a clone of commit 5656e13 (the first form of
+the deferral rule) was stopped at 18:24, in the partition's detailed route,
+when the bench showed that form losing restarts under noise; nothing of it
+is used.
+
+Partition
+---------
+
+The partition has 63,656 cells in synthesis (63,654 in one-go run 6). At
+global route (19:26) it read -0.120 ns on grp_clk (-0.298 ns in one-go run
+6), core_clk +0.672 ns and hold +0.08 ns.
+
+Its final stage (views at 20:18) read::
+
+  worst slack max 0.49
+  worst slack min 0.04
+  Design area 1150034 um^2 73% utilization.
+  clock grp_clk    8228 registers, insertion 2.223 to 2.585 ns, mean 2.390 ns, skew 0.362 ns
+  clock core_clk    252 registers, insertion 1.284 to 1.477 ns, mean 1.333 ns, skew 0.192 ns
+
+The make's partition sign-off did not start: ``signoff run`` stopped on
+``/var/cache/onego7-build/signoff_group holds files that signoff did not
+write; give another --out``. The files were those of the stopped make of
+commit 5656e13, whose partition sign-off process had outlived the stop,
+kept writing to the same path after its folder was emptied and recreated
+for this run, and ended at 19:19 with a traceback in every check (its
+report names 63,958 synthesized cells, that RTL's count). Every later
+process of that make had been stopped; only the sign-off was missed. The
+folder was moved out, and the make's own command was run by hand in the
+same clone and build at 20:28, ``signoff run signoff/tsd_group.toml -j 4
+--record --out build/signoff_group; echo $? > build/signoff_group.rc``,
+while the make went on with the top.

@@ -13,7 +13,7 @@ core clock, in functional and scan shift modes.
 ![routed top](doc/images/tsd_top.png)
 
 The picture is the top of one-go run 6 (layout `top_skew_1`, 1,564.32 x
-8,792.28 um), the layout of main's RTL (commit b38fd94), drawn as its
+8,792.28 um), the layout of the RTL of commit b38fd94, drawn as its
 north and south halves side by side by `scripts/top_picture.py`: the four
 partitions on the west, the 16 skew banks on the east, the channels
 between the partitions and the corridor between partitions and banks.
@@ -24,8 +24,9 @@ of the same run (`group_onego_6`) is in `doc/images/tsd_group.png`.
 ## Targets and results
 
 Figures of both levels come from one-go run 6 (run record "One-go run
-6"). One `make -j2 signoff` from a clean clone of commit b38fd94, whose RTL
-is main's, built the partition `group_onego_6` and judged it with
+6"), the last finished layout, of the RTL of commit b38fd94 (main's RTL,
+commit cab8421, is in one-go run 7; see Status). One `make -j2 signoff`
+from a clean clone of commit b38fd94 built the partition `group_onego_6` and judged it with
 `group_signoff_21`. Its top (`top_eco_22`) failed the top's slew limit at
 one pin, and the top went on from the ECO's database with the fix stage of
 commit 0f67a71 (layout `top_fix_2`) and the skew stage of commit e238636
@@ -33,7 +34,9 @@ commit 0f67a71 (layout `top_fix_2`) and the skew stage of commit e238636
 of the same build): layout `top_skew_1`, judged by `top_signoff_23`.
 The project's own scripts ran on `group_onego_6` and `top_skew_1` with the
 sign-offs' parasitics. The seed sweeps were made with
-`scripts/restart_sweep.sh` on the bench of commit b38fd94.
+`scripts/restart_sweep.sh` on the bench of commit b38fd94; those of main's
+RTL are in the restart row and the run record "Mark check after one-go
+run 6".
 
 | target (requirements) | limit | tsd_group | tsd_top |
 | --- | --- | --- | --- |
@@ -42,7 +45,7 @@ sign-offs' parasitics. The seed sweeps were made with
 | group-clock and core_clk skew, insertion | 0.6 / 0.8 ns, 4.6 / 5.1 ns | 0.566 ns; grp_clk 2.22 to 2.58 ns in the final stage | clocks check passes (clock-pin slew 123.9 ps against 150, port skew 0.228 ns against 0.5); flat core_clk 0.673 ns at the slow corner (3.712 to 4.386 ns), 0.339 ns at the fast (1.575 to 1.914 ns); group clocks 0.357 ns; `top_fix_2` before the skew stage: 0.897 ns |
 | static IR drop per rail | 1% partition, 2% top | 0.314% | 0.255% (3.06 mV) |
 | slew, capacitance, fanout | Liberty's and the SDC's | pass | pass; `top_eco_22` before the fix stage: 2.544 ns against 2.507 at track 13's capture chain |
-| restart within two resync intervals | <= 100% | workload run 66.8% at its default seed (per group in the integration notes); restart seeds 1 to 200: worst 93.0%, seed 109 fails the bench's check of RESTART_LATENCY against the stream at 83.1%; workload seeds 1 to 80: worst 66.8%; `guard_copy` misses at seeds 1, 2 and 5 (worst 108.8%; the cause allows about 116%) and `data_copy +sigma=6` at seed 10 (about 198%), both listed | same bench |
+| restart within two resync intervals | <= 100% | workload run 66.8% at its default seed (per group in the integration notes); restart seeds 1 to 200: worst 93.0%, seed 109 fails the bench's check of RESTART_LATENCY against the stream at 83.1%; workload seeds 1 to 80: worst 66.8%; `guard_copy` misses at seeds 1, 2 and 5 (worst 108.8%; the cause allows about 116%) and `data_copy +sigma=6` at seed 10 (about 198%), both listed; main's RTL (commit cab8421) gives the same without noise, and under noise of sigma 6 with a copy in the data misses more often (`restart_noise_deferral`) | same bench |
 | drain while a backlog waits | 1,000 words / 1,000 cycles | 1,000 | same bench |
 | DRC and LVS | clean | clean | clean |
 | antenna rules | none broken | passes | passes |
@@ -51,7 +54,7 @@ sign-offs' parasitics. The seed sweeps were made with
 | outline (goal at the freeze) | 1,596,000 / 13,755,000 um2 | 1,595,859 um2 | 13,753,939 um2 |
 | cells (planned) | 58,000 (first estimate 18,000) / 13,000 | 59,870 (bound 116,000; 63,654 synthesized) | size item passes; 31,633 logic cells, 33,994 synthesized |
 | scan shift and four-state reset | pass | pass | pass (layouts top_skew_1, group_onego_6) |
-| misframed words, a copy of the field in every interval, sigma 6 | none leaves unflagged | model: 6 false confirmations in 12,046 acquisitions, 128 misframed unflagged words of 1,305,856 (listed) | same design |
+| misframed words, a copy of the field in every interval, sigma 6 | none leaves unflagged | this layout's RTL: model 6 false confirmations in 12,046 acquisitions, 128 misframed unflagged words of 1,305,856; main's RTL (commit cab8421): model 0 in 48,000 acquisitions, none unflagged of 5,176,528, and none in any bench run | same design |
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane (first estimate 18,000; Parlance-TSD
@@ -62,38 +65,48 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**Main's RTL is laid out in one new layout of both levels, and each level's sign-off run reads SIGNOFF PASS, but no single `make signoff` from a clean checkout has yet given that at both levels (`one_go_make`).** Main's RTL
-(commit b38fd94) adds one mend to that of one-go run 5: a candidate that
-trails the other slot's candidate of another grid on parity fails its
-mark check, so a copy of the resync field in every interval's data under
-noise of sigma 6 is confirmed as a grid about half as often (Parlance-TSD
-specification, Mark check and Change control). The cases run's
-`grid_lead` holds four such tracks. It fails on the RTL of one-go run 5,
-where 100 misframed words leave unflagged, and passes on main.
+**Main's RTL (commit cab8421) carries two mends after one-go run 6. Its
+layout, one-go run 7, is being built by one `make -j2 signoff` from a clean
+clone of that commit; until it ends, the last finished layout is that of
+one-go run 6 (`group_onego_6`, `top_skew_1`), of the RTL of commit b38fd94,
+whose figures the table above gives.**
 
-One-go run 6 laid this RTL out, and both levels are signed off: the
-partition by `group_signoff_21` (SIGNOFF PASS, 28 checks) and the top
-by `top_signoff_23` (SIGNOFF PASS, 30 checks, DRC and LVS clean). The
-make's own top `top_eco_22` failed the slew limit at one pin (2.544
-against 2.507 ns), so the top went on from the ECO's routed database
-through two scripted stages. The fix stage (`make top-fix`) splits nets
-that the ECO's reroute leaves near the slew limit (layout `top_fix_2`).
-The skew stage (`make top-skew`) moves whole clock branches on the routed
-database: it took one buffer out of each partition's core_clk pin chain,
-put one ahead of lane tap 12's tree, and gave three hold cells on
-out_ready's paths a smaller delay cell (layout `top_skew_1`). It took the
-flat core_clk skew from 0.897 to 0.673 ns and the flat setup on out_ready
-from -0.019 ns to a pass. Scan shift through every chain, the four-state
-reset, flat timing in both modes at both corners and the clock report at
-both corners pass on `top_skew_1`, and `make views` and `make
-handoff-check` (24 comparisons a level) passed there; the views are
-listed in `runs/views_top_skew_1.rst`. The make's own top failed, and the
-fix and skew stages and the top's sign-off ran from clones of later
-commits on a copy of the make's build, so the requirements' test of one
-run that signs off every level from a clean checkout is not yet met. The
-stages are in the make's chain now, and `make -j2 signoff` from a clean
-clone of main would run them, but that run (about five hours) has not
-been made.
+The two mends (Parlance-TSD specification, Mark check and Acquisition, and
+Change control):
+
+- A copy of the resync field in the data is no longer confirmed as a grid
+  under noise of sigma 6. A candidate is confirmed at its first check only
+  with a fault cost of zero; any cost defers it, and a deferred candidate
+  is confirmed at the first check whose own interval costs at most half a
+  strong level (2 at the threshold of 320), each interval till then
+  closing suspect, so its words leave flagged. In the model's acquisition
+  sweep at sigma 6 (48,000 acquisitions with a copy of each interval's
+  field at a random bit of every interval) there is no false confirmation
+  and no misframed unflagged word, against 6 in 12,046 and 128 words on
+  the RTL of commit b38fd94. No bench run on this RTL released a misframed
+  word unflagged. The cases run's `copy_confirm` holds four tracks of that
+  sweep on which the older rule confirmed the copy; it fails on the RTL of
+  commit b38fd94 and passes on main.
+- An older candidate's sum at an opening counts four windows, the one that
+  ends in the opening cycle in place of the oldest, as Acquisition states;
+  it counted five. The cases run's `older_window` fails on the RTL of
+  commit b38fd94 (RESTART_LATENCY 1231 core cycles where the model gives
+  375) and passes on main.
+
+The first mend costs restarts under that noise: a true candidate now stays
+deferred until an interval of its own is nearly clean, and a check that
+fails in that time drops it, which loses intervals. With a copy of the field
+in every interval of group 1 and noise of sigma 6, `test=data_copy` misses
+at 4 of seeds 1 to 12 with the copy at bit 158 (none on commit b38fd94),
+at 4 with bit 247 (1 there), at 3 with bit 368 (1 there), and at 15 of 40
+with a copy at a random bit (9 there), each by lost intervals or a late
+restart and none by a misframed word (`restart_noise_deferral`). A first
+form of the mend, judging a deferred candidate once on both intervals,
+missed at 9 of the 12 seeds at bit 158; a bound of one strong level for a
+deferred candidate left 2 false confirmations in 48,000. Without noise the
+restarts are as before: the workload run's twelve restarts give the figures
+of the integration notes (worst 66.8%), and restart seeds 1 to 200 pass
+but seed 109, as on commit b38fd94 (worst 93.0%).
 
 A copy of the field on the true row ahead of the first true mark still
 has no mend. Both candidates have passed
@@ -101,12 +114,6 @@ every window when the guard refuses the true word, and the copy ahead of
 the mark and a false field after it show the lane the same evidence, so
 the case stays listed with the worst that its cause allows, about 116% of
 two resync intervals (`restart_copy_ahead`).
-
-Main's bench passes the default list, the restart sweep over seeds 1 to
-200 except seed 109 (worst 93.0%) and workload seeds 1 to 80 (worst
-66.8%). `scripts/bench_long.sh` was not run in full on this RTL; its
-`guard_copy` and `data_copy +copy_bit=368 +sigma=6` runs give the same
-results as on the RTL of one-go run 5.
 
 **Release 1.1 is the last release** (tag `release-1.1`, commit 3995ba5),
 made by `signoff run --release` on both levels (`top_release_4` on layout
@@ -120,8 +127,18 @@ No release has been made of the layouts of one-go runs 3, 5 and 6.
 
 Closed:
 
-- The top of one-go run 6, signed off: `top_signoff_23` on layout
-  `top_skew_1` reads SIGNOFF PASS with 30 checks, with the partition's
+- Two repairs of main's RTL after one-go run 6, in the RTL, the model, the
+  specification and the cases run (commit cab8421): a false grid from a
+  copy of the field under noise of sigma 6 is no longer confirmed (model,
+  48,000 acquisitions: no false confirmation, no misframed unflagged word;
+  test `copy_confirm`), and an older candidate's sum at an opening counts
+  four windows (test `older_window`). Both tests fail on the RTL of commit
+  b38fd94 and pass on main, whose default cases run passes (bench built
+  outside signoff; the sign-offs of one-go run 7 run the same bench). The
+  cost of the first repair to restarts under noise is listed
+  (`restart_noise_deferral`).
+- The top of one-go run 6 (RTL of commit b38fd94), signed off:
+  `top_signoff_23` on layout `top_skew_1` reads SIGNOFF PASS with 30 checks, with the partition's
   sign-off `group_signoff_21` in the same build.
 - A skew stage on the top's routed database (`flow/tsd_top/skew.tcl`).
   It reads core_clk at every branch of the extracted tree, takes a delay
@@ -145,9 +162,9 @@ Closed:
   cases run's `grid_lead`, seen failing on the RTL of one-go run 5 and
   passing on main. In the model's acquisition sweep (12,000 acquisitions
   a level) false confirmations at sigma 6 fell from 13 to 6 and misframed
-  unflagged words from 272 to 128. The rest stays listed
-  (`misframed_confidence`).
-- The partition's layout of main's RTL, signed off (`group_signoff_21`).
+  unflagged words from 272 to 128; the rest is the first repair above.
+- The partition's layout of the RTL of commit b38fd94, signed off
+  (`group_signoff_21`).
 - A fix stage on the top's routed database (`flow/tsd_top/fix.tcl`),
   which splits the nets that the ECO's reroute leaves near the slew
   limit, routes only their nets, and fails unless the route is clean and
@@ -284,14 +301,12 @@ Open (each with its figure in `signoff/pending`):
   at the last landing and 37 minutes locally on commit 6a70267, against
   the requirements' aim of 20 minutes; the bench builds and the top's
   mutants check take most of it.
-- Misframed words from a copy of the field in every interval's data
-  (`misframed_confidence`): at sigma 6 the model confirms a false grid in
-  about one acquisition in 2,000 (6 in 12,046, 128 misframed unflagged
-  words of 1,305,856), and at sigma 8 in about one in ten. Such a grid
-  passes all but one or two of its windows, as the true one does under
-  that noise. Of three attempts, judging every candidate on two intervals
-  came nearest (1 in 11,964) but flags the first interval of every
-  acquisition and was not taken.
+- Misframed words from a copy of the field in every interval's data above
+  sigma 6 (`misframed_confidence`): at sigma 6 main's RTL leaves none in
+  the model (48,000 acquisitions) and the bench, but at sigma 8 the model
+  still confirms a false grid in about one confirmation in 30 (52 in
+  1,495; 1,648 misframed unflagged words of 778,608), as the fault costs
+  of the two grids overlap even over several intervals.
 - A copy of the resync field on the true row ahead of the first true mark,
   with every window of its grid passing parity, still pushes a restart past
   two resync intervals: `test=guard_copy` misses at seeds 1, 2 and 5 of 1
@@ -299,8 +314,22 @@ Open (each with its figure in `signoff/pending`):
   (`restart_copy_ahead`).
 - `test=data_copy +copy_bit=368 +sigma=6` releases no misframed word at
   seeds 1 to 12, but seed 10 releases one track late after a restart
-  (about 198% of two resync intervals), when noise corrupts a true mark's
-  index and the kept rule then protects the copy (`copy_restart_latency`).
+  (about 198% of two resync intervals on commit b38fd94), when noise
+  corrupts a true mark's index and the kept rule then protects the copy
+  (`copy_restart_latency`); on main's RTL seeds 11 and 12 miss too
+  (`restart_noise_deferral`).
+- Restarts under noise with a copy of the field in the data
+  (`restart_noise_deferral`): a true candidate with any fault cost at its
+  first check stays deferred until an interval of its own costs at most
+  half a strong level, and a check that fails meanwhile drops it and
+  costs the track intervals. `test=data_copy +sigma=6` misses at 4 of
+  seeds 1 to 12 with the copy at bit 158 and at bit 247, 3 at bit 368
+  and 15 of 40 at a random bit, against 0, 1, 1 and 9 on commit b38fd94;
+  the worst restart seen is 158% (bit 158, seed 12). Three rules were
+  tried: judging a deferred candidate once on both intervals (9 of 12 at
+  bit 158), a bound of one strong level for a deferred candidate (2 false
+  confirmations and 32 misframed unflagged words in 48,000 acquisitions
+  of the model) and the kept bound of half a level.
 - The top's mutants check in `top_signoff_23` passed at 28 of 30 and 14
   of 20, at the control bar, with the same survivors as `top_signoff_21`.
   Survivor 104 (the aligner's codeword compare held at 1) has no test: it
@@ -319,15 +348,17 @@ Open (each with its figure in `signoff/pending`):
   b53da57) 30 of 30 and 18 of 20, leaving 90 and 93.
 - Weaknesses of main's RTL found by probes and reasoning
   (`rtl_weaknesses`): `test=data_copy +copy_random +sigma=6`, outside the
-  bench's runs, fails at 9 of seeds 1 to 40 (10 on the RTL of one-go run
-  5) with lost intervals, late restarts and, at seed 26, an interval
-  released whose mark the bench saw in the group's reset, none with a
-  misframed unflagged word. At each seed the lane follows the
-  specification's rules under noise it cannot tell apart (a deferred
-  candidate dropped at its next check, two missed marks, or a copy and
-  its next copy holding both slots), and the bench's checks are stricter
-  than the specification in four places (run record "data_copy with a
-  random copy at sigma 6"); the reference model was not run on these
+  bench's runs, fails at 15 of seeds 1 to 40 on main's RTL (9 on the RTL
+  of commit b38fd94), with lost intervals, late restarts and, at seed 26,
+  an interval released flagged whose mark the bench saw in the group's
+  reset, none with a misframed unflagged word (`restart_noise_deferral`
+  for the six seeds more). On commit b38fd94 each of its seeds was read
+  against the specification's rules under noise that they cannot tell
+  apart (a deferred candidate dropped at a later check, two missed marks,
+  or a copy and its next copy holding both slots), and the bench's checks
+  are stricter than the specification in four places (run record
+  "data_copy with a random copy at sigma 6"); the seeds of main's RTL
+  were not read one by one, and the reference model was not run on these
   streams. A lagging track that
   returns while a far joiner waits is still dropped once by the stall
   rule and loses about two intervals (`test=far_joiner` passes, since it
