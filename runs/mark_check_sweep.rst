@@ -306,3 +306,12 @@ confidence 3, which the model releases flagged) and its ``older_window``
 fails (RESTART_LATENCY of group 0 reads 1231 core cycles, the model gives
 375). The workload run's twelve restarts give the same figures as on
 commit b38fd94 (worst 66.8%).
+
+On the same bench of commit cab8421 the twelve default runs pass, each run
+as the sign-off runs it (``+verilator+seed+1``, ``+period_ns=7.518``), as
+do ``test=workload`` at seeds 1 to 80 (worst 66.8%), ``test=restart`` at
+seeds 1 to 200 but 109 (the bench's RESTART_LATENCY check, 83.1%; worst
+93.0%), ``test=doubt_copy`` at seeds 1 to 8 and ``test=data_copy +no_copy
++sigma=6`` at seeds 1 and 2; ``test=guard_copy`` misses at seeds 1, 2 and
+5 (108.1%, 108.8%, 106.1%), as on commit b38fd94. The model's 18 tests
+pass.

@@ -30,6 +30,8 @@ Its final stage (views at 20:18) read::
   clock grp_clk    8228 registers, insertion 2.223 to 2.585 ns, mean 2.390 ns, skew 0.362 ns
   clock core_clk    252 registers, insertion 1.284 to 1.477 ns, mean 1.333 ns, skew 0.192 ns
 
+Its detailed route ended with no violation (19:26 to about 20:15).
+
 The make's partition sign-off did not start: ``signoff run`` stopped on
 ``/var/cache/onego7-build/signoff_group holds files that signoff did not
 write; give another --out``. The files were those of the stopped make of
@@ -42,3 +44,12 @@ folder was moved out, and the make's own command was run by hand in the
 same clone and build at 20:28, ``signoff run signoff/tsd_group.toml -j 4
 --record --out build/signoff_group; echo $? > build/signoff_group.rc``,
 while the make went on with the top.
+
+Top
+---
+
+The top (34,014 cells in synthesis) was floorplanned at 20:19, placed at
+21:06 and its tree built at 21:11, more slowly than in one-go run 6 with
+the partition's sign-off beside it. Global route (21:36) read core_clk
+-0.038 ns after its repair (-0.337 ns in one-go run 6), the group clocks
++0.44 to +0.45 ns and hold +0.10 ns. The detailed route began at 21:37.

@@ -66,10 +66,18 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 ## Status
 
 **Main's RTL (commit cab8421) carries two mends after one-go run 6. Its
-layout, one-go run 7, is being built by one `make -j2 signoff` from a clean
-clone of that commit; until it ends, the last finished layout is that of
-one-go run 6 (`group_onego_6`, `top_skew_1`), of the RTL of commit b38fd94,
-whose figures the table above gives.**
+layout, one-go run 7 (`make -j2 signoff` from a clean clone of that
+commit, from 19:00), had at this commit finished the partition
+(`group_onego_7`: final setup +0.49 ns, hold +0.04 ns, 73% utilization,
+routed with no violation) and brought the top through global route
+(core_clk -0.038 ns, no overflow) into its detailed route. Neither level
+of it is signed off: the partition's sign-off was running, started by
+hand with the make's own command in the same build because the make's
+refused a folder that a process of a stopped earlier make had written
+(run record "One-go run 7"), and the top's had not begun. The last
+finished and signed-off layout is that of one-go run 6 (`group_onego_6`,
+`top_skew_1`), of the RTL of commit b38fd94, whose figures the table
+gives (`one_go_make`).**
 
 The two mends (Parlance-TSD specification, Mark check and Acquisition, and
 Change control):
@@ -133,8 +141,9 @@ Closed:
   48,000 acquisitions: no false confirmation, no misframed unflagged word;
   test `copy_confirm`), and an older candidate's sum at an opening counts
   four windows (test `older_window`). Both tests fail on the RTL of commit
-  b38fd94 and pass on main, whose default cases run passes (bench built
-  outside signoff; the sign-offs of one-go run 7 run the same bench). The
+  b38fd94 and pass on main. The twelve default runs pass on main (a bench
+  built outside signoff with the sign-off's build command, run as the
+  sign-off runs them; one-go run 7's sign-offs run the same bench). The
   cost of the first repair to restarts under noise is listed
   (`restart_noise_deferral`).
 - The top of one-go run 6 (RTL of commit b38fd94), signed off:
@@ -293,10 +302,14 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 - No single `make -j2 signoff` from a clean checkout of main has given
-  SIGNOFF PASS at both levels (`one_go_make`): in one-go run 6 the make's
-  partition passed and its top failed the slew limit, and the passing top
-  `top_signoff_23` came from the fix and skew stages run afterwards from
-  clones of commits 0f67a71 and e238636 on a copy of that build.
+  SIGNOFF PASS at both levels (`one_go_make`): in one-go run 6 (RTL of
+  commit b38fd94) the make's partition passed and its top failed the slew
+  limit, and the passing top `top_signoff_23` came from the fix and skew
+  stages run afterwards from clones of commits 0f67a71 and e238636 on a
+  copy of that build; one-go run 7 (main's RTL) had not finished at this
+  commit (see Status), so main's RTL has no signed-off layout, the
+  project's scripts have not run on its layout, and its views have not
+  been built.
 - CI time (`ci_time`): `.ci/run` passes, but took about 30 minutes in CI
   at the last landing and 37 minutes locally on commit 6a70267, against
   the requirements' aim of 20 minutes; the bench builds and the top's
@@ -340,12 +353,10 @@ Open (each with its figure in `signoff/pending`):
   the new bench caught them (28 of 30, 16 of 20).
 - Sign-offs on the latest bench (`signoff_new_bench`): `group_signoff_21`
   ran on the bench of commit b38fd94 and `top_signoff_23` on that of
-  commit e238636, neither with the three plays added after them for the
-  survivors. Both default lists pass with them (`--only
-  lock,design,bench`). Mutants checks on that bench outside a sign-off
-  catch the survivors it was written for: CI's top check 28 of 30 and 16
-  of 20, and the partition's (`--only lock,design,bench,mutants`, commit
-  b53da57) 30 of 30 and 18 of 20, leaving 90 and 93.
+  commit e238636, without the cases run's later plays (`opening_rival`,
+  `slip_traceback`, `older_tie` on group 0, `older_window` and
+  `copy_confirm`). One-go run 7's sign-offs run the bench of commit
+  cab8421, which has them all.
 - Weaknesses of main's RTL found by probes and reasoning
   (`rtl_weaknesses`): `test=data_copy +copy_random +sigma=6`, outside the
   bench's runs, fails at 15 of seeds 1 to 40 on main's RTL (9 on the RTL
