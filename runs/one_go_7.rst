@@ -53,3 +53,13 @@ The top (34,014 cells in synthesis) was floorplanned at 20:19, placed at
 the partition's sign-off beside it. Global route (21:36) read core_clk
 -0.038 ns after its repair (-0.337 ns in one-go run 6), the group clocks
 +0.44 to +0.45 ns and hold +0.10 ns. The detailed route began at 21:37.
+
+The top's detailed route ended with no violation (about 22:25), and the
+ECO stage followed. The partition's sign-off, run by hand from 20:28, had
+by 22:29 passed design, size, placement, structure, antenna, crossings,
+grid, electrical (19 of 19), parasitics, corners, slack (42 of 42),
+routing, lvs (9 of 9), equiv and bench (20 of 20, runs 114 s in all), and
+was still running its other checks. A local run of CI's top step on a
+clean clone of commit 587ee90 (``signoff run signoff/tsd_top.toml --only
+lock,design,bench,coverage,mutants -j 5``) passed its bench (20 of 20)
+and was still running coverage and mutants.

@@ -70,11 +70,18 @@ layout, one-go run 7 (`make -j2 signoff` from a clean clone of that
 commit, from 19:00), had at this commit finished the partition
 (`group_onego_7`: final setup +0.49 ns, hold +0.04 ns, 73% utilization,
 routed with no violation) and brought the top through global route
-(core_clk -0.038 ns, no overflow) into its detailed route. Neither level
-of it is signed off: the partition's sign-off was running, started by
-hand with the make's own command in the same build because the make's
-refused a folder that a process of a stopped earlier make had written
-(run record "One-go run 7"), and the top's had not begun. The last
+(core_clk -0.038 ns, no overflow) and its detailed route (no violation,
+22:2x) into its ECO stage. Neither level of it is signed off. The
+partition's sign-off, started by hand with the make's own command in the
+same build because the make's refused a folder that a process of a
+stopped earlier make had written (run record "One-go run 7"), had passed
+16 checks by 22:29 (among them slack 42 of 42, electrical, routing, lvs,
+equiv and bench 20 of 20 on the bench of commit cab8421) and was still
+running drc, coverage, mutants, gate simulation and power; the top's had
+not begun. Apart from that sign-off's bench, the top's bench at commit
+587ee90 passed its 20 items (`signoff run --only
+lock,design,bench,coverage,mutants`, CI's top step, run locally; its
+coverage and mutants were still running). The last
 finished and signed-off layout is that of one-go run 6 (`group_onego_6`,
 `top_skew_1`), of the RTL of commit b38fd94, whose figures the table
 gives (`one_go_make`).**
