@@ -54,8 +54,8 @@ the partition's sign-off beside it. Global route (21:36) read core_clk
 -0.038 ns after its repair (-0.337 ns in one-go run 6), the group clocks
 +0.44 to +0.45 ns and hold +0.10 ns. The detailed route began at 21:37.
 
-The top's detailed route ended with no violation (about 22:25), and the
-ECO stage followed. The partition's sign-off, run by hand from 20:28, had
+The top's detailed route reached no violation by about 22:25 and was
+writing its results at 22:29. The partition's sign-off, run by hand from 20:28, had
 by 22:29 passed design, size, placement, structure, antenna, crossings,
 grid, electrical (19 of 19), parasitics, corners, slack (42 of 42),
 routing, lvs (9 of 9), equiv and bench (20 of 20, runs 114 s in all), and

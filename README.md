@@ -70,8 +70,8 @@ layout, one-go run 7 (`make -j2 signoff` from a clean clone of that
 commit, from 19:00), had at this commit finished the partition
 (`group_onego_7`: final setup +0.49 ns, hold +0.04 ns, 73% utilization,
 routed with no violation) and brought the top through global route
-(core_clk -0.038 ns, no overflow) and its detailed route (no violation,
-22:2x) into its ECO stage. Neither level of it is signed off. The
+(core_clk -0.038 ns, no overflow) to the end of its detailed route, at
+no violation by 22:29. Neither level of it is signed off. The
 partition's sign-off, started by hand with the make's own command in the
 same build because the make's refused a folder that a process of a
 stopped earlier make had written (run record "One-go run 7"), had passed
