@@ -63,3 +63,11 @@ was still running its other checks. A local run of CI's top step on a
 clean clone of commit 587ee90 (``signoff run signoff/tsd_top.toml --only
 lock,design,bench,coverage,mutants -j 5``) passed its bench (20 of 20)
 and was still running coverage and mutants.
+
+By 23:35 the partition's sign-off had also passed drc (3 of 3), and the
+top's route stage had written its database (5_2_route). CI's top step on
+the clean clone of commit 587ee90 ended SIGNOFF PARTIAL with its four
+checks passed: bench 20 of 20, coverage 99.4% of lines and 98.3% of
+branches, mutants 28 of 30 and 16 of 20, survivors 21, 28, 103, 104, 106
+and 109 (those of CI's check on the bench before ``older_window`` and
+``copy_confirm``).

@@ -80,8 +80,11 @@ equiv and bench 20 of 20 on the bench of commit cab8421) and was still
 running drc, coverage, mutants, gate simulation and power; the top's had
 not begun. Apart from that sign-off's bench, the top's bench at commit
 587ee90 passed its 20 items (`signoff run --only
-lock,design,bench,coverage,mutants`, CI's top step, run locally; its
-coverage and mutants were still running). The last
+lock,design,bench,coverage,mutants`, CI's top step, run locally on a
+clean clone), and its coverage (99.4% of lines, 98.3% of branches) and
+mutants (28 of 30, 16 of 20; survivors 21, 28, 103, 104, 106 and 109, as
+on the bench before) passed there, SIGNOFF PARTIAL with those four
+checks. By 23:35 the partition's sign-off had also passed drc (3 of 3). The last
 finished and signed-off layout is that of one-go run 6 (`group_onego_6`,
 `top_skew_1`), of the RTL of commit b38fd94, whose figures the table
 gives (`one_go_make`).**
