@@ -71,3 +71,11 @@ checks passed: bench 20 of 20, coverage 99.4% of lines and 98.3% of
 branches, mutants 28 of 30 and 16 of 20, survivors 21, 28, 103, 104, 106
 and 109 (those of CI's check on the bench before ``older_window`` and
 ``copy_confirm``).
+
+The routed partition ``group_onego_7`` is drawn in
+``doc/images/tsd_group_onego_7.png``, made by ``make group-picture``'s
+command (``scripts/layout_picture.py``) on the run's GDS, and report
+excerpts are in ``runs/one_go_7_reports.txt``. The run had not ended when
+this record was last written (00:20): the partition's sign-off was still in
+mutants, gate simulation and power, and the top's ECO, fix, skew and final
+stages and its sign-off had not run.

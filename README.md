@@ -19,7 +19,9 @@ partitions on the west, the 16 skew banks on the east, the channels
 between the partitions and the corridor between partitions and banks.
 Report excerpts are in `runs/one_go_6_reports.txt` and
 `runs/top_skew_1_reports.txt`. The routed partition
-of the same run (`group_onego_6`) is in `doc/images/tsd_group.png`.
+of the same run (`group_onego_6`) is in `doc/images/tsd_group.png`. The routed partition of the unfinished one-go run 7
+(`group_onego_7`, main's RTL) is in `doc/images/tsd_group_onego_7.png`,
+with excerpts in `runs/one_go_7_reports.txt`.
 
 ## Targets and results
 
