@@ -13,10 +13,10 @@ set fraction 0.95
 rename_nets_apart
 
 # The ECO routes every net again after it has judged them, so a long net can
-# leave it over the slew limit that its old route met: track 13's capture
-# chain read 2.544 ns against 2.507 in one-go run 6 after the ECO had seen it
-# under 1.50 ns. This stage reads the ECO's routes as the sign-off does and
-# splits only the signal nets near the limit at the slow corner.
+# leave it over the slew limit or over its driver's capacitance limit that
+# its old route met. This stage reads the ECO's routes as the sign-off does
+# (the same extraction rules, cut resistances and slow-corner scaling) and
+# splits only the signal nets near either limit at the slow corner.
 foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
@@ -30,31 +30,84 @@ proc extract_slow {tag} {
   read_spef -corner slow $build/reports/${tag}_slow.spef
 }
 
-# signal nets with a pin over the fraction of the slew limit, from the
-# violator lines of report_check_types; a line that does not parse stops the stage
-proc slow_nets {tag limit} {
-  global build
-  set report $build/reports/${tag}_slew.rpt
-  set_max_transition $limit [current_design]
-  report_check_types -max_slew -scenes slow -violators -digits 4 > $report
+# Each output pin's capacitance limit at the slow corner, as the sign-off
+# takes it from Liberty: the pin's max_capacitance, else its library's
+# default_max_capacitance. The standard cells' limits are 0.3 pF for the
+# smallest drive and up to 4.8 pF for the largest, and the slow libraries of
+# the banks and partitions come from the environment.
+proc liberty_cap_limits {} {
+  global platform
+  set limits {}
+  set files [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  if {[info exists ::env(TSD_SLOW_LIBS)]} { lappend files {*}$::env(TSD_SLOW_LIBS) }
+  foreach file $files {
+    set default ""
+    set cell ""
+    set pin ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} { set default $value }
+      if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} continue
+      if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} continue
+      if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} { dict set limits $cell/$pin $value }
+    }
+    close $channel
+    if {$default ne ""} { dict set limits default:[file tail $file] $default }
+  }
+  return $limits
+}
+set cap_limits [liberty_cap_limits]
+set stdcell_default [dict get $cap_limits default:sg13g2_stdcell_slow_1p08V_125C.lib]
+
+# The limit of a driver pin from the table above; a pin with none of its own
+# takes the standard cells' default, which is also the lowest limit they have.
+proc cap_limit {pin} {
+  global cap_limits stdcell_default
+  set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+  return [expr {[dict exists $cap_limits $key] ? [dict get $cap_limits $key] : $stdcell_default}]
+}
+
+# Signal nets with a pin over slew_limit, or a driver over cap_fraction of
+# its own capacitance limit, from the violator lines of report_check_types
+# at the slow corner; a line that does not parse stops the stage. The
+# design's capacitance limit is set to cap_fraction of the lowest pin limit
+# for the report, so that it lists every candidate; each listed driver is
+# then judged against its own limit.
+proc near_limit_nets {tag slew_limit cap_fraction} {
+  global build stdcell_default
+  set report $build/reports/${tag}_limits.rpt
+  set_max_transition $slew_limit [current_design]
+  set_max_capacitance [expr {$stdcell_default * $cap_fraction}] [current_design]
+  report_check_types -max_slew -max_capacitance -scenes slow -violators -digits 4 > $report
   set_max_transition 1000 [current_design]
+  set_max_capacitance 1000 [current_design]
   set nets {}
+  set kind ""
   set channel [open $report]
   while {[gets $channel line] >= 0} {
+    if {[regexp {^max slew} $line]} { set kind slew }
+    if {[regexp {^max capacitance} $line]} { set kind cap }
     if {![string match *VIOLATED* $line]} continue
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)} $line -> name required value]} {
       error "fix: unparsed report line: $line"
     }
+    if {$kind eq ""} { error "fix: violator line outside a slew or capacitance section: $line" }
     set pin [get_pins -quiet $name]
     if {![llength $pin]} continue
+    if {$kind eq "cap"} {
+      set limit [cap_limit $pin]
+      if {$value < $cap_fraction * $limit} continue
+      set text [format "%s %.4f pF of %.4f" $name $value $limit]
+    } else {
+      set text [format "%s %.4f ns" $name $value]
+    }
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net] || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
-    set key [get_full_name $net]
-    if {![dict exists $nets $key] || [dict get $nets $key] < $value} { dict set nets $key $value }
+    dict lappend nets [get_full_name $net] "$kind $text"
   }
   close $channel
-  dict for {name value} $nets { puts [format "fix %s: %s at %.4f ns" $tag $name $value] }
-  puts "fix $tag: [dict size $nets] nets over [format %.4f $limit] ns"
+  dict for {name items} $nets { puts "fix $tag: $name: [join $items {; }]" }
+  puts "fix $tag: [dict size $nets] nets near or over the limits"
   return $nets
 }
 
@@ -63,14 +116,14 @@ proc slow_nets {tag limit} {
 # starts it.
 if {![info exists ::env(TSD_FIX_NETS)]} {
   extract_slow 5_4_before
-  set nets [slow_nets 5_4_before [expr {$slew_limit * $fraction}]]
+  set nets [near_limit_nets 5_4_before [expr {$slew_limit * $fraction}] $fraction]
   if {![dict size $nets]} {
     file copy -force $build/5_3_eco.odb $build/5_4_fix.odb
     exit
   }
   set list $build/reports/5_4_nets.txt
   set channel [open $list w]
-  dict for {name value} $nets { puts $channel "$name $value" }
+  foreach name [dict keys $nets] { puts $channel $name }
   close $channel
   set ::env(TSD_FIX_NETS) $list
   exec openroad -exit -no_init -threads [sta::thread_count] -log $build/logs/5_4_fix_edits.log flow/tsd_top/fix.tcl >@ stdout 2>@ stderr
@@ -79,8 +132,8 @@ if {![info exists ::env(TSD_FIX_NETS)]} {
 set nets {}
 set channel [open $::env(TSD_FIX_NETS)]
 while {[gets $channel line] >= 0} {
-  if {[llength $line] != 2} { error "fix: unparsed net line: $line" }
-  dict set nets {*}$line
+  if {[llength $line] != 1} { error "fix: unparsed net line: $line" }
+  dict set nets $line 1
 }
 close $channel
 
@@ -197,8 +250,8 @@ if {$drc_left} {
 # under the limit itself.
 write_db $build/5_4_fix.odb
 extract_slow 5_4_after
-set left [slow_nets 5_4_after $slew_limit]
+set left [near_limit_nets 5_4_after $slew_limit 1.0]
 if {[dict size $left]} {
   file rename -force $build/5_4_fix.odb $build/reports/5_4_fix_failed.odb
-  error "fix: [dict size $left] nets still over the slew limit"
+  error "fix: [dict size $left] nets still over the slew or capacitance limit"
 }
