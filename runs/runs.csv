@@ -182,3 +182,4 @@ top_skew_1,tsd_top,e238636,final,0.00,0.000,0.03,0,0,8424556,skew stage on top_f
 top_signoff_23,tsd_top,e238636,signoff,0.0021,0.000,0.0333,,0,,top sign-off on top_skew_1 with group_signoff_21 in the build (-j 6): SIGNOFF PASS 30 checks; drc and lvs clean; IR 0.255%; clock pin 123.9 ps port skew 0.228 ns; mutants 28/30 14/20 survivors 21 28 96 97 103 104 106 109; coverage 99.4/98.3
 mut_group37,tsd_group,b53da57,signoff,,,,,,,partition mutants check on the bench with the later plays (--only lock,design,bench,mutants -j 4): 30/30 18/20 survivors 90 93 (15 caught); SIGNOFF PARTIAL
 ci37,both,6a70267,ci,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 37 min (03:08 to 03:45); top mutants 28/30 16/20 survivors 21 28 103 104 106 109 (96 97 caught)
+one_go_8,both,59bfe74,signoff,0.1966,0.000,0.0301,0,0,,make -j2 signoff at default threads: partition and top SIGNOFF PASS (34 checks each); fix stage split net32485 (fanout32490 311.5 fF); own checks pass

@@ -12,16 +12,14 @@ core clock, in functional and scan shift modes.
 
 ![routed top](doc/images/tsd_top.png)
 
-The picture is the top of one-go run 6 (layout `top_skew_1`, 1,564.32 x
-8,792.28 um), the layout of the RTL of commit b38fd94, drawn as its
-north and south halves side by side by `scripts/top_picture.py`: the four
-partitions on the west, the 16 skew banks on the east, the channels
-between the partitions and the corridor between partitions and banks.
-Report excerpts are in `runs/one_go_6_reports.txt` and
-`runs/top_skew_1_reports.txt`. The routed partition
-of the same run (`group_onego_6`) is in `doc/images/tsd_group.png`. The routed partition of the unfinished one-go run 7
-(`group_onego_7`, main's RTL) is in `doc/images/tsd_group_onego_7.png`,
-with excerpts in `runs/one_go_7_reports.txt`.
+The picture is the top of one-go run 8 (1,564.32 x 8,792.28 um), the
+layout of main's RTL (commit cab8421) with the fix stage of commit
+59bfe74, drawn as its north and south halves side by side by
+`scripts/top_picture.py` (`make picture`): the four partitions on the
+west, the 16 skew banks on the east, the channels between the partitions
+and the corridor between partitions and banks. The routed partition of
+the same RTL is in `doc/images/tsd_group_onego_7.png` (one-go run 7, whose
+partition stages gave the same final figures as run 8's).
 
 ## Targets and results
 
@@ -67,29 +65,34 @@ top's Metal3 tracks (Parlance-TSD specification, Outline derivation).
 
 ## Status
 
-**Main's RTL (commit cab8421) carries two mends after one-go run 6. Its
-layout, one-go run 7 (`make -j2 signoff` from a clean clone of that
-commit, from 19:00), had at this commit finished the partition
-(`group_onego_7`: final setup +0.49 ns, hold +0.04 ns, 73% utilization,
-routed with no violation) and brought the top through global route
-(core_clk -0.038 ns, no overflow) to the end of its detailed route, at
-no violation by 22:29. Neither level of it is signed off. The
-partition's sign-off, started by hand with the make's own command in the
-same build because the make's refused a folder that a process of a
-stopped earlier make had written (run record "One-go run 7"), had passed
-16 checks by 22:29 (among them slack 42 of 42, electrical, routing, lvs,
-equiv and bench 20 of 20 on the bench of commit cab8421) and was still
-running drc, coverage, mutants, gate simulation and power; the top's had
-not begun. Apart from that sign-off's bench, the top's bench at commit
-587ee90 passed its 20 items (`signoff run --only
-lock,design,bench,coverage,mutants`, CI's top step, run locally on a
-clean clone), and its coverage (99.4% of lines, 98.3% of branches) and
-mutants (28 of 30, 16 of 20; survivors 21, 28, 103, 104, 106 and 109, as
-on the bench before) passed there, SIGNOFF PARTIAL with those four
-checks. By 23:35 the partition's sign-off had also passed drc (3 of 3). The last
-finished and signed-off layout is that of one-go run 6 (`group_onego_6`,
-`top_skew_1`), of the RTL of commit b38fd94, whose figures the table
-gives (`one_go_make`).**
+**One-go run 8 signs off both levels of main's RTL (commit cab8421).**
+`make -j2 signoff SIGNOFF_FLAGS=--record` at the Makefile's default
+thread counts, in a clean clone of commit 59bfe74 (run record "One-go run
+8"), ended with SIGNOFF PASS at both levels and every own check passing:
+
+- partition: SIGNOFF PASS, 34 checks (setup +0.364 ns, hold +0.029 ns,
+  mutants 100% and 90%, survivors 90 and 93; coverage 99.7% / 99.6%;
+  IR 0.343%; 63,656 cells in synthesis, 73% utilization);
+- top: SIGNOFF PASS, 34 checks (setup +0.1966 ns, hold +0.0301 ns; the
+  electrical check passes in both modes; clock skew 0.544 ns, clock-pin
+  slew 110.4 ps, port skew 0.273 ns; IR 0.252%; mutants 28 of 30 and 16
+  of 20, survivors 21, 28, 103, 104, 106 and 109; coverage 99.4% /
+  98.3%; power 645.6 mW);
+- scan shift (every chain), four-state reset, flat timing in both modes
+  at both corners and the clock report at both corners: PASS.
+
+The fix stage (`make top-fix`) now also splits a signal net whose driver
+is over 95% of its own Liberty capacitance limit after the ECO's reroute.
+In this run it split one net, that of fanout32490 (a sg13g2_buf_1 read at
+311.5 fF against its 300 fF limit on the ECO's routes), and its closing
+check found no net over either limit. The same closing check, run on the
+ECO's database before the split, fails on that net. The sign-off's record
+(`runs/signoff.csv`) holds this run's figures.
+
+The table below still gives the figures of one-go run 6 (RTL of commit
+b38fd94) where this run's are not restated above; the run record "One-go
+run 8" has this run's. `make views` and `make handoff-check` had not been
+run on this layout at this commit.
 
 The two mends (Parlance-TSD specification, Mark check and Acquisition, and
 Change control):
@@ -426,7 +429,7 @@ Open (each with its figure in `signoff/pending`):
 | `make` | every stage of both levels from committed files, each redone when its inputs' content changes |
 | `make -j2 signoff` | both levels to GDS and the whole sign-off run of each (the partition's while the top is built), then the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make top-eco` | the top's ECO stage on the routed database: spare hold buffers out, repairs on extracted parasitics (nets it changes estimated by placement, no buffer under sg13g2_buf_4), long nets buffered, slow clock nets at twice the spacing, every net routed again (in the chain ahead of 6_final) |
-| `make top-fix` | the top's fix stage on the ECO's routed database: the ECO's routes extracted as the sign-off does at the slow corner, each signal net over 95% of the slew limit split by a buffer halfway, only those nets routed again, and the stage failed unless the route is clean and no net is over the limit (in the chain ahead of 6_final) |
+| `make top-fix` | the top's fix stage on the ECO's routed database: the ECO's routes extracted as the sign-off does at the slow corner, each signal net with a pin over 95% of the slew limit or a driver over 95% of its own Liberty capacitance limit split by a buffer halfway, only those nets routed again, and the stage failed unless the route is clean and no net is over either limit (in the chain ahead of 6_final) |
 | `make top-skew` | the top's skew stage on the fix stage's routed database: core_clk read at every branch of the tree extracted as the sign-off does, a delay cell out of a late partition's pin chain, one ahead of an early tap branch, a smaller cell for a hold cell near the setup limit, each where the moving registers' slack allows, only the changed nets routed again, and the stage failed unless the route is clean, the skew is within 0.75 ns and slack is no worse (in the chain ahead of 6_final) |
 | `make views` | hand-off views of both levels into `build/views` |
 | `make picture` | the top's picture in the documents |
