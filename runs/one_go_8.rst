@@ -41,7 +41,7 @@ The top's sign-off (``build/signoff_top``) reads SIGNOFF PASS, 34 checks:
 setup +0.1966 ns, hold +0.0301 ns, clock skew 0.544 ns, clock-pin slew
 110.4 ps, port skew 0.273 ns, IR 0.252%, coverage 99.4% / 98.3%, mutants
 93.3% and 80% (survivors 21, 28, 103, 104, 106 and 109), power 645.6 mW.
-Its ``--record`` wrote the figures now in ``runs/signoff.csv``. Scan shift
+Its ``--record`` wrote the figures now in ``runs/signoff.csv``; with it, the record check of both sign-offs wrote figures and compared none (N/A). Check lines are in ``runs/one_go_8_reports.txt``. Scan shift
 (every chain), four-state reset, flat timing in both modes at both corners
 and the clock report at both corners printed PASS. ``make picture`` drew
 ``doc/images/tsd_top.png`` from this run's GDS. ``make views`` and

@@ -87,12 +87,20 @@ In this run it split one net, that of fanout32490 (a sg13g2_buf_1 read at
 311.5 fF against its 300 fF limit on the ECO's routes), and its closing
 check found no net over either limit. The same closing check, run on the
 ECO's database before the split, fails on that net. The sign-off's record
-(`runs/signoff.csv`) holds this run's figures.
+(`runs/signoff.csv`) holds this run's figures. With `--record` the
+record check writes the figures and does not compare them (N/A in both
+sign-offs of this run). No run without `--record` has compared a fresh
+build against them yet. The flow gave the same figures at a fixed thread
+count before, and this run used the Makefile's defaults. Report
+excerpts are in `runs/one_go_8_reports.txt` (made by
+`scripts/run_excerpts.py`).
 
 The table below still gives the figures of one-go run 6 (RTL of commit
 b38fd94) where this run's are not restated above; the run record "One-go
 run 8" has this run's. `make views` and `make handoff-check` had not been
-run on this layout at this commit.
+run on this layout at this commit. CI's `.ci/run` was not run on
+these commits. The flow change is in the top's fix stage, which CI does
+not run. CI's last pass took over the 20-minute aim (`ci_time`).
 
 The two mends (Parlance-TSD specification, Mark check and Acquisition, and
 Change control):
