@@ -13,19 +13,19 @@ gives what the integrator needs to place, power, clock and time the block.
 
 .. image:: images/tsd_top.png
 
-The picture shows the routed top of one-go run 6 (layout ``top_skew_1``)
-as its north and south halves side by side (Metal5 and above hidden),
-drawn by ``scripts/top_picture.py`` (``make picture``).
+The picture shows the routed top of one-go run 8 as its north and south
+halves side by side (Metal5 and above hidden), drawn by
+``scripts/top_picture.py`` (``make picture``).
 
-The layout of one-go run 6 is the top of run ``top_skew_1`` with the
-partition of run ``group_onego_6``, on the RTL of commit b38fd94. The
-top's layout comes from the run's ECO database through the fix stage and
-the skew stage (``make top-fix``, ``make top-skew``). The partition is
-signed off (``group_signoff_21``); the top's state is in the README.
-Every figure below comes from that layout unless a row names another run.
-Release 1.1 (tag ``release-1.1``) is the last release made by ``signoff
-run --release``, on the older RTL. The items still open are listed in
-``signoff/pending`` and in the README.
+The layout of one-go run 8 is that of main's RTL (commit cab8421). One
+``make -j2 signoff`` built both levels, the top's routed database going
+through the ECO, fix and skew stages (``make top-eco``, ``make top-fix``,
+``make top-skew``), and both sign-offs read SIGNOFF PASS (run record
+"One-go run 8"). Every figure below comes from that layout and its views
+(``make views``, listed in the run record "Hand-off views of one-go run
+8") unless a row names another run. Release 1.1 (tag ``release-1.1``) is
+the last release made by ``signoff run --release``, on an older RTL. The
+items still open are listed in ``signoff/pending`` and in the README.
 
 Clocks
 ======
@@ -39,24 +39,28 @@ own tree (about 2.3 ns at the slow corner) is inside the block.
 ==========  =======  ===========================  ===========================
 clock       period   insertion at slow corner     insertion at fast corner
 ==========  =======  ===========================  ===========================
-grp_clk0-3  5.555    2.289 to 2.647 ns (flat)     0.990 to 1.166 ns (flat)
-core_clk    7.518    3.712 to 4.386 ns (flat),    1.575 to 1.914 ns (flat),
-                     mean reference 3.599 /       mean reference 1.490 /
-                     3.982 ns (early / late)      1.648 ns (early / late)
-scan_clk    20.0     mean reference 3.627 /       mean reference 1.503 /
-                     4.013 ns (early / late)      1.663 ns (early / late)
+grp_clk0-3  5.555    2.300 to 2.670 ns (flat)     0.996 to 1.160 ns (flat)
+core_clk    7.518    3.628 to 4.297 ns (flat),    1.561 to 1.853 ns (flat),
+                     mean reference 3.535 /       mean reference 1.472 /
+                     3.913 ns (early / late)      1.629 ns (early / late)
+scan_clk    20.0     mean reference 3.593 /       mean reference 1.496 /
+                     3.977 ns (early / late)      1.655 ns (early / late)
 ==========  =======  ===========================  ===========================
 
 The ranges are the earliest and latest register of each clock in flat
 timing of the whole hierarchy (``scripts/clock_report.tcl`` on the routed
-netlists and the sign-off's parasitics of ``top_skew_1`` and
-``group_onego_6``). The core_clk skew is 0.673 ns at the slow corner and
-0.339 ns at the fast, against the specification's 0.8 ns. The partitions'
-core_clk registers are the latest sinks and bank 12's SRAM the earliest. The group clocks' skew is 0.357 ns and 0.175 ns. The mean references are the arrivals at the
-register that the top's constraints pick as nearest the mean, on the final
-parasitics of ``top_skew_1``, as written into the hand-off constraints by
-``scripts/handoff_sdc.tcl`` (``make views``). They are the numbers that the
-hand-off SDC adds to each core_clk and scan_clk budget.
+netlists and the sign-off's parasitics of both levels). The core_clk skew
+is 0.670 ns at the slow corner and 0.293 ns at the fast, against the
+specification's 0.8 ns. Track 4's capture registers are the earliest
+core_clk sinks at both corners; the latest are a partition's FIFO read
+registers at the slow corner and a group sequencer's register at the
+fast. The group clocks' skew is 0.369 ns and 0.163 ns. The top's sign-off,
+which reads the top with the partitions as their views, gives a core_clk
+skew of 0.544 ns. The mean references are the arrivals at the register
+that the top's constraints pick as nearest the mean, on the final
+parasitics of the corner, as written into the hand-off constraints by
+``scripts/handoff_sdc.tcl`` (``make views``). They are the numbers that
+the hand-off SDC adds to each core_clk and scan_clk budget.
 
 Ports and budgets
 =================
@@ -119,10 +123,9 @@ A group is stopped and restarted by the read channel alone:
 
 The requirement is that the words reach the skew banks again within two
 resync intervals of the release. The bench's sustained workload stops and
-restarts each group three times. At its default seed (2523073144) on commit
-cab8421, main's RTL and that of one-go run 7, the twelve restarts took the
-same figures as on the RTL of one-go runs 5 and 6 (``scripts/restart_figures.py`` on
-the bench log of a bench built outside signoff from that commit, CSV in
+restarts each group three times. At its default seed (2523073144), in the
+top sign-off of one-go run 8, the twelve restarts took these figures
+(``scripts/restart_figures.py`` on that run's bench log, CSV in
 ``runs/restart_figures.csv``):
 
 =====  =======  =======  =====================  =================================
@@ -187,8 +190,8 @@ add.
 ==========  ========  ================  =====================
 level       budget    worst rail        run
 ==========  ========  ================  =====================
-tsd_group   1%        0.314% (3.77 mV)  ``group_signoff_21``
-tsd_top     2%        0.255% (3.06 mV)  ``top_signoff_23``
+tsd_group   1%        0.343% (4.12 mV)  one-go run 8, VDD
+tsd_top     2%        0.252% (3.03 mV)  one-go run 8, VSS
 ==========  ========  ================  =====================
 
 Pins and layers
@@ -216,13 +219,13 @@ Scan
 There are 24 chains, each in one clock domain, with ``scan_in[k]`` and
 ``scan_out[k]`` at the top. Chains 5N to 5N+4 are in group N's partition,
 chains 20 to 23 in the top. Lengths are those stitched by
-``flow/scan_chains.tcl`` in the placement stages of one-go run 6.
+``flow/scan_chains.tcl`` in the placement stages of one-go run 8.
 
 ===========  =========================  ========  =============
 chains       domain in function mode    flops     shifted by
 ===========  =========================  ========  =============
-5N to 5N+3   grp_clkN (partition)       2,056 to  scan_clk
-                                        2,058
+5N to 5N+3   grp_clkN (partition)       2,054 to  scan_clk
+                                        2,059
 5N+4         core_clk (partition)       252       scan_clk
 20 to 23     core_clk (top)             1,677 to  scan_clk
                                         1,678
@@ -259,7 +262,7 @@ LEVEL_MODE_CORNER.sdc   stand-alone constraints for func and shift at
 ======================  ==================================================
 
 The flow fails a view with no arc related to one of the level's clock pins.
-The views of one-go run 6 have 304 arcs related to scan_clk in each
+The views of one-go run 8 have 304 arcs related to scan_clk in each
 partition view and 367 in each top view, and each top view was
 characterized on its corner's parasitics. The views of release 1.1 were
 written with scan_clk held by case analysis and have no arc related to it,

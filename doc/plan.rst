@@ -1207,8 +1207,8 @@ total      about 245,000 placed         about 85,000    16
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane, which the first estimate of 18,000 did not
 count. The sign-off limit on the partition's cells is twice the corrected
-figure (116,000). The partition of one-go run 6 (layout group_onego_6)
-has 59,870 cells, buffers and ties aside, and 63,654 in synthesis.
+figure (116,000). The partition of one-go run 8, the layout of main's
+RTL, has 59,839 cells, buffers and ties aside, and 63,656 in synthesis.
 
 The top's own logic synthesizes to 33,994 cells in the flow's synthesis
 (slow library, area script, partitions as black boxes, banks excluded),
@@ -1379,9 +1379,8 @@ windows against the four of Acquisition; the window now takes the place of
 the oldest. The cases run's ``older_window`` fails on the RTL of commit
 b38fd94, where the group's first confirmed interval is written late
 (RESTART_LATENCY 1231 core cycles against the model's 375). In synthesis
-the partition has 63,656 cells (63,654 before) and the top 34,014, as in
-one-go run 6. The layout of one-go run 7 carries both (run record "One-go
-run 7").
+the partition has 63,656 cells (63,654 before) and the top 33,994. The
+layout of one-go run 8 carries both (run record "One-go run 8").
 
 Line and branch coverage, held
 at 90%, runs in CI together with

@@ -44,5 +44,42 @@ setup +0.1966 ns, hold +0.0301 ns, clock skew 0.544 ns, clock-pin slew
 Its ``--record`` wrote the figures now in ``runs/signoff.csv``; with it, the record check of both sign-offs wrote figures and compared none (N/A). Check lines are in ``runs/one_go_8_reports.txt``. Scan shift
 (every chain), four-state reset, flat timing in both modes at both corners
 and the clock report at both corners printed PASS. ``make picture`` drew
-``doc/images/tsd_top.png`` from this run's GDS. ``make views`` and
-``make handoff-check`` had not ended when this record was written.
+``doc/images/tsd_top.png`` from this run's GDS, and ``make
+group-picture``'s command drew ``doc/images/tsd_group.png`` from the
+partition's.
+
+Views
+-----
+
+``make views`` and then ``make handoff-check`` ran in the same clone on
+the same build, after the sign-offs, at the Makefile's default threads.
+The first ``make views`` was stopped with the machine after the
+partition's first hand-off SDC; the second, started from that state, built
+the rest (every stage up to date) and ended with status 0, and ``make
+handoff-check`` ended with status 0. ``runs/views_onego_8.rst`` lists the
+30 files with sizes and checksums (``scripts/views_table.py``).
+
+- Timing views: 304 arcs related to scan_clk in each partition view (86
+  to grp_clk, 224 to core_clk) and 367 in each top view (68 to each group
+  clock, 119 to core_clk), each corner written in its own session.
+- Mean references written into the top's hand-off constraints (early /
+  late): core_clk 3.5353 / 3.9125 ns at the slow corner, 1.4723 / 1.6292
+  ns at the fast; scan_clk 3.5934 / 3.9767 ns and 1.4956 / 1.6550 ns.
+  The partition's: core_clk 1.2254 / 1.3547 ns and grp_clk 2.2127 /
+  2.4459 ns at the slow corner, 0.5199 / 0.5757 ns and 0.9307 / 1.0292 ns
+  at the fast; scan_clk 2.3634 / 2.6125 ns and 1.0013 / 1.1072 ns.
+- Hand-off check: the partition's 268 ports in func and 269 in shift,
+  the top's 224 and 228, at the slow and fast corners, with 0 ports
+  differing, and 24 of 24 worst-slack comparisons a level within
+  0.0002 ns (largest difference 0.0001 ns)::
+
+    tsd_group func slow: 268 ports compared, 0 differ
+    tsd_group shift fast: 269 ports compared, 0 differ
+    24 passed, 0 failed
+    tsd_top func slow: 224 ports compared, 0 differ
+    tsd_top shift fast: 228 ports compared, 0 differ
+    24 passed, 0 failed
+
+Scan chains stitched in the placement stages: 2,054 to 2,059 flops in
+the partition's four group-clock chains and 252 in its core_clk chain;
+1,677 to 1,678 in the top's four chains.
