@@ -1206,8 +1206,9 @@ total      about 245,000 placed         about 85,000    16
 
 The partition's planned size was corrected to 58,000 cells at NUM_PHASES 5
 with two candidate slots a lane, which the first estimate of 18,000 did not
-count. The sign-off limit on the partition's cells is twice the corrected
-figure (116,000). The partition of one-go run 8, the layout of main's
+count. The sign-off's plan for the partition's cells is twice the
+corrected figure (116,000), and its size check allows up to 1.5 times the
+plan (174,000). The partition of one-go run 8, the layout of main's
 RTL, has 59,839 cells, buffers and ties aside, and 63,656 in synthesis.
 
 The top's own logic synthesizes to 33,994 cells in the flow's synthesis
