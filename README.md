@@ -230,6 +230,10 @@ Open (each with its figure and cause in `signoff/pending`):
 - `top_mutants_main`: top survivor 104 (the aligner's codeword compare
   held at 1) has no test; it differs only on a bank address not written
   since power-up whose content holds the read interval.
+- `top_antenna_group_inputs`: the top's antenna check does not judge
+  the nets into the partitions' inputs, whose abstract has no
+  ANTENNAGATEAREA. The top's global-route stage puts a diode beside each
+  of them, but no other check of those nets was run on this layout.
 - `ci_time`: `.ci/run` passes, but over the requirements' 20-minute aim.
 
 ## Using the repository
