@@ -184,3 +184,4 @@ mut_group37,tsd_group,b53da57,signoff,,,,,,,partition mutants check on the bench
 ci37,both,6a70267,ci,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 37 min (03:08 to 03:45); top mutants 28/30 16/20 survivors 21 28 103 104 106 109 (96 97 caught)
 one_go_8,both,59bfe74,signoff,0.1966,0.000,0.0301,0,0,,make -j2 signoff at default threads: partition and top SIGNOFF PASS (34 checks each); fix stage split net32485 (fanout32490 311.5 fF); own checks pass
 handoff_8,both,59bfe74,views,,,,,,,make views and make handoff-check on one-go run 8's build: 30 files (runs/views_onego_8.rst); scan_clk arcs 304 a partition view 367 a top view; hand-off check 24 of 24 a level with 0 ports differing
+ci_930067d,both,930067d,ci,,,,,,,.ci/run on a clean clone with an empty HOME: pass in 2128 s; group bench 16/16; top bench 20/20 coverage and mutants pass

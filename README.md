@@ -185,8 +185,9 @@ Closed:
   and the restart sequence with per-group restart figures, streams, power,
   pin sides, scan chains and views), at one-go run 8's figures.
 - CI (`.ci/run`, which calls `scripts/ci.sh`) passed in CI at the landing
-  of commit a8130f9 in 2,069 s, over the requirements' 20-minute aim
-  (`ci_time`).
+  of commit a8130f9 in 2,069 s, and locally on a clean clone of commit
+  930067d with an empty HOME in 2,128 s (top mutants 28 of 30 and 16 of
+  20), over the requirements' 20-minute aim (`ci_time`).
 
 Open (each with its figure and cause in `signoff/pending`):
 
